@@ -1,0 +1,397 @@
+banjul-det specification
+========================
+
+banjul-det is the joint noise-predictive detector and RLL constraint decoder
+of the read channel. It runs one max-log BCJR over the 32-state product of the
+8-state intersymbol-interference (ISI) trellis of a four-tap partial-response
+target and the 4-state graph of the RLL constraint, and hands bit LLRs to the
+LDPC decoder. The block is one clock domain at 1.2 GHz (833 ps), signed off at
+SS, 0.63 V, 100 C, and is built in ASAP7 as a hard macro with two levels:
+``NUM_TILES`` copies of the hardened tile ``banjul_tile`` and the top
+``banjul_det``, which holds the 33 SRAM macros and the stream logic.
+
+This document is the specification. The reference model (``model/``) follows
+it bit for bit, and the benches check the RTL against the model. Port-level
+behaviour is in the interface notes (doc/interface.rst).
+
+Channel and code
+----------------
+
+Bits and states
+~~~~~~~~~~~~~~~
+
+The written (NRZ) bits are ``a[k]`` in {0, 1}, one per step ``k``. The code
+word ``w[k]`` that the RLL encoder produces passes a 1/(1 xor D^3) precoder,
+so ``w[k] = a[k] xor a[k-3]``. The constraint is a run-length limit on ``w``:
+at most three consecutive zeros.
+
+* ISI state after step ``k``: ``isi = 4*a[k] + 2*a[k-1] + a[k-2]`` (0 to 7).
+* Constraint state after step ``k``: ``g`` = number of trailing zeros of ``w``
+  up to step ``k`` (0 to 3).
+* Product state index: ``s = 8*g + isi`` (0 to 31). Metric vectors are
+  256 bits wide, with state ``s`` in bits ``[8s+7:8s]``.
+
+A branch leaves state ``s = (isi, g)``, with ``isi = 4*a[k-1] + 2*a[k-2] +
+a[k-3]``, on the new bit ``a[k]``:
+
+* ``w = a[k] xor a[k-3]``
+* next ``g' = 0`` if ``w = 1``; ``g' = g + 1`` if ``w = 0`` and ``g < 3``;
+  the branch is illegal (pruned) if ``w = 0`` and ``g = 3``.
+* next ``isi' = 4*a[k] + 2*a[k-1] + a[k-2]``.
+* The branch's data pattern is ``p = 8*a[k] + isi`` (0 to 15), that is the
+  four bits ``a[k], a[k-1], a[k-2], a[k-3]``.
+
+Of the 64 branches, 8 are pruned and 56 are legal. Every product state has at
+least one legal incoming and one legal outgoing branch:
+
+* A state with ``g' = 0`` has four incoming branches, one from each ``g`` of
+  the predecessor ISI state with ``a[k-3] = not a[k]``, all on the same
+  pattern.
+* A state with ``g' = 1, 2, 3`` has one incoming branch, from ``g = g' - 1``
+  with ``a[k-3] = a[k]``.
+* A state with ``g = 3`` has one outgoing branch (``a[k] = not a[k-3]``), the
+  others two.
+
+The precoder was chosen so that all 32 product states are reachable and
+live, which a constraint on ``w[k] = a[k]`` or on the NRZI transitions
+``a[k] xor a[k-1]`` would not give. The shortest length ``D`` for which every
+state reaches every state in exactly ``D`` steps is 8 (computed by the model,
+``model/trellis.py``).
+
+Branch metric
+~~~~~~~~~~~~~
+
+Each step carries an 8-bit signed sample ``y[k]`` and a 5-bit signed prior
+LLR ``lambda[k]`` (positive favours ``a[k] = 1``). A head-zone set holds, for
+each pattern ``p``, a mean ``mu`` (8-bit signed), two predictor taps ``c1`` and
+``c2`` (6-bit signed, in units of 1/32) and a scale ``sigma`` (4-bit
+unsigned). The branch metric of pattern ``p`` at step ``k`` is:
+
+.. code-block:: text
+
+   v     = c1*y1 + c2*y2                       (exact, signed)
+   z     = y0 - mu - (v >>> 5)                 (>>> is an arithmetic shift, rounding down)
+   u     = min(|z|, 31)
+   q     = sigma * u * u
+   d     = min(q >> 6, 7)
+   b     = clamp(lambda >>> 1, -7, 7)
+   bonus = max(b, 0) if p >= 8 (a[k] = 1), else max(-b, 0)
+   gamma = bonus + 7 - d                       (0 to 14)
+
+``y0`` is ``y[k]``, ``y1`` is ``y[k-1]`` and ``y2`` is ``y[k-2]``, always in
+time order, whatever direction a recursion runs. A predecessor sample that
+lies before the first step of the step's segment reads as 0: at the first step
+``y1 = y2 = 0``, at the second ``y2 = 0``.
+
+Modulo state metrics
+~~~~~~~~~~~~~~~~~~~~
+
+State metrics are 8-bit unsigned values taken modulo 256, larger is better.
+Two metrics compare as ``a >= b`` exactly when ``(a - b) mod 256 < 128``. The
+branch metric range is ``G = 14`` and ``D = 8``, so the spread of a metric
+vector (largest minus smallest, as true integers) is at most
+``D * G = 112``, and two candidates of one compare differ by at most
+``112 + 14 = 126``. Both are below 128, so the modulo compare and the
+rebasing below are exact. The bound holds from any start vector of equal
+metrics, which is the only start the design uses.
+
+Forward recursion (alpha), at each step:
+
+.. code-block:: text
+
+   A'    = all zero if step k is the first step of its segment, else A[k-1]
+   A[k](isi', 0)  = gamma(p) + modmax over g in 0..3 of A'(isi, g),  a[k-3] = not a[k]
+   A[k](isi', g') = gamma(p) + A'(isi, g' - 1),                         a[k-3] = a[k], g' > 0
+
+Backward recursion (beta) gives ``B[k]``, the metric vector after step ``k``:
+
+.. code-block:: text
+
+   B'    = all zero if step k is a segment's first step or an empty step, else B[k]
+   B[k-1](isi, g) = modmax over legal a[k] of (B'(isi', g') + gamma(p))
+
+``B'`` is applied at step ``k`` and restarts the recursion for the step before
+it, which is then the last step of a segment or an empty step. Testing the
+step that follows keeps a segment that a flush ends early (see below) correct
+without a tag on its last step.
+
+The tie rule does not matter: equal candidates give the same value.
+
+Sliding windows
+~~~~~~~~~~~~~~~
+
+Steps are counted from reset: the first step after reset is step 0. Window
+``W`` holds steps ``64W`` to ``64W + 63``, whatever the segment edges. Each
+window is processed three times:
+
+* Forward: natural order, continuing from the previous window.
+* Acquisition: window ``W + 1`` in reverse, starting from ``B = 0`` after its
+  last step ``64W + 127``. Its result, ``B[64W + 63]``, starts the backward
+  recursion of window ``W``. The restart rule for ``B'`` applies inside the
+  acquisition too.
+* Backward: window ``W`` in reverse, from the acquisition's result, with the
+  segment rule, computing one LLR per step.
+
+LLR
+~~~
+
+For step ``k`` the combiner takes ``A'`` (the forward vector entering step
+``k``, after the restart rule), the branch metrics of step ``k`` and ``B[k]``.
+Each vector is first rebased to its state 0 and read as signed, which is exact
+because its spread is below 128:
+
+.. code-block:: text
+
+   a(s)  = signed8(A'(s) - A'(0))
+   b(t)  = signed8(B[k](t) - B[k](0))
+   m(br) = a(s) + gamma(p) + b(t)              for each legal branch s -> t
+   delta = max over branches with a[k] = 1 of m  -  max over branches with a[k] = 0 of m
+   r     = sign(delta) * ((|delta| * K + 8) >> 4)
+   llr   = clamp(r, -31, 31)
+
+``K`` is the sector's LLR scale (5 bits, 16 is unity). The shift with ``+ 8``
+rounds half away from zero. ``llr`` is a 6-bit two's-complement value.
+
+Stream and sectors
+------------------
+
+Beats
+~~~~~
+
+The input stream is valid/ready. A data beat (``in_cfg`` low) carries one step
+of every lane: lane ``i`` is ``in_data[13i+12:13i] = {prior[4:0],
+sample[7:0]}`` and feeds tile ``i``. A sector is cut into ``NUM_TILES``
+segments of equal length ``L``. Lane ``i`` carries segment ``i``, so one data
+beat is one step of every segment, and a sector is ``L`` data beats.
+
+* The first data beat after reset starts a sector. After ``L`` data beats of a
+  sector, the next data beat starts the next sector.
+* ``in_zone[5:0]`` is sampled with the first data beat of a sector and selects
+  the sector's head-zone set (0 to 39). A value of 40 or more selects set 39.
+* ``L`` and ``K`` are taken from the global registers when the sector's first
+  beat is accepted and hold for the whole sector. Beats are handled in stream
+  order, so a configuration beat written before that beat counts for the
+  sector and one after it does not.
+* ``L`` is at least 256. A register value below 256 is taken as 256.
+
+Configuration beats
+~~~~~~~~~~~~~~~~~~~
+
+A configuration beat (``in_cfg`` high) writes one 64-bit word:
+``in_data[63:0]`` is the data and ``in_data[71:64]`` the address. It is not a
+step and does not count toward ``L``.
+
+=============  ==============================================================
+address        contents
+=============  ==============================================================
+0 to 239       set ``z`` word ``j`` at address ``6z + j`` (configuration store)
+240            ``L`` in bits [15:0]
+241            ``K`` in bits [4:0]
+242            flush: ends the stream (data ignored, see below)
+243 to 255     reserved; written to the store, no effect
+=============  ==============================================================
+
+A set is the 384 bits ``{word5, ..., word0}``. Pattern ``p`` has the 24 bits
+from ``24p``: ``[7:0] mu``, ``[13:8] c1``, ``[19:14] c2``, ``[23:20] sigma``.
+After reset the global registers hold ``L = 4096`` and ``K = 16``. The store's
+contents after reset are undefined until written.
+
+Set loading
+~~~~~~~~~~~
+
+Each tile holds two parameter banks. Sector ``n`` after reset uses bank
+``n mod 2``. The set loader reads the sector's six words from the store and
+writes them, with ``K``, into that bank of every tile. It starts when 16 steps
+have advanced after the sector's first beat, and has the store's one port
+until it is done (seven cycles). The 16 steps may be data or empty steps. A
+configuration beat that follows the sector's 16th step in the stream waits,
+with the stream held, until the loader has read the set, so a set that is
+rewritten while it loads is loaded as it was. One that precedes it is written
+first.
+
+The delay of 16 steps is needed because with ``L = 256`` three sectors are in
+flight: the backward lane uses sector ``n - 2``'s bank up to about 255 steps
+after that sector's last step, which is about 2 steps before sector ``n``'s
+first beat. The first use of sector ``n``'s set whose result matters is the
+forward lane's, 64 steps after its first beat. (The acquisition lane also
+reaches sector ``n``'s first steps of a window earlier, but the restart at the
+previous sector's last step discards those metrics.)
+
+End of stream and drain
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A missing beat stalls every tile, so the source ends a stream with a flush
+beat (address 242). The flush ends the current sector at the last data beat
+before it, however many of its ``L`` beats have arrived, and the detector then
+advances on exactly ``F = 288`` empty steps, enough to bring the last LLR of
+the sector to the merger (256 steps plus the tile's pipeline, under 32). Beats
+that follow the flush wait until the drain is over, and the next data beat
+starts a new sector. Empty steps are not part of any segment, and their LLRs
+are dropped.
+
+The number of empty steps is fixed, and not taken from the source's timing,
+because every later window boundary, and with it every later LLR, depends on
+how many steps have passed since reset.
+
+Flow control
+~~~~~~~~~~~~
+
+Every tile advances one step in each cycle in which the global advance is
+high, so all tiles stay in lock step. The advance is high when a step is
+available (a data beat, or an empty step of the drain) and the merger FIFO has
+a free entry for the LLR beat that this advance will release. Each advance
+releases one LLR beat from every tile a fixed number of cycles later, valid or
+not (an empty step, or one of the first steps after reset, gives an invalid
+beat that the merger drops). The credit counter therefore counts FIFO entries
+that are neither full nor promised, and the FIFO is deep enough to cover the
+round trip, so that with ``out_ready`` held high the stream runs at one step
+per cycle.
+
+Output
+~~~~~~
+
+One output beat carries the LLRs of one step of every segment, lane ``i`` in
+``out_llr[6i+5:6i]``, in step order. Steps whose LLRs are dropped produce no
+beat.
+
+Throughput and latency
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each tile gives one LLR per cycle in sustained operation, 1.2 Gbit/s a tile
+and 9.6 Gbit/s with eight tiles. A sample of step ``k`` leaves the tile's
+reorder buffer 256 steps after it entered, for every ``k``. With the stream
+held full and ``out_ready`` high, the latency from the cycle a data beat is
+accepted to the cycle its LLR beat is transferred is the same for every step
+and at most 280 cycles.
+
+Tile
+----
+
+Window schedule
+~~~~~~~~~~~~~~~
+
+Slot ``S`` is the 64 steps in which the writer stores window ``S``.
+
+=================  ==========  ========  =======================================
+unit               window      order     memory
+=================  ==========  ========  =======================================
+sample writer      S           natural   writes the sample RAM, a word per 4 steps
+forward            S - 1       natural   reads samples, writes alpha buffer (S-1) mod 3
+acquisition        S - 1       reverse   reads samples; result to the backward array
+backward, LLR      S - 3       reverse   reads samples and alpha buffer S mod 3
+reorder buffer     S - 4       natural   one LLR per step to the spine
+=================  ==========  ========  =======================================
+
+The three lanes (forward, acquisition, backward) run a fixed number of steps
+behind the writer, the same for all three, and fewer than 16 steps including
+the branch metric stage that reads the bank (see set loading).
+
+* Sample RAM (128x64): four 16-bit slots a word, slot ``j`` in bits
+  ``[16j+15:16j] = {bank, tag[1:0], prior[4:0], sample[7:0]}``. Tag bit 0
+  marks a segment's first step and bit 1 an empty step (an empty step carries
+  sample 0, prior 0 and tag 2). Window ``W``'s word ``j`` (steps ``64W + 4j`` to
+  ``64W + 4j + 3``) is at address ``16*(W mod 4) + j``; address bit 6 is 0.
+  One write and three reads every four steps use the single port exactly.
+* Alpha RAM (three 64x256 macros): the forward lane writes ``A'`` of step
+  ``k`` at address ``k mod 64`` of buffer ``W mod 3``, where ``W`` is the
+  window of ``k``. The backward lane reads it back two slots later.
+* A reverse lane keeps the first word that it read in the previous slot (the
+  last four steps of the window before its current one), so the predecessor
+  samples of a window's first steps need no extra read.
+* Reorder buffer: 64 entries of 7 bits (LLR and a valid bit), written in
+  one direction and read in the other, the direction alternating by window.
+
+Parameter banks
+~~~~~~~~~~~~~~~
+
+Two banks of 384 bits plus ``K``. A lane uses, for step ``k``, the bank whose
+number is stored with ``k`` in the sample RAM.
+
+Clock gates
+~~~~~~~~~~~
+
+Each ACS array and each BMU lane has its own clock gate, enabled by the
+advance. The test enable is ``scan_en``.
+
+Tile ports
+~~~~~~~~~~
+
+Every tile port is registered inside the tile.
+
+====================  ===  =====  ==================================================
+port                  dir  width  meaning
+====================  ===  =====  ==================================================
+clk                   in   1      clock
+rst_n                 in   1      synchronous reset, active low, from the top's reset tree
+scan_en               in   1      scan shift enable
+scan_in               in   8      scan chain inputs
+scan_out              out  8      scan chain outputs
+in_advance            in   1      advance one step
+in_sample             in   8      sample of the step (signed)
+in_prior              in   5      prior LLR of the step (signed)
+in_tag                in   2      step tag (bit 0 first step, bit 1 empty step)
+in_bank               in   1      bank of the step's sector
+in_param_valid        in   1      parameter word write
+in_param_bank         in   1      bank written
+in_param_addr         in   3      word 0 to 5 of the set, 6 for K in bits [4:0]
+in_param_data         in   64     word
+out_llr               out  6      LLR released by this tile's advance
+out_llr_valid         out  1      the LLR belongs to a non-empty step
+alpha_wr_en           out  1      alpha write
+alpha_wr_buffer       out  2      buffer 0 to 2
+alpha_wr_addr         out  6      address
+alpha_wr_data         out  256    metric vector
+alpha_rd_en           out  1      alpha read
+alpha_rd_buffer       out  2      buffer 0 to 2
+alpha_rd_addr         out  6      address
+alpha_rd_data         in   256    read data
+sample_en             out  1      sample RAM access
+sample_we             out  1      write
+sample_addr           out  7      address
+sample_wr_data        out  64     write data
+sample_rd_data        in   64     read data
+====================  ===  =====  ==================================================
+
+The memory interface at the top moves only on the advance that the tile gets,
+so the SRAM paths are step pipelines: a request that the tile registers at one
+advance reaches the macro's pins on the next, and the read data reaches the
+tile's input register three advances after the request register was loaded.
+A macro is enabled only on advancing cycles, so its output holds while the
+stream stalls.
+
+Top
+---
+
+* Hub, at the bend of the L: input port registers and skid buffer, unpacker,
+  configuration decoder, store (256x64 macro) and set loader, flow control,
+  reset synchronizer, merger FIFO and output port registers.
+* Spine: lane data, tags, bank, advance, parameter bus and reset reach every
+  tile through the same number of registers (two), and the LLRs come back
+  through two. Near tiles are padded.
+* Memory interface, one per tile: request registers, write fan-out to the three
+  alpha macros, the 3:1 read mux and the read data register, and the sample
+  macro's port.
+
+Reset
+~~~~~
+
+``rst_n`` is asserted asynchronously and released synchronously by a
+two-stage synchronizer of asynchronous-clear flip-flops in the hub. Every
+other register resets synchronously from the synchronizer's output, which is
+registered and distributed with the same depth to every tile. ``in_ready`` and
+``out_valid`` fall as soon as ``rst_n`` falls and stay low after its release
+until the deepest reset register has left reset. ``rst_n`` must be held low
+for at least 16 cycles, which covers the two synchronizer stages, the reset
+tree and the round trip of the spine, so that no beat released before the reset
+reaches the merger after it.
+
+A reset returns the global registers to their reset values, empties the input
+buffer, the merger FIFO and every pipeline, and starts the step count at 0.
+Configuration store contents are kept.
+
+Scan
+~~~~
+
+Mux-D scan flip-flops. The kit's scan flip-flops have no asynchronous reset,
+so only the two synchronizer stages are kept off the chains. Eight chains per
+tile and eight at the top, each with its own ``scan_in`` and ``scan_out`` bit.
