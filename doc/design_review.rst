@@ -1,0 +1,200 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases
+through it: area and pin counts against the floorplan, timing budgets across
+the boundaries and corners, the clock and power plans, and the design's own
+hazards. Each finding below has a failing case, the fix that the plan now
+carries (or the reason for none), and the test or run that covers it. Rows
+marked "planned" name a test that exists in the bench's run list but has not
+passed on the RTL yet; the README's status table says which have.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - The combiner widens modulo metrics by zero extension. Alpha 250 and 262
+       (stored as 6) with equal gamma and beta compare as 280 against 36 and
+       pick the wrong state. Metrics cross the wrap every few dozen steps.
+     - Each vector is rebased to its state 0 by an 8-bit modulo subtract and
+       read as signed, then summed in two's complement. The spread bound
+       (112, below 128) makes this exact.
+     - Model's true-metric assertion in every case; bench run ``wrap``.
+   * - R2
+     - high
+     - A drain counted in writer slots stops the advance while the last
+       window's LLRs are still in the pipeline, so the source waits forever.
+     - A flush beat starts a drain of exactly 288 empty steps, which brings
+       the last LLR to the merger (256 steps plus the tile pipeline).
+     - Bench run ``drain``: every LLR within 280 cycles, ``in_valid`` low after
+       the flush.
+   * - R3
+     - medium
+     - A synchronous reset lets beats complete while ``rst_n`` is low, and
+       ``in_ready`` rises before the tiles leave reset.
+     - Asynchronous-assert, synchronous-release synchronizer gating
+       ``in_ready`` and ``out_valid`` until the deepest reset register has
+       left reset; minimum reset length derived in the plan.
+     - Bench run ``reset`` (minimum length, mid-traffic, access in the first
+       cycle after the ports reopen); four-state reset simulation.
+   * - R4
+     - medium
+     - A header beat per sector for the head-zone set costs one beat in
+       ``L + 1`` (9.598 Gbit/s at 4,096 steps).
+     - The set is selected by ``in_zone`` with the sector's first beat.
+     - Bench run ``workload`` with a new set every sector;
+       ``bench_throughput_gbps`` at least 9.6.
+   * - R5
+     - high
+     - A segment length that is not a multiple of 64, padded to one, loses
+       throughput; started mid-window, its first steps run on the old bank.
+     - Segment edges fall on any step: forward restart at the first step,
+       reverse restart when crossing the edge, bank switch per step from the
+       sample RAM. Segments of at least 256 steps.
+     - Bench run ``edges`` (lengths 256, 257, 319, 321 back to back with
+       different sets).
+   * - R6
+     - high
+     - The backward lane at window position 0 needs the last samples of the
+       previous window, a 17th read per slot on a single port.
+     - Predecessors in time order in every lane; each reverse lane keeps the
+       first word it read in the previous slot.
+     - Sample RAM single-port assertion in the tile bench; bit-exact LLRs at
+       window edges (``edges``).
+   * - R7
+     - medium
+     - LLRs leave each window in reverse order.
+     - 64-entry reorder buffer per tile with alternating address direction.
+     - Every bench run compares in sample order; ``latency_cycles``.
+   * - R8
+     - medium
+     - An extrinsic LLR (prior removed) does not match the requirements'
+       definition: a prior of +6 with a difference of +10 gives 4.
+     - The LLR is the bit-one maximum minus the bit-zero maximum, with the
+       prior in the branch metric.
+     - Bench run ``priors`` (both signs, saturation, scales other than unity).
+   * - R9
+     - high
+     - At 40,000 cells a tile, 7 tiles come nearest 320,000 cells and give
+       8.4 Gbit/s against the 9.6 goal.
+     - The plan assumes 8 tiles; the first synthesis count decides
+       ``NUM_TILES``, and a smaller count restates the goal per tile.
+     - First synthesis cell counts in runs/.
+   * - R10
+     - medium
+     - A 90 um tile at 62% holds 5,022 um2, but the plan's own cell estimate
+       needs 5,711 um2.
+     - Tile size derived from the first synthesis.
+     - First placement's utilization, measured by the floorplan check.
+   * - R11
+     - low
+     - SRAM input hold at FF (63 ps asked against about 30 ps of clock-to-Q)
+       needs 2 to 3 buffers on each of about 341 inputs per unit.
+     - SRAM clock pins about 40 ps early; the remaining hold cells counted in
+       the top's estimate.
+     - Routed top's hold at FF and hold-buffer count in runs/.
+   * - R12
+     - none
+     - The 420 ps output budget against a deep clock to the ``out_``
+       registers. Not a fault, because port budgets count from the mean clock
+       arrival; the port registers must still lie within 5% of the period of
+       that mean.
+     - ``in_`` and ``out_`` registers on one balanced branch in the hub.
+     - Sign-off ``clocks`` and ``sdc`` checks at the top.
+   * - R13
+     - high
+     - Spine depth differs by tile, so a near tile latches a different beat
+       than a far one after a stall and stays one step off.
+     - Lanes, LLRs and advance pass the same register count to and from every
+       tile.
+     - Bench run ``stalls`` (random ``in_valid`` gaps and ``out_ready``
+       drops, bit-exact); floorplan check counts spine stages.
+
+Second round
+------------
+
+The second round worked the plan's cases again after the algorithm was fixed
+in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - S1
+     - high
+     - The RLL constraint on the NRZ bits or on their transitions leaves
+       product states with no legal incoming branch (with a run-length limit
+       of 3 on transitions, 16 of the 32). Their metrics have no defined
+       value in modulo arithmetic, and half the 256-bit vector carries
+       nothing.
+     - The constraint applies to the precoder input
+       ``w[k] = a[k] xor a[k-3]``, which keeps all 32 states live in both
+       directions. The connection depth is 8.
+     - Model's trellis check (depth and liveness).
+   * - S2
+     - high
+     - With 4-bit branch distances and a prior of up to 16, the branch metric
+       range is 31 and the bound on the spread is ``8 x 31 = 248``, above 128.
+     - Distance clipped to 0..7 and the prior halved and clipped to -7..7,
+       so the range is 14 and the spread at most 112.
+     - Model's true-metric assertion; ``wrap``.
+   * - S3
+     - high
+     - A drain that starts whenever no beat waits at a sector boundary
+       inserts a number of empty steps that depends on the source's timing.
+       Every later window boundary moves with it, and so do the LLRs, so no
+       bench can predict them.
+     - An explicit flush beat and a fixed drain of 288 empty steps.
+     - ``drain`` and ``stalls`` (random gaps, bit-exact).
+   * - S4
+     - medium
+     - A flush in mid-sector makes the step before it the sector's last, but
+       a tag on that step would already have left for the tiles.
+     - The reverse recursions restart for step ``k - 1`` when step ``k`` is a
+       first or empty step, so no tag on the last step is needed.
+     - ``drain`` (flush after a partial sector).
+   * - S5
+     - high
+     - With 256-step segments, sectors ``n`` and ``n + 2`` share a bank. The
+       backward lane uses sector ``n``'s set until about two steps before
+       sector ``n + 2``'s first beat, and a load at that beat overwrites it
+       while in use.
+     - The loader starts 16 steps after the first beat. The acquisition lane
+       reaches the new sector's first steps of a window earlier than the
+       forward lane does, but the restart at the previous sector's end
+       discards those metrics, so the first use that counts is the forward
+       lane's, 64 steps after the first beat. The lanes run fewer than 16
+       steps behind the writer.
+     - ``edges`` (L = 256, sectors ``n`` and ``n + 2`` with very different
+       sets).
+   * - S6
+     - medium
+     - A configuration write to a set while the loader reads it gives a mix
+       of old and new words, depending on timing.
+     - Beats are handled in stream order: a write that follows the sector's
+       16th step waits until the loader has read the set.
+     - ``config`` (writes just before and just after the 16th step).
+   * - S7
+     - high
+     - The top's IR-drop analysis has current for the SRAMs only (57 mW),
+       not for the tiles, which hold most of the cells. Both levels can meet
+       1.0% and 2.0% while the true total exceeds 3%.
+     - The top's analysis takes each tile's power from that tile's own
+       sign-off run (the default for a hardened block), drawn at its M5
+       supply pins, and the top grid is sized with it.
+     - Top sign-off ``ir`` check.
