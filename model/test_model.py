@@ -1,0 +1,253 @@
+#!/usr/bin/env python3
+import itertools
+import os
+import random
+import sys
+import unittest
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import banjul_model as model
+import trellis
+
+
+def beats_for(lanes_per_step, zone=0):
+    return [model.data_beat(lanes, zone) for lanes in lanes_per_step]
+
+
+def flat_set(mu=0, c1=0, c2=0, sigma=6):
+    return [(mu, c1, c2, sigma)] * 16
+
+
+def ideal_set(gain, sigma=6):
+    patterns = []
+    for p in range(16):
+        levels = [2 * ((p >> (3 - j)) & 1) - 1 for j in range(4)]
+        patterns.append((gain * (levels[0] + levels[1] - levels[2] - levels[3]), 1, -1, sigma))
+    return patterns
+
+
+def random_steps(rng, count):
+    return [[(rng.randint(-90, 90), rng.randint(-16, 15)) for _ in range(model.NUM_TILES)] for _ in range(count)]
+
+
+def set_beats(number, patterns):
+    return [model.config_beat(6 * number + j, word) for j, word in enumerate(model.encode_set(patterns))]
+
+
+class Trellis(unittest.TestCase):
+    def test_depth_and_liveness(self):
+        depth, live, errors = trellis.check()
+        self.assertEqual(errors, [])
+        self.assertEqual(depth, 8)
+        self.assertEqual(live, 32)
+
+    def test_pruned_branches(self):
+        # g = 3 with w = 0 is the only pruned branch
+        pruned = [(s, bit) for s in range(32) for bit in (0, 1) if trellis.branch(s, bit) is None]
+        self.assertEqual(len(pruned), 8)
+        for s, bit in pruned:
+            self.assertEqual(s >> 3, 3)
+            self.assertEqual(bit, s & 1)
+
+
+class BranchMetric(unittest.TestCase):
+    def test_worked_example_far(self):
+        # v = 3*(-20) - 5*10 = -110, v >>> 5 = -4, z = 40 - 30 + 4 = 14, q = 6*196 = 1176, d = 7
+        # b = clamp(-9 >>> 1) = -5, bonus 0 for a = 1 and 5 for a = 0
+        params = (30, 3, -5, 6)
+        self.assertEqual(model.branch_metric(9, 40, -20, 10, -9, params), 0)
+        self.assertEqual(model.branch_metric(1, 40, -20, 10, -9, params), 5)
+
+    def test_worked_example_near(self):
+        # v = -2*7 + 4*(-3) = -26, v >>> 5 = -1, z = 10 - 8 + 1 = 3, q = 45, d = 0, b = 3
+        params = (8, -2, 4, 5)
+        self.assertEqual(model.branch_metric(12, 10, 7, -3, 6, params), 10)
+        self.assertEqual(model.branch_metric(4, 10, 7, -3, 6, params), 7)
+
+    def test_worked_example_truncation(self):
+        # z = 5, q = 13*25 = 325, q >> 6 = 5; prior -16 gives b = -7
+        params = (0, 0, 0, 13)
+        self.assertEqual(model.branch_metric(0, 5, 0, 0, -16, params), 7 + 7 - 5)
+        self.assertEqual(model.branch_metric(8, 5, 0, 0, -16, params), 0 + 7 - 5)
+        # z = -40 clips to u = 31, sigma 0 keeps d = 0
+        self.assertEqual(model.branch_metric(8, -40, 0, 0, 15, (0, 0, 0, 0)), 7 + 7)
+
+    def test_predecessors_zeroed_at_segment_start(self):
+        # segments start at steps 0 and 2: y1 and y2 of those steps and y2 of the step after read 0
+        samples = [50, -60, 20, 30, -10]
+        tags = [model.TAG_FIRST, 0, model.TAG_FIRST, 0, 0]
+        self.assertEqual([model.predecessors(samples, tags, k) for k in range(5)],
+                         [(0, 0), (50, 0), (0, 0), (20, 0), (30, 20)])
+        params = [flat_set(mu=3, c1=31, c2=-32)] * 5
+        gammas = model.lane_metrics(samples, [4] * 5, tags, params)
+        self.assertEqual(gammas[3], model.branch_metrics(30, 20, 0, 4, params[3]))
+        self.assertEqual(gammas[4], model.branch_metrics(-10, 30, 20, 4, params[4]))
+
+
+class Rounding(unittest.TestCase):
+    def test_half_away_from_zero(self):
+        cases = [
+            (5, 16, 5), (-5, 16, -5),
+            (1, 8, 1), (-1, 8, -1),        # 0.5
+            (3, 8, 2), (-3, 8, -2),        # 1.5
+            (8, 5, 3), (-8, 5, -3),        # 2.5
+            (7, 5, 2), (-7, 5, -2),        # 2.1875
+            (1, 24, 2), (-1, 24, -2),      # 1.5
+            (1, 7, 0), (-1, 7, 0),         # 0.4375
+            (20, 31, 31), (-20, 31, -31),  # saturation
+            (0, 31, 0), (100, 0, 0),
+        ]
+        for delta, scale, expected in cases:
+            self.assertEqual(model.scale_llr(delta, scale), expected, (delta, scale))
+
+
+class SetLayout(unittest.TestCase):
+    def test_fields(self):
+        patterns = [(p - 8, (p % 7) - 3, 31 - 2 * p, p) for p in range(16)]
+        words = model.encode_set(patterns)
+        self.assertEqual(model.decode_set(words), patterns)
+        # pattern 0: mu -8, c1 -3, c2 31, sigma 0
+        self.assertEqual(words[0] & 0xFFFFFF, 0xF8 | (0x3D << 8) | (31 << 14))
+
+
+class Wrap(unittest.TestCase):
+    def test_compare_disagreement_is_caught(self):
+        stats = model.Stats()
+        self.assertEqual(model.modmax(stats, 6, 262, 250, 250), (6, 262))
+        self.assertEqual(stats.wrapped_compares, 1)
+        with self.assertRaises(model.WrapError):
+            model.modmax(stats, 122, 122 + 256, 250, 250)
+
+    def test_spread_limit_is_caught(self):
+        stats = model.Stats()
+        vector = [0] * 31 + [112]
+        model.check_vector(stats, vector, vector, "test")
+        with self.assertRaises(model.WrapError):
+            vector = [0] * 31 + [113]
+            model.check_vector(stats, vector, vector, "test")
+
+
+class Lane(unittest.TestCase):
+    def test_short_segment_against_path_enumeration(self):
+        rng = random.Random(3)
+        patterns = ideal_set(14)
+        steps = random_steps(rng, 9)
+        beats = set_beats(0, patterns) + [model.config_beat(model.K_ADDRESS, 11)]
+        beats += beats_for(steps) + [model.config_beat(model.FLUSH_ADDRESS, 0)]
+        result = model.Detector().run(beats)
+        for lane in range(model.NUM_TILES):
+            samples = [step[lane][0] for step in steps]
+            priors = [step[lane][1] for step in steps]
+            gammas = []
+            for k in range(len(steps)):
+                y1 = samples[k - 1] if k >= 1 else 0
+                y2 = samples[k - 2] if k >= 2 else 0
+                gammas.append(model.branch_metrics(samples[k], y1, y2, priors[k], patterns))
+            best = [[None, None] for _ in steps]
+            for start in range(32):
+                for bits in itertools.product((0, 1), repeat=len(steps)):
+                    state = start
+                    metric = 0
+                    for k, bit in enumerate(bits):
+                        nxt = trellis.branch(state, bit)
+                        if nxt is None:
+                            break
+                        state, p = nxt
+                        metric += gammas[k][p]
+                    else:
+                        for k, bit in enumerate(bits):
+                            if best[k][bit] is None or metric > best[k][bit]:
+                                best[k][bit] = metric
+            expected = [model.scale_llr(one - zero, 11) for zero, one in best]
+            self.assertEqual([beat[lane] for beat in result.output], expected)
+
+    def test_sector_independent_of_neighbours(self):
+        # a segment's LLRs depend on its own steps only
+        rng = random.Random(5)
+        patterns = ideal_set(13)
+        first = random_steps(rng, 256)
+        second = random_steps(rng, 256)
+        other = random_steps(rng, 256)
+        head = set_beats(0, patterns) + [model.config_beat(model.L_ADDRESS, 256)]
+        flush = [model.config_beat(model.FLUSH_ADDRESS, 0)]
+        one = model.Detector().run(head + beats_for(first + second) + flush)
+        two = model.Detector().run(head + beats_for(first + other) + flush)
+        self.assertEqual(one.output[:256], two.output[:256])
+        self.assertNotEqual(one.output[256:], two.output[256:])
+
+    def test_empty_steps_do_not_matter(self):
+        rng = random.Random(7)
+        n = 700
+        samples = [rng.randint(-80, 80) for _ in range(n)]
+        priors = [rng.randint(-16, 15) for _ in range(n)]
+        tags = [0] * n
+        tags[0] = model.TAG_FIRST
+        tags[400] = model.TAG_FIRST
+        for k in range(300, 400):
+            tags[k] = model.TAG_EMPTY
+        params = [ideal_set(14)] * n
+        reference = model.lane_llrs(samples, priors, tags, params, [16] * n, model.Stats())
+        changed = list(samples)
+        changed_params = list(params)
+        for k in range(300, 400):
+            changed[k] = rng.randint(-128, 127)
+            changed_params[k] = ideal_set(-16, sigma=15)
+        again = model.lane_llrs(changed, priors, tags, changed_params, [16] * n, model.Stats())
+        self.assertEqual(reference, again)
+
+
+class Stream(unittest.TestCase):
+    def run_sectors(self, head, counts, flush=True):
+        rng = random.Random(11)
+        beats = list(head)
+        for count in counts:
+            beats += beats_for(random_steps(rng, count), zone=rng.randrange(64))
+        if flush:
+            beats.append(model.config_beat(model.FLUSH_ADDRESS, 0))
+        return model.Detector().run(beats)
+
+    def test_sectors_banks_and_flush(self):
+        head = []
+        for number in range(40):
+            head += set_beats(number, ideal_set(12))
+        head.append(model.config_beat(model.L_ADDRESS, 100))
+        result = self.run_sectors(head, [256, 256, 100])
+        self.assertEqual([s.length for s in result.sectors], [256, 256, 256])
+        self.assertEqual([s.bank for s in result.sectors], [0, 1, 0])
+        self.assertEqual([s.first_step for s in result.sectors], [0, 256, 512])
+        self.assertEqual(len(result.steps), 612 + model.FLUSH_STEPS)
+        self.assertEqual(len(result.output), 612)
+        self.assertEqual(result.sectors[2].load_step, 527)
+
+    def test_zone_alias_and_reset_values(self):
+        head = set_beats(39, ideal_set(12))
+        beats = head + [model.data_beat([(0, 0)] * 8, zone=63)] * 4097
+        beats.append(model.config_beat(model.FLUSH_ADDRESS, 0))
+        result = model.Detector().run(beats)
+        self.assertEqual(result.sectors[0].zone, 39)
+        self.assertEqual(result.sectors[0].length, 4096)
+        self.assertEqual(result.sectors[0].scale, 16)
+        self.assertEqual(len(result.sectors), 2)
+
+    def test_set_loaded_at_sixteenth_step(self):
+        old = ideal_set(12)
+        new = ideal_set(15)
+        rng = random.Random(13)
+        data = beats_for(random_steps(rng, 300))
+        before = set_beats(0, old) + data[:15] + set_beats(0, new) + data[15:]
+        after = set_beats(0, old) + data[:16] + set_beats(0, new) + data[16:]
+        self.assertEqual(model.Detector().run(before).sectors[0].params, new)
+        self.assertEqual(model.Detector().run(after).sectors[0].params, old)
+
+    def test_store_survives_reset(self):
+        detector = model.Detector()
+        detector.run(set_beats(2, ideal_set(12)))
+        rng = random.Random(17)
+        result = detector.run(beats_for(random_steps(rng, 20), zone=2) + [model.config_beat(model.FLUSH_ADDRESS, 0)])
+        self.assertEqual(result.sectors[0].params, ideal_set(12))
+        self.assertEqual(result.sectors[0].load_step, 15)
+
+
+if __name__ == "__main__":
+    unittest.main()
