@@ -1,0 +1,72 @@
+// Global advance from step availability and merger credits, with the drain after a flush.
+module banjul_flow_control #(
+  parameter CREDITS = 8,
+  parameter DRAIN_STEPS = 288
+) (
+  input  wire clk,
+  input  wire rst_n,
+
+  input  wire head_valid,
+  input  wire head_config,
+  input  wire head_flush,
+  input  wire config_hold,        // set loader holds the store port
+
+  input  wire credit_transfer,    // an entry left the merger
+  input  wire credit_drop,        // an invalid beat was dropped
+
+  output wire advance,
+  output wire empty_step,         // the advancing step is a drain step
+  output wire data_step,          // the head data beat advances
+  output wire config_take,        // the head configuration beat takes effect
+  output wire head_pop
+);
+
+  localparam CREDIT_BITS = 5;
+  localparam DRAIN_BITS = 9;
+
+  // DRAIN
+  reg [DRAIN_BITS-1:0] drain_left;
+
+  wire draining = (drain_left != {DRAIN_BITS{1'b0}});
+
+  // CREDITS
+  reg [CREDIT_BITS-1:0] credits;
+
+  wire credit_free = (credits != {CREDIT_BITS{1'b0}});
+
+  // ADVANCE
+  wire step_ready = draining | (head_valid & ~head_config);
+
+  assign advance = rst_n & step_ready & credit_free;
+  assign empty_step = draining;
+  assign data_step = advance & ~draining;
+  assign config_take = rst_n & head_valid & head_config & ~draining & ~config_hold;
+  assign head_pop = data_step | config_take;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      drain_left <= {DRAIN_BITS{1'b0}};
+    else if (config_take && head_flush)
+      drain_left <= DRAIN_STEPS[DRAIN_BITS-1:0];
+    else if (advance && draining)
+      drain_left <= drain_left - {{(DRAIN_BITS-1){1'b0}}, 1'b1};
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      credits <= CREDITS[CREDIT_BITS-1:0];
+    else
+      credits <= credits
+               - {{(CREDIT_BITS-1){1'b0}}, advance}
+               + {{(CREDIT_BITS-1){1'b0}}, credit_transfer}
+               + {{(CREDIT_BITS-1){1'b0}}, credit_drop};
+  end
+
+`ifndef SYNTHESIS
+  // CREDIT BOUND CHECK
+  always @(posedge clk)
+    if (rst_n)
+      assert (credits <= CREDITS[CREDIT_BITS-1:0]);
+`endif
+
+endmodule

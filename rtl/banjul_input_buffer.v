@@ -1,0 +1,58 @@
+// Input port registers with a two-entry skid buffer.
+module banjul_input_buffer #(
+  parameter WIDTH = 104
+) (
+  input  wire             clk,
+  input  wire             rst_n,
+  input  wire             sync_rst_n,
+  input  wire             in_valid,
+  output wire             in_ready,
+  input  wire [WIDTH-1:0] in_beat,
+  output wire             head_valid,
+  output wire [WIDTH-1:0] head_beat,
+  input  wire             head_pop
+);
+
+  // STATE
+  reg             head_full;
+  reg             skid_full;
+  reg             ready;
+  reg [WIDTH-1:0] head;
+  reg [WIDTH-1:0] skid;
+
+  // The port is closed while the synchronizer holds reset, so in_ready falls
+  // with rst_n and not a few clocks later with the hub's own reset.
+  assign in_ready = ready & sync_rst_n;
+
+  wire accept = in_valid & in_ready;
+  wire head_free = ~head_full | head_pop;
+  wire skid_full_next = skid_full ? ~head_free : (accept & ~head_free);
+
+  // CONTROL
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      head_full <= 1'b0;
+      skid_full <= 1'b0;
+      ready <= 1'b0;
+    end else begin
+      head_full <= skid_full | accept | (head_full & ~head_pop);
+      skid_full <= skid_full_next;
+      ready <= ~skid_full_next;
+    end
+  end
+
+  // DATA
+  always @(posedge clk) begin
+    if (head_free && skid_full)
+      head <= skid;
+    else if (head_free && accept)
+      head <= in_beat;
+
+    if (accept && !head_free)
+      skid <= in_beat;
+  end
+
+  assign head_valid = head_full;
+  assign head_beat = head;
+
+endmodule
