@@ -5,9 +5,11 @@ module banjul_det_tb;
   localparam int NUM_TILES = 8;
   localparam int DATA_WIDTH = 13 * NUM_TILES;
   localparam int LLR_WIDTH = 6 * NUM_TILES;
+  localparam int SCAN_WIDTH = 8 * (NUM_TILES + 1);
   localparam int BEAT_DEPTH = 1 << 17;
   localparam int MAX_LATENCY = 280;
   localparam int RESET_CYCLES = 16;       // minimum rst_n low time
+  localparam int RESET_AFTER_DATA = 1000; // reset_pre data beats taken before the reset
   localparam int POWER_ON_RESET_CYCLES = 20;
   localparam int STALL_LIMIT = 4000;
   localparam int QUIET_CYCLES = 400;
@@ -42,8 +44,8 @@ module banjul_det_tb;
   // DUT
   logic                  rst_n;
   logic                  scan_en;
-  logic [7:0]            scan_in;
-  wire  [7:0]            scan_out;
+  logic [SCAN_WIDTH-1:0] scan_in;
+  wire  [SCAN_WIDTH-1:0] scan_out;
   logic                  in_valid;
   wire                   in_ready;
   logic                  in_cfg;
@@ -297,7 +299,8 @@ module banjul_det_tb;
       for (int i = 0; i < DATA_WIDTH; i += 16)
         in_data[i +: 16] = draw(65536);
     end
-    scan_in = draw(256);
+    for (int i = 0; i < SCAN_WIDTH; i += 8)
+      scan_in[i +: 8] = draw(256);
 
     if (!random_timing || sink_always_ready) begin
       out_ready = 1'b1;
@@ -509,29 +512,34 @@ module banjul_det_tb;
     $finish;
   end
 
-  // The source goes on into the second stream as soon as the first is taken,
-  // and rst_n falls a quarter cycle after that beat is offered. It is held
-  // low for exactly RESET_CYCLES rising edges.
+  // The reset falls a quarter cycle after the beat that follows the
+  // RESET_AFTER_DATA-th data beat is offered, and is held low for exactly
+  // RESET_CYCLES rising edges. The source then offers the second stream's
+  // first beat through the reset.
   task automatic reset_mid_traffic();
-    wait (beat_index == beat_count[0]);
-    in_stream = 1;
-    beat_index = 0;
-    data_index = 0;
+    wait (in_stream == 0 && data_index == RESET_AFTER_DATA);
     @(negedge clk);
     #(period_ns / 4.0);
-    $display("reset at cycle %0d: %0d of %0d LLR beats of reset_pre out", cycle, out_index,
-             llr_count[0]);
+    $display("reset at cycle %0d after %0d beats: %0d of %0d LLR beats of reset_pre out", cycle,
+             beat_index, out_index, llr_count[0]);
     rst_n = 1'b0;
     in_reset = 1'b1;
     out_stream = 1;
     out_index = 0;
     held_valid = 1'b0;
     check_ports_closed("mid-traffic reset");
+    in_stream = 1;
+    beat_index = 0;
+    data_index = 0;
+    offering = 1'b1;
+    gap_left = 0;
     repeat (RESET_CYCLES) @(posedge clk);
     #(period_ns * 0.75);
     rst_n = 1'b1;
     wait (!in_reset);
     $display("ports reopened at cycle %0d", cycle);
+    if (beat_index != 1)
+      fail("the beat offered through the reset was not taken as the ports reopened");
   endtask
 
 endmodule

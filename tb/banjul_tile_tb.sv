@@ -5,6 +5,7 @@ module banjul_tile_tb;
   localparam int EVENT_DEPTH = 1 << 18;
   localparam int LLR_DEPTH = 1 << 18;
   localparam int RESET_CYCLES = 8;
+  localparam int RESET_AFTER_STEPS = 1000;  // reset_pre steps sent before the reset
   localparam int MEMORY_ADVANCE_DELAY = 1;  // tile port to the interface's advance
   localparam int RELEASE_CYCLES = 40;       // advance at the port to its LLR at the port
   localparam int STALL_LIMIT = 2000;
@@ -264,10 +265,12 @@ module banjul_tile_tb;
 
   // A parameter write goes in a cycle after the step before it, alone or
   // together with the next step's advance.
-  task automatic play_events();
+  task automatic play_events(input int step_limit);
     int index;
+    int steps;
     index = 0;
-    while (index < event_count) begin
+    steps = 0;
+    while (index < event_count && steps != step_limit) begin
       @(negedge clk);
       idle_inputs();
       if (random_timing) begin
@@ -286,10 +289,12 @@ module banjul_tile_tb;
         if (index < event_count && !events[index][78] && (!random_timing || draw(2) == 0)) begin
           apply_step(events[index]);
           index = index + 1;
+          steps = steps + 1;
         end
       end else begin
         apply_step(events[index]);
         index = index + 1;
+        steps = steps + 1;
       end
     end
     @(negedge clk);
@@ -359,11 +364,7 @@ module banjul_tile_tb;
       expected_count = llrs_found;
       reset_tile(RESET_CYCLES);
       checking = 1'b1;
-      play_events();
-      repeat (draw(RELEASE_CYCLES)) begin
-        @(negedge clk);
-        idle_inputs();
-      end
+      play_events(RESET_AFTER_STEPS);
       $display("reset_pre: %0d of %0d LLRs out before the reset", received, expected_count);
       checking = 1'b0;
       reset_tile(RESET_CYCLES);
@@ -373,7 +374,7 @@ module banjul_tile_tb;
       received = 0;
       released = 0;
       checking = 1'b1;
-      play_events();
+      play_events(-1);
       finish_case("reset_post");
     end else begin
       load_case(test, events_found, llrs_found);
@@ -381,7 +382,7 @@ module banjul_tile_tb;
       expected_count = llrs_found;
       reset_tile(RESET_CYCLES);
       checking = 1'b1;
-      play_events();
+      play_events(-1);
       finish_case(test);
     end
 
