@@ -91,6 +91,7 @@ class Stats:
     def __init__(self):
         self.compares = 0
         self.wrapped_compares = 0
+        self.max_compare_gap = 0
         self.vectors = 0
         self.straddling_vectors = 0
         self.max_spread = 0
@@ -106,6 +107,7 @@ class Stats:
                      "forward_wraps", "backward_wraps", "llrs", "saturated", "half_roundings"):
             setattr(self, name, getattr(self, name) + getattr(other, name))
         self.max_spread = max(self.max_spread, other.max_spread)
+        self.max_compare_gap = max(self.max_compare_gap, other.max_compare_gap)
         for key, count in other.histogram.items():
             self.histogram[key] = self.histogram.get(key, 0) + count
 
@@ -121,6 +123,9 @@ def modmax(stats, am, at, bm, bt):
         raise WrapError("modulo compare %d, %d disagrees with true %d, %d" % (am, bm, at, bt))
     if (am >= bm) != (at >= bt):
         stats.wrapped_compares += 1
+    gap = abs(at - bt)
+    if gap > stats.max_compare_gap:
+        stats.max_compare_gap = gap
     return (am, at) if modulo_ge else (bm, bt)
 
 
@@ -486,38 +491,94 @@ def tile_llr_words(result, tile):
     return [llr & 63 for llr in result.lane_llrs[tile] if llr is not None]
 
 
+def read_events(path):
+    events = []
+    for word in read_words(path, EVENT_DIGITS):
+        events.append(((word >> 78) & 1, (word >> 77) & 1, (word >> 74) & 7, (word >> 72) & 3,
+                       word & ((1 << 64) - 1)))
+    return events
+
+
+def tile_llrs(events, stats=None):
+    """LLRs of one tile from its event stream alone, as the tile bench sees it."""
+    banks = [[None] * (SET_WORDS + 1) for _ in range(2)]
+    writes = []
+    steps = []
+    for kind, bank, address, tag, payload in events:
+        if kind:
+            banks[bank][address] = payload
+            writes.append((len(steps), bank, list(banks[bank])))
+        else:
+            steps.append((bank, tag, signed(payload, 8), signed(payload >> 8, 5)))
+
+    # a step runs on its bank as written by the loader of its own sector, which is done
+    # within 32 steps of its first step and is not rewritten until two sectors later
+    params = []
+    scales = []
+    position = 0
+    content = [[None] * (SET_WORDS + 1) for _ in range(2)]
+    for k, (bank, tag, _, _) in enumerate(steps):
+        while position < len(writes) and writes[position][0] <= k + 32:
+            content[writes[position][1]] = writes[position][2]
+            position += 1
+        words = content[bank]
+        if tag & TAG_EMPTY or None in words:
+            params.append(ZERO_SET)
+            scales.append(RESET_K)
+        else:
+            params.append(decode_set(words[:SET_WORDS]))
+            scales.append(words[SET_WORDS] & 31)
+    llrs = lane_llrs([s[2] for s in steps], [s[3] for s in steps], [s[1] for s in steps],
+                     params, scales, stats or Stats())
+    return [llr for llr in llrs if llr is not None]
+
+
 def main():
     parser = argparse.ArgumentParser(
-        usage="python3 model/banjul_model.py BEATS [--after BEATS ...] [--llr OUT]",
-        description="Run the reference model on a beats file and write or compare the expected LLR beats.")
-    parser.add_argument("beats")
+        usage="python3 model/banjul_model.py BEATS [--after BEATS ...] [--llr OUT] [--compare LLR]\n"
+              "       python3 model/banjul_model.py --tile EVENTS [--llr OUT] [--compare LLR]",
+        description="Run the reference model on a beats file (or on one tile's event file) and write "
+                    "or compare the expected LLRs.")
+    parser.add_argument("beats", nargs="?")
     parser.add_argument("--after", action="append", default=[],
                         help="stream sent before a reset; its store writes carry over")
-    parser.add_argument("--llr", help="write the expected LLR beats to this file")
+    parser.add_argument("--tile", help="tile event file instead of a beats file")
+    parser.add_argument("--llr", help="write the expected LLRs to this file")
     parser.add_argument("--compare", help="compare against this LLR file")
     args = parser.parse_args()
 
-    detector = Detector()
-    for path in args.after:
-        detector.run(read_beats(path))
-    result = detector.run(read_beats(args.beats))
-    stats = result.stats
-    print("steps %d, data beats %d, sectors %d, LLRs %d" % (
-        len(result.steps), result.data_beats, len(result.sectors), stats.llrs))
-    print("compares %d, wrapped compares %d, largest spread %d" % (
-        stats.compares, stats.wrapped_compares, stats.max_spread))
-    if not result.ends_with_flush:
-        print("WARNING stream does not end with a flush, so its last LLRs never leave the detector")
-    words = llr_words(result)
+    if args.tile:
+        stats = Stats()
+        words = [llr & 63 for llr in tile_llrs(read_events(args.tile), stats)]
+        digits = TILE_LLR_DIGITS
+        print("LLRs %d, compares %d, wrapped compares %d, largest spread %d" % (
+            stats.llrs, stats.compares, stats.wrapped_compares, stats.max_spread))
+    elif args.beats:
+        detector = Detector()
+        for path in args.after:
+            detector.run(read_beats(path))
+        result = detector.run(read_beats(args.beats))
+        stats = result.stats
+        print("steps %d, data beats %d, sectors %d, LLRs %d" % (
+            len(result.steps), result.data_beats, len(result.sectors), stats.llrs))
+        print("compares %d, wrapped compares %d, largest spread %d" % (
+            stats.compares, stats.wrapped_compares, stats.max_spread))
+        if not result.ends_with_flush:
+            print("WARNING stream does not end with a flush, so its last LLRs never leave the detector")
+        words = llr_words(result)
+        digits = LLR_DIGITS
+    else:
+        parser.error("give a beats file or --tile")
+
     if args.llr:
-        write_words(args.llr, words, LLR_DIGITS)
+        write_words(args.llr, words, digits)
     if args.compare:
-        expected = read_words(args.compare, LLR_DIGITS)
+        expected = read_words(args.compare, digits)
         if expected != words:
             count = sum(1 for x, y in zip(expected, words) if x != y) + abs(len(expected) - len(words))
-            print("FAIL %d LLR beats differ" % count)
+            print("FAIL %d of %d LLR words differ" % (count, len(expected)))
             return 1
-        print("PASS %d LLR beats" % len(words))
+        print("PASS %d LLR words" % len(words))
     return 0
 
 

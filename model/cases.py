@@ -7,7 +7,7 @@ import time
 import zlib
 
 from banjul_model import (BEAT_DIGITS, EVENT_DIGITS, FLUSH_ADDRESS, K_ADDRESS, L_ADDRESS, LLR_DIGITS,
-                          NUM_TILES, SET_WORDS, TILE_LLR_DIGITS, WINDOW, Detector, Stats, beat_words,
+                          NUM_TILES, TILE_LLR_DIGITS, WINDOW, Detector, Stats, beat_words,
                           config_beat, data_beat, encode_set, event_words, llr_words, tile_events,
                           tile_llr_words, write_words)
 
@@ -31,6 +31,29 @@ class Zone:
 
     def words(self):
         return encode_set(self.patterns)
+
+
+class DistinctZone:
+    """Directed set: every pattern has its own mean, 16 apart, so only the written pattern scores."""
+
+    def __init__(self, rng):
+        levels = [-120 + 16 * p for p in range(16)]
+        rng.shuffle(levels)
+        self.gain = None
+        self.patterns = [(level, 0, 0, 15) for level in levels]
+
+    def words(self):
+        return encode_set(self.patterns)
+
+
+def directed_segment(rng, zone, count):
+    # noiseless samples at the written pattern's mean and saturated priors for the written bit
+    bits = constrained_bits(rng, count)
+    lane = []
+    for k in range(3, len(bits)):
+        p = 8 * bits[k] + 4 * bits[k - 1] + 2 * bits[k - 2] + bits[k - 3]
+        lane.append((zone.patterns[p][0], 15 if bits[k] else -16))
+    return lane
 
 
 def constrained_bits(rng, count):
@@ -95,6 +118,13 @@ class Stream:
             zone = zone_select if k == 0 else self.rng.randrange(64)
             beats.append(data_beat([lane[k] for lane in lanes], zone))
         return beats
+
+    def directed_sector(self, zone_select, count):
+        zone = self.zones[min(zone_select, 39)]
+        lanes = [directed_segment(self.rng, zone, count) for _ in range(NUM_TILES)]
+        for k in range(count):
+            zone_field = zone_select if k == 0 else self.rng.randrange(64)
+            self.beats.append(data_beat([lane[k] for lane in lanes], zone_field))
 
     def sector(self, zone_select, count, **channel):
         self.beats.extend(self.sector_data(zone_select, count, **channel))
@@ -161,12 +191,17 @@ def case_drain():
 
 def case_wrap():
     s = Stream("wrap")
-    for number in (6, 7):
-        s.write_set(number, s.zone(gain=16, taps=1, sigma=(8, 12)))
+    s.write_set(6, s.zone(gain=16, taps=1, sigma=(8, 12)))
+    s.write_set(7, s.zone(gain=16, taps=0, sigma=(15, 15)))
     s.length(1600)
     s.scale(16)
     s.sector(6, 1600, noise=1.5, prior_mean=8.0, prior_spread=3.0)
-    s.sector(7, 1600, noise=1.5, prior_mean=8.0, prior_spread=3.0)
+    # noiseless, with saturated priors on the written bits, so the spread comes close to its bound
+    s.sector(7, 1600, noise=0.0, prior_mean=15.0, prior_spread=0.0)
+    # distinct pattern means drive the spread to its bound of 112 and compare gaps above 64
+    s.write_set(8, DistinctZone(s.rng))
+    s.length(600)
+    s.directed_sector(8, 600)
     s.flush()
     return [s]
 
@@ -222,41 +257,39 @@ def case_config():
         s.write_set(number, s.zone(gain=s.rng.randint(12, 16)))
     s.length(100)
     s.scale(16)
-    changed = s.zone(gain=15).words()
-    late = s.zone(gain=13).words()
+    changed = s.zone(gain=15)
+    late = s.zone(gain=13)
 
     # sector 0 (set 5): a word rewritten before the 16th step counts, one after it does not
-    data = s.sector_data(5, 256, gain=14)
+    data = s.sector_data(5, 256)
     s.beats.extend(data[:15])
-    s.config(6 * 5 + 2, changed[2])
+    s.config(6 * 5 + 2, changed.words()[2])
     s.beats.extend(data[15:16])
-    s.config(6 * 5 + 3, late[3])
+    s.config(6 * 5 + 3, late.words()[3])
     s.beats.extend(data[16:100])
     s.length(290)
     s.scale(22)
     s.beats.extend(data[100:])
 
     # sector 1 (set 7): rewritten just before the 16th step
-    data = s.sector_data(7, 290, gain=s.zones[7].gain)
+    data = s.sector_data(7, 290, gain=changed.gain)
     s.beats.extend(data[:15])
-    for j, word in enumerate(changed):
-        s.config(6 * 7 + j, word)
+    s.write_set(7, changed)
     s.beats.extend(data[15:])
 
-    # sector 2 (set 5 again, as the store holds it now) with zone 45, then 63, selecting set 39
-    s.sector(5, 290, gain=14)
-    s.sector(45, 290, gain=s.zones[39].gain)
+    # sector 2 takes set 5 with both rewritten words, sectors 3 and 4 select set 39 by zones 45 and 63
+    s.sector(5, 290)
+    s.sector(45, 290)
     for address in (243, 250, 255):
         s.config(address, s.rng.getrandbits(64))
-    s.sector(63, 290, gain=s.zones[39].gain)
+    s.sector(63, 290)
 
-    # sector 5 (set 20): rewritten just after the 16th step, loaded as it was
-    data = s.sector_data(20, 290, gain=s.zones[20].gain)
+    # sector 5 (set 20): rewritten just after the 16th step, so it is loaded as it was
+    data = s.sector_data(20, 290)
     s.beats.extend(data[:16])
-    for j, word in enumerate(late):
-        s.config(6 * 20 + j, word)
+    s.write_set(20, late)
     s.beats.extend(data[16:])
-    s.sector(20, 290, gain=13)
+    s.sector(20, 290)
     s.flush()
     return [s]
 
@@ -353,14 +386,14 @@ def main():
             print("           sector beats@window position: %s" % starts)
             print("           config-free data beats %d to %d" % stretch)
             print("           compares %d, wrapped compares %d, vectors straddling a wrap %d, "
-                  "metric wraps %d forward %d backward, largest spread %d" % (
+                  "metric wraps %d forward %d backward, largest spread %d, largest compare gap %d" % (
                       stats.compares, stats.wrapped_compares, stats.straddling_vectors,
-                      stats.forward_wraps, stats.backward_wraps, stats.max_spread))
+                      stats.forward_wraps, stats.backward_wraps, stats.max_spread, stats.max_compare_gap))
             print("           LLRs %d, saturated %d, half roundings %d, zero %d, distinct values %d" % (
                 stats.llrs, stats.saturated, stats.half_roundings, stats.histogram.get(0, 0),
                 len(stats.histogram)))
-    print("total %.1f kB, wrapped compares %d, largest spread %d" % (
-        total_size / 1000.0, total.wrapped_compares, total.max_spread))
+    print("total %.1f kB, wrapped compares %d, largest spread %d, largest compare gap %d" % (
+        total_size / 1000.0, total.wrapped_compares, total.max_spread, total.max_compare_gap))
     return 0
 
 

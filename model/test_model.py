@@ -60,10 +60,12 @@ class BranchMetric(unittest.TestCase):
         self.assertEqual(model.branch_metric(1, 40, -20, 10, -9, params), 5)
 
     def test_worked_example_near(self):
-        # v = -2*7 + 4*(-3) = -26, v >>> 5 = -1, z = 10 - 8 + 1 = 3, q = 45, d = 0, b = 3
-        params = (8, -2, 4, 5)
-        self.assertEqual(model.branch_metric(12, 10, 7, -3, 6, params), 10)
-        self.assertEqual(model.branch_metric(4, 10, 7, -3, 6, params), 7)
+        # v = -2*7 + 4*(-3) = -26, v >>> 5 = -1 (not 0), z = 10 - 8 + 1 = 3, q = 15*9 = 135, d = 2, b = 3
+        params = (8, -2, 4, 15)
+        self.assertEqual(model.branch_metric(12, 10, 7, -3, 6, params), 8)
+        self.assertEqual(model.branch_metric(4, 10, 7, -3, 6, params), 5)
+        # prior 7 >>> 1 = 3, prior -1 >>> 1 = -1 (not 0)
+        self.assertEqual(model.branch_metric(4, 10, 7, -3, -1, params), 6)
 
     def test_worked_example_truncation(self):
         # z = 5, q = 13*25 = 325, q >> 6 = 5; prior -16 gives b = -7
@@ -239,6 +241,22 @@ class Stream(unittest.TestCase):
         after = set_beats(0, old) + data[:16] + set_beats(0, new) + data[16:]
         self.assertEqual(model.Detector().run(before).sectors[0].params, new)
         self.assertEqual(model.Detector().run(after).sectors[0].params, old)
+
+    def test_tile_events_carry_the_lane(self):
+        rng = random.Random(19)
+        beats = set_beats(3, ideal_set(13)) + set_beats(4, ideal_set(-15))
+        beats.append(model.config_beat(model.L_ADDRESS, 256))
+        beats.append(model.config_beat(model.K_ADDRESS, 21))
+        beats += beats_for(random_steps(rng, 256), zone=3) + beats_for(random_steps(rng, 70), zone=4)
+        beats.append(model.config_beat(model.FLUSH_ADDRESS, 0))
+        beats += beats_for(random_steps(rng, 12), zone=3)
+        beats.append(model.config_beat(model.FLUSH_ADDRESS, 0))
+        result = model.Detector().run(beats)
+        for tile in (0, 7):
+            events = model.tile_events(result, tile)
+            self.assertEqual(sum(1 for e in events if e[0] == 1), 3 * 7)
+            expected = [llr for llr in result.lane_llrs[tile] if llr is not None]
+            self.assertEqual(model.tile_llrs(events), expected)
 
     def test_store_survives_reset(self):
         detector = model.Detector()
