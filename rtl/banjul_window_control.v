@@ -69,20 +69,17 @@ module banjul_window_control (
   // starts at position 62 of slot -1.
   reg [5:0] lane_position;
   reg [1:0] lane_window;                             // slot mod 3
-  reg       lane_odd;
   reg [2:0] lane_slots;                              // saturates at 4
 
   always @(posedge clk)
     if (!rst_n) begin
       lane_position <= 6'd62;
       lane_window <= 2'd2;
-      lane_odd <= 1'b1;
       lane_slots <= 3'd0;
     end else if (advance) begin
       lane_position <= lane_position + 6'd1;
       if (&lane_position) begin
         lane_window <= mod3_add(lane_window, 2'd1);
-        lane_odd <= ~lane_odd;
         if (!lane_slots[2])
           lane_slots <= lane_slots + 3'd1;
       end
@@ -175,11 +172,22 @@ module banjul_window_control (
   assign backward_load_next = (lane_position[1:0] == 2'd1);
 
   // REORDER BUFFER ADDRESS
-  // The LLR of lane position p is written eight advances after it is fed.
-  // Each entry is read and rewritten in the same advance, in ascending order
-  // in even slots and descending order in odd ones.
-  wire [5:0] reorder_position = lane_position - 6'd8;
-  wire       reorder_odd = lane_odd ^ (lane_position < 6'd8);
+  // The LLR of lane position p is written eight advances after it is fed, so
+  // this counter runs eight positions behind the lane counter. Each entry is
+  // read and rewritten in the same advance, in ascending order in even slots
+  // and descending order in odd ones.
+  reg [5:0] reorder_position;
+  reg       reorder_odd;
+
+  always @(posedge clk)
+    if (!rst_n) begin
+      reorder_position <= 6'd54;
+      reorder_odd <= 1'b1;
+    end else if (advance) begin
+      reorder_position <= reorder_position + 6'd1;
+      if (&reorder_position)
+        reorder_odd <= ~reorder_odd;
+    end
 
   assign reorder_addr = reorder_odd ? ~reorder_position : reorder_position;
 

@@ -311,10 +311,10 @@ module banjul_tile_smoke_tb;
 
   // A parameter write goes in a cycle after the step before it, alone or
   // with the next step.
-  task automatic play_events();
+  task automatic play_events(input int limit);
     int index;
     index = 0;
-    while (index < event_count) begin
+    while (index < limit) begin
       @(negedge clk);
       idle_inputs();
       if (random_timing) begin
@@ -329,7 +329,7 @@ module banjul_tile_smoke_tb;
       if (events[index][78]) begin
         apply_write(events[index]);
         index = index + 1;
-        if (index < event_count && !events[index][78] && (!random_timing || draw(2) == 0)) begin
+        if (index < limit && !events[index][78] && (!random_timing || draw(2) == 0)) begin
           apply_step(events[index]);
           index = index + 1;
         end
@@ -342,7 +342,22 @@ module banjul_tile_smoke_tb;
     idle_inputs();
   endtask
 
+  task automatic reset_tile();
+    rst_n = 1'b0;
+    idle_inputs();
+    repeat (RESET_CYCLES) @(negedge clk);
+    advances = 0;
+    received = 0;
+    rst_n = 1'b1;
+  endtask
+
   // MAIN
+  // With +then=NAME the first case is cut after +cut=N events, the tile is
+  // reset with its memories and registers still holding that stream, and
+  // the second case must then come out complete.
+  string second;
+  int    cut;
+
   initial begin
     errors = 0;
     advances = 0;
@@ -363,11 +378,22 @@ module banjul_tile_smoke_tb;
              event_count, step_count, expected_count, random_timing ? ", random gaps" : "",
              unknown_memory ? ", unknown memories" : "");
 
-    rst_n = 1'b0;
-    idle_inputs();
-    repeat (RESET_CYCLES) @(negedge clk);
-    rst_n = 1'b1;
-    play_events();
+    @(negedge clk);
+    reset_tile();
+    if ($value$plusargs("then=%s", second)) begin
+      if (!$value$plusargs("cut=%d", cut) || cut > event_count)
+        cut = event_count;
+      play_events(cut);
+      repeat (draw(40)) @(negedge clk);
+      $display("smoke: %0s cut after %0d events, %0d advances, %0d LLRs matched before the reset",
+               name, cut, advances, received);
+      name = second;
+      load_case();
+      $display("smoke: case %0s, %0d events, %0d steps, %0d LLRs", name, event_count, step_count,
+               expected_count);
+      reset_tile();
+    end
+    play_events(event_count);
     repeat (8) @(negedge clk);
 
     if (advances != step_count)
