@@ -107,11 +107,12 @@ Backward recursion (beta) gives ``B[k]``, the metric vector after step ``k``:
 
 .. code-block:: text
 
-   B'    = all zero if step k is a segment's first step or an empty step, else B[k]
-   B[k-1](isi, g) = modmax over legal a[k] of (B'(isi', g') + gamma(p))
+   B[k-1] = all zero if step k is a segment's first step or an empty step
+   B[k-1](isi, g) = modmax over legal a[k] of (B[k](isi', g') + gamma(p))   otherwise
 
-``B'`` is applied at step ``k`` and restarts the recursion for the step before
-it, which is then the last step of a segment or an empty step. Testing the
+The restart is decided at step ``k`` and sets the vector of the step before
+it, which is then the last step of a segment or an empty step, so nothing of
+step ``k`` (its sample or its set) reaches the earlier segment. Testing the
 step that follows keeps a segment that a flush ends early (see below) correct
 without a tag on its last step.
 
@@ -127,8 +128,8 @@ window is processed three times:
 * Forward: natural order, continuing from the previous window.
 * Acquisition: window ``W + 1`` in reverse, starting from ``B = 0`` after its
   last step ``64W + 127``. Its result, ``B[64W + 63]``, starts the backward
-  recursion of window ``W``. The restart rule for ``B'`` applies inside the
-  acquisition too.
+  recursion of window ``W``. The restart rule applies inside the acquisition
+  too.
 * Backward: window ``W`` in reverse, from the acquisition's result, with the
   segment rule, computing one LLR per step.
 
