@@ -202,8 +202,9 @@ Set loading
 
 Each tile holds two parameter banks. Sector ``n`` after reset uses bank
 ``n mod 2``. The set loader reads the sector's six words from the store and
-writes them, with ``K``, into that bank of every tile. It starts when 16 steps
-have advanced after the sector's first beat, and has the store's one port
+writes them, with ``K``, into that bank of every tile. It starts once the
+sector's 16th step has advanced (the first beat is its first step), and has
+the store's one port
 until it is done (seven cycles). The 16 steps may be data or empty steps. A
 configuration beat that follows the sector's 16th step in the stream waits,
 with the stream held, until the loader has read the set, so a set that is
