@@ -1,0 +1,33 @@
+# PLACED TIMING
+set report_dir $build_dir/reports
+file mkdir $report_dir
+estimate_parasitics -placement
+report_design_area
+report_wns
+report_tns
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout input_pins} \
+  -digits 1 > $report_dir/3_place_setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $report_dir/3_place_hold.rpt
+report_failing_paths -format tsv -max_count 200 -file $report_dir/3_place_failing.tsv
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/3_place_electrical.rpt
+
+# VT SHARE
+set cells 0
+set slvt 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match "TAPCELL*" $master] || [string match "FILL*" $master]} {
+    continue
+  }
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  incr cells
+  if {[string match "*_SL" $master]} {
+    incr slvt
+  }
+}
+puts [format "vt share: %d of %d cells SLVT (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / max($cells, 1)}]]
+
+# CONGESTION
+check_routability -report_file $report_dir/3_place_congestion.rpt

@@ -1,0 +1,49 @@
+set design banjul_tile
+set build_dir $::env(BUILD)/banjul_tile
+set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$build_dir/synth.v"}]
+set sdc_func [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/banjul_tile_func.sdc"}]
+set cell_flavours {L SL}
+set sram_macros {}
+
+# FLOORPLAN
+set core_utilization 0.62
+set core_aspect 1.0
+set core_margin 1.08
+set row_site asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 24
+
+# PINS
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pins_west {alpha_*}
+set pins_east {sample_*}
+set pins_south {in_* out_* rst_n scan_*}
+set pin_clock clk
+set pin_corner_keepout 2.0
+
+# SCAN
+set scan_chains 8
+set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_enable scan_en
+set scan_kept_off {}
+set scan_pin_edge south
+
+# PDN
+set pdn_rail_width 0.018
+set pdn_strap_layer M5
+set pdn_strap_width 0.12
+set pdn_strap_spacing 0.072
+set pdn_strap_pitch 5.4
+set pdn_strap_offset 1.2
+set pdn_pin_layers {M5}
+
+# PLACE
+set route_signal_layers M2-M5
+set route_clock_layers M3-M5
+set place_density 0.70
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN*}
+set scan_enable_fanout 24
+
+# ABSTRACT
+set abstract_source 3_place

@@ -1,0 +1,59 @@
+set design banjul_det
+set build_dir $::env(BUILD)/banjul_det
+set tile_dir $::env(BUILD)/banjul_tile
+set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$build_dir/synth.v"}]
+set sdc_func [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/banjul_det_func.sdc"}]
+set cell_flavours {L SL}
+set sram_macros {fakeram7_64x256 fakeram7_128x64 fakeram_256x64}
+set tile_master banjul_tile
+set alpha_master fakeram7_64x256
+set sample_master fakeram7_128x64
+set store_master fakeram_256x64
+
+# FLOORPLAN
+set core_margin 2.16
+set row_site asap7sc7p5t
+set channel_memory 15.0
+set channel_sample 12.0
+set channel_stack 10.0
+set macro_halo 1.0
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 24
+set hub_store_offset {60.0 12.0}
+
+# PINS
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pins_west {in_* scan_* clk rst_n}
+set pins_south {out_*}
+
+# SCAN
+set scan_chains 8
+set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_enable scan_en
+set scan_kept_off {*reset_sync*}
+set scan_pin_edge west
+
+# PDN
+set pdn_rail_width 0.018
+set pdn_m5_width 0.12
+set pdn_m5_spacing 0.072
+set pdn_m5_pitch 5.4
+set pdn_m6_width 0.288
+set pdn_m6_spacing 0.096
+set pdn_m6_pitch 5.4
+set pdn_m7_width 0.544
+set pdn_m7_spacing 0.2
+set pdn_m7_pitch 10.8
+set pdn_mesh_width 1.6
+set pdn_mesh_spacing 1.6
+set pdn_mesh_pitch 25.0
+set pdn_cut_pitch_m6_m7 0.078
+set pdn_cut_pitch_m8_m9 0.114
+
+# PLACE
+set route_signal_layers M2-M7
+set route_clock_layers M3-M7
+set place_density 0.60
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN*}
+set scan_enable_fanout 24
