@@ -1,0 +1,178 @@
+include tools/tools.mk
+include flow/layout.mk
+
+.DEFAULT_GOAL := all
+
+PYTHON ?= python3
+STAMP := $(PYTHON) scripts/content_stamp.py
+
+TILE_RTL := $(shell $(PYTHON) scripts/rtl_files.py banjul_tile)
+TOP_RTL := $(shell $(PYTHON) scripts/rtl_files.py banjul_det)
+TOP_OWN_RTL := $(shell $(PYTHON) scripts/rtl_files.py banjul_det --stop banjul_tile)
+MACRO_MODELS := $(wildcard rtl/macros/*.v)
+CELL_MODELS := $(wildcard tb/cells/*.v)
+SRAM_MACROS := fakeram7_64x256 fakeram7_128x64 fakeram_256x64
+
+# Empty keeps the RTL's default.
+NUM_TILES ?=
+TOP_PARAMETERS := $(if $(NUM_TILES),param=NUM_TILES=$(NUM_TILES))
+
+.PHONY: all ci cases lint lint-tile lint-top bench synth-tile synth-top vt-share vt-share-test \
+	early early-tile early-top equiv-tile equiv-tile-mutant clean-stamps FORCE
+FORCE:
+
+# Stamps made by pattern rules stay between runs.
+.SECONDARY:
+
+all: lint synth-tile synth-top early equiv-tile
+
+# CONTINUOUS INTEGRATION
+# Every step runs whatever the others give; the last line counts them.
+CI_STEPS ?= vt-share-test lint synth-tile synth-top early equiv-tile equiv-tile-mutant bench
+ci:
+	@passed=0; failed=0; missed=""; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); missed="$$missed $$step"; fi; \
+	done; \
+	if [ -n "$$missed" ]; then echo "missed:$$missed"; fi; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# STAMPS
+# Each stage depends on a stamp that holds the sha256 of its inputs and is
+# rewritten only when one of them changes, so dates alone redo nothing.
+$(BUILD)/stamps/cases: FORCE
+	@$(STAMP) $@ $(wildcard model/*.py)
+
+$(BUILD)/stamps/lint: FORCE
+	@$(STAMP) $@ $(TOP_RTL) $(MACRO_MODELS) $(CELL_MODELS) scripts/lint.vlt
+
+$(BUILD)/stamps/bench: FORCE
+	@$(STAMP) $@ $(TOP_RTL) $(MACRO_MODELS) $(CELL_MODELS) $(wildcard tb/*.sv tb/*.v tests/cases/*) \
+		$(wildcard design.json designs/*.json) $(wildcard signoff/*.toml)
+
+$(BUILD)/stamps/synth-tile: FORCE
+	@$(STAMP) $@ $(TILE_RTL) constraints/banjul_tile_func.sdc tools/tools.mk $(SYNTH_SCRIPT) \
+		--setting "$(TOOL_VERSIONS)"
+
+$(BUILD)/stamps/synth-top: FORCE
+	@$(STAMP) $@ $(TOP_OWN_RTL) constraints/banjul_det_func.sdc tools/tools.mk $(SYNTH_SCRIPT) \
+		--setting "$(TOOL_VERSIONS)" --setting "$(TOP_PARAMETERS)"
+
+$(BUILD)/stamps/early-tile: FORCE
+	@$(STAMP) $@ $(BUILD)/banjul_tile/synth.v constraints/banjul_tile_func.sdc constraints/banjul_tile_shift.sdc \
+		$(wildcard signoff/banjul_tile*.toml designs/banjul_tile.json)
+
+$(BUILD)/stamps/early-top: FORCE
+	@$(STAMP) $@ $(BUILD)/banjul_det/synth.v constraints/banjul_det_func.sdc constraints/banjul_det_shift.sdc \
+		$(wildcard signoff/banjul_det*.toml design.json)
+
+$(BUILD)/stamps/equiv-tile: FORCE
+	@$(STAMP) $@ $(BUILD)/banjul_tile/synth.v $(BUILD)/banjul_tile/stages/hints.lec $(TILE_RTL) \
+		tools/tools.mk $(EQUIV_SCRIPT) --setting "$(TOOL_VERSIONS)"
+
+# MODEL CASES
+cases: $(BUILD)/cases/done
+$(BUILD)/cases/done: $(BUILD)/stamps/cases
+	$(PYTHON) model/cases.py
+	@mkdir -p $(@D) && touch $@
+
+# LINT
+# Both levels, the kit cells and SRAM models included, with every warning on.
+lint: $(BUILD)/lint/done
+$(BUILD)/lint/done: $(BUILD)/stamps/lint
+	@mkdir -p $(@D)
+	verilator --lint-only -Wall scripts/lint.vlt --top-module banjul_tile $(TILE_RTL) $(CELL_MODELS)
+	verilator --lint-only -Wall scripts/lint.vlt --top-module banjul_det $(TOP_RTL) $(MACRO_MODELS) $(CELL_MODELS)
+	@touch $@
+
+# BENCHES
+bench: $(BUILD)/signoff_bench/done
+$(BUILD)/signoff_bench/done: $(BUILD)/stamps/bench
+	@mkdir -p $(@D)
+	signoff run signoff/banjul_tile.toml --only design,bench --out $(BUILD)/signoff_tile_bench
+	signoff run signoff/banjul_det.toml --only design,bench --out $(BUILD)/signoff_det_bench
+	@touch $@
+
+# SYNTHESIS
+synth-tile: $(BUILD)/banjul_tile/vt_share.txt
+$(BUILD)/banjul_tile/synth.v: $(BUILD)/stamps/synth-tile
+	@test -n "$(TILE_RTL)" || { echo "no RTL for banjul_tile"; exit 1; }
+	@mkdir -p $(@D)
+	$(call synth_run,banjul_tile,$(@D),constraints/banjul_tile_func.sdc,,,$(TILE_RTL)) > $(@D)/synth.log 2>&1 \
+		|| { tail -20 $(@D)/synth.log; exit 1; }
+	@grep -E "FLOW-040|PROOF-001" $(@D)/synth.log
+
+# The tile is a hardened block at the top, read for its ports alone.
+synth-top: $(BUILD)/banjul_det/vt_share.txt
+$(BUILD)/banjul_det/synth.v: $(BUILD)/stamps/synth-top
+	@test -n "$(TOP_OWN_RTL)" || { echo "no RTL for banjul_det"; exit 1; }
+	@mkdir -p $(@D)
+	$(call synth_run,banjul_det,$(@D),constraints/banjul_det_func.sdc,banjul_tile,$(SRAM_MACROS),$(TOP_PARAMETERS) $(TOP_OWN_RTL)) \
+		> $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@grep -E "FLOW-040|PROOF-001" $(@D)/synth.log
+
+# VT SHARE
+# At most 28% SLVT cells at each level; the file is written only on a pass.
+vt-share: $(BUILD)/banjul_tile/vt_share.txt $(BUILD)/banjul_det/vt_share.txt
+$(BUILD)/stamps/vt-share-%: FORCE | $(BUILD)/%/synth.v
+	@$(STAMP) $@ $(BUILD)/$*/synth.v scripts/vt_share.py
+$(BUILD)/%/vt_share.txt: $(BUILD)/stamps/vt-share-%
+	$(PYTHON) scripts/vt_share.py $(BUILD)/$*/synth.v > $@.new || { cat $@.new; exit 1; }
+	@tail -1 $@.new
+	@mv $@.new $@
+
+# The check must pass a mixed netlist and refuse an SLVT-only and a garbled one.
+vt-share-test:
+	$(PYTHON) scripts/vt_share.py tests/cases/vt_share_mixed.v
+	$(PYTHON) scripts/vt_share.py tests/cases/vt_share_slvt_only.v; test $$? -eq 1
+	$(PYTHON) scripts/vt_share.py tests/cases/vt_share_garbled.v; test $$? -eq 2
+
+# EARLY SIGN-OFF
+early: early-tile early-top
+early-tile: $(BUILD)/flow/early_tile/done
+$(BUILD)/flow/early_tile/done: $(BUILD)/stamps/early-tile
+	@mkdir -p $(@D)
+	signoff run signoff/banjul_tile.toml --early $(BUILD)/banjul_tile/synth.v --out $(@D) > $(@D).log 2>&1 \
+		|| { tail -30 $(@D).log; exit 1; }
+	@tail -1 $(@D).log
+	@touch $@
+
+early-top: $(BUILD)/flow/early_top/done
+$(BUILD)/flow/early_top/done: $(BUILD)/stamps/early-top
+	@mkdir -p $(@D)
+	signoff run signoff/banjul_det.toml --early $(BUILD)/banjul_det/synth.v --out $(@D) > $(@D).log 2>&1 \
+		|| { tail -30 $(@D).log; exit 1; }
+	@tail -1 $(@D).log
+	@touch $@
+
+$(BUILD)/stamps/early-tile: | $(BUILD)/banjul_tile/synth.v
+$(BUILD)/stamps/early-top: | $(BUILD)/banjul_det/synth.v
+
+# EQUIVALENCE
+# Before scan is stitched the synthesized tile is proved in full; EQUIV_STITCHED=1
+# holds scan_en at 0 and takes the scan outputs off both sides.
+EQUIV_STITCHED ?= 0
+EQUIV_BUDGET_S ?= 3600
+equiv-tile: $(BUILD)/equiv_tile/done
+$(BUILD)/equiv_tile/done: $(BUILD)/stamps/equiv-tile
+	@mkdir -p $(@D) && rm -f $@
+	$(call equiv_run,banjul_tile,$(BUILD)/banjul_tile/synth.v,$(BUILD)/banjul_tile/stages,$(@D),$(EQUIV_STITCHED),$(EQUIV_BUDGET_S),$(TILE_RTL)) \
+		> $(@D).log 2>&1 || { tail -20 $(@D).log; exit 1; }
+	@tail -2 $(@D).log
+	@touch $@
+
+$(BUILD)/stamps/equiv-tile: | $(BUILD)/banjul_tile/synth.v
+
+# The same job on a copy with one gate inverted must fail.
+equiv-tile-mutant: $(BUILD)/banjul_tile/synth.v
+	@mkdir -p $(BUILD)/equiv_tile_mutant/netlist
+	sed '0,/XOR2x2_ASAP7_75t_L/s//XNOR2x2_ASAP7_75t_L/' $< > $(BUILD)/equiv_tile_mutant/netlist/synth.v
+	$(call equiv_run,banjul_tile,$(BUILD)/equiv_tile_mutant/netlist/synth.v,$(BUILD)/banjul_tile/stages,$(BUILD)/equiv_tile_mutant/work,0,$(EQUIV_BUDGET_S),$(TILE_RTL)) \
+		> $(BUILD)/equiv_tile_mutant.log 2>&1; test $$? -eq 1
+	@tail -2 $(BUILD)/equiv_tile_mutant.log
+
+clean-stamps:
+	rm -rf $(BUILD)/stamps
