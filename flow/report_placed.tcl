@@ -3,12 +3,17 @@ set report_dir $build_dir/reports
 file mkdir $report_dir
 estimate_parasitics -placement
 report_design_area
-report_wns
-report_tns
-report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout input_pins} \
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout input_pins} \
   -digits 1 > $report_dir/3_place_setup.rpt
-report_checks -path_delay min -group_path_count 5 -digits 1 > $report_dir/3_place_hold.rpt
-report_failing_paths -format tsv -max_count 200 -file $report_dir/3_place_failing.tsv
+report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 1 > $report_dir/3_place_hold.rpt
+
+# Ends within 5% of the period, with their time split into logic, buffers
+# and wire.
+report_failing_paths -format tsv -slack_max [expr {0.05 * [get_property [get_clocks clk] period]}] \
+  -file $report_dir/3_place_failing.tsv
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/3_place_electrical.rpt
 
 # VT SHARE

@@ -10,8 +10,75 @@ proc scan_flop_center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# free scan ports: inputs that drive nothing yet, outputs that a tie cell or
-# nothing drives
+# A scan output is free when nothing drives it, or a tie cell does, perhaps
+# through the buffers that synthesis put on the port.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc is_repeater {inst} {
+  return [regexp {^(BUF|INV|HB|CKINV|CKBUF)} [[$inst getMaster] getName]]
+}
+
+proc signal_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc tied_off {net} {
+  if {$net eq "NULL"} {
+    return 1
+  }
+  set driver [net_driver $net]
+  if {$driver eq "NULL"} {
+    return [expr {[llength [$net getBTerms]] == 1 || [llength [$net getITerms]] == 0}]
+  }
+  set inst [$driver getInst]
+  if {[string match "TIE*" [[$inst getMaster] getName]]} {
+    return 1
+  }
+  if {[is_repeater $inst]} {
+    set input [signal_input $inst]
+    return [expr {$input ne "NULL" && [tied_off [$input getNet]]}]
+  }
+  return 0
+}
+
+# Takes out the tie cell and buffers that drove a port, once nothing else
+# reads them.
+proc remove_dead_driver {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver [net_driver $net]
+    if {[llength [$net getITerms]] > ($driver eq "NULL" ? 0 : 1)} {
+      return
+    }
+    set next NULL
+    if {$driver ne "NULL"} {
+      set inst [$driver getInst]
+      if {[is_repeater $inst]} {
+        set input [signal_input $inst]
+        if {$input ne "NULL"} {
+          set next [$input getNet]
+        }
+      } elseif {![string match "TIE*" [[$inst getMaster] getName]]} {
+        return
+      }
+      odb::dbInst_destroy $inst
+    }
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
 set chain_inputs {}
 set chain_outputs {}
 foreach bterm [$block getBTerms] {
@@ -24,18 +91,8 @@ foreach bterm [$block getBTerms] {
     if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
       lappend chain_inputs [list $bit $bterm]
     }
-  } else {
-    set tied 1
-    if {$net ne "NULL"} {
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && ![string match "TIE*" [[[$iterm getInst] getMaster] getName]]} {
-          set tied 0
-        }
-      }
-    }
-    if {$tied} {
-      lappend chain_outputs [list $bit $bterm]
-    }
+  } elseif {[tied_off $net]} {
+    lappend chain_outputs [list $bit $bterm]
   }
 }
 set chain_inputs [lsort -integer -index 0 $chain_inputs]
@@ -98,22 +155,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     $output_bterm disconnect
   }
   $output_bterm connect $net
-  if {$tied_net ne "NULL" && [llength [$tied_net getBTerms]] == 0} {
-    foreach iterm [$tied_net getITerms] {
-      set tie [$iterm getInst]
-      $iterm disconnect
-      set used 0
-      foreach other [$tie getITerms] {
-        if {[$other getNet] ne "NULL" && ![$other isInputSignal] && [[$other getNet] getSigType] eq "SIGNAL"} {
-          set used 1
-        }
-      }
-      if {!$used} {
-        odb::dbInst_destroy $tie
-      }
-    }
-    odb::dbNet_destroy $tied_net
-  }
+  remove_dead_driver $tied_net
   set longest [expr {max($longest, [llength $order])}]
   puts "scan chain $chain: [llength $order] flops, [$input_bterm getName] to [$output_bterm getName]"
 }
