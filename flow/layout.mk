@@ -15,34 +15,42 @@ PICTURE_PYTHON ?= $(PYTHON_EXE)
 TILE_COMMON := flow/read_kit.tcl flow/settings/tile.tcl
 TOP_COMMON := flow/read_kit.tcl flow/settings/top.tcl
 
-# run-stage LEVEL_DIR STAGE SCRIPT
+# $(call run-stage,LEVEL_DIR,STAGE,SCRIPT[,VARIABLES])
 define run-stage
 	mkdir -p $(1)/logs
-	$(LAYOUT_ENV) $(PNR_RUN) $(3) > $(1)/logs/$(2).log 2>&1 || { tail -30 $(1)/logs/$(2).log; exit 1; }
+	$(LAYOUT_ENV) $(4) $(PNR_RUN) $(3) > $(1)/logs/$(2).log 2>&1 || { tail -30 $(1)/logs/$(2).log; exit 1; }
 endef
 
-.PHONY: floorplan-tile place-tile abstract-tile floorplan-top place-top \
+.PHONY: floorplan-tile place-tile cts-tile abstract-tile floorplan-top place-top \
   check-floorplan-tile check-floorplan-top check-floorplan-cases picture-tile picture-top
 
 # TILE
 floorplan-tile: $(TILE_DIR)/2_floorplan.odb
 place-tile: $(TILE_DIR)/3_place.odb
-abstract-tile: $(TILE_DIR)/banjul_tile.lef $(TILE_DIR)/banjul_tile_ss.lib $(TILE_DIR)/banjul_tile_ff.lib
+abstract-tile: $(TILE_DIR)/banjul_tile.lef $(TILE_DIR)/banjul_tile_ss.lib $(TILE_DIR)/banjul_tile_tt.lib \
+  $(TILE_DIR)/banjul_tile_ff.lib
 
 $(TILE_DIR)/2_floorplan.odb: $(TILE_DIR)/synth.v constraints/banjul_tile_func.sdc $(TILE_COMMON) \
   flow/tile_floorplan.tcl flow/tile_pdn.tcl flow/scan_swap.tcl
 	$(call run-stage,$(TILE_DIR),2_floorplan,flow/tile_floorplan.tcl)
 
 $(TILE_DIR)/3_place.odb: $(TILE_DIR)/2_floorplan.odb $(TILE_COMMON) flow/tile_place.tcl flow/scan_stitch.tcl \
-  flow/report_placed.tcl
+  flow/report_stage.tcl
 	$(call run-stage,$(TILE_DIR),3_place,flow/tile_place.tcl)
+
+cts-tile: $(TILE_DIR)/4_cts.odb
+$(TILE_DIR)/4_cts.odb: $(TILE_DIR)/3_place.odb $(TILE_COMMON) flow/tile_cts.tcl flow/report_stage.tcl
+	$(call run-stage,$(TILE_DIR),4_cts,flow/tile_cts.tcl)
 
 # One corner a session, so each view keeps its own clock-to-output.
 $(TILE_DIR)/banjul_tile.lef $(TILE_DIR)/banjul_tile_ss.lib &: $(TILE_DIR)/3_place.odb flow/tile_abstract.tcl
 	$(call run-stage,$(TILE_DIR),abstract_ss,flow/tile_abstract.tcl)
 
+$(TILE_DIR)/banjul_tile_tt.lib: $(TILE_DIR)/3_place.odb flow/tile_abstract.tcl
+	$(call run-stage,$(TILE_DIR),abstract_tt,flow/tile_abstract.tcl,CORNER=TT)
+
 $(TILE_DIR)/banjul_tile_ff.lib: $(TILE_DIR)/3_place.odb flow/tile_abstract.tcl
-	CORNER=FF $(call run-stage,$(TILE_DIR),abstract_ff,flow/tile_abstract.tcl)
+	$(call run-stage,$(TILE_DIR),abstract_ff,flow/tile_abstract.tcl,CORNER=FF)
 
 # TOP
 floorplan-top: $(TOP_DIR)/2_floorplan.odb
@@ -53,7 +61,7 @@ $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/synth.v constraints/banjul_det_func.sdc $
 	$(call run-stage,$(TOP_DIR),2_floorplan,flow/top_floorplan.tcl)
 
 $(TOP_DIR)/3_place.odb: $(TOP_DIR)/2_floorplan.odb $(TOP_COMMON) flow/top_place.tcl flow/scan_stitch.tcl \
-  flow/report_placed.tcl
+  flow/report_stage.tcl
 	$(call run-stage,$(TOP_DIR),3_place,flow/top_place.tcl)
 
 # CHECKS

@@ -28,7 +28,8 @@ detailed_placement
 check_placement
 
 # REPORTS
-source flow/report_placed.tcl
+set stage 3_place
+source flow/report_stage.tcl
 
 # SAVE
 write_db $build_dir/3_place.odb

@@ -47,3 +47,9 @@ set scan_enable_fanout 24
 
 # ABSTRACT
 set abstract_source 3_place
+
+# CLOCK TREE
+set cts_corners {SS FF}
+set cts_max_skew 30
+set cts_max_sink_slew 55
+set cts_hold_margin 8

@@ -1,4 +1,4 @@
-# PLACED TIMING
+# STAGE TIMING
 set report_dir $build_dir/reports
 file mkdir $report_dir
 estimate_parasitics -placement
@@ -7,14 +7,14 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout input_pins} \
-  -digits 1 > $report_dir/3_place_setup.rpt
-report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 1 > $report_dir/3_place_hold.rpt
+  -digits 1 > $report_dir/${stage}_setup.rpt
+report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 1 > $report_dir/${stage}_hold.rpt
 
 # Ends within 5% of the period, with their time split into logic, buffers
 # and wire.
 report_failing_paths -format tsv -slack_max [expr {0.05 * [get_property [get_clocks clk] period]}] \
-  -file $report_dir/3_place_failing.tsv
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/3_place_electrical.rpt
+  -file $report_dir/${stage}_failing.tsv
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/${stage}_electrical.rpt
 
 # VT SHARE
 set cells 0
@@ -35,4 +35,4 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts [format "vt share: %d of %d cells SLVT (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / max($cells, 1)}]]
 
 # CONGESTION
-check_routability -report_file $report_dir/3_place_congestion.rpt
+check_routability -report_file $report_dir/${stage}_congestion.rpt
