@@ -18,7 +18,7 @@ sdc = ["constraints/banjul_det_shift.sdc"]
 name = "banjul_tile"
 lef = "build/banjul_tile/banjul_tile.lef"
 gds = "build/banjul_tile/final.gds"
-lib = { slow = "build/banjul_tile/banjul_tile_ss.lib", fast = "build/banjul_tile/banjul_tile_ff.lib" }
+lib = { slow = "build/banjul_tile/banjul_tile_ss.lib", typical = "build/banjul_tile/banjul_tile_tt.lib", fast = "build/banjul_tile/banjul_tile_ff.lib" }
 
 [[macro]]
 name = "fakeram7_64x256"
