@@ -7,13 +7,14 @@
     "rtl/banjul_sample_writer.v",
     "rtl/banjul_param_banks.v",
     "rtl/banjul_forward_feed.v",
+    "rtl/banjul_bmu_lane.v",
     "rtl/banjul_reverse_feed.v",
     "rtl/banjul_acs_array.v",
+    "rtl/banjul_llr_combiner.v",
     "rtl/banjul_reorder_buffer.v",
     "rtl/banjul_step_select.v",
     "rtl/banjul_modulo_max4.v",
-    "rtl/banjul_bmu_lane.v",
-    "rtl/banjul_llr_combiner.v"
+    "rtl/banjul_signed_max4.v"
   ],
   "inc": [],
   "clocks": [

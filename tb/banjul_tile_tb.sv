@@ -7,7 +7,7 @@ module banjul_tile_tb;
   localparam int RESET_CYCLES = 8;
   localparam int RESET_AFTER_STEPS = 1000;  // reset_pre steps sent before the reset
   localparam int MEMORY_ADVANCE_DELAY = 1;  // tile port to the interface's advance
-  localparam int RELEASE_CYCLES = 40;       // advance at the port to its LLR at the port
+  localparam int RELEASE_CYCLES = 2;        // advance at the port to its LLR at the port
   localparam int STALL_LIMIT = 2000;
   localparam longint CYCLE_LIMIT = 2000000;
   localparam int ERROR_LIMIT = 20;
