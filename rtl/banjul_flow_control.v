@@ -35,19 +35,24 @@ module banjul_flow_control #(
   wire credit_free = (credits != {CREDIT_BITS{1'b0}});
 
   // ADVANCE
-  wire step_ready = draining | (head_valid & ~head_config);
+  // A flush at the head goes with the drain's first empty step, so the drain
+  // follows the last data step with no gap. It does not use the store, so it
+  // need not wait for the set loader.
+  wire flush_here = head_valid & head_config & head_flush & ~draining;
+  wire step_ready = draining | flush_here | (head_valid & ~head_config);
 
   assign advance = rst_n & step_ready & credit_free;
-  assign empty_step = draining;
-  assign data_step = advance & ~draining;
-  assign config_take = rst_n & head_valid & head_config & ~draining & ~config_hold;
+  assign empty_step = draining | flush_here;
+  assign data_step = advance & ~empty_step;
+  assign config_take = rst_n & head_valid & head_config & ~draining
+                     & (head_flush ? advance : ~config_hold);
   assign head_pop = data_step | config_take;
 
   always @(posedge clk) begin
     if (!rst_n)
       drain_left <= {DRAIN_BITS{1'b0}};
     else if (config_take && head_flush)
-      drain_left <= DRAIN_STEPS[DRAIN_BITS-1:0];
+      drain_left <= DRAIN_STEPS[DRAIN_BITS-1:0] - {{(DRAIN_BITS-1){1'b0}}, 1'b1};
     else if (advance && draining)
       drain_left <= drain_left - {{(DRAIN_BITS-1){1'b0}}, 1'b1};
   end
