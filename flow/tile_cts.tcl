@@ -8,6 +8,7 @@ read_sdc $sdc_func
 source $platform/setRC.tcl
 set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
 set_dont_use $dont_use_cells
+set_opt_config -keep_sizing_vt 1
 
 # CLOCK TREE
 # The clock wires go on M5, whose resistance is well under the platform's
@@ -23,7 +24,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # REPAIR
-repair_timing -setup
+repair_timing -setup -skip_vt_swap
 repair_timing -hold -hold_margin $cts_hold_margin
 detailed_placement
 check_placement

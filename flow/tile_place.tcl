@@ -8,6 +8,10 @@ source $platform/setRC.tcl
 set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
 set_dont_use $dont_use_cells
 
+# Repairs keep each cell's threshold voltage: the synthesized SLVT share stays
+# under its cap of 28%, which free swaps overran.
+set_opt_config -keep_sizing_vt 1
+
 # FIRST PLACEMENT
 # Wire length alone, so that the chains can be cut by location.
 global_placement -density $place_density -skip_routability
@@ -23,7 +27,7 @@ estimate_parasitics -placement
 set_max_fanout $scan_enable_fanout [get_ports $scan_enable]
 repair_design -case_ports
 detailed_placement
-repair_timing -setup
+repair_timing -setup -skip_vt_swap
 detailed_placement
 check_placement
 

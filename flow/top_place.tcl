@@ -9,6 +9,7 @@ read_sdc $sdc_func
 source $platform/setRC.tcl
 set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
 set_dont_use $dont_use_cells
+set_opt_config -keep_sizing_vt 1
 
 # FIRST PLACEMENT
 global_placement -density $place_density -skip_routability
@@ -23,7 +24,7 @@ estimate_parasitics -placement
 set_max_fanout $scan_enable_fanout [get_ports $scan_enable]
 repair_design -case_ports
 detailed_placement
-repair_timing -setup
+repair_timing -setup -skip_vt_swap
 detailed_placement
 check_placement
 
