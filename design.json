@@ -71,9 +71,10 @@
   "spec": "doc/plan.rst",
   "model": "model/banjul_model.py",
   "macros": [
-    "rtl/macros/fakeram7_64x256.v",
-    "rtl/macros/fakeram7_128x64.v",
-    "rtl/macros/fakeram_256x64.v"
+    "banjul_tile",
+    "fakeram7_64x256",
+    "fakeram7_128x64",
+    "fakeram_256x64"
   ],
   "platform": "asap7",
   "flow": {
