@@ -1,8 +1,8 @@
 // Memory interface of one tile: step pipeline to the three alpha macros and the sample macro.
 module banjul_mem_if (
   input  wire         clk,
-  input  wire         rst_n,              // from the spine, registered here like the tile's
-  input  wire         in_advance,         // from the spine, registered here like the tile's
+  input  wire         rst_n,              // from the spine, as the tile's
+  input  wire         in_advance,         // from the spine, registered here as in the tile
 
   // TILE SIDE
   input  wire         alpha_wr_en,
@@ -32,15 +32,11 @@ module banjul_mem_if (
   input  wire [63:0]  sample_read_data
 );
 
-  // PORT REGISTERS
-  reg local_rst_n;
+  // ADVANCE REGISTER
   reg advance;
 
-  always @(posedge clk)
-    local_rst_n <= rst_n;
-
   always @(posedge clk) begin
-    if (!local_rst_n)
+    if (!rst_n)
       advance <= 1'b0;
     else
       advance <= in_advance;
@@ -72,7 +68,7 @@ module banjul_mem_if (
   reg [1:0]   read_buffer_q;
 
   always @(posedge clk) begin
-    if (!local_rst_n) begin
+    if (!rst_n) begin
       alpha_enable_q <= 3'b000;
       alpha_write_q <= 3'b000;
       sample_enable_q <= 1'b0;
@@ -135,7 +131,7 @@ module banjul_mem_if (
 `ifndef SYNTHESIS
   // REQUEST CHECKS
   always @(posedge clk)
-    if (local_rst_n && advance) begin
+    if (rst_n && advance) begin
       assert (!(alpha_wr_en && alpha_wr_buffer == 2'd3));
       assert (!(alpha_rd_en && alpha_rd_buffer == 2'd3));
       assert ((write_select & read_select) == 3'b000);

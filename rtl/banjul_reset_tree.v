@@ -23,19 +23,17 @@ module banjul_reset_tree (
   assign spine_rst_n = root_rst_n;
 
   // HUB BRANCH
-  // The two stages stand in for the spine's two, and the last one for a
-  // tile's port register, so the hub leaves reset on the same edge as every
-  // tile and memory interface.
+  // The two stages stand in for the spine's two, so the hub's registers see
+  // reset at the same depth as every tile and memory interface and leave it
+  // on the same edge.
   reg stage_1_rst_n;
   reg stage_2_rst_n;
-  reg local_rst_n;
 
   always @(posedge clk) begin
     stage_1_rst_n <= root_rst_n;
     stage_2_rst_n <= stage_1_rst_n;
-    local_rst_n <= stage_2_rst_n;
   end
 
-  assign hub_rst_n = local_rst_n;
+  assign hub_rst_n = stage_2_rst_n;
 
 endmodule

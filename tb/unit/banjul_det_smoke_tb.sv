@@ -416,7 +416,7 @@ module banjul_det_smoke_tb;
 
   // RESET WATCH
   // The ports must stay closed until every tile's reset port has been high
-  // for two cycles, so the tile's registers have left reset.
+  // for a cycle, so the tile's registers have had an edge out of reset.
   int                   tile_live_cycles;
   logic [NUM_TILES-1:0] tile_live;
 
@@ -429,7 +429,7 @@ module banjul_det_smoke_tb;
     all_live = (tile_live === {NUM_TILES{1'b1}});
     tile_live_cycles <= all_live ? tile_live_cycles + 1 : 0;
     if (in_ready === 1'b1 || out_valid === 1'b1)
-      check(RESET, all_live && tile_live_cycles >= 2, "a port opened before the farthest tile left reset");
+      check(RESET, all_live && tile_live_cycles >= 1, "a port opened before the farthest tile left reset");
   end
 
   always @(negedge rst_n) begin
