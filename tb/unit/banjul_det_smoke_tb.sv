@@ -337,8 +337,9 @@ module banjul_det_smoke_tb;
   end
 
   // TILE PORTS
-  // A port advance counts when the tile's reset port is high in the same
-  // cycle, which is when the tile's own port registers act on it.
+  // The tile takes a port value on the next edge and acts on it one edge
+  // later, so a port cycle counts when the tile's reset port is high in that
+  // cycle and the next. Values are held for a cycle and judged then.
   int port_steps [NUM_TILES];
   int port_params [NUM_TILES];
 
@@ -348,41 +349,58 @@ module banjul_det_smoke_tb;
       wire live = dut.g_lane[lane].tile_rst_n;
       wire advance = dut.g_lane[lane].tile_advance;
 
+      logic        held_live;
+      logic        held_advance;
+      logic [1:0]  held_tag;
+      logic        held_bank;
+      logic [12:0] held_lane;
+      logic        held_param_valid;
+      logic        held_param_bank;
+      logic [2:0]  held_param_addr;
+      logic [63:0] held_param_data;
+
       always @(posedge clk) begin
         if (advance !== dut.g_lane[0].tile_advance || live !== dut.g_lane[0].tile_rst_n)
           check(STEPS, 1'b0, $sformatf("tile %0d out of step with tile 0", lane));
-        if (live === 1'b1 && advance === 1'b1) begin
+        held_live <= live;
+        held_advance <= advance;
+        held_tag <= dut.g_lane[lane].tile_tag;
+        held_bank <= dut.g_lane[lane].tile_bank;
+        held_lane <= {dut.g_lane[lane].tile_prior, dut.g_lane[lane].tile_sample};
+        held_param_valid <= dut.g_lane[lane].tile_param_valid;
+        held_param_bank <= dut.g_lane[lane].tile_param_bank;
+        held_param_addr <= dut.g_lane[lane].tile_param_addr;
+        held_param_data <= dut.g_lane[lane].tile_param_data;
+        if (held_live === 1'b1 && live === 1'b1 && held_advance === 1'b1) begin
           int k;
           k = port_steps[lane];
           if (k >= step_count) begin
             check(STEPS, 1'b0, $sformatf("tile %0d: step %0d beyond the %0d expected", lane, k, step_count));
           end else begin
-            check(STEPS, dut.g_lane[lane].tile_tag === step_tag[k] && dut.g_lane[lane].tile_bank === step_bank[k]
-                         && {dut.g_lane[lane].tile_prior, dut.g_lane[lane].tile_sample} === step_lanes[k][13*lane +: 13],
+            check(STEPS, held_tag === step_tag[k] && held_bank === step_bank[k]
+                         && held_lane === step_lanes[k][13*lane +: 13],
                   $sformatf("tile %0d step %0d: tag %b bank %b lane %h, expected %b %b %h", lane, k,
-                            dut.g_lane[lane].tile_tag, dut.g_lane[lane].tile_bank,
-                            {dut.g_lane[lane].tile_prior, dut.g_lane[lane].tile_sample},
-                            step_tag[k], step_bank[k], step_lanes[k][13*lane +: 13]));
+                            held_tag, held_bank, held_lane, step_tag[k], step_bank[k],
+                            step_lanes[k][13*lane +: 13]));
             if (lane == 0)
-              step_cycle[k] = cycle;
+              step_cycle[k] = cycle - 1;
           end
           port_steps[lane] <= k + 1;
         end
-        if (live === 1'b1 && dut.g_lane[lane].tile_param_valid === 1'b1) begin
+        if (held_live === 1'b1 && live === 1'b1 && held_param_valid === 1'b1) begin
           int p;
           p = port_params[lane];
           if (p >= param_count) begin
             check(PARAMS, 1'b0, $sformatf("tile %0d: parameter write %0d beyond the %0d expected", lane, p, param_count));
           end else begin
-            check(PARAMS, dut.g_lane[lane].tile_param_bank === param_bank[p]
-                          && dut.g_lane[lane].tile_param_addr === param_addr[p]
-                          && dut.g_lane[lane].tile_param_data === param_word[p],
+            check(PARAMS, held_param_bank === param_bank[p] && held_param_addr === param_addr[p]
+                          && held_param_data === param_word[p],
                   $sformatf("tile %0d write %0d: bank %b word %0d %h, expected %b %0d %h", lane, p,
-                            dut.g_lane[lane].tile_param_bank, dut.g_lane[lane].tile_param_addr,
-                            dut.g_lane[lane].tile_param_data, param_bank[p], param_addr[p], param_word[p]));
-            check(PARAMS, cycle == step_cycle[param_step[p]] + PARAM_DELAY + param_addr[p],
-                  $sformatf("tile %0d write %0d at cycle %0d, %0d after its 16th step", lane, p, cycle,
-                            cycle - step_cycle[param_step[p]]));
+                            held_param_bank, held_param_addr, held_param_data,
+                            param_bank[p], param_addr[p], param_word[p]));
+            check(PARAMS, cycle - 1 == step_cycle[param_step[p]] + PARAM_DELAY + param_addr[p],
+                  $sformatf("tile %0d write %0d at cycle %0d, %0d after its 16th step", lane, p, cycle - 1,
+                            cycle - 1 - step_cycle[param_step[p]]));
           end
           port_params[lane] <= p + 1;
         end
