@@ -21,8 +21,8 @@ define run-stage
 	$(LAYOUT_ENV) $(4) $(PNR_RUN) $(3) > $(1)/logs/$(2).log 2>&1 || { tail -30 $(1)/logs/$(2).log; exit 1; }
 endef
 
-.PHONY: floorplan-tile place-tile cts-tile abstract-tile floorplan-top place-top \
-  check-floorplan-tile check-floorplan-top check-floorplan-cases picture-tile picture-top
+.PHONY: floorplan-tile place-tile cts-tile route-tile abstract-tile floorplan-top place-top \
+  check-floorplan-tile check-floorplan-top check-floorplan-cases power-sources picture-tile picture-top
 
 # TILE
 floorplan-tile: $(TILE_DIR)/2_floorplan.odb
@@ -42,14 +42,18 @@ cts-tile: $(TILE_DIR)/4_cts.odb
 $(TILE_DIR)/4_cts.odb: $(TILE_DIR)/3_place.odb $(TILE_COMMON) flow/tile_cts.tcl flow/report_stage.tcl
 	$(call run-stage,$(TILE_DIR),4_cts,flow/tile_cts.tcl)
 
+route-tile: $(TILE_DIR)/5_1_grt.odb
+$(TILE_DIR)/5_1_grt.odb: $(TILE_DIR)/4_cts.odb $(TILE_COMMON) flow/tile_route.tcl flow/report_stage.tcl
+	$(call run-stage,$(TILE_DIR),5_1_grt,flow/tile_route.tcl)
+
 # One corner a session, so each view keeps its own clock-to-output.
-$(TILE_DIR)/banjul_tile.lef $(TILE_DIR)/banjul_tile_ss.lib &: $(TILE_DIR)/3_place.odb flow/tile_abstract.tcl
+$(TILE_DIR)/banjul_tile.lef $(TILE_DIR)/banjul_tile_ss.lib &: $(TILE_DIR)/4_cts.odb flow/tile_abstract.tcl
 	$(call run-stage,$(TILE_DIR),abstract_ss,flow/tile_abstract.tcl)
 
-$(TILE_DIR)/banjul_tile_tt.lib: $(TILE_DIR)/3_place.odb flow/tile_abstract.tcl
+$(TILE_DIR)/banjul_tile_tt.lib: $(TILE_DIR)/4_cts.odb flow/tile_abstract.tcl
 	$(call run-stage,$(TILE_DIR),abstract_tt,flow/tile_abstract.tcl,CORNER=TT)
 
-$(TILE_DIR)/banjul_tile_ff.lib: $(TILE_DIR)/3_place.odb flow/tile_abstract.tcl
+$(TILE_DIR)/banjul_tile_ff.lib: $(TILE_DIR)/4_cts.odb flow/tile_abstract.tcl
 	$(call run-stage,$(TILE_DIR),abstract_ff,flow/tile_abstract.tcl,CORNER=FF)
 
 # TOP
@@ -87,6 +91,12 @@ check-floorplan-cases:
 	    echo "PASS $$case is refused:"; grep '^FAIL' $(BUILD)/$$(basename $$case .def).log; \
 	  fi; \
 	done
+
+# POWER SOURCES
+# Feed points of the assumed bump array, written into the top's sign-off
+# configuration from the placed DEF.
+power-sources: $(TOP_DIR)/3_place.def
+	python3 scripts/power_sources.py --def $< --settings flow/settings/top.tcl --toml signoff/banjul_det.toml
 
 # PICTURES
 picture-tile:

@@ -1,7 +1,11 @@
 # STAGE TIMING
 set report_dir $build_dir/reports
 file mkdir $report_dir
-estimate_parasitics -placement
+file delete -force $report_dir/${stage}_loops.rpt
+if {![info exists parasitics]} {
+  set parasitics -placement
+}
+estimate_parasitics $parasitics
 report_design_area
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -14,6 +18,20 @@ report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 1 > $re
 # and wire.
 report_failing_paths -format tsv -slack_max [expr {0.05 * [get_property [get_clocks clk] period]}] \
   -file $report_dir/${stage}_failing.tsv
+
+# Recursion loops: each array's metric registers back to themselves.
+if {[info exists loop_arrays]} {
+  foreach array $loop_arrays {
+    set metrics [get_cells -quiet "$array.state_metrics*"]
+    if {[llength $metrics] == 0} {
+      error "no metric registers found for $array"
+    }
+    report_checks -path_delay max -from $metrics -to $metrics -fields {slew cap fanout} -digits 1 \
+      >> $report_dir/${stage}_loops.rpt
+  }
+}
+
+# LIMITS
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/${stage}_electrical.rpt
 
 # VT SHARE

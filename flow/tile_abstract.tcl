@@ -7,9 +7,12 @@ read_db $build_dir/$abstract_source.odb
 # The views are timed without the ports' driving cells, which would otherwise
 # be counted into every arc and hide hold at the top.
 set ::timing_model_views 1
+if {$abstract_source ne "3_place"} {
+  set ::clock_tree_built 1
+}
 read_sdc $sdc_func
 source $platform/setRC.tcl
-if {[llength [get_clocks -quiet *]] > 0 && $abstract_source ne "3_place"} {
+if {$abstract_source ne "3_place"} {
   set_propagated_clock [all_clocks]
 }
 estimate_parasitics -placement

@@ -46,10 +46,16 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN
 set scan_enable_fanout 24
 
 # ABSTRACT
-set abstract_source 3_place
+set abstract_source 4_cts
 
 # CLOCK TREE
 set cts_corners {SS FF}
 set cts_max_skew 30
 set cts_max_sink_slew 55
 set cts_hold_margin 8
+
+# REPORTS
+set loop_arrays {u_forward_acs u_acquisition_acs u_backward_acs}
+
+# ROUTE
+set route_layer_adjustment 0.25

@@ -1,0 +1,37 @@
+source flow/settings/tile.tcl
+set corners $cts_corners
+source flow/read_kit.tcl
+set_thread_count $::env(THREADS)
+
+read_db $build_dir/4_cts.odb
+set ::clock_tree_built 1
+read_sdc $sdc_func
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
+set_dont_use $dont_use_cells
+set_opt_config -keep_sizing_vt 1
+
+# GLOBAL ROUTE
+set_global_routing_layer_adjustment [lindex [split $route_signal_layers -] 0]-[lindex [split $route_signal_layers -] 1] $route_layer_adjustment
+global_route -congestion_report_file $build_dir/reports/5_1_grt_congestion.rpt
+estimate_parasitics -global_routing
+
+# REPAIR
+# Repairs edit a routed design, so their nets are routed again at the end.
+global_route -start_incremental
+repair_timing -setup -skip_vt_swap
+repair_timing -hold -hold_margin $cts_hold_margin
+detailed_placement
+global_route -end_incremental
+check_placement
+estimate_parasitics -global_routing
+
+# REPORTS
+set stage 5_1_grt
+set parasitics -global_routing
+source flow/report_stage.tcl
+
+# SAVE
+write_db $build_dir/5_1_grt.odb
+write_def $build_dir/5_1_grt.def
