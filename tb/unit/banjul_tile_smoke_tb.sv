@@ -384,9 +384,10 @@ module banjul_tile_smoke_tb;
       if (!$value$plusargs("cut=%d", cut) || cut > event_count)
         cut = event_count;
       play_events(cut);
-      repeat (draw(40)) @(negedge clk);
+      repeat (2 + draw(40)) @(negedge clk);
       $display("smoke: %0s cut after %0d events, %0d advances, %0d LLRs matched before the reset",
                name, cut, advances, received);
+      rst_n = 1'b0;
       name = second;
       load_case();
       $display("smoke: case %0s, %0d events, %0d steps, %0d LLRs", name, event_count, step_count,
