@@ -124,6 +124,16 @@ module banjul_acs_array_tb;
     return value;
   endfunction
 
+  // MODEL VECTORS
+  // a count, then one line a vector, from bit 0: gamma, entering vector,
+  // forward result, backward result
+  localparam integer MAX_VECTORS = 20000;
+
+  logic [831:0] vectors [0:MAX_VECTORS];
+  string        path;
+  int           count;
+  int           vector_errors = 0;
+
   vector_t     model;
   vector_t     shadow;
   vector_t     start;
@@ -148,6 +158,13 @@ module banjul_acs_array_tb;
       shadow[s] = 0;
       model[s] = 0;
     end
+    if (!$value$plusargs("vectors=%s", path))
+      $fatal(1, "no +vectors=FILE");
+    $readmemh(path, vectors);
+    count = int'(vectors[0]);
+    if (count < 1 || count > MAX_VECTORS)
+      $fatal(1, "vector count %0d out of range", count);
+
     scan_en = 1'b0;
     advance = 1'b0;
     restart = 1'b0;
@@ -205,6 +222,24 @@ module banjul_acs_array_tb;
       end
     end
 
+    // vectors from the model's own trellis tables, loaded as entering vectors
+    @(negedge clk);
+    restart = 1'b0;
+    load = 1'b1;
+    advance = 1'b1;
+    for (int n = 1; n <= count; n++) begin
+      gamma = vectors[n][63:0];
+      load_metrics = vectors[n][319:64];
+      @(negedge clk);
+      if (metrics !== (BACKWARD ? vectors[n][831:576] : vectors[n][575:320])) begin
+        vector_errors++;
+        if (vector_errors <= 10)
+          $display("vector %0d: metrics %h", n, metrics);
+      end
+    end
+    errors += vector_errors;
+
+    $display("BACKWARD=%0d: %0d model vectors, %0d errors", BACKWARD, count, vector_errors);
     $display("BACKWARD=%0d: %0d advances, %0d restarts, %0d loads, %0d wraps, largest spread %0d, %0d errors",
              BACKWARD, advances, restarts, loads, wraps, max_spread, errors);
     if (restarts == 0 || loads == 0 || wraps == 0 || max_spread < (BACKWARD ? 48 : 112))
