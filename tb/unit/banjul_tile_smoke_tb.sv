@@ -185,11 +185,11 @@ module banjul_tile_smoke_tb;
   always @(posedge clk)
     if (tile_advance) begin
       for (int b = 0; b < 3; b++) begin
-        if (request_alpha_wr && request_wr_buffer == b) begin
+        if (request_alpha_wr && request_wr_buffer == 2'(b)) begin
           alpha_memory[b][request_wr_addr] <= request_wr_data;
           alpha_q[b] <= 'x;
           alpha_writes <= alpha_writes + 1;
-        end else if (request_alpha_rd && request_rd_buffer == b) begin
+        end else if (request_alpha_rd && request_rd_buffer == 2'(b)) begin
           alpha_q[b] <= alpha_memory[b][request_rd_addr];
           alpha_reads <= alpha_reads + 1;
         end
@@ -285,12 +285,12 @@ module banjul_tile_smoke_tb;
   task automatic idle_inputs();
     in_advance = 1'b0;
     in_param_valid = 1'b0;
-    in_sample = draw(256);
-    in_prior = draw(32);
-    in_tag = draw(4);
-    in_bank = draw(2);
-    in_param_bank = draw(2);
-    in_param_addr = draw(8);
+    in_sample = 8'(draw(256));
+    in_prior = 5'(draw(32));
+    in_tag = 2'(draw(4));
+    in_bank = 1'(draw(2));
+    in_param_bank = 1'(draw(2));
+    in_param_addr = 3'(draw(8));
     in_param_data = {draw(32'hffffffff), draw(32'hffffffff)};
   endtask
 
