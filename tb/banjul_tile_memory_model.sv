@@ -74,7 +74,7 @@ module banjul_tile_memory_model (
   task automatic report(input string text);
     errors = errors + 1;
     if (errors <= 20)
-      $display("ERROR memory interface at %0t: %s", $time, text);
+      $display("ERROR memory interface at %0.3f ns: %s", $realtime, text);
   endtask
 
   // REQUEST REGISTERS
