@@ -35,7 +35,7 @@ module banjul_hub #(
   input  wire [NUM_TILES-1:0]    return_valid
 );
 
-  localparam BEAT_WIDTH = DATA_WIDTH + 7;
+  localparam BEAT_WIDTH = DATA_WIDTH + 8;
   localparam LANE_WIDTH = 13 * NUM_TILES;
   // A credit comes back two cycles after its beat reaches the merger (output
   // register, credit counter), so RELEASE_DELAY + 2 entries keep one step a
@@ -64,6 +64,10 @@ module banjul_hub #(
   );
 
   // INPUT BUFFER
+  // The flush decode rides with the beat, so the advance does not wait for
+  // an address compare.
+  wire in_flush = in_cfg & (in_data[71:64] == FLUSH_ADDRESS);
+
   wire                  head_valid;
   wire [BEAT_WIDTH-1:0] head_beat;
   wire                  head_pop;
@@ -76,14 +80,15 @@ module banjul_hub #(
     .sync_rst_n (sync_rst_n),
     .in_valid   (in_valid),
     .in_ready   (in_ready),
-    .in_beat    ({in_cfg, in_zone, in_data}),
+    .in_beat    ({in_flush, in_cfg, in_zone, in_data}),
     .head_valid (head_valid),
     .head_beat  (head_beat),
     .head_pop   (head_pop)
   );
 
   // CONFIGURATION DECODER
-  wire                  head_config = head_beat[BEAT_WIDTH-1];
+  wire                  head_flush = head_beat[BEAT_WIDTH-1];
+  wire                  head_config = head_beat[BEAT_WIDTH-2];
   wire [5:0]            head_zone = head_beat[DATA_WIDTH+5:DATA_WIDTH];
   wire [DATA_WIDTH-1:0] head_data = head_beat[DATA_WIDTH-1:0];
   wire [7:0]            head_address = head_data[71:64];
@@ -91,7 +96,6 @@ module banjul_hub #(
 
   wire head_length = (head_address == LENGTH_ADDRESS);
   wire head_scale = (head_address == SCALE_ADDRESS);
-  wire head_flush = (head_address == FLUSH_ADDRESS);
 
   // FLOW CONTROL
   wire config_hold;
@@ -122,16 +126,19 @@ module banjul_hub #(
   );
 
   // GLOBAL REGISTERS
-  reg [15:0] length_register;
+  // L is kept as the reload value of the sector counter, max(L, 256) - 1.
+  reg [15:0] length_reload;
   reg [4:0]  scale_register;
+
+  wire [15:0] length_written = (head_word[15:0] < LENGTH_MIN) ? LENGTH_MIN : head_word[15:0];
 
   always @(posedge clk) begin
     if (!hub_rst_n) begin
-      length_register <= LENGTH_RESET;
+      length_reload <= LENGTH_RESET - 16'd1;
       scale_register <= SCALE_RESET;
     end else if (config_take) begin
       if (head_length)
-        length_register <= head_word[15:0];
+        length_reload <= length_written - 16'd1;
       if (head_scale)
         scale_register <= head_word[4:0];
     end
@@ -140,24 +147,26 @@ module banjul_hub #(
   wire store_write = config_take & ~head_length & ~head_scale & ~head_flush;
 
   // SECTORS
-  reg [15:0] sector_left;
+  reg [15:0] sector_left;     // data beats of the sector after the last one taken
+  reg        sector_first;    // the next data beat starts a sector
   reg        sector_bank;
   reg        next_bank;
 
-  wire        sector_first = (sector_left == 16'd0);
-  wire        first_step = data_step & sector_first;
-  wire [15:0] sector_length = (length_register < LENGTH_MIN) ? LENGTH_MIN : length_register;
+  wire first_step = data_step & sector_first;
 
   always @(posedge clk) begin
     if (!hub_rst_n) begin
       sector_left <= 16'd0;
+      sector_first <= 1'b1;
       sector_bank <= 1'b0;
       next_bank <= 1'b0;
     end else begin
-      if (config_take && head_flush)
-        sector_left <= 16'd0;
-      else if (data_step)
-        sector_left <= (sector_first ? sector_length : sector_left) - 16'd1;
+      if (config_take && head_flush) begin
+        sector_first <= 1'b1;
+      end else if (data_step) begin
+        sector_left <= sector_first ? length_reload : sector_left - 16'd1;
+        sector_first <= ~sector_first & (sector_left == 16'd1);
+      end
       if (first_step) begin
         sector_bank <= next_bank;
         next_bank <= ~next_bank;

@@ -62,6 +62,12 @@ module banjul_merger #(
   wire bypass = port_free & storage_empty & keep;
   wire push = keep & ~bypass;
 
+  // Only the load enable and the pointers wait for out_ready. An arriving
+  // beat is written to the free row at the write pointer even when it goes
+  // straight to the output register; the pointer then stays.
+  wire             port_load = port_free & (~storage_empty | keep);
+  wire [WIDTH-1:0] port_next = storage_empty ? return_llr : storage[read_pointer];
+
   always @(posedge clk) begin
     if (!rst_n) begin
       port_full <= 1'b0;
@@ -70,7 +76,7 @@ module banjul_merger #(
       stored <= {COUNT_BITS{1'b0}};
     end else begin
       if (port_free)
-        port_full <= ~storage_empty | keep;
+        port_full <= port_load;
       if (push)
         write_pointer <= write_pointer + 1'b1;
       if (pop)
@@ -80,12 +86,10 @@ module banjul_merger #(
   end
 
   always @(posedge clk) begin
-    if (push)
+    if (keep)
       storage[write_pointer] <= return_llr;
-    if (pop)
-      port_llr <= storage[read_pointer];
-    else if (bypass)
-      port_llr <= return_llr;
+    if (port_load)
+      port_llr <= port_next;
   end
 
 `ifndef SYNTHESIS

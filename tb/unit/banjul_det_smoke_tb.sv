@@ -243,9 +243,10 @@ module banjul_det_smoke_tb;
   // SOURCE
   int valid_percent;
   int ready_percent;
+  bit source_on;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !source_on) begin
       in_valid <= 1'b0;
     end else begin
       int next;
@@ -511,18 +512,27 @@ module banjul_det_smoke_tb;
     end
   endtask
 
+  // After a short pulse the tiles enter reset only after rst_n is back
+  // high, and steps before that still count for the old stream. The new
+  // stream starts once every tile is in reset.
   task automatic apply_reset(input int cycles);
     @(posedge clk);
     #0.2 rst_n = 1'b0;
+    source_on = 1'b0;
     repeat (cycles) @(posedge clk);
     #0.2 rst_n = 1'b1;
+    wait (tile_live === {NUM_TILES{1'b0}});
+    @(posedge clk);
+    #0.2;
     reference_reset();
     restart_counts();
+    source_on = 1'b1;
   endtask
 
   initial begin
     random_state = 32'h2545f491 ^ seed;
     rst_n = 1'b0;
+    source_on = 1'b1;
     valid_percent = 100;
     ready_percent = 100;
     reference_reset();
