@@ -35,9 +35,9 @@ scan_in    in   ``8 * (NUM_TILES + 1)``    scan chain inputs
 scan_out   out  ``8 * (NUM_TILES + 1)``    scan chain outputs
 =========  ===  =========================  ================================================
 
-A beat moves on a rising edge where valid and ready are both high. Every
-input is taken straight into a register, and ``in_ready``, ``out_valid`` and
-``out_llr`` come from registers. ``in_ready`` and ``out_valid`` are also
+A beat moves on a rising edge where valid and ready are both high. The
+stream inputs go to the hub's port registers through at most a small decode,
+and ``in_ready``, ``out_valid`` and ``out_llr`` come from registers. ``in_ready`` and ``out_valid`` are also
 gated by the reset synchronizer's output, so both fall in the cycle where
 ``rst_n`` falls (see Reset). Outside reset, ``out_valid`` stays high and
 ``out_llr`` holds until the beat is taken. ``in_ready`` does not depend on
