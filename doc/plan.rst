@@ -161,7 +161,8 @@ Beats
 
 The input stream is valid/ready. A data beat (``in_cfg`` low) carries one step
 of every lane: lane ``i`` is ``in_data[13i+12:13i] = {prior[4:0],
-sample[7:0]}`` and feeds tile ``i``. A sector is cut into ``NUM_TILES``
+sample[7:0]}`` and feeds tile ``i`` (with five tiles ``in_data`` is 72 bits
+wide, so that a configuration beat's address fits). A sector is cut into ``NUM_TILES``
 segments of equal length ``L``. Lane ``i`` carries segment ``i``, so one data
 beat is one step of every segment, and a sector is ``L`` data beats.
 
@@ -249,6 +250,14 @@ that are neither full nor promised, and the FIFO is deep enough to cover the
 round trip, so that with ``out_ready`` held high the stream runs at one step
 per cycle.
 
+The FIFO depth follows from the round trip of a credit. An advance issued in
+cycle ``c`` reaches the tile ports through two spine stages at ``c + 2``, the
+tile's output register releases the beat at ``c + 4``, two return stages
+bring it to the merger at ``c + 6``, the merger's output register offers it at
+``c + 7``, and the credit is counted again in ``c + 8``. Eight advances are
+therefore in flight, and eight entries give one step per cycle. The merger
+holds nine (its output register and eight stored rows, a power of two).
+
 Output
 ~~~~~~
 
@@ -262,9 +271,14 @@ Throughput and latency
 Each tile gives one LLR per cycle in sustained operation, 1.2 Gbit/s a tile
 and 9.6 Gbit/s with eight tiles. A sample of step ``k`` leaves the tile's
 reorder buffer 256 steps after it entered, for every ``k``. With the stream
-held full and ``out_ready`` high, the latency from the cycle a data beat is
-accepted to the cycle its LLR beat is transferred is the same for every step
-and at most 280 cycles.
+held full of data beats and ``out_ready`` high, the latency from the cycle a
+data beat is accepted to the cycle its LLR beat is transferred is the same for
+every step and at most 280 cycles. The hub's own part is seven cycles (input
+port and unpacker, two spine stages each way, merger and output port), and
+the tile takes the rest. A configuration beat taken while a data beat is in
+flight adds its cycle to that beat, and one held by the set loader up to six
+more, so the limit applies to streams whose configuration beats come between
+sectors' worth of data, as the iteration scheduler sends them.
 
 Tile
 ----
@@ -383,9 +397,17 @@ other register resets synchronously from the synchronizer's output, which is
 registered and distributed with the same depth to every tile. ``in_ready`` and
 ``out_valid`` fall as soon as ``rst_n`` falls and stay low after its release
 until the deepest reset register has left reset. ``rst_n`` must be held low
-for at least 16 cycles, which covers the two synchronizer stages, the reset
-tree and the round trip of the spine, so that no beat released before the reset
-reaches the merger after it.
+for at least 16 cycles.
+
+The reset reaches every register after the two synchronizer stages and three
+tree registers (its root and the two spine stages), and the hub and the memory
+interfaces are reset at the tile's depth. A low pulse of ``P`` edges keeps the
+synchronizer's output low for ``P + 2`` edges, which must cover the three tree
+registers and one edge for the reset to act, so ``P >= 2`` suffices. The
+merger takes only beats of advances counted since the reset, so beats in
+flight need nothing more. The conservative sum (synchronizer 2, tree 3, spine
+round trip 6) is 11 cycles, and 16 leaves a margin. After release ``in_ready``
+rises at the sixth edge and the first beat can be taken at the seventh.
 
 A reset returns the global registers to their reset values, empties the input
 buffer, the merger FIFO and every pipeline, and starts the step count at 0.
