@@ -281,6 +281,21 @@ module banjul_tile_smoke_tb;
     end
   endtask
 
+  // ACQUISITION START
+  // The acquisition restarts from zero at the last step of every window. No
+  // LLR shows a missed restart, because the acquisition forgets its start
+  // within the window, so the array's entering vector is checked directly. It
+  // takes lane position 0 at tile advances 64n + 6.
+  int acquisition_starts;
+
+  always @(posedge clk)
+    if (rst_n && tile_advance && advances % 64 == 6) begin
+      acquisition_starts <= acquisition_starts + 1;
+      if (dut.u_acquisition_acs.entering !== 256'd0)
+        fail($sformatf("advance %0d: acquisition enters its window with %h", advances,
+                       dut.u_acquisition_acs.entering));
+    end
+
   // STIMULUS
   task automatic idle_inputs();
     in_advance = 1'b0;
@@ -363,6 +378,7 @@ module banjul_tile_smoke_tb;
     advances = 0;
     received = 0;
     sample_accesses = 0;
+    acquisition_starts = 0;
     alpha_writes = 0;
     alpha_reads = 0;
     if (!$value$plusargs("case=%s", name))
@@ -403,8 +419,10 @@ module banjul_tile_smoke_tb;
       fail($sformatf("%0d of %0d LLRs received", received, expected_count));
     if (scan_out !== 8'd0)
       fail("scan_out not tied low");
-    $display("smoke: %0d advances, %0d LLRs matched, %0d sample accesses, %0d alpha writes, %0d alpha reads",
-             advances, received, sample_accesses, alpha_writes, alpha_reads);
+    if (acquisition_starts < step_count / 64)
+      fail($sformatf("%0d acquisition starts checked", acquisition_starts));
+    $display("smoke: %0d advances, %0d LLRs matched, %0d acquisition starts, %0d sample accesses, %0d alpha writes, %0d alpha reads",
+             advances, received, acquisition_starts, sample_accesses, alpha_writes, alpha_reads);
     if (errors != 0)
       $fatal(1, "SMOKE FAIL: %0d errors", errors);
     $display("SMOKE PASS");
