@@ -280,6 +280,26 @@ flight adds its cycle to that beat, and one held by the set loader up to six
 more, so the limit applies to streams whose configuration beats come between
 sectors' worth of data, as the iteration scheduler sends them.
 
+Size and tile count
+------------------
+
+``NUM_TILES`` (5 to 8) moves the size most. The first synthesis of the full
+RTL at the slow corner gave 38,865 cells per tile and 24,952 of the top's own
+(runs/synthesis_first.rst), 335,872 in total with eight tiles, against 296,994
+with seven. Eight comes nearest the planned 320,000 placed cells, and the tile
+stays under the 39,700 cells at which seven would, so ``NUM_TILES`` is 8 and
+the throughput goal of 9.6 Gbit/s stands.
+
+Placement adds cells. The first placed tile held 43,860 cells (after global
+routing, with the clock tree and repair buffers) and the first placed top
+53,695 of its own, most of them buffers on the spine and the memory
+interfaces' long wires. Counted that way the total is about 405,000 cells,
+and six tiles would come nearest. We keep eight, because the count rests on
+the synthesized netlist as the size rule states, the top's buffers are
+expected to fall as its floorplan is refined, and fewer tiles would restate
+the locked throughput goal. The figure is tracked at every placement in
+runs/.
+
 Tile
 ----
 
