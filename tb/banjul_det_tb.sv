@@ -10,6 +10,7 @@ module banjul_det_tb;
   localparam int MAX_LATENCY = 280;
   localparam int RESET_CYCLES = 16;       // minimum rst_n low time
   localparam int RESET_AFTER_DATA = 1000; // reset_pre data beats taken before the reset
+  localparam int REOPEN_EDGE = 7;         // first edge that takes a beat, counted from the release
   localparam int POWER_ON_RESET_CYCLES = 20;
   localparam int STALL_LIMIT = 4000;
   localparam int QUIET_CYCLES = 400;
@@ -171,6 +172,8 @@ module banjul_det_tb;
   bit     in_reset;         // from the fall of rst_n until the ports reopen
   bit     started;          // power-on reset has fallen
   bit     sink_always_ready;
+  bit     reset_low_last_edge;
+  longint release_edge;     // first rising edge with rst_n high
   int     drop_left;
   int     ready_left;
   logic   held_valid;
@@ -189,6 +192,8 @@ module banjul_det_tb;
     in_reset = 1'b0;
     started = 1'b0;
     sink_always_ready = 1'b0;
+    reset_low_last_edge = 1'b0;
+    release_edge = 0;
     drop_left = 0;
     ready_left = 0;
     held_valid = 1'b0;
@@ -209,11 +214,17 @@ module banjul_det_tb;
         fail("out_valid unknown");
 
       // Ports closed in reset
+      if (rst_n === 1'b1 && reset_low_last_edge)
+        release_edge = cycle;
+      reset_low_last_edge = rst_n !== 1'b1;
       if (in_reset) begin
         if (rst_n === 1'b1 && in_ready === 1'b1) begin
           in_reset = 1'b0;
           if (out_valid !== 1'b0)
             fail("out_valid high as the ports reopen");
+          if (cycle - release_edge + 1 != REOPEN_EDGE)
+            fail($sformatf("ports reopened at edge %0d after the release of rst_n, not at edge %0d",
+                           cycle - release_edge + 1, REOPEN_EDGE));
         end else if (in_ready !== 1'b0 || out_valid !== 1'b0) begin
           fail($sformatf("in reset: in_ready %b out_valid %b", in_ready, out_valid));
         end

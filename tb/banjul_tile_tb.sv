@@ -234,6 +234,26 @@ module banjul_tile_tb;
     end
   end
 
+  // The LLR ports may change only on the tile's advancing edges, so a value
+  // read between releases must equal the one before it.
+  logic [6:0] previous_output;
+  int         edges_out_of_reset;
+
+  initial edges_out_of_reset = 0;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      edges_out_of_reset <= 0;
+    end else begin
+      if (edges_out_of_reset < RELEASE_CYCLES + 2)
+        edges_out_of_reset <= edges_out_of_reset + 1;
+      else if (!release_history[RELEASE_CYCLES - 1] && {out_llr_valid, out_llr} !== previous_output)
+        fail($sformatf("LLR port changed from %b to %b without an advance", previous_output,
+                       {out_llr_valid, out_llr}));
+    end
+    previous_output <= {out_llr_valid, out_llr};
+  end
+
   // STIMULUS
   task automatic idle_inputs();
     in_advance = 1'b0;
