@@ -1,7 +1,5 @@
 `timescale 1ns/1ps
 
-// Bench model of the top's memory interface for one tile: three 64x256 alpha
-// macros and one 128x64 sample macro behind the interface's step pipeline.
 module banjul_tile_memory_model (
   input  logic         clk,
   input  logic         rst_n,
