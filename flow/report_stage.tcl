@@ -26,7 +26,7 @@ if {[info exists loop_arrays]} {
     if {[llength $metrics] == 0} {
       error "no metric registers found for $array"
     }
-    report_checks -path_delay max -from $metrics -to $metrics -fields {slew cap fanout} -digits 1 \
+    report_checks -path_delay max -from $metrics -to $metrics -fields {slew cap fanout input_pins} -digits 1 \
       >> $report_dir/${stage}_loops.rpt
   }
 }

@@ -115,8 +115,9 @@ foreach tile $tiles {
 
 # OUTLINE
 # A tile unit is [A, B mirrored][memory channel][tile][sample channel][C and
-# the sample macro]. The L holds six unit slots in each of its two columns,
-# less the north-east quarter: the hub takes the south-west slot.
+# the sample macro], above a stack channel. The L holds three unit slots in
+# each of its quarters, less the north-east one: the hub takes the lowest
+# slot of the south-west quarter.
 lassign [size_of $block $tile_master] tile_width tile_height
 lassign [size_of $block $alpha_master] alpha_width alpha_height
 lassign [size_of $block $sample_master] sample_width sample_height
@@ -169,8 +170,9 @@ proc place_fixed {inst x y orientation} {
 
 foreach tile $tiles slot [lrange $slots 0 [expr {[llength $tiles] - 1}]] {
   lassign $slot column row
+  # Each slot keeps its stack channel below the tile, where the spine enters.
   set unit_x [expr {$core_margin + $column * $unit_width}]
-  set unit_y [expr {$core_margin + $row * $slot_height}]
+  set unit_y [snap [expr {$core_margin + $row * $slot_height + $channel_stack}] $grid_y]
   set tile_x [snap [expr {$unit_x + $alpha_width + $channel_memory}] $grid_x]
   place_fixed $tile $tile_x $unit_y R0
 

@@ -16,6 +16,9 @@ set row_site asap7sc7p5t
 set channel_memory 15.0
 set channel_sample 12.0
 set channel_stack 10.0
+set spine_tile_stages {u_down_1 u_up_0}
+set spine_middle_stages {u_down_0 u_up_1}
+set spine_middle_share 0.4
 set macro_halo 1.0
 set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 24
