@@ -78,7 +78,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/banjul_det.mk",
+    "config": "flow/settings/top.tcl",
     "sdc": [
       "constraints/banjul_det_func.sdc"
     ]

@@ -60,7 +60,7 @@
   "macros": [],
   "platform": "asap7",
   "flow": {
-    "config": "flow/banjul_tile.mk",
+    "config": "flow/settings/tile.tcl",
     "sdc": [
       "constraints/banjul_tile_func.sdc"
     ]
