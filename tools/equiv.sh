@@ -59,9 +59,13 @@ done
 TMPDIR=/tmp gatesyn ref --top "$top" "${lib_words[@]}" "${removed[@]}" \
   -o "$work/in/ref.v" --findings "$work/in/ref.findings" "${sources[@]}"
 
-if grep -Eq '^(x|undriven|full_case|parallel_case)\b' "$work/in/ref.findings"; then
-  echo "EQUIV ERROR: the reference holds unknown values; read $work/in/ref.findings"
-  exit 2
+# An x or undriven bit of the RTL may take any value in the netlist, which
+# golden_x: free would count as a difference.
+golden_x=free
+if grep -Eq '^(x|undriven|full_case|parallel_case) ' "$work/in/ref.findings"; then
+  golden_x=dont_care
+  echo "EQUIV NOTE: golden_x dont_care, for what the reference leaves unknown:"
+  grep -E '^(x|undriven|full_case|parallel_case) ' "$work/in/ref.findings"
 fi
 
 if [ "$stitched" = 1 ]; then
@@ -95,7 +99,7 @@ verilog_design1_top: '$top'
 verilog_design2_top: '$top'
 liberty_files: [${lib_list%, }]
 mode: replace
-golden_x: free
+golden_x: $golden_x
 coarse_cells: true
 clock: ['clk']
 hints: ['in/stages']

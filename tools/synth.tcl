@@ -1,4 +1,5 @@
-# gatesyn tools/synth.tcl top=T out=DIR sdc=FILE threads=N [blackbox=M ..] [macro=LIB ..] [slvt_price=P] rtl..
+# gatesyn tools/synth.tcl top=T out=DIR sdc=FILE threads=N [blackbox=M ..] [macro=LIB ..]
+#   [param=NAME=VALUE ..] [slvt_price=P] [derate=D] rtl..
 
 set options {}
 set sources {}
@@ -12,12 +13,17 @@ foreach word $argv {
 foreach key {top out sdc threads} {
     if {![dict exists $options $key]} { error "synth.tcl: $key= is missing" }
 }
+foreach key [dict keys $options] {
+    if {$key ni {top out sdc threads blackbox macro param slvt_price derate}} { error "synth.tcl: unknown word $key=" }
+}
 set top [lindex [dict get $options top] 0]
 set out [lindex [dict get $options out] 0]
 set sdc [lindex [dict get $options sdc] 0]
 set blackboxes [expr {[dict exists $options blackbox] ? [dict get $options blackbox] : {}}]
 set macros [expr {[dict exists $options macro] ? [dict get $options macro] : {}}]
+set parameters [expr {[dict exists $options param] ? [dict get $options param] : {}}]
 set slvt_price [expr {[dict exists $options slvt_price] ? [lindex [dict get $options slvt_price] 0] : 0.25}]
+set derate [expr {[dict exists $options derate] ? [lindex [dict get $options derate] 0] : 0.05}]
 if {![llength $sources]} { error "synth.tcl: no RTL given" }
 file mkdir $out
 
@@ -51,6 +57,9 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* DHL* DLL* DFFASRHQN* SDF*
 foreach module $blackboxes {
     read_rtl -blackbox $module
 }
+foreach parameter $parameters {
+    read_rtl -parameter $parameter
+}
 read_rtl -top $top {*}$sources
 
 # REGISTERS
@@ -64,9 +73,12 @@ set_design_rules -same_polarity
 read_sdc -read_dir /opt/signoff $sdc
 set_dont_touch [get_cells *u_icg]
 
-# VT MIX
-# SLVT twins count this much larger than LVT; 0.25 held SLVT under 28% of cells.
-set_layout_estimate -figures [list leak_price $slvt_price]
+# LAYOUT MARGIN AND VT MIX
+# Paths between registers are built 5% longer than the constraints' derate
+# gives, for what placement and the clock tree will cost. SLVT twins count
+# 25% larger than LVT: the tool's 4% gave 41% SLVT cells on the tile, 10%
+# gave 23%, and 25% leaves room under the 28% limit for the layout's repair.
+set_layout_estimate -figures [list leak_price $slvt_price derate $derate]
 
 # BUILD
 synthesize -stages $out/stages
