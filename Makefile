@@ -17,7 +17,7 @@ SRAM_MACROS := fakeram7_64x256 fakeram7_128x64 fakeram_256x64
 NUM_TILES ?=
 TOP_PARAMETERS := $(if $(NUM_TILES),param=NUM_TILES=$(NUM_TILES))
 
-.PHONY: all ci cases lint lint-tile lint-top bench synth-tile synth-top vt-share vt-share-test \
+.PHONY: all ci cases lint bench synth-tile synth-top tile-count vt-share vt-share-test \
 	early early-tile early-top equiv-tile equiv-tile-mutant clean-stamps FORCE
 FORCE:
 
@@ -114,6 +114,24 @@ $(BUILD)/banjul_det/synth.v: $(BUILD)/stamps/synth-top
 		> $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	@grep -E "FLOW-040|PROOF-001" $(@D)/synth.log
 
+# TILE COUNT
+# The top at each allowed tile count, against the tile's own synthesis.
+TILE_COUNTS := 5 6 7 8
+tile-count: $(BUILD)/tile_count.txt
+$(BUILD)/stamps/tile-count: FORCE | $(BUILD)/banjul_tile/synth.v
+	@$(STAMP) $@ $(BUILD)/banjul_tile/synth.v $(TOP_OWN_RTL) constraints/banjul_det_func.sdc tools/tools.mk $(SYNTH_SCRIPT) scripts/tile_count.py \
+		--setting "$(TOOL_VERSIONS)"
+$(BUILD)/tile_count.txt: $(BUILD)/stamps/tile-count
+	@for tiles in $(TILE_COUNTS); do \
+	  mkdir -p $(BUILD)/tile_count/n$$tiles; \
+	  echo "synthesis of the top with $$tiles tiles"; \
+	  $(call synth_run,banjul_det,$(BUILD)/tile_count/n$$tiles,constraints/banjul_det_func.sdc,banjul_tile,$(SRAM_MACROS),param=NUM_TILES=$$tiles $(TOP_OWN_RTL)) \
+	    > $(BUILD)/tile_count/n$$tiles/synth.log 2>&1 || { tail -20 $(BUILD)/tile_count/n$$tiles/synth.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/tile_count.py --tile $(BUILD)/banjul_tile/synth.v \
+		$(foreach tiles,$(TILE_COUNTS),--top $(tiles)=$(BUILD)/tile_count/n$(tiles)/synth.v) > $@.new || { cat $@.new; exit 1; }
+	@cat $@.new && mv $@.new $@
+
 # VT SHARE
 # At most 28% SLVT cells at each level; the file is written only on a pass.
 vt-share: $(BUILD)/banjul_tile/vt_share.txt $(BUILD)/banjul_det/vt_share.txt
@@ -166,10 +184,10 @@ $(BUILD)/equiv_tile/done: $(BUILD)/stamps/equiv-tile
 
 $(BUILD)/stamps/equiv-tile: | $(BUILD)/banjul_tile/synth.v
 
-# The same job on a copy with one gate inverted must fail.
+# The same job on a copy whose out_llr_valid is inverted must fail.
 equiv-tile-mutant: $(BUILD)/banjul_tile/synth.v
 	@mkdir -p $(BUILD)/equiv_tile_mutant/netlist
-	sed '0,/XOR2x2_ASAP7_75t_L/s//XNOR2x2_ASAP7_75t_L/' $< > $(BUILD)/equiv_tile_mutant/netlist/synth.v
+	$(PYTHON) scripts/mutate_netlist.py out_llr_valid $< $(BUILD)/equiv_tile_mutant/netlist/synth.v
 	$(call equiv_run,banjul_tile,$(BUILD)/equiv_tile_mutant/netlist/synth.v,$(BUILD)/banjul_tile/stages,$(BUILD)/equiv_tile_mutant/work,0,$(EQUIV_BUDGET_S),$(TILE_RTL)) \
 		> $(BUILD)/equiv_tile_mutant.log 2>&1; test $$? -eq 1
 	@tail -2 $(BUILD)/equiv_tile_mutant.log
