@@ -67,8 +67,11 @@ def main():
                 for dy in (-pad * 3 / 8, 0.0, pad * 3 / 8):
                     points.append((x, y + dy))
                 y += pitch
-        entries = ", ".join('["%s", %.3f, %.3f]' % (layer, x, y) for x, y in points)
-        lines.append("sources.%s = [%s]" % (rail, entries))
+        entries = ['["%s", %.3f, %.3f]' % (layer, x, y) for x, y in points]
+        lines.append("sources.%s = [" % rail)
+        for first in range(0, len(entries), 4):
+            lines.append("  " + ", ".join(entries[first:first + 4]) + ",")
+        lines.append("]")
         print("%s: %d bumps, %d feed points" % (rail, len(points) // 3, len(points)))
     lines.append(END)
 
