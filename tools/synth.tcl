@@ -50,8 +50,8 @@ foreach library $libraries {
 # The platform's bar on the smallest drive strengths, plus every flop that the
 # scan swap after the floorplan could not turn into SDFH (DFFHQx4 and the
 # falling-edge flops), latches, the asynchronous flop and scan flops. Clock
-# gates are only instantiated, never inferred.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* DHL* DLL* DFFASRHQN* SDF* ICG*}
+# gates are only instantiated, since clock gating stays off.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* DHL* DLL* DFFASRHQN* SDF*}
 
 # SOURCES
 foreach module $blackboxes {
@@ -71,7 +71,10 @@ set_design_rules -same_polarity
 
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff $sdc
-set_dont_touch [get_cells *u_icg]
+set clock_gates [get_cells -quiet *u_icg]
+if {[llength $clock_gates]} {
+    set_dont_touch $clock_gates
+}
 
 # LAYOUT MARGIN AND VT MIX
 # Paths between registers are built 5% longer than the constraints' derate
