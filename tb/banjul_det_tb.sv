@@ -365,6 +365,8 @@ module banjul_det_tb;
       fail($sformatf("%0s: in_ready %b out_valid %b just after rst_n fell", when, in_ready, out_valid));
   endtask
 
+  // The two resets release in opposite halves of the cycle, so each
+  // synchronizer stage is seen to take the release on a rising edge.
   task automatic power_on_reset();
     rst_n = 1'b1;
     #(period_ns / 4.0);
@@ -373,7 +375,7 @@ module banjul_det_tb;
     started = 1'b1;
     check_ports_closed("power-on reset");
     repeat (POWER_ON_RESET_CYCLES) @(posedge clk);
-    #(period_ns * 0.75);
+    #(period_ns / 4.0);
     rst_n = 1'b1;
   endtask
 
