@@ -21,7 +21,7 @@ define run-stage
 	$(LAYOUT_ENV) $(4) $(PNR_RUN) $(3) > $(1)/logs/$(2).log 2>&1 || { tail -30 $(1)/logs/$(2).log; exit 1; }
 endef
 
-.PHONY: floorplan-tile place-tile cts-tile route-tile abstract-tile floorplan-top place-top \
+.PHONY: floorplan-tile place-tile cts-tile route-tile detail-route-tile final-tile abstract-tile floorplan-top place-top \
   check-floorplan-tile check-floorplan-top check-floorplan-cases power-sources picture-tile picture-top
 
 # TILE
@@ -45,6 +45,14 @@ $(TILE_DIR)/4_cts.odb: $(TILE_DIR)/3_place.odb $(TILE_COMMON) flow/tile_cts.tcl 
 route-tile: $(TILE_DIR)/5_1_grt.odb
 $(TILE_DIR)/5_1_grt.odb: $(TILE_DIR)/4_cts.odb $(TILE_COMMON) flow/tile_route.tcl flow/report_stage.tcl
 	$(call run-stage,$(TILE_DIR),5_1_grt,flow/tile_route.tcl)
+
+detail-route-tile: $(TILE_DIR)/5_2_route.odb
+$(TILE_DIR)/5_2_route.odb: $(TILE_DIR)/5_1_grt.odb $(TILE_COMMON) flow/tile_detail_route.tcl flow/report_stage.tcl
+	$(call run-stage,$(TILE_DIR),5_2_route,flow/tile_detail_route.tcl)
+
+final-tile: $(TILE_DIR)/final.gds
+$(TILE_DIR)/final.def $(TILE_DIR)/final.gds &: $(TILE_DIR)/5_2_route.odb $(TILE_COMMON) flow/tile_final.tcl
+	$(call run-stage,$(TILE_DIR),6_final,flow/tile_final.tcl)
 
 # One corner a session, so each view keeps its own clock-to-output.
 $(TILE_DIR)/banjul_tile.lef $(TILE_DIR)/banjul_tile_ss.lib &: $(TILE_DIR)/4_cts.odb flow/tile_abstract.tcl

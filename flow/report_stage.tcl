@@ -5,7 +5,9 @@ file delete -force $report_dir/${stage}_loops.rpt
 if {![info exists parasitics]} {
   set parasitics -placement
 }
-estimate_parasitics $parasitics
+if {$parasitics ne "none"} {
+  estimate_parasitics $parasitics
+}
 report_design_area
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -39,7 +41,7 @@ set cells 0
 set slvt 0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match "TAPCELL*" $master] || [string match "FILL*" $master]} {
+  if {[regexp {^(TAPCELL|FILL|DECAP)} $master]} {
     continue
   }
   if {[[$inst getMaster] isBlock]} {
@@ -53,4 +55,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts [format "vt share: %d of %d cells SLVT (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / max($cells, 1)}]]
 
 # CONGESTION
-check_routability -report_file $report_dir/${stage}_congestion.rpt
+# Once the nets are routed the router's own check takes over.
+if {$parasitics ne "none"} {
+  check_routability -report_file $report_dir/${stage}_congestion.rpt
+}

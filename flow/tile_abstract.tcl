@@ -15,7 +15,12 @@ source $platform/setRC.tcl
 if {$abstract_source ne "3_place"} {
   set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+# Routed sources are extracted, earlier ones estimated.
+if {[string match "5_2_*" $abstract_source]} {
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 
 # VIEWS
 # One corner a session: with two loaded, the fast view takes the slow

@@ -59,3 +59,4 @@ set loop_arrays {u_forward_acs u_acquisition_acs u_backward_acs}
 
 # ROUTE
 set route_layer_adjustment 0.25
+set fill_cell_bases {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10}
