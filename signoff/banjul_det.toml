@@ -32,6 +32,20 @@ model = ["rtl/macros/fakeram7_128x64.v"]
 name = "fakeram_256x64"
 model = ["rtl/macros/fakeram_256x64.v"]
 
+# Scan ports in functional mode and stream ports in shift mode take the
+# tester's share of the period.
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
+[[timing.port]]
+name = ["in_*", "out_*"]
+modes = ["shift"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
 # POWER SOURCES BEGIN
 # Written by scripts/power_sources.py from the top's DEF: bumps of each rail every
 # 40 um on the M9 straps, the other rail's offset by half that, three feed

@@ -13,3 +13,17 @@ sdc = ["constraints/banjul_tile_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/banjul_tile_shift.sdc"]
+
+# The tile's budgets follow from the top's spine and memory-interface
+# registers in the channels beside it (derived in the plan).
+[[timing.port]]
+name = ["scan_*"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.160]
+output_ns = [0.0, 0.100]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
