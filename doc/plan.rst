@@ -388,6 +388,18 @@ sample_wr_data        out  64     write data
 sample_rd_data        in   64     read data
 ====================  ===  =====  ==================================================
 
+Every tile port faces a spine or memory-interface register in the channel
+beside the tile, through about 10 um of wire and two buffers, so the tile's
+budgets are small and fixed:
+
+* Input delay 160 ps: clock-to-Q of the channel register at SS (68 ps), two
+  buffers (53 ps) and the wire, 126 ps with the 5% late derate, plus 30 ps
+  for that register's clock arriving apart from the tile's mean.
+* Output delay 100 ps: two buffers and the capturing register's setup, 64 ps
+  with derate, plus the same 30 ps.
+* Driver BUFx2_ASAP7_75t_L and a load of 4 fF (1.7 fF of wire and one buffer
+  input). The scan ports take 30% of the period in both modes.
+
 The memory interface at the top moves only on the advance that the tile gets,
 so the SRAM paths are step pipelines: a request that the tile registers at one
 advance reaches the macro's pins on the next, and the read data reaches the
