@@ -260,6 +260,8 @@ def cell_area(design, macros, skip_taps=True):
             continue
         if skip_taps and "WELLTAP" in master.cls:
             continue
+        if "SPACER" in master.cls or master.name.startswith(("FILLER", "DECAP")):
+            continue
         area += master.width * master.height
     return area
 
@@ -301,9 +303,9 @@ def check_tile(report, design, macros, settings, stage):
 
     utilization = cell_area(design, macros) / (width * height)
     if stage == "floorplan":
-        report.result(0.61 <= utilization <= 0.63, "floorplan utilization %.1f%% without taps (rule 62%% +- 1)" % (100 * utilization))
+        report.result(0.61 <= utilization <= 0.63, "floorplan utilization %.1f%% without taps and fill (rule 62%% +- 1)" % (100 * utilization))
     else:
-        report.result(0.61 <= utilization <= 0.75, "placed utilization %.1f%% without taps (rule 61 to 75%%, room for the tree and repair)" % (100 * utilization))
+        report.result(0.61 <= utilization <= 0.75, "placed utilization %.1f%% without taps and fill (rule 61 to 75%%, room for the tree and repair)" % (100 * utilization))
 
     sides = {"west": settings["pins_west"], "east": settings["pins_east"], "south": settings["pins_south"] + [settings["pin_clock"]]}
     wrong = []
