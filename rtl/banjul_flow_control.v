@@ -69,8 +69,19 @@ module banjul_flow_control #(
 
 `ifndef SYNTHESIS
   // CREDIT BOUND CHECK
+  // The check waits for a first reset, because from a random power-up state
+  // the counter holds any value until the reset tree reaches the hub.
+  reg reset_seen;
+
+  initial
+    reset_seen = 1'b0;
+
   always @(posedge clk)
-    if (rst_n)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
+  always @(posedge clk)
+    if (rst_n && reset_seen)
       assert (credits <= CREDITS[CREDIT_BITS-1:0]);
 `endif
 
