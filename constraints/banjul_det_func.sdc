@@ -52,6 +52,13 @@ set_input_delay {*}$outside -max $scan_budget [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+# With scan_en held at 0 no scan mux selects its scan input, and no functional
+# path reads scan_in or ends at scan_out (the equivalence proof, which holds
+# scan_en at 0, finds neither in any functional cone). The chains run up to
+# 580 um to the far tiles and are timed for setup in the shift mode; here only
+# their hold checks are kept.
+set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -to [get_ports scan_out*]
 
 # RESET
 set reset_pins [get_pins {*u_reset_sync.u_first/RESETN *u_reset_sync.u_second/SETN}]
