@@ -6,10 +6,12 @@ import sys
 import time
 import zlib
 
-from banjul_model import (BEAT_DIGITS, EVENT_DIGITS, FLUSH_ADDRESS, K_ADDRESS, L_ADDRESS, LLR_DIGITS,
-                          NUM_TILES, TILE_LLR_DIGITS, WINDOW, Detector, Stats, beat_words,
-                          config_beat, data_beat, encode_set, event_words, llr_words, tile_events,
-                          tile_llr_words, write_words)
+import banjul_model
+from banjul_model import (BEAT_DIGITS, EVENT_DIGITS, FLUSH_ADDRESS, FLUSH_STEPS, K_ADDRESS, L_ADDRESS,
+                          LLR_DIGITS, NUM_TILES, TAG_FIRST, TILE_LLR_DIGITS, WINDOW, Detector, Stats,
+                          beat_words, config_beat, data_beat, decode_set, encode_set, event_words,
+                          lane_llrs, llr_words, signed, tile_events, tile_llr_words, write_words)
+from trellis import BRANCHES
 
 SEED = 20261223
 TARGET = (1, 1, -1, -1)
@@ -83,6 +85,96 @@ def segment(rng, gain, count, noise, prior_mean, prior_spread):
     return lane
 
 
+# NEAR TIES
+class CombineProbe:
+    """Records the vectors that the model's combiner takes at each step."""
+
+    def __enter__(self):
+        self.seen = {}
+        self.combine = banjul_model.combine
+
+        def record(alpha, gamma, beta, scale, stats, k):
+            self.seen[k] = (alpha[0], gamma, beta[0])
+            return self.combine(alpha, gamma, beta, scale, stats, k)
+
+        banjul_model.combine = record
+        return self
+
+    def __exit__(self, *exception):
+        banjul_model.combine = self.combine
+
+
+def branch_sums(alpha, gamma, beta):
+    a = [signed(value - alpha[0], 8) for value in alpha]
+    b = [signed(value - beta[0], 8) for value in beta]
+    return {(s, bit): a[s] + gamma[p] + b[t] for s, t, p, bit in BRANCHES}
+
+
+# The combiner takes the a = 0 maximum in groups of four branches in source
+# state order, and states 16 to 19 form one group. The compare of the branches
+# from states 17 and 19 alone decides the LLR when 19 is the a = 0 maximum,
+# odd and one above 17, with 16 below 17 and 18 no higher. A compare
+# that misreads the lowest bit there moves the LLR by one at a scale of 16.
+TIE_LEADER = 19
+TIE_RUNNER_UP = 17
+TIE_OTHERS = (16, 18)
+
+
+def near_tie_distance(sums):
+    leader = sums[(TIE_LEADER, 0)]
+    rest = max(value for (s, bit), value in sums.items() if bit == 0 and s != TIE_LEADER)
+    delta = max(value for (s, bit), value in sums.items() if bit == 1) - leader
+    distance = 2 * max(0, rest - leader + 1)
+    distance += abs(leader - sums[(TIE_RUNNER_UP, 0)] - 1)
+    distance += max(0, sums[(TIE_OTHERS[0], 0)] - leader + 2)
+    distance += max(0, sums[(TIE_OTHERS[1], 0)] - leader + 1)
+    distance += leader & 1 ^ 1
+    distance += max(0, delta - 30) + max(0, -31 - delta)
+    return distance
+
+
+def near_tie_segment(rng, zone, count, iterations=3000):
+    """A segment with a step of its first window at the near tie above, at a scale of 16.
+
+    Samples and priors next to the closest step are nudged until it meets the
+    tie, and a new segment is drawn when that stalls. Only the first two
+    windows are modelled, which fixes every LLR of the first.
+    """
+    params = [decode_set(zone.words())] * (2 * WINDOW)
+    tags = [TAG_FIRST] + [0] * (2 * WINDOW - 1)
+
+    def closest(lane):
+        with CombineProbe() as probe:
+            lane_llrs([x[0] for x in lane[:2 * WINDOW]], [x[1] for x in lane[:2 * WINDOW]], tags, params,
+                      [16] * (2 * WINDOW), Stats())
+        return min((near_tie_distance(branch_sums(*probe.seen[k])), k) for k in range(8, WINDOW - 4))
+
+    lane = segment(rng, zone.gain, count, 8.0, 0.0, 4.0)
+    best = closest(lane)
+    stalled = 0
+    for _ in range(iterations):
+        if best[0] == 0:
+            return lane
+        trial = list(lane)
+        for _ in range(rng.randint(1, 3)):
+            j = best[1] + rng.randint(-6, 3)
+            sample, prior = trial[j]
+            if rng.random() < 0.5:
+                sample = max(-128, min(127, sample + rng.randint(-6, 6)))
+            else:
+                prior = max(-16, min(15, prior + rng.randint(-3, 3)))
+            trial[j] = (sample, prior)
+        score = closest(trial)
+        stalled = 0 if score[0] < best[0] else stalled + 1
+        if score[0] <= best[0]:
+            lane, best = trial, score
+        if stalled > 150:
+            lane = segment(rng, zone.gain, count, 8.0, 0.0, 4.0)
+            best = closest(lane)
+            stalled = 0
+    raise ValueError("no segment meets the near tie after %d trials" % iterations)
+
+
 # STREAM BUILDER
 class Stream:
     def __init__(self, name):
@@ -90,6 +182,12 @@ class Stream:
         self.rng = random.Random(SEED ^ zlib.crc32(name.encode()))
         self.beats = []
         self.zones = {}
+
+    def steps(self):
+        # steps sent so far, with the empty steps of every flush
+        data = sum(1 for beat in self.beats if not beat.cfg)
+        flushes = sum(1 for beat in self.beats if beat.cfg and (beat.data >> 64) & 255 == FLUSH_ADDRESS)
+        return data + FLUSH_STEPS * flushes
 
     def config(self, address, value):
         self.beats.append(config_beat(address, value, self.rng.randrange(64), self.rng.getrandbits(32)))
@@ -125,6 +223,14 @@ class Stream:
         for k in range(count):
             zone_field = zone_select if k == 0 else self.rng.randrange(64)
             self.beats.append(data_beat([lane[k] for lane in lanes], zone_field))
+
+    def near_tie_sector(self, zone_select, count, lanes):
+        zone = self.zones[min(zone_select, 39)]
+        data = [near_tie_segment(self.rng, zone, count) if i in lanes else
+                segment(self.rng, zone.gain, count, 6.0, 3.0, 5.0) for i in range(NUM_TILES)]
+        for k in range(count):
+            zone_field = zone_select if k == 0 else self.rng.randrange(64)
+            self.beats.append(data_beat([lane[k] for lane in data], zone_field))
 
     def sector(self, zone_select, count, **channel):
         self.beats.extend(self.sector_data(zone_select, count, **channel))
@@ -186,6 +292,20 @@ def case_drain():
     s.sector(14, 260)
     s.sector(4, 10)
     s.flush()
+
+    # Sectors that end at a window's last step and at its first step. The
+    # acquisition of the window before then runs over empty steps right after
+    # the segment end, so its restart on them decides the sector's last LLRs.
+    # Two configuration beats keep the first data beat out of the input buffer
+    # until the drain is over, which the drain test's latency check assumes.
+    for window_position in (WINDOW - 1, 0):
+        length = 256 + (window_position + 1 - s.steps()) % WINDOW
+        s.length(length)
+        s.scale(16)
+        s.sector(9, length)
+        if (s.steps() - 1) % WINDOW != window_position:
+            raise ValueError("drain sector ends at the wrong window position")
+        s.flush()
     return [s]
 
 
@@ -247,6 +367,12 @@ def case_priors():
     for number, (scale, channel) in enumerate(plan):
         s.scale(scale)
         s.sector(number % 6, 256, **channel)
+
+    # lane 0 holds a near tie of the a = 0 maximum in the sector's first window
+    if s.steps() % WINDOW:
+        raise ValueError("the near-tie sector must start a window")
+    s.scale(16)
+    s.near_tie_sector(2, 256, lanes=(0,))
     s.flush()
     return [s]
 
