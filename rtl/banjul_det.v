@@ -54,6 +54,7 @@ module banjul_det #(
   ) u_hub (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .in_valid     (in_valid),
     .in_ready     (in_ready),
     .in_cfg       (in_cfg),

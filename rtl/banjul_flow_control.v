@@ -11,7 +11,7 @@ module banjul_flow_control #(
   input  wire head_flush,
   input  wire config_hold,        // set loader holds the store port
 
-  input  wire credit_transfer,    // an entry left the merger
+  input  wire credit_return,      // a beat left the merger's rows for its output stage
   input  wire credit_drop,        // an invalid beat was dropped
 
   output wire advance,
@@ -63,7 +63,7 @@ module banjul_flow_control #(
     else
       credits <= credits
                - {{(CREDIT_BITS-1){1'b0}}, advance}
-               + {{(CREDIT_BITS-1){1'b0}}, credit_transfer}
+               + {{(CREDIT_BITS-1){1'b0}}, credit_return}
                + {{(CREDIT_BITS-1){1'b0}}, credit_drop};
   end
 

@@ -6,6 +6,7 @@ module banjul_hub #(
 ) (
   input  wire                    clk,
   input  wire                    rst_n,
+  input  wire                    scan_en,
 
   // INPUT STREAM
   input  wire                    in_valid,
@@ -37,12 +38,13 @@ module banjul_hub #(
 
   localparam BEAT_WIDTH = DATA_WIDTH + 8;
   localparam LANE_WIDTH = 13 * NUM_TILES;
-  // A credit comes back two cycles after its beat reaches the merger (output
-  // register, credit counter), so RELEASE_DELAY + 2 entries keep one step a
-  // cycle. That is the output register and 7 stored beats. The storage is
-  // rounded up to 8 rows, so the merger holds 9 beats and gives 9 credits.
+  // A credit comes back as its beat enters the merger's output stage, at the
+  // end of the cycle in which it arrives while the skid register is free, so
+  // RELEASE_DELAY + 1 rows keep one step a cycle. They are rounded up to 8,
+  // one credit each. The output and skid registers hold two beats more
+  // without credits, because the rows hand a beat over only to a free skid.
   localparam STORAGE_BITS = 3;
-  localparam CREDITS = (1 << STORAGE_BITS) + 1;
+  localparam CREDITS = 1 << STORAGE_BITS;
 
   localparam [7:0]  LENGTH_ADDRESS = 8'd240;
   localparam [7:0]  SCALE_ADDRESS = 8'd241;
@@ -99,7 +101,7 @@ module banjul_hub #(
 
   // FLOW CONTROL
   wire config_hold;
-  wire credit_transfer;
+  wire credit_return;
   wire credit_drop;
   wire advance;
   wire empty_step;
@@ -116,7 +118,7 @@ module banjul_hub #(
     .head_config     (head_config),
     .head_flush      (head_flush),
     .config_hold     (config_hold),
-    .credit_transfer (credit_transfer),
+    .credit_return   (credit_return),
     .credit_drop     (credit_drop),
     .advance         (advance),
     .empty_step      (empty_step),
@@ -248,13 +250,14 @@ module banjul_hub #(
     .clk             (clk),
     .rst_n           (hub_rst_n),
     .sync_rst_n      (sync_rst_n),
+    .scan_en         (scan_en),
     .advance         (advance),
     .return_llr      (return_llr),
     .return_valid    (return_valid),
     .out_valid       (out_valid),
     .out_ready       (out_ready),
     .out_llr         (out_llr),
-    .credit_transfer (credit_transfer),
+    .credit_return   (credit_return),
     .credit_drop     (credit_drop)
   );
 

@@ -7,13 +7,14 @@ module banjul_merger #(
   input  wire                   clk,
   input  wire                   rst_n,
   input  wire                   sync_rst_n,
+  input  wire                   scan_en,
   input  wire                   advance,
   input  wire [6*NUM_TILES-1:0] return_llr,
   input  wire [NUM_TILES-1:0]   return_valid,
   output wire                   out_valid,
   input  wire                   out_ready,
   output wire [6*NUM_TILES-1:0] out_llr,
-  output wire                   credit_transfer,
+  output wire                   credit_return,
   output wire                   credit_drop
 );
 
@@ -39,44 +40,33 @@ module banjul_merger #(
 
   assign credit_drop = arriving & ~return_valid[0];
 
-  // OUTPUT REGISTER
-  reg             port_full;
-  reg [WIDTH-1:0] port_llr;
-
-  assign out_valid = port_full & sync_rst_n;
-  assign out_llr = port_llr;
-
-  wire transfer = out_valid & out_ready;
-  wire port_free = ~port_full | transfer;
-
-  assign credit_transfer = transfer;
-
   // STORAGE
   reg [WIDTH-1:0]        storage [0:STORAGE-1];
   reg [POINTER_BITS-1:0] write_pointer;
   reg [POINTER_BITS-1:0] read_pointer;
   reg [COUNT_BITS-1:0]   stored;
+  reg                    skid_full;
 
-  wire storage_empty = (stored == {COUNT_BITS{1'b0}});
-  wire pop = port_free & ~storage_empty;
-  wire bypass = port_free & storage_empty & keep;
-  wire push = keep & ~bypass;
+  // The rows see only the registered skid flag, never out_ready. A beat
+  // leaves them, or passes them when they are empty, whenever the skid
+  // register is free, and its credit goes back then.
+  wire             storage_empty = (stored == {COUNT_BITS{1'b0}});
+  wire             offer = ~skid_full & (~storage_empty | keep);
+  wire             pop = ~skid_full & ~storage_empty;
+  wire             bypass = ~skid_full & storage_empty & keep;
+  wire             push = keep & ~bypass;
+  wire [WIDTH-1:0] offer_llr = storage_empty ? return_llr : storage[read_pointer];
 
-  // Only the load enable and the pointers wait for out_ready. An arriving
-  // beat is written to the free row at the write pointer even when it goes
-  // straight to the output register; the pointer then stays.
-  wire             port_load = port_free & (~storage_empty | keep);
-  wire [WIDTH-1:0] port_next = storage_empty ? return_llr : storage[read_pointer];
+  assign credit_return = offer;
 
+  // An arriving beat is written to the free row at the write pointer even
+  // when it passes the rows; the pointer then stays.
   always @(posedge clk) begin
     if (!rst_n) begin
-      port_full <= 1'b0;
       write_pointer <= {POINTER_BITS{1'b0}};
       read_pointer <= {POINTER_BITS{1'b0}};
       stored <= {COUNT_BITS{1'b0}};
     end else begin
-      if (port_free)
-        port_full <= port_load;
       if (push)
         write_pointer <= write_pointer + 1'b1;
       if (pop)
@@ -85,12 +75,54 @@ module banjul_merger #(
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge clk)
     if (keep)
       storage[write_pointer] <= return_llr;
-    if (port_load)
-      port_llr <= port_next;
+
+  // OUTPUT STAGE
+  // The output register and the skid register behind it. out_ready reaches
+  // the two full flags and the output register's clock gate, nothing else.
+  // The skid register takes the offered beat whenever it is empty and is
+  // marked full only when the output register could not take the beat.
+  reg             port_full;
+  reg [WIDTH-1:0] port_llr;
+  reg [WIDTH-1:0] skid_llr;
+  wire            port_clk;
+
+  assign out_valid = port_full & sync_rst_n;
+  assign out_llr = port_llr;
+
+  wire             port_free = ~port_full | (out_ready & sync_rst_n);
+  wire             waiting = skid_full | offer;
+  wire             port_load = port_free & waiting;
+  wire [WIDTH-1:0] port_next = skid_full ? skid_llr : offer_llr;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      port_full <= 1'b0;
+      skid_full <= 1'b0;
+    end else begin
+      if (port_free)
+        port_full <= waiting;
+      skid_full <= ~port_free & waiting;
+    end
   end
+
+  always @(posedge clk)
+    if (offer)
+      skid_llr <= offer_llr;
+
+  // A clock gate in place of a select on every bit leaves out_ready, which
+  // arrives late, a single enable pin to drive.
+  banjul_clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (port_load),
+    .test_enable (scan_en),
+    .gated_clk   (port_clk)
+  );
+
+  always @(posedge port_clk)
+    port_llr <= port_next;
 
 `ifndef SYNTHESIS
   // MERGER CHECKS

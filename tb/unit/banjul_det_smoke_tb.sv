@@ -9,7 +9,7 @@ module banjul_det_smoke_tb;
   localparam int DRAIN_STEPS = 288;
   localparam int LOAD_STEP = 16;
   localparam int PARAM_DELAY = 4;          // spine port cycles from the 16th step to word 0
-  localparam int CREDITS = 9;
+  localparam int MERGER_ENTRIES = 10;     // output and skid registers and 8 rows
   localparam int MAX_LATENCY = 280;
   localparam int STREAM_DEPTH = 1 << 14;
   localparam int STEP_DEPTH = 1 << 15;
@@ -429,7 +429,7 @@ module banjul_det_smoke_tb;
     end else begin
       outstanding <= outstanding + dut.u_hub.step_advance - (out_valid && out_ready)
                      - dut.u_hub.u_merger.credit_drop;
-      check(CREDIT, outstanding >= 0 && outstanding <= CREDITS, $sformatf("%0d beats outstanding", outstanding));
+      check(CREDIT, outstanding >= 0 && outstanding <= MERGER_ENTRIES, $sformatf("%0d beats outstanding", outstanding));
     end
   end
 
