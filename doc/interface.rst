@@ -136,13 +136,15 @@ The rules below fix the outcome wherever two requests meet on one resource.
   first and is loaded. A flush does not use the store and does not wait.
 * Sample RAM phases inside the tile. These belong to the tile and are given
   in the specification, section "Tile", subsection "Window schedule".
-* Back-pressure against the advance. The merger holds 9 beats (the output
-  register and 8 stored). The hub keeps one credit per entry, takes one with
-  every advance and gets it back when a beat leaves at the output port or
-  when an invalid beat is dropped. No advance happens without a credit, so
-  the merger never overflows, and a low ``out_ready`` stops the tiles once
-  the credits are gone. Nothing is lost or duplicated at any pattern of
-  ``in_valid`` and ``out_ready``.
+* Back-pressure against the advance. The merger holds 10 beats: 8 FIFO rows,
+  and the output register with a skid register behind it. The rows pass a
+  beat on only while the skid register is empty. The hub keeps one credit
+  per row, takes one with every advance and gets it back when a beat leaves
+  the rows for the output or skid register, or when an invalid beat is
+  dropped. No advance happens without a credit, so the merger never
+  overflows, and a low ``out_ready`` stops the tiles once the skid register
+  is full and the credits are gone. Nothing is lost or duplicated at any
+  pattern of ``in_valid`` and ``out_ready``.
 * Flush against later beats. A beat behind a flush stays at the head until
   the 288th empty step has advanced, configuration beats included.
 * Reset against handshakes. No beat moves in either direction while the
@@ -211,10 +213,12 @@ that reason (the ``workload`` test reached 275 cycles after one ``L``
 write), and a beat queued behind a configuration beat that the loader holds
 gains up to six more. A flush adds nothing.
 
-The merger needs 8 entries for one step a cycle. A credit taken in cycle
-``c`` comes back when its beat leaves at the edge ending ``c + 7``, and the
-credit counter shows it in cycle ``c + 8``, so 8 advances are in flight at
-any time. The stored part is rounded up to 8 rows, which gives 9 entries.
+The merger needs 7 FIFO rows for one step a cycle. A credit taken in cycle
+``c`` comes back when its beat enters the output or skid register at the
+edge ending ``c + 6``, and the credit counter shows it in cycle ``c + 7``, so
+7 advances are in flight at any time. The rows are rounded up to 8.
+``out_ready`` reaches only the output register's clock gate and the two
+registers' full flags, never the FIFO or the credit counter.
 
 Reset
 -----

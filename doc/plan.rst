@@ -250,13 +250,23 @@ that are neither full nor promised, and the FIFO is deep enough to cover the
 round trip, so that with ``out_ready`` held high the stream runs at one step
 per cycle.
 
+The FIFO rows hand their beats to an output stage of two registers, the
+output port register and a skid register behind it. The stage takes a beat
+whenever its skid register is empty, so the rows and the credit counter see
+only that registered flag. The receiver takes 420 ps of the period to drive
+``out_ready``, which leaves too little for the credit arithmetic and the FIFO
+pointers, so ``out_ready`` drives only the clock gate of the output register
+and the stage's two full flags. A credit comes back when its beat leaves the rows for the stage (or
+passes empty rows straight to it), or when the beat is dropped.
+
 The FIFO depth follows from the round trip of a credit. An advance issued in
 cycle ``c`` reaches the tile ports through two spine stages at ``c + 2``, the
 tile's output register releases the beat at ``c + 4``, two return stages
-bring it to the merger at ``c + 6``, the merger's output register offers it at
-``c + 7``, and the credit is counted again in ``c + 8``. Eight advances are
-therefore in flight, and eight entries give one step per cycle. The merger
-holds nine (its output register and eight stored rows, a power of two).
+bring it to the merger at ``c + 6``, it enters the output stage at the end of
+that cycle, and the credit is counted again in ``c + 7``. Seven advances are
+therefore in flight, and seven rows give one step per cycle. The FIFO has
+eight rows (a power of two) and eight credits. With the output stage the
+merger holds ten beats.
 
 Output
 ~~~~~~
@@ -412,7 +422,9 @@ Top
 
 * Hub, at the bend of the L: input port registers and skid buffer, unpacker,
   configuration decoder, store (256x64 macro) and set loader, flow control,
-  reset synchronizer, merger FIFO and output port registers.
+  reset synchronizer, merger FIFO, skid register and output port registers.
+  The output port register has a clock gate of its own, the only one at the
+  top.
 * Spine: lane data, tags, bank, advance, parameter bus and reset reach every
   tile through the same number of registers (two), and the LLRs come back
   through two. Near tiles are padded.
