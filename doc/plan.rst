@@ -256,8 +256,9 @@ whenever its skid register is empty, so the rows and the credit counter see
 only that registered flag. The receiver takes 420 ps of the period to drive
 ``out_ready``, which leaves too little for the credit arithmetic and the FIFO
 pointers, so ``out_ready`` drives only the clock gate of the output register
-and the stage's two full flags. A credit comes back when its beat leaves the rows for the stage (or
-passes empty rows straight to it), or when the beat is dropped.
+and the stage's two full flags. A credit comes back when its beat leaves the
+rows for the stage (or passes empty rows straight to it), or when the beat is
+dropped.
 
 The FIFO depth follows from the round trip of a credit. An advance issued in
 cycle ``c`` reaches the tile ports through two spine stages at ``c + 2``, the
