@@ -1,9 +1,11 @@
 Top floorplan and placement: spine stages
 =========================================
 
-Run ``top-spine``: ``make floorplan-top place-top`` on the top netlist in
-``build/banjul_det/synth.v`` (24,929 cells, 7,828 registers), with the
-tile's LEF and views from run ``tile-layout``.
+Run ``top-spine``: ``make floorplan-top place-top``. The spine was studied
+on the top netlist that synthesis wrote first (24,929 cells, 7,828
+registers) with tile views from the tile's clock tree stage; the last
+section gives the placement of the current netlist (25,104 cells, 7,822
+registers) with the routed tile's views from run ``tile-layout``.
 
 Outline
 -------
@@ -120,15 +122,55 @@ stack channel below lane 0 near the sample channel, at 118% of what detailed
 routing fills with ease. 1% of the die asks for over 100%, and what passes
 115% adds up to 168 tracks. It expects the design to route.
 
+Current placement
+-----------------
+
+Three things changed after the spine fix, none of them in the floorplan:
+synthesis took ``out_ready`` off the hub's wide selects, the functional
+constraints now keep only hold on the scan ports (the chains are timed in
+the shift mode), and ``buffer_ports`` puts a buffer on every port after the
+chains are stitched. The same scripts then give, at SS with ideal clocks:
+
+=========================  ==========================================
+item                       value
+=========================  ==========================================
+worst setup slack          +65.5 ps
+total negative slack       0
+worst hold slack           +17.8 ps (ideal clocks)
+utilization                50.1% of the core, macros in
+SLVT share                 0.1% of 56,642 cells
+scan chains                8, of 977 or 978 flops, plus 64 tile chains
+=========================  ==========================================
+
+The closest ends:
+
+==================================  ================================  ======  =====  =======  =====  ========
+end                                 start                             slack   logic  buffers  wire   distance
+==================================  ================================  ======  =====  =======  =====  ========
+u_hub.u_merger.stored               out_ready                         +65.5   174.8  64.3     13.3   21 um
+u_hub.u_merger.port_llr             out_ready                         +73.5   123.6  78.7     23.2   29 um
+u_hub.u_flow_control.credits        out_ready                         +83.2   170.1  34.5     23.1   27 um
+g_lane[4].u_mem_if.alpha_address_q  g_lane[4].u_mem_if.advance        +100.6  97.0   474.4    59.6   50 um
+g_lane[2].u_mem_if.alpha_data_q     g_lane[2].u_mem_if.advance        +105.3  47.5   503.7    56.0   180 um
+g_lane[5].u_down_0.q                u_hub.u_flow_control.drain_left   +113.3  184.1  367.0    54.2   254 um
+==================================  ================================  ======  =====  =======  =====  ========
+
+Times are in ps. The memory interfaces' ``advance`` register drives the
+enables of all their registers and spends 470 to 520 ps in its buffer tree.
+It meets with 100 ps in hand at placement; the clock tree and routing will
+take some of that.
+
 What is left open
 -----------------
 
-- The scan ports' budget in functional mode, and ``out_ready``'s logic,
-  are the remaining misses; neither is a placement matter.
 - The top's clock tree, routing, IR analysis and sign-off timing are not run.
 - The top's LEF for the hand-off: ``write_abstract_lef`` gives the bounding
   box as SIZE. With ``-bloat_occupied_layers`` it obstructs the notch as well;
   without it the obstructions follow the shapes and leave the notch free, but
   nothing in the LEF states the L, and the kit's technology LEF has its
   OVERLAP layer commented out.
-- ``make check-floorplan-top`` passes on this run's placement (0 misses).
+- ``signoff --early`` on this placement passes the tap rule, exceptions and
+  constraints; its sdc check fails on port budgets that the top's limits do
+  not list (scan ports in the functional mode, stream ports in the shift
+  mode), which is not a layout matter.
+- ``make check-floorplan-top`` passes on this placement (0 misses).
