@@ -55,13 +55,13 @@ $(TILE_DIR)/final.def $(TILE_DIR)/final.gds &: $(TILE_DIR)/5_2_route.odb $(TILE_
 	$(call run-stage,$(TILE_DIR),6_final,flow/tile_final.tcl)
 
 # One corner a session, so each view keeps its own clock-to-output.
-$(TILE_DIR)/banjul_tile.lef $(TILE_DIR)/banjul_tile_ss.lib &: $(TILE_DIR)/4_cts.odb flow/tile_abstract.tcl
+$(TILE_DIR)/banjul_tile.lef $(TILE_DIR)/banjul_tile_ss.lib &: $(TILE_DIR)/5_2_route.odb flow/tile_abstract.tcl
 	$(call run-stage,$(TILE_DIR),abstract_ss,flow/tile_abstract.tcl)
 
-$(TILE_DIR)/banjul_tile_tt.lib: $(TILE_DIR)/4_cts.odb flow/tile_abstract.tcl
+$(TILE_DIR)/banjul_tile_tt.lib: $(TILE_DIR)/5_2_route.odb flow/tile_abstract.tcl
 	$(call run-stage,$(TILE_DIR),abstract_tt,flow/tile_abstract.tcl,CORNER=TT)
 
-$(TILE_DIR)/banjul_tile_ff.lib: $(TILE_DIR)/4_cts.odb flow/tile_abstract.tcl
+$(TILE_DIR)/banjul_tile_ff.lib: $(TILE_DIR)/5_2_route.odb flow/tile_abstract.tcl
 	$(call run-stage,$(TILE_DIR),abstract_ff,flow/tile_abstract.tcl,CORNER=FF)
 
 # TOP

@@ -99,6 +99,10 @@ dict for {channel prefixes} $members_of {
 global_placement -density $place_density -skip_routability
 source flow/scan_stitch.tcl
 
+# Sign-off wants a buffer at every port that switches; the stitched scan
+# outputs and a few high-fanout inputs had none.
+buffer_ports
+
 # PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density
 estimate_parasitics -placement

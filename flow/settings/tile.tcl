@@ -46,7 +46,7 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN
 set scan_enable_fanout 24
 
 # ABSTRACT
-set abstract_source 4_cts
+set abstract_source 5_2_route
 
 # CLOCK TREE
 set cts_corners {SS FF}
