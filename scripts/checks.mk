@@ -23,8 +23,14 @@ checks: vt-share-total-test vt-share-total scan-shift scan-shift-mutants reset-x
 # Written from the latest stage database of each level: the last in flow
 # order that is no older than the one before it. CHECK_STAGE_TILE and
 # CHECK_STAGE_TOP name another. The layout's own rules are never run from here.
-CHECK_STAGE_TILE ?= $(shell $(PYTHON) scripts/checks_netlist.py latest $(CHECK_TILE_DIR))
-CHECK_STAGE_TOP ?= $(shell $(PYTHON) scripts/checks_netlist.py latest $(CHECK_TOP_DIR))
+# The stage is chosen once, as make starts, so that a stage the router
+# finishes meanwhile does not change it halfway.
+ifeq ($(origin CHECK_STAGE_TILE),undefined)
+CHECK_STAGE_TILE := $(shell $(PYTHON) scripts/checks_netlist.py latest $(CHECK_TILE_DIR) 2>/dev/null)
+endif
+ifeq ($(origin CHECK_STAGE_TOP),undefined)
+CHECK_STAGE_TOP := $(shell $(PYTHON) scripts/checks_netlist.py latest $(CHECK_TOP_DIR) 2>/dev/null)
+endif
 CHECK_TILE_NETLIST = $(CHECKS_DIR)/netlists/banjul_tile_$(CHECK_STAGE_TILE).v
 CHECK_TOP_NETLIST = $(CHECKS_DIR)/netlists/banjul_det_$(CHECK_STAGE_TOP).v
 
@@ -65,9 +71,9 @@ scan-shift-top: check-netlists
 	$(SCAN_SHIFT_RUN) --out $(CHECKS_DIR)/scan_shift_top --timeout $(SCAN_SHIFT_TIMEOUT)
 
 # Each copy of the tile's netlist carries one scan fault and must fail: two
-# flops of different chains with their SI pins swapped (a trace fault), one
-# flop's SE tied low (seen only in simulation), and an inverter ahead of one
-# SI (a trace fault, simulated anyway to show the polarity check).
+# flops of different chains with their SI pins swapped, one flop's SE tied
+# low, and an inverter ahead of one SI. The first and last are trace faults;
+# each copy is simulated all the same, so that the shift is seen to fail too.
 SCAN_MUTANT_DIR = $(CHECKS_DIR)/scan_shift_mutants
 scan-shift-mutants: check-netlists
 	@mkdir -p $(SCAN_MUTANT_DIR)
@@ -82,12 +88,8 @@ scan-shift-mutants: check-netlists
 	@passed=0; \
 	for mutant in swap_si tie_se invert_si; do \
 	  out=$(SCAN_MUTANT_DIR)/$$mutant; \
-	  if [ $$mutant = swap_si ]; then \
-	    $(PYTHON) scripts/scan_shift.py generate --netlist $$out.v --chains 8 --out $$out > $$out.log 2>&1; \
-	  else \
-	    $(PYTHON) scripts/scan_shift.py generate --netlist $$out.v --chains 8 --out $$out --keep-going > $$out.log 2>&1; \
-	    $(SCAN_SHIFT_RUN) --out $$out --timeout $(SCAN_SHIFT_TIMEOUT) >> $$out.log 2>&1; \
-	  fi; \
+	  $(PYTHON) scripts/scan_shift.py generate --netlist $$out.v --chains 8 --out $$out --keep-going > $$out.log 2>&1; \
+	  $(SCAN_SHIFT_RUN) --out $$out --timeout $(SCAN_SHIFT_TIMEOUT) >> $$out.log 2>&1; \
 	  code=$$?; \
 	  if [ $$code -eq 1 ] && grep -q "^SCAN SHIFT FAIL" $$out.log; then \
 	    echo "PASS $$mutant is refused:"; grep -E "^(FAULT|chain [0-9]+: [0-9]+ of)" $$out.log | head -4; \

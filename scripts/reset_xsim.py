@@ -674,7 +674,7 @@ def run(args):
     counts = re.findall(r"^(\w+) high on (\d+) checked cycles$", text, re.M)
     summary = ", ".join(f"{name} high {count}" for name, count in counts)
     cycles = checked.group(1) if checked else "0"
-    line = f"RESET XSIM {'FAIL' if problems else 'PASS'} {plan['label']}: {cycles} cycles checked ({summary}), {seconds:.0f} s"
+    line = f"RESET XSIM {'FAIL' if problems else 'PASS'} {plan['label']}: {cycles} cycles checked ({summary}), {seconds:.1f} s"
     with open(os.path.join(args.out, "result.txt"), "w", encoding="utf-8") as handle:
         if problems:
             handle.write("\n".join(problems) + "\n")

@@ -455,7 +455,7 @@ def run(args):
             problems.append(f"chain {index}: {wrong} of {compared} bits wrong")
     lengths = sorted(int(length) for _, length, _, _, _ in chain_lines)
     summary = (f"{plan['chains']} chains, lengths {lengths[0] if lengths else 0} to "
-               f"{lengths[-1] if lengths else 0}, {plan['cycles']} cycles, {seconds:.0f} s")
+               f"{lengths[-1] if lengths else 0}, {plan['cycles']} cycles, {seconds:.1f} s")
     with open(os.path.join(args.out, "result.txt"), "w", encoding="utf-8") as handle:
         if problems:
             handle.write("\n".join(problems) + "\n")
