@@ -184,6 +184,17 @@ $(BUILD)/equiv_tile/done: $(BUILD)/stamps/equiv-tile
 
 $(BUILD)/stamps/equiv-tile: | $(BUILD)/banjul_tile/synth.v
 
+# The routed tile, scan stitched: scan_en held at 0, scan outputs off both sides.
+equiv-tile-final: $(BUILD)/equiv_tile_final/done
+$(BUILD)/stamps/equiv-tile-final: FORCE | $(BUILD)/banjul_tile/final.v
+	@$(STAMP) $@ $(BUILD)/banjul_tile/final.v $(TILE_RTL) $(EQUIV_SCRIPT) --setting "$(TOOL_VERSIONS)"
+$(BUILD)/equiv_tile_final/done: $(BUILD)/stamps/equiv-tile-final
+	@mkdir -p $(@D) && rm -f $@
+	$(call equiv_run,banjul_tile,$(BUILD)/banjul_tile/final.v,$(BUILD)/banjul_tile/stages,$(@D),1,$(EQUIV_BUDGET_S),$(TILE_RTL)) \
+		> $(@D).log 2>&1 || { tail -20 $(@D).log; exit 1; }
+	@tail -2 $(@D).log
+	@touch $@
+
 # The same job on a copy whose out_llr_valid is inverted must fail.
 equiv-tile-mutant: $(BUILD)/banjul_tile/synth.v
 	@mkdir -p $(BUILD)/equiv_tile_mutant/netlist
@@ -191,6 +202,32 @@ equiv-tile-mutant: $(BUILD)/banjul_tile/synth.v
 	$(call equiv_run,banjul_tile,$(BUILD)/equiv_tile_mutant/netlist/synth.v,$(BUILD)/banjul_tile/stages,$(BUILD)/equiv_tile_mutant/work,0,$(EQUIV_BUDGET_S),$(TILE_RTL)) \
 		> $(BUILD)/equiv_tile_mutant.log 2>&1; test $$? -eq 1
 	@tail -2 $(BUILD)/equiv_tile_mutant.log
+
+# FLOW GATE
+# CI's rules on each level's last layout stage, misses listed in signoff/pending aside.
+gate: gate-tile gate-top
+gate-tile: $(TILE_DIR)/5_2_route.odb
+	@mkdir -p $(BUILD)/gate
+	GATE_DATABASE=$< GATE_ROUTED=1 GATE_LEFS="$(CELL_LEFS)" $(PNR_RUN) scripts/flow_gate.tcl > $(BUILD)/gate/tile.log 2>&1 \
+		|| { tail -20 $(BUILD)/gate/tile.log; exit 1; }
+	$(PYTHON) scripts/flow_gate.py --level tile --gate-log $(BUILD)/gate/tile.log \
+		--setup $(TILE_DIR)/reports/5_2_route_setup.rpt --hold $(TILE_DIR)/reports/5_2_route_hold.rpt \
+		--drc $(TILE_DIR)/reports/5_2_route_drc.rpt
+
+gate-top: $(TOP_DIR)/3_place.odb
+	@mkdir -p $(BUILD)/gate
+	GATE_DATABASE=$< GATE_ROUTED=0 GATE_LEFS="$(CELL_LEFS) $(TILE_DIR)/banjul_tile.lef" $(PNR_RUN) scripts/flow_gate.tcl \
+		> $(BUILD)/gate/top.log 2>&1 || { tail -20 $(BUILD)/gate/top.log; exit 1; }
+	$(PYTHON) scripts/flow_gate.py --level top --gate-log $(BUILD)/gate/top.log \
+		--setup $(TOP_DIR)/reports/3_place_setup.rpt
+
+# The gate must refuse a layout with an unconnected supply pin, an unrouted
+# net, a DRC marker and negative slack, and one whose check did not finish.
+gate-test:
+	$(PYTHON) scripts/flow_gate.py --level test --gate-log tests/cases/flow_gate/bad_gate.log \
+		--setup tests/cases/flow_gate/bad_setup.rpt --drc tests/cases/flow_gate/bad_drc.rpt; test $$? -eq 1
+	$(PYTHON) scripts/flow_gate.py --level test --gate-log tests/cases/flow_gate/unfinished_gate.log \
+		--setup tests/cases/flow_gate/bad_setup.rpt; test $$? -eq 2
 
 clean-stamps:
 	rm -rf $(BUILD)/stamps
