@@ -21,7 +21,7 @@ define run-stage
 	$(LAYOUT_ENV) $(4) $(PNR_RUN) $(3) > $(1)/logs/$(2).log 2>&1 || { tail -30 $(1)/logs/$(2).log; exit 1; }
 endef
 
-.PHONY: floorplan-tile place-tile cts-tile route-tile detail-route-tile final-tile abstract-tile floorplan-top place-top \
+.PHONY: floorplan-tile place-tile cts-tile route-tile detail-route-tile final-tile abstract-tile floorplan-top place-top cts-top \
   check-floorplan-tile check-floorplan-top check-floorplan-cases power-sources picture-tile picture-top
 
 # TILE
@@ -75,6 +75,11 @@ $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/synth.v constraints/banjul_det_func.sdc $
 $(TOP_DIR)/3_place.odb: $(TOP_DIR)/2_floorplan.odb $(TOP_COMMON) flow/top_place.tcl flow/scan_stitch.tcl \
   flow/report_stage.tcl
 	$(call run-stage,$(TOP_DIR),3_place,flow/top_place.tcl)
+
+cts-top: $(TOP_DIR)/4_cts.odb
+$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/3_place.odb $(TILE_DIR)/banjul_tile_ff.lib $(TOP_COMMON) flow/top_cts.tcl \
+  flow/report_stage.tcl
+	$(call run-stage,$(TOP_DIR),4_cts,flow/top_cts.tcl)
 
 # CHECKS
 FLOORPLAN_STAGE ?= place

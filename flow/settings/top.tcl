@@ -62,3 +62,9 @@ set route_clock_layers M3-M7
 set place_density 0.60
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN*}
 set scan_enable_fanout 24
+
+# CLOCK TREE
+set cts_corners {SS FF}
+set cts_max_skew 40
+set cts_max_sink_slew 55
+set cts_hold_margin 8

@@ -1,0 +1,44 @@
+source flow/settings/top.tcl
+set corners $cts_corners
+source flow/read_kit.tcl
+set_thread_count $::env(THREADS)
+
+read_lef $tile_dir/$tile_master.lef
+foreach each $corners {
+  read_liberty -corner $each $tile_dir/${tile_master}_[string tolower $each].lib
+}
+read_db $build_dir/3_place.odb
+read_sdc $sdc_func
+source $platform/setRC.tcl
+set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
+set_dont_use $dont_use_cells
+set_opt_config -keep_sizing_vt 1
+
+# CLOCK TREE
+# The tiles' views carry their own insertion delay, so the tree reaches each
+# tile's clock pin that much ahead of the top's registers.
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -max_skew $cts_max_skew -max_sink_slew $cts_max_sink_slew
+set_propagated_clock [all_clocks]
+
+# The port budgets follow the built tree, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc $sdc_func
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# REPAIR
+repair_timing -setup -skip_vt_swap
+repair_timing -hold -hold_margin $cts_hold_margin
+detailed_placement
+check_placement
+
+# REPORTS
+set stage 4_cts
+report_clock_skew
+report_clock_latency
+source flow/report_stage.tcl
+
+# SAVE
+write_db $build_dir/4_cts.odb
+write_def $build_dir/4_cts.def
