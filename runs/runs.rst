@@ -9,7 +9,7 @@ functional constraints, their derates and uncertainty, unless a record says
 otherwise. Both pictures were drawn by ``scripts/layout_picture.py`` (``make
 picture-tile picture-top``) from the placed DEF of the runs below.
 
-============  =====  =============  =====  ==================  ==========================================  ====================
+=============  =====  ==================  ==========================================  ====================
 run            level  stages              outcome                                     record
 =============  =====  ==================  ==========================================  ====================
 tile-vt-swap   tile   placement           SLVT 29.9% with free swaps, 11.2% kept      `tile_vt_swap.rst`_

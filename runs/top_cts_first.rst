@@ -7,16 +7,16 @@ tile's views at SS and FF loaded together. It builds the tree with the stock
 balancing, which takes each tile's insertion delay from its view, and then
 repairs setup and hold.
 
-=========================  ==========================================
-item                       value
-=========================  ==========================================
-latency at SS              386.6 to 619.3 ps (tile pins the early end)
-register spread            137.0 ps by the timer, derates included
-largest slew at a register 34.7 ps
-worst setup slack          +1.2 ps at SS
-worst hold slack           +8.0 ps (8 ps in hand, SS and FF)
-hold buffers               367 + 11,689
-=========================  ==========================================
+==========================  ==========================================
+item                        value
+==========================  ==========================================
+latency at SS               386.6 to 619.3 ps (tile pins the early end)
+register spread             137.0 ps by the timer, derates included
+largest slew at a register  34.7 ps
+worst setup slack           +1.2 ps at SS
+worst hold slack            +8.0 ps (8 ps in hand, SS and FF)
+hold buffers                367 + 11,689
+==========================  ==========================================
 
 Cause
 -----
