@@ -1,5 +1,6 @@
 include tools/tools.mk
 include flow/layout.mk
+include scripts/checks.mk
 
 .DEFAULT_GOAL := all
 
@@ -28,7 +29,8 @@ all: lint synth-tile synth-top early equiv-tile
 
 # CONTINUOUS INTEGRATION
 # Every step runs whatever the others give; the last line counts them.
-CI_STEPS ?= vt-share-test lint synth-tile synth-top early equiv-tile equiv-tile-mutant bench
+CI_STEPS ?= vt-share-test gate-test check-floorplan-cases lint bench synth-tile synth-top final-tile abstract-tile \
+  place-top early gate check-floorplan-tile check-floorplan-top equiv-tile-final equiv-tile-mutant
 ci:
 	@passed=0; failed=0; missed=""; \
 	for step in $(CI_STEPS); do \
@@ -62,11 +64,11 @@ $(BUILD)/stamps/synth-top: FORCE
 		--setting "$(TOOL_VERSIONS)" --setting "$(TOP_PARAMETERS)"
 
 $(BUILD)/stamps/early-tile: FORCE
-	@$(STAMP) $@ $(BUILD)/banjul_tile/synth.v constraints/banjul_tile_func.sdc constraints/banjul_tile_shift.sdc \
+	@$(STAMP) $@ $(TILE_DIR)/3_place.def constraints/banjul_tile_func.sdc constraints/banjul_tile_shift.sdc \
 		$(wildcard signoff/banjul_tile*.toml designs/banjul_tile.json)
 
 $(BUILD)/stamps/early-top: FORCE
-	@$(STAMP) $@ $(BUILD)/banjul_det/synth.v constraints/banjul_det_func.sdc constraints/banjul_det_shift.sdc \
+	@$(STAMP) $@ $(TOP_DIR)/3_place.def constraints/banjul_det_func.sdc constraints/banjul_det_shift.sdc \
 		$(wildcard signoff/banjul_det*.toml design.json)
 
 $(BUILD)/stamps/equiv-tile: FORCE
@@ -92,8 +94,8 @@ $(BUILD)/lint/done: $(BUILD)/stamps/lint
 bench: $(BUILD)/signoff_bench/done
 $(BUILD)/signoff_bench/done: $(BUILD)/stamps/bench
 	@mkdir -p $(@D)
-	signoff run signoff/banjul_tile.toml --only design,bench --out $(BUILD)/signoff_tile_bench
-	signoff run signoff/banjul_det.toml --only design,bench --out $(BUILD)/signoff_det_bench
+	signoff run signoff/banjul_tile.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_tile_bench
+	signoff run signoff/banjul_det.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_det_bench
 	@touch $@
 
 # SYNTHESIS
@@ -153,7 +155,7 @@ early: early-tile early-top
 early-tile: $(BUILD)/flow/early_tile/done
 $(BUILD)/flow/early_tile/done: $(BUILD)/stamps/early-tile
 	@mkdir -p $(@D)
-	signoff run signoff/banjul_tile.toml --early $(BUILD)/banjul_tile/synth.v --out $(@D) > $(@D).log 2>&1 \
+	signoff run signoff/banjul_tile.toml --early $(TILE_DIR)/3_place.def --out $(@D) > $(@D).log 2>&1 \
 		|| { tail -30 $(@D).log; exit 1; }
 	@tail -1 $(@D).log
 	@touch $@
@@ -161,13 +163,13 @@ $(BUILD)/flow/early_tile/done: $(BUILD)/stamps/early-tile
 early-top: $(BUILD)/flow/early_top/done
 $(BUILD)/flow/early_top/done: $(BUILD)/stamps/early-top
 	@mkdir -p $(@D)
-	signoff run signoff/banjul_det.toml --early $(BUILD)/banjul_det/synth.v --out $(@D) > $(@D).log 2>&1 \
+	signoff run signoff/banjul_det.toml --early $(TOP_DIR)/3_place.def --out $(@D) > $(@D).log 2>&1 \
 		|| { tail -30 $(@D).log; exit 1; }
 	@tail -1 $(@D).log
 	@touch $@
 
-$(BUILD)/stamps/early-tile: | $(BUILD)/banjul_tile/synth.v
-$(BUILD)/stamps/early-top: | $(BUILD)/banjul_det/synth.v
+$(BUILD)/stamps/early-tile: | $(TILE_DIR)/3_place.def
+$(BUILD)/stamps/early-top: | $(TOP_DIR)/3_place.def
 
 # EQUIVALENCE
 # Before scan is stitched the synthesized tile is proved in full; EQUIV_STITCHED=1
