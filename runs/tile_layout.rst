@@ -131,6 +131,8 @@ on this run's ``final.def`` and ``final.gds``:
    PASS  clocks       10 of 10 items passed
    figures: wire_length_um=1.9524e+05 period_ns=0.833 setup_slack_ns=0.020573 hold_slack_ns=0.007035
 
+``--only placement,grid,macros,antenna`` on the same files passes placement
+(4 of 4) and grid (7 of 7); macros and antenna have nothing to judge here.
 ``signoff --early`` on the placement passes the tap rule. Its sdc check fails
 because the tile's configuration has no ``[[timing.port]]`` entries for the
 tile's own port budgets; that is not a layout matter.
@@ -138,8 +140,8 @@ tile's own port budgets; that is not a layout matter.
 What is left open
 -----------------
 
-- No whole sign-off run yet: power, IR, DRC, LVS, antenna and the rest were
-  not run.
+- No whole sign-off run yet: power, IR, DRC, LVS and the rest were not run
+  with these files.
 - 2,179 hold buffers at the tree stage are a lot for 4,295 flops. In an
   earlier run of the same netlist (before the port buffers), 1,077 of the
   2,350 hold buffers drove a scan input (SI) directly, 414 a data input (D)

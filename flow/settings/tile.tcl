@@ -45,18 +45,18 @@ set place_density 0.70
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN*}
 set scan_enable_fanout 24
 
-# ABSTRACT
-set abstract_source 5_2_route
-
 # CLOCK TREE
 set cts_corners {SS FF}
 set cts_max_skew 30
 set cts_max_sink_slew 55
 set cts_hold_margin 8
 
-# REPORTS
-set loop_arrays {u_forward_acs u_acquisition_acs u_backward_acs}
-
 # ROUTE
 set route_layer_adjustment 0.25
 set fill_cell_bases {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10}
+
+# ABSTRACT
+set abstract_source 5_2_route
+
+# REPORTS
+set loop_arrays {u_forward_acs u_acquisition_acs u_backward_acs}
