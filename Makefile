@@ -226,10 +226,10 @@ gate-top: $(TOP_DIR)/3_place.odb
 # The gate must refuse a layout with an unconnected supply pin, an unrouted
 # net, a DRC marker and negative slack, and one whose check did not finish.
 gate-test:
-	$(PYTHON) scripts/flow_gate.py --level test --gate-log tests/cases/flow_gate/bad_gate.log \
-		--setup tests/cases/flow_gate/bad_setup.rpt --drc tests/cases/flow_gate/bad_drc.rpt; test $$? -eq 1
-	$(PYTHON) scripts/flow_gate.py --level test --gate-log tests/cases/flow_gate/unfinished_gate.log \
-		--setup tests/cases/flow_gate/bad_setup.rpt; test $$? -eq 2
+	$(PYTHON) scripts/flow_gate.py --level test --gate-log tests/cases/flow_gate_bad_gate.log \
+		--setup tests/cases/flow_gate_bad_setup.rpt --drc tests/cases/flow_gate_bad_drc.rpt; test $$? -eq 1
+	$(PYTHON) scripts/flow_gate.py --level test --gate-log tests/cases/flow_gate_unfinished_gate.log \
+		--setup tests/cases/flow_gate_bad_setup.rpt; test $$? -eq 2
 
 clean-stamps:
 	rm -rf $(BUILD)/stamps
