@@ -46,6 +46,12 @@ modes = ["shift"]
 input_pct = [0.0, 30.0]
 output_pct = [0.0, 30.0]
 
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after placement"
+
 # POWER SOURCES BEGIN
 # Written by scripts/power_sources.py from the top's DEF: bumps of each rail every
 # 40 um on the M9 straps, the other rail's offset by half that, three feed

@@ -27,3 +27,14 @@ input_ns = [0.0, 0.160]
 output_ns = [0.0, 0.100]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after placement"
+
+[[allow]]
+what = "unread_input"
+names = ["sample_rd_data[8]", "sample_rd_data[24]", "sample_rd_data[40]", "sample_rd_data[56]"]
+reason = "these are the priors' least significant bits, which the branch metric drops when it halves the prior; the sample RAM keeps the whole step as the beat gives it"
