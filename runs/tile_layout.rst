@@ -133,6 +133,8 @@ on this run's ``final.def`` and ``final.gds``:
 
 ``--only placement,grid,macros,antenna`` on the same files passes placement
 (4 of 4) and grid (7 of 7); macros and antenna have nothing to judge here.
+``--only drc,lvs`` passes both: the deck ran on 36 of the die's 100 windows,
+and LVS traced the GDS's metal to the cells' pins (the kit has no LVS deck).
 ``signoff --early`` on the placement passes the tap rule. Its sdc check fails
 because the tile's configuration has no ``[[timing.port]]`` entries for the
 tile's own port budgets; that is not a layout matter.
@@ -140,8 +142,8 @@ tile's own port budgets; that is not a layout matter.
 What is left open
 -----------------
 
-- No whole sign-off run yet: power, IR, DRC, LVS and the rest were not run
-  with these files.
+- No whole sign-off run yet: power, IR and the rest were not run with these
+  files, and DRC saw 36 of 100 windows.
 - 2,179 hold buffers at the tree stage are a lot for 4,295 flops. In an
   earlier run of the same netlist (before the port buffers), 1,077 of the
   2,350 hold buffers drove a scan input (SI) directly, 414 a data input (D)
