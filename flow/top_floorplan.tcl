@@ -132,6 +132,11 @@ set grid_x 0.432
 set grid_y 2.16
 set unit_width [snap [expr {$alpha_width + $channel_memory + $tile_width + $channel_sample + max($alpha_width, $sample_width)}] $grid_x]
 set slot_height [snap [expr {max($tile_height, 2 * $alpha_height, $alpha_height + $sample_height) + $channel_stack}] $grid_y]
+# The slot is rounded up to the row and track grid, which widens the stack
+# channel by up to 2.16 um: it must still hold the limit between tiles.
+if {$slot_height - $tile_height > $channel_stack_limit} {
+  error [format "stack channel %.2f um over the limit of %.1f um" [expr {$slot_height - $tile_height}] $channel_stack_limit]
+}
 set core_width [expr {2 * $unit_width}]
 set core_height [expr {6 * $slot_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]
@@ -170,9 +175,10 @@ proc place_fixed {inst x y orientation} {
 
 foreach tile $tiles slot [lrange $slots 0 [expr {[llength $tiles] - 1}]] {
   lassign $slot column row
-  # Each slot keeps its stack channel below the tile, where the spine enters.
+  # Each slot keeps its stack channel below the tile, where the spine enters,
+  # and the tile at its top, on the grid.
   set unit_x [expr {$core_margin + $column * $unit_width}]
-  set unit_y [snap [expr {$core_margin + $row * $slot_height + $channel_stack}] $grid_y]
+  set unit_y [expr {$core_margin + $row * $slot_height + floor(($slot_height - $tile_height) / $grid_y + 1e-9) * $grid_y}]
   set tile_x [snap [expr {$unit_x + $alpha_width + $channel_memory}] $grid_x]
   place_fixed $tile $tile_x $unit_y R0
 

@@ -15,8 +15,8 @@ run            level  stages              outcome                               
 tile-vt-swap   tile   placement           SLVT 29.9% with free swaps, 11.2% kept      `tile_vt_swap.rst`_
 tile-layout    tile   floorplan to route  routed WNS +15.4 ps, sign-off slack passes  `tile_layout.rst`_
 top-spine      top    floorplan, place    spine hops from -158 ps to over +41 ps      `top_spine.rst`_
-                                          placed WNS +65.5 ps on the current netlist
-top-cts-first  top    clock tree          met, but with 11,689 hold buffers           `top_cts_first.rst`_
+                                          placed WNS +128.5 ps, current netlist
+top-cts-first  top    clock tree          met, but with 10,363 hold buffers           `top_cts_first.rst`_
 =============  =====  ==================  ==========================================  ====================
 
 .. _tile_vt_swap.rst: tile_vt_swap.rst

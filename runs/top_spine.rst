@@ -4,7 +4,7 @@ Top floorplan and placement: spine stages
 Run ``top-spine``: ``make floorplan-top place-top``. The spine was studied
 on the top netlist that synthesis wrote first (24,929 cells, 7,828
 registers) with tile views from the tile's clock tree stage; the last
-section gives the placement of the current netlist (25,104 cells, 7,822
+section gives the placement of the current netlist (25,147 cells, 7,871
 registers) with the routed tile's views from run ``tile-layout``.
 
 Outline
@@ -16,7 +16,8 @@ and B stacked and mirrored (33.25 um), the memory channel (15.0 um), the tile
 macro above it (33.25 um): 189.458 um, 189.648 um on the 0.432 um grid that
 keeps sites and M5 tracks in step. A slot is the tile's height (96.12 um,
 above the 93.6 um of A and B) plus a stack channel below it of at least
-10 um, 108.0 um on the 2.16 um grid of rows and M4 tracks.
+9.8 um, 108.0 um on the 2.16 um grid of rows and M4 tracks. The floorplan
+stops if rounding makes the channel between tiles wider than 12 um.
 
 =========================  ===========================================
 item                       value
@@ -125,21 +126,23 @@ routing fills with ease. 1% of the die asks for over 100%, and what passes
 Current placement
 -----------------
 
-Three things changed after the spine fix, none of them in the floorplan:
-synthesis took ``out_ready`` off the hub's wide selects, the functional
+Four things changed after the spine fix: synthesis took ``out_ready`` off
+the hub's wide selects and was run again on later RTL, the functional
 constraints now keep only hold on the scan ports (the chains are timed in
-the shift mode), and ``buffer_ports`` puts a buffer on every port after the
-chains are stitched. The same scripts then give, at SS with ideal clocks:
+the shift mode), ``buffer_ports`` puts a buffer on every port after the
+chains are stitched, and each tile now stands at the top of its slot on the
+grid, so that the highest one stays inside the core. The same scripts then
+give, at SS with ideal clocks:
 
 =========================  ==========================================
 item                       value
 =========================  ==========================================
-worst setup slack          +65.5 ps
+worst setup slack          +128.5 ps
 total negative slack       0
-worst hold slack           +17.8 ps (ideal clocks)
-utilization                50.1% of the core, macros in
-SLVT share                 0.1% of 56,642 cells
-scan chains                8, of 977 or 978 flops, plus 64 tile chains
+worst hold slack           +16.9 ps (ideal clocks)
+utilization                49.9% of the core, macros in
+SLVT share                 0.2% of 53,364 cells
+scan chains                8, of 983 or 984 flops, plus 64 tile chains
 =========================  ==========================================
 
 The closest ends:
@@ -147,18 +150,16 @@ The closest ends:
 ==================================  ================================  ======  =====  =======  =====  ========
 end                                 start                             slack   logic  buffers  wire   distance
 ==================================  ================================  ======  =====  =======  =====  ========
-u_hub.u_merger.stored               out_ready                         +65.5   174.8  64.3     13.3   21 um
-u_hub.u_merger.port_llr             out_ready                         +73.5   123.6  78.7     23.2   29 um
-u_hub.u_flow_control.credits        out_ready                         +83.2   170.1  34.5     23.1   27 um
-g_lane[4].u_mem_if.alpha_address_q  g_lane[4].u_mem_if.advance        +100.6  97.0   474.4    59.6   50 um
-g_lane[2].u_mem_if.alpha_data_q     g_lane[2].u_mem_if.advance        +105.3  47.5   503.7    56.0   180 um
-g_lane[5].u_down_0.q                u_hub.u_flow_control.drain_left   +113.3  184.1  367.0    54.2   254 um
+u_hub.length_reload                 u_hub.u_input_buffer.head         +128.5  566.8  0        13.6   3 um
+g_lane[6].u_mem_if.alpha_read_q     g_lane[6].u_mem_if.read_mux_q     +141.0  92.9   442.7    42.9   35 um
+g_lane[2].u_mem_if.alpha_read_q     g_lane[2].u_mem_if.advance        +148.2  67.2   436.2    56.9   148 um
+u_hub.u_input_buffer.head           in_valid                          +150.6  145.3  115.2    39.2   107 um
+g_lane[5].u_down_0.q                u_hub.u_flow_control.drain_left   +161.4  141.7  344.8    55.3   317 um
 ==================================  ================================  ======  =====  =======  =====  ========
 
-Times are in ps. The memory interfaces' ``advance`` register drives the
-enables of all their registers and spends 470 to 520 ps in its buffer tree.
-It meets with 100 ps in hand at placement; the clock tree and routing will
-take some of that.
+Times are in ps. The memory interfaces' ``advance`` and read-mux select
+registers each drive a few hundred loads and spend 400 to 470 ps in their
+buffer trees; they meet with over 140 ps in hand at placement.
 
 What is left open
 -----------------

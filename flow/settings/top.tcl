@@ -15,7 +15,8 @@ set core_margin 2.16
 set row_site asap7sc7p5t
 set channel_memory 15.0
 set channel_sample 12.0
-set channel_stack 10.0
+set channel_stack 9.8
+set channel_stack_limit 12.0
 set spine_tile_stages {u_down_1 u_up_0}
 set spine_middle_stages {u_down_0 u_up_1}
 set spine_middle_share 0.4
