@@ -135,6 +135,9 @@ on this run's ``final.def`` and ``final.gds``:
 (4 of 4) and grid (7 of 7); macros and antenna have nothing to judge here.
 ``--only drc,lvs`` passes both: the deck ran on 36 of the die's 100 windows,
 and LVS traced the GDS's metal to the cells' pins (the kit has no LVS deck).
+``--only power,ir`` passes both: the workload gives 25.1 mW, and the static
+drop is 0.32% (2.23 mV), with the tile fed over its M5 supply pins, against
+the tile's share of 1.0%.
 ``signoff --early`` on the placement passes the tap rule. Its sdc check fails
 because the tile's configuration has no ``[[timing.port]]`` entries for the
 tile's own port budgets; that is not a layout matter.
@@ -142,8 +145,9 @@ tile's own port budgets; that is not a layout matter.
 What is left open
 -----------------
 
-- No whole sign-off run yet: power, IR and the rest were not run with these
-  files, and DRC saw 36 of 100 windows.
+- No whole sign-off run yet: the checks above were run in groups on the
+  same files, the rest (bench, equivalence, corners, levels and others) were
+  not, and DRC saw 36 of 100 windows.
 - 2,179 hold buffers at the tree stage are a lot for 4,295 flops. In an
   earlier run of the same netlist (before the port buffers), 1,077 of the
   2,350 hold buffers drove a scan input (SI) directly, 414 a data input (D)
