@@ -96,13 +96,15 @@ check-floorplan-top:
 
 # Each case must fail: the check is held to see what it is meant to see.
 check-floorplan-cases:
+	@mkdir -p $(BUILD)/floorplan_cases
 	@for case in tests/cases/floorplan_*.def; do \
-	  if python3 scripts/check_floorplan.py --level tile --stage place --def $$case \
-	    --settings flow/settings/tile.tcl --lef $(CELL_LEFS) > $(BUILD)/$$(basename $$case .def).log; then \
-	    echo "FAIL $$case passed the floorplan check"; exit 1; \
-	  else \
-	    echo "PASS $$case is refused:"; grep '^FAIL' $(BUILD)/$$(basename $$case .def).log; \
+	  log=$(BUILD)/floorplan_cases/$$(basename $$case .def).log; \
+	  python3 scripts/check_floorplan.py --level tile --stage place --def $$case \
+	    --settings flow/settings/tile.tcl --lef $(CELL_LEFS) > $$log 2>&1; status=$$?; \
+	  if [ $$status -ne 1 ]; then \
+	    echo "FAIL $$case: the floorplan check ended with $$status, not with a refusal"; cat $$log; exit 1; \
 	  fi; \
+	  echo "PASS $$case is refused:"; grep '^FAIL' $$log || exit 1; \
 	done
 
 # POWER SOURCES
