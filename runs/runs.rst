@@ -12,14 +12,16 @@ picture-tile picture-top``) from the placed DEF of the runs below.
 The table gives each run's last stage with its worst setup slack (WNS),
 total negative slack (TNS) and worst hold slack at SS in ps, global-route
 overflow, router DRC markers and standard-cell area in um2; a dash is a
-figure that the stage does not have yet. Synthesis runs are in
+figure that the stage does not have, or that was not read (the tile's
+global route left 47 overflowed edges to its incremental passes, whose end
+figure was not logged; detailed routing then left no marker). Synthesis runs are in
 `synthesis_first.rst`_.
 
 =============  =====  ===========  ========  =====  ==========  ========  ===  =======  ==================================  ====================
 run            level  stage        WNS       TNS    hold        overflow  DRC  area     outcome                             record
 =============  =====  ===========  ========  =====  ==========  ========  ===  =======  ==================================  ====================
 tile-vt-swap   tile   placement    +28.1     0      -           -         -    -        SLVT 29.9% free swaps, 11.2% kept   `tile_vt_swap.rst`_
-tile-layout    tile   routed       +15.4     0      +7.0        0         0    6,141.1  sign-off slack, DRC, LVS, IR pass   `tile_layout.rst`_
+tile-layout    tile   routed       +15.4     0      +7.0        -         0    6,141.1  sign-off slack, DRC, LVS, IR pass   `tile_layout.rst`_
 top-spine      top    placement    +128.5    0      (ideal)     -         -    -        spine hops -158 ps to over +41 ps   `top_spine.rst`_
 top-cts-first  top    clock tree   +1.5      0      +8.0        -         -    -        met with 10,363 hold buffers        `top_cts_first.rst`_
 =============  =====  ===========  ========  =====  ==========  ========  ===  =======  ==================================  ====================
