@@ -81,6 +81,19 @@ $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/3_place.odb $(TILE_DIR)/banjul_tile_ff.lib $(TO
   flow/report_stage.tcl
 	$(call run-stage,$(TOP_DIR),4_cts,flow/top_cts.tcl)
 
+.PHONY: route-top detail-route-top
+TOP_ROUTE := flow/settings/top_route.tcl
+
+route-top: $(TOP_DIR)/5_1_grt.odb
+$(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/4_cts.odb $(TILE_DIR)/banjul_tile_ff.lib $(TOP_COMMON) $(TOP_ROUTE) \
+  flow/top_route.tcl flow/report_stage.tcl
+	$(call run-stage,$(TOP_DIR),5_1_grt,flow/top_route.tcl)
+
+detail-route-top: $(TOP_DIR)/5_2_route.odb
+$(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/5_1_grt.odb $(TOP_COMMON) $(TOP_ROUTE) flow/top_detail_route.tcl \
+  flow/report_stage.tcl
+	$(call run-stage,$(TOP_DIR),5_2_route,flow/top_detail_route.tcl)
+
 # CHECKS
 FLOORPLAN_STAGE ?= place
 

@@ -1,0 +1,45 @@
+source flow/settings/top.tcl
+source flow/settings/top_route.tcl
+set corners $cts_corners
+source flow/read_kit.tcl
+set_thread_count $::env(THREADS)
+
+read_lef $tile_dir/$tile_master.lef
+foreach each $corners {
+  read_liberty -corner $each $tile_dir/${tile_master}_[string tolower $each].lib
+}
+read_db $build_dir/4_cts.odb
+set ::clock_tree_built 1
+read_sdc $sdc_func
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
+set_dont_use $dont_use_cells
+set_opt_config -keep_sizing_vt 1
+
+# GLOBAL ROUTE
+lassign [split $route_signal_layers -] bottom_layer top_layer
+set_global_routing_layer_adjustment $bottom_layer-$top_layer $route_layer_adjustment
+global_route -congestion_report_file $build_dir/reports/5_1_grt_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# REPAIR
+# Repairs edit a routed design, so their nets are routed again at the end.
+global_route -start_incremental
+repair_timing -setup -skip_vt_swap
+repair_timing -hold -hold_margin $cts_hold_margin
+detailed_placement
+global_route -end_incremental
+check_placement
+estimate_parasitics -global_routing
+
+# REPORTS
+set stage 5_1_grt
+set parasitics -global_routing
+source flow/report_stage.tcl
+
+# SAVE
+write_db $build_dir/5_1_grt.odb
+write_def $build_dir/5_1_grt.def
