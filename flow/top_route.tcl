@@ -20,7 +20,7 @@ set_opt_config -keep_sizing_vt 1
 # GLOBAL ROUTE
 lassign [split $route_signal_layers -] bottom_layer top_layer
 set_global_routing_layer_adjustment $bottom_layer-$top_layer $route_layer_adjustment
-global_route -congestion_report_file $build_dir/reports/5_1_grt_congestion.rpt -verbose
+global_route -congestion_report_file $build_dir/reports/5_1_grt_overflow.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
