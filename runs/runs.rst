@@ -24,6 +24,10 @@ tile-vt-swap   tile   placement    +28.1     0      -           -         -    -
 tile-layout    tile   routed       +15.4     0      +7.0        -         0    6,141.1  sign-off slack, DRC, LVS, IR pass   `tile_layout.rst`_
 top-spine      top    placement    +128.5    0      (ideal)     -         -    -        spine hops -158 ps to over +41 ps   `top_spine.rst`_
 top-cts-first  top    clock tree   +1.5      0      +8.0        -         -    -        met with 10,363 hold buffers        `top_cts_first.rst`_
+top-route      top    routed       +36.0     0      +7.6 (FF)   0         72   8,811.8  DRC at macro abutments, 15,748      `top_route.rst`_
+                                                                                        hold buffers
+top-sram-tap   top    clock tree   +3.8      0      +8.0 (FF)   -         -    7,779.1  scratch: early SRAM clock taps,     `top_route.rst`_
+                                                                                        3,834 hold buffers against 10,584
 =============  =====  ===========  ========  =====  ==========  ========  ===  =======  ==================================  ====================
 
 .. _synthesis_first.rst: synthesis_first.rst
@@ -31,6 +35,7 @@ top-cts-first  top    clock tree   +1.5      0      +8.0        -         -    -
 .. _tile_layout.rst: tile_layout.rst
 .. _top_spine.rst: top_spine.rst
 .. _top_cts_first.rst: top_cts_first.rst
+.. _top_route.rst: top_route.rst
 
 .. image:: banjul_tile_place.png
    :alt: placed tile, run tile-layout
