@@ -22,6 +22,7 @@ run            level  stage        WNS       TNS    hold        overflow  DRC  a
 =============  =====  ===========  ========  =====  ==========  ========  ===  =======  ==================================  ====================
 tile-vt-swap   tile   placement    +28.1     0      -           -         -    -        SLVT 29.9% free swaps, 11.2% kept   `tile_vt_swap.rst`_
 tile-layout    tile   routed       +15.4     0      +7.0        -         0    6,141.1  sign-off slack, DRC, LVS, IR pass   `tile_layout.rst`_
+tile-signoff   tile   sign-off     +20.6     0      +7.0        -         0    6,141.1  SIGNOFF PASS, whole run             `tile_signoff.rst`_
 top-spine      top    placement    +128.5    0      (ideal)     -         -    -        spine hops -158 ps to over +41 ps   `top_spine.rst`_
 top-cts-first  top    clock tree   +1.5      0      +8.0        -         -    -        met with 10,363 hold buffers        `top_cts_first.rst`_
 top-route      top    routed       +36.0     0      +7.6 (FF)   0         72   8,811.8  DRC at macro abutments, 15,748      `top_route.rst`_
@@ -33,6 +34,7 @@ top-sram-tap   top    clock tree   +3.8      0      +8.0 (FF)   -         -    7
 .. _synthesis_first.rst: synthesis_first.rst
 .. _tile_vt_swap.rst: tile_vt_swap.rst
 .. _tile_layout.rst: tile_layout.rst
+.. _tile_signoff.rst: tile_signoff.rst
 .. _top_spine.rst: top_spine.rst
 .. _top_cts_first.rst: top_cts_first.rst
 .. _top_route.rst: top_route.rst
