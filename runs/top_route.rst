@@ -152,17 +152,23 @@ stage gave 9,003 and 11,689 hold buffers, so single counts move by about
 writer needed 3,596 setup buffers to keep its write paths, and left no setup
 slack, so the mean is the better aim.
 
-The early taps then went through the route stage in scratch:
+The early taps then went through both route stages in scratch:
 
 ================================  ==================  ==================
-after global route                stock tree          early taps
+route stages, SS and FF           stock tree          early taps
 ================================  ==================  ==================
 hold buffers, clocks on M3 to M7  19,694              12,043
 hold buffers, clocks on M5 to M7  15,748              9,742
 worst setup slack, M5 to M7       +16.7 ps            +30.6 ps
 worst hold slack, M5 to M7        +8.8 ps             +8.1 ps
 standard-cell area, M5 to M7      8,812 um2           8,273 um2
+routed, extracted: setup slack    +36.0 ps            +51.1 ps
+routed, extracted: hold slack     +7.6 ps             +6.5 ps
+router DRC                        72                  72
 ================================  ==================  ==================
+
+The router's 72 violations are the same macro abutments in both, so the tap
+buffers and their nets routed clean.
 
 With the taps, hold repair after global route still adds about 5,900
 buffers, and 69% of their chains end at the memory interfaces' write data
@@ -197,7 +203,8 @@ What is left open
 - The 72 router violations at macro abutments need a floorplan change. The
   routed database is not clean and has not been through sign-off.
 - The route stages have not been run through make, and CI does not run them.
-- The early taps were measured in scratch only. The SRAM views exist at the
+- The early taps were measured in scratch only, up to detailed route and
+  extraction in the stages' own steps. The SRAM views exist at the
   typical corner alone, so every SRAM figure here is an estimate.
 - Hold repair after global route is the largest source of hold buffers in
   both trees, and we have not found why it uses several buffers on each end
