@@ -30,7 +30,7 @@ all: lint synth-tile synth-top early equiv-tile
 # CONTINUOUS INTEGRATION
 # Every step runs whatever the others give; the last line counts them.
 CI_STEPS ?= vt-share-test gate-test check-floorplan-cases lint bench synth-tile synth-top final-tile abstract-tile \
-  place-top cts-top early gate check-floorplan-tile check-floorplan-top equiv-tile-final equiv-tile-mutant
+  place-top cts-top route-top detail-route-top early gate check-floorplan-tile check-floorplan-top equiv-tile-final equiv-tile-mutant
 ci:
 	@passed=0; failed=0; missed=""; \
 	for step in $(CI_STEPS); do \
@@ -216,12 +216,13 @@ gate-tile: $(TILE_DIR)/5_2_route.odb
 		--setup $(TILE_DIR)/reports/5_2_route_setup.rpt --hold $(TILE_DIR)/reports/5_2_route_hold.rpt \
 		--drc $(TILE_DIR)/reports/5_2_route_drc.rpt
 
-gate-top: $(TOP_DIR)/4_cts.odb
+gate-top: $(TOP_DIR)/5_2_route.odb
 	@mkdir -p $(BUILD)/gate
-	GATE_DATABASE=$< GATE_ROUTED=0 GATE_LEFS="$(CELL_LEFS) $(TILE_DIR)/banjul_tile.lef" $(PNR_RUN) scripts/flow_gate.tcl \
+	GATE_DATABASE=$< GATE_ROUTED=1 GATE_LEFS="$(CELL_LEFS) $(TILE_DIR)/banjul_tile.lef" $(PNR_RUN) scripts/flow_gate.tcl \
 		> $(BUILD)/gate/top.log 2>&1 || { tail -20 $(BUILD)/gate/top.log; exit 1; }
 	$(PYTHON) scripts/flow_gate.py --level top --gate-log $(BUILD)/gate/top.log \
-		--setup $(TOP_DIR)/reports/4_cts_setup.rpt --hold $(TOP_DIR)/reports/4_cts_hold.rpt
+		--setup $(TOP_DIR)/reports/5_2_route_setup.rpt --hold $(TOP_DIR)/reports/5_2_route_hold.rpt \
+		--drc $(TOP_DIR)/reports/5_2_route_drc.rpt
 
 # The gate must refuse a layout with an unconnected supply pin, an unrouted
 # net, a DRC marker and negative slack, and one whose check did not finish.
