@@ -292,7 +292,7 @@ more, so the limit applies to streams whose configuration beats come between
 sectors' worth of data, as the iteration scheduler sends them.
 
 Size and tile count
-------------------
+-------------------
 
 ``NUM_TILES`` (5 to 8) moves the size most. The first synthesis of the full
 RTL at the slow corner gave 38,865 cells per tile and 24,952 of the top's own
@@ -464,3 +464,74 @@ Scan
 Mux-D scan flip-flops. The kit's scan flip-flops have no asynchronous reset,
 so only the two synchronizer stages are kept off the chains. Eight chains per
 tile and eight at the top, each with its own ``scan_in`` and ``scan_out`` bit.
+
+Floorplan
+---------
+
+The sizes below were derived from the first synthesis and are held by the
+floorplan check (``scripts/check_floorplan.py``) at every placement.
+
+Tile
+~~~~
+
+* Cell area with every flip-flop counted as its scan twin:
+  5,151.0 + 4,295 x 0.0729 = 5,464.1 um2. At the starting utilization of 62%
+  the core needs 8,813 um2, a near-square of 348 rows by 1,737 sites
+  (93.80 x 93.96 um), and the die is 95.96 x 96.12 um.
+* Routing on M1 to M5. The grid has M1 and M2 rails and M5 straps (0.12 um
+  every 5.4 um), and the supply pins are the M5 straps.
+* Pins: the alpha ports on the west edge, the sample port on the east edge,
+  the spine, reset and scan pins on the south edge, and ``clk`` in the middle
+  of the south edge. Each scan pair stands under the eighth of the core that
+  its chain covers.
+* Taps every 24 um, within the kit's 30 um rule.
+
+Top
+~~~
+
+* A tile unit is, west to east, alpha macros A and B stacked and mirrored
+  (33.25 um), the memory channel with the memory interface (15.0 um), the tile
+  (95.96 um), the sample channel (12.0 um), and alpha macro C with the sample
+  macro above it (33.25 um): 189.65 um on the 0.432 um grid that keeps sites
+  and M5 tracks in step. Every macro faces its tile: A and B in MY, C and the
+  sample macro in R0.
+* A slot is the tile's height plus a stack channel, 108.0 um on the 2.16 um
+  grid of rows and M4 tracks, so the channel between stacked tiles is
+  11.88 um, under the 12 um limit. The floorplan stops if rounding would pass
+  it.
+* The die is an L of two columns and six slots: a 383.6 x 652.3 um bounding
+  box with the quarter above x = 191.8 um and y = 326.2 um notched for the
+  front end's macro, 187,680 um2 in all. Lanes 0 and 1 stand above the hub,
+  2 to 4 up the north arm and 5 to 7 up the east arm from the south edge.
+* The hub sits in the south-west slot at the bend, with the configuration
+  store 60 um from the west edge. The ``in_``, ``scan_``, ``clk`` and
+  ``rst_n`` pins are on the west edge beside the hub and the ``out_`` pins on
+  the south edge beside it.
+* Each tile's nearest spine stage is held to the channel below it, and the
+  middle stage to the channel nearest 40% of the way from the hub, so that no
+  hop is longer than a cycle allows.
+* Routing on M2 to M7 for signals and M5 to M7 for clocks. The grid adds M6
+  straps (0.288 um every 5.4 um) across the tiles' M5 pins, M7 straps
+  (0.544 um every 10.8 um) and an M8 and M9 mesh (1.6 um every 20 um). The
+  IR analysis is fed from an assumed bump array, each rail every 40 um with
+  three feed points under each 16 um pad.
+* The static drop is shared out as 1.0% in the tile and 2.0% at the top. The
+  top's analysis takes each tile's power from the tile's own sign-off run.
+
+Clocking
+--------
+
+* One clock ``clk`` at 833 ps, entering on the west edge near the hub. The
+  tile's own tree (209 to 232 ps of latency at SS, 22.5 ps of skew) is built
+  in the tile, and the top's tree drives each tile's clock pin early by that
+  insertion delay.
+* Port budgets count from the mean clock arrival at the port registers, so
+  the ``in_`` and ``out_`` registers stay on one balanced branch in the hub.
+* The SRAM clock pins should be clocked about 40 ps before the registers that
+  write them, because the typical-only views ask 50 ps of hold. The first top
+  tree left them within 12 ps of those registers and needed about 10,400 hold
+  buffers; an early buffer per SRAM group, tried outside the flow, cut that to
+  3,834 (runs/top_route.rst) and is the next change to the top's tree.
+* Clock gates: each ACS array, each BMU lane, the combiner, the parameter
+  banks, the reorder buffer entries and the merger's output register, with
+  ``scan_en`` as test enable. In shift mode the clock is 10 ns.
