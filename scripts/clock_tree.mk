@@ -1,0 +1,66 @@
+# CLOCK TREE
+# Insertion delay and skew of each level's tree, from the routed database with
+# extracted parasitics, one session for each corner. PNR_RUN, THREADS and
+# BUILD come from tools/tools.mk.
+
+PYTHON ?= python3
+CLOCK_TREE_DIR := $(BUILD)/clock_tree
+CLOCK_TREE_TILE_DB ?= $(BUILD)/banjul_tile/5_2_route.odb
+CLOCK_TREE_TOP_DB ?= $(BUILD)/banjul_det/5_2_route.odb
+CLOCK_TREE_CORNERS := SS FF
+CLOCK_TREE_RUNS := $(foreach corner,$(CLOCK_TREE_CORNERS),tile_$(corner) top_$(corner))
+
+.PHONY: clock-tree clock-tree-test clock-tree-limit-test clock-tree-sessions $(addprefix clock-tree-,$(CLOCK_TREE_RUNS))
+
+clock-tree: clock-tree-sessions
+	$(PYTHON) scripts/clock_tree.py judge --corners $(CLOCK_TREE_CORNERS) --summary $(CLOCK_TREE_DIR)/summary.txt \
+	  $(foreach run,$(CLOCK_TREE_RUNS),$(CLOCK_TREE_DIR)/$(run).rpt)
+
+clock-tree-sessions: $(addprefix clock-tree-,$(CLOCK_TREE_RUNS))
+
+# A session that fails leaves its exit status beside the report, and the judge
+# then refuses the report, so every session runs whatever the others give.
+# $(call clock-tree-session,LEVEL,CORNER,DATABASE,FOLDER[,VARIABLES])
+define clock-tree-session
+	@mkdir -p $(4)
+	@rm -f $(4)/$(1)_$(2).rpt $(4)/$(1)_$(2).status
+	@echo "clock tree of $(3) at $(2)"
+	@$(5) CLOCK_TREE_LEVEL=$(1) CLOCK_TREE_CORNER=$(2) CLOCK_TREE_DB=$(3) CLOCK_TREE_REPORT=$(4)/$(1)_$(2).rpt \
+	  BUILD=$(BUILD) THREADS=$(THREADS) $(PNR_RUN) scripts/clock_tree.tcl > $(4)/$(1)_$(2).log 2>&1; \
+	  status=$$?; echo $$status > $(4)/$(1)_$(2).status; \
+	  if [ $$status -ne 0 ]; then tail -5 $(4)/$(1)_$(2).log; fi
+endef
+
+$(foreach corner,$(CLOCK_TREE_CORNERS),clock-tree-tile_$(corner)): clock-tree-tile_%:
+	$(call clock-tree-session,tile,$*,$(CLOCK_TREE_TILE_DB),$(CLOCK_TREE_DIR))
+
+$(foreach corner,$(CLOCK_TREE_CORNERS),clock-tree-top_$(corner)): clock-tree-top_%:
+	$(call clock-tree-session,top,$*,$(CLOCK_TREE_TOP_DB),$(CLOCK_TREE_DIR))
+
+# The judge must pass a good report, find the skew and the port registers over
+# their bounds and a clock pin over the SDC's slew limit, and refuse a report
+# that was cut short.
+# $(call clock-tree-case,CASE,STATUS,KEYS)
+define clock-tree-case
+	@$(PYTHON) scripts/clock_tree.py judge tests/cases/clock_tree_$(1).rpt > $(CLOCK_TREE_DIR)/case_$(1).txt; \
+	  status=$$?; if [ $$status -ne $(2) ]; then cat $(CLOCK_TREE_DIR)/case_$(1).txt; \
+	  echo "FAIL clock_tree_$(1) ended with $$status, not $(2)"; exit 1; fi
+	@for key in $(3); do grep -q "^miss $$key " $(CLOCK_TREE_DIR)/case_$(1).txt \
+	  || { echo "FAIL clock_tree_$(1) does not list $$key"; exit 1; }; done
+	@echo "PASS clock_tree_$(1) ends with $(2) $(3)"
+endef
+
+clock-tree-test:
+	@mkdir -p $(CLOCK_TREE_DIR)
+	$(call clock-tree-case,pass,0,)
+	$(call clock-tree-case,skew_over,1,clock-tree-top-skew clock-tree-top-port-skew)
+	$(call clock-tree-case,slew_over,1,clock-tree-top-clock-slew)
+	$(call clock-tree-case,truncated,2,)
+
+# The routed tile under an SDC that limits the clock network's slew: the
+# session must see the limit and the judge the pins over it.
+clock-tree-limit-test:
+	$(call clock-tree-session,tile,SS,$(CLOCK_TREE_TILE_DB),$(CLOCK_TREE_DIR)/limit,SDC=tests/cases/clock_tree_slew_limit.sdc)
+	@$(PYTHON) scripts/clock_tree.py judge $(CLOCK_TREE_DIR)/limit/tile_SS.rpt > $(CLOCK_TREE_DIR)/limit/judge.txt; \
+	  status=$$?; cat $(CLOCK_TREE_DIR)/limit/judge.txt; test $$status -eq 1
+	@grep -q "^miss clock-tree-tile-clock-slew " $(CLOCK_TREE_DIR)/limit/judge.txt

@@ -1,0 +1,299 @@
+import argparse
+import math
+import os
+import sys
+
+SECTIONS = ("registers", "clock_gates", "srams", "tiles", "port_registers", "writers", "slew")
+HEADER = ("clock_tree", "level", "corner", "database", "database_time", "sdc", "clock", "parasitics",
+          "setting", "clock_slew_limit", "falling_edge_sinks")
+SHORT_NAMES = {"banjul_tile": "tile", "banjul_det": "top"}
+PORT_SHARE = 0.05  # of the period, design review R12
+
+
+class Unjudged(Exception):
+    pass
+
+
+def number(text, where):
+    try:
+        value = float(text)
+    except ValueError:
+        raise Unjudged(f"{where} has {text!r} where a number belongs")
+    if not math.isfinite(value):
+        raise Unjudged(f"{where} has {text!r}, so the pin is not timed")
+    return value
+
+
+# PARSING
+def parse(path):
+    status_path = os.path.splitext(path)[0] + ".status"
+    if not os.path.exists(path):
+        raise Unjudged(f"{path} is missing")
+    if not os.path.exists(status_path):
+        raise Unjudged(f"{status_path} is missing, so the session's exit is unknown")
+    with open(status_path) as handle:
+        status = handle.read().strip()
+    if status != "0":
+        raise Unjudged(f"the session that wrote {path} ended with status {status or 'none'}")
+
+    run = {"path": path, "header": {}, "sections": {}}
+    section = None
+    expected = 0
+    done = False
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    for index, line in enumerate(lines, 1):
+        where = f"{path} line {index}"
+        words = line.split()
+        if not words:
+            raise Unjudged(f"{where} is empty")
+        if done:
+            raise Unjudged(f"{where} follows the end of the report")
+        key = words[0]
+        if section is not None:
+            if key == "end":
+                if words[1:] != [section]:
+                    raise Unjudged(f"{where} ends {words[1:]} inside section {section}")
+                if len(run["sections"][section]) != expected:
+                    raise Unjudged(f"{where} closes {section} with {len(run['sections'][section])} rows, "
+                                   f"not the {expected} announced")
+                section = None
+                continue
+            run["sections"][section].append(row(section, words, where))
+            continue
+        if key == "section":
+            if len(words) != 3 or words[1] not in SECTIONS or words[1] in run["sections"]:
+                raise Unjudged(f"{where} opens an unknown or repeated section: {line!r}")
+            section = words[1]
+            expected = int(number(words[2], where))
+            run["sections"][section] = []
+        elif key == "done" and len(words) == 1:
+            done = True
+        elif key in ("setting", "clock") and len(words) != 3:
+            raise Unjudged(f"{where} is not understood: {line!r}")
+        elif key in HEADER and len(words) >= 2:
+            if key == "setting":
+                run["header"][words[1]] = number(words[2], where)
+            elif key == "clock":
+                run["header"]["period"] = number(words[2], where)
+            else:
+                run["header"][key] = " ".join(words[1:])
+        else:
+            raise Unjudged(f"{where} is not understood: {line!r}")
+    if section is not None:
+        raise Unjudged(f"{path} stops inside section {section}")
+    if not done:
+        raise Unjudged(f"{path} has no closing line, so the session did not finish it")
+    missing = [name for name in SECTIONS if name not in run["sections"]]
+    missing += [name for name in ("level", "corner", "database", "period", "cts_max_skew",
+                                  "clock_slew_limit", "falling_edge_sinks", "parasitics")
+                if name not in run["header"]]
+    if missing:
+        raise Unjudged(f"{path} lacks {', '.join(missing)}")
+    if run["header"]["parasitics"] != "extracted":
+        raise Unjudged(f"{path} was timed without extracted parasitics")
+    return run
+
+
+def row(section, words, where):
+    if section == "port_registers" and words[0] == "member" and len(words) == 2:
+        return words[1]
+    if section == "writers" and words[0] == "writer" and len(words) == 3:
+        return (words[1], words[2])
+    if section == "slew" and words[0] == "slew" and len(words) == 4:
+        return (words[1], max(number(words[2], where), number(words[3], where)))
+    if section not in ("port_registers", "writers", "slew") and words[0] == "arrival" and len(words) == 4:
+        early = number(words[2], where)
+        late = number(words[3], where)
+        return (words[1], (early + late) / 2, early, late)
+    raise Unjudged(f"{where} is no row of section {section}: {' '.join(words)!r}")
+
+
+# MEASURES
+def spread(values):
+    return min(values), sum(values) / len(values), max(values)
+
+
+def measure(run):
+    header = run["header"]
+    sections = run["sections"]
+    level = header["level"]
+    result = {"level": level, "corner": header["corner"], "run": run}
+    if number(header["falling_edge_sinks"], f"{run['path']} falling_edge_sinks") != 0:
+        raise Unjudged(f"{run['path']} has {header['falling_edge_sinks']} sinks on the falling edge, "
+                       f"which this measurement does not time")
+    registers = {pin: middle for pin, middle, _, _ in sections["registers"]}
+    if not registers:
+        raise Unjudged(f"{run['path']} lists no registers")
+    if not sections["slew"]:
+        raise Unjudged(f"{run['path']} lists no clock network pins")
+    result["registers"] = spread(list(registers.values()))
+    result["skew"] = result["registers"][2] - result["registers"][0]
+    result["derated"] = (max(late for _, _, _, late in sections["registers"])
+                         - min(early for _, _, early, _ in sections["registers"]))
+    for name in ("clock_gates", "srams", "tiles"):
+        values = [middle for _, middle, _, _ in sections[name]]
+        result[name] = spread(values) if values else None
+
+    members = sections["port_registers"]
+    unknown = [pin for pin in members if pin not in registers]
+    if unknown:
+        raise Unjudged(f"{run['path']} names port registers outside its registers, such as {unknown[0]}")
+    if members:
+        arrivals = [registers[pin] for pin in members]
+        mean = sum(arrivals) / len(arrivals)
+        far = max(members, key=lambda pin: abs(registers[pin] - mean))
+        result["ports"] = {"count": len(members), "mean": mean, "spread": max(arrivals) - min(arrivals),
+                           "furthest": registers[far] - mean, "pin": far}
+    else:
+        result["ports"] = None
+
+    srams = {pin: middle for pin, middle, _, _ in sections["srams"]}
+    writers = {}
+    for sram, writer in sections["writers"]:
+        if sram not in srams or writer not in registers:
+            raise Unjudged(f"{run['path']} pairs {sram} with {writer}, not both among its sinks")
+        writers.setdefault(sram, []).append(registers[writer])
+    result["sram_offsets"] = []
+    for sram in sorted(srams):
+        if sram not in writers:
+            raise Unjudged(f"{run['path']} finds no register that writes {sram}")
+        mean = sum(writers[sram]) / len(writers[sram])
+        result["sram_offsets"].append((sram, srams[sram], len(writers[sram]), srams[sram] - mean))
+    result["tile_pins"] = [(pin, middle) for pin, middle, _, _ in sections["tiles"]]
+    if level == "banjul_det":
+        tiles = len(result["tile_pins"])
+        if tiles == 0 or len(srams) != 4 * tiles + 1:
+            raise Unjudged(f"{run['path']} has {len(srams)} SRAM and {tiles} tile clock pins, "
+                           f"not four SRAMs a tile and the store")
+        if result["ports"] is None:
+            raise Unjudged(f"{run['path']} finds no port registers")
+
+    pin, slew = max(sections["slew"], key=lambda item: item[1])
+    result["slew"] = (pin, slew)
+    limit = header["clock_slew_limit"]
+    result["slew_limit"] = None if limit == "none" else number(limit, f"{run['path']} clock_slew_limit")
+    result["slew_over"] = ([item for item in sections["slew"] if item[1] > result["slew_limit"]]
+                           if result["slew_limit"] is not None else [])
+    return result
+
+
+# JUDGING
+def judge(results):
+    misses = []
+    for result in results:
+        short = SHORT_NAMES.get(result["level"], result["level"])
+        header = result["run"]["header"]
+        corner = result["corner"]
+        bound = header["cts_max_skew"]
+        if result["skew"] > bound:
+            misses.append((f"clock-tree-{short}-skew",
+                           f"{result['skew']:.1f} ps at {corner}, bound {bound:g} ps"))
+        if result["level"] == "banjul_det":
+            limit = PORT_SHARE * header["period"]
+            ports = result["ports"]
+            if abs(ports["furthest"]) > limit:
+                misses.append((f"clock-tree-{short}-port-skew",
+                               f"{ports['furthest']:+.1f} ps from the port registers' mean at {corner} "
+                               f"({ports['pin']}), bound {limit:.2f} ps"))
+        if result["slew_over"]:
+            pin, slew = result["slew"]
+            misses.append((f"clock-tree-{short}-clock-slew",
+                           f"{slew:.1f} ps at {corner} ({pin}), {len(result['slew_over'])} pins over "
+                           f"the SDC's {result['slew_limit']:g} ps"))
+    return misses
+
+
+def figures(values):
+    if values is None:
+        return f"{'-':>8}{'-':>8}{'-':>8}"
+    return "".join(f"{value:8.1f}" for value in values)
+
+
+def summary(results):
+    lines = []
+    by_corner = {(result["level"], result["corner"]): result for result in results}
+    for result in results:
+        header = result["run"]["header"]
+        sections = result["run"]["sections"]
+        lines.append(f"{result['level']} at {result['corner']}, {header['database']} "
+                     f"of {header['database_time']}, {header['sdc']}")
+        lines.append(f"  {'insertion delay (ps)':<24}{'count':>6}{'min':>8}{'mean':>8}{'max':>8}")
+        for label, name in (("registers", "registers"), ("clock gates", "clock_gates"),
+                            ("SRAM clock pins", "srams"), ("tile clock pins", "tiles")):
+            lines.append(f"  {label:<24}{len(sections[name]):>6}{figures(result[name])}")
+        lines.append(f"  register skew {result['skew']:.1f} ps against {header['cts_max_skew']:g} ps "
+                     f"(cts_max_skew), {result['derated']:.1f} ps from the earliest early to the latest "
+                     f"late arrival with derates")
+        ports = result["ports"]
+        if ports:
+            lines.append(f"  port registers {ports['count']}, mean {ports['mean']:.1f} ps, spread "
+                         f"{ports['spread']:.1f} ps, furthest {ports['furthest']:+.1f} ps from the mean "
+                         f"({ports['pin']})")
+        pin, slew = result["slew"]
+        limit = "no limit in the SDC" if result["slew_limit"] is None else f"SDC limit {result['slew_limit']:g} ps"
+        lines.append(f"  worst clock network slew {slew:.1f} ps at {pin} ({limit})")
+        if result["sram_offsets"]:
+            offsets = [offset for _, _, _, offset in result["sram_offsets"]]
+            lines.append(f"  SRAM clock less the mean of its writers, {min(offsets):+.1f} to {max(offsets):+.1f} ps "
+                         f"over {len(offsets)} SRAMs")
+            for sram, arrival, count, offset in result["sram_offsets"]:
+                lines.append(f"    {sram:<56}{arrival:8.1f}{offset:+9.1f}  ({count} writers)")
+        tile = by_corner.get(("banjul_tile", result["corner"]))
+        for pin, arrival in result["tile_pins"]:
+            text = f"    {pin:<56}{arrival:8.1f}"
+            if tile is not None:
+                inside = arrival + tile["registers"][1] - result["registers"][1]
+                text += f"{inside:+9.1f}  (with the tile's own mean, less the top's)"
+            lines.append(text)
+    return lines
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Judge clock tree reports of the router's timing sessions.")
+    sub = parser.add_subparsers(dest="command", required=True)
+    judging = sub.add_parser("judge")
+    judging.add_argument("reports", nargs="+")
+    judging.add_argument("--corners", nargs="+", default=None,
+                         help="corners that every level must have; by default those of the reports")
+    judging.add_argument("--summary")
+    arguments = parser.parse_args()
+
+    try:
+        results = [measure(parse(path)) for path in arguments.reports]
+        seen = {(result["level"], result["corner"]) for result in results}
+        if len(seen) != len(results):
+            raise Unjudged("two reports have the same level and corner")
+        corners = arguments.corners or sorted({corner for _, corner in seen})
+        for level in sorted({level for level, _ in seen}):
+            for corner in corners:
+                if (level, corner) not in seen:
+                    raise Unjudged(f"no report of {level} at {corner}")
+    except (Unjudged, OSError) as error:
+        print(f"clock-tree could not judge, {error}")
+        return 2
+
+    lines = summary(results)
+    misses = judge(results)
+    for key, figure in misses:
+        lines.append(f"miss {key} {figure}")
+    unjudged = ("SRAM offsets and tile clock pins are reported, not judged"
+                if any(result["sram_offsets"] for result in results) else None)
+    if unjudged:
+        lines.append(unjudged)
+    lines.append(f"clock-tree {'pass' if not misses else f'{len(misses)} misses'} "
+                 f"over {len(results)} reports")
+    text = "\n".join(lines) + "\n"
+    sys.stdout.write(text)
+    if arguments.summary:
+        with open(arguments.summary, "w") as handle:
+            handle.write(text)
+    return 1 if misses else 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except Exception as error:
+        print(f"clock-tree could not judge, the judge stopped on {type(error).__name__} {error}")
+        sys.exit(2)
