@@ -13,7 +13,7 @@ CLOCK_TREE_RUNS := $(foreach corner,$(CLOCK_TREE_CORNERS),tile_$(corner) top_$(c
 .PHONY: clock-tree clock-tree-test clock-tree-limit-test clock-tree-sessions $(addprefix clock-tree-,$(CLOCK_TREE_RUNS))
 
 clock-tree: clock-tree-sessions
-	$(PYTHON) scripts/clock_tree.py judge --corners $(CLOCK_TREE_CORNERS) --summary $(CLOCK_TREE_DIR)/summary.txt \
+	$(PYTHON) scripts/clock_tree.py judge $(addprefix --corner ,$(CLOCK_TREE_CORNERS)) --summary $(CLOCK_TREE_DIR)/summary.txt \
 	  $(foreach run,$(CLOCK_TREE_RUNS),$(CLOCK_TREE_DIR)/$(run).rpt)
 
 clock-tree-sessions: $(addprefix clock-tree-,$(CLOCK_TREE_RUNS))

@@ -254,8 +254,8 @@ def main():
     sub = parser.add_subparsers(dest="command", required=True)
     judging = sub.add_parser("judge")
     judging.add_argument("reports", nargs="+")
-    judging.add_argument("--corners", nargs="+", default=None,
-                         help="corners that every level must have; by default those of the reports")
+    judging.add_argument("--corner", action="append", dest="corners",
+                         help="a corner that every level must have, once for each; by default those of the reports")
     judging.add_argument("--summary")
     arguments = parser.parse_args()
 
@@ -275,13 +275,17 @@ def main():
 
     lines = summary(results)
     misses = judge(results)
+    # One line a key, so that each miss is one row of the pending list.
+    grouped = {}
     for key, figure in misses:
-        lines.append(f"miss {key} {figure}")
+        grouped.setdefault(key, []).append(figure)
+    for key, figures_of_key in grouped.items():
+        lines.append(f"miss {key} {', also '.join(figures_of_key)}")
     unjudged = ("SRAM offsets and tile clock pins are reported, not judged"
                 if any(result["sram_offsets"] for result in results) else None)
     if unjudged:
         lines.append(unjudged)
-    lines.append(f"clock-tree {'pass' if not misses else f'{len(misses)} misses'} "
+    lines.append(f"clock-tree {'pass' if not misses else f'{len(grouped)} misses'} "
                  f"over {len(results)} reports")
     text = "\n".join(lines) + "\n"
     sys.stdout.write(text)
