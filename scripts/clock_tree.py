@@ -171,6 +171,11 @@ def measure(run):
 
     pin, slew = max(sections["slew"], key=lambda item: item[1])
     result["slew"] = (pin, slew)
+    sinks = {pin for name in ("registers", "clock_gates", "srams", "tiles") for pin, _, _, _ in sections[name]}
+    at_sinks = [item for item in sections["slew"] if item[0] in sinks]
+    if not at_sinks:
+        raise Unjudged(f"{run['path']} has no slew at any sink")
+    result["sink_slew"] = max(at_sinks, key=lambda item: item[1])
     limit = header["clock_slew_limit"]
     result["slew_limit"] = None if limit == "none" else number(limit, f"{run['path']} clock_slew_limit")
     result["slew_over"] = ([item for item in sections["slew"] if item[1] > result["slew_limit"]]
@@ -232,7 +237,8 @@ def summary(results):
                          f"({ports['pin']})")
         pin, slew = result["slew"]
         limit = "no limit in the SDC" if result["slew_limit"] is None else f"SDC limit {result['slew_limit']:g} ps"
-        lines.append(f"  worst clock network slew {slew:.1f} ps at {pin} ({limit})")
+        lines.append(f"  worst clock network slew {slew:.1f} ps at {pin} ({limit}), "
+                     f"{result['sink_slew'][1]:.1f} ps at a sink ({result['sink_slew'][0]})")
         if result["sram_offsets"]:
             offsets = [offset for _, _, _, offset in result["sram_offsets"]]
             lines.append(f"  SRAM clock less the mean of its writers, {min(offsets):+.1f} to {max(offsets):+.1f} ps "
