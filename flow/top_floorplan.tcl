@@ -131,17 +131,23 @@ proc snap {value step} {
 set grid_x 0.432
 set grid_y 2.16
 set unit_width [snap [expr {$alpha_width + $channel_memory + $tile_width + $channel_sample + max($alpha_width, $sample_width)}] $grid_x]
-set slot_height [snap [expr {max($tile_height, 2 * $alpha_height, $alpha_height + $sample_height) + $channel_stack}] $grid_y]
+set upper_offset [snap [expr {$alpha_height + $macro_stack_gap}] $grid_y]
+set slot_height [snap [expr {max($tile_height, $upper_offset + max($alpha_height, $sample_height)) + $channel_stack}] $grid_y]
 # The slot is rounded up to the row and track grid, which widens the stack
 # channel by up to 2.16 um: it must still hold the limit between tiles.
 if {$slot_height - $tile_height > $channel_stack_limit} {
   error [format "stack channel %.2f um over the limit of %.1f um" [expr {$slot_height - $tile_height}] $channel_stack_limit]
 }
-set core_width [expr {2 * $unit_width}]
+# The two columns stand twice the core margin apart, so that the core's
+# edge along the notch is the west column's east edge and the macros of the
+# two columns do not abut.
+set column_gap [expr {2 * $core_margin}]
+set column_pitch [expr {$unit_width + $column_gap}]
+set core_width [expr {2 * $unit_width + $column_gap}]
 set core_height [expr {6 * $slot_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-set notch_x [expr {$core_margin + $unit_width}]
+set notch_x [expr {$die_width / 2}]
 set notch_y [expr {$core_margin + 3 * $slot_height}]
 puts [format "outline: unit %.3f x %.3f um, die %.3f x %.3f um, notch above %.3f right of %.3f" \
   $unit_width $slot_height $die_width $die_height $notch_y $notch_x]
@@ -177,19 +183,23 @@ foreach tile $tiles slot [lrange $slots 0 [expr {[llength $tiles] - 1}]] {
   lassign $slot column row
   # Each slot keeps its stack channel below the tile, where the spine enters,
   # and the tile at its top, on the grid.
-  set unit_x [expr {$core_margin + $column * $unit_width}]
+  set unit_x [expr {$core_margin + $column * $column_pitch}]
   set unit_y [expr {$core_margin + $row * $slot_height + floor(($slot_height - $tile_height) / $grid_y + 1e-9) * $grid_y}]
   set tile_x [snap [expr {$unit_x + $alpha_width + $channel_memory}] $grid_x]
   place_fixed $tile $tile_x $unit_y R0
 
   # A and B stand west of the tile, mirrored so that their pins face it.
   # C and the sample macro stand east of it, pins facing west.
+  # The upper macro of each stack stands a row or two above the lower one:
+  # abutting, the router could not reach the upper macro's lowest pin
+  # between the two macros' obstructions and supply pins.
   lassign [dict get $alphas_of [$tile getName]] alpha_a alpha_b alpha_c
+  set upper_y [expr {$unit_y + $upper_offset}]
   place_fixed $alpha_a $unit_x $unit_y MY
-  place_fixed $alpha_b $unit_x [expr {$unit_y + $alpha_height}] MY
+  place_fixed $alpha_b $unit_x $upper_y MY
   set east_x [snap [expr {$tile_x + $tile_width + $channel_sample}] $grid_x]
   place_fixed $alpha_c $east_x $unit_y R0
-  place_fixed [dict get $sample_of [$tile getName]] $east_x [expr {$unit_y + $alpha_height}] R0
+  place_fixed [dict get $sample_of [$tile getName]] $east_x $upper_y R0
 }
 
 # The store stands in the hub near the port corner, its pins facing the

@@ -17,6 +17,7 @@ set channel_memory 15.0
 set channel_sample 12.0
 set channel_stack 9.8
 set channel_stack_limit 12.0
+set macro_stack_gap 2.0
 set spine_tile_stages {u_down_1 u_up_0}
 set spine_middle_stages {u_down_0 u_up_1}
 set spine_middle_share 0.4
@@ -69,3 +70,14 @@ set cts_corners {SS FF}
 set cts_max_skew 40
 set cts_max_sink_slew 55
 set cts_hold_margin 8
+set clock_port clk
+set sram_clock_pin clk
+set sram_clock_lead 40
+set sram_tap_buffer BUFx12f_ASAP7_75t_L
+set sram_tap_inverter INVx8_ASAP7_75t_L
+set sram_tap_buffer_delay 20.0
+set sram_tap_inverter_delay 12.0
+set sram_tree_buffers BUF*
+set sram_tree_inverters {INV* CKINV*}
+set sram_tap_reach 120
+set sram_tap_wire_delay 0.05
