@@ -1,12 +1,15 @@
 Clock tree measurement
 ======================
 
-Run ``clock-tree``: ``make -f Makefile -f scripts/clock_tree.mk clock-tree``
-on the routed tile (``build/banjul_tile/5_2_route.odb`` of
-2026-12-24 00:09:53 UTC) and the routed top (``build/banjul_det/5_2_route.odb``
-of 2026-12-24 01:14:44 UTC, the stock tree of run ``top-route``, before the
-SRAM clock taps). The databases are make variables (``CLOCK_TREE_TILE_DB``,
-``CLOCK_TREE_TOP_DB``), so a later final database can be named instead.
+Runs ``clock-tree-stock`` and ``clock-tree-taps``: ``make -f Makefile -f
+scripts/clock_tree.mk clock-tree`` on the routed tile
+(``build/banjul_tile/5_2_route.odb`` of 2026-12-24 00:09:53 UTC) with two
+routed tops. ``clock-tree-stock`` measured the top of 2026-12-24 01:14:44 UTC,
+the stock tree of run ``top-route``. ``clock-tree-taps`` measured the top of
+2026-12-24 03:20:29 UTC, rebuilt from the floorplan with an own clock tap for
+each group of SRAMs. The first top has since been overwritten. The databases
+are make variables (``CLOCK_TREE_TILE_DB``, ``CLOCK_TREE_TOP_DB``), so a
+later final database can be named instead.
 
 Method
 ------
@@ -70,61 +73,69 @@ which.
 Results
 -------
 
-All figures are in ps, from run ``clock-tree``. Those of the SRAMs rest on
-their typical-only views and are estimates.
+All figures are in ps. Those of the SRAMs rest on their typical-only views
+and are estimates. The tile is the same database in both runs.
+
+==================================  =======================  =======================
+tile                                SS                       FF
+==================================  =======================  =======================
+registers                           4,295                    4,295
+insertion delay, min / mean / max   189.7 / 202.6 / 214.2    112.2 / 119.6 / 127.9
+register skew (bound 30)            24.5                     15.7
+early to late spread, derated       60.4                     34.0
+clock gates (102), min / max        76.0 / 164.6             45.5 / 100.5
+port registers (782), spread        22.1                     14.4
+port registers, furthest from mean  +11.2                    +9.2
+worst clock slew, network / sink    45.1 / 37.6              28.2 / 22.3
+==================================  =======================  =======================
+
+The tile's insertion delay here is the midpoint, so it lies about 5% under
+the late figures of 209 to 232 ps that the specification quotes.
 
 ==================================  =======================  =======================  =======================  =======================
-figure                              tile, SS                 tile, FF                 top, SS                  top, FF
+top                                 stock, SS                stock, FF                taps, SS                 taps, FF
 ==================================  =======================  =======================  =======================  =======================
-registers                           4,295                    4,295                    7,871                    7,871
-insertion delay, min / mean / max   189.7 / 202.6 / 214.2    112.2 / 119.6 / 127.9    511.6 / 521.3 / 533.9    323.2 / 332.2 / 339.5
-register skew                       24.5 (bound 30)          15.7 (bound 30)          22.3 (bound 40)          16.3 (bound 40)
-early to late spread, derated       60.4                     34.0                     99.0                     63.7
-clock gates, min / max              76.0 / 164.6 (102)       45.5 / 100.5             457.7 (1)                293.5
-SRAM clock pins, min / max          -                        -                        514.8 / 532.2            325.8 / 342.6
-tile clock pins, min / max          -                        -                        326.1 / 336.2            214.5 / 223.1
-port registers                      782                      782                      278                      278
-port registers, spread              22.1                     14.4                     14.4                     11.1
-port registers, furthest from mean  +11.2                    +9.2                     +9.4 (bound 41.65)       -5.7 (bound 41.65)
-worst clock network slew            45.1                     28.2                     52.3                     46.8
+registers                           7,871                    7,871                    7,871                    7,871
+insertion delay, min / mean / max   511.6 / 521.3 / 533.9    323.2 / 332.2 / 339.5    487.8 / 516.4 / 568.4    289.8 / 317.3 / 347.1
+register skew (bound 40)            22.3                     16.3                     **80.6**                 **57.3**
+early to late spread, derated       99.0                     63.7                     160.5                    103.3
+clock gate (1)                      457.7                    293.5                    424.4                    273.5
+SRAM clock pins, min / max          514.8 / 532.2            325.8 / 342.6            392.4 / 513.9            248.1 / 321.6
+SRAM clock less writers' mean       -2.3 to +12.2            -7.9 to +7.8             -135.4 to -13.9          -76.0 to -8.2
+tile clock pins, min / max          326.1 / 336.2            214.5 / 223.1            290.6 / 306.2            188.2 / 199.1
+tile registers less top's mean      +7.4 to +17.5            +1.9 to +10.5            -23.2 to -7.6            -9.5 to +1.4
+port registers (278), spread        14.4                     11.1                     10.0                     24.4
+port registers, furthest from mean  +9.4 (bound 41.65)       -5.7 (bound 41.65)       -5.9 (bound 41.65)       +16.1 (bound 41.65)
+worst clock slew, network / sink    52.3 / 35.8              46.8 / 19.3              94.2 / 66.3              66.4 / 45.6
 ==================================  =======================  =======================  =======================  =======================
 
-Every bound holds at both corners, and the run passes:
+The SRAM offset is each SRAM's clock arrival less the mean arrival of the
+registers that write it (265 for a metric macro, 74 for the sample macro
+and the store). The tile registers' figure adds the tile's own mean
+register delay, from the tile's report at the same corner, to each tile's
+clock pin. Run ``clock-tree-stock`` passed. Run ``clock-tree-taps`` misses
+the top's skew bound at both corners:
 
 .. code-block:: text
 
-   register skew 22.3 ps against 40 ps (cts_max_skew), 99.0 ps from the earliest early to the latest late arrival with derates
-   port registers 278, mean 520.1 ps, spread 14.4 ps, furthest +9.4 ps from the mean (u_hub.u_input_buffer.head[105]$_DFFE_PP_/CLK)
-   worst clock network slew 52.3 ps at clkbuf_3_0_0_clk/A (no limit in the SDC)
-   SRAM clock less the mean of its writers, -2.3 to +12.2 ps over 33 SRAMs
-   clock-tree pass over 4 reports
+   register skew 80.6 ps against 40 ps (cts_max_skew), 160.5 ps from the earliest early to the latest late arrival with derates
+   SRAM clock less the mean of its writers, -135.4 to -13.9 ps over 33 SRAMs
+   miss clock-tree-top-skew 80.6 ps at SS, bound 40 ps, also 57.3 ps at FF, bound 40 ps
+   clock-tree 1 misses over 4 reports
 
-The worst slew lies on the top's trunk (``clkbuf_3_0_0_clk/A``) and on a
-leaf buffer's input in the tile (``clkbuf_leaf_1__04362_/A``). The tile's
-insertion delay here is the midpoint, so it lies about 5% under the late
-figures of 209 to 232 ps that the specification quotes.
-
-SRAMs and tiles
-~~~~~~~~~~~~~~~
-
-Each SRAM's clock arrival less the mean arrival of the registers that write
-it (265 for a metric macro, 74 for the sample macro and the store):
-
-==========================  ===============  ===============
-SRAM clock less writers     SS               FF
-==========================  ===============  ===============
-range over the 33 SRAMs     -2.3 to +12.2    -7.9 to +7.8
-==========================  ===============  ===============
-
-On this stock tree no SRAM is clocked ahead of its writers, against the lead
-of about 40 ps that the design review asks for in risk R11. The taps that
-the specification's Clocking section names as the next change to the top's
-tree are not in this database.
-
-Each tile's clock pin arrives 326.1 to 336.2 ps at SS and 214.5 to 223.1 ps
-at FF. Adding the tile's own mean register delay from the tile's report at
-the same corner puts the tiles' registers 7.4 to 17.5 ps (SS) and 1.9 to
-10.5 ps (FF) after the mean of the top's registers.
+With the taps the SRAMs are clocked ahead of their writers, as the design
+review asks in risk R11, but by 8 to 76 ps at FF and 14 to 135 ps at SS
+instead of about 40 ps. The latest registers are those of lanes 3 and 4.
+Of the 841 registers after 540 ps at SS, 541 are in lane 4 and 300 in lane
+3, most of them the memory interfaces' metric data (505) and read (281)
+registers. Tracing one of them, ``g_lane[4].u_down_1.q[7]``, back to the
+clock port shows a BUFx4 (``clkbuf_10_3_0_clk``, fed by an INVx1) that
+drives both taps of lane 3 beside its own branch. The slew at the next
+buffer's input reaches 89.9 ps and at the tap's input 94.2 ps. From the
+BUFx4's output to that of the BUFx5 below it (``clkbuf_11_3_0_clk``, one
+load) the clock takes 48 ps, and lane 4's tap hangs one level lower. We
+traced this register and two others only, so this is the likely cause
+rather than a shown one.
 
 Seen to fail
 ------------
@@ -144,7 +155,7 @@ case                      content                                               
 ``clock-tree-limit-test`` runs the routed tile at SS under
 ``tests/cases/clock_tree_slew_limit.sdc``, which sources the tile's SDC and
 limits the clock path to 20 ps. The session saw the limit and the judge
-ended with 1:
+ended with 1 (run ``clock-tree-stock``):
 
 .. code-block:: text
 
@@ -156,10 +167,12 @@ is missing``).
 What is left open
 -----------------
 
+- The top's skew misses its bound with the SRAM taps (``clock-tree-top-skew``,
+  80.6 ps at SS).
 - The SRAM offsets and the tile clock pins are reported, not judged. The
   specification asks for about 40 ps and gives no tolerance.
-- The routed top measured here predates the SRAM clock taps. It is the
-  database with the 72 router violations of run ``top-route``.
+- Both tops measured here carry the router violations at macro abutments of
+  run ``top-route``, and the second one was not checked for them.
 - Sinks on the falling clock edge are not measured. Neither level has any,
   and the judge refuses a report that counts one.
 - Arrivals count from time 0, which is the rising edge of the clock as both
