@@ -171,8 +171,8 @@ What is left open
   80.6 ps at SS).
 - The SRAM offsets and the tile clock pins are reported, not judged. The
   specification asks for about 40 ps and gives no tolerance.
-- Both tops measured here carry the router violations at macro abutments of
-  run ``top-route``, and the second one was not checked for them.
+- The first top carries the 72 router violations of run ``top-route``. We
+  did not read the router's report of the second.
 - Sinks on the falling clock edge are not measured. Neither level has any,
   and the judge refuses a report that counts one.
 - Arrivals count from time 0, which is the rising edge of the clock as both
