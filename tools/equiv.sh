@@ -1,7 +1,9 @@
 #!/bin/bash
-# tools/equiv.sh TOP NETLIST STAGES WORK STITCHED BUDGET_S RTL..
+# tools/equiv.sh TOP NETLIST STAGES WORK STITCHED BUDGET_S [blackbox=MODULE ..] [macro=LIB ..] [param=NAME=VALUE ..] RTL..
 # Proves NETLIST against the RTL with eqcheck; exit 0 only for a proof.
 set -euo pipefail
+# A step of this script that fails is no answer, never a difference.
+trap 'echo "EQUIV ERROR: line $LINENO stopped with $?"; exit 2' ERR
 
 top=$1
 netlist=$2
@@ -10,7 +12,35 @@ work=$4
 stitched=$5
 budget=$6
 shift 6
-sources=("$@")
+sources=()
+read_words=()
+macros=()
+for word in "$@"; do
+  case $word in
+    blackbox=*) read_words+=(--blackbox "${word#blackbox=}") ;;
+    macro=*) macros+=("${word#macro=}") ;;
+    param=*) read_words+=(-G "${word#param=}") ;;
+    *) sources+=("$word") ;;
+  esac
+done
+
+# STITCHED is 0, 1 for every scan_out bit, or LOW:HIGH for the bits that only
+# the layout's own chains drive, which the RTL ties low.
+case $stitched in
+  0|1) ;;
+  [0-9]*:[0-9]*)
+    own_low=${stitched%:*}
+    own_high=${stitched#*:}
+    if ! [[ $own_low =~ ^[0-9]+$ && $own_high =~ ^[0-9]+$ ]] || [ "$own_low" -gt "$own_high" ]; then
+      echo "EQUIV ERROR: STITCHED $stitched is not a range LOW:HIGH"
+      exit 2
+    fi
+    ;;
+  *)
+    echo "EQUIV ERROR: STITCHED is $stitched, not 0, 1 or LOW:HIGH"
+    exit 2
+    ;;
+esac
 
 for input in "$netlist" "$stages/hints.lec" "${sources[@]}"; do
   if [ ! -e "$input" ]; then
@@ -44,19 +74,31 @@ for vt in LVT SLVT; do
     libraries+=("$plain")
   done
 done
+# The SRAM views have no function, so their cells are compared at their pins
+# on both sides, as synthesis read them.
+for macro in "${macros[@]}"; do
+  if [ ! -e "$lib_dir/$macro.lib" ]; then
+    echo "EQUIV ERROR: $lib_dir/$macro.lib is missing"
+    exit 2
+  fi
+  cp "$lib_dir/$macro.lib" "$work/in/lib/"
+  libraries+=("$work/in/lib/$macro.lib")
+done
 
 # REFERENCE AND NETLIST
 removed=()
 constants=""
 if [ "$stitched" = 1 ]; then
   removed=(--remove-port scan_out)
+fi
+if [ "$stitched" != 0 ]; then
   constants="constants: {scan_en: 0}"
 fi
 lib_words=()
 for library in "${libraries[@]}"; do
   lib_words+=(--lib "$library")
 done
-TMPDIR=/tmp gatesyn ref --top "$top" "${lib_words[@]}" "${removed[@]}" \
+TMPDIR=/tmp gatesyn ref --top "$top" "${lib_words[@]}" "${read_words[@]}" "${removed[@]}" \
   -o "$work/in/ref.v" --findings "$work/in/ref.findings" "${sources[@]}"
 
 # An x or undriven bit of the RTL may take any value in the netlist, which
@@ -68,9 +110,13 @@ if grep -Eq '^(x|undriven|full_case|parallel_case) ' "$work/in/ref.findings"; th
   grep -E '^(x|undriven|full_case|parallel_case) ' "$work/in/ref.findings"
 fi
 
-if [ "$stitched" = 1 ]; then
-  # the scan outputs become inner wires of the copy
-  python3 - "$netlist" "$work/in/net.v" <<'EOF'
+case $stitched in
+  0)
+    cp "$netlist" "$work/in/net.v"
+    ;;
+  1)
+    # the scan outputs become inner wires of the copy
+    python3 - "$netlist" "$work/in/net.v" <<'EOF'
 import re, sys
 text = open(sys.argv[1]).read()
 header = re.search(r"module\s+\S+\s*\((.*?)\);", text, re.S)
@@ -84,13 +130,42 @@ if count != 1:
     sys.exit("no scan_out declaration in " + sys.argv[1])
 open(sys.argv[2], "w").write(text)
 EOF
-else
-  cp "$netlist" "$work/in/net.v"
-fi
+    ;;
+  *)
+    # The own chains' ends move to inner wires and their port bits are tied
+    # low as in the RTL, so the tiles' chains through the other bits still
+    # count as outputs.
+    python3 - "$netlist" "$work/in/net.v" "$own_low" "$own_high" <<'EOF'
+import re, sys
+text = open(sys.argv[1]).read()
+low, high = int(sys.argv[3]), int(sys.argv[4])
+declaration = re.search(r"\boutput\s*\[(\d+):0\]\s*scan_out\s*;", text)
+if not declaration or int(declaration.group(1)) < high:
+    sys.exit("no scan_out[%d:0] declaration in %s" % (high, sys.argv[1]))
+moved = set()
+def move(match):
+    bit = int(match.group(1))
+    if low <= bit <= high:
+        moved.add(bit)
+        return "own_scan_out[%d]" % (bit - low)
+    return match.group(0)
+body = re.sub(r"\bscan_out\s*\[\s*(\d+)\s*\]", move, text[declaration.end():])
+if len(moved) != high - low + 1:
+    sys.exit("%d of scan_out[%d:%d] are connected in %s" % (len(moved), high, low, sys.argv[1]))
+if re.search(r"\bscan_out\s*(\[\s*\d+\s*:|[,)};])", body):
+    sys.exit("scan_out is connected as a bus or a slice in " + sys.argv[1])
+ties = "\n wire [%d:0] own_scan_out;\n assign scan_out[%d:%d] = %d'b0;" % (high - low, high, low, high - low + 1)
+open(sys.argv[2], "w").write(text[:declaration.end()] + ties + body)
+EOF
+    ;;
+esac
 cp -r "$stages" "$work/in/stages"
 
 # JOB
-lib_list=$(printf "'in/lib/%s', " $(cd "$work/in/lib" && ls))
+lib_list=""
+for library in "${libraries[@]}"; do
+  lib_list+="'in/lib/$(basename "$library")', "
+done
 cat > "$work/job.yaml" <<EOF
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -112,9 +187,7 @@ EOF
 
 cd "$work"
 start=$(date +%s)
-set +e
-eqcheck --config job.yaml
-status=$?
-set -e
+status=0
+eqcheck --config job.yaml || status=$?
 echo "EQUIV exit $status after $(( $(date +%s) - start )) s"
 exit $status
