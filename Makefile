@@ -205,6 +205,41 @@ equiv-tile-mutant: $(BUILD)/banjul_tile/synth.v
 		> $(BUILD)/equiv_tile_mutant.log 2>&1; test $$? -eq 1
 	@tail -2 $(BUILD)/equiv_tile_mutant.log
 
+# The top's last netlist against its own RTL, with the tiles and the SRAM
+# macros compared at their pins. scan_en is held at 0, and the top's own
+# chains end on the last eight scan_out bits, which the RTL ties low, so only
+# those bits are tied in the copy and the tiles' chains are still compared.
+.PHONY: equiv-top-final equiv-top-mutant
+EQUIV_TOP_NETLIST ?= $(TOP_DIR)/final.v
+EQUIV_TOP_BUDGET_S ?= 600
+EQUIV_TOP_TILES := $(or $(NUM_TILES),8)
+EQUIV_TOP_CHAINS := $(shell echo $$((8 * $(EQUIV_TOP_TILES)))):$(shell echo $$((8 * $(EQUIV_TOP_TILES) + 7)))
+EQUIV_TOP_ARGUMENTS := blackbox=banjul_tile $(addprefix macro=,$(SRAM_MACROS)) $(TOP_PARAMETERS) $(TOP_OWN_RTL)
+
+equiv-top-final: $(BUILD)/equiv_top_final/done
+$(BUILD)/stamps/equiv-top-final: FORCE | $(EQUIV_TOP_NETLIST)
+	@$(STAMP) $@ $(EQUIV_TOP_NETLIST) $(TOP_DIR)/stages/hints.lec $(TOP_OWN_RTL) tools/tools.mk $(EQUIV_SCRIPT) \
+		--setting "$(TOOL_VERSIONS)" --setting "$(EQUIV_TOP_CHAINS) $(TOP_PARAMETERS)"
+$(BUILD)/equiv_top_final/done: $(BUILD)/stamps/equiv-top-final
+	@mkdir -p $(@D) && rm -f $@
+	$(call equiv_run,banjul_det,$(EQUIV_TOP_NETLIST),$(TOP_DIR)/stages,$(@D),$(EQUIV_TOP_CHAINS),$(EQUIV_TOP_BUDGET_S),$(EQUIV_TOP_ARGUMENTS)) \
+		> $(@D).log 2>&1 || { tail -20 $(@D).log; exit 1; }
+	@tail -2 $(@D).log
+	@touch $@
+
+# The same job must fail on a copy with out_valid inverted, and on one with an
+# inverter in front of a hub register, whose name synthesis keeps.
+equiv-top-mutant: $(EQUIV_TOP_NETLIST)
+	@mkdir -p $(BUILD)/equiv_top_mutant/netlist
+	$(PYTHON) scripts/mutate_netlist.py out_valid $< $(BUILD)/equiv_top_mutant/netlist/port.v
+	$(call equiv_run,banjul_det,$(BUILD)/equiv_top_mutant/netlist/port.v,$(TOP_DIR)/stages,$(BUILD)/equiv_top_mutant/port,$(EQUIV_TOP_CHAINS),$(EQUIV_TOP_BUDGET_S),$(EQUIV_TOP_ARGUMENTS)) \
+		> $(BUILD)/equiv_top_mutant_port.log 2>&1; test $$? -eq 1
+	@tail -2 $(BUILD)/equiv_top_mutant_port.log
+	$(PYTHON) scripts/mutate_netlist.py 'u_hub.u_input_buffer.head[0]/D' $< $(BUILD)/equiv_top_mutant/netlist/register.v
+	$(call equiv_run,banjul_det,$(BUILD)/equiv_top_mutant/netlist/register.v,$(TOP_DIR)/stages,$(BUILD)/equiv_top_mutant/register,$(EQUIV_TOP_CHAINS),$(EQUIV_TOP_BUDGET_S),$(EQUIV_TOP_ARGUMENTS)) \
+		> $(BUILD)/equiv_top_mutant_register.log 2>&1; test $$? -eq 1
+	@tail -2 $(BUILD)/equiv_top_mutant_register.log
+
 # FLOW GATE
 # CI's rules on each level's last layout stage, misses listed in signoff/pending aside.
 gate: gate-tile gate-top
