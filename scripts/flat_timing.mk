@@ -30,7 +30,9 @@ endef
 
 .PHONY: flat-timing flat-timing-test flat-timing-cases
 
-# The two corners of a mode run side by side, so at most two sessions at a time.
+# The two corners of a mode run side by side, so at most two sessions at a
+# time. make itself stops with 2 on any miss, so the verdict's own status
+# (1 for a timing miss, 2 where it cannot judge) is kept in verdict.status.
 flat-timing:
 	@mkdir -p $(FLAT_DIR)
 	@for mode in $(FLAT_MODES); do \
@@ -41,13 +43,14 @@ flat-timing:
 	  wait; \
 	done
 	@$(FLAT_VERDICT) $(addprefix --expect ,$(FLAT_SESSIONS)) $(addprefix $(FLAT_DIR)/,$(FLAT_SESSIONS)) > $(FLAT_DIR)/verdict.txt; \
-	  status=$$?; cat $(FLAT_DIR)/verdict.txt; exit $$status
+	  status=$$?; echo $$status > $(FLAT_DIR)/verdict.status; cat $(FLAT_DIR)/verdict.txt; exit $$status
 
 # CASES
 # The check must pass one real session and refuse a hold miss, an output
 # without a delay, a truncated report, a garbled slack line, a tile copy
-# without its parasitics, a session that timed out and one whose SPEF is
-# missing (a real session that stops at once).
+# without its parasitics, port budgets counted from a tile register, a
+# session that timed out and one whose SPEF is missing (a real session that
+# stops at once).
 FLAT_CASES := tests/cases/flat_timing
 flat-timing-test:
 	@mkdir -p $(FLAT_DIR)/test
@@ -59,6 +62,7 @@ flat-timing-test:
 	$(FLAT_VERDICT) $(FLAT_CASES)_truncated > $(FLAT_DIR)/test/truncated.txt; test $$? -eq 2
 	$(FLAT_VERDICT) $(FLAT_CASES)_garbled > $(FLAT_DIR)/test/garbled.txt; test $$? -eq 2
 	$(FLAT_VERDICT) $(FLAT_CASES)_tile_short > $(FLAT_DIR)/test/tile_short.txt; test $$? -eq 2
+	$(FLAT_VERDICT) $(FLAT_CASES)_tile_reference > $(FLAT_DIR)/test/tile_reference.txt; test $$? -eq 2
 	$(FLAT_VERDICT) $(FLAT_CASES)_timeout > $(FLAT_DIR)/test/timeout.txt; test $$? -eq 2
 	$(FLAT_VERDICT) --expect FF_func --expect FF_shift $(FLAT_CASES)_pass > $(FLAT_DIR)/test/unexpected.txt; test $$? -eq 2
 	$(call flat_session,FF,func,constraints/banjul_det_func.sdc,$(FLAT_CASES)_absent.spef,$(FLAT_DIR)/test/no_spef)
@@ -81,5 +85,7 @@ flat-timing-cases:
 	  $(FLAT_CASES)_pass.rpt > $(FLAT_CASES)_garbled.rpt
 	sed '1s/$$/, one tile copy taken off the parasitics by make flat-timing-cases/;/^=== parasitics/,/^=== reference/{/g_lane\[7\]/d}' \
 	  $(FLAT_CASES)_pass.rpt > $(FLAT_CASES)_tile_short.rpt
-	for case in truncated garbled tile_short; do echo 0 > $(FLAT_CASES)_$$case.status; done
+	sed '1s/$$/, reference pin moved into a tile by make flat-timing-cases/;s/^reference_pin .*/reference_pin g_lane[0].u_tile\/step[0]$$_DFF_P_\/CLK/' \
+	  $(FLAT_CASES)_pass.rpt > $(FLAT_CASES)_tile_reference.rpt
+	for case in truncated garbled tile_short tile_reference; do echo 0 > $(FLAT_CASES)_$$case.status; done
 	echo 124 > $(FLAT_CASES)_timeout.status

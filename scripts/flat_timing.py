@@ -265,7 +265,7 @@ def judge_report(prefix, bounded_inputs):
             reference["unit_" + unit.group(1)] = unit.group(2)
             continue
         parts = line.split(" ", 1)
-        if len(parts) != 2 or parts[0] not in ("clock", "reference_pin", "mean_arrival"):
+        if len(parts) != 2 or parts[0] not in ("clock", "reference_pin", "mean_arrival", "tile_clock_loads"):
             raise Unjudged(f"{report} reference: cannot read '{line}'")
         reference[parts[0]] = parts[1]
     if reference.get("unit_time") != "1ps":
@@ -273,6 +273,10 @@ def judge_report(prefix, bounded_inputs):
     if "reference_pin" not in reference or "mean_arrival" not in reference:
         raise Unjudged(f"{report}: no reference pin for the port budgets")
     mean_arrival = number(reference["mean_arrival"], f"{report} reference")
+    if number(reference.get("tile_clock_loads", "none"), f"{report} reference") < tile_count:
+        raise Unjudged(f"{report}: the clock was not cut into every tile while the port budgets were set")
+    if in_tile(reference["reference_pin"], tiles):
+        raise Unjudged(f"{report}: the port budgets count from {reference['reference_pin']}, inside a tile")
 
     # SLACK
     slack = {}

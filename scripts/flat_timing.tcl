@@ -86,11 +86,32 @@ proc read_parasitics {top_spef tile_spef tile_names} {
 read_parasitics $top_spef $tile_spef $tile_names
 
 # CONSTRAINTS
-# The port budgets count from the mean arrival of the built tree. The top's
-# SPEF is read once more afterwards, because a load set after the parasitics
-# is not timed until they are read again.
+# The port budgets count from the mean clock arrival at the top's own
+# registers, as in the top's sign-off, where every tile is a macro. The clock
+# into each tile is cut while the constraints are read, so that the tiles'
+# registers stay out of that mean, and joined again afterwards.
+set tile_clock_loads {}
+foreach name $tile_names {
+  set loads {}
+  foreach pin [get_pins -quiet -of_objects [get_nets $name/clk]] {
+    set inner [string range [get_full_name $pin] [string length $name/] end]
+    if {[string first $name/ [get_full_name $pin]] == 0 && [string first / $inner] > 0
+        && [get_property $pin direction] eq "input"} {
+      lappend loads $pin
+    }
+  }
+  if {[llength $loads] == 0} {
+    error "no clock load inside $name"
+  }
+  lappend tile_clock_loads {*}$loads
+}
+set_disable_timing $tile_clock_loads
+
+# The top's SPEF is read once more afterwards, because a load set after the
+# parasitics is not timed until they are read again.
 set ::clock_tree_built 1
 read_sdc $sdc
+unset_disable_timing $tile_clock_loads
 set_propagated_clock [all_clocks]
 read_spef $top_spef
 
@@ -121,8 +142,11 @@ lappend summary "unannotated_loaded $loaded" "unannotated_unloaded $unloaded"
 section parasitics "top $top_spef\n[join [lmap name $tile_names { list $name $tile_spef }] \n]\n[join $summary \n]\n"
 
 with_output_to_variable units { report_units }
+set_disable_timing $tile_clock_loads
 lassign [at_mean_arrival clk] -> clock_name -> reference
-section reference "clock $clock_name\nreference_pin [get_full_name $reference]\nmean_arrival [mean_clock_arrival clk]\n$units"
+set mean_arrival [mean_clock_arrival clk]
+unset_disable_timing $tile_clock_loads
+section reference "clock $clock_name\nreference_pin [get_full_name $reference]\nmean_arrival $mean_arrival\ntile_clock_loads [llength $tile_clock_loads]\n$units"
 
 # SLACK
 foreach side {max min} {
