@@ -1,98 +1,162 @@
 # LAYOUT
-# PNR_RUN, THREADS and BUILD come from tools/tools.mk. Every stage runs from the
-# project's root and leaves its database, a DEF and a log in the level's
-# build folder.
+# PNR_RUN, THREADS and BUILD come from tools/tools.mk, STAMP from the Makefile.
+# Every stage runs from the project's root and leaves its database, a DEF and
+# a log in the level's build folder.
 
 TILE_DIR := $(BUILD)/banjul_tile
 TOP_DIR := $(BUILD)/banjul_det
-KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
+STAMP_DIR := $(BUILD)/stamps
+KIT := $(FLOW_HOME)/platforms/asap7
+KIT_LEF := $(KIT)/lef
 CELL_LEFS := $(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
   $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT_LEF)/fakeram7_64x256.lef \
   $(KIT_LEF)/fakeram7_128x64.lef $(KIT_LEF)/fakeram_256x64.lef
-LAYOUT_ENV := BUILD=$(BUILD) THREADS=$(THREADS)
 PICTURE_PYTHON ?= $(PYTHON_EXE)
+
+# The settings take NETLIST and SDC from the environment for runs by hand.
+# Stages run from make read the committed ones, which their stamps hold.
+LAYOUT_ENV := env -u NETLIST -u SDC BUILD=$(BUILD) THREADS=$(THREADS)
 
 TILE_COMMON := flow/read_kit.tcl flow/settings/tile.tcl
 TOP_COMMON := flow/read_kit.tcl flow/settings/top.tcl
+TOP_ROUTE := flow/settings/top_route.tcl
+SDC_HELPER := /opt/signoff/sdc.tcl # sourced by every SDC
+TILE_SDC := constraints/banjul_tile_func.sdc $(SDC_HELPER)
+TOP_SDC := constraints/banjul_det_func.sdc $(SDC_HELPER)
+TILE_VIEWS_SS := $(TILE_DIR)/banjul_tile.lef $(TILE_DIR)/banjul_tile_ss.lib
+TILE_VIEWS := $(TILE_VIEWS_SS) $(TILE_DIR)/banjul_tile_ff.lib
 
-# $(call run-stage,LEVEL_DIR,STAGE,SCRIPT[,VARIABLES])
-define run-stage
-	mkdir -p $(1)/logs
-	$(LAYOUT_ENV) $(4) $(PNR_RUN) $(3) > $(1)/logs/$(2).log 2>&1 || { tail -30 $(1)/logs/$(2).log; exit 1; }
-endef
-
-.PHONY: floorplan-tile place-tile cts-tile route-tile detail-route-tile final-tile abstract-tile floorplan-top place-top cts-top \
+.PHONY: floorplan-tile place-tile cts-tile route-tile detail-route-tile final-tile abstract-tile \
+  floorplan-top place-top cts-top route-top detail-route-top \
   check-floorplan-tile check-floorplan-top check-floorplan-cases power-sources picture-tile picture-top
+
+# STAMPS
+# A stage depends on its stamp alone, which holds the sha256 of every file the
+# stage reads and the settings it runs with, and is rewritten only when one of
+# them changes. The stamp waits for the stages before it (order-only), so a
+# stage reruns when an upstream database changes, never on file dates.
+
+# Kit files that the stages read, hashed once a call into a stamp of their own.
+# Both levels use the LVT and SLVT cells (cell_flavours in the settings).
+KIT_LIBS = $(foreach group,AO INVBUF OA SIMPLE SEQ,$(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_$(group)_LVT_*_nldm_* \
+  $(KIT)/lib/NLDM/asap7sc7p5t_$(group)_SLVT_*_nldm_*)) $(addprefix $(KIT)/lib/NLDM/,$(addsuffix .lib,$(SRAM_MACROS)))
+KIT_FILES = $(CELL_LEFS) $(KIT_LIBS) $(KIT)/setRC.tcl $(KIT)/openRoad/make_tracks.tcl $(KIT)/rcx_patterns.rules \
+  $(KIT)/KLayout/asap7.lyt $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+$(STAMP_DIR)/layout-kit: FORCE
+	@test -n "$(filter %.lib.gz,$(KIT_LIBS))" || { echo "no ASAP7 Liberty under $(KIT)/lib/NLDM"; exit 1; }
+	@$(STAMP) $@ $(KIT_FILES)
+
+# Expanded once, on first use, because each expansion asks every tool for its version.
+LAYOUT_TOOL = $(eval LAYOUT_TOOL := $(PNR_RUN) $(TOOL_VERSIONS))$(LAYOUT_TOOL)
+
+# $(call stage-stamp,CORNER,INPUTS[,SETTINGS])
+# Results repeat only at a fixed thread count, so THREADS is a setting.
+stage-stamp = $(STAMP) $@ $(2) $(STAMP_DIR)/layout-kit --setting "router $(LAYOUT_TOOL)" \
+  --setting "THREADS=$(THREADS)" --setting "CORNER=$(1)" $(foreach setting,$(3),--setting "$(setting)")
+
+# $(call run-stage,LEVEL_DIR,STAGE,SCRIPT,OUTPUTS[,CORNER[,VARIABLES]])
+# A stage that fails, or ends without writing every output, leaves none of
+# them, so that the next call runs it again.
+define run-stage
+	@mkdir -p $(1)/logs
+	$(LAYOUT_ENV) CORNER=$(or $(5),SS) $(6) $(PNR_RUN) $(3) > $(1)/logs/$(2).log 2>&1 \
+	  || { tail -30 $(1)/logs/$(2).log; rm -f $(4); exit 1; }
+	@for output in $(4); do \
+	  test $$output -nt $< || { echo "$(2): $$output was not written"; rm -f $(4); exit 1; }; \
+	done
+endef
 
 # TILE
 floorplan-tile: $(TILE_DIR)/2_floorplan.odb
+$(STAMP_DIR)/floorplan-tile: FORCE | $(TILE_DIR)/synth.v $(STAMP_DIR)/layout-kit
+	@$(call stage-stamp,SS,$(TILE_DIR)/synth.v $(TILE_SDC) $(TILE_COMMON) flow/tile_floorplan.tcl flow/tile_pdn.tcl \
+	  flow/scan_swap.tcl)
+$(TILE_DIR)/2_floorplan.odb $(TILE_DIR)/2_floorplan.def &: $(STAMP_DIR)/floorplan-tile
+	$(call run-stage,$(TILE_DIR),2_floorplan,flow/tile_floorplan.tcl,$(TILE_DIR)/2_floorplan.odb $(TILE_DIR)/2_floorplan.def)
+
 place-tile: $(TILE_DIR)/3_place.odb
-abstract-tile: $(TILE_DIR)/banjul_tile.lef $(TILE_DIR)/banjul_tile_ss.lib $(TILE_DIR)/banjul_tile_tt.lib \
-  $(TILE_DIR)/banjul_tile_ff.lib
-
-$(TILE_DIR)/2_floorplan.odb: $(TILE_DIR)/synth.v constraints/banjul_tile_func.sdc $(TILE_COMMON) \
-  flow/tile_floorplan.tcl flow/tile_pdn.tcl flow/scan_swap.tcl
-	$(call run-stage,$(TILE_DIR),2_floorplan,flow/tile_floorplan.tcl)
-
-$(TILE_DIR)/3_place.odb: $(TILE_DIR)/2_floorplan.odb $(TILE_COMMON) flow/tile_place.tcl flow/scan_stitch.tcl \
-  flow/report_stage.tcl
-	$(call run-stage,$(TILE_DIR),3_place,flow/tile_place.tcl)
+$(STAMP_DIR)/place-tile: FORCE | $(TILE_DIR)/2_floorplan.odb $(STAMP_DIR)/layout-kit
+	@$(call stage-stamp,SS,$(TILE_DIR)/2_floorplan.odb $(TILE_SDC) $(TILE_COMMON) flow/tile_place.tcl \
+	  flow/scan_stitch.tcl flow/report_stage.tcl)
+$(TILE_DIR)/3_place.odb $(TILE_DIR)/3_place.def &: $(STAMP_DIR)/place-tile
+	$(call run-stage,$(TILE_DIR),3_place,flow/tile_place.tcl,$(TILE_DIR)/3_place.odb $(TILE_DIR)/3_place.def)
 
 cts-tile: $(TILE_DIR)/4_cts.odb
-$(TILE_DIR)/4_cts.odb: $(TILE_DIR)/3_place.odb $(TILE_COMMON) flow/tile_cts.tcl flow/report_stage.tcl
-	$(call run-stage,$(TILE_DIR),4_cts,flow/tile_cts.tcl)
+$(STAMP_DIR)/cts-tile: FORCE | $(TILE_DIR)/3_place.odb $(STAMP_DIR)/layout-kit
+	@$(call stage-stamp,SS,$(TILE_DIR)/3_place.odb $(TILE_SDC) $(TILE_COMMON) flow/tile_cts.tcl flow/report_stage.tcl)
+$(TILE_DIR)/4_cts.odb $(TILE_DIR)/4_cts.def &: $(STAMP_DIR)/cts-tile
+	$(call run-stage,$(TILE_DIR),4_cts,flow/tile_cts.tcl,$(TILE_DIR)/4_cts.odb $(TILE_DIR)/4_cts.def)
 
 route-tile: $(TILE_DIR)/5_1_grt.odb
-$(TILE_DIR)/5_1_grt.odb: $(TILE_DIR)/4_cts.odb $(TILE_COMMON) flow/tile_route.tcl flow/report_stage.tcl
-	$(call run-stage,$(TILE_DIR),5_1_grt,flow/tile_route.tcl)
+$(STAMP_DIR)/route-tile: FORCE | $(TILE_DIR)/4_cts.odb $(STAMP_DIR)/layout-kit
+	@$(call stage-stamp,SS,$(TILE_DIR)/4_cts.odb $(TILE_SDC) $(TILE_COMMON) flow/tile_route.tcl flow/report_stage.tcl)
+$(TILE_DIR)/5_1_grt.odb $(TILE_DIR)/5_1_grt.def &: $(STAMP_DIR)/route-tile
+	$(call run-stage,$(TILE_DIR),5_1_grt,flow/tile_route.tcl,$(TILE_DIR)/5_1_grt.odb $(TILE_DIR)/5_1_grt.def)
 
 detail-route-tile: $(TILE_DIR)/5_2_route.odb
-$(TILE_DIR)/5_2_route.odb: $(TILE_DIR)/5_1_grt.odb $(TILE_COMMON) flow/tile_detail_route.tcl flow/report_stage.tcl
-	$(call run-stage,$(TILE_DIR),5_2_route,flow/tile_detail_route.tcl)
+$(STAMP_DIR)/detail-route-tile: FORCE | $(TILE_DIR)/5_1_grt.odb $(STAMP_DIR)/layout-kit
+	@$(call stage-stamp,SS,$(TILE_DIR)/5_1_grt.odb $(TILE_SDC) $(TILE_COMMON) flow/tile_detail_route.tcl \
+	  flow/report_stage.tcl)
+$(TILE_DIR)/5_2_route.odb $(TILE_DIR)/5_2_route.def &: $(STAMP_DIR)/detail-route-tile
+	$(call run-stage,$(TILE_DIR),5_2_route,flow/tile_detail_route.tcl,$(TILE_DIR)/5_2_route.odb $(TILE_DIR)/5_2_route.def)
 
-final-tile: $(TILE_DIR)/final.gds
-$(TILE_DIR)/final.def $(TILE_DIR)/final.gds &: $(TILE_DIR)/5_2_route.odb $(TILE_COMMON) flow/tile_final.tcl
-	$(call run-stage,$(TILE_DIR),6_final,flow/tile_final.tcl)
+TILE_FINAL := $(TILE_DIR)/final.def $(TILE_DIR)/final.v $(TILE_DIR)/final.gds
+final-tile: $(TILE_FINAL)
+$(STAMP_DIR)/final-tile: FORCE | $(TILE_DIR)/5_2_route.odb $(STAMP_DIR)/layout-kit
+	@$(call stage-stamp,SS,$(TILE_DIR)/5_2_route.odb $(TILE_COMMON) flow/tile_final.tcl)
+$(TILE_FINAL) &: $(STAMP_DIR)/final-tile
+	$(call run-stage,$(TILE_DIR),6_final,flow/tile_final.tcl,$(TILE_FINAL))
 
 # One corner a session, so each view keeps its own clock-to-output.
-$(TILE_DIR)/banjul_tile.lef $(TILE_DIR)/banjul_tile_ss.lib &: $(TILE_DIR)/5_2_route.odb flow/tile_abstract.tcl
-	$(call run-stage,$(TILE_DIR),abstract_ss,flow/tile_abstract.tcl)
+abstract-tile: $(TILE_VIEWS) $(TILE_DIR)/banjul_tile_tt.lib
+$(STAMP_DIR)/abstract-tile-%: FORCE | $(TILE_DIR)/5_2_route.odb $(STAMP_DIR)/layout-kit
+	@$(call stage-stamp,$*,$(TILE_DIR)/5_2_route.odb $(TILE_SDC) $(TILE_COMMON) flow/tile_abstract.tcl)
 
-$(TILE_DIR)/banjul_tile_tt.lib: $(TILE_DIR)/5_2_route.odb flow/tile_abstract.tcl
-	$(call run-stage,$(TILE_DIR),abstract_tt,flow/tile_abstract.tcl,CORNER=TT)
+$(TILE_VIEWS_SS) &: $(STAMP_DIR)/abstract-tile-SS
+	$(call run-stage,$(TILE_DIR),abstract_ss,flow/tile_abstract.tcl,$(TILE_VIEWS_SS),SS)
 
-$(TILE_DIR)/banjul_tile_ff.lib: $(TILE_DIR)/5_2_route.odb flow/tile_abstract.tcl
-	$(call run-stage,$(TILE_DIR),abstract_ff,flow/tile_abstract.tcl,CORNER=FF)
+$(TILE_DIR)/banjul_tile_tt.lib: $(STAMP_DIR)/abstract-tile-TT
+	$(call run-stage,$(TILE_DIR),abstract_tt,flow/tile_abstract.tcl,$@,TT)
+
+$(TILE_DIR)/banjul_tile_ff.lib: $(STAMP_DIR)/abstract-tile-FF
+	$(call run-stage,$(TILE_DIR),abstract_ff,flow/tile_abstract.tcl,$@,FF)
 
 # TOP
 floorplan-top: $(TOP_DIR)/2_floorplan.odb
+$(STAMP_DIR)/floorplan-top: FORCE | $(TOP_DIR)/synth.v $(TILE_VIEWS_SS) $(STAMP_DIR)/layout-kit
+	@$(call stage-stamp,SS,$(TOP_DIR)/synth.v $(TILE_VIEWS_SS) $(TOP_SDC) $(TOP_COMMON) flow/top_floorplan.tcl \
+	  flow/top_pdn.tcl flow/scan_swap.tcl)
+$(TOP_DIR)/2_floorplan.odb $(TOP_DIR)/2_floorplan.def &: $(STAMP_DIR)/floorplan-top
+	$(call run-stage,$(TOP_DIR),2_floorplan,flow/top_floorplan.tcl,$(TOP_DIR)/2_floorplan.odb $(TOP_DIR)/2_floorplan.def)
+
 place-top: $(TOP_DIR)/3_place.odb
-
-$(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/synth.v constraints/banjul_det_func.sdc $(TILE_DIR)/banjul_tile.lef \
-  $(TILE_DIR)/banjul_tile_ss.lib $(TOP_COMMON) flow/top_floorplan.tcl flow/top_pdn.tcl flow/scan_swap.tcl
-	$(call run-stage,$(TOP_DIR),2_floorplan,flow/top_floorplan.tcl)
-
-$(TOP_DIR)/3_place.odb: $(TOP_DIR)/2_floorplan.odb $(TOP_COMMON) flow/top_place.tcl flow/scan_stitch.tcl \
-  flow/report_stage.tcl
-	$(call run-stage,$(TOP_DIR),3_place,flow/top_place.tcl)
+$(STAMP_DIR)/place-top: FORCE | $(TOP_DIR)/2_floorplan.odb $(TILE_VIEWS_SS) $(STAMP_DIR)/layout-kit
+	@$(call stage-stamp,SS,$(TOP_DIR)/2_floorplan.odb $(TILE_VIEWS_SS) $(TOP_SDC) $(TOP_COMMON) flow/top_place.tcl \
+	  flow/scan_stitch.tcl flow/report_stage.tcl)
+$(TOP_DIR)/3_place.odb $(TOP_DIR)/3_place.def &: $(STAMP_DIR)/place-top
+	$(call run-stage,$(TOP_DIR),3_place,flow/top_place.tcl,$(TOP_DIR)/3_place.odb $(TOP_DIR)/3_place.def)
 
 cts-top: $(TOP_DIR)/4_cts.odb
-$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/3_place.odb $(TILE_DIR)/banjul_tile_ff.lib $(TOP_COMMON) flow/top_cts.tcl \
-  flow/report_stage.tcl
-	$(call run-stage,$(TOP_DIR),4_cts,flow/top_cts.tcl)
-
-.PHONY: route-top detail-route-top
-TOP_ROUTE := flow/settings/top_route.tcl
+$(STAMP_DIR)/cts-top: FORCE | $(TOP_DIR)/3_place.odb $(TILE_VIEWS) $(STAMP_DIR)/layout-kit
+	@$(call stage-stamp,SS,$(TOP_DIR)/3_place.odb $(TILE_VIEWS) $(TOP_SDC) $(TOP_COMMON) flow/top_cts.tcl \
+	  flow/report_stage.tcl)
+$(TOP_DIR)/4_cts.odb $(TOP_DIR)/4_cts.def &: $(STAMP_DIR)/cts-top
+	$(call run-stage,$(TOP_DIR),4_cts,flow/top_cts.tcl,$(TOP_DIR)/4_cts.odb $(TOP_DIR)/4_cts.def)
 
 route-top: $(TOP_DIR)/5_1_grt.odb
-$(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/4_cts.odb $(TILE_DIR)/banjul_tile_ff.lib $(TOP_COMMON) $(TOP_ROUTE) \
-  flow/top_route.tcl flow/report_stage.tcl
-	$(call run-stage,$(TOP_DIR),5_1_grt,flow/top_route.tcl)
+$(STAMP_DIR)/route-top: FORCE | $(TOP_DIR)/4_cts.odb $(TILE_VIEWS) $(STAMP_DIR)/layout-kit
+	@$(call stage-stamp,SS,$(TOP_DIR)/4_cts.odb $(TILE_VIEWS) $(TOP_SDC) $(TOP_COMMON) $(TOP_ROUTE) \
+	  flow/top_route.tcl flow/report_stage.tcl)
+$(TOP_DIR)/5_1_grt.odb $(TOP_DIR)/5_1_grt.def &: $(STAMP_DIR)/route-top
+	$(call run-stage,$(TOP_DIR),5_1_grt,flow/top_route.tcl,$(TOP_DIR)/5_1_grt.odb $(TOP_DIR)/5_1_grt.def)
 
 detail-route-top: $(TOP_DIR)/5_2_route.odb
-$(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/5_1_grt.odb $(TOP_COMMON) $(TOP_ROUTE) flow/top_detail_route.tcl \
-  flow/report_stage.tcl
-	$(call run-stage,$(TOP_DIR),5_2_route,flow/top_detail_route.tcl)
+$(STAMP_DIR)/detail-route-top: FORCE | $(TOP_DIR)/5_1_grt.odb $(TILE_VIEWS) $(STAMP_DIR)/layout-kit
+	@$(call stage-stamp,SS,$(TOP_DIR)/5_1_grt.odb $(TILE_VIEWS) $(TOP_SDC) $(TOP_COMMON) $(TOP_ROUTE) \
+	  flow/top_detail_route.tcl flow/report_stage.tcl)
+$(TOP_DIR)/5_2_route.odb $(TOP_DIR)/5_2_route.def &: $(STAMP_DIR)/detail-route-top
+	$(call run-stage,$(TOP_DIR),5_2_route,flow/top_detail_route.tcl,$(TOP_DIR)/5_2_route.odb $(TOP_DIR)/5_2_route.def)
 
 # CHECKS
 FLOORPLAN_STAGE ?= place
