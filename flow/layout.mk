@@ -27,7 +27,7 @@ TILE_VIEWS_SS := $(TILE_DIR)/banjul_tile.lef $(TILE_DIR)/banjul_tile_ss.lib
 TILE_VIEWS := $(TILE_VIEWS_SS) $(TILE_DIR)/banjul_tile_ff.lib
 
 .PHONY: floorplan-tile place-tile cts-tile route-tile detail-route-tile final-tile abstract-tile \
-  floorplan-top place-top cts-top route-top detail-route-top \
+  floorplan-top place-top cts-top route-top detail-route-top final-top \
   check-floorplan-tile check-floorplan-top check-floorplan-cases power-sources picture-tile picture-top
 
 # STAMPS
@@ -157,6 +157,16 @@ $(STAMP_DIR)/detail-route-top: FORCE | $(TOP_DIR)/5_1_grt.odb $(TILE_VIEWS) $(ST
 	  flow/top_detail_route.tcl flow/report_stage.tcl)
 $(TOP_DIR)/5_2_route.odb $(TOP_DIR)/5_2_route.def &: $(STAMP_DIR)/detail-route-top
 	$(call run-stage,$(TOP_DIR),5_2_route,flow/top_detail_route.tcl,$(TOP_DIR)/5_2_route.odb $(TOP_DIR)/5_2_route.def)
+
+# The tile's own GDS is merged into the top's.
+TOP_FINAL := $(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.gds
+final-top: $(TOP_FINAL)
+$(STAMP_DIR)/final-top: FORCE | $(TOP_DIR)/5_2_route.odb $(TILE_DIR)/final.gds $(TILE_DIR)/banjul_tile.lef \
+  $(STAMP_DIR)/layout-kit
+	@$(call stage-stamp,SS,$(TOP_DIR)/5_2_route.odb $(TILE_DIR)/final.gds $(TILE_DIR)/banjul_tile.lef $(TOP_COMMON) \
+	  flow/top_final.tcl)
+$(TOP_FINAL) &: $(STAMP_DIR)/final-top
+	$(call run-stage,$(TOP_DIR),6_final,flow/top_final.tcl,$(TOP_FINAL))
 
 # CHECKS
 FLOORPLAN_STAGE ?= place
