@@ -29,8 +29,8 @@ all: lint synth-tile synth-top early equiv-tile
 
 # CONTINUOUS INTEGRATION
 # Every step runs whatever the others give; the last line counts them.
-CI_STEPS ?= vt-share-test gate-test check-floorplan-cases lint bench synth-tile synth-top final-tile abstract-tile \
-  place-top cts-top route-top detail-route-top final-top early gate check-floorplan-tile check-floorplan-top \
+CI_STEPS ?= vt-share-test gate-test lef-outline-test check-floorplan-cases lint bench synth-tile synth-top final-tile \
+  abstract-tile place-top cts-top route-top detail-route-top final-top early gate check-floorplan-tile check-floorplan-top \
   equiv-tile-final equiv-tile-mutant
 ci:
 	@passed=0; failed=0; missed=""; \

@@ -5,6 +5,7 @@
 
 TILE_DIR := $(BUILD)/banjul_tile
 TOP_DIR := $(BUILD)/banjul_det
+HANDOFF_DIR := $(BUILD)/handoff
 STAMP_DIR := $(BUILD)/stamps
 KIT := $(FLOW_HOME)/platforms/asap7
 KIT_LEF := $(KIT)/lef
@@ -27,7 +28,7 @@ TILE_VIEWS_SS := $(TILE_DIR)/banjul_tile.lef $(TILE_DIR)/banjul_tile_ss.lib
 TILE_VIEWS := $(TILE_VIEWS_SS) $(TILE_DIR)/banjul_tile_ff.lib
 
 .PHONY: floorplan-tile place-tile cts-tile route-tile detail-route-tile final-tile abstract-tile \
-  floorplan-top place-top cts-top route-top detail-route-top final-top \
+  floorplan-top place-top cts-top route-top detail-route-top final-top handoff lef-outline-test \
   check-floorplan-tile check-floorplan-top check-floorplan-cases power-sources picture-tile picture-top
 
 # STAMPS
@@ -167,6 +168,72 @@ $(STAMP_DIR)/final-top: FORCE | $(TOP_DIR)/5_2_route.odb $(TILE_DIR)/final.gds $
 	  flow/top_final.tcl)
 $(TOP_FINAL) &: $(STAMP_DIR)/final-top
 	$(call run-stage,$(TOP_DIR),6_final,flow/top_final.tcl,$(TOP_FINAL))
+
+# HAND-OFF
+# Views of the top for the integration team, from the final database.
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/banjul_det,.gds .lef _ss.lib _ff.lib .v .spef _func.sdc _shift.sdc)
+handoff: $(HANDOFF_VIEWS)
+
+$(STAMP_DIR)/handoff-view-%: FORCE | $(TOP_DIR)/final.odb $(TILE_VIEWS) $(STAMP_DIR)/layout-kit
+	@$(call stage-stamp,$*,$(TOP_DIR)/final.odb $(TILE_DIR)/banjul_tile.lef \
+	  $(TILE_DIR)/banjul_tile_$(subst SS,ss,$(subst FF,ff,$*)).lib $(TOP_SDC) $(TOP_COMMON) flow/top_abstract.tcl)
+
+# One corner a session, as for the tile. The LEF written here blocks the
+# whole bounding box and is clipped to the L below.
+$(HANDOFF_DIR)/banjul_det_ss.lib $(TOP_DIR)/banjul_det_bloated.lef &: $(STAMP_DIR)/handoff-view-SS
+	@mkdir -p $(HANDOFF_DIR)
+	$(call run-stage,$(TOP_DIR),handoff_ss,flow/top_abstract.tcl,$(HANDOFF_DIR)/banjul_det_ss.lib $(TOP_DIR)/banjul_det_bloated.lef,SS)
+
+$(HANDOFF_DIR)/banjul_det_ff.lib: $(STAMP_DIR)/handoff-view-FF
+	@mkdir -p $(HANDOFF_DIR)
+	$(call run-stage,$(TOP_DIR),handoff_ff,flow/top_abstract.tcl,$@,FF)
+
+$(STAMP_DIR)/handoff-lef: FORCE | $(TOP_DIR)/banjul_det_bloated.lef $(TOP_DIR)/final.def
+	@$(STAMP) $@ $(TOP_DIR)/banjul_det_bloated.lef $(TOP_DIR)/final.def flow/lef_outline.py
+$(HANDOFF_DIR)/banjul_det.lef: $(STAMP_DIR)/handoff-lef
+	$(PYTHON) flow/lef_outline.py clip --lef $(TOP_DIR)/banjul_det_bloated.lef --def $(TOP_DIR)/final.def \
+	  --macro banjul_det --out $@.new
+	$(PYTHON) flow/lef_outline.py check --lef $@.new --def $(TOP_DIR)/final.def --macro banjul_det
+	@mv $@.new $@
+
+# The committed constraints source a file of the sign-off installation, so
+# the hand-off carries them as a session resolved them.
+$(STAMP_DIR)/handoff-func: FORCE | $(TOP_DIR)/final.odb $(TILE_VIEWS_SS) $(STAMP_DIR)/layout-kit
+	@$(call stage-stamp,SS,$(TOP_DIR)/final.odb $(TILE_VIEWS_SS) $(TOP_SDC) $(TOP_COMMON) flow/handoff.tcl,MODE=func)
+$(HANDOFF_DIR)/banjul_det_func.sdc $(HANDOFF_DIR)/banjul_det.spef &: $(STAMP_DIR)/handoff-func
+	@mkdir -p $(HANDOFF_DIR)
+	$(call run-stage,$(TOP_DIR),handoff_func,flow/handoff.tcl,$(HANDOFF_DIR)/banjul_det_func.sdc $(HANDOFF_DIR)/banjul_det.spef,SS,MODE=func)
+
+$(STAMP_DIR)/handoff-shift: FORCE | $(TOP_DIR)/final.odb $(TILE_VIEWS_SS) $(STAMP_DIR)/layout-kit
+	@$(call stage-stamp,SS,$(TOP_DIR)/final.odb $(TILE_VIEWS_SS) constraints/banjul_det_shift.sdc $(SDC_HELPER) \
+	  $(TOP_COMMON) flow/handoff.tcl,MODE=shift)
+$(HANDOFF_DIR)/banjul_det_shift.sdc: $(STAMP_DIR)/handoff-shift
+	@mkdir -p $(HANDOFF_DIR)
+	$(call run-stage,$(TOP_DIR),handoff_shift,flow/handoff.tcl,$@,SS,MODE=shift)
+
+$(HANDOFF_DIR)/banjul_det.gds: $(TOP_DIR)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/banjul_det.v: $(TOP_DIR)/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The outline check must refuse a LEF that blocks the notch or has a pin in
+# it, and one that it cannot read, and pass the clipped copy.
+lef-outline-test:
+	@mkdir -p $(BUILD)/lef_outline_cases
+	$(PYTHON) flow/lef_outline.py check --lef tests/cases/lef_outline_bloated.lef --def tests/cases/lef_outline_die.def \
+	  --macro block; test $$? -eq 1
+	$(PYTHON) flow/lef_outline.py check --lef tests/cases/lef_outline_pin_in_notch.lef --def tests/cases/lef_outline_die.def \
+	  --macro block; test $$? -eq 1
+	$(PYTHON) flow/lef_outline.py check --lef tests/cases/lef_outline_polygon.lef --def tests/cases/lef_outline_die.def \
+	  --macro block; test $$? -eq 2
+	$(PYTHON) flow/lef_outline.py clip --lef tests/cases/lef_outline_bloated.lef --def tests/cases/lef_outline_die.def \
+	  --macro block --out $(BUILD)/lef_outline_cases/clipped.lef
+	diff tests/cases/lef_outline_clipped.lef $(BUILD)/lef_outline_cases/clipped.lef
+	$(PYTHON) flow/lef_outline.py check --lef $(BUILD)/lef_outline_cases/clipped.lef --def tests/cases/lef_outline_die.def \
+	  --macro block
 
 # CHECKS
 FLOORPLAN_STAGE ?= place
