@@ -43,6 +43,42 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# SIGN-OFF
+# Both levels from the committed files to GDS, each judged by a whole run of
+# the sign-off command, then the project's own checks and the hand-off. Every
+# step runs whatever the others left, logs under $(BUILD)/signoff_steps and
+# gets one line. A dry run (make -n signoff) prints the steps' commands instead.
+SIGNOFF_STEPS ?= tile-layout signoff-tile top-layout signoff-top checks flat-timing clock-tree handoff
+SIGNOFF_LOGS := $(BUILD)/signoff_steps
+DRY_RUN = $(findstring n,$(filter-out --%,$(firstword -$(MAKEFLAGS))))
+
+.PHONY: signoff tile-layout top-layout signoff-tile signoff-top
+tile-layout: final-tile abstract-tile
+top-layout: final-top
+
+signoff:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@passed=0; failed=0; missed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step $(if $(DRY_RUN),,> $(SIGNOFF_LOGS)/$$step.log 2>&1); then \
+	    result=PASS; passed=$$((passed + 1)); \
+	  else result=FAIL; failed=$$((failed + 1)); missed="$$missed $$step"; fi; \
+	  verdict=$$(grep -h '^SIGNOFF ' $(SIGNOFF_LOGS)/$$step.log 2>/dev/null | tail -1); \
+	  printf '%s %-16s %6d s  %s\n' $$result $$step $$(($$(date +%s) - start)) "$$verdict"; \
+	done; \
+	if [ -n "$$missed" ]; then echo "missed:$$missed"; fi; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# The configurations name build/, and the top's levels check reads the
+# tile's run from its default folder. The lock keeps whole runs on this
+# machine one at a time.
+SIGNOFF_LOCK := $(BUILD)/signoff.lock
+signoff-tile signoff-top:
+	@test "$(realpath $(BUILD))" = "$(realpath build)" || { echo "sign-off reads build/, not $(BUILD)"; exit 1; }
+	flock $(SIGNOFF_LOCK) signoff run signoff/$(if $(filter signoff-tile,$@),banjul_tile,banjul_det).toml
+
 # STAMPS
 # Each stage depends on a stamp that holds the sha256 of its inputs and is
 # rewritten only when one of them changes, so dates alone redo nothing.
