@@ -1,6 +1,8 @@
 include tools/tools.mk
 include flow/layout.mk
 include scripts/checks.mk
+include scripts/flat_timing.mk
+include scripts/clock_tree.mk
 
 .DEFAULT_GOAL := all
 
@@ -29,9 +31,9 @@ all: lint synth-tile synth-top early equiv-tile
 
 # CONTINUOUS INTEGRATION
 # Every step runs whatever the others give; the last line counts them.
-CI_STEPS ?= vt-share-test gate-test lef-outline-test check-floorplan-cases lint bench synth-tile synth-top final-tile \
+CI_STEPS ?= vt-share-test gate-test lef-outline-test flat-timing-test clock-tree-test check-floorplan-cases lint bench synth-tile synth-top final-tile \
   abstract-tile place-top cts-top route-top detail-route-top final-top early gate check-floorplan-tile check-floorplan-top \
-  equiv-tile-final equiv-tile-mutant
+  equiv-tile-final equiv-tile-mutant equiv-top-final equiv-top-mutant
 ci:
 	@passed=0; failed=0; missed=""; \
 	for step in $(CI_STEPS); do \

@@ -27,6 +27,57 @@ proc early_arrival {iterm} {
 proc late_arrival {iterm} {
   return [get_property [pin_of $iterm] arrival_max_rise]
 }
+proc insts_of {pins} {
+  set found [dict create]
+  foreach pin $pins {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell eq ""} {
+      continue
+    }
+    set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+    if {$inst ne "NULL" && ![[$inst getMaster] isBlock]} {
+      dict set found [$inst getName] $inst
+    }
+  }
+  return [dict values $found]
+}
+proc clock_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isClocked]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+proc mean_arrival {iterms kind} {
+  set sum 0.0
+  foreach iterm $iterms {
+    set sum [expr {$sum + [get_property [pin_of $iterm] $kind]}]
+  }
+  return [expr {$sum / max(1, [llength $iterms])}]
+}
+proc center_of {iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    set box [$iterm getBBox]
+    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+# A net must not share its name with a cell: the parasitics of such nets
+# were left unannotated by the sign-off timer.
+proc new_clock_cell {master name x y} {
+  set block [ord::get_db_block]
+  set cell [odb::dbInst_create $block $master "${name}_driver"]
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$cell findITerm Y] connect $net
+  return $net
+}
 
 # SRAMS AND THEIR WRITERS
 # A group is the SRAMs of one lane that share a column (metric macros A and
@@ -54,15 +105,9 @@ dict for {group members} $groups {
     }
   }
   set clock_pins {}
-  foreach start [get_fanin -to $inputs -startpoints_only -only_cells] {
-    set inst [$block findInst [get_full_name $start]]
-    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isClocked]} {
-        lappend clock_pins $iterm
-      }
+  foreach inst [insts_of [get_fanin -to $inputs -startpoints_only]] {
+    if {[clock_iterm $inst] ne "NULL"} {
+      lappend clock_pins [clock_iterm $inst]
     }
   }
   if {[llength $clock_pins] == 0} {
@@ -71,10 +116,90 @@ dict for {group members} $groups {
   dict set writer_clocks $group $clock_pins
 }
 
-# The SRAM clock pins are taken off the clock net during the tree, so that
-# the tree builder does not balance them with the registers.
+# PORT REGISTERS
+# The registers on the stream ports' paths get a branch of their own (design
+# review R12). The ports' budgets count from the mean clock arrival of all
+# the top's registers, so the branch is aimed at that mean. A register
+# behind a clock gate goes with its gate.
+set port_inputs [get_ports -filter "direction == input" {in_* out_*}]
+set port_outputs [get_ports -filter "direction == output" {in_* out_*}]
+set port_registers [dict create]
+set port_gates [dict create]
+set gated [dict create]
+foreach inst [concat [insts_of [get_fanout -from $port_inputs -endpoints_only -flat]] \
+  [insts_of [get_fanin -to $port_outputs -startpoints_only -flat]]] {
+  set clock [clock_iterm $inst]
+  if {$clock eq "NULL"} {
+    continue
+  }
+  if {[string match $port_gate_pattern [[$inst getMaster] getName]]} {
+    dict set port_gates [$inst getName] $inst
+    continue
+  }
+  set driver NULL
+  foreach iterm [[$clock getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver ne "NULL" && [string match $port_gate_pattern [[$driver getMaster] getName]]} {
+    dict set port_gates [$driver getName] $driver
+  } else {
+    dict set port_registers [$inst getName] $inst
+  }
+}
+dict for {name gate} $port_gates {
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      dict set gated [[$iterm getInst] getName] 1
+    }
+  }
+}
+set port_sinks {}
+set port_outputs_of_registers {}
+set port_inputs_of_registers {}
+dict for {name inst} $port_registers {
+  lappend port_sinks [clock_iterm $inst]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [$iterm isClocked] || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      lappend port_outputs_of_registers [pin_of $iterm]
+    } elseif {[$iterm isInputSignal]} {
+      lappend port_inputs_of_registers [pin_of $iterm]
+    }
+  }
+}
+set register_clocks {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[[$inst getMaster] isBlock] || [string match $port_gate_pattern [[$inst getMaster] getName]] ||
+      [dict exists $port_registers $name] || [dict exists $gated $name]} {
+    continue
+  }
+  set clock [clock_iterm $inst]
+  if {$clock ne "NULL" && [$clock getNet] ne "NULL"} {
+    lappend register_clocks $clock
+  }
+}
+if {[dict size $port_registers] == 0} {
+  error "found no port register"
+}
+puts "port branch: [dict size $port_registers] registers and [dict size $port_gates] clock gates"
+
+# The SRAM clock pins and the port branch's sinks are taken off the clock
+# net during the tree, so that the tree builder does not balance them with
+# the other registers.
 foreach sram $srams {
   [$sram findITerm $sram_clock_pin] disconnect
+}
+foreach iterm $port_sinks {
+  $iterm disconnect
+}
+dict for {name gate} $port_gates {
+  [clock_iterm $gate] disconnect
+  $gate swapMaster [$db findMaster $port_gate_cell]
 }
 
 # CLOCK TREE
@@ -90,14 +215,12 @@ read_sdc $sdc_func
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# SRAM CLOCK TAPS
-# Each group gets its own buffer, fed from the tree cell whose output comes
-# nearest to the group's writers' mean arrival at FF less the lead. The SRAM
-# inputs need about 50 ps of hold against some 30 ps of clock to output, so
-# an early clock takes most of their hold buffers away (design review R11).
-# Taps are the tree's outputs, reached through buffers and inverters alone,
-# so that no clock gate lies ahead of an SRAM. A tap out of phase with the
-# clock port feeds an inverter in place of the buffer.
+# TAPS
+# Taps are the outputs of the tree's strong cells, reached through buffers
+# and inverters alone, so that no clock gate lies ahead of a branch, and
+# each feeds one branch at most: a weak tree cell that took a branch's load
+# made its own registers late. A tap out of phase with the clock port feeds
+# an inverter in place of the buffer.
 proc matches_any {patterns name} {
   foreach pattern $patterns {
     if {[string match $pattern $name]} {
@@ -118,9 +241,9 @@ while {[llength $frontier] > 0} {
       if {![$iterm isInputSignal]} {
         continue
       }
-      if {[matches_any $sram_tree_buffers $master]} {
+      if {[matches_any $tree_buffers $master]} {
         set phase $inverted
-      } elseif {[matches_any $sram_tree_inverters $master]} {
+      } elseif {[matches_any $tree_inverters $master]} {
         set phase [expr {!$inverted}]
       } else {
         continue
@@ -129,74 +252,188 @@ while {[llength $frontier] > 0} {
       if {$output eq "NULL" || [$output getNet] eq "NULL"} {
         continue
       }
-      lappend taps [list $output $phase]
+      if {[matches_any $tap_drivers $master]} {
+        lappend taps [list $output $phase]
+      }
       lappend next [list [$output getNet] $phase]
     }
   }
   set frontier $next
 }
 if {[llength $taps] == 0} {
-  error "no clock buffer to tap for the SRAMs"
+  error "no clock buffer to tap"
 }
 
-set tap_cells [list [$db findMaster $sram_tap_buffer] [$db findMaster $sram_tap_inverter]]
-set first_guess [list $sram_tap_buffer_delay $sram_tap_inverter_delay]
-set taps_of [dict create]
+set tap_cells [list [$db findMaster $tap_buffer] [$db findMaster $tap_inverter]]
+set first_guess [list $tap_buffer_delay $tap_inverter_delay]
+set tapped [dict create]
+
+# SRAM CLOCK TAPS
+# Each group gets its own buffer, aimed at the group's writers' mean arrival
+# at FF less the lead. The SRAM inputs need about 50 ps of hold against some
+# 30 ps of clock to output, so an early clock takes most of their hold
+# buffers away (design review R11).
 dict for {group members} $groups {
-  set sum 0.0
-  foreach pin [dict get $writer_clocks $group] {
-    set sum [expr {$sum + [early_arrival $pin]}]
-  }
-  set target [expr {$sum / [llength [dict get $writer_clocks $group]] - $sram_clock_lead}]
-  set x 0
-  set y 0
+  set pins {}
   foreach sram $members {
-    set box [[$sram findITerm $sram_clock_pin] getBBox]
-    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
-    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lappend pins [$sram findITerm $sram_clock_pin]
   }
-  set x [expr {$x / [llength $members]}]
-  set y [expr {$y / [llength $members]}]
+  lassign [center_of $pins] x y
   set name "sram_clock_[regsub -all {[^A-Za-z0-9]+} $group _]"
-  set cell [odb::dbInst_create $block [lindex $tap_cells 0] $name]
-  $cell setLocation $x $y
-  $cell setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
-  $net setSigType CLOCK
-  [$cell findITerm Y] connect $net
-  foreach sram $members {
-    [$sram findITerm $sram_clock_pin] connect $net
+  set net [new_clock_cell [lindex $tap_cells 0] $name $x $y]
+  foreach pin $pins {
+    $pin connect $net
   }
-  dict set taps_of $group [list $cell $x $y $target 0 [lindex $first_guess 0] NULL]
+  dict set tapped $name [list [$block findInst "${name}_driver"] $x $y [list [dict get $writer_clocks $group] $sram_clock_lead] 0 \
+    [lindex $first_guess 0] NULL [lindex $pins 0] {}]
 }
+
+# PORT BRANCH
+# Leaf buffers of about port_leaf_sinks registers each on one trunk cell,
+# aimed at the mean arrival at FF of the top's other registers. A
+# clock gate takes the trunk's input, which must then be in phase with the
+# clock port, and drives a trunk and leaves of its own: the trunk that
+# spans the whole branch is slower than the gate, and the gate behind it
+# left its registers 74 ps late at SS. The leaves are grouped by k-means on
+# the sinks' places, since a leaf whose sinks lie far apart skews them.
+proc sink_place {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+proc leaf_groups {sinks size most} {
+  set sinks [lsort -command {apply {{a b} {
+    expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}
+  }}} $sinks]
+  set leaf_count [expr {int(ceil([llength $sinks] / double($size)))}]
+  set centres {}
+  for {set leaf 0} {$leaf < $leaf_count} {incr leaf} {
+    lappend centres [sink_place [lindex $sinks [expr {int(($leaf + 0.5) * [llength $sinks] / $leaf_count)}]]]
+  }
+  for {set round 0} {$round < 20} {incr round} {
+    set members [lrepeat $leaf_count {}]
+    foreach sink $sinks {
+      lassign [sink_place $sink] sx sy
+      set nearest 0
+      set nearest_distance 1e18
+      for {set leaf 0} {$leaf < $leaf_count} {incr leaf} {
+        lassign [lindex $centres $leaf] cx cy
+        set distance [expr {abs($sx - $cx) + abs($sy - $cy)}]
+        if {$distance < $nearest_distance} {
+          set nearest $leaf
+          set nearest_distance $distance
+        }
+      }
+      lset members $nearest [concat [lindex $members $nearest] [list $sink]]
+    }
+    for {set leaf 0} {$leaf < $leaf_count} {incr leaf} {
+      if {[llength [lindex $members $leaf]] > 0} {
+        lset centres $leaf [center_of [lindex $members $leaf]]
+      }
+    }
+  }
+  # A crowded leaf is halved along its longer side.
+  set leaves {}
+  set pending [lsearch -all -inline -not -exact $members {}]
+  while {[llength $pending] > 0} {
+    set group [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[llength $group] <= $most} {
+      lappend leaves $group
+      continue
+    }
+    set xs [lmap sink $group {lindex [sink_place $sink] 0}]
+    set ys [lmap sink $group {lindex [sink_place $sink] 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set ordered [lsort -command [list apply {{axis a b} {
+      expr {[lindex [sink_place $a] $axis] < [lindex [sink_place $b] $axis] ? -1 : 1}
+    }} $axis] $group]
+    set half [expr {[llength $ordered] / 2}]
+    lappend pending [lrange $ordered 0 [expr {$half - 1}]] [lrange $ordered $half end]
+  }
+  return $leaves
+}
+proc hang_leaves {leaves master prefix} {
+  set inputs {}
+  set index 0
+  foreach leaf $leaves {
+    lassign [center_of $leaf] x y
+    set net [new_clock_cell $master "${prefix}_$index" $x $y]
+    foreach sink $leaf {
+      if {[$sink getNet] ne "NULL"} {
+        $sink disconnect
+      }
+      $sink connect $net
+    }
+    lappend inputs [[[ord::get_db_block] findInst "${prefix}_${index}_driver"] findITerm A]
+    incr index
+  }
+  return $inputs
+}
+set leaves [leaf_groups $port_sinks $port_leaf_sinks $port_leaf_sinks_most]
+set trunk_loads [hang_leaves $leaves [$db findMaster $port_leaf_buffer] port_clock_leaf]
+set gated_clocks {}
+set gate_clocks {}
+dict for {name gate} $port_gates {
+  set gated_sinks {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend gated_sinks $iterm
+      lappend gated_clocks $iterm
+    }
+  }
+  set prefix "port_clock_gated_[regsub -all {[^A-Za-z0-9]+} $name _]"
+  set gated_leaves [hang_leaves [leaf_groups $gated_sinks $port_leaf_sinks $port_leaf_sinks_most] [$db findMaster $port_leaf_buffer] $prefix]
+  lassign [center_of $gated_leaves] gx gy
+  set gated_trunk [new_clock_cell [$db findMaster $port_leaf_buffer] "${prefix}_trunk" $gx $gy]
+  foreach input $gated_leaves {
+    $input connect $gated_trunk
+  }
+  [[$block findInst "${prefix}_trunk_driver"] findITerm A] connect [[$gate findITerm GCLK] getNet]
+  lappend gate_clocks [clock_iterm $gate]
+}
+lassign [center_of $trunk_loads] x y
+set trunk_net [new_clock_cell [$db findMaster $port_trunk_buffer] port_clock_trunk $x $y]
+foreach load $trunk_loads {
+  $load connect $trunk_net
+}
+dict set tapped port_clock_trunk [list [$block findInst port_clock_trunk_driver] $x $y [list $register_clocks 0.0] 0 \
+  [lindex $first_guess 0] NULL [lindex $port_sinks 0] $gate_clocks]
+puts "port branch: [llength $leaves] leaf buffers on the trunk, [dict size $port_gates] clock gates beside it"
 
 # The cell and its wire are guessed first, then taken as seen, for three
-# passes.
+# passes, and the aims are measured again in each, since the taps' loads
+# move the tree.
 proc tap_distance {tap x y} {
   set box [[$tap getInst] getBBox]
   return [expr {(abs([$box xMin] - $x) + abs([$box yMin] - $y)) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 for {set pass 0} {$pass < 3} {incr pass} {
-  dict for {group info} $taps_of {
-    lassign $info cell x y target kind guess
+  set used [dict create]
+  dict for {name info} $tapped {
+    lassign $info cell x y aim kind guess tap measured companions
+    lassign $aim references lead
+    set target [expr {[mean_arrival $references arrival_min_rise] - $lead}]
     set best NULL
     set best_cost 1e9
     foreach entry $taps {
-      lassign $entry tap phase
-      set distance [tap_distance $tap $x $y]
-      if {$distance > $sram_tap_reach} {
+      lassign $entry candidate phase
+      if {[dict exists $used [[$candidate getInst] getName]] || ($phase && [llength $companions] > 0)} {
+        continue
+      }
+      set distance [tap_distance $candidate $x $y]
+      if {$distance > $tap_reach} {
         continue
       }
       set delay [expr {$phase == $kind ? $guess : [lindex $first_guess $phase]}]
-      set cost [expr {abs([early_arrival $tap] + $delay + $sram_tap_wire_delay * $distance - $target)}]
+      set cost [expr {abs([early_arrival $candidate] + $delay + $tap_wire_delay * $distance - $target)}]
       if {$cost < $best_cost} {
         set best_cost $cost
-        set best $tap
+        set best $candidate
         set best_phase $phase
       }
     }
     if {$best eq "NULL"} {
-      error "no clock tree cell within $sram_tap_reach um of SRAM group $group"
+      error "no clock tree cell within $tap_reach um of $name"
     }
     if {$best_phase != $kind} {
       $cell swapMaster [lindex $tap_cells $best_phase]
@@ -207,16 +444,24 @@ for {set pass 0} {$pass < 3} {incr pass} {
       $input disconnect
     }
     $input connect [$best getNet]
-    dict set taps_of $group [list $cell $x $y $target $best_phase $guess $best]
+    foreach companion $companions {
+      if {[$companion getNet] ne "NULL"} {
+        $companion disconnect
+      }
+      $companion connect [$best getNet]
+    }
+    dict set used [[$best getInst] getName] 1
+    dict set tapped $name [list $cell $x $y $aim $best_phase $guess $best $measured $companions]
   }
   estimate_parasitics -placement
-  dict for {group info} $taps_of {
-    lassign $info cell x y target kind guess tap
-    set first [[lindex [dict get $groups $group] 0] findITerm $sram_clock_pin]
-    set seen [expr {[early_arrival $first] - [early_arrival $tap] - $sram_tap_wire_delay * [tap_distance $tap $x $y]}]
-    dict set taps_of $group [list $cell $x $y $target $kind $seen $tap]
-    puts [format "sram clock tap, pass %d: %s from %s by %s, arrival %.1f ps for %.1f" $pass $group \
-      [[$tap getInst] getName] [[$cell getMaster] getName] [early_arrival $first] $target]
+  dict for {name info} $tapped {
+    lassign $info cell x y aim kind guess tap measured companions
+    lassign $aim references lead
+    set target [expr {[mean_arrival $references arrival_min_rise] - $lead}]
+    set seen [expr {[early_arrival $measured] - [early_arrival $tap] - $tap_wire_delay * [tap_distance $tap $x $y]}]
+    dict set tapped $name [list $cell $x $y $aim $kind $seen $tap $measured $companions]
+    puts [format "clock tap, pass %d: %s from %s by %s, arrival %.1f ps for %.1f" $pass $name \
+      [[$tap getInst] getName] [[$cell getMaster] getName] [early_arrival $measured] $target]
   }
 }
 detailed_placement
@@ -234,16 +479,24 @@ report_clock_skew
 report_clock_latency
 estimate_parasitics -placement
 dict for {group members} $groups {
-  set early 0.0
-  set late 0.0
-  foreach pin [dict get $writer_clocks $group] {
-    set early [expr {$early + [early_arrival $pin]}]
-    set late [expr {$late + [late_arrival $pin]}]
-  }
-  set count [llength [dict get $writer_clocks $group]]
   set first [[lindex $members 0] findITerm $sram_clock_pin]
+  set writers [dict get $writer_clocks $group]
   puts [format "sram clock %s: FF %+.1f ps, SS %+.1f ps against the mean of %d writers" $group \
-    [expr {[early_arrival $first] - $early / $count}] [expr {[late_arrival $first] - $late / $count}] $count]
+    [expr {[early_arrival $first] - [mean_arrival $writers arrival_min_rise]}] \
+    [expr {[late_arrival $first] - [mean_arrival $writers arrival_max_rise]}] [llength $writers]]
+}
+set port_clocks [concat $port_sinks $gated_clocks]
+foreach kind {arrival_min_rise arrival_max_rise} tag {FF SS} {
+  set mean [mean_arrival $port_clocks $kind]
+  set least 1e9
+  set most -1e9
+  foreach iterm $port_clocks {
+    set arrival [get_property [pin_of $iterm] $kind]
+    set least [expr {min($least, $arrival)}]
+    set most [expr {max($most, $arrival)}]
+  }
+  puts [format "port registers %s: %d, mean %.1f ps, %+.1f to %+.1f ps about it; all other registers %+.1f ps" $tag \
+    [llength $port_clocks] $mean [expr {$least - $mean}] [expr {$most - $mean}] [expr {[mean_arrival $register_clocks $kind] - $mean}]]
 }
 source flow/report_stage.tcl
 

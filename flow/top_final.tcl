@@ -13,6 +13,7 @@ foreach vt $cell_flavours {
   lappend cell_layouts $platform/gds/asap7sc7p5t_28_${vt}_220121a.gds
 }
 lappend cell_layouts $tile_dir/final.gds
+write_db $build_dir/final.odb
 write_def $build_dir/final.def
 write_verilog $build_dir/final.v
 write_gds -tech $platform/KLayout/asap7.lyt -cells $cell_layouts -allow_empty {^fakeram} $build_dir/final.gds

@@ -73,11 +73,18 @@ set cts_hold_margin 8
 set clock_port clk
 set sram_clock_pin clk
 set sram_clock_lead 40
-set sram_tap_buffer BUFx12f_ASAP7_75t_L
-set sram_tap_inverter INVx8_ASAP7_75t_L
-set sram_tap_buffer_delay 20.0
-set sram_tap_inverter_delay 12.0
-set sram_tree_buffers BUF*
-set sram_tree_inverters {INV* CKINV*}
-set sram_tap_reach 120
-set sram_tap_wire_delay 0.05
+set tree_buffers BUF*
+set tree_inverters {INV* CKINV*}
+set tap_drivers {BUFx8* BUFx10* BUFx12* BUFx16* BUFx24* INVx8* INVx11* INVx13* CKINVDCx8* CKINVDCx10* CKINVDCx16* CKINVDCx20*}
+set tap_buffer BUFx12f_ASAP7_75t_L
+set tap_inverter INVx8_ASAP7_75t_L
+set tap_buffer_delay 20.0
+set tap_inverter_delay 12.0
+set tap_reach 120
+set tap_wire_delay 0.05
+set port_gate_pattern ICG*
+set port_gate_cell ICGx5_ASAP7_75t_L
+set port_trunk_buffer BUFx12f_ASAP7_75t_L
+set port_leaf_buffer BUFx12f_ASAP7_75t_L
+set port_leaf_sinks 20
+set port_leaf_sinks_most 28
