@@ -100,17 +100,22 @@ First round
      - low
      - SRAM input hold at FF (63 ps asked against about 30 ps of clock-to-Q)
        needs 2 to 3 buffers on each of about 341 inputs per unit.
-     - SRAM clock pins about 40 ps early; the remaining hold cells counted in
-       the top's estimate.
-     - Routed top's hold at FF and hold-buffer count in runs/.
+     - SRAM clock pins about 40 ps early, by a buffer for each group of SRAMs
+       tapped from the tree; the remaining hold cells counted in the top's
+       estimate.
+     - Routed top's hold at FF and hold-buffer count, and the SRAM offsets
+       measured by ``make clock-tree`` (runs/top_clock.rst,
+       runs/clock_tree.rst).
    * - R12
      - none
      - The 420 ps output budget against a deep clock to the ``out_``
        registers. Not a fault, because port budgets count from the mean clock
        arrival; the port registers must still lie within 5% of the period of
        that mean.
-     - ``in_`` and ``out_`` registers on one balanced branch in the hub.
-     - Sign-off ``clocks`` and ``sdc`` checks at the top.
+     - ``in_`` and ``out_`` registers on one balanced branch in the hub,
+       aimed at the mean arrival of all the top's registers.
+     - Sign-off ``clocks`` and ``sdc`` checks at the top; port registers'
+       spread in ``make clock-tree`` (runs/top_clock.rst).
    * - R13
      - high
      - Spine depth differs by tile, so a near tile latches a different beat

@@ -495,14 +495,23 @@ Top
   macro above it (33.25 um): 189.65 um on the 0.432 um grid that keeps sites
   and M5 tracks in step. Every macro faces its tile: A and B in MY, C and the
   sample macro in R0.
+* The upper macro of each stack stands 2.88 um (the next row above a 2 um
+  gap) over the lower one. Abutting, the router could not reach the upper
+  macro's lowest pin between the two macros' obstructions (48 violations in
+  run ``top-route``).
 * A slot is the tile's height plus a stack channel, 108.0 um on the 2.16 um
   grid of rows and M4 tracks, so the channel between stacked tiles is
   11.88 um, under the 12 um limit. The floorplan stops if rounding would pass
   it.
-* The die is an L of two columns and six slots: a 383.6 x 652.3 um bounding
-  box with the quarter above x = 191.8 um and y = 326.2 um notched for the
-  front end's macro, 187,680 um2 in all. Lanes 0 and 1 stand above the hub,
-  2 to 4 up the north arm and 5 to 7 up the east arm from the south edge.
+* The two columns stand 4.32 um apart, twice the core margin, so that the
+  core's edge along the notch is the west column's east edge and macro C of
+  the west column does not abut macro A of the east column (24 violations in
+  run ``top-route``).
+* The die is an L of two columns and six slots: a 387.936 x 652.320 um
+  bounding box (253,058 um2) with the quarter above x = 193.968 um and
+  y = 326.160 um notched for the front end's macro, 189,794 um2 in all.
+  Lanes 0 and 1 stand above the hub, 2 to 4 up the north arm and 5 to 7 up
+  the east arm from the south edge.
 * The hub sits in the south-west slot at the bend, with the configuration
   store 60 um from the west edge. The ``in_``, ``scan_``, ``clk`` and
   ``rst_n`` pins are on the west edge beside the hub and the ``out_`` pins on
@@ -512,9 +521,12 @@ Top
   hop is longer than a cycle allows.
 * Routing on M2 to M7 for signals and M5 to M7 for clocks. The grid adds M6
   straps (0.288 um every 5.4 um) across the tiles' M5 pins, M7 straps
-  (0.544 um every 10.8 um) and an M8 and M9 mesh (1.6 um every 20 um). The
-  IR analysis is fed from an assumed bump array, each rail every 40 um with
-  three feed points under each 16 um pad.
+  (0.544 um every 10.8 um) and an M8 and M9 mesh of 2.0 um straps, the two
+  rails alternating every 4 um. The layers' widest wire is 2.0 um, so the
+  mesh is dense rather than wide: at 1.6 um every 20 um the top's analysis
+  read 3.56% of drop. The IR analysis is fed from an assumed bump array,
+  each rail every 40 um, with three feed points along each strap of the rail
+  under each 16 um pad.
 * The static drop is shared out as 1.0% in the tile and 2.0% at the top. The
   top's analysis takes each tile's power from the tile's own sign-off run.
 
@@ -525,13 +537,23 @@ Clocking
   tile's own tree (209 to 232 ps of latency at SS, 22.5 ps of skew) is built
   in the tile, and the top's tree drives each tile's clock pin early by that
   insertion delay.
-* Port budgets count from the mean clock arrival at the port registers, so
-  the ``in_`` and ``out_`` registers stay on one balanced branch in the hub.
-* The SRAM clock pins should be clocked about 40 ps before the registers that
-  write them, because the typical-only views ask 50 ps of hold. The first top
-  tree left them within 12 ps of those registers and needed about 10,400 hold
-  buffers; an early buffer per SRAM group, tried outside the flow, cut that to
-  3,834 (runs/top_route.rst) and is the next change to the top's tree.
+* Port budgets count from the mean clock arrival of all the top's
+  registers, and the registers on the ``in_`` and ``out_`` ports' paths must
+  lie within 5% of the period (41.65 ps) of that mean. Those 230 registers,
+  and the merger's output clock gate with its 48, leave the tree while it is
+  built and then hang on a branch of their own: one trunk buffer, leaf
+  buffers of about 20 registers grouped by place, and the gate with a trunk
+  and leaves of its own, tapped from the tree at the mean arrival of all
+  the other registers at FF.
+* The SRAM clock pins are clocked about 40 ps before the registers that
+  write them, because the typical-only views ask 50 ps of hold. They leave
+  the tree while it is built, and each group of SRAMs (A and B of a lane, C
+  with the sample macro, the store) then gets a buffer, or an inverter where
+  the tap is out of phase, tapped from a strong tree cell whose arrival
+  comes nearest to that lead. Each tree cell feeds one such branch at most.
+* The top's tree is built to 40 ps of skew among its own registers, and the
+  project's clock tree check (``make clock-tree``) holds each level to its
+  tree's bound: 30 ps in the tile and 40 ps at the top.
 * Clock gates: each ACS array, each BMU lane, the combiner, the parameter
   banks, the reorder buffer entries and the merger's output register, with
   ``scan_en`` as test enable. In shift mode the clock is 10 ns.

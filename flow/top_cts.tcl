@@ -216,11 +216,11 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # TAPS
-# Taps are the outputs of the tree's strong cells, reached through buffers
-# and inverters alone, so that no clock gate lies ahead of a branch, and
-# each feeds one branch at most: a weak tree cell that took a branch's load
-# made its own registers late. A tap out of phase with the clock port feeds
-# an inverter in place of the buffer.
+# Taps are the outputs of the tree's cells, reached through buffers and
+# inverters alone, so that no clock gate lies ahead of a branch. Strong
+# cells are taken first, each for one branch: a weak tree cell that took a
+# branch's load made its own registers late. A tap out of phase with the
+# clock port feeds an inverter in place of the buffer.
 proc matches_any {patterns name} {
   foreach pattern $patterns {
     if {[string match $pattern $name]} {
@@ -252,9 +252,7 @@ while {[llength $frontier] > 0} {
       if {$output eq "NULL" || [$output getNet] eq "NULL"} {
         continue
       }
-      if {[matches_any $tap_drivers $master]} {
-        lappend taps [list $output $phase]
-      }
+      lappend taps [list $output $phase [matches_any $tap_drivers $master]]
       lappend next [list [$output getNet] $phase]
     }
   }
@@ -413,23 +411,32 @@ for {set pass 0} {$pass < 3} {incr pass} {
     lassign $info cell x y aim kind guess tap measured companions
     lassign $aim references lead
     set target [expr {[mean_arrival $references arrival_min_rise] - $lead}]
+    # A strong cell that feeds no other branch is taken if there is one in
+    # reach; then a strong one shared, then any tree cell.
     set best NULL
-    set best_cost 1e9
-    foreach entry $taps {
-      lassign $entry candidate phase
-      if {[dict exists $used [[$candidate getInst] getName]] || ($phase && [llength $companions] > 0)} {
-        continue
+    foreach tier {{1 0} {1 1} {0 1}} {
+      lassign $tier strong_only shared
+      set best_cost 1e9
+      foreach entry $taps {
+        lassign $entry candidate phase strong
+        if {($strong_only && !$strong) || (!$shared && [dict exists $used [[$candidate getInst] getName]]) ||
+            ($phase && [llength $companions] > 0)} {
+          continue
+        }
+        set distance [tap_distance $candidate $x $y]
+        if {$distance > $tap_reach} {
+          continue
+        }
+        set delay [expr {$phase == $kind ? $guess : [lindex $first_guess $phase]}]
+        set cost [expr {abs([early_arrival $candidate] + $delay + $tap_wire_delay * $distance - $target)}]
+        if {$cost < $best_cost} {
+          set best_cost $cost
+          set best $candidate
+          set best_phase $phase
+        }
       }
-      set distance [tap_distance $candidate $x $y]
-      if {$distance > $tap_reach} {
-        continue
-      }
-      set delay [expr {$phase == $kind ? $guess : [lindex $first_guess $phase]}]
-      set cost [expr {abs([early_arrival $candidate] + $delay + $tap_wire_delay * $distance - $target)}]
-      if {$cost < $best_cost} {
-        set best_cost $cost
-        set best $candidate
-        set best_phase $phase
+      if {$best ne "NULL"} {
+        break
       }
     }
     if {$best eq "NULL"} {

@@ -47,32 +47,35 @@ def main():
     lines = [BEGIN,
              "# Written by scripts/power_sources.py from the top's DEF: bumps of each rail every",
              "# %.0f um on the %s straps, the other rail's offset by half that, three feed" % (pitch, layer),
-             "# points along the strap under each %.0f um pad." % pad,
+             "# points along each strap under each %.0f um pad." % pad,
              "[power]"]
     for rail, (offset_x, offset_y) in (("VDD", (0.0, 0.0)), ("VSS", (0.5, 0.5))):
         columns = sorted(wires.get(rail, []))
         if not columns:
             print("no %s straps on %s in %s" % (rail, layer, arguments.def_path))
             return 1
-        chosen = []
-        next_x = columns[0][0] + offset_x * pitch
-        for strap in columns:
-            if strap[0] >= next_x - 0.5 * pad:
-                chosen.append(strap)
-                next_x = strap[0] + pitch
+        # Every strap of the rail under a pad takes feed points, three along it.
         points = []
-        for x, y0, y1 in chosen:
-            y = y0 + pad / 2 + offset_y * pitch
-            while y <= y1 - pad / 2:
-                for dy in (-pad * 3 / 8, 0.0, pad * 3 / 8):
-                    points.append((x, y + dy))
-                y += pitch
+        bumps = set()
+        bump_x = columns[0][0] + offset_x * pitch
+        last_x = columns[-1][0]
+        while bump_x <= last_x + 1e-6:
+            for x, y0, y1 in columns:
+                if abs(x - bump_x) >= pad / 2:
+                    continue
+                y = y0 + pad / 2 + offset_y * pitch
+                while y <= y1 - pad / 2:
+                    bumps.add((round(bump_x, 3), round(y, 3)))
+                    for dy in (-pad * 3 / 8, 0.0, pad * 3 / 8):
+                        points.append((x, y + dy))
+                    y += pitch
+            bump_x += pitch
         entries = ['["%s", %.3f, %.3f]' % (layer, x, y) for x, y in points]
         lines.append("sources.%s = [" % rail)
         for first in range(0, len(entries), 4):
             lines.append("  " + ", ".join(entries[first:first + 4]) + ",")
         lines.append("]")
-        print("%s: %d bumps, %d feed points" % (rail, len(points) // 3, len(points)))
+        print("%s: %d bumps, %d feed points" % (rail, len(bumps), len(points)))
     lines.append(END)
 
     with open(arguments.toml) as handle:
