@@ -1,0 +1,86 @@
+Top floorplan gaps and clock branches
+====================================
+
+Runs ``top-gaps`` to ``top-ports-3`` took the top from the 72 router
+violations of run ``top-route`` to a clean route, and built the SRAM clock
+taps (design review R11) and the port registers' branch (R12) into
+``flow/top_cts.tcl``. Every run below went from placement through detailed
+routing with the stage scripts, at 4 threads; the figures in ps are the
+router's own extraction at the end of ``5_2_route`` unless a column says
+sign-off. The SRAM views are typical only, so every SRAM figure is an
+estimate.
+
+Floorplan gaps
+--------------
+
+The upper macro of each stack now stands one row above a 2 um gap (2.88 um
+over the lower one), and the two columns stand 4.32 um apart, twice the
+core margin, so the die grew from 383.6 to 387.9 um in width. The first
+route on it had no violation left (``Number of violations = 0``), against 72
+in run ``top-route``. Every later run kept 0.
+
+SRAM clock taps
+---------------
+
+The SRAM clock pins come off the clock net before the tree is built. Each
+group of SRAMs (A and B of a lane, C with the sample macro, the store) then
+gets a BUFx12f at the middle of its clock pins, or an INVx8 where the tap
+is out of phase, fed from the tree cell whose arrival at FF plus a guessed
+cell and wire delay comes nearest to 40 ps before the mean of the group's
+writers, in three passes.
+
+The first form tapped any tree cell within 120 um. The clock tree check
+(``make clock-tree``, runs/clock_tree.rst) then measured 80.6 ps of register
+skew at SS: a BUFx4 that fed two taps had made lanes 3 and 4 late. Taps now
+come only from strong cells (BUFx8 and up, INVx8 and up, the larger
+CKINVDC), one branch on each, and the aims are measured again in each pass.
+
+A sign-off timing run on ``top-gaps`` found 17 nets without parasitics: the
+created nets bore the names of their cells. The cells are now named
+``NET_driver``.
+
+Port branch
+-----------
+
+Port budgets count from the mean clock arrival of all the top's registers,
+and sign-off wants the registers on the ports' paths within 5% of the period
+(41.65 ps) of it. The stock tree left the input buffer's registers late, and
+sign-off saw hold misses of up to 18.8 ps at SS on ``in_cfg`` and
+``in_data``. The 230 registers that the ``in_`` and ``out_`` ports reach, and
+the merger's output clock gate with its 48 registers, now come off the clock
+net during the tree and hang on a branch of their own:
+
+=============  ===========================================  =======  ======  ===  ===================================
+run            branch                                       setup    hold    DRC  sign-off
+=============  ===========================================  =======  ======  ===  ===================================
+top-gaps       none, SRAM taps on any tree cell             -1.7     +5.9    0    17 nets unannotated, input hold
+                                                                                  -18.8 (timing run)
+top-ports-1    trunk, leaves in columns and rows, the gate  +16.9    +8.3    -    slack passes; port skew 74.9 ps
+               on the trunk's input driving its 48                                and clock slew 81.8 ps at
+               registers                                                          ``port_llr`` (timing run)
+top-ports-2    leaves by k-means, the gate with its own     -3.3     +8.8    0    setup -1.9 at ``out_ready`` to
+               trunk and leaves, aimed at the registers                           ``port_full``; clocks pass
+               beside the branch                                                  (whole run)
+top-ports-3    as 2, aimed at all the top's registers       +1.2     +5.5    0    see runs/top_signoff.rst
+=============  ===========================================  =======  ======  ===  ===================================
+
+Two tries were dropped in scratch: taps of BUFx6f with the branch aimed
+10 ps late gave -3.4 ps, and the tree built with clusters of 12 sinks within
+40 um gave -50.2 ps. In ``top-ports-2`` the port registers came 27 ps ahead
+of the mean of all registers at SS, and the input paths missed by the
+derates on 640 ps of insertion (``skew -97.9`` in the route stage's path
+report); aiming at all the registers gave the 4.5 ps back.
+
+What is left
+------------
+
+- The top's own register skew is 61.8 ps at SS and 41.5 ps at FF on
+  ``top-ports-3``, against the 40 ps that the tree is built to; the stock
+  tree of run ``top-route`` had 22.3 ps. Once the SRAM pins and the port
+  registers leave the tree, the tree builder makes clusters of 25 to 28 sinks
+  in place of 6 or 7, and 478 buffers in place of 1,350. Listed in
+  signoff/pending.
+- The SRAM clocks lead their writers by 8 to 90 ps at FF, two groups lag by
+  up to 23 ps: the taps are discrete, and the aim is not met closely.
+- The worst clock slew on the network is 110 ps at SS on the port trunk's
+  far leaf; at the register pins it stays under 35 ps.
