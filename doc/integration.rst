@@ -85,9 +85,10 @@ layer (235/0) carries the bounding box, not the L.
 Ports
 -----
 
-Every port budget counts from the mean clock arrival at the top's port
-registers (banjul-det specification, section Clocking), and ``clk`` runs
-at 833 ps. The delays are the share of the period that the neighbouring
+Every port budget counts from the mean clock arrival of the top's own
+registers, and the registers on the ports' paths stand on one branch within
+5% of the period of that mean (banjul-det specification, section Clocking).
+``clk`` runs at 833 ps. The delays are the share of the period that the neighbouring
 block takes outside our pins.
 
 ===========================  ====================  ====================  =============================

@@ -219,3 +219,30 @@ Not run or not checked
   The latencies agree, but the pins differ (``sample_data_q[41]`` here
   against ``sample_data_q[9]`` there at FF), since each timer has its own
   mean.
+
+Final layouts
+-------------
+
+Run ``flat-timing-2``: the same make target on the sign-off exports of the
+clean build of ``make signoff`` at commit ``208f18f``: the tile's from its
+whole run (SIGNOFF PASS), the top's from its whole run (``top-signoff2``),
+with the port branch and the SRAM clock taps of runs/top_clock.rst. Every
+session passed.
+
+=================================  ===========  ===========  ===========  ===========
+figure (ps)                        SS func      SS shift     FF func      FF shift
+=================================  ===========  ===========  ===========  ===========
+worst setup                        +5.65        +6,029.84    +188.28      +6,426.19
+worst hold                         +23.14       +23.14       +6.67        +6.67
+violating endpoints                0            0            0            0
+unconstrained endpoints            0            0            0            0
+worst hold into a tile             +65.30       +65.30       +22.15       +22.15
+worst hold out of a tile           +37.89       +37.89       +23.37       +23.37
+=================================  ===========  ===========  ===========  ===========
+
+The worst setup path at SS is ``out_ready`` to the merger's ``skid_full``, a
+port path; the worst hold at FF is between two spine registers of lane 7.
+The input hold misses of the first record are gone: the port registers now
+sit on their own branch at the mean arrival of the top's registers. Each
+session took under a minute for 437,229 cells. The SRAM arcs rest on
+typical-only views, so their figures are estimates.

@@ -29,6 +29,17 @@ top-route      top    routed       +36.0     0      +7.6 (FF)   0         72   8
                                                                                         hold buffers
 top-sram-tap   top    clock tree   +3.8      0      +8.0 (FF)   -         -    7,779.1  scratch: early SRAM clock taps,     `top_route.rst`_
                                                                                         3,834 hold buffers against 10,584
+tile-signoff2  tile   sign-off     +20.6     0      +7.0        -         0    6,141.1  SIGNOFF PASS again, same layout,    `tile_signoff.rst`_
+                                                                                        13 minutes
+top-gaps       top    routed       -1.7      -1.7   +5.9        0         0    -        floorplan gaps clear the 72         `top_clock.rst`_
+                                                                                        violations; output gate's enable
+top-ports-1    top    routed       +16.9     0      +8.3        0         -    -        port branch; sign-off timing: port  `top_clock.rst`_
+                                                                                        skew 74.9 ps, clock slew 82 ps
+top-signoff1   top    sign-off     -1.9      -4.4   +8.6        -         0    8,969.3  FAIL: crossings, IR 3.56%, setup;   `top_signoff.rst`_
+                                                                                        DRC, LVS, clocks pass
+top-ports-3    top    routed       +1.2      0      +5.5        0         0    -        branch aimed at all registers       `top_clock.rst`_
+top-ir         top    routed       +14.1     0      +7.3        0         0    -        scratch: M8 and M9 mesh 2.0 um      `top_signoff.rst`_
+                                                                                        every 4 um, IR 2.39%
 =============  =====  ===========  ========  =====  ==========  ========  ===  =======  ==================================  ====================
 
 .. _synthesis_first.rst: synthesis_first.rst
@@ -38,9 +49,11 @@ top-sram-tap   top    clock tree   +3.8      0      +8.0 (FF)   -         -    7
 .. _top_spine.rst: top_spine.rst
 .. _top_cts_first.rst: top_cts_first.rst
 .. _top_route.rst: top_route.rst
+.. _top_clock.rst: top_clock.rst
+.. _top_signoff.rst: top_signoff.rst
 
 .. image:: banjul_tile_place.png
    :alt: placed tile, run tile-layout
 
 .. image:: banjul_det_place.png
-   :alt: placed top, run top-spine
+   :alt: placed top, scripts of commit 208f18f (runs top-ir and top-signoff2)

@@ -51,3 +51,11 @@ The figures were recorded in runs/signoff.csv. The DRC check read 36 of 100
 windows of 10 um, as the command does for a die of this size. ASAP7 has no
 antenna rules and no LVS deck beyond the command's trace of metal to pins,
 and the SRAM views do not enter the tile.
+
+Second whole run
+----------------
+
+Run ``tile-signoff2``: ``signoff run signoff/banjul_tile.toml`` on the same
+routed tile, so that the top's ``levels`` check has a passing run of the tile
+on its GDS. It gave SIGNOFF PASS again in 13 minutes, 27 checks passed and
+the ``record`` check within 2% of runs/signoff.csv.

@@ -74,13 +74,28 @@ report); aiming at all the registers gave the 4.5 ps back.
 What is left
 ------------
 
-- The top's own register skew is 61.8 ps at SS and 41.5 ps at FF on
-  ``top-ports-3``, against the 40 ps that the tree is built to; the stock
-  tree of run ``top-route`` had 22.3 ps. Once the SRAM pins and the port
-  registers leave the tree, the tree builder makes clusters of 25 to 28 sinks
-  in place of 6 or 7, and 478 buffers in place of 1,350. Listed in
+Measured by ``make clock-tree`` on the routed top of run ``top-ir`` (the
+scripts of commit ``208f18f``):
+
+=====================================  ==================  ==================
+figure                                 SS                  FF
+=====================================  ==================  ==================
+register insertion, min to max         541.5 to 613.3 ps   343.2 to 376.3 ps
+register skew (bound 40 ps)            71.8 ps             33.1 ps
+port registers against all registers   -10.0 ps, spread    -1.7 ps, spread
+                                       18.2 ps             19.5 ps
+tile clock pins                        341.2 to 360.5 ps   225.1 to 241.7 ps
+SRAM clock less its writers' mean      -154.2 to +94.7 ps  -87.4 to +59.5 ps
+worst clock slew at a sink             84.8 ps             64.0 ps
+=====================================  ==================  ==================
+
+- The top's register skew misses the 40 ps that the tree is built to; the
+  stock tree of run ``top-route`` had 22.3 ps. Once the SRAM pins and the
+  port registers leave the tree, the tree builder makes clusters of 15 to 20
+  sinks, and the taps' loads slow the tree cells that feed them. Listed in
   signoff/pending.
-- The SRAM clocks lead their writers by 8 to 90 ps at FF, two groups lag by
-  up to 23 ps: the taps are discrete, and the aim is not met closely.
-- The worst clock slew on the network is 110 ps at SS on the port trunk's
-  far leaf; at the register pins it stays under 35 ps.
+- The SRAM clocks lead their writers by up to 154 ps at SS, and some lag by
+  up to 95 ps: the taps are discrete, and the aim is not met closely.
+- The worst clock slew at a sink is the output gate's clock pin, which
+  shares the trunk's tap (84.8 ps at SS). The SDC sets no limit on clock
+  paths; sign-off holds clock pins to 60 ps at the typical corner.

@@ -1,0 +1,61 @@
+Top sign-off
+============
+
+First whole run
+---------------
+
+Run ``top-signoff1``: ``signoff run signoff/banjul_det.toml --record`` on the
+top of run ``top-ports-2`` (runs/top_clock.rst), with the tile's passing run
+of ``tile-signoff2`` under ``build/signoff``. It took 75 minutes, 74 of them
+in DRC on 515 windows while other runs shared the machine.
+
+.. code-block:: text
+
+   FAIL  crossings    1 of 2 items passed, 171 s
+         fail unlisted/func: 66 crossings with no [[crossing]] entry: rst_n (asynchronous) to
+         u_hub.u_reset_tree.u_reset_sync.u_second (clk), scan_in[63] (asynchronous) to g_lane[7].u_tile.scan_in[7] (clk)
+   FAIL  slack        41 of 42 items passed, 374 s
+         fail setup/func/SS: -0.001893 ns (at least 0), out_ready to u_hub.u_merger.port_full$_DFFE_PP_/D;
+         5 of 25950 endpoints miss, by 0.004419 ns in all
+   PASS  clocks       10 of 10 items passed, 847 s
+   FAIL  ir           0 of 2 items passed, 1382 s
+         fail drop/VDD: 3.5624 % (at most 2), 24.9 mV at g_lane[7].u_tile (292.884, 277.02)
+   PASS  lvs          7 of 7 items passed, 1733 s
+   PASS  drc          3 of 3 items passed, 4429 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF FAIL banjul_det (not signed off): 26 passed; failed: crossings, ir, slack
+
+Causes and fixes:
+
+- Crossings. ``rst_n`` enters only the reset synchronizer, and ``scan_in``
+  reaches the tiles' chains, which no register takes with ``scan_en`` at 0.
+  Both are now listed under ``[[crossing]]`` with their reasons (the scan
+  entry for the functional mode only).
+- Setup. The port registers stood 27 ps ahead of the mean arrival of all
+  the top's registers, from which the port budgets count, and the derates
+  on 640 ps of insertion did the rest. The branch is now aimed at all the
+  registers (run ``top-ports-3``, +1.2 ps at the router's extraction, where
+  this run's layout read -3.3 ps).
+- IR drop. Every tile's supply point read 3.2% to 3.6%, and the top's own
+  cells 2.3%. The M8 and M9 straps were 1.6 um every 20 um. At the widest
+  wire the kit allows, 2.0 um, with the rails alternating every 4 um, the
+  same check on a scratch layout (run ``top-ir``) read 2.39% at the tiles
+  and 1.8% at the top's cells. Bumps every 30 um in place of 40 gave only
+  2.26%, so the bumps are not what limits the drop, and the array stays at
+  40 um. The miss stands in signoff/pending.
+
+DRC passed with the markers of 14 rules that stock blocks break too left
+unjudged (284,110). The SRAMs have no layout, so DRC and LVS take them as
+their LEF pins, and their power and timing rest on typical-only views:
+those figures are estimates.
+
+================================  ==============  ===============
+figure                            top-signoff1    top-ir (scratch)
+================================  ==============  ===============
+setup slack, SS                   -1.9 ps         +14.1 ps (router)
+hold slack                        +8.6 ps         +7.3 ps (router)
+static drop, VDD                  3.56%           2.39%
+power, workload                   424.9 mW        428 mW
+standard-cell area                8,969.3 um2     -
+================================  ==============  ===============
