@@ -557,3 +557,30 @@ Clocking
 * Clock gates: each ACS array, each BMU lane, the combiner, the parameter
   banks, the reorder buffer entries and the merger's output register, with
   ``scan_en`` as test enable. In shift mode the clock is 10 ns.
+
+RTL freeze and outline
+----------------------
+
+The RTL is frozen at commit ``200dfb3``: the layout, sign-off and flat
+timing runs of the first full pass (runs/runs.rst) called for no RTL change.
+A later change to rtl/ needs a reason from a report, a review or a failing
+test, named in its commit.
+
+The outline is frozen with it. It follows from the placed utilization: the
+tile's core is sized for 62% at the start and ends at 70.1% after routing,
+and the top's slots are the tile plus its macros and channels, so the top's
+core holds its cells and macros at 49.9%, the rest being the channels
+between macros that the spine, the memory interfaces and the tree use.
+
+=========================  ===================================================
+item                       value
+=========================  ===================================================
+bounding box               387.936 x 652.320 um (253,058 um2)
+notch                      north-east quarter, above y = 326.160 um and east
+                           of x = 193.968 um
+die area of the L          189,794 um2
+tile                       95.958 x 96.120 um, eight copies
+=========================  ===================================================
+
+The top's sign-off configuration holds the box as goals, and the floorplan
+check holds the notch free of blocks and cells.

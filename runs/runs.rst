@@ -40,6 +40,12 @@ top-signoff1   top    sign-off     -1.9      -4.4   +8.6        -         0    8
 top-ports-3    top    routed       +1.2      0      +5.5        0         0    -        branch aimed at all registers       `top_clock.rst`_
 top-ir         top    routed       +14.1     0      +7.3        0         0    -        scratch: M8 and M9 mesh 2.0 um      `top_signoff.rst`_
                                                                                         every 4 um, IR 2.39%
+top-signoff2   top    sign-off     +6.3      0      +6.7        -         0    9,483.5  FAIL: record; IR 2.39% open;        `top_signoff.rst`_
+                                                                                        crossings, slack, clocks, DRC,
+                                                                                        LVS pass
+flat-timing-2  both   flat timing  +5.65     0      +6.67 (FF)  -         -    -        PASS, SS and FF, both modes         `flat_timing.rst`_
+make-signoff   both   all steps    -         -      -           -         -    -        6 of 8 steps pass (top IR and       `make_signoff.rst`_
+                                                                                        record, top skew)
 =============  =====  ===========  ========  =====  ==========  ========  ===  =======  ==================================  ====================
 
 .. _synthesis_first.rst: synthesis_first.rst
@@ -51,6 +57,8 @@ top-ir         top    routed       +14.1     0      +7.3        0         0    -
 .. _top_route.rst: top_route.rst
 .. _top_clock.rst: top_clock.rst
 .. _top_signoff.rst: top_signoff.rst
+.. _flat_timing.rst: flat_timing.rst
+.. _make_signoff.rst: make_signoff.rst
 
 .. image:: banjul_tile_place.png
    :alt: placed tile, run tile-layout

@@ -1,5 +1,5 @@
 Top floorplan gaps and clock branches
-====================================
+=====================================
 
 Runs ``top-gaps`` to ``top-ports-3`` took the top from the 72 router
 violations of run ``top-route`` to a clean route, and built the SRAM clock

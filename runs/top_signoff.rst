@@ -59,3 +59,51 @@ static drop, VDD                  3.56%           2.39%
 power, workload                   424.9 mW        428 mW
 standard-cell area                8,969.3 um2     -
 ================================  ==============  ===============
+
+Whole run of make signoff
+-------------------------
+
+Run ``top-signoff2``: the top's whole run inside ``make signoff``, from a
+clean clone of commit ``208f18f`` (layout rebuilt from synthesis; the tile's
+whole run had passed first in the same build). It took 73 minutes, 72 of
+them in DRC.
+
+.. code-block:: text
+
+   PASS  crossings    4 of 4 items passed, 218 s
+   PASS  slack        42 of 42 items passed, 528 s
+   PASS  clocks       10 of 10 items passed, 970 s
+         fail drop/VDD: 2.3897 % (at most 2), 16.7 mV at g_lane[2].u_tile (98.916, 385.02) [open: ...]
+         fail drop/VSS: 2.2784 % (at most 2), 15.9 mV at g_lane[6].u_tile (292.692, 169.02) [open: ...]
+   PASS  lvs          7 of 7 items passed, 1625 s
+   PASS  routing      6 of 6 items passed, 1628 s
+   PASS  drc          3 of 3 items passed, 4354 s
+   PASS  levels       1 of 1 items passed, 0 s
+   FAIL  record       17 of 18 items passed, 0 s
+         fail cell_area_um2: 9483.5, recorded as 8969.3 (within 179)
+   SIGNOFF FAIL banjul_det (not signed off): 28 passed; failed: record; open: ir
+
+The crossings and the setup miss of the first run are closed. The IR drop
+is the one open item of the design. The ``record`` check failed because the
+standard-cell area grew 5.7% from the first run's layout (more hold buffers
+with the new clock branches, and the denser mesh's rows); the figures of
+this layout were then recorded with ``--record`` on the placement, routing,
+power and slack checks (runs/signoff.csv).
+
+================================  ==============  ==============
+figure                            top-signoff1    top-signoff2
+================================  ==============  ==============
+verdict                           FAIL (3)        FAIL (record),
+                                                  IR open
+setup slack, SS                   -1.9 ps         +6.3 ps
+hold slack                        +8.6 ps         +6.7 ps
+static drop, VDD / VSS            3.56% / 3.49%   2.39% / 2.28%
+power, workload                   424.9 mW        427.6 mW
+standard-cell area                8,969.3 um2     9,483.5 um2
+wire length                       1,539,520 um    1,545,900 um
+DRC markers judged                0               0
+================================  ==============  ==============
+
+Not checked: antennas (ASAP7 has no antenna rules), the SRAMs' insides (no
+layout in the kit), and DRC outside the 515 of 2,574 windows that the
+command draws at this size.
