@@ -107,3 +107,14 @@ DRC markers judged                0               0
 Not checked: antennas (ASAP7 has no antenna rules), the SRAMs' insides (no
 layout in the kit), and DRC outside the 515 of 2,574 windows that the
 command draws at this size.
+
+Next step on the drop
+---------------------
+
+Run ``top-ir-m7``, in scratch after ``make signoff``: the same layout flow
+with the M7 straps every 5.4 um in place of 10.8 routed with no violation
+(setup +17.5 ps, hold +8.6 ps at the router's extraction) and read 2.08% on
+VDD in the IR check alone. Of the changes tried, the M7 straps between the M8 mesh
+and the tiles' M5 pins moved the drop most. It has not been through a whole
+sign-off run, so the committed grid keeps M7 at 10.8 um; the next run
+combines it with denser bumps, which gave 0.13 points on their own.
