@@ -42,11 +42,11 @@ How they are written:
 * The SPEF is extracted from the final database with the couplings kept as
   pairs. The extraction refuses a layout with a short or an open, and
   ``make handoff`` then fails with no SPEF.
-* The committed constraints source a helper of the sign-off installation,
-  which the integration team does not have. Both modes are therefore read
-  in a session on the final database, with the clock tree built, and
-  written out again with ``write_sdc``. The files hold plain SDC, and the
-  port delays name the reference clock pin that the helper chose.
+* The committed constraints source a file of procedures from the sign-off
+  installation, which the integration team does not have. Both modes are
+  therefore read in a session on the final database, with the clock tree
+  built, and written out again with ``write_sdc``. The files hold plain SDC, and the
+  port delays name the reference clock pin that those procedures chose.
 
 The netlist instantiates ``banjul_tile`` eight times. The tile's own
 netlist, parasitics and views are not part of this hand-off, so a flat

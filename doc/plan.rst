@@ -569,8 +569,9 @@ test, named in its commit.
 The outline is frozen with it. It follows from the placed utilization: the
 tile's core is sized for 62% at the start and ends at 70.1% after routing,
 and the top's slots are the tile plus its macros and channels, so the top's
-core holds its cells and macros at 49.9%, the rest being the channels
-between macros that the spine, the memory interfaces and the tree use.
+core holds its cells and macros at 50.2% (run ``top-signoff2``), the rest
+being the channels between macros that the spine, the memory interfaces and
+the tree use.
 
 =========================  ===================================================
 item                       value
