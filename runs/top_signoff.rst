@@ -116,5 +116,7 @@ with the M7 straps every 5.4 um in place of 10.8 routed with no violation
 (setup +17.5 ps, hold +8.6 ps at the router's extraction) and read 2.08% on
 VDD in the IR check alone. Of the changes tried, the M7 straps between the M8 mesh
 and the tiles' M5 pins moved the drop most. It has not been through a whole
-sign-off run, so the committed grid keeps M7 at 10.8 um; the next run
-combines it with denser bumps, which gave 0.13 points on their own.
+sign-off run, so the committed grid keeps M7 at 10.8 um. With the bumps
+every 30 um as well, the IR check alone passed on the same scratch layout:
+1.96% on VDD and 1.80% on VSS. That pair is the next change to the grid, to
+be taken through a whole run.
