@@ -156,20 +156,8 @@ dict for {name gate} $port_gates {
   }
 }
 set port_sinks {}
-set port_outputs_of_registers {}
-set port_inputs_of_registers {}
 dict for {name inst} $port_registers {
   lappend port_sinks [clock_iterm $inst]
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] eq "NULL" || [$iterm isClocked] || [[$iterm getNet] getSigType] ne "SIGNAL"} {
-      continue
-    }
-    if {[$iterm isOutputSignal]} {
-      lappend port_outputs_of_registers [pin_of $iterm]
-    } elseif {[$iterm isInputSignal]} {
-      lappend port_inputs_of_registers [pin_of $iterm]
-    }
-  }
 }
 set register_clocks {}
 foreach inst [$block getInsts] {
