@@ -43,6 +43,12 @@ top-ir         top    routed       +14.1     0      +7.3        0         0    -
 top-signoff2   top    sign-off     +6.3      0      +6.7        -         0    9,483.5  FAIL: record; IR 2.39% open;        `top_signoff.rst`_
                                                                                         crossings, slack, clocks, DRC,
                                                                                         LVS pass
+top-ir-m7      top    routed       +17.5     0      +8.6        0         0    -        scratch: M7 every 5.4 um, IR        `top_signoff.rst`_
+                                                                                        2.08%; bumps every 30 um too 1.96%
+top-tap-x6     top    routed       -3.4      -4.5   +7.3        0         0    -        scratch: BUFx6f taps, branch 10 ps  `top_clock.rst`_
+                                                                                        late; dropped
+top-cluster    top    routed       -50.2     -1553  +7.1        0         -    -        scratch: clusters of 12 sinks       `top_clock.rst`_
+                                                                                        within 40 um; dropped
 flat-timing-2  both   flat timing  +5.65     0      +6.67 (FF)  -         -    -        PASS, SS and FF, both modes         `flat_timing.rst`_
 make-signoff   both   all steps    -         -      -           -         -    -        6 of 8 steps pass (top IR and       `make_signoff.rst`_
                                                                                         record, top skew)

@@ -65,8 +65,8 @@ top-ports-3    as 2, aimed at all the top's registers       +1.2     +5.5    0  
 =============  ===========================================  =======  ======  ===  ===================================
 
 Two tries were dropped in scratch: taps of BUFx6f with the branch aimed
-10 ps late gave -3.4 ps, and the tree built with clusters of 12 sinks within
-40 um gave -50.2 ps. In ``top-ports-2`` the port registers came 27 ps ahead
+10 ps late gave -3.4 ps (run ``top-tap-x6``), and the tree built with
+clusters of 12 sinks within 40 um gave -50.2 ps (run ``top-cluster``). In ``top-ports-2`` the port registers came 27 ps ahead
 of the mean of all registers at SS, and the input paths missed by the
 derates on 640 ps of insertion (``skew -97.9`` in the route stage's path
 report); aiming at all the registers gave the 4.5 ps back.
