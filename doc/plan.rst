@@ -521,11 +521,13 @@ Top
   hop is longer than a cycle allows.
 * Routing on M2 to M7 for signals and M5 to M7 for clocks. The grid adds M6
   straps (0.288 um every 5.4 um) across the tiles' M5 pins, M7 straps
-  (0.544 um every 10.8 um) and an M8 and M9 mesh of 2.0 um straps, the two
+  (0.544 um every 5.4 um) and an M8 and M9 mesh of 2.0 um straps, the two
   rails alternating every 4 um. The layers' widest wire is 2.0 um, so the
   mesh is dense rather than wide: at 1.6 um every 20 um the top's analysis
-  read 3.56% of drop. The IR analysis is fed from an assumed bump array,
-  each rail every 40 um, with three feed points along each strap of the rail
+  read 3.56% of drop. M7 straps every 5.4 um in place of 10.8 carry the
+  current from the mesh down to the tiles' M5 pins, which moved the drop
+  most of the changes tried. The IR analysis is fed from an assumed bump
+  array, each rail every 30 um, with three feed points along each strap of the rail
   under each 16 um pad.
 * The static drop is shared out as 1.0% in the tile and 2.0% at the top. The
   top's analysis takes each tile's power from the tile's own sign-off run.

@@ -49,11 +49,11 @@ set pdn_m6_spacing 0.096
 set pdn_m6_pitch 5.4
 set pdn_m7_width 0.544
 set pdn_m7_spacing 0.2
-set pdn_m7_pitch 10.8
+set pdn_m7_pitch 5.4
 set pdn_mesh_width 2.0
 set pdn_mesh_spacing 2.0
 set pdn_mesh_pitch 8.0
-set pdn_bump_pitch 40.0
+set pdn_bump_pitch 30.0
 set pdn_bump_pad 16.0
 set pdn_cut_pitch_m6_m7 0.078
 set pdn_cut_pitch_m8_m9 0.114
