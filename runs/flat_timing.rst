@@ -246,3 +246,24 @@ The input hold misses of the first record are gone: the port registers now
 sit on their own branch at the mean arrival of the top's registers. Each
 session took under a minute for 437,229 cells. The SRAM arcs rest on
 typical-only views, so their figures are estimates.
+
+Run ``flat-timing-3``
+---------------------
+
+``make flat-timing`` inside ``make-signoff-3`` (commit ``76a0594``, the
+power grid of ``63b995f``), four sessions of 12 to 13 s for 441,016 cells:
+
+=============  ====================================  ====================================
+session        worst setup                           worst hold
+=============  ====================================  ====================================
+SS, func       +18.53 ps, ``out_ready`` to           +23.15 ps, inside lane 3's tile
+               ``u_hub.u_merger.port_full``
+FF, func       +195.12 ps, ``out_ready`` to          +7.03 ps, inside lane 3's tile
+               ``u_hub.u_merger.skid_full``          (acquisition to backward ACS)
+SS, shift      +5,912.48 ps                          +23.15 ps
+FF, shift      +6,371.97 ps                          +7.03 ps
+=============  ====================================  ====================================
+
+Across the tiles' pins the worst hold was +12.65 ps (lane 0) and the worst
+setup into a tile +148.29 ps. The result is PASS. The SRAM arcs rest on
+typical-only views, so their figures are estimates.

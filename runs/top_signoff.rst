@@ -108,15 +108,63 @@ Not checked: antennas (ASAP7 has no antenna rules), the SRAMs' insides (no
 layout in the kit), and DRC outside the 515 of 2,574 windows that the
 command draws at this size.
 
-Next step on the drop
----------------------
+Drop on the new grid
+--------------------
 
 Run ``top-ir-m7``, in scratch after ``make signoff``: the same layout flow
 with the M7 straps every 5.4 um in place of 10.8 routed with no violation
 (setup +17.5 ps, hold +8.6 ps at the router's extraction) and read 2.08% on
-VDD in the IR check alone. Of the changes tried, the M7 straps between the M8 mesh
-and the tiles' M5 pins moved the drop most. It has not been through a whole
-sign-off run, so the committed grid keeps M7 at 10.8 um. With the bumps
-every 30 um as well, the IR check alone passed on the same scratch layout:
-1.96% on VDD and 1.80% on VSS. That pair is the next change to the grid, to
-be taken through a whole run.
+VDD in the IR check alone. Of the changes tried, the M7 straps between the
+M8 mesh and the tiles' M5 pins moved the drop most. With the bumps every
+30 um as well, the IR check alone passed on the same scratch layout: 1.96%
+on VDD and 1.80% on VSS. Commit ``63b995f`` took both into the grid and the
+feed points.
+
+Run ``top-signoff3``, the top's whole run in ``make-signoff-2``
+(runs/make_signoff.rst), 35 minutes:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 216 s
+   PASS  clocks       10 of 10 items passed, 452 s
+   FAIL  ir           2 of 3 items passed, 835 s
+         fail pending/*: nothing fails under the pending row banjul_det:ir: remove the row
+   PASS  lvs          7 of 7 items passed, 884 s
+   PASS  drc          3 of 3 items passed, 2073 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL banjul_det (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults
+
+The drop passed, and the stale pending row was then removed. Run
+``top-signoff4``, the top's whole run in ``make-signoff-3`` on the same
+layout, 39 minutes:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed
+         drop/VDD: 1.9583 % (at most 2), 13.7 mV at g_lane[5].u_tile (292.884, 61.02)
+         drop/VSS: 1.7984 % (at most 2), 12.6 mV at g_lane[6].u_tile (292.692, 169.02)
+   PASS  slack        42 of 42 items passed
+         setup/func/SS: 0.018424 ns (at least 0), out_ready to u_hub.u_merger.port_full$_DFFE_PP_/D
+   PASS  clocks       10 of 10 items passed
+         port skew 0.036577 ns (at most 0.04165), u_hub.u_merger.skid_full$_DFF_P_/CLK; clock slew 26.883 ps (at most 60)
+   SIGNOFF PASS banjul_det: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+================================  ==============  ==============
+figure                            top-signoff2    top-signoff4
+================================  ==============  ==============
+verdict                           FAIL (record),  PASS
+                                  IR open
+setup slack, SS                   +6.3 ps         +18.4 ps
+hold slack, FF                    +6.7 ps         +8.4 ps
+static drop, VDD / VSS            2.39% / 2.28%   1.96% / 1.80%
+power, workload                   427.6 mW        426.5 mW
+standard-cell area                9,483.5 um2     9,489.3 um2
+wire length                       1,545,900 um    1,542,401 um
+DRC markers judged                0               0
+================================  ==============  ==============
+
+The drop passes with 0.04 points to spare on VDD, and it rests on an
+assumed bump array (each rail every 30 um, three feed points on each strap
+under a 16 um pad) and on the SRAMs' power as the specification states it,
+so it is an estimate. The same things as before went unchecked: antennas,
+the SRAMs' insides, and DRC outside the windows that the command draws.
