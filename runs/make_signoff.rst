@@ -92,3 +92,7 @@ the top, the four-state reset simulations of both levels, and an SLVT share
 of 10.69% over 440,983 cells. The flat timing (run ``flat-timing-3``) read
 +18.53 ps of setup at SS and +7.03 ps of hold at FF, and the hand-off wrote
 all eight views.
+
+A trial of ``.ci/run`` from a clean clone of commit ``76a0594``, with an
+empty HOME, ran beside ``make-signoff-3`` and passed all 25 steps (``ci: 25
+passed, 0 failed``).
