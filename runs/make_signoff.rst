@@ -46,8 +46,8 @@ Runs on the new power grid
 
 Run ``make-signoff-2``: ``make signoff`` in a clean clone of commit
 ``63b995f``, which took the M7 straps to every 5.4 um and the assumed bumps
-to every 30 um, at 4 threads, in 52 minutes on a faster machine than the
-first run's.
+to every 30 um, at 4 threads, in 52 minutes while scratch layout runs
+shared the machine.
 
 .. code-block:: text
 

@@ -50,19 +50,19 @@ sign-off saw hold misses of up to 18.8 ps at SS on ``in_cfg`` and
 the merger's output clock gate with its 48 registers, now come off the clock
 net during the tree and hang on a branch of their own:
 
-==============  ===========================================  =======  ======  ===  ===================================
-run             branch                                       setup    hold    DRC  sign-off
-==============  ===========================================  =======  ======  ===  ===================================
-top-gaps        none, SRAM taps on any tree cell             -1.7     +5.9    0    17 nets unannotated, input hold
-                                                                                   -18.8 (timing run)
-top-ports-1     trunk, leaves in columns and rows, the gate  +16.9    +8.3    -    slack passes; port skew 74.9 ps
-                on the trunk's input driving its 48                                and clock slew 81.8 ps at
-                registers                                                          ``port_llr`` (timing run)
-top-ports-2     leaves by k-means, the gate with its own     -3.3     +8.8    0    setup -1.9 at ``out_ready`` to
-                trunk and leaves, aimed at the registers                           ``port_full``; clocks pass
-                beside the branch                                                  (whole run)
-top-ports-3     as 2, aimed at all the top's registers       +1.2     +5.5    0    see runs/top_signoff.rst
-==============  ===========================================  =======  ======  ===  ===================================
+=============  ===========================================  =======  ======  ===  ===================================
+run            branch                                       setup    hold    DRC  sign-off
+=============  ===========================================  =======  ======  ===  ===================================
+top-gaps       none, SRAM taps on any tree cell             -1.7     +5.9    0    17 nets unannotated, input hold
+                                                                                  -18.8 (timing run)
+top-ports-1    trunk, leaves in columns and rows, the gate  +16.9    +8.3    -    slack passes; port skew 74.9 ps
+               on the trunk's input driving its 48                                and clock slew 81.8 ps at
+               registers                                                          ``port_llr`` (timing run)
+top-ports-2    leaves by k-means, the gate with its own     -3.3     +8.8    0    setup -1.9 at ``out_ready`` to
+               trunk and leaves, aimed at the registers                           ``port_full``; clocks pass
+               beside the branch                                                  (whole run)
+top-ports-3    as 2, aimed at all the top's registers       +1.2     +5.5    0    see runs/top_signoff.rst
+=============  ===========================================  =======  ======  ===  ===================================
 
 Two tries were dropped in scratch: taps of BUFx6f with the branch aimed
 10 ps late gave -3.4 ps (run ``top-tap-x6``), and the tree built with
@@ -115,7 +115,9 @@ figure                                  SS                    FF
 tree registers, routed                  559.2 to 611.9 ps     354.2 to 386.2 ps
 port registers, routed                  608.5 to 626.9 ps     374.9 to 395.2 ps
 tree registers before the taps,         35 ps spread          18 ps spread
-estimated from the rules
+estimated from the rules (a scratch
+run's clock tree stage, one branch
+buffer in)
 routed leaf less the stage's estimate   -57 to -27 ps         -
 routed leaf less the rules' estimate    +5 to +21 ps,         sigma 2.8 ps
                                         sigma 3.9 ps
@@ -127,7 +129,7 @@ routed leaf less the rules' estimate    +5 to +21 ps,         sigma 2.8 ps
   of the skew. Estimates from the extraction rules tracked the routed
   offsets within 4 ps (sigma).
 - The 550 registers under ``clkbuf_12_12_0_clk``, in the hub's south-east,
-  sit 20 to 30 ps early at SS but only 1 to 7 ps early at FF. Their branch
+  sit 20 to 31 ps early at SS but only 1 to 8 ps early at FF. Their branch
   runs 135 um of wire along the south edge, whose delay changes little
   between corners where the cells' delay grows by 1.6 times.
 - The SRAM taps load the tree: before them the tree's registers spread
@@ -166,6 +168,10 @@ top-ct-branch   SRAM taps beside their tree cells, a       47.9     38.6     +19
 top-ct-trim     as top-ct-branch, taps aimed 12 ps early   50.5     38.4     +35.9    -6.2
                 and trimmed with buffers
 ==============  =========================================  =======  =======  =======  =======
+
+Two first forms are left out of the table: leaves moved onto other leaves'
+nets as well (128.4 and 73.4 ps), and branch buffers placed before the taps
+with taps allowed on any tree cell (116.7 and 47.6 ps).
 
 None is committed. ``top-ct-branch`` came nearest: the tree's own registers
 spread 35.7 ps at SS and 27.7 ps at FF, but the port branch still lay
