@@ -60,3 +60,7 @@ min = 9.6
 [[goal]]
 figure = "bench_latency_cycles"
 max = 280
+
+[[goal]]
+figure = "die_area_um2"
+max = 253058.5
