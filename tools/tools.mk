@@ -18,8 +18,12 @@ synth_run = TMPDIR=/tmp $(SYNTH) tools/synth.tcl top=$(1) out=$(2) sdc=$(3) thre
 SYNTH_SCRIPT := tools/synth.tcl
 
 # ROUTER
-# $(PNR_RUN) SCRIPT runs a Tcl script in batch.
+# $(PNR_RUN) SCRIPT runs a Tcl script in batch. Layout scripts source the
+# router's own commands from PNR_HOOKS, which the stages' stamps also hash.
 PNR_RUN = $(PNR) -threads $(THREADS) -no_splash -exit
+PNR_HOOKS := tools/hooks
+PNR_HOOK_FILES := $(wildcard $(PNR_HOOKS)/*.tcl)
+export PNR_HOOKS
 
 # SIMULATOR
 # $(SIM_RUN) -f FILES.f --top TB --seed N compiles and runs at once.
