@@ -141,7 +141,7 @@ $(TOP_DIR)/3_place.odb $(TOP_DIR)/3_place.def &: $(STAMP_DIR)/place-top
 cts-top: $(TOP_DIR)/4_cts.odb
 $(STAMP_DIR)/cts-top: FORCE | $(TOP_DIR)/3_place.odb $(TILE_VIEWS) $(STAMP_DIR)/layout-kit
 	@$(call stage-stamp,SS,$(TOP_DIR)/3_place.odb $(TILE_VIEWS) $(TOP_SDC) $(TOP_COMMON) flow/top_cts.tcl \
-	  flow/report_stage.tcl)
+	  flow/report_stage.tcl $(PNR_HOOK_FILES))
 $(TOP_DIR)/4_cts.odb $(TOP_DIR)/4_cts.def &: $(STAMP_DIR)/cts-top
 	$(call run-stage,$(TOP_DIR),4_cts,flow/top_cts.tcl,$(TOP_DIR)/4_cts.odb $(TOP_DIR)/4_cts.def)
 

@@ -21,25 +21,15 @@ set dbu [$block getDbUnitsPerMicron]
 proc pin_of {iterm} {
   return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
-proc early_arrival {iterm} {
-  return [get_property [pin_of $iterm] arrival_min_rise]
+proc arrival {iterm corner} {
+  return [get_property [pin_of $iterm] [expr {$corner eq "SS" ? "arrival_max_rise" : "arrival_min_rise"}]]
 }
-proc late_arrival {iterm} {
-  return [get_property [pin_of $iterm] arrival_max_rise]
-}
-proc insts_of {pins} {
-  set found [dict create]
-  foreach pin $pins {
-    set cell [get_cells -quiet -of_objects $pin]
-    if {$cell eq ""} {
-      continue
-    }
-    set inst [[ord::get_db_block] findInst [get_full_name $cell]]
-    if {$inst ne "NULL" && ![[$inst getMaster] isBlock]} {
-      dict set found [$inst getName] $inst
-    }
+proc mean_arrival {iterms corner} {
+  set sum 0.0
+  foreach iterm $iterms {
+    set sum [expr {$sum + [arrival $iterm $corner]}]
   }
-  return [dict values $found]
+  return [expr {$sum / max(1, [llength $iterms])}]
 }
 proc clock_iterm {inst} {
   foreach iterm [$inst getITerms] {
@@ -49,53 +39,467 @@ proc clock_iterm {inst} {
   }
   return NULL
 }
-proc mean_arrival {iterms kind} {
-  set sum 0.0
-  foreach iterm $iterms {
-    set sum [expr {$sum + [get_property [pin_of $iterm] $kind]}]
-  }
-  return [expr {$sum / max(1, [llength $iterms])}]
+proc um {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 proc center_of {iterms} {
-  set x 0
-  set y 0
+  set x 0.0
+  set y 0.0
   foreach iterm $iterms {
     set box [$iterm getBBox]
-    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
-    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
   }
-  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+  return [list [um [expr {$x / [llength $iterms]}]] [um [expr {$y / [llength $iterms]}]]]
 }
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
 # A net must not share its name with a cell: the parasitics of such nets
 # were left unannotated by the sign-off timer.
-proc new_clock_cell {master name x y} {
+proc new_clock_cell {master name x y input} {
   set block [ord::get_db_block]
-  set cell [odb::dbInst_create $block $master "${name}_driver"]
-  $cell setLocation $x $y
+  set dbu [$block getDbUnitsPerMicron]
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] "${name}_driver"]
+  $cell setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $cell setPlacementStatus PLACED
   set net [odb::dbNet_create $block $name]
   $net setSigType CLOCK
   [$cell findITerm Y] connect $net
+  if {$input ne "NULL"} {
+    [$cell findITerm A] connect $input
+  }
+  lappend ::clock_cells $cell
+  return $net
+}
+set clock_cells {}
+
+# CLOCK SINKS
+# Every clock pin leaves the port's net. The trunk below reaches each one
+# through the drive point of its slot.
+set clock_net [[$block findBTerm $clock_port] getNet]
+set registers {}
+set srams {}
+set tiles {}
+set gates {}
+foreach inst [$block getInsts] {
+  set clock [clock_iterm $inst]
+  if {$clock eq "NULL" || [$clock getNet] ne $clock_net} {
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  if {$master eq $tile_master} {
+    lappend tiles $inst
+  } elseif {$master in $sram_macros} {
+    lappend srams $inst
+  } elseif {[string match $clock_gate_pattern $master]} {
+    lappend gates $inst
+  } else {
+    lappend registers $inst
+  }
+  $clock disconnect
+}
+puts "clock sinks: [llength $registers] registers, [llength $gates] clock gates, [llength $srams] SRAMs, [llength $tiles] tiles"
+
+# SLOTS
+# A slot is a tile with its macros and the channel below it. The hub's slot
+# is the place below the lowest tile of the store's column. Each column
+# carries the trunk in its vertical channel that faces the other column,
+# and a slot's drive point stands there, in the channel below its tile.
+set slot_names {}
+foreach tile $tiles {
+  set name [$tile getName]
+  set lane [string range $name 0 [string first . $name]]
+  set box [$tile getBBox]
+  set left [um [$box xMin]]
+  set right [um [$box xMax]]
+  set inner_left $left
+  set inner_right $right
+  foreach sram $srams {
+    if {[string first $lane [$sram getName]] != 0} {
+      continue
+    }
+    set sram_box [$sram getBBox]
+    set left [expr {min($left, [um [$sram_box xMin]])}]
+    set right [expr {max($right, [um [$sram_box xMax]])}]
+  }
+  lappend slot_names $name
+  set slot_tile($name) $tile
+  set slot_box($name) [list $left [um [$box yMin]] $right [um [$box yMax]]]
+  set slot_inner($name) [list [um [$box xMin]] [um [$box xMax]]]
+}
+set columns [lsort -real -unique [lmap name $slot_names {lindex $slot_box($name) 0}]]
+if {[llength $columns] != 2} {
+  error "found [llength $columns] columns of tiles, not two"
+}
+set bottoms [lsort -real -unique [lmap name $slot_names {lindex $slot_box($name) 1}]]
+set slot_pitch [expr {[lindex $bottoms 1] - [lindex $bottoms 0]}]
+lassign $slot_box([lindex $slot_names 0]) left bottom right top
+set channel_height [expr {$slot_pitch - ($top - $bottom)}]
+
+# The corridor lies between the tile and the macros on the side of the
+# other column.
+foreach name $slot_names {
+  lassign $slot_box($name) left bottom right top
+  lassign $slot_inner($name) tile_left tile_right
+  set lane [string range $name 0 [string first . $name]]
+  set west [expr {$left == [lindex $columns 0]}]
+  set facing [expr {$west ? $right : $left}]
+  foreach sram $srams {
+    if {[string first $lane [$sram getName]] != 0} {
+      continue
+    }
+    set sram_box [$sram getBBox]
+    if {$west && [um [$sram_box xMin]] >= $tile_right} {
+      set facing [expr {min($facing, [um [$sram_box xMin]])}]
+    }
+    if {!$west && [um [$sram_box xMax]] <= $tile_left} {
+      set facing [expr {max($facing, [um [$sram_box xMax]])}]
+    }
+  }
+  set corridor($left) [expr {$west ? ($tile_right + $facing) / 2.0 : ($facing + $tile_left) / 2.0}]
+  set toward_tile($left) [expr {$west ? -1 : 1}]
+  set slot_box($name) [list $left [expr {$bottom - $channel_height}] $right $top]
+  set drive($name) [list $corridor($left) [expr {$bottom - $channel_height / 2.0}]]
+}
+
+set stores [lsearch -all -inline -exact [lmap sram $srams {[$sram getMaster] getName}] $store_master]
+if {[llength $stores] != 1} {
+  error "found [llength $stores] configuration stores, not one"
+}
+foreach sram $srams {
+  if {[[$sram getMaster] getName] eq $store_master} {
+    set store $sram
+  }
+}
+set store_x [um [[$store getBBox] xMin]]
+set hub_column [lindex $columns [expr {$store_x < [lindex $columns 1] ? 0 : 1}]]
+set lowest ""
+foreach name $slot_names {
+  if {[lindex $slot_box($name) 0] == $hub_column &&
+      ($lowest eq "" || [lindex $slot_box($name) 1] < [lindex $slot_box($lowest) 1])} {
+    set lowest $name
+  }
+}
+lassign $slot_box($lowest) left bottom right top
+lappend slot_names hub
+set slot_tile(hub) NULL
+set slot_box(hub) [list $left [expr {$bottom - $slot_pitch}] $right $bottom]
+set drive(hub) [list [lindex $drive($lowest) 0] [expr {[lindex $drive($lowest) 1] - $slot_pitch}]]
+foreach name $slot_names {
+  set slot_registers($name) {}
+}
+
+# Registers, gates and SRAM groups belong to the slot that holds them, or
+# else to the nearest one.
+proc slot_at {x y} {
+  set best ""
+  set best_distance 1e18
+  foreach name $::slot_names {
+    lassign $::slot_box($name) left bottom right top
+    set dx [expr {max(0.0, max($left - $x, $x - $right))}]
+    set dy [expr {max(0.0, max($bottom - $y, $y - $top))}]
+    if {$dx + $dy < $best_distance} {
+      set best $name
+      set best_distance [expr {$dx + $dy}]
+    }
+  }
+  return $best
+}
+foreach inst [concat $registers $gates] {
+  lassign [$inst getLocation] x y
+  lappend slot_registers([slot_at [um $x] [um $y]]) $inst
+}
+
+# A group is the SRAMs of one lane that share a column (metric macros A and
+# B, macro C with the sample macro), or the store alone.
+set groups [dict create]
+foreach sram $srams {
+  set name [$sram getName]
+  dict lappend groups "[string range $name 0 [string first . $name]][[$sram getBBox] xMin]" $sram
+}
+
+# TRUNK
+# Slots stack in groups of three in each column. A group's junction is the
+# drive point of its middle slot, and the junction of the groups stands
+# between the corridors, level with the middle of the junctions, so that
+# every group is the same way from it. Every drive point is then reached
+# through the same stages over the same length of wire: the common trunk,
+# the arm of its group and the branch of its slot. The middle slot's branch
+# goes out toward its tile and back, as long as the others.
+set group_of_slot [dict create]
+set junctions {}
+foreach column $columns {
+  set members {}
+  foreach name $slot_names {
+    if {[lindex $slot_box($name) 0] == $column} {
+      lappend members [list $name [lindex $drive($name) 1]]
+    }
+  }
+  set members [lmap member [lsort -real -index 1 $members] {lindex $member 0}]
+  if {[llength $members] % 3 != 0} {
+    error "column at $column um holds [llength $members] slots, not groups of three"
+  }
+  foreach {low middle high} $members {
+    lappend junctions [list $middle $column [list $low $middle $high]]
+  }
+}
+set junction_ys [lmap junction $junctions {lindex $drive([lindex $junction 0]) 1}]
+set center_x [expr {($corridor([lindex $columns 0]) + $corridor([lindex $columns 1])) / 2.0}]
+set center_y [expr {([tcl::mathfunc::min {*}$junction_ys] + [tcl::mathfunc::max {*}$junction_ys]) / 2.0}]
+
+# Points at equal steps of wire along a path of corners.
+proc path_length {corners} {
+  set length 0.0
+  for {set i 0} {$i + 1 < [llength $corners]} {incr i} {
+    lassign [lindex $corners $i] x0 y0
+    lassign [lindex $corners [expr {$i + 1}]] x1 y1
+    set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
+  }
+  return $length
+}
+proc stage_points {corners count} {
+  set total [path_length $corners]
+  set points {}
+  for {set stage 1} {$stage <= $count} {incr stage} {
+    set left [expr {$total * $stage / $count}]
+    for {set i 0} {$i + 1 < [llength $corners]} {incr i} {
+      lassign [lindex $corners $i] x0 y0
+      lassign [lindex $corners [expr {$i + 1}]] x1 y1
+      set leg [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+      if {$left <= $leg + 1e-6 || $i + 2 == [llength $corners]} {
+        set share [expr {$leg > 0 ? min(1.0, $left / $leg) : 0.0}]
+        lappend points [list [expr {$x0 + ($x1 - $x0) * $share}] [expr {$y0 + ($y1 - $y0) * $share}]]
+        break
+      }
+      set left [expr {$left - $leg}]
+    }
+  }
+  return $points
+}
+# Stages along a path: each a buffer at its point driving the wire to the
+# next; the last one, at the path's end, is the given cell.
+proc lay_stages {input corners count prefix last_master} {
+  set net $input
+  set index 0
+  foreach point [stage_points $corners $count] {
+    incr index
+    set master [expr {$index == $count ? $last_master : $::trunk_buffer}]
+    set net [new_clock_cell $master "${prefix}_$index" {*}$point $net]
+    lappend ::trunk_nets $net
+  }
   return $net
 }
 
-# SRAMS AND THEIR WRITERS
-# A group is the SRAMs of one lane that share a column (metric macros A and
-# B, macro C with the sample macro), or the store alone.
-set srams {}
-set groups [dict create]
-foreach inst [$block getInsts] {
-  if {[lsearch -exact $sram_macros [[$inst getMaster] getName]] < 0} {
-    continue
+set trunk_nets {}
+set port_box [[$block findBTerm $clock_port] getBBox]
+set port_x [expr {max([um [$port_box xMin]], $core_margin + 1.0)}]
+set port_y [um [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
+set root [new_clock_cell $trunk_buffer clock_root $port_x $port_y $clock_net]
+lappend trunk_nets $root
+foreach junction $junctions {
+  if {"hub" in [lindex $junction 2]} {
+    set hub_junction [lindex $junction 0]
   }
-  lappend srams $inst
-  set name [$inst getName]
-  set group "[string range $name 0 [string first . $name]][[$inst getBBox] xMin]"
-  dict lappend groups $group $inst
+}
+lassign $drive($hub_junction) hub_junction_x hub_junction_y
+set common [list [list $port_x $port_y] [list $port_x $hub_junction_y] [list $hub_junction_x $hub_junction_y] \
+  [list $hub_junction_x $center_y] [list $center_x $center_y]]
+set common_stages [expr {max(1, round([path_length $common] / $trunk_stage_length))}]
+set center_net [lay_stages $root $common $common_stages clock_trunk $trunk_junction_buffer]
+
+set arm_lengths {}
+foreach junction $junctions {
+  lassign $junction middle column members
+  lassign $drive($middle) junction_x junction_y
+  set arm [list [list $center_x $center_y] [list $junction_x $center_y] [list $junction_x $junction_y]]
+  lappend arm_lengths [path_length $arm]
+  set group_net [lay_stages $center_net $arm $arm_stages clock_arm_[regsub -all {[^A-Za-z0-9]+} $middle _] \
+    $trunk_junction_buffer]
+  foreach name $members {
+    lassign $drive($name) x y
+    if {$name eq $middle} {
+      set out [expr {$junction_x + $toward_tile($column) * $slot_pitch / 2.0}]
+      set branch [list [list $junction_x $junction_y] [list $out $junction_y] [list $junction_x $junction_y]]
+    } else {
+      set branch [list [list $junction_x $junction_y] [list $x $y]]
+    }
+    set slot_net($name) [lay_stages $group_net $branch $branch_stages clock_branch_[regsub -all {[^A-Za-z0-9]+} $name _] \
+      $trunk_buffer]
+    puts [format "clock branch %s: %.1f um from its junction, arm %.1f um, common %.1f um in %d stages" $name \
+      [path_length $branch] [lindex $arm_lengths end] [path_length $common] $common_stages]
+  }
+}
+if {[tcl::mathfunc::max {*}$arm_lengths] - [tcl::mathfunc::min {*}$arm_lengths] > $trunk_length_tolerance} {
+  error "the arms of the trunk differ by more than $trunk_length_tolerance um: $arm_lengths"
 }
 
-set writer_clocks [dict create]
+# SLOT CHAINS
+# Below its drive point each slot has a chain of buffers, and every sink of
+# the slot takes its clock from the chain net that brings it to its aim:
+# the tile's clock pin from the drive point itself, through one buffer
+# beside the pin, the root of the registers' tree later by the tile's own
+# tree delay less the registers' tree, the SRAM groups their lead before
+# their writers (design review R11), and a clock gate as much before the
+# registers as its own tree takes. Every tap's buffer stands beside the
+# chain and drives the wire to its sinks, so that no long wire loads the
+# chain and moves the other taps. An SRAM group further away is reached
+# through repeaters on wide wire, the last beside the group and sized to
+# the aim: a single wire of 205 um from the chain took 44 ps at SS and left
+# 132 ps of slew, whatever the corner, so the SRAM led its writers by 20 ps
+# at SS and 2 ps at FF. Two SRAM clock pins load a tap with 50 fF, so SRAM
+# taps are sized from the stronger cells.
+proc sram_tap_cell {group} {
+  return [[ord::get_db_block] findInst "sram_clock_[slot_label $group]_driver"]
+}
+proc slot_label {slot} {
+  return [regsub -all {[^A-Za-z0-9]+} $slot _]
+}
+set taps {}
+foreach name $slot_names {
+  lassign $drive($name) x y
+  set tile $slot_tile($name)
+  if {$tile ne "NULL"} {
+    lassign [center_of [list [$tile findITerm $tile_clock_pin]]] pin_x pin_y
+    set tile_net [new_clock_cell $tile_pin_buffer "clock_tile_[slot_label $name]" $pin_x [expr {$pin_y - 1.0}] \
+      $slot_net($name)]
+    [$tile findITerm $tile_clock_pin] connect $tile_net
+  }
+  set chain($name) [list $slot_net($name)]
+  for {set index 1} {$index <= $chain_cells} {incr index} {
+    lappend chain($name) [new_clock_cell $chain_buffer "clock_chain_[slot_label $name]_$index" $x $y [lindex $chain($name) end]]
+  }
+  set root_net [new_clock_cell $register_root_buffer "clock_registers_[slot_label $name]" $x $y \
+    [lindex $chain($name) $register_tap_first]]
+  set register_root($name) $root_net
+  foreach inst $slot_registers($name) {
+    if {![string match $clock_gate_pattern [[$inst getMaster] getName]]} {
+      [clock_iterm $inst] connect $root_net
+    }
+  }
+  lappend taps [list registers $name [driver_of $root_net] [driver_of $root_net] {}]
+}
+foreach gate $gates {
+  lassign [$gate getLocation] x y
+  set name [slot_at [um $x] [um $y]]
+  set net [new_clock_cell $register_root_buffer "clock_gate_[slot_label [$gate getName]]" {*}$drive($name) \
+    [lindex $chain($name) $gate_tap_first]]
+  [clock_iterm $gate] connect $net
+  lappend taps [list gate $name [driver_of $net] $gate {}]
+}
 dict for {group members} $groups {
+  set pins [lmap sram $members {$sram findITerm $sram_clock_pin}]
+  lassign [center_of $pins] x y
+  set name [slot_at $x $y]
+  set net [new_clock_cell $sram_tap_buffer "sram_clock_[slot_label $group]" {*}$drive($name) \
+    [lindex $chain($name) $sram_tap_first]]
+  lassign $drive($name) drive_x drive_y
+  set trim_cell [driver_of $net]
+  if {abs($x - $drive_x) + abs($y - $drive_y) > $sram_tap_reach} {
+    $trim_cell swapMaster [$db findMaster $sram_far_buffer]
+    set path [list [list $drive_x $drive_y] [list $x $drive_y] [list $x $y]]
+    set stages [expr {max(1, round([path_length $path] / $sram_tap_stage_length))}]
+    lappend trunk_nets $net
+    set net [lay_stages $net $path $stages "sram_clock_[slot_label $group]_stage" $sram_tap_buffer]
+    set trim_cell [driver_of $net]
+  }
+  foreach pin $pins {
+    $pin connect $net
+  }
+  lappend taps [list sram $name [sram_tap_cell $group] $group $members $trim_cell]
+}
+detailed_placement
+
+# The trunk gets wide and spaced wires.
+create_ndr -name clock_trunk -width *2 -spacing *2
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+
+set gated_registers [dict create]
+foreach gate $gates {
+  set pins {}
+  foreach iterm [[[$gate findITerm $clock_gate_output] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [$iterm isClocked]} {
+      lappend pins $iterm
+    }
+  }
+  dict set gated_registers [$gate getName] $pins
+}
+
+# CLOCK TREE
+# The tree builder clocks each slot's registers from the end of its chain,
+# and the registers behind each clock gate from the gate.
+set_wire_rc -clock -layer M5
+set tree_nets [lmap name $slot_names {$register_root($name) getName}]
+foreach gate $gates {
+  lappend tree_nets [[[$gate findITerm $clock_gate_output] getNet] getName]
+}
+clock_tree_synthesis -clk_nets $tree_nets -max_skew $cts_slot_skew -max_sink_slew $cts_max_sink_slew
+set_propagated_clock [all_clocks]
+
+# The port budgets follow the built tree, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc $sdc_func
+set_propagated_clock [all_clocks]
+
+# ESTIMATES
+# The router's own hook, where it has one, reads the extraction rules into
+# the placement estimates: the tree's routed arrivals then follow them within
+# a few ps, where the plain wire values missed by up to 57 ps.
+source $::env(PNR_HOOKS)/estimates.tcl
+estimate_parasitics -placement
+
+# ALIGNMENT
+# The registers of every slot are aimed at one mean arrival at both
+# corners: the tiles' clock pins plus the tile's own tree delay, the middle
+# of the earliest and latest tree paths of its views.
+proc tile_insertion {corner} {
+  set file [open $::tile_dir/${::tile_master}_[string tolower $corner].lib]
+  set text [read $file]
+  close $file
+  set sum 0.0
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    set pattern [format {timing_type : %s;\s*cell_rise\([^)]*\) \{\s*values\("([^"]*)"} $kind]
+    if {![regexp $pattern $text -> values]} {
+      error "no $kind in the tile's $corner view"
+    }
+    set sum [expr {$sum + [lindex [split $values ,] $::tile_insertion_index]}]
+  }
+  return [expr {$sum / 2.0}]
+}
+proc pin_arrival {cell pin corner} {
+  return [get_property [get_pins "[$cell getName]/$pin"] [expr {$corner eq "SS" ? "arrival_max_rise" : "arrival_min_rise"}]]
+}
+proc net_arrival {net corner} {
+  return [pin_arrival [driver_of $net] Y $corner]
+}
+# The registers behind each gate and the slot's other registers, as they
+# stand before the tree is built below them.
+proc gated_clocks {gate} {
+  return [dict get $::gated_registers [$gate getName]]
+}
+proc slot_clocks {slot} {
+  set pins [free_clocks $slot]
+  foreach inst $::slot_registers($slot) {
+    if {[string match $::clock_gate_pattern [[$inst getMaster] getName]]} {
+      lappend pins {*}[gated_clocks $inst]
+    }
+  }
+  return $pins
+}
+proc free_clocks {slot} {
+  return [lmap inst $::slot_registers($slot) {
+    expr {[string match $::clock_gate_pattern [[$inst getMaster] getName]] ? [continue] : [clock_iterm $inst]}
+  }]
+}
+proc sram_writers {members} {
   set inputs {}
   foreach sram $members {
     foreach iterm [$sram getITerms] {
@@ -104,363 +508,170 @@ dict for {group members} $groups {
       }
     }
   }
-  set clock_pins {}
-  foreach inst [insts_of [get_fanin -to $inputs -startpoints_only]] {
-    if {[clock_iterm $inst] ne "NULL"} {
-      lappend clock_pins [clock_iterm $inst]
-    }
-  }
-  if {[llength $clock_pins] == 0} {
-    error "SRAM group $group has no writing register"
-  }
-  dict set writer_clocks $group $clock_pins
-}
-
-# PORT REGISTERS
-# The registers on the stream ports' paths get a branch of their own (design
-# review R12). The ports' budgets count from the mean clock arrival of all
-# the top's registers, so the branch is aimed at that mean. A register
-# behind a clock gate goes with its gate.
-set port_inputs [get_ports -filter "direction == input" {in_* out_*}]
-set port_outputs [get_ports -filter "direction == output" {in_* out_*}]
-set port_registers [dict create]
-set port_gates [dict create]
-set gated [dict create]
-foreach inst [concat [insts_of [get_fanout -from $port_inputs -endpoints_only -flat]] \
-  [insts_of [get_fanin -to $port_outputs -startpoints_only -flat]]] {
-  set clock [clock_iterm $inst]
-  if {$clock eq "NULL"} {
-    continue
-  }
-  if {[string match $port_gate_pattern [[$inst getMaster] getName]]} {
-    dict set port_gates [$inst getName] $inst
-    continue
-  }
-  set driver NULL
-  foreach iterm [[$clock getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
-  if {$driver ne "NULL" && [string match $port_gate_pattern [[$driver getMaster] getName]]} {
-    dict set port_gates [$driver getName] $driver
-  } else {
-    dict set port_registers [$inst getName] $inst
-  }
-}
-dict for {name gate} $port_gates {
-  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      dict set gated [[$iterm getInst] getName] 1
-    }
-  }
-}
-set port_sinks {}
-dict for {name inst} $port_registers {
-  lappend port_sinks [clock_iterm $inst]
-}
-set register_clocks {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[[$inst getMaster] isBlock] || [string match $port_gate_pattern [[$inst getMaster] getName]] ||
-      [dict exists $port_registers $name] || [dict exists $gated $name]} {
-    continue
-  }
-  set clock [clock_iterm $inst]
-  if {$clock ne "NULL" && [$clock getNet] ne "NULL"} {
-    lappend register_clocks $clock
-  }
-}
-if {[dict size $port_registers] == 0} {
-  error "found no port register"
-}
-puts "port branch: [dict size $port_registers] registers and [dict size $port_gates] clock gates"
-
-# The SRAM clock pins and the port branch's sinks are taken off the clock
-# net during the tree, so that the tree builder does not balance them with
-# the other registers.
-foreach sram $srams {
-  [$sram findITerm $sram_clock_pin] disconnect
-}
-foreach iterm $port_sinks {
-  $iterm disconnect
-}
-dict for {name gate} $port_gates {
-  [clock_iterm $gate] disconnect
-  $gate swapMaster [$db findMaster $port_gate_cell]
-}
-
-# CLOCK TREE
-# The tiles' views carry their own insertion delay, so the tree reaches each
-# tile's clock pin that much ahead of the top's registers.
-set_wire_rc -clock -layer M5
-clock_tree_synthesis -max_skew $cts_max_skew -max_sink_slew $cts_max_sink_slew
-set_propagated_clock [all_clocks]
-
-# The port budgets follow the built tree, so the constraints are read again.
-set ::clock_tree_built 1
-read_sdc $sdc_func
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
-# TAPS
-# Taps are the outputs of the tree's cells, reached through buffers and
-# inverters alone, so that no clock gate lies ahead of a branch. Strong
-# cells are taken first, each for one branch: a weak tree cell that took a
-# branch's load made its own registers late. A tap out of phase with the
-# clock port feeds an inverter in place of the buffer.
-proc matches_any {patterns name} {
-  foreach pattern $patterns {
-    if {[string match $pattern $name]} {
-      return 1
-    }
-  }
-  return 0
-}
-set taps {}
-set frontier [list [list [[$block findBTerm $clock_port] getNet] 0]]
-while {[llength $frontier] > 0} {
-  set next {}
-  foreach entry $frontier {
-    lassign $entry net inverted
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      if {[matches_any $tree_buffers $master]} {
-        set phase $inverted
-      } elseif {[matches_any $tree_inverters $master]} {
-        set phase [expr {!$inverted}]
-      } else {
-        continue
-      }
-      set output [$inst findITerm Y]
-      if {$output eq "NULL" || [$output getNet] eq "NULL"} {
-        continue
-      }
-      lappend taps [list $output $phase [matches_any $tap_drivers $master]]
-      lappend next [list [$output getNet] $phase]
-    }
-  }
-  set frontier $next
-}
-if {[llength $taps] == 0} {
-  error "no clock buffer to tap"
-}
-
-set tap_cells [list [$db findMaster $tap_buffer] [$db findMaster $tap_inverter]]
-set first_guess [list $tap_buffer_delay $tap_inverter_delay]
-set tapped [dict create]
-
-# SRAM CLOCK TAPS
-# Each group gets its own buffer, aimed at the group's writers' mean arrival
-# at FF less the lead. The SRAM inputs need about 50 ps of hold against some
-# 30 ps of clock to output, so an early clock takes most of their hold
-# buffers away (design review R11).
-dict for {group members} $groups {
-  set pins {}
-  foreach sram $members {
-    lappend pins [$sram findITerm $sram_clock_pin]
-  }
-  lassign [center_of $pins] x y
-  set name "sram_clock_[regsub -all {[^A-Za-z0-9]+} $group _]"
-  set net [new_clock_cell [lindex $tap_cells 0] $name $x $y]
-  foreach pin $pins {
-    $pin connect $net
-  }
-  dict set tapped $name [list [$block findInst "${name}_driver"] $x $y [list [dict get $writer_clocks $group] $sram_clock_lead] 0 \
-    [lindex $first_guess 0] NULL [lindex $pins 0] {}]
-}
-
-# PORT BRANCH
-# Leaf buffers of about port_leaf_sinks registers each on one trunk cell,
-# aimed at the mean arrival at FF of the top's other registers. A
-# clock gate takes the trunk's input, which must then be in phase with the
-# clock port, and drives a trunk and leaves of its own: the trunk that
-# spans the whole branch is slower than the gate, and the gate behind it
-# left its registers 74 ps late at SS. The leaves are grouped by k-means on
-# the sinks' places, since a leaf whose sinks lie far apart skews them.
-proc sink_place {iterm} {
-  set box [$iterm getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
-}
-proc leaf_groups {sinks size most} {
-  set sinks [lsort -command {apply {{a b} {
-    expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}
-  }}} $sinks]
-  set leaf_count [expr {int(ceil([llength $sinks] / double($size)))}]
-  set centres {}
-  for {set leaf 0} {$leaf < $leaf_count} {incr leaf} {
-    lappend centres [sink_place [lindex $sinks [expr {int(($leaf + 0.5) * [llength $sinks] / $leaf_count)}]]]
-  }
-  for {set round 0} {$round < 20} {incr round} {
-    set members [lrepeat $leaf_count {}]
-    foreach sink $sinks {
-      lassign [sink_place $sink] sx sy
-      set nearest 0
-      set nearest_distance 1e18
-      for {set leaf 0} {$leaf < $leaf_count} {incr leaf} {
-        lassign [lindex $centres $leaf] cx cy
-        set distance [expr {abs($sx - $cx) + abs($sy - $cy)}]
-        if {$distance < $nearest_distance} {
-          set nearest $leaf
-          set nearest_distance $distance
-        }
-      }
-      lset members $nearest [concat [lindex $members $nearest] [list $sink]]
-    }
-    for {set leaf 0} {$leaf < $leaf_count} {incr leaf} {
-      if {[llength [lindex $members $leaf]] > 0} {
-        lset centres $leaf [center_of [lindex $members $leaf]]
-      }
-    }
-  }
-  # A crowded leaf is halved along its longer side.
-  set leaves {}
-  set pending [lsearch -all -inline -not -exact $members {}]
-  while {[llength $pending] > 0} {
-    set group [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    if {[llength $group] <= $most} {
-      lappend leaves $group
+  set writers {}
+  foreach pin [get_fanin -to $inputs -startpoints_only -flat] {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell eq ""} {
       continue
     }
-    set xs [lmap sink $group {lindex [sink_place $sink] 0}]
-    set ys [lmap sink $group {lindex [sink_place $sink] 1}]
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-    set ordered [lsort -command [list apply {{axis a b} {
-      expr {[lindex [sink_place $a] $axis] < [lindex [sink_place $b] $axis] ? -1 : 1}
-    }} $axis] $group]
-    set half [expr {[llength $ordered] / 2}]
-    lappend pending [lrange $ordered 0 [expr {$half - 1}]] [lrange $ordered $half end]
-  }
-  return $leaves
-}
-proc hang_leaves {leaves master prefix} {
-  set inputs {}
-  set index 0
-  foreach leaf $leaves {
-    lassign [center_of $leaf] x y
-    set net [new_clock_cell $master "${prefix}_$index" $x $y]
-    foreach sink $leaf {
-      if {[$sink getNet] ne "NULL"} {
-        $sink disconnect
-      }
-      $sink connect $net
-    }
-    lappend inputs [[[ord::get_db_block] findInst "${prefix}_${index}_driver"] findITerm A]
-    incr index
-  }
-  return $inputs
-}
-set leaves [leaf_groups $port_sinks $port_leaf_sinks $port_leaf_sinks_most]
-set trunk_loads [hang_leaves $leaves [$db findMaster $port_leaf_buffer] port_clock_leaf]
-set gated_clocks {}
-set gate_clocks {}
-dict for {name gate} $port_gates {
-  set gated_sinks {}
-  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend gated_sinks $iterm
-      lappend gated_clocks $iterm
+    set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+    if {$inst ne "NULL" && ![[$inst getMaster] isBlock] && [clock_iterm $inst] ne "NULL"} {
+      lappend writers [clock_iterm $inst]
     }
   }
-  set prefix "port_clock_gated_[regsub -all {[^A-Za-z0-9]+} $name _]"
-  set gated_leaves [hang_leaves [leaf_groups $gated_sinks $port_leaf_sinks $port_leaf_sinks_most] [$db findMaster $port_leaf_buffer] $prefix]
-  lassign [center_of $gated_leaves] gx gy
-  set gated_trunk [new_clock_cell [$db findMaster $port_leaf_buffer] "${prefix}_trunk" $gx $gy]
-  foreach input $gated_leaves {
-    $input connect $gated_trunk
+  return [lsort -unique $writers]
+}
+proc tap_clocks {kind slot key} {
+  switch $kind {
+    registers {return [free_clocks $slot]}
+    gate {return [gated_clocks $key]}
+    sram {return [lmap sram [dict get $::groups $key] {$sram findITerm $::sram_clock_pin}]}
   }
-  [[$block findInst "${prefix}_trunk_driver"] findITerm A] connect [[$gate findITerm GCLK] getNet]
-  lappend gate_clocks [clock_iterm $gate]
 }
-lassign [center_of $trunk_loads] x y
-set trunk_net [new_clock_cell [$db findMaster $port_trunk_buffer] port_clock_trunk $x $y]
-foreach load $trunk_loads {
-  $load connect $trunk_net
+# A tap's input moves to the chain net whose arrival, plus the time seen
+# from the tap's input to what it clocks, comes nearest its aims at both
+# corners.
+proc retap {input slot seen aims} {
+  set best 0
+  set best_error 1e9
+  for {set index 0} {$index < [llength $::chain($slot)]} {incr index} {
+    set error 0.0
+    foreach corner $::corners {
+      set error [expr {max($error, abs([net_arrival [lindex $::chain($slot) $index] $corner] +
+        [dict get $seen $corner] - [dict get $aims $corner]))}]
+    }
+    if {$error < $best_error} {
+      set best $index
+      set best_error $error
+    }
+  }
+  $input disconnect
+  $input connect [lindex $::chain($slot) $best]
+  return $best
 }
-dict set tapped port_clock_trunk [list [$block findInst port_clock_trunk_driver] $x $y [list $register_clocks 0.0] 0 \
-  [lindex $first_guess 0] NULL [lindex $port_sinks 0] $gate_clocks]
-puts "port branch: [llength $leaves] leaf buffers on the trunk, [dict size $port_gates] clock gates beside it"
 
-# The cell and its wire are guessed first, then taken as seen, for three
-# passes, and the aims are measured again in each, since the taps' loads
-# move the tree.
-proc tap_distance {tap x y} {
-  set box [[$tap getInst] getBBox]
-  return [expr {(abs([$box xMin] - $x) + abs([$box yMin] - $y)) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+foreach corner $corners {
+  set insertion($corner) [tile_insertion $corner]
 }
-for {set pass 0} {$pass < 3} {incr pass} {
-  set used [dict create]
-  dict for {name info} $tapped {
-    lassign $info cell x y aim kind guess tap measured companions
-    lassign $aim references lead
-    set target [expr {[mean_arrival $references arrival_min_rise] - $lead}]
-    # A strong cell that feeds no other branch is taken if there is one in
-    # reach; then a strong one shared, then any tree cell.
-    set best NULL
-    foreach tier {{1 0} {1 1} {0 1}} {
-      lassign $tier strong_only shared
-      set best_cost 1e9
-      foreach entry $taps {
-        lassign $entry candidate phase strong
-        if {($strong_only && !$strong) || (!$shared && [dict exists $used [[$candidate getInst] getName]]) ||
-            ($phase && [llength $companions] > 0)} {
-          continue
-        }
-        set distance [tap_distance $candidate $x $y]
-        if {$distance > $tap_reach} {
-          continue
-        }
-        set delay [expr {$phase == $kind ? $guess : [lindex $first_guess $phase]}]
-        set cost [expr {abs([early_arrival $candidate] + $delay + $tap_wire_delay * $distance - $target)}]
-        if {$cost < $best_cost} {
-          set best_cost $cost
-          set best $candidate
-          set best_phase $phase
-        }
-      }
-      if {$best ne "NULL"} {
-        break
-      }
+set writers [dict create]
+foreach tap $taps {
+  lassign $tap kind name cell key members
+  if {$kind eq "sram"} {
+    dict set writers $key [sram_writers $members]
+    if {[llength [dict get $writers $key]] == 0} {
+      error "SRAM group $key has no writing register"
     }
-    if {$best eq "NULL"} {
-      error "no clock tree cell within $tap_reach um of $name"
-    }
-    if {$best_phase != $kind} {
-      $cell swapMaster [lindex $tap_cells $best_phase]
-      set guess [lindex $first_guess $best_phase]
-    }
+  }
+}
+for {set pass 0} {$pass < $alignment_passes} {incr pass} {
+  foreach corner $corners {
+    set pins [lmap name $slot_names {expr {$slot_tile($name) eq "NULL" ? [continue] : [$slot_tile($name) findITerm $tile_clock_pin]}}]
+    set aim($corner) [expr {[mean_arrival $pins $corner] + $insertion($corner)}]
+  }
+  set new_taps {}
+  foreach tap $taps {
+    lassign $tap kind name cell key members
+    set seen [dict create]
+    set aims [dict create]
     set input [$cell findITerm A]
-    if {[$input getNet] ne "NULL"} {
-      $input disconnect
-    }
-    $input connect [$best getNet]
-    foreach companion $companions {
-      if {[$companion getNet] ne "NULL"} {
-        $companion disconnect
+    set clocked [tap_clocks $kind $name $key]
+    foreach corner $corners {
+      dict set seen $corner [expr {[mean_arrival $clocked $corner] - [net_arrival [$input getNet] $corner]}]
+      switch $kind {
+        registers {dict set aims $corner $aim($corner)}
+        gate {dict set aims $corner [mean_arrival [free_clocks $name] $corner]}
+        sram {dict set aims $corner [expr {[mean_arrival [dict get $writers $key] $corner] - [dict get $sram_clock_lead $corner]}]}
       }
-      $companion connect [$best getNet]
     }
-    dict set used [[$best getInst] getName] 1
-    dict set tapped $name [list $cell $x $y $aim $best_phase $guess $best $measured $companions]
+    set index [retap $input $name $seen $aims]
+    puts [format "clock tap, pass %d: %s %s of %s on chain net %d" $pass $kind [expr {$kind eq "registers" ? "" : $key}] $name $index]
+    lappend new_taps $tap
   }
+  set taps $new_taps
   estimate_parasitics -placement
-  dict for {name info} $tapped {
-    lassign $info cell x y aim kind guess tap measured companions
-    lassign $aim references lead
-    set target [expr {[mean_arrival $references arrival_min_rise] - $lead}]
-    set seen [expr {[early_arrival $measured] - [early_arrival $tap] - $tap_wire_delay * [tap_distance $tap $x $y]}]
-    dict set tapped $name [list $cell $x $y $aim $kind $seen $tap $measured $companions]
-    puts [format "clock tap, pass %d: %s from %s by %s, arrival %.1f ps for %.1f" $pass $name \
-      [[$tap getInst] getName] [[$cell getMaster] getName] [early_arrival $measured] $target]
+}
+
+# Each tap then takes the size, and the chain net next to its own, that
+# bring it nearest its aim: a chain cell is some 15 ps at SS, too coarse
+# alone. The registers now aim at the mean of all slots, so that the slots
+# meet each other where the tile's views allow no closer aim at both
+# corners.
+foreach corner $corners {
+  set slot_means {}
+  foreach name $slot_names {
+    lappend slot_means [mean_arrival [free_clocks $name] $corner]
+  }
+  set slots_mean($corner) [expr {[::tcl::mathop::+ {*}$slot_means] / [llength $slot_means]}]
+}
+foreach kind {registers gate sram} {
+  foreach tap $taps {
+    lassign $tap tap_kind name cell key members trim_cell
+    if {$tap_kind ne $kind} {
+      continue
+    }
+    if {$trim_cell eq ""} {
+      set trim_cell $cell
+    }
+    set aims [dict create]
+    foreach corner $corners {
+      switch $kind {
+        registers {dict set aims $corner $slots_mean($corner)}
+        gate {dict set aims $corner [mean_arrival [free_clocks $name] $corner]}
+        sram {dict set aims $corner [expr {[mean_arrival [dict get $writers $key] $corner] - [dict get $sram_clock_lead $corner]}]}
+      }
+    }
+    set clocked [tap_clocks $kind $name $key]
+    set input [$cell findITerm A]
+    set here [lsearch -exact $chain($name) [$input getNet]]
+    set best ""
+    set best_error 1e9
+    foreach index [list [expr {$here - 1}] $here [expr {$here + 1}]] {
+      if {$index < 0 || $index >= [llength $chain($name)]} {
+        continue
+      }
+      $input disconnect
+      $input connect [lindex $chain($name) $index]
+      foreach master [expr {$kind eq "sram" ? $sram_tap_cells : $tap_cells}] {
+        $trim_cell swapMaster [$db findMaster $master]
+        set error 0.0
+        foreach corner $corners {
+          set error [expr {max($error, abs([mean_arrival $clocked $corner] - [dict get $aims $corner]))}]
+        }
+        if {$error < $best_error} {
+          set best [list $index $master]
+          set best_error $error
+        }
+      }
+    }
+    lassign $best index master
+    $input disconnect
+    $input connect [lindex $chain($name) $index]
+    $trim_cell swapMaster [$db findMaster $master]
+    puts [format "clock tap of %s %s: chain net %d, %s, %.1f ps from its aim" $kind \
+      [expr {$kind eq "registers" ? $name : $key}] $index $master $best_error]
   }
 }
-detailed_placement
+
+# Chain cells beyond the last tap of their slot drive nothing and go.
+foreach name $slot_names {
+  while {[llength $chain($name)] > 1} {
+    set net [lindex $chain($name) end]
+    if {[llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]] > 0} {
+      break
+    }
+    set cell [driver_of $net]
+    set clock_cells [lsearch -all -inline -not -exact $clock_cells $cell]
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $net
+    set chain($name) [lrange $chain($name) 0 end-1]
+  }
+}
 estimate_parasitics -placement
+
+# No repair may resize or buffer the trunk, the chains or the taps.
+foreach cell $clock_cells {
+  set_dont_touch [get_cells [$cell getName]]
+}
 
 # REPAIR
 repair_timing -setup -skip_vt_swap
@@ -470,28 +681,43 @@ check_placement
 
 # REPORTS
 set stage 4_cts
-report_clock_skew
-report_clock_latency
 estimate_parasitics -placement
-dict for {group members} $groups {
-  set first [[lindex $members 0] findITerm $sram_clock_pin]
-  set writers [dict get $writer_clocks $group]
-  puts [format "sram clock %s: FF %+.1f ps, SS %+.1f ps against the mean of %d writers" $group \
-    [expr {[early_arrival $first] - [mean_arrival $writers arrival_min_rise]}] \
-    [expr {[late_arrival $first] - [mean_arrival $writers arrival_max_rise]}] [llength $writers]]
-}
-set port_clocks [concat $port_sinks $gated_clocks]
-foreach kind {arrival_min_rise arrival_max_rise} tag {FF SS} {
-  set mean [mean_arrival $port_clocks $kind]
-  set least 1e9
-  set most -1e9
-  foreach iterm $port_clocks {
-    set arrival [get_property [pin_of $iterm] $kind]
-    set least [expr {min($least, $arrival)}]
-    set most [expr {max($most, $arrival)}]
+set all_clocks {}
+foreach name $slot_names {
+  set pins [slot_clocks $name]
+  lappend all_clocks {*}$pins
+  set line [format "clock slot %-20s %3d chain cells %5d registers" $name [expr {[llength $chain($name)] - 1}] [llength $pins]]
+  foreach corner $corners {
+    set values [lmap pin $pins {arrival $pin $corner}]
+    append line [format ", %s mean %.1f, %.1f to %.1f" $corner [mean_arrival $pins $corner] \
+      [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+    if {$slot_tile($name) ne "NULL"} {
+      append line [format " (tile pin %.1f)" [arrival [$slot_tile($name) findITerm $tile_clock_pin] $corner]]
+    }
   }
-  puts [format "port registers %s: %d, mean %.1f ps, %+.1f to %+.1f ps about it; all other registers %+.1f ps" $tag \
-    [llength $port_clocks] $mean [expr {$least - $mean}] [expr {$most - $mean}] [expr {[mean_arrival $register_clocks $kind] - $mean}]]
+  puts $line
+}
+foreach net $trunk_nets {
+  set cell [driver_of $net]
+  puts [format "clock trunk %-40s SS %.1f FF %.1f ps, slew %.1f ps" [$cell getName] [pin_arrival $cell Y SS] \
+    [pin_arrival $cell Y FF] [get_property [get_pins "[$cell getName]/Y"] slew_max_rise]]
+}
+foreach corner $corners {
+  set values [lmap pin $all_clocks {arrival $pin $corner}]
+  puts [format "clock registers %s: %d, insertion mean %.1f ps, skew %.1f ps" $corner [llength $values] \
+    [mean_arrival $all_clocks $corner] [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
+}
+foreach tap $taps {
+  lassign $tap kind name cell key members
+  if {$kind ne "sram"} {
+    continue
+  }
+  set pins [lmap sram $members {$sram findITerm $sram_clock_pin}]
+  set line [format "sram lead %-28s" $key]
+  foreach corner $corners {
+    append line [format ", %s %+.1f ps" $corner [expr {[mean_arrival [dict get $writers $key] $corner] - [mean_arrival $pins $corner]}]]
+  }
+  puts "$line ([llength [dict get $writers $key]] writers)"
 }
 source flow/report_stage.tcl
 

@@ -62,29 +62,40 @@ set pdn_cut_pitch_m8_m9 0.114
 set route_signal_layers M2-M7
 set route_clock_layers M3-M7
 set place_density 0.60
+set place_keep_repair_below 0.0
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN*}
 set scan_enable_fanout 24
 
 # CLOCK TREE
 set cts_corners {SS FF}
 set cts_max_skew 40
+set cts_slot_skew 15
 set cts_max_sink_slew 55
 set cts_hold_margin 8
 set clock_port clk
+set tile_clock_pin clk
 set sram_clock_pin clk
-set sram_clock_lead 40
-set tree_buffers BUF*
-set tree_inverters {INV* CKINV*}
-set tap_drivers {BUFx8* BUFx10* BUFx12* BUFx16* BUFx24* INVx8* INVx11* INVx13* CKINVDCx8* CKINVDCx10* CKINVDCx16* CKINVDCx20*}
-set tap_buffer BUFx12f_ASAP7_75t_L
-set tap_inverter INVx8_ASAP7_75t_L
-set tap_buffer_delay 20.0
-set tap_inverter_delay 12.0
-set tap_reach 120
-set tap_wire_delay 0.05
-set port_gate_pattern ICG*
-set port_gate_cell ICGx5_ASAP7_75t_L
-set port_trunk_buffer BUFx12f_ASAP7_75t_L
-set port_leaf_buffer BUFx12f_ASAP7_75t_L
-set port_leaf_sinks 20
-set port_leaf_sinks_most 28
+set clock_gate_pattern ICG*
+set clock_gate_output GCLK
+set trunk_buffer BUFx16f_ASAP7_75t_L
+set trunk_junction_buffer BUFx24_ASAP7_75t_L
+set trunk_stage_length 140.0
+set trunk_length_tolerance 2.0
+set arm_stages 2
+set branch_stages 2
+set tile_pin_buffer BUFx12f_ASAP7_75t_L
+set tile_insertion_index 3 ;# the views' tree paths at 20 ps of slew
+set chain_buffer BUFx4f_ASAP7_75t_L
+set chain_cells 16
+set register_root_buffer BUFx12f_ASAP7_75t_L
+set tap_cells {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set register_tap_first 2
+set gate_tap_first 6
+set sram_tap_buffer BUFx12f_ASAP7_75t_L
+set sram_tap_first 9
+set sram_tap_reach 40.0
+set sram_tap_stage_length 60.0
+set sram_far_buffer BUFx16f_ASAP7_75t_L
+set sram_tap_cells {BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set sram_clock_lead {SS 55 FF 35}
+set alignment_passes 3
