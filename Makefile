@@ -3,6 +3,7 @@ include flow/layout.mk
 include scripts/checks.mk
 include scripts/flat_timing.mk
 include scripts/clock_tree.mk
+include scripts/handoff_check.mk
 
 .DEFAULT_GOAL := all
 

@@ -1,0 +1,81 @@
+# HAND-OFF CHECK
+# The views of make handoff read back in fresh router sessions, one view a
+# session, and judged against each other and the final DEF. PNR_RUN, THREADS
+# and BUILD come from tools/tools.mk. The check reads what build/handoff holds
+# and never rebuilds it, so a missing view fails here.
+
+PYTHON ?= python3
+HANDOFF_CHECK_DIR := $(BUILD)/handoff_check
+HANDOFF_CHECK_VIEWS ?= $(BUILD)/handoff
+HANDOFF_CHECK_DEF ?= $(BUILD)/banjul_det/final.def
+HANDOFF_CHECK_TIMEOUT_S ?= 900
+
+# $(call handoff_session,KIND,VIEW,PREFIX) leaves PREFIX.rpt, PREFIX.log and
+# PREFIX.status (the session's exit status).
+define handoff_session
+rm -f $(3).rpt $(3).status; \
+HANDOFF_SESSION=$(1) HANDOFF_VIEW=$(2) HANDOFF_REPORT=$(3).rpt \
+  timeout $(HANDOFF_CHECK_TIMEOUT_S) $(PNR_RUN) scripts/handoff_check.tcl > $(3).log 2>&1; \
+echo $$? > $(3).status
+endef
+
+# $(call handoff_judge,VIEWS,SESSIONS) writes SESSIONS/handoff_check.txt and
+# ends with the judge's status: 1 for a miss, 2 where it cannot judge.
+define handoff_judge
+mkdir -p $(2); \
+$(call handoff_session,lef,$(1)/banjul_det.lef,$(2)/lef); \
+$(call handoff_session,liberty,$(1)/banjul_det_ss.lib,$(2)/liberty_ss); \
+$(call handoff_session,liberty,$(1)/banjul_det_ff.lib,$(2)/liberty_ff); \
+$(call handoff_session,netlist,$(1)/banjul_det.v,$(2)/netlist); \
+$(PYTHON) scripts/handoff_check.py --views $(1) --sessions $(2) --def $(HANDOFF_CHECK_DEF) \
+  --settings flow/settings/top.tcl > $(2)/handoff_check.txt
+endef
+
+.PHONY: handoff-check handoff-check-test
+
+handoff-check:
+	@$(call handoff_judge,$(HANDOFF_CHECK_VIEWS),$(HANDOFF_CHECK_DIR)); \
+	  status=$$?; cat $(HANDOFF_CHECK_DIR)/handoff_check.txt; exit $$status
+
+# CASES
+# Copies of the hand-off, written under build/ from the real views. The FF
+# model without the pin in_zone[3], a LEF one site wider than the die and a
+# netlist with one buffer of a cell that no library holds must be refused as
+# misses, and a hand-off without its netlist as unreadable.
+HANDOFF_CASES := $(HANDOFF_CHECK_DIR)/cases
+HANDOFF_CASE_NAMES := pin_removed wider unknown_cell no_netlist
+HANDOFF_VIEW_FILES := banjul_det.lef banjul_det_ss.lib banjul_det_ff.lib banjul_det.v banjul_det_func.sdc
+
+handoff-check-test:
+	@rm -rf $(HANDOFF_CASES)
+	@for case in $(HANDOFF_CASE_NAMES); do \
+	  mkdir -p $(HANDOFF_CASES)/$$case/views; \
+	  for file in $(HANDOFF_VIEW_FILES); do \
+	    test -f $(HANDOFF_CHECK_VIEWS)/$$file || { echo "missing $(HANDOFF_CHECK_VIEWS)/$$file, run make handoff"; exit 2; }; \
+	    ln -s $(abspath $(HANDOFF_CHECK_VIEWS))/$$file $(HANDOFF_CASES)/$$case/views/$$file; \
+	  done; \
+	done
+	@rm $(HANDOFF_CASES)/pin_removed/views/banjul_det_ff.lib $(HANDOFF_CASES)/wider/views/banjul_det.lef \
+	  $(HANDOFF_CASES)/unknown_cell/views/banjul_det.v $(HANDOFF_CASES)/no_netlist/views/banjul_det.v
+	sed '/^    pin("in_zone\[3\]") {/,/^    }/d' $(HANDOFF_CHECK_VIEWS)/banjul_det_ff.lib \
+	  > $(HANDOFF_CASES)/pin_removed/views/banjul_det_ff.lib
+	! cmp -s $(HANDOFF_CHECK_VIEWS)/banjul_det_ff.lib $(HANDOFF_CASES)/pin_removed/views/banjul_det_ff.lib
+	@echo "case pin_removed"; $(call handoff_judge,$(HANDOFF_CASES)/pin_removed/views,$(HANDOFF_CASES)/pin_removed); \
+	  test $$? -eq 1
+	grep "^miss: handoff-pins the FF Liberty lacks 1 pins of the LEF: in_zone\[3\]" $(HANDOFF_CASES)/pin_removed/handoff_check.txt
+	sed 's/^  SIZE 387.936 BY /  SIZE 387.99 BY /' $(HANDOFF_CHECK_VIEWS)/banjul_det.lef > $(HANDOFF_CASES)/wider/views/banjul_det.lef
+	! cmp -s $(HANDOFF_CHECK_VIEWS)/banjul_det.lef $(HANDOFF_CASES)/wider/views/banjul_det.lef
+	@echo "case wider"; $(call handoff_judge,$(HANDOFF_CASES)/wider/views,$(HANDOFF_CASES)/wider); \
+	  test $$? -eq 1
+	grep "^miss: handoff-lef-size LEF SIZE 387.990 x 652.320 um differs from the DEF die 387.936 x 652.320 um" \
+	  $(HANDOFF_CASES)/wider/handoff_check.txt
+	sed '0,/ BUFx2_ASAP7_75t_L /s// BUFx2_ASAP7_75t_X /' $(HANDOFF_CHECK_VIEWS)/banjul_det.v \
+	  > $(HANDOFF_CASES)/unknown_cell/views/banjul_det.v
+	! cmp -s $(HANDOFF_CHECK_VIEWS)/banjul_det.v $(HANDOFF_CASES)/unknown_cell/views/banjul_det.v
+	@echo "case unknown_cell"; $(call handoff_judge,$(HANDOFF_CASES)/unknown_cell/views,$(HANDOFF_CASES)/unknown_cell); \
+	  test $$? -eq 1
+	grep "^miss: handoff-netlist-link link_design of banjul_det failed" $(HANDOFF_CASES)/unknown_cell/handoff_check.txt
+	@echo "case no_netlist"; $(call handoff_judge,$(HANDOFF_CASES)/no_netlist/views,$(HANDOFF_CASES)/no_netlist); \
+	  test $$? -eq 2
+	grep "^ERROR .*banjul_det.v is missing" $(HANDOFF_CASES)/no_netlist/handoff_check.txt
+	@echo "handoff-check-test: every case judged as it must be"
