@@ -5,9 +5,15 @@ banjul-det is delivered as one hard macro, ``banjul_det``, with the eight
 tiles, the 33 SRAM macros and the hub inside it. Its outline is an L: the
 north-east quarter of the bounding box is left free for the front end's
 macro. ``make handoff`` writes the views below into ``build/handoff/`` from
-the top's final stage. The hand-off carries no sign-off of its own, so we
-take a set of views as valid only where ``make signoff`` has passed on the
-same commit.
+the top's final stage, and ``make handoff-check`` reads them back as we
+expect the chip team to read them. The hand-off carries no sign-off of its
+own, so we take a set of views as valid only where ``make signoff`` has
+passed on the same commit.
+
+Figures in these notes come from the runs named beside them. Those of the
+top are from the layout of commit ``63b995f``, signed off in run
+``make-signoff-3`` (whole top run ``top-signoff4``) and read back in run
+``handoff-check-1``.
 
 Views
 -----
@@ -45,24 +51,52 @@ How they are written:
 * The committed constraints source a file of procedures from the sign-off
   installation, which the integration team does not have. Both modes are
   therefore read in a session on the final database, with the clock tree
-  built, and written out again with ``write_sdc``. The files hold plain SDC, and the
-  port delays name the reference clock pin that those procedures chose.
+  built, and written out again with ``write_sdc``. The files hold plain
+  SDC, and the port delays name the reference clock pin that those
+  procedures chose.
 
 The netlist instantiates ``banjul_tile`` eight times. The tile's own
 netlist, parasitics and views are not part of this hand-off, so a flat
 simulation or a flat timing run needs them from the tile's build.
 
+Reading the views back
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-check`` reads the LEF, each Liberty file and the netlist in
+router sessions of their own. It links the netlist against the kit's cell
+LEFs and SS Liberty, the SRAM views and the tile's LEF and SS view, and
+then compares the views with each other and with the final DEF: the size
+against the die, the notch against the obstructions (with the outline
+check of the LEF clip), the pin sides and layers against the top's
+settings, and the pin names and directions of the LEF, both models and the
+netlist. It fails on a view that cannot be read or linked, on a report
+section that is missing and on any disagreement. In run
+``handoff-check-1`` all four views agreed on 310 signal pins (188 in, 122
+out), and the netlist linked with no unresolved cell: 313,057 instances,
+the DEF's count, of which 79,064 have Liberty and the rest are fill, decap
+and tap cells. ``make handoff-check-test`` shows it failing on broken copies
+of the views.
+
 The L outline
 -------------
 
 The die is the L of the floorplan (banjul-det specification, section
-Floorplan): two columns of slots, with the quarter above the middle of the
-height and east of the middle of the width left out. LEF gives a block its
-bounding box (``SIZE``) and no other outline. A rectilinear outline can only
-be stated by obstructions on a layer of type ``OVERLAP``, and the ASAP7
-technology LEF has that layer commented out. With this kit the LEF
-therefore cannot state the L. We make sure instead that nothing of the
-macro lies in the notch:
+Floorplan):
+
+==========================  ===================================================
+item                        value
+==========================  ===================================================
+bounding box, LEF ``SIZE``  387.936 x 652.320 um, origin at the lower left
+notch                       x above 193.968 um and y above 326.160 um,
+                            63,264.6 um2
+die area of the L           189,794 um2
+==========================  ===================================================
+
+LEF gives a block its bounding box (``SIZE``) and no other outline. A
+rectilinear outline can only be stated by obstructions on a layer of type
+``OVERLAP``, and the ASAP7 technology LEF has that layer commented out.
+With this kit the LEF therefore cannot state the L. We make sure instead
+that nothing of the macro lies in the notch:
 
 * ``write_abstract_lef -bloat_occupied_layers`` writes one obstruction the
   size of the bounding box on every layer in use (implants, wells, M1 to M9
@@ -75,6 +109,11 @@ macro lies in the notch:
   pin. Two comment lines at the top of the macro give the outline's
   vertices.
 
+The hand-off LEF holds 40 obstructions, the two rectangles of the L on each
+of 20 layers, and the notch is covered by none of them (run
+``handoff-check-1``). Every layer up to the pad layer is blocked over the
+whole L, so no chip wiring may cross the block.
+
 The integrator's placer sees the full ``SIZE`` box. The front end's macro in
 the notch must therefore be placed by hand, or with the overlap of the two
 boxes allowed, and its halo counted from the L's inner edges.
@@ -82,14 +121,153 @@ boxes allowed, and its halo counted from the L's inner edges.
 In the GDS the drawn layers hold nothing in the notch, but the boundary
 layer (235/0) carries the bounding box, not the L.
 
+Pins
+----
+
+Every signal pin touches the die edge, 0.084 um deep and 0.024 um wide
+(run ``handoff-check-1``):
+
+=========  =======  =====  ==========================  ==============================================
+edge       layer    pins   centres along the edge      ports
+=========  =======  =====  ==========================  ==============================================
+west       M4       260    y = 2.220 to 110.124 um     ``in_*`` (``in_ready`` among them), ``scan_*``,
+                                                       ``clk``, ``rst_n``
+south      M5       50     x = 126.444 to 167.916 um   ``out_*`` (``out_ready`` among them)
+=========  =======  =====  ==========================  ==============================================
+
+Both groups stand beside the hub at the bend of the L, south-west of the
+notch, and no pin faces the notch. ``clk`` is at y = 48.3 um on the west
+edge.
+
+Power
+-----
+
+Supply pins
+~~~~~~~~~~~
+
+The supply pins are the top's M9 straps, 2.0 um wide, each rail every
+8 um with the two rails alternating every 4 um:
+
+====  =====  ======================  =============================================
+rail  pins   x of the straps (um)    extent
+====  =====  ======================  =============================================
+VDD   47     10.16 + 8k to 378.16    y = 2.151 up to 651.16 um west of the notch,
+                                     to 325.16 um below it
+VSS   48     6.16 + 8k to 382.16     the same, up to 650.169 um in the west
+====  =====  ======================  =============================================
+
+The block takes its supply from above, onto these straps. Below them the
+grid holds an M8 and M9 mesh, M7 straps every 5.4 um, M6 straps across the
+tiles' M5 supply pins and the cell rails (banjul-det specification,
+section Floorplan).
+
+Feed points and IR drop
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The static drop is shared out as 1.0% in the tile and 2.0% at the top
+(banjul-det specification, section Floorplan), counted from the points
+where the supply enters the M9 straps, which the analysis holds ideal.
+Drop in the bumps, the package and any chip wiring above comes on top of
+it and is the chip team's.
+
+The top's result rests on an assumed bump array, which the chip's bumps
+(or its redistribution onto the straps) must match or better:
+
+* Bumps of each rail every 30 um in both directions over the block, each a
+  16 um pad on that rail's M9 straps. The first VDD bump stands at
+  (10.16, 10.151) um and the first VSS bump at (21.16, 25.151) um.
+* Three feed points along each strap of the rail under each pad, at the
+  pad's centre and 6 um either side of it.
+* This gives 220 VDD bumps with 1,122 feed points and 196 VSS bumps with
+  1,176 feed points (written into the top's sign-off configuration from the
+  placed DEF).
+
+A sparser feed voids the result below, and the top's IR analysis must then
+be run again with the chip's own feed points.
+
+======  ==========  =====================================  =====================
+level   rail        static drop                            run
+======  ==========  =====================================  =====================
+top     VDD         1.96% (13.7 mV), at ``g_lane[5]``      ``make-signoff-3``
+                    tile (292.9, 61.0) um                  (``top-signoff4``)
+top     VSS         1.80% (12.6 mV), at ``g_lane[6]``      ``make-signoff-3``
+                    tile (292.7, 169.0) um                 (``top-signoff4``)
+tile    VDD         0.31% (2.15 mV)                        ``make-signoff-3``
+tile    VSS         0.32% (2.23 mV)                        ``make-signoff-3``
+======  ==========  =====================================  =====================
+
+The top passes its 2.0% with 0.04 points to spare on VDD, and the tile its
+1.0% with room, both at 0.7 V with the workload's power below. Because that
+power counts the SRAMs from their typical-only views, the drop is an
+estimate.
+
+Power from the workload
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off power of the top bench's ``workload`` test at the typical corner
+in functional mode, run ``make-signoff-3`` (``top-signoff4``). Every tile
+counts with the power of its own sign-off run.
+
+===============================================  ============
+part                                             power (mW)
+===============================================  ============
+eight tiles, 25.14 mW each                       201.1
+33 SRAM macros (estimate)                        169.1
+the top's own cells                              56.3
+total                                            426.5
+===============================================  ============
+
+VDD supplies the whole 426.5 mW, about 0.61 A at 0.7 V, and VSS returns the
+same current. The SRAM share is an estimate, since it comes from the
+typical-only views and the power per macro that the specification states.
+
+Clocking
+--------
+
+``clk`` is the only clock, 833 ps in functional mode and 10 ns in shift
+mode. The top's own tree is inside the macro, and each tile's tree inside
+the tile, so a register is clocked some 600 ps after the edge at the pin at
+SS. The port budgets count from the mean arrival of the top's registers
+(banjul-det specification, section Clocking). The chip's tree should
+therefore reach the ``clk`` pin early by that mean arrival, as the top's
+tree reaches each tile's clock pin early by the tile's own, so that the
+neighbours' registers and ours are clocked together. The timing models
+carry the same insertion delay on the clock pin.
+
+The top's clock tree is being rebuilt to meet its 40 ps skew bound, so the
+figures below will change. They are today's, in ps, from the runs named:
+
+=====================================  ===================  ===================  =============================
+figure                                 SS                   FF                   run
+=====================================  ===================  ===================  =============================
+mean register arrival after ``clk``,   597.1                373.9                ``make-signoff-3``
+the reference of the port budgets                                                (``top-signoff4``)
+register arrival, min / mean / max     559.2 / 591.4 /      354.2 / 367.9 /      ``make-signoff-3``,
+(midpoint of early and late)           626.9                395.2                clock tree check
+register skew (tree built to 40)       67.7                 41.0                 ``make-signoff-3``,
+                                                                                 clock tree check (open)
+port registers (278), furthest from    36.6                 28.1                 ``make-signoff-3``
+the mean arrival (limit 41.65)                                                   (``top-signoff4``)
+clock tree path in the models, at      411.1 to 644.8       263.2 to 405.8       ``handoff-check-1``
+20 ps on ``clk``
+minimum period in the models           782.6 (estimate)     479.8 (estimate)     ``handoff-check-1``
+minimum pulse width, high / low        134.4 / 188.6        111.0 / 141.0        ``handoff-check-1``
+=====================================  ===================  ===================  =============================
+
+The register skew misses the tree's 40 ps at both corners, and the
+project's clock tree check lists it as open. The sign-off itself passed on
+this tree, with 18.4 ps of setup at SS and 8.4 ps of hold at FF. The worst
+clock slew at a register pin was 26.9 ps at the typical corner (limit
+60 ps).
+
 Ports
 -----
 
 Every port budget counts from the mean clock arrival of the top's own
 registers, and the registers on the ports' paths stand on one branch within
 5% of the period of that mean (banjul-det specification, section Clocking).
-``clk`` runs at 833 ps. The delays are the share of the period that the neighbouring
-block takes outside our pins.
+The delays are the share of the 833 ps period that the neighbouring block
+takes outside our pins.
 
 ===========================  ====================  ====================  =============================
 ports                        input delay (ps)      output delay (ps)     note
@@ -108,10 +286,83 @@ ports                        input delay (ps)      output delay (ps)     note
 
 * Inputs are driven by ``BUFx2_ASAP7_75t_L`` in the constraints. The timing
   models leave that driver out, so the integrator's own driver counts.
-* Loads are 10 fF on every output and 20 fF on ``out_*``.
+* Loads are 10 fF on every output and 20 fF on ``out_*``, ``out_ready``
+  included.
 * In shift mode the clock is 10 ns and every port takes 30% of it (3,000 ps).
 * Uncertainty is 25 ps for setup and 8 ps for hold, with derates of 5% on
   cells and wires and 10% on the SRAM macros.
+
+Timing models
+~~~~~~~~~~~~~
+
+The models count every arc from the clock edge at the ``clk`` pin, with
+the tree inside, so at chip level they need no budget. The budgets above
+are what the block's own sign-off assumed of its neighbours. The models
+cover the functional mode only. Shift-mode timing at chip level comes from
+the shift constraints, and the block met them with more than 5.9 ns of
+setup slack at SS (run ``make-signoff-3``).
+
+Two groups of arcs in the models are paths that the block's constraints do
+not time, because the models keep only the exceptions that name a start
+point alone (run ``handoff-check-1``):
+
+* ``rst_n`` has setup and hold arcs from the synchronizer's asynchronous
+  clear and set pins, -504.8 and 634.3 ps at SS. ``rst_n`` is asynchronous
+  at chip level and must be excluded from hold there and from setup
+  against ``clk``.
+* ``scan_out`` has clock-to-output arcs over the chains, up to 1,420.9 ps
+  at SS. The scan ports must be excluded from setup in functional mode.
+
+At SS the setup arcs of ``out_ready`` and ``in_data[67]``, with the
+constraints' driver and budgets added, gave about 7.5 ps less slack than
+the full timing of the same paths on the final database (run
+``handoff-check-1``). Hold and the FF corner were not compared in that way.
+
+Reset
+-----
+
+``rst_n`` is active low. It is asserted asynchronously and released
+synchronously by a two-stage synchronizer of asynchronous-clear flip-flops
+in the hub, so the chip may drive it from any source without a timing
+relation to ``clk``. ``in_ready`` and ``out_valid`` fall in the cycle in
+which ``rst_n`` falls.
+
+``rst_n`` must be held low for at least 16 cycles of a running ``clk``. The
+design itself needs two, and the specification's conservative count is 11.
+Counting rising edges from the first with ``rst_n`` high, the
+synchronizer's output rises at edge 2, the tiles, the memory interfaces
+and the hub leave reset at edge 5, ``in_ready`` is set at edge 6 and the
+first beat can be taken at edge 7 (banjul-det interface notes, section
+Reset, and banjul-det specification, section Reset).
+
+A reset returns ``L`` and ``K`` to 4096 and 16, empties the input buffer,
+the merger and every pipeline, and starts the step count at 0. It keeps the
+configuration store, which holds undefined words after power-up until they
+are written.
+
+Scan
+----
+
+The block has 72 scan chains of mux-D scan flip-flops, each with its own
+``scan_in`` and ``scan_out`` bit. Only the two synchronizer stages are kept
+off the chains, and no chain holds an inverter.
+
+==================  =================  =========================
+bits                chains             flip-flops a chain
+==================  =================  =========================
+``8i`` to ``8i+7``  tile ``i``         536 or 537
+64 to 71            the top's own      983 or 984
+==================  =================  =========================
+
+To shift, ``scan_en`` is held high and ``clk`` runs at 10 ns, the shift
+constraints' period, with every port at 30% of it. ``scan_en`` also holds
+every clock gate open. The longest chain takes 984 cycles to load or
+unload. In run ``make-signoff-3`` the project's scan shift check shifted a
+random pattern through all 72 chains of the routed netlist for 1,048 cycles
+while driving every other input at random, ``rst_n`` included, and every
+chain delivered it. In functional mode ``scan_en`` must be held low, and
+then no register takes ``scan_in``. No test patterns come with the
+hand-off.
 
 Estimates
 ---------
@@ -123,8 +374,10 @@ estimate, at both corners. The port arcs of the models start or end at
 registers, because every port is registered (banjul-det interface notes,
 section Ports), but the minimum period that each model states is taken
 over the block's inner paths, the memory interfaces' among them, and is an
-estimate too. The SPEF comes from the kit's single extraction model, with
-no separate slow and fast parasitics.
+estimate too. The SRAMs' power comes from the same views and from the
+power per macro that the specification states, so the total power and the
+IR drop are estimates as well. The SPEF comes from the kit's single
+extraction model, with no separate slow and fast parasitics.
 
 The SRAM macros have no layout in the kit. They are empty cells in the GDS,
 and the integration team must merge their layouts before a full-chip DRC or

@@ -17,61 +17,63 @@ global route left 47 overflowed edges to its incremental passes, whose end
 figure was not logged; detailed routing then left no marker). Synthesis runs are in
 `synthesis_first.rst`_.
 
-==============  =====  ===========  ========  =====  ==========  ========  ===  =======  ==================================  ====================
-run             level  stage        WNS       TNS    hold        overflow  DRC  area     outcome                             record
-==============  =====  ===========  ========  =====  ==========  ========  ===  =======  ==================================  ====================
-tile-vt-swap    tile   placement    +28.1     0      -           -         -    -        SLVT 29.9% free swaps, 11.2% kept   `tile_vt_swap.rst`_
-tile-layout     tile   routed       +15.4     0      +7.0        -         0    6,141.1  sign-off slack, DRC, LVS, IR pass   `tile_layout.rst`_
-tile-signoff    tile   sign-off     +20.6     0      +7.0        -         0    6,141.1  SIGNOFF PASS, whole run             `tile_signoff.rst`_
-top-spine       top    placement    +128.5    0      (ideal)     -         -    -        spine hops -158 ps to over +41 ps   `top_spine.rst`_
-top-cts-first   top    clock tree   +1.5      0      +8.0        -         -    -        met with 10,363 hold buffers        `top_cts_first.rst`_
-top-route       top    routed       +36.0     0      +7.6 (FF)   0         72   8,811.8  DRC at macro abutments, 15,748      `top_route.rst`_
-                                                                                         hold buffers
-top-sram-tap    top    clock tree   +3.8      0      +8.0 (FF)   -         -    7,779.1  scratch: early SRAM clock taps,     `top_route.rst`_
-                                                                                         3,834 hold buffers against 10,584
-tile-signoff2   tile   sign-off     +20.6     0      +7.0        -         0    6,141.1  SIGNOFF PASS again, same layout,    `tile_signoff.rst`_
-                                                                                         13 minutes
-top-gaps        top    routed       -1.7      -1.7   +5.9        0         0    -        floorplan gaps clear the 72         `top_clock.rst`_
-                                                                                         violations; output gate's enable
-top-ports-1     top    routed       +16.9     0      +8.3        0         -    -        port branch; sign-off timing: port  `top_clock.rst`_
-                                                                                         skew 74.9 ps, clock slew 82 ps
-top-signoff1    top    sign-off     -1.9      -4.4   +8.6        -         0    8,969.3  FAIL: crossings, IR 3.56%, setup;   `top_signoff.rst`_
-                                                                                         DRC, LVS, clocks pass
-top-ports-3     top    routed       +1.2      0      +5.5        0         0    -        branch aimed at all registers       `top_clock.rst`_
-top-ir          top    routed       +14.1     0      +7.3        0         0    -        scratch: M8 and M9 mesh 2.0 um      `top_signoff.rst`_
-                                                                                         every 4 um, IR 2.39%
-top-signoff2    top    sign-off     +6.3      0      +6.7        -         0    9,483.5  FAIL: record; IR 2.39% open;        `top_signoff.rst`_
-                                                                                         crossings, slack, clocks, DRC,
-                                                                                         LVS pass
-top-ir-m7       top    routed       +17.5     0      +8.6        0         0    -        scratch: M7 every 5.4 um, IR        `top_signoff.rst`_
-                                                                                         2.08%; bumps every 30 um too 1.96%
-top-tap-x6      top    routed       -3.4      -4.5   +7.3        0         0    -        scratch: BUFx6f taps, branch 10 ps  `top_clock.rst`_
-                                                                                         late; dropped
-top-cluster     top    routed       -50.2     -1553  +7.1        0         -    -        scratch: clusters of 12 sinks       `top_clock.rst`_
-                                                                                         within 40 um; dropped
-flat-timing-2   both   flat timing  +5.65     0      +6.67 (FF)  -         -    -        PASS, SS and FF, both modes         `flat_timing.rst`_
-make-signoff    both   all steps    -         -      -           -         -    -        6 of 8 steps pass (top IR and       `make_signoff.rst`_
-                                                                                         record, top skew)
-make-signoff-2  both   all steps    -         -      -           -         -    -        grid of 63b995f: 6 of 8 steps pass  `make_signoff.rst`_
-                                                                                         (stale IR row, top skew)
-top-signoff3    top    sign-off     +18.4     0      +8.4        -         0    9,489.3  FAIL on the stale IR row alone;     `top_signoff.rst`_
-                                                                                         1.96% VDD, 1.80% VSS
-top-ct-rules    top    routed       -35.1     -      +8.8        0         -    -        scratch: tree on the rules'         `top_clock.rst`_
-                                                                                         estimates, skew 67.2 / 66.3 ps
-top-ct-repair   top    routed       +6.7      -      -7.3        -         0    -        scratch: repair_clock_tree counts   `top_clock.rst`_
-                                                                                         macro pins; dropped
-top-ct-leaves   top    routed       +12.0     0      +8.1        0         -    -        scratch: leaves moved, skew 121.0   `top_clock.rst`_
-top-ct-aim      top    routed       +5.0      0      +4.8        0         -    -        scratch: taps aimed at both         `top_clock.rst`_
-                                                                                         corners, skew 117.6
-top-ct-beside   top    routed       +27.9     0      -0.4        0         -    -        scratch: taps beside their tree     `top_clock.rst`_
-                                                                                         cells, skew 65.4 / 41.4
-top-ct-branch   top    routed       +19.3     0      +1.6        0         -    -        scratch: buffers ahead of early     `top_clock.rst`_
-                                                                                         branches, skew 47.9 / 38.6
-top-ct-trim     top    routed       +35.9     0      -6.2        0         -    -        scratch: taps trimmed, skew 50.5    `top_clock.rst`_
-top-signoff4    top    sign-off     +18.4     0      +8.4        -         0    9,489.3  SIGNOFF PASS, 30 checks             `top_signoff.rst`_
-flat-timing-3   both   flat timing  +18.53    0      +7.03 (FF)  -         -    -        PASS, SS and FF, both modes         `flat_timing.rst`_
-make-signoff-3  both   all steps    -         -      -           -         -    -        7 of 8 steps pass (top skew)        `make_signoff.rst`_
-==============  =====  ===========  ========  =====  ==========  ========  ===  =======  ==================================  ====================
+===============  =====  ===========  ========  =====  ==========  ========  ===  =======  ==================================  ====================
+run              level  stage        WNS       TNS    hold        overflow  DRC  area     outcome                             record
+===============  =====  ===========  ========  =====  ==========  ========  ===  =======  ==================================  ====================
+tile-vt-swap     tile   placement    +28.1     0      -           -         -    -        SLVT 29.9% free swaps, 11.2% kept   `tile_vt_swap.rst`_
+tile-layout      tile   routed       +15.4     0      +7.0        -         0    6,141.1  sign-off slack, DRC, LVS, IR pass   `tile_layout.rst`_
+tile-signoff     tile   sign-off     +20.6     0      +7.0        -         0    6,141.1  SIGNOFF PASS, whole run             `tile_signoff.rst`_
+top-spine        top    placement    +128.5    0      (ideal)     -         -    -        spine hops -158 ps to over +41 ps   `top_spine.rst`_
+top-cts-first    top    clock tree   +1.5      0      +8.0        -         -    -        met with 10,363 hold buffers        `top_cts_first.rst`_
+top-route        top    routed       +36.0     0      +7.6 (FF)   0         72   8,811.8  DRC at macro abutments, 15,748      `top_route.rst`_
+                                                                                          hold buffers
+top-sram-tap     top    clock tree   +3.8      0      +8.0 (FF)   -         -    7,779.1  scratch: early SRAM clock taps,     `top_route.rst`_
+                                                                                          3,834 hold buffers against 10,584
+tile-signoff2    tile   sign-off     +20.6     0      +7.0        -         0    6,141.1  SIGNOFF PASS again, same layout,    `tile_signoff.rst`_
+                                                                                          13 minutes
+top-gaps         top    routed       -1.7      -1.7   +5.9        0         0    -        floorplan gaps clear the 72         `top_clock.rst`_
+                                                                                          violations; output gate's enable
+top-ports-1      top    routed       +16.9     0      +8.3        0         -    -        port branch; sign-off timing: port  `top_clock.rst`_
+                                                                                          skew 74.9 ps, clock slew 82 ps
+top-signoff1     top    sign-off     -1.9      -4.4   +8.6        -         0    8,969.3  FAIL: crossings, IR 3.56%, setup;   `top_signoff.rst`_
+                                                                                          DRC, LVS, clocks pass
+top-ports-3      top    routed       +1.2      0      +5.5        0         0    -        branch aimed at all registers       `top_clock.rst`_
+top-ir           top    routed       +14.1     0      +7.3        0         0    -        scratch: M8 and M9 mesh 2.0 um      `top_signoff.rst`_
+                                                                                          every 4 um, IR 2.39%
+top-signoff2     top    sign-off     +6.3      0      +6.7        -         0    9,483.5  FAIL: record; IR 2.39% open;        `top_signoff.rst`_
+                                                                                          crossings, slack, clocks, DRC,
+                                                                                          LVS pass
+top-ir-m7        top    routed       +17.5     0      +8.6        0         0    -        scratch: M7 every 5.4 um, IR        `top_signoff.rst`_
+                                                                                          2.08%; bumps every 30 um too 1.96%
+top-tap-x6       top    routed       -3.4      -4.5   +7.3        0         0    -        scratch: BUFx6f taps, branch 10 ps  `top_clock.rst`_
+                                                                                          late; dropped
+top-cluster      top    routed       -50.2     -1553  +7.1        0         -    -        scratch: clusters of 12 sinks       `top_clock.rst`_
+                                                                                          within 40 um; dropped
+flat-timing-2    both   flat timing  +5.65     0      +6.67 (FF)  -         -    -        PASS, SS and FF, both modes         `flat_timing.rst`_
+make-signoff     both   all steps    -         -      -           -         -    -        6 of 8 steps pass (top IR and       `make_signoff.rst`_
+                                                                                          record, top skew)
+make-signoff-2   both   all steps    -         -      -           -         -    -        grid of 63b995f: 6 of 8 steps pass  `make_signoff.rst`_
+                                                                                          (stale IR row, top skew)
+top-signoff3     top    sign-off     +18.4     0      +8.4        -         0    9,489.3  FAIL on the stale IR row alone;     `top_signoff.rst`_
+                                                                                          1.96% VDD, 1.80% VSS
+top-ct-rules     top    routed       -35.1     -      +8.8        0         -    -        scratch: tree on the rules'         `top_clock.rst`_
+                                                                                          estimates, skew 67.2 / 66.3 ps
+top-ct-repair    top    routed       +6.7      -      -7.3        -         0    -        scratch: repair_clock_tree counts   `top_clock.rst`_
+                                                                                          macro pins; dropped
+top-ct-leaves    top    routed       +12.0     0      +8.1        0         -    -        scratch: leaves moved, skew 121.0   `top_clock.rst`_
+top-ct-aim       top    routed       +5.0      0      +4.8        0         -    -        scratch: taps aimed at both         `top_clock.rst`_
+                                                                                          corners, skew 117.6
+top-ct-beside    top    routed       +27.9     0      -0.4        0         -    -        scratch: taps beside their tree     `top_clock.rst`_
+                                                                                          cells, skew 65.4 / 41.4
+top-ct-branch    top    routed       +19.3     0      +1.6        0         -    -        scratch: buffers ahead of early     `top_clock.rst`_
+                                                                                          branches, skew 47.9 / 38.6
+top-ct-trim      top    routed       +35.9     0      -6.2        0         -    -        scratch: taps trimmed, skew 50.5    `top_clock.rst`_
+top-signoff4     top    sign-off     +18.4     0      +8.4        -         0    9,489.3  SIGNOFF PASS, 30 checks             `top_signoff.rst`_
+flat-timing-3    both   flat timing  +18.53    0      +7.03 (FF)  -         -    -        PASS, SS and FF, both modes         `flat_timing.rst`_
+make-signoff-3   both   all steps    -         -      -           -         -    -        7 of 8 steps pass (top skew)        `make_signoff.rst`_
+handoff-check-1  top    hand-off     -         -      -           -         -    -        views read back agree: 310 pins,    `handoff.rst`_
+                                                                                          notch free, netlist links
+===============  =====  ===========  ========  =====  ==========  ========  ===  =======  ==================================  ====================
 
 .. _synthesis_first.rst: synthesis_first.rst
 .. _tile_vt_swap.rst: tile_vt_swap.rst
@@ -84,6 +86,7 @@ make-signoff-3  both   all steps    -         -      -           -         -    
 .. _top_signoff.rst: top_signoff.rst
 .. _flat_timing.rst: flat_timing.rst
 .. _make_signoff.rst: make_signoff.rst
+.. _handoff.rst: handoff.rst
 
 .. image:: banjul_tile_place.png
    :alt: placed tile, run tile-layout

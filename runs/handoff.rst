@@ -1,0 +1,187 @@
+Hand-off read back
+==================
+
+Run ``handoff-check-1``: ``make handoff`` and then ``make handoff-check``, at
+2 threads, on the final top of commit ``63b995f``. Nothing that the layout
+reads has changed from that commit up to ``e67f30c``, on which this record
+was written, and the final DEF is byte for byte the one that
+``make-signoff-3`` signed off (run ``top-signoff4``).
+
+Writing the views
+-----------------
+
+The build's stage stamps were written at 4 threads, and the thread count is
+a setting of every layout stage, so at 2 threads make wanted to rerun both
+levels from the floorplan. We did not let it. The hand-off ran with the
+final database and the tile's views held as they were by make's ``-o``:
+
+.. code-block:: text
+
+   make handoff THREADS=2 -o build/banjul_det/final.odb -o build/banjul_det/final.def \
+     -o build/banjul_det/final.v -o build/banjul_det/final.gds -o build/banjul_tile/banjul_tile.lef \
+     -o build/banjul_tile/banjul_tile_ss.lib -o build/banjul_tile/banjul_tile_ff.lib
+
+Only the hand-off stages ran, in 53 s. All eight views came out byte for
+byte as the ones that ``make-signoff-3`` wrote at 4 threads. The clip and
+the outline check printed:
+
+.. code-block:: text
+
+   clipped 20 obstructions to the 2 rectangles of the outline
+   PASS 40 obstructions and 405 pin shapes lie inside the die outline (2 rectangles)
+
+Reading them back
+-----------------
+
+``make handoff-check`` reads each view in a router session of its own and
+then judges all of them together (``scripts/handoff_check.py``).
+
+* The LEF is read after the technology LEF alone, for the macro's size,
+  every pin with its shapes and the obstructions.
+* Each Liberty file is read alone by ``read_liberty``. Its pins and timing
+  arcs as the router lists them are compared with the file's own text,
+  whose tables the check then evaluates at 20 ps on every input and at the
+  constraints' loads on the outputs.
+* The netlist is read by ``read_verilog`` and linked by ``link_design``
+  against the kit's cell LEFs and SS Liberty, the three SRAM views and the
+  tile's own LEF and SS view.
+
+The judge also reads the die outline and the component and pin counts of
+the final DEF, the loads of the resolved functional constraints and the pin
+rules of the top's settings. It ends with 1 on a miss and 2 where it cannot
+judge. The four sessions and the judge took under 3 s together. The result
+stands in ``build/handoff_check/handoff_check.txt``:
+
+.. code-block:: text
+
+   macro banjul_det class BLOCK size 387.936 x 652.320 um
+   die outline (0 0) (0 652.32) (193.968 652.32) (193.968 326.16) (387.936 326.16) (387.936 0)
+   side     layer   pins   from (um)   to (um)  groups
+   south    M5        50     126.444   167.916  out_llr out_ready out_valid
+   west     M4       260       2.220   110.124  clk in_cfg in_data in_ready in_valid in_zone rst_n scan_en scan_in scan_out
+   supply VDD POWER 47 straps on M9, 2.0 um wide, x 10.160 to 378.160 um every 8.0 um
+   supply VSS GROUND 48 straps on M9, 2.0 um wide, x 6.160 to 382.160 um every 8.0 um
+   notch area 63264.6 um2, covered by obstructions 0.000 um2
+   linked banjul_det: 313057 instances (79064 with Liberty, 233993 physical only), 310 ports; blocks:
+     fakeram7_64x256 24, fakeram7_128x64 8, banjul_tile 8, fakeram_256x64 1
+   final DEF: 313057 components, 312 pins
+   handoff-check: PASS, 0 misses
+
+The LEF's size is the DEF's bounding box, and the notch holds no
+obstruction and no pin. The 40 obstructions are the two rectangles of the L
+on each of 20 layers. Every signal pin lies on the edge that the settings
+give it, on M4 in the west and on M5 in the south. The LEF, both Liberty
+files and the linked netlist list the same 310 pins (188 in, 122 out) with
+the same directions. The netlist links with no unresolved cell. The
+233,993 instances without Liberty are fill, decap and tap cells, none with a
+signal pin, and the instance count equals the DEF's.
+
+Arcs
+----
+
+Each figure is the worst of rise and fall at 20 ps input transition, in ps.
+Setup and hold are the largest requirements at the pin, clock to output the
+latest and earliest arrival, all counted from the clock edge at ``clk``
+with the top's tree inside. The worst lines cover the stream ports
+(``in_*``, ``out_*``). The SRAM arcs rest on typical-only views, so every
+figure of this table that passes through an SRAM, the minimum period among
+them, is an estimate.
+
+============================  ==========================  ==========================
+figure                        SS (0.63 V, 100 C)          FF (0.77 V, 0 C)
+============================  ==========================  ==========================
+clock tree at ``clk``         411.1 to 644.8              263.2 to 405.8
+minimum period                782.6                       479.8
+worst setup                   -184.7 (``in_data[67]``)    -141.8 (``in_valid``)
+setup of ``out_ready``        -323.4                      -226.5
+worst hold                    492.2 (``in_valid``)        317.4 (``out_ready``)
+latest clock to output        811.9 (``in_ready``)        489.8 (``out_valid``)
+earliest clock to output      715.3 (``out_llr[31]``)     439.2 (``out_llr[1]``)
+``rst_n`` setup and hold      -504.8 and 634.3            -310.3 and 392.1
+latest to ``scan_out``        1,420.9                     813.4
+============================  ==========================  ==========================
+
+The flat timing of the same layout (run ``flat-timing-3``, Flat timing
+across the tile boundary) read, in functional mode:
+
+=================  =================================  =================================
+figure (ps)        SS                                 FF
+=================  =================================  =================================
+worst setup        +18.53, ``out_ready`` to           +195.12, ``out_ready`` to
+                   ``u_hub.u_merger.port_full``       ``u_hub.u_merger.skid_full``
+worst hold         +23.15, inside lane 3's tile       +7.03, inside lane 3's tile
+=================  =================================  =================================
+
+The arcs are requirements at the pins, and the flat figures are slacks, so
+they meet only through the budgets. To see that they agree, we timed the
+two port paths at SS in a scratch router session on the final database,
+with the functional constraints read as sign-off reads them. There the
+input delay counts from the reference register's late clock (632.7 ps), and
+the constraints' BUFx2 driver adds 59.9 ps on ``out_ready``, whose 20 fF
+``out_*`` load gives it a 135 ps edge, and 2.4 ps on ``in_data[67]``. The
+model's arc at those edges then gives the slack as
+``833 - 25 - 632.7 - budget - driver - setup``:
+
+=================  =============  ===========  ===================  =================
+port               setup arc      predicted    router on the        flat timing
+                   at the edges   from model   final database       (flat-timing-3)
+=================  =============  ===========  ===================  =================
+``out_ready``      -314.7         +10.1        +17.5                +18.53
+``in_data[67]``    -188.8         +31.7        +39.3                -
+=================  =============  ===========  ===================  =================
+
+At SS the model reads about 7.5 ps more pessimistic than the full timing on
+both paths. We did not trace the difference, and we did not work the hold
+arcs or the FF corner through in the same way.
+
+Two groups of arcs are not what the block's constraints time. ``rst_n``
+carries setup and hold arcs from the synchronizer's clear and set pins,
+which the constraints bound only by a maximum delay from the pin and exclude
+from hold. The scan outputs carry clock-to-output arcs over the long chains,
+up to 1,420.9 ps at SS, which the functional constraints exclude from setup.
+The models keep the exceptions that name only a start point (the scan
+inputs have no setup arcs) and lose those that name an end point, so both
+groups stand in them. The integration notes tell the chip team how to treat
+them.
+
+Seen to fail
+------------
+
+``make handoff-check-test`` writes four broken copies of the hand-off under
+``build/handoff_check/cases``, each of the real views with one change, and
+runs the whole check on each:
+
+================  ======================================================  ======  ==============================
+case              change                                                  status  refused by
+================  ======================================================  ======  ==============================
+``pin_removed``   ``in_zone[3]`` cut out of the FF Liberty                1       pins, router against text, SS
+                                                                                  against FF
+``wider``         LEF ``SIZE`` one site wider, 387.990 um                 1       size, outline check
+``unknown_cell``  one buffer of the netlist renamed to a cell that no     1       link
+                  library holds
+``no_netlist``    the netlist left out                                    2       missing view
+================  ======================================================  ======  ==============================
+
+.. code-block:: text
+
+   miss: handoff-liberty-ff-read the router and the text of banjul_det_ff.lib disagree on pins: [('in_zone[3]', ('input', False))]
+   miss: handoff-liberty-corners the SS and FF models differ in 2 arcs, such as ('clk', 'in_zone[3]', 'hold')
+   miss: handoff-pins the FF Liberty lacks 1 pins of the LEF: in_zone[3]
+   handoff-check: FAIL, 3 misses
+
+The router still lists ``in_zone[3]`` in the first case, from the bus's
+declared width, and that is why the check compares the router's reading
+with the file's text.
+
+Not read or not checked
+-----------------------
+
+- The GDS, the SPEF and both resolved constraint files, except for the
+  functional file's loads, are not read back.
+- The netlist is linked at SS only, and its timing is not run.
+- The arc figures are taken at one input transition (20 ps) and the
+  constraints' loads. The check lists them but holds them to no limit.
+- The hold arcs and the FF corner were not compared with the full timing
+  path by path.
+- ``make handoff-check`` is neither in ``make signoff`` nor in CI, which has
+  no hand-off to read.
