@@ -4,6 +4,7 @@ include scripts/checks.mk
 include scripts/flat_timing.mk
 include scripts/clock_tree.mk
 include scripts/loop_note.mk
+include scripts/handoff_check.mk
 
 .DEFAULT_GOAL := all
 
