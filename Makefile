@@ -3,6 +3,7 @@ include flow/layout.mk
 include scripts/checks.mk
 include scripts/flat_timing.mk
 include scripts/clock_tree.mk
+include scripts/cell_classes.mk
 
 .DEFAULT_GOAL := all
 
@@ -31,7 +32,7 @@ all: lint synth-tile synth-top early equiv-tile
 
 # CONTINUOUS INTEGRATION
 # Every step runs whatever the others give; the last line counts them.
-CI_STEPS ?= vt-share-test gate-test lef-outline-test flat-timing-test clock-tree-test check-floorplan-cases lint bench synth-tile synth-top final-tile \
+CI_STEPS ?= vt-share-test gate-test lef-outline-test flat-timing-test clock-tree-test cell-classes-test check-floorplan-cases lint bench synth-tile synth-top final-tile \
   abstract-tile place-top cts-top route-top detail-route-top final-top early gate check-floorplan-tile check-floorplan-top \
   equiv-tile-final equiv-tile-mutant equiv-top-final equiv-top-mutant
 ci:
