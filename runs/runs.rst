@@ -71,6 +71,8 @@ top-ct-trim     top    routed       +35.9     0      -6.2        0         -    
 top-signoff4    top    sign-off     +18.4     0      +8.4        -         0    9,489.3  SIGNOFF PASS, 30 checks             `top_signoff.rst`_
 flat-timing-3   both   flat timing  +18.53    0      +7.03 (FF)  -         -    -        PASS, SS and FF, both modes         `flat_timing.rst`_
 make-signoff-3  both   all steps    -         -      -           -         -    -        7 of 8 steps pass (top skew)        `make_signoff.rst`_
+top-cells-1     top    all stages   -         -      -           -         -    9,489.3  79,023 own cells with 20,863 hold `top_cells.rst`_
+                                                                                         buffers and 32,540 repeaters
 ==============  =====  ===========  ========  =====  ==========  ========  ===  =======  ==================================  ====================
 
 .. _synthesis_first.rst: synthesis_first.rst
@@ -84,6 +86,7 @@ make-signoff-3  both   all steps    -         -      -           -         -    
 .. _top_signoff.rst: top_signoff.rst
 .. _flat_timing.rst: flat_timing.rst
 .. _make_signoff.rst: make_signoff.rst
+.. _top_cells.rst: top_cells.rst
 
 .. image:: banjul_tile_place.png
    :alt: placed tile, run tile-layout
