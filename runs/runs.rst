@@ -73,6 +73,8 @@ flat-timing-3    both   flat timing  +18.53    0      +7.03 (FF)  -         -   
 make-signoff-3   both   all steps    -         -      -           -         -    -        7 of 8 steps pass (top skew)        `make_signoff.rst`_
 handoff-check-1  top    hand-off     -         -      -           -         -    -        views read back agree: 310 pins,    `handoff.rst`_
                                                                                           notch free, netlist links
+top-cells-1      top    all stages   -         -      -           -         -    9,489.3  79,023 own cells with 20,863 hold  `top_cells.rst`_
+                                                                                          buffers and 32,540 repeaters
 ===============  =====  ===========  ========  =====  ==========  ========  ===  =======  ==================================  ====================
 
 .. _synthesis_first.rst: synthesis_first.rst
@@ -87,6 +89,7 @@ handoff-check-1  top    hand-off     -         -      -           -         -   
 .. _flat_timing.rst: flat_timing.rst
 .. _make_signoff.rst: make_signoff.rst
 .. _handoff.rst: handoff.rst
+.. _top_cells.rst: top_cells.rst
 
 .. image:: banjul_tile_place.png
    :alt: placed tile, run tile-layout
