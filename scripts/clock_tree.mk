@@ -37,16 +37,20 @@ $(foreach corner,$(CLOCK_TREE_CORNERS),clock-tree-tile_$(corner)): clock-tree-ti
 $(foreach corner,$(CLOCK_TREE_CORNERS),clock-tree-top_$(corner)): clock-tree-top_%:
 	$(call clock-tree-session,top,$*,$(CLOCK_TREE_TOP_DB),$(CLOCK_TREE_DIR))
 
-# The judge must pass a good report, find the skew and the port registers over
-# their bounds and a clock pin over the SDC's slew limit, and refuse a report
-# that was cut short.
-# $(call clock-tree-case,CASE,STATUS,KEYS)
+# The judge must pass a good report and list exactly the misses of each bad
+# one, refuse a report that was cut short or lacks a setting, and say that a
+# level without SRAMs has no lead window.
+# $(call clock-tree-case,CASE,STATUS,KEYS[,TEXT])
 define clock-tree-case
 	@$(PYTHON) scripts/clock_tree.py judge tests/cases/clock_tree_$(1).rpt > $(CLOCK_TREE_DIR)/case_$(1).txt; \
 	  status=$$?; if [ $$status -ne $(2) ]; then cat $(CLOCK_TREE_DIR)/case_$(1).txt; \
 	  echo "FAIL clock_tree_$(1) ended with $$status, not $(2)"; exit 1; fi
-	@for key in $(3); do grep -q "^miss $$key " $(CLOCK_TREE_DIR)/case_$(1).txt \
-	  || { echo "FAIL clock_tree_$(1) does not list $$key"; exit 1; }; done
+	@found="$$(sed -n 's/^miss \([^ ]*\) .*/\1/p' $(CLOCK_TREE_DIR)/case_$(1).txt | sort | xargs)"; \
+	  wanted="$$(printf '%s\n' $(3) | sort | xargs)"; \
+	  if [ "$$found" != "$$wanted" ]; then cat $(CLOCK_TREE_DIR)/case_$(1).txt; \
+	  echo "FAIL clock_tree_$(1) lists '$$found', not '$$wanted'"; exit 1; fi
+	@test -z "$(4)" || grep -qF "$(4)" $(CLOCK_TREE_DIR)/case_$(1).txt \
+	  || { cat $(CLOCK_TREE_DIR)/case_$(1).txt; echo "FAIL clock_tree_$(1) does not say '$(4)'"; exit 1; }
 	@echo "PASS clock_tree_$(1) ends with $(2) $(3)"
 endef
 
@@ -55,7 +59,16 @@ clock-tree-test:
 	$(call clock-tree-case,pass,0,)
 	$(call clock-tree-case,skew_over,1,clock-tree-top-skew clock-tree-top-port-skew)
 	$(call clock-tree-case,slew_over,1,clock-tree-top-clock-slew)
-	$(call clock-tree-case,truncated,2,)
+	$(call clock-tree-case,insertion_over,1,clock-tree-top-insertion)
+	$(call clock-tree-case,sram_lead_under,1,clock-tree-top-sram-lead)
+	$(call clock-tree-case,sram_lead_over,1,clock-tree-top-sram-lead,97.0 ps at SS)
+	$(call clock-tree-case,tile_pass,0,,no SRAM so no lead window)
+	$(call clock-tree-case,tile_insertion_over,1,clock-tree-tile-insertion)
+	$(call clock-tree-case,truncated,2,,stops inside section slew)
+	$(call clock-tree-case,lead_unset,2,,lacks sram_lead_min)
+	$(call clock-tree-case,tile_target_unset,2,,lacks cts_insertion_target_ff)
+	$(call clock-tree-case,tile_window,2,,but lists no SRAM clock pins)
+	$(call clock-tree-case,window_inverted,2,,which no SRAM can meet)
 
 # The routed tile under an SDC that limits the clock network's slew: the
 # session must see the limit and the judge the pins over it.

@@ -88,11 +88,25 @@ def parse(path):
     missing += [name for name in ("level", "corner", "database", "period", "cts_max_skew",
                                   "clock_slew_limit", "falling_edge_sinks", "parasitics")
                 if name not in run["header"]]
+    settings = [insertion_target(run)]
+    if run["sections"]["srams"]:
+        settings += ["sram_lead_min", "sram_lead_max"]
+    missing += [name for name in settings if name not in run["header"]]
     if missing:
         raise Unjudged(f"{path} lacks {', '.join(missing)}")
+    window = [name for name in ("sram_lead_min", "sram_lead_max") if name in run["header"]]
+    if window and not run["sections"]["srams"]:
+        raise Unjudged(f"{path} sets {', '.join(window)} but lists no SRAM clock pins")
+    if window and run["header"]["sram_lead_min"] > run["header"]["sram_lead_max"]:
+        raise Unjudged(f"{path} has an SRAM lead window from {run['header']['sram_lead_min']:g} "
+                       f"to {run['header']['sram_lead_max']:g} ps, which no SRAM can meet")
     if run["header"]["parasitics"] != "extracted":
         raise Unjudged(f"{path} was timed without extracted parasitics")
     return run
+
+
+def insertion_target(run):
+    return f"cts_insertion_target_{run['header'].get('corner', '').lower()}"
 
 
 def row(section, words, where):
@@ -160,6 +174,7 @@ def measure(run):
             raise Unjudged(f"{run['path']} finds no register that writes {sram}")
         mean = sum(writers[sram]) / len(writers[sram])
         result["sram_offsets"].append((sram, srams[sram], len(writers[sram]), srams[sram] - mean))
+    result["sram_leads"] = [(sram, -offset) for sram, _, _, offset in result["sram_offsets"]]
     result["tile_pins"] = [(pin, middle) for pin, middle, _, _ in sections["tiles"]]
     if level == "banjul_det":
         tiles = len(result["tile_pins"])
@@ -194,6 +209,25 @@ def judge(results):
         if result["skew"] > bound:
             misses.append((f"clock-tree-{short}-skew",
                            f"{result['skew']:.1f} ps at {corner}, bound {bound:g} ps"))
+
+        # The register mean is judged, since cts_max_skew already bounds the
+        # spread about it.
+        name = insertion_target(result["run"])
+        mean = result["registers"][1]
+        if mean > header[name]:
+            misses.append((f"clock-tree-{short}-insertion",
+                           f"register mean {mean:.1f} ps at {corner}, target {header[name]:g} ps ({name})"))
+
+        if result["sram_leads"]:
+            low = header["sram_lead_min"]
+            high = header["sram_lead_max"]
+            outside = [item for item in result["sram_leads"] if not low <= item[1] <= high]
+            if outside:
+                sram, lead = max(outside, key=lambda item: max(low - item[1], item[1] - high))
+                misses.append((f"clock-tree-{short}-sram-lead",
+                               f"{lead:.1f} ps at {corner} ({sram}), {len(outside)} SRAMs outside "
+                               f"{low:g} to {high:g} ps"))
+
         if result["level"] == "banjul_det":
             limit = PORT_SHARE * header["period"]
             ports = result["ports"]
@@ -230,6 +264,9 @@ def summary(results):
         lines.append(f"  register skew {result['skew']:.1f} ps against {header['cts_max_skew']:g} ps "
                      f"(cts_max_skew), {result['derated']:.1f} ps from the earliest early to the latest "
                      f"late arrival with derates")
+        name = insertion_target(result["run"])
+        lines.append(f"  register mean insertion delay {result['registers'][1]:.1f} ps against "
+                     f"{header[name]:g} ps ({name})")
         ports = result["ports"]
         if ports:
             lines.append(f"  port registers {ports['count']}, mean {ports['mean']:.1f} ps, spread "
@@ -239,6 +276,14 @@ def summary(results):
         limit = "no limit in the SDC" if result["slew_limit"] is None else f"SDC limit {result['slew_limit']:g} ps"
         lines.append(f"  worst clock network slew {slew:.1f} ps at {pin} ({limit}), "
                      f"{result['sink_slew'][1]:.1f} ps at a sink ({result['sink_slew'][0]})")
+        if result["sram_leads"]:
+            leads = [lead for _, lead in result["sram_leads"]]
+            outside = [lead for lead in leads if not header["sram_lead_min"] <= lead <= header["sram_lead_max"]]
+            lines.append(f"  SRAM lead on the mean of its writers, {min(leads):.1f} to {max(leads):.1f} ps over "
+                         f"{len(leads)} SRAMs, window {header['sram_lead_min']:g} to {header['sram_lead_max']:g} ps, "
+                         f"{len(outside)} outside")
+        else:
+            lines.append("  no SRAM so no lead window")
         if result["sram_offsets"]:
             offsets = [offset for _, _, _, offset in result["sram_offsets"]]
             lines.append(f"  SRAM clock less the mean of its writers, {min(offsets):+.1f} to {max(offsets):+.1f} ps "
@@ -287,8 +332,8 @@ def main():
         grouped.setdefault(key, []).append(figure)
     for key, figures_of_key in grouped.items():
         lines.append(f"miss {key} {', also '.join(figures_of_key)}")
-    unjudged = ("SRAM offsets and tile clock pins are reported, not judged"
-                if any(result["sram_offsets"] for result in results) else None)
+    unjudged = ("tile clock pins are reported, not judged"
+                if any(result["tile_pins"] for result in results) else None)
     if unjudged:
         lines.append(unjudged)
     lines.append(f"clock-tree {'pass' if not misses else f'{len(grouped)} misses'} "

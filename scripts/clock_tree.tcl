@@ -54,6 +54,11 @@ foreach clock [all_clocks] {
 }
 puts $report "parasitics extracted"
 puts $report "setting cts_max_skew $cts_max_skew"
+foreach name {cts_insertion_target_ss cts_insertion_target_ff sram_lead_min sram_lead_max} {
+  if {[info exists $name]} {
+    puts $report "setting $name [set $name]"
+  }
+}
 if {[llength $clock_slew_limits]} {
   puts $report "clock_slew_limit [tcl::mathfunc::min {*}$clock_slew_limits]"
 } else {

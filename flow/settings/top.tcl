@@ -70,9 +70,13 @@ set cts_corners {SS FF}
 set cts_max_skew 40
 set cts_max_sink_slew 55
 set cts_hold_margin 8
+set cts_insertion_target_ss 460
+set cts_insertion_target_ff 260
 set clock_port clk
 set sram_clock_pin clk
 set sram_clock_lead 40
+set sram_lead_min 20
+set sram_lead_max 90
 set tree_buffers BUF*
 set tree_inverters {INV* CKINV*}
 set tap_drivers {BUFx8* BUFx10* BUFx12* BUFx16* BUFx24* INVx8* INVx11* INVx13* CKINVDCx8* CKINVDCx10* CKINVDCx16* CKINVDCx20*}
