@@ -46,27 +46,45 @@ Bounds
 ------
 
 The specification gives each level's insertion delay and the tile's skew as
-measured figures, not as bounds. We therefore take each level's own setting
-``cts_max_skew``, which the tree builder is held to.
+measured figures, not as bounds. We therefore take each level's own
+settings: ``cts_max_skew``, which the tree builder is held to, an insertion
+delay target for each corner and, at the top, a window for the SRAM lead.
+The targets and the window are provisional values.
 
-===============================  ========================  =====================================================
-bound                            value                     source
-===============================  ========================  =====================================================
-register skew, tile              30 ps                     ``cts_max_skew`` in ``flow/settings/tile.tcl``
-register skew, top               40 ps                     ``cts_max_skew`` in ``flow/settings/top.tcl``
-port registers, top              41.65 ps from their mean  design review, risk R12 (5% of 833 ps)
-clock network slew               the SDC's limit           none is set, so the slew is reported only
-===============================  ========================  =====================================================
+===============================  ===================================  =============================================================================
+bound                            value                                source
+===============================  ===================================  =============================================================================
+register skew, tile              30 ps                                ``cts_max_skew`` in ``flow/settings/tile.tcl``
+register skew, top               40 ps                                ``cts_max_skew`` in ``flow/settings/top.tcl``
+register mean delay, tile        260 ps at SS, 150 ps at FF           ``cts_insertion_target_ss`` and ``_ff`` in ``flow/settings/tile.tcl``
+register mean delay, top         460 ps at SS, 260 ps at FF           ``cts_insertion_target_ss`` and ``_ff`` in ``flow/settings/top.tcl``
+SRAM lead, top                   20 to 90 ps                          ``sram_lead_min`` and ``sram_lead_max`` in ``flow/settings/top.tcl``
+port registers, top              41.65 ps from their mean             design review, risk R12 (5% of 833 ps)
+clock network slew               the SDC's limit                      none is set, so the slew is reported only
+===============================  ===================================  =============================================================================
+
+The insertion delay is judged on the register mean, because the skew bound
+already holds the spread about it. An SRAM's lead is the mean arrival of its
+writers less its own clock arrival, both midpoints as above, so it is the
+SRAM offset with the sign turned. The tile has no SRAMs and so no window.
+Its reports carry no lead settings, and the summary prints ``no SRAM so no
+lead window``.
 
 A miss is printed as ``miss KEY FIGURE``, with the keys
 ``clock-tree-tile-skew``, ``clock-tree-top-skew``,
-``clock-tree-top-port-skew`` and ``clock-tree-tile-clock-slew`` or
-``clock-tree-top-clock-slew``. The judge ends with 0 on a pass, 1 on a miss
-and 2 where it could not judge: a report that is missing, cut short, holds a
-line it does not know or an untimed pin, lacks a section or a header line,
-comes from a session that did not end with 0, or has no report for one of the
-corners. At the top it also refuses a report without port registers, an SRAM
-without writers, or a count of SRAMs other than four a tile and the store.
+``clock-tree-tile-insertion``, ``clock-tree-top-insertion``,
+``clock-tree-top-sram-lead``, ``clock-tree-top-port-skew`` and
+``clock-tree-tile-clock-slew`` or ``clock-tree-top-clock-slew``. The SRAM
+lead miss names the SRAM furthest outside the window. The judge ends with 0
+on a pass, 1 on a miss and 2 where it could not judge: a report that is
+missing, cut short, holds a line it does not know or an untimed pin, lacks a
+section, a header line or the insertion delay target of its corner, comes
+from a session that did not end with 0, or has no report for one of the
+corners. It also refuses a report with SRAMs and without both lead settings,
+one that sets a lead window but lists no SRAM, and a window whose minimum
+exceeds its maximum. At the top it also refuses a report without port
+registers, an SRAM without writers, or a count of SRAMs other than four a
+tile and the store.
 Make itself ends with 2 on either failure, so the judge's last line tells
 which.
 
@@ -137,20 +155,56 @@ load) the clock takes 48 ps, and lane 4's tap hangs one level lower. We
 traced this register and two others only, so this is the likely cause
 rather than a shown one.
 
+Run ``clock-tree-targets``: ``make clock-tree`` on the routed tile of
+2026-12-24 09:27:04 UTC and the routed top of 09:32:20 UTC, with the
+provisional targets and window of the table above. All four sessions ended
+with 0. The skew figures equal those of run ``make-signoff-3``
+(runs/make_signoff.rst).
+
+==================================  =======================  =======================  =======================  =======================
+figure                              tile, SS                 tile, FF                 top, SS                  top, FF
+==================================  =======================  =======================  =======================  =======================
+register mean delay (target)        202.6 (260)              119.6 (150)              **591.4** (460)          **367.9** (260)
+register skew (bound)               24.5 (30)                15.7 (30)                **67.7** (40)            **41.0** (40)
+SRAM lead, min / max                no SRAM                  no SRAM                  -49.2 / 170.4            -27.7 / 93.8
+SRAMs under / inside / over window  no SRAM                  no SRAM                  18 / 8 / 7               22 / 10 / 1
+==================================  =======================  =======================  =======================  =======================
+
+.. code-block:: text
+
+   miss clock-tree-top-skew 67.7 ps at SS, bound 40 ps, also 41.0 ps at FF, bound 40 ps
+   miss clock-tree-top-insertion register mean 591.4 ps at SS, target 460 ps (cts_insertion_target_ss), also register mean 367.9 ps at FF, target 260 ps (cts_insertion_target_ff)
+   miss clock-tree-top-sram-lead 170.4 ps at SS (g_lane[2].u_sample_ram.u_macro/clk), 25 SRAMs outside 20 to 90 ps, also -27.7 ps at FF (g_lane[7].u_sample_ram.u_macro/clk), 23 SRAMs outside 20 to 90 ps
+   clock-tree 3 misses over 4 reports
+
+The SRAM figures rest on typical-only SRAM views and are estimates.
+
 Seen to fail
 ------------
 
 ``make -f Makefile -f scripts/clock_tree.mk clock-tree-test`` runs the judge
-on four cases in ``tests/cases``, each with its session status:
+on thirteen cases in ``tests/cases``, each with its session status. A case
+passes when the judge ends with the status given and prints exactly the
+miss keys given, and for some cases a line of text as well.
 
-========================  ====================================================  ======
-case                      content                                               result
-========================  ====================================================  ======
-``clock_tree_pass``       a top at SS within every bound                        0
-``clock_tree_skew_over``  one port register 85 ps late: skew 95 ps, port 45 ps  1, both keys
-``clock_tree_slew_over``  the same top under a clock slew limit of 40 ps        1
-``clock_tree_truncated``  the good report cut inside the slew section           2
-========================  ====================================================  ======
+=====================================  =======================================================  =================================
+case                                   content                                                  result
+=====================================  =======================================================  =================================
+``clock_tree_pass``                    a top at SS within every bound, its mean delay and two   0
+                                       SRAM leads exactly on their bounds
+``clock_tree_skew_over``               one port register 85 ps late: skew 95 ps, port 45 ps     1, both keys
+``clock_tree_slew_over``               the same top under a clock slew limit of 40 ps           1
+``clock_tree_insertion_over``          register mean 520 ps against 519 ps, min 515 ps          1, ``clock-tree-top-insertion``
+``clock_tree_sram_lead_under``         the store leads by 8 ps against 36 to 42 ps              1, ``clock-tree-top-sram-lead``
+``clock_tree_sram_lead_over``          two metric SRAMs lead by 45 and 97 ps, 97 is named       1, ``clock-tree-top-sram-lead``
+``clock_tree_tile_pass``               a tile at FF, mean delay 121 ps against 122 ps, max 124  0, ``no SRAM so no lead window``
+``clock_tree_tile_insertion_over``     the same tile against 118 ps                             1, ``clock-tree-tile-insertion``
+``clock_tree_truncated``               the good report cut inside the slew section              2
+``clock_tree_lead_unset``              the good top without the lead settings                   2
+``clock_tree_tile_target_unset``       the good tile without its FF target                      2
+``clock_tree_tile_window``             the good tile with a lead window                         2
+``clock_tree_window_inverted``         the good top with the window 42 to 36 ps                 2
+=====================================  =======================================================  =================================
 
 ``clock-tree-limit-test`` runs the routed tile at SS under
 ``tests/cases/clock_tree_slew_limit.sdc``, which sources the tile's SDC and
@@ -169,8 +223,10 @@ What is left open
 
 - The top's skew misses its bound with the SRAM taps (``clock-tree-top-skew``,
   80.6 ps at SS).
-- The SRAM offsets and the tile clock pins are reported, not judged. The
-  specification asks for about 40 ps and gives no tolerance.
+- The top misses its insertion delay targets and the SRAM lead window (run
+  ``clock-tree-targets``). Both are provisional settings, and the
+  specification asks for a lead of about 40 ps with no tolerance.
+- The tile clock pins are reported, not judged.
 - The first top carries the 72 router violations of run ``top-route``. We
   did not read the router's report of the second.
 - Sinks on the falling clock edge are not measured. Neither level has any,
