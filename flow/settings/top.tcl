@@ -72,6 +72,8 @@ set cts_max_skew 40
 set cts_slot_skew 15
 set cts_max_sink_slew 55
 set cts_hold_margin 8
+set cts_insertion_target_ss 600
+set cts_insertion_target_ff 400
 set clock_port clk
 set tile_clock_pin clk
 set sram_clock_pin clk
@@ -99,3 +101,5 @@ set sram_far_buffer BUFx16f_ASAP7_75t_L
 set sram_tap_cells {BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set sram_clock_lead {SS 55 FF 35}
 set alignment_passes 3
+set sram_lead_min 20
+set sram_lead_max 90
