@@ -1,0 +1,2 @@
+# The kit's tracks moved onto the grid of the rows and sites.
+align_tracks
