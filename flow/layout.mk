@@ -18,8 +18,8 @@ PICTURE_PYTHON ?= $(PYTHON_EXE)
 # Stages run from make read the committed ones, which their stamps hold.
 LAYOUT_ENV := env -u NETLIST -u SDC BUILD=$(BUILD) THREADS=$(THREADS)
 
-TILE_COMMON := flow/read_kit.tcl flow/settings/tile.tcl
-TOP_COMMON := flow/read_kit.tcl flow/settings/top.tcl
+TILE_COMMON := flow/read_kit.tcl flow/settings/tile.tcl $(PNR_HOOK_FILES)
+TOP_COMMON := flow/read_kit.tcl flow/settings/top.tcl $(PNR_HOOK_FILES)
 TOP_ROUTE := flow/settings/top_route.tcl
 SDC_HELPER := /opt/signoff/sdc.tcl # sourced by every SDC
 TILE_SDC := constraints/banjul_tile_func.sdc $(SDC_HELPER)
@@ -141,7 +141,7 @@ $(TOP_DIR)/3_place.odb $(TOP_DIR)/3_place.def &: $(STAMP_DIR)/place-top
 cts-top: $(TOP_DIR)/4_cts.odb
 $(STAMP_DIR)/cts-top: FORCE | $(TOP_DIR)/3_place.odb $(TILE_VIEWS) $(STAMP_DIR)/layout-kit
 	@$(call stage-stamp,SS,$(TOP_DIR)/3_place.odb $(TILE_VIEWS) $(TOP_SDC) $(TOP_COMMON) flow/top_cts.tcl \
-	  flow/report_stage.tcl $(PNR_HOOK_FILES))
+	  flow/report_stage.tcl)
 $(TOP_DIR)/4_cts.odb $(TOP_DIR)/4_cts.def &: $(STAMP_DIR)/cts-top
 	$(call run-stage,$(TOP_DIR),4_cts,flow/top_cts.tcl,$(TOP_DIR)/4_cts.odb $(TOP_DIR)/4_cts.def)
 

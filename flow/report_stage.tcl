@@ -16,11 +16,6 @@ report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew 
   -digits 1 > $report_dir/${stage}_setup.rpt
 report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 1 > $report_dir/${stage}_hold.rpt
 
-# Ends within 5% of the period, with their time split into logic, buffers
-# and wire.
-report_failing_paths -format tsv -slack_max [expr {0.05 * [get_property [get_clocks clk] period]}] \
-  -file $report_dir/${stage}_failing.tsv
-
 # Recursion loops: each array's metric registers back to themselves.
 if {[info exists loop_arrays]} {
   foreach array $loop_arrays {
@@ -54,8 +49,5 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts [format "vt share: %d of %d cells SLVT (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / max($cells, 1)}]]
 
-# CONGESTION
-# Once the nets are routed the router's own check takes over.
-if {$parasitics ne "none"} {
-  check_routability -report_file $report_dir/${stage}_congestion.rpt
-}
+# FAILING PATHS AND CONGESTION
+source $::env(PNR_HOOKS)/stage_reports.tcl

@@ -11,4 +11,6 @@ foreach vt $cell_flavours {
 }
 write_def $build_dir/final.def
 write_verilog $build_dir/final.v
-write_gds -tech $platform/KLayout/asap7.lyt -cells $cell_layouts $build_dir/final.gds
+set gds_tech $platform/KLayout/asap7.lyt
+set gds_file $build_dir/final.gds
+source $::env(PNR_HOOKS)/write_gds.tcl

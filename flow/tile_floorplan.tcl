@@ -49,7 +49,7 @@ puts [format "core size: cell area %.1f um2 (scan), core %.3f x %.3f um, %d rows
 
 initialize_floorplan -site $row_site -rows $rows -sites $sites -core_space $core_margin
 source $platform/openRoad/make_tracks.tcl
-align_tracks
+source $::env(PNR_HOOKS)/tracks.tcl
 
 source flow/scan_swap.tcl
 

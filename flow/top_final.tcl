@@ -16,4 +16,7 @@ lappend cell_layouts $tile_dir/final.gds
 write_db $build_dir/final.odb
 write_def $build_dir/final.def
 write_verilog $build_dir/final.v
-write_gds -tech $platform/KLayout/asap7.lyt -cells $cell_layouts -allow_empty {^fakeram} $build_dir/final.gds
+set gds_tech $platform/KLayout/asap7.lyt
+set gds_file $build_dir/final.gds
+set gds_allow_empty {^fakeram}
+source $::env(PNR_HOOKS)/write_gds.tcl

@@ -158,7 +158,7 @@ set core_polygon [list $core_margin $core_margin [expr {$die_width - $core_margi
   [expr {$notch_x - $core_margin}] [expr {$die_height - $core_margin}] $core_margin [expr {$die_height - $core_margin}]]
 initialize_floorplan -site $row_site -die_area $die_polygon -core_area $core_polygon
 source $platform/openRoad/make_tracks.tcl
-align_tracks
+source $::env(PNR_HOOKS)/tracks.tcl
 
 # MACRO PLACEMENT
 # Slots from the hub outwards: two above the hub, three on the north arm,

@@ -28,7 +28,7 @@ REPEATER_NAME = re.compile(r"^(%s)\d+$" % "|".join(REPEATER_NAMES))
 HOLD_NAME = re.compile(r"^hold\d+$")
 REMAP_NAME = re.compile(r"^remap\d+$")
 TREE_NAME = re.compile(r"^(clkbuf|clkinv|clkload)_")
-BRANCH_NAME = re.compile(r"^(sram_clock|port_clock)_.*_driver$")
+BRANCH_NAME = re.compile(r"^(sram_clock|port_clock|clock)_.*_driver$")
 TAP_NAME = re.compile(r"^TAP_")
 ROW_END_NAME = re.compile(r"^PHY_EDGE_ROW_")
 
@@ -262,7 +262,7 @@ def classify(name, master, synthesized):
     elif TREE_NAME.match(name):
         found = ("clock cells", "tree buffers")
     elif BRANCH_NAME.match(name):
-        found = ("clock cells", "taps and branch drivers")
+        found = ("clock cells", "trunk, chains and taps")
     else:
         return "unclassified", "no rule and not in the synthesized netlist"
     return found if buffer else ("unclassified", f"{found[0]} name on a logic cell")
