@@ -31,9 +31,9 @@ all: lint synth-tile synth-top early equiv-tile
 
 # CONTINUOUS INTEGRATION
 # Every step runs whatever the others give; the last line counts them.
-CI_STEPS ?= vt-share-test gate-test lef-outline-test flat-timing-test clock-tree-test check-floorplan-cases lint bench synth-tile synth-top final-tile \
-  abstract-tile place-top cts-top route-top detail-route-top final-top early gate check-floorplan-tile check-floorplan-top \
-  equiv-tile-final equiv-tile-mutant equiv-top-final equiv-top-mutant
+CI_STEPS ?= vt-share-test gate-test lef-outline-test flat-timing-test clock-tree-test check-floorplan-cases lint bench synth-tile synth-top eco-tile \
+  final-tile abstract-tile place-top cts-top route-top detail-route-top eco-top final-top early gate check-floorplan-tile \
+  check-floorplan-top equiv-tile-final equiv-tile-mutant equiv-top-final equiv-top-mutant
 ci:
 	@passed=0; failed=0; missed=""; \
 	for step in $(CI_STEPS); do \
@@ -55,8 +55,8 @@ SIGNOFF_LOGS := $(BUILD)/signoff_steps
 DRY_RUN = $(findstring n,$(filter-out --%,$(firstword -$(MAKEFLAGS))))
 
 .PHONY: signoff tile-layout top-layout signoff-tile signoff-top
-tile-layout: final-tile abstract-tile
-top-layout: final-top
+tile-layout: eco-tile final-tile abstract-tile
+top-layout: eco-top final-top
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
@@ -294,21 +294,21 @@ equiv-top-mutant-counter: $(EQUIV_TOP_NETLIST)
 # FLOW GATE
 # CI's rules on each level's last layout stage, misses listed in signoff/pending aside.
 gate: gate-tile gate-top
-gate-tile: $(TILE_DIR)/5_2_route.odb
+gate-tile: $(TILE_DIR)/5_3_eco.odb
 	@mkdir -p $(BUILD)/gate
 	GATE_DATABASE=$< GATE_ROUTED=1 GATE_LEFS="$(CELL_LEFS)" $(PNR_RUN) scripts/flow_gate.tcl > $(BUILD)/gate/tile.log 2>&1 \
 		|| { tail -20 $(BUILD)/gate/tile.log; exit 1; }
 	$(PYTHON) scripts/flow_gate.py --level tile --gate-log $(BUILD)/gate/tile.log \
-		--setup $(TILE_DIR)/reports/5_2_route_setup.rpt --hold $(TILE_DIR)/reports/5_2_route_hold.rpt \
-		--drc $(TILE_DIR)/reports/5_2_route_drc.rpt
+		--setup $(TILE_DIR)/reports/5_3_eco_setup.rpt --hold $(TILE_DIR)/reports/5_3_eco_hold.rpt \
+		--drc $(TILE_DIR)/reports/5_3_eco_drc.rpt
 
-gate-top: $(TOP_DIR)/5_2_route.odb
+gate-top: $(TOP_DIR)/5_3_eco.odb
 	@mkdir -p $(BUILD)/gate
 	GATE_DATABASE=$< GATE_ROUTED=1 GATE_LEFS="$(CELL_LEFS) $(TILE_DIR)/banjul_tile.lef" $(PNR_RUN) scripts/flow_gate.tcl \
 		> $(BUILD)/gate/top.log 2>&1 || { tail -20 $(BUILD)/gate/top.log; exit 1; }
 	$(PYTHON) scripts/flow_gate.py --level top --gate-log $(BUILD)/gate/top.log \
-		--setup $(TOP_DIR)/reports/5_2_route_setup.rpt --hold $(TOP_DIR)/reports/5_2_route_hold.rpt \
-		--drc $(TOP_DIR)/reports/5_2_route_drc.rpt
+		--setup $(TOP_DIR)/reports/5_3_eco_setup.rpt --hold $(TOP_DIR)/reports/5_3_eco_hold.rpt \
+		--drc $(TOP_DIR)/reports/5_3_eco_drc.rpt
 
 # The gate must refuse a layout with an unconnected supply pin, an unrouted
 # net, a DRC marker and negative slack, and one whose check did not finish.

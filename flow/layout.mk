@@ -14,9 +14,10 @@ CELL_LEFS := $(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_
   $(KIT_LEF)/fakeram7_128x64.lef $(KIT_LEF)/fakeram_256x64.lef
 PICTURE_PYTHON ?= $(PYTHON_EXE)
 
-# The settings take NETLIST and SDC from the environment for runs by hand.
-# Stages run from make read the committed ones, which their stamps hold.
-LAYOUT_ENV := env -u NETLIST -u SDC BUILD=$(BUILD) THREADS=$(THREADS)
+# The settings take NETLIST and SDC, and the ECO stage ECO_HOLD_MARGIN, from
+# the environment for runs by hand. Stages run from make read the committed
+# ones, which their stamps hold.
+LAYOUT_ENV := env -u NETLIST -u SDC -u ECO_HOLD_MARGIN BUILD=$(BUILD) THREADS=$(THREADS)
 
 TILE_COMMON := flow/read_kit.tcl flow/settings/tile.tcl
 TOP_COMMON := flow/read_kit.tcl flow/settings/top.tcl
@@ -27,8 +28,8 @@ TOP_SDC := constraints/banjul_det_func.sdc $(SDC_HELPER)
 TILE_VIEWS_SS := $(TILE_DIR)/banjul_tile.lef $(TILE_DIR)/banjul_tile_ss.lib
 TILE_VIEWS := $(TILE_VIEWS_SS) $(TILE_DIR)/banjul_tile_ff.lib
 
-.PHONY: floorplan-tile place-tile cts-tile route-tile detail-route-tile final-tile abstract-tile \
-  floorplan-top place-top cts-top route-top detail-route-top final-top handoff lef-outline-test \
+.PHONY: floorplan-tile place-tile cts-tile route-tile detail-route-tile eco-tile final-tile abstract-tile \
+  floorplan-top place-top cts-top route-top detail-route-top eco-top final-top handoff lef-outline-test \
   check-floorplan-tile check-floorplan-top check-floorplan-cases power-sources picture-tile picture-top
 
 # STAMPS
@@ -102,17 +103,26 @@ $(STAMP_DIR)/detail-route-tile: FORCE | $(TILE_DIR)/5_1_grt.odb $(STAMP_DIR)/lay
 $(TILE_DIR)/5_2_route.odb $(TILE_DIR)/5_2_route.def &: $(STAMP_DIR)/detail-route-tile
 	$(call run-stage,$(TILE_DIR),5_2_route,flow/tile_detail_route.tcl,$(TILE_DIR)/5_2_route.odb $(TILE_DIR)/5_2_route.def)
 
+# The last timing and DRC repairs, made only where a check misses.
+TILE_ECO := $(TILE_DIR)/5_3_eco.odb $(TILE_DIR)/5_3_eco.def $(TILE_DIR)/reports/5_3_eco.txt
+eco-tile: $(TILE_DIR)/5_3_eco.odb
+$(STAMP_DIR)/eco-tile: FORCE | $(TILE_DIR)/5_2_route.odb $(STAMP_DIR)/layout-kit
+	@$(call stage-stamp,SS,$(TILE_DIR)/5_2_route.odb $(TILE_SDC) $(TILE_COMMON) flow/tile_eco.tcl flow/eco_round.tcl \
+	  flow/report_stage.tcl)
+$(TILE_ECO) &: $(STAMP_DIR)/eco-tile
+	$(call run-stage,$(TILE_DIR),5_3_eco,flow/tile_eco.tcl,$(TILE_ECO))
+
 TILE_FINAL := $(TILE_DIR)/final.def $(TILE_DIR)/final.v $(TILE_DIR)/final.gds
 final-tile: $(TILE_FINAL)
-$(STAMP_DIR)/final-tile: FORCE | $(TILE_DIR)/5_2_route.odb $(STAMP_DIR)/layout-kit
-	@$(call stage-stamp,SS,$(TILE_DIR)/5_2_route.odb $(TILE_COMMON) flow/tile_final.tcl)
+$(STAMP_DIR)/final-tile: FORCE | $(TILE_DIR)/5_3_eco.odb $(STAMP_DIR)/layout-kit
+	@$(call stage-stamp,SS,$(TILE_DIR)/5_3_eco.odb $(TILE_COMMON) flow/tile_final.tcl)
 $(TILE_FINAL) &: $(STAMP_DIR)/final-tile
 	$(call run-stage,$(TILE_DIR),6_final,flow/tile_final.tcl,$(TILE_FINAL))
 
 # One corner a session, so each view keeps its own clock-to-output.
 abstract-tile: $(TILE_VIEWS) $(TILE_DIR)/banjul_tile_tt.lib
-$(STAMP_DIR)/abstract-tile-%: FORCE | $(TILE_DIR)/5_2_route.odb $(STAMP_DIR)/layout-kit
-	@$(call stage-stamp,$*,$(TILE_DIR)/5_2_route.odb $(TILE_SDC) $(TILE_COMMON) flow/tile_abstract.tcl)
+$(STAMP_DIR)/abstract-tile-%: FORCE | $(TILE_DIR)/5_3_eco.odb $(STAMP_DIR)/layout-kit
+	@$(call stage-stamp,$*,$(TILE_DIR)/5_3_eco.odb $(TILE_SDC) $(TILE_COMMON) flow/tile_abstract.tcl)
 
 $(TILE_VIEWS_SS) &: $(STAMP_DIR)/abstract-tile-SS
 	$(call run-stage,$(TILE_DIR),abstract_ss,flow/tile_abstract.tcl,$(TILE_VIEWS_SS),SS)
@@ -159,12 +169,20 @@ $(STAMP_DIR)/detail-route-top: FORCE | $(TOP_DIR)/5_1_grt.odb $(TILE_VIEWS) $(ST
 $(TOP_DIR)/5_2_route.odb $(TOP_DIR)/5_2_route.def &: $(STAMP_DIR)/detail-route-top
 	$(call run-stage,$(TOP_DIR),5_2_route,flow/top_detail_route.tcl,$(TOP_DIR)/5_2_route.odb $(TOP_DIR)/5_2_route.def)
 
+TOP_ECO := $(TOP_DIR)/5_3_eco.odb $(TOP_DIR)/5_3_eco.def $(TOP_DIR)/reports/5_3_eco.txt
+eco-top: $(TOP_DIR)/5_3_eco.odb
+$(STAMP_DIR)/eco-top: FORCE | $(TOP_DIR)/5_2_route.odb $(TILE_VIEWS) $(STAMP_DIR)/layout-kit
+	@$(call stage-stamp,SS,$(TOP_DIR)/5_2_route.odb $(TILE_VIEWS) $(TOP_SDC) $(TOP_COMMON) $(TOP_ROUTE) \
+	  flow/top_eco.tcl flow/eco_round.tcl flow/report_stage.tcl)
+$(TOP_ECO) &: $(STAMP_DIR)/eco-top
+	$(call run-stage,$(TOP_DIR),5_3_eco,flow/top_eco.tcl,$(TOP_ECO))
+
 # The tile's own GDS is merged into the top's.
 TOP_FINAL := $(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.gds
 final-top: $(TOP_FINAL)
-$(STAMP_DIR)/final-top: FORCE | $(TOP_DIR)/5_2_route.odb $(TILE_DIR)/final.gds $(TILE_DIR)/banjul_tile.lef \
+$(STAMP_DIR)/final-top: FORCE | $(TOP_DIR)/5_3_eco.odb $(TILE_DIR)/final.gds $(TILE_DIR)/banjul_tile.lef \
   $(STAMP_DIR)/layout-kit
-	@$(call stage-stamp,SS,$(TOP_DIR)/5_2_route.odb $(TILE_DIR)/final.gds $(TILE_DIR)/banjul_tile.lef $(TOP_COMMON) \
+	@$(call stage-stamp,SS,$(TOP_DIR)/5_3_eco.odb $(TILE_DIR)/final.gds $(TILE_DIR)/banjul_tile.lef $(TOP_COMMON) \
 	  flow/top_final.tcl)
 $(TOP_FINAL) &: $(STAMP_DIR)/final-top
 	$(call run-stage,$(TOP_DIR),6_final,flow/top_final.tcl,$(TOP_FINAL))

@@ -16,7 +16,7 @@ if {$abstract_source ne "3_place"} {
   set_propagated_clock [all_clocks]
 }
 # Routed sources are extracted, earlier ones estimated.
-if {[string match "5_2_*" $abstract_source]} {
+if {[string match "5_[23]_*" $abstract_source]} {
   extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 } else {
   estimate_parasitics -placement

@@ -2,7 +2,7 @@ source flow/settings/tile.tcl
 source flow/read_kit.tcl
 set_thread_count $::env(THREADS)
 
-read_db $build_dir/5_2_route.odb
+read_db $build_dir/5_3_eco.odb
 
 # HAND-OFF FILES
 set cell_layouts {}

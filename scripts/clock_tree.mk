@@ -5,8 +5,8 @@
 
 PYTHON ?= python3
 CLOCK_TREE_DIR := $(BUILD)/clock_tree
-CLOCK_TREE_TILE_DB ?= $(BUILD)/banjul_tile/5_2_route.odb
-CLOCK_TREE_TOP_DB ?= $(BUILD)/banjul_det/5_2_route.odb
+CLOCK_TREE_TILE_DB ?= $(BUILD)/banjul_tile/5_3_eco.odb
+CLOCK_TREE_TOP_DB ?= $(BUILD)/banjul_det/5_3_eco.odb
 CLOCK_TREE_CORNERS := SS FF
 CLOCK_TREE_RUNS := $(foreach corner,$(CLOCK_TREE_CORNERS),tile_$(corner) top_$(corner))
 

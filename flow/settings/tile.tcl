@@ -56,7 +56,7 @@ set route_layer_adjustment 0.25
 set fill_cell_bases {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10}
 
 # ABSTRACT
-set abstract_source 5_2_route
+set abstract_source 5_3_eco
 
 # REPORTS
 set loop_arrays {u_forward_acs u_acquisition_acs u_backward_acs}
