@@ -71,6 +71,21 @@ top-ct-trim     top    routed       +35.9     0      -6.2        0         -    
 top-signoff4    top    sign-off     +18.4     0      +8.4        -         0    9,489.3  SIGNOFF PASS, 30 checks             `top_signoff.rst`_
 flat-timing-3   both   flat timing  +18.53    0      +7.03 (FF)  -         -    -        PASS, SS and FF, both modes         `flat_timing.rst`_
 make-signoff-3  both   all steps    -         -      -           -         -    -        7 of 8 steps pass (top skew)        `make_signoff.rst`_
+eco-tile-1      tile   ECO          +15.4     0      +8.3 (FF)   -         0    6,142.0  12 hold buffers for 11 ends under   `eco.rst`_
+                                                                                         the 8 ps margin, 8 s
+eco-top-1       top    ECO          +26.4     0      +8.6 (FF)   -         0    9,067.4  3 hold buffers, 4 cells resized,    `eco.rst`_
+                                                                                         35 s; top laid out anew on the
+                                                                                         tile's ECO views
+eco-top-main    top    ECO          +17.5     0      +8.6 (FF)   -         0    -        scratch: main's routed top,         `eco.rst`_
+                                                                                         nothing misses, 16 s
+eco-top-hold9   top    ECO          +17.5     0      +9.1 (FF)   -         0    -        scratch: hold margin 9 ps, 6        `eco.rst`_
+                                                                                         buffers
+eco-tile-pad    tile   ECO          +15.4     0      +10.4 (FF)  -         0    -        scratch: default hold repair, 485   `eco.rst`_
+                                                                                         buffers for 11 ends; dropped
+eco-tile-setup  tile   ECO          +1.3      0      +8.3 (FF)   -         0    -        scratch: setup miss of 8.2 ps       `eco.rst`_
+                                                                                         mended by 3 resized cells
+eco-tile-worse  tile   ECO          -8.2      -      +8.3 (FF)   -         0    -        scratch: a worsening edit, the      `eco.rst`_
+                                                                                         stage fails as it must
 ==============  =====  ===========  ========  =====  ==========  ========  ===  =======  ==================================  ====================
 
 .. _synthesis_first.rst: synthesis_first.rst
@@ -84,6 +99,7 @@ make-signoff-3  both   all steps    -         -      -           -         -    
 .. _top_signoff.rst: top_signoff.rst
 .. _flat_timing.rst: flat_timing.rst
 .. _make_signoff.rst: make_signoff.rst
+.. _eco.rst: eco.rst
 
 .. image:: banjul_tile_place.png
    :alt: placed tile, run tile-layout
