@@ -75,6 +75,21 @@ handoff-check-1  top    hand-off     -         -      -           -         -   
                                                                                           notch free, netlist links
 top-cells-1      top    all stages   -         -      -           -         -    9,489.3  79,023 own cells with 20,863 hold  `top_cells.rst`_
                                                                                           buffers and 32,540 repeaters
+eco-tile-1       tile   ECO          +15.4     0      +8.3 (FF)   -         0    6,142.0  12 hold buffers for 11 ends under   `eco.rst`_
+                                                                                          the 8 ps margin, 8 s
+eco-top-1        top    ECO          +26.4     0      +8.6 (FF)   -         0    9,067.4  3 hold buffers, 4 cells resized,    `eco.rst`_
+                                                                                          35 s; top laid out anew on the
+                                                                                          tile's ECO views
+eco-top-main     top    ECO          +17.5     0      +8.6 (FF)   -         0    -        scratch: main's routed top,         `eco.rst`_
+                                                                                          nothing misses, 16 s
+eco-top-hold9    top    ECO          +17.5     0      +9.1 (FF)   -         0    -        scratch: hold margin 9 ps, 6        `eco.rst`_
+                                                                                          buffers
+eco-tile-pad     tile   ECO          +15.4     0      +10.4 (FF)  -         0    -        scratch: default hold repair, 485   `eco.rst`_
+                                                                                          buffers for 11 ends; dropped
+eco-tile-setup   tile   ECO          +1.3      0      +8.3 (FF)   -         0    -        scratch: setup miss of 8.2 ps       `eco.rst`_
+                                                                                          mended by 3 resized cells
+eco-tile-worse   tile   ECO          -8.2      -      +8.3 (FF)   -         0    -        scratch: a worsening edit, the      `eco.rst`_
+                                                                                          stage fails as it must
 ===============  =====  ===========  ========  =====  ==========  ========  ===  =======  ==================================  ====================
 
 .. _synthesis_first.rst: synthesis_first.rst
@@ -90,6 +105,7 @@ top-cells-1      top    all stages   -         -      -           -         -   
 .. _make_signoff.rst: make_signoff.rst
 .. _handoff.rst: handoff.rst
 .. _top_cells.rst: top_cells.rst
+.. _eco.rst: eco.rst
 
 .. image:: banjul_tile_place.png
    :alt: placed tile, run tile-layout
