@@ -73,7 +73,7 @@ flat-timing-3    both   flat timing  +18.53    0      +7.03 (FF)  -         -   
 make-signoff-3   both   all steps    -         -      -           -         -    -        7 of 8 steps pass (top skew)        `make_signoff.rst`_
 handoff-check-1  top    hand-off     -         -      -           -         -    -        views read back agree: 310 pins,    `handoff.rst`_
                                                                                           notch free, netlist links
-top-cells-1      top    all stages   -         -      -           -         -    9,489.3  79,023 own cells with 20,863 hold  `top_cells.rst`_
+top-cells-1      top    all stages   -         -      -           -         -    9,489.3  79,023 own cells with 20,863 hold   `top_cells.rst`_
                                                                                           buffers and 32,540 repeaters
 eco-tile-1       tile   ECO          +15.4     0      +8.3 (FF)   -         0    6,142.0  12 hold buffers for 11 ends under   `eco.rst`_
                                                                                           the 8 ps margin, 8 s
