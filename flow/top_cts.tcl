@@ -459,7 +459,10 @@ estimate_parasitics -placement
 # ALIGNMENT
 # The registers of every slot are aimed at one mean arrival at both
 # corners: the tiles' clock pins plus the tile's own tree delay, the middle
-# of the earliest and latest tree paths of its views.
+# of the earliest and latest tree paths of its views, less a lead. The
+# paths from a tile's output registers to the memory interface's, a few um
+# away, took most of the top's hold buffers; those into the tile have the
+# wire of the channel and room to give.
 proc tile_insertion {corner} {
   set file [open $::tile_dir/${::tile_master}_[string tolower $corner].lib]
   set text [read $file]
@@ -566,7 +569,7 @@ foreach tap $taps {
 for {set pass 0} {$pass < $alignment_passes} {incr pass} {
   foreach corner $corners {
     set pins [lmap name $slot_names {expr {$slot_tile($name) eq "NULL" ? [continue] : [$slot_tile($name) findITerm $tile_clock_pin]}}]
-    set aim($corner) [expr {[mean_arrival $pins $corner] + $insertion($corner)}]
+    set aim($corner) [expr {[mean_arrival $pins $corner] + $insertion($corner) - $tile_alignment_lead}]
   }
   set new_taps {}
   foreach tap $taps {

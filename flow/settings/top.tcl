@@ -71,7 +71,7 @@ set cts_corners {SS FF}
 set cts_max_skew 40
 set cts_slot_skew 15
 set cts_max_sink_slew 55
-set cts_hold_margin 8
+set cts_hold_margin 4
 set cts_insertion_target_ss 600
 set cts_insertion_target_ff 400
 set clock_port clk
@@ -87,6 +87,7 @@ set arm_stages 2
 set branch_stages 2
 set tile_pin_buffer BUFx12f_ASAP7_75t_L
 set tile_insertion_index 3 ;# the views' tree paths at 20 ps of slew
+set tile_alignment_lead 0.0
 set chain_buffer BUFx4f_ASAP7_75t_L
 set chain_cells 16
 set register_root_buffer BUFx12f_ASAP7_75t_L
