@@ -54,7 +54,8 @@ ci:
 # the sign-off command, then the project's own checks and the hand-off. Every
 # step runs whatever the others left, logs under $(BUILD)/signoff_steps and
 # gets one line. A dry run (make -n signoff) prints the steps' commands instead.
-SIGNOFF_STEPS ?= tile-layout signoff-tile top-layout signoff-top checks flat-timing clock-tree handoff
+SIGNOFF_STEPS ?= tile-layout signoff-tile top-layout signoff-top checks flat-timing clock-tree cell-classes loop-note \
+  handoff handoff-check
 SIGNOFF_LOGS := $(BUILD)/signoff_steps
 DRY_RUN = $(findstring n,$(filter-out --%,$(firstword -$(MAKEFLAGS))))
 

@@ -535,30 +535,137 @@ Top
 Clocking
 --------
 
-* One clock ``clk`` at 833 ps, entering on the west edge near the hub. The
-  tile's own tree (209 to 232 ps of latency at SS, 22.5 ps of skew) is built
-  in the tile, and the top's tree drives each tile's clock pin early by that
-  insertion delay.
-* Port budgets count from the mean clock arrival of all the top's
-  registers, and the registers on the ``in_`` and ``out_`` ports' paths must
-  lie within 5% of the period (41.65 ps) of that mean. Those 230 registers,
-  and the merger's output clock gate with its 48, leave the tree while it is
-  built and then hang on a branch of their own: one trunk buffer, leaf
-  buffers of about 20 registers grouped by place, and the gate with a trunk
-  and leaves of its own, tapped from the tree at the mean arrival of all
-  the other registers at FF.
-* The SRAM clock pins are clocked about 40 ps before the registers that
-  write them, because the typical-only views ask 50 ps of hold. They leave
-  the tree while it is built, and each group of SRAMs (A and B of a lane, C
-  with the sample macro, the store) then gets a buffer, or an inverter where
-  the tap is out of phase, tapped from a strong tree cell whose arrival
-  comes nearest to that lead. Each tree cell feeds one such branch at most.
-* The top's tree is built to 40 ps of skew among its own registers, and the
-  project's clock tree check (``make clock-tree``) holds each level to its
-  tree's bound: 30 ps in the tile and 40 ps at the top.
-* Clock gates: each ACS array, each BMU lane, the combiner, the parameter
-  banks, the reorder buffer entries and the merger's output register, with
-  ``scan_en`` as test enable. In shift mode the clock is 10 ns.
+One clock ``clk`` at 833 ps enters on the west edge beside the hub. Each
+level has a tree of its own. The tile's tree is built inside the tile (a mean
+of 203 ps at SS and 120 ps at FF), and its views give that delay as the
+earliest and latest tree paths behind the tile's clock pin. The top clocks
+its own registers, the 33 SRAMs and the eight tile pins, and reaches each
+tile pin early by the tile's own tree, so that the registers on both sides
+of a tile port see one clock.
+
+Budgets
+~~~~~~~
+
+The bounds below were set from the timing budget before the runs that judge
+them. ``make clock-tree`` measures each one on the routed layout with
+extracted parasitics, one session a corner.
+
+===========================================  ==========  ==========
+bound                                        SS          FF
+===========================================  ==========  ==========
+tile register skew                           30 ps       30 ps
+top register skew                            40 ps       40 ps
+top port registers from the mean of all      41.65 ps    41.65 ps
+tile mean insertion delay                    230 ps      140 ps
+top mean insertion delay                     600 ps      400 ps
+SRAM clock lead on its writers' mean         20 to 90    20 to 90
+                                             ps          ps
+===========================================  ==========  ==========
+
+* Top skew. The port budgets count from the mean clock arrival of all the
+  top's registers, and the ``in_`` and ``out_`` registers must lie within 5%
+  of the period (41.65 ps) of that mean. When every register lies within
+  40 ps of every other, each lies within 40 ps of the mean, so the port
+  registers need no branch of their own. The 1.65 ps left is thin, so the
+  port registers are also measured against the rule itself, by
+  ``make clock-tree`` and by the sign-off command's clocks check.
+* Hold. Every pair of registers needs its skew, the 8 ps hold uncertainty
+  and 5% OCV on the part of the tree that the two do not share. Two
+  registers of one slot share the tree down to their slot's register root,
+  so only the slot's own tree (about 100 ps at FF) is apart: 10 ps of OCV.
+  A register-to-register hop in a slot therefore needs about 30 ps of data
+  delay at FF, about one clock-to-output and a gate, and a direct hop takes
+  a hold buffer or two. Registers of different slots share only the trunk
+  to the junction (about 95 ps at FF), so with the FF target of 400 ps a
+  spine hop carries 30 ps of OCV and up to 40 ps of skew.
+* Setup. At placement, with ideal clocks, the top's worst path held 145.8 ps
+  of slack at SS (the spine hops and the memory interfaces, run
+  ``top-clock-1``). A path between slots pays 5% of 2 x (600 - 170) ps,
+  43 ps, of OCV at SS and up to 40 ps of skew, which leaves about 60 ps for
+  routing and repair. Every 10 ps of insertion below the junction costs 1 ps
+  on each such path, so the target is the least that the structure below
+  allows, with a margin for routing.
+* Top insertion delay. The top's registers trail the tile pins by the tile's
+  own tree, about 200 ps at SS and 121 ps at FF. The pins are reached
+  through nine cells: the root, three common stages, two arm stages, two
+  branch stages and the pin's buffer, over about 790 um of wire. At up to
+  40 ps a stage at SS and 27 ps at FF with its wire, the pins see the clock
+  by 360 and 245 ps, and the registers by 560 and 365 ps. The targets of
+  600 and 400 ps leave 40 and 35 ps for routing.
+* Tile insertion delay. The tile's tree is four to five levels of buffers
+  and clock gates over 96 um, 203 ps at SS and 120 ps at FF. The targets of
+  230 and 140 ps keep the top's registers within its own targets above,
+  and the tile's recursion loops (at least 85 ps of slack) pay 5% OCV on at
+  most 230 ps a side.
+* Tile ports. The registers on the two sides of a tile port are aimed 20 ps
+  apart: the top's registers lead the tile's mean, because the paths from a
+  tile's output registers into the memory interface have almost no wire and
+  the paths into the tile have the channel's. The tile's own budgets
+  (Tile ports above) cover setup only. Hold across the boundary, and setup
+  with the real offset, are timed at the top and by the flat timing across
+  the hierarchy at both corners.
+* SRAM lead. The SRAM views ask 50 ps of hold, which with 8 ps of
+  uncertainty and the derate on the SRAM's own branch comes to 66 to 71 ps,
+  against about 30 ps of clock-to-output at FF from the registers that write
+  them (design review R11). A lead of 40 ps at FF leaves no hold buffer on
+  most inputs, and 20 ps leaves at most two (about 13 ps each at FF). The
+  longest SRAM inputs are the write data into the far metric macro. They
+  held 145 ps of setup slack at SS with leads of 28 to 53 ps, so a lead of
+  90 ps still leaves them about 80 ps. The window is 20 to 90 ps at both
+  corners, and the taps aim at 65 ps at SS and 45 ps at FF, since the
+  routed repeaters of a far group came out about 15 ps slower than their
+  estimate.
+* Clock slew. The constraints set no slew limit on clock paths. The tree
+  builder holds register clock pins to 55 ps, and the sign-off command's
+  clocks check and ``make clock-tree`` read the slew at every pin of the
+  tree.
+
+Top distribution
+~~~~~~~~~~~~~~~~
+
+The distribution follows the L. Each column of the floorplan stacks its
+slots in groups of three: the hub with lanes 0 and 1, lanes 2 to 4 up the
+north arm, and lanes 5 to 7 in the east column. Every slot has a drive point
+in the channel below its tile, in the vertical channel of its column that
+faces the other column (between the tile and macro C in the west column,
+between macros A and B and the tile in the east column). The hub's drive
+point is one slot pitch below lane 0's.
+
+* Trunk. A root buffer at the port feeds three stages of about 140 um along
+  the west edge, the channel below lane 0 and the west column's inner
+  channel, to a junction between the two columns, level with the middle of
+  the groups' middle slots. From there, arms of two stages run 204 um to
+  the drive point of each group's middle slot, and branches of two stages
+  run 108 um to each drive point of the group. The middle slot's branch
+  goes out toward its tile and back, so that it is as long as the others.
+  Every drive point is thus reached through the same cells (BUFx16f, with
+  BUFx24 at the two junctions) over the same length of wire, so that every
+  branch has the same mix of cell and wire delay at both corners. The
+  trunk's wires have twice the width and spacing, on the clock layers M5 to
+  M7.
+* Slot chain. Below each drive point a chain of buffers stands beside it.
+  The root of the slot's register tree, the tile's clock pin, the clock
+  gate, and a buffer for each SRAM group (macros A and B of a lane, macro C
+  with the sample macro, the store) take their clock from the chain net that
+  brings them nearest their aims at both corners. Every slot can bring its
+  registers no earlier than with their root on the drive point's own net,
+  so all the registers, the hub's included, aim at the latest of these.
+  The tile pins aim at that less the tile's own tree and the 20 ps lead,
+  the SRAMs at their lead before their writers, and the gate's registers at
+  the slot's mean. Each tap's buffer then takes the size, and the
+  chain net next to its own, that bring it nearest. Every tap buffer stands
+  beside the chain, so that no long wire loads the chain, and a far SRAM
+  group is reached through repeaters every 60 um on wide wire.
+* Slot trees. The tree builder then clocks each slot's registers from their
+  root, and the gate's registers from the gate, to 15 ps of skew, and no
+  later step may resize or buffer the trunk, the chains or the taps.
+* The taps are chosen on estimates from the kit's extraction rules, which
+  followed the routed arrivals within a few ps where the plain wire values
+  missed by up to 57 ps (runs/top_clock.rst).
+
+Clock gates sit on each ACS array, each BMU lane, the combiner, the
+parameter banks, the reorder buffer entries and the merger's output
+register, with ``scan_en`` as test enable. In shift mode the clock is 10 ns.
 
 RTL freeze and outline
 ----------------------

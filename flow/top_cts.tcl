@@ -343,9 +343,8 @@ if {[tcl::mathfunc::max {*}$arm_lengths] - [tcl::mathfunc::min {*}$arm_lengths] 
 # SLOT CHAINS
 # Below its drive point each slot has a chain of buffers, and every sink of
 # the slot takes its clock from the chain net that brings it to its aim:
-# the tile's clock pin from the drive point itself, through one buffer
-# beside the pin, the root of the registers' tree later by the tile's own
-# tree delay less the registers' tree, the SRAM groups their lead before
+# the root of the registers' tree, the tile's clock pin ahead of the
+# registers by the tile's own tree delay, the SRAM groups their lead before
 # their writers (design review R11), and a clock gate as much before the
 # registers as its own tree takes. Every tap's buffer stands beside the
 # chain and drives the wire to its sinks, so that no long wire loads the
@@ -367,13 +366,15 @@ foreach name $slot_names {
   set tile $slot_tile($name)
   if {$tile ne "NULL"} {
     lassign [center_of [list [$tile findITerm $tile_clock_pin]]] pin_x pin_y
-    set tile_net [new_clock_cell $tile_pin_buffer "clock_tile_[slot_label $name]" $pin_x [expr {$pin_y - 1.0}] \
-      $slot_net($name)]
-    [$tile findITerm $tile_clock_pin] connect $tile_net
   }
   set chain($name) [list $slot_net($name)]
   for {set index 1} {$index <= $chain_cells} {incr index} {
     lappend chain($name) [new_clock_cell $chain_buffer "clock_chain_[slot_label $name]_$index" $x $y [lindex $chain($name) end]]
+  }
+  if {$tile ne "NULL"} {
+    set tile_net [new_clock_cell $tile_pin_buffer "clock_tile_[slot_label $name]" $x $y [lindex $chain($name) 0]]
+    [$tile findITerm $tile_clock_pin] connect $tile_net
+    lappend taps [list tile $name [driver_of $tile_net] $name {}]
   }
   set root_net [new_clock_cell $register_root_buffer "clock_registers_[slot_label $name]" $x $y \
     [lindex $chain($name) $register_tap_first]]
@@ -457,12 +458,11 @@ source $::env(PNR_HOOKS)/estimates.tcl
 estimate_parasitics -placement
 
 # ALIGNMENT
-# The registers of every slot are aimed at one mean arrival at both
-# corners: the tiles' clock pins plus the tile's own tree delay, the middle
-# of the earliest and latest tree paths of its views, less a lead. The
-# paths from a tile's output registers to the memory interface's, a few um
-# away, took most of the top's hold buffers; those into the tile have the
-# wire of the channel and room to give.
+# The tile's own tree delay is the middle of the earliest and latest tree
+# paths of its views. The tile pins lead the registers by it, less a lead
+# of the registers on the tile: the paths from a tile's output registers to
+# the memory interface's, a few um away, took most of the top's hold
+# buffers, and those into the tile have the wire of the channel to give.
 proc tile_insertion {corner} {
   set file [open $::tile_dir/${::tile_master}_[string tolower $corner].lib]
   set text [read $file]
@@ -526,6 +526,7 @@ proc sram_writers {members} {
 }
 proc tap_clocks {kind slot key} {
   switch $kind {
+    tile {return [list [$::slot_tile($slot) findITerm $::tile_clock_pin]]}
     registers {return [free_clocks $slot]}
     gate {return [gated_clocks $key]}
     sram {return [lmap sram [dict get $::groups $key] {$sram findITerm $::sram_clock_pin}]}
@@ -566,10 +567,27 @@ foreach tap $taps {
     }
   }
 }
+# Every slot can bring its registers no earlier than its register root on
+# the drive point's own net. The registers aim at the latest of these, and
+# the tile pins the tile's own tree ahead of it, less the lead, so that the
+# slot whose tree is slowest still meets the aim.
+proc earliest_registers {corner} {
+  set latest -1e9
+  foreach tap $::taps {
+    lassign $tap kind name cell key members
+    if {$kind ne "registers"} {
+      continue
+    }
+    set input [$cell findITerm A]
+    set seen [expr {[mean_arrival [free_clocks $name] $corner] - [net_arrival [$input getNet] $corner]}]
+    set latest [expr {max($latest, [net_arrival [lindex $::chain($name) 0] $corner] + $seen)}]
+  }
+  return $latest
+}
 for {set pass 0} {$pass < $alignment_passes} {incr pass} {
   foreach corner $corners {
-    set pins [lmap name $slot_names {expr {$slot_tile($name) eq "NULL" ? [continue] : [$slot_tile($name) findITerm $tile_clock_pin]}}]
-    set aim($corner) [expr {[mean_arrival $pins $corner] + $insertion($corner) - $tile_alignment_lead}]
+    set aim($corner) [expr {[earliest_registers $corner] + $register_aim_margin}]
+    puts [format "clock aim, pass %d: registers at %.1f ps at %s" $pass $aim($corner) $corner]
   }
   set new_taps {}
   foreach tap $taps {
@@ -582,6 +600,7 @@ for {set pass 0} {$pass < $alignment_passes} {incr pass} {
       dict set seen $corner [expr {[mean_arrival $clocked $corner] - [net_arrival [$input getNet] $corner]}]
       switch $kind {
         registers {dict set aims $corner $aim($corner)}
+        tile {dict set aims $corner [expr {$aim($corner) - $insertion($corner) + $tile_alignment_lead}]}
         gate {dict set aims $corner [mean_arrival [free_clocks $name] $corner]}
         sram {dict set aims $corner [expr {[mean_arrival [dict get $writers $key] $corner] - [dict get $sram_clock_lead $corner]}]}
       }
@@ -596,17 +615,8 @@ for {set pass 0} {$pass < $alignment_passes} {incr pass} {
 
 # Each tap then takes the size, and the chain net next to its own, that
 # bring it nearest its aim: a chain cell is some 15 ps at SS, too coarse
-# alone. The registers now aim at the mean of all slots, so that the slots
-# meet each other where the tile's views allow no closer aim at both
-# corners.
-foreach corner $corners {
-  set slot_means {}
-  foreach name $slot_names {
-    lappend slot_means [mean_arrival [free_clocks $name] $corner]
-  }
-  set slots_mean($corner) [expr {[::tcl::mathop::+ {*}$slot_means] / [llength $slot_means]}]
-}
-foreach kind {registers gate sram} {
+# alone.
+foreach kind {registers tile gate sram} {
   foreach tap $taps {
     lassign $tap tap_kind name cell key members trim_cell
     if {$tap_kind ne $kind} {
@@ -618,7 +628,8 @@ foreach kind {registers gate sram} {
     set aims [dict create]
     foreach corner $corners {
       switch $kind {
-        registers {dict set aims $corner $slots_mean($corner)}
+        registers {dict set aims $corner $aim($corner)}
+        tile {dict set aims $corner [expr {$aim($corner) - $insertion($corner) + $tile_alignment_lead}]}
         gate {dict set aims $corner [mean_arrival [free_clocks $name] $corner]}
         sram {dict set aims $corner [expr {[mean_arrival [dict get $writers $key] $corner] - [dict get $sram_clock_lead $corner]}]}
       }
@@ -651,7 +662,7 @@ foreach kind {registers gate sram} {
     $input connect [lindex $chain($name) $index]
     $trim_cell swapMaster [$db findMaster $master]
     puts [format "clock tap of %s %s: chain net %d, %s, %.1f ps from its aim" $kind \
-      [expr {$kind eq "registers" ? $name : $key}] $index $master $best_error]
+      [expr {$kind in {registers tile} ? $name : $key}] $index $master $best_error]
   }
 }
 

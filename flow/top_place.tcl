@@ -104,12 +104,7 @@ source flow/scan_stitch.tcl
 buffer_ports
 
 # PLACEMENT
-# The placer's own repair passes run while the cells are still spread
-# wide, and the first one kept 30,000 small buffers on wires that came out
-# far shorter (79% more area, run make-signoff-3): the repair below, on the
-# finished placement, buffers the wires that are long.
-global_placement -timing_driven -routability_driven -density $place_density \
-  -keep_resize_below_overflow $place_keep_repair_below
+global_placement -timing_driven -routability_driven -density $place_density
 estimate_parasitics -placement
 
 # The scan enable also reaches every tile: the same flow-only fanout bound

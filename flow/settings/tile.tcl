@@ -50,8 +50,8 @@ set cts_corners {SS FF}
 set cts_max_skew 30
 set cts_max_sink_slew 55
 set cts_hold_margin 8
-set cts_insertion_target_ss 260
-set cts_insertion_target_ff 150
+set cts_insertion_target_ss 230
+set cts_insertion_target_ff 140
 
 # ROUTE
 set route_layer_adjustment 0.25

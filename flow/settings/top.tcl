@@ -62,7 +62,6 @@ set pdn_cut_pitch_m8_m9 0.114
 set route_signal_layers M2-M7
 set route_clock_layers M3-M7
 set place_density 0.60
-set place_keep_repair_below 0.0
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN*}
 set scan_enable_fanout 24
 
@@ -87,7 +86,8 @@ set arm_stages 2
 set branch_stages 2
 set tile_pin_buffer BUFx12f_ASAP7_75t_L
 set tile_insertion_index 3 ;# the views' tree paths at 20 ps of slew
-set tile_alignment_lead 0.0
+set tile_alignment_lead 20.0
+set register_aim_margin 3.0
 set chain_buffer BUFx4f_ASAP7_75t_L
 set chain_cells 16
 set register_root_buffer BUFx12f_ASAP7_75t_L
@@ -100,7 +100,7 @@ set sram_tap_reach 40.0
 set sram_tap_stage_length 60.0
 set sram_far_buffer BUFx16f_ASAP7_75t_L
 set sram_tap_cells {BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-set sram_clock_lead {SS 55 FF 35}
+set sram_clock_lead {SS 65 FF 45}
 set alignment_passes 3
 set sram_lead_min 20
 set sram_lead_max 90
