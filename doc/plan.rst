@@ -578,13 +578,12 @@ SRAM clock lead on its writers' mean         20 to 90    20 to 90
   a hold buffer or two. Registers of different slots share only the trunk
   to the junction (about 95 ps at FF), so with the FF target of 400 ps a
   spine hop carries 30 ps of OCV and up to 40 ps of skew.
-* Setup. At placement, with ideal clocks, the top's worst path held 145.8 ps
-  of slack at SS (the spine hops and the memory interfaces, run
-  ``top-clock-1``). A path between slots pays 5% of 2 x (600 - 170) ps,
-  43 ps, of OCV at SS and up to 40 ps of skew, which leaves about 60 ps for
-  routing and repair. Every 10 ps of insertion below the junction costs 1 ps
-  on each such path, so the target is the least that the structure below
-  allows, with a margin for routing.
+* Setup. At placement, with ideal clocks, the top's worst path held 104.9 ps
+  of slack at SS (run ``top-clock-9``). A path between slots pays 5% of
+  2 x (600 - 170) ps, 43 ps, of OCV at SS and up to 40 ps of skew, which
+  leaves about 20 ps for routing and repair. Every 10 ps of insertion below
+  the junction costs 1 ps on each such path, so the target is the least
+  that the structure below allows, with a margin for routing.
 * Top insertion delay. The top's registers trail the tile pins by the tile's
   own tree, about 200 ps at SS and 121 ps at FF. The pins are reached
   through nine cells: the root, three common stages, two arm stages, two
