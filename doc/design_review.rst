@@ -203,3 +203,123 @@ in the specification.
        sign-off run (the default for a hardened block), drawn at its M5
        supply pins, and the top grid is sized with it.
      - Top sign-off ``ir`` check.
+
+Clock distribution round
+------------------------
+
+The top's clock was rebuilt as a designed distribution (the plan's Clocking
+section). Its budgets and structure were read against the requirements by a
+reviewer who had no part in them, working the plan's own numbers, before the
+sign-off run that judges them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - C1
+     - low
+     - A 40 ps spread keeps every port register within 41.65 ps of the mean
+       with 1.65 ps to spare; an ``out_`` register read 2 ps earlier by
+       sign-off would break the rule.
+     - The port registers are measured against the rule itself, not only
+       through the skew bound.
+     - Port-register check of ``make clock-tree`` and the sign-off command's
+       clocks check (make-signoff-4).
+   * - C2
+     - medium
+     - The plan claimed that the top's bound holds channel registers to the
+       tile's 30 ps; no row bounded the tile's mean against them. The tile's
+       input budget adds to 127 ps, not 126.
+     - Claim withdrawn. The offset is now designed (20 ps, tile ports
+       bullet) and reported per tile; boundary paths are timed at the top
+       and flat. Setup on every registered port keeps over 500 ps.
+     - Tile offsets in ``make clock-tree``; top sign-off and flat timing at
+       SS and FF (make-signoff-4).
+   * - C3
+     - medium
+     - The tile's port budgets give no minimum, so the tile's own hold check
+       cannot see a boundary hold miss at FF.
+     - None in the tile's budgets: hold across the boundary is judged where
+       both clocks are real, at the top and flat.
+     - Top sign-off hold at FF and flat timing at FF in both modes.
+   * - C4
+     - medium
+     - A tile tree at its 260 ps bound puts the top's registers at 620 ps,
+       over the top's 600.
+     - Tile targets tightened to 230 ps at SS and 140 ps at FF.
+     - ``make clock-tree`` on both levels.
+   * - C5
+     - medium
+     - With 30 ps of clock-to-output, a 30 ps lead gives 60 ps against a
+       need of 63 to 71 ps; at the 20 ps floor an input takes two hold
+       buffers; a far group's repeated wire loses lead at FF.
+     - Budget restated (two buffers at the floor), aims raised to 65 ps at
+       SS and 45 ps at FF, far groups reached through repeaters. The window
+       stays 20 to 90 ps.
+     - SRAM leads in ``make clock-tree``; hold buffers at SRAM inputs by
+       ``make cell-classes`` (776 in run top-clock-9, 8,601 before).
+   * - C6
+     - low
+     - A 90 ps lead leaves 75 to 83 ps of write setup, not about 100.
+     - Figure restated as about 80 ps.
+     - Top sign-off setup at SS.
+   * - C7
+     - none
+     - Equal lengths hold within 1.3 um (arms 203.6 and 204.9 um).
+     - None.
+     - Trunk lengths printed by the clock tree stage.
+   * - C8
+     - none
+     - The insertion and OCV arithmetic checks out; short cross-slot hops
+       need about four hold buffers each.
+     - None.
+     - Hold buffers at spine registers (28 in run top-clock-9).
+   * - C9
+     - low
+     - Below the drive points the two columns are mirrored, so a wire-heavy
+       and a cell-heavy leg can differ by 21 ps at SS.
+     - Every tap is chosen at both corners at once, and far SRAM legs are
+       repeated.
+     - Skew at SS and FF in ``make clock-tree``.
+   * - C10
+     - medium
+     - The plan does not say whether the constraints limit clock slew.
+     - Stated: no clock-path slew limit; the tree holds sinks to 55 ps and
+       the slew at every tree pin is read.
+     - Clock slew in ``make clock-tree`` and the sign-off clocks check.
+   * - C11
+     - low
+     - The hub has no tile, so its registers' aim was undefined.
+     - All slots, the hub's included, aim at one arrival: the latest that
+       every slot can reach.
+     - Hub mean in the clock tree stage's report.
+   * - C12
+     - low
+     - ``rst_n`` would leave the synchronizer's clear pins unconstrained.
+     - None needed: the constraints bound ``rst_n`` to those pins with a
+       written reason.
+     - Sign-off ``sdc`` check; bench run ``reset``.
+   * - C13
+     - low
+     - The top's eight chains cross slots, and a cross-slot shift hop needs
+       about 78 ps at FF.
+     - None: shift hold is repaired with the functional hold.
+     - Sign-off hold in shift mode; scan shift through all 72 chains.
+   * - C14
+     - low
+     - During shift the macros' request registers shift too, so the SRAMs,
+       the configuration store among them, are written at random.
+     - The RTL is frozen: the interface notes state that the store must be
+       written again after a scan shift.
+     - Document only.
+   * - C15
+     - none
+     - The output clock gate's enable keeps about 300 ps at SS.
+     - None; the routed top reads +5.8 ps on that path, its worst, because
+       the gate's clock leads its registers by about 100 ps.
+     - Top sign-off setup at SS.
