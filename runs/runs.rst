@@ -110,5 +110,5 @@ eco-tile-worse   tile   ECO          -8.2      -      +8.3 (FF)   -         0   
 .. image:: banjul_tile_place.png
    :alt: placed tile, run tile-layout
 
-.. image:: banjul_det_place.png
-   :alt: placed top, scripts of commit 63b995f (runs top-signoff3 and top-signoff4)
+.. image:: banjul_det_final.png
+   :alt: final top with fill, layout of commit c0aba4a (runs top-clock-9 and make-signoff-4)
