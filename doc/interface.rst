@@ -25,7 +25,7 @@ rst_n      in   1                          reset, active low, asserted asynchron
 in_valid   in   1                          a beat is offered
 in_ready   out  1                          the detector takes the offered beat at this edge
 in_cfg     in   1                          high for a configuration beat
-in_zone    in   6                          head-zone set, read with a sector's first beat
+in_zone    in   6                          head-zone set, taken with the beat at its edge
 in_data    in   ``W``                      lanes of a data beat, or address and word
 out_valid  out  1                          an LLR beat is offered
 out_ready  in   1                          the receiver takes the offered beat at this edge
@@ -37,16 +37,21 @@ scan_out   out  ``8 * (NUM_TILES + 1)``    scan chain outputs
 
 A beat moves on a rising edge where valid and ready are both high. The
 stream inputs go to the hub's port registers through at most a small decode,
-and ``in_ready``, ``out_valid`` and ``out_llr`` come from registers. ``in_ready`` and ``out_valid`` are also
-gated by the reset synchronizer's output, so both fall in the cycle where
-``rst_n`` falls (see Reset). Outside reset, ``out_valid`` stays high and
-``out_llr`` holds until the beat is taken. ``in_ready`` does not depend on
-``in_valid`` in the same cycle. It can stay high for one beat after the
-stream has stopped moving, because the input buffer holds two beats.
+and ``in_ready``, ``out_valid`` and ``out_llr`` come from registers.
+``in_ready`` and ``out_valid`` are also gated by the reset synchronizer's
+output, so both fall in the cycle where ``rst_n`` falls (see Reset). Outside
+reset, ``out_valid`` stays high and ``out_llr`` holds until the beat is
+taken. ``in_ready`` does not depend on ``in_valid`` in the same cycle, and
+its exact cycles are given under Cycle timing.
 
 Scan chains ``8i`` to ``8i + 7`` belong to tile ``i``. Bits ``8 * NUM_TILES``
 to ``8 * NUM_TILES + 7`` are the top's own chains, which are stitched after
-synthesis. Their outputs are tied low in the RTL.
+synthesis. ``scan_en`` must be held low in functional mode, because it also
+holds every clock gate open. With ``scan_en`` low, ``scan_in`` has no effect
+on any output, and ``scan_out`` is not part of the function: the RTL
+ties every chain's output low, and the stitched netlist gives each chain's
+last flip-flop. A testbench of the function drives ``scan_in`` freely and
+does not check ``scan_out``.
 
 Beats
 -----
@@ -72,7 +77,8 @@ bits of ``in_data``    contents
 Other bits of ``in_data`` and, on a configuration beat, ``in_zone`` are
 ignored. Lane ``i`` of an output beat is ``out_llr[6i+5:6i]``, a 6-bit
 two's-complement LLR from -31 to 31. Every data beat gives exactly one output
-beat, and output beats come in the order of their data beats.
+beat once the stream has ended with a flush (see Normal operation), and
+output beats come in the order of their data beats.
 
 Configuration map
 -----------------
@@ -83,7 +89,8 @@ address        contents                        reset value   held in
 0 to 239       set ``z`` word ``j`` at         none          configuration store
                ``6z + j``
 240            ``L`` in bits [15:0]            4096          global register
-241            ``K`` in bits [4:0]             16            global register
+241            ``K`` in bits [4:0], any value  16            global register
+               0 to 31
 242            flush (data ignored)            none          not stored
 243 to 255     reserved, no effect             none          configuration store
 =============  ==============================  ============  ============================
@@ -97,16 +104,23 @@ Normal operation
 The hub works on the beat at the head of its input buffer, one beat a cycle
 at most. A data beat advances every tile by one step when the merger has a
 free entry for the LLR beat that the step will release. A configuration beat
-writes its word in the cycle it reaches the head, unless the set loader holds
-the store (see the order rules). A configuration beat is not a step.
+writes its word in the cycle it reaches the head, unless a drain runs or the
+set loader holds the store (see the order rules). A configuration beat is not
+a step.
 
 Sectors follow the specification, section "Stream and sectors":
 
 * The first data beat after reset, after a flush, or after ``L`` data beats
-  of a sector starts a sector. ``L`` (a value below 256 taken as 256), ``K``
-  and ``in_zone`` (40 or more taken as 39) are latched when that beat leaves
-  the head of the input buffer, so every configuration beat before it in the
-  stream counts and none after it does.
+  of a sector starts a sector. ``L`` (a value below 256 taken as 256) and
+  ``K`` are read from the global registers when that beat advances, so a
+  configuration beat ahead of it in the stream counts for the sector and one
+  behind it does not. The beat's own ``in_zone`` (40 or more taken as 39)
+  selects the set. It was taken with the beat at its transfer edge, so the
+  port's later values do not matter, even while the beat waits in the input
+  buffer.
+* The set's six words are read from the store after the sector's 16th step
+  (see below), so a store write ahead of the 16th step in the stream counts
+  for the sector and one behind it does not.
 * Sector ``n`` after reset uses bank ``n mod 2``.
 * Each step carries a tag to the tiles. Bit 0 marks a sector's first step and
   bit 1 an empty step. An empty step carries sample 0, prior 0, tag 2 and the
@@ -123,33 +137,53 @@ data step without a gap. Every flush drains, also one with no sector open.
 After the 288th empty step the next beat is handled normally, and the next
 data beat starts a new sector.
 
+A tile releases an LLR only on a later advance (see Cycle timing). A stream
+must therefore end with a flush. Without one, the LLRs of its last steps stay
+in the tiles until later steps push them out, and a flush releases them all.
+
 Order rules
 -----------
 
 The rules below fix the outcome wherever two requests meet on one resource.
 
-* Store port, set loader against configuration writes. The loader has the
-  store's single port in the six cycles after the 16th step advances. A
-  configuration beat that reaches the head in those cycles waits there, with
-  the stream held behind it, so a set rewritten while it loads is loaded as
-  it was. A write ahead of the 16th step in the stream reaches the store
-  first and is loaded. A flush does not use the store and does not wait.
+The beat at the head is handled in the first cycle in which the conditions
+of its row hold. A drain's empty steps need a credit each and run one a
+cycle.
+
+==========================================  ============================================
+beat at the head                            handled when
+==========================================  ============================================
+data beat                                   no drain runs and a credit is free
+flush (242)                                 no drain runs and a credit is free
+store write (0 to 239, 243 to 255),         no drain runs and the set loader does not
+``L`` (240) or ``K`` (241)                  hold the store, with or without a credit
+==========================================  ============================================
+
+* Store port, set loader against configuration beats. The loader holds the
+  store's single port in the six cycles after the 16th step advances. Every
+  configuration beat but the flush that reaches the head in those cycles
+  waits there, with the stream held behind it, so a set rewritten while it
+  loads is loaded as it was. A write ahead of the 16th step in the stream
+  reaches the store first and is loaded. A flush does not use the store and
+  does not wait.
 * Sample RAM phases inside the tile. These belong to the tile and are given
   in the specification, section "Tile", subsection "Window schedule".
 * Back-pressure against the advance. The merger holds 10 beats: 8 FIFO rows,
-  and the output register with a skid register behind it. The rows pass a
-  beat on only while the skid register is empty. The hub keeps one credit
-  per row, takes one with every advance and gets it back when a beat leaves
-  the rows for the output or skid register, or when an invalid beat is
-  dropped. No advance happens without a credit, so the merger never
-  overflows, and a low ``out_ready`` stops the tiles once the skid register
-  is full and the credits are gone. Nothing is lost or duplicated at any
-  pattern of ``in_valid`` and ``out_ready``.
+  and the output register with a skid register behind it. The hub keeps one
+  credit per row, and no advance happens without a credit, so the merger
+  never overflows, and a low ``out_ready`` stops the tiles once the skid
+  register is full and the credits are gone. Nothing is lost or duplicated
+  at any pattern of ``in_valid`` and ``out_ready``. The merger's moves in
+  each cycle are given under Cycle timing.
 * Flush against later beats. A beat behind a flush stays at the head until
   the 288th empty step has advanced, configuration beats included.
 * Reset against handshakes. No beat moves in either direction while the
   synchronizer holds reset or while any control register of the hub, the
   memory interfaces or the tiles is in reset (see Reset).
+* Reset against beats in the input buffer. The hub handles the beats already
+  at its head for three cycles after ``rst_n`` falls. A store write handled
+  in those cycles is kept, and the beats still in the buffer are dropped
+  (see Reset).
 
 Cycle timing
 ------------
@@ -157,6 +191,9 @@ Cycle timing
 Cycle ``c`` below is the cycle in which the hub raises the advance for a step.
 A data beat taken at the edge ending cycle ``a`` can advance in cycle
 ``a + 1`` at the earliest. The tile side of this table binds the tile as well.
+The advance of step ``n`` (steps counted from 0 after reset) releases the
+LLRs of step ``n - 266``. The beat that it releases is invalid when that step
+was an empty step or ``n`` is below 266, and the merger drops it.
 
 ============================================  ============================
 event                                         cycle
@@ -182,36 +219,82 @@ parameter words 0 to 5 on the tiles' ports    ``c + 6`` to ``c + 11``
 ``K`` (word 6) on the tiles' ports            ``c + 12``
 ============================================  ============================
 
+The input buffer has a head entry and a second entry. A beat taken at an
+edge goes to the head if the head is empty or its beat is handled in the
+cycle that the edge ends, and to the second entry otherwise. ``in_ready`` is
+high in a cycle exactly when the hub is out of reset and the buffer held at
+most one beat after the previous edge. Behind a head that waits, with
+``in_valid`` held high, one more beat is taken, and ``in_ready`` is then low
+until the cycle after the head's beat is handled. In a steady stream, a store
+write held by the loader from ``c + 1`` to ``c + 6`` is written in ``c + 7``,
+and ``in_ready`` is low from ``c + 2`` to ``c + 7``.
+
+The merger works on three flags and a count: the output register full, the
+skid register full, and the beats in the rows. In each cycle outside reset:
+
+==========================================  ============================================
+step                                        rule
+==========================================  ============================================
+arrival                                     the beat released by the advance in ``c``
+                                            arrives in ``c + 6``; an invalid one is
+                                            dropped
+offer                                       while the skid register is empty, the
+                                            oldest row's beat is offered, or the
+                                            arriving beat if the rows are empty
+rows                                        an offered beat leaves the rows; an
+                                            arriving beat that is not offered joins
+                                            them
+output register free                        empty, or its beat is taken at this edge
+output register load                        when free: the skid register's beat if that
+                                            is full, else the offered beat
+skid register                               takes the offered beat when the output
+                                            register is not free
+credits                                     8 after reset; an advance takes one, an
+                                            offered or dropped beat returns one, and a
+                                            credit returned in a cycle can be used in
+                                            the next
+``out_valid``                               high while the output register is full
+==========================================  ============================================
+
+So one low cycle of ``out_ready`` in a steady stream leaves one beat in the
+rows from then on. Later LLR beats leave one cycle later, every credit is in
+use, and the next low cycle costs a step. Each cycle without an advance takes
+one beat out of the rows six cycles later.
+
+The top testbench keeps a cycle model of the rules in this section and in
+Reset, and compares ``in_ready`` and ``out_valid`` with it at every edge of
+every run.
+
 Latency and throughput
 ----------------------
 
-With ``in_valid`` and ``out_ready`` held high, the stream advances one step a
-cycle and every data beat leaves a fixed number of cycles after it was
+The LLR of a data beat's step ``s`` leaves through the merger after the
+advance of step ``s + 266``, whatever happened between the two advances.
+With ``in_valid`` and ``out_ready`` held high the stream advances one step a
+cycle, and every data beat leaves a fixed number of cycles after it was
 taken:
 
 =========================================================  =========
-stage                                                      edges
+event                                                      edge
 =========================================================  =========
-input port register (the edge that takes the beat)         0
-two spine stages                                           2
-tile input register                                        3
-tile, input register to output register                    ``T``
-two return spine stages, merger output register            ``T + 6``
-transfer at the output port                                ``T + 7``
+input port register takes the beat                         0
+its step advances (the cycle that this edge ends)          1
+step ``s + 266`` advances                                  267
+merger output register loads the LLR beat                  273
+transfer at the output port                                274
 =========================================================  =========
 
-The top's own part is 7 cycles. The smoke testbench of the top (seed 1,
-phase 2, the tile RTL as committed with these notes) measured 274 cycles for
-every one of 1300 data beats, so ``T`` is 267, and 1300 steps in 1300
-cycles. The top testbench, test ``workload``, measured 274 cycles over its
-steady window and 9.6 Gbit/s.
+The top's own part is 7 cycles and the tile takes the rest. A cycle without
+an advance between the beat's own advance and that of step ``s + 266``
+(a missing beat, a configuration beat at the head, a held write, or no
+credit) delays the beat's LLR by one cycle. A cycle without an advance after
+step ``s + 266`` has advanced does not. So every configuration beat taken
+between a data beat and the release of its LLR adds one cycle, and a beat
+queued behind a configuration beat that the loader holds gains up to six
+more. A flush adds nothing, because its empty steps advance one a cycle.
 
-A cycle without a step while a beat is in flight delays that beat's LLR by
-one cycle, because a tile releases LLRs only on advances. Every
-configuration beat taken between a data beat and its LLR adds one cycle for
-that reason (the ``workload`` test reached 275 cycles after one ``L``
-write), and a beat queued behind a configuration beat that the loader holds
-gains up to six more. A flush adds nothing.
+In run ``top-bench-4`` the top testbench, test ``workload``, measured 274
+cycles over its steady window, 275 after one ``L`` write, and 9.600 Gbit/s.
 
 The merger needs 7 FIFO rows for one step a cycle. A credit taken in cycle
 ``c`` comes back when its beat enters the output or skid register at the
@@ -231,6 +314,22 @@ depth inside the hub. Every control register of the top and of the tiles
 therefore resets synchronously from a signal three registers behind the
 synchronizer. Datapath registers and the SRAMs have no reset.
 
+Counting rising edges from the first edge after ``rst_n`` falls:
+
+=======  ====================================================================
+edge     event
+=======  ====================================================================
+1 to 3   the hub, the memory interfaces and the tiles still work, and the hub
+         handles the beats at its head as in normal operation
+4        every control register is reset
+=======  ====================================================================
+
+A store write handled in the cycles that end at edges 1 to 3 is therefore
+kept, and a flush handled then starts a drain that the reset cuts. The beats
+still in the input buffer at edge 4 are dropped, a write that the loader
+holds included. No LLR leaves for a step whose LLR had not left when
+``rst_n`` fell.
+
 Counting rising edges from the first edge with ``rst_n`` high:
 
 =======  ====================================================================
@@ -242,15 +341,18 @@ edge     event
 7        earliest edge that takes a beat
 =======  ====================================================================
 
-``rst_n`` must be held low for at least 16 cycles. The design itself needs
-two. The synchronizer's output stays low for two edges more than ``rst_n``
-does, and the port gating must stay closed until the hub's reset, three
-registers behind the synchronizer, has acted on one edge. Beats in flight need no margin of
-their own, because the merger takes a returning beat only for an advance
-counted since the reset, and the hub stops advancing on the same edge as the
-tiles enter reset. A reset returns the global registers to their reset
-values, empties the input buffer, the merger and every pipeline, and starts
-the step count at 0.
+A data beat taken at edge 7 in a steady stream leaves at edge 281.
+
+``rst_n`` must be low at 16 or more rising edges of ``clk``. A shorter reset
+is outside the specification and is not tested, although the design itself
+needs two. The synchronizer's output stays low for two edges more than
+``rst_n`` does, and the port gating must stay closed until the hub's reset,
+three registers behind the synchronizer, has acted on one edge. Beats in
+flight need no margin of their own, because the merger takes a returning
+beat only for an advance counted since the reset, and the hub stops
+advancing on the same edge as the tiles enter reset. A reset returns the
+global registers to their reset values, empties the input buffer, the merger
+and every pipeline, and starts the step count at 0.
 
 Five tiles
 ----------

@@ -12,7 +12,7 @@ SS, 0.63 V, 100 C, and is built in ASAP7 as a hard macro with two levels:
 
 This document is the specification. The reference model (``model/``) follows
 it bit for bit, and the benches check the RTL against the model. Port-level
-behaviour is in the interface notes (doc/interface.rst).
+behaviour is in the banjul-det interface notes.
 
 Channel and code
 ----------------
@@ -150,8 +150,10 @@ because its spread is below 128:
    r     = sign(delta) * ((|delta| * K + 8) >> 4)
    llr   = clamp(r, -31, 31)
 
-``K`` is the sector's LLR scale (5 bits, 16 is unity). The shift with ``+ 8``
-rounds half away from zero. ``llr`` is a 6-bit two's-complement value.
+``K`` is the sector's LLR scale (5 bits, 16 is unity). Every value from 0 to
+31 is legal and is used as written, with no clamp, so ``K = 0`` gives LLRs of
+0 and ``K = 31`` nearly doubles them. The shift with ``+ 8`` rounds half away
+from zero. ``llr`` is a 6-bit two's-complement value.
 
 Stream and sectors
 ------------------
@@ -171,9 +173,10 @@ beat is one step of every segment, and a sector is ``L`` data beats.
 * ``in_zone[5:0]`` is sampled with the first data beat of a sector and selects
   the sector's head-zone set (0 to 39). A value of 40 or more selects set 39.
 * ``L`` and ``K`` are taken from the global registers when the sector's first
-  beat is accepted and hold for the whole sector. Beats are handled in stream
+  beat advances and hold for the whole sector. Beats are handled in stream
   order, so a configuration beat written before that beat counts for the
-  sector and one after it does not.
+  sector and one after it does not. The set's words are read later (see set
+  loading).
 * ``L`` is at least 256. A register value below 256 is taken as 256.
 
 Configuration beats
@@ -207,8 +210,8 @@ writes them, with ``K``, into that bank of every tile. It starts once the
 sector's 16th step has advanced (the first beat is its first step), and has
 the store's one port
 until it is done (seven cycles). The 16 steps may be data or empty steps. A
-configuration beat that follows the sector's 16th step in the stream waits,
-with the stream held, until the loader has read the set, so a set that is
+configuration beat other than a flush that follows the sector's 16th step in
+the stream waits, with the stream held, until the loader has read the set, so a set that is
 rewritten while it loads is loaded as it was. One that precedes it is written
 first.
 
@@ -281,15 +284,17 @@ Throughput and latency
 
 Each tile gives one LLR per cycle in sustained operation, 1.2 Gbit/s a tile
 and 9.6 Gbit/s with eight tiles. A sample of step ``k`` leaves the tile's
-reorder buffer 256 steps after it entered, for every ``k``. With the stream
-held full of data beats and ``out_ready`` high, the latency from the cycle a
-data beat is accepted to the cycle its LLR beat is transferred is the same for
-every step and at most 280 cycles. The hub's own part is seven cycles (input
-port and unpacker, two spine stages each way, merger and output port), and
-the tile takes the rest. A configuration beat taken while a data beat is in
-flight adds its cycle to that beat, and one held by the set loader up to six
-more, so the limit applies to streams whose configuration beats come between
-sectors' worth of data, as the iteration scheduler sends them.
+reorder buffer 256 steps after it entered, for every ``k``, and the tile
+releases the LLR of step ``k`` on the advance of step ``k + 266``. With the
+stream held full of data beats and ``out_ready`` high, the latency from the
+cycle a data beat is accepted to the cycle its LLR beat is transferred is the
+same for every step and at most 280 cycles. The hub's own part is seven
+cycles (input port and unpacker, two spine stages each way, merger and output
+port), and the tile takes the rest. A configuration beat taken while a data
+beat is in flight (between its step's advance and the advance that releases
+its LLR) adds its cycle to that beat, and one held by the set loader up to
+six more, so the limit applies to streams whose configuration beats come
+between sectors' worth of data, as the iteration scheduler sends them.
 
 Size and tile count
 -------------------
@@ -441,8 +446,9 @@ two-stage synchronizer of asynchronous-clear flip-flops in the hub. Every
 other register resets synchronously from the synchronizer's output, which is
 registered and distributed with the same depth to every tile. ``in_ready`` and
 ``out_valid`` fall as soon as ``rst_n`` falls and stay low after its release
-until the deepest reset register has left reset. ``rst_n`` must be held low
-for at least 16 cycles.
+until the deepest reset register has left reset. ``rst_n`` must be low at 16
+or more rising edges of ``clk``. A shorter reset is outside the
+specification and is not tested.
 
 The reset reaches every register after the two synchronizer stages and three
 tree registers (its root and the two spine stages), and the hub and the memory
