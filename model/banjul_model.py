@@ -435,8 +435,10 @@ def tile_events(result, tile):
 
 
 # FILES
-def write_words(path, words, digits):
+def write_words(path, words, digits, header=None):
     with open(path, "w") as handle:
+        if header:
+            handle.write("// %s\n" % header)
         for word in words:
             handle.write("%0*x\n" % (digits, word))
         handle.write("%0*x\n" % (digits, 1 << (4 * digits - 1)))
@@ -448,6 +450,8 @@ def read_words(path, digits):
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             text = line.strip()
+            if text.startswith("//"):
+                continue
             if len(text) != digits:
                 raise ValueError("%s:%d: expected %d hex digits" % (path, number, digits))
             word = int(text, 16)

@@ -9,17 +9,38 @@ module banjul_det_tb;
   localparam int BEAT_DEPTH = 1 << 17;
   localparam int MAX_LATENCY = 280;
   localparam int RESET_CYCLES = 16;       // minimum rst_n low time
-  localparam int RESET_AFTER_DATA = 1000; // reset_pre data beats taken before the reset
+  localparam int RESET_AFTER_DATA = 1000; // data beats taken before the reset of reset_pre
   localparam int REOPEN_EDGE = 7;         // first edge that takes a beat, counted from the release
+  localparam int PORT_LATENCY = 274;      // take to transfer in a steady stream
   localparam int POWER_ON_RESET_CYCLES = 20;
   localparam int STALL_LIMIT = 4000;
   localparam int QUIET_CYCLES = 400;
+  localparam int IDLE_CYCLES = 40;        // quiet ports before and after a reset alone
+  localparam int STALL_AFTER_LLR = 100;
+  localparam int STALL_SETTLE = 30;       // cycles of in_ready low before the stalled reset
+  localparam int LEAVING_AFTER_LLR = 100;
+  localparam int PRESSURE_CYCLES = 12;
+  localparam int DRAIN_PRESSURE_DELAY = 100;
+  localparam int DRAIN_PRESSURE_CYCLES = 40;
+  localparam int TRICKLE_AHEAD = 30;      // beats before the starved write that the trickle starts
+  localparam int TRICKLE_PERIOD = 8;      // cycles from one out_ready pulse to the next
+  localparam logic [7:0] STARVED_ADDRESS = 8'd254;
   localparam longint CYCLE_LIMIT = 3000000;
   localparam int ERROR_LIMIT = 20;
   localparam int STEADY_HEAD = 64;        // outputs skipped at the start of a data run
   localparam int STEADY_TAIL = 352;       // 256 steps, the tile pipeline and a margin
   localparam int STEADY_MINIMUM = 256;
   localparam real GBPS_PER_TILE = 1.2;
+
+  // Port rules
+  localparam int CREDITS = 8;
+  localparam int DRAIN_STEPS = 288;
+  localparam int LOAD_STEP = 16;
+  localparam int LOAD_HOLD = 6;
+  localparam int TILE_RELEASE = 266;      // steps from a step's advance to the advance that releases its LLR
+  localparam int RETURN_CYCLES = 6;       // advance to the merger
+  localparam int MIN_LENGTH = 256;
+  localparam int RESET_LENGTH = 4096;
 
   // CLOCK
   real  period_ns;
@@ -72,14 +93,73 @@ module banjul_det_tb;
     .out_llr   (out_llr)
   );
 
+  // PHASES
+  // A run sends one stream a phase. Every phase but the last ends in a
+  // reset of the kind named, and the next phase's stream follows it.
+  typedef enum int {
+    END_DRAINED,      // every LLR out, then the run ends
+    RESET_IDLE,       // every LLR out and the ports quiet, a reset alone
+    RESET_INPUT,      // a beat offered and taken as rst_n falls
+    RESET_STALLED,    // out_valid held high by out_ready low, tiles stopped
+    RESET_LEAVING,    // LLRs leaving during the drain, in_valid low
+    RESET_WRITTEN,    // a store write taken at the edge before rst_n falls
+    RESET_LOADING     // a store write held by the set loader
+  } phase_end_t;
+
+  typedef enum int {
+    SINK_PLAIN,       // ready, or random drops with a seed
+    SINK_PRESSURE,    // low on the first LLR beat, on the last before each flush and inside each drain
+    SINK_TRICKLE      // single ready cycles around the write to STARVED_ADDRESS
+  } sink_t;
+
+  localparam int MAX_PHASES = 8;
+
+  string      phase_case [0:MAX_PHASES-1];
+  phase_end_t phase_end [0:MAX_PHASES-1];
+  sink_t      phase_sink [0:MAX_PHASES-1];
+  int         phase_count;
+  int         phase;
+
+  task automatic add_phase(input string name, input phase_end_t ending, input sink_t sink);
+    phase_case[phase_count] = name;
+    phase_end[phase_count] = ending;
+    phase_sink[phase_count] = sink;
+    phase_count = phase_count + 1;
+  endtask
+
+  task automatic plan_phases();
+    phase_count = 0;
+    case (test)
+      "reset": begin
+        add_phase("reset_pre", RESET_INPUT, SINK_PLAIN);
+        add_phase("reset_post", RESET_IDLE, SINK_PLAIN);
+        add_phase("reset_stall", RESET_STALLED, SINK_PLAIN);
+        add_phase("reset_drain", RESET_LEAVING, SINK_PLAIN);
+        add_phase("reset_write", RESET_WRITTEN, SINK_PLAIN);
+        add_phase("reset_kept", RESET_IDLE, SINK_PLAIN);
+        add_phase("reset_held", RESET_LOADING, SINK_PLAIN);
+        add_phase("reset_last", END_DRAINED, SINK_PLAIN);
+      end
+      "drain": begin
+        add_phase("drain", RESET_IDLE, SINK_PLAIN);
+        add_phase("drain", END_DRAINED, SINK_PRESSURE);
+      end
+      "config": begin
+        add_phase("config", RESET_IDLE, SINK_PLAIN);
+        add_phase("config_hold", END_DRAINED, SINK_TRICKLE);
+      end
+      default:
+        add_phase(test, END_DRAINED, SINK_PLAIN);
+    endcase
+  endtask
+
   // VECTORS
-  // Stream 0 is the run's case; the reset run sends stream 1 after the reset.
-  logic [111:0] beats_main [0:BEAT_DEPTH-1];
-  logic [111:0] beats_post [0:BEAT_DEPTH-1];
-  logic [51:0]  llr_main [0:BEAT_DEPTH-1];
-  logic [51:0]  llr_post [0:BEAT_DEPTH-1];
-  int           beat_count [0:1];
-  int           llr_count [0:1];
+  logic [111:0] beats [0:BEAT_DEPTH-1];
+  logic [51:0]  llrs [0:BEAT_DEPTH-1];
+  bit           flush_ends [0:BEAT_DEPTH-1];   // LLR beat of the last data beat before a flush
+  int           beat_count;
+  int           llr_count;
+  int           starved_index;                // beat index of the write to STARVED_ADDRESS
   int           accept_cycle [0:BEAT_DEPTH-1];
   int           transfer_cycle [0:BEAT_DEPTH-1];
 
@@ -98,111 +178,345 @@ module banjul_det_tb;
     end
   endtask
 
-  function automatic int find_end_beats(input int stream);
+  function automatic int find_end_beats();
     for (int i = 0; i < BEAT_DEPTH; i++)
-      if ((stream == 0 ? beats_main[i][111] : beats_post[i][111]) === 1'b1)
+      if (beats[i][111] === 1'b1)
         return i;
     return -1;
   endfunction
 
-  function automatic int find_end_llr(input int stream);
+  function automatic int find_end_llr();
     for (int i = 0; i < BEAT_DEPTH; i++)
-      if ((stream == 0 ? llr_main[i][51] : llr_post[i][51]) === 1'b1)
+      if (llrs[i][51] === 1'b1)
         return i;
     return -1;
   endfunction
 
-  task automatic load_case(input string name, input int stream);
+  function automatic bit is_flush(input logic [111:0] word);
+    return word[110] && word[71:64] == 8'd242;
+  endfunction
+
+  task automatic load_case(input string name);
     string beats_file;
     string llr_file;
     int data_beats;
     beats_file = $sformatf("tests/cases/%0s.beats.hex", name);
     llr_file = $sformatf("tests/cases/%0s.llr.hex", name);
     for (int i = 0; i < BEAT_DEPTH; i++) begin
-      if (stream == 0) begin
-        beats_main[i] = '0;
-        llr_main[i] = '0;
-      end else begin
-        beats_post[i] = '0;
-        llr_post[i] = '0;
-      end
+      beats[i] = '0;
+      llrs[i] = '0;
+      flush_ends[i] = 1'b0;
     end
-    if (stream == 0) begin
-      $readmemh(beats_file, beats_main);
-      $readmemh(llr_file, llr_main);
-    end else begin
-      $readmemh(beats_file, beats_post);
-      $readmemh(llr_file, llr_post);
-    end
-    beat_count[stream] = find_end_beats(stream);
-    llr_count[stream] = find_end_llr(stream);
-    if (beat_count[stream] < 0) begin
+    $readmemh(beats_file, beats);
+    $readmemh(llr_file, llrs);
+    beat_count = find_end_beats();
+    llr_count = find_end_llr();
+    if (beat_count < 0) begin
       $display("BENCH FAIL: %0s has no end marker", beats_file);
       $finish;
     end
-    if (llr_count[stream] < 0) begin
+    if (llr_count < 0) begin
       $display("BENCH FAIL: %0s has no end marker", llr_file);
       $finish;
     end
     data_beats = 0;
-    for (int i = 0; i < beat_count[stream]; i++)
-      if ((stream == 0 ? beats_main[i][110] : beats_post[i][110]) == 1'b0)
+    starved_index = -1;
+    for (int i = 0; i < beat_count; i++) begin
+      if (beats[i][110] && beats[i][71:64] == STARVED_ADDRESS && starved_index < 0)
+        starved_index = i;
+      if (!beats[i][110])
         data_beats = data_beats + 1;
-    $display("case %0s: %0d beats, %0d data beats, %0d LLR beats", name, beat_count[stream],
-             data_beats, llr_count[stream]);
+      else if (is_flush(beats[i]) && data_beats > 0)
+        flush_ends[data_beats - 1] = 1'b1;
+    end
+    $display("case %0s: %0d beats, %0d data beats, %0d LLR beats", name, beat_count, data_beats, llr_count);
   endtask
-
-  function automatic logic [111:0] beat_word(input int stream, input int index);
-    return stream == 0 ? beats_main[index] : beats_post[index];
-  endfunction
-
-  function automatic logic [47:0] llr_word(input int stream, input int index);
-    return stream == 0 ? llr_main[index][47:0] : llr_post[index][47:0];
-  endfunction
 
   // RUN STATE
   longint last_progress;
-  int     in_stream;        // stream being sent
-  int     beat_index;       // next beat of in_stream
-  int     data_index;       // data beats accepted in in_stream
+  int     beat_index;       // next beat of the phase's stream
+  int     data_index;       // data beats accepted in the phase
   bit     offering;
+  bit     source_paused;
   int     gap_left;
-  int     out_stream;       // stream being checked
-  int     out_index;        // LLR beats received in out_stream
+  int     out_index;        // LLR beats received in the phase
   bit     in_reset;         // from the fall of rst_n until the ports reopen
   bit     started;          // power-on reset has fallen
   bit     sink_always_ready;
+  bit     sink_stalled;
   bit     reset_low_last_edge;
   longint release_edge;     // first rising edge with rst_n high
+  bit     through_reset;    // the phase's first beat was offered through the reset
+  int     first_data_edge;  // edge after the release that took the phase's first data beat
   int     drop_left;
   int     ready_left;
+  int     pressure_left;
+  int     pressed_index;
+  int     flush_timer;
+  int     pressure_windows;
+  int     trickle_cycles;
+  int     phase_writes_no_credit;   // model_writes_no_credit as the phase began
   logic   held_valid;
   logic [LLR_WIDTH-1:0] held_llr;
 
   initial begin
     cycle = 0;
     last_progress = 0;
-    in_stream = 0;
     beat_index = 0;
     data_index = 0;
     offering = 1'b0;
+    source_paused = 1'b0;
     gap_left = 0;
-    out_stream = 0;
     out_index = 0;
     in_reset = 1'b0;
     started = 1'b0;
     sink_always_ready = 1'b0;
+    sink_stalled = 1'b0;
     reset_low_last_edge = 1'b0;
     release_edge = 0;
+    through_reset = 1'b0;
+    first_data_edge = -1;
     drop_left = 0;
     ready_left = 0;
+    pressure_left = 0;
+    pressed_index = -1;
+    flush_timer = 0;
+    pressure_windows = 0;
+    trickle_cycles = 0;
+    phase_writes_no_credit = 0;
     held_valid = 1'b0;
     held_llr = '0;
-    beat_count[0] = 0;
-    beat_count[1] = 0;
-    llr_count[0] = 0;
-    llr_count[1] = 0;
+    beat_count = 0;
+    llr_count = 0;
   end
+
+  // PORT MODEL
+  // Cycle model of the reset edges, the input buffer, steps and credits,
+  // the drain, the set loader's hold and the merger, built from the port
+  // rules alone. Its in_ready and out_valid must equal the DUT's at every
+  // edge. Beats are kept whole, so the model still knows a beat's kind when
+  // the hub handles it after a reset has loaded the next phase.
+  bit           model_sync_1;
+  bit           model_sync;
+  bit           model_root;
+  bit           model_tree;
+  bit           model_hub;            // hub out of reset in this cycle
+  int           model_count;
+  logic [111:0] model_buffer [0:1];
+  bit           model_ready;
+  int           model_credits;
+  int           model_drain;
+  bit           model_first;
+  int           model_left;
+  int           model_length;
+  bit           model_armed;
+  int           model_load_steps;
+  int           model_hold;
+  longint       model_steps;
+  bit           model_step_data [0:TILE_RELEASE-1];
+  bit           model_return [0:RETURN_CYCLES-1];
+  bit           model_return_valid [0:RETURN_CYCLES-1];
+  int           model_rows;
+  bit           model_skid;
+  bit           model_port;
+
+  // figures of what the model saw
+  longint model_cycles;
+  longint model_held_cycles;
+  longint model_credit_waits;
+  longint model_skid_cycles;
+  int     model_rows_max;
+  int     model_writes_no_credit;
+  int     model_flush_in_load;
+  int     model_held_lost;
+
+  initial begin
+    model_sync_1 = 1'b0;
+    model_sync = 1'b0;
+    model_root = 1'b0;
+    model_tree = 1'b0;
+    model_hub = 1'b0;
+    model_reset_hub();
+    model_cycles = 0;
+    model_held_cycles = 0;
+    model_credit_waits = 0;
+    model_skid_cycles = 0;
+    model_rows_max = 0;
+    model_writes_no_credit = 0;
+    model_flush_in_load = 0;
+    model_held_lost = 0;
+  end
+
+  task automatic model_reset_hub();
+    if (model_hold > 0 && model_count > 0 && model_buffer[0][110] && !is_flush(model_buffer[0]))
+      model_held_lost = model_held_lost + 1;
+    model_count = 0;
+    model_ready = 1'b0;
+    model_credits = CREDITS;
+    model_drain = 0;
+    model_first = 1'b1;
+    model_left = 0;
+    model_length = RESET_LENGTH;
+    model_armed = 1'b0;
+    model_load_steps = 0;
+    model_hold = 0;
+    model_steps = 0;
+    for (int i = 0; i < RETURN_CYCLES; i++) begin
+      model_return[i] = 1'b0;
+      model_return_valid[i] = 1'b0;
+    end
+    model_rows = 0;
+    model_skid = 1'b0;
+    model_port = 1'b0;
+  endtask
+
+  task automatic model_edge(input bit accept, input logic [111:0] word);
+    bit sync_now;
+    bit head_valid;
+    bit head_config;
+    bit head_flush;
+    bit draining;
+    bit flush_here;
+    bit step_ready;
+    bit advance;
+    bit empty_step;
+    bit data_step;
+    bit take;
+    bit first_step;
+    bit load_start;
+    bit release_valid;
+    bit arriving;
+    bit keep;
+    bit drop;
+    bit offer;
+    bit row_pop;
+    bit push;
+    bit port_free;
+    bit waiting;
+    logic [111:0] head;
+
+    // Reset edges
+    if (rst_n !== 1'b1) begin
+      model_sync_1 = 1'b0;
+      model_sync = 1'b0;
+    end
+    sync_now = model_sync;
+
+    // Ports in this cycle
+    model_cycles = model_cycles + 1;
+    if (in_ready !== (model_ready & sync_now))
+      fail($sformatf("in_ready %b, the port rules give %b", in_ready, model_ready & sync_now));
+    if (out_valid !== (model_port & sync_now))
+      fail($sformatf("out_valid %b, the port rules give %b", out_valid, model_port & sync_now));
+
+    // Head of the input buffer
+    head = model_buffer[0];
+    head_valid = model_count > 0;
+    head_config = head_valid && head[110];
+    head_flush = head_config && is_flush(head);
+    draining = model_drain != 0;
+    flush_here = head_flush && !draining;
+    step_ready = draining || flush_here || (head_valid && !head_config);
+    advance = model_hub && step_ready && model_credits > 0;
+    empty_step = draining || flush_here;
+    data_step = advance && !empty_step;
+    take = model_hub && head_config && !draining && (head_flush ? advance : model_hold == 0);
+    first_step = data_step && model_first;
+    load_start = advance && model_armed && !first_step && model_load_steps == LOAD_STEP - 1;
+    release_valid = model_steps >= TILE_RELEASE && model_step_data[model_steps % TILE_RELEASE];
+
+    // Merger
+    arriving = model_return[RETURN_CYCLES-1];
+    keep = arriving && model_return_valid[RETURN_CYCLES-1];
+    drop = arriving && !model_return_valid[RETURN_CYCLES-1];
+    offer = !model_skid && (model_rows > 0 || keep);
+    row_pop = !model_skid && model_rows > 0;
+    push = keep && !(!model_skid && model_rows == 0);
+    port_free = !model_port || (out_ready === 1'b1 && sync_now);
+    waiting = model_skid || offer;
+
+    if (model_hub) begin
+      if (head_config && !head_flush && !draining && model_hold > 0)
+        model_held_cycles = model_held_cycles + 1;
+      if (step_ready && model_credits == 0)
+        model_credit_waits = model_credit_waits + 1;
+      if (take && !head_flush && model_credits == 0)
+        model_writes_no_credit = model_writes_no_credit + 1;
+      if (take && head_flush && model_hold > 0)
+        model_flush_in_load = model_flush_in_load + 1;
+      if (model_skid)
+        model_skid_cycles = model_skid_cycles + 1;
+    end
+
+    // State after the edge
+    if (!model_hub) begin
+      model_reset_hub();
+    end else begin
+      if (data_step || take) begin
+        model_buffer[0] = model_buffer[1];
+        model_count = model_count - 1;
+      end
+      if (accept) begin
+        model_buffer[model_count] = word;
+        model_count = model_count + 1;
+      end
+      model_ready = model_count < 2;
+
+      model_credits = model_credits - int'(advance) + int'(offer) + int'(drop);
+
+      if (take && head_flush)
+        model_drain = DRAIN_STEPS - 1;
+      else if (advance && draining)
+        model_drain = model_drain - 1;
+
+      if (take && head_flush) begin
+        model_first = 1'b1;
+      end else if (data_step) begin
+        model_left = model_first ? model_length - 1 : model_left - 1;
+        model_first = !model_first && model_left == 0;
+      end
+      if (take && head[110] && head[71:64] == 8'd240)
+        model_length = head[15:0] < MIN_LENGTH ? MIN_LENGTH : int'(head[15:0]);
+
+      if (first_step) begin
+        model_armed = 1'b1;
+        model_load_steps = 1;
+      end else if (advance && model_armed) begin
+        model_armed = !load_start;
+        model_load_steps = model_load_steps + 1;
+      end
+      if (load_start)
+        model_hold = LOAD_HOLD;
+      else if (model_hold > 0)
+        model_hold = model_hold - 1;
+
+      for (int i = RETURN_CYCLES - 1; i > 0; i--) begin
+        model_return[i] = model_return[i-1];
+        model_return_valid[i] = model_return_valid[i-1];
+      end
+      model_return[0] = advance;
+      model_return_valid[0] = release_valid;
+      if (advance) begin
+        model_step_data[model_steps % TILE_RELEASE] = data_step;
+        model_steps = model_steps + 1;
+      end
+
+      model_rows = model_rows + int'(push) - int'(row_pop);
+      if (model_rows > model_rows_max)
+        model_rows_max = model_rows;
+      if (port_free)
+        model_port = waiting;
+      model_skid = !port_free && waiting;
+    end
+
+    model_hub = model_tree;
+    model_tree = model_root;
+    model_root = sync_now;
+    if (rst_n === 1'b1) begin
+      model_sync = model_sync_1;
+      model_sync_1 = 1'b1;
+    end
+  endtask
 
   // HANDSHAKE MONITOR
   always @(posedge clk) begin
@@ -212,6 +526,7 @@ module banjul_det_tb;
         fail("in_ready unknown");
       if ($isunknown(out_valid))
         fail("out_valid unknown");
+      model_edge(in_valid === 1'b1 && in_ready === 1'b1, beats[beat_index]);
 
       // Ports closed in reset
       if (rst_n === 1'b1 && reset_low_last_edge)
@@ -233,13 +548,17 @@ module banjul_det_tb;
       // Input side
       if (in_valid && in_ready === 1'b1) begin
         logic [111:0] word;
-        word = beat_word(in_stream, beat_index);
+        word = beats[beat_index];
         if (in_reset)
           fail($sformatf("beat %0d accepted while in reset", beat_index));
         if (!word[110]) begin
-          if (in_stream == 0)
+          if (phase == 0)
             accept_cycle[data_index] = int'(cycle);
+          if (data_index == 0)
+            first_data_edge = int'(cycle - release_edge + 1);
           data_index = data_index + 1;
+        end else if (is_flush(word)) begin
+          flush_timer = DRAIN_PRESSURE_DELAY;
         end
         beat_index = beat_index + 1;
         offering = 1'b0;
@@ -262,12 +581,18 @@ module banjul_det_tb;
       held_llr = out_llr;
 
       if (out_valid === 1'b1 && out_ready === 1'b1) begin
-        if (out_index >= llr_count[out_stream])
-          fail($sformatf("output beat %0d beyond the %0d expected: %h", out_index,
-                         llr_count[out_stream], out_llr));
-        else if (out_llr !== llr_word(out_stream, out_index))
+        if (out_index >= llr_count)
+          fail($sformatf("output beat %0d beyond the %0d expected: %h", out_index, llr_count, out_llr));
+        else if (out_llr !== llrs[out_index][47:0])
           report_mismatch();
-        if (out_stream == 0 && out_index < BEAT_DEPTH)
+        if (out_index == 0 && through_reset && first_data_edge == REOPEN_EDGE) begin
+          if (cycle - release_edge + 1 != REOPEN_EDGE + PORT_LATENCY)
+            fail($sformatf("first LLR beat after the reset left at edge %0d, not at edge %0d",
+                           cycle - release_edge + 1, REOPEN_EDGE + PORT_LATENCY));
+          else
+            $display("first LLR beat after the reset left at edge %0d", cycle - release_edge + 1);
+        end
+        if (phase == 0 && out_index < BEAT_DEPTH)
           transfer_cycle[out_index] = int'(cycle);
         out_index = out_index + 1;
         last_progress = cycle;
@@ -278,7 +603,7 @@ module banjul_det_tb;
   task automatic report_mismatch();
     logic [47:0] expected;
     string lanes;
-    expected = llr_word(out_stream, out_index);
+    expected = llrs[out_index][47:0];
     lanes = "";
     for (int lane = 0; lane < NUM_TILES; lane++)
       if (out_llr[6*lane +: 6] !== expected[6*lane +: 6])
@@ -290,7 +615,7 @@ module banjul_det_tb;
   // SOURCE AND SINK
   // A beat once offered stays on the port until it is taken.
   always @(negedge clk) begin
-    if (!offering && beat_index < beat_count[in_stream]) begin
+    if (!offering && !source_paused && beat_index < beat_count) begin
       if (gap_left > 0)
         gap_left = gap_left - 1;
       else
@@ -298,7 +623,7 @@ module banjul_det_tb;
     end
     if (offering) begin
       logic [111:0] word;
-      word = beat_word(in_stream, beat_index);
+      word = beats[beat_index];
       in_valid = 1'b1;
       in_cfg = word[110];
       in_zone = word[109:104];
@@ -313,7 +638,33 @@ module banjul_det_tb;
     for (int i = 0; i < SCAN_WIDTH; i += 8)
       scan_in[i +: 8] = draw(256);
 
-    if (!random_timing || sink_always_ready) begin
+    // Pressure: low on the first LLR beat, on the last one before each
+    // flush, and inside each drain
+    if (phase_sink[phase] == SINK_PRESSURE && pressure_left == 0) begin
+      if (flush_timer > 0) begin
+        flush_timer = flush_timer - 1;
+        if (flush_timer == 0) begin
+          pressure_left = DRAIN_PRESSURE_CYCLES;
+          pressure_windows = pressure_windows + 1;
+        end
+      end
+      if (out_valid === 1'b1 && out_index != pressed_index && (out_index == 0 || flush_ends[out_index])) begin
+        pressed_index = out_index;
+        pressure_left = PRESSURE_CYCLES;
+        pressure_windows = pressure_windows + 1;
+      end
+    end
+
+    if (sink_stalled) begin
+      out_ready = 1'b0;
+    end else if (pressure_left > 0) begin
+      pressure_left = pressure_left - 1;
+      out_ready = 1'b0;
+    end else if (phase_sink[phase] == SINK_TRICKLE && starved_index >= 0 && beat_index >= starved_index - TRICKLE_AHEAD
+                 && beat_index <= starved_index + 2) begin
+      trickle_cycles = trickle_cycles + 1;
+      out_ready = trickle_cycles % TRICKLE_PERIOD == 0;
+    end else if (!random_timing || sink_always_ready) begin
       out_ready = 1'b1;
     end else if (drop_left > 0) begin
       drop_left = drop_left - 1;
@@ -347,8 +698,8 @@ module banjul_det_tb;
     forever begin
       @(posedge clk);
       if (cycle - last_progress > STALL_LIMIT) begin
-        $display("BENCH FAIL: no handshake for %0d cycles; beat %0d of %0d sent, LLR beat %0d of %0d received",
-                 STALL_LIMIT, beat_index, beat_count[in_stream], out_index, llr_count[out_stream]);
+        $display("BENCH FAIL: no handshake for %0d cycles in phase %0d; beat %0d of %0d sent, LLR beat %0d of %0d received",
+                 STALL_LIMIT, phase, beat_index, beat_count, out_index, llr_count);
         $finish;
       end
       if (cycle > CYCLE_LIMIT) begin
@@ -379,6 +730,137 @@ module banjul_det_tb;
     rst_n = 1'b1;
   endtask
 
+  // rst_n falls now and stays low across exactly RESET_CYCLES rising edges.
+  // The next phase's stream replaces this one at the fall. Its first beat is
+  // offered through the reset, unless the reset stands alone.
+  task automatic reset_into_next_phase(input string what, input bit alone);
+    $display("reset at cycle %0d, %0s: phase %0d, %0d of %0d beats sent, %0d of %0d LLR beats out", cycle, what,
+             phase, beat_index, beat_count, out_index, llr_count);
+    rst_n = 1'b0;
+    in_reset = 1'b1;
+    check_sink();
+    phase = phase + 1;
+    load_case(phase_case[phase]);
+    beat_index = 0;
+    data_index = 0;
+    out_index = 0;
+    first_data_edge = -1;
+    pressed_index = -1;
+    flush_timer = 0;
+    pressure_windows = 0;
+    trickle_cycles = 0;
+    phase_writes_no_credit = model_writes_no_credit;
+    held_valid = 1'b0;
+    gap_left = 0;
+    sink_always_ready = 1'b0;
+    sink_stalled = 1'b0;
+    through_reset = !alone;
+    offering = !alone && beat_count > 0;
+    source_paused = alone;
+    check_ports_closed(what);
+    repeat (RESET_CYCLES) @(posedge clk);
+    #(period_ns * 0.75);
+    rst_n = 1'b1;
+    wait (!in_reset);
+    $display("ports reopened at cycle %0d", cycle);
+    if (!alone && beat_index != 1)
+      fail("the beat offered through the reset was not taken as the ports reopened");
+    if (alone) begin
+      repeat (IDLE_CYCLES) @(posedge clk);
+      source_paused = 1'b0;
+    end
+  endtask
+
+  task automatic wait_drained();
+    wait (beat_index == beat_count);
+    sink_always_ready = 1'b1;
+    wait (out_index >= llr_count);
+  endtask
+
+  // The directed sinks must have done what they are for.
+  task automatic check_sink();
+    if (phase_sink[phase] == SINK_PRESSURE)
+      $display("phase %0d: %0d back-pressure windows", phase, pressure_windows);
+    if (phase_sink[phase] == SINK_TRICKLE) begin
+      $display("phase %0d: %0d cycles of trickle, %0d configuration writes without a credit", phase, trickle_cycles,
+               model_writes_no_credit - phase_writes_no_credit);
+      if (model_writes_no_credit == phase_writes_no_credit)
+        fail("no configuration beat reached the head with no credit left");
+    end
+  endtask
+
+  task automatic end_phase();
+    case (phase_end[phase])
+      END_DRAINED: begin
+        wait_drained();
+        repeat (QUIET_CYCLES) @(posedge clk);
+        check_sink();
+      end
+
+      RESET_IDLE: begin
+        wait_drained();
+        repeat (IDLE_CYCLES) @(posedge clk);
+        @(negedge clk);
+        #(period_ns / 4.0);
+        if (in_valid !== 1'b0 || out_valid !== 1'b0)
+          fail("reset alone: the ports are not quiet");
+        reset_into_next_phase("alone", 1'b1);
+      end
+
+      RESET_INPUT: begin
+        wait (data_index == RESET_AFTER_DATA);
+        @(negedge clk);
+        #(period_ns / 4.0);
+        if (in_valid !== 1'b1 || in_ready !== 1'b1 || out_valid !== 1'b1 || out_ready !== 1'b1)
+          fail($sformatf("input-side reset: in %b/%b out %b/%b, all four must be high", in_valid, in_ready,
+                         out_valid, out_ready));
+        reset_into_next_phase("mid-traffic, input side", 1'b0);
+      end
+
+      RESET_STALLED: begin
+        int low_cycles;
+        wait (out_index >= STALL_AFTER_LLR);
+        sink_stalled = 1'b1;
+        low_cycles = 0;
+        while (low_cycles < STALL_SETTLE) begin
+          @(posedge clk);
+          low_cycles = in_ready === 1'b0 ? low_cycles + 1 : 0;
+        end
+        @(negedge clk);
+        #(period_ns / 4.0);
+        if (out_valid !== 1'b1 || out_ready !== 1'b0 || in_valid !== 1'b1)
+          fail($sformatf("stalled reset: out_valid %b out_ready %b in_valid %b", out_valid, out_ready, in_valid));
+        reset_into_next_phase("mid-traffic, output side stalled", 1'b0);
+      end
+
+      RESET_LEAVING: begin
+        wait (beat_index == beat_count && out_index >= LEAVING_AFTER_LLR);
+        @(negedge clk);
+        while (out_valid !== 1'b1)
+          @(negedge clk);
+        #(period_ns / 4.0);
+        if (out_valid !== 1'b1 || out_ready !== 1'b1 || in_valid !== 1'b0)
+          fail($sformatf("leaving reset: out_valid %b out_ready %b in_valid %b", out_valid, out_ready, in_valid));
+        reset_into_next_phase("mid-traffic, output side leaving", 1'b0);
+      end
+
+      RESET_WRITTEN: begin
+        wait (beat_index == beat_count);
+        #(period_ns * 0.3);
+        reset_into_next_phase("store write taken at the edge before", 1'b0);
+      end
+
+      // The 16th data beat advances in the cycle after the edge that takes
+      // it (c), the write behind it waits from c + 1 to c + 6, and rst_n
+      // falls in c + 3, so the hub's own reset acts before c + 7.
+      RESET_LOADING: begin
+        wait (data_index == LOAD_STEP);
+        #(period_ns * 3.25);
+        reset_into_next_phase("store write held by the set loader", 1'b0);
+      end
+    endcase
+  endtask
+
   // FIGURES
   task automatic workload_figures();
     int run_start;
@@ -399,8 +881,8 @@ module banjul_det_tb;
     run_start = 0;
     best_start = 0;
     best_length = 0;
-    for (int i = 0; i < beat_count[0]; i++) begin
-      if (beats_main[i][110]) begin
+    for (int i = 0; i < beat_count; i++) begin
+      if (beats[i][110]) begin
         run_start = index;
       end else begin
         index = index + 1;
@@ -419,7 +901,7 @@ module banjul_det_tb;
 
     latency_max = 0;
     latency_min = 1 << 30;
-    for (int j = 0; j < llr_count[0]; j++) begin
+    for (int j = 0; j < llr_count; j++) begin
       latency = transfer_cycle[j] - accept_cycle[j];
       if (latency > latency_max)
         latency_max = latency;
@@ -438,10 +920,12 @@ module banjul_det_tb;
     beats_per_cycle = real'(last - first) / real'(transfer_cycle[last] - transfer_cycle[first]);
     $display("steady window: output beats %0d to %0d, cycles %0d to %0d, latency %0d to %0d",
              first, last, transfer_cycle[first], transfer_cycle[last], steady_min, steady_max);
-    $display("latency over all %0d data beats: %0d to %0d cycles", llr_count[0], latency_min,
+    $display("latency over all %0d data beats: %0d to %0d cycles", llr_count, latency_min,
              latency_max);
     if (steady_min != steady_max)
       fail($sformatf("latency varies from %0d to %0d in the steady window", steady_min, steady_max));
+    if (steady_max != PORT_LATENCY)
+      fail($sformatf("steady latency %0d cycles, not %0d", steady_max, PORT_LATENCY));
     $display("FIGURE throughput_gbps %0.3f", beats_per_cycle * NUM_TILES * GBPS_PER_TILE);
     $display("FIGURE latency_cycles %0d", latency_max);
   endtask
@@ -452,7 +936,7 @@ module banjul_det_tb;
     int worst;
     latency_max = 0;
     worst = 0;
-    for (int j = 0; j < llr_count[0]; j++) begin
+    for (int j = 0; j < llr_count; j++) begin
       latency = transfer_cycle[j] - accept_cycle[j];
       if (latency > latency_max) begin
         latency_max = latency;
@@ -466,7 +950,6 @@ module banjul_det_tb;
 
   // MAIN
   initial begin
-    int final_stream;
     errors = 0;
     scan_en = 1'b0;
     scan_in = '0;
@@ -484,12 +967,9 @@ module banjul_det_tb;
     $display("top bench: test %0s seed %0d period %0.3f ns%0s", test, seed, period_ns,
              random_timing ? " random gaps and drops" : "");
 
-    if (test == "reset") begin
-      load_case("reset_pre", 0);
-      load_case("reset_post", 1);
-    end else begin
-      load_case(test, 0);
-    end
+    plan_phases();
+    phase = 0;
+    load_case(phase_case[0]);
     for (int i = 0; i < BEAT_DEPTH; i++) begin
       accept_cycle[i] = 0;
       transfer_cycle[i] = 0;
@@ -501,22 +981,21 @@ module banjul_det_tb;
     wait (started && !in_reset);
     $display("ports open at cycle %0d", cycle);
 
-    final_stream = 0;
-    if (test == "reset") begin
-      reset_mid_traffic();
-      final_stream = 1;
+    // the drain run's latency check reads its first phase, before the reset
+    if (test == "drain") begin
+      wait_drained();
+      check_drain_latency();
     end
-
-    wait (beat_index == beat_count[final_stream] && in_stream == final_stream);
-    sink_always_ready = 1'b1;
-    wait (out_index >= llr_count[final_stream] && out_stream == final_stream);
-    repeat (QUIET_CYCLES) @(posedge clk);
+    while (phase_end[phase] != END_DRAINED)
+      end_phase();
+    end_phase();
 
     if (test == "workload" && !random_timing)
       workload_figures();
-    if (test == "drain")
-      check_drain_latency();
-    $display("%0d LLR beats matched", out_index);
+    $display("%0d LLR beats matched in the last phase, %0d phases", out_index, phase_count);
+    $display("port model: %0d cycles; %0d with a configuration beat held by the set loader, %0d held writes lost in a reset, %0d with a step waiting for a credit, %0d with the skid register full, at most %0d FIFO rows, %0d configuration writes without a credit, %0d flushes in the loader's hold",
+             model_cycles, model_held_cycles, model_held_lost, model_credit_waits, model_skid_cycles,
+             model_rows_max, model_writes_no_credit, model_flush_in_load);
     $display("FIGURE cycles %0d", cycle);
     if (errors != 0)
       $display("BENCH FAIL: %0d errors", errors);
@@ -524,35 +1003,5 @@ module banjul_det_tb;
       $display("BENCH PASS");
     $finish;
   end
-
-  // The reset falls a quarter cycle after the beat that follows the
-  // RESET_AFTER_DATA-th data beat is offered, and is held low for exactly
-  // RESET_CYCLES rising edges. The source then offers the second stream's
-  // first beat through the reset.
-  task automatic reset_mid_traffic();
-    wait (in_stream == 0 && data_index == RESET_AFTER_DATA);
-    @(negedge clk);
-    #(period_ns / 4.0);
-    $display("reset at cycle %0d after %0d beats: %0d of %0d LLR beats of reset_pre out", cycle,
-             beat_index, out_index, llr_count[0]);
-    rst_n = 1'b0;
-    in_reset = 1'b1;
-    out_stream = 1;
-    out_index = 0;
-    held_valid = 1'b0;
-    check_ports_closed("mid-traffic reset");
-    in_stream = 1;
-    beat_index = 0;
-    data_index = 0;
-    offering = 1'b1;
-    gap_left = 0;
-    repeat (RESET_CYCLES) @(posedge clk);
-    #(period_ns * 0.75);
-    rst_n = 1'b1;
-    wait (!in_reset);
-    $display("ports reopened at cycle %0d", cycle);
-    if (beat_index != 1)
-      fail("the beat offered through the reset was not taken as the ports reopened");
-  endtask
 
 endmodule
