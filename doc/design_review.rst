@@ -37,7 +37,9 @@ First round
      - A flush beat starts a drain of exactly 288 empty steps, which brings
        the last LLR to the merger (256 steps plus the tile pipeline).
      - Bench run ``drain``: every LLR within 280 cycles, ``in_valid`` low after
-       the flush.
+       the flush. After a reset the run sends the stream again with
+       ``out_ready`` low on the first LLR beat, on the last before each flush
+       and inside each drain.
    * - R3
      - medium
      - A synchronous reset lets beats complete while ``rst_n`` is low, and
@@ -45,8 +47,16 @@ First round
      - Asynchronous-assert, synchronous-release synchronizer gating
        ``in_ready`` and ``out_valid`` until the deepest reset register has
        left reset; minimum reset length derived in the plan.
-     - Bench run ``reset`` (minimum length, mid-traffic, access in the first
-       cycle after the ports reopen); four-state reset simulation.
+     - Bench run ``reset``, seven resets each at the minimum of 16 edges:
+       mid-traffic on the input side (after ``reset_pre``); alone with the
+       ports quiet (after ``reset_post`` and ``reset_kept``); mid-traffic on
+       the output side with ``out_valid`` held by ``out_ready`` low and the
+       tiles stopped (``reset_stall``), and while LLRs leave in a drain
+       (``reset_drain``); after a store write and during a set load
+       (``reset_write``, ``reset_held``). Access in the first cycle: the beat
+       offered through each reset but the lone ones is taken at edge 7, and
+       the first LLR of ``reset_drain`` leaves at edge 281. Runs ``drain`` and
+       ``config`` add a lone reset each. Four-state reset simulation.
    * - R4
      - medium
      - A header beat per sector for the head-zone set costs one beat in
@@ -123,7 +133,8 @@ First round
      - Lanes, LLRs and advance pass the same register count to and from every
        tile.
      - Bench run ``stalls`` (random ``in_valid`` gaps and ``out_ready``
-       drops, bit-exact); floorplan check counts spine stages.
+       drops, bit-exact, ``in_ready`` and ``out_valid`` against the port
+       model at every edge); floorplan check counts spine stages.
 
 Second round
 ------------
@@ -193,7 +204,9 @@ in the specification.
        of old and new words, depending on timing.
      - Beats are handled in stream order: a write that follows the sector's
        16th step waits until the loader has read the set.
-     - ``config`` (writes just before and just after the 16th step).
+     - ``config`` (writes just before and just after the 16th step; in its
+       second phase ``L``, ``K`` and a reserved word held by the loader, and a
+       flush that is not).
    * - S7
      - high
      - The top's IR-drop analysis has current for the SRAMs only (57 mW),
@@ -203,3 +216,102 @@ in the specification.
        sign-off run (the default for a hardened block), drawn at its M5
        supply pins, and the top grid is sized with it.
      - Top sign-off ``ir`` check.
+
+Third round: interface reading
+------------------------------
+
+The third round read the interface notes alone, as the author of a
+testbench would, and wrote a test plan from them. Each row is a case whose
+outcome or cycle the notes left open, the rule that the notes (or, for
+``K``, the specification) now give, and the run that covers it. The
+bench's port model compares ``in_ready`` and ``out_valid`` with these rules
+at every edge of every run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 35 25
+
+   * - id
+     - failing case
+     - fix
+     - covered by
+   * - G1
+     - Zone 3, a write to address 18 after data beat 5. One rule counted no
+       configuration beat after a sector's first beat, another loaded any
+       write ahead of the 16th step.
+     - ``L``, ``K`` and ``in_zone`` are taken with the first beat, the set's
+       words after the 16th step.
+     - ``config`` (a set word rewritten after the first beat and ahead of the
+       16th step, bit-exact).
+   * - G2
+     - A write to address 240 at the head in ``c + 1`` of a set load: written
+       in ``c + 1`` or in ``c + 7``? The latency of every later beat depends
+       on it.
+     - Every configuration beat but the flush waits for the loader. A table
+       gives what each kind of beat at the head waits for.
+     - ``config``, both runs, phase ``config_hold``: ``L``, ``K``, a
+       reserved word and a flush right behind a 16th step.
+   * - G3
+     - The first beat of a sector waits behind a flush with zone 3 while the
+       port shows zone 7. Set 3 or set 7?
+     - ``in_zone`` is taken with the beat at its transfer edge and carried
+       with it.
+     - ``reset``, phase ``reset_last`` (every later beat shows zone 7, which
+       was never written); ``stalls`` (random ``in_zone`` between beats).
+   * - G4
+     - 300 steady beats and a gap of 5 cycles. Is beat 34's LLR, already
+       released, 5 cycles late? The rule was given in cycles "in flight".
+     - The LLR of step ``s`` is released by the advance of step ``s + 266``,
+       and only cycles without an advance before then delay it.
+     - Every run (port model); ``workload`` (274 cycles steady).
+   * - G5
+     - A write held by the loader with ``in_valid`` high. How many beats are
+       taken from ``c + 1`` to ``c + 7``?
+     - ``in_ready`` is high exactly when the input buffer held at most one
+       beat after the previous edge.
+     - Every run (port model); ``config`` for held writes, ``drain`` for
+       beats behind a flush.
+   * - G6
+     - Ten data beats and no flush. Every data beat was said to give an
+       output beat, but the last ones never leave.
+     - A stream must end with a flush. Without one, the LLRs of its last
+       steps stay in the tiles.
+     - Document only: the rule binds the source, and nothing at the ports
+       shows the stuck LLRs.
+   * - G7
+     - One low cycle of ``out_ready`` in a steady stream. Later exit cycles,
+       and the step lost at a second low cycle, did not follow from the
+       notes.
+     - The merger's moves in each cycle (arrival, offer, rows, output and
+       skid registers, credits) are given in a table.
+     - ``stalls``, ``edges`` seed 5 and ``config`` seed 4 (random drops);
+       ``drain`` second phase; port model.
+   * - G8
+     - A store write taken just before ``rst_n`` falls, or held by the loader
+       when it falls. Is the word in the store after reset?
+     - The hub handles the beats at its head for three edges after the
+       fall. A write handled then is kept, and the beats still in the buffer
+       at the fourth edge are dropped.
+     - ``reset``, phases ``reset_write`` and ``reset_held`` (kept and lost,
+       bit-exact in ``reset_kept`` and ``reset_last``).
+   * - G9
+     - ``rst_n`` low for 3 cycles in mid-traffic. The notes gave 16 as the
+       minimum and 2 as what the design needs.
+     - 16 rising edges is the minimum, and a shorter reset is outside the
+       specification.
+     - Document only: no shorter reset is tested. Every reset of the bench
+       is exactly 16 edges.
+   * - G10
+     - ``scan_en`` low and ``scan_in`` all ones. Is ``scan_out`` 0 or free,
+       and can ``scan_in`` change an LLR?
+     - ``scan_in`` has no effect, and ``scan_out`` is not checked in
+       functional mode (tied low in the RTL, the last flip-flop of each chain
+       in the netlist).
+     - Every run drives ``scan_in`` at random with bit-exact LLRs;
+       ``scan_out`` is document only, since the netlist's differs.
+   * - G11
+     - ``K = 0`` or ``K = 31`` before a sector. Legal, and which ``K`` does
+       the model use?
+     - Every value 0 to 31 is legal and used as written (specification,
+       section LLR).
+     - ``priors`` (``K`` of 0, 1, 5, 8, 16, 24 and 31).
