@@ -90,6 +90,9 @@ eco-tile-setup   tile   ECO          +1.3      0      +8.3 (FF)   -         0   
                                                                                           mended by 3 resized cells
 eco-tile-worse   tile   ECO          -8.2      -      +8.3 (FF)   -         0    -        scratch: a worsening edit, the      `eco.rst`_
                                                                                           stage fails as it must
+top-bench-4      top    RTL bench    -         -      -           -         -    -        12 runs pass with in_ready and      `top_bench.rst`_
+                                                                                          out_valid on the port model at
+                                                                                          every edge; 7 resets of 16 edges
 ===============  =====  ===========  ========  =====  ==========  ========  ===  =======  ==================================  ====================
 
 .. _synthesis_first.rst: synthesis_first.rst
@@ -106,6 +109,7 @@ eco-tile-worse   tile   ECO          -8.2      -      +8.3 (FF)   -         0   
 .. _handoff.rst: handoff.rst
 .. _top_cells.rst: top_cells.rst
 .. _eco.rst: eco.rst
+.. _top_bench.rst: top_bench.rst
 
 .. image:: banjul_tile_place.png
    :alt: placed tile, run tile-layout
