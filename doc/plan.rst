@@ -306,64 +306,22 @@ with seven. Eight comes nearest the planned 320,000 placed cells, and the tile
 stays under the 39,700 cells at which seven would, so ``NUM_TILES`` is 8 and
 the throughput goal of 9.6 Gbit/s stands.
 
-Placement adds cells. The first placed tile held 43,860 cells (after global
-routing, with the clock tree and repair buffers) and the first placed top
-53,695 of its own, most of them buffers on the spine and the memory
-interfaces' long wires. Counted that way the total is about 405,000 cells,
-and six tiles would come nearest. We keep eight, because the count rests on
-the synthesized netlist as the size rule states, the top's buffers are
-expected to fall as its floorplan is refined, and fewer tiles would restate
-the locked throughput goal. The figure is tracked at every placement in
-runs/.
-
-Tile
-----
-
-Window schedule
-~~~~~~~~~~~~~~~
-
-Slot ``S`` is the 64 steps in which the writer stores window ``S``.
-
-=================  ==========  ========  =======================================
-unit               window      order     memory
-=================  ==========  ========  =======================================
-sample writer      S           natural   writes the sample RAM, a word per 4 steps
-forward            S - 1       natural   reads samples, writes alpha buffer (S-1) mod 3
-acquisition        S - 1       reverse   reads samples; result to the backward array
-backward, LLR      S - 3       reverse   reads samples and alpha buffer S mod 3
-reorder buffer     S - 4       natural   one LLR per step to the spine
-=================  ==========  ========  =======================================
-
-The three lanes (forward, acquisition, backward) run a fixed number of steps
-behind the writer, the same for all three, and fewer than 16 steps including
-the branch metric stage that reads the bank (see set loading).
-
-* Sample RAM (128x64): four 16-bit slots a word, slot ``j`` in bits
-  ``[16j+15:16j] = {bank, tag[1:0], prior[4:0], sample[7:0]}``. Tag bit 0
-  marks a segment's first step and bit 1 an empty step (an empty step carries
-  sample 0, prior 0 and tag 2). Window ``W``'s word ``j`` (steps ``64W + 4j`` to
-  ``64W + 4j + 3``) is at address ``16*(W mod 4) + j``; address bit 6 is 0.
-  One write and three reads every four steps use the single port exactly.
-* Alpha RAM (three 64x256 macros): the forward lane writes ``A'`` of step
-  ``k`` at address ``k mod 64`` of buffer ``W mod 3``, where ``W`` is the
-  window of ``k``. The backward lane reads it back two slots later.
-* A reverse lane keeps the first word that it read in the previous slot (the
-  last four steps of the window before its current one), so the predecessor
-  samples of a window's first steps need no extra read.
-* Reorder buffer: 64 entries of 7 bits (LLR and a valid bit), written in
-  one direction and read in the other, the direction alternating by window.
-
-Parameter banks
-~~~~~~~~~~~~~~~
-
-Two banks of 384 bits plus ``K``. A lane uses, for step ``k``, the bank whose
-number is stored with ``k`` in the sample RAM.
-
-Clock gates
-~~~~~~~~~~~
-
-Each ACS array and each BMU lane has its own clock gate, enabled by the
-advance. The test enable is ``scan_en``.
+Placement adds cells, and the count now rests on the routed levels, not on
+synthesis. After routing and the ECO stage the tile holds 45,257 cells
+(38,650 functional, 3,497 repeaters, 2,601 hold buffers and 509 clock
+cells; taps and row ends aside) and the top 59,500 of its own (25,102
+functional, 31,348 repeaters, 2,325 hold buffers, 723 clock cells; run
+``top-clock-9``, the layout that ``make-signoff-4`` signs). With eight tiles
+that is 421,556 placed cells and the 33 SRAM macros, against the
+requirements' estimate of about 320,000 (37,000 a tile and 22,000 in the
+top's own logic). The tile is 22% over its estimate, from repair and hold.
+The top's functional cells meet theirs within 14%, and its excess is the
+repeaters on the write and read data of the metric macro beyond each tile
+(about 15,000), the spine and the scan wires. Six tiles would come nearest
+the estimate counted this way. We keep eight, because the size rule of the
+architecture counts synthesized cells, fewer tiles would restate the locked
+throughput of 9.6 Gbit/s, and the repeaters would fall only with a write
+register on each side of the tile, an RTL change after the freeze.
 
 Tile ports
 ~~~~~~~~~~
