@@ -96,3 +96,60 @@ all eight views.
 A trial of ``.ci/run`` from a clean clone of commit ``76a0594``, with an
 empty HOME, ran beside ``make-signoff-3`` and passed all 25 steps (``ci: 25
 passed, 0 failed``).
+
+Fourth run: the designed top clock
+----------------------------------
+
+Run ``make-signoff-4``: ``make signoff`` in a clean clone of commit
+``147e607``, in 57 minutes. It is the first run on the designed top clock
+(runs/top_clock_designed.rst) and on the ECO stage, and it counts the top's
+cells, writes the loop note's figures and reads the hand-off back.
+
+.. code-block:: text
+
+   PASS tile-layout          86 s
+   PASS signoff-tile        436 s  SIGNOFF PASS banjul_tile: 28 passed; not applicable: frozen, macros, antenna,
+                                   rebuilt, levels, faults
+   PASS top-layout          167 s
+   FAIL signoff-top        2325 s  SIGNOFF FAIL banjul_det (not signed off): 29 passed; failed: record; not
+                                   applicable: frozen, antenna, rebuilt, faults
+   PASS checks              271 s
+   PASS flat-timing          30 s
+   PASS clock-tree           19 s
+   PASS cell-classes          9 s
+   PASS loop-note             5 s
+   PASS handoff              46 s
+   PASS handoff-check         2 s
+   signoff: 10 passed, 1 failed
+
+The top's one failed check is the record, and only because the layout got
+smaller:
+
+.. code-block:: text
+
+   FAIL  record       17 of 18 items passed, 0 s
+           fail cell_area_um2: 8017.3, recorded as 9483.5 (within 190)
+
+runs/signoff.csv now holds this run's figures (commit ``d42ad77``). Every
+other check of the top passed, among them slack (setup +18.6 ps at SS, hold
++1.7 ps at FF), clocks (port skew 10.8 ps of 41.65), DRC, LVS, and the
+static IR drop (1.958% on VDD, 2.0% allowed). The project's own checks all
+passed:
+
+* clock tree: top skew 21.6 ps at SS and 17.9 ps at FF (40 ps), mean
+  insertion 561.1 and 368.3 ps (600 and 400 ps), SRAM leads 45.5 to 68.6 ps
+  at SS and 21.6 to 46.8 ps at FF (20 to 90 ps); tile skew 24.5 and 15.8 ps
+  (30 ps), insertion 202.6 and 119.6 ps (230 and 140 ps);
+* flat timing: setup +19.48 ps at SS and hold +2.18 ps at FF in functional
+  mode, no negative slack in shift mode;
+* scan shift through all 72 chains, the four-state reset simulations, and
+  an SLVT share of 11.18% over 421,556 cells with the tile counted eight
+  times;
+* cells: the top holds 59,500 of its own (2,325 hold buffers, 31,348
+  repeaters), the tile 45,257;
+* the loop note's figures on the sign-off extraction (run ``loop-note-2``)
+  and the hand-off read back with no miss (run ``handoff-check-2``).
+
+The flat hold of +2.18 ps at FF is the path from the port ``scan_in[0]``
+into tile 0, in both modes; through the other tiles' pins hold keeps
+29.8 ps or more.
