@@ -93,6 +93,26 @@ eco-tile-worse   tile   ECO          -8.2      -      +8.3 (FF)   -         0   
 top-bench-4      top    RTL bench    -         -      -           -         -    -        12 runs pass with in_ready and      `top_bench.rst`_
                                                                                           out_valid on the port model at
                                                                                           every edge; 7 resets of 16 edges
+top-clock-1      top    clock tree   -         -      -           -         -    -        scratch: designed trunk, skew       `top_clock_designed.rst`_
+                                                                                          20.9 / 15.0 ps, insertion 602 ps
+top-clock-2      top    clock tree   -         -      -           -         -    -        scratch: long stages, one-stage     `top_clock_designed.rst`_
+                                                                                          branches, tile pins 15 ps apart
+top-clock-3      top    routed       -         -      -           0         0    -        scratch: skew 25.6 / 26.1 ps, far   `top_clock_designed.rst`_
+                                                                                          SRAM lead 5 ps at FF
+top-clock-4      top    routed       -         -      -           0         0    -        scratch: strong far buffer, 132 ps  `top_clock_designed.rst`_
+                                                                                          of slew at the far wire's end
+top-clock-5      top    routed       -         -      -           0         0    -        scratch: repeated far SRAM taps,    `top_clock_designed.rst`_
+                                                                                          skew 25.2 / 26.7 ps
+top-clock-6      top    routed       +39.8     0      +3.0        0         0    8,420.9  scratch: no early placer repair,    `top_clock_designed.rst`_
+                                                                                          9 slew faults after routing
+top-clock-7      top    ECO          +30.9     0      +5.5        0         0    8,153.0  scratch: aim 12 ps ahead of tiles,  `top_clock_designed.rst`_
+                                                                                          5,135 hold buffers
+top-clock-8      top    ECO          +23.2     0      +7.3        0         0    7,849.3  scratch: 20 ps ahead, a slot 19 ps  `top_clock_designed.rst`_
+                                                                                          late; 2,897 hold buffers
+top-clock-9      top    ECO          +5.8      0      +6.9        0         0    8,017.3  skew 21.6 / 17.9 ps, 2,325 hold     `top_clock_designed.rst`_
+                                                                                          buffers; committed
+make-signoff-4   both   all steps    +18.6     0      +1.7        -         0    8,017.3  10 of 11 steps; top record only     `make_signoff.rst`_
+                                                                                          (smaller area), since rewritten
 ===============  =====  ===========  ========  =====  ==========  ========  ===  =======  ==================================  ====================
 
 .. _synthesis_first.rst: synthesis_first.rst
@@ -109,6 +129,7 @@ top-bench-4      top    RTL bench    -         -      -           -         -   
 .. _handoff.rst: handoff.rst
 .. _top_cells.rst: top_cells.rst
 .. _eco.rst: eco.rst
+.. _top_clock_designed.rst: top_clock_designed.rst
 .. _top_bench.rst: top_bench.rst
 
 .. image:: banjul_tile_place.png
