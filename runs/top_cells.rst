@@ -298,3 +298,12 @@ Not checked
 - The class rules rest on the names that the router and the flow give. A cell
   that another tool names differently would come out unclassified and stop
   the count, which the test case ``cell_classes_stray.def`` shows.
+
+After the designed clock
+------------------------
+
+The same count on the top of run ``make-signoff-4`` (layout of commit
+``c0aba4a``, ``make cell-classes`` inside ``make signoff``) gives 59,500 of
+the top's own cells: 25,102 functional, 31,348 repeaters, 2,325 hold
+buffers and 723 clock cells, 8,017.3 um2. The table against this run is in
+runs/top_clock_designed.rst.
