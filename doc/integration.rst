@@ -11,9 +11,14 @@ own, so we take a set of views as valid only where ``make signoff`` has
 passed on the same commit.
 
 Figures in these notes come from the runs named beside them. Those of the
-top are from the layout of commit ``63b995f``, signed off in run
-``make-signoff-3`` (whole top run ``top-signoff4``) and read back in run
-``handoff-check-1``.
+top are from the layout of commit ``147e607``, built from a clean clone and
+signed off in run ``make-signoff-4``, whose hand-off was read back in run
+``handoff-check-2``. In that run the tile passed all 28 of its sign-off
+checks and the top 29 of 30. The top's record check failed alone, because
+its cell area fell from 9,483.5 to 8,017.3 um2 against the record of the
+previous layout. The record has since been rewritten with the new figures
+(commit ``d42ad77``), which changed nothing that the layout reads. Every
+step of the project's own passed in the same run.
 
 Views
 -----
@@ -71,10 +76,10 @@ check of the LEF clip), the pin sides and layers against the top's
 settings, and the pin names and directions of the LEF, both models and the
 netlist. It fails on a view that cannot be read or linked, on a report
 section that is missing and on any disagreement. In run
-``handoff-check-1`` all four views agreed on 310 signal pins (188 in, 122
-out), and the netlist linked with no unresolved cell: 313,057 instances,
-the DEF's count, of which 79,064 have Liberty and the rest are fill, decap
-and tap cells. ``make handoff-check-test`` shows it failing on broken copies
+``handoff-check-2`` all four views agreed on 310 signal pins (188 in, 122
+out), and the netlist linked with no unresolved cell: 303,283 instances,
+the DEF's count, of which 59,541 have Liberty and the rest are fill, decap,
+tap and row-end cells. ``make handoff-check-test`` shows it failing on broken copies
 of the views.
 
 The L outline
@@ -111,7 +116,7 @@ that nothing of the macro lies in the notch:
 
 The hand-off LEF holds 40 obstructions, the two rectangles of the L on each
 of 20 layers, and the notch is covered by none of them (run
-``handoff-check-1``). Every layer up to the pad layer is blocked over the
+``handoff-check-2``). Every layer up to the pad layer is blocked over the
 whole L, so no chip wiring may cross the block.
 
 The integrator's placer sees the full ``SIZE`` box. The front end's macro in
@@ -125,7 +130,7 @@ Pins
 ----
 
 Every signal pin touches the die edge, 0.084 um deep and 0.024 um wide
-(run ``handoff-check-1``):
+(run ``handoff-check-2``):
 
 =========  =======  =====  ==========================  ==============================================
 edge       layer    pins   centres along the edge      ports
@@ -188,12 +193,12 @@ be run again with the chip's own feed points.
 ======  ==========  =====================================  =====================
 level   rail        static drop                            run
 ======  ==========  =====================================  =====================
-top     VDD         1.96% (13.7 mV), at ``g_lane[5]``      ``make-signoff-3``
-                    tile (292.9, 61.0) um                  (``top-signoff4``)
-top     VSS         1.80% (12.6 mV), at ``g_lane[6]``      ``make-signoff-3``
-                    tile (292.7, 169.0) um                 (``top-signoff4``)
-tile    VDD         0.31% (2.15 mV)                        ``make-signoff-3``
-tile    VSS         0.32% (2.23 mV)                        ``make-signoff-3``
+top     VDD         1.96% (13.7 mV), at ``g_lane[5]``      ``make-signoff-4``
+                    tile (292.9, 61.0) um
+top     VSS         1.80% (12.6 mV), at ``g_lane[6]``      ``make-signoff-4``
+                    tile (292.7, 169.0) um
+tile    VDD         0.31% (2.15 mV)                        ``make-signoff-4``
+tile    VSS         0.32% (2.23 mV)                        ``make-signoff-4``
 ======  ==========  =====================================  =====================
 
 The top passes its 2.0% with 0.04 points to spare on VDD, and the tile its
@@ -205,19 +210,19 @@ Power from the workload
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Sign-off power of the top bench's ``workload`` test at the typical corner
-in functional mode, run ``make-signoff-3`` (``top-signoff4``). Every tile
-counts with the power of its own sign-off run.
+in functional mode, run ``make-signoff-4``. Every tile counts with the power
+of its own sign-off in the same run.
 
 ===============================================  ============
 part                                             power (mW)
 ===============================================  ============
-eight tiles, 25.14 mW each                       201.1
-33 SRAM macros (estimate)                        169.1
-the top's own cells                              56.3
-total                                            426.5
+eight tiles, 25.14 mW each                       201.2
+33 SRAM macros (estimate)                        169.2
+the top's own cells                              53.2
+total                                            423.6
 ===============================================  ============
 
-VDD supplies the whole 426.5 mW, about 0.61 A at 0.7 V, and VSS returns the
+VDD supplies the whole 423.6 mW, about 0.61 A at 0.7 V, and VSS returns the
 same current. The SRAM share is an estimate, since it comes from the
 typical-only views and the power per macro that the specification states.
 
@@ -225,40 +230,59 @@ Clocking
 --------
 
 ``clk`` is the only clock, 833 ps in functional mode and 10 ns in shift
-mode. The top's own tree is inside the macro, and each tile's tree inside
-the tile, so a register is clocked some 600 ps after the edge at the pin at
-SS. The port budgets count from the mean arrival of the top's registers
-(banjul-det specification, section Clocking). The chip's tree should
-therefore reach the ``clk`` pin early by that mean arrival, as the top's
-tree reaches each tile's clock pin early by the tile's own, so that the
-neighbours' registers and ours are clocked together. The timing models
-carry the same insertion delay on the clock pin.
+mode. The top's own distribution is inside the macro, and each tile's tree
+inside the tile, so a register is clocked some 560 ps after the edge at the
+pin at SS. The port budgets count from the mean arrival of the top's
+registers (banjul-det specification, section Clocking). The chip's tree
+should therefore reach the ``clk`` pin early by that mean arrival, as the
+top's distribution reaches each tile's clock pin early by the tile's own
+tree, so that the neighbours' registers and ours are clocked together. The
+timing models carry the same insertion delay on the clock pin.
 
-The top's clock tree is being rebuilt to meet its 40 ps skew bound, so the
-figures below will change. They are today's, in ps, from the runs named:
+The top's clock is a designed distribution, not a tree left to the tree
+builder (banjul-det specification, section Clocking). A trunk of matched
+stages runs from a root buffer beside the port to one drive point in each
+slot, every drive point through the same cells over the same length of
+wire. Below each drive point a chain of buffers feeds the root of the
+slot's register tree, the tile's clock pin, the clock gate and the SRAM
+groups, each from the chain net that brings it nearest its aim. The tree
+builder only clocks each slot's registers from their root, and no later
+step resizes or buffers the trunk, the chains or the taps. The
+specification bounds the register skew, the mean insertion delay and the
+lead of each SRAM's clock on the mean of the registers that write it. The
+figures below are in ps:
 
-=====================================  ===================  ===================  =============================
-figure                                 SS                   FF                   run
-=====================================  ===================  ===================  =============================
-mean register arrival after ``clk``,   597.1                373.9                ``make-signoff-3``
-the reference of the port budgets                                                (``top-signoff4``)
-register arrival, min / mean / max     559.2 / 591.4 /      354.2 / 367.9 /      ``make-signoff-3``,
-(midpoint of early and late)           626.9                395.2                clock tree check
-register skew (tree built to 40)       67.7                 41.0                 ``make-signoff-3``,
-                                                                                 clock tree check (open)
-port registers (278), furthest from    36.6                 28.1                 ``make-signoff-3``
-the mean arrival (limit 41.65)                                                   (``top-signoff4``)
-clock tree path in the models, at      411.1 to 644.8       263.2 to 405.8       ``handoff-check-1``
+==================================  ==============  ===============  ===============  ==========================
+figure                              bound           SS               FF               run
+==================================  ==============  ===============  ===============  ==========================
+mean register arrival after         -               569.7            376.6            ``make-signoff-4``,
+``clk``, the reference of the                                                         sign-off clocks check
+port budgets
+register arrival, min / mean /      mean 600 at     552.6 / 561.1 /  359.7 / 368.3 /  ``make-signoff-4``,
+max (midpoint of early and late)    SS, 400 at FF   574.2            377.6            clock tree check
+register skew                       40              21.6             17.9             ``make-signoff-4``,
+                                                                                      clock tree check
+SRAM clock lead on its writers'     20 to 90        45.5 to 68.6     21.6 to 46.8     ``make-signoff-4``,
+mean (33 SRAMs)                                                                       clock tree check
+port registers (278), spread        -               4.7              8.2              ``make-signoff-4``,
+among themselves                                                                      clock tree check
+port registers, furthest from the   41.65           9.6              9.3              ``make-signoff-4``,
+mean arrival of all                                                                   sign-off clocks check
+clock tree path in the models, at   -               476.1 to 622.9   314.7 to 406.4   ``handoff-check-2``
 20 ps on ``clk``
-minimum period in the models           782.6 (estimate)     479.8 (estimate)     ``handoff-check-1``
-minimum pulse width, high / low        134.4 / 188.6        111.0 / 141.0        ``handoff-check-1``
-=====================================  ===================  ===================  =============================
+minimum period in the models        -               754.3            453.3            ``handoff-check-2``
+                                                    (estimate)       (estimate)
+minimum pulse width in the models,  -               121.4 / 168.2    71.4 / 102.1     ``handoff-check-2``
+high / low
+==================================  ==============  ===============  ===============  ==========================
 
-The register skew misses the tree's 40 ps at both corners, and the
-project's clock tree check lists it as open. The sign-off itself passed on
-this tree, with 18.4 ps of setup at SS and 8.4 ps of hold at FF. The worst
-clock slew at a register pin was 26.9 ps at the typical corner (limit
-60 ps).
+Every bound holds at both corners. The SRAM taps aim at 65 ps at SS and
+45 ps at FF, and no SRAM lies outside the window. The SRAM figures rest on
+typical-only views and are estimates. The sign-off passed on this
+distribution with 18.6 ps of setup at SS (``out_ready`` to the merger's
+output clock gate) and 1.7 ps of hold at FF (``scan_in[0]`` into lane 0's
+tile). The worst clock slew at a register pin was 24.5 ps at the typical
+corner (limit 60 ps).
 
 Ports
 -----
@@ -299,24 +323,27 @@ The models count every arc from the clock edge at the ``clk`` pin, with
 the tree inside, so at chip level they need no budget. The budgets above
 are what the block's own sign-off assumed of its neighbours. The models
 cover the functional mode only. Shift-mode timing at chip level comes from
-the shift constraints, and the block met them with more than 5.9 ns of
-setup slack at SS (run ``make-signoff-3``).
+the shift constraints, and the block met them with 6.0 ns of setup slack
+at SS (run ``make-signoff-4``).
 
 Two groups of arcs in the models are paths that the block's constraints do
 not time, because the models keep only the exceptions that name a start
-point alone (run ``handoff-check-1``):
+point alone (run ``handoff-check-2``):
 
 * ``rst_n`` has setup and hold arcs from the synchronizer's asynchronous
-  clear and set pins, -504.8 and 634.3 ps at SS. ``rst_n`` is asynchronous
+  clear and set pins, -496.8 and 599.9 ps at SS. ``rst_n`` is asynchronous
   at chip level and must be excluded from hold there and from setup
   against ``clk``.
-* ``scan_out`` has clock-to-output arcs over the chains, up to 1,420.9 ps
+* ``scan_out`` has clock-to-output arcs over the chains, up to 1,476.2 ps
   at SS. The scan ports must be excluded from setup in functional mode.
 
-At SS the setup arcs of ``out_ready`` and ``in_data[67]``, with the
-constraints' driver and budgets added, gave about 7.5 ps less slack than
-the full timing of the same paths on the final database (run
-``handoff-check-1``). Hold and the FF corner were not compared in that way.
+The models' arcs have been compared path by path with the full timing
+only on the previous layout (commit ``63b995f``, run ``handoff-check-1``).
+There the setup arcs of ``out_ready`` and ``in_data[67]``, with the
+constraints' driver and budgets added, gave about 7.5 ps less slack at SS
+than the full timing of the same paths. The comparison has not been
+repeated on the layout of ``make-signoff-4``, and hold and the FF corner
+were never compared in that way.
 
 Reset
 -----
@@ -345,7 +372,9 @@ Scan
 
 The block has 72 scan chains of mux-D scan flip-flops, each with its own
 ``scan_in`` and ``scan_out`` bit. Only the two synchronizer stages are kept
-off the chains, and no chain holds an inverter.
+off the chains. Every flip-flop passes its inverted output to the next, and
+the inverters between two flip-flops, where the tile's chains have any,
+come in pairs, so a chain of odd length delivers its pattern inverted.
 
 ==================  =================  =========================
 bits                chains             flip-flops a chain
@@ -357,12 +386,17 @@ bits                chains             flip-flops a chain
 To shift, ``scan_en`` is held high and ``clk`` runs at 10 ns, the shift
 constraints' period, with every port at 30% of it. ``scan_en`` also holds
 every clock gate open. The longest chain takes 984 cycles to load or
-unload. In run ``make-signoff-3`` the project's scan shift check shifted a
-random pattern through all 72 chains of the routed netlist for 1,048 cycles
-while driving every other input at random, ``rst_n`` included, and every
-chain delivered it. In functional mode ``scan_en`` must be held low, and
-then no register takes ``scan_in``. No test patterns come with the
+unload. In run ``make-signoff-4`` the project's scan shift check shifted a
+random pattern through all 72 chains of the netlist after the ECO stage
+for 1,048 cycles while driving every other input at random, ``rst_n``
+included, and every chain delivered it. In functional mode ``scan_en`` must be held low,
+and then no register takes ``scan_in``. No test patterns come with the
 hand-off.
+
+A scan shift also shifts the registers that drive the SRAM enables, so
+every SRAM, the configuration store among them, can be written at random
+during the shift. After a scan shift the store must be written again, and
+the block reset, before functional use.
 
 Estimates
 ---------

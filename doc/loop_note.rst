@@ -6,20 +6,20 @@ feeds its 256-bit metric vector back through the trellis permutation every
 cycle: add, modulo compare, select. The loop has to close in one cycle of
 833 ps with no look-ahead.
 
-Run ``loop-note-1`` timed the worst path of each array, from its metric
-registers back to their own D pins, in the routed tile of
-``make-signoff-3`` (commit ``76a0594``). The parasitics are those of the
-sign-off command's own extraction (``signoff/banjul_tile/parasitics/SS.spef``
-of that run), and the router's timer read them at SS (0.63 V, 100 C) with the
-kit's SS libraries and the functional constraints: 5% derates on cells and
-nets, 25 ps setup uncertainty, propagated clocks.
+Run ``loop-note-2`` timed the worst path of each array, from its metric
+registers back to their own D pins, in the tile of ``make-signoff-4``
+(commit ``147e607``, a clean clone). The parasitics are those of the
+sign-off command's own SS extraction in that run, and the router's timer
+read them at SS (0.63 V, 100 C) with the kit's SS libraries and the
+functional constraints: 5% derates on cells and nets, 25 ps setup
+uncertainty, propagated clocks.
 
 =================  ======  ==========  ==========  ===========  ==========  =================  ======
 array               slack  cell delay  wire delay  wire length  wire share  highest net share  stages
 =================  ======  ==========  ==========  ===========  ==========  =================  ======
 u_forward_acs      +118.5       661.8         3.5         38.0         16%                40%      20
 u_acquisition_acs   +99.3       672.5         3.5         57.4         27%                63%      13
-u_backward_acs      +92.0       677.2         6.5         94.7         24%                43%      18
+u_backward_acs      +91.9       677.2         6.5         94.7         24%                43%      18
 =================  ======  ==========  ==========  ===========  ==========  =================  ======
 
 Times are in ps and lengths in um. Cell delay counts the clock-to-output of
@@ -37,34 +37,31 @@ u_acquisition_acs  SDFHx1_ASAP7_75t_L        4    27.5     3.71    2.21         
 u_backward_acs     AND2x6_ASAP7_75t_SL      15    53.4     6.93   13.06         35%        36.4        2.59
 =================  ===================  ======  ======  =======  ======  ==========  ==========  ==========
 
+Every figure equals that of ``loop-note-1`` (``make-signoff-3``) except the
+backward loop's slack, which was +92.0 ps there.
+
 What the permutation costs
 --------------------------
 
 * As RC delay to the pins, almost nothing. No loop spends more than 6.5 ps
   in wire, under 1% of its data path.
-* As load, 16 to 27% of what the path's gates drive. The longest
-  nets are those that carry a metric from its register towards the next
-  states. The acquisition register drives 27.5 um itself, 63% of its load;
-  that net also takes the metric to the backward array. In the backward
-  array a buffer after the register (17.4 um, 43%) and a gate with 15 loads
-  (53.4 um, 35%) carry it to four next states. The forward path's
-  longest net is its register's own, 5.6 um at 21%.
+* As load, 16 to 27% of what the path's gates drive. The longest nets carry
+  a metric from its register towards the next states. The acquisition
+  register drives 27.5 um itself, 63% of its load. In the backward array a
+  buffer after the register (17.4 um, 43%) and a gate with 15 loads
+  (53.4 um, 35%) carry it on. The forward path's longest net is its
+  register's own, 5.6 um at 21%.
 * This load is paid inside the drivers' cell delay, where the table counts
   it. How much of the cell delay the wire causes was not separated.
-* Every loop meets setup with 92 ps or more to spare, after a clock skew of
-  -6.6 to -8.8 ps on these paths, the uncertainty and the setup time.
+* Every loop meets setup with 91.9 ps or more to spare, after a clock skew
+  of -6.6 to -8.8 ps on these paths, the uncertainty and the setup time.
 
 The router's own extraction of the same layout, in its stage report after
-detailed routing, gave +111.4, +93.0 and +85.0 ps on the same three paths.
-The sign-off extraction adds 6.3 to 7.1 ps of slack, mostly as lower cell
-delay (661.8, 672.5 and 677.2 ps against 668.8, 678.7 and 684.7 ps).
-
-A check beside run ``loop-note-1`` ran the same script in OpenROAD on the
-layout's DEF. Its timer reads the backward loop at +101.6 ps. It times the falling arc from A1 to Y of one
-OA332x1 (``_51901_``) at 48.9 ps against the router's 58.2 ps, and the other
-arcs of the three paths agree within 0.4 ps. The cell has many
-state-dependent arcs from that pin, and the difference probably lies in
-which of them each timer takes. The table keeps the router's lower slack.
+detailed routing in ``make-signoff-4``, gives +111.4, +93.0 and +85.0 ps on
+the same three paths, so the sign-off extraction adds 6.3 to 7.1 ps of
+slack. A check beside ``loop-note-1`` timed the backward loop in OpenROAD
+at +101.6 ps, mostly because it read one OA332x1 arc 9.3 ps faster than the
+router. It was not repeated, and the table keeps the router's lower slack.
 
 Reproducing the figures
 -----------------------
@@ -75,19 +72,25 @@ that ``make signoff-tile`` leaves in ``build/signoff/banjul_tile/parasitics``.
 another run, and ``LOOP_NOTE_RUN`` names the run in the output. It writes
 ``build/loop_note/loop_note.rst``, which names the database and the SPEF with
 their dates and holds every stage of the three paths, and prints the two
-tables above. It takes about 4 s. It stops with an error when the SPEF, the
-database or a report section is missing, when an array has no path, when a
-line of the report cannot be read, or when a net on a path has no parasitics
-or differs from the SPEF's total by more than 1% (``make loop-note-test``).
+tables above. It takes about 4 s, and ``make signoff`` runs it as a step. It
+stops with an error when the SPEF, the database or a report section is
+missing, when an array has no path, when a line of the report cannot be
+read, or when a net on a path has no parasitics or differs from the SPEF's
+total by more than 1% (``make loop-note-test``).
+
+Note that the database is the routed one from before the ECO stage, while
+the sign-off command extracts the final layout. The 12 nets that the ECO
+stage split with hold buffers therefore match the SPEF only in part. The
+output also lists 100 drivers without parasitics, which were not traced.
+None of these drivers lies on the three paths.
 
 Not measured
 ------------
 
 * Hold, at FF or any corner, and the loops at FF and TT. The sign-off
-  extraction of ``make-signoff-3`` wrote the same file for SS, FF and TT, so
-  only the libraries would change.
+  extraction of ``make-signoff-4`` wrote the same file for SS, FF and TT,
+  so only the libraries would change.
 * The shift mode, and any path but the worst of each array.
 * Crosstalk. Coupling capacitance is counted as grounded.
 * The same paths in the sign-off command's own timing step. Only its
   parasitics are used here.
-* The final sign-off run's layout. The figures will be taken again from it.

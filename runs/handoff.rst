@@ -185,3 +185,82 @@ Not read or not checked
   path by path.
 - ``make handoff-check`` is neither in ``make signoff`` nor in CI, which has
   no hand-off to read.
+
+Run handoff-check-2
+-------------------
+
+Run ``handoff-check-2`` is the read-back of the hand-off of
+``make-signoff-4``: ``make signoff`` from a clean clone of commit
+``147e607`` at 4 threads, which now runs ``make handoff`` and
+``make handoff-check`` as steps of its own after the sign-off of both
+levels. The views were written from that run's final top, and the clip and
+the outline check printed the same two lines as in run ``handoff-check-1``.
+The check passed in 2 s:
+
+.. code-block:: text
+
+   macro banjul_det class BLOCK size 387.936 x 652.320 um
+   signal pins 310
+   obstructions 40 rectangles on 20 layers: Active Gate LVTN LVTP M1 M2 M3 M4 M5 M6 M7 M8 M9 Pad RVTN RVTP SLVTN SLVTP nwell pwell
+   notch area 63264.6 um2, covered by obstructions 0.000 um2
+   library banjul_det_ss, cell banjul_det, 0.63 V, 100.0 C, 310 pins (188 in, 122 out), 548 arcs
+   library banjul_det_ff, cell banjul_det, 0.77 V, 0.0 C, 310 pins (188 in, 122 out), 548 arcs
+   linked banjul_det: 303283 instances (59541 with Liberty, 243742 physical only), 310 ports; blocks: fakeram7_64x256 24, fakeram7_128x64 8, banjul_tile 8, fakeram_256x64 1
+   final DEF: 303283 components, 312 pins
+   handoff-check: PASS, 0 misses
+
+The outline, the pins and the supply straps are those of run
+``handoff-check-1``. What changed with the designed top clock is the
+netlist and the clock pin of the models:
+
+==================================  ====================  ====================
+figure                              handoff-check-1       handoff-check-2
+==================================  ====================  ====================
+size (um)                           387.936 x 652.320     387.936 x 652.320
+signal pins, LEF, both models and   310 (188 in, 122      310 (188 in, 122
+netlist                             out)                  out)
+notch covered by obstructions       0 um2                 0 um2
+instances linked, the DEF's count   313,057               303,283
+with Liberty                        79,064                59,541
+physical only                       233,993               243,742
+clock tree at ``clk``, SS (ps)      411.1 to 644.8        476.1 to 622.9
+clock tree at ``clk``, FF (ps)      263.2 to 405.8        314.7 to 406.4
+==================================  ====================  ====================
+
+The 243,742 instances without Liberty are the 225,530 fill and decap
+cells, 15,280 row-end cells and 2,932 tap cells that the cell classes of
+the same run count in the final DEF, none with a signal pin.
+
+The worst arcs of the stream ports, at 20 ps on every input and the
+constraints' loads, stand below beside the flat timing step of the same
+run in functional mode. Arcs are in ps from the clock edge at ``clk``, and
+every figure that passes through an SRAM is an estimate.
+
+==========================  ============================  ============================
+figure                      SS (0.63 V, 100 C)            FF (0.77 V, 0 C)
+==========================  ============================  ============================
+minimum period              754.3                         453.3
+worst setup                 -158.1 (``in_valid``)         -141.8 (``in_valid``)
+setup of ``out_ready``      -296.4                        -209.9
+worst hold                  510.6 (``out_ready``)         347.2 (``out_ready``)
+latest clock to output      770.4 (``out_valid``)         490.6 (``out_valid``)
+earliest clock to output    673.3 (``out_valid``)         429.1 (``out_valid``)
+``rst_n`` setup and hold    -496.8 and 599.9              -330.0 and 395.5
+latest to ``scan_out``      1,476.2                       859.0
+flat timing, worst setup    +19.48, ``out_ready`` to the  +172.20, the same path
+                            merger's output clock gate
+flat timing, worst hold     +23.11, inside the merger     +2.18, ``scan_in[0]`` into
+                                                          lane 0's tile
+==========================  ============================  ============================
+
+The models give their largest setup requirement at ``in_valid``, and the
+flat timing its worst setup at ``out_ready``. As in the first run, the arcs
+are requirements and the flat figures slacks, which meet only through the
+budgets and the constraints' drivers. ``out_ready`` has 420 ps of budget
+against 330 ps, and its driver sees the 20 fF load of the ``out_*`` ports.
+The path-by-path comparison that run ``handoff-check-1`` made at SS was not
+repeated on this layout.
+
+``make handoff-check-test`` was not part of ``make-signoff-4`` and was not
+run on these views. What the first run did not read or check stays unread
+and unchecked here, except that the check now runs within ``make signoff``.

@@ -93,6 +93,11 @@ eco-tile-worse   tile   ECO          -8.2      -      +8.3 (FF)   -         0   
 top-bench-4      top    RTL bench    -         -      -           -         -    -        12 runs pass with in_ready and      `top_bench.rst`_
                                                                                           out_valid on the port model at
                                                                                           every edge; 7 resets of 16 edges
+loop-note-2      tile   loop note    -         -      -           -         -    -        ACS loops +91.9 to +118.5 ps at SS  `loop_note.rst`_
+                                                                                          on make-signoff-4's SS extraction
+handoff-check-2  top    hand-off     -         -      -           -         -    -        make-signoff-4's views agree: 310   `handoff.rst`_
+                                                                                          pins, notch free, 303,283
+                                                                                          instances link
 ===============  =====  ===========  ========  =====  ==========  ========  ===  =======  ==================================  ====================
 
 .. _synthesis_first.rst: synthesis_first.rst
@@ -110,6 +115,7 @@ top-bench-4      top    RTL bench    -         -      -           -         -   
 .. _top_cells.rst: top_cells.rst
 .. _eco.rst: eco.rst
 .. _top_bench.rst: top_bench.rst
+.. _loop_note.rst: ../doc/loop_note.rst
 
 .. image:: banjul_tile_place.png
    :alt: placed tile, run tile-layout
