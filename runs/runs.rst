@@ -113,6 +113,11 @@ top-clock-9      top    ECO          +5.8      0      +6.9        0         0   
                                                                                           buffers; committed
 make-signoff-4   both   all steps    +18.6     0      +1.7        -         0    8,017.3  10 of 11 steps; top record only     `make_signoff.rst`_
                                                                                           (smaller area), since rewritten
+loop-note-2      tile   loop note    -         -      -           -         -    -        ACS loops +91.9 to +118.5 ps at SS  `loop_note.rst`_
+                                                                                          on make-signoff-4's SS extraction
+handoff-check-2  top    hand-off     -         -      -           -         -    -        make-signoff-4's views agree: 310   `handoff.rst`_
+                                                                                          pins, notch free, 303,283
+                                                                                          instances link
 ===============  =====  ===========  ========  =====  ==========  ========  ===  =======  ==================================  ====================
 
 .. _synthesis_first.rst: synthesis_first.rst
@@ -131,6 +136,7 @@ make-signoff-4   both   all steps    +18.6     0      +1.7        -         0   
 .. _eco.rst: eco.rst
 .. _top_clock_designed.rst: top_clock_designed.rst
 .. _top_bench.rst: top_bench.rst
+.. _loop_note.rst: ../doc/loop_note.rst
 
 .. image:: banjul_tile_place.png
    :alt: placed tile, run tile-layout

@@ -5,9 +5,9 @@
 
 PYTHON ?= python3
 LOOP_NOTE_DIR := $(BUILD)/loop_note
-LOOP_NOTE_DB ?= $(BUILD)/banjul_tile/5_2_route.odb
+LOOP_NOTE_DB ?= $(BUILD)/banjul_tile/5_3_eco.odb
 LOOP_NOTE_SPEF ?= $(BUILD)/signoff/banjul_tile/parasitics/SS.spef
-LOOP_NOTE_RUN ?= loop-note
+LOOP_NOTE_RUN ?= make-signoff
 
 # $(call loop_note_session,DATABASE,SPEF,PREFIX) leaves PREFIX.rpt and PREFIX.log.
 define loop_note_session
