@@ -153,3 +153,47 @@ passed:
 The flat hold of +2.18 ps at FF is the path from the port ``scan_in[0]``
 into tile 0, in both modes; through the other tiles' pins hold keeps
 29.8 ps or more.
+
+Release 1.0
+-----------
+
+Run ``make-signoff-5``: ``make signoff`` in a clean clone of commit
+``50acd12``, the release commit of 1.0, in 59 minutes, while the CI trial
+below shared the machine for its first 20.
+
+.. code-block:: text
+
+   PASS tile-layout         101 s
+   PASS signoff-tile        497 s  SIGNOFF PASS banjul_tile: 28 passed; not applicable: frozen, macros, antenna,
+                                   rebuilt, levels, faults
+   PASS top-layout          152 s
+   PASS signoff-top        2205 s  SIGNOFF PASS banjul_det: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   PASS checks              274 s
+   PASS flat-timing          33 s
+   PASS clock-tree           18 s
+   PASS cell-classes          9 s
+   PASS loop-note             4 s
+   PASS handoff              44 s
+   PASS handoff-check         3 s
+   signoff: 11 passed, 0 failed
+
+Both levels gave SIGNOFF PASS and every project check passed. The layout is
+the same as in ``make-signoff-4`` (the DEFs are equal), so the figures are
+too: top setup +18.6 ps at SS and hold +1.7 ps at FF by the sign-off
+command, flat timing +19.48 ps and +2.18 ps, top skew 21.6 ps at SS and
+17.9 ps at FF, IR drop 1.96% on VDD.
+
+Two trials of ``.ci/run`` from clean clones with an empty HOME passed all 29
+steps (``ci: 29 passed, 0 failed``): one of commit ``d42ad77`` in 25 minutes
+beside ``make-signoff-5``, and one of the release commit ``50acd12`` in 28
+minutes beside the release runs below.
+
+On the build of ``make-signoff-5``, ``signoff run --release`` then ran at
+each level, one after the other, each into a folder of its own:
+
+.. code-block:: text
+
+   SIGNOFF PASS banjul_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS banjul_det: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The top's release run took 53 minutes, the tile's 8.

@@ -118,6 +118,8 @@ loop-note-2      tile   loop note    -         -      -           -         -   
 handoff-check-2  top    hand-off     -         -      -           -         -    -        make-signoff-4's views agree: 310   `handoff.rst`_
                                                                                           pins, notch free, 303,283
                                                                                           instances link
+make-signoff-5   both   all steps    +18.6     0      +1.7        -         0    8,017.3  release 1.0 (50acd12): 11 of 11     `make_signoff.rst`_
+                                                                                          steps, SIGNOFF PASS at both levels
 ===============  =====  ===========  ========  =====  ==========  ========  ===  =======  ==================================  ====================
 
 .. _synthesis_first.rst: synthesis_first.rst
