@@ -119,8 +119,6 @@ foreach tile $tiles {
   set box [$tile getBBox]
   set left [um [$box xMin]]
   set right [um [$box xMax]]
-  set inner_left $left
-  set inner_right $right
   foreach sram $srams {
     if {[string first $lane [$sram getName]] != 0} {
       continue
@@ -169,15 +167,11 @@ foreach name $slot_names {
   set drive($name) [list $corridor($left) [expr {$bottom - $channel_height / 2.0}]]
 }
 
-set stores [lsearch -all -inline -exact [lmap sram $srams {[$sram getMaster] getName}] $store_master]
+set stores [lmap sram $srams {expr {[[$sram getMaster] getName] eq $store_master ? $sram : [continue]}}]
 if {[llength $stores] != 1} {
   error "found [llength $stores] configuration stores, not one"
 }
-foreach sram $srams {
-  if {[[$sram getMaster] getName] eq $store_master} {
-    set store $sram
-  }
-}
+set store [lindex $stores 0]
 set store_x [um [[$store getBBox] xMin]]
 set hub_column [lindex $columns [expr {$store_x < [lindex $columns 1] ? 0 : 1}]]
 set lowest ""
@@ -233,7 +227,6 @@ foreach sram $srams {
 # through the same stages over the same length of wire: the common trunk,
 # the arm of its group and the branch of its slot. The middle slot's branch
 # goes out toward its tile and back, as long as the others.
-set group_of_slot [dict create]
 set junctions {}
 foreach column $columns {
   set members {}
@@ -354,9 +347,6 @@ if {[tcl::mathfunc::max {*}$arm_lengths] - [tcl::mathfunc::min {*}$arm_lengths] 
 # 132 ps of slew, whatever the corner, so the SRAM led its writers by 20 ps
 # at SS and 2 ps at FF. Two SRAM clock pins load a tap with 50 fF, so SRAM
 # taps are sized from the stronger cells.
-proc sram_tap_cell {group} {
-  return [[ord::get_db_block] findInst "sram_clock_[slot_label $group]_driver"]
-}
 proc slot_label {slot} {
   return [regsub -all {[^A-Za-z0-9]+} $slot _]
 }
@@ -401,7 +391,8 @@ dict for {group members} $groups {
   set net [new_clock_cell $sram_tap_buffer "sram_clock_[slot_label $group]" {*}$drive($name) \
     [lindex $chain($name) $sram_tap_first]]
   lassign $drive($name) drive_x drive_y
-  set trim_cell [driver_of $net]
+  set tap_cell [driver_of $net]
+  set trim_cell $tap_cell
   if {abs($x - $drive_x) + abs($y - $drive_y) > $sram_tap_reach} {
     $trim_cell swapMaster [$db findMaster $sram_far_buffer]
     set path [list [list $drive_x $drive_y] [list $x $drive_y] [list $x $y]]
@@ -413,7 +404,7 @@ dict for {group members} $groups {
   foreach pin $pins {
     $pin connect $net
   }
-  lappend taps [list sram $name [sram_tap_cell $group] $group $members $trim_cell]
+  lappend taps [list sram $name $tap_cell $group $members $trim_cell]
 }
 detailed_placement
 
@@ -571,6 +562,19 @@ foreach tap $taps {
 # the drive point's own net. The registers aim at the latest of these, and
 # the tile pins the tile's own tree ahead of it, less the lead, so that the
 # slot whose tree is slowest still meets the aim.
+# Each tap's aim at each corner, from the registers' aim of the pass.
+proc tap_aims {kind slot key} {
+  set aims [dict create]
+  foreach corner $::corners {
+    switch $kind {
+      registers {dict set aims $corner $::aim($corner)}
+      tile {dict set aims $corner [expr {$::aim($corner) - $::insertion($corner) + $::tile_alignment_lead}]}
+      gate {dict set aims $corner [mean_arrival [free_clocks $slot] $corner]}
+      sram {dict set aims $corner [expr {[mean_arrival [dict get $::writers $key] $corner] - [dict get $::sram_clock_lead $corner]}]}
+    }
+  }
+  return $aims
+}
 proc earliest_registers {corner} {
   set latest -1e9
   foreach tap $::taps {
@@ -589,27 +593,17 @@ for {set pass 0} {$pass < $alignment_passes} {incr pass} {
     set aim($corner) [expr {[earliest_registers $corner] + $register_aim_margin}]
     puts [format "clock aim, pass %d: registers at %.1f ps at %s" $pass $aim($corner) $corner]
   }
-  set new_taps {}
   foreach tap $taps {
     lassign $tap kind name cell key members
     set seen [dict create]
-    set aims [dict create]
     set input [$cell findITerm A]
     set clocked [tap_clocks $kind $name $key]
     foreach corner $corners {
       dict set seen $corner [expr {[mean_arrival $clocked $corner] - [net_arrival [$input getNet] $corner]}]
-      switch $kind {
-        registers {dict set aims $corner $aim($corner)}
-        tile {dict set aims $corner [expr {$aim($corner) - $insertion($corner) + $tile_alignment_lead}]}
-        gate {dict set aims $corner [mean_arrival [free_clocks $name] $corner]}
-        sram {dict set aims $corner [expr {[mean_arrival [dict get $writers $key] $corner] - [dict get $sram_clock_lead $corner]}]}
-      }
     }
-    set index [retap $input $name $seen $aims]
+    set index [retap $input $name $seen [tap_aims $kind $name $key]]
     puts [format "clock tap, pass %d: %s %s of %s on chain net %d" $pass $kind [expr {$kind eq "registers" ? "" : $key}] $name $index]
-    lappend new_taps $tap
   }
-  set taps $new_taps
   estimate_parasitics -placement
 }
 
@@ -625,15 +619,7 @@ foreach kind {registers tile gate sram} {
     if {$trim_cell eq ""} {
       set trim_cell $cell
     }
-    set aims [dict create]
-    foreach corner $corners {
-      switch $kind {
-        registers {dict set aims $corner $aim($corner)}
-        tile {dict set aims $corner [expr {$aim($corner) - $insertion($corner) + $tile_alignment_lead}]}
-        gate {dict set aims $corner [mean_arrival [free_clocks $name] $corner]}
-        sram {dict set aims $corner [expr {[mean_arrival [dict get $writers $key] $corner] - [dict get $sram_clock_lead $corner]}]}
-      }
-    }
+    set aims [tap_aims $kind $name $key]
     set clocked [tap_clocks $kind $name $key]
     set input [$cell findITerm A]
     set here [lsearch -exact $chain($name) [$input getNet]]
