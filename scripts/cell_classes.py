@@ -13,10 +13,11 @@ import threading
 from collections import Counter, defaultdict
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from checks_netlist import latest_stage
 from layout_db import read_lef
 from vt_share import DECLARATION, INSTANCE, statements
 
-STAGES = ["2_floorplan", "3_place", "4_cts", "5_1_grt", "5_2_route", "final"]
+STAGES = ["2_floorplan", "3_place", "4_cts", "5_1_grt", "5_2_route", "5_3_eco", "final"]
 
 # CLASS RULES
 # Taken in the order of classify(). A cell named like an added one must be a
@@ -704,22 +705,9 @@ def buffer_tables(netlist, chains, below):
     return lines
 
 
-def latest(folder):
-    """The last layout DEF in flow order that is no older than the one before it."""
-    chosen = None
-    for stage in STAGES:
-        path = os.path.join(folder, f"{stage}.def")
-        if not os.path.exists(path):
-            continue
-        if chosen is not None and os.path.getmtime(path) < os.path.getmtime(chosen):
-            break
-        chosen = path
-    return chosen
-
-
 def main():
     if len(sys.argv) == 3 and sys.argv[1] == "latest":
-        path = latest(sys.argv[2])
+        path = latest_stage(sys.argv[2], STAGES, ".def")
         if path is None:
             print(f"no layout DEF in {sys.argv[2]}", file=sys.stderr)
             return 2

@@ -436,15 +436,15 @@ def add_before_endmodule(text, module, lines):
 STAGES = ["3_place", "4_cts", "5_1_grt", "5_2_route", "5_3_eco", "6_final"]
 
 
-def latest_stage(folder):
+def latest_stage(folder, stages=STAGES, suffix=".odb"):
     """The last stage database in flow order that is no older than the one before it.
 
     A database older than its predecessor was left by an earlier run of the
     flow and no longer matches it, so it and the stages after it are passed over.
     """
     chosen = None
-    for stage in STAGES:
-        path = os.path.join(folder, f"{stage}.odb")
+    for stage in stages:
+        path = os.path.join(folder, f"{stage}{suffix}")
         if not os.path.exists(path):
             continue
         if chosen is not None and os.path.getmtime(path) < os.path.getmtime(chosen):

@@ -44,12 +44,14 @@ def number(text, where):
         raise Unjudged(f"{where}: '{text}' is not a number")
 
 
-def split_sections(path):
+def split_sections(path, refusal=None):
+    """Sections of a report marked by '=== NAME' lines, ending with '=== end'."""
+    refusal = refusal or Unjudged
     try:
         with open(path) as handle:
             lines = handle.read().splitlines()
     except OSError as error:
-        raise Unjudged(f"cannot read {path}: {error.strerror}")
+        raise refusal(f"cannot read {path}: {error.strerror}")
     sections = {}
     order = []
     name = None
@@ -57,17 +59,17 @@ def split_sections(path):
         if line.startswith("=== "):
             name = line[4:]
             if name in sections:
-                raise Unjudged(f"{path}:{index}: section {name} appears twice")
+                raise refusal(f"{path}:{index}: section {name} appears twice")
             sections[name] = []
             order.append(name)
         elif name is None and line.startswith("# "):
             continue
         elif name is None:
-            raise Unjudged(f"{path}:{index}: text before the first section")
+            raise refusal(f"{path}:{index}: text before the first section")
         else:
             sections[name].append(line)
     if not order or order[-1] != "end":
-        raise Unjudged(f"{path}: the report does not close with its end section (truncated)")
+        raise refusal(f"{path}: the report does not close with its end section (truncated)")
     return sections
 
 

@@ -2,6 +2,8 @@ import argparse
 import re
 import sys
 
+import flat_timing
+
 SESSION_KEYS = ["run_time", "design", "database", "database_time", "spef", "spef_time", "sdc", "corner", "arrays"]
 UNITS = {"time": "1ps", "capacitance": "1fF", "distance": "1um"}
 
@@ -27,33 +29,6 @@ SECONDS_LINE = re.compile(r"^seconds (\d+)$")
 
 class CannotRun(Exception):
     pass
-
-
-def split_sections(path):
-    try:
-        with open(path) as handle:
-            lines = handle.read().splitlines()
-    except OSError as error:
-        raise CannotRun(f"cannot read {path}: {error.strerror}")
-    sections = {}
-    order = []
-    name = None
-    for index, line in enumerate(lines, 1):
-        if line.startswith("=== "):
-            name = line[4:]
-            if name in sections:
-                raise CannotRun(f"{path}:{index}: section {name} appears twice")
-            sections[name] = []
-            order.append(name)
-        elif name is None and line.startswith("# "):
-            continue
-        elif name is None:
-            raise CannotRun(f"{path}:{index}: text before the first section")
-        else:
-            sections[name].append(line)
-    if not order or order[-1] != "end":
-        raise CannotRun(f"{path}: the report does not close with its end section (truncated)")
-    return sections
 
 
 def section(sections, name, where):
@@ -374,7 +349,7 @@ def main():
 
     try:
         where = arguments.report
-        sections = split_sections(where)
+        sections = flat_timing.split_sections(where, CannotRun)
         session = parse_session(section(sections, "session", where), where)
         check_units(section(sections, "units", where), where)
         unannotated = parse_annotation(section(sections, "annotation", where), where)
