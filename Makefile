@@ -6,6 +6,7 @@ include scripts/clock_tree.mk
 include scripts/loop_note.mk
 include scripts/handoff_check.mk
 include scripts/cell_classes.mk
+include scripts/net_groups.mk
 
 .DEFAULT_GOAL := all
 
@@ -34,8 +35,8 @@ all: lint synth-tile synth-top early equiv-tile
 
 # CONTINUOUS INTEGRATION
 # Every step runs whatever the others give; the last line counts them.
-CI_STEPS ?= vt-share-test gate-test lef-outline-test flat-timing-test clock-tree-test cell-classes-test loop-note-test \
-  check-floorplan-cases lint bench synth-tile synth-top eco-tile final-tile abstract-tile place-top cts-top route-top \
+CI_STEPS ?= vt-share-test gate-test lef-outline-test flat-timing-test clock-tree-test cell-classes-test net-groups-test \
+  loop-note-test check-floorplan-cases lint bench synth-tile synth-top eco-tile final-tile abstract-tile place-top cts-top route-top \
   detail-route-top eco-top final-top early gate check-floorplan-tile check-floorplan-top equiv-tile-final equiv-tile-mutant \
   equiv-top-final equiv-top-mutant
 ci:
@@ -54,8 +55,8 @@ ci:
 # the sign-off command, then the project's own checks and the hand-off. Every
 # step runs whatever the others left, logs under $(BUILD)/signoff_steps and
 # gets one line. A dry run (make -n signoff) prints the steps' commands instead.
-SIGNOFF_STEPS ?= tile-layout signoff-tile top-layout signoff-top checks flat-timing clock-tree cell-classes loop-note \
-  handoff handoff-check
+SIGNOFF_STEPS ?= tile-layout signoff-tile top-layout signoff-top checks flat-timing clock-tree cell-classes net-groups \
+  loop-note handoff handoff-check
 SIGNOFF_LOGS := $(BUILD)/signoff_steps
 DRY_RUN = $(findstring n,$(filter-out --%,$(firstword -$(MAKEFLAGS))))
 
