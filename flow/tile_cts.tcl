@@ -24,7 +24,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # REPAIR
-repair_timing -setup -skip_vt_swap
+repair_timing -setup -skip_vt_swap -setup_margin $setup_margin
 repair_timing -hold -hold_margin $cts_hold_margin
 detailed_placement
 check_placement

@@ -59,8 +59,9 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
 source flow/tile_pdn.tcl
 
 # PINS
-# Alpha ports face the metric macros on the west, the sample port faces the
-# sample macro on the east, and the spine enters from the channel below.
+# The alpha and sample ports face the memory channel on the west, where the
+# top's memory interface stands between the macros, and the spine enters
+# from the channel below.
 set die [$block getDieArea]
 set die_width [expr {double([$die xMax] - [$die xMin]) / $dbu}]
 set die_height [expr {double([$die yMax] - [$die yMin]) / $dbu}]
@@ -79,10 +80,6 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     -location [list [expr {($chain + 0.7) * $strip}] 0] -force_to_die_boundary
 }
 
-set west_ports {}
-foreach pattern $pins_west {
-  lappend west_ports {*}[get_ports $pattern]
-}
 set east_ports {}
 foreach pattern $pins_east {
   lappend east_ports {*}[get_ports $pattern]
@@ -95,8 +92,23 @@ foreach pattern $pins_south {
     }
   }
 }
-set_io_pin_constraint -pin_names $west_ports -region left:*
-set_io_pin_constraint -pin_names $east_ports -region right:*
+foreach band $pins_west_bands {
+  lassign $band patterns low high order
+  set names {}
+  foreach pattern $patterns {
+    foreach port [get_ports $pattern] {
+      lappend names [get_name $port]
+    }
+  }
+  if {$order eq "ordered"} {
+    set_io_pin_constraint -pin_names [lsort -dictionary $names] -region left:$low-$high -group -order
+  } else {
+    set_io_pin_constraint -pin_names $names -region left:$low-$high
+  }
+}
+if {[llength $east_ports] > 0} {
+  set_io_pin_constraint -pin_names $east_ports -region right:*
+}
 set_io_pin_constraint -pin_names $south_ports -region bottom:*
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
   -corner_avoidance $pin_corner_keepout

@@ -31,7 +31,7 @@ estimate_parasitics -placement
 set_max_fanout $scan_enable_fanout [get_ports $scan_enable]
 repair_design -case_ports
 detailed_placement
-repair_timing -setup -skip_vt_swap
+repair_timing -setup -skip_vt_swap -setup_margin $setup_margin
 detailed_placement
 check_placement
 

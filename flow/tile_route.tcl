@@ -20,7 +20,7 @@ estimate_parasitics -global_routing
 # REPAIR
 # Repairs edit a routed design, so their nets are routed again at the end.
 global_route -start_incremental
-repair_timing -setup -skip_vt_swap
+repair_timing -setup -skip_vt_swap -setup_margin $setup_margin
 repair_timing -hold -hold_margin $cts_hold_margin
 detailed_placement
 global_route -end_incremental

@@ -16,8 +16,21 @@ set tap_distance 24
 # PINS
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
-set pins_west {alpha_*}
-set pins_east {sample_*}
+set pins_west {alpha_* sample_*}
+set pins_east {}
+# West edge bands in um from the tile's south edge, which is level with the
+# macros' south edges at the top: each bus in bit order beside the macro pins
+# that it meets (64x256 read data 0 to 12.3 um, write data 19.5 to 31.8 um;
+# sample macro 49.7 to 71.3 um). A bus of 256 takes 26 um at two M4
+# tracks a pin.
+set pins_west_bands {
+  {alpha_rd_data* 2.0 28.0 ordered}
+  {alpha_wr_data* 28.5 54.5 ordered}
+  {{alpha_wr_en alpha_wr_buffer* alpha_wr_addr* alpha_rd_en alpha_rd_buffer* alpha_rd_addr*} 55.0 58.0 free}
+  {sample_rd_data* 58.5 65.5 ordered}
+  {sample_wr_data* 66.0 73.0 ordered}
+  {{sample_en sample_we sample_addr*} 73.5 76.0 free}
+}
 set pins_south {in_* out_* rst_n scan_*}
 set pin_clock clk
 set pin_corner_keepout 2.0
@@ -49,6 +62,7 @@ set scan_enable_fanout 24
 set cts_corners {SS FF}
 set cts_max_skew 30
 set cts_max_sink_slew 55
+set setup_margin 15 ;# ps, the sign-off target, which the router's extraction reads a few ps low
 set cts_hold_margin 8
 set cts_insertion_target_ss 230
 set cts_insertion_target_ff 140
