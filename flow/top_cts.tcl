@@ -141,14 +141,15 @@ set slot_pitch [expr {[lindex $bottoms 1] - [lindex $bottoms 0]}]
 lassign $slot_box([lindex $slot_names 0]) left bottom right top
 set channel_height [expr {$slot_pitch - ($top - $bottom)}]
 
-# The corridor lies between the tile and the macros on the side of the
-# other column.
+# The corridor lies beside the tile on the side of the other column: the
+# east strip in the west column, and between the middle macros and the tile
+# in the east one.
 foreach name $slot_names {
   lassign $slot_box($name) left bottom right top
   lassign $slot_inner($name) tile_left tile_right
   set lane [string range $name 0 [string first . $name]]
   set west [expr {$left == [lindex $columns 0]}]
-  set facing [expr {$west ? $right : $left}]
+  set facing [expr {$west ? $tile_right + $channel_east : $left}]
   foreach sram $srams {
     if {[string first $lane [$sram getName]] != 0} {
       continue

@@ -114,8 +114,10 @@ foreach tile $tiles {
 }
 
 # OUTLINE
-# A tile unit is [A, B mirrored][memory channel][tile][sample channel][C and
-# the sample macro], above a stack channel. The L holds three unit slots in
+# A tile unit is [A, B mirrored][memory channel][C and the sample macro][clock
+# corridor][tile][east strip], above a stack channel. Every macro faces the
+# memory channel, so the memory interface stands within a macro's width of
+# all four of its macros, and only the tile's own ports cross a macro. The L holds three unit slots in
 # each of its quarters, less the north-east one: the hub takes the lowest
 # slot of the south-west quarter.
 lassign [size_of $block $tile_master] tile_width tile_height
@@ -130,7 +132,7 @@ proc snap {value step} {
 # macros in step with the top's.
 set grid_x 0.432
 set grid_y 2.16
-set unit_width [snap [expr {$alpha_width + $channel_memory + $tile_width + $channel_sample + max($alpha_width, $sample_width)}] $grid_x]
+set unit_width [snap [expr {$alpha_width + $channel_memory + max($alpha_width, $sample_width) + $channel_corridor + $tile_width + $channel_east}] $grid_x]
 set upper_offset [snap [expr {$alpha_height + $macro_stack_gap}] $grid_y]
 set slot_height [snap [expr {max($tile_height, $upper_offset + max($alpha_height, $sample_height)) + $channel_stack}] $grid_y]
 # The slot is rounded up to the row and track grid, which widens the stack
@@ -185,11 +187,13 @@ foreach tile $tiles slot [lrange $slots 0 [expr {[llength $tiles] - 1}]] {
   # and the tile at its top, on the grid.
   set unit_x [expr {$core_margin + $column * $column_pitch}]
   set unit_y [expr {$core_margin + $row * $slot_height + floor(($slot_height - $tile_height) / $grid_y + 1e-9) * $grid_y}]
-  set tile_x [snap [expr {$unit_x + $alpha_width + $channel_memory}] $grid_x]
+  set middle_x [snap [expr {$unit_x + $alpha_width + $channel_memory}] $grid_x]
+  set tile_x [snap [expr {$middle_x + max($alpha_width, $sample_width) + $channel_corridor}] $grid_x]
   place_fixed $tile $tile_x $unit_y R0
 
-  # A and B stand west of the tile, mirrored so that their pins face it.
-  # C and the sample macro stand east of it, pins facing west.
+  # A and B stand on the west side of the memory channel, mirrored so that
+  # their pins face it. C and the sample macro stand on its east side, pins
+  # facing west, with their backs to the tile.
   # The upper macro of each stack stands a row or two above the lower one:
   # abutting, the router could not reach the upper macro's lowest pin
   # between the two macros' obstructions and supply pins.
@@ -197,9 +201,8 @@ foreach tile $tiles slot [lrange $slots 0 [expr {[llength $tiles] - 1}]] {
   set upper_y [expr {$unit_y + $upper_offset}]
   place_fixed $alpha_a $unit_x $unit_y MY
   place_fixed $alpha_b $unit_x $upper_y MY
-  set east_x [snap [expr {$tile_x + $tile_width + $channel_sample}] $grid_x]
-  place_fixed $alpha_c $east_x $unit_y R0
-  place_fixed [dict get $sample_of [$tile getName]] $east_x $upper_y R0
+  place_fixed $alpha_c $middle_x $unit_y R0
+  place_fixed [dict get $sample_of [$tile getName]] $middle_x $upper_y R0
 }
 
 # The store stands in the hub near the port corner, its pins facing the

@@ -27,9 +27,9 @@ foreach tile [$db_block getInsts] {
     continue
   }
   set box [$tile getBBox]
-  dict set channels [$tile getName] [list [expr {[$box xMin] - int(round($channel_memory * $dbu))}] \
+  dict set channels [$tile getName] [list [expr {[$box xMin] - int(round($channel_corridor * $dbu))}] \
     [expr {[$box yMin] - int(round($channel_stack * $dbu))}] \
-    [expr {[$box xMax] + int(round($channel_sample * $dbu))}] [$box yMin]]
+    [expr {[$box xMax] + int(round($channel_east * $dbu))}] [$box yMin]]
   lappend lanes $tile
 }
 

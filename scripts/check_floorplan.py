@@ -8,6 +8,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from layout_db import footprint, read_def, read_lef, read_settings
 
+MEMORY_CHANNEL_LIMIT = 20.0
 TOLERANCE = 0.01
 
 
@@ -320,7 +321,8 @@ def check_tile(report, design, macros, settings, stage):
         if not wanted or edge != wanted[0]:
             wrong.append("%s:%s" % (pin.name, edge))
     report.result(not off_edge, "signal pins on the die edge (%d not)" % len(off_edge))
-    report.result(not wrong, "pin sides: alpha west, sample east, spine, clock, reset and scan south (%d wrong%s)" % (len(wrong), (": " + " ".join(wrong[:5])) if wrong else ""))
+    named = "; ".join("%s %s" % (" ".join(patterns), side) for side, patterns in sides.items() if patterns)
+    report.result(not wrong, "pin sides: %s (%d wrong%s)" % (named, len(wrong), (": " + " ".join(wrong[:5])) if wrong else ""))
 
     clock = design.pins.get(settings["pin_clock"])
     if clock is None:
@@ -384,10 +386,11 @@ def check_top(report, design, macros, settings, stage):
     in_notch = [n for n in boxes if overlap(boxes[n], notch_box)]
     report.result(not in_notch, "no block in the notch (%d)" % len(in_notch))
 
-    # pin edges toward the tiles, and the store in the hub
+    # pin edges across the memory channels, and the store in the hub
     west_tiles = sorted((b for b in tile_boxes.values() if b[2] <= notch_box[0] + TOLERANCE), key=lambda b: b[1])
     hub_top = west_tiles[0][1] if west_tiles else y0
     hub_right = notch_box[0]
+    lane_macros = {n: boxes[n] for n, c in blocks.items() if c.master not in (settings["tile_master"], settings["store_master"])}
     for name, component in blocks.items():
         master = macros[component.master]
         if component.master == settings["tile_master"]:
@@ -399,16 +402,21 @@ def check_top(report, design, macros, settings, stage):
             inside = box[2] <= hub_right + TOLERANCE and box[3] <= hub_top + TOLERANCE
             report.result(inside and direction == "west", "store %s in the hub with its pins facing the west ports (%s)" % (name, direction))
             continue
-        middle_y = (box[1] + box[3]) / 2
         best = None
-        for tile_name, tile_box in tile_boxes.items():
-            if not tile_box[1] - 1.0 <= middle_y <= tile_box[3] + 1.0:
+        for other_name, other in lane_macros.items():
+            if other_name == name or min(box[3], other[3]) - max(box[1], other[1]) < 1.0:
                 continue
-            gap = tile_box[0] - box[2] if direction == "east" else box[0] - tile_box[2]
+            if direction == "east":
+                gap = other[0] - box[2]
+            elif direction == "west":
+                gap = box[0] - other[2]
+            else:
+                continue
             if gap >= -TOLERANCE and (best is None or gap < best[1]):
-                best = (tile_name, gap)
-        ok = best is not None and best[1] <= 25.0
-        report.result(ok, "%s pins face %s toward %s" % (name, direction, "%s, %.1f um away" % best if best else "no tile"))
+                best = (other_name, gap)
+        ok = best is not None and best[1] <= MEMORY_CHANNEL_LIMIT
+        report.result(ok, "%s pins face %s across a memory channel toward %s (rule at most %.0f um)" % (
+            name, direction, "%s, %.1f um away" % best if best else "no macro", MEMORY_CHANNEL_LIMIT))
 
     # channels between stacked tiles
     limit = 12.0

@@ -14,7 +14,8 @@ set store_master fakeram_256x64
 set core_margin 2.16
 set row_site asap7sc7p5t
 set channel_memory 15.0
-set channel_sample 12.0
+set channel_corridor 6.0
+set channel_east 6.0
 set channel_stack 9.8
 set channel_stack_limit 12.0
 set macro_stack_gap 2.0
