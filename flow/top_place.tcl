@@ -112,44 +112,9 @@ global_placement -timing_driven -routability_driven -density $place_density -kee
 
 # LONG NETS
 # Nets that span more than a hop within a channel go on the upper layers,
-# over the macros and tiles, where the wire has a third of the resistance of
-# the lower layers, and estimates and repair take them so.
-set long_nets {}
-foreach net [$db_block getNets] {
-  if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
-    continue
-  }
-  set xs {}
-  set ys {}
-  foreach iterm [$net getITerms] {
-    lassign [$iterm getAvgXY] found x y
-    if {$found} {
-      lappend xs $x
-      lappend ys $y
-    }
-  }
-  foreach bterm [$net getBTerms] {
-    set pin_box [$bterm getBBox]
-    lappend xs [$pin_box xMin]
-    lappend ys [$pin_box yMin]
-  }
-  set pins [llength $xs]
-  if {$pins < 2} {
-    continue
-  }
-  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {$span > $long_net_length * $dbu} {
-    lappend long_nets [$net getName]
-  }
-}
+# over the macros and tiles, and estimates and repair take them so.
+source flow/long_nets.tcl
 puts "long nets: [llength $long_nets] over $long_net_length um, routed on $long_net_layers"
-source $::env(PNR_HOOKS)/net_layers.tcl
-# The kit's table gives M5 to M7 two thirds of the resistance that routed
-# wires there were extracted with, so these layers are estimated at the
-# routed figures.
-foreach layer {M5 M6 M7} {
-  set_layer_rc -layer $layer -resistance [lindex $upper_layer_rc 0] -capacitance [lindex $upper_layer_rc 1]
-}
 estimate_parasitics -placement
 
 # The scan enable also reaches every tile: the same flow-only fanout bound

@@ -35,12 +35,18 @@ puts $out "corner $corner"
 
 # PARASITICS
 # Placement estimates are set up as the placement stage sets them: the kit's
-# wire values, the stage's routing layers and ideal clocks. "rules" reads the
-# extraction rules first, as the clock tree stage does.
+# wire values, the stage's routing layers, the long nets on the upper layers
+# (picked again on this layout, where repair has cut some of them) and ideal
+# clocks. "rules" reads the extraction rules first, as the clock tree stage
+# does; "wire_rc" leaves the long nets out.
 if {$parasitics in {placement wire_rc rules}} {
   read_sdc $sdc_func
   source $platform/setRC.tcl
   set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
+  if {$parasitics ne "wire_rc"} {
+    source flow/long_nets.tcl
+    puts $out "long_nets [llength $long_nets]"
+  }
   if {$parasitics eq "rules"} {
     source $::env(PNR_HOOKS)/estimates.tcl
   }
