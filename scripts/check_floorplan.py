@@ -3,6 +3,7 @@ import argparse
 import fnmatch
 import math
 import os
+import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -73,6 +74,12 @@ def macro_pin_edge(macro):
     if y_low >= macro.height - 1.0:
         return "north"
     return None
+
+
+def lane_of(name):
+    """The lane prefix of an instance name (g_lane[3]. of g_lane[3].u_sample_ram.u_macro), or None."""
+    match = re.match(r"(g_lane\\?\[\d+\\?\])\.", name)
+    return match.group(1).replace("\\", "") if match else None
 
 
 def facing(edge, orient):
@@ -403,8 +410,9 @@ def check_top(report, design, macros, settings, stage):
             report.result(inside and direction == "west", "store %s in the hub with its pins facing the west ports (%s)" % (name, direction))
             continue
         best = None
+        lane = lane_of(name)
         for other_name, other in lane_macros.items():
-            if other_name == name or min(box[3], other[3]) - max(box[1], other[1]) < 1.0:
+            if other_name == name or lane_of(other_name) != lane or min(box[3], other[3]) - max(box[1], other[1]) < 1.0:
                 continue
             if direction == "east":
                 gap = other[0] - box[2]
