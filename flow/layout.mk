@@ -267,9 +267,15 @@ check-floorplan-top:
 	  --settings flow/settings/top.tcl --lef $(CELL_LEFS) $(TILE_DIR)/banjul_tile.lef
 
 # Each case must fail: the check is held to see what it is meant to see.
+# A top case must also print the line that its header names, because the
+# cases hold no standard cells and the scan rules refuse every one of them.
+FLOORPLAN_TOP_CASES := $(wildcard tests/cases/floorplan_top_*.def)
+FLOORPLAN_TILE_CASES := $(filter-out $(FLOORPLAN_TOP_CASES),$(wildcard tests/cases/floorplan_*.def))
 check-floorplan-cases:
 	@mkdir -p $(BUILD)/floorplan_cases
-	@for case in tests/cases/floorplan_*.def; do \
+	@test -n "$(FLOORPLAN_TILE_CASES)" && test -n "$(FLOORPLAN_TOP_CASES)" \
+	  || { echo "FAIL tests/cases holds no tile or no top floorplan case"; exit 1; }
+	@for case in $(FLOORPLAN_TILE_CASES); do \
 	  log=$(BUILD)/floorplan_cases/$$(basename $$case .def).log; \
 	  python3 scripts/check_floorplan.py --level tile --stage place --def $$case \
 	    --settings flow/settings/tile.tcl --lef $(CELL_LEFS) > $$log 2>&1; status=$$?; \
@@ -277,6 +283,18 @@ check-floorplan-cases:
 	    echo "FAIL $$case: the floorplan check ended with $$status, not with a refusal"; cat $$log; exit 1; \
 	  fi; \
 	  echo "PASS $$case is refused:"; grep '^FAIL' $$log || exit 1; \
+	done
+	@for case in $(FLOORPLAN_TOP_CASES); do \
+	  log=$(BUILD)/floorplan_cases/$$(basename $$case .def).log; \
+	  expected=$$(sed -n 's/^# Refused with: //p' $$case); \
+	  test -n "$$expected" || { echo "FAIL $$case names no line to be refused with"; exit 1; }; \
+	  python3 scripts/check_floorplan.py --level top --stage place --def $$case \
+	    --settings flow/settings/top.tcl --lef $(CELL_LEFS) tests/cases/floorplan_top_tile.lef > $$log 2>&1; status=$$?; \
+	  if [ $$status -ne 1 ]; then \
+	    echo "FAIL $$case: the floorplan check ended with $$status, not with a refusal"; cat $$log; exit 1; \
+	  fi; \
+	  grep -qFx -- "$$expected" $$log || { echo "FAIL $$case is refused, but not with: $$expected"; cat $$log; exit 1; }; \
+	  echo "PASS $$case is refused with: $$expected"; \
 	done
 
 # POWER SOURCES
