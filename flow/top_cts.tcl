@@ -141,29 +141,25 @@ set slot_pitch [expr {[lindex $bottoms 1] - [lindex $bottoms 0]}]
 lassign $slot_box([lindex $slot_names 0]) left bottom right top
 set channel_height [expr {$slot_pitch - ($top - $bottom)}]
 
-# The corridor lies beside the tile on the side of the other column: the
-# east strip in the west column, and between the middle macros and the tile
-# in the east one.
+# The corridor of every slot is the strip between its middle macros and the
+# tile, beside the memory channel where the slot's registers and SRAMs
+# stand.
 foreach name $slot_names {
   lassign $slot_box($name) left bottom right top
   lassign $slot_inner($name) tile_left tile_right
   set lane [string range $name 0 [string first . $name]]
-  set west [expr {$left == [lindex $columns 0]}]
-  set facing [expr {$west ? $tile_right + $channel_east : $left}]
+  set facing $left
   foreach sram $srams {
     if {[string first $lane [$sram getName]] != 0} {
       continue
     }
     set sram_box [$sram getBBox]
-    if {$west && [um [$sram_box xMin]] >= $tile_right} {
-      set facing [expr {min($facing, [um [$sram_box xMin]])}]
-    }
-    if {!$west && [um [$sram_box xMax]] <= $tile_left} {
+    if {[um [$sram_box xMax]] <= $tile_left} {
       set facing [expr {max($facing, [um [$sram_box xMax]])}]
     }
   }
-  set corridor($left) [expr {$west ? ($tile_right + $facing) / 2.0 : ($facing + $tile_left) / 2.0}]
-  set toward_tile($left) [expr {$west ? -1 : 1}]
+  set corridor($left) [expr {($facing + $tile_left) / 2.0}]
+  set east_strip($left) [expr {$tile_right + $channel_east / 2.0}]
   set slot_box($name) [list $left [expr {$bottom - $channel_height}] $right $top]
   set drive($name) [list $corridor($left) [expr {$bottom - $channel_height / 2.0}]]
 }
@@ -245,7 +241,10 @@ foreach column $columns {
   }
 }
 set junction_ys [lmap junction $junctions {lindex $drive([lindex $junction 0]) 1}]
-set center_x [expr {($corridor([lindex $columns 0]) + $corridor([lindex $columns 1])) / 2.0}]
+# The middle between the corridors falls inside a west tile, so the
+# junction stands in the west column's east strip instead, and the shorter
+# arms are padded below.
+set center_x $east_strip([lindex $columns 0])
 set center_y [expr {([tcl::mathfunc::min {*}$junction_ys] + [tcl::mathfunc::max {*}$junction_ys]) / 2.0}]
 
 # Points at equal steps of wire along a path of corners.
@@ -308,18 +307,33 @@ set common [list [list $port_x $port_y] [list $port_x $hub_junction_y] [list $hu
 set common_stages [expr {max(1, round([path_length $common] / $trunk_stage_length))}]
 set center_net [lay_stages $root $common $common_stages clock_trunk $trunk_junction_buffer]
 
+# Each arm goes across to its group's corridor and along it to the
+# junction. An arm shorter than the longest first runs past its corridor
+# and back by half the difference.
+set arms [dict create]
+foreach junction $junctions {
+  lassign $junction middle column members
+  lassign $drive($middle) junction_x junction_y
+  dict set arms $middle [list [list $center_x $center_y] [list $junction_x $center_y] [list $junction_x $junction_y]]
+}
+set longest_arm [tcl::mathfunc::max {*}[lmap arm [dict values $arms] {path_length $arm}]]
 set arm_lengths {}
 foreach junction $junctions {
   lassign $junction middle column members
   lassign $drive($middle) junction_x junction_y
-  set arm [list [list $center_x $center_y] [list $junction_x $center_y] [list $junction_x $junction_y]]
+  set arm [dict get $arms $middle]
+  set pad [expr {($longest_arm - [path_length $arm]) / 2.0}]
+  if {$pad > 0.0} {
+    set past [expr {$junction_x + ($junction_x >= $center_x ? $pad : -$pad)}]
+    set arm [linsert $arm 1 [list $past $center_y]]
+  }
   lappend arm_lengths [path_length $arm]
   set group_net [lay_stages $center_net $arm $arm_stages clock_arm_[regsub -all {[^A-Za-z0-9]+} $middle _] \
     $trunk_junction_buffer]
   foreach name $members {
     lassign $drive($name) x y
     if {$name eq $middle} {
-      set out [expr {$junction_x + $toward_tile($column) * $slot_pitch / 2.0}]
+      set out [expr {$junction_x + $slot_pitch / 2.0}]
       set branch [list [list $junction_x $junction_y] [list $out $junction_y] [list $junction_x $junction_y]]
     } else {
       set branch [list [list $junction_x $junction_y] [list $x $y]]
