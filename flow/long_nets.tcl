@@ -31,8 +31,9 @@ foreach net [$db_block getNets] {
 source $::env(PNR_HOOKS)/net_layers.tcl
 
 # Routed wire on M6 and M7 has about half the resistance per um of the kit's
-# average for signals, and the kit's table gives these layers less than was
-# extracted, so they are estimated at the routed figures.
-foreach layer {M5 M6 M7} {
+# average for signals, and the kit's table gives these two layers less than
+# was extracted, so they are estimated at the routed figures. M5 keeps the
+# kit's value, which is near its own extraction.
+foreach layer {M6 M7} {
   set_layer_rc -layer $layer -resistance [lindex $upper_layer_rc 0] -capacitance [lindex $upper_layer_rc 1]
 }

@@ -65,7 +65,7 @@ set route_clock_layers M3-M7
 set place_density 0.60
 set long_net_length 60.0
 set long_net_layers M5-M7
-set upper_layer_rc {0.0165 0.155} ;# per um on M5 to M7, from the routed extraction of run net-groups-1
+set upper_layer_rc {0.0165 0.155} ;# per um on M6 and M7, from the routed extraction of run net-groups-1
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN*}
 set scan_enable_fanout 24
 
