@@ -435,3 +435,92 @@ at every edge of every run.
      - Every value 0 to 31 is legal and used as written (specification,
        section LLR).
      - ``priors`` (``K`` of 0, 1, 5, 8, 16, 24 and 31).
+
+Floorplan and data flow round
+-----------------------------
+
+The top's floorplan was redrawn by the data flow of the metric macros for
+release 1.1 (the plan's Floorplan section, runs/top_data_flow.rst). A
+reviewer who had no part in it read the new floorplan, the scripts that
+build it and the first routed layout (run ``top-dataflow-2``) against the
+plan and the requirements, before the final run. The reviewer ran no layout
+stage or timing; figures are from the layout's DEF, logs and reports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - F1
+     - high
+     - The west column's drive points stayed east of the tile, 190.8 to
+       255.6 um from its SRAM clock pins, which now stand at the memory
+       channel. Every west SRAM tap was on the earliest chain net and still
+       19.3 to 36.5 ps late (A and B); the routed lead at FF was 2.6 to
+       14.3 ps for lanes 0 to 4, under the 20 ps of the window.
+     - Every slot's corridor is the strip between its middle macros and the
+       tile, beside the memory channel; the junction of the groups stands in
+       the west column's east strip, and the shorter arm is padded by a jog.
+     - ``make clock-tree`` on runs ``top-dataflow-3`` (leads 41.4 to
+       66.1 ps SS, 23.2 to 40.4 ps FF) and ``make-signoff-6``.
+   * - F2
+     - medium
+     - Following F1, the SRAM inputs took 2,197 hold buffers (560 in release
+       1.0), 2,076 of them in lanes 0 to 4, and the ECO stage ended at
+       +3.8 ps of hold at FF, under its own 4 ps margin.
+     - Mended by F1: hold buffers 3,087 in all, ECO +4.7 ps at FF.
+     - ECO summary and cell count of ``top-dataflow-3``; sign-off hold at FF
+       (``make-signoff-6``).
+   * - F3
+     - low
+     - The tile's port budgets assume about 10 um of wire and a 4 fF load;
+       the 667 west ports now cross macro C or the sample macro, 39.3 um at
+       least (6.1 fF of wire).
+     - Budgets re-derived in the plan (Tile ports): with one buffer they
+       still hold; the outputs drive about 8 fF, timed by the tile's views
+       at the real load.
+     - Top sign-off and flat timing at SS and FF (``make-signoff-6``).
+   * - F4
+     - low
+     - The plan said the tile ports that cross a macro are among the nets
+       held to M5 to M7; their median span is 46.2 um, under the 60 um
+       rule.
+     - Text corrected: those ports reach M5 and M6 because the macros block
+       M1 to M4, not by the rule.
+     - Document only.
+   * - F5
+     - low
+     - The estimate of 16.5 ohm/um and 0.155 fF/um was applied to M5 too,
+       where the extraction read 19.70 ohm/um and 0.090 fF/um.
+     - Only M6 and M7 take the routed figures; M5 keeps the kit's value.
+     - ``flow/long_nets.tcl``; placement of ``top-dataflow-3``.
+   * - F6
+     - low
+     - Lane 7's tile (top at 325.08 um) and macro B (325.44 um) rise above
+       the core edge under the notch (324.0 um), inside the die's 326.16 um.
+       This predates the change.
+     - None: the blocks stay inside the frozen die and clear of the notch,
+       and no cell row is needed there. The floorplan check's notch rule
+       judges the die, not the core margin.
+     - Floorplan check (no block in the notch).
+   * - F7
+     - low
+     - The top-level rules of the floorplan check had never been seen to
+       fail, and the memory channel rule accepted a macro that faces
+       another lane's macro.
+     - The rule now matches macros of the same lane; top-level cases that
+       it must refuse were added.
+     - ``make check-floorplan-cases``.
+   * - F8
+     - low
+     - Text against layout: "within 15 um of all four macros" is false for
+       B, 49.68 um above A and C; the strips are 5.99, 6.06 and 15.13 um on
+       the grid, the gap 10.3 um; clock nets route on M3 to M7, not M5 to
+       M7.
+     - Plan corrected: B's offset is the stack's, unavoidable with three
+       macros at one channel; grid widths and clock layers as built.
+     - Document only.

@@ -374,6 +374,16 @@ budgets are small and fixed:
 * Driver BUFx2_ASAP7_75t_L and a load of 4 fF (1.7 fF of wire and one buffer
   input). The scan ports take 30% of the period in both modes.
 
+Since release 1.1 the alpha and sample ports on the west edge reach the
+memory channel over macro C or the sample macro, 40 to 50 um of M5 and M6
+(about 7 fF). The budgets still hold with one buffer in place of two: an
+input takes 68 ps of clock-to-Q, about 25 ps of buffer and 3 ps of wire,
+101 ps with derate, plus the 30 ps; an output takes the buffer, the wire and
+setup, under 50 ps with derate, plus the 30 ps. Such an output drives about
+8 fF rather than the 4 fF of the constraints. The tile's views time its
+output arcs at the load that the top gives, and the top's sign-off and the
+flat timing judge these paths on the routed wire.
+
 The memory interface at the top moves only on the advance that the tile gets,
 so the SRAM paths are step pipelines: a request that the tile registers at one
 advance reaches the macro's pins on the next, and the read data reaches the
@@ -444,21 +454,44 @@ Tile
   (93.80 x 93.96 um), and the die is 95.96 x 96.12 um.
 * Routing on M1 to M5. The grid has M1 and M2 rails and M5 straps (0.12 um
   every 5.4 um), and the supply pins are the M5 straps.
-* Pins: the alpha ports on the west edge, the sample port on the east edge,
-  the spine, reset and scan pins on the south edge, and ``clk`` in the middle
-  of the south edge. Each scan pair stands under the eighth of the core that
-  its chain covers.
+* Pins: the alpha and sample ports on the west edge, the spine, reset and
+  scan pins on the south edge, and ``clk`` in the middle of the south edge.
+  Each scan pair stands under the eighth of the core that its chain covers.
+* The west pins stand in bands, each bus in bit order, level with the macro
+  pins that it meets at the top: alpha read data 2 to 28 um from the south
+  edge (the 64x256 macros' read data lies 0 to 12.3 um above their south
+  edges), alpha write data 28.5 to 54.5 um (their write data 19.5 to
+  31.8 um), alpha requests 55 to 58 um, and the sample port 58.5 to 76 um
+  (the sample macro, 49.7 to 71.3 um). Bit i of a bus then meets bit i of
+  the macros within the channel, instead of crossing it in whatever order
+  the tile's own placement would give. A bus of 256 pins needs 26 um at two
+  M4 tracks a pin.
 * Taps every 24 um, within the kit's 30 um rule.
 
 Top
 ~~~
 
 * A tile unit is, west to east, alpha macros A and B stacked and mirrored
-  (33.25 um), the memory channel with the memory interface (15.0 um), the tile
-  (95.96 um), the sample channel (12.0 um), and alpha macro C with the sample
-  macro above it (33.25 um): 189.65 um on the 0.432 um grid that keeps sites
-  and M5 tracks in step. Every macro faces its tile: A and B in MY, C and the
-  sample macro in R0.
+  (33.25 um), the memory channel with the memory interface (15.0 um), alpha
+  macro C with the sample macro above it (33.25 um), a clock corridor
+  (6.0 um), the tile (95.96 um) and an east strip (6.0 um): 189.65 um on the
+  0.432 um grid that keeps sites and M5 tracks in step, which makes the
+  channel 15.13 um, the corridor 5.99 um and the strip 6.06 um. A and B stand in MY
+  and C and the sample macro in R0, so every macro's pins face the memory
+  channel.
+* The memory interface writes each bit to the same pin of all three alpha
+  macros and reads all three through one mux, so it belongs where all four
+  of its macros' pin edges meet. With C east of the tile (release 1.0), 256
+  write and 256 read bits of every lane crossed the tile, about 157 um, and
+  held half of the top's repeaters and of its wire (run ``net-groups-1``).
+  Now A, C and the sample macro face each other across the 15 um channel,
+  and B's pins stand 49.7 um above A's, the stack offset that three macros
+  at one channel cannot avoid. Only the tile's own ports cross a macro,
+  40 to 50 um over C or the sample macro on M5 and M6, above the macros' M1
+  to M4 obstructions.
+* The memory interface is not fenced: its registers meet the macro pins on
+  both sides of the channel and the tile's bands, and placement puts them
+  in the channel and in the free rows above the sample macro.
 * The upper macro of each stack stands 2.88 um (the next row above a 2 um
   gap) over the lower one. Abutting, the router could not reach the upper
   macro's lowest pin between the two macros' obstructions (48 violations in
@@ -468,9 +501,10 @@ Top
   11.88 um, under the 12 um limit. The floorplan stops if rounding would pass
   it.
 * The two columns stand 4.32 um apart, twice the core margin, so that the
-  core's edge along the notch is the west column's east edge and macro C of
-  the west column does not abut macro A of the east column (24 violations in
-  run ``top-route``).
+  core's edge along the notch is the west column's east edge. With the east
+  strip, 10.3 um of rows lie between a west tile and the macros of the east
+  column (macros abutting across the columns had left 24 violations in run
+  ``top-route``).
 * The die is an L of two columns and six slots: a 387.936 x 652.320 um
   bounding box (253,058 um2) with the quarter above x = 193.968 um and
   y = 326.160 um notched for the front end's macro, 189,794 um2 in all.
@@ -483,7 +517,27 @@ Top
 * Each tile's nearest spine stage is held to the channel below it, and the
   middle stage to the channel nearest 40% of the way from the hub, so that no
   hop is longer than a cycle allows.
-* Routing on M2 to M7 for signals and M5 to M7 for clocks. The grid adds M6
+* Long nets go on the upper layers. After global placement every signal net
+  that spans over 60 um (about 4,000, most of them spine, scan and memory
+  writes to macro B) is held to M5 to M7 for estimates, repair and routing.
+  The tile ports that cross a macro are mostly shorter (a median span of
+  46 um) and reach M5 and M6 anyway, since the macros block M1 to M4.
+  Routed wire on M6 and M7 has about half the resistance per um of the
+  kit's average for signal wires (32.3 ohm/um), and the tiles block only M1
+  to M5, so such a net can cross a tile or a macro with no repeater there.
+* Placement weights nets by slack but does not buffer them. The placer's own
+  buffering plans every long net by its load whatever its slack, and in
+  release 1.0 it left about 30,000 repeaters on paths that kept over 90 ps
+  of setup slack once routed (run ``net-groups-1``). Repair after placement
+  buffers only for the slew, capacitance and fanout limits and for setup.
+* Estimates follow the routed wire. The kit's table gives M6 and M7 11.9 and
+  12.5 ohm/um, where routed nets there were extracted at 16.3 and
+  16.9 ohm/um and 0.152 and 0.159 fF/um (run ``net-groups-1``), so placement
+  estimates those two layers at 16.5 ohm/um and 0.155 fF/um. M5 (19.3 ohm/um
+  in the table, 19.7 extracted) and the lower layers keep the kit's
+  values.
+
+* Routing on M2 to M7 for signals and M3 to M7 for clocks. The grid adds M6
   straps (0.288 um every 5.4 um) across the tiles' M5 pins, M7 straps
   (0.544 um every 5.4 um) and an M8 and M9 mesh of 2.0 um straps, the two
   rails alternating every 4 um. The layers' widest wire is 2.0 um, so the
@@ -589,23 +643,25 @@ Top distribution
 The distribution follows the L. Each column of the floorplan stacks its
 slots in groups of three: the hub with lanes 0 and 1, lanes 2 to 4 up the
 north arm, and lanes 5 to 7 in the east column. Every slot has a drive point
-in the channel below its tile, in the vertical channel of its column that
-faces the other column (between the tile and macro C in the west column,
-between macros A and B and the tile in the east column). The hub's drive
+in the channel below its tile, in the vertical strip of its column that
+faces the other column (the east strip in the west column, the clock
+corridor between macro C and the tile in the east column). The hub's drive
 point is one slot pitch below lane 0's.
 
 * Trunk. A root buffer at the port feeds three stages of about 140 um along
-  the west edge, the channel below lane 0 and the west column's inner
-  channel, to a junction between the two columns, level with the middle of
-  the groups' middle slots. From there, arms of two stages run 204 um to
-  the drive point of each group's middle slot, and branches of two stages
-  run 108 um to each drive point of the group. The middle slot's branch
-  goes out toward its tile and back, so that it is as long as the others.
-  Every drive point is thus reached through the same cells (BUFx16f, with
-  BUFx24 at the two junctions) over the same length of wire, so that every
-  branch has the same mix of cell and wire delay at both corners. The
-  trunk's wires have twice the width and spacing, on the clock layers M5 to
-  M7.
+  the west edge, the channel below the hub and the west column's corridor,
+  to a junction level with the middle of the groups' middle slots. The
+  middle between the two corridors falls inside a west tile, so the
+  junction stands in the west column's east strip. From there, arms of two
+  stages run 264 um to the drive point of each group's middle slot, the
+  east column's arm, 10 um shorter, running past its corridor and back by
+  half the difference, and branches of two stages run 108 um to each drive
+  point of the group. The middle slot's branch goes out toward its tile and
+  back, so that it is as long as the others. Every drive point is thus
+  reached through the same cells (BUFx16f, with BUFx24 at the two
+  junctions) over the same length of wire, so that every branch has the
+  same mix of cell and wire delay at both corners. The trunk's wires have
+  twice the width and spacing.
 * Slot chain. Below each drive point a chain of buffers stands beside it.
   The root of the slot's register tree, the tile's clock pin, the clock
   gate, and a buffer for each SRAM group (macros A and B of a lane, macro C
