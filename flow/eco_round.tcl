@@ -13,8 +13,14 @@ foreach vt $cell_flavours {
 }
 
 # Runs by hand may raise the hold margin (ECO_HOLD_MARGIN, in ps). Stages run
-# from make keep the clock tree's margin.
-set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : $cts_hold_margin}]
+# from make take the level's ECO margin, or else the clock tree's.
+if {[info exists ::env(ECO_HOLD_MARGIN)]} {
+  set hold_margin $::env(ECO_HOLD_MARGIN)
+} elseif {[info exists eco_hold_margin]} {
+  set hold_margin $eco_hold_margin
+} else {
+  set hold_margin $cts_hold_margin
+}
 
 # Worst slack at each corner, limit violations and router DRC markers of the
 # database as it stands, with the DRC report left in FILE.

@@ -75,6 +75,7 @@ set cts_max_skew 40
 set cts_slot_skew 15
 set cts_max_sink_slew 55
 set cts_hold_margin 4
+set eco_hold_margin 10 ;# ps: sign-off read the top's hold 5.0 and 5.5 ps under the router's (runs make-signoff-4 and top-signoff5)
 set cts_insertion_target_ss 600
 set cts_insertion_target_ff 400
 set clock_port clk
