@@ -87,6 +87,14 @@ signoff-tile signoff-top:
 	@test "$(realpath $(BUILD))" = "$(realpath build)" || { echo "sign-off reads build/, not $(BUILD)"; exit 1; }
 	flock $(SIGNOFF_LOCK) signoff run signoff/$(if $(filter signoff-tile,$@),banjul_tile,banjul_det).toml
 
+# RECORD
+# runs/signoff.csv, which the record check compares, is written from the
+# reports of whole sign-off runs of both levels by hand once a layout is
+# accepted, never by make signoff.
+signoff-record:
+	python3 scripts/signoff_record.py $(BUILD)/signoff/banjul_det/report.json $(BUILD)/signoff/banjul_tile/report.json \
+	  --out runs/signoff.csv
+
 # STAMPS
 # Each stage depends on a stamp that holds the sha256 of its inputs and is
 # rewritten only when one of them changes, so dates alone redo nothing.
