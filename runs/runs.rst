@@ -120,6 +120,25 @@ handoff-check-2  top    hand-off     -         -      -           -         -   
                                                                                           instances link
 make-signoff-5   both   all steps    +18.6     0      +1.7        -         0    8,017.3  release 1.0 (50acd12): 11 of 11     `make_signoff.rst`_
                                                                                           steps, SIGNOFF PASS at both levels
+net-groups-1     top    measure      +18.6     0      +1.7        -         0    8,017.3  release 1.0: macro C takes half    `top_data_flow.rst`_
+                                                                                          of the repeaters and of the wire
+tile-pins-1      tile   ECO          +9.8      0      +8.2 (FF)   -         0    -        alpha and sample ports west; BMU    `top_data_flow.rst`_
+                                                                                          paths 5.6 ps worse
+tile-pins-2      tile   ECO          +19.2     0      +8.2 (FF)   -         0    -        setup repair aims at 15 ps          `top_data_flow.rst`_
+tile-pins-3      tile   ECO          +13.4     0      +8.1 (FF)   -         0    -        west pins in bit-ordered bands      `top_data_flow.rst`_
+tile-signoff3    tile   sign-off     +20.4     0      +7.3        -         0    6,017.1  27 of 28; record (1.0 figures)      `top_data_flow.rst`_
+top-dataflow-1   top    placement    +151.7    0      (ideal)     -         -    5,685.3  macros by the data flow: 20,100     `top_data_flow.rst`_
+                                                                                          repeaters; route foreseen to fail
+top-dataflow-2   top    ECO          +30.1     0      +3.8 (FF)   0         0    6,070.4  tile pins in order: 41,397 own      `top_data_flow.rst`_
+                                                                                          cells; west SRAM leads 2.6 ps
+top-signoff5     top    sign-off     +24.3     0      -1.7 (FF)   -         0    6,070.4  FAIL: hold, record; own power       `top_data_flow.rst`_
+                                                                                          43.6 mW, IR 1.96%, DRC, LVS pass
+top-dataflow-3   top    ECO          +16.0     0      +4.7 (FF)   0         0    6,028.0  scratch: corridors by the channel,  `top_data_flow.rst`_
+                                                                                          SRAM leads in the window
+top-dataflow-4   top    ECO          +17.1     0      +5.8 (FF)   0         0    6,107.8  scratch: M5 at the kit value;       `top_data_flow.rst`_
+                                                                                          41,093 own cells
+top-eco-margin   top    ECO          +17.1     0      +9.7 (FF)   -         0    -        scratch: margin 10 ps, 56 buffers;  `top_data_flow.rst`_
+                                                                                          11 and 12 ps refused
 ===============  =====  ===========  ========  =====  ==========  ========  ===  =======  ==================================  ====================
 
 .. _synthesis_first.rst: synthesis_first.rst
@@ -138,6 +157,7 @@ make-signoff-5   both   all steps    +18.6     0      +1.7        -         0   
 .. _eco.rst: eco.rst
 .. _top_clock_designed.rst: top_clock_designed.rst
 .. _top_bench.rst: top_bench.rst
+.. _top_data_flow.rst: top_data_flow.rst
 .. _loop_note.rst: ../doc/loop_note.rst
 
 .. image:: banjul_tile_place.png

@@ -230,6 +230,84 @@ gain-based buffering, which plans every long net by its load whatever its
 slack, and they sit where the wire is longest: the east macro C, the
 spine hops and scan.
 
+Changes for release 1.1
+-----------------------
+
+Each cause was fixed where it arises, and each idea was judged at placement
+(cell count, the placer's estimate of routing) before a route. The runs were
+made with the flow's make targets at four threads, in ``build/`` or in a
+scratch copy of it, and counted with ``make cell-classes``.
+
+1. Floorplan by the data flow (run ``top-dataflow-1``). Macro C and the
+   sample macro moved to the east side of the memory channel, facing A and
+   B across it, with the tile and a clock corridor east of them (the
+   plan's Floorplan section). The tile's alpha and sample ports all moved
+   to its west edge. The placer was told to leave the netlist alone, nets
+   over 60 um were held to M5 to M7, and placement was estimated with the
+   kit's extraction rules. At placement: 20,100 repeaters (33,487 in
+   release 1.0), 45,227 own cells less taps and row ends (58,591). The
+   placement's routing estimate foresaw a detailed route that would not
+   close at the macros' pin edges, where the tile's ports, in the order
+   that the tile's own placement had given them, crossed the channel to
+   reach bits of the macros anywhere along it.
+2. Estimates (probes on the global placement of ``top-dataflow-1``, repair
+   of the limits alone, buffers it inserted):
+
+   ==============================================  =======
+   estimate                                        buffers
+   ==============================================  =======
+   extraction rules, long nets on M5 to M7         21,774
+   extraction rules, no long nets                  21,985
+   kit's wire values, long nets                    15,915
+   kit's values, M5 to M7 at the routed figures    15,823
+   the same, long nets from 30 um                  15,294
+   ==============================================  =======
+
+   The extraction rules cost about 6,000 buffers over the kit's values at
+   this stage; the routed figures for the upper layers cost nothing. The
+   kit's values were kept, with the routed figures on the upper layers
+   (review F5 later kept M5 at the kit's value).
+3. Tile pins in bit order (run ``top-dataflow-2``). The tile's west pins
+   stand in bands, each bus in bit order level with the macro pins that it
+   meets. At placement: 11,729 repeaters, 36,864 own cells, and no warning
+   from the routing estimate. Routed, after the ECO stage: 41,397 own
+   cells (12,024 repeaters, 3,520 hold buffers), 1,073,530 um of wire,
+   +30.1 ps of setup at SS and +3.8 ps of hold at FF by the router's
+   extraction. The clock tree check failed: the west column's SRAM clocks
+   led their writers by as little as 2.6 ps at FF (review F1).
+4. Clock corridors beside the memory channel (run ``top-dataflow-3``). Own
+   cells 40,846, hold buffers 3,087, SRAM leads 41.4 to 66.1 ps at SS and
+   23.2 to 40.4 ps at FF, skew 27.7 and 24.5 ps.
+5. M5 back at the kit's value (run ``top-dataflow-4``): 41,093 own cells
+   (12,729 repeaters, 2,516 hold buffers), +17.1 ps setup at SS and +5.8 ps
+   hold at FF by the router, SRAM leads 41.8 to 64.5 and 23.4 to 39.6 ps,
+   skew 26.9 and 23.7 ps.
+6. Hold margin of the top's ECO (scratch rounds on ``top-dataflow-4``). The
+   sign-off run of ``top-dataflow-2`` (``top-signoff5``) read hold at FF
+   5.5 ps under the router (-1.7 ps, eight ends on lane 6's spine), as
+   release 1.0's had read it 5.0 ps under. With a margin of 9 ps the round
+   inserted 20 buffers and reached +6.8 ps, with 10 ps 56 buffers and
+   +9.7 ps, and with 11 and 12 ps it lost 0.1 ps of setup and the stage
+   refused the result. The top's ECO margin is 10 ps.
+
+The tile was laid out anew for each pin change (runs ``tile-pins-1`` to
+``-3``). With the sample port moved to the west edge, the router read
++9.8 ps of setup at SS against +15.4 ps before, on the same BMU paths from
+the feed's bank register; setup repair then aimed at 15 ps, the sign-off
+target, and read +19.2 ps; with the pins in bit order, +13.4 ps. The tile's
+sign-off run of the last (``tile-signoff3``) passed every check but the
+record: setup +20.4 ps at SS, hold +7.3 ps at FF, 25.2 mW, 6,017.1 um2 of
+cells (6,142.0) and 208,720 um of wire (195,270), the west ports' wire now
+running along the edge inside the tile.
+
+``top-signoff5`` gave the first figures of the new floorplan from the
+sign-off command: setup +24.3 ps at SS, 414.6 mW at the workload of which
+43.6 mW are the top's own cells (clock 9.7, sequential 15.8,
+combinational 18.2), static IR drop 1.96%, DRC, LVS, routing and clocks
+passing; it failed on the hold above and on the record, whose figures were
+release 1.0's. No RTL change was needed: every cause lay in the floorplan,
+the tile's pin order, the placement flow or its estimates.
+
 Not checked
 -----------
 
