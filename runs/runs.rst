@@ -120,7 +120,7 @@ handoff-check-2  top    hand-off     -         -      -           -         -   
                                                                                           instances link
 make-signoff-5   both   all steps    +18.6     0      +1.7        -         0    8,017.3  release 1.0 (50acd12): 11 of 11     `make_signoff.rst`_
                                                                                           steps, SIGNOFF PASS at both levels
-net-groups-1     top    measure      +18.6     0      +1.7        -         0    8,017.3  release 1.0: macro C takes half    `top_data_flow.rst`_
+net-groups-1     top    measure      +18.6     0      +1.7        -         0    8,017.3  release 1.0: macro C takes half     `top_data_flow.rst`_
                                                                                           of the repeaters and of the wire
 tile-pins-1      tile   ECO          +9.8      0      +8.2 (FF)   -         0    -        alpha and sample ports west; BMU    `top_data_flow.rst`_
                                                                                           paths 5.6 ps worse
