@@ -34,14 +34,17 @@ loop-note:
 # CASES
 # A session without its SPEF must stop at once. The formatter must refuse
 # copies of a real report that name a missing SPEF, are cut short, hold a
-# garbled time, have no path for one array, have a net without parasitics or
-# end a path in another array.
+# garbled time, have no path for one array, have a net without parasitics,
+# step from one cell's output to another cell's output with no input between
+# (one cell's output to its own other output is a full adder's arc) or end a
+# path in another array.
 LOOP_NOTE_CASE := tests/cases/loop_note_run.rpt
 LOOP_NOTE_EDIT_no_spef := s|^spef .*|spef tests/cases/loop_note_absent.spef|
 LOOP_NOTE_EDIT_truncated := 300q
 LOOP_NOTE_EDIT_garbled := 0,/ data arrival time$$/s/[0-9.]*   data arrival time$$/x.xxx   data arrival time/
 LOOP_NOTE_EDIT_no_path := /^=== path u_acquisition_acs$$/,/^=== nets u_acquisition_acs$$/{/^===/!d};/^=== path u_acquisition_acs$$/a No paths found.
 LOOP_NOTE_EDIT_unannotated := 0,/ yes$$/s/ yes$$/ no/
+LOOP_NOTE_EDIT_cell_jump := s|^\(     1    0.654   22.592  665.025 v \)_45439_/SN|\1_45440_/SN|
 LOOP_NOTE_EDIT_foreign_end := 0,/^Endpoint: u_backward_acs/s/^Endpoint: u_backward_acs/Endpoint: u_forward_acs/
 
 # $(call loop_note_case,CASE,MESSAGE)
@@ -65,6 +68,7 @@ loop-note-test:
 	$(call loop_note_case,garbled,cannot read '.*x.xxx   data arrival time')
 	$(call loop_note_case,no_path,path u_acquisition_acs: no path found)
 	$(call loop_note_case,unannotated,has no parasitics)
+	$(call loop_note_case,cell_jump,_45440_/SN (FAx1_ASAP7_75t_L).* out of order)
 	$(call loop_note_case,foreign_end,is not a metric register of u_backward_acs)
 
 # Copies the report of the last run into the cases.

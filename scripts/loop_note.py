@@ -151,6 +151,13 @@ def parse_path(lines, where):
 
         match = OUTPUT_PIN.match(line)
         if match and side == "launch":
+            # An arc from one output of a cell to another (a full adder's CON
+            # to SN): the first output's stage ends inside the cell, with no
+            # wire delay on this path.
+            if isinstance(pending_net, str) and path["stages"] and \
+                    match.group(6).rsplit("/", 1)[0] == path["stages"][-1]["driver"].rsplit("/", 1)[0]:
+                path["stages"][-1].update(wire_delay=0.0, load=match.group(6), load_time=path["stages"][-1]["time"])
+                pending_net = None
             if launch_pin is None or pending_net is not None:
                 raise CannotRun(f"{where}: '{line}' out of order")
             path["stages"].append({
