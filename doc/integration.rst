@@ -11,14 +11,14 @@ own, so we take a set of views as valid only where ``make signoff`` has
 passed on the same commit.
 
 Figures in these notes come from the runs named beside them. Those of the
-top are from the layout of commit ``147e607``, built from a clean clone and
-signed off in run ``make-signoff-4``, whose hand-off was read back in run
-``handoff-check-2``. In that run the tile passed all 28 of its sign-off
-checks and the top 29 of 30. The top's record check failed alone, because
-its cell area fell from 9,483.5 to 8,017.3 um2 against the record of the
-previous layout. The record has since been rewritten with the new figures
-(commit ``d42ad77``), which changed nothing that the layout reads. Every
-step of the project's own passed in the same run.
+top are from the layout of release 1.1 at commit ``5d80edb``, built from a
+clean clone and signed off in run ``make-signoff-6``, whose hand-off was read
+back in run ``handoff-check-3``. In that run the tile passed all 28 of its
+sign-off checks and the top all 30. Every step of the project's own passed
+except the loop note, whose parser refused a path of the tile's acquisition
+loop. The parser was mended in commit ``a1a197d``, which changes nothing
+that the layout reads, and the note was then written from the same build
+(run ``loop-note-3``).
 
 Views
 -----
@@ -76,9 +76,9 @@ check of the LEF clip), the pin sides and layers against the top's
 settings, and the pin names and directions of the LEF, both models and the
 netlist. It fails on a view that cannot be read or linked, on a report
 section that is missing and on any disagreement. In run
-``handoff-check-2`` all four views agreed on 310 signal pins (188 in, 122
-out), and the netlist linked with no unresolved cell: 303,283 instances,
-the DEF's count, of which 59,541 have Liberty and the rest are fill, decap,
+``handoff-check-3`` all four views agreed on 310 signal pins (188 in, 122
+out), and the netlist linked with no unresolved cell: 275,620 instances,
+the DEF's count, of which 41,190 have Liberty and the rest are fill, decap,
 tap and row-end cells. ``make handoff-check-test`` shows it failing on broken copies
 of the views.
 
@@ -116,7 +116,7 @@ that nothing of the macro lies in the notch:
 
 The hand-off LEF holds 40 obstructions, the two rectangles of the L on each
 of 20 layers, and the notch is covered by none of them (run
-``handoff-check-2``). Every layer up to the pad layer is blocked over the
+``handoff-check-3``). Every layer up to the pad layer is blocked over the
 whole L, so no chip wiring may cross the block.
 
 The integrator's placer sees the full ``SIZE`` box. The front end's macro in
@@ -130,19 +130,30 @@ Pins
 ----
 
 Every signal pin touches the die edge, 0.084 um deep and 0.024 um wide
-(run ``handoff-check-2``):
+(run ``handoff-check-3``):
 
 =========  =======  =====  ==========================  ==============================================
 edge       layer    pins   centres along the edge      ports
 =========  =======  =====  ==========================  ==============================================
 west       M4       260    y = 2.220 to 110.124 um     ``in_*`` (``in_ready`` among them), ``scan_*``,
                                                        ``clk``, ``rst_n``
-south      M5       50     x = 126.444 to 167.916 um   ``out_*`` (``out_ready`` among them)
+south      M5       50     x = 79.404 to 191.724 um    ``out_*`` (``out_ready`` among them)
 =========  =======  =====  ==========================  ==============================================
 
 Both groups stand beside the hub at the bend of the L, south-west of the
 notch, and no pin faces the notch. ``clk`` is at y = 48.3 um on the west
 edge.
+
+The outline, the size and the pin list with each pin's edge and layer are
+those of release 1.0, and so are the supply pins and the obstructions. The
+places of the signal pins along their edges are not. Compared by name with
+the LEF of ``make-signoff-5``, 189 of the 310 pins moved: every ``out_*``
+pin, 101 of the ``in_data`` bits, 27 scan pins, every other ``in_*`` pin,
+``rst_n`` and ``scan_en``. On the south edge ``out_valid`` and
+``out_ready`` now stand at x = 79.4 and 85.6 um and ``out_llr`` at 180.5 to
+191.7 um, where all 50 pins stood between 126.4 and 167.9 um. ``clk`` and
+the span of the west pins did not move. A chip floorplan made from the
+release 1.0 LEF must therefore take the new one.
 
 Power
 -----
@@ -193,37 +204,44 @@ be run again with the chip's own feed points.
 ======  ==========  =====================================  =====================
 level   rail        static drop                            run
 ======  ==========  =====================================  =====================
-top     VDD         1.96% (13.7 mV), at ``g_lane[5]``      ``make-signoff-4``
-                    tile (292.9, 61.0) um
-top     VSS         1.80% (12.6 mV), at ``g_lane[6]``      ``make-signoff-4``
-                    tile (292.7, 169.0) um
-tile    VDD         0.31% (2.15 mV)                        ``make-signoff-4``
-tile    VSS         0.32% (2.23 mV)                        ``make-signoff-4``
+top     VDD         1.96% (13.7 mV), at ``g_lane[2]``      ``make-signoff-6``
+                    tile (138.2, 385.0) um
+top     VSS         1.94% (13.6 mV), at ``g_lane[3]``      ``make-signoff-6``
+                    tile (138.0, 493.0) um
+tile    VDD         0.27% (1.90 mV), at a clock buffer     ``make-signoff-6``
+                    (53.7, 42.4) um
+tile    VSS         0.26% (1.83 mV), at a register         ``make-signoff-6``
+                    (4.3, 6.5) um
 ======  ==========  =====================================  =====================
 
-The top passes its 2.0% with 0.04 points to spare on VDD, and the tile its
-1.0% with room, both at 0.7 V with the workload's power below. Because that
-power counts the SRAMs from their typical-only views, the drop is an
-estimate.
+The top passes its 2.0% with 0.04 points to spare on VDD and 0.06 on VSS,
+and the tile its 1.0% with room, both at 0.7 V with the workload's power
+below. The worst VSS drop rose from 1.80% in release 1.0
+(``make-signoff-5``) and moved, with VDD's, from the east column to the
+west column's tiles. Because the power counts the SRAMs from their
+typical-only views, the drop is an estimate.
 
 Power from the workload
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Sign-off power of the top bench's ``workload`` test at the typical corner
-in functional mode, run ``make-signoff-4``. Every tile counts with the power
+in functional mode, run ``make-signoff-6``. Every tile counts with the power
 of its own sign-off in the same run.
 
 ===============================================  ============
 part                                             power (mW)
 ===============================================  ============
-eight tiles, 25.14 mW each                       201.2
-33 SRAM macros (estimate)                        169.2
-the top's own cells                              53.2
-total                                            423.6
+eight tiles, 25.23 mW each                       201.8
+33 SRAM macros (estimate)                        169.1
+the top's own cells                              43.8
+total                                            414.8
 ===============================================  ============
 
-VDD supplies the whole 423.6 mW, about 0.61 A at 0.7 V, and VSS returns the
-same current. The SRAM share is an estimate, since it comes from the
+VDD supplies the whole 414.8 mW, about 0.59 A at 0.7 V, and VSS returns the
+same current. The top's own cells draw 9.4 mW less than in release 1.0
+(53.2 mW, ``make-signoff-5``), almost all of it combinational (18.4
+against 28.3 mW), and the top now holds 12,729 repeaters where it held
+31,348. The SRAM share is an estimate, since it comes from the
 typical-only views and the power per macro that the specification states.
 
 Clocking
@@ -231,7 +249,7 @@ Clocking
 
 ``clk`` is the only clock, 833 ps in functional mode and 10 ns in shift
 mode. The top's own distribution is inside the macro, and each tile's tree
-inside the tile, so a register is clocked some 560 ps after the edge at the
+inside the tile, so a register is clocked some 550 ps after the edge at the
 pin at SS. The port budgets count from the mean arrival of the top's
 registers (banjul-det specification, section Clocking). The chip's tree
 should therefore reach the ``clk`` pin early by that mean arrival, as the
@@ -255,34 +273,41 @@ figures below are in ps:
 ==================================  ==============  ===============  ===============  ==========================
 figure                              bound           SS               FF               run
 ==================================  ==============  ===============  ===============  ==========================
-mean register arrival after         -               569.7            376.6            ``make-signoff-4``,
+mean register arrival after         -               553.8            374.2            ``make-signoff-6``,
 ``clk``, the reference of the                                                         sign-off clocks check
 port budgets
-register arrival, min / mean /      mean 600 at     552.6 / 561.1 /  359.7 / 368.3 /  ``make-signoff-4``,
-max (midpoint of early and late)    SS, 400 at FF   574.2            377.6            clock tree check
-register skew                       40              21.6             17.9             ``make-signoff-4``,
+register arrival, min / mean /      mean 600 at     528.6 / 541.7 /  351.1 / 362.4 /  ``make-signoff-6``,
+max (midpoint of early and late)    SS, 400 at FF   555.4            374.8            clock tree check
+register skew                       40              26.8             23.7             ``make-signoff-6``,
                                                                                       clock tree check
-SRAM clock lead on its writers'     20 to 90        45.5 to 68.6     21.6 to 46.8     ``make-signoff-4``,
+SRAM clock lead on its writers'     20 to 90        40.8 to 64.5     21.5 to 39.6     ``make-signoff-6``,
 mean (33 SRAMs)                                                                       clock tree check
-port registers (278), spread        -               4.7              8.2              ``make-signoff-4``,
+port registers (278), spread        -               3.9              3.7              ``make-signoff-6``,
 among themselves                                                                      clock tree check
-port registers, furthest from the   41.65           9.6              9.3              ``make-signoff-4``,
+port registers, furthest from the   41.65           7.1              8.8              ``make-signoff-6``,
 mean arrival of all                                                                   sign-off clocks check
-clock tree path in the models, at   -               476.1 to 622.9   314.7 to 406.4   ``handoff-check-2``
+clock tree path in the models, at   -               461.6 to 622.8   311.8 to 415.6   ``handoff-check-3``
 20 ps on ``clk``
-minimum period in the models        -               754.3            453.3            ``handoff-check-2``
+minimum period in the models        -               745.3            438.7            ``handoff-check-3``
                                                     (estimate)       (estimate)
-minimum pulse width in the models,  -               121.4 / 168.2    71.4 / 102.1     ``handoff-check-2``
+minimum pulse width in the models,  -               118.1 / 166.8    68.2 / 105.4     ``handoff-check-3``
 high / low
 ==================================  ==============  ===============  ===============  ==========================
 
 Every bound holds at both corners. The SRAM taps aim at 65 ps at SS and
 45 ps at FF, and no SRAM lies outside the window. The SRAM figures rest on
 typical-only views and are estimates. The sign-off passed on this
-distribution with 18.6 ps of setup at SS (``out_ready`` to the merger's
-output clock gate) and 1.7 ps of hold at FF (``scan_in[0]`` into lane 0's
-tile). The worst clock slew at a register pin was 24.5 ps at the typical
-corner (limit 60 ps).
+distribution with 17.1 ps of setup at SS (``in_valid`` into the input
+buffer's head register) and 3.0 ps of hold at FF (the merger's skid
+register into its port register). The worst clock slew at a register pin
+was 25.0 ps at the typical corner (limit 60 ps).
+
+The minimum period of the models is taken over the top's own paths and
+leaves out the tiles'. The tile's own models ask 819.6 ps at SS and
+480.6 ps at FF at its clock pin, which the sign-off's minimum period check
+met with 13.4 ps to spare at SS (``make-signoff-6``). The block must
+therefore not be clocked faster than the tile allows, whatever the top's
+models state.
 
 Ports
 -----
@@ -323,18 +348,18 @@ The models count every arc from the clock edge at the ``clk`` pin, with
 the tree inside, so at chip level they need no budget. The budgets above
 are what the block's own sign-off assumed of its neighbours. The models
 cover the functional mode only. Shift-mode timing at chip level comes from
-the shift constraints, and the block met them with 6.0 ns of setup slack
-at SS (run ``make-signoff-4``).
+the shift constraints, and the block met them with 5.96 ns of setup slack
+at SS (run ``make-signoff-6``).
 
 Two groups of arcs in the models are paths that the block's constraints do
 not time, because the models keep only the exceptions that name a start
-point alone (run ``handoff-check-2``):
+point alone (run ``handoff-check-3``):
 
 * ``rst_n`` has setup and hold arcs from the synchronizer's asynchronous
-  clear and set pins, -496.8 and 599.9 ps at SS. ``rst_n`` is asynchronous
+  clear and set pins, -431.6 and 535.9 ps at SS. ``rst_n`` is asynchronous
   at chip level and must be excluded from hold there and from setup
   against ``clk``.
-* ``scan_out`` has clock-to-output arcs over the chains, up to 1,476.2 ps
+* ``scan_out`` has clock-to-output arcs over the chains, up to 1,434.7 ps
   at SS. The scan ports must be excluded from setup in functional mode.
 
 The models' arcs have been compared path by path with the full timing
@@ -342,8 +367,8 @@ only on the previous layout (commit ``63b995f``, run ``handoff-check-1``).
 There the setup arcs of ``out_ready`` and ``in_data[67]``, with the
 constraints' driver and budgets added, gave about 7.5 ps less slack at SS
 than the full timing of the same paths. The comparison has not been
-repeated on the layout of ``make-signoff-4``, and hold and the FF corner
-were never compared in that way.
+repeated on the later layouts of ``make-signoff-4`` and ``make-signoff-6``,
+and hold and the FF corner were never compared in that way.
 
 Reset
 -----
@@ -386,7 +411,7 @@ bits                chains             flip-flops a chain
 To shift, ``scan_en`` is held high and ``clk`` runs at 10 ns, the shift
 constraints' period, with every port at 30% of it. ``scan_en`` also holds
 every clock gate open. The longest chain takes 984 cycles to load or
-unload. In run ``make-signoff-4`` the project's scan shift check shifted a
+unload. In run ``make-signoff-6`` the project's scan shift check shifted a
 random pattern through all 72 chains of the netlist after the ECO stage
 for 1,048 cycles while driving every other input at random, ``rst_n``
 included, and every chain delivered it. In functional mode ``scan_en`` must be held low,

@@ -6,20 +6,22 @@ feeds its 256-bit metric vector back through the trellis permutation every
 cycle: add, modulo compare, select. The loop has to close in one cycle of
 833 ps with no look-ahead.
 
-Run ``loop-note-2`` timed the worst path of each array, from its metric
-registers back to their own D pins, in the tile of ``make-signoff-4``
-(commit ``147e607``, a clean clone). The parasitics are those of the
-sign-off command's own SS extraction in that run, and the router's timer
-read them at SS (0.63 V, 100 C) with the kit's SS libraries and the
-functional constraints: 5% derates on cells and nets, 25 ps setup
+Run ``loop-note-3`` timed the worst path of each array, from its metric
+registers back to their own D pins, in the tile of ``make-signoff-6``
+(commit ``5d80edb``, a clean clone, the layout of release 1.1). The note was
+written at commit ``a1a197d`` from that run's build, after the step had
+failed within the run (see Reproducing the figures). The parasitics are
+those of the sign-off command's own SS extraction in that run, and the
+router's timer read them at SS (0.63 V, 100 C) with the kit's SS libraries
+and the functional constraints: 5% derates on cells and nets, 25 ps setup
 uncertainty, propagated clocks.
 
 =================  ======  ==========  ==========  ===========  ==========  =================  ======
 array               slack  cell delay  wire delay  wire length  wire share  highest net share  stages
 =================  ======  ==========  ==========  ===========  ==========  =================  ======
-u_forward_acs      +118.5       661.8         3.5         38.0         16%                40%      20
-u_acquisition_acs   +99.3       672.5         3.5         57.4         27%                63%      13
-u_backward_acs      +91.9       677.2         6.5         94.7         24%                43%      18
+u_forward_acs      +122.3       657.7         4.0         42.1         17%                36%      20
+u_acquisition_acs   +70.7       701.8         4.2         60.3         25%                75%      16
+u_backward_acs      +88.3       679.1         6.8         85.7         23%                70%      19
 =================  ======  ==========  ==========  ===========  ==========  =================  ======
 
 Times are in ps and lengths in um. Cell delay counts the clock-to-output of
@@ -32,63 +34,99 @@ net share is that of the worst single net. The longest net of each path:
 =================  ===================  ======  ======  =======  ======  ==========  ==========  ==========
 array              cell                 fanout  length  wire fF  pin fF  wire share  cell delay  wire delay
 =================  ===================  ======  ======  =======  ======  ==========  ==========  ==========
-u_forward_acs      SDFHx1_ASAP7_75t_L        6     5.6     0.74    2.83         21%        82.0        0.56
-u_acquisition_acs  SDFHx1_ASAP7_75t_L        4    27.5     3.71    2.21         63%        94.9        0.95
-u_backward_acs     AND2x6_ASAP7_75t_SL      15    53.4     6.93   13.06         35%        36.4        2.59
+u_forward_acs      SDFHx1_ASAP7_75t_L        6     7.3     1.12    2.83         28%        83.9        0.86
+u_acquisition_acs  SDFHx1_ASAP7_75t_L        2    17.8     3.26    1.10         75%        85.3        0.40
+u_backward_acs     AND2x6_ASAP7_75t_SL      16    57.6     8.20   14.42         36%        37.2        4.15
 =================  ===================  ======  ======  =======  ======  ==========  ==========  ==========
 
-Every figure equals that of ``loop-note-1`` (``make-signoff-3``) except the
-backward loop's slack, which was +92.0 ps there.
+Against the tile of release 1.0 (run ``loop-note-2``, ``make-signoff-4``,
+whose figures ``make-signoff-5`` repeated), the slack changed as below. The
+tile was laid out anew for its west pin bands and a setup repair aimed at
+15 ps, and its RTL is the same.
+
+=================  ===========  ===========  ===========  ===========
+array              slack,       slack,       cell delay,  cell delay,
+                   loop-note-2  loop-note-3  loop-note-2  loop-note-3
+=================  ===========  ===========  ===========  ===========
+u_forward_acs      +118.5       +122.3       661.8        657.7
+u_acquisition_acs  +99.3        +70.7        672.5        701.8
+u_backward_acs     +91.9        +88.3        677.2        679.1
+=================  ===========  ===========  ===========  ===========
+
+The acquisition loop lost 28.6 ps, nearly all of it in cell delay, and is
+now the worst of the three. Its worst path runs between other registers
+than before (``state_metrics[24]`` to ``[63]``, where it was ``[32]`` to
+``[129]``), and starts with a repeater after the register and a full
+adder's carry into its own sum (``CON`` to ``SN``), where it had neither.
+The launch clock also comes 5.5 ps later and the capture clock 3.8 ps later
+than before. Why the placement and repair of the new tile gave this path
+more delay was not traced.
 
 What the permutation costs
 --------------------------
 
-* As RC delay to the pins, almost nothing. No loop spends more than 6.5 ps
-  in wire, under 1% of its data path.
-* As load, 16 to 27% of what the path's gates drive. The longest nets carry
+* As RC delay to the pins, almost nothing. No loop spends more than 6.8 ps
+  in wire, about 1% of its data path.
+* As load, 17 to 25% of what the path's gates drive. The longest nets carry
   a metric from its register towards the next states. The acquisition
-  register drives 27.5 um itself, 63% of its load. In the backward array a
-  buffer after the register (17.4 um, 43%) and a gate with 15 loads
-  (53.4 um, 35%) carry it on. The forward path's longest net is its
-  register's own, 5.6 um at 21%.
+  register drives 17.8 um itself, 75% of its load, and a repeater carries it
+  on over 11.3 um (48%). In the backward array a gate with 16 loads drives
+  57.6 um (36%), and the path's last net, 5.9 um from an AO32x1 to the
+  metric register, is 70% wire. The forward path's longest net is its
+  register's own, 7.3 um at 28%.
 * This load is paid inside the drivers' cell delay, where the table counts
   it. How much of the cell delay the wire causes was not separated.
-* Every loop meets setup with 91.9 ps or more to spare, after a clock skew
-  of -6.6 to -8.8 ps on these paths, the uncertainty and the setup time.
+* Every loop meets setup with 70.7 ps or more to spare, after a clock skew
+  of -6.2 to -7.4 ps on these paths, the uncertainty and the setup time.
 
-The router's own extraction of the same layout, in its stage report after
-detailed routing in ``make-signoff-4``, gives +111.4, +93.0 and +85.0 ps on
-the same three paths, so the sign-off extraction adds 6.3 to 7.1 ps of
-slack. A check beside ``loop-note-1`` timed the backward loop in OpenROAD
-at +101.6 ps, mostly because it read one OA332x1 arc 9.3 ps faster than the
-router. It was not repeated, and the table keeps the router's lower slack.
+On the tile of ``make-signoff-4`` the router's own extraction, in its stage
+report after detailed routing, gave 6.3 to 7.1 ps less slack on the three
+paths than the sign-off extraction, and a check beside ``loop-note-1``
+timed the backward loop in OpenROAD at +101.6 ps, mostly because it read
+one OA332x1 arc 9.3 ps faster than the router. Neither was repeated on the
+new tile, and the tables keep the router's timing on the sign-off
+extraction.
 
 Reproducing the figures
 -----------------------
 
-``make loop-note`` reads ``build/banjul_tile/5_2_route.odb`` and the SPEF
-that ``make signoff-tile`` leaves in ``build/signoff/banjul_tile/parasitics``.
-``LOOP_NOTE_DB`` (a database or a DEF) and ``LOOP_NOTE_SPEF`` point it at
-another run, and ``LOOP_NOTE_RUN`` names the run in the output. It writes
+``make loop-note`` reads ``build/banjul_tile/5_3_eco.odb``, the tile after
+its ECO stage, and the SPEF that ``make signoff-tile`` extracts from the
+same layout in ``build/signoff/banjul_tile/parasitics``. ``LOOP_NOTE_DB``
+(a database or a DEF) and ``LOOP_NOTE_SPEF`` point it at another run, and
+``LOOP_NOTE_RUN`` names the run in the output. It writes
 ``build/loop_note/loop_note.rst``, which names the database and the SPEF with
 their dates and holds every stage of the three paths, and prints the two
-tables above. It takes about 4 s, and ``make signoff`` runs it as a step. It
-stops with an error when the SPEF, the database or a report section is
-missing, when an array has no path, when a line of the report cannot be
-read, or when a net on a path has no parasitics or differs from the SPEF's
-total by more than 1% (``make loop-note-test``).
+tables above. It takes a few seconds, and ``make signoff`` runs it as a
+step. It stops with an error when the SPEF, the database or a report section
+is missing, when an array has no path, when a line of the report cannot be
+read or a path steps from one cell's output to another's, or when a net on a
+path has no parasitics or differs from the SPEF's total by more than 1%
+(``make loop-note-test``).
 
-Note that the database is the routed one from before the ECO stage, while
-the sign-off command extracts the final layout. The 12 nets that the ECO
-stage split with hold buffers therefore match the SPEF only in part. The
-output also lists 100 drivers without parasitics, which were not traced.
-None of these drivers lies on the three paths.
+Within ``make-signoff-6`` the step stopped on the new acquisition path:
+
+.. code-block:: text
+
+   loop-note: cannot run: build/loop_note/loop_note.rpt path u_acquisition_acs: '     1    0.654   22.592  665.025 v _45439_/SN (FAx1_ASAP7_75t_L)' out of order
+
+The path goes from the full adder's ``CON`` output to its own ``SN``
+output, an arc inside the cell, and the parser refused any output pin that
+followed another output pin. Since commit ``a1a197d`` such a
+step closes the first output's stage inside the cell with no wire delay,
+and a step to another cell's output is still refused (case ``cell_jump``).
+The note above was written by ``make loop-note`` at that commit on the
+build of ``make-signoff-6``.
+
+The output lists 60 drivers without parasitics, the tile's
+``sample_rd_data`` inputs and full adders' ``CON`` and ``SN`` outputs among
+them, which were not traced. None of them lies on the three paths.
 
 Not measured
 ------------
 
 * Hold, at FF or any corner, and the loops at FF and TT. The sign-off
-  extraction of ``make-signoff-4`` wrote the same file for SS, FF and TT,
+  extraction of ``make-signoff-6`` wrote the same file for SS, FF and TT,
   so only the libraries would change.
 * The shift mode, and any path but the worst of each array.
 * Crosstalk. Coupling capacitance is counted as grounded.
