@@ -264,3 +264,91 @@ repeated on this layout.
 ``make handoff-check-test`` was not part of ``make-signoff-4`` and was not
 run on these views. What the first run did not read or check stays unread
 and unchecked here, except that the check now runs within ``make signoff``.
+
+Run handoff-check-3
+-------------------
+
+Run ``handoff-check-3`` is the read-back of the hand-off of
+``make-signoff-6``: ``make signoff`` from a clean clone of commit
+``5d80edb`` at 4 threads, on the floorplan of release 1.1. The clip and the
+outline check printed the same two lines as before, and the check passed
+in 2 s:
+
+.. code-block:: text
+
+   macro banjul_det class BLOCK size 387.936 x 652.320 um
+   south    M5        50      79.404   191.724  out_llr out_ready out_valid
+   west     M4       260       2.220   110.124  clk in_cfg in_data in_ready in_valid in_zone rst_n scan_en scan_in scan_out
+   obstructions 40 rectangles on 20 layers: Active Gate LVTN LVTP M1 M2 M3 M4 M5 M6 M7 M8 M9 Pad RVTN RVTP SLVTN SLVTP nwell pwell
+   notch area 63264.6 um2, covered by obstructions 0.000 um2
+   library banjul_det_ss, cell banjul_det, 0.63 V, 100.0 C, 310 pins (188 in, 122 out), 548 arcs
+   library banjul_det_ff, cell banjul_det, 0.77 V, 0.0 C, 310 pins (188 in, 122 out), 548 arcs
+   linked banjul_det: 275620 instances (41190 with Liberty, 234430 physical only), 310 ports; blocks: fakeram7_64x256 24, fakeram7_128x64 8, banjul_tile 8, fakeram_256x64 1
+   final DEF: 275620 components, 312 pins
+   handoff-check: PASS, 0 misses
+
+The size, the outline, the obstructions, the supply straps and the list of
+310 pins with their edges and layers are those of run ``handoff-check-2``.
+The pins' places are not. The south group now spans 79.404 to 191.724 um
+against 126.444 to 167.916 um, and a comparison of the two LEF files by pin
+name (this run's against that of ``make-signoff-5``, whose layout is that
+of ``make-signoff-4``) found 189 of the 310 signal pins moved along
+their edge: all 50 ``out_*`` pins, 101 ``in_data`` bits, 27 scan pins, the
+other ``in_*`` pins, ``rst_n`` and ``scan_en``. ``clk`` stays at
+y = 48.3 um. The check itself compares the views with each other and with
+the DEF, not with an earlier release, so it passes on moved pins.
+
+==================================  ====================  ====================
+figure                              handoff-check-2       handoff-check-3
+==================================  ====================  ====================
+size (um)                           387.936 x 652.320     387.936 x 652.320
+signal pins, LEF, both models and   310 (188 in, 122      310 (188 in, 122
+netlist                             out)                  out)
+south pins, centres (um)            126.444 to 167.916    79.404 to 191.724
+notch covered by obstructions       0 um2                 0 um2
+instances linked, the DEF's count   303,283               275,620
+with Liberty                        59,541                41,190
+physical only                       243,742               234,430
+clock tree at ``clk``, SS (ps)      476.1 to 622.9        461.6 to 622.8
+clock tree at ``clk``, FF (ps)      314.7 to 406.4        311.8 to 415.6
+==================================  ====================  ====================
+
+The 41,190 instances with Liberty are the top's 41,149 own cells, less
+taps and row ends, and its 41 macros. The 234,430 without are the 213,663
+fill and decap cells, 17,464 row-end cells and 3,303 tap cells that the
+cell classes of the same run count in the final DEF.
+
+The worst arcs of the stream ports, at 20 ps on every input and the
+constraints' loads, stand below beside the flat timing step of the same
+run in functional mode. Arcs are in ps from the clock edge at ``clk``, and
+every figure that passes through an SRAM is an estimate.
+
+==========================  ============================  ============================
+figure                      SS (0.63 V, 100 C)            FF (0.77 V, 0 C)
+==========================  ============================  ============================
+minimum period              745.3                         438.7
+worst setup                 -108.7 (``in_valid``)         -123.3 (``in_valid``)
+setup of ``out_ready``      -281.0                        -208.1
+worst hold                  435.5 (``in_zone[5]``)        314.3 (``out_ready``)
+latest clock to output      762.6 (``out_llr[9]``)        483.8 (``out_llr[9]``)
+earliest clock to output    632.8 (``out_llr[41]``)       419.7 (``out_llr[41]``)
+``rst_n`` setup and hold    -431.6 and 535.9              -299.0 and 368.3
+latest to ``scan_out``      1,434.7                       851.2
+flat timing, worst setup    +16.66, ``in_valid`` to the   +183.34, ``out_ready`` to
+                            input buffer's head           the merger's output clock
+                                                          gate
+flat timing, worst hold     +18.49, inside lane 1's tile  +2.95, the merger's skid
+                                                          register to its port
+                                                          register
+==========================  ============================  ============================
+
+The minimum period of each model covers the top's own paths only. The
+tile's models in the same build state 819.6 ps at SS and 480.6 ps at FF at
+the tile's clock pin, more than the top's models, and the sign-off command
+checks the tile's figure at every tile instance (13.4 ps to spare at SS).
+The top's models do not carry it, and the check does not compare the two.
+
+``make handoff-check-test`` was not part of ``make-signoff-6`` and was not
+run on these views. The path-by-path comparison of run ``handoff-check-1``
+was not repeated, and what the first run did not read or check stays
+unread and unchecked here.

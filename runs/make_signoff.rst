@@ -197,3 +197,102 @@ each level, one after the other, each into a folder of its own:
    SIGNOFF PASS banjul_det: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 The top's release run took 53 minutes, the tile's 8.
+
+Release 1.1: the floorplan by the data flow
+-------------------------------------------
+
+Run ``make-signoff-6``: ``make signoff`` in a clean clone of commit
+``5d80edb`` with an empty ``build/``, at 4 threads, in 55 minutes. It is the
+first whole run on the floorplan of release 1.1 (runs/top_data_flow.rst)
+and the first with the net groups step.
+
+.. code-block:: text
+
+   PASS tile-layout         109 s
+   PASS signoff-tile        388 s  SIGNOFF PASS banjul_tile: 28 passed; not applicable: frozen, macros, antenna,
+                                   rebuilt, levels, faults
+   PASS top-layout          599 s
+   PASS signoff-top        1839 s  SIGNOFF PASS banjul_det: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   PASS checks              230 s
+   PASS flat-timing          29 s
+   PASS clock-tree           15 s
+   PASS cell-classes          5 s
+   PASS net-groups           17 s
+   FAIL loop-note             2 s
+   PASS handoff              34 s
+   PASS handoff-check         2 s
+   missed: loop-note
+   signoff: 11 passed, 1 failed
+
+Both levels gave SIGNOFF PASS, the top's record check among its 30 against
+the figures of ``top-signoff5``. The one miss is the loop note, which
+could not read the tile's new acquisition loop:
+
+.. code-block:: text
+
+   loop-note: cannot run: build/loop_note/loop_note.rpt path u_acquisition_acs: '     1    0.654   22.592  665.025 v _45439_/SN (FAx1_ASAP7_75t_L)' out of order
+
+The path steps from a full adder's ``CON`` output to its own ``SN``, and the
+parser refused any output that followed another. Commit ``a1a197d`` lets a
+cell's output step to its own other output and still refuses a step to
+another cell's, and changes nothing that the layout reads. ``make
+loop-note`` then ran at that commit on the same build (run ``loop-note-3``,
+doc/loop_note.rst): every loop meets setup, the acquisition loop with
+70.7 ps, the least of the three.
+
+The main figures against release 1.0 (run ``make-signoff-5``, on the layout
+of ``make-signoff-4``):
+
+==========================================  ====================  ====================
+figure                                      make-signoff-5        make-signoff-6
+==========================================  ====================  ====================
+top setup at SS, sign-off (ps)              +18.6                 +17.1
+top hold at FF, sign-off (ps)               +1.7                  +3.0
+top cell area (um2)                         8,017.3               6,111.9
+top own cells less taps and row ends        59,500                41,149
+top repeaters and hold buffers              31,348 and 2,325      12,729 and 2,572
+top routed wire (um)                        1,534,749             1,062,870
+power at the workload, all (mW)             423.6                 414.8
+power of the top's own cells (mW)           53.2                  43.8
+static IR drop, VDD and VSS                 1.96% and 1.80%       1.96% and 1.94%
+top skew, SS and FF (ps)                    21.6 and 17.9         26.8 and 23.7
+top mean insertion, SS and FF (ps)          561.1 and 368.3       541.7 and 362.4
+SRAM leads, SS (ps)                         45.5 to 68.6          40.8 to 64.5
+SRAM leads, FF (ps)                         21.6 to 46.8          21.5 to 39.6
+flat setup at SS and hold at FF (ps)        +19.48 and +2.18      +16.66 and +2.95
+SLVT share over all cells                   11.18% of 421,556     10.81% of 397,469
+tile setup at SS and hold at FF (ps)        +20.6 and +7.6        +20.4 and +7.3
+tile cell area (um2) and power (mW)         6,142.0 and 25.14     6,017.1 and 25.23
+tile skew, SS and FF (ps)                   24.5 and 15.8         18.5 and 11.9
+tile mean insertion, SS and FF (ps)         202.6 and 119.6       207.6 and 123.8
+==========================================  ====================  ====================
+
+The top's worst setup path is now ``in_valid`` into the input buffer's head
+register, and its worst hold path at FF the merger's skid register into
+its port register (``llr[34]``), in the sign-off command and the flat
+timing alike. The ECO stage of this run read +9.7 ps of hold at FF after
+56 hold buffers, 0.3 ps short of its 10 ps margin, and the sign-off read
++3.0 ps, 6.7 ps under the router on the same layout. The flat timing's
+worst hold through a tile's pins is +5.37 ps at FF, from ``scan_in[2]``
+into lane 0's tile.
+
+The project's other steps passed: a shift through all 8 chains of the tile
+and all 72 of the top with the three scan faults refused, the four-state
+reset simulations of both levels with their three faults refused, the
+clock tree check at both corners, 61,916 cells classified with none left
+over, the net groups with the groups' wire equal to the DEF's, and the
+hand-off with its read-back (run ``handoff-check-3``, runs/handoff.rst).
+The read-back shows the same outline and pin list as release 1.0, with 189
+of the pins moved along their edges.
+
+Not judged by any check in this run:
+
+- The tile clock pins, which the clock tree check reports only. The tiles'
+  registers trail the top's mean by 51.7 to 73.4 ps at SS and 27.0 to
+  44.5 ps at FF, where the distribution aims at 20 ps (24.0 to 42.1 and
+  11.4 to 23.1 ps in release 1.0).
+- The top's hand-off models state a minimum period of 745.3 ps at SS, under
+  the tile models' 819.6 ps, which the sign-off command checks at the tile
+  pins (13.4 ps to spare) but the hand-off check does not compare.
+- ``make handoff-check-test`` and ``make loop-note-test``, which are not
+  steps of ``make signoff``.
