@@ -612,15 +612,20 @@ SRAM clock lead on its writers' mean         20 to 90    20 to 90
 * Tile insertion delay. The tile's tree is four to five levels of buffers
   and clock gates over 96 um, 203 ps at SS and 120 ps at FF. The targets of
   230 and 140 ps keep the top's registers within its own targets above,
-  and the tile's recursion loops (at least 85 ps of slack) pay 5% OCV on at
-  most 230 ps a side.
+  and the tile's recursion loops (at least 70 ps of slack, run
+  ``loop-note-3``) pay 5% OCV on at most 230 ps a side.
 * Tile ports. The registers on the two sides of a tile port are aimed 20 ps
   apart: the top's registers lead the tile's mean, because the paths from a
   tile's output registers into the memory interface have almost no wire and
   the paths into the tile have the channel's. The tile's own budgets
   (Tile ports above) cover setup only. Hold across the boundary, and setup
   with the real offset, are timed at the top and by the flat timing across
-  the hierarchy at both corners.
+  the hierarchy at both corners. In release 1.1 the top's registers lead
+  the tiles' by 51.7 to 73.4 ps at SS and 27.0 to 44.5 ps at FF
+  (``make-signoff-6``): the corridors beside the memory channels brought
+  the top's registers about 20 ps earlier, while the tile taps already
+  stand on the first net of their chains. The boundary keeps +271 ps of
+  setup and +50.8 ps of hold in the flat timing.
 * SRAM lead. The SRAM views ask 50 ps of hold, which with 8 ps of
   uncertainty and the derate on the SRAM's own branch comes to 66 to 71 ps,
   against about 30 ps of clock-to-output at FF from the registers that write

@@ -148,6 +148,8 @@ loop-note-3      tile   loop note    -         -      -           -         -   
 handoff-check-3  top    hand-off     -         -      -           -         -    -        make-signoff-6's views agree: 310   `handoff.rst`_
                                                                                           pins, notch free; 189 pins moved
                                                                                           along their edges since 1.0
+net-groups-2     top    measure      +17.1     0      +3.0        -         0    6,111.9  release 1.1: 15,301 buffers and     `top_data_flow.rst`_
+                                                                                          1,062,870 um; own power 43.8 mW
 ===============  =====  ===========  ========  =====  ==========  ========  ===  =======  ==================================  ====================
 
 .. _synthesis_first.rst: synthesis_first.rst

@@ -308,6 +308,52 @@ passing; it failed on the hold above and on the record, whose figures were
 release 1.0's. No RTL change was needed: every cause lay in the floorplan,
 the tile's pin order, the placement flow or its estimates.
 
+After: release 1.1
+------------------
+
+Run ``net-groups-2`` is the ``net-groups`` step of ``make-signoff-6``
+(commit ``5d80edb``), on the routed top that became release 1.1, with that
+run's sign-off extraction and power. The groups sum to the DEF's routed
+wire exactly. Buffers of all kinds (repeaters and hold buffers) and routed
+wire in um, by group, against ``net-groups-1``:
+
+=================  =======  =======  =========  =========  =====  =====
+group              buffers  buffers  wire       wire       mW     mW
+\                  1.0      1.1      1.0        1.1        1.0    1.1
+=================  =======  =======  =========  =========  =====  =====
+alpha write A      962      380      6,872      1,944      0.75   0.29
+alpha write B      1,906    1,878    19,730     55,064     1.47   2.42
+alpha write C      6,066    90       237,986    947        7.29   0.08
+alpha write A+B+C  5,695    1,679    222,768    149,537    7.43   6.16
+alpha read A       0        0        14,573     18,739     0.00   0.01
+alpha read B       4        2        113,179    105,375    0.07   4.51
+alpha read C       4,863    66       308,471    36,097     6.52   0.02
+sample port        747      526      60,821     57,583     2.73   2.61
+tile alpha pins    924      1,464    96,758     185,549    6.50   8.14
+spine              5,215    3,324    225,695    211,465    5.31   4.87
+scan               3,234    2,706    71,861     72,979     1.32   1.14
+clock              0        0        21,366     19,608     9.68   9.56
+other              4,057    3,186    134,669    147,985    4.19   4.03
+total              33,673   15,301   1,534,749  1,062,870  53.25  43.82
+=================  =======  =======  =========  =========  =====  =====
+
+The power column is the top's own cells by group from the sign-off run's
+instance table (registers count with the group of their D pin, so the read
+registers moved from "alpha read C" to "alpha read B", the macro now
+farthest from them). The writes and reads of macro C, 10,929 buffers and
+546,457 um of wire in release 1.0, now take 156 buffers and 37,044 um. The
+tile's own ports took what C gave up in part: they now cross macro C or the
+sample macro (185,549 um, 1,464 buffers), and macro B, 49.7 um up the
+stack, carries most of the remaining write buffers. The spine lost a third
+of its buffers to the upper layers. Every group keeps at least 85.9 ps of
+setup on the routed layout (the spine; memory paths 102.3 ps and more), and
+the session's worst endpoint is 21.9 ps, an input port path of the hub.
+
+Routed wire led by M6 and M7 was extracted at 13.3 and 14.2 ohm/um and
+0.125 and 0.138 fF/um in this run, below the 16.5 ohm/um and 0.155 fF/um
+that placement now takes for those layers (from the longer nets of
+release 1.0), so the placement estimate stays on the safe side.
+
 Not checked
 -----------
 
