@@ -139,7 +139,7 @@ top-dataflow-4   top    ECO          +17.1     0      +5.8 (FF)   0         0   
                                                                                           41,093 own cells
 top-eco-margin   top    ECO          +17.1     0      +9.7 (FF)   -         0    -        scratch: margin 10 ps, 56 buffers;  `top_data_flow.rst`_
                                                                                           11 and 12 ps refused
-make-signoff-6   both   all steps    +17.1     0      +3.0 (FF)   -         0    6,111.9  release 1.1 (5d80edb): 11 of 12     `make_signoff.rst`_
+make-signoff-6   both   all steps    +17.1     0      +3.0 (FF)   -         0    6,111.9  layout of 1.1 (5d80edb): 11 of 12   `make_signoff.rst`_
                                                                                           steps, SIGNOFF PASS at both levels
                                                                                           (loop note parser failed)
 loop-note-3      tile   loop note    -         -      -           -         -    -        ACS loops +70.7 to +122.3 ps at SS  `loop_note.rst`_
