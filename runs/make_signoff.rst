@@ -296,3 +296,36 @@ Not judged by any check in this run:
   pins (13.4 ps to spare) but the hand-off check does not compare.
 - ``make handoff-check-test`` and ``make loop-note-test``, which are not
   steps of ``make signoff``.
+
+Release 1.1
+-----------
+
+Run ``make-signoff-7``: ``make signoff`` in a clean clone of commit
+``a1a197d`` with an empty ``build/``, at 4 threads, in 54 minutes. Every
+step passed:
+
+.. code-block:: text
+
+   PASS tile-layout         117 s
+   PASS signoff-tile        425 s  SIGNOFF PASS banjul_tile: 28 passed; not applicable: frozen, macros, antenna,
+                                   rebuilt, levels, faults
+   PASS top-layout          607 s
+   PASS signoff-top        1701 s  SIGNOFF PASS banjul_det: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   PASS checks              230 s
+   PASS flat-timing          33 s
+   PASS clock-tree           18 s
+   PASS cell-classes          7 s
+   PASS net-groups           19 s
+   PASS loop-note             3 s
+   PASS handoff              33 s
+   PASS handoff-check         2 s
+   signoff: 12 passed, 0 failed
+
+The layouts of both levels are byte for byte those of ``make-signoff-6``
+(equal ECO'd DEFs), and both sign-off reports give the same figures but the
+simulators' run times, so the table of ``make-signoff-6`` above stands for
+this run and the loop note's figures are those of ``loop-note-3``.
+
+CI trials of ``.ci/run`` from clean clones with an empty HOME, each beside
+a ``make signoff`` run: ``5d80edb`` (``ci-trial7``) and ``a1a197d``
+(``ci-trial8``) passed all 30 steps, in 31 and 30 minutes.

@@ -7,7 +7,8 @@ targets (or, where the record says so, a scratch copy of one stage script)
 on the netlists that synthesis had written to ``build/``. Timing is at SS (0.63 V, 100 C) with the
 functional constraints, their derates and uncertainty, unless a record says
 otherwise. Both pictures were drawn by ``scripts/layout_picture.py`` (``make
-picture-tile picture-top``) from the placed DEF of the runs below.
+picture-tile picture-top``) from the tile's placed DEF and the top's final
+DEF of run ``make-signoff-7``.
 
 The table gives each run's last stage with its worst setup slack (WNS),
 total negative slack (TNS) and worst hold slack at SS in ps, global-route
@@ -150,6 +151,8 @@ handoff-check-3  top    hand-off     -         -      -           -         -   
                                                                                           along their edges since 1.0
 net-groups-2     top    measure      +17.1     0      +3.0        -         0    6,111.9  release 1.1: 15,301 buffers and     `top_data_flow.rst`_
                                                                                           1,062,870 um; own power 43.8 mW
+make-signoff-7   both   all steps    +17.1     0      +3.0 (FF)   -         0    6,111.9  release 1.1 (a1a197d): 12 of 12     `make_signoff.rst`_
+                                                                                          steps, SIGNOFF PASS at both levels
 ===============  =====  ===========  ========  =====  ==========  ========  ===  =======  ==================================  ====================
 
 .. _synthesis_first.rst: synthesis_first.rst
@@ -172,7 +175,7 @@ net-groups-2     top    measure      +17.1     0      +3.0        -         0   
 .. _loop_note.rst: ../doc/loop_note.rst
 
 .. image:: banjul_tile_place.png
-   :alt: placed tile, run tile-layout
+   :alt: placed tile, release 1.1 (run make-signoff-7)
 
 .. image:: banjul_det_final.png
-   :alt: final top with fill, layout of commit c0aba4a (runs top-clock-9 and make-signoff-4)
+   :alt: final top with fill, release 1.1 (commit a1a197d, run make-signoff-7)

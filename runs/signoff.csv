@@ -2,19 +2,19 @@ name,figure,value
 banjul_det,bench_cycles,4513
 banjul_det,bench_latency_cycles,275
 banjul_det,bench_throughput_gbps,9.6
-banjul_det,cell_area_um2,6070.37
+banjul_det,cell_area_um2,6111.89
 banjul_det,core_area_um2,248583
 banjul_det,die_area_um2,253058
 banjul_det,excepted_endpoints,152
 banjul_det,exceptions,8
-banjul_det,hold_slack_ns,-0.001676
+banjul_det,hold_slack_ns,0.002994
 banjul_det,max_delays_ns,10.833
 banjul_det,period_ns,0.833
-banjul_det,power_mw,414.59
-banjul_det,setup_slack_ns,0.024277
+banjul_det,power_mw,414.786
+banjul_det,setup_slack_ns,0.017064
 banjul_det,synth_cells,25106
 banjul_det,timed_endpoints,52148
-banjul_det,wire_length_um,1.07353e+06
+banjul_det,wire_length_um,1.06287e+06
 banjul_tile,bench_cycles,3874
 banjul_tile,cell_area_um2,6017.06
 banjul_tile,core_area_um2,8813.26
