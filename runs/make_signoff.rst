@@ -329,3 +329,13 @@ this run and the loop note's figures are those of ``loop-note-3``.
 CI trials of ``.ci/run`` from clean clones with an empty HOME, each beside
 a ``make signoff`` run: ``5d80edb`` (``ci-trial7``) and ``a1a197d``
 (``ci-trial8``) passed all 30 steps, in 31 and 30 minutes.
+
+``signoff run --release`` on the build of ``make-signoff-7``, in the same
+clone, one level after the other:
+
+.. code-block:: text
+
+   SIGNOFF PASS banjul_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS banjul_det: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The tile's release run took 10 minutes, the top's 35.

@@ -153,6 +153,8 @@ net-groups-2     top    measure      +17.1     0      +3.0        -         0   
                                                                                           1,062,870 um; own power 43.8 mW
 make-signoff-7   both   all steps    +17.1     0      +3.0 (FF)   -         0    6,111.9  release 1.1 (a1a197d): 12 of 12     `make_signoff.rst`_
                                                                                           steps, SIGNOFF PASS at both levels
+release-1.1      both   sign-off     +17.1     0      +3.0 (FF)   -         0    6,111.9  signoff run --release: SIGNOFF      `make_signoff.rst`_
+                                                                                          PASS at both levels
 ===============  =====  ===========  ========  =====  ==========  ========  ===  =======  ==================================  ====================
 
 .. _synthesis_first.rst: synthesis_first.rst
