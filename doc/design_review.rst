@@ -497,7 +497,7 @@ stage or timing; figures are from the layout's DEF, logs and reports.
      - The estimate of 16.5 ohm/um and 0.155 fF/um was applied to M5 too,
        where the extraction read 19.70 ohm/um and 0.090 fF/um.
      - Only M6 and M7 take the routed figures; M5 keeps the kit's value.
-     - ``flow/long_nets.tcl``; placement of ``top-dataflow-3``.
+     - ``flow/long_nets.tcl``; placement of ``top-dataflow-4``.
    * - F6
      - low
      - Lane 7's tile (top at 325.08 um) and macro B (325.44 um) rise above

@@ -338,4 +338,4 @@ clone, one level after the other:
    SIGNOFF PASS banjul_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
    SIGNOFF PASS banjul_det: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-The tile's release run took 10 minutes, the top's 35.
+The tile's release run took 6 minutes, the top's 30.
