@@ -718,3 +718,120 @@ tile                       95.958 x 96.120 um, eight copies
 
 The top's sign-off configuration holds the box as goals, and the floorplan
 check holds the notch free of blocks and cells.
+
+Spare cells and metal-only ECO
+------------------------------
+
+A fix found after tape-out should change the metal layers only, so that the
+base layers of the released macro stay as they are. Both levels therefore
+hold clusters of spare gates and flip-flops, and a flow stage turns changed
+RTL into new wiring between them (Metal-only ECO below).
+
+Likely fixes
+~~~~~~~~~~~~
+
+We list the fixes that this block is most likely to need, where its logic
+is least exercised by the benches or depends on a reading of the
+specification, and the gates that each takes.
+
+=================================  ===========================================  ===========================
+where                              likely fix                                   gates it takes
+=================================  ===========================================  ===========================
+hub, configuration decode          a reserved address given a meaning, a        address compare (NAND2,
+                                   field's bits moved                           NOR2, NAND3), a select
+                                                                                (AO22), a register bit
+hub, flow control                  one more condition on the advance, on        AND2, OR2, AOI21, OAI21,
+                                   ``in_ready`` or on the drain count           a flip-flop for a
+                                                                                registered condition
+set loader                         step count or address offset of the          counter bits (XOR2, AND2),
+                                   load                                         flip-flops
+merger and output port             FIFO pointer compare, valid and LLR select   XNOR2, NOR2, AO22
+memory interfaces                  enable or rotation select                    AO22, INV, NAND2
+tile, LLR combiner                 rounding of the half, saturation bound       half adders (XOR2, AND2),
+                                                                                bound compare (NAND3,
+                                                                                NOR3), select of the
+                                                                                saturated value (AO22)
+tile, branch-metric unit           a field offset or a sign in the use of the   AO22 a bit, XOR2 for a
+                                   set words                                    sign, INV
+tile, window control               a counter or an edge flag one step off       flip-flops, XOR2, NAND2,
+                                                                                NOR2, AOI21, OAI21
+=================================  ===========================================  ===========================
+
+Each takes from a few gates to about thirty. Inverting two-input gates come
+most often, then XOR2 and XNOR2 for counts and compares, AO22 as a select
+(the flow uses no mux cell of the kit), AOI and OAI gates for and-or logic,
+AND2 and OR2 where an inverter would follow, inverters and buffers for
+polarity and drive, and a flip-flop where a fix registers a condition.
+Buffers also serve as delay for hold, about 14 ps each at FF, since the
+kit's delay cells belong to the smallest drive strengths that the flow bars.
+
+Spare types and clusters
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every spare is LVT, so the SLVT share is untouched, at the smallest drive
+strength that the flow uses or the next (x1 or x2). The
+flip-flop is the design's own scan flip-flop, SDFHx1. A complete cluster
+holds:
+
+=======================  ======  =====
+master                   tile    top
+=======================  ======  =====
+INVx2                    6       2
+BUFx2                    6       2
+NAND2x1                  6       2
+NOR2x1                   6       2
+AND2x2                   3       1
+OR2x2                    3       1
+NAND3x1                  2       1
+NOR3x1                   1       0
+AOI21x1                  3       1
+OAI21x1                  3       1
+AOI22x1                  2       1
+OAI22x1                  2       0
+AO22x1                   3       2
+XOR2x1                   3       1
+XNOR2x1                  3       1
+gates                    52      18
+SDFHx1                   4       2
+=======================  ======  =====
+
+The tile's cluster holds the largest of its likely fixes (the combiner's
+rounding and saturation, about 30 gates) with room for a second one. The
+top's logic is spread over the hub, the spine and eight memory interfaces,
+so its clusters are smaller and more numerous.
+
+* Reach. A spare at x1 drives M2 and M3 wire at SS with 5.1 ps/fF of its
+  own (NAND2x1) into 0.17 fF and 32 ohm a um (the kit's wire estimates).
+  80 um of wire then adds 0.88 ps/um x 80 + 0.0028 ps/um2 x 80^2 = 88 ps,
+  about a tenth of the period, and an output slew near 190 ps, within the
+  kit's 320 ps. An ECO wire runs from the signal's source to the spare and
+  on to its load, so every functional cell must stand within 40 um
+  (Manhattan) of a complete cluster. The insertion aims at 34 um, which
+  leaves 6 um for the legalizer.
+* Count. Spare gates, flip-flops apart, make at least 1% of the level's own
+  placed cells: 460 in the tile and 430 at the top, from the 44,540 and
+  41,149 cells of release 1.1 with room for the spares themselves.
+* Distribution. The clusters stand where the level's logic stands. After
+  global placement, the cells are binned at 2 um, a cluster site is added at
+  the bin farthest from every site until all bins lie within 34 um, and each
+  site then moves to the centroid of the cells it serves while they all stay
+  within 34 um. Where the count needs more clusters, the busiest cluster is
+  split at its farthest bin. The tile takes CLUSTERS_TILE clusters
+  (GATES_TILE gates, FLOPS_TILE flip-flops) and the top CLUSTERS_TOP
+  (GATES_TOP gates, FLOPS_TOP flip-flops).
+* Pins. Every input is tied low through the cluster's own TIELOx1 cells,
+  each driving at most 16 inputs, so that an ECO frees one gate without
+  reaching into another cluster. No output is connected. The gates and
+  ties are held (dont_touch) against repair. The flip-flops' clock pins go
+  on the level's clock root at insertion, so that the tree builder balances
+  them with the registers and a change wires only their data pins, never
+  the tree. Their D, SI and SE pins are tied low, which keeps them off the
+  chains; a later metal change can still stitch a used one into a chain
+  through SI and SE. The flip-flops are not held, since a held flip-flop
+  stops the tree builder.
+* The tile's 62% start counts the synthesized netlist only: spares come
+  after global placement and do not size the core.
+
+``make spare-check`` measures both levels on the final layout: spares by
+type and cluster, the reach from every functional cell to the nearest
+complete cluster, the tie-offs, and that no spare output is connected.

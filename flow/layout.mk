@@ -80,7 +80,7 @@ $(TILE_DIR)/2_floorplan.odb $(TILE_DIR)/2_floorplan.def &: $(STAMP_DIR)/floorpla
 place-tile: $(TILE_DIR)/3_place.odb
 $(STAMP_DIR)/place-tile: FORCE | $(TILE_DIR)/2_floorplan.odb $(STAMP_DIR)/layout-kit
 	@$(call stage-stamp,SS,$(TILE_DIR)/2_floorplan.odb $(TILE_SDC) $(TILE_COMMON) flow/tile_place.tcl \
-	  flow/scan_stitch.tcl flow/report_stage.tcl)
+	  flow/scan_stitch.tcl flow/spares.tcl flow/report_stage.tcl)
 $(TILE_DIR)/3_place.odb $(TILE_DIR)/3_place.def &: $(STAMP_DIR)/place-tile
 	$(call run-stage,$(TILE_DIR),3_place,flow/tile_place.tcl,$(TILE_DIR)/3_place.odb $(TILE_DIR)/3_place.def)
 
@@ -144,7 +144,7 @@ $(TOP_DIR)/2_floorplan.odb $(TOP_DIR)/2_floorplan.def &: $(STAMP_DIR)/floorplan-
 place-top: $(TOP_DIR)/3_place.odb
 $(STAMP_DIR)/place-top: FORCE | $(TOP_DIR)/2_floorplan.odb $(TILE_VIEWS_SS) $(STAMP_DIR)/layout-kit
 	@$(call stage-stamp,SS,$(TOP_DIR)/2_floorplan.odb $(TILE_VIEWS_SS) $(TOP_SDC) $(TOP_COMMON) flow/top_place.tcl \
-	  flow/scan_stitch.tcl flow/report_stage.tcl)
+	  flow/scan_stitch.tcl flow/spares.tcl flow/report_stage.tcl)
 $(TOP_DIR)/3_place.odb $(TOP_DIR)/3_place.def &: $(STAMP_DIR)/place-top
 	$(call run-stage,$(TOP_DIR),3_place,flow/top_place.tcl,$(TOP_DIR)/3_place.odb $(TOP_DIR)/3_place.def)
 

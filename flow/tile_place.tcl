@@ -23,6 +23,7 @@ buffer_ports
 
 # PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density
+source flow/spares.tcl
 estimate_parasitics -placement
 
 # The scan enable reaches every flop and clock gate. A fanout bound on its

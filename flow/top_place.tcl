@@ -115,6 +115,7 @@ global_placement -timing_driven -routability_driven -density $place_density -kee
 # over the macros and tiles, and estimates and repair take them so.
 source flow/long_nets.tcl
 puts "long nets: [llength $long_nets] over $long_net_length um, routed on $long_net_layers"
+source flow/spares.tcl
 estimate_parasitics -placement
 
 # The scan enable also reaches every tile: the same flow-only fanout bound

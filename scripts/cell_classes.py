@@ -32,8 +32,9 @@ TREE_NAME = re.compile(r"^(clkbuf|clkinv|clkload)_")
 BRANCH_NAME = re.compile(r"^(sram_clock|port_clock|clock)_.*_driver$")
 TAP_NAME = re.compile(r"^TAP_")
 ROW_END_NAME = re.compile(r"^PHY_EDGE_ROW_")
+SPARE_NAME = re.compile(r"^spare_\d+_(tie)?\d+$")
 
-CLASSES = ["functional", "repeaters", "hold buffers", "clock cells", "tap cells", "row-end cells",
+CLASSES = ["functional", "repeaters", "hold buffers", "clock cells", "spare cells", "tap cells", "row-end cells",
            "tie cells", "unclassified"]
 APART = "fillers and decaps"
 
@@ -246,6 +247,11 @@ def classify(name, master, synthesized):
         if ROW_END_NAME.match(name):
             return "row-end cells", "row ends"
         return "unclassified", "well tap of unknown origin"
+    spare = SPARE_NAME.match(name)
+    if spare:
+        if spare.group(1):
+            return "spare cells", "ties"
+        return "spare cells", "flops" if SEQUENTIAL_MASTER.match(master.name) else "gates"
     if master.cls in ("CORE TIEHIGH", "CORE TIELOW"):
         return "tie cells", master.name.split("_")[0]
     if name in synthesized:

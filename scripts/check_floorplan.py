@@ -223,7 +223,7 @@ def check_scan(report, design, macros, settings, level):
             chains.append(length)
 
     report.result(len(chains) == chains_wanted, "%d scan chains of the %s's own flops (rule %d)" % (len(chains), level, chains_wanted))
-    off = [name for name, chain in flops.items() if chain is None]
+    off = [name for name, chain in flops.items() if chain is None and not matches(name, kept_off)]
     report.result(not off, "every scan flop is on a chain (%d of %d off)" % (len(off), len(flops)))
     if chains:
         spread = (max(chains) - min(chains)) / max(max(chains), 1)

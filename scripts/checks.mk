@@ -61,13 +61,13 @@ scan-shift: scan-shift-tile scan-shift-top
 
 scan-shift-tile: check-netlists
 	$(PYTHON) scripts/scan_shift.py generate --netlist $(CHECK_TILE_NETLIST) --chains 8 \
-	  --out $(CHECKS_DIR)/scan_shift_tile
+	  --kept-off 'spare_*' --out $(CHECKS_DIR)/scan_shift_tile
 	$(SCAN_SHIFT_RUN) --out $(CHECKS_DIR)/scan_shift_tile --timeout $(SCAN_SHIFT_TIMEOUT)
 
 scan-shift-top: check-netlists
 	$(PYTHON) scripts/scan_shift.py generate --netlist $(CHECK_TOP_NETLIST) --top banjul_det --chains 72 \
 	  --block banjul_tile=$(CHECK_TILE_NETLIST) $(addprefix --model ,$(CHECK_SRAM_MODELS)) \
-	  --kept-off '*reset_sync*' --out $(CHECKS_DIR)/scan_shift_top
+	  --kept-off '*reset_sync*' --kept-off 'spare_*' --out $(CHECKS_DIR)/scan_shift_top
 	$(SCAN_SHIFT_RUN) --out $(CHECKS_DIR)/scan_shift_top --timeout $(SCAN_SHIFT_TIMEOUT)
 
 # Each copy of the tile's netlist carries one scan fault and must fail: two
@@ -88,7 +88,8 @@ scan-shift-mutants: check-netlists
 	@passed=0; \
 	for mutant in swap_si tie_se invert_si; do \
 	  out=$(SCAN_MUTANT_DIR)/$$mutant; \
-	  $(PYTHON) scripts/scan_shift.py generate --netlist $$out.v --chains 8 --out $$out --keep-going > $$out.log 2>&1; \
+	  $(PYTHON) scripts/scan_shift.py generate --netlist $$out.v --chains 8 --kept-off 'spare_*' --out $$out --keep-going \
+	    > $$out.log 2>&1; \
 	  $(SCAN_SHIFT_RUN) --out $$out --timeout $(SCAN_SHIFT_TIMEOUT) >> $$out.log 2>&1; \
 	  code=$$?; \
 	  if [ $$code -eq 1 ] && grep -q "^SCAN SHIFT FAIL" $$out.log; then \

@@ -99,7 +99,8 @@ class Trace:
                     if element[1] in on_chain:
                         self.faults.append(f"{element[1]} is on chains {on_chain[element[1]]} and {index}")
                     on_chain[element[1]] = index
-        missing = [flop for flop in self.flops if flop not in on_chain]
+        missing = [flop for flop in self.flops if flop not in on_chain
+                   and not any(fnmatch.fnmatchcase(flop.lstrip("\\").strip(), pattern) for pattern in self.kept_off)]
         if missing:
             self.faults.append(f"{self.module.name}: {len(missing)} scan flops on no chain, first "
                                + ", ".join(missing[:4]))

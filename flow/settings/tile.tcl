@@ -39,7 +39,8 @@ set pin_corner_keepout 2.0
 set scan_chains 8
 set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_enable scan_en
-set scan_kept_off {}
+# Spare flops stay off the chains.
+set scan_kept_off {spare_*}
 set scan_pin_edge south
 
 # PDN
@@ -57,6 +58,27 @@ set route_clock_layers M3-M5
 set place_density 0.70
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN*}
 set scan_enable_fanout 24
+
+# SPARES
+# One complete cluster, from the fixes that the tile is most likely to take
+# (derived in the plan): adders and comparators of the combiner's rounding
+# and saturation, selects of the set words, counters of the window control.
+set spare_cluster {
+  INVx2_ASAP7_75t_L 6 BUFx2_ASAP7_75t_L 6 NAND2x1_ASAP7_75t_L 6 NOR2x1_ASAP7_75t_L 6
+  AND2x2_ASAP7_75t_L 3 OR2x2_ASAP7_75t_L 3 NAND3x1_ASAP7_75t_L 2 NOR3x1_ASAP7_75t_L 1
+  AOI21x1_ASAP7_75t_L 3 OAI21x1_ASAP7_75t_L 3 AOI22x1_ASAP7_75t_L 2 OAI22x1_ASAP7_75t_L 2
+  AO22x1_ASAP7_75t_L 3 XOR2x1_ASAP7_75t_L 3 XNOR2x1_ASAP7_75t_L 3
+  SDFHx1_ASAP7_75t_L 4
+}
+set spare_min_gates 460 ;# 1% of the 1.1 tile's 44,540 placed cells, and room for the spares themselves
+set spare_reach 40.0 ;# um, Manhattan, half the wire that a spare drives unrepeated (plan)
+set spare_cover 34.0 ;# um, the reach less what legalization moves a cluster
+set spare_bin 2.0
+set spare_row_width 6.0
+set spare_tie_master TIELOx1_ASAP7_75t_L
+set spare_tie_fanout 16
+set spare_clock_port clk
+set spare_flop_clock_pin CLK
 
 # CLOCK TREE
 set cts_corners {SS FF}

@@ -37,7 +37,8 @@ set pins_south {out_*}
 set scan_chains 8
 set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_enable scan_en
-set scan_kept_off {*reset_sync*}
+# The synchronizer and the spare flops stay off the chains.
+set scan_kept_off {*reset_sync* spare_*}
 set scan_pin_edge west
 
 # PDN
@@ -68,6 +69,27 @@ set long_net_layers M5-M7
 set upper_layer_rc {0.0165 0.155} ;# per um on M6 and M7, from the routed extraction of run net-groups-1
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN*}
 set scan_enable_fanout 24
+
+# SPARES
+# One complete cluster, from the fixes that the top is most likely to take
+# (derived in the plan): decodes and flow control in the hub, counters of
+# the set loader, selects of the merger and the memory interfaces.
+set spare_cluster {
+  INVx2_ASAP7_75t_L 2 BUFx2_ASAP7_75t_L 2 NAND2x1_ASAP7_75t_L 2 NOR2x1_ASAP7_75t_L 2
+  AND2x2_ASAP7_75t_L 1 OR2x2_ASAP7_75t_L 1 NAND3x1_ASAP7_75t_L 1
+  AOI21x1_ASAP7_75t_L 1 OAI21x1_ASAP7_75t_L 1 AOI22x1_ASAP7_75t_L 1
+  AO22x1_ASAP7_75t_L 2 XOR2x1_ASAP7_75t_L 1 XNOR2x1_ASAP7_75t_L 1
+  SDFHx1_ASAP7_75t_L 2
+}
+set spare_min_gates 430 ;# 1% of the 1.1 top's 41,149 own cells, and room for the spares themselves
+set spare_reach 40.0 ;# um, Manhattan, half the wire that a spare drives unrepeated (plan)
+set spare_cover 34.0 ;# um, the reach less what legalization moves a cluster
+set spare_bin 2.0
+set spare_row_width 4.0
+set spare_tie_master TIELOx1_ASAP7_75t_L
+set spare_tie_fanout 16
+set spare_clock_port clk
+set spare_flop_clock_pin CLK
 
 # CLOCK TREE
 set cts_corners {SS FF}
