@@ -1,40 +1,7 @@
-include = "signoff/banjul_tile.limits.toml"
+include = "signoff/banjul_tile.common.toml"
 design = "designs/banjul_tile.json"
 
 [files]
 synth = "build/banjul_tile/synth.v"
 def = "build/banjul_tile/final.def"
 gds = "build/banjul_tile/final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/banjul_tile_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/banjul_tile_shift.sdc"]
-
-# The tile's budgets follow from the top's spine and memory-interface
-# registers in the channels beside it (derived in the plan).
-[[timing.port]]
-name = ["scan_*"]
-input_pct = [0.0, 30.0]
-output_pct = [0.0, 30.0]
-
-[[timing.port]]
-name = "*"
-input_ns = [0.0, 0.160]
-output_ns = [0.0, 0.100]
-driver = "BUFx2_ASAP7_75t_L"
-load_ff = 4.0
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after placement"
-
-[[allow]]
-what = "unread_input"
-names = ["sample_rd_data[8]", "sample_rd_data[24]", "sample_rd_data[40]", "sample_rd_data[56]"]
-reason = "these are the priors' least significant bits, which the branch metric drops when it halves the prior; the sample RAM keeps the whole step as the beat gives it"
