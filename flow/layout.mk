@@ -198,13 +198,22 @@ $(STAMP_DIR)/handoff-view-%: FORCE | $(TOP_DIR)/final.odb $(TILE_VIEWS) $(STAMP_
 
 # One corner a session, as for the tile. The LEF written here blocks the
 # whole bounding box and is clipped to the L below.
-$(HANDOFF_DIR)/banjul_det_ss.lib $(TOP_DIR)/banjul_det_bloated.lef &: $(STAMP_DIR)/handoff-view-SS
-	@mkdir -p $(HANDOFF_DIR)
-	$(call run-stage,$(TOP_DIR),handoff_ss,flow/top_abstract.tcl,$(HANDOFF_DIR)/banjul_det_ss.lib $(TOP_DIR)/banjul_det_bloated.lef,SS)
+$(TOP_DIR)/banjul_det_ss_own.lib $(TOP_DIR)/banjul_det_bloated.lef &: $(STAMP_DIR)/handoff-view-SS
+	$(call run-stage,$(TOP_DIR),handoff_ss,flow/top_abstract.tcl,$(TOP_DIR)/banjul_det_ss_own.lib $(TOP_DIR)/banjul_det_bloated.lef,SS)
 
-$(HANDOFF_DIR)/banjul_det_ff.lib: $(STAMP_DIR)/handoff-view-FF
-	@mkdir -p $(HANDOFF_DIR)
+$(TOP_DIR)/banjul_det_ff_own.lib: $(STAMP_DIR)/handoff-view-FF
 	$(call run-stage,$(TOP_DIR),handoff_ff,flow/top_abstract.tcl,$@,FF)
+
+# The router times each tile by its view, so the minimum period of a model
+# covers the top's own paths alone. Each model states the larger of that and
+# the tile view's figure at the same corner.
+$(STAMP_DIR)/handoff-period-%: FORCE | $(TOP_DIR)/banjul_det_%_own.lib $(TILE_DIR)/banjul_tile_%.lib
+	@$(STAMP) $@ $(TOP_DIR)/banjul_det_$*_own.lib $(TILE_DIR)/banjul_tile_$*.lib flow/model_period.py
+$(HANDOFF_DIR)/banjul_det_%.lib: $(STAMP_DIR)/handoff-period-%
+	@mkdir -p $(@D)
+	$(PYTHON) flow/model_period.py --model $(TOP_DIR)/banjul_det_$*_own.lib --tile $(TILE_DIR)/banjul_tile_$*.lib \
+	  --out $@.new || { rm -f $@.new; exit 1; }
+	@mv $@.new $@
 
 $(STAMP_DIR)/handoff-lef: FORCE | $(TOP_DIR)/banjul_det_bloated.lef $(TOP_DIR)/final.def
 	@$(STAMP) $@ $(TOP_DIR)/banjul_det_bloated.lef $(TOP_DIR)/final.def flow/lef_outline.py

@@ -16,9 +16,10 @@ set_propagated_clock [all_clocks]
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 
 # VIEWS
-set handoff_dir $::env(BUILD)/handoff
+# The next step raises the model's minimum period to the tile view's where
+# that is larger.
 set view_corner [string tolower $corner]
-write_timing_model -library_name ${design}_$view_corner $handoff_dir/${design}_$view_corner.lib
+write_timing_model -library_name ${design}_$view_corner $build_dir/${design}_${view_corner}_own.lib
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $build_dir/${design}_bloated.lef
 }

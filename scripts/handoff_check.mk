@@ -8,6 +8,7 @@ PYTHON ?= python3
 HANDOFF_CHECK_DIR := $(BUILD)/handoff_check
 HANDOFF_CHECK_VIEWS ?= $(BUILD)/handoff
 HANDOFF_CHECK_DEF ?= $(BUILD)/banjul_det/final.def
+HANDOFF_CHECK_TILE ?= $(BUILD)/banjul_tile
 HANDOFF_CHECK_TIMEOUT_S ?= 900
 
 # $(call handoff_session,KIND,VIEW,PREFIX) leaves PREFIX.rpt, PREFIX.log and
@@ -27,26 +28,49 @@ $(call handoff_session,lef,$(1)/banjul_det.lef,$(2)/lef); \
 $(call handoff_session,liberty,$(1)/banjul_det_ss.lib,$(2)/liberty_ss); \
 $(call handoff_session,liberty,$(1)/banjul_det_ff.lib,$(2)/liberty_ff); \
 $(call handoff_session,netlist,$(1)/banjul_det.v,$(2)/netlist); \
-$(PYTHON) scripts/handoff_check.py --views $(1) --sessions $(2) --def $(HANDOFF_CHECK_DEF) \
-  --settings flow/settings/top.tcl > $(2)/handoff_check.txt
+$(PYTHON) scripts/handoff_check.py views --views $(1) --sessions $(2) --def $(HANDOFF_CHECK_DEF) \
+  --settings flow/settings/top.tcl --tile-ss $(HANDOFF_CHECK_TILE)/banjul_tile_ss.lib \
+  --tile-ff $(HANDOFF_CHECK_TILE)/banjul_tile_ff.lib > $(2)/handoff_check.txt
 endef
 
-.PHONY: handoff-check handoff-check-test
+.PHONY: handoff-check handoff-check-test handoff-period-test
 
 handoff-check:
 	@$(call handoff_judge,$(HANDOFF_CHECK_VIEWS),$(HANDOFF_CHECK_DIR)); \
 	  status=$$?; cat $(HANDOFF_CHECK_DIR)/handoff_check.txt; exit $$status
 
+# PERIOD CASES
+# Small models that need no build, so CI runs them. A model that states the
+# top's own 745.3 ps against the tile's 819.6 ps must be refused, one that
+# states no minimum period cannot be judged, and the flow's step must bring
+# the first up to the tile's figure.
+HANDOFF_PERIOD_CASES := $(HANDOFF_CHECK_DIR)/period_cases
+handoff-period-test:
+	@mkdir -p $(HANDOFF_PERIOD_CASES)
+	$(PYTHON) scripts/handoff_check.py period --corner ss --model tests/cases/handoff_period_short_ss.lib \
+	  --tile tests/cases/handoff_period_tile_ss.lib > $(HANDOFF_PERIOD_CASES)/short.txt; test $$? -eq 1
+	grep "^miss: handoff-period-ss the SS model states a minimum period of 745.3 ps, under the tile's 819.6 ps" \
+	  $(HANDOFF_PERIOD_CASES)/short.txt
+	$(PYTHON) scripts/handoff_check.py period --corner ss --model tests/cases/handoff_period_unstated_ss.lib \
+	  --tile tests/cases/handoff_period_tile_ss.lib > $(HANDOFF_PERIOD_CASES)/unstated.txt; test $$? -eq 2
+	grep "^ERROR .*handoff_period_unstated_ss.lib states no minimum period" $(HANDOFF_PERIOD_CASES)/unstated.txt
+	$(PYTHON) flow/model_period.py --model tests/cases/handoff_period_short_ss.lib \
+	  --tile tests/cases/handoff_period_tile_ss.lib --out $(HANDOFF_PERIOD_CASES)/lifted_ss.lib
+	$(PYTHON) scripts/handoff_check.py period --corner ss --model $(HANDOFF_PERIOD_CASES)/lifted_ss.lib \
+	  --tile tests/cases/handoff_period_tile_ss.lib
+	@echo "handoff-period-test: every case judged as it must be"
+
 # CASES
 # Copies of the hand-off, written under build/ from the real views. The FF
-# model without the pin in_zone[3], a LEF one site wider than the die and a
-# netlist with one buffer of a cell that no library holds must be refused as
-# misses, and a hand-off without its netlist as unreadable.
+# model without the pin in_zone[3], a LEF one site wider than the die, a
+# netlist with one buffer of a cell that no library holds and an SS model
+# whose minimum period is the top's own 745.3 ps must be refused as misses,
+# and a hand-off without its netlist as unreadable.
 HANDOFF_CASES := $(HANDOFF_CHECK_DIR)/cases
-HANDOFF_CASE_NAMES := pin_removed wider unknown_cell no_netlist
+HANDOFF_CASE_NAMES := pin_removed wider unknown_cell period_short no_netlist
 HANDOFF_VIEW_FILES := banjul_det.lef banjul_det_ss.lib banjul_det_ff.lib banjul_det.v banjul_det_func.sdc
 
-handoff-check-test:
+handoff-check-test: handoff-period-test
 	@rm -rf $(HANDOFF_CASES)
 	@for case in $(HANDOFF_CASE_NAMES); do \
 	  mkdir -p $(HANDOFF_CASES)/$$case/views; \
@@ -56,7 +80,8 @@ handoff-check-test:
 	  done; \
 	done
 	@rm $(HANDOFF_CASES)/pin_removed/views/banjul_det_ff.lib $(HANDOFF_CASES)/wider/views/banjul_det.lef \
-	  $(HANDOFF_CASES)/unknown_cell/views/banjul_det.v $(HANDOFF_CASES)/no_netlist/views/banjul_det.v
+	  $(HANDOFF_CASES)/unknown_cell/views/banjul_det.v $(HANDOFF_CASES)/period_short/views/banjul_det_ss.lib \
+	  $(HANDOFF_CASES)/no_netlist/views/banjul_det.v
 	sed '/^    pin("in_zone\[3\]") {/,/^    }/d' $(HANDOFF_CHECK_VIEWS)/banjul_det_ff.lib \
 	  > $(HANDOFF_CASES)/pin_removed/views/banjul_det_ff.lib
 	! cmp -s $(HANDOFF_CHECK_VIEWS)/banjul_det_ff.lib $(HANDOFF_CASES)/pin_removed/views/banjul_det_ff.lib
@@ -75,6 +100,13 @@ handoff-check-test:
 	@echo "case unknown_cell"; $(call handoff_judge,$(HANDOFF_CASES)/unknown_cell/views,$(HANDOFF_CASES)/unknown_cell); \
 	  test $$? -eq 1
 	grep "^miss: handoff-netlist-link link_design of banjul_det failed" $(HANDOFF_CASES)/unknown_cell/handoff_check.txt
+	sed '/timing_type : minimum_period;/,/^      }$$/s/values("[0-9.]*")/values("745.30000")/' \
+	  $(HANDOFF_CHECK_VIEWS)/banjul_det_ss.lib > $(HANDOFF_CASES)/period_short/views/banjul_det_ss.lib
+	! cmp -s $(HANDOFF_CHECK_VIEWS)/banjul_det_ss.lib $(HANDOFF_CASES)/period_short/views/banjul_det_ss.lib
+	@echo "case period_short"; $(call handoff_judge,$(HANDOFF_CASES)/period_short/views,$(HANDOFF_CASES)/period_short); \
+	  test $$? -eq 1
+	grep "^miss: handoff-period-ss the SS model states a minimum period of 745.3 ps, under the tile's" \
+	  $(HANDOFF_CASES)/period_short/handoff_check.txt
 	@echo "case no_netlist"; $(call handoff_judge,$(HANDOFF_CASES)/no_netlist/views,$(HANDOFF_CASES)/no_netlist); \
 	  test $$? -eq 2
 	grep "^ERROR .*banjul_det.v is missing" $(HANDOFF_CASES)/no_netlist/handoff_check.txt

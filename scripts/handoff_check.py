@@ -243,6 +243,46 @@ class LibertyView:
         return pick(found) if found else None
 
 
+def minimum_period(path, transition):
+    """The largest minimum period that a Liberty file states, in ps, and its pin."""
+    library = parse_liberty(path)
+    units = {"1ps": 1.0, "1ns": 1000.0}
+    unit = library.attributes.get("time_unit")
+    if unit not in units:
+        raise Unreadable(f"{path}: time unit {unit}, not 1ps or 1ns")
+    templates = {group.args[0]: group for group in library.find("lu_table_template")}
+    point = {"related_pin_transition": transition, "constrained_pin_transition": transition}
+    found = []
+    for cell in library.find("cell"):
+        pins = list(cell.find("pin"))
+        for bus in cell.find("bus"):
+            pins.extend(bus.find("pin"))
+        for pin in pins:
+            for timing in pin.find("timing"):
+                if timing.attributes.get("timing_type") != "minimum_period":
+                    continue
+                for table in timing.groups:
+                    if table.kind in ("rise_constraint", "fall_constraint"):
+                        value = table_value(table, templates, point, f"{path}: pin {pin.args[0]}")
+                        found.append((value * units[unit], pin.args[0]))
+    if not found:
+        raise Unreadable(f"{path} states no minimum period")
+    return max(found)
+
+
+def judge_period(corner, model, tile, transition):
+    """Lines and misses for one corner: the model must state at least the tile's minimum period."""
+    own, own_pin = minimum_period(model, transition)
+    inside, inside_pin = minimum_period(tile, transition)
+    lines = [f"{corner.upper()}: the model states {own:.1f} ps at {own_pin}, the tile's view {inside:.1f} ps "
+             f"at {inside_pin} ({tile})"]
+    misses = []
+    if own < inside - 1e-3:
+        misses.append(f"miss: handoff-period-{corner} the {corner.upper()} model states a minimum period of {own:.1f} ps, "
+                      f"under the tile's {inside:.1f} ps")
+    return lines, misses
+
+
 # LEF AND DEF
 def def_counts(path):
     counts = {}
@@ -620,6 +660,12 @@ def check(args):
     if sorted(set(libraries["ss"].arcs)) != sorted(set(libraries["ff"].arcs)):
         only = sorted(set(libraries["ss"].arcs) ^ set(libraries["ff"].arcs))
         judge.miss("liberty-corners", f"the SS and FF models differ in {len(only)} arcs, such as {only[0]}")
+    judge.out.append("=== minimum period")
+    for corner in ("ss", "ff"):
+        lines, misses = judge_period(corner, views[corner], getattr(args, f"tile_{corner}"), args.transition)
+        judge.out.extend(lines)
+        judge.misses.extend(misses)
+    judge.out.append("")
     ports = judge.netlist(sessions["netlist"], supplies)
 
     lists = {"LEF": signals}
@@ -648,17 +694,34 @@ def fmt(value):
     return "-" if value is None else f"{value:.1f}"
 
 
+def check_period(args):
+    lines, misses = judge_period(args.corner, args.model, args.tile, args.transition)
+    lines.extend(misses)
+    lines.append(f"handoff-check: {'FAIL' if misses else 'PASS'}, {len(misses)} misses")
+    print("\n".join(lines))
+    return 1 if misses else 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="Reads the hand-off views back and judges them against each other.")
-    parser.add_argument("--views", required=True, help="folder of the hand-off views")
-    parser.add_argument("--sessions", required=True, help="folder of the router sessions' reports")
-    parser.add_argument("--def", dest="def_path", required=True, help="final DEF, for the die and the counts")
-    parser.add_argument("--settings", required=True)
-    parser.add_argument("--transition", type=float, default=20.0, help="input transition in ps for the arc figures")
-    parser.add_argument("--stream", nargs="+", default=["in_*", "out_*"], help="port groups that the worst arcs cover")
+    commands = parser.add_subparsers(dest="command", required=True)
+    views = commands.add_parser("views", help="every view of the hand-off, read back by the router's sessions")
+    views.add_argument("--views", required=True, help="folder of the hand-off views")
+    views.add_argument("--sessions", required=True, help="folder of the router sessions' reports")
+    views.add_argument("--def", dest="def_path", required=True, help="final DEF, for the die and the counts")
+    views.add_argument("--settings", required=True)
+    views.add_argument("--tile-ss", required=True, help="the tile's SS view")
+    views.add_argument("--tile-ff", required=True, help="the tile's FF view")
+    views.add_argument("--stream", nargs="+", default=["in_*", "out_*"], help="port groups that the worst arcs cover")
+    period = commands.add_parser("period", help="one model's minimum period against the tile view's")
+    period.add_argument("--corner", required=True, choices=("ss", "ff"))
+    period.add_argument("--model", required=True)
+    period.add_argument("--tile", required=True)
+    for command in (views, period):
+        command.add_argument("--transition", type=float, default=20.0, help="input transition in ps for the arc figures")
     args = parser.parse_args()
     try:
-        return check(args)
+        return check(args) if args.command == "views" else check_period(args)
     except Unreadable as error:
         print(f"ERROR {error}")
     except Exception as error:
