@@ -369,8 +369,12 @@ budgets are small and fixed:
 * Input delay 160 ps: clock-to-Q of the channel register at SS (68 ps), two
   buffers (53 ps) and the wire, 126 ps with the 5% late derate, plus 30 ps
   for that register's clock arriving apart from the tile's mean.
-* Output delay 100 ps: two buffers and the capturing register's setup, 64 ps
-  with derate, plus the same 30 ps.
+* Output delay 130 ps: two buffers and the capturing register's setup, 64 ps
+  with derate, plus 66 ps for that register's clock leading the tile's mean.
+  The top's registers lead the tile's by design (Clocking, Budgets), and a
+  tile output register drives its port directly, so the larger allowance
+  costs the tile nothing: its output paths kept 544.9 ps of setup at SS
+  under the former 100 ps (run ``tile-lead-1``).
 * Driver BUFx2_ASAP7_75t_L and a load of 4 fF (1.7 fF of wire and one buffer
   input). The scan ports take 30% of the period in both modes.
 
@@ -379,7 +383,7 @@ memory channel over macro C or the sample macro, 40 to 50 um of M5 and M6
 (about 7 fF). The budgets still hold with one buffer in place of two: an
 input takes 68 ps of clock-to-Q, about 25 ps of buffer and 3 ps of wire,
 101 ps with derate, plus the 30 ps; an output takes the buffer, the wire and
-setup, under 50 ps with derate, plus the 30 ps. Such an output drives about
+setup, under 50 ps with derate, plus the 66 ps. Such an output drives about
 8 fF rather than the 4 fF of the constraints. The tile's views time its
 output arcs at the load that the top gives, and the top's sign-off and the
 flat timing judge these paths on the routed wire.
