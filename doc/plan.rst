@@ -582,6 +582,8 @@ tile mean insertion delay                    230 ps      140 ps
 top mean insertion delay                     600 ps      400 ps
 SRAM clock lead on its writers' mean         20 to 90    20 to 90
                                              ps          ps
+tile register mean behind the top's          6 to 64     7 to 35
+registers at its ports                       ps          ps
 ===========================================  ==========  ==========
 
 * Top skew. The port budgets count from the mean clock arrival of all the
@@ -621,15 +623,40 @@ SRAM clock lead on its writers' mean         20 to 90    20 to 90
 * Tile ports. The registers on the two sides of a tile port are aimed 20 ps
   apart: the top's registers lead the tile's mean, because the paths from a
   tile's output registers into the memory interface have almost no wire and
-  the paths into the tile have the channel's. The tile's own budgets
-  (Tile ports above) cover setup only. Hold across the boundary, and setup
-  with the real offset, are timed at the top and by the flat timing across
-  the hierarchy at both corners. In release 1.1 the top's registers lead
-  the tiles' by 51.7 to 73.4 ps at SS and 27.0 to 44.5 ps at FF
-  (``make-signoff-6``): the corridors beside the memory channels brought
-  the top's registers about 20 ps earlier, while the tile taps already
-  stand on the first net of their chains. The boundary keeps +271 ps of
-  setup and +50.8 ps of hold in the flat timing.
+  the paths into the tile have the channel's. The lead is the tile's
+  register mean (its clock pin's arrival and the tree of its view at the
+  pin's slew) less the mean of the top's registers that drive or take the
+  tile's functional ports. The tile's budgets (Tile ports above) hold while
+  the lead stays inside the window of the table, which the four kinds of
+  boundary path set. The top's registers are SDFHx1 cells but for 14,
+  every tile input is driven through an inverter or a buffer, and a tile
+  output may reach a register's D pin through wire alone. Kit figures are
+  taken at 10 ps of clock slew, 20 ps of data slew and 1 fF.
+
+  * Input setup at SS: clock-to-output, buffers and wire take 126 ps of the
+    160 ps input budget, so the top may trail by 34 ps (lead at least
+    -34 ps).
+  * Output setup at SS: two buffers and setup take 64 ps of the 130 ps
+    output budget (lead at most 66 ps).
+  * Input hold: the tile takes its inputs as changing no earlier than its
+    mean (minimum input delay 0). The earliest data is the register's
+    clock-to-output and one INVx1, 29.0 + 7.9 = 36.9 ps at FF and
+    56.8 + 11.4 = 68.2 ps at SS, or 35.1 and 64.8 ps with the 5% early
+    derate (lead at most 35 ps at FF and 64 ps at SS).
+  * Output hold: the tile holds its outputs until its mean (minimum output
+    delay 0), and the facing register asks up to 6.4 ps of hold at FF and
+    5.2 ps at SS, which no cell on the path gives (lead at least 7 ps at
+    FF and 6 ps at SS).
+
+  The window is therefore 6 to 64 ps at SS, both ends set by hold, and 7 to
+  35 ps at FF. The output budget was raised from 100 to 130 ps so that
+  output setup (66 ps) no longer binds below the inputs' hold at SS; with
+  100 ps the window at SS would have ended at 36 ps. ``make clock-tree``
+  judges the lead of every tile at both corners. On the layout of release
+  1.1 it is 47.5 to 58.2 ps at SS and 29.2 to 34.5 ps at FF (run
+  ``tile-lead-1``), 0.5 ps inside the window at FF. Hold across the
+  boundary is also timed at the top with the tile's views and by the flat
+  timing across the hierarchy, which kept +50.8 ps (``make-signoff-6``).
 * SRAM lead. The SRAM views ask 50 ps of hold, which with 8 ps of
   uncertainty and the derate on the SRAM's own branch comes to 66 to 71 ps,
   against about 30 ps of clock-to-output at FF from the registers that write
