@@ -38,8 +38,9 @@ $(foreach corner,$(CLOCK_TREE_CORNERS),clock-tree-top_$(corner)): clock-tree-top
 	$(call clock-tree-session,top,$*,$(CLOCK_TREE_TOP_DB),$(CLOCK_TREE_DIR))
 
 # The judge must pass a good report and list exactly the misses of each bad
-# one, refuse a report that was cut short or lacks a setting, and say that a
-# level without SRAMs has no lead window.
+# one, refuse a report that was cut short, lacks a setting or finds no
+# register at a tile's ports, and say that a level without SRAMs has no lead
+# window.
 # $(call clock-tree-case,CASE,STATUS,KEYS[,TEXT])
 define clock-tree-case
 	@$(PYTHON) scripts/clock_tree.py judge tests/cases/clock_tree_$(1).rpt > $(CLOCK_TREE_DIR)/case_$(1).txt; \
@@ -69,6 +70,9 @@ clock-tree-test:
 	$(call clock-tree-case,tile_target_unset,2,,lacks cts_insertion_target_ff)
 	$(call clock-tree-case,tile_window,2,,but lists no SRAM clock pins)
 	$(call clock-tree-case,window_inverted,2,,which no SRAM can meet)
+	$(call clock-tree-case,tile_lead_over,1,clock-tree-top-tile-lead,73.4 ps at SS)
+	$(call clock-tree-case,tile_lead_unset,2,,lacks tile_lead_max_ss)
+	$(call clock-tree-case,tile_facing_none,2,,finds no register of the top at the ports of g_lane[0].u_tile/clk)
 
 # The routed tile under an SDC that limits the clock network's slew: the
 # session must see the limit and the judge the pins over it.

@@ -3,9 +3,10 @@ import math
 import os
 import sys
 
-SECTIONS = ("registers", "clock_gates", "srams", "tiles", "port_registers", "writers", "slew")
+SECTIONS = ("registers", "clock_gates", "srams", "tiles", "port_registers", "facing", "writers", "slew")
 HEADER = ("clock_tree", "level", "corner", "database", "database_time", "sdc", "clock", "parasitics",
-          "setting", "clock_slew_limit", "falling_edge_sinks")
+          "setting", "clock_slew_limit", "falling_edge_sinks", "tile_view", "tile_tree")
+TILE_TREE = ("min_index", "min", "max_index", "max")
 SHORT_NAMES = {"banjul_tile": "tile", "banjul_det": "top"}
 PORT_SHARE = 0.05  # of the period, design review R12
 
@@ -36,7 +37,7 @@ def parse(path):
     if status != "0":
         raise Unjudged(f"the session that wrote {path} ended with status {status or 'none'}")
 
-    run = {"path": path, "header": {}, "sections": {}}
+    run = {"path": path, "header": {}, "sections": {}, "tile_tree": {}}
     section = None
     expected = 0
     done = False
@@ -69,10 +70,14 @@ def parse(path):
             run["sections"][section] = []
         elif key == "done" and len(words) == 1:
             done = True
-        elif key in ("setting", "clock") and len(words) != 3:
+        elif key in ("setting", "clock", "tile_tree") and len(words) != 3:
             raise Unjudged(f"{where} is not understood: {line!r}")
         elif key in HEADER and len(words) >= 2:
-            if key == "setting":
+            if key == "tile_tree":
+                if words[1] not in TILE_TREE or words[1] in run["tile_tree"]:
+                    raise Unjudged(f"{where} gives an unknown or repeated tree path: {line!r}")
+                run["tile_tree"][words[1]] = [number(value, where) for value in words[2].split(",")]
+            elif key == "setting":
                 run["header"][words[1]] = number(words[2], where)
             elif key == "clock":
                 run["header"]["period"] = number(words[2], where)
@@ -92,6 +97,9 @@ def parse(path):
     if run["sections"]["srams"]:
         settings += ["sram_lead_min", "sram_lead_max"]
     missing += [name for name in settings if name not in run["header"]]
+    if run["sections"]["tiles"]:
+        missing += [name for name in tile_window(run) + ("tile_view",) if name not in run["header"]]
+        missing += [f"tile_tree {kind}" for kind in TILE_TREE if kind not in run["tile_tree"]]
     if missing:
         raise Unjudged(f"{path} lacks {', '.join(missing)}")
     window = [name for name in ("sram_lead_min", "sram_lead_max") if name in run["header"]]
@@ -100,6 +108,13 @@ def parse(path):
     if window and run["header"]["sram_lead_min"] > run["header"]["sram_lead_max"]:
         raise Unjudged(f"{path} has an SRAM lead window from {run['header']['sram_lead_min']:g} "
                        f"to {run['header']['sram_lead_max']:g} ps, which no SRAM can meet")
+    window = tile_window(run)
+    if all(name in run["header"] for name in window) and run["header"][window[0]] > run["header"][window[1]]:
+        raise Unjudged(f"{path} has a tile lead window from {run['header'][window[0]]:g} to "
+                       f"{run['header'][window[1]]:g} ps, which no tile can meet")
+    for kind in ("min", "max"):
+        if kind in run["tile_tree"] and len(run["tile_tree"][kind]) != len(run["tile_tree"].get(f"{kind}_index", [])):
+            raise Unjudged(f"{path} gives the tile's {kind} tree path and its index with different lengths")
     if run["header"]["parasitics"] != "extracted":
         raise Unjudged(f"{path} was timed without extracted parasitics")
     return run
@@ -109,14 +124,27 @@ def insertion_target(run):
     return f"cts_insertion_target_{run['header'].get('corner', '').lower()}"
 
 
+def tile_window(run):
+    corner = run["header"].get("corner", "").lower()
+    return (f"tile_lead_min_{corner}", f"tile_lead_max_{corner}")
+
+
+def interpolate(axis, values, point):
+    """Linear in the table, and along the end segments beyond it."""
+    for index in range(len(axis) - 1):
+        if point <= axis[index + 1] or index == len(axis) - 2:
+            low, high = axis[index], axis[index + 1]
+            return values[index] + (point - low) / (high - low) * (values[index + 1] - values[index])
+
+
 def row(section, words, where):
     if section == "port_registers" and words[0] == "member" and len(words) == 2:
         return words[1]
-    if section == "writers" and words[0] == "writer" and len(words) == 3:
+    if section in ("writers", "facing") and words[0] == section.rstrip("s") and len(words) == 3:
         return (words[1], words[2])
     if section == "slew" and words[0] == "slew" and len(words) == 4:
         return (words[1], max(number(words[2], where), number(words[3], where)))
-    if section not in ("port_registers", "writers", "slew") and words[0] == "arrival" and len(words) == 4:
+    if section not in ("port_registers", "facing", "writers", "slew") and words[0] == "arrival" and len(words) == 4:
         early = number(words[2], where)
         late = number(words[3], where)
         return (words[1], (early + late) / 2, early, late)
@@ -176,6 +204,7 @@ def measure(run):
         result["sram_offsets"].append((sram, srams[sram], len(writers[sram]), srams[sram] - mean))
     result["sram_leads"] = [(sram, -offset) for sram, _, _, offset in result["sram_offsets"]]
     result["tile_pins"] = [(pin, middle) for pin, middle, _, _ in sections["tiles"]]
+    result["tile_leads"] = tile_leads(run, registers)
     if level == "banjul_det":
         tiles = len(result["tile_pins"])
         if tiles == 0 or len(srams) != 4 * tiles + 1:
@@ -196,6 +225,33 @@ def measure(run):
     result["slew_over"] = ([item for item in sections["slew"] if item[1] > result["slew_limit"]]
                            if result["slew_limit"] is not None else [])
     return result
+
+
+def tile_leads(run, registers):
+    """Each tile's register mean, its pin and the tree of its view, less the mean of the top's registers at its ports."""
+    tree = run["tile_tree"]
+    slews = dict(run["sections"]["slew"])
+    facing = {}
+    tiles = {pin for pin, _, _, _ in run["sections"]["tiles"]}
+    for tile_pin, register in run["sections"]["facing"]:
+        if tile_pin not in tiles:
+            raise Unjudged(f"{run['path']} pairs {register} with {tile_pin}, which is no tile clock pin")
+        if register not in registers:
+            raise Unjudged(f"{run['path']} pairs {tile_pin} with {register}, which is not among its registers")
+        facing.setdefault(tile_pin, []).append(registers[register])
+    leads = []
+    for pin, arrival, _, _ in run["sections"]["tiles"]:
+        if pin not in facing:
+            raise Unjudged(f"{run['path']} finds no register of the top at the ports of {pin}")
+        if pin not in slews:
+            raise Unjudged(f"{run['path']} gives no slew at {pin}")
+        insertion = (interpolate(tree["min_index"], tree["min"], slews[pin])
+                     + interpolate(tree["max_index"], tree["max"], slews[pin])) / 2
+        neighbours = sum(facing[pin]) / len(facing[pin])
+        leads.append({"pin": pin, "arrival": arrival, "slew": slews[pin], "insertion": insertion,
+                      "count": len(facing[pin]), "facing": neighbours,
+                      "lead": arrival + insertion - neighbours})
+    return leads
 
 
 # JUDGING
@@ -228,6 +284,15 @@ def judge(results):
                                f"{lead:.1f} ps at {corner} ({sram}), {len(outside)} SRAMs outside "
                                f"{low:g} to {high:g} ps"))
 
+        if result["tile_leads"]:
+            low, high = (header[name] for name in tile_window(result["run"]))
+            outside = [item for item in result["tile_leads"] if not low <= item["lead"] <= high]
+            if outside:
+                worst = max(outside, key=lambda item: max(low - item["lead"], item["lead"] - high))
+                misses.append((f"clock-tree-{short}-tile-lead",
+                               f"{worst['lead']:.1f} ps at {corner} ({worst['pin']}), {len(outside)} tiles outside "
+                               f"{low:g} to {high:g} ps"))
+
         if result["level"] == "banjul_det":
             limit = PORT_SHARE * header["period"]
             ports = result["ports"]
@@ -251,7 +316,6 @@ def figures(values):
 
 def summary(results):
     lines = []
-    by_corner = {(result["level"], result["corner"]): result for result in results}
     for result in results:
         header = result["run"]["header"]
         sections = result["run"]["sections"]
@@ -290,13 +354,17 @@ def summary(results):
                          f"over {len(offsets)} SRAMs")
             for sram, arrival, count, offset in result["sram_offsets"]:
                 lines.append(f"    {sram:<56}{arrival:8.1f}{offset:+9.1f}  ({count} writers)")
-        tile = by_corner.get(("banjul_tile", result["corner"]))
-        for pin, arrival in result["tile_pins"]:
-            text = f"    {pin:<56}{arrival:8.1f}"
-            if tile is not None:
-                inside = arrival + tile["registers"][1] - result["registers"][1]
-                text += f"{inside:+9.1f}  (with the tile's own mean, less the top's)"
-            lines.append(text)
+        if result["tile_leads"]:
+            low, high = (header[name] for name in tile_window(result["run"]))
+            leads = [item["lead"] for item in result["tile_leads"]]
+            lines.append(f"  tile registers behind the top's at their ports, {min(leads):.1f} to {max(leads):.1f} ps over "
+                         f"{len(leads)} tiles, window {low:g} to {high:g} ps (tree of {header['tile_view']})")
+            lines.append(f"    {'tile clock pin':<28}{'arrival':>8}{'slew':>7}{'tree':>7}{'tile':>8}"
+                         f"{'ports':>7}{'top':>8}{'lead':>8}")
+            for item in result["tile_leads"]:
+                lines.append(f"    {item['pin']:<28}{item['arrival']:8.1f}{item['slew']:7.1f}{item['insertion']:7.1f}"
+                             f"{item['arrival'] + item['insertion']:8.1f}{item['count']:7d}{item['facing']:8.1f}"
+                             f"{item['lead']:+8.1f}")
     return lines
 
 
@@ -332,10 +400,6 @@ def main():
         grouped.setdefault(key, []).append(figure)
     for key, figures_of_key in grouped.items():
         lines.append(f"miss {key} {', also '.join(figures_of_key)}")
-    unjudged = ("tile clock pins are reported, not judged"
-                if any(result["tile_pins"] for result in results) else None)
-    if unjudged:
-        lines.append(unjudged)
     lines.append(f"clock-tree {'pass' if not misses else f'{len(grouped)} misses'} "
                  f"over {len(results)} reports")
     text = "\n".join(lines) + "\n"

@@ -11,8 +11,9 @@ if {![file exists $database]} {
   error "no database $database"
 }
 if {[info exists tile_master]} {
+  set tile_view $tile_dir/${tile_master}_[string tolower $corner].lib
   read_lef $tile_dir/$tile_master.lef
-  read_liberty $tile_dir/${tile_master}_[string tolower $corner].lib
+  read_liberty $tile_view
 }
 read_db $database
 
@@ -54,7 +55,8 @@ foreach clock [all_clocks] {
 }
 puts $report "parasitics extracted"
 puts $report "setting cts_max_skew $cts_max_skew"
-foreach name {cts_insertion_target_ss cts_insertion_target_ff sram_lead_min sram_lead_max} {
+foreach name {cts_insertion_target_ss cts_insertion_target_ff sram_lead_min sram_lead_max tile_lead_min_ss
+  tile_lead_max_ss tile_lead_min_ff tile_lead_max_ff} {
   if {[info exists $name]} {
     puts $report "setting $name [set $name]"
   }
@@ -63,6 +65,28 @@ if {[llength $clock_slew_limits]} {
   puts $report "clock_slew_limit [tcl::mathfunc::min {*}$clock_slew_limits]"
 } else {
   puts $report "clock_slew_limit none"
+}
+
+# TILE TREE
+# The earliest and latest tree paths of the tile's view against the slew at
+# its clock pin, so that the judge can place the tile's registers.
+if {[info exists tile_master]} {
+  set file [open $tile_view]
+  set text [read $file]
+  close $file
+  puts $report "tile_view $tile_view"
+  foreach kind {min max} {
+    set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(([^)]*)\) \{\s*values\("([^"]*)"} $kind]
+    if {![regexp $pattern $text -> template values]} {
+      error "no ${kind}_clock_tree_path in $tile_view"
+    }
+    set pattern [format {lu_table_template\(%s\) \{\s*variable_1 : input_net_transition;\s*index_1\("([^"]*)"} $template]
+    if {![regexp $pattern $text -> index]} {
+      error "template $template of $tile_view has no transition index"
+    }
+    puts $report "tile_tree ${kind}_index [string map {{ } {}} $index]"
+    puts $report "tile_tree $kind [string map {{ } {}} $values]"
+  }
 }
 
 # Each section states its count, so that a cut report does not parse.
@@ -144,6 +168,42 @@ foreach name [lsort [dict keys $members]] {
   puts $report "member $name"
 }
 puts $report "end port_registers"
+
+# TILE NEIGHBOURS
+# The top's registers in the fan-in of each tile's functional inputs and the
+# fan-out of its functional outputs, scan and clock aside.
+set facing {}
+foreach tile_pin $tiles {
+  set cell [get_cells -of_objects $tile_pin]
+  set inputs {}
+  set outputs {}
+  foreach pin [get_pins -of_objects $cell] {
+    set port [get_name [get_property $pin liberty_port]]
+    if {$port eq $tile_clock_pin || [string match scan_* $port]} {
+      continue
+    }
+    if {[get_property $pin direction] eq "input"} {
+      lappend inputs $pin
+    } else {
+      lappend outputs $pin
+    }
+  }
+  set found [concat [get_fanin -to $inputs -startpoints_only] [get_fanout -from $outputs -endpoints_only]]
+  foreach pin $found {
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set name [get_full_name [get_cells -of_objects $pin]]
+    if {[dict exists $register_cells $name]} {
+      dict set facing "[get_full_name $tile_pin] [get_full_name [dict get $register_cells $name]]" 1
+    }
+  }
+}
+puts $report "section facing [dict size $facing]"
+foreach pair [lsort [dict keys $facing]] {
+  puts $report "facing $pair"
+}
+puts $report "end facing"
 
 # SRAM WRITERS
 # The registers in the fan-in of each SRAM's inputs, its clock aside.

@@ -109,3 +109,7 @@ set sram_clock_lead {SS 65 FF 45}
 set alignment_passes 3
 set sram_lead_min 20
 set sram_lead_max 90
+set tile_lead_min_ss 6
+set tile_lead_max_ss 64
+set tile_lead_min_ff 7
+set tile_lead_max_ff 35
