@@ -524,3 +524,50 @@ stage or timing; figures are from the layout's DEF, logs and reports.
      - Plan corrected: B's offset is the stack's, unavoidable with three
        macros at one channel; grid widths and clock layers as built.
      - Document only.
+
+Review of release 1.1
+---------------------
+
+The records of release 1.1 listed two figures of its layout that no check
+judged (runs/make_signoff.rst, ``make-signoff-6``). Both were worked as
+findings after the release, with their fixes carried by release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - V1
+     - medium
+     - The hand-off models state a minimum period of 745.3 ps at SS and
+       438.7 ps at FF, from the top's own paths, while the tile's views state
+       819.6 and 480.6 ps (``make-signoff-6``). A chip team that reads the
+       block's fastest clock from the models gets one 74.3 ps too fast at
+       SS.
+     - The hand-off stage gives each model the larger of its own minimum
+       period and the tile view's at the same corner. The hand-off check
+       reads both figures and refuses a model that states less than the
+       tile's, or a file without the figure.
+     - ``make handoff-period-test`` (in CI) and the case ``period_short`` of
+       ``make handoff-check-test``; run ``handoff-check-4``; ``make
+       signoff`` of release 1.2.
+   * - V2
+     - medium
+     - The plan aims the top's registers at a tile's ports 20 ps ahead of
+       the tile's register mean, but no check judged the offset, which
+       ``make-signoff-6`` read as 51.7 to 73.4 ps at SS and 27.0 to
+       44.5 ps at FF. Under the tile's output budget of 100 ps the top
+       could lead by no more than 36 ps at SS.
+     - The plan derives a window from the four kinds of boundary path, 6 to
+       64 ps at SS and 7 to 35 ps at FF (Clocking, Budgets). The tile's
+       output budget rises to 130 ps at no cost to the tile, so the tile
+       layout is rebuilt. ``make clock-tree`` judges every tile's lead on
+       the registers at its ports: 47.5 to 58.2 ps at SS and 29.2 to
+       34.5 ps at FF on the layout of release 1.1 (run ``tile-lead-1``).
+     - The cases ``clock_tree_tile_lead_over`` (73.4 ps at SS, refused),
+       ``clock_tree_tile_lead_unset`` and ``clock_tree_tile_facing_none``
+       of ``make clock-tree-test``; ``make signoff`` of release 1.2.

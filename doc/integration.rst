@@ -288,8 +288,8 @@ port registers, furthest from the   41.65           7.1              8.8        
 mean arrival of all                                                                   sign-off clocks check
 clock tree path in the models, at   -               461.6 to 622.8   311.8 to 415.6   ``handoff-check-3``
 20 ps on ``clk``
-minimum period in the models        -               745.3            438.7            ``handoff-check-3``
-                                                    (estimate)       (estimate)
+minimum period in the models,       -               819.6            480.6            ``handoff-check-4``
+the tile's                                          (estimate)       (estimate)
 minimum pulse width in the models,  -               118.1 / 166.8    68.2 / 105.4     ``handoff-check-3``
 high / low
 ==================================  ==============  ===============  ===============  ==========================
@@ -302,12 +302,12 @@ buffer's head register) and 3.0 ps of hold at FF (the merger's skid
 register into its port register). The worst clock slew at a register pin
 was 25.0 ps at the typical corner (limit 60 ps).
 
-The minimum period of the models is taken over the top's own paths and
-leaves out the tiles'. The tile's own models ask 819.6 ps at SS and
-480.6 ps at FF at its clock pin, which the sign-off's minimum period check
-met with 13.4 ps to spare at SS (``make-signoff-6``). The block must
-therefore not be clocked faster than the tile allows, whatever the top's
-models state.
+Each model states the larger of two minimum periods: that of the top's own
+paths, 745.3 ps at SS and 438.7 ps at FF, and that of the tile's own view
+at the same corner, 819.6 and 480.6 ps (``handoff-check-4``). The tile's
+figure is the larger at both corners, so it is the block's fastest clock.
+The sign-off's minimum period check met it with 13.4 ps to spare at SS
+(``make-signoff-6``).
 
 Ports
 -----

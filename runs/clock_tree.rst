@@ -236,3 +236,73 @@ What is left open
 - A session reads the database that the variable names at the time it runs.
   The report keeps the file's date, and the judge does not compare it with
   the file as it stands later.
+
+Run tile-lead-1
+---------------
+
+Run ``tile-lead-1`` is ``make clock-tree`` with the tile lead judged (the
+plan's Clocking section, Budgets), on the layout of release 1.1 at 4
+threads. The tile is that of ``make-signoff-7``. The top was rebuilt from
+its floorplan at commit ``07ef3a6``, since the build at hand held an older
+top. Its ECO stage inserted 56 hold buffers and ended at +17.1 ps of setup
+at SS and +9.7 ps of hold at FF, as in ``make-signoff-6``, and the hand-off
+models of this top state the same own minimum periods as run
+``handoff-check-3`` (runs/handoff.rst). The tile was built under the
+former output budget of 100 ps and has not been rebuilt under 130 ps.
+
+For each tile the lead is its clock pin's arrival plus the middle of the
+earliest and latest tree paths of its view at the pin's slew, less the mean
+arrival of the top's registers that drive or take its functional ports
+(768 or 769 a tile). All figures are in ps:
+
+======  =====  ======  =====  =====  ======  =====  =====  ======
+lane    pin    tree    tile   top    lead    pin    tile   lead
+        SS     SS      SS     SS     SS      FF     FF     FF
+======  =====  ======  =====  =====  ======  =====  =====  ======
+0       407.5  201.1   608.5  552.0  +56.6   283.1  404.1  +33.3
+1       407.3  200.9   608.2  551.7  +56.4   283.1  404.1  +33.1
+2       394.4  200.5   594.9  537.0  +57.9   273.7  394.4  +34.4
+3       394.6  201.0   595.6  540.9  +54.8   273.8  394.8  +33.3
+4       394.5  201.0   595.5  537.3  +58.2   273.7  394.7  +34.5
+5       385.8  200.8   586.6  539.1  +47.5   265.6  386.6  +29.2
+6       386.5  201.0   587.6  530.5  +57.0   266.2  387.2  +33.6
+7       388.0  201.2   589.2  535.2  +54.0   267.2  388.4  +32.2
+======  =====  ======  =====  =====  ======  =====  =====  ======
+
+.. code-block:: text
+
+   tile registers behind the top's at their ports, 47.5 to 58.2 ps over 8 tiles, window 6 to 64 ps (tree of build/banjul_tile/banjul_tile_ss.lib)
+   tile registers behind the top's at their ports, 29.2 to 34.5 ps over 8 tiles, window 7 to 35 ps (tree of build/banjul_tile/banjul_tile_ff.lib)
+   clock-tree pass over 4 reports
+
+Every tile lies inside the window at both corners, lane 4 at FF by 0.5 ps.
+The release records gave 51.7 to 73.4 ps at SS and 27.0 to 44.5 ps at FF
+for the same layout (``make-signoff-6``), measured against the mean of all
+the top's registers and with the tile's own register mean from its routed
+database, not against the registers at the tile's ports and the tree of
+its view.
+
+Two scratch router sessions on the same databases gave the figures that
+the plan's derivation was checked against. In the top at FF, the earliest
+path from a facing register to a tile input took 34.6 ps with derates
+(``sample_read_q[56]`` of lane 4 through an INVx1), against the plan's
+35.1 ps from the kit, and 66.2 ps at SS against 64.8 ps. Every one of the
+3,256 functional tile inputs is driven by an inverter or a buffer. The
+earliest hold path through a tile output at FF went from ``out_llr[2]`` of
+lane 0 to a spine register with 0.4 ps of wire and +49.7 ps of slack. In
+the tile under the former budget, the worst output path at SS
+(``sample_wr_data[4]``) kept +544.9 ps.
+
+``make clock-tree-test`` passed all 16 cases, among them
+``clock_tree_tile_lead_over``, a lead of 73.4 ps at SS that the judge
+refuses:
+
+.. code-block:: text
+
+   miss clock-tree-top-tile-lead 73.4 ps at SS (g_lane[0].u_tile/clk), 1 tiles outside 6 to 64 ps
+
+Not judged: the window bounds the mean of a tile's facing registers, not
+each register, whose spread about their own mean was not measured here (the
+port registers of the hub lie within 3.9 ps of each other). The tile's
+layout under the 130 ps output budget, and the run of the whole flow that
+takes it, are left to ``make signoff`` of release 1.2.

@@ -352,3 +352,46 @@ The top's models do not carry it, and the check does not compare the two.
 run on these views. The path-by-path comparison of run ``handoff-check-1``
 was not repeated, and what the first run did not read or check stays
 unread and unchecked here.
+
+Run handoff-check-4
+-------------------
+
+Run ``handoff-check-4`` is ``make handoff`` and ``make handoff-check`` at 4
+threads on the layout of release 1.1, with the step that gives each model
+the larger of its own minimum period and the tile view's
+(``flow/model_period.py``). The tile is that of ``make-signoff-7`` and the
+top was rebuilt from its floorplan (run ``tile-lead-1``,
+runs/clock_tree.rst). The step printed:
+
+.. code-block:: text
+
+   model-period: banjul_det_ss.lib.new states 819.6 ps from the tile's view (own paths 745.3 ps, tile 819.6 ps)
+   model-period: banjul_det_ff.lib.new states 480.6 ps from the tile's view (own paths 438.7 ps, tile 480.6 ps)
+
+The own figures are those of run ``handoff-check-3``. The check now reads
+the minimum period of each model and of the tile's view at the same corner,
+and passed:
+
+.. code-block:: text
+
+   === minimum period
+   SS: the model states 819.6 ps at clk, the tile's view 819.6 ps at clk (build/banjul_tile/banjul_tile_ss.lib)
+   FF: the model states 480.6 ps at clk, the tile's view 480.6 ps at clk (build/banjul_tile/banjul_tile_ff.lib)
+   handoff-check: PASS, 0 misses
+
+Every other line of the result is that of run ``handoff-check-3``.
+``make handoff-check-test`` passed on these views, with a fifth case,
+``period_short``, the SS model with its minimum period set back to 745.3 ps:
+
+.. code-block:: text
+
+   miss: handoff-period-ss the SS model states a minimum period of 745.3 ps, under the tile's 819.6 ps
+   handoff-check: FAIL, 1 misses
+
+It first runs ``make handoff-period-test``, which needs no build and is a
+step of CI. There a small model stating 745.3 ps against a small tile view
+stating 819.6 ps ends with 1, a model that states no minimum period with 2,
+and the flow's step lifts the first to 819.6 ps, which then passes.
+``make handoff-check-test`` itself is still not a step of CI or of ``make
+signoff``. The minimum period rests on the SRAMs' typical-only views, at
+the top and inside the tile, and is an estimate.

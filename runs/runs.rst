@@ -155,6 +155,11 @@ make-signoff-7   both   all steps    +17.1     0      +3.0 (FF)   -         0   
                                                                                           steps, SIGNOFF PASS at both levels
 release-1.1      both   sign-off     +17.1     0      +3.0 (FF)   -         0    6,111.9  signoff run --release: SIGNOFF      `make_signoff.rst`_
                                                                                           PASS at both levels
+handoff-check-4  top    hand-off     -         -      -           -         -    -        1.1 layout: the models state the    `handoff.rst`_
+                                                                                          tile's 819.6 / 480.6 ps, check
+                                                                                          passes
+tile-lead-1      top    clock tree   +17.1     0      +9.7 (FF)   -         0    -        1.1 top rebuilt: tile lead 47.5 to  `clock_tree.rst`_
+                                                                                          58.2 SS, 29.2 to 34.5 FF, pass
 ===============  =====  ===========  ========  =====  ==========  ========  ===  =======  ==================================  ====================
 
 .. _synthesis_first.rst: synthesis_first.rst
@@ -175,6 +180,7 @@ release-1.1      both   sign-off     +17.1     0      +3.0 (FF)   -         0   
 .. _top_bench.rst: top_bench.rst
 .. _top_data_flow.rst: top_data_flow.rst
 .. _loop_note.rst: ../doc/loop_note.rst
+.. _clock_tree.rst: clock_tree.rst
 
 .. image:: banjul_tile_place.png
    :alt: placed tile, release 1.1 (run make-signoff-7)
