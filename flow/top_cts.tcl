@@ -88,13 +88,16 @@ set registers {}
 set srams {}
 set tiles {}
 set gates {}
+set spare_flops {}
 foreach inst [$block getInsts] {
   set clock [clock_iterm $inst]
   if {$clock eq "NULL" || [$clock getNet] ne $clock_net} {
     continue
   }
   set master [[$inst getMaster] getName]
-  if {$master eq $tile_master} {
+  if {[string match $spare_names [$inst getName]]} {
+    lappend spare_flops $inst
+  } elseif {$master eq $tile_master} {
     lappend tiles $inst
   } elseif {$master in $sram_macros} {
     lappend srams $inst
@@ -449,6 +452,25 @@ foreach gate $gates {
   lappend tree_nets [[[$gate findITerm $clock_gate_output] getNet] getName]
 }
 clock_tree_synthesis -clk_nets $tree_nets -max_skew $cts_slot_skew -max_sink_slew $cts_max_sink_slew
+
+# Spare flops scattered over the die would stretch the slot trees and move
+# every register's aim, so each one joins the clock net of the nearest
+# register once the trees stand.
+foreach spare $spare_flops {
+  lassign [$spare getLocation] x y
+  set nearest ""
+  set nearest_distance 1e18
+  foreach inst $registers {
+    lassign [$inst getLocation] rx ry
+    set distance [expr {abs($rx - $x) + abs($ry - $y)}]
+    if {$distance < $nearest_distance} {
+      set nearest $inst
+      set nearest_distance $distance
+    }
+  }
+  [clock_iterm $spare] connect [[clock_iterm $nearest] getNet]
+}
+puts "clock: [llength $spare_flops] spare flops on the nets of their nearest registers"
 set_propagated_clock [all_clocks]
 
 # The port budgets follow the built tree, so the constraints are read again.

@@ -121,7 +121,10 @@ estimate_parasitics -placement
 # The scan enable also reaches every tile: the same flow-only fanout bound
 # as in the tile gives it a tree.
 set_max_fanout $scan_enable_fanout [get_ports $scan_enable]
-repair_design -case_ports
+
+# A slew that meets the limit only just at placement missed it after
+# routing on nets of a few hundred loads, so repair keeps a margin.
+repair_design -case_ports -slew_margin $repair_slew_margin
 detailed_placement
 repair_timing -setup -skip_vt_swap
 detailed_placement

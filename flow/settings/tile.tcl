@@ -79,6 +79,7 @@ set spare_tie_master TIELOx1_ASAP7_75t_L
 set spare_tie_fanout 16
 set spare_clock_port clk
 set spare_flop_clock_pin CLK
+set spare_names spare_*
 
 # CLOCK TREE
 set cts_corners {SS FF}

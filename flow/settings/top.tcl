@@ -69,6 +69,7 @@ set long_net_layers M5-M7
 set upper_layer_rc {0.0165 0.155} ;# per um on M6 and M7, from the routed extraction of run net-groups-1
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN*}
 set scan_enable_fanout 24
+set repair_slew_margin 10 ;# percent
 
 # SPARES
 # One complete cluster, from the fixes that the top is most likely to take
@@ -90,6 +91,7 @@ set spare_tie_master TIELOx1_ASAP7_75t_L
 set spare_tie_fanout 16
 set spare_clock_port clk
 set spare_flop_clock_pin CLK
+set spare_names spare_*
 
 # CLOCK TREE
 set cts_corners {SS FF}
