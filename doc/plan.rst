@@ -853,13 +853,18 @@ so its clusters are smaller and more numerous.
 * Pins. Every input is tied low through the cluster's own TIELOx1 cells,
   each driving at most 16 inputs, so that an ECO frees one gate without
   reaching into another cluster. No output is connected. The gates and
-  ties are held (dont_touch) against repair. The flip-flops' clock pins go
-  on the level's clock root at insertion, so that the tree builder balances
-  them with the registers and a change wires only their data pins, never
-  the tree. Their D, SI and SE pins are tied low, which keeps them off the
-  chains; a later metal change can still stitch a used one into a chain
-  through SI and SE. The flip-flops are not held, since a held flip-flop
-  stops the tree builder.
+  ties are held (dont_touch) against repair. The flip-flops are clocked
+  from the start, so that a change wires only their data pins and never the
+  tree. In the tile their clock pins go on the clock root at insertion, and
+  the tree builder balances them with the registers. At the top they join
+  the leaf net of their nearest register once the slot trees are built: on
+  the slot trees, 176 flops spread over the die stretched the trees and
+  moved every register's aim, which cost the port-to-clock-gate path 13 ps
+  of setup and added 470 hold buffers at the tree stage (run
+  ``top-spares-1``). Their D, SI and SE pins are tied low, which keeps them
+  off the chains; a later metal change can still stitch a used one into a
+  chain through SI and SE. The flip-flops are not held, since a held
+  flip-flop stops the tree builder.
 * The tile's 62% start counts the synthesized netlist only: spares come
   after global placement and do not size the core.
 

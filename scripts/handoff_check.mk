@@ -33,11 +33,37 @@ $(PYTHON) scripts/handoff_check.py views --views $(1) --sessions $(2) --def $(HA
   --tile-ff $(HANDOFF_CHECK_TILE)/banjul_tile_ff.lib > $(2)/handoff_check.txt
 endef
 
-.PHONY: handoff-check handoff-check-test handoff-period-test
+.PHONY: handoff-check handoff-check-test handoff-period-test lef-pins-test
+
+# The top's LEF and the tile's keep every pin of release 1.1, so that the
+# integration team's 1.1 LEF stays good.
+HANDOFF_PINS_TOP := tests/cases/lef_pins_banjul_det_1.1.txt
+HANDOFF_PINS_TILE := tests/cases/lef_pins_banjul_tile_1.1.txt
 
 handoff-check:
 	@$(call handoff_judge,$(HANDOFF_CHECK_VIEWS),$(HANDOFF_CHECK_DIR)); \
-	  status=$$?; cat $(HANDOFF_CHECK_DIR)/handoff_check.txt; exit $$status
+	  status=$$?; cat $(HANDOFF_CHECK_DIR)/handoff_check.txt; \
+	  $(PYTHON) scripts/lef_pins.py compare --lef $(HANDOFF_CHECK_VIEWS)/banjul_det.lef --macro banjul_det \
+	    --table $(HANDOFF_PINS_TOP) > $(HANDOFF_CHECK_DIR)/lef_pins.txt; top=$$?; \
+	  $(PYTHON) scripts/lef_pins.py compare --lef $(HANDOFF_CHECK_TILE)/banjul_tile.lef --macro banjul_tile \
+	    --table $(HANDOFF_PINS_TILE) >> $(HANDOFF_CHECK_DIR)/lef_pins.txt; tile=$$?; \
+	  cat $(HANDOFF_CHECK_DIR)/lef_pins.txt; \
+	  exit $$(printf '%s\n' $$status $$top $$tile | sort -n | tail -1)
+
+# PIN CASES
+# A LEF with one pin moved by two tracks must be refused, and one with a pin
+# shape that the table cannot hold cannot be judged.
+lef-pins-test:
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	$(PYTHON) scripts/lef_pins.py compare --lef tests/cases/lef_pins_block.lef --macro block \
+	  --table tests/cases/lef_pins_block.txt
+	$(PYTHON) scripts/lef_pins.py compare --lef tests/cases/lef_pins_block_moved.lef --macro block \
+	  --table tests/cases/lef_pins_block.txt > $(HANDOFF_CHECK_DIR)/lef_pins_moved.txt; test $$? -eq 1
+	grep "^miss: lef-pins block 1 pins differ in shape, layer or direction, first in_a" $(HANDOFF_CHECK_DIR)/lef_pins_moved.txt
+	$(PYTHON) scripts/lef_pins.py compare --lef tests/cases/lef_pins_block_polygon.lef --macro block \
+	  --table tests/cases/lef_pins_block.txt > $(HANDOFF_CHECK_DIR)/lef_pins_polygon.txt; test $$? -eq 2
+	grep "^ERROR .*pin out_b has a POLYGON" $(HANDOFF_CHECK_DIR)/lef_pins_polygon.txt
+	@echo "lef-pins-test: every case judged as it must be"
 
 # PERIOD CASES
 # Small models that need no build, so CI runs them. A model that states the
