@@ -705,6 +705,11 @@ point is one slot pitch below lane 0's.
   brings them nearest their aims at both corners. Every slot can bring its
   registers no earlier than with their root on the drive point's own net,
   so all the registers, the hub's included, aim at the latest of these.
+  A tile pin can come no earlier than from the drive point's net either, so
+  the registers also aim no earlier than the latest tile's registers reached
+  so, less the 20 ps lead: otherwise every tile trails by more than the lead
+  (release 1.1 measured 47.5 to 58.2 ps at SS, and a first layout with spare
+  cells about 68 ps).
   The tile pins aim at that less the tile's own tree and the 20 ps lead,
   the SRAMs at their lead before their writers, and the gate's registers at
   the slot's mean. Each tap's buffer then takes the size, and the

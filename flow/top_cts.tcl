@@ -612,23 +612,30 @@ proc tap_aims {kind slot key} {
   }
   return $aims
 }
-proc earliest_registers {corner} {
+proc earliest {wanted corner} {
   set latest -1e9
   foreach tap $::taps {
     lassign $tap kind name cell key members
-    if {$kind ne "registers"} {
+    if {$kind ne $wanted} {
       continue
     }
     set input [$cell findITerm A]
-    set seen [expr {[mean_arrival [free_clocks $name] $corner] - [net_arrival [$input getNet] $corner]}]
+    set seen [expr {[mean_arrival [tap_clocks $kind $name $key] $corner] - [net_arrival [$input getNet] $corner]}]
     set latest [expr {max($latest, [net_arrival [lindex $::chain($name) 0] $corner] + $seen)}]
   }
   return $latest
 }
+
+# The tile pins can come no earlier than from the first chain net either,
+# so the registers also aim no earlier than the latest such tile's own
+# registers less the lead: else every tile trails by more than the lead.
 for {set pass 0} {$pass < $alignment_passes} {incr pass} {
   foreach corner $corners {
-    set aim($corner) [expr {[earliest_registers $corner] + $register_aim_margin}]
-    puts [format "clock aim, pass %d: registers at %.1f ps at %s" $pass $aim($corner) $corner]
+    set by_registers [expr {[earliest registers $corner] + $register_aim_margin}]
+    set by_tiles [expr {[earliest tile $corner] + $insertion($corner) - $tile_alignment_lead}]
+    set aim($corner) [expr {max($by_registers, $by_tiles)}]
+    puts [format "clock aim, pass %d: registers at %.1f ps at %s (%.1f by the registers, %.1f by the tiles)" \
+      $pass $aim($corner) $corner $by_registers $by_tiles]
   }
   foreach tap $taps {
     lassign $tap kind name cell key members
