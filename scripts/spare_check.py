@@ -1,0 +1,472 @@
+#!/usr/bin/env python3
+import argparse
+import math
+import os
+import re
+import sys
+from collections import Counter
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from cell_classes import LayoutError, plain, synthesized_names
+from layout_db import footprint, read_def, read_lef, read_settings
+
+SPARE_NAME = re.compile(r"^spare_(\d{2})_(\d+)$")
+TIE_NAME = re.compile(r"^spare_(\d{2})_tie(\d+)$")
+REPEATER_MASTER = re.compile(r"^(BUFx|HB\dx|INVx|CKINV|CKBUF)")
+SECTION = re.compile(r"^#\s*([A-Z][A-Z0-9 ]*)\s*$")
+PERCENTILES = (50, 90, 99)
+SHOWN = 5
+
+
+class Unreadable(Exception):
+    pass
+
+
+class Report:
+    def __init__(self):
+        self.misses = 0
+
+    def result(self, ok, text):
+        print(("PASS " if ok else "FAIL ") + text)
+        if not ok:
+            self.misses += 1
+
+
+def table(header, rows):
+    cells = [[str(value) for value in row] for row in [header] + rows]
+    widths = [max(len(row[column]) for row in cells) for column in range(len(header))]
+    for row in cells:
+        line = [row[0].ljust(widths[0])] + [value.rjust(width) for value, width in zip(row[1:], widths[1:])]
+        print("  ".join(line).rstrip())
+
+
+def listed(items):
+    shown = " ".join(items[:SHOWN])
+    return (": " + shown + (" ..." if len(items) > SHOWN else "")) if items else ""
+
+
+def short(master):
+    return master.replace("_ASAP7_75t_L", "").replace("_ASAP7_75t_SL", "_SL")
+
+
+# SETTINGS
+def spare_settings(path):
+    """The set lines of the SPARES section, braced values across lines included."""
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    start = None
+    for number, line in enumerate(lines):
+        found = SECTION.match(line)
+        if found and found.group(1).strip() == "SPARES":
+            start = number + 1
+            break
+    if start is None:
+        raise Unreadable(f"{path} has no SPARES section")
+
+    values = {}
+    statement, first = "", 0
+    for number in range(start, len(lines)):
+        line = lines[number]
+        if not statement and SECTION.match(line):
+            break
+        text = re.sub(r";\s*#.*$", "", line).strip()
+        if not statement and (not text or text.startswith("#")):
+            continue
+        if not statement:
+            first = number + 1
+        statement = (statement + " " + text).strip()
+        if statement.count("{") > statement.count("}"):
+            continue
+        found = re.match(r"^set\s+(\w+)\s+(.+)$", statement)
+        if not found or "$" in statement or "[" in statement:
+            raise Unreadable(f"{path} line {first}: unparsed line in SPARES: {statement[:60]}")
+        name, value = found.groups()
+        if value.startswith("{") and value.endswith("}"):
+            inner = value[1:-1]
+            if "{" in inner or "}" in inner:
+                raise Unreadable(f"{path} line {first}: nested list in {name}")
+            values[name] = inner.split()
+        elif len(value.split()) == 1:
+            values[name] = value
+        else:
+            raise Unreadable(f"{path} line {first}: unparsed value of {name}")
+        statement = ""
+    if statement:
+        raise Unreadable(f"{path}: SPARES ends inside a braced value")
+
+    for name in ("spare_cluster", "spare_tie_master", "spare_tie_fanout", "spare_reach"):
+        if name not in values:
+            raise Unreadable(f"{path}: no {name} in SPARES")
+    pairs = values["spare_cluster"]
+    if not isinstance(pairs, list) or not pairs or len(pairs) % 2:
+        raise Unreadable(f"{path}: spare_cluster is not a list of master and count pairs")
+    cluster = {}
+    for master, count in zip(pairs[0::2], pairs[1::2]):
+        if not count.isdigit() or int(count) < 1 or master in cluster:
+            raise Unreadable(f"{path}: spare_cluster entry {master} {count}")
+        cluster[master] = int(count)
+    try:
+        fanout = int(values["spare_tie_fanout"])
+        reach = float(values["spare_reach"])
+    except (TypeError, ValueError):
+        raise Unreadable(f"{path}: spare_tie_fanout or spare_reach is not a number")
+    if fanout < 1 or reach <= 0 or not isinstance(values["spare_tie_master"], str):
+        raise Unreadable(f"{path}: spare_tie_master, spare_tie_fanout or spare_reach out of range")
+
+    others = read_settings(path)
+    clock_port = others.get("clock_port") or others.get("pin_clock")
+    if not isinstance(clock_port, str):
+        raise Unreadable(f"{path}: no clock_port or pin_clock")
+    return cluster, values["spare_tie_master"], fanout, reach, clock_port
+
+
+# LAYOUT
+def declared_counts(path):
+    """Entries that the DEF declares, so that a file cut short is not read as a small layout."""
+    counts = {}
+    ended = False
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) >= 3 and words[0] in ("COMPONENTS", "NETS") and words[2] == ";":
+                counts[words[0]] = int(words[1])
+            elif words[:2] == ["END", "DESIGN"]:
+                ended = True
+    if not ended:
+        raise Unreadable(f"{path}: no END DESIGN, the file is cut short")
+    for section in ("COMPONENTS", "NETS"):
+        if section not in counts:
+            raise Unreadable(f"{path}: no {section} section")
+    return counts
+
+
+class Level:
+    def __init__(self, design, macros):
+        self.macros = macros
+        self.ports = {plain(name): pin for name, pin in design.pins.items()}
+        self.cells = {}
+        for name, component in design.components.items():
+            self.cells[plain(name)] = component
+        self.net_of = {}
+        self.terms = {}
+        for net in design.nets.values():
+            terms = [(plain(inst), pin) for inst, pin in net.terms]
+            self.terms[net.name] = terms
+            for term in terms:
+                self.net_of[term] = net.name
+
+    def master(self, name):
+        return self.macros[self.cells[name].master]
+
+    def inputs(self, name):
+        master = self.master(name)
+        return [pin for pin, way in master.pins.items()
+                if way == "INPUT" and master.pin_use.get(pin) not in ("POWER", "GROUND")]
+
+    def outputs(self, name):
+        return [pin for pin, way in self.master(name).pins.items() if way == "OUTPUT"]
+
+    def clock_pins(self, name):
+        master = self.master(name)
+        return [pin for pin in self.inputs(name) if master.pin_use.get(pin) == "CLOCK"]
+
+    def driver(self, net):
+        for inst, pin in self.terms.get(net, []):
+            if inst == "PIN":
+                port = self.ports.get(plain(pin))
+                if port is not None and port.direction == "INPUT":
+                    return inst, pin
+            elif inst in self.cells and self.master(inst).pins.get(pin) == "OUTPUT":
+                return inst, pin
+        return None
+
+    def loads(self, net):
+        found = []
+        for inst, pin in self.terms.get(net, []):
+            if inst == "PIN":
+                port = self.ports.get(plain(pin))
+                if port is None or port.direction != "INPUT":
+                    found.append((inst, pin))
+            elif inst in self.cells and self.master(inst).pins.get(pin) == "INPUT":
+                found.append((inst, pin))
+        return found
+
+    def clock_source(self, net):
+        """Port that drives a net through buffers, inverters and clock gates, or what stops the trace."""
+        seen = set()
+        while net is not None and net not in seen:
+            seen.add(net)
+            source = self.driver(net)
+            if source is None:
+                return "undriven"
+            inst, pin = source
+            if inst == "PIN":
+                return "port:" + plain(pin)
+            clocks = self.clock_pins(inst)
+            inputs = self.inputs(inst)
+            if clocks:
+                net = self.net_of.get((inst, clocks[0]))
+            elif len(inputs) == 1 and len(self.outputs(inst)) == 1 and REPEATER_MASTER.match(self.master(inst).name):
+                net = self.net_of.get((inst, inputs[0]))
+            else:
+                return f"{inst}({self.master(inst).name})"
+        return "loop" if net is not None else "open"
+
+    def centre(self, name):
+        x0, y0, x1, y1 = footprint(self.cells[name], self.master(name))
+        return (x0 + x1) / 2, (y0 + y1) / 2
+
+
+def standard(master):
+    return master.cls.startswith("CORE")
+
+
+def physical_only(master):
+    return "WELLTAP" in master.cls or "SPACER" in master.cls or master.name.startswith(("FILLER", "DECAP"))
+
+
+def percentile(ordered, share):
+    return ordered[max(0, math.ceil(share / 100 * len(ordered)) - 1)]
+
+
+# RULES
+def check(report, level, functional, settings, title):
+    wanted, tie_master, tie_fanout, reach, clock_port = settings
+    spares = {}
+    ties = {}
+    strays = []
+    for name in sorted(level.cells):
+        if not name.startswith("spare_"):
+            continue
+        spare, tie = SPARE_NAME.match(name), TIE_NAME.match(name)
+        if spare:
+            spares[name] = spare.group(1)
+        elif tie:
+            ties[name] = tie.group(1)
+        else:
+            strays.append(name)
+    clusters = sorted(set(spares.values()) | set(ties.values()))
+    flops = {name for name in spares if level.clock_pins(name)}
+
+    # tie nets
+    tie_of_net = {}
+    for name in ties:
+        for pin in level.outputs(name):
+            net = level.net_of.get((name, pin))
+            if net is not None:
+                tie_of_net[net] = name
+
+    free = {}
+    for name in spares:
+        clocks = level.clock_pins(name)
+        tied = all(level.net_of.get((name, pin)) in tie_of_net for pin in level.inputs(name) if pin not in clocks)
+        open_outputs = all((name, pin) not in level.net_of for pin in level.outputs(name))
+        free[name] = tied and open_outputs
+
+    print(title)
+    print()
+
+    # by master
+    print("SPARES BY MASTER")
+    masters = list(wanted) + sorted({level.cells[name].master for name in spares} - set(wanted))
+    rows = []
+    for master in masters:
+        names = [name for name in spares if level.cells[name].master == master]
+        count = sum(free[name] for name in names)
+        rows.append([master, len(names), count, len(names) - count])
+    table(["master", "count", "free", "used"], rows)
+    gates = [name for name in spares if name not in flops]
+    free_gates = sum(free[name] for name in gates)
+    free_flops = sum(free[name] for name in flops)
+    print()
+    print("spare gates, flops apart   %d, %d free" % (len(gates), free_gates))
+    print("spare flops                %d, %d free" % (len(flops), free_flops))
+    print("spare ties                 %d" % len(ties))
+
+    own = [name for name in level.cells if standard(level.master(name)) and not physical_only(level.master(name))]
+    ratio = free_gates / len(own) if own else 0.0
+    report.result(ratio >= 0.01, "free spare gates %d against %d own placed cells, %.2f%% (rule at least 1%%)"
+                  % (free_gates, len(own), 100 * ratio))
+    print()
+
+    # by cluster
+    print("SPARES BY CLUSTER")
+    locations = {}
+    complete = []
+    short_of = {}
+    rows = []
+    for cluster in clusters:
+        members = [name for name, owner in spares.items() if owner == cluster]
+        counts = Counter(level.cells[name].master for name in members if free[name])
+        boxes = [footprint(level.cells[name], level.master(name)) for name in members]
+        if boxes:
+            locations[cluster] = ((min(b[0] for b in boxes) + max(b[2] for b in boxes)) / 2,
+                                  (min(b[1] for b in boxes) + max(b[3] for b in boxes)) / 2)
+        full = bool(boxes) and all(counts[master] >= count for master, count in wanted.items())
+        if full:
+            complete.append(cluster)
+        else:
+            short_of[cluster] = ",".join("%s=%d/%d" % (short(master), counts[master], count)
+                                         for master, count in wanted.items() if counts[master] < count) or "empty"
+        where = locations.get(cluster)
+        rows.append([cluster, "%.2f" % where[0] if where else "-", "%.2f" % where[1] if where else "-"]
+                    + [counts[master] for master in wanted]
+                    + [sum(1 for owner in ties.values() if owner == cluster), "yes" if full else "no"])
+    table(["cluster", "x um", "y um"] + [short(master) for master in wanted] + ["ties", "complete"], rows)
+    print("free spares counted; a complete cluster holds %s"
+          % ", ".join("%d %s" % (count, short(master)) for master, count in wanted.items()))
+    print()
+
+    # reach
+    print("REACH")
+    distances = []
+    for name in functional:
+        x, y = level.centre(name)
+        best = (math.inf, None)
+        for cluster in complete:
+            cx, cy = locations[cluster]
+            distance = abs(x - cx) + abs(y - cy)
+            if distance < best[0]:
+                best = (distance, cluster)
+        distances.append((best[0], name, best[1]))
+    distances.sort()
+    print("functional cells %d, complete clusters %d" % (len(distances), len(complete)))
+    beyond = [entry for entry in distances if entry[0] > reach]
+    if complete:
+        worst = distances[-1]
+        print("worst cell %s, %.2f um from cluster %s" % (worst[1], worst[0], worst[2]))
+        ordered = [entry[0] for entry in distances]
+        print("percentiles " + ", ".join("%d%% %.2f um" % (share, percentile(ordered, share)) for share in PERCENTILES))
+        print("beyond %.1f um: %d" % (reach, len(beyond)))
+        far = ["%s=%.1f" % (name, distance) for distance, name, _ in reversed(beyond)]
+        report.result(not beyond, "every functional cell within %.1f um of a complete cluster (%d beyond%s)"
+                      % (reach, len(beyond), listed(far)))
+    else:
+        report.result(False, "every functional cell within %.1f um of a complete cluster (no complete cluster)" % reach)
+    print()
+
+    # completeness
+    print("CLUSTERS")
+    incomplete = ["%s:%s" % item for item in sorted(short_of.items())]
+    report.result(bool(clusters) and not incomplete, "every cluster complete (%s)" % (
+        "%d of %d not%s" % (len(incomplete), len(clusters), listed(incomplete)) if clusters else "no cluster"))
+    flopless = [cluster for cluster in clusters
+                if not any(free[name] and spares[name] == cluster for name in flops)]
+    report.result(bool(clusters) and not flopless, "a free spare flop in every cluster (%s)" % (
+        "%d without%s" % (len(flopless), listed(flopless)) if clusters else "no cluster"))
+    print()
+
+    # tie-offs
+    print("TIE-OFFS")
+    untied = []
+    for name in sorted(spares):
+        clocks = level.clock_pins(name)
+        for pin in level.inputs(name):
+            if pin in clocks:
+                continue
+            net = level.net_of.get((name, pin))
+            if net is None:
+                untied.append(f"{name}/{pin}:open")
+            elif net not in tie_of_net:
+                untied.append(f"{name}/{pin}:{net}")
+            elif ties[tie_of_net[net]] != spares[name]:
+                untied.append(f"{name}/{pin}:{tie_of_net[net]}")
+    report.result(not untied, "every spare input but the flops' clock on a tie of its own cluster (%d not%s)"
+                  % (len(untied), listed(untied)))
+
+    fanouts = {}
+    strangers = []
+    for net, tie in sorted(tie_of_net.items()):
+        loads = level.loads(net)
+        fanouts[tie] = len(loads)
+        for inst, pin in loads:
+            if spares.get(inst) != ties[tie]:
+                strangers.append(f"{tie}>{inst}/{pin}")
+    heaviest = max(fanouts.values(), default=0)
+    print("ties with loads %d of %d, most loads %d" % (len(fanouts), len(ties), heaviest))
+    over = sorted(f"{tie}={count}" for tie, count in fanouts.items() if count > tie_fanout)
+    report.result(not over, "no spare tie drives more than %d inputs (%d do%s)" % (tie_fanout, len(over), listed(over)))
+    report.result(not strangers, "every load of a spare tie is a spare of its own cluster (%d not%s)"
+                  % (len(strangers), listed(strangers)))
+
+    unclocked = []
+    for name in sorted(flops):
+        for pin in level.clock_pins(name):
+            net = level.net_of.get((name, pin))
+            source = level.clock_source(net) if net is not None else "open"
+            if source != "port:" + clock_port:
+                unclocked.append(f"{name}/{pin}:{source}")
+    report.result(bool(flops) and not unclocked, "every spare flop's clock on the tree from port %s (%s)" % (
+        clock_port, "%d not%s" % (len(unclocked), listed(unclocked)) if flops else "no spare flop"))
+    print()
+
+    # outputs and scan
+    print("OUTPUTS AND SCAN")
+    driving = sorted(f"{name}/{pin}:{level.net_of[(name, pin)]}" for name in spares for pin in level.outputs(name)
+                     if (name, pin) in level.net_of)
+    report.result(not driving, "no spare output on a net (%d connected%s)" % (len(driving), listed(driving)))
+    chained = []
+    for name in sorted(flops):
+        scan_in = level.net_of.get((name, "SI"))
+        if "SI" not in level.inputs(name) or scan_in not in tie_of_net:
+            chained.append(f"{name}/SI")
+        chained += [f"{name}/{pin}" for pin in level.outputs(name) if (name, pin) in level.net_of]
+    report.result(not chained, "no spare flop on a scan chain, SI tied and QN open (%d pins not%s)"
+                  % (len(chained), listed(chained)))
+    print()
+
+    # names and masters
+    print("NAMES AND MASTERS")
+    report.result(not strays, "every spare_ instance named spare_<CC>_<n> or spare_<CC>_tie<n> (%d not%s)"
+                  % (len(strays), listed(strays)))
+    foreign = sorted(f"{name}:{level.cells[name].master}" for name in spares if level.cells[name].master not in wanted)
+    report.result(not foreign, "every spare of a master in spare_cluster (%d not%s)" % (len(foreign), listed(foreign)))
+    wrong_ties = sorted(f"{name}:{level.cells[name].master}" for name in ties if level.cells[name].master != tie_master)
+    report.result(not wrong_ties, "every spare tie a %s (%d not%s)" % (tie_master, len(wrong_ties), listed(wrong_ties)))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Holds the spare cells of a placed or final layout to their rules.")
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--netlist", required=True, help="the level's synthesized netlist")
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    arguments = parser.parse_args()
+
+    print("Written by scripts/spare_check.py --def %s --netlist %s --settings %s"
+          % (arguments.def_path, arguments.netlist, arguments.settings))
+    report = Report()
+    try:
+        settings = spare_settings(arguments.settings)
+        for path in arguments.lef:
+            if not os.path.isfile(path):
+                raise Unreadable(f"no LEF {path}")
+        macros = read_lef(arguments.lef)
+        counts = declared_counts(arguments.def_path)
+        design = read_def(arguments.def_path)
+        if len(design.components) != counts["COMPONENTS"] or len(design.nets) != counts["NETS"]:
+            raise Unreadable("%s: %d components and %d nets read of %d and %d declared" % (
+                arguments.def_path, len(design.components), len(design.nets), counts["COMPONENTS"], counts["NETS"]))
+        missing = sorted({c.master for c in design.components.values()} - set(macros))
+        if missing:
+            raise Unreadable("no LEF for " + " ".join(missing[:5]))
+        level = Level(design, macros)
+        loose = [name for name, cell in level.cells.items() if standard(level.master(name)) and cell.status == "UNPLACED"]
+        if loose:
+            raise Unreadable("%d standard cells unplaced%s" % (len(loose), listed(sorted(loose))))
+        synthesized = synthesized_names(arguments.netlist)
+        functional = sorted(name for name in level.cells if name in synthesized and standard(level.master(name))
+                            and not name.startswith("spare_"))
+        if not functional:
+            raise Unreadable(f"no standard cell of {arguments.netlist} in the DEF")
+        check(report, level, functional, settings, "spare cells of %s, %s" % (design.name, arguments.def_path))
+    except (OSError, UnicodeDecodeError, KeyError, ValueError, IndexError, Unreadable, LayoutError) as error:
+        print("FAIL the check could not run: %s: %s" % (type(error).__name__, error))
+        return 2
+    print()
+    print("%d misses" % report.misses)
+    return 1 if report.misses else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
