@@ -7,6 +7,7 @@ include scripts/loop_note.mk
 include scripts/handoff_check.mk
 include scripts/cell_classes.mk
 include scripts/net_groups.mk
+include scripts/spare_check.mk
 
 .DEFAULT_GOAL := all
 
@@ -36,7 +37,7 @@ all: lint synth-tile synth-top early equiv-tile
 # CONTINUOUS INTEGRATION
 # Every step runs whatever the others give; the last line counts them.
 CI_STEPS ?= vt-share-test gate-test lef-outline-test flat-timing-test clock-tree-test cell-classes-test net-groups-test \
-  loop-note-test check-floorplan-cases lint bench synth-tile synth-top eco-tile final-tile abstract-tile place-top cts-top route-top \
+  loop-note-test check-floorplan-cases spare-check-cases lint bench synth-tile synth-top eco-tile final-tile abstract-tile place-top cts-top route-top \
   detail-route-top eco-top final-top early gate check-floorplan-tile check-floorplan-top equiv-tile-final equiv-tile-mutant \
   equiv-top-final equiv-top-mutant
 ci:

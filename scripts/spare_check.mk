@@ -1,0 +1,41 @@
+# SPARE CELLS
+# The spare check's cases. CELL_LEFS comes from flow/layout.mk and BUILD from
+# tools/tools.mk.
+
+PYTHON ?= python3
+SPARE_RUN = $(PYTHON) scripts/spare_check.py
+
+.PHONY: spare-check-cases
+
+# Each case is the same small layout with at most one fault, and must end
+# with the status and the lines that its header names. The committed cases
+# must be those that their generator writes.
+SPARE_CASES := $(sort $(wildcard tests/cases/spare_*.def))
+spare-check-cases:
+	@rm -rf $(BUILD)/spare_cases && mkdir -p $(BUILD)/spare_cases/written
+	@test -n "$(SPARE_CASES)" || { echo "FAIL tests/cases holds no spare case"; exit 1; }
+	@$(PYTHON) scripts/spare_cases.py --out $(BUILD)/spare_cases/written > /dev/null
+	@for file in $(BUILD)/spare_cases/written/*; do \
+	  cmp -s $$file tests/cases/$$(basename $$file) \
+	    || { echo "FAIL tests/cases/$$(basename $$file) is not what scripts/spare_cases.py writes"; exit 1; }; \
+	done
+	@for case in $(SPARE_CASES); do \
+	  test -f $(BUILD)/spare_cases/written/$$(basename $$case) \
+	    || { echo "FAIL $$case is not written by scripts/spare_cases.py"; exit 1; }; \
+	done
+	@for case in $(SPARE_CASES); do \
+	  log=$(BUILD)/spare_cases/$$(basename $$case .def).log; \
+	  settings=$$(sed -n 's/^# Settings: //p' $$case); \
+	  wanted=$$(sed -n 's/^# Ends with \([0-9]\) and: .*/\1/p' $$case); \
+	  expected=$$(sed -n 's/^# Ends with [0-9] and: //p' $$case); \
+	  test -n "$$settings" && test -n "$$wanted" && test -n "$$expected" \
+	    || { echo "FAIL $$case names no settings, status or line"; exit 1; }; \
+	  $(SPARE_RUN) --def $$case --netlist tests/cases/spare_cases.v --settings $$settings --lef $(CELL_LEFS) \
+	    > $$log 2>&1; status=$$?; \
+	  test $$status -eq $$wanted || { echo "FAIL $$case ended with $$status, not $$wanted"; cat $$log; exit 1; }; \
+	  grep -qFx -- "$$expected" $$log || { echo "FAIL $$case ended with $$status, but without: $$expected"; cat $$log; exit 1; }; \
+	  sed -n 's/^# Also: //p' $$case | while IFS= read -r further; do \
+	    grep -qFx -- "$$further" $$log || { echo "FAIL $$case ended without: $$further"; exit 1; }; \
+	  done || { cat $$log; exit 1; }; \
+	  echo "PASS $$case ends with $$status and: $$expected"; \
+	done
