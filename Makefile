@@ -57,7 +57,7 @@ ci:
 # step runs whatever the others left, logs under $(BUILD)/signoff_steps and
 # gets one line. A dry run (make -n signoff) prints the steps' commands instead.
 SIGNOFF_STEPS ?= tile-layout signoff-tile top-layout signoff-top checks flat-timing clock-tree cell-classes net-groups \
-  loop-note handoff handoff-check
+  spare-check loop-note handoff handoff-check
 SIGNOFF_LOGS := $(BUILD)/signoff_steps
 DRY_RUN = $(findstring n,$(filter-out --%,$(firstword -$(MAKEFLAGS))))
 

@@ -1,11 +1,36 @@
 # SPARE CELLS
-# The spare check's cases. CELL_LEFS comes from flow/layout.mk and BUILD from
-# tools/tools.mk.
+# The spare cells of both levels' final layouts against the SPARES section of
+# each level's settings, a report a level in build/spare_check. BUILD comes
+# from tools/tools.mk, CELL_LEFS, TILE_DIR and TOP_DIR from flow/layout.mk.
 
 PYTHON ?= python3
+SPARE_DIR := $(BUILD)/spare_check
 SPARE_RUN = $(PYTHON) scripts/spare_check.py
 
-.PHONY: spare-check-cases
+.PHONY: spare-check spare-record spare-check-cases
+
+# Both levels run whatever the other gives, and a report is kept on a miss.
+spare-check:
+	@mkdir -p $(SPARE_DIR)
+	@failed=0; \
+	  $(SPARE_RUN) --def $(TILE_DIR)/final.def --netlist $(TILE_DIR)/synth.v --settings flow/settings/tile.tcl \
+	    --lef $(CELL_LEFS) > $(SPARE_DIR)/banjul_tile.txt || failed=1; \
+	  $(SPARE_RUN) --def $(TOP_DIR)/final.def --netlist $(TOP_DIR)/synth.v --settings flow/settings/top.tcl \
+	    --lef $(CELL_LEFS) $(TILE_DIR)/banjul_tile.lef > $(SPARE_DIR)/banjul_det.txt || failed=1; \
+	  for level in banjul_tile banjul_det; do \
+	    grep -E '^FAIL| misses$$' $(SPARE_DIR)/$$level.txt | sed "s/^/$$level: /"; \
+	  done; \
+	  test $$failed -eq 0
+
+# The reports go into runs/ only from here, by hand once a layout is accepted.
+spare-record:
+	@for pair in banjul_tile:tile banjul_det:top; do \
+	  report=$(SPARE_DIR)/$${pair%:*}.txt; record=runs/spares_$${pair#*:}.txt; \
+	  test -f $$report || { echo "no $$report: run make spare-check first"; exit 1; }; \
+	  tail -1 $$report | grep -q ' misses$$' || { echo "$$report did not finish"; exit 1; }; \
+	  { echo "Written by make spare-record from $$report."; cat $$report; } > $$record; \
+	  echo "wrote $$record"; \
+	done
 
 # Each case is the same small layout with at most one fault, and must end
 # with the status and the lines that its header names. The committed cases
