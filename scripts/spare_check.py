@@ -114,9 +114,9 @@ def spare_settings(path):
         raise Unreadable(f"{path}: spare_tie_master, spare_tie_fanout or spare_reach out of range")
 
     others = read_settings(path)
-    clock_port = others.get("clock_port") or others.get("pin_clock")
+    clock_port = values.get("spare_clock_port") or others.get("clock_port") or others.get("pin_clock")
     if not isinstance(clock_port, str):
-        raise Unreadable(f"{path}: no clock_port or pin_clock")
+        raise Unreadable(f"{path}: no spare_clock_port, clock_port or pin_clock")
     return cluster, values["spare_tie_master"], fanout, reach, clock_port
 
 
