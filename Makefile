@@ -7,6 +7,7 @@ include scripts/loop_note.mk
 include scripts/handoff_check.mk
 include scripts/cell_classes.mk
 include scripts/net_groups.mk
+include scripts/spare_check.mk
 
 .DEFAULT_GOAL := all
 
@@ -36,9 +37,9 @@ all: lint synth-tile synth-top early equiv-tile
 # CONTINUOUS INTEGRATION
 # Every step runs whatever the others give; the last line counts them.
 CI_STEPS ?= vt-share-test gate-test lef-outline-test flat-timing-test clock-tree-test cell-classes-test net-groups-test \
-  loop-note-test handoff-period-test lef-pins-test check-floorplan-cases lint bench synth-tile synth-top eco-tile final-tile abstract-tile \
-  place-top cts-top route-top detail-route-top eco-top final-top early gate check-floorplan-tile check-floorplan-top \
-  equiv-tile-final equiv-tile-mutant equiv-top-final equiv-top-mutant
+  loop-note-test handoff-period-test lef-pins-test check-floorplan-cases spare-check-cases lint bench synth-tile synth-top \
+  eco-tile final-tile abstract-tile place-top cts-top route-top detail-route-top eco-top final-top early gate \
+  check-floorplan-tile check-floorplan-top equiv-tile-final equiv-tile-mutant equiv-top-final equiv-top-mutant
 ci:
 	@passed=0; failed=0; missed=""; \
 	for step in $(CI_STEPS); do \
@@ -56,7 +57,7 @@ ci:
 # step runs whatever the others left, logs under $(BUILD)/signoff_steps and
 # gets one line. A dry run (make -n signoff) prints the steps' commands instead.
 SIGNOFF_STEPS ?= tile-layout signoff-tile top-layout signoff-top checks flat-timing clock-tree cell-classes net-groups \
-  loop-note handoff handoff-check
+  spare-check loop-note handoff handoff-check
 SIGNOFF_LOGS := $(BUILD)/signoff_steps
 DRY_RUN = $(findstring n,$(filter-out --%,$(firstword -$(MAKEFLAGS))))
 
