@@ -852,9 +852,11 @@ so its clusters are smaller and more numerous.
   the bin farthest from every site until all bins lie within 34 um, and each
   site then moves to the centroid of the cells it serves while they all stay
   within 34 um. Where the count needs more clusters, the busiest cluster is
-  split at its farthest bin. The tile takes CLUSTERS_TILE clusters
-  (GATES_TILE gates, FLOPS_TILE flip-flops) and the top CLUSTERS_TOP
-  (GATES_TOP gates, FLOPS_TOP flip-flops).
+  split at its farthest bin. The cover alone sets the count at both levels:
+  the tile takes 12 clusters (624 gates, 48 flip-flops, 96 ties; 1.35% of
+  its own cells) and the top 89 (1,602 gates, 178 flip-flops, 267 ties;
+  3.7%), since the top's logic stands along every channel of the L (runs
+  ``tile-spares-2`` and ``top-spares-3``).
 * Pins. Every input is tied low through the cluster's own TIELOx1 cells,
   each driving at most 16 inputs, so that an ECO frees one gate without
   reaching into another cluster. No output is connected. The gates and
