@@ -251,6 +251,8 @@ def check_scan(report, design, macros, settings, level):
     report.result(len(direct) <= limit, "scan enable drives %d loads directly, through a tree beyond (rule %d)" % (len(direct), limit))
     unreached = 0
     for name in flops:
+        if matches(name, kept_off):
+            continue
         source = netlist.net_of.get((name, "SE"))
         origin = netlist.scan_source(source) if source else None
         if origin != ("port", settings["scan_enable"]):

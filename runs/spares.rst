@@ -1,0 +1,100 @@
+Spare cells
+===========
+
+Release 1.2 puts clusters of spare gates and flip-flops into both levels
+(plan, Spare cells and metal-only ECO). The insertion (``flow/spares.tcl``)
+runs after the timing-driven global placement; ``make spare-check`` measures
+the result on each final DEF. Four layout runs decided the form it took.
+
+tile-spares-1
+-------------
+
+Eleven clusters of 52 gates and four flops, inputs tied by the cluster's
+own TIELOx1 cells, flops on the clock root. The first sign-off attempt
+stopped in the netlist reader, because each tie net had its tie cell's name
+(``spare_00_tie0``), which Verilog cannot hold twice::
+
+    ERROR: Cannot add cell `\spare_00_tie0' because a signal with the same
+    name was already created
+
+The nets were renamed ``spare_NN_lowK``. The whole tile sign-off then gave
+SIGNOFF PASS (28 checks): setup +23.1 ps at SS (release 1.1: +20.4), hold
++8.0 ps at FF, cell area 6,089.3 um2 (6,017.1), power 25.26 mW. The
+structure and equivalence checks took the spares without an entry.
+
+top-spares-1
+------------
+
+89 clusters of 18 gates and two flops at the top, the flops on the clock
+port's net like every other register, so that the designed tree took them
+into the slot trees. The ECO stage failed::
+
+    setup slack SS (ps)          +4.2    -28.7
+    slew violations               973        0
+    Error: top_eco.tcl, 20 eco: the round left setup slack 4.2 -> -28.7 ps
+
+Two causes. The slot trees now reached 176 flops spread over the die, which
+made the latest slot later and moved every register's aim (and the
+port-to-clock-gate path, whose gate is not moved, lost 13 ps); the tree
+stage added 1,180 hold buffers against 709. Separately, one select net of
+257 loads that met the slew limit only just at placement read 368 ps
+against 320 after routing, since this placement gave it no rebuffering.
+
+Fixes: the top's spare flops leave the slot trees and join the clock net of
+their nearest register once the trees stand (``flow/top_cts.tcl``), and
+placement repair keeps a 10% slew margin.
+
+top-spares-2
+------------
+
+No slew miss at any stage, and the flops no longer moved the aim, but
+routing gave +10.7 ps of setup and the ECO stage's 362 hold buffers, most at
+the SRAM inputs of lanes 0 and 1, ended in 7,363 router markers (corner
+spacing on M5 beside the macro pins at x = 35.5 um). The clock report of the
+tree stage showed why the hold need had grown: the registers aimed at
+495.9 ps at SS, since the slot trees came out faster, while every tile pin
+already stood on the first net of its chain, so the tiles' registers trailed
+the top's by about 68 ps at SS, against the plan's 20.
+
+Fix: the registers aim no earlier than the latest tile's registers reached
+from the first chain net, less the 20 ps lead (``flow/top_cts.tcl``).
+
+tile-spares-2 and top-spares-3
+------------------------------
+
+The tile with the output budget of 130 ps (design review V2) and twelve
+clusters, then the top with the aim above:
+
+::
+
+    clock aim, pass 2: registers at 561.6 ps at SS (496.1 by the registers, 561.6 by the tiles)
+    clock aim, pass 2: registers at 317.7 ps at FF (278.2 by the registers, 317.7 by the tiles)
+
+    check                      before    after
+    setup slack SS (ps)         +20.4    +20.4
+    hold slack FF (ps)           +6.0    +10.0
+    router DRC markers              0        0
+
+=====================================  =========  ============  ============
+figure (router, then make clock-tree)  1.1        top-spares-1  top-spares-3
+=====================================  =========  ============  ============
+top setup SS after routing (ps)        +17.1      +4.2          +20.4
+hold buffers at the tree stage         709        1,180         1,298
+ECO stage cells                        56         3,113         50
+tile lead on the top's registers, SS   47.5-58.2  -             25.5-36.5
+tile lead, FF                          29.2-34.5  -             15.0-20.9
+top register insertion SS (ps)         541.7      -             585.6
+top register insertion FF (ps)         362.4      -             387.0
+=====================================  =========  ============  ============
+
+``make spare-check`` on these layouts: tile 12 complete clusters, 624 spare
+gates (1.35% of its own cells), 48 flops, 96 ties, worst functional cell
+28.9 um from a cluster; top 89 clusters, 1,602 gates (3.7%), 178 flops, 267
+ties, worst cell 34.4 um; every rule passes (``runs/spares_tile.txt`` and
+``runs/spares_top.txt``). The top's own cells less taps come to 43,356,
+2,047 of them spares.
+
+Not checked here: the reach is measured to a cluster's centre, not to the
+spare of the type that a change needs, and the functional cells are found
+by their names in the synthesized netlist, so a cell that repair renamed is
+not held to the reach.
