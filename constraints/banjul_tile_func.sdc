@@ -32,7 +32,7 @@ set functional_inputs [delete_from_list [all_inputs] [get_ports {clk scan_en sca
 set functional_outputs [delete_from_list [all_outputs] [get_ports scan_out*]]
 set_input_delay {*}$outside -max 160 $functional_inputs
 set_input_delay {*}$outside -min 0 $functional_inputs
-set_output_delay {*}$outside -max 130 $functional_outputs
+set_output_delay {*}$outside -max 100 $functional_outputs
 set_output_delay {*}$outside -min 0 $functional_outputs
 
 # SCAN

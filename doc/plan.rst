@@ -369,12 +369,9 @@ budgets are small and fixed:
 * Input delay 160 ps: clock-to-Q of the channel register at SS (68 ps), two
   buffers (53 ps) and the wire, 126 ps with the 5% late derate, plus 30 ps
   for that register's clock arriving apart from the tile's mean.
-* Output delay 130 ps: two buffers and the capturing register's setup, 64 ps
-  with derate, plus 66 ps for that register's clock leading the tile's mean.
-  The top's registers lead the tile's by design (Clocking, Budgets), and a
-  tile output register drives its port directly, so the larger allowance
-  costs the tile nothing: its output paths kept 544.9 ps of setup at SS
-  under the former 100 ps (run ``tile-lead-1``).
+* Output delay 100 ps: two buffers and the capturing register's setup, 64 ps
+  with derate, plus 36 ps for that register's clock leading the tile's mean
+  (Clocking, Budgets).
 * Driver BUFx2_ASAP7_75t_L and a load of 4 fF (1.7 fF of wire and one buffer
   input). The scan ports take 30% of the period in both modes.
 
@@ -383,7 +380,7 @@ memory channel over macro C or the sample macro, 40 to 50 um of M5 and M6
 (about 7 fF). The budgets still hold with one buffer in place of two: an
 input takes 68 ps of clock-to-Q, about 25 ps of buffer and 3 ps of wire,
 101 ps with derate, plus the 30 ps; an output takes the buffer, the wire and
-setup, under 50 ps with derate, plus the 66 ps. Such an output drives about
+setup, under 50 ps with derate, plus the lead. Such an output drives about
 8 fF rather than the 4 fF of the constraints. The tile's views time its
 output arcs at the load that the top gives, and the top's sign-off and the
 flat timing judge these paths on the routed wire.
@@ -582,7 +579,7 @@ tile mean insertion delay                    230 ps      140 ps
 top mean insertion delay                     600 ps      400 ps
 SRAM clock lead on its writers' mean         20 to 90    20 to 90
                                              ps          ps
-tile register mean behind the top's          6 to 64     7 to 35
+tile register mean behind the top's          6 to 36     7 to 35
 registers at its ports                       ps          ps
 ===========================================  ==========  ==========
 
@@ -636,8 +633,8 @@ registers at its ports                       ps          ps
   * Input setup at SS: clock-to-output, buffers and wire take 126 ps of the
     160 ps input budget, so the top may trail by 34 ps (lead at least
     -34 ps).
-  * Output setup at SS: two buffers and setup take 64 ps of the 130 ps
-    output budget (lead at most 66 ps).
+  * Output setup at SS: two buffers and setup take 64 ps of the 100 ps
+    output budget (lead at most 36 ps).
   * Input hold: the tile takes its inputs as changing no earlier than its
     mean (minimum input delay 0). The earliest data is the register's
     clock-to-output and one INVx1, 29.0 + 7.9 = 36.9 ps at FF and
@@ -648,13 +645,17 @@ registers at its ports                       ps          ps
     5.2 ps at SS, which no cell on the path gives (lead at least 7 ps at
     FF and 6 ps at SS).
 
-  The window is therefore 6 to 64 ps at SS, both ends set by hold, and 7 to
-  35 ps at FF. The output budget was raised from 100 to 130 ps so that
-  output setup (66 ps) no longer binds below the inputs' hold at SS; with
-  100 ps the window at SS would have ended at 36 ps. ``make clock-tree``
-  judges the lead of every tile at both corners. On the layout of release
-  1.1 it is 47.5 to 58.2 ps at SS and 29.2 to 34.5 ps at FF (run
-  ``tile-lead-1``), 0.5 ps inside the window at FF. Hold across the
+  The window is therefore 6 to 36 ps at SS and 7 to 35 ps at FF.
+  ``make clock-tree`` judges the lead of every tile at both corners. On the
+  layout of release 1.1 it is 47.5 to 58.2 ps at SS, outside the window,
+  and 29.2 to 34.5 ps at FF (run ``tile-lead-1``): the tile pins could come
+  no earlier than from their slot's first chain net, and the registers
+  aimed earlier still. Since release 1.2 the registers also aim by the
+  tiles (Top distribution), with a lead of 10 ps at SS and 20 ps at FF,
+  since the routed lead at SS came out 5 to 16 ps above its aim and the one
+  at FF within 5 ps of it (run ``top-spares-3``). Raising the output budget
+  instead would change the tile's synthesis, and with it the tile's outline
+  and every pin of both levels. Hold across the
   boundary is also timed at the top with the tile's views and by the flat
   timing across the hierarchy, which kept +50.8 ps (``make-signoff-6``).
 * SRAM lead. The SRAM views ask 50 ps of hold, which with 8 ps of
@@ -707,10 +708,10 @@ point is one slot pitch below lane 0's.
   so all the registers, the hub's included, aim at the latest of these.
   A tile pin can come no earlier than from the drive point's net either, so
   the registers also aim no earlier than the latest tile's registers reached
-  so, less the 20 ps lead: otherwise every tile trails by more than the lead
+  so, less the lead (10 ps at SS, 20 ps at FF): otherwise every tile trails by more than the lead
   (release 1.1 measured 47.5 to 58.2 ps at SS, and a first layout with spare
   cells about 68 ps).
-  The tile pins aim at that less the tile's own tree and the 20 ps lead,
+  The tile pins aim at that less the tile's own tree and the lead,
   the SRAMs at their lead before their writers, and the gate's registers at
   the slot's mean. Each tap's buffer then takes the size, and the
   chain net next to its own, that bring it nearest. Every tap buffer stands

@@ -605,7 +605,7 @@ proc tap_aims {kind slot key} {
   foreach corner $::corners {
     switch $kind {
       registers {dict set aims $corner $::aim($corner)}
-      tile {dict set aims $corner [expr {$::aim($corner) - $::insertion($corner) + $::tile_alignment_lead}]}
+      tile {dict set aims $corner [expr {$::aim($corner) - $::insertion($corner) + [dict get $::tile_alignment_lead $corner]}]}
       gate {dict set aims $corner [mean_arrival [free_clocks $slot] $corner]}
       sram {dict set aims $corner [expr {[mean_arrival [dict get $::writers $key] $corner] - [dict get $::sram_clock_lead $corner]}]}
     }
@@ -632,7 +632,7 @@ proc earliest {wanted corner} {
 for {set pass 0} {$pass < $alignment_passes} {incr pass} {
   foreach corner $corners {
     set by_registers [expr {[earliest registers $corner] + $register_aim_margin}]
-    set by_tiles [expr {[earliest tile $corner] + $insertion($corner) - $tile_alignment_lead}]
+    set by_tiles [expr {[earliest tile $corner] + $insertion($corner) - [dict get $tile_alignment_lead $corner]}]
     set aim($corner) [expr {max($by_registers, $by_tiles)}]
     puts [format "clock aim, pass %d: registers at %.1f ps at %s (%.1f by the registers, %.1f by the tiles)" \
       $pass $aim($corner) $corner $by_registers $by_tiles]

@@ -18,7 +18,7 @@ output_pct = [0.0, 30.0]
 [[timing.port]]
 name = "*"
 input_ns = [0.0, 0.160]
-output_ns = [0.0, 0.130]
+output_ns = [0.0, 0.100]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
 

@@ -115,7 +115,10 @@ set arm_stages 2
 set branch_stages 2
 set tile_pin_buffer BUFx12f_ASAP7_75t_L
 set tile_insertion_index 3 ;# the views' tree paths at 20 ps of slew
-set tile_alignment_lead 20.0
+# The lead of the top's registers on each tile's, by corner: the middle of
+# the plan's windows less what the routed lead read above its aim (run
+# top-spares-3: 5 to 16 ps at SS, -5 to 1 ps at FF).
+set tile_alignment_lead {SS 10.0 FF 20.0}
 set register_aim_margin 3.0
 set chain_buffer BUFx4f_ASAP7_75t_L
 set chain_cells 16
@@ -134,6 +137,6 @@ set alignment_passes 3
 set sram_lead_min 20
 set sram_lead_max 90
 set tile_lead_min_ss 6
-set tile_lead_max_ss 64
+set tile_lead_max_ss 36
 set tile_lead_min_ff 7
 set tile_lead_max_ff 35
