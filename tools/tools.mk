@@ -33,3 +33,8 @@ SIM_RUN = $(SIM) sim
 # $(call equiv_run,TOP,NETLIST,STAGES,WORK,STITCHED,BUDGET_S,RTL)
 equiv_run = tools/equiv.sh $(1) $(2) $(3) $(4) $(5) $(6) $(7)
 EQUIV_SCRIPT := tools/equiv.sh
+
+# ECO MAPPING
+# $(call eco_map_run,PATCH,OUT,MASTER=COUNT ..) maps a patch onto spare masters.
+eco_map_run = tools/eco_map.sh $(1) $(2) $(THREADS) $(3)
+ECO_MAP_SCRIPT := tools/eco_map.sh tools/eco_map.tcl
