@@ -335,3 +335,4 @@ gate-test:
 
 clean-stamps:
 	rm -rf $(BUILD)/stamps
+include flow/eco.mk
