@@ -6,12 +6,12 @@
 
 LEVEL ?= tile
 PATCH ?=
-ECO_BITS ?= 512
+ECO_BITS ?= 4096
 # Scan outputs are the layout's own chains, which the RTL ties low.
 ECO_SKIPPED_PORTS := scan_out*
 ECO_WORDS = --bits $(ECO_BITS) $(foreach port,$(ECO_SKIPPED_PORTS),--skip-port '$(port)')
 
-.PHONY: eco-metal eco-metal-tile eco-metal-top
+.PHONY: eco-metal eco-metal-tile eco-metal-top eco-check-test
 
 eco-metal: eco-metal-$(LEVEL)
 
@@ -25,13 +25,13 @@ eco-metal-$(1): $(BUILD)/eco_$(1)/final.gds
 
 # PATCHED RTL
 $(STAMP_DIR)/eco-rtl-$(1): FORCE
-	@test -n "$(PATCH)" || { echo "eco-metal: PATCH= names no patch"; exit 1; }
-	@$$(STAMP) $$@ $(PATCH) $$(wildcard rtl/*.v)
+	@test -n "$$(PATCH)" || { echo "eco-metal: PATCH= names no patch"; exit 1; }
+	@$$(STAMP) $$@ $$(PATCH) $$(wildcard rtl/*.v)
 $(BUILD)/eco_$(1)/rtl/patched: $(STAMP_DIR)/eco-rtl-$(1)
 	rm -rf $(BUILD)/eco_$(1)/rtl
 	@mkdir -p $(BUILD)/eco_$(1)
 	cp -r rtl $(BUILD)/eco_$(1)/rtl
-	patch -p1 -d $(BUILD)/eco_$(1) --no-backup-if-mismatch < $(PATCH)
+	patch -p1 -d $(BUILD)/eco_$(1) --no-backup-if-mismatch < $$(PATCH)
 	@touch $$@
 
 # SYNTHESIS
@@ -74,7 +74,7 @@ $(BUILD)/eco_$(1)/connections.txt: $(STAMP_DIR)/eco-assign-$(1)
 # routed again. The netlist it writes is then held to the new one at every end.
 ECO_$(1)_FINAL := $(addprefix $(BUILD)/eco_$(1)/final,.odb .def .v .gds)
 $(STAMP_DIR)/eco-route-$(1): FORCE | $(BUILD)/eco_$(1)/connections.txt $(STAMP_DIR)/layout-kit
-	@$$(call stage-stamp,SS,$(BUILD)/eco_$(1)/connections.txt $(3)/5_3_eco.odb $(3)/final.gds $(4) $(SDC_HELPER) \
+	@$$(call stage-stamp,SS,$(BUILD)/eco_$(1)/connections.txt $(3)/5_3_eco.odb $(4) $(SDC_HELPER) \
 	  flow/read_kit.tcl flow/settings/$(1).tcl $$(PNR_HOOK_FILES) $(10) flow/metal_eco.tcl flow/report_stage.tcl)
 $$(ECO_$(1)_FINAL) &: $(STAMP_DIR)/eco-route-$(1)
 	@date +%s > $(BUILD)/eco_$(1)/started
@@ -88,4 +88,12 @@ endef
 $(eval $(call eco-level,tile,banjul_tile,$(TILE_DIR),constraints/banjul_tile_func.sdc,,,,,,))
 $(eval $(call eco-level,top,banjul_det,$(TOP_DIR),constraints/banjul_det_func.sdc,banjul_tile,$(SRAM_MACROS),$(TOP_PARAMETERS),\
   $(TILE_DIR)/banjul_tile_ss.lib $(addprefix $(KIT)/lib/NLDM/,$(addsuffix .lib,$(SRAM_MACROS))),$(TILE_DIR)/banjul_tile.lef,\
-  $(TILE_VIEWS) flow/settings/top_route.tcl))
+  $(TILE_VIEWS) $(TILE_DIR)/final.gds flow/settings/top_route.tcl))
+
+# The end check must refuse the released tile against the rehearsal's
+# netlist, whose changed registers it lacks.
+eco-check-test: PATCH = tests/cases/eco/tile_rehearsal.patch
+eco-check-test: $(BUILD)/eco_tile/synth.v
+	$(PYTHON) scripts/eco_patch.py check --layout $(TILE_DIR)/final.v --new $(BUILD)/eco_tile/synth.v $(ECO_WORDS) \
+	  > $(BUILD)/eco_tile/check_test.log; test $$? -eq 1 || { cat $(BUILD)/eco_tile/check_test.log; exit 1; }
+	@grep -c '^FAIL' $(BUILD)/eco_tile/check_test.log | xargs echo "eco check refuses the released tile at ends:"

@@ -410,8 +410,11 @@ class Model:
                     self.skipped.append(instance.name)
                     continue
                 raise NetlistError(f"{netlist.path}: no Liberty cell {instance.cell} for {instance.name}")
-            is_box = instance.cell in blackboxes or (not cell.outputs and not cell.sequential and not cell.clock_gate
-                                                     and cell.bus_directions)
+            # Macros (the tile, SRAMs) have pins without functions: their
+            # outputs read as free words and their inputs as ends.
+            is_box = instance.cell in blackboxes or (
+                not cell.sequential and not cell.clock_gate
+                and (not cell.outputs or any(function is None for function in cell.outputs.values())))
             if is_box:
                 self.boxes[instance.name] = cell
             if cell.sequential:

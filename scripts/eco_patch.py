@@ -69,6 +69,50 @@ def endpoints(model, simulation):
     return found
 
 
+def endpoints_of(model):
+    names = {("register", key) for key in model.registers}
+    names.update(("port", port) for port in model.netlist.outputs)
+    for name in model.boxes:
+        for pin, net in model.netlist.instances[name].pins.items():
+            if (name, pin) in model.sinks.get(net, []):
+                names.add(("box", f"{name}/{pin}"))
+    return names
+
+
+def reached_ends(model, registers, reached=None):
+    """Ends in the fan-out of the given registers, through logic alone; reached gets the nets on the way."""
+    found = set()
+    stack = []
+    for instance in registers:
+        cell = model.cells[instance.cell]
+        stack.extend(net for pin, net in instance.pins.items() if pin in cell.outputs)
+    seen = set()
+    outputs = set(model.netlist.outputs)
+    while stack:
+        net = stack.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        if net in outputs:
+            found.add(("port", net))
+        for name, pin in model.sinks.get(net, []):
+            if name == "":
+                stack.append(pin[1:])
+                continue
+            instance = model.netlist.instances[name]
+            cell = model.cells[instance.cell]
+            if cell.sequential:
+                if pin in operands(cell.next_state):
+                    found.add(("register", register_key(name)))
+            elif name in model.boxes:
+                found.add(("box", f"{name}/{pin}"))
+            elif not cell.clock_gate:
+                stack.extend(net for each, net in instance.pins.items() if each in cell.outputs)
+    if reached is not None:
+        reached.update(seen)
+    return found
+
+
 def compare(layout, layout_sim, new, new_sim, skipped=()):
     """Changed, added and removed ends. Ports that the layout adds or rewires (scan) and spares are passed over."""
     def kept(key):
@@ -104,6 +148,7 @@ class Patch:
         self.cuts = {}           # new net -> ("net", layout net, inverted) | ("const", bit) | ("flop", register)
         self.gates = {}          # instance -> [output pins used]
         self.flops = {}          # new register key -> instance
+        self.tainted = set()     # nets that new registers reach
 
     def best(self, nets):
         """A register output first, then the net with the fewest sinks."""
@@ -128,14 +173,17 @@ class Patch:
                     self.cuts[net] = ("flop", register_key(instance.name))
                     continue
             value = self.new_sim.value(net)
-            if value in (0, self.mask):
+            if net in self.tainted:
+                # No net of the layout can carry what a new register drives.
+                pass
+            elif value in (0, self.mask):
                 self.cuts[net] = ("const", 1 if value else 0)
                 continue
-            if value in self.index:
+            elif value in self.index:
                 self.cuts[net] = ("net", self.best(self.index[value]), False)
                 continue
             # A complement costs one inverter at most, never more than the gate behind it.
-            if self.mask ^ value in self.index:
+            elif self.mask ^ value in self.index:
                 self.cuts[net] = ("net", self.best(self.index[self.mask ^ value]), True)
                 continue
             if not source or not source[0]:
@@ -184,8 +232,19 @@ def run_diff(args):
     new, new_sim = load(args.new, cells, args.bits, HELD)
     changed, added, removed = compare(layout, layout_sim, new, new_sim, args.skip_port)
 
-    patch = Patch(new, new_sim, layout, layout_sim)
+    # Random words rarely meet a condition of many terms (a decoded address
+    # behind a handshake), so an end that a new register reaches is taken as
+    # changed even where its words agree: synthesis keeps no register that
+    # an end does not depend on.
     flops = [key for kind, key in added if kind == "register"]
+    tainted = set()
+    for key in reached_ends(new, [new.registers[each] for each in flops], tainted):
+        if key not in changed and key not in added and key in endpoints_of(layout):
+            changed.append(key)
+    changed.sort()
+
+    patch = Patch(new, new_sim, layout, layout_sim)
+    patch.tainted = tainted
     for key in flops:
         patch.flops[key] = new.registers[key]
 
