@@ -80,7 +80,7 @@ $$(ECO_$(1)_FINAL) &: $(STAMP_DIR)/eco-route-$(1)
 	@date +%s > $(BUILD)/eco_$(1)/started
 	$$(call run-stage,$(BUILD)/eco_$(1),metal_eco,flow/metal_eco.tcl,$$(ECO_$(1)_FINAL),SS,ECO_LEVEL=$(1) ECO_DIR=$(BUILD)/eco_$(1))
 	@echo "eco-metal-$(1): router stage $$$$(($$$$(date +%s) - $$$$(cat $(BUILD)/eco_$(1)/started))) s"
-	@sed -n '/^check/,/^time/p' $(BUILD)/eco_$(1)/metal_eco.txt
+	@cat $(BUILD)/eco_$(1)/metal_eco.txt
 	$(PYTHON) scripts/eco_patch.py check --layout $(BUILD)/eco_$(1)/final.v --new $(BUILD)/eco_$(1)/synth.v \
 	  --spares $(BUILD)/eco_$(1)/spares.json $(addprefix --liberty ,$(8)) $$(ECO_WORDS) || { rm -f $$(ECO_$(1)_FINAL); exit 1; }
 endef

@@ -145,10 +145,19 @@ proc route {report_dir name bottom_layer top_layer} {
 # The router can stop on a pin without an access point (DRT-1231) on a net
 # that was not touched. Those nets' wires go too, and the route runs again.
 set attempt 1
+set rerouted_extra {}
 while {[route $report_dir route_$attempt $bottom_layer $top_layer]} {
   set stopped $::errorInfo
   set nets {}
-  foreach {- inst_name} [regexp -all -inline {DRT-1231[^\n]*?(?:instance|inst)\s+(\S+)} $stopped] {
+  set words {}
+  foreach line [split $stopped \n] {
+    if {[string match *DRT-1231* $line]} {
+      foreach word [regexp -all -inline {[^\s(),:]+} $line] {
+        lappend words $word [file dirname $word]
+      }
+    }
+  }
+  foreach inst_name [lsort -unique $words] {
     set inst [$block findInst $inst_name]
     if {$inst ne "NULL"} {
       foreach iterm [$inst getITerms] {
@@ -162,6 +171,7 @@ while {[route $report_dir route_$attempt $bottom_layer $top_layer]} {
     error "metal eco: detailed route stopped: $stopped"
   }
   puts "metal eco: route $attempt stopped (DRT-1231); rerouting [llength $nets] more nets"
+  lappend rerouted_extra {*}$nets
   global_route -start_incremental
   destroy_wires $block $nets
   global_route -end_incremental
@@ -170,16 +180,18 @@ while {[route $report_dir route_$attempt $bottom_layer $top_layer]} {
 
 # ANTENNAS
 # Repair by rerouting alone: diodes would be new cells.
+# Only rerouted nets can have broken the rule, so each is checked alone.
+set rerouted [concat [array names touched] $rerouted_extra]
 set antenna_rounds 0
 while {[check_antennas -report_file $report_dir/antenna_$antenna_rounds.rpt] > 0 && $antenna_rounds < 2} {
-  set handle [open $report_dir/antenna_$antenna_rounds.rpt]
-  set nets [regexp -all -inline -line {^\s*Net:\s*(\S+)} [read $handle]]
-  close $handle
   set names {}
-  foreach {- name} $nets {
-    lappend names $name
+  foreach name $rerouted {
+    if {[$block findNet $name] ne "NULL" && [check_antennas -net $name] > 0} {
+      lappend names $name
+    }
   }
   if {[llength $names] == 0} {
+    puts "metal eco: antenna violations on nets that were not routed again"
     break
   }
   incr antenna_rounds
