@@ -224,6 +224,12 @@ foreach name $spares {
 }
 set patch_slack {}
 foreach {kind delay} {setup max hold min} {
+  if {[llength $spare_outputs] == 0} {
+    foreach corner $corners {
+      dict set patch_slack ${kind}_$corner ""
+    }
+    continue
+  }
   report_checks -path_delay $delay -through $spare_outputs -group_path_count 10 -sort_by_slack -digits 1 \
     -fields {slew cap fanout} > $report_dir/patch_$kind.rpt
   foreach corner $corners {
@@ -277,9 +283,7 @@ lappend lines "" "paths through the spares"
 foreach corner $corners {
   foreach kind {setup hold} {
     set value [dict get $patch_slack ${kind}_$corner]
-    if {$value ne ""} {
-      set value [format %+.1f $value]
-    }
+    set value [expr {$value eq "" ? "none" : [format %+.1f $value]}]
     lappend lines [format "%-24s %8s" "$kind slack $corner (ps)" $value]
   }
 }
