@@ -222,10 +222,6 @@ def clock_source(model, instance, cell):
         net = driver.pins[inputs[0]]
 
 
-def verilog_name(index, kind):
-    return f"{kind}{index}"
-
-
 def run_diff(args):
     cells = read_liberty(kit_liberty() + args.liberty)
     layout, layout_sim = load(args.layout, cells, args.bits, HELD)
@@ -773,10 +769,6 @@ def run_assign(args):
             continue
         source = assign_lines.get(port, port)
         connections.append((instance, pin, layout_net(source)))
-    for port, cut in cut_of.items():
-        if port in assign_lines.values() and port not in [net for member in members if member[0] == "gate"
-                                                           for net in gates[member[1]].pins.values()]:
-            pass
 
     # CHECK
     # The layout's netlist with these connections must match the new netlist
