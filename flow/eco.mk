@@ -19,19 +19,20 @@ eco-metal: eco-metal-$(LEVEL)
 eco-rtl-files = $(shell $(PYTHON) scripts/rtl_files.py $(if $(filter top,$(1)),banjul_det --stop banjul_tile,banjul_tile) \
   --rtl $(BUILD)/eco_$(1)/rtl)
 
-# $(call eco-level,LEVEL,DESIGN,LAYOUT_DIR,SDC,BLACKBOXES,MACROS,PARAMETERS,LIBERTY,LEF,VIEWS)
+# $(call eco-level,LEVEL,DESIGN,LAYOUT_DIR,SDC,BLACKBOXES,MACROS,PARAMETERS,LIBERTY,LEF,VIEWS,DESIGN_FILE)
 define eco-level
 eco-metal-$(1): $(BUILD)/eco_$(1)/final.gds
 
 # PATCHED RTL
 $(STAMP_DIR)/eco-rtl-$(1): FORCE
 	@test -n "$$(PATCH)" || { echo "eco-metal: PATCH= names no patch"; exit 1; }
-	@$$(STAMP) $$@ $$(PATCH) $$(wildcard rtl/*.v)
+	@$$(STAMP) $$@ $$(PATCH) $$(wildcard rtl/*.v rtl/macros/*.v) $(11) scripts/eco_patch.py
 $(BUILD)/eco_$(1)/rtl/patched: $(STAMP_DIR)/eco-rtl-$(1)
 	rm -rf $(BUILD)/eco_$(1)/rtl
 	@mkdir -p $(BUILD)/eco_$(1)
 	cp -r rtl $(BUILD)/eco_$(1)/rtl
 	patch -p1 -d $(BUILD)/eco_$(1) --no-backup-if-mismatch < $$(PATCH)
+	$(PYTHON) scripts/eco_patch.py design --design $(11) --rtl $(BUILD)/eco_$(1)/rtl --out $(BUILD)/eco_$(1)/design.json
 	@touch $$@
 
 # SYNTHESIS
@@ -85,10 +86,10 @@ $$(ECO_$(1)_FINAL) &: $(STAMP_DIR)/eco-route-$(1)
 	  --spares $(BUILD)/eco_$(1)/spares.json $(addprefix --liberty ,$(8)) $$(ECO_WORDS) || { rm -f $$(ECO_$(1)_FINAL); exit 1; }
 endef
 
-$(eval $(call eco-level,tile,banjul_tile,$(TILE_DIR),constraints/banjul_tile_func.sdc,,,,,,))
+$(eval $(call eco-level,tile,banjul_tile,$(TILE_DIR),constraints/banjul_tile_func.sdc,,,,,,,designs/banjul_tile.json))
 $(eval $(call eco-level,top,banjul_det,$(TOP_DIR),constraints/banjul_det_func.sdc,banjul_tile,$(SRAM_MACROS),$(TOP_PARAMETERS),\
   $(TILE_DIR)/banjul_tile_ss.lib $(addprefix $(KIT)/lib/NLDM/,$(addsuffix .lib,$(SRAM_MACROS))),$(TILE_DIR)/banjul_tile.lef,\
-  $(TILE_VIEWS) $(TILE_DIR)/final.gds flow/settings/top_route.tcl))
+  $(TILE_VIEWS) $(TILE_DIR)/final.gds flow/settings/top_route.tcl,design.json))
 
 # The end check must refuse the released tile against the rehearsal's
 # netlist, whose changed registers it lacks.

@@ -283,7 +283,11 @@ lappend lines "" "paths through the spares"
 foreach corner $corners {
   foreach kind {setup hold} {
     set value [dict get $patch_slack ${kind}_$corner]
-    set value [expr {$value eq "" ? "none" : [format %+.1f $value]}]
+    if {$value eq ""} {
+      set value none
+    } else {
+      set value [format %+.1f $value]
+    }
     lappend lines [format "%-24s %8s" "$kind slack $corner (ps)" $value]
   }
 }

@@ -18,7 +18,7 @@ SEED = 1
 HELD = {"scan_en": 0}
 GROUPS = ("AO", "INVBUF", "OA", "SEQ", "SIMPLE")
 SPARE = re.compile(r"^spare_(\d+)_(\d+)$")
-SPARE_TIE_NET = re.compile(r"^spare_\d+_tie\d+$")
+SPARE_TIE = re.compile(r"^spare_\d+_tie\d+$")
 
 
 class EcoError(Exception):
@@ -202,6 +202,24 @@ class Patch:
             for pin in operands(cell.outputs[source[1]]):
                 if instance.pins.get(pin):
                     stack.append(instance.pins[pin])
+
+
+def clock_gate_of(model, instance, cell):
+    """The clock gate ahead of a register's clock pin, through tree buffers, or None."""
+    net = instance.pins.get(cell.clock)
+    while net is not None:
+        source = model.driver.get(net)
+        if not source or source[0] in ("", "="):
+            return None
+        driver = model.netlist.instances[source[0]]
+        driver_cell = model.cells[driver.cell]
+        if driver_cell.clock_gate:
+            return driver
+        inputs = [pin for pin in driver_cell.inputs if driver.pins.get(pin)]
+        if len(inputs) != 1:
+            return None
+        net = driver.pins[inputs[0]]
+    return None
 
 
 def clock_source(model, instance, cell):
@@ -536,7 +554,10 @@ def settle(place, net_members, fixed, rounds=20):
 
 
 def free_spares(model):
-    """Spare gates and flops whose inputs are all on spare tie nets and whose outputs are open."""
+    """Spare gates and flops whose inputs are all driven by spare tie cells and whose outputs are open.
+
+    A spare flop behind a clock gate is left out: the patch holds a new
+    register's value by its own select, on a free clock."""
     found = {}
     for name, instance in model.netlist.instances.items():
         match = SPARE.match(name)
@@ -550,10 +571,13 @@ def free_spares(model):
             elif pin == cell.clock:
                 continue
             else:
-                free = free and bool(SPARE_TIE_NET.match(net))
+                source = model.driver.get(net)
+                free = free and bool(source and SPARE_TIE.match(source[0]))
         for pin in cell.inputs:
             if pin != cell.clock and pin not in instance.pins:
                 free = False
+        if free and cell.sequential and clock_gate_of(model, instance, cell) is not None:
+            free = False
         if free:
             found[name] = (match.group(1), instance.cell)
     return found
@@ -859,6 +883,24 @@ def run_check(args):
     return 1 if problems else 0
 
 
+def run_design(args):
+    """The level's design file with its RTL read from the patched copy; a file that the patch adds is not listed."""
+    with open(args.design) as handle:
+        design = json.load(handle)
+    files = []
+    for path in design["files"]:
+        if path.startswith("rtl/"):
+            path = os.path.join(args.rtl, path[len("rtl/"):])
+            if not os.path.exists(path):
+                continue
+        files.append(path)
+    design["files"] = files
+    with open(args.out, "w") as handle:
+        json.dump(design, handle, indent=2)
+        handle.write("\n")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -889,6 +931,11 @@ def main():
     check.add_argument("--bits", type=int, default=512)
     check.add_argument("--skip-port", action="append", default=[])
 
+    design = commands.add_parser("design", help="the design file of the patched RTL")
+    design.add_argument("--design", required=True)
+    design.add_argument("--rtl", required=True)
+    design.add_argument("--out", required=True)
+
     masters = commands.add_parser("masters", help="the spare gate masters of a level")
     masters.add_argument("--settings", required=True)
 
@@ -900,6 +947,8 @@ def main():
             return run_assign(args)
         if args.command == "check":
             return run_check(args)
+        if args.command == "design":
+            return run_design(args)
         if args.command == "masters":
             return run_masters(args)
     except (EcoError, NetlistError, OSError) as error:
