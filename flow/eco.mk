@@ -56,11 +56,15 @@ $(BUILD)/eco_$(1)/patch.v $(BUILD)/eco_$(1)/patch.json &: $(STAMP_DIR)/eco-diff-
 
 # MAPPING ONTO SPARE MASTERS
 $(STAMP_DIR)/eco-map-$(1): FORCE | $(BUILD)/eco_$(1)/patch.v
-	@$$(STAMP) $$@ $(BUILD)/eco_$(1)/patch.v flow/settings/$(1).tcl tools/tools.mk $$(ECO_MAP_SCRIPT) \
-	  --setting "$$(TOOL_VERSIONS)"
+	@$$(STAMP) $$@ $(BUILD)/eco_$(1)/patch.v $(BUILD)/eco_$(1)/patch.json $(3)/final.def $(3)/final.v \
+	  flow/settings/$(1).tcl tools/tools.mk $$(ECO_MAP_SCRIPT) scripts/eco_patch.py --setting "$$(TOOL_VERSIONS)"
+# The patch may take what the clusters nearest its ends hold.
 $(BUILD)/eco_$(1)/patch_mapped.v: $(STAMP_DIR)/eco-map-$(1)
-	$$(call eco_map_run,$(BUILD)/eco_$(1)/patch.v,$$@,$$(shell $(PYTHON) scripts/eco_patch.py masters \
-	  --settings flow/settings/$(1).tcl)) > $(BUILD)/eco_$(1)/map.log 2>&1 || { tail -20 $(BUILD)/eco_$(1)/map.log; exit 1; }
+	$(PYTHON) scripts/eco_patch.py masters --settings flow/settings/$(1).tcl --out $(BUILD)/eco_$(1) \
+	  --layout $(3)/final.v --def $(3)/final.def --lef $$(CELL_LEFS) $(9) $(addprefix --liberty ,$(8)) \
+	  > $(BUILD)/eco_$(1)/masters.txt
+	$$(call eco_map_run,$(BUILD)/eco_$(1)/patch.v,$$@,$$$$(cat $(BUILD)/eco_$(1)/masters.txt)) \
+	  > $(BUILD)/eco_$(1)/map.log 2>&1 || { tail -20 $(BUILD)/eco_$(1)/map.log; exit 1; }
 
 # SPARES
 $(STAMP_DIR)/eco-assign-$(1): FORCE | $(BUILD)/eco_$(1)/patch_mapped.v

@@ -462,8 +462,44 @@ def spare_settings(path):
 
 
 def run_masters(args):
+    """Spare gate masters and how many the patch may take of each.
+
+    Without a layout, one cluster's counts. With one, the free spares of the
+    nearest clusters to the ends that the patch drives, as many clusters as
+    twice the patch's gates from the new netlist need."""
     settings = spare_settings(args.settings)
-    print(" ".join(f"{master}={count}" for master, count in settings["cluster"].items() if not master.startswith("SDF")))
+    gates = {master: count for master, count in settings["cluster"].items() if not master.startswith("SDF")}
+    if args.layout:
+        cells = read_liberty(kit_liberty() + args.liberty)
+        layout = Model(Netlist(args.layout), cells)
+        with open(os.path.join(args.out, "patch.json")) as handle:
+            record = json.load(handle)
+        floor = Floor(args.def_path, args.lef, layout.netlist)
+        places = []
+        for target in record["targets"]:
+            if target["kind"] == "port":
+                places.append(floor.port(target["name"]))
+            else:
+                places.append(floor.instance(target["layout_instance"]))
+        middle = mean(places) if places else (0.0, 0.0)
+        clusters = {}
+        for name, (cluster, master) in free_spares(layout).items():
+            if master in gates:
+                held = clusters.setdefault(cluster, {"gates": {}, "places": []})
+                held["gates"][master] = held["gates"].get(master, 0) + 1
+                held["places"].append(floor.instance(name))
+        ranked = sorted(clusters, key=lambda cluster: (manhattan(mean(clusters[cluster]["places"]), middle), cluster))
+        wanted = 2 * len(record["gates"])
+        gates = {master: 0 for master in gates}
+        taken = []
+        for cluster in ranked:
+            for master, count in clusters[cluster]["gates"].items():
+                gates[master] += count
+            taken.append(cluster)
+            if sum(gates.values()) >= wanted:
+                break
+        print(f"clusters {' '.join(taken)} for {wanted} gates", file=sys.stderr)
+    print(" ".join(f"{master}={count}" for master, count in gates.items()))
     return 0
 
 
@@ -936,8 +972,13 @@ def main():
     design.add_argument("--rtl", required=True)
     design.add_argument("--out", required=True)
 
-    masters = commands.add_parser("masters", help="the spare gate masters of a level")
+    masters = commands.add_parser("masters", help="the spare gate masters of a level, with the counts the patch may take")
     masters.add_argument("--settings", required=True)
+    masters.add_argument("--out", help="folder of patch.json")
+    masters.add_argument("--layout")
+    masters.add_argument("--def", dest="def_path")
+    masters.add_argument("--lef", nargs="+", default=[])
+    masters.add_argument("--liberty", action="append", default=[])
 
     args = parser.parse_args()
     try:
