@@ -1,5 +1,5 @@
 # gatesyn tools/synth.tcl top=T out=DIR sdc=FILE threads=N [blackbox=M ..] [macro=LIB ..]
-#   [param=NAME=VALUE ..] [slvt_price=P] [derate=D] rtl..
+#   [param=NAME=VALUE ..] [slvt_price=P] [derate=D] [like=CHOICES] rtl..
 
 set options {}
 set sources {}
@@ -14,7 +14,7 @@ foreach key {top out sdc threads} {
     if {![dict exists $options $key]} { error "synth.tcl: $key= is missing" }
 }
 foreach key [dict keys $options] {
-    if {$key ni {top out sdc threads blackbox macro param slvt_price derate}} { error "synth.tcl: unknown word $key=" }
+    if {$key ni {top out sdc threads blackbox macro param slvt_price derate like}} { error "synth.tcl: unknown word $key=" }
 }
 set top [lindex [dict get $options top] 0]
 set out [lindex [dict get $options out] 0]
@@ -84,7 +84,15 @@ if {[llength $clock_gates]} {
 set_layout_estimate -figures [list leak_price $slvt_price derate $derate]
 
 # BUILD
-synthesize -stages $out/stages
+# A metal ECO builds the changed RTL like the released netlist (like=), so
+# that the logic it did not change keeps its structure and the equivalence
+# check can pair it. Every run writes its own choices for such a later run.
+if {[dict exists $options like]} {
+    synthesize -stages $out/stages -like [lindex [dict get $options like] 0]
+} else {
+    synthesize -stages $out/stages
+}
+report_choices > $out/choices.txt
 
 # REPORTS
 report_results > $out/results.txt
