@@ -15,9 +15,11 @@ ECO_WORDS = --bits $(ECO_BITS) $(foreach port,$(ECO_SKIPPED_PORTS),--skip-port '
 
 eco-metal: eco-metal-$(LEVEL)
 
-# $(call eco-files,LEVEL): the patched RTL of the level, once it is written.
+# $(call eco-rtl-files,LEVEL): the patched RTL of the level, once it is
+# written; $(call eco-base-files,LEVEL): the committed RTL of the level.
 eco-rtl-files = $(shell $(PYTHON) scripts/rtl_files.py $(if $(filter top,$(1)),banjul_det --stop banjul_tile,banjul_tile) \
   --rtl $(BUILD)/eco_$(1)/rtl)
+eco-base-files = $(shell $(PYTHON) scripts/rtl_files.py $(if $(filter top,$(1)),banjul_det --stop banjul_tile,banjul_tile))
 
 # $(call eco-level,LEVEL,DESIGN,LAYOUT_DIR,SDC,BLACKBOXES,MACROS,PARAMETERS,LIBERTY,LEF,VIEWS,DESIGN_FILE)
 define eco-level
@@ -35,16 +37,30 @@ $(BUILD)/eco_$(1)/rtl/patched: $(STAMP_DIR)/eco-rtl-$(1)
 	$(PYTHON) scripts/eco_patch.py design --design $(11) --rtl $(BUILD)/eco_$(1)/rtl --out $(BUILD)/eco_$(1)/design.json
 	@touch $$@
 
-# SYNTHESIS
-# The level's own script and settings, so that the netlist is the reference
-# that the layout is held to.
-$(STAMP_DIR)/eco-synth-$(1): FORCE | $(BUILD)/eco_$(1)/rtl/patched
-	@$$(STAMP) $$@ $$(call eco-rtl-files,$(1)) $(4) tools/tools.mk $$(SYNTH_SCRIPT) \
+# RELEASED SYNTHESIS
+# The committed RTL is synthesized again for the choices that synthesis made,
+# and must give the layout's own netlist byte for byte.
+$(STAMP_DIR)/eco-base-$(1): FORCE
+	@$$(STAMP) $$@ $$(call eco-base-files,$(1)) $(3)/synth.v $(4) tools/tools.mk $$(SYNTH_SCRIPT) \
 	  --setting "$$(TOOL_VERSIONS)" --setting "$(7)"
+$(BUILD)/eco_$(1)/base/choices.txt: $(STAMP_DIR)/eco-base-$(1)
+	@mkdir -p $$(@D)
+	$$(call synth_run,$(2),$$(@D),$(4),$(5),$(6),$(7) $$(call eco-base-files,$(1))) \
+	  > $$(@D)/synth.log 2>&1 || { tail -20 $$(@D)/synth.log; exit 1; }
+	@cmp -s $$(@D)/synth.v $(3)/synth.v || { echo "eco-metal: the committed RTL does not synthesize to $(3)/synth.v"; \
+	  rm -f $$@; exit 1; }
+
+# SYNTHESIS
+# The level's own script and settings, and the released run's choices, so
+# that the netlist is the reference that the layout is held to and keeps the
+# structure of the logic that the patch leaves.
+$(STAMP_DIR)/eco-synth-$(1): FORCE | $(BUILD)/eco_$(1)/rtl/patched $(BUILD)/eco_$(1)/base/choices.txt
+	@$$(STAMP) $$@ $$(call eco-rtl-files,$(1)) $(BUILD)/eco_$(1)/base/choices.txt $(4) tools/tools.mk \
+	  $$(SYNTH_SCRIPT) --setting "$$(TOOL_VERSIONS)" --setting "$(7)"
 $(BUILD)/eco_$(1)/synth.v: $(STAMP_DIR)/eco-synth-$(1)
-	$$(call synth_run,$(2),$(BUILD)/eco_$(1),$(4),$(5),$(6),$(7) $$(call eco-rtl-files,$(1))) \
-	  > $(BUILD)/eco_$(1)/synth.log 2>&1 || { tail -20 $(BUILD)/eco_$(1)/synth.log; exit 1; }
-	@grep -E "FLOW-040|PROOF-001" $(BUILD)/eco_$(1)/synth.log
+	$$(call synth_run,$(2),$(BUILD)/eco_$(1),$(4),$(5),$(6),$(7) like=$(BUILD)/eco_$(1)/base/choices.txt \
+	  $$(call eco-rtl-files,$(1))) > $(BUILD)/eco_$(1)/synth.log 2>&1 || { tail -20 $(BUILD)/eco_$(1)/synth.log; exit 1; }
+	@grep -E "FLOW-040|FLOW-063|PROOF-001" $(BUILD)/eco_$(1)/synth.log
 
 # FUNCTIONAL DIFFERENCE
 $(STAMP_DIR)/eco-diff-$(1): FORCE | $(BUILD)/eco_$(1)/synth.v
