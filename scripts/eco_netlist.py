@@ -459,10 +459,14 @@ class Simulation:
         self.held = held
         self.values = {"1'b0": 0, "1'b1": self.mask}
         self.states = {}
-        for key, instance in model.registers.items():
-            self.states[instance.name] = word(seed, "register:" + key, width)
+        self.leaves = {}         # ("port", name) | ("box", "instance/pin") -> word in place of a random one
 
     def state(self, instance):
+        if instance.name not in self.states:
+            key = register_key(instance.name)
+            self.states[instance.name] = self.leaves.get(("register", key), None)
+            if self.states[instance.name] is None:
+                self.states[instance.name] = word(self.seed, "register:" + key, self.width)
         return self.states[instance.name]
 
     def value(self, net):
@@ -482,10 +486,12 @@ class Simulation:
                 continue
             name, pin = source
             if name == "":
-                values[current] = self.held.get(pin, None) if pin in self.held else word(self.seed, "port:" + pin,
-                                                                                          self.width)
-                if values[current] is None:
-                    values[current] = 0
+                if pin in self.held:
+                    values[current] = self.mask if self.held[pin] else 0
+                elif ("port", pin) in self.leaves:
+                    values[current] = self.leaves[("port", pin)]
+                else:
+                    values[current] = word(self.seed, "port:" + pin, self.width)
                 stack.pop()
                 continue
             if name == "=":
@@ -498,7 +504,9 @@ class Simulation:
             instance = self.model.netlist.instances[name]
             cell = self.model.cells[instance.cell]
             if name in self.model.boxes or cell.clock_gate:
-                values[current] = word(self.seed, f"box:{name}/{pin}", self.width)
+                values[current] = self.leaves.get(("box", f"{name}/{pin}"), None)
+                if values[current] is None:
+                    values[current] = word(self.seed, f"box:{name}/{pin}", self.width)
                 stack.pop()
                 continue
             function = cell.outputs[pin]
@@ -517,9 +525,9 @@ class Simulation:
             arguments = []
             for each in names:
                 if cell.sequential and each == cell.state[0]:
-                    arguments.append(self.states[name])
+                    arguments.append(self.state(instance))
                 elif cell.sequential and each == cell.state[1]:
-                    arguments.append(self.mask ^ self.states[name])
+                    arguments.append(self.mask ^ self.state(instance))
                 else:
                     connected = instance.pins.get(each)
                     arguments.append(0 if connected is None else values[connected])
@@ -564,3 +572,68 @@ class Simulation:
         enable, _ = self.clock_enable(instance)
         state = self.state(instance)
         return (self.next_state(instance) & enable) | (state & (self.mask ^ enable))
+
+
+def cone_leaves(model, net, limit, held=()):
+    """Registers, ports (held ones aside) and black-box pins that a net's value depends on, or None past limit."""
+    leaves = set()
+    seen = set()
+    stack = [net]
+    while stack:
+        current = stack.pop()
+        if current in seen:
+            continue
+        seen.add(current)
+        source = model.driver.get(current)
+        if source is None:
+            continue
+        name, pin = source
+        if name == "":
+            if pin not in held:
+                leaves.add(("port", pin))
+        elif name == "=":
+            stack.append(pin)
+            continue
+        else:
+            instance = model.netlist.instances[name]
+            cell = model.cells[instance.cell]
+            if cell.sequential:
+                leaves.add(("register", register_key(name)))
+            elif name in model.boxes or cell.clock_gate:
+                leaves.add(("box", f"{name}/{pin}"))
+            else:
+                function = cell.outputs[pin]
+                stack.extend(instance.pins[each] for each in operands(function) if instance.pins.get(each))
+        if len(leaves) > limit:
+            return None
+    return leaves
+
+
+def exhaustive(models, nets, held, limit=20):
+    """Values of nets (one in each model) over every assignment of their joint leaves, or None past limit."""
+    leaves = set()
+    for model, net in zip(models, nets):
+        found = cone_leaves(model, net, limit, held)
+        if found is None:
+            return None
+        leaves |= found
+    if len(leaves) > limit:
+        return None
+    ordered = sorted(leaves)
+    width = 1 << len(ordered)
+    mask = (1 << width) - 1
+    patterns = {}
+    for index, leaf in enumerate(ordered):
+        half = 1 << index
+        pattern = ((1 << half) - 1) << half
+        length = 2 * half
+        while length < width:
+            pattern |= pattern << length
+            length *= 2
+        patterns[leaf] = pattern & mask
+    results = []
+    for model, net in zip(models, nets):
+        simulation = Simulation(model, width, 0, held)
+        simulation.leaves = patterns
+        results.append(simulation.value(net))
+    return results, mask

@@ -11,11 +11,13 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from eco_netlist import Model, Netlist, NetlistError, Simulation, operands, read_liberty, register_key  # noqa: E402
+from eco_netlist import (Model, Netlist, NetlistError, Simulation, exhaustive, operands, read_liberty,  # noqa: E402
+                         register_key)
 import layout_db  # noqa: E402
 
 SEED = 1
 HELD = {"scan_en": 0}
+RARE = 1 / 64  # share of the words under which a net's value is too rare to match it by
 GROUPS = ("AO", "INVBUF", "OA", "SEQ", "SIMPLE")
 SPARE = re.compile(r"^spare_(\d+)_(\d+)$")
 SPARE_TIE = re.compile(r"^spare_\d+_tie\d+$")
@@ -149,6 +151,43 @@ class Patch:
         self.gates = {}          # instance -> [output pins used]
         self.flops = {}          # new register key -> instance
         self.tainted = set()     # nets that new registers reach
+        self.width = new_sim.width
+        self.expanded = set()
+        self.proved = 0          # rare nets matched by every value of their leaves
+        self.unproved = 0
+
+    def constant(self, net, source):
+        """A tie, a literal or a held port, not a net whose words merely agree."""
+        if net.startswith("1'b"):
+            return True
+        if source and source[0] == "":
+            return source[1] in HELD
+        if source and source[0] and source[0] in self.new.netlist.instances:
+            cell = self.new.cells[self.new.netlist.instances[source[0]].cell]
+            return cell.outputs.get(source[1]) in ("0", "1")
+        return False
+
+    def prove(self, net, value):
+        if value in (0, self.mask):
+            found = exhaustive([self.new], [net], HELD)
+            if found is not None and found[0][0] in (0, found[1]):
+                self.proved += 1
+                return ("const", 1 if found[0][0] else 0)
+        for inverted, nets in ((False, self.index.get(value, [])), (True, self.index.get(self.mask ^ value, []))):
+            for candidate in sorted(nets, key=lambda each: len(self.layout.sinks.get(each, [])))[:8]:
+                found = exhaustive([self.new, self.layout], [net, candidate], HELD)
+                if found is None:
+                    continue
+                (mine, theirs), mask = found
+                if mine == (theirs ^ mask if inverted else theirs):
+                    self.proved += 1
+                    return ("net", candidate, inverted)
+        self.unproved += 1
+        return None
+
+    def rare(self, value):
+        ones = bin(value).count("1")
+        return min(ones, self.width - ones) < self.width * RARE
 
     def best(self, nets):
         """A register output first, then the net with the fewest sinks."""
@@ -163,7 +202,7 @@ class Patch:
         stack = [start]
         while stack:
             net = stack.pop()
-            if net in self.cuts:
+            if net in self.cuts or net in self.expanded:
                 continue
             source = self.new.driver.get(net)
             if source and source[0] and source[0] in self.new.netlist.instances:
@@ -176,9 +215,18 @@ class Patch:
             if net in self.tainted:
                 # No net of the layout can carry what a new register drives.
                 pass
-            elif value in (0, self.mask):
+            elif self.constant(net, source):
                 self.cuts[net] = ("const", 1 if value else 0)
                 continue
+            elif self.rare(value):
+                # A net that is nearly always 0 or 1 (a decoded write behind
+                # a handshake) tells too little by its words. It is matched
+                # only where every value of the leaves that both cones share
+                # proves it, and else built anew from its inputs.
+                proved = self.prove(net, value)
+                if proved is not None:
+                    self.cuts[net] = proved
+                    continue
             elif value in self.index:
                 self.cuts[net] = ("net", self.best(self.index[value]), False)
                 continue
@@ -196,6 +244,7 @@ class Patch:
             cell = self.new.cells[instance.cell]
             if cell.sequential or source[0] in self.new.boxes or cell.clock_gate:
                 raise EcoError(f"net {net} comes from {instance.name} ({instance.cell}), which the layout lacks")
+            self.expanded.add(net)
             used = self.gates.setdefault(instance.name, [])
             if source[1] not in used:
                 used.append(source[1])
@@ -416,7 +465,8 @@ def run_diff(args):
         json.dump(record, handle, indent=1)
 
     report = [f"changed ends {len(changed)}, new registers {len(flops)}, removed {len(removed)}",
-              f"patch gates {gate_count} from the new netlist, cut nets {len(cut_list)}", ""]
+              f"patch gates {gate_count} from the new netlist, cut nets {len(cut_list)}",
+              f"rare nets: {patch.proved} matched by every value of their leaves, {patch.unproved} built anew", ""]
     report += [f"changed  {kind} {key}" for kind, key in changed]
     report += [f"new      {kind} {key}" for kind, key in added]
     report += [f"removed  {kind} {key}" for kind, key in removed]
@@ -889,7 +939,7 @@ def run_assign(args):
 def check_ends(layout, layout_sim, new, new_sim, skipped, flop_map):
     """Ends where a layout differs from the new netlist; flop_map names the spare flops of new registers."""
     for spare, key in flop_map.items():
-        layout_sim.states[spare] = new_sim.states[new.registers[key].name]
+        layout_sim.states[spare] = new_sim.state(new.registers[key])
     changed, added, removed = compare(layout, layout_sim, new, new_sim, skipped)
     problems = [f"{kind} {key}" for kind, key in changed]
     for kind, key in added:
