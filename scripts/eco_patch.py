@@ -11,13 +11,14 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from eco_netlist import (Model, Netlist, NetlistError, Simulation, exhaustive, operands, read_liberty,  # noqa: E402
-                         register_key)
+from eco_netlist import (Model, Netlist, NetlistError, Simulation, cone_leaves, exhaustive, operands,  # noqa: E402
+                         read_liberty, register_key)
 import layout_db  # noqa: E402
 
 SEED = 1
 HELD = {"scan_en": 0}
 RARE = 1 / 64  # share of the words under which a net's value is too rare to match it by
+SUPPORT_LIMIT = 4000  # leaves of a cone beyond which two cones are compared by their words alone
 GROUPS = ("AO", "INVBUF", "OA", "SEQ", "SIMPLE")
 SPARE = re.compile(r"^spare_(\d+)_(\d+)$")
 SPARE_TIE = re.compile(r"^spare_\d+_tie\d+$")
@@ -153,8 +154,29 @@ class Patch:
         self.tainted = set()     # nets that new registers reach
         self.width = new_sim.width
         self.expanded = set()
+        self.supports = {}
+        self.refused = 0         # matches of words refused for their leaves
         self.proved = 0          # rare nets matched by every value of their leaves
         self.unproved = 0
+
+    def support(self, model, net):
+        key = (id(model), net)
+        if key not in self.supports:
+            found = cone_leaves(model, net, SUPPORT_LIMIT, HELD)
+            self.supports[key] = None if found is None else frozenset(found)
+        return self.supports[key]
+
+    def alike(self, net, nets):
+        """The nets among these whose leaves are the new net's; past the limit on both sides, words alone."""
+        mine = self.support(self.new, net)
+        found = []
+        for each in nets:
+            theirs = self.support(self.layout, each)
+            if mine == theirs:
+                found.append(each)
+            else:
+                self.refused += 1
+        return found
 
     def constant(self, net, source):
         """A tie, a literal or a held port, not a net whose words merely agree."""
@@ -174,7 +196,7 @@ class Patch:
                 self.proved += 1
                 return ("const", 1 if found[0][0] else 0)
         for inverted, nets in ((False, self.index.get(value, [])), (True, self.index.get(self.mask ^ value, []))):
-            for candidate in sorted(nets, key=lambda each: len(self.layout.sinks.get(each, [])))[:8]:
+            for candidate in sorted(self.alike(net, nets), key=lambda each: len(self.layout.sinks.get(each, [])))[:8]:
                 found = exhaustive([self.new, self.layout], [net, candidate], HELD)
                 if found is None:
                     continue
@@ -227,13 +249,20 @@ class Patch:
                 if proved is not None:
                     self.cuts[net] = proved
                     continue
-            elif value in self.index:
-                self.cuts[net] = ("net", self.best(self.index[value]), False)
-                continue
-            # A complement costs one inverter at most, never more than the gate behind it.
-            elif self.mask ^ value in self.index:
-                self.cuts[net] = ("net", self.best(self.index[self.mask ^ value]), True)
-                continue
+            else:
+                # Equal words must come with equal leaves: a function that
+                # differs from another only under a rare condition (f and
+                # not draining) can share its words, never its leaves. A
+                # complement costs one inverter at most, never more than the
+                # gate behind it.
+                direct = self.alike(net, self.index.get(value, []))
+                if direct:
+                    self.cuts[net] = ("net", self.best(direct), False)
+                    continue
+                inverse = self.alike(net, self.index.get(self.mask ^ value, []))
+                if inverse:
+                    self.cuts[net] = ("net", self.best(inverse), True)
+                    continue
             if not source or not source[0]:
                 raise EcoError(f"net {net} of the new netlist matches no net of the layout, and no gate drives it")
             if source[0] == "=":
@@ -385,7 +414,8 @@ def run_diff(args):
         inputs.append(port)
         if cut[0] == "net":
             value = new_sim.value(net) ^ (patch.mask if cut[2] else 0)
-            candidates = sorted(patch.index[value], key=lambda each: (each != cut[1], each))[:64]
+            candidates = sorted(patch.alike(net, patch.index[value][:64]) if not patch.rare(value) else [cut[1]],
+                                key=lambda each: (each != cut[1], each))
             cut_list.append({"port": port, "layout_net": cut[1], "inverted": cut[2], "new_net": net,
                              "candidates": candidates})
             body.append(f"  assign {local} = {'~' if cut[2] else ''}{port};")
@@ -466,7 +496,8 @@ def run_diff(args):
 
     report = [f"changed ends {len(changed)}, new registers {len(flops)}, removed {len(removed)}",
               f"patch gates {gate_count} from the new netlist, cut nets {len(cut_list)}",
-              f"rare nets: {patch.proved} matched by every value of their leaves, {patch.unproved} built anew", ""]
+              f"rare nets: {patch.proved} matched by every value of their leaves, {patch.unproved} built anew",
+              f"matches of words refused for unequal leaves: {patch.refused}", ""]
     report += [f"changed  {kind} {key}" for kind, key in changed]
     report += [f"new      {kind} {key}" for kind, key in added]
     report += [f"removed  {kind} {key}" for kind, key in removed]
@@ -890,7 +921,7 @@ def run_assign(args):
     patched_sim = Simulation(patched, args.bits, SEED, HELD)
     new, new_sim = load(record["new"], cells, args.bits, HELD)
     problems = check_ends(patched, patched_sim, new, new_sim, args.skip_port,
-                          {chosen[("flop", key)]: key for key in flops})
+                          {chosen[("flop", key)]: key for key in flops}, [spare for spare, _, _ in used])
     if problems:
         raise EcoError("the patched layout differs from the new netlist at " + ", ".join(problems[:8]))
 
@@ -913,7 +944,8 @@ def run_assign(args):
         for instance, pin, net in connections:
             handle.write(f"connect {def_name(instance, layout.netlist)} {pin} {def_name(net, layout.netlist)}\n")
     with open(os.path.join(args.out, "spares.json"), "w") as handle:
-        json.dump({"flops": {key: chosen[("flop", key)] for key in flops}}, handle, indent=1)
+        json.dump({"flops": {key: chosen[("flop", key)] for key in flops},
+                   "used": sorted(spare for spare, _, _ in used)}, handle, indent=1)
 
     report = [f"spares: {note}; {len(used)} used, {len(free)} free before", "",
               f"{'spare':<16} {'master':<22} {'at (um)':<18} {'stands for'}"]
@@ -929,15 +961,19 @@ def run_assign(args):
         over += bool(flag)
         report.append(f"{net:<40} {'extended' if extended else 'made':<9} {count:>5} {length:>8.1f} {added:>8.1f}{flag}")
     report += ["", f"longest added {lengths[0][0]:.1f} um on {lengths[0][2]}, {over} over the limit",
-               f"end check: the patched layout matches the new netlist at every end ({args.bits} random bits)"]
+               f"end check: the patched layout matches the new netlist at every end ({args.bits} random bits),",
+               "and the ends that the spares reach read the same leaves"]
     with open(os.path.join(args.out, "spares.txt"), "w") as handle:
         handle.write("\n".join(report) + "\n")
     print("\n".join(report))
     return 0
 
 
-def check_ends(layout, layout_sim, new, new_sim, skipped, flop_map):
-    """Ends where a layout differs from the new netlist; flop_map names the spare flops of new registers."""
+def check_ends(layout, layout_sim, new, new_sim, skipped, flop_map, used=()):
+    """Ends where a layout differs from the new netlist; flop_map names the spare flops of new registers.
+
+    Ends that the used spares reach must also read the same leaves on both
+    sides, since words miss a difference under a rare condition."""
     for spare, key in flop_map.items():
         layout_sim.states[spare] = new_sim.state(new.registers[key])
     changed, added, removed = compare(layout, layout_sim, new, new_sim, skipped)
@@ -951,7 +987,57 @@ def check_ends(layout, layout_sim, new, new_sim, skipped, flop_map):
         if layout_sim.effective_next(instance) != new_sim.effective_next(new.registers[key]):
             problems.append(f"register {key} on {spare[0]}")
     problems += [f"removed {kind} {key}" for kind, key in removed]
+    spare_leaf = {("register", spare): ("register", key) for spare, key in flop_map.items()}
+    starts = [layout.netlist.instances[name] for name in used if name in layout.netlist.instances]
+    for kind, key in sorted(reached_from(layout, starts)):
+        if kind == "register" and key in flop_map:
+            mine = layout.netlist.instances[key].pins.get("D")
+            theirs = new.registers[flop_map[key]]
+            theirs = theirs.pins.get("D")
+        elif kind == "register" and key in new.registers and key in layout.registers:
+            mine = layout.registers[key].pins.get("D")
+            theirs = new.registers[key].pins.get("D")
+        elif kind == "port":
+            mine = theirs = key
+        else:
+            continue
+        left = cone_leaves(layout, mine, SUPPORT_LIMIT, HELD)
+        right = cone_leaves(new, theirs, SUPPORT_LIMIT, HELD)
+        if left is None or right is None:
+            continue
+        left = {spare_leaf.get(leaf, leaf) for leaf in left}
+        if kind == "register" and key in flop_map:
+            # The spare holds its value by its own select where the new
+            # register has a clock gate.
+            register = new.registers[flop_map[key]]
+            _, gate = new_sim.clock_enable(register, new.cells[register.cell].clock)
+            held = set(right) | {("register", flop_map[key])}
+            if gate is not None:
+                gate_cell = new.cells[gate.cell]
+                for role in ("enable", "test"):
+                    pin_net = gate.pins.get(gate_cell.gate_pins.get(role, ""))
+                    if pin_net:
+                        held |= cone_leaves(new, pin_net, SUPPORT_LIMIT, HELD) or set()
+            if left in (right, held):
+                continue
+        if left != right:
+            problems.append(f"{kind} {key} reads other leaves")
     return problems
+
+
+def reached_from(model, instances):
+    """Ends in the fan-out of the outputs of these instances, through logic alone."""
+    found = set()
+    for instance in instances:
+        cell = model.cells[instance.cell]
+        if cell.sequential:
+            found |= reached_ends(model, [instance])
+            continue
+        proxy = type("Proxy", (), {})()
+        proxy.cell = instance.cell
+        proxy.pins = {pin: net for pin, net in instance.pins.items() if pin in cell.outputs}
+        found |= reached_ends(model, [proxy])
+    return found
 
 
 def run_check(args):
@@ -959,13 +1045,17 @@ def run_check(args):
     layout, layout_sim = load(args.layout, cells, args.bits, HELD)
     new, new_sim = load(args.new, cells, args.bits, HELD)
     flop_map = {}
+    used = []
     if args.spares:
         with open(args.spares) as handle:
-            flop_map = {spare: key for key, spare in json.load(handle)["flops"].items()}
-    problems = check_ends(layout, layout_sim, new, new_sim, args.skip_port, flop_map)
+            record = json.load(handle)
+        flop_map = {spare: key for key, spare in record["flops"].items()}
+        used = record.get("used", [])
+    problems = check_ends(layout, layout_sim, new, new_sim, args.skip_port, flop_map, used)
     for problem in problems:
         print(f"FAIL {problem}")
-    print(f"eco check: {len(problems)} ends differ between {args.layout} and {args.new} ({args.bits} random bits)")
+    print(f"eco check: {len(problems)} ends differ between {args.layout} and {args.new} ({args.bits} random bits,"
+          " leaves of the ends that the spares reach)")
     return 1 if problems else 0
 
 
