@@ -1,10 +1,10 @@
 #!/bin/bash
 # tools/eco_map.sh PATCH OUT THREADS MASTER=COUNT..
 # Maps the patch onto the spare masters. Where the netlist takes more of a
-# master than one cluster holds, that master is barred and the patch mapped
-# again. The round with the fewest cells over one cluster's counts stands,
-# the smaller netlist among equals, and the spare assignment spreads what
-# still does not fit onto the next clusters.
+# master than COUNT (what the clusters near the patch hold), that master is
+# barred and the patch mapped again. The round with the fewest cells over
+# the counts stands, the smaller netlist among equals, and the spare
+# assignment spreads what still does not fit onto further clusters.
 set -euo pipefail
 
 patch=$1
@@ -46,7 +46,7 @@ for round in 1 2 3 4 5 6 7 8; do
       worst_over=$over
     fi
   done
-  echo "== round $round: $cells cells, $total_over over one cluster"
+  echo "== round $round: $cells cells, $total_over over the counts"
   if [ "$best_over" -lt 0 ] || [ "$total_over" -lt "$best_over" ] \
       || { [ "$total_over" -eq "$best_over" ] && [ "$cells" -lt "$best_cells" ]; }; then
     mv "$out.try" "$out.best"
@@ -60,5 +60,5 @@ for round in 1 2 3 4 5 6 7 8; do
 done
 rm -f "$out.try"
 test -f "$out.best" || { echo "eco_map: no round mapped the patch"; exit 1; }
-echo "== kept: $best_cells cells, $best_over over one cluster"
+echo "== kept: $best_cells cells, $best_over over the counts"
 mv "$out.best" "$out"
