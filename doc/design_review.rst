@@ -563,11 +563,14 @@ findings after the release, with their fixes carried by release 1.2.
        44.5 ps at FF. Under the tile's output budget of 100 ps the top
        could lead by no more than 36 ps at SS.
      - The plan derives a window from the four kinds of boundary path, 6 to
-       64 ps at SS and 7 to 35 ps at FF (Clocking, Budgets). The tile's
-       output budget rises to 130 ps at no cost to the tile, so the tile
-       layout is rebuilt. ``make clock-tree`` judges every tile's lead on
-       the registers at its ports: 47.5 to 58.2 ps at SS and 29.2 to
-       34.5 ps at FF on the layout of release 1.1 (run ``tile-lead-1``).
+       36 ps at SS and 7 to 35 ps at FF (Clocking, Budgets). ``make
+       clock-tree`` judges every tile's lead on the registers at its ports:
+       47.5 to 58.2 ps at SS, outside, and 29.2 to 34.5 ps at FF on the
+       layout of release 1.1 (run ``tile-lead-1``). The top's registers now
+       aim no earlier than the tiles allow less a lead of 10 ps at SS and
+       20 ps at FF (plan, Top distribution). A larger output budget was
+       tried and withdrawn, since it changed the tile's synthesis and moved
+       every pin.
      - The cases ``clock_tree_tile_lead_over`` (73.4 ps at SS, refused),
        ``clock_tree_tile_lead_unset`` and ``clock_tree_tile_facing_none``
        of ``make clock-tree-test``; ``make signoff`` of release 1.2.

@@ -879,3 +879,42 @@ so its clusters are smaller and more numerous.
 ``make spare-check`` measures both levels on the final layout: spares by
 type and cluster, the reach from every functional cell to the nearest
 complete cluster, the tie-offs, and that no spare output is connected.
+
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+A functional fix after tape-out is made as an RTL change, and the stage
+``make eco-metal LEVEL=tile|top PATCH=FILE`` turns it into new wiring of
+the released layout's spare cells. The released database and its scripts
+stay as they are, so that make still rebuilds the release.
+
+#. The patch is applied to a copy of rtl/, and the level is synthesized
+   again with the released run's own script, settings and choices. The
+   committed RTL must first synthesize to the layout's netlist byte for
+   byte, so that the new netlist keeps the structure of the logic that the
+   change leaves alone. The new netlist is the ECO's reference.
+#. The layout's netlist and the new one are simulated on the same random
+   words at every register output and input port, in functional mode. The
+   registers and output ports whose next state differs, and every end that
+   a new register reaches, are the changed ends. Their fan-in cones are cut
+   at nets that the layout already carries with the same function and the
+   same supporting registers and ports (a rarely true net only after an
+   exhaustive proof), and what is left is the patch.
+#. Synthesis maps the patch onto the level's spare masters alone, and each
+   gate takes the nearest free spare of its master to the pins it joins,
+   from the clusters nearest the patch's ends. A new register takes a spare
+   flip-flop, SE held low and its output inverted.
+#. In the router the used spares leave their ties, the changed ends move to
+   the patch's nets, and only the touched nets are routed again (incremental
+   global route, then detailed route) with every cell in place; the old
+   logic stays and drives nothing. The stage refuses a result in which any
+   cell was added, removed, resized or moved, and writes the DEF, netlist
+   and GDS as the final stage does.
+#. The sign-off configuration of the change (signoff/banjul_tile_eco.toml,
+   signoff/banjul_det_eco.toml) includes the level's locked limits and its
+   checks, takes the new netlist as its reference and freezes base layers,
+   pins, pin order and outline against the released layout.
+
+A change that needs more than the spares near it, or a net longer than the
+80 um that a spare drives unrepeated, does not fit this stage and goes to a
+new layout of the base layers.

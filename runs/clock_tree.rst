@@ -247,8 +247,11 @@ its floorplan at commit ``07ef3a6``, since the build at hand held an older
 top. Its ECO stage inserted 56 hold buffers and ended at +17.1 ps of setup
 at SS and +9.7 ps of hold at FF, as in ``make-signoff-6``, and the hand-off
 models of this top state the same own minimum periods as run
-``handoff-check-3`` (runs/handoff.rst). The tile was built under the
-former output budget of 100 ps and has not been rebuilt under 130 ps.
+``handoff-check-3`` (runs/handoff.rst). The run judged the window of the
+time, 6 to 64 ps at SS, which assumed an output budget of 130 ps. That
+budget was withdrawn (it changed the tile's synthesis, and with it the
+tile's outline and every pin), so the window at SS is 6 to 36 ps, and this
+layout's lead at SS lies outside it.
 
 For each tile the lead is its clock pin's arrival plus the middle of the
 earliest and latest tree paths of its view at the pin's slew, less the mean
@@ -275,7 +278,8 @@ lane    pin    tree    tile   top    lead    pin    tile   lead
    tile registers behind the top's at their ports, 29.2 to 34.5 ps over 8 tiles, window 7 to 35 ps (tree of build/banjul_tile/banjul_tile_ff.lib)
    clock-tree pass over 4 reports
 
-Every tile lies inside the window at both corners, lane 4 at FF by 0.5 ps.
+Every tile lay inside the window of the time at both corners, lane 4 at FF
+by 0.5 ps; at SS every tile lies outside today's 6 to 36 ps.
 The release records gave 51.7 to 73.4 ps at SS and 27.0 to 44.5 ps at FF
 for the same layout (``make-signoff-6``), measured against the mean of all
 the top's registers and with the tile's own register mean from its routed

@@ -159,7 +159,8 @@ handoff-check-4  top    hand-off     -         -      -           -         -   
                                                                                           tile's 819.6 / 480.6 ps, check
                                                                                           passes
 tile-lead-1      top    clock tree   +17.1     0      +9.7 (FF)   -         0    -        1.1 top rebuilt: tile lead 47.5 to  `clock_tree.rst`_
-                                                                                          58.2 SS, 29.2 to 34.5 FF, pass
+                                                                                          58.2 SS (over 36), 29.2 to 34.5
+                                                                                          FF
 ===============  =====  ===========  ========  =====  ==========  ========  ===  =======  ==================================  ====================
 
 .. _synthesis_first.rst: synthesis_first.rst
