@@ -22,6 +22,11 @@ if {[info exists ::env(ECO_HOLD_MARGIN)]} {
   set hold_margin $cts_hold_margin
 }
 
+# Setup counts as missed under the level's ECO setup margin where it sets
+# one: the sign-off target of +15 ps at SS, which the router's figure at the
+# top follows within a ps.
+set setup_margin_eco [expr {[info exists eco_setup_margin] ? $eco_setup_margin : 0.0}]
+
 # Worst slack at each corner, limit violations and router DRC markers of the
 # database as it stands, with the DRC report left in FILE.
 proc measure_layout {corners drc_file} {
@@ -56,7 +61,7 @@ proc worst {figures kind corners} {
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 set before [measure_layout $corners $report_dir/5_3_eco_drc_in.rpt]
 set misses {}
-if {[worst $before setup $corners] < 0} {
+if {[worst $before setup $corners] < $setup_margin_eco} {
   lappend misses setup
 }
 if {[worst $before hold $corners] < $hold_margin} {
@@ -105,7 +110,9 @@ if {[llength $misses] > 0} {
     repair_design
   }
   if {"setup" in $misses} {
-    repair_timing -setup -skip_vt_swap -skip_cell_moves
+    # A swap to the faster threshold voltage changes no footprint, so the
+    # few paths under the margin may take one.
+    repair_timing -setup -setup_margin $setup_margin_eco -skip_cell_moves
   }
   # Hold repair pads only the ends under the margin. Left to itself it pads
   # those just over it too: 485 buffers in place of 12 on the tile.
@@ -205,7 +212,7 @@ set parasitics none
 source flow/report_stage.tcl
 
 set lines [list "ECO round of $design on $build_dir/5_2_route.odb" \
-  "hold margin $hold_margin ps" \
+  "hold margin $hold_margin ps, setup margin $setup_margin_eco ps" \
   "misses $missed" "" \
   [format "%-24s %8s" "edit" "count"]]
 foreach kind {inserted resized removed moved rerouted} {

@@ -606,7 +606,7 @@ proc tap_aims {kind slot key} {
     switch $kind {
       registers {dict set aims $corner $::aim($corner)}
       tile {dict set aims $corner [expr {$::aim($corner) - $::insertion($corner) + [dict get $::tile_alignment_lead $corner]}]}
-      gate {dict set aims $corner [mean_arrival [free_clocks $slot] $corner]}
+      gate {dict set aims $corner [expr {[mean_arrival [free_clocks $slot] $corner] + $::gate_aim_delay}]}
       sram {dict set aims $corner [expr {[mean_arrival [dict get $::writers $key] $corner] - [dict get $::sram_clock_lead $corner]}]}
     }
   }

@@ -99,6 +99,7 @@ set cts_max_skew 40
 set cts_slot_skew 15
 set cts_max_sink_slew 55
 set cts_hold_margin 4
+set eco_setup_margin 15 ;# ps, the sign-off target
 set eco_hold_margin 10 ;# ps: sign-off read the top's hold 5.0 and 5.5 ps under the router's (runs make-signoff-4 and top-signoff5)
 set cts_insertion_target_ss 600
 set cts_insertion_target_ff 400
@@ -119,6 +120,12 @@ set tile_insertion_index 3 ;# the views' tree paths at 20 ps of slew
 # the plan's windows less what the routed lead read above its aim (run
 # top-spares-3: 5 to 16 ps at SS, -5 to 1 ps at FF).
 set tile_alignment_lead {SS 10.0 FF 20.0}
+# The output port's clock gate aims its registers this much after the slot's
+# mean: the gate itself sees the clock a whole gated tree (about 225 ps at
+# SS) before the mean that the input budgets count from, which left the path
+# from out_ready to its enable 12.3 ps of setup (run top-spares-4), while the
+# gated registers' own paths to the output ports keep far more.
+set gate_aim_delay 10.0
 set register_aim_margin 3.0
 set chain_buffer BUFx4f_ASAP7_75t_L
 set chain_cells 16

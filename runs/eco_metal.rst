@@ -1,0 +1,70 @@
+Metal-only ECO rehearsals
+=========================
+
+The metal-only ECO stage (plan, Metal-only ECO) was rehearsed at each level
+on the layout of release 1.2, with a test change of the kind that a fix
+takes. The changes are test inputs in tests/cases/eco/ and are not
+released. Each rehearsal ran ``make eco-metal`` and then ``signoff run`` on
+the level's ECO configuration with ``--only
+lock,frozen,equiv,structure,placement,routing,timing,decks`` and an
+``--out`` of its own. The benches, coverage, mutants and the gate-level
+simulations were left out on purpose: the change alters the function, so
+the locked benches and vectors would fail on it. Power, IR drop, antenna,
+levels, goals and record were not run either.
+
+tile-eco-rehearsal-1
+--------------------
+
+The change (tests/cases/eco/tile_rehearsal.patch) is in the LLR combiner's
+scaling: a new register remembers that the last LLR was at full scale, and
+two full-scale LLRs in a row halve the scale of the next step. It adds one
+flip-flop and feeds the five ``scale_3`` registers, which the rounding and
+the clamp then read.
+
+::
+
+    changed ends 5, new registers 1, removed 0
+    patch gates 11 from the new netlist, cut nets 18
+    spares: several clusters: no single cluster holds the patch; 24 used, 616 free before
+    longest added 54.0 um on eco_net_9, 0 over the limit
+
+The mapping onto the spare masters gave 23 gates and the flip-flop, 22 of
+them in cluster 05 and one each in clusters 00 and 11. The router stage
+moved 80 pins and routed 53 nets again, with no marker, and changed no
+instance of 81,950.
+
+====================================  ==========  ==========
+figure                                before      after
+====================================  ==========  ==========
+setup SS, router (ps)                 +16.6       +16.6
+hold FF, router (ps)                  +8.2        +8.3
+paths through the spares, setup SS    -           +231.3
+paths through the spares, hold FF     -           +28.6
+setup SS, sign-off (ps)               +23.1       +23.1
+hold FF, sign-off (ps)                +8.0        +8.1
+====================================  ==========  ==========
+
+``make eco-metal LEVEL=tile`` took 75 s from a build that held the released
+tile (the router stage 5 s), and the sign-off run 5 min 4 s. Its verdicts,
+from ``build/signoff_eco_tile``::
+
+    PASS  lock         2 of 2 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        30 of 30 items passed
+    PASS  frozen       4 of 4 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  equiv        5 of 5 items passed
+    PASS  routing      5 of 5 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  clocks       10 of 10 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  sdc          20 of 20 items passed
+    PASS  drc          3 of 3 items passed
+    SIGNOFF PARTIAL banjul_tile_eco (not signed off): 16 passed
+
+The frozen check counted no cell added, removed, resized or moved, and 53
+nets rerouted.
