@@ -832,10 +832,14 @@ gates                    52      18
 SDFHx1                   4       2
 =======================  ======  =====
 
-The tile's cluster holds the largest of its likely fixes (the combiner's
-rounding and saturation, about 30 gates) with room for a second one. The
-top's logic is spread over the hub, the spine and eight memory interfaces,
-so its clusters are smaller and more numerous.
+The tile's cluster holds most of the masters that the largest of its likely
+fixes takes (the combiner's rounding and saturation, about 30 gates), and
+such a fix takes the rest from the next cluster, within the reach: the
+rehearsal's 24 spares came 23 from one cluster and one NOR2 from another
+(runs/eco_metal.rst), and a select as wide as the LLR (six AO22) takes two
+clusters. The top's logic is spread over the hub, the spine and eight
+memory interfaces, so its clusters are smaller and more numerous, and a fix
+there draws on the three or four clusters around it.
 
 * Reach. A spare at x1 drives M2 and M3 wire at SS with 5.1 ps/fF of its
   own (NAND2x1) into 0.17 fF and 32 ohm a um (the kit's wire estimates).
@@ -854,10 +858,10 @@ so its clusters are smaller and more numerous.
   site then moves to the centroid of the cells it serves while they all stay
   within 34 um. Where the count needs more clusters, the busiest cluster is
   split at its farthest bin. The cover alone sets the count at both levels:
-  the tile takes 12 clusters (624 gates, 48 flip-flops, 96 ties; 1.35% of
-  its own cells) and the top 89 (1,602 gates, 178 flip-flops, 267 ties;
-  3.7%), since the top's logic stands along every channel of the L (runs
-  ``tile-spares-2`` and ``top-spares-3``).
+  the tile takes 11 clusters (572 gates, 44 flip-flops, 88 ties; 1.27% of
+  its own cells) and the top 88 (1,584 gates, 176 flip-flops, 264 ties;
+  3.9%), since the top's logic stands along every channel of the L (runs
+  ``tile-spares-1`` and ``top-spares-6``).
 * Pins. Every input is tied low through the cluster's own TIELOx1 cells,
   each driving at most 16 inputs, so that an ECO frees one gate without
   reaching into another cluster. No output is connected. The gates and

@@ -307,10 +307,11 @@ check-floorplan-cases:
 	done
 
 # POWER SOURCES
-# Feed points of the assumed bump array, written into the top's sign-off
-# configuration from the placed DEF.
+# Feed points of the assumed bump array, written into the top's common
+# sign-off file from the placed DEF, so that an ECO's sign-off feeds the
+# same bumps.
 power-sources: $(TOP_DIR)/3_place.def
-	python3 scripts/power_sources.py --def $< --settings flow/settings/top.tcl --toml signoff/banjul_det.toml
+	python3 scripts/power_sources.py --def $< --settings flow/settings/top.tcl --toml signoff/banjul_det.common.toml
 
 # PICTURES
 picture-tile:

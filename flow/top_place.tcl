@@ -126,7 +126,11 @@ set_max_fanout $scan_enable_fanout [get_ports $scan_enable]
 # routing on nets of a few hundred loads, so repair keeps a margin.
 repair_design -case_ports -slew_margin $repair_slew_margin
 detailed_placement
-repair_timing -setup -skip_vt_swap
+
+# Setup repair here only sizes. Sizing alone cleared every miss (-72.5 ps
+# to +37.7 ps), and the buffering that followed it added 8,849 buffers for
+# slack that no path needed (top-spares-5).
+repair_timing -setup -skip_vt_swap -skip_buffering
 detailed_placement
 check_placement
 

@@ -94,6 +94,41 @@ ties, worst cell 34.4 um; every rule passes (``runs/spares_tile.txt`` and
 ``runs/spares_top.txt``). The top's own cells less taps come to 43,356,
 2,047 of them spares.
 
+tile-spares-2 withdrawn
+-----------------------
+
+The tile's output budget of 130 ps changed the tile's synthesis (38,836
+cells against 38,865), so the floorplan derived a tile 95.904 um wide in
+place of 95.958, and the hand-off check's pin tables refused both LEFs (115
+tile pins and 149 top pins moved). The budget went back to 100 ps, the
+synthesized netlists came out byte for byte those of release 1.1 again, and
+the tile's layout is that of ``tile-spares-1``. The lead window at SS is
+then 6 to 36 ps, which ``top-spares-3`` missed by 0.5 ps (25.5 to 36.5 ps).
+
+top-spares-4 to -6
+------------------
+
+``top-spares-4`` aimed the lead at 10 ps at SS and 20 ps at FF (the middle
+of each window less what the routed lead read above its aim). Its setup
+after routing was +12.3 ps, on the path from ``out_ready`` to the enable of
+the output port's clock gate::
+
+    clock network delay (propagated)    629.5   (port registers' mean)
+    input external delay                420.0
+    out_ready (in)                       58.9   (21.4 fF of port wire)
+    u_hub.u_merger.u_port_gate.u_icg/CLK 404.7
+    slack (MET)                          12.3
+
+The gate sees the clock a whole gated tree (225 ps) before the mean that
+the input budget counts from. The ECO stage, given the sign-off target as
+its setup margin, found nothing to size on that path. In ``top-spares-5``
+the gate aims its registers 10 ps after the slot's mean; routing left +4.5
+ps elsewhere and the ECO stage repaired it to +30.9 ps (384 cells resized,
+76 inserted, no router marker). But the placement's setup repair had
+cleared every miss by sizing (-72.5 to +37.7 ps) and then buffered on to
++143 ps, adding 8,849 buffers, so the top's own cells came to 46,246,
+over the 44,000 of the target. In ``top-spares-6`` that repair only sizes.
+
 Not checked here: the reach is measured to a cluster's centre, not to the
 spare of the type that a change needs, and the functional cells are found
 by their names in the synthesized netlist, so a cell that repair renamed is
