@@ -11,7 +11,7 @@ ECO_BITS ?= 4096
 ECO_SKIPPED_PORTS := scan_out*
 ECO_WORDS = --bits $(ECO_BITS) $(foreach port,$(ECO_SKIPPED_PORTS),--skip-port '$(port)')
 
-.PHONY: eco-metal eco-metal-tile eco-metal-top eco-check-test
+.PHONY: eco-metal eco-metal-tile eco-metal-top eco-check-test eco-limit-test
 
 eco-metal: eco-metal-$(LEVEL)
 
@@ -113,6 +113,18 @@ $(eval $(call eco-level,top,banjul_det,$(TOP_DIR),constraints/banjul_det_func.sd
 
 # The end check must refuse the released tile against the rehearsal's
 # netlist, whose changed registers it lacks.
+# The assignment must refuse the tile rehearsal's patch under a reach of
+# 10 um, where its longest net (54 um) is beyond twice the reach.
+ECO_LIMIT_CASE := $(BUILD)/eco_limit_case
+eco-limit-test: PATCH = tests/cases/eco/tile_rehearsal.patch
+eco-limit-test: $(BUILD)/eco_tile/connections.txt
+	@rm -rf $(ECO_LIMIT_CASE) && mkdir -p $(ECO_LIMIT_CASE)
+	cp $(BUILD)/eco_tile/patch.json $(BUILD)/eco_tile/patch_mapped.v $(ECO_LIMIT_CASE)/
+	$(PYTHON) scripts/eco_patch.py assign --out $(ECO_LIMIT_CASE) --layout $(TILE_DIR)/final.v --def $(TILE_DIR)/final.def \
+	  --settings flow/settings/tile.tcl --lef $(CELL_LEFS) $(ECO_WORDS) --reach 10 > $(ECO_LIMIT_CASE)/assign.log; \
+	  test $$? -eq 1 || { tail -5 $(ECO_LIMIT_CASE)/assign.log; exit 1; }
+	grep "^FAIL .* nets add more than 20.0 um, twice the spare reach" $(ECO_LIMIT_CASE)/assign.log
+
 eco-check-test: PATCH = tests/cases/eco/tile_rehearsal.patch
 eco-check-test: $(BUILD)/eco_tile/synth.v
 	$(PYTHON) scripts/eco_patch.py check --layout $(TILE_DIR)/final.v --new $(BUILD)/eco_tile/synth.v $(ECO_WORDS) \

@@ -730,7 +730,7 @@ def port_pin(model, port):
 
 def run_assign(args):
     settings = spare_settings(args.settings)
-    reach = float(settings["spare_reach"].split(";")[0])
+    reach = args.reach if args.reach is not None else float(settings["spare_reach"].split(";")[0])
     cells = read_liberty(kit_liberty() + args.liberty)
     layout, layout_sim = load(args.layout, cells, args.bits, HELD)
     with open(os.path.join(args.out, "patch.json")) as handle:
@@ -966,6 +966,11 @@ def run_assign(args):
     with open(os.path.join(args.out, "spares.txt"), "w") as handle:
         handle.write("\n".join(report) + "\n")
     print("\n".join(report))
+    # A net beyond what a spare drives unrepeated does not fit a metal-only
+    # change, so the stage stops before routing.
+    if over:
+        print(f"FAIL {over} nets add more than {limit:.1f} um, twice the spare reach")
+        return 1
     return 0
 
 
@@ -1098,6 +1103,7 @@ def main():
     assign.add_argument("--liberty", action="append", default=[])
     assign.add_argument("--bits", type=int, default=512)
     assign.add_argument("--skip-port", action="append", default=[])
+    assign.add_argument("--reach", type=float, help="spare reach in um, in place of the settings' (for tests)")
 
     check = commands.add_parser("check", help="ends where a layout's netlist differs from the new netlist")
     check.add_argument("--layout", required=True)
