@@ -574,3 +574,116 @@ findings after the release, with their fixes carried by release 1.2.
      - The cases ``clock_tree_tile_lead_over`` (73.4 ps at SS, refused),
        ``clock_tree_tile_lead_unset`` and ``clock_tree_tile_facing_none``
        of ``make clock-tree-test``; ``make signoff`` of release 1.2.
+
+Review of the spare cells and the metal-only ECO
+-------------------------------------------------
+
+A reader who had no part in the work went over the spare plan, the ECO
+stage and the rehearsal records against the plan and the requirements
+before the final run, on the layouts of the time (tile ``tile-spares-1``,
+top ``top-spares-3``). The reach derivation (4.85 to 5.14 ps/fF for every
+x1 spare, 88 ps at 80 um), the tile's reach to every master (35.8 um at
+most), the tile rehearsal's rerouting and the refusal of gated spare flops
+were found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - W1
+     - medium
+     - About 300 of the top's repeaters stood more than 40 um from any
+       spare, up to 85.8 um (``load_slew163291``); the spare check passes
+       because it holds only the synthesized cells to the reach.
+     - None. The rule is for the functional cells, whose logic a fix
+       changes; a fix takes a signal at its functional driver or load,
+       each within the reach, not at a repeater. On the final top 132
+       repeaters lie beyond 40 um, up to 60.7 um, and none of the 24,941
+       functional cells. Listed in the README.
+     - ``make spare-check`` of ``make-signoff-9``; scratch measure on
+       ``top-spares-6``.
+   * - W2
+     - low
+     - The reach is measured to a cluster's centre; the legalizer split
+       top cluster 21 into two halves 62 um apart, and its centre held no
+       spare.
+     - None in the check. On the final top every functional cell lies
+       within 36.3 um of a free spare of every master (scratch measure,
+       nearest spare of each master), so the split costs no reach there.
+       Measuring to each master is listed as open.
+     - Scratch measure on ``top-spares-6``.
+   * - W3
+     - medium
+     - The tile rehearsal needed seven NOR2 where a cluster holds six, so
+       one came from a cluster 48 um away, and the patch used up the
+       cluster's NAND3, AOI21 and OAI21, against the plan's "room for a
+       second one". A six-bit select takes six AO22 (three a tile
+       cluster, two a top cluster).
+     - The plan now says that a fix of that size takes the rest from the
+       next cluster within the reach, and that a select as wide as the LLR
+       takes two clusters. The mix is kept: both rehearsals closed.
+     - ``metal-eco-tile1``, ``metal-eco-top1``.
+   * - W4
+     - medium
+     - The stage finds changed registers by random simulation, so a change
+       that shows under a rare condition (one register's input changing
+       only when 20 inputs are all 1) is missed, and the stage's own end
+       check still passes.
+     - None in the stage. The stage's checks are a filter; the ECO's
+       sign-off proves the patched netlist equal to the resynthesized one
+       (equiv) and compares it with the changed RTL (rtl), and both ran in
+       the rehearsals. The plan says so.
+     - ``metal-eco-tile1``, ``metal-eco-top1`` (equiv and rtl).
+   * - W5
+     - medium
+     - The 80 um limit on an added net was flagged but not enforced, and
+       judged on the half-perimeter: a tile net grew 37.8 um routed against
+       28.6 um estimated.
+     - The spare assignment now refuses a patch with a net over the limit.
+       The routed lengths are not judged; the record gives the tile's
+       longest net routed (56.3 um against 54.0 um estimated).
+     - ``make eco-limit-test`` (in CI).
+   * - W6
+     - medium
+     - The top's ECO configuration lacked the release's power sources, so
+       its IR check would fall back to a default feed.
+     - The power sources moved into the top's common sign-off file, which
+       both configurations include.
+     - ``make-signoff-9`` (IR with the same sources).
+   * - W7
+     - low
+     - The plan and runs/spares.rst gave the figures of the withdrawn tile
+       layout (12 clusters), and the spare reports cited were not in git.
+     - Figures from the final layouts; ``make spare-record`` writes
+       runs/spares_tile.txt and runs/spares_top.txt from
+       ``make-signoff-9``.
+     - ``make-signoff-9``.
+   * - W8
+     - low
+     - The spare check counts a spare flop behind a clock gate as free,
+       though the ECO stage refuses such a flop.
+     - None: no spare flop of either final layout sits behind a gate (the
+       top's join ungated register nets). Listed as open.
+     - -
+   * - W9
+     - low
+     - The stage's refusals (a cell moved or added, a net over the limit)
+       were never seen to fail.
+     - The over-limit refusal has its case (W5). The refusal of a moved
+       cell has none yet; listed as open.
+     - ``make eco-limit-test``.
+   * - W10
+     - low
+     - The tile's rehearsal record misstated the clusters used, left out
+       several checks that were not run, among them rtl, gave an estimated
+       length, and did not say how the new flip-flop reaches existing
+       logic.
+     - Record corrected; rtl added to both rehearsal runs; the new
+       flip-flop feeds the five scale registers through new gates, and the
+       existing rounding and clamp read them.
+     - runs/eco_metal.rst.

@@ -919,6 +919,10 @@ stay as they are, so that make still rebuilds the release.
    checks, takes the new netlist as its reference and freezes base layers,
    pins, pin order and outline against the released layout.
 
-A change that needs more than the spares near it, or a net longer than the
-80 um that a spare drives unrepeated, does not fit this stage and goes to a
-new layout of the base layers.
+The stage's own checks are a filter: random words can miss a change that
+shows only under a rare condition. The sign-off of the change is the
+judge, with its equivalence proof against the new netlist and its
+comparison with the changed RTL. A change that needs more than the spares
+near it, or a net longer than the 80 um that a spare drives unrepeated
+(the stage refuses it before routing), does not fit this stage and goes to
+a new layout of the base layers.

@@ -6,14 +6,16 @@ on the layout of release 1.2, with a test change of the kind that a fix
 takes. The changes are test inputs in tests/cases/eco/ and are not
 released. Each rehearsal ran ``make eco-metal`` and then ``signoff run`` on
 the level's ECO configuration with ``--only
-lock,frozen,equiv,structure,placement,routing,timing,decks`` and an
-``--out`` of its own. The benches, coverage, mutants and the gate-level
-simulations were left out on purpose: the change alters the function, so
-the locked benches and vectors would fail on it. Power, IR drop, antenna,
-levels, goals and record were not run either.
+lock,frozen,equiv,rtl,structure,placement,routing,timing,decks`` and an
+``--out`` of its own. The design, bench, coverage, mutants and gatesim
+checks were left out on purpose: the change alters the function, so the
+locked benches and vectors would fail on it. Also not run: size, crossings,
+macros, grid, antenna, power, ir, rebuilt, levels, goals, faults and
+record; the change adds no cell, crossing, macro or supply, and the
+kit has no antenna rules.
 
-tile-eco-rehearsal-1
---------------------
+metal-eco-tile1
+---------------
 
 The change (tests/cases/eco/tile_rehearsal.patch) is in the LLR combiner's
 scaling: a new register remembers that the last LLR was at full scale, and
@@ -28,10 +30,14 @@ the clamp then read.
     spares: several clusters: no single cluster holds the patch; 24 used, 616 free before
     longest added 54.0 um on eco_net_9, 0 over the limit
 
-The mapping onto the spare masters gave 23 gates and the flip-flop, 22 of
-them in cluster 05 and one each in clusters 00 and 11. The router stage
+The mapping onto the spare masters gave 23 gates and the flip-flop: 22
+gates and the flip-flop from cluster 05, and one NOR2 from cluster 00,
+since the patch took seven NOR2 and a cluster holds six. The new
+flip-flop reaches existing logic through new gates into the five scale
+registers, which the existing rounding and clamp read. The router stage
 moved 80 pins and routed 53 nets again, with no marker, and changed no
-instance of 81,950.
+instance of 81,950. The longest added net, 54.0 um by its half-perimeter,
+routed at 56.3 um (measured on the final DEF in a scratch script).
 
 ====================================  ==========  ==========
 figure                                before      after

@@ -161,6 +161,26 @@ handoff-check-4  top    hand-off     -         -      -           -         -   
 tile-lead-1      top    clock tree   +17.1     0      +9.7 (FF)   -         0    -        1.1 top rebuilt: tile lead 47.5 to  `clock_tree.rst`_
                                                                                           58.2 SS (over 36), 29.2 to 34.5
                                                                                           FF
+tile-spares-1    tile   sign-off     +23.1     0      +8.0        -         0    6,089.3  SIGNOFF PASS with 11 spare          `spares.rst`_
+                                                                                          clusters, once the tie nets were
+                                                                                          renamed
+top-spares-1     top    ECO          -28.7     -      +9.1 (FF)   -         0    -        spare flops on the slot trees       `spares.rst`_
+                                                                                          moved the aim; ECO stage failed
+top-spares-2     top    ECO          +10.7     0      +9.9 (FF)   -         -    -        tiles trail by 68 ps; 362 hold      `spares.rst`_
+                                                                                          buffers, 7,363 router markers
+tile-spares-2    tile   ECO          +14.2     0      +8.2 (FF)   -         0    -        output budget 130 ps; withdrawn,    `spares.rst`_
+                                                                                          it moved the outline and pins
+top-spares-3     top    sign-off     +20.8     0      +6.0 (FF)   -         0    6,359.3  aim by the tiles; lead 25.5-36.5    `spares.rst`_
+                                                                                          SS; no tile run for levels
+top-spares-4     top    ECO          +12.3     0      +10.1 (FF)  -         0    -        out_ready to the gate enable +12.3  `spares.rst`_
+                                                                                          ps
+top-spares-5     top    ECO          +30.9     0      +10.2 (FF)  -         0    6,515.1  gate aim +10 ps; own cells 46,246   `spares.rst`_
+                                                                                          from placement buffering
+top-spares-6     top    ECO          +19.3     0      +9.8 (FF)   -         0    6,169.1  sizing only at placement; own       `spares.rst`_
+                                                                                          cells 40,880, every clock bound
+                                                                                          met
+metal-eco-tile1  tile   sign-off     +23.1     0      +8.1        -         0    6,089.3  rehearsal: 24 spares, 17 checks     `eco_metal.rst`_
+                                                                                          pass, nothing moved
 ===============  =====  ===========  ========  =====  ==========  ========  ===  =======  ==================================  ====================
 
 .. _synthesis_first.rst: synthesis_first.rst
@@ -188,3 +208,5 @@ tile-lead-1      top    clock tree   +17.1     0      +9.7 (FF)   -         0   
 
 .. image:: banjul_det_final.png
    :alt: final top with fill, release 1.1 (commit a1a197d, run make-signoff-7)
+.. _spares.rst: spares.rst
+.. _eco_metal.rst: eco_metal.rst
