@@ -51,26 +51,27 @@ hold FF, sign-off (ps)                +8.0        +8.1
 ====================================  ==========  ==========
 
 ``make eco-metal LEVEL=tile`` took 75 s from a build that held the released
-tile (the router stage 5 s), and the sign-off run 5 min 4 s. Its verdicts,
-from ``build/signoff_eco_tile``::
+tile (the router stage 5 s), and the sign-off run 9 min 35 s beside other
+runs. Its verdicts, from ``build/signoff_eco_tile``::
 
-    PASS  lock         2 of 2 items passed
-    PASS  placement    4 of 4 items passed
-    PASS  structure    7 of 7 items passed
-    PASS  parasitics   3 of 3 items passed
-    PASS  electrical   13 of 13 items passed
-    PASS  slack        30 of 30 items passed
-    PASS  frozen       4 of 4 items passed
-    PASS  corners      11 of 11 items passed
-    PASS  lvs          7 of 7 items passed
-    PASS  equiv        5 of 5 items passed
-    PASS  routing      5 of 5 items passed
-    PASS  exceptions   3 of 3 items passed
-    PASS  clocks       10 of 10 items passed
-    PASS  constrained  19 of 19 items passed
-    PASS  sdc          20 of 20 items passed
-    PASS  drc          3 of 3 items passed
-    SIGNOFF PARTIAL banjul_tile_eco (not signed off): 16 passed
+    PASS  lock         2 of 2
+    PASS  placement    4 of 4
+    PASS  structure    7 of 7
+    PASS  frozen       4 of 4
+    PASS  parasitics   3 of 3
+    PASS  electrical   13 of 13
+    PASS  corners      11 of 11
+    PASS  slack        30 of 30
+    PASS  lvs          7 of 7
+    PASS  equiv        5 of 5
+    PASS  routing      5 of 5
+    PASS  drc          3 of 3
+    PASS  exceptions   3 of 3
+    PASS  clocks       10 of 10
+    PASS  constrained  19 of 19
+    PASS  sdc          20 of 20
+    PASS  rtl          6 of 6
+    SIGNOFF PARTIAL banjul_tile_eco (not signed off): 17 passed; not run: design, bench, coverage, mutants, gatesim, size, crossings, macros, grid, antenna, power, ir, rebuilt, levels, goals, faults, record
 
 The frozen check counted no cell added, removed, resized or moved, and 53
 nets rerouted.
