@@ -77,7 +77,7 @@ scan-shift-top: check-netlists
 SCAN_MUTANT_DIR = $(CHECKS_DIR)/scan_shift_mutants
 scan-shift-mutants: check-netlists
 	@mkdir -p $(SCAN_MUTANT_DIR)
-	$(PYTHON) scripts/scan_shift.py pick --netlist $(CHECK_TILE_NETLIST) --chain 2 --chain 5 > $(SCAN_MUTANT_DIR)/flops.txt
+	$(PYTHON) scripts/scan_shift.py pick --netlist $(CHECK_TILE_NETLIST) --kept-off 'spare_*' --chain 2 --chain 5 > $(SCAN_MUTANT_DIR)/flops.txt
 	@read first second < $(SCAN_MUTANT_DIR)/flops.txt; \
 	$(PYTHON) scripts/scan_shift.py mutate --netlist $(CHECK_TILE_NETLIST) --output $(SCAN_MUTANT_DIR)/swap_si.v \
 	  --swap-si "$$first" "$$second" && \
