@@ -11,14 +11,26 @@ own, so we take a set of views as valid only where ``make signoff`` has
 passed on the same commit.
 
 Figures in these notes come from the runs named beside them. Those of the
-top are from the layout of release 1.1 at commit ``5d80edb``, built from a
-clean clone and signed off in run ``make-signoff-6``, whose hand-off was read
-back in run ``handoff-check-3``. In that run the tile passed all 28 of its
-sign-off checks and the top all 30. Every step of the project's own passed
-except the loop note, whose parser refused a path of the tile's acquisition
-loop. The parser was mended in commit ``a1a197d``, which changes nothing
-that the layout reads, and the note was then written from the same build
-(run ``loop-note-3``).
+top are from the layout of release 1.2 at commit ``bec8a7f``, built from a
+clean clone in run ``make-signoff-9``, whose hand-off was read back in the
+same run. The release keeps the function, the RTL, the port lists, the
+outline and every pin of release 1.1, and adds spare cells to both levels
+for later metal-only changes.
+
+Run ``make-signoff-9`` ended with 10 of its 13 steps passed. The tile
+passed all 28 of its sign-off checks, but the top's sign-off was killed
+after 304 s (status 137), when ten of its checks had passed and before its
+timing, power, IR and clock checks had reported, so it wrote no verdict.
+The checks step passed the total SLVT share and the scan shift at both
+levels and then stopped at the scan fault cases, whose flop picker refused
+the tile's netlist because its 44 spare flip-flops lie on no chain, so the
+four-state reset simulations did not run. The net groups step needs the
+top's sign-off report and found none. The layouts, the flat timing, the
+clock tree check, the cell classes, the spare check, the loop note, the
+hand-off and its read-back passed. By the rule above the views of this run
+are not valid until the top's sign-off passes on the same commit. The
+figures that only that sign-off makes are marked below as not measured,
+with those of release 1.1 beside them.
 
 Views
 -----
@@ -30,7 +42,8 @@ banjul_det.gds           layout of the top with the tile's layout merged in
 banjul_det.lef           abstract: pins, supply pins on M9, obstructions clipped to the L
 banjul_det_ss.lib        timing model at SS, 0.63 V, 100 C (the sign-off corner)
 banjul_det_ff.lib        timing model at FF, 0.77 V, 0 C
-banjul_det.v             final netlist of the top, tiles and SRAMs as instances
+banjul_det.v             final netlist of the top with its spare cells, the tiles and
+                         SRAMs as instances
 banjul_det.spef          parasitics of the top's own nets, couplings listed by pairs
 banjul_det_func.sdc      functional constraints, resolved
 banjul_det_shift.sdc     scan shift constraints, resolved
@@ -76,11 +89,14 @@ check of the LEF clip), the pin sides and layers against the top's
 settings, and the pin names and directions of the LEF, both models and the
 netlist. It fails on a view that cannot be read or linked, on a report
 section that is missing and on any disagreement. In run
-``handoff-check-3`` all four views agreed on 310 signal pins (188 in, 122
-out), and the netlist linked with no unresolved cell: 275,620 instances,
-the DEF's count, of which 41,190 have Liberty and the rest are fill, decap,
-tap and row-end cells. ``make handoff-check-test`` shows it failing on broken copies
-of the views.
+``make-signoff-9`` all four views agreed on 310 signal pins (188 in, 122
+out), and the netlist linked with no unresolved cell: 270,974 instances,
+the DEF's count, of which 40,921 have Liberty (the top's 40,880 own cells,
+spare cells among them, and its 41 macros) and the rest are fill, decap,
+tap and row-end cells. The same step compares the top's LEF and the tile's
+LEF pin by pin with tables of release 1.1 (Pins below).
+``make handoff-check-test`` shows the check failing on broken copies of the
+views.
 
 The L outline
 -------------
@@ -116,7 +132,7 @@ that nothing of the macro lies in the notch:
 
 The hand-off LEF holds 40 obstructions, the two rectangles of the L on each
 of 20 layers, and the notch is covered by none of them (run
-``handoff-check-3``). Every layer up to the pad layer is blocked over the
+``make-signoff-9``). Every layer up to the pad layer is blocked over the
 whole L, so no chip wiring may cross the block.
 
 The integrator's placer sees the full ``SIZE`` box. The front end's macro in
@@ -130,7 +146,7 @@ Pins
 ----
 
 Every signal pin touches the die edge, 0.084 um deep and 0.024 um wide
-(run ``handoff-check-3``):
+(run ``make-signoff-9``):
 
 =========  =======  =====  ==========================  ==============================================
 edge       layer    pins   centres along the edge      ports
@@ -144,16 +160,20 @@ Both groups stand beside the hub at the bend of the L, south-west of the
 notch, and no pin faces the notch. ``clk`` is at y = 48.3 um on the west
 edge.
 
-The outline, the size and the pin list with each pin's edge and layer are
-those of release 1.0, and so are the supply pins and the obstructions. The
-places of the signal pins along their edges are not. Compared by name with
-the LEF of ``make-signoff-5``, 189 of the 310 pins moved: every ``out_*``
-pin, 101 of the ``in_data`` bits, 27 scan pins, every other ``in_*`` pin,
-``rst_n`` and ``scan_en``. On the south edge ``out_valid`` and
-``out_ready`` now stand at x = 79.4 and 85.6 um and ``out_llr`` at 180.5 to
-191.7 um, where all 50 pins stood between 126.4 and 167.9 um. ``clk`` and
-the span of the west pins did not move. A chip floorplan made from the
-release 1.0 LEF must therefore take the new one.
+The LEF of release 1.2 keeps every pin of release 1.1, and so does the
+tile's LEF inside it. ``make handoff-check`` compares each pin's name,
+direction, use, layer and shapes in both LEFs with tables written from the
+LEFs of release 1.1 (run ``make-signoff-7``) and fails on a pin added,
+removed or moved. In run ``make-signoff-9`` it found all 312 pins of the
+top (the 310 signal pins and the two supplies) and all 781 of the tile as
+the tables give them, and both LEF files are byte for byte those of
+``make-signoff-6`` and ``make-signoff-7``. A team that holds the LEF of
+release 1.1 therefore keeps it, and its chip floorplan and routing stand.
+
+Release 1.1 moved 189 of the 310 signal pins along their edges from their
+places in release 1.0, with the outline, the pin list, each pin's edge and
+layer, the supply pins and the obstructions unchanged. A chip floorplan made
+from the LEF of release 1.0 must take the current one.
 
 Power
 -----
@@ -198,58 +218,60 @@ The top's result rests on an assumed bump array, which the chip's bumps
   1,176 feed points (written into the top's sign-off configuration from the
   placed DEF).
 
-A sparser feed voids the result below, and the top's IR analysis must then
-be run again with the chip's own feed points.
+A sparser feed voids the results below, and the top's IR analysis must
+then be run again with the chip's own feed points. The feed is the same in
+both releases.
 
-======  ==========  =====================================  =====================
-level   rail        static drop                            run
-======  ==========  =====================================  =====================
-top     VDD         1.96% (13.7 mV), at ``g_lane[2]``      ``make-signoff-6``
-                    tile (138.2, 385.0) um
-top     VSS         1.94% (13.6 mV), at ``g_lane[3]``      ``make-signoff-6``
-                    tile (138.0, 493.0) um
-tile    VDD         0.27% (1.90 mV), at a clock buffer     ``make-signoff-6``
-                    (53.7, 42.4) um
-tile    VSS         0.26% (1.83 mV), at a register         ``make-signoff-6``
-                    (4.3, 6.5) um
-======  ==========  =====================================  =====================
+======  ====  ===================================  ====================================
+level   rail  release 1.2, ``make-signoff-9``      release 1.1, ``make-signoff-6``
+======  ====  ===================================  ====================================
+top     VDD   not measured                         1.96% (13.7 mV), at ``g_lane[2]``
+                                                   tile (138.2, 385.0) um
+top     VSS   not measured                         1.94% (13.6 mV), at ``g_lane[3]``
+                                                   tile (138.0, 493.0) um
+tile    VDD   0.33% (2.29 mV), at a clock buffer   0.27% (1.90 mV), at a clock buffer
+              (5.9, 22.4) um                       (53.7, 42.4) um
+tile    VSS   0.32% (2.22 mV), at a register       0.26% (1.83 mV), at a register
+              (4.1, 13.5) um                       (4.3, 6.5) um
+======  ====  ===================================  ====================================
 
-The top passes its 2.0% with 0.04 points to spare on VDD and 0.06 on VSS,
-and the tile its 1.0% with room, both at 0.7 V with the workload's power
-below. The worst VSS drop rose from 1.80% in release 1.0
-(``make-signoff-5``) and moved, with VDD's, from the east column to the
-west column's tiles. Because the power counts the SRAMs from their
-typical-only views, the drop is an estimate.
+The tile passes its 1.0% with room at 0.7 V. The top's IR check did not
+report in ``make-signoff-9``, so the top's drop on the layout of release
+1.2 is not known. On the layout of release 1.1 the top passed its 2.0% with
+0.04 points to spare on VDD and 0.06 on VSS. Because the top's power counts
+the SRAMs from their typical-only views, its drop is an estimate.
 
 Power from the workload
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Sign-off power of the top bench's ``workload`` test at the typical corner
-in functional mode, run ``make-signoff-6``. Every tile counts with the power
-of its own sign-off in the same run.
+in functional mode. Every tile counts with the power of its own sign-off in
+the same run.
 
-===============================================  ============
-part                                             power (mW)
-===============================================  ============
-eight tiles, 25.23 mW each                       201.8
-33 SRAM macros (estimate)                        169.1
-the top's own cells                              43.8
-total                                            414.8
-===============================================  ============
+=========================  ===============================  ===============================
+part                       release 1.2 (mW),                release 1.1 (mW),
+                           ``make-signoff-9``               ``make-signoff-6``
+=========================  ===============================  ===============================
+each tile                  25.26                            25.23
+eight tiles                202.0                            201.8
+33 SRAM macros (estimate)  not measured                     169.1
+the top's own cells        not measured                     43.8
+total                      not measured                     414.8
+=========================  ===============================  ===============================
 
-VDD supplies the whole 414.8 mW, about 0.59 A at 0.7 V, and VSS returns the
-same current. The top's own cells draw 9.4 mW less than in release 1.0
-(53.2 mW, ``make-signoff-5``), almost all of it combinational (18.4
-against 28.3 mW), and the top now holds 12,729 repeaters where it held
-31,348. The SRAM share is an estimate, since it comes from the
-typical-only views and the power per macro that the specification states.
+In release 1.1 VDD supplied the whole 414.8 mW, about 0.59 A at 0.7 V, and
+VSS returned the same current. The tile's figure of release 1.2 includes
+its spare cells, and the tiles' share is eight times that figure. The
+top's power of release 1.2 waits for its sign-off. The SRAM share is an
+estimate, since it comes from the typical-only views and the power per
+macro that the specification states.
 
 Clocking
 --------
 
 ``clk`` is the only clock, 833 ps in functional mode and 10 ns in shift
 mode. The top's own distribution is inside the macro, and each tile's tree
-inside the tile, so a register is clocked some 550 ps after the edge at the
+inside the tile, so a register is clocked some 580 ps after the edge at the
 pin at SS. The port budgets count from the mean arrival of the top's
 registers (banjul-det specification, section Clocking). The chip's tree
 should therefore reach the ``clk`` pin early by that mean arrival, as the
@@ -265,49 +287,71 @@ wire. Below each drive point a chain of buffers feeds the root of the
 slot's register tree, the tile's clock pin, the clock gate and the SRAM
 groups, each from the chain net that brings it nearest its aim. The tree
 builder only clocks each slot's registers from their root, and no later
-step resizes or buffers the trunk, the chains or the taps. The
-specification bounds the register skew, the mean insertion delay and the
-lead of each SRAM's clock on the mean of the registers that write it. The
-figures below are in ps:
+step resizes or buffers the trunk, the chains or the taps. The spare
+flip-flops join the leaf net of their nearest register once the slot trees
+stand. The specification bounds the register skew, the mean insertion
+delay and the lead of each SRAM's clock on the mean of the registers that
+write it. ``make clock-tree`` also holds each tile's register mean to a
+window behind the top's registers at that tile's ports (768 or 769 a
+tile), which keeps the tile's own port budgets. The figures below are in
+ps:
 
 ==================================  ==============  ===============  ===============  ==========================
 figure                              bound           SS               FF               run
 ==================================  ==============  ===============  ===============  ==========================
-mean register arrival after         -               553.8            374.2            ``make-signoff-6``,
-``clk``, the reference of the                                                         sign-off clocks check
+mean register arrival after         -               585.0            389.5            ``make-signoff-9``,
+``clk``, the reference of the                                                         flat timing
 port budgets
-register arrival, min / mean /      mean 600 at     528.6 / 541.7 /  351.1 / 362.4 /  ``make-signoff-6``,
-max (midpoint of early and late)    SS, 400 at FF   555.4            374.8            clock tree check
-register skew                       40              26.8             23.7             ``make-signoff-6``,
+register arrival, min / mean /      mean 600 at     562.8 / 578.0 /  368.3 / 382.0 /  ``make-signoff-9``,
+max (midpoint of early and late,    SS, 400 at FF   597.1            401.4            clock tree check
+spare flip-flops included)
+register skew                       40              34.3             33.0             ``make-signoff-9``,
                                                                                       clock tree check
-SRAM clock lead on its writers'     20 to 90        40.8 to 64.5     21.5 to 39.6     ``make-signoff-6``,
+SRAM clock lead on its writers'     20 to 90        44.2 to 65.0     22.6 to 37.6     ``make-signoff-9``,
 mean (33 SRAMs)                                                                       clock tree check
-port registers (278), spread        -               3.9              3.7              ``make-signoff-6``,
+lead of the top's registers at a    6 to 36 at SS,  12.0 to 26.4     7.7 to 14.7      ``make-signoff-9``,
+tile's ports on the tile's          7 to 35 at FF                                     clock tree check
+register mean (8 tiles)
+port registers (278), spread        -               13.6             13.5             ``make-signoff-9``,
 among themselves                                                                      clock tree check
-port registers, furthest from the   41.65           7.1              8.8              ``make-signoff-6``,
-mean arrival of all                                                                   sign-off clocks check
-clock tree path in the models, at   -               461.6 to 622.8   311.8 to 415.6   ``handoff-check-3``
-20 ps on ``clk``
-minimum period in the models,       -               819.6            480.6            ``handoff-check-4``
-the tile's                                          (estimate)       (estimate)
-minimum pulse width in the models,  -               118.1 / 166.8    68.2 / 105.4     ``handoff-check-3``
-high / low
+port registers, furthest from the   41.65           13.7             14.0             ``make-signoff-9``, clock
+mean arrival of all                                                                   tree report (midpoints)
+clock tree path in the models, at   -               490.6 to 619.3   328.6 to 409.5   ``make-signoff-9``,
+20 ps on ``clk``                                                                      hand-off check
+minimum period in the models,       -               816.4            479.6            ``make-signoff-9``,
+the tile's                                          (estimate)       (estimate)       hand-off check
+minimum pulse width in the models,  -               113.9 / 190.8    82.7 / 136.4     ``make-signoff-9``,
+high / low                                                                            hand-off check
 ==================================  ==============  ===============  ===============  ==========================
 
-Every bound holds at both corners. The SRAM taps aim at 65 ps at SS and
-45 ps at FF, and no SRAM lies outside the window. The SRAM figures rest on
-typical-only views and are estimates. The sign-off passed on this
-distribution with 17.1 ps of setup at SS (``in_valid`` into the input
-buffer's head register) and 3.0 ps of hold at FF (the merger's skid
-register into its port register). The worst clock slew at a register pin
-was 25.0 ps at the typical corner (limit 60 ps).
+Every bound holds at both corners, the tile lead at FF by 0.7 ps (lane 7).
+The spare flip-flops set the latest register arrival at both corners.
+Without them the same report gives a skew of 29.0 ps at SS and 27.7 ps
+at FF. The SRAM taps aim at 65 ps at SS and 45 ps at FF, and no SRAM lies
+outside the window. The SRAM figures rest on typical-only views and are
+estimates.
+
+The top's sign-off did not report its clocks, timing or slew in
+``make-signoff-9``, so the furthest port register is taken from the
+arrivals in the clock tree check's report. The flat timing across the
+hierarchy in the same run found 18.21 ps of setup at SS (``out_ready`` into
+the merger's port register) and 0.28 ps of hold at FF (lane 1's sample
+write register into its sample SRAM). That hold figure rests on an SRAM
+arc, so it is an estimate, and it leaves almost no margin. The router's own
+timing after the ECO stage gave +19.3 ps of setup at SS and +9.8 ps of hold
+at FF. In release 1.1 the sign-off passed with 17.1 ps of setup at SS and
+3.0 ps of hold at FF, and the worst clock slew at a register pin was 25.0
+ps at the typical corner against a limit of 60 ps (``make-signoff-6``).
 
 Each model states the larger of two minimum periods: that of the top's own
-paths, 745.3 ps at SS and 438.7 ps at FF, and that of the tile's own view
-at the same corner, 819.6 and 480.6 ps (``handoff-check-4``). The tile's
-figure is the larger at both corners, so it is the block's fastest clock.
-The sign-off's minimum period check met it with 13.4 ps to spare at SS
-(``make-signoff-6``).
+paths, 739.3 ps at SS and 445.7 ps at FF, and that of the tile's own view
+at the same corner, 816.4 and 479.6 ps (``make-signoff-9``, hand-off
+step). The tile's figure is the larger at both corners, so the models state
+it, and it is the block's fastest clock. The hand-off check found the same
+figure in each model and in the tile's view at that corner. The sign-off's
+minimum period check at the tile instances did not report in
+``make-signoff-9``. In release 1.1 it met the tile's figure with 13.4 ps to
+spare at SS (``make-signoff-6``).
 
 Ports
 -----
@@ -348,18 +392,20 @@ The models count every arc from the clock edge at the ``clk`` pin, with
 the tree inside, so at chip level they need no budget. The budgets above
 are what the block's own sign-off assumed of its neighbours. The models
 cover the functional mode only. Shift-mode timing at chip level comes from
-the shift constraints, and the block met them with 5.96 ns of setup slack
-at SS (run ``make-signoff-6``).
+the shift constraints. On the layout of release 1.2 the flat timing across
+the hierarchy met them with 6.00 ns of setup slack at SS (run
+``make-signoff-9``). The sign-off's own figure was 5.96 ns in release 1.1
+(``make-signoff-6``) and was not measured in release 1.2.
 
 Two groups of arcs in the models are paths that the block's constraints do
 not time, because the models keep only the exceptions that name a start
-point alone (run ``handoff-check-3``):
+point alone (run ``make-signoff-9``):
 
 * ``rst_n`` has setup and hold arcs from the synchronizer's asynchronous
-  clear and set pins, -431.6 and 535.9 ps at SS. ``rst_n`` is asynchronous
+  clear and set pins, -487.9 and 593.2 ps at SS. ``rst_n`` is asynchronous
   at chip level and must be excluded from hold there and from setup
   against ``clk``.
-* ``scan_out`` has clock-to-output arcs over the chains, up to 1,434.7 ps
+* ``scan_out`` has clock-to-output arcs over the chains, up to 1,475.0 ps
   at SS. The scan ports must be excluded from setup in functional mode.
 
 The models' arcs have been compared path by path with the full timing
@@ -367,8 +413,9 @@ only on the previous layout (commit ``63b995f``, run ``handoff-check-1``).
 There the setup arcs of ``out_ready`` and ``in_data[67]``, with the
 constraints' driver and budgets added, gave about 7.5 ps less slack at SS
 than the full timing of the same paths. The comparison has not been
-repeated on the later layouts of ``make-signoff-4`` and ``make-signoff-6``,
-and hold and the FF corner were never compared in that way.
+repeated on the later layouts of ``make-signoff-4``, ``make-signoff-6`` and
+``make-signoff-9``, and hold and the FF corner were never compared in that
+way.
 
 Reset
 -----
@@ -400,6 +447,7 @@ The block has 72 scan chains of mux-D scan flip-flops, each with its own
 off the chains. Every flip-flop passes its inverted output to the next, and
 the inverters between two flip-flops, where the tile's chains have any,
 come in pairs, so a chain of odd length delivers its pattern inverted.
+The spare flip-flops are on no chain.
 
 ==================  =================  =========================
 bits                chains             flip-flops a chain
@@ -411,17 +459,57 @@ bits                chains             flip-flops a chain
 To shift, ``scan_en`` is held high and ``clk`` runs at 10 ns, the shift
 constraints' period, with every port at 30% of it. ``scan_en`` also holds
 every clock gate open. The longest chain takes 984 cycles to load or
-unload. In run ``make-signoff-6`` the project's scan shift check shifted a
+unload. In run ``make-signoff-9`` the project's scan shift check shifted a
 random pattern through all 72 chains of the netlist after the ECO stage
 for 1,048 cycles while driving every other input at random, ``rst_n``
-included, and every chain delivered it. In functional mode ``scan_en`` must be held low,
-and then no register takes ``scan_in``. No test patterns come with the
+included, and every chain delivered it. The same step then stopped before
+its seeded scan faults, so the check was not seen to fail on this netlist
+in that run. In functional mode ``scan_en`` must be held low, and then no
+register takes ``scan_in``. No test patterns come with the
 hand-off.
 
 A scan shift also shifts the registers that drive the SRAM enables, so
 every SRAM, the configuration store among them, can be written at random
 during the shift. After a scan shift the store must be written again, and
 the block reset, before functional use.
+
+Spare cells
+-----------
+
+Both levels hold clusters of spare gates and flip-flops, so that a fix
+after tape-out can be made by new wiring between them on the metal layers
+alone. The top's spares are in the hand-off netlist, the GDS and the SPEF
+(their tie nets), and each tile holds its own inside its layout. Every
+spare is an LVT cell, and the flip-flops are the design's own SDFHx1.
+
+========================  ========  ======  ==========  ====  ==========================
+level                     clusters  gates   flip-flops  ties  furthest functional cell
+                                                              from a complete cluster
+========================  ========  ======  ==========  ====  ==========================
+tile, each of the eight   11        572     44          88    30.2 um
+top                       88        1,584   176         264   34.3 um
+========================  ========  ======  ==========  ====  ==========================
+
+The figures are those of ``make spare-check`` in run ``make-signoff-9``,
+which passed at both levels.
+
+* Names. A spare is ``spare_NN_K``, with ``NN`` its cluster, and the
+  cluster's ties are ``spare_NN_tieK`` (TIELOx1), each driving the net
+  ``spare_NN_lowK``.
+* Connections. Every spare input but a flip-flop's clock is tied low by a
+  tie of its own cluster, and no spare output is connected, so the spares
+  drive nothing. The flip-flops' clock pins are on the clock: in the tile
+  on its tree, at the top on the leaf net of the nearest register.
+* Keep them. The spares must not be removed, resized or otherwise
+  optimized by the integration team's tools. Set ``dont_touch`` on the
+  spare gates and ties, as our own flow does, and keep the spare
+  flip-flops as well. Our flow leaves the flip-flops free only because a
+  held flip-flop stops the tree builder. A tool that sweeps cells without
+  loads would remove every spare, and the netlist would then no longer
+  match the GDS.
+* A later metal-only change of the block wires these spares. It changes
+  no base layer, no pin and no outline, so the block keeps its LEF, and
+  the chip's floorplan and routing stand.
 
 Estimates
 ---------
