@@ -107,7 +107,8 @@ $(BUILD)/stamps/lint: FORCE
 	@$(STAMP) $@ $(TOP_RTL) $(MACRO_MODELS) $(CELL_MODELS) scripts/lint.vlt
 
 $(BUILD)/stamps/bench: FORCE
-	@$(STAMP) $@ $(TOP_RTL) $(MACRO_MODELS) $(CELL_MODELS) $(wildcard tb/*.sv tb/*.v tests/cases/*) \
+	@$(STAMP) $@ $(TOP_RTL) $(MACRO_MODELS) $(CELL_MODELS) $(wildcard tb/*.sv tb/*.v) \
+		$(shell find tests/cases -maxdepth 1 -type f | sort) \
 		$(wildcard design.json designs/*.json) $(wildcard signoff/*.toml)
 
 $(BUILD)/stamps/synth-tile: FORCE
