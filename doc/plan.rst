@@ -323,6 +323,23 @@ architecture counts synthesized cells, fewer tiles would restate the locked
 throughput of 9.6 Gbit/s, and the repeaters would fall only with a write
 register on each side of the tile, an RTL change after the freeze.
 
+In release 1.2 the levels hold these cells, taps and row ends aside (make
+cell-classes on the layouts of ``make-signoff-10``):
+
+==============================  ==========================  ==========================
+class                           tile                        top
+==============================  ==========================  ==========================
+functional                      37,928                      25,117
+repeaters                       3,661                       9,294
+hold buffers                    2,397                       3,723
+clock cells                     487                         720
+spare cells                     704 (572 gates, 44 flops,   2,024 (1,584 gates, 176
+                                88 ties)                    flops, 264 ties)
+total                           45,177                      40,880
+==============================  ==========================  ==========================
+
+With eight tiles that is 402,296 placed cells.
+
 Tile ports
 ~~~~~~~~~~
 
