@@ -11,26 +11,16 @@ own, so we take a set of views as valid only where ``make signoff`` has
 passed on the same commit.
 
 Figures in these notes come from the runs named beside them. Those of the
-top are from the layout of release 1.2 at commit ``bec8a7f``, built from a
-clean clone in run ``make-signoff-9``, whose hand-off was read back in the
-same run. The release keeps the function, the RTL, the port lists, the
-outline and every pin of release 1.1, and adds spare cells to both levels
-for later metal-only changes.
+top are from the layout of release 1.2 at commit ``3650efe``, built from a
+clean clone in run ``make-signoff-10`` and signed off by ``make signoff``
+run again on that build (run ``make-signoff-11``), whose hand-off was read
+back in the same run. The release keeps the function, the RTL, the port
+lists, the outline and every pin of release 1.1, and adds spare cells to
+both levels for later metal-only changes.
 
-Run ``make-signoff-9`` ended with 10 of its 13 steps passed. The tile
-passed all 28 of its sign-off checks, but the top's sign-off was killed
-after 304 s (status 137), when ten of its checks had passed and before its
-timing, power, IR and clock checks had reported, so it wrote no verdict.
-The checks step passed the total SLVT share and the scan shift at both
-levels and then stopped at the scan fault cases, whose flop picker refused
-the tile's netlist because its 44 spare flip-flops lie on no chain, so the
-four-state reset simulations did not run. The net groups step needs the
-top's sign-off report and found none. The layouts, the flat timing, the
-clock tree check, the cell classes, the spare check, the loop note, the
-hand-off and its read-back passed. By the rule above the views of this run
-are not valid until the top's sign-off passes on the same commit. The
-figures that only that sign-off makes are marked below as not measured,
-with those of release 1.1 beside them.
+Run ``make-signoff-11`` passed all 13 steps, with SIGNOFF PASS for the
+tile and for the top. The earlier passes on this build were stopped by the
+machine (run record *make signoff*).
 
 Views
 -----
@@ -89,7 +79,7 @@ check of the LEF clip), the pin sides and layers against the top's
 settings, and the pin names and directions of the LEF, both models and the
 netlist. It fails on a view that cannot be read or linked, on a report
 section that is missing and on any disagreement. In run
-``make-signoff-9`` all four views agreed on 310 signal pins (188 in, 122
+``make-signoff-11`` all four views agreed on 310 signal pins (188 in, 122
 out), and the netlist linked with no unresolved cell: 270,974 instances,
 the DEF's count, of which 40,921 have Liberty (the top's 40,880 own cells,
 spare cells among them, and its 41 macros) and the rest are fill, decap,
@@ -132,7 +122,7 @@ that nothing of the macro lies in the notch:
 
 The hand-off LEF holds 40 obstructions, the two rectangles of the L on each
 of 20 layers, and the notch is covered by none of them (run
-``make-signoff-9``). Every layer up to the pad layer is blocked over the
+``make-signoff-11``). Every layer up to the pad layer is blocked over the
 whole L, so no chip wiring may cross the block.
 
 The integrator's placer sees the full ``SIZE`` box. The front end's macro in
@@ -146,7 +136,7 @@ Pins
 ----
 
 Every signal pin touches the die edge, 0.084 um deep and 0.024 um wide
-(run ``make-signoff-9``):
+(run ``make-signoff-11``):
 
 =========  =======  =====  ==========================  ==============================================
 edge       layer    pins   centres along the edge      ports
@@ -164,7 +154,7 @@ The LEF of release 1.2 keeps every pin of release 1.1, and so does the
 tile's LEF inside it. ``make handoff-check`` compares each pin's name,
 direction, use, layer and shapes in both LEFs with tables written from the
 LEFs of release 1.1 (run ``make-signoff-7``) and fails on a pin added,
-removed or moved. In run ``make-signoff-9`` it found all 312 pins of the
+removed or moved. In run ``make-signoff-11`` it found all 312 pins of the
 top (the 310 signal pins and the two supplies) and all 781 of the tile as
 the tables give them, and both LEF files are byte for byte those of
 ``make-signoff-6`` and ``make-signoff-7``. A team that holds the LEF of
@@ -223,23 +213,22 @@ then be run again with the chip's own feed points. The feed is the same in
 both releases.
 
 ======  ====  ===================================  ====================================
-level   rail  release 1.2, ``make-signoff-9``      release 1.1, ``make-signoff-6``
+level   rail  release 1.2, ``make-signoff-11``     release 1.1, ``make-signoff-6``
 ======  ====  ===================================  ====================================
-top     VDD   not measured                         1.96% (13.7 mV), at ``g_lane[2]``
-                                                   tile (138.2, 385.0) um
-top     VSS   not measured                         1.94% (13.6 mV), at ``g_lane[3]``
-                                                   tile (138.0, 493.0) um
+top     VDD   1.96% (13.7 mV), at ``g_lane[2]``    1.96% (13.7 mV), at ``g_lane[2]``
+              tile (138.2, 385.0) um               tile (138.2, 385.0) um
+top     VSS   1.94% (13.6 mV), at ``g_lane[3]``    1.94% (13.6 mV), at ``g_lane[3]``
+              tile (138.0, 493.0) um               tile (138.0, 493.0) um
 tile    VDD   0.33% (2.29 mV), at a clock buffer   0.27% (1.90 mV), at a clock buffer
               (5.9, 22.4) um                       (53.7, 42.4) um
 tile    VSS   0.32% (2.22 mV), at a register       0.26% (1.83 mV), at a register
               (4.1, 13.5) um                       (4.3, 6.5) um
 ======  ====  ===================================  ====================================
 
-The tile passes its 1.0% with room at 0.7 V. The top's IR check did not
-report in ``make-signoff-9``, so the top's drop on the layout of release
-1.2 is not known. On the layout of release 1.1 the top passed its 2.0% with
-0.04 points to spare on VDD and 0.06 on VSS. Because the top's power counts
-the SRAMs from their typical-only views, its drop is an estimate.
+The tile passes its 1.0% with room at 0.7 V. The top passes its 2.0% with
+0.04 points to spare on VDD and 0.06 on VSS, the same figures and places
+as in release 1.1. Because the top's power counts the SRAMs from their
+typical-only views, its drop is an estimate.
 
 Power from the workload
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -250,21 +239,38 @@ the same run.
 
 =========================  ===============================  ===============================
 part                       release 1.2 (mW),                release 1.1 (mW),
-                           ``make-signoff-9``               ``make-signoff-6``
+                           ``make-signoff-11``              ``make-signoff-6``
 =========================  ===============================  ===============================
 each tile                  25.26                            25.23
 eight tiles                202.0                            201.8
-33 SRAM macros (estimate)  not measured                     169.1
-the top's own cells        not measured                     43.8
-total                      not measured                     414.8
+33 SRAM macros (estimate)  169.2                            169.1
+the top's own cells        43.0                             43.8
+total                      414.3                            414.8
 =========================  ===============================  ===============================
 
-In release 1.1 VDD supplied the whole 414.8 mW, about 0.59 A at 0.7 V, and
-VSS returned the same current. The tile's figure of release 1.2 includes
-its spare cells, and the tiles' share is eight times that figure. The
-top's power of release 1.2 waits for its sign-off. The SRAM share is an
-estimate, since it comes from the typical-only views and the power per
-macro that the specification states.
+The sign-off reports 371.3 mW in macros. The tiles' share of it is eight
+times the tile's own figure, and the SRAMs take the rest. The top's own
+cells take the total less the macros. The tile's figure of release 1.2
+includes its spare cells. The top's own power splits by class as follows:
+
+=====================  ===============================
+class                  release 1.2 (mW),
+                       ``make-signoff-11``
+=====================  ===============================
+clock network          9.6
+sequential             16.2
+combinational          17.3
+total                  43.0
+=====================  ===============================
+
+The same report gives 21.0 mW of switching and 4.3 mW of leakage power
+(and 129.9 mW of internal power). These three add up to 155.3 mW, less
+than the total without the tiles (212.3 mW), and the report does not
+break the difference down.
+
+VDD supplies the whole 414.3 mW, about 0.59 A at 0.7 V, and VSS returns the
+same current. The SRAM share is an estimate, since it comes from the
+typical-only views and the power per macro that the specification states.
 
 Clocking
 --------
@@ -299,28 +305,28 @@ ps:
 ==================================  ==============  ===============  ===============  ==========================
 figure                              bound           SS               FF               run
 ==================================  ==============  ===============  ===============  ==========================
-mean register arrival after         -               585.0            389.5            ``make-signoff-9``,
-``clk``, the reference of the                                                         flat timing
+mean register arrival after         -               585.1            389.6            ``make-signoff-11``,
+``clk``, the reference of the                                                         sign-off
 port budgets
-register arrival, min / mean /      mean 600 at     562.8 / 578.0 /  368.3 / 382.0 /  ``make-signoff-9``,
+register arrival, min / mean /      mean 600 at     562.8 / 578.0 /  368.3 / 382.0 /  ``make-signoff-11``,
 max (midpoint of early and late,    SS, 400 at FF   597.1            401.4            clock tree check
 spare flip-flops included)
-register skew                       40              34.3             33.0             ``make-signoff-9``,
+register skew                       40              34.3             33.0             ``make-signoff-11``,
                                                                                       clock tree check
-SRAM clock lead on its writers'     20 to 90        44.2 to 65.0     22.6 to 37.6     ``make-signoff-9``,
+SRAM clock lead on its writers'     20 to 90        44.2 to 65.0     22.6 to 37.6     ``make-signoff-11``,
 mean (33 SRAMs)                                                                       clock tree check
-lead of the top's registers at a    6 to 36 at SS,  12.0 to 26.4     7.7 to 14.7      ``make-signoff-9``,
+lead of the top's registers at a    6 to 36 at SS,  12.0 to 26.4     7.7 to 14.7      ``make-signoff-11``,
 tile's ports on the tile's          7 to 35 at FF                                     clock tree check
 register mean (8 tiles)
-port registers (278), spread        -               13.6             13.5             ``make-signoff-9``,
+port registers (278), spread        -               13.6             13.5             ``make-signoff-11``,
 among themselves                                                                      clock tree check
-port registers, furthest from the   41.65           13.7             14.0             ``make-signoff-9``, clock
-mean arrival of all                                                                   tree report (midpoints)
-clock tree path in the models, at   -               490.6 to 619.3   328.6 to 409.5   ``make-signoff-9``,
+port registers, furthest from the   41.65           14.9             15.1             ``make-signoff-11``,
+mean arrival of all                                                                   sign-off
+clock tree path in the models, at   -               490.6 to 619.3   328.6 to 409.5   ``make-signoff-11``,
 20 ps on ``clk``                                                                      hand-off check
-minimum period in the models,       -               816.4            479.6            ``make-signoff-9``,
+minimum period in the models,       -               816.4            479.6            ``make-signoff-11``,
 the tile's                                          (estimate)       (estimate)       hand-off check
-minimum pulse width in the models,  -               113.9 / 190.8    82.7 / 136.4     ``make-signoff-9``,
+minimum pulse width in the models,  -               113.9 / 190.8    82.7 / 136.4     ``make-signoff-11``,
 high / low                                                                            hand-off check
 ==================================  ==============  ===============  ===============  ==========================
 
@@ -331,27 +337,48 @@ at FF. The SRAM taps aim at 65 ps at SS and 45 ps at FF, and no SRAM lies
 outside the window. The SRAM figures rest on typical-only views and are
 estimates.
 
-The top's sign-off did not report its clocks, timing or slew in
-``make-signoff-9``, so the furthest port register is taken from the
-arrivals in the clock tree check's report. The flat timing across the
-hierarchy in the same run found 18.21 ps of setup at SS (``out_ready`` into
-the merger's port register) and 0.28 ps of hold at FF (lane 1's sample
-write register into its sample SRAM). That hold figure rests on an SRAM
-arc, so it is an estimate, and it leaves almost no margin. The router's own
-timing after the ECO stage gave +19.3 ps of setup at SS and +9.8 ps of hold
-at FF. In release 1.1 the sign-off passed with 17.1 ps of setup at SS and
-3.0 ps of hold at FF, and the worst clock slew at a register pin was 25.0
-ps at the typical corner against a limit of 60 ps (``make-signoff-6``).
+The sign-off puts the mean register arrival at 461.8 ps at TT. Its
+furthest port register is the merger's ``port_full`` register at every
+corner (14.9 ps at TT as well). The clock tree check, which takes the
+midpoint of early and late arrivals, put it 13.7 ps from the mean at SS
+and 14.0 ps at FF. The sign-off also reports a clock skew of 35.8 ps and
+does not name its corner. The worst clock slew is at a spare flip-flop
+(``spare_02_18``), 3.8 ps inside the limit, against 25.0 ps in release
+1.1.
+
+The top's timing in the sign-off of ``make-signoff-11``:
+
+=====================================  ===================  ===================  ===================
+figure                                 SS                   TT                   FF
+=====================================  ===================  ===================  ===================
+setup slack, functional                +18.0 ps             +122.4 ps            +178.2 ps
+hold slack, functional                 +27.4 ps             +15.9 ps             +0.31 ps (estimate)
+setup slack, shift                     +6.04 ns             +6.33 ns             +6.49 ns
+minimum period slack at the tiles'     +16.6 ps             +237.5 ps            +353.4 ps
+clock pins
+worst clock slew at a register pin     -                    56.2 ps              -
+(limit 60 ps at TT)
+=====================================  ===================  ===================  ===================
+
+The worst setup path at SS runs from ``out_ready`` into the merger's port
+register. The worst hold path at FF runs from lane 1's sample write
+register (``g_lane[1].u_mem_if.sample_write_q``) into the ``we_in`` pin of
+its sample SRAM. That figure rests on an SRAM arc, so it is an estimate, and
+it leaves almost no margin. The flat timing across the hierarchy in the
+same run found the same two paths, with 18.21 ps of setup at SS and
+0.28 ps of hold at FF. The router's own timing after the ECO stage gave
++19.3 ps of setup at SS and +9.8 ps of hold at FF. In release 1.1 the
+sign-off passed with 17.1 ps of setup at SS and 3.0 ps of hold at FF
+(``make-signoff-6``).
 
 Each model states the larger of two minimum periods: that of the top's own
 paths, 739.3 ps at SS and 445.7 ps at FF, and that of the tile's own view
-at the same corner, 816.4 and 479.6 ps (``make-signoff-9``, hand-off
+at the same corner, 816.4 and 479.6 ps (``make-signoff-11``, hand-off
 step). The tile's figure is the larger at both corners, so the models state
 it, and it is the block's fastest clock. The hand-off check found the same
 figure in each model and in the tile's view at that corner. The sign-off's
-minimum period check at the tile instances did not report in
-``make-signoff-9``. In release 1.1 it met the tile's figure with 13.4 ps to
-spare at SS (``make-signoff-6``).
+minimum period check at the tile instances met it with 16.6 ps to spare at
+SS, against 13.4 ps in release 1.1 (``make-signoff-6``).
 
 Ports
 -----
@@ -393,13 +420,13 @@ the tree inside, so at chip level they need no budget. The budgets above
 are what the block's own sign-off assumed of its neighbours. The models
 cover the functional mode only. Shift-mode timing at chip level comes from
 the shift constraints. On the layout of release 1.2 the flat timing across
-the hierarchy met them with 6.00 ns of setup slack at SS (run
-``make-signoff-9``). The sign-off's own figure was 5.96 ns in release 1.1
-(``make-signoff-6``) and was not measured in release 1.2.
+the hierarchy met them with 6.00 ns of setup slack at SS, and the
+sign-off with 6.04 ns (run ``make-signoff-11``). The sign-off's figure was
+5.96 ns in release 1.1 (``make-signoff-6``).
 
 Two groups of arcs in the models are paths that the block's constraints do
 not time, because the models keep only the exceptions that name a start
-point alone (run ``make-signoff-9``):
+point alone (run ``make-signoff-11``):
 
 * ``rst_n`` has setup and hold arcs from the synchronizer's asynchronous
   clear and set pins, -487.9 and 593.2 ps at SS. ``rst_n`` is asynchronous
@@ -414,7 +441,7 @@ There the setup arcs of ``out_ready`` and ``in_data[67]``, with the
 constraints' driver and budgets added, gave about 7.5 ps less slack at SS
 than the full timing of the same paths. The comparison has not been
 repeated on the later layouts of ``make-signoff-4``, ``make-signoff-6`` and
-``make-signoff-9``, and hold and the FF corner were never compared in that
+``make-signoff-11``, and hold and the FF corner were never compared in that
 way.
 
 Reset
@@ -459,14 +486,14 @@ bits                chains             flip-flops a chain
 To shift, ``scan_en`` is held high and ``clk`` runs at 10 ns, the shift
 constraints' period, with every port at 30% of it. ``scan_en`` also holds
 every clock gate open. The longest chain takes 984 cycles to load or
-unload. In run ``make-signoff-9`` the project's scan shift check shifted a
+unload. In run ``make-signoff-11`` the project's scan shift check shifted a
 random pattern through all 72 chains of the netlist after the ECO stage
 for 1,048 cycles while driving every other input at random, ``rst_n``
-included, and every chain delivered it. The same step then stopped before
-its seeded scan faults, so the check was not seen to fail on this netlist
-in that run. In functional mode ``scan_en`` must be held low, and then no
-register takes ``scan_in``. No test patterns come with the
-hand-off.
+included, and every chain delivered it. The same step then seeded three
+faults into two of the tile's chains (two scan inputs swapped, a scan
+enable tied low and an odd inverter count), and the check refused each.
+In functional mode ``scan_en`` must be held low, and then no register
+takes ``scan_in``. No test patterns come with the hand-off.
 
 A scan shift also shifts the registers that drive the SRAM enables, so
 every SRAM, the configuration store among them, can be written at random
@@ -490,7 +517,7 @@ tile, each of the eight   11        572     44          88    30.2 um
 top                       88        1,584   176         264   34.3 um
 ========================  ========  ======  ==========  ====  ==========================
 
-The figures are those of ``make spare-check`` in run ``make-signoff-9``,
+The figures are those of ``make spare-check`` in run ``make-signoff-11``,
 which passed at both levels.
 
 * Names. A spare is ``spare_NN_K``, with ``NN`` its cluster, and the
