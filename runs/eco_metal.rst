@@ -106,8 +106,8 @@ setup SS, router (ps)                 +19.3       +19.2
 hold FF, router (ps)                  +9.8        +9.8
 paths through the spares, setup SS    -           +127.4
 paths through the spares, hold FF     -           +29.6
-setup SS, sign-off (ps)               @TOPSETUP0@ +18.0     
-hold FF, sign-off (ps)                @TOPHOLD0@  +0.3      
+setup SS, sign-off (ps)               +18.0       +18.0
+hold FF, sign-off (ps)                +0.3        +0.3
 ====================================  ==========  ==========
 
 ``make eco-metal LEVEL=top`` took 1 min 35 s from a build that held the

@@ -339,3 +339,102 @@ clone, one level after the other:
    SIGNOFF PASS banjul_det: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 The tile's release run took 6 minutes, the top's 30.
+
+Release 1.2: spare cells and the metal-only ECO stage
+-----------------------------------------------------
+
+Three runs of ``make signoff`` from clean clones were needed, two of them
+stopped by the machine rather than by the design:
+
+- ``make-signoff-9`` (commit ``bec8a7f``, from 05:49): the top's whole
+  sign-off was killed after 304 s (exit 137, the memory killer) while a
+  rehearsal's DRC and a CI trial ran beside it; the checks step stopped at
+  the scan fault cases, whose pick of the middle flops did not yet let the
+  spare flops stay off the chains (fixed in ``3650efe``), and the net groups
+  step needs the top's report.
+- ``make-signoff-10`` (commit ``3650efe``, 06:27 to 07:00): the tile's
+  sign-off passed, and the top's stopped when the disk filled (``OSError:
+  [Errno 28] No space left on device``), with every step after it.
+- ``make-signoff-11``: ``make signoff`` again in the clone and build of
+  ``make-signoff-10``, whose layouts were kept (their stages reran nothing),
+  after old build folders were removed.
+
+Run ``make-signoff-11`` took 41 minutes, its layout stages up to date
+from ``make-signoff-10``. Every step passed:
+
+.. code-block:: text
+
+   PASS tile-layout           5 s
+   PASS signoff-tile        403 s  SIGNOFF PASS banjul_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   PASS top-layout            7 s
+   PASS signoff-top        1751 s  SIGNOFF PASS banjul_det: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   PASS checks              213 s
+   PASS flat-timing          21 s
+   PASS clock-tree           12 s
+   PASS cell-classes          4 s
+   PASS net-groups           14 s
+   PASS spare-check          13 s
+   PASS loop-note             3 s
+   PASS handoff              28 s
+   PASS handoff-check         2 s
+   signoff: 13 passed, 0 failed
+
+The layouts are those of the runs in runs/spares.rst (``tile-spares-1``
+and ``top-spares-6``): the synthesized netlists are byte for byte those of
+release 1.1, and both LEFs keep every pin of release 1.1, which the
+hand-off check compared with the committed pin tables. ``signoff run
+--release`` on this build then gave SIGNOFF PASS at both levels (run
+``release-1.2``): the tile's run took 6 minutes and the top's 31.
+
+.. code-block:: text
+
+   SIGNOFF PASS banjul_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS banjul_det: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+
+==========================================  ====================  ====================
+figure                                      make-signoff-7        make-signoff-11
+==========================================  ====================  ====================
+top setup at SS, sign-off (ps)              +17.1                 +18.0
+top hold at FF, sign-off (ps)               +3.0                  +0.3
+top cell area (um2)                         6,111.9               6,169.1
+top own cells less taps and row ends        41,149                40,880
+of them spare cells                         -                     2,024
+top repeaters and hold buffers              12,729 and 2,572      9,294 and 3,723
+top routed wire (um)                        1,062,870             1,074,761
+power at the workload, all (mW)             414.8                 414.3
+power of the top's own cells (mW)           43.8                  43.0
+static IR drop, VDD and VSS                 1.96% and 1.94%       1.96% and 1.94%
+top skew, SS and FF (ps)                    26.8 and 23.7         34.3 and 33.0
+top mean insertion, SS and FF (ps)          541.7 and 362.4       578.0 and 382.0
+SRAM leads, SS (ps)                         40.8 to 64.5          44.2 to 65.0
+SRAM leads, FF (ps)                         21.5 to 39.6          22.6 to 37.6
+tile lead on the top's registers, SS (ps)   47.5 to 58.2          12.0 to 26.4
+tile lead on the top's registers, FF (ps)   29.2 to 34.5          7.7 to 14.7
+flat setup at SS and hold at FF (ps)        +16.66 and +2.95      +18.21 and +0.28
+recursion loops, least slack (ps)           +70.7                 +73.8
+SLVT share over all cells                   10.81% of 397,469     10.65% of 402,296
+tile setup at SS and hold at FF (ps)        +20.4 and +7.3        +23.1 and +8.0
+tile cell area (um2) and power (mW)         6,017.1 and 25.23     6,089.3 and 25.26
+==========================================  ====================  ====================
+
+The top's worst hold, at FF in the sign-off command and the flat timing
+alike, runs from lane 1's sample write register into its sample macro's
+write enable, an SRAM input whose hold rests on the typical-only view. The
+ECO stage had read +9.8 ps there; the sign-off reads 9.5 ps less, more
+than the 5 to 7 ps of earlier layouts. The worst setup path is the
+``out_ready`` port into the merger. The tile leads at FF come within
+0.7 ps of the window's 7 ps.
+
+CI trials of ``.ci/run`` from clean clones with an empty HOME: ``ci-trial9``
+(``35c5dda``) stopped at the bench step, whose stamp hashed the new folder
+of ECO patches as a file (fixed in ``09838fe``); ``ci-trial10`` was lost to
+the full disk; ``ci-trial11`` (``074742b``) passed 35 of 35 steps in 36
+minutes, beside ``make-signoff-11``.
+
+Not judged by any check in this run: the metal-only ECO rehearsals, which
+ran on the same layouts beforehand with sign-off runs of their own
+(runs/eco_metal.rst); ``make handoff-check-test``, ``make loop-note-test``
+and the pending equivalence mutant of the hub, which are not steps of
+``make signoff``.
+

@@ -7,8 +7,9 @@ targets (or, where the record says so, a scratch copy of one stage script)
 on the netlists that synthesis had written to ``build/``. Timing is at SS (0.63 V, 100 C) with the
 functional constraints, their derates and uncertainty, unless a record says
 otherwise. Both pictures were drawn by ``scripts/layout_picture.py`` (``make
-picture-tile picture-top``) from the tile's placed DEF and the top's final
-DEF of run ``make-signoff-7``.
+picture-tile picture-top``) from the tile's placed DEF (run
+``tile-spares-1``) and the top's final DEF (run ``top-spares-6``), the
+layouts of ``make-signoff-11``.
 
 The table gives each run's last stage with its worst setup slack (WNS),
 total negative slack (TNS) and worst hold slack at SS in ps, global-route
@@ -181,6 +182,16 @@ top-spares-6     top    ECO          +19.3     0      +9.8 (FF)   -         0   
                                                                                           met
 metal-eco-tile1  tile   sign-off     +23.1     0      +8.1        -         0    6,089.3  rehearsal: 24 spares, 17 checks     `eco_metal.rst`_
                                                                                           pass, nothing moved
+metal-eco-top1   top    sign-off     +18.0     0      +0.3 (FF)   -         0    6,169.1  rehearsal: 27 spares, 17 checks     `eco_metal.rst`_
+                                                                                          pass, nothing moved
+make-signoff-9   both   all steps    -         -      -           -         -    -        bec8a7f: top sign-off killed by     `make_signoff.rst`_
+                                                                                          the memory killer; 10 of 13 steps
+make-signoff-10  both   all steps    -         -      -           -         -    -        3650efe: disk full in the top       `make_signoff.rst`_
+                                                                                          sign-off; 4 of 13 steps
+make-signoff-11  both   all steps    +18.0     0      +0.3 (FF)   -         0    6,169.1  release 1.2 (3650efe): 13 of 13     `make_signoff.rst`_
+                                                                                          steps, SIGNOFF PASS at both levels
+release-1.2      both   sign-off     +18.0     0      +0.3 (FF)   -         0    6,169.1  signoff run --release: SIGNOFF      `make_signoff.rst`_
+                                                                                          PASS at both levels
 ===============  =====  ===========  ========  =====  ==========  ========  ===  =======  ==================================  ====================
 
 .. _synthesis_first.rst: synthesis_first.rst
@@ -204,9 +215,9 @@ metal-eco-tile1  tile   sign-off     +23.1     0      +8.1        -         0   
 .. _clock_tree.rst: clock_tree.rst
 
 .. image:: banjul_tile_place.png
-   :alt: placed tile, release 1.1 (run make-signoff-7)
+   :alt: placed tile, release 1.2 (run tile-spares-1, the layout of make-signoff-11)
 
 .. image:: banjul_det_final.png
-   :alt: final top with fill, release 1.1 (commit a1a197d, run make-signoff-7)
+   :alt: final top with fill, release 1.2 (run top-spares-6, the layout of make-signoff-11)
 .. _spares.rst: spares.rst
 .. _eco_metal.rst: eco_metal.rst

@@ -90,9 +90,8 @@ top register insertion FF (ps)         362.4      -             387.0
 ``make spare-check`` on these layouts: tile 12 complete clusters, 624 spare
 gates (1.35% of its own cells), 48 flops, 96 ties, worst functional cell
 28.9 um from a cluster; top 89 clusters, 1,602 gates (3.7%), 178 flops, 267
-ties, worst cell 34.4 um; every rule passes (``runs/spares_tile.txt`` and
-``runs/spares_top.txt``). The top's own cells less taps come to 43,356,
-2,047 of them spares.
+ties, worst cell 34.4 um; every rule passed. The top's own cells less taps
+came to 43,356, 2,047 of them spares.
 
 tile-spares-2 withdrawn
 -----------------------
@@ -127,7 +126,23 @@ ps elsewhere and the ECO stage repaired it to +30.9 ps (384 cells resized,
 76 inserted, no router marker). But the placement's setup repair had
 cleared every miss by sizing (-72.5 to +37.7 ps) and then buffered on to
 +143 ps, adding 8,849 buffers, so the top's own cells came to 46,246,
-over the 44,000 of the target. In ``top-spares-6`` that repair only sizes.
+over the 44,000 of the target. In ``top-spares-6`` that repair only sizes:
+it cleared the same misses with 1,241 buffers against 9,339, routing left
++19.3 ps of setup, and the ECO stage added 114 hold buffers for +9.8 ps of
+hold at FF. The top's own cells came to 40,880 (9,294 repeaters, 3,723
+hold buffers, 2,024 spare cells), and ``make clock-tree`` passed every
+bound: skew 34.3 and 33.0 ps, insertion 578.0 and 382.0 ps, SRAM leads
+44.2 to 65.0 and 22.6 to 37.6 ps, tile leads 12.0 to 26.4 ps at SS and
+7.7 to 14.7 ps at FF. This is the layout of release 1.2; its sign-off
+(``make-signoff-11``) read +18.0 ps of setup and +0.3 ps of hold, the
+latter on an SRAM input where the router had read +9.8 ps
+(runs/make_signoff.rst).
+
+On the layouts of release 1.2 (``make-signoff-11``) the check gives: tile
+11 complete clusters, 572 spare gates (1.27% of its own cells), 44 flops,
+88 ties, worst functional cell 30.2 um from a cluster; top 88 clusters,
+1,584 gates (3.9%), 176 flops, 264 ties, worst cell 34.3 um; every rule
+passes (runs/spares_tile.txt and runs/spares_top.txt).
 
 Not checked here: the reach is measured to a cluster's centre, not to the
 spare of the type that a change needs, and the functional cells are found
