@@ -111,8 +111,6 @@ $(eval $(call eco-level,top,banjul_det,$(TOP_DIR),constraints/banjul_det_func.sd
   $(TILE_DIR)/banjul_tile_ss.lib $(addprefix $(KIT)/lib/NLDM/,$(addsuffix .lib,$(SRAM_MACROS))),$(TILE_DIR)/banjul_tile.lef,\
   $(TILE_VIEWS) $(TILE_DIR)/final.gds flow/settings/top_route.tcl,design.json))
 
-# The end check must refuse the released tile against the rehearsal's
-# netlist, whose changed registers it lacks.
 # The assignment must refuse the tile rehearsal's patch under a reach of
 # 10 um, where its longest net (54 um) is beyond twice the reach.
 ECO_LIMIT_CASE := $(BUILD)/eco_limit_case
@@ -125,6 +123,8 @@ eco-limit-test: $(BUILD)/eco_tile/connections.txt
 	  test $$? -eq 1 || { tail -5 $(ECO_LIMIT_CASE)/assign.log; exit 1; }
 	grep "^FAIL .* nets add more than 20.0 um, twice the spare reach" $(ECO_LIMIT_CASE)/assign.log
 
+# The end check must refuse the released tile against the rehearsal's
+# netlist, whose changed registers it lacks.
 eco-check-test: PATCH = tests/cases/eco/tile_rehearsal.patch
 eco-check-test: $(BUILD)/eco_tile/synth.v
 	$(PYTHON) scripts/eco_patch.py check --layout $(TILE_DIR)/final.v --new $(BUILD)/eco_tile/synth.v $(ECO_WORDS) \

@@ -920,7 +920,7 @@ def run_assign(args):
     patched = Model(layout.netlist, cells)
     patched_sim = Simulation(patched, args.bits, SEED, HELD)
     new, new_sim = load(record["new"], cells, args.bits, HELD)
-    problems = check_ends(patched, patched_sim, new, new_sim, args.skip_port,
+    problems, unread = check_ends(patched, patched_sim, new, new_sim, args.skip_port,
                           {chosen[("flop", key)]: key for key in flops}, [spare for spare, _, _ in used])
     if problems:
         raise EcoError("the patched layout differs from the new netlist at " + ", ".join(problems[:8]))
@@ -962,7 +962,8 @@ def run_assign(args):
         report.append(f"{net:<40} {'extended' if extended else 'made':<9} {count:>5} {length:>8.1f} {added:>8.1f}{flag}")
     report += ["", f"longest added {lengths[0][0]:.1f} um on {lengths[0][2]}, {over} over the limit",
                f"end check: the patched layout matches the new netlist at every end ({args.bits} random bits),",
-               "and the ends that the spares reach read the same leaves"]
+               f"and the ends that the spares reach read the same leaves ({unread} past {SUPPORT_LIMIT} leaves"
+               " compared by words alone)"]
     with open(os.path.join(args.out, "spares.txt"), "w") as handle:
         handle.write("\n".join(report) + "\n")
     print("\n".join(report))
@@ -975,10 +976,12 @@ def run_assign(args):
 
 
 def check_ends(layout, layout_sim, new, new_sim, skipped, flop_map, used=()):
-    """Ends where a layout differs from the new netlist; flop_map names the spare flops of new registers.
+    """Ends where a layout differs from the new netlist, and the spare-reached ends whose leaves went unread.
 
-    Ends that the used spares reach must also read the same leaves on both
-    sides, since words miss a difference under a rare condition."""
+    flop_map names the spare flops of new registers. Ends that the used
+    spares reach must also read the same leaves on both sides, since words
+    miss a difference under a rare condition; an end whose cone passes
+    SUPPORT_LIMIT leaves is compared by its words alone and counted."""
     for spare, key in flop_map.items():
         layout_sim.states[spare] = new_sim.state(new.registers[key])
     changed, added, removed = compare(layout, layout_sim, new, new_sim, skipped)
@@ -993,6 +996,7 @@ def check_ends(layout, layout_sim, new, new_sim, skipped, flop_map, used=()):
             problems.append(f"register {key} on {spare[0]}")
     problems += [f"removed {kind} {key}" for kind, key in removed]
     spare_leaf = {("register", spare): ("register", key) for spare, key in flop_map.items()}
+    unread = 0
     starts = [layout.netlist.instances[name] for name in used if name in layout.netlist.instances]
     for kind, key in sorted(reached_from(layout, starts)):
         if kind == "register" and key in flop_map:
@@ -1009,6 +1013,7 @@ def check_ends(layout, layout_sim, new, new_sim, skipped, flop_map, used=()):
         left = cone_leaves(layout, mine, SUPPORT_LIMIT, HELD)
         right = cone_leaves(new, theirs, SUPPORT_LIMIT, HELD)
         if left is None or right is None:
+            unread += 1
             continue
         left = {spare_leaf.get(leaf, leaf) for leaf in left}
         if kind == "register" and key in flop_map:
@@ -1027,7 +1032,7 @@ def check_ends(layout, layout_sim, new, new_sim, skipped, flop_map, used=()):
                 continue
         if left != right:
             problems.append(f"{kind} {key} reads other leaves")
-    return problems
+    return problems, unread
 
 
 def reached_from(model, instances):
@@ -1056,11 +1061,11 @@ def run_check(args):
             record = json.load(handle)
         flop_map = {spare: key for key, spare in record["flops"].items()}
         used = record.get("used", [])
-    problems = check_ends(layout, layout_sim, new, new_sim, args.skip_port, flop_map, used)
+    problems, unread = check_ends(layout, layout_sim, new, new_sim, args.skip_port, flop_map, used)
     for problem in problems:
         print(f"FAIL {problem}")
     print(f"eco check: {len(problems)} ends differ between {args.layout} and {args.new} ({args.bits} random bits,"
-          " leaves of the ends that the spares reach)")
+          f" leaves of the ends that the spares reach, {unread} of them past {SUPPORT_LIMIT} leaves by words alone)")
     return 1 if problems else 0
 
 
