@@ -97,10 +97,15 @@ address        contents                        reset value   held in
 241            ``K`` in bits [4:0], any value  16            global register
                0 to 31
 242            flush (data ignored)            none          not stored
-243 to 255     reserved, no effect             none          configuration store
+243            reserved, no effect             none          configuration store
+244            ``P`` in bit 0, bits [63:1] no  0             global register, and the
+               effect                                        configuration store
+245 to 255     reserved, no effect             none          configuration store
 =============  ==============================  ============  ============================
 
-A reset returns ``L`` and ``K`` to their reset values and keeps the store.
+A beat to 244 is a store write in every respect, as a reserved address is,
+and also sets the prior weight ``P``. A reset returns ``L``, ``K`` and ``P``
+to their reset values and keeps the store.
 The store holds undefined words after power-up until they are written.
 
 Normal operation
@@ -116,8 +121,8 @@ a step.
 Sectors follow the specification, section "Stream and sectors":
 
 * The first data beat after reset, after a flush, or after ``L`` data beats
-  of a sector starts a sector. ``L`` (a value below 256 taken as 256) and
-  ``K`` are read from the global registers when that beat advances, so a
+  of a sector starts a sector. ``L`` (a value below 256 taken as 256), ``K``
+  and ``P`` are read from the global registers when that beat advances, so a
   configuration beat ahead of it in the stream counts for the sector and one
   behind it does not. The beat's own ``in_zone`` (40 or more taken as 39)
   selects the set. It was taken with the beat at its transfer edge, so the
@@ -134,7 +139,8 @@ Sectors follow the specification, section "Stream and sectors":
 The set loader starts once the sector's 16th step has advanced, counting the
 first beat as step 1 and counting empty steps too. It reads the six words of
 the sector's set from the store, one a cycle, and broadcasts them with ``K``
-(as word 6, in bits [4:0]) to that sector's bank in every tile.
+and ``P`` (as word 6, ``K`` in bits [4:0] and ``P`` in bit 5, the rest 0) to
+that sector's bank in every tile.
 
 A flush ends the current sector at the last data beat before it. The flush
 goes with the first of exactly 288 empty steps, so the drain follows the last
@@ -161,7 +167,7 @@ beat at the head                            handled when
 data beat                                   no drain runs and a credit is free
 flush (242)                                 no drain runs and a credit is free
 store write (0 to 239, 243 to 255),         no drain runs and the set loader does not
-``L`` (240) or ``K`` (241)                  hold the store, with or without a credit
+``L`` (240), ``K`` (241) or ``P`` (244)     hold the store, with or without a credit
 ==========================================  ============================================
 
 * Store port, set loader against configuration beats. The loader holds the
@@ -221,7 +227,7 @@ event                                         cycle
 ============================================  ============================
 store port held for the loader                ``c + 1`` to ``c + 6``
 parameter words 0 to 5 on the tiles' ports    ``c + 6`` to ``c + 11``
-``K`` (word 6) on the tiles' ports            ``c + 12``
+``K`` and ``P`` (word 6) on the tiles' ports  ``c + 12``
 ============================================  ============================
 
 The input buffer has a head entry and a second entry. A beat taken at an

@@ -74,9 +74,16 @@ unsigned). The branch metric of pattern ``p`` at step ``k`` is:
    u     = min(|z|, 31)
    q     = sigma * u * u
    d     = min(q >> 6, 7)
-   b     = clamp(lambda >>> 1, -7, 7)
+   b     = clamp(lambda >>> (1 + P), -7, 7)
    bonus = max(b, 0) if p >= 8 (a[k] = 1), else max(-b, 0)
    gamma = bonus + 7 - d                       (0 to 14)
+
+``P`` is the sector's prior weight (1 bit). With ``P = 1`` the prior counts
+half as much as with ``P = 0``, which lets the iteration scheduler damp the
+extrinsic information from the LDPC decoder without rewriting the iteration
+buffer.
+``b`` then lies in -4 to 3 and the clamp never acts. A step uses the ``P`` of
+its own sector, as it uses that sector's set, in every lane.
 
 ``y0`` is ``y[k]``, ``y1`` is ``y[k-1]`` and ``y2`` is ``y[k-2]``, always in
 time order, whatever direction a recursion runs. A predecessor sample that
@@ -172,11 +179,11 @@ beat is one step of every segment, and a sector is ``L`` data beats.
   sector, the next data beat starts the next sector.
 * ``in_zone[5:0]`` is sampled with the first data beat of a sector and selects
   the sector's head-zone set (0 to 39). A value of 40 or more selects set 39.
-* ``L`` and ``K`` are taken from the global registers when the sector's first
-  beat advances and hold for the whole sector. Beats are handled in stream
-  order, so a configuration beat written before that beat counts for the
-  sector and one after it does not. The set's words are read later (see set
-  loading).
+* ``L``, ``K`` and ``P`` are taken from the global registers when the
+  sector's first beat advances and hold for the whole sector. Beats are
+  handled in stream order, so a configuration beat written before that beat
+  counts for the sector and one after it does not. The set's words are read
+  later (see set loading).
 * ``L`` is at least 256. A register value below 256 is taken as 256.
 
 Configuration beats
@@ -193,27 +200,36 @@ address        contents
 240            ``L`` in bits [15:0]
 241            ``K`` in bits [4:0]
 242            flush: ends the stream (data ignored, see below)
-243 to 255     reserved; written to the store, no effect
+243            reserved, written to the store, no effect
+244            ``P`` in bit 0, also written to the store
+245 to 255     reserved, written to the store, no effect
 =============  ==============================================================
+
+A beat to 244 is handled exactly as a reserved write (the same order rules
+and cycles, and its word goes to the store), and in addition sets ``P`` from
+bit 0. Bits [63:1] of its word have no effect.
 
 A set is the 384 bits ``{word5, ..., word0}``. Pattern ``p`` has the 24 bits
 from ``24p``: ``[7:0] mu``, ``[13:8] c1``, ``[19:14] c2``, ``[23:20] sigma``.
-After reset the global registers hold ``L = 4096`` and ``K = 16``. The store's
-contents after reset are undefined until written.
+After reset the global registers hold ``L = 4096``, ``K = 16`` and ``P = 0``.
+The store's contents after reset are undefined until written.
 
 Set loading
 ~~~~~~~~~~~
 
 Each tile holds two parameter banks. Sector ``n`` after reset uses bank
 ``n mod 2``. The set loader reads the sector's six words from the store and
-writes them, with ``K``, into that bank of every tile. It starts once the
-sector's 16th step has advanced (the first beat is its first step), and has
-the store's one port
-until it is done (seven cycles). The 16 steps may be data or empty steps. A
-configuration beat other than a flush that follows the sector's 16th step in
-the stream waits, with the stream held, until the loader has read the set, so a set that is
-rewritten while it loads is loaded as it was. One that precedes it is written
-first.
+writes them, with ``K`` and ``P``, into that bank of every tile. Word 6
+carries ``K`` in bits [4:0] and ``P`` in bit 5. The loader sends its bits
+[63:6] as 0 and the tile ignores them. The loader starts once the sector's
+16th step has advanced (the first beat is its first step), and has the
+store's one port until it is done (seven cycles). The 16 steps may be data
+or empty steps. A configuration beat other than a flush that follows the
+sector's 16th step in the stream waits, with the stream held, until the
+loader has read the set, so a set that is rewritten while it loads is loaded
+as it was. One that precedes it is written first. ``K`` and ``P`` were taken
+at the sector's first beat, so a write to 241 or 244 that waits here counts
+from the next sector on.
 
 The delay of 16 steps is needed because with ``L = 256`` three sectors are in
 flight: the backward lane uses sector ``n - 2``'s bank up to about 255 steps
@@ -360,7 +376,7 @@ in_tag                in   2      step tag (bit 0 first step, bit 1 empty step)
 in_bank               in   1      bank of the step's sector
 in_param_valid        in   1      parameter word write
 in_param_bank         in   1      bank written
-in_param_addr         in   3      word 0 to 5 of the set, 6 for K in bits [4:0]
+in_param_addr         in   3      word 0 to 5 of the set, 6 for K in bits [4:0] and P in bit 5
 in_param_data         in   64     word
 out_llr               out  6      LLR released by this tile's advance
 out_llr_valid         out  1      the LLR belongs to a non-empty step
@@ -438,17 +454,17 @@ specification and is not tested.
 
 The reset reaches every register after the two synchronizer stages and three
 tree registers (its root and the two spine stages), and the hub and the memory
-interfaces are reset at the tile's depth. A low pulse of ``P`` edges keeps the
-synchronizer's output low for ``P + 2`` edges, which must cover the three tree
-registers and one edge for the reset to act, so ``P >= 2`` suffices. The
+interfaces are reset at the tile's depth. A low pulse of ``N`` edges keeps the
+synchronizer's output low for ``N + 2`` edges, which must cover the three tree
+registers and one edge for the reset to act, so ``N >= 2`` suffices. The
 merger takes only beats of advances counted since the reset, so beats in
 flight need nothing more. The conservative sum (synchronizer 2, tree 3, spine
 round trip 6) is 11 cycles, and 16 leaves a margin. After release ``in_ready``
 rises at the sixth edge and the first beat can be taken at the seventh.
 
-A reset returns the global registers to their reset values, empties the input
-buffer, the merger FIFO and every pipeline, and starts the step count at 0.
-Configuration store contents are kept.
+A reset returns the global registers (``L``, ``K`` and ``P``) to their reset
+values, empties the input buffer, the merger FIFO and every pipeline, and
+starts the step count at 0. Configuration store contents are kept.
 
 Scan
 ~~~~
