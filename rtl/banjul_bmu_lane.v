@@ -10,6 +10,8 @@ module banjul_bmu_lane (
   input  wire         bank_select,
   input  wire [383:0] bank_0,
   input  wire [383:0] bank_1,
+  input  wire         weight_0,
+  input  wire         weight_1,
   output wire [63:0]  gamma
 );
 
@@ -25,13 +27,14 @@ module banjul_bmu_lane (
 
   // STAGE 1: BANK AND CLIPPED ERROR
   wire [383:0] bank = bank_select ? bank_1 : bank_0;
+  wire         prior_weight = bank_select ? weight_1 : weight_0;
 
   wire signed [7:0] y0 = sample;
   wire signed [7:0] y1 = sample_1;
   wire signed [7:0] y2 = sample_2;
 
-  // b = clamp(lambda >>> 1, -7, 7); only -8 needs the clamp
-  wire signed [4:0] halved_prior = $signed(prior) >>> 1;
+  // b = clamp(lambda >>> (1 + P), -7, 7); only -8 needs the clamp
+  wire signed [4:0] halved_prior = prior_weight ? $signed(prior) >>> 2 : $signed(prior) >>> 1;
   wire signed [3:0] prior_bonus = (halved_prior == -5'sd8) ? -4'sd7 : halved_prior[3:0];
   wire        [2:0] bonus_one = prior_bonus[3] ? 3'd0 : prior_bonus[2:0];
   wire        [2:0] bonus_zero = prior_bonus[3] ? 3'd0 - prior_bonus[2:0] : 3'd0;

@@ -49,8 +49,10 @@ module banjul_hub #(
   localparam [7:0]  LENGTH_ADDRESS = 8'd240;
   localparam [7:0]  SCALE_ADDRESS = 8'd241;
   localparam [7:0]  FLUSH_ADDRESS = 8'd242;
+  localparam [7:0]  WEIGHT_ADDRESS = 8'd244;
   localparam [15:0] LENGTH_RESET = 16'd4096;
   localparam [4:0]  SCALE_RESET = 5'd16;
+  localparam        WEIGHT_RESET = 1'b0;
   localparam [15:0] LENGTH_MIN = 16'd256;
 
   // RESET
@@ -98,6 +100,7 @@ module banjul_hub #(
 
   wire head_length = (head_address == LENGTH_ADDRESS);
   wire head_scale = (head_address == SCALE_ADDRESS);
+  wire head_weight = (head_address == WEIGHT_ADDRESS);
 
   // FLOW CONTROL
   wire config_hold;
@@ -131,6 +134,7 @@ module banjul_hub #(
   // L is kept as the reload value of the sector counter, max(L, 256) - 1.
   reg [15:0] length_reload;
   reg [4:0]  scale_register;
+  reg        weight_register;
 
   wire [15:0] length_written = (head_word[15:0] < LENGTH_MIN) ? LENGTH_MIN : head_word[15:0];
 
@@ -138,14 +142,18 @@ module banjul_hub #(
     if (!hub_rst_n) begin
       length_reload <= LENGTH_RESET - 16'd1;
       scale_register <= SCALE_RESET;
+      weight_register <= WEIGHT_RESET;
     end else if (config_take) begin
       if (head_length)
         length_reload <= length_written - 16'd1;
       if (head_scale)
         scale_register <= head_word[4:0];
+      if (head_weight)
+        weight_register <= head_word[0];
     end
   end
 
+  // The prior weight's beat is also a store write, as a reserved one is.
   wire store_write = config_take & ~head_length & ~head_scale & ~head_flush;
 
   // SECTORS
@@ -204,21 +212,22 @@ module banjul_hub #(
   wire        loader_param_valid;
 
   banjul_set_loader u_set_loader (
-    .clk           (clk),
-    .rst_n         (hub_rst_n),
-    .capture       (first_step),
-    .capture_zone  (head_zone),
-    .capture_bank  (next_bank),
-    .capture_scale (scale_register),
-    .start         (load_start),
-    .holds_port    (config_hold),
-    .read_request  (store_read),
-    .read_address  (store_read_address),
-    .read_data     (store_read_data),
-    .param_valid   (loader_param_valid),
-    .param_bank    (param_bank),
-    .param_addr    (param_addr),
-    .param_data    (param_data)
+    .clk            (clk),
+    .rst_n          (hub_rst_n),
+    .capture        (first_step),
+    .capture_zone   (head_zone),
+    .capture_bank   (next_bank),
+    .capture_scale  (scale_register),
+    .capture_weight (weight_register),
+    .start          (load_start),
+    .holds_port     (config_hold),
+    .read_request   (store_read),
+    .read_address   (store_read_address),
+    .read_data      (store_read_data),
+    .param_valid    (loader_param_valid),
+    .param_bank     (param_bank),
+    .param_addr     (param_addr),
+    .param_data     (param_data)
   );
 
   assign param_valid = loader_param_valid & hub_rst_n;

@@ -1,4 +1,4 @@
-// Set loader: reads a sector's head-zone set from the store and broadcasts it with K.
+// Set loader: reads a sector's head-zone set from the store and broadcasts it with K and P.
 module banjul_set_loader (
   input  wire        clk,
   input  wire        rst_n,
@@ -7,6 +7,7 @@ module banjul_set_loader (
   input  wire [5:0]  capture_zone,
   input  wire        capture_bank,
   input  wire [4:0]  capture_scale,
+  input  wire        capture_weight,
   input  wire        start,            // the sector's 16th step advances
 
   output wire        holds_port,       // configuration beats wait
@@ -28,16 +29,18 @@ module banjul_set_loader (
   reg [7:0] set_base;
   reg       set_bank;
   reg [4:0] set_scale;
+  reg       set_weight;
 
   always @(posedge clk)
     if (capture) begin
       set_base <= {zone, 2'b00} + {1'b0, zone, 1'b0};
       set_bank <= capture_bank;
       set_scale <= capture_scale;
+      set_weight <= capture_weight;
     end
 
   // WORD SEQUENCE
-  // Words 0 to 5 are store reads and word 6 is K, one a cycle.
+  // Words 0 to 5 are store reads and word 6 is K and P, one a cycle.
   reg       active;
   reg [2:0] word;
 
@@ -95,7 +98,7 @@ module banjul_set_loader (
   always @(posedge clk)
     if (reading_valid) begin
       bus_addr <= reading_word;
-      bus_data <= (reading_word == SCALE_WORD) ? {59'd0, set_scale} : read_data;
+      bus_data <= (reading_word == SCALE_WORD) ? {58'd0, set_weight, set_scale} : read_data;
     end
 
   assign param_valid = bus_valid;

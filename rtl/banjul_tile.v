@@ -157,6 +157,8 @@ module banjul_tile (
   wire [383:0] set_1;
   wire [4:0]   scale_0;
   wire [4:0]   scale_1;
+  wire         weight_0;
+  wire         weight_1;
 
   banjul_param_banks u_banks (
     .clk         (clk),
@@ -168,7 +170,9 @@ module banjul_tile (
     .set_0       (set_0),
     .set_1       (set_1),
     .scale_0     (scale_0),
-    .scale_1     (scale_1)
+    .scale_1     (scale_1),
+    .weight_0    (weight_0),
+    .weight_1    (weight_1)
   );
 
   // FORWARD LANE
@@ -207,6 +211,8 @@ module banjul_tile (
     .bank_select (forward_bank),
     .bank_0      (set_0),
     .bank_1      (set_1),
+    .weight_0    (weight_0),
+    .weight_1    (weight_1),
     .gamma       (forward_gamma)
   );
 
@@ -253,6 +259,8 @@ module banjul_tile (
     .bank_select (acquisition_bank),
     .bank_0      (set_0),
     .bank_1      (set_1),
+    .weight_0    (weight_0),
+    .weight_1    (weight_1),
     .gamma       (acquisition_gamma)
   );
 
@@ -299,6 +307,8 @@ module banjul_tile (
     .bank_select (backward_bank),
     .bank_0      (set_0),
     .bank_1      (set_1),
+    .weight_0    (weight_0),
+    .weight_1    (weight_1),
     .gamma       (backward_gamma)
   );
 
