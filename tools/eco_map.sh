@@ -5,6 +5,8 @@
 # barred and the patch mapped again. The round with the fewest cells over
 # the counts stands, the smaller netlist among equals, and the spare
 # assignment spreads what still does not fit onto further clusters.
+# The mapper needs an inverter, a buffer and a two-input NAND or NOR, so
+# those are never barred.
 set -euo pipefail
 
 patch=$1
@@ -41,6 +43,9 @@ for round in 1 2 3 4 5 6 7 8; do
     if [ "$over" -gt 0 ]; then
       total_over=$((total_over + over))
     fi
+    case $master in
+      INV*|BUF*|NAND2x*|NOR2x*) continue ;;
+    esac
     if [ "$over" -gt "$worst_over" ]; then
       worst=$master
       worst_over=$over

@@ -162,6 +162,9 @@ esac
 cp -r "$stages" "$work/in/stages"
 
 # JOB
+# The reset is named and held for the specification's shortest reset: a
+# register that only the reset brings into step (the hub's sector counter)
+# otherwise leaves the search without an answer.
 lib_list=""
 for library in "${libraries[@]}"; do
   lib_list+="'in/lib/$(basename "$library")', "
@@ -177,6 +180,8 @@ mode: replace
 golden_x: $golden_x
 coarse_cells: true
 clock: ['clk']
+reset: {rst_n: 0}
+reset_cycles: 16
 hints: ['in/stages']
 budget_wall_s: $budget
 threads: ${THREADS:-4}
