@@ -33,11 +33,23 @@ module banjul_bmu_lane (
   wire signed [7:0] y1 = sample_1;
   wire signed [7:0] y2 = sample_2;
 
-  // b = clamp(lambda >>> (1 + P), -7, 7); only -8 needs the clamp
-  wire signed [4:0] halved_prior = prior_weight ? $signed(prior) >>> 2 : $signed(prior) >>> 1;
+  // b = clamp(lambda >>> (1 + P), -7, 7), both weights computed from the prior.
+  // The weight is chosen last, since the bank select arrives late from its
+  // fan-out to the set.
+  wire signed [4:0] halved_prior = $signed(prior) >>> 1;
   wire signed [3:0] prior_bonus = (halved_prior == -5'sd8) ? -4'sd7 : halved_prior[3:0];
-  wire        [2:0] bonus_one = prior_bonus[3] ? 3'd0 : prior_bonus[2:0];
-  wire        [2:0] bonus_zero = prior_bonus[3] ? 3'd0 - prior_bonus[2:0] : 3'd0;
+  // Kept as nets: release 1.2 registered these as the bonuses, and a change
+  // made in metal alone starts from its wires.
+  (* keep *) wire [2:0] halved_bonus_one = prior_bonus[3] ? 3'd0 : prior_bonus[2:0];
+  (* keep *) wire [2:0] halved_bonus_zero = prior_bonus[3] ? 3'd0 - prior_bonus[2:0] : 3'd0;
+
+  // lambda >>> 2 lies in -4 to 3 and needs no clamp
+  wire signed [2:0] quartered_prior = prior[4:2];
+  wire        [2:0] quartered_bonus_one = quartered_prior[2] ? 3'd0 : {1'b0, quartered_prior[1:0]};
+  wire        [2:0] quartered_bonus_zero = quartered_prior[2] ? 3'd0 - quartered_prior : 3'd0;
+
+  wire        [2:0] bonus_one = prior_weight ? quartered_bonus_one : halved_bonus_one;
+  wire        [2:0] bonus_zero = prior_weight ? quartered_bonus_zero : halved_bonus_zero;
 
   reg [79:0] error_1;     // u per pattern
   reg [63:0] sigma_1;
