@@ -53,18 +53,23 @@ ci:
 	test $$failed -eq 0
 
 # SIGN-OFF
-# Both levels from the committed files to GDS, each judged by a whole run of
-# the sign-off command, then the project's own checks and the hand-off. Every
-# step runs whatever the others left, logs under $(BUILD)/signoff_steps and
-# gets one line. A dry run (make -n signoff) prints the steps' commands instead.
-SIGNOFF_STEPS ?= tile-layout signoff-tile top-layout signoff-top checks flat-timing clock-tree cell-classes net-groups \
-  spare-check loop-note handoff handoff-check
+# Release 1.3 is a metal-only change of release 1.2. Both levels of release
+# 1.2 are rebuilt from its own commit and held to their recorded digests, the
+# change is wired into the tile and then into the top around the patched
+# tile, and each level is judged by a whole run of the sign-off command,
+# then the project's own checks and the hand-off. Every step runs whatever
+# the others left, logs under $(BUILD)/signoff_steps and gets one line. A dry
+# run (make -n signoff) prints the steps' commands instead.
+SIGNOFF_STEPS ?= base base-check metal-tile signoff-tile metal-top signoff-top checks flat-timing clock-tree cell-classes \
+  net-groups spare-check-metal loop-note handoff handoff-check gds-layers
 SIGNOFF_LOGS := $(BUILD)/signoff_steps
 DRY_RUN = $(findstring n,$(filter-out --%,$(firstword -$(MAKEFLAGS))))
 
-.PHONY: signoff tile-layout top-layout signoff-tile signoff-top
+.PHONY: signoff tile-layout top-layout metal-tile metal-top signoff-tile signoff-top
 tile-layout: final-tile abstract-tile
 top-layout: final-top
+metal-tile: eco-metal-tile eco-views-tile
+metal-top: eco-metal-top
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
@@ -211,7 +216,7 @@ early: early-tile early-top
 early-tile: $(BUILD)/flow/early_tile/done
 $(BUILD)/flow/early_tile/done: $(BUILD)/stamps/early-tile
 	@mkdir -p $(@D)
-	signoff run signoff/banjul_tile.toml --early $(TILE_DIR)/3_place.def --out $(@D) > $(@D).log 2>&1 \
+	signoff run signoff/banjul_tile_flow.toml --early $(TILE_DIR)/3_place.def --out $(@D) > $(@D).log 2>&1 \
 		|| { tail -30 $(@D).log; exit 1; }
 	@tail -1 $(@D).log
 	@touch $@
@@ -219,7 +224,7 @@ $(BUILD)/flow/early_tile/done: $(BUILD)/stamps/early-tile
 early-top: $(BUILD)/flow/early_top/done
 $(BUILD)/flow/early_top/done: $(BUILD)/stamps/early-top
 	@mkdir -p $(@D)
-	signoff run signoff/banjul_det.toml --early $(TOP_DIR)/3_place.def --out $(@D) > $(@D).log 2>&1 \
+	signoff run signoff/banjul_det_flow.toml --early $(TOP_DIR)/3_place.def --out $(@D) > $(@D).log 2>&1 \
 		|| { tail -30 $(@D).log; exit 1; }
 	@tail -1 $(@D).log
 	@touch $@

@@ -6,6 +6,15 @@
 TILE_DIR := $(BUILD)/banjul_tile
 TOP_DIR := $(BUILD)/banjul_det
 HANDOFF_DIR := $(BUILD)/handoff
+# The layouts that sign-off, the project's checks and the hand-off judge.
+# Release 1.3 is a metal-only change of release 1.2 (flow/eco.mk), so these
+# are the patched layouts, while the level folders above hold what the flow
+# makes from rtl/. Sessions on them get SIGNED_ENV.
+SIGNED_TILE ?= $(BUILD)/eco_tile
+SIGNED_TOP ?= $(BUILD)/eco_top
+SIGNED_ENV = TILE_LAYOUT=$(SIGNED_TILE) TOP_LAYOUT=$(SIGNED_TOP)
+# A metal-only change keeps its base's placement.
+SIGNED_TOP_PLACED ?= $(BASE_DIR)/banjul_det/3_place.odb
 STAMP_DIR := $(BUILD)/stamps
 KIT := $(FLOW_HOME)/platforms/asap7
 KIT_LEF := $(KIT)/lef
@@ -14,10 +23,11 @@ CELL_LEFS := $(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_
   $(KIT_LEF)/fakeram7_128x64.lef $(KIT_LEF)/fakeram_256x64.lef
 PICTURE_PYTHON ?= $(PYTHON_EXE)
 
-# The settings take NETLIST and SDC, and the ECO stage ECO_HOLD_MARGIN, from
-# the environment for runs by hand. Stages run from make read the committed
-# ones, which their stamps hold.
-LAYOUT_ENV := env -u NETLIST -u SDC -u ECO_HOLD_MARGIN BUILD=$(BUILD) THREADS=$(THREADS)
+# The settings take NETLIST and SDC, the ECO stage ECO_HOLD_MARGIN, and the
+# level folders TILE_LAYOUT and TOP_LAYOUT from the environment for runs by
+# hand. Stages run from make read the committed ones, which their stamps
+# hold, and a metal-only change names its folders itself.
+LAYOUT_ENV := env -u NETLIST -u SDC -u ECO_HOLD_MARGIN -u TILE_LAYOUT -u TOP_LAYOUT BUILD=$(BUILD) THREADS=$(THREADS)
 
 TILE_COMMON := flow/read_kit.tcl flow/settings/tile.tcl $(PNR_HOOK_FILES)
 TOP_COMMON := flow/read_kit.tcl flow/settings/top.tcl $(PNR_HOOK_FILES)
@@ -188,61 +198,62 @@ $(TOP_FINAL) &: $(STAMP_DIR)/final-top
 	$(call run-stage,$(TOP_DIR),6_final,flow/top_final.tcl,$(TOP_FINAL))
 
 # HAND-OFF
-# Views of the top for the integration team, from the final database.
+# Views of the top for the integration team, from the signed layout's final
+# database.
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/banjul_det,.gds .lef _ss.lib _ff.lib .v .spef _func.sdc _shift.sdc)
 handoff: $(HANDOFF_VIEWS)
 
-$(STAMP_DIR)/handoff-view-%: FORCE | $(TOP_DIR)/final.odb $(TILE_VIEWS) $(STAMP_DIR)/layout-kit
-	@$(call stage-stamp,$*,$(TOP_DIR)/final.odb $(TILE_DIR)/banjul_tile.lef \
-	  $(TILE_DIR)/banjul_tile_$(subst SS,ss,$(subst FF,ff,$*)).lib $(TOP_SDC) $(TOP_COMMON) flow/top_abstract.tcl)
+$(HANDOFF_DIR)/stamps/handoff-view-%: FORCE | $(SIGNED_TOP)/final.odb $(SIGNED_TILE)/banjul_tile.lef $(SIGNED_TILE)/banjul_tile_ss.lib $(SIGNED_TILE)/banjul_tile_ff.lib $(STAMP_DIR)/layout-kit
+	@$(call stage-stamp,$*,$(SIGNED_TOP)/final.odb $(SIGNED_TILE)/banjul_tile.lef \
+	  $(SIGNED_TILE)/banjul_tile_$(subst SS,ss,$(subst FF,ff,$*)).lib $(TOP_SDC) $(TOP_COMMON) flow/top_abstract.tcl)
 
 # One corner a session, as for the tile. The LEF written here blocks the
 # whole bounding box and is clipped to the L below.
-$(TOP_DIR)/banjul_det_ss_own.lib $(TOP_DIR)/banjul_det_bloated.lef &: $(STAMP_DIR)/handoff-view-SS
-	$(call run-stage,$(TOP_DIR),handoff_ss,flow/top_abstract.tcl,$(TOP_DIR)/banjul_det_ss_own.lib $(TOP_DIR)/banjul_det_bloated.lef,SS)
+$(SIGNED_TOP)/banjul_det_ss_own.lib $(SIGNED_TOP)/banjul_det_bloated.lef &: $(HANDOFF_DIR)/stamps/handoff-view-SS
+	$(call run-stage,$(SIGNED_TOP),handoff_ss,flow/top_abstract.tcl,$(SIGNED_TOP)/banjul_det_ss_own.lib $(SIGNED_TOP)/banjul_det_bloated.lef,SS,$(SIGNED_ENV))
 
-$(TOP_DIR)/banjul_det_ff_own.lib: $(STAMP_DIR)/handoff-view-FF
-	$(call run-stage,$(TOP_DIR),handoff_ff,flow/top_abstract.tcl,$@,FF)
+$(SIGNED_TOP)/banjul_det_ff_own.lib: $(HANDOFF_DIR)/stamps/handoff-view-FF
+	$(call run-stage,$(SIGNED_TOP),handoff_ff,flow/top_abstract.tcl,$@,FF,$(SIGNED_ENV))
 
 # The router times each tile by its view, so the minimum period of a model
 # covers the top's own paths alone. Each model states the larger of that and
 # the tile view's figure at the same corner.
-$(STAMP_DIR)/handoff-period-%: FORCE | $(TOP_DIR)/banjul_det_%_own.lib $(TILE_DIR)/banjul_tile_%.lib
-	@$(STAMP) $@ $(TOP_DIR)/banjul_det_$*_own.lib $(TILE_DIR)/banjul_tile_$*.lib flow/model_period.py
-$(HANDOFF_DIR)/banjul_det_%.lib: $(STAMP_DIR)/handoff-period-%
+$(HANDOFF_DIR)/stamps/handoff-period-%: FORCE | $(SIGNED_TOP)/banjul_det_%_own.lib $(SIGNED_TILE)/banjul_tile_%.lib
+	@$(STAMP) $@ $(SIGNED_TOP)/banjul_det_$*_own.lib $(SIGNED_TILE)/banjul_tile_$*.lib flow/model_period.py
+$(HANDOFF_DIR)/banjul_det_%.lib: $(HANDOFF_DIR)/stamps/handoff-period-%
 	@mkdir -p $(@D)
-	$(PYTHON) flow/model_period.py --model $(TOP_DIR)/banjul_det_$*_own.lib --tile $(TILE_DIR)/banjul_tile_$*.lib \
+	$(PYTHON) flow/model_period.py --model $(SIGNED_TOP)/banjul_det_$*_own.lib --tile $(SIGNED_TILE)/banjul_tile_$*.lib \
 	  --out $@.new || { rm -f $@.new; exit 1; }
 	@mv $@.new $@
 
-$(STAMP_DIR)/handoff-lef: FORCE | $(TOP_DIR)/banjul_det_bloated.lef $(TOP_DIR)/final.def
-	@$(STAMP) $@ $(TOP_DIR)/banjul_det_bloated.lef $(TOP_DIR)/final.def flow/lef_outline.py
-$(HANDOFF_DIR)/banjul_det.lef: $(STAMP_DIR)/handoff-lef
-	$(PYTHON) flow/lef_outline.py clip --lef $(TOP_DIR)/banjul_det_bloated.lef --def $(TOP_DIR)/final.def \
+$(HANDOFF_DIR)/stamps/handoff-lef: FORCE | $(SIGNED_TOP)/banjul_det_bloated.lef $(SIGNED_TOP)/final.def
+	@$(STAMP) $@ $(SIGNED_TOP)/banjul_det_bloated.lef $(SIGNED_TOP)/final.def flow/lef_outline.py
+$(HANDOFF_DIR)/banjul_det.lef: $(HANDOFF_DIR)/stamps/handoff-lef
+	$(PYTHON) flow/lef_outline.py clip --lef $(SIGNED_TOP)/banjul_det_bloated.lef --def $(SIGNED_TOP)/final.def \
 	  --macro banjul_det --out $@.new
-	$(PYTHON) flow/lef_outline.py check --lef $@.new --def $(TOP_DIR)/final.def --macro banjul_det
+	$(PYTHON) flow/lef_outline.py check --lef $@.new --def $(SIGNED_TOP)/final.def --macro banjul_det
 	@mv $@.new $@
 
 # The committed constraints source a file of the sign-off installation, so
 # the hand-off carries them as a session resolved them.
-$(STAMP_DIR)/handoff-func: FORCE | $(TOP_DIR)/final.odb $(TILE_VIEWS_SS) $(STAMP_DIR)/layout-kit
-	@$(call stage-stamp,SS,$(TOP_DIR)/final.odb $(TILE_VIEWS_SS) $(TOP_SDC) $(TOP_COMMON) flow/handoff.tcl,MODE=func)
-$(HANDOFF_DIR)/banjul_det_func.sdc $(HANDOFF_DIR)/banjul_det.spef &: $(STAMP_DIR)/handoff-func
+$(HANDOFF_DIR)/stamps/handoff-func: FORCE | $(SIGNED_TOP)/final.odb $(SIGNED_TILE)/banjul_tile.lef $(SIGNED_TILE)/banjul_tile_ss.lib $(STAMP_DIR)/layout-kit
+	@$(call stage-stamp,SS,$(SIGNED_TOP)/final.odb $(SIGNED_TILE)/banjul_tile.lef $(SIGNED_TILE)/banjul_tile_ss.lib $(TOP_SDC) $(TOP_COMMON) flow/handoff.tcl,MODE=func)
+$(HANDOFF_DIR)/banjul_det_func.sdc $(HANDOFF_DIR)/banjul_det.spef &: $(HANDOFF_DIR)/stamps/handoff-func
 	@mkdir -p $(HANDOFF_DIR)
-	$(call run-stage,$(TOP_DIR),handoff_func,flow/handoff.tcl,$(HANDOFF_DIR)/banjul_det_func.sdc $(HANDOFF_DIR)/banjul_det.spef,SS,MODE=func)
+	$(call run-stage,$(SIGNED_TOP),handoff_func,flow/handoff.tcl,$(HANDOFF_DIR)/banjul_det_func.sdc $(HANDOFF_DIR)/banjul_det.spef,SS,MODE=func $(SIGNED_ENV))
 
-$(STAMP_DIR)/handoff-shift: FORCE | $(TOP_DIR)/final.odb $(TILE_VIEWS_SS) $(STAMP_DIR)/layout-kit
-	@$(call stage-stamp,SS,$(TOP_DIR)/final.odb $(TILE_VIEWS_SS) constraints/banjul_det_shift.sdc $(SDC_HELPER) \
+$(HANDOFF_DIR)/stamps/handoff-shift: FORCE | $(SIGNED_TOP)/final.odb $(SIGNED_TILE)/banjul_tile.lef $(SIGNED_TILE)/banjul_tile_ss.lib $(STAMP_DIR)/layout-kit
+	@$(call stage-stamp,SS,$(SIGNED_TOP)/final.odb $(SIGNED_TILE)/banjul_tile.lef $(SIGNED_TILE)/banjul_tile_ss.lib constraints/banjul_det_shift.sdc $(SDC_HELPER) \
 	  $(TOP_COMMON) flow/handoff.tcl,MODE=shift)
-$(HANDOFF_DIR)/banjul_det_shift.sdc: $(STAMP_DIR)/handoff-shift
+$(HANDOFF_DIR)/banjul_det_shift.sdc: $(HANDOFF_DIR)/stamps/handoff-shift
 	@mkdir -p $(HANDOFF_DIR)
-	$(call run-stage,$(TOP_DIR),handoff_shift,flow/handoff.tcl,$@,SS,MODE=shift)
+	$(call run-stage,$(SIGNED_TOP),handoff_shift,flow/handoff.tcl,$@,SS,MODE=shift $(SIGNED_ENV))
 
-$(HANDOFF_DIR)/banjul_det.gds: $(TOP_DIR)/final.gds
+$(HANDOFF_DIR)/banjul_det.gds: $(SIGNED_TOP)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/banjul_det.v: $(TOP_DIR)/final.v
+$(HANDOFF_DIR)/banjul_det.v: $(SIGNED_TOP)/final.v
 	@mkdir -p $(@D)
 	cp $< $@
 

@@ -134,6 +134,12 @@ proc destroy_wires {block names} {
 }
 destroy_wires $block [array names touched]
 
+# The touched nets keep to the layers that the plan lets the change use, so
+# that the layers above stay as released. The range of every other net is
+# left whole: narrowed, the router takes their upper wires for faults.
+set eco_nets [array names touched]
+source $::env(PNR_HOOKS)/eco_layers.tcl
+
 # ROUTE
 # Fill, taps and every other cell stay, so no fill pass follows.
 global_route -end_incremental

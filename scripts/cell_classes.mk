@@ -5,7 +5,7 @@
 # CELL_LEFS from flow/layout.mk.
 
 PYTHON ?= python3
-CELL_CLASSES_DIR := $(BUILD)/banjul_det
+CELL_CLASSES_DIR := $(SIGNED_TOP)
 CELL_CLASSES_DEF ?= $(shell $(PYTHON) scripts/cell_classes.py latest $(CELL_CLASSES_DIR))
 CELL_CLASSES_RUN = $(PYTHON) scripts/cell_classes.py --chains
 
@@ -16,7 +16,7 @@ cell-classes:
 	  test -n "$$layout" || { echo "no layout DEF of the top in $(CELL_CLASSES_DIR)"; exit 1; }; \
 	  echo "cell classes of $$layout"; \
 	  $(CELL_CLASSES_RUN) --def $$layout --netlist $(CELL_CLASSES_DIR)/synth.v \
-	    --lef $(CELL_LEFS) $(BUILD)/banjul_tile/banjul_tile.lef > $(CELL_CLASSES_DIR)/cell_classes.txt.new; \
+	    --lef $(CELL_LEFS) $(SIGNED_TILE)/banjul_tile.lef > $(CELL_CLASSES_DIR)/cell_classes.txt.new; \
 	  status=$$?; tail -1 $(CELL_CLASSES_DIR)/cell_classes.txt.new; \
 	  if [ $$status -ne 0 ]; then grep '^unclassified ' $(CELL_CLASSES_DIR)/cell_classes.txt.new | head -20; exit 1; fi
 	@mv $(CELL_CLASSES_DIR)/cell_classes.txt.new $(CELL_CLASSES_DIR)/cell_classes.txt

@@ -6,8 +6,8 @@ include tools/sim_checks.mk
 
 PYTHON ?= python3
 CHECKS_DIR := $(BUILD)/checks
-CHECK_TILE_DIR := $(BUILD)/banjul_tile
-CHECK_TOP_DIR := $(BUILD)/banjul_det
+CHECK_TILE_DIR := $(SIGNED_TILE)
+CHECK_TOP_DIR := $(SIGNED_TOP)
 CHECK_SRAM_MODELS := rtl/macros/fakeram7_64x256.v rtl/macros/fakeram7_128x64.v rtl/macros/fakeram_256x64.v
 CHECK_TILE_RTL = $(shell $(PYTHON) scripts/rtl_files.py banjul_tile)
 CHECK_TOP_RTL = $(shell $(PYTHON) scripts/rtl_files.py banjul_det)

@@ -5,8 +5,8 @@
 
 PYTHON ?= python3
 CLOCK_TREE_DIR := $(BUILD)/clock_tree
-CLOCK_TREE_TILE_DB ?= $(BUILD)/banjul_tile/5_3_eco.odb
-CLOCK_TREE_TOP_DB ?= $(BUILD)/banjul_det/5_3_eco.odb
+CLOCK_TREE_TILE_DB ?= $(SIGNED_TILE)/5_3_eco.odb
+CLOCK_TREE_TOP_DB ?= $(SIGNED_TOP)/5_3_eco.odb
 CLOCK_TREE_CORNERS := SS FF
 CLOCK_TREE_RUNS := $(foreach corner,$(CLOCK_TREE_CORNERS),tile_$(corner) top_$(corner))
 
@@ -32,10 +32,10 @@ define clock-tree-session
 endef
 
 $(foreach corner,$(CLOCK_TREE_CORNERS),clock-tree-tile_$(corner)): clock-tree-tile_%:
-	$(call clock-tree-session,tile,$*,$(CLOCK_TREE_TILE_DB),$(CLOCK_TREE_DIR))
+	$(call clock-tree-session,tile,$*,$(CLOCK_TREE_TILE_DB),$(CLOCK_TREE_DIR),$(SIGNED_ENV))
 
 $(foreach corner,$(CLOCK_TREE_CORNERS),clock-tree-top_$(corner)): clock-tree-top_%:
-	$(call clock-tree-session,top,$*,$(CLOCK_TREE_TOP_DB),$(CLOCK_TREE_DIR))
+	$(call clock-tree-session,top,$*,$(CLOCK_TREE_TOP_DB),$(CLOCK_TREE_DIR),$(SIGNED_ENV))
 
 # The judge must pass a good report and list exactly the misses of each bad
 # one, refuse a report that was cut short, lacks a setting or finds no
@@ -77,7 +77,7 @@ clock-tree-test:
 # The routed tile under an SDC that limits the clock network's slew: the
 # session must see the limit and the judge the pins over it.
 clock-tree-limit-test:
-	$(call clock-tree-session,tile,SS,$(CLOCK_TREE_TILE_DB),$(CLOCK_TREE_DIR)/limit,SDC=tests/cases/clock_tree_slew_limit.sdc)
+	$(call clock-tree-session,tile,SS,$(CLOCK_TREE_TILE_DB),$(CLOCK_TREE_DIR)/limit,$(SIGNED_ENV) SDC=tests/cases/clock_tree_slew_limit.sdc)
 	@$(PYTHON) scripts/clock_tree.py judge $(CLOCK_TREE_DIR)/limit/tile_SS.rpt > $(CLOCK_TREE_DIR)/limit/judge.txt; \
 	  status=$$?; cat $(CLOCK_TREE_DIR)/limit/judge.txt; test $$status -eq 1
 	@grep -q "^miss clock-tree-tile-clock-slew " $(CLOCK_TREE_DIR)/limit/judge.txt

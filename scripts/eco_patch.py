@@ -546,8 +546,11 @@ def run_masters(args):
     """Spare gate masters and how many the patch may take of each.
 
     Without a layout, one cluster's counts. With one, the free spares of the
-    nearest clusters to the ends that the patch drives, as many clusters as
-    twice the patch's gates from the new netlist need."""
+    clusters nearest to the ends that the patch drives: every cluster within
+    the spare reach of their middle, and further ones until they hold twice
+    the patch's gates from the new netlist. A cluster holds only a few of
+    each master, so counts from the nearest two alone made the mapping spill
+    onto clusters across the tile (run metal-tile-1)."""
     settings = spare_settings(args.settings)
     gates = {master: count for master, count in settings["cluster"].items() if not master.startswith("SDF")}
     if args.layout:
@@ -571,14 +574,16 @@ def run_masters(args):
                 held["places"].append(floor.instance(name))
         ranked = sorted(clusters, key=lambda cluster: (manhattan(mean(clusters[cluster]["places"]), middle), cluster))
         wanted = 2 * len(record["gates"])
+        reach = float(settings["spare_reach"])
         gates = {master: 0 for master in gates}
         taken = []
         for cluster in ranked:
+            near = manhattan(mean(clusters[cluster]["places"]), middle) <= reach
+            if not near and sum(gates.values()) >= wanted:
+                break
             for master, count in clusters[cluster]["gates"].items():
                 gates[master] += count
             taken.append(cluster)
-            if sum(gates.values()) >= wanted:
-                break
         print(f"clusters {' '.join(taken)} for {wanted} gates", file=sys.stderr)
     print(" ".join(f"{master}={count}" for master, count in gates.items()))
     return 0
@@ -728,6 +733,11 @@ def port_pin(model, port):
     return moved_pin(model, driver.name, "A")
 
 
+# A cut net whose setup slack at SS is below this takes the spares' load
+# only where no other net carries its function with more.
+CUT_SLACK_PS = 60.0
+
+
 def run_assign(args):
     settings = spare_settings(args.settings)
     reach = args.reach if args.reach is not None else float(settings["spare_reach"].split(";")[0])
@@ -798,14 +808,23 @@ def run_assign(args):
     settle(place, net_members, fixed)
 
     # Of the layout's nets that carry a cut's function, the one that grows
-    # least by the gates that read it.
+    # least by the gates that read it, among those with setup slack to
+    # spare: the load of the spares on a buffer of the bank select's tree
+    # took 6.7 ps from the tile's worst path (run metal-tile-3).
+    slack = read_slack(args.slack, layout.netlist) if args.slack else {}
+
+    def shortfall(net):
+        found = slack.get(def_name(net, layout.netlist))
+        return 0.0 if found is None else max(0.0, CUT_SLACK_PS - found)
+
     for port, cut in cut_of.items():
         if "layout_net" not in cut:
             continue
         readers = [place[member] for member in net_members.get(port, [])]
         if not readers:
             continue
-        cut["layout_net"] = min(cut["candidates"], key=lambda net: (growth(net_points(net), readers), net))
+        cut["layout_net"] = min(cut["candidates"],
+                                key=lambda net: (shortfall(net), growth(net_points(net), readers), net))
         fixed[port] = mean(net_points(cut["layout_net"]))
     settle(place, net_members, fixed)
     for port, cut in sorted(cut_of.items()):
@@ -871,6 +890,69 @@ def run_assign(args):
                                                             floor.centres[def_name(name, layout.netlist)]), name))
         chosen[member] = spare
         taken.add(spare)
+
+    # REFINEMENT
+    # Gate by gate, the nearest spare of each master strung the patch's
+    # chains across clusters and past the length limit (runs metal-tile-1
+    # and metal-tile-2). Moves to any free spare of the same master, and
+    # swaps between the patch's own gates, are then taken while they shorten
+    # the wiring, a net within a tenth of the limit counting twenty-fold.
+    spare_masters = {}
+    for name, (cluster, master) in free.items():
+        spare_masters.setdefault(master, []).append(name)
+    base_points = {}
+    for port, cut in cut_of.items():
+        if "layout_net" in cut:
+            base_points[port] = net_points(cut["layout_net"])
+    member_nets = {member: [net for net, joined in net_members.items() if member in joined] for member in members}
+
+    def spare_at(name):
+        return floor.centres[def_name(name, layout.netlist)]
+
+    def net_cost(net):
+        points = [spare_at(chosen[member]) for member in net_members[net]]
+        if net in base_points:
+            grown = half_perimeter(base_points[net] + points) - half_perimeter(base_points[net])
+        else:
+            grown = half_perimeter(points + ([fixed[net]] if net in fixed else []))
+        return grown + 20.0 * max(0.0, grown - 0.9 * limit_length)
+
+    limit_length = 2 * reach
+    improved = True
+    passes = 0
+    while improved and passes < 30:
+        improved = False
+        passes += 1
+        for member in members:
+            master = member_master(member)
+            nets = member_nets[member]
+            best = (0.0, None, None)
+            current = chosen[member]
+            for spare in spare_masters.get(master, []):
+                if spare == current:
+                    continue
+                other = next((each for each in members if chosen[each] == spare), None) if spare in taken else None
+                affected = set(nets) | (set(member_nets[other]) if other else set())
+                old_cost = sum(net_cost(net) for net in affected)
+                chosen[member] = spare
+                if other:
+                    chosen[other] = current
+                new_cost = sum(net_cost(net) for net in affected)
+                chosen[member] = current
+                if other:
+                    chosen[other] = spare
+                if new_cost - old_cost < best[0] - 1e-6:
+                    best = (new_cost - old_cost, spare, other)
+            if best[1] is not None:
+                _, spare, other = best
+                if other:
+                    chosen[other] = current
+                else:
+                    taken.discard(current)
+                    taken.add(spare)
+                chosen[member] = spare
+                improved = True
+    print(f"refinement: {passes} passes", file=sys.stderr)
 
     # CONNECTIONS
     # Nets that the mapped patch makes get names of their own; the patch's
@@ -1069,6 +1151,30 @@ def run_check(args):
     return 1 if problems else 0
 
 
+def run_candidates(args):
+    """The layout's nets that a cut may take, where it has a choice, by their database names."""
+    with open(os.path.join(args.out, "patch.json")) as handle:
+        record = json.load(handle)
+    netlist = Netlist(args.layout)
+    names = sorted({net for cut in record["cuts"] if len(cut.get("candidates", [])) > 1 for net in cut["candidates"]})
+    with open(os.path.join(args.out, "candidates.txt"), "w") as handle:
+        for net in names:
+            handle.write(def_name(net, netlist) + "\n")
+    return 0
+
+
+def read_slack(path, netlist):
+    """{netlist name: setup slack in ps} from the router's list by database names."""
+    by_def = {}
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) != 2:
+                raise EcoError(f"{path}: unread line {line.strip()}")
+            by_def[words[0]] = float(words[1])
+    return by_def
+
+
 def run_design(args):
     """The level's design file with its RTL read from the patched copy; a file that the patch adds is not listed."""
     with open(args.design) as handle:
@@ -1109,6 +1215,11 @@ def main():
     assign.add_argument("--bits", type=int, default=512)
     assign.add_argument("--skip-port", action="append", default=[])
     assign.add_argument("--reach", type=float, help="spare reach in um, in place of the settings' (for tests)")
+    assign.add_argument("--slack", help="setup slack of the candidate nets, from the router")
+
+    candidates = commands.add_parser("candidates", help="the nets that cuts may choose among, for their slack")
+    candidates.add_argument("--out", required=True)
+    candidates.add_argument("--layout", required=True)
 
     check = commands.add_parser("check", help="ends where a layout's netlist differs from the new netlist")
     check.add_argument("--layout", required=True)
@@ -1143,6 +1254,8 @@ def main():
             return run_design(args)
         if args.command == "masters":
             return run_masters(args)
+        if args.command == "candidates":
+            return run_candidates(args)
     except (EcoError, NetlistError, OSError) as error:
         print(f"eco_patch: {error}", file=sys.stderr)
         return 2

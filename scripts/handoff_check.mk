@@ -7,8 +7,8 @@
 PYTHON ?= python3
 HANDOFF_CHECK_DIR := $(BUILD)/handoff_check
 HANDOFF_CHECK_VIEWS ?= $(BUILD)/handoff
-HANDOFF_CHECK_DEF ?= $(BUILD)/banjul_det/final.def
-HANDOFF_CHECK_TILE ?= $(BUILD)/banjul_tile
+HANDOFF_CHECK_DEF ?= $(SIGNED_TOP)/final.def
+HANDOFF_CHECK_TILE ?= $(SIGNED_TILE)
 HANDOFF_CHECK_TIMEOUT_S ?= 900
 
 # $(call handoff_session,KIND,VIEW,PREFIX) leaves PREFIX.rpt, PREFIX.log and

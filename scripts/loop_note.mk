@@ -5,14 +5,14 @@
 
 PYTHON ?= python3
 LOOP_NOTE_DIR := $(BUILD)/loop_note
-LOOP_NOTE_DB ?= $(BUILD)/banjul_tile/5_3_eco.odb
+LOOP_NOTE_DB ?= $(SIGNED_TILE)/5_3_eco.odb
 LOOP_NOTE_SPEF ?= $(BUILD)/signoff/banjul_tile/parasitics/SS.spef
 LOOP_NOTE_RUN ?= make-signoff
 
 # $(call loop_note_session,DATABASE,SPEF,PREFIX) leaves PREFIX.rpt and PREFIX.log.
 define loop_note_session
 rm -f $(3).rpt; \
-$(LAYOUT_ENV) LOOP_NOTE_DB=$(1) LOOP_NOTE_SPEF=$(2) LOOP_NOTE_REPORT=$(3).rpt \
+$(LAYOUT_ENV) $(SIGNED_ENV) LOOP_NOTE_DB=$(1) LOOP_NOTE_SPEF=$(2) LOOP_NOTE_REPORT=$(3).rpt \
   $(PNR_RUN) scripts/loop_note.tcl > $(3).log 2>&1
 endef
 

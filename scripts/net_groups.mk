@@ -6,10 +6,10 @@
 # LAYOUT_ENV from flow/layout.mk.
 
 PYTHON ?= python3
-NET_GROUPS_DIR := $(BUILD)/banjul_det
+NET_GROUPS_DIR := $(SIGNED_TOP)
 NET_GROUPS_SESSIONS := $(BUILD)/net_groups
 NET_GROUPS_DEF ?= $(shell $(PYTHON) scripts/net_groups.py latest $(NET_GROUPS_DIR))
-NET_GROUPS_PLACE_DB ?= $(NET_GROUPS_DIR)/3_place.odb
+NET_GROUPS_PLACE_DB ?= $(SIGNED_TOP_PLACED)
 NET_GROUPS_ROUTED_DB ?= $(NET_GROUPS_DIR)/5_3_eco.odb
 NET_GROUPS_SPEF ?= $(BUILD)/signoff/banjul_det/parasitics/SS.spef
 NET_GROUPS_POWER ?= $(BUILD)/signoff/banjul_det/report.json
@@ -20,7 +20,7 @@ NET_GROUPS_RUN = $(PYTHON) scripts/net_groups.py --lef $(CELL_LEFS)
 
 # $(call net_groups_session,DATABASE,PARASITICS,NAME)
 define net_groups_session
-$(LAYOUT_ENV) NET_GROUPS_DB=$(1) NET_GROUPS_PARASITICS=$(2) NET_GROUPS_REPORT=$(NET_GROUPS_SESSIONS)/$(3).rpt \
+$(LAYOUT_ENV) $(SIGNED_ENV) NET_GROUPS_DB=$(1) NET_GROUPS_PARASITICS=$(2) NET_GROUPS_REPORT=$(NET_GROUPS_SESSIONS)/$(3).rpt \
   $(PNR_RUN) scripts/net_groups.tcl > $(NET_GROUPS_SESSIONS)/$(3).log 2>&1 \
   || { tail -5 $(NET_GROUPS_SESSIONS)/$(3).log; exit 1; }
 endef
@@ -34,7 +34,7 @@ net-groups:
 	  echo "net groups of $$layout"; \
 	  $(call net_groups_session,$(NET_GROUPS_PLACE_DB),$(NET_GROUPS_ESTIMATES),placement); \
 	  $(call net_groups_session,$(NET_GROUPS_ROUTED_DB),$(NET_GROUPS_SPEF),routed); \
-	  $(NET_GROUPS_RUN) $(BUILD)/banjul_tile/banjul_tile.lef --def $$layout --netlist $(NET_GROUPS_DIR)/synth.v \
+	  $(NET_GROUPS_RUN) $(SIGNED_TILE)/banjul_tile.lef --def $$layout --netlist $(NET_GROUPS_DIR)/synth.v \
 	    --slack placement $(NET_GROUPS_SESSIONS)/placement.rpt --slack routed $(NET_GROUPS_SESSIONS)/routed.rpt \
 	    --spef $(NET_GROUPS_SPEF) --power $(NET_GROUPS_POWER) > $(NET_GROUPS_DIR)/net_groups.txt.new; \
 	  status=$$?; tail -1 $(NET_GROUPS_DIR)/net_groups.txt.new; \

@@ -1,5 +1,5 @@
 set design banjul_tile
-set build_dir $::env(BUILD)/banjul_tile
+set build_dir [expr {[info exists ::env(TILE_LAYOUT)] ? $::env(TILE_LAYOUT) : "$::env(BUILD)/banjul_tile"}]
 set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$build_dir/synth.v"}]
 set sdc_func [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/banjul_tile_func.sdc"}]
 set cell_flavours {L SL}
@@ -80,6 +80,9 @@ set spare_tie_fanout 16
 set spare_clock_port clk
 set spare_flop_clock_pin CLK
 set spare_names spare_*
+# Layers that a metal-only change may route on: every routing layer, since
+# the nets that a change reaches already run on M5 (plan, Release 1.3).
+set eco_route_layers M2-M5
 
 # CLOCK TREE
 set cts_corners {SS FF}

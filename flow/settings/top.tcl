@@ -1,6 +1,8 @@
 set design banjul_det
-set build_dir $::env(BUILD)/banjul_det
-set tile_dir $::env(BUILD)/banjul_tile
+# A metal-only change reads its base layout and writes its own, and the
+# checks read that: TOP_LAYOUT and TILE_LAYOUT name the folders.
+set build_dir [expr {[info exists ::env(TOP_LAYOUT)] ? $::env(TOP_LAYOUT) : "$::env(BUILD)/banjul_det"}]
+set tile_dir [expr {[info exists ::env(TILE_LAYOUT)] ? $::env(TILE_LAYOUT) : "$::env(BUILD)/banjul_tile"}]
 set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$build_dir/synth.v"}]
 set sdc_func [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/banjul_det_func.sdc"}]
 set cell_flavours {L SL}
@@ -92,6 +94,8 @@ set spare_tie_fanout 16
 set spare_clock_port clk
 set spare_flop_clock_pin CLK
 set spare_names spare_*
+# Layers that a metal-only change may route on; M6 to M9 above them are held.
+set eco_route_layers M2-M5
 
 # CLOCK TREE
 set cts_corners {SS FF}
