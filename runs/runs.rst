@@ -192,6 +192,12 @@ make-signoff-11  both   all steps    +18.0     0      +0.3 (FF)   -         0   
                                                                                           steps, SIGNOFF PASS at both levels
 release-1.2      both   sign-off     +18.0     0      +0.3 (FF)   -         0    6,169.1  signoff run --release: SIGNOFF      `make_signoff.rst`_
                                                                                           PASS at both levels
+sram-hold-1      top    measure      +18.0     0      +0.3 (FF)   -         -    -        router's own extraction reads SRAM  `sram_hold.rst`_
+                                                                                          input hold up to 10.5 ps high at
+                                                                                          FF; on sign-off's SPEF within 0.2
+sram-hold-eco-1  top    sign-off     +18.0     0      +4.9 (FF)   -         0    -        trial: one spare BUFx2 on we_in,    `sram_hold.rst`_
+                                                                                          +0.3 to +16.3 ps; timing group
+                                                                                          only
 ===============  =====  ===========  ========  =====  ==========  ========  ===  =======  ==================================  ====================
 
 .. _synthesis_first.rst: synthesis_first.rst
@@ -221,3 +227,4 @@ release-1.2      both   sign-off     +18.0     0      +0.3 (FF)   -         0   
    :alt: final top with fill, release 1.2 (run top-spares-6, the layout of make-signoff-11)
 .. _spares.rst: spares.rst
 .. _eco_metal.rst: eco_metal.rst
+.. _sram_hold.rst: sram_hold.rst
