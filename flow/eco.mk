@@ -28,7 +28,9 @@ eco-metal: eco-metal-$(LEVEL)
 eco-rtl-files = $(shell $(PYTHON) scripts/rtl_files.py $(if $(filter top,$(1)),banjul_det --stop banjul_tile,banjul_tile) \
   --rtl $(2))
 
-# $(call eco-level,LEVEL,DESIGN,BASE,OUT,SDC,BLACKBOXES,MACROS,PARAMETERS,LIBERTY,LEF,VIEWS,DESIGN_FILE,LAYOUT_VARIABLES)
+# $(call eco-level,LEVEL,DESIGN,BASE,OUT,SDC,BLACKBOXES,MACROS,PARAMETERS,LIBERTY,LEF,VIEWS,DESIGN_FILE,
+#   LAYOUT_VARIABLES,MORE_CONNECTIONS): MORE_CONNECTIONS are further lists in OUT that the router stage wires,
+#   each with its record of spares (NAME.txt and NAME.json).
 define eco-level
 eco-metal-$(1): $(4)/final.gds
 
@@ -113,17 +115,18 @@ $(4)/connections.txt: $(4)/stamps/assign
 # routed again. The netlist it writes is then held to the new one at every
 # end. The routed database is also the level's 5_3_eco.odb, which the
 # project's checks read.
-$(4)/stamps/route: FORCE | $(4)/connections.txt $(STAMP_DIR)/layout-kit
-	@$$(call stage-stamp,SS,$(4)/connections.txt $(3)/5_3_eco.odb $(5) $(SDC_HELPER) \
+$(4)/stamps/route: FORCE | $(4)/connections.txt $(addprefix $(4)/,$(addsuffix .txt,$(14))) $(STAMP_DIR)/layout-kit
+	@$$(call stage-stamp,SS,$(4)/connections.txt $(addprefix $(4)/,$(addsuffix .txt,$(14))) $(3)/5_3_eco.odb $(5) $(SDC_HELPER) \
 	  flow/read_kit.tcl flow/settings/$(1).tcl $$(PNR_HOOK_FILES) $(11) flow/metal_eco.tcl flow/report_stage.tcl)
 $(addprefix $(4)/final,.odb .def .v .gds) &: $(4)/stamps/route
 	@date +%s > $(4)/started
 	$$(call run-stage,$(4),metal_eco,flow/metal_eco.tcl,$(addprefix $(4)/final,.odb .def .v .gds),SS,\
-	  ECO_LEVEL=$(1) ECO_DIR=$(4) $(13))
+	  ECO_LEVEL=$(1) ECO_DIR=$(4) ECO_CONNECTIONS="connections.txt $(addsuffix .txt,$(14))" $(13))
 	@echo "eco-metal-$(1): router stage $$$$(($$$$(date +%s) - $$$$(cat $(4)/started))) s"
 	@cat $(4)/metal_eco.txt
 	$(PYTHON) scripts/eco_patch.py check --layout $(4)/final.v --new $(4)/synth.v \
-	  --spares $(4)/spares.json $(addprefix --liberty ,$(9)) $$(ECO_WORDS) || { rm -f $(4)/final.*; exit 1; }
+	  --spares $(4)/spares.json $(foreach list,$(14),--spares $(4)/$(list).json) $(addprefix --liberty ,$(9)) $$(ECO_WORDS) \
+	  || { rm -f $(4)/final.*; exit 1; }
 	ln -f $(4)/final.odb $(4)/5_3_eco.odb
 endef
 
@@ -134,7 +137,28 @@ $(eval $(call eco-level,top,banjul_det,$(ECO_TOP_BASE),$(ECO_TOP_DIR),constraint
   $(ECO_TILE_DIR)/banjul_tile_ss.lib $(addprefix $(KIT)/lib/NLDM/,$(addsuffix .lib,$(SRAM_MACROS))),\
   $(ECO_TILE_DIR)/banjul_tile.lef,\
   $(ECO_TILE_DIR)/banjul_tile.lef $(ECO_TILE_DIR)/banjul_tile_ss.lib $(ECO_TILE_DIR)/banjul_tile_ff.lib \
-  $(ECO_TILE_DIR)/final.gds flow/settings/top_route.tcl,design.json,TOP_LAYOUT=$(ECO_TOP_BASE) TILE_LAYOUT=$(ECO_TILE_DIR)))
+  $(ECO_TILE_DIR)/final.gds flow/settings/top_route.tcl,design.json,TOP_LAYOUT=$(ECO_TOP_BASE) TILE_LAYOUT=$(ECO_TILE_DIR),\
+  hold_connections))
+
+# SRAM INPUT HOLD
+# The top's SRAM inputs under the hold aim at FF, timed on the base as
+# sign-off extracts it (OpenROAD's extractor), each padded by the nearest
+# free spare buffers that the patch left.
+$(ECO_TOP_DIR)/stamps/hold: FORCE | $(ECO_TOP_DIR)/connections.txt $(ECO_TILE_VIEWS) $(STAMP_DIR)/layout-kit
+	@$(call stage-stamp,SS,$(ECO_TOP_DIR)/connections.txt $(ECO_TOP_BASE)/5_3_eco.odb $(ECO_TOP_BASE)/final.def \
+	  $(ECO_TILE_VIEWS) $(TOP_SDC) $(TOP_COMMON) $(TOP_ROUTE) flow/extract_spef.tcl flow/eco_hold.tcl scripts/hold_spares.py \
+	  scripts/layout_db.py,extract $(EXTRACT_VERSION))
+$(ECO_TOP_DIR)/hold_connections.txt $(ECO_TOP_DIR)/hold_connections.json &: $(ECO_TOP_DIR)/stamps/hold
+	EXTRACT_LEFS="$(CELL_LEFS) $(ECO_TILE_DIR)/banjul_tile.lef" EXTRACT_DEF=$(ECO_TOP_BASE)/final.def \
+	  EXTRACT_SPEF=$(ECO_TOP_DIR)/hold.spef $(EXTRACT_RUN) flow/extract_spef.tcl > $(ECO_TOP_DIR)/logs/extract.log 2>&1 \
+	  || { tail -20 $(ECO_TOP_DIR)/logs/extract.log; exit 1; }
+	$(call run-stage,$(ECO_TOP_DIR),eco_hold,flow/eco_hold.tcl,$(ECO_TOP_DIR)/hold_pins.txt,SS,\
+	  ECO_DIR=$(ECO_TOP_DIR) TOP_LAYOUT=$(ECO_TOP_BASE) TILE_LAYOUT=$(ECO_TILE_DIR))
+	@grep '^eco hold:' $(ECO_TOP_DIR)/logs/eco_hold.log
+	$(PYTHON) scripts/hold_spares.py --settings flow/settings/top.tcl --lef $(CELL_LEFS) $(ECO_TILE_DIR)/banjul_tile.lef \
+	  --def $(ECO_TOP_BASE)/final.def --pins $(ECO_TOP_DIR)/hold_pins.txt --taken $(ECO_TOP_DIR)/connections.txt \
+	  --out $(ECO_TOP_DIR)/hold_connections.txt --spares-record $(ECO_TOP_DIR)/hold_connections.json \
+	  --report $(ECO_TOP_DIR)/hold_report.txt
 
 # PATCHED TILE'S VIEWS
 # As the tile's own views, one corner a session, from the patched database.

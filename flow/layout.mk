@@ -22,6 +22,9 @@ CELL_LEFS := $(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_
   $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT_LEF)/fakeram7_64x256.lef \
   $(KIT_LEF)/fakeram7_128x64.lef $(KIT_LEF)/fakeram_256x64.lef
 PICTURE_PYTHON ?= $(PYTHON_EXE)
+# OpenROAD extracts as sign-off does (flow/extract_spef.tcl).
+EXTRACT_RUN := openroad -no_init -exit
+EXTRACT_VERSION = $(shell openroad -version 2>&1 | head -1)
 
 # The settings take NETLIST and SDC, the ECO stage ECO_HOLD_MARGIN, and the
 # level folders TILE_LAYOUT and TOP_LAYOUT from the environment for runs by

@@ -61,8 +61,14 @@ set spares {}
 set held {}
 set held_nets {}
 set connections 0
-set handle [open $eco_dir/connections.txt]
-foreach line [split [read $handle] \n] {
+# The patch's list, and the top's hold buffers for the SRAM inputs.
+set lines {}
+foreach name $::env(ECO_CONNECTIONS) {
+  set handle [open $eco_dir/$name]
+  lappend lines {*}[split [read $handle] \n]
+  close $handle
+}
+foreach line $lines {
   if {[llength $line] == 0} {
     continue
   }
@@ -109,7 +115,6 @@ foreach line [split [read $handle] \n] {
     }
   }
 }
-close $handle
 foreach inst $held {
   $inst setDoNotTouch 1
 }

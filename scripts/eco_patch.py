@@ -1138,11 +1138,11 @@ def run_check(args):
     new, new_sim = load(args.new, cells, args.bits, HELD)
     flop_map = {}
     used = []
-    if args.spares:
-        with open(args.spares) as handle:
+    for path in args.spares:
+        with open(path) as handle:
             record = json.load(handle)
-        flop_map = {spare: key for key, spare in record["flops"].items()}
-        used = record.get("used", [])
+        flop_map.update({spare: key for key, spare in record["flops"].items()})
+        used += record.get("used", [])
     problems, unread = check_ends(layout, layout_sim, new, new_sim, args.skip_port, flop_map, used)
     for problem in problems:
         print(f"FAIL {problem}")
@@ -1224,7 +1224,7 @@ def main():
     check = commands.add_parser("check", help="ends where a layout's netlist differs from the new netlist")
     check.add_argument("--layout", required=True)
     check.add_argument("--new", required=True)
-    check.add_argument("--spares", help="spares.json of the assignment")
+    check.add_argument("--spares", action="append", default=[], help="spares.json of the assignment, and of any other list")
     check.add_argument("--liberty", action="append", default=[])
     check.add_argument("--bits", type=int, default=512)
     check.add_argument("--skip-port", action="append", default=[])

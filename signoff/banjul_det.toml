@@ -19,5 +19,5 @@ lib = { slow = "build/eco_tile/banjul_tile_ss.lib", typical = "build/eco_tile/ba
 [frozen]
 start = "build/base/build/banjul_det/final.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]
-layers = ["M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8"]
-reason = "a metal-only change of release 1.2: the plan's metal-only section holds the base layers and the top's layers above M5"
+layers = ["V7", "M8", "V8", "M9"]
+reason = "a metal-only change of release 1.2: the top keeps its base layers and its supply mesh on M8 and M9, and its change takes the signal layers, since the nets that it reaches already run on M6 and M7 (plan, Release 1.3)"

@@ -94,8 +94,14 @@ set spare_tie_fanout 16
 set spare_clock_port clk
 set spare_flop_clock_pin CLK
 set spare_names spare_*
-# Layers that a metal-only change may route on; M6 to M9 above them are held.
-set eco_route_layers M2-M5
+# Layers that a metal-only change may route on: every signal layer, since
+# the nets that a change reaches already run on M6 and M7 (plan, Release
+# 1.3). The supply mesh on M8 and M9 is held.
+set eco_route_layers M2-M7
+# Hold at FF at every SRAM input after a metal-only change, from spare
+# buffers, and the margin over sign-off's extraction (runs/sram_hold.rst).
+set eco_sram_hold_target 3.0
+set eco_sram_hold_margin 1.0
 
 # CLOCK TREE
 set cts_corners {SS FF}
