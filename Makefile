@@ -1,5 +1,6 @@
 include tools/tools.mk
 include flow/layout.mk
+include flow/base.mk
 include scripts/checks.mk
 include scripts/flat_timing.mk
 include scripts/clock_tree.mk

@@ -1,0 +1,55 @@
+# BASE LAYOUT
+# A metal-only change patches the released layout, so make base builds the
+# release again from its own commit, taken out of git into $(BUILD)/base/src,
+# with that commit's make targets. The copy's build link points at $(BASE_DIR).
+#   BASE_COMMIT    the release
+#   BASE_DIR       its build folder
+#   BASE_TILE_DIR  banjul_tile: final.def .v .gds, 5_3_eco.odb, the LEF and Liberty at SS, TT and FF
+#   BASE_TOP_DIR   banjul_det: final.odb .def .v .gds, 5_3_eco.odb
+#   BASE_DONE      written once the build has ended well, to depend on
+# Its stamp holds the commit, the make command and the tools' versions, and
+# nothing else redoes the build.
+
+BASE_COMMIT ?= 3650efea1ef9a30a1beb5f75ce6c250b8dfdad67
+BASE_ROOT := $(BUILD)/base
+BASE_SRC := $(BASE_ROOT)/src
+BASE_DIR := $(BASE_ROOT)/build
+BASE_TILE_DIR := $(BASE_DIR)/banjul_tile
+BASE_TOP_DIR := $(BASE_DIR)/banjul_det
+BASE_DONE := $(BASE_ROOT)/done
+BASE_RECORD := runs/base_layout.sha256
+
+# Results repeat only at a fixed thread count, and the release was built at 4.
+BASE_THREADS := 4
+BASE_TARGETS := tile-layout top-layout
+BASE_ARGUMENTS := THREADS=$(BASE_THREADS) BUILD=build $(BASE_TARGETS)
+
+# The release's make must not see this make's flags or command-line
+# variables (NUM_TILES, LEVEL and the like), which make exports to its
+# recipes. Naming $(MAKE) through a variable also keeps make -n from
+# running the build.
+BASE_MAKE = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u MAKEOVERRIDES -u BUILD -u THREADS \
+  $(strip $(foreach variable,$(.VARIABLES),$(if $(filter command line,$(origin $(variable))),-u $(variable)))) \
+  $(MAKE) -C $(BASE_SRC) $(BASE_ARGUMENTS)
+
+BASE_COMMIT_ID = $(shell git rev-parse --verify --quiet '$(BASE_COMMIT)^{commit}')
+
+.PHONY: base
+
+base: $(BASE_DONE)
+
+$(STAMP_DIR)/base: FORCE
+	@test -n "$(BASE_COMMIT_ID)" || { echo "base: no commit $(BASE_COMMIT) in this repository"; exit 1; }
+	@$(STAMP) $@ --setting "commit $(BASE_COMMIT_ID)" --setting "make $(BASE_ARGUMENTS)" \
+	  --setting "$(TOOL_VERSIONS)"
+
+$(BASE_DONE): $(STAMP_DIR)/base
+	@rm -f $@ && rm -rf $(BASE_SRC).new && mkdir -p $(BASE_SRC).new $(BASE_DIR)
+	git archive --format=tar --output=$(BASE_ROOT)/src.tar $(BASE_COMMIT_ID)
+	tar -xf $(BASE_ROOT)/src.tar -C $(BASE_SRC).new && rm $(BASE_ROOT)/src.tar
+	@rm -rf $(BASE_SRC) && mv $(BASE_SRC).new $(BASE_SRC)
+	ln -sfn ../build $(BASE_SRC)/build
+	@start=$$(date +%s); \
+	  $(BASE_MAKE) > $(BASE_ROOT)/make.log 2>&1 || { tail -30 $(BASE_ROOT)/make.log; exit 1; }; \
+	  echo "base: $(BASE_TARGETS) of $(BASE_COMMIT_ID) in $$(($$(date +%s) - start)) s" | tee $(BASE_ROOT)/time.txt
+	@echo $(BASE_COMMIT_ID) > $@
