@@ -50,7 +50,7 @@ def short(master):
 
 
 # SETTINGS
-def spare_settings(path):
+def spare_values(path):
     """The set lines of the SPARES section, braced values across lines included."""
     with open(path) as handle:
         lines = handle.read().splitlines()
@@ -93,7 +93,11 @@ def spare_settings(path):
         statement = ""
     if statement:
         raise Unreadable(f"{path}: SPARES ends inside a braced value")
+    return values
 
+
+def spare_settings(path):
+    values = spare_values(path)
     for name in ("spare_cluster", "spare_tie_master", "spare_tie_fanout", "spare_reach"):
         if name not in values:
             raise Unreadable(f"{path}: no {name} in SPARES")
@@ -425,13 +429,385 @@ def check(report, level, functional, settings, title):
     report.result(not wrong_ties, "every spare tie a %s (%d not%s)" % (tie_master, len(wrong_ties), listed(wrong_ties)))
 
 
+# METAL-ONLY CHANGE
+QUADRANTS = (("south-west", False, False), ("south-east", True, False), ("north-west", False, True),
+             ("north-east", True, True))
+LANE = re.compile(r"\[(\d+)\]")
+
+
+def read_layout(path, macros):
+    counts = declared_counts(path)
+    design = read_def(path)
+    if len(design.components) != counts["COMPONENTS"] or len(design.nets) != counts["NETS"]:
+        raise Unreadable("%s: %d components and %d nets read of %d and %d declared" % (
+            path, len(design.components), len(design.nets), counts["COMPONENTS"], counts["NETS"]))
+    missing = sorted({c.master for c in design.components.values()} - set(macros))
+    if missing:
+        raise Unreadable("%s: no LEF for %s" % (path, " ".join(missing[:5])))
+    return design, Level(design, macros)
+
+
+def read_used(path):
+    """Spare names from the ECO stage's spares.json, or one a line from a text list."""
+    import json
+    with open(path, encoding="utf-8") as handle:
+        text = handle.read()
+    if text.lstrip().startswith("{"):
+        try:
+            used = json.loads(text)["used"]
+        except (ValueError, KeyError, TypeError) as error:
+            raise Unreadable(f"{path}: no list of used spares: {error}")
+        if not isinstance(used, list) or not all(isinstance(name, str) for name in used):
+            raise Unreadable(f"{path}: 'used' is not a list of names")
+        return set(used)
+    used = set()
+    for number, line in enumerate(text.splitlines(), 1):
+        line = line.strip()
+        if not line or line.startswith("#"):
+            continue
+        if len(line.split()) != 1:
+            raise Unreadable(f"{path} line {number}: unparsed line: {line[:60]}")
+        used.add(line)
+    return used
+
+
+class Regions:
+    """Tile: the quadrant of the core. Top: the part of a tile slot, or the hub."""
+
+    def __init__(self, design, level, tile_master):
+        self.tiles = []
+        for name, cell in level.cells.items():
+            if tile_master and cell.master == tile_master:
+                found = LANE.search(name)
+                lane = found.group(1) if found else name
+                box = footprint(cell, level.master(name))
+                prefix = name.rsplit(".", 1)[0] + "."
+                macros = sorted(footprint(other, level.master(each)) for each, other in level.cells.items()
+                                if each.startswith(prefix) and each != name and level.master(each).cls.startswith("BLOCK"))
+                self.tiles.append((lane, box, macros))
+        if self.tiles:
+            pitches = sorted({round(b[1][1] - a[1][1], 3) for a in self.tiles for b in self.tiles
+                              if abs(a[1][0] - b[1][0]) < 1e-3 and b[1][1] > a[1][1]})
+            self.pitch = pitches[0] if pitches else max(box[3] - box[1] for _, box, _ in self.tiles)
+            west = min(box[0] for _, box, _ in self.tiles)
+            self.hub_top = min(box[1] for _, box, _ in self.tiles if abs(box[0] - west) < 1e-3)
+            self.east_column = min([min([m[0] for m in macros] + [box[0]]) for _, box, macros in self.tiles
+                                    if abs(box[0] - west) >= 1e-3] or [math.inf])
+        else:
+            # A layout without rows is split by its die.
+            points = design.rows and [corner for row in design.rows for corner in (row[:2], row[2:])] or design.die
+            if not points:
+                raise Unreadable("no ROW and no DIEAREA in the DEF, so no core to split into quadrants")
+            self.core = (min(p[0] for p in points), min(p[1] for p in points),
+                         max(p[0] for p in points), max(p[1] for p in points))
+
+    def of(self, x, y):
+        if not self.tiles:
+            x0, y0, x1, y1 = self.core
+            east, north = x >= (x0 + x1) / 2, y >= (y0 + y1) / 2
+            return next(name for name, e, n in QUADRANTS if (e, n) == (east, north))
+        best = None
+        for lane, box, macros in self.tiles:
+            west = min([m[0] for m in macros] + [box[0]])
+            inside = west - 1 <= x <= box[2] + (self.pitch - (box[3] - box[1])) and box[1] <= y < box[1] + self.pitch
+            if inside:
+                best = (lane, box, macros)
+                break
+        if best is None:
+            if y < self.hub_top and x < self.east_column:
+                return "hub"
+            lane = min(self.tiles, key=lambda t: max(t[1][0] - x, 0, x - t[1][2]) + max(t[1][1] - y, 0, y - t[1][3]))[0]
+            return "lane %s slot edge" % lane
+        lane, box, macros = best
+        if y >= box[3]:
+            return "lane %s stack channel" % lane
+        if x >= box[2]:
+            return "lane %s east strip" % lane
+        if x >= box[0]:
+            return "lane %s beside the tile" % lane
+        if macros:
+            first = min(m[0] for m in macros)
+            west_group = [m for m in macros if abs(m[0] - first) < 1e-3]
+            east_group = [m for m in macros if abs(m[0] - first) >= 1e-3]
+            channel = (max(m[2] for m in west_group), min((m[0] for m in east_group), default=box[0]))
+            if channel[0] <= x < channel[1]:
+                return "lane %s memory channel" % lane
+            if east_group and max(m[2] for m in east_group) <= x:
+                return "lane %s clock corridor" % lane
+        return "lane %s macro rows" % lane
+
+
+def spare_parts(level):
+    spares, ties = {}, {}
+    for name in level.cells:
+        spare, tie = SPARE_NAME.match(name), TIE_NAME.match(name)
+        if spare:
+            spares[name] = spare.group(1)
+        elif tie:
+            ties[name] = tie.group(1)
+    return spares, ties
+
+
+def placement(cell):
+    return "%s@%.3f,%.3f,%s" % (cell.master, cell.x, cell.y, cell.orient)
+
+
+def reach_figures(level, functional, wanted, spares, free):
+    """Distance from each functional cell to the nearest complete cluster's centre."""
+    locations, complete = {}, []
+    for cluster in sorted(set(spares.values())):
+        members = [name for name, owner in spares.items() if owner == cluster]
+        boxes = [footprint(level.cells[name], level.master(name)) for name in members]
+        locations[cluster] = ((min(b[0] for b in boxes) + max(b[2] for b in boxes)) / 2,
+                              (min(b[1] for b in boxes) + max(b[3] for b in boxes)) / 2)
+        counts = Counter(level.cells[name].master for name in members if free[name])
+        if all(counts[master] >= count for master, count in wanted.items()):
+            complete.append(cluster)
+    distances = []
+    for name in functional:
+        x, y = level.centre(name)
+        best = min(((abs(x - locations[c][0]) + abs(y - locations[c][1]), c) for c in complete),
+                   default=(math.inf, None))
+        distances.append((best[0], name, best[1]))
+    distances.sort()
+    return distances, complete, locations
+
+
+def print_reach(distances, complete, reach):
+    print("functional cells %d, complete clusters %d" % (len(distances), len(complete)))
+    if not complete:
+        print("no complete cluster")
+        return []
+    worst = distances[-1]
+    ordered = [entry[0] for entry in distances]
+    print("worst cell %s, %.2f um from cluster %s" % (worst[1], worst[0], worst[2]))
+    print("percentiles " + ", ".join("%d%% %.2f um" % (share, percentile(ordered, share)) for share in PERCENTILES))
+    beyond = [entry for entry in distances if entry[0] > reach]
+    print("beyond %.1f um: %d" % (reach, len(beyond)))
+    return beyond
+
+
+def eco_check(report, base, patched, functional, settings, min_gates, named, regions, title):
+    wanted, tie_master, tie_fanout, reach, clock_port = settings
+    spares, ties = spare_parts(base)
+    patched_spares, patched_ties = spare_parts(patched)
+    print(title)
+    print()
+
+    # base layers
+    print("BASE LAYERS")
+    changed = []
+    for name in sorted(spares) + sorted(ties):
+        before, after = base.cells[name], patched.cells.get(name)
+        if after is None:
+            changed.append(f"{name}:missing")
+        elif placement(before) != placement(after):
+            changed.append(f"{name}:{placement(before)}->{placement(after)}")
+    changed += [f"{name}:added" for name in sorted(set(patched_spares) - set(spares))]
+    changed += [f"{name}:added" for name in sorted(set(patched_ties) - set(ties))]
+    report.result(not changed, "every spare and spare tie of the base kept with its master, place and orientation "
+                               "(%d not%s)" % (len(changed), listed(changed)))
+    print()
+    kept = {name: owner for name, owner in spares.items() if name in patched.cells}
+
+    # free and used
+    tie_of_net = {}
+    for name in ties:
+        if name in patched.cells:
+            for pin in patched.outputs(name):
+                net = patched.net_of.get((name, pin))
+                if net is not None:
+                    tie_of_net[net] = name
+    free = {}
+    for name, cluster in kept.items():
+        clocks = patched.clock_pins(name)
+        tied = all(ties.get(tie_of_net.get(patched.net_of.get((name, pin)))) == cluster
+                   for pin in patched.inputs(name) if pin not in clocks)
+        open_outputs = all((name, pin) not in patched.net_of for pin in patched.outputs(name))
+        free[name] = tied and open_outputs
+    used = sorted(name for name in kept if not free[name])
+
+    print("USED SPARES")
+    rows = []
+    for name in used:
+        cell = patched.cells[name]
+        outputs = [patched.net_of[(name, pin)] for pin in patched.outputs(name) if (name, pin) in patched.net_of]
+        rows.append([name, short(cell.master), kept[name], regions.of(*patched.centre(name)),
+                     " ".join(outputs) or "-", "yes" if name in named else "no"])
+    if rows:
+        table(["spare", "master", "cluster", "region", "drives", "listed"], rows)
+    else:
+        print("none")
+    print()
+    unlisted = [name for name in used if name not in named]
+    report.result(not unlisted, "every spare that the patch uses is listed (%d not%s)"
+                  % (len(unlisted), listed(unlisted)))
+    idle = sorted(f"{name}:free" for name in named if name in free and free[name])
+    idle += sorted(f"{name}:no spare of the base" for name in named if name not in spares)
+    idle += sorted(f"{name}:missing" for name in named if name in spares and name not in kept)
+    report.result(not idle, "every listed spare is used (%d not%s)" % (len(idle), listed(idle)))
+    print()
+
+    # free spares and flops
+    print("TIE-OFFS AND CLOCKS")
+    loose = []
+    for name in sorted(kept):
+        if name in named:
+            continue
+        clocks = patched.clock_pins(name)
+        for pin in patched.inputs(name):
+            if pin in clocks:
+                continue
+            net = patched.net_of.get((name, pin))
+            tie = tie_of_net.get(net)
+            if net is None:
+                loose.append(f"{name}/{pin}:open")
+            elif tie is None or ties[tie] != kept[name]:
+                loose.append(f"{name}/{pin}:{net}")
+            elif patched.cells[tie].master != tie_master:
+                loose.append(f"{name}/{pin}:{tie}({patched.cells[tie].master})")
+            else:
+                drivers = [term for term in patched.terms.get(net, [])
+                           if term[0] != "PIN" and term[0] in patched.cells
+                           and patched.master(term[0]).pins.get(term[1]) in ("OUTPUT", "INOUT")]
+                drivers += [term for term in patched.terms.get(net, []) if term[0] == "PIN"]
+                if len(drivers) != 1:
+                    loose.append(f"{name}/{pin}:{net} with {len(drivers)} drivers")
+        loose += [f"{name}/{pin}:{patched.net_of[(name, pin)]}" for pin in patched.outputs(name)
+                  if (name, pin) in patched.net_of]
+    report.result(not loose, "every spare left free has each input but the clock on a tie net of its own cluster, "
+                             "driven by that %s alone, and no output on a net (%d not%s)"
+                  % (tie_master, len(loose), listed(loose)))
+    moved_clocks = []
+    for name in sorted(kept):
+        for pin in base.clock_pins(name):
+            before, after = base.net_of.get((name, pin)), patched.net_of.get((name, pin))
+            if before != after:
+                moved_clocks.append(f"{name}/{pin}:{after or 'open'}, was {before or 'open'}")
+    report.result(not moved_clocks, "every spare flop, used or free, keeps its clock pin on its net of the base "
+                                    "(%d not%s)" % (len(moved_clocks), listed(moved_clocks)))
+    print()
+
+    # count rule
+    print("COUNT")
+    flops = {name for name in kept if patched.clock_pins(name)}
+    gates = [name for name in kept if name not in flops]
+    free_gates = sum(free[name] for name in gates)
+    print("spare gates, flops apart   %d, %d free" % (len(gates), free_gates))
+    print("spare flops                %d, %d free" % (len(flops), sum(free[name] for name in flops)))
+    report.result(free_gates >= min_gates, "free spare gates %d against the rule of at least %d (spare_min_gates)"
+                  % (free_gates, min_gates))
+    print()
+
+    # by cluster and by region
+    print("SPARES BY CLUSTER")
+    where = {}
+    rows = []
+    for cluster in sorted(set(kept.values())):
+        members = [name for name, owner in kept.items() if owner == cluster]
+        boxes = [footprint(patched.cells[name], patched.master(name)) for name in members]
+        centre = ((min(b[0] for b in boxes) + max(b[2] for b in boxes)) / 2,
+                  (min(b[1] for b in boxes) + max(b[3] for b in boxes)) / 2)
+        where[cluster] = regions.of(*centre)
+        cluster_gates = [name for name in members if name not in flops]
+        cluster_flops = [name for name in members if name in flops]
+        rows.append([cluster, where[cluster], "%.2f" % centre[0], "%.2f" % centre[1],
+                     sum(not free[name] for name in cluster_gates), sum(free[name] for name in cluster_gates),
+                     sum(not free[name] for name in cluster_flops), sum(free[name] for name in cluster_flops)])
+    table(["cluster", "region", "x um", "y um", "gates used", "gates free", "flops used", "flops free"], rows)
+    print()
+    print("SPARES BY REGION")
+    rows = []
+    for region in sorted(set(where.values())):
+        members = [name for name, owner in kept.items() if where[owner] == region]
+        rows.append([region, sum(1 for owner in set(kept.values()) if where[owner] == region),
+                     sum(not free[name] for name in members if name not in flops),
+                     sum(free[name] for name in members if name not in flops),
+                     sum(not free[name] for name in members if name in flops),
+                     sum(free[name] for name in members if name in flops)])
+    table(["region", "clusters", "gates used", "gates free", "flops used", "flops free"], rows)
+    print()
+
+    # reach
+    print("REACH OF THE BASE")
+    base_free = {}
+    base_tie_nets = {net for name in ties for pin in base.outputs(name)
+                     for net in [base.net_of.get((name, pin))] if net is not None}
+    for name in spares:
+        clocks = base.clock_pins(name)
+        base_free[name] = (all(base.net_of.get((name, pin)) in base_tie_nets for pin in base.inputs(name)
+                               if pin not in clocks)
+                           and all((name, pin) not in base.net_of for pin in base.outputs(name)))
+    distances, complete, _ = reach_figures(base, functional, wanted, spares, base_free)
+    beyond = print_reach(distances, complete, reach)
+    far = ["%s=%.1f" % (name, distance) for distance, name, _ in reversed(beyond)]
+    report.result(bool(complete) and not beyond, "every functional cell of the base within %.1f um of a complete "
+                  "cluster of the base (%s)" % (reach, "%d beyond%s" % (len(beyond), listed(far))
+                                                if complete else "no complete cluster"))
+    print()
+    print("REACH AFTER THE CHANGE")
+    after = [name for name in functional if name in patched.cells]
+    distances, complete, _ = reach_figures(patched, after, wanted, kept, free)
+    beyond = print_reach(distances, complete, reach)
+    if distances and complete:
+        print("worst reach %.2f um, cell %s, cluster %s, region %s (information, not a bar)" % (
+            distances[-1][0], distances[-1][1], distances[-1][2], regions.of(*patched.centre(distances[-1][1]))))
+
+
+def eco_main(arguments):
+    print("Written by scripts/spare_check.py --base %s --def %s --used %s --settings %s"
+          % (arguments.base, arguments.def_path, arguments.used, arguments.settings))
+    report = Report()
+    try:
+        settings = spare_settings(arguments.settings)
+        values = spare_values(arguments.settings)
+        if not isinstance(values.get("spare_min_gates"), str) or not values["spare_min_gates"].isdigit():
+            raise Unreadable(f"{arguments.settings}: no spare_min_gates in SPARES")
+        min_gates = int(values["spare_min_gates"])
+        for path in arguments.lef:
+            if not os.path.isfile(path):
+                raise Unreadable(f"no LEF {path}")
+        macros = read_lef(arguments.lef)
+        listed_spares = read_used(arguments.used)
+        base_design, base = read_layout(arguments.base, macros)
+        patched_design, patched = read_layout(arguments.def_path, macros)
+        for design, level in ((base_design, base), (patched_design, patched)):
+            loose = [name for name, cell in level.cells.items()
+                     if standard(level.master(name)) and cell.status == "UNPLACED"]
+            if loose:
+                raise Unreadable("%s: %d standard cells unplaced%s" % (design.name, len(loose), listed(sorted(loose))))
+        synthesized = synthesized_names(arguments.netlist)
+        functional = sorted(name for name in base.cells if name in synthesized and standard(base.master(name))
+                            and not name.startswith("spare_"))
+        if not functional:
+            raise Unreadable(f"no standard cell of {arguments.netlist} in {arguments.base}")
+        if not spare_parts(base)[0]:
+            raise Unreadable(f"no spare in {arguments.base}")
+        regions = Regions(patched_design, patched, read_settings(arguments.settings).get("tile_master"))
+        eco_check(report, base, patched, functional, settings, min_gates, listed_spares, regions,
+                  "spare cells of %s after a metal-only change, %s against %s"
+                  % (patched_design.name, arguments.def_path, arguments.base))
+    except Exception as error:
+        print("FAIL the check could not run: %s: %s" % (type(error).__name__, error))
+        return 2
+    print()
+    print("%d misses" % report.misses)
+    return 1 if report.misses else 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="Holds the spare cells of a placed or final layout to their rules.")
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--netlist", required=True, help="the level's synthesized netlist")
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--base", help="the base layout's DEF: --def is then the layout after a metal-only change")
+    parser.add_argument("--used", help="the spares that the change uses, its spares.json or one name a line")
     arguments = parser.parse_args()
+    if arguments.base or arguments.used:
+        if not (arguments.base and arguments.used):
+            parser.error("--base and --used go together")
+        return eco_main(arguments)
 
     print("Written by scripts/spare_check.py --def %s --netlist %s --settings %s"
           % (arguments.def_path, arguments.netlist, arguments.settings))
