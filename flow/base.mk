@@ -53,3 +53,17 @@ $(BASE_DONE): $(STAMP_DIR)/base
 	  $(BASE_MAKE) > $(BASE_ROOT)/make.log 2>&1 || { tail -30 $(BASE_ROOT)/make.log; exit 1; }; \
 	  echo "base: $(BASE_TARGETS) of $(BASE_COMMIT_ID) in $$(($$(date +%s) - start)) s" | tee $(BASE_ROOT)/time.txt
 	@echo $(BASE_COMMIT_ID) > $@
+
+# BASE LAYERS TEST
+# The metal-only ECO stage's comparison of the base layers must refuse the
+# tile's database once one cell has moved by one site.
+ECO_MOVED_DATABASE ?= $(TILE_DIR)/5_3_eco.odb
+ECO_MOVED_LOG := $(BUILD)/eco_moved_test.log
+.PHONY: eco-moved-test
+eco-moved-test: $(ECO_MOVED_DATABASE)
+	$(LAYOUT_ENV) BASE_LAYERS_DATABASE=$< $(PNR_RUN) flow/base_layers_test.tcl > $(ECO_MOVED_LOG) 2>&1; \
+	  test $$? -ne 0 || { cat $(ECO_MOVED_LOG); echo "FAIL the moved cell was not refused"; exit 1; }
+	@grep -q '^base layers: [0-9]* instances unchanged' $(ECO_MOVED_LOG) \
+	  || { cat $(ECO_MOVED_LOG); echo "FAIL the database as read was not passed"; exit 1; }
+	@grep -o 'metal eco: 1 instances changed, such as .*' $(ECO_MOVED_LOG) \
+	  || { cat $(ECO_MOVED_LOG); echo "FAIL the stage ended without the refusal"; exit 1; }

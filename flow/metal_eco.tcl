@@ -27,10 +27,8 @@ file mkdir $report_dir
 set started [clock seconds]
 
 # Every instance as released, to hold the base layers to it at the end.
-array set placed_before {}
-foreach inst [$block getInsts] {
-  set placed_before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-}
+source flow/base_layers.tcl
+set placed_before [base_layers_record $block]
 
 proc figures {corners} {
   set result {}
@@ -246,21 +244,7 @@ foreach {kind delay} {setup max hold min} {
 
 # BASE LAYERS
 # Every instance keeps its master, place and orientation.
-set differ {}
-set count 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  incr count
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  if {![info exists placed_before($name)]} {
-    lappend differ "$name added"
-  } elseif {$placed_before($name) ne $now} {
-    lappend differ "$name $placed_before($name) -> $now"
-  }
-}
-if {$count != [array size placed_before]} {
-  lappend differ "[array size placed_before] instances before, $count after"
-}
+lassign [base_layers_compare $block $placed_before] count differ
 
 drt::check_drc -output_file $report_dir/drc.rpt -fixed_pairs off
 set handle [open $report_dir/drc.rpt]
@@ -299,9 +283,7 @@ foreach each $differ {
 }
 close $handle
 puts [join $lines \n]
-if {[llength $differ] > 0} {
-  error "metal eco: [llength $differ] instances changed, such as [lindex $differ 0]"
-}
+base_layers_refuse $differ
 
 # HAND-OFF FILES
 write_db $eco_dir/final.odb
