@@ -34,7 +34,7 @@ BASE_MAKE = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u MAKEOVERRIDES -u BUILD -u
 
 BASE_COMMIT_ID = $(shell git rev-parse --verify --quiet '$(BASE_COMMIT)^{commit}')
 
-.PHONY: base
+.PHONY: base base-check base-record base-check-test
 
 base: $(BASE_DONE)
 
@@ -53,6 +53,46 @@ $(BASE_DONE): $(STAMP_DIR)/base
 	  $(BASE_MAKE) > $(BASE_ROOT)/make.log 2>&1 || { tail -30 $(BASE_ROOT)/make.log; exit 1; }; \
 	  echo "base: $(BASE_TARGETS) of $(BASE_COMMIT_ID) in $$(($$(date +%s) - start)) s" | tee $(BASE_ROOT)/time.txt
 	@echo $(BASE_COMMIT_ID) > $@
+
+# RECORD
+# runs/base_layout.sha256 holds the digests of the files below as the base
+# build wrote them, and is written only by make base-record.
+BASE_DIGEST = $(PYTHON) scripts/base_digest.py
+# The ECO stage reads each level's 5_3_eco.odb, so those are held too.
+BASE_FILES := $(addprefix banjul_tile/,final.def final.v final.gds banjul_tile.lef banjul_tile_ss.lib banjul_tile_tt.lib \
+  banjul_tile_ff.lib 5_3_eco.odb) $(addprefix banjul_det/,final.def final.v final.gds 5_3_eco.odb)
+BASE_NOTE := Each file was the same byte for byte in the build of run make-signoff-11 and in a third build of the \
+  same layout at 4 threads, so none is left out.
+
+base-check: $(BASE_DONE)
+	$(BASE_DIGEST) check --dir $(BASE_DIR) --record $(BASE_RECORD)
+
+base-record: $(BASE_DONE)
+	$(BASE_DIGEST) write --dir $(BASE_DIR) --out $(BASE_RECORD) --source "make base-record, commit $(BASE_COMMIT_ID)" \
+	  --note "$(BASE_NOTE)" $(BASE_FILES)
+
+# The comparison must pass the committed copy of a small layout, refuse a
+# record with one digest changed and the copy with one byte changed, and
+# fail on a file that is not there and on a line that it cannot read.
+BASE_CASES := tests/cases/base_digest
+BASE_CASE_COPY := $(BUILD)/base_check_cases
+base-check-test:
+	@rm -rf $(BASE_CASE_COPY) && mkdir -p $(BASE_CASE_COPY)
+	$(BASE_DIGEST) check --dir $(BASE_CASES)/layout --record $(BASE_CASES)/record_good.sha256
+	$(BASE_DIGEST) check --dir $(BASE_CASES)/layout --record $(BASE_CASES)/record_changed.sha256 \
+	  > $(BASE_CASE_COPY)/changed.log; test $$? -eq 1
+	grep '^FAIL banjul_tile/banjul_tile.lef differs from the record' $(BASE_CASE_COPY)/changed.log
+	cp -r $(BASE_CASES)/layout $(BASE_CASE_COPY)/layout
+	printf 'X' | dd of=$(BASE_CASE_COPY)/layout/banjul_tile/final.def bs=1 seek=100 conv=notrunc status=none
+	$(BASE_DIGEST) check --dir $(BASE_CASE_COPY)/layout --record $(BASE_CASES)/record_good.sha256 \
+	  > $(BASE_CASE_COPY)/byte.log; test $$? -eq 1
+	grep '^FAIL banjul_tile/final.def differs from the record' $(BASE_CASE_COPY)/byte.log
+	$(BASE_DIGEST) check --dir $(BASE_CASES)/layout --record $(BASE_CASES)/record_missing.sha256 \
+	  > $(BASE_CASE_COPY)/missing.log; test $$? -eq 2
+	grep '^FAIL the comparison could not run: 1 recorded files not in' $(BASE_CASE_COPY)/missing.log
+	$(BASE_DIGEST) check --dir $(BASE_CASES)/layout --record $(BASE_CASES)/record_garbled.sha256 \
+	  > $(BASE_CASE_COPY)/garbled.log; test $$? -eq 2
+	grep '^FAIL the comparison could not run: .* line 3: unparsed line' $(BASE_CASE_COPY)/garbled.log
 
 # BASE LAYERS TEST
 # The metal-only ECO stage's comparison of the base layers must refuse the
