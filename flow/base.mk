@@ -107,3 +107,16 @@ eco-moved-test: $(ECO_MOVED_DATABASE)
 	  || { cat $(ECO_MOVED_LOG); echo "FAIL the database as read was not passed"; exit 1; }
 	@grep -o 'metal eco: 1 instances changed, such as .*' $(ECO_MOVED_LOG) \
 	  || { cat $(ECO_MOVED_LOG); echo "FAIL the stage ended without the refusal"; exit 1; }
+
+# MASK LAYERS
+# A report for the mask order: layer by layer, what the patched GDS of a
+# level redraws against the base. Not a check, so it ends well whatever differs.
+GDS_PYTHON ?= $(PYTHON_EXE)
+BASE_GDS ?= $(if $(filter top,$(LEVEL)),$(BASE_TOP_DIR),$(BASE_TILE_DIR))/final.gds
+ECO_GDS ?= $(BUILD)/eco_$(LEVEL)/final.gds
+.PHONY: gds-layers
+gds-layers:
+	@test "$(LEVEL)" = tile || test "$(LEVEL)" = top || { echo "LEVEL must be tile or top, not $(LEVEL)"; exit 1; }
+	$(GDS_PYTHON) scripts/gds_layers.py $(BASE_GDS) $(ECO_GDS) --top $(if $(filter top,$(LEVEL)),banjul_det,banjul_tile) \
+	  --threads $(THREADS) > $(BUILD)/gds_layers_$(LEVEL).txt || { cat $(BUILD)/gds_layers_$(LEVEL).txt; exit 1; }
+	@tail -3 $(BUILD)/gds_layers_$(LEVEL).txt
