@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import json
 import math
 import os
 import re
@@ -449,7 +450,6 @@ def read_layout(path, macros):
 
 def read_used(path):
     """Spare names from the ECO stage's spares.json, or one a line from a text list."""
-    import json
     with open(path, encoding="utf-8") as handle:
         text = handle.read()
     if text.lstrip().startswith("{"):
