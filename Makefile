@@ -1,5 +1,6 @@
 include tools/tools.mk
 include flow/layout.mk
+include flow/base.mk
 include scripts/checks.mk
 include scripts/flat_timing.mk
 include scripts/clock_tree.mk
@@ -38,8 +39,9 @@ all: lint synth-tile synth-top early equiv-tile
 # CONTINUOUS INTEGRATION
 # Every step runs whatever the others give; the last line counts them.
 CI_STEPS ?= vt-share-test gate-test lef-outline-test flat-timing-test clock-tree-test cell-classes-test net-groups-test \
-  loop-note-test handoff-period-test lef-pins-test check-floorplan-cases spare-check-cases hold-spares-test lint bench synth-tile synth-top \
-  eco-tile final-tile eco-check-test eco-limit-test abstract-tile place-top cts-top route-top detail-route-top eco-top \
+  loop-note-test handoff-period-test lef-pins-test check-floorplan-cases spare-check-cases base-check-test hold-spares-test \
+  lint bench synth-tile synth-top eco-tile final-tile eco-check-test eco-limit-test eco-moved-test abstract-tile place-top \
+  cts-top route-top detail-route-top eco-top \
   final-top early gate check-floorplan-tile check-floorplan-top equiv-tile-final equiv-tile-mutant equiv-top-final \
   equiv-top-mutant
 ci:
@@ -62,7 +64,7 @@ ci:
 # the others left, logs under $(BUILD)/signoff_steps and gets one line. A dry
 # run (make -n signoff) prints the steps' commands instead.
 SIGNOFF_STEPS ?= base base-check metal-tile signoff-tile metal-top signoff-top checks flat-timing clock-tree cell-classes \
-  net-groups spare-check-metal loop-note handoff handoff-check gds-layers
+  net-groups spare-check-metal loop-note handoff handoff-check mask-layers
 SIGNOFF_LOGS := $(BUILD)/signoff_steps
 DRY_RUN = $(findstring n,$(filter-out --%,$(firstword -$(MAKEFLAGS))))
 
@@ -71,6 +73,18 @@ tile-layout: final-tile abstract-tile
 top-layout: final-top
 metal-tile: eco-metal-tile eco-views-tile
 metal-top: eco-metal-top
+
+# The spares of both patched levels against their base, the top's hold
+# buffers counted with its patch; and the mask report of both levels.
+.PHONY: spare-check-metal mask-layers
+spare-check-metal:
+	$(MAKE) --no-print-directory spare-check-eco LEVEL=tile
+	$(PYTHON) -c 'import json, sys; print("\n".join(sorted(name for path in sys.argv[1:] for name in json.load(open(path))["used"])))' \
+	  $(ECO_TOP_DIR)/spares.json $(ECO_TOP_DIR)/hold_connections.json > $(ECO_TOP_DIR)/used.txt
+	$(MAKE) --no-print-directory spare-check-eco LEVEL=top USED=$(ECO_TOP_DIR)/used.txt
+mask-layers:
+	$(MAKE) --no-print-directory gds-layers LEVEL=tile
+	$(MAKE) --no-print-directory gds-layers LEVEL=top
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)

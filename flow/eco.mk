@@ -19,6 +19,8 @@ ECO_TOP_BASE ?= $(BASE_DIR)/banjul_det
 ECO_BASE_RTL ?= $(BASE_SRC)/rtl
 ECO_TILE_DIR ?= $(BUILD)/eco_tile
 ECO_TOP_DIR ?= $(BUILD)/eco_top
+# The base is built first, unless the change patches another layout.
+ECO_BASE_DONE ?= $(BASE_DONE)
 
 .PHONY: eco-metal eco-metal-tile eco-metal-top eco-views-tile eco-check-test eco-limit-test
 
@@ -48,7 +50,7 @@ $(4)/rtl/copied: $(4)/stamps/rtl
 # BASE SYNTHESIS
 # The base's RTL is synthesized again for the choices that synthesis made,
 # and must give the base layout's own netlist byte for byte.
-$(4)/stamps/base: FORCE
+$(4)/stamps/base: FORCE | $$(ECO_BASE_DONE)
 	@mkdir -p $$(@D)
 	@$$(STAMP) $$@ $$(call eco-rtl-files,$(1),$$(ECO_BASE_RTL)) $(3)/synth.v $(5) tools/tools.mk $$(SYNTH_SCRIPT) \
 	  --setting "$$(TOOL_VERSIONS)" --setting "$(8)"
@@ -117,7 +119,8 @@ $(4)/connections.txt: $(4)/stamps/assign
 # project's checks read.
 $(4)/stamps/route: FORCE | $(4)/connections.txt $(addprefix $(4)/,$(addsuffix .txt,$(14))) $(STAMP_DIR)/layout-kit
 	@$$(call stage-stamp,SS,$(4)/connections.txt $(addprefix $(4)/,$(addsuffix .txt,$(14))) $(3)/5_3_eco.odb $(5) $(SDC_HELPER) \
-	  flow/read_kit.tcl flow/settings/$(1).tcl $$(PNR_HOOK_FILES) $(11) flow/metal_eco.tcl flow/report_stage.tcl)
+	  flow/read_kit.tcl flow/settings/$(1).tcl $$(PNR_HOOK_FILES) $(11) flow/metal_eco.tcl flow/base_layers.tcl \
+	  flow/report_stage.tcl)
 $(addprefix $(4)/final,.odb .def .v .gds) &: $(4)/stamps/route
 	@date +%s > $(4)/started
 	$$(call run-stage,$(4),metal_eco,flow/metal_eco.tcl,$(addprefix $(4)/final,.odb .def .v .gds),SS,\
@@ -181,7 +184,7 @@ $(ECO_TOP_DIR)/stamps/diff $(ECO_TOP_DIR)/stamps/route: | $(ECO_TILE_VIEWS)
 # Both run the stage on the layout that CI builds from rtl/, with the
 # rehearsal's patch of release 1.2, in a folder of their own.
 ECO_CASE = $(MAKE) --no-print-directory ECO_TILE_BASE=$(TILE_DIR) ECO_BASE_RTL=rtl ECO_TILE_DIR=$(BUILD)/eco_case_tile \
-  PATCH=tests/cases/eco/tile_rehearsal.patch
+  ECO_BASE_DONE= PATCH=tests/cases/eco/tile_rehearsal.patch
 
 # The assignment must refuse the tile rehearsal's patch under a reach of
 # 10 um, where its longest net (54 um) is beyond twice the reach.
