@@ -316,15 +316,16 @@ equiv-top-mutant: $(EQUIV_TOP_NETLIST)
 		> $(BUILD)/equiv_top_mutant_register.log 2>&1; test $$? -eq 1
 	@tail -2 $(BUILD)/equiv_top_mutant_register.log
 
-# A listed miss: an inverter in front of the top bit of the sector counter
-# shows at the ports only thousands of steps later, and the checker gives up
-# on it with exit 2 after about 500 s. equiv-top-final would not pass such a
-# netlist, but this target fails until the mutant is refused outright.
+# An inverter in front of the top bit of the sector counter shows at the
+# ports only thousands of steps later. Without the reset named the checker
+# gave up on it with exit 2 after about 500 s; with it, the mutant must be
+# refused outright. It runs on the signed top, outside CI (about 8 minutes).
 .PHONY: equiv-top-mutant-counter
-equiv-top-mutant-counter: $(EQUIV_TOP_NETLIST)
+EQUIV_COUNTER_NETLIST ?= $(SIGNED_TOP)/final.v
+equiv-top-mutant-counter: $(EQUIV_COUNTER_NETLIST)
 	@mkdir -p $(BUILD)/equiv_top_mutant/netlist
 	$(PYTHON) scripts/mutate_netlist.py 'u_hub.sector_left[15]/D' $< $(BUILD)/equiv_top_mutant/netlist/counter.v
-	$(call equiv_run,banjul_det,$(BUILD)/equiv_top_mutant/netlist/counter.v,$(TOP_DIR)/stages,$(BUILD)/equiv_top_mutant/counter,$(EQUIV_TOP_CHAINS),$(EQUIV_TOP_BUDGET_S),$(EQUIV_TOP_ARGUMENTS)) \
+	$(call equiv_run,banjul_det,$(BUILD)/equiv_top_mutant/netlist/counter.v,$(dir $(EQUIV_COUNTER_NETLIST))stages,$(BUILD)/equiv_top_mutant/counter,$(EQUIV_TOP_CHAINS),$(EQUIV_TOP_BUDGET_S),$(EQUIV_TOP_ARGUMENTS)) \
 		> $(BUILD)/equiv_top_mutant_counter.log 2>&1; test $$? -eq 1
 	@tail -2 $(BUILD)/equiv_top_mutant_counter.log
 

@@ -675,8 +675,8 @@ were found sound.
      - The stage's refusals (a cell moved or added, a net over the limit)
        were never seen to fail.
      - The over-limit refusal has its case (W5). The refusal of a moved
-       cell has none yet; listed as open.
-     - ``make eco-limit-test``.
+       cell has its case since release 1.3 (X2).
+     - ``make eco-limit-test``; ``make eco-moved-test``.
    * - W10
      - low
      - The tile's rehearsal record misstated the clusters used, left out
@@ -687,3 +687,75 @@ were found sound.
        flip-flop feeds the five scale registers through new gates, and the
        existing rounding and clamp read them.
      - runs/eco_metal.rst.
+
+Review of release 1.2
+---------------------
+
+The records of release 1.2 left four findings, each worked for release
+1.3, which makes the block's first change of function after release in
+metal alone (plan, Release 1.3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - X1
+     - medium
+     - Hold at the SRAM inputs: the top's hold at FF fell from +3.0 ps
+       (release 1.1) to +0.31 ps at sign-off, on lane 1's
+       ``sample_write_q`` into its sample SRAM's ``we_in`` (a typical-only
+       view, so an estimate), where the router read +9.8 ps. The 10.5 ps
+       gap is the extraction alone: sign-off's extractor keeps a long
+       straight wire as one resistor with its capacitance at the far end,
+       so the SRAM's long clock stages on M5 to M7 arrive up to 7 ps later
+       than in the router's extraction (-13.5 ps on the capture clock,
+       +5.3 on the launch clock, -2.3 on the data); corners, derates,
+       views and pessimism move nothing (runs/sram_hold.rst).
+     - In release 1.3 the metal-only stage times every SRAM input on the
+       base as sign-off extracts it (OpenROAD's extractor, whose SPEF
+       equals sign-off's) and pads each one under +4.0 ps at FF with spare
+       buffers: one BUFx2 in front of that ``we_in``. The next base-layer
+       release's detail-route and ECO stages must read that extraction in
+       place of their own, extract again after each hold repair, and can
+       then bring their hold margin of 10 ps down to the target.
+     - runs ``sram-hold-1``, ``sram-hold-eco-1`` and ``metal-top-3``; the
+       top's sign-off of release 1.3.
+   * - X2
+     - low
+     - The ECO stage's refusal of a moved cell had never been seen to fail
+       (W9).
+     - The comparison of the base layers is a set of procs
+       (flow/base_layers.tcl) that the stage sources; a case moves one
+       cell of the routed tile by one site and must see the refusal.
+     - ``make eco-moved-test`` (in CI).
+   * - X3
+     - medium
+     - The top's spare flip-flops hang on the leaf nets of their nearest
+       registers, which raised the top's skew from 29.0 to 34.3 ps and set
+       the worst register clock slew, 56.2 ps of 60, at a spare flip-flop.
+       A metal-only release keeps the clock tree as it is.
+     - Open for the next base-layer release. Its clock tree builds a leaf
+       of its own for each cluster's two flip-flops, one small buffer
+       taken from the slot tree's drive point and balanced with the
+       registers' leaves, as the tile's spares are on its root, so that
+       the functional leaves carry registers alone and no spare sets the
+       slew or the latest arrival.
+     - Release 1.3's clock figures (``make clock-tree``), unchanged from
+       release 1.2.
+   * - X4
+     - low
+     - The equivalence mutant of the hub's sector counter
+       (``equiv-top-mutant-counter``) was listed as undecided and had not
+       been run again for release 1.2.
+     - Run again on release 1.2's top: still undecided (exit 2 after
+       454 s). The checker then asked for the reset to be named; the
+       equivalence job now holds ``rst_n`` low for the specification's
+       16 cycles, which refuses the mutant (exit 1) and still proves the
+       unchanged top (exit 0 in 6 s). The pending row is gone.
+     - ``make equiv-top-mutant-counter`` on release 1.3's top; CI's
+       equivalence steps.

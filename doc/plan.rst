@@ -920,37 +920,53 @@ complete cluster, the tie-offs, and that no spare output is connected.
 Metal-only ECO
 ~~~~~~~~~~~~~~
 
-A functional fix after tape-out is made as an RTL change, and the stage
-``make eco-metal LEVEL=tile|top PATCH=FILE`` turns it into new wiring of
-the released layout's spare cells. The released database and its scripts
-stay as they are, so that make still rebuilds the release.
+A change of function after release is written into rtl/ as any RTL change,
+and the stage ``make eco-metal LEVEL=tile|top`` turns it into new wiring of
+the released layout's spare cells. The release's layout is the base: ``make
+base`` builds it again from the release's own commit (taken out of git into
+``build/base``, with that commit's scripts and make targets), and ``make
+base-check`` holds it to the digests recorded in runs/base_layout.sha256.
 
-#. The patch is applied to a copy of rtl/, and the level is synthesized
-   again with the released run's own script, settings and choices. The
-   committed RTL must first synthesize to the layout's netlist byte for
-   byte, so that the new netlist keeps the structure of the logic that the
-   change leaves alone. The new netlist is the ECO's reference.
-#. The layout's netlist and the new one are simulated on the same random
+#. The level is synthesized from rtl/ with the release's own script,
+   settings and choices. The release's RTL must first synthesize to the
+   base's netlist byte for byte, so that the new netlist keeps the structure
+   of the logic that the change leaves alone. The new netlist is the
+   change's reference.
+#. The base's netlist and the new one are simulated on the same random
    words at every register output and input port, in functional mode. The
    registers and output ports whose next state differs, and every end that
    a new register reaches, are the changed ends. Their fan-in cones are cut
-   at nets that the layout already carries with the same function and the
+   at nets that the base already carries with the same function and the
    same supporting registers and ports (a rarely true net only after an
-   exhaustive proof), and what is left is the patch.
-#. Synthesis maps the patch onto the level's spare masters alone, and each
-   gate takes the nearest free spare of its master to the pins it joins,
-   from the clusters nearest the patch's ends. A new register takes a spare
-   flip-flop, SE held low and its output inverted.
+   exhaustive proof), and what is left is the patch. Where several nets of
+   the base carry a cut's function (the buffers of a tree), the cut takes
+   one with at least 60 ps of setup slack at SS in a router session on the
+   base, and among those the one that grows least.
+#. Synthesis maps the patch onto the spare masters, counted over every
+   cluster within the spare reach of the patch's ends. Each gate takes the
+   nearest free spare of its master, and the gates then move between free
+   spares of their masters, and swap, while that shortens the wiring, a net
+   within a tenth of the 80 um limit weighing twenty-fold. A new register
+   takes a spare flip-flop, SE held low and its output inverted.
+#. At the top, every SRAM input whose hold at FF lies under the target of
+   +3.0 ps plus 1.0 ps of margin, timed on the base as sign-off extracts it
+   (OpenROAD's extractor, which gives sign-off's own SPEF), takes the
+   nearest free spare buffers in front of it, up to two (runs/sram_hold.rst).
 #. In the router the used spares leave their ties, the changed ends move to
    the patch's nets, and only the touched nets are routed again (incremental
    global route, then detailed route) with every cell in place; the old
    logic stays and drives nothing. The stage refuses a result in which any
-   cell was added, removed, resized or moved, and writes the DEF, netlist
-   and GDS as the final stage does.
-#. The sign-off configuration of the change (signoff/banjul_tile_eco.toml,
-   signoff/banjul_det_eco.toml) includes the level's locked limits and its
-   checks, takes the new netlist as its reference and freezes base layers,
-   pins, pin order and outline against the released layout.
+   cell was added, removed, resized or moved (seen to refuse a cell moved by
+   one site, ``make eco-moved-test``), and writes the DEF, netlist and GDS
+   as the final stage does. The patched tile's timing views are written one
+   corner a session, and the top's change reads them and takes the patched
+   tile's GDS into its own.
+#. Each level's sign-off configuration (signoff/banjul_tile.toml,
+   signoff/banjul_det.toml) is then the patched layout with every check,
+   the new netlist as its reference, and a frozen comparison with the base
+   (Release 1.3 below). The layouts that the flow makes from rtl/ on every
+   layer keep configurations of their own (signoff/banjul_*_flow.toml), for
+   CI's early check and for a release on new base layers.
 
 The stage's own checks are a filter: random words can miss a change that
 shows only under a rare condition. The sign-off of the change is the
@@ -959,3 +975,59 @@ comparison with the changed RTL. A change that needs more than the spares
 near it, or a net longer than the 80 um that a spare drives unrepeated
 (the stage refuses it before routing), does not fit this stage and goes to
 a new layout of the base layers.
+
+Release 1.3: the prior weight in metal alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 adds the prior weight ``P`` (Configuration beats, Set loading,
+Branch metric) to release 1.2 (commit ``3650efe``) and keeps its base
+layers at both levels. The change's logic at each level, from the stage's
+difference of the two netlists and its assignment (runs/eco_metal.rst,
+``metal-tile-6`` and ``metal-top-3``):
+
+=====================  ==========================================  ==========================================
+                       tile                                        top
+=====================  ==========================================  ==========================================
+changed ends           the bonus registers of the three BMU        word 6's bit 5 at the set loader's bus
+                       lanes, 18 bits                              register
+new registers          ``P`` of each bank (word 6, bit 5)          the global ``P`` and the loader's copy
+patch                  45 gates of the new netlist, 43 cut nets;   6 gates, 13 cut nets; 8 gates and 2
+                       70 gates and 2 flip-flops on the spare      flip-flops on the spare masters
+                       masters
+clusters               09 (20 spares), 03 (18), 04 (15), 08 (10),  47 (7), 06 (2), 71 (1), around the hub
+                       10 (5), 01 (4), around the BMU lanes        and the set loader
+hold at SRAM inputs    -                                           one BUFx2 of cluster 57 in front of lane
+                                                                   1's sample SRAM ``we_in``
+=====================  ==========================================  ==========================================
+
+The halved bonuses are kept as nets in the RTL (``keep``), so that the
+patch starts from release 1.2's wires for them and adds only the quartered
+bonus and the weight's select, which comes last since the bank select
+arrives late.
+
+Metal layers. A touched net is routed again as a whole, so the change
+takes every layer that its nets already use. At the tile 12 of the 112
+touched nets run on M5, so the change may use M1 to M5 and V1 to V4, every
+metal layer of the tile, and the tile holds none of its own. At the top 23
+touched nets run on M6 and 11 on M7, so the change may use M1 to M7 and V1
+to V6; the supply mesh, V7, M8, V8 and M9, is held. Each level's ``[frozen]``
+section names those layers, with base layers, pins, pin order, outline,
+ports and the clock tree, against the rebuilt base.
+
+Spare check after a metal-only change. Used spares leave clusters
+incomplete, so ``make spare-check-eco`` holds a patched layout to its base
+by this rule, fixed before the change was made:
+
+* every spare and tie of the base stands in the patched layout with the
+  same master, place and orientation;
+* a spare whose inputs all sit on its cluster's tie nets and whose output
+  is open is free, every other is used, and the used spares are exactly
+  those that the stage lists (the patch's and the hold buffers'), so that
+  none is taken by accident and none listed is left free;
+* free spares keep every input on their own cluster's ties and no output
+  connected, and every spare flip-flop keeps its clock net of the base;
+* the level's free spare gates stay at or above the count rule (460 in
+  the tile, 430 at the top);
+* reach is judged on the base, where every cluster is complete; after the
+  change the reach to the nearest complete cluster is reported, not barred,
+  with the spares used and left by cluster and by region.

@@ -138,3 +138,123 @@ nets rerouted. The worst hold at FF, +0.3 ps, lies on a path that the
 change does not touch, from a memory interface register of lane 1 into
 its sample macro's write enable: an SRAM input, whose figure rests on the
 typical-only view and is an estimate.
+
+Release 1.3: the prior weight
+=============================
+
+The first change of function after release 1.2, made in metal alone at
+both levels on release 1.2's base layers (plan, Release 1.3). Each run is
+``make eco-metal`` on the base as ``make base`` rebuilds it, judged at the
+router stage (``metal_eco.txt``) before any sign-off. The tile took six
+runs, each mending what the one before showed; the top took three.
+
+metal-tile-1
+------------
+
+The RTL as first written chose the prior's shift by the weight before the
+clamp. The patch mapped onto counts from the two clusters nearest its ends,
+which hold three AND2 each where it took 20, so the assignment spilled onto
+clusters across the tile, and two nets came out over the limit.
+
+::
+
+    changed ends 18, new registers 2, removed 0
+    patch gates 48 from the new netlist, cut nets 29
+    round 1: 59 cells, 15 over the counts; round 3 does not map (the inverter barred)
+    longest added 103.2 um on eco_net_22, 2 over the limit
+    FAIL 2 nets add more than 80.0 um, twice the spare reach
+
+Fix: the mapping counts every cluster within the spare reach of the
+patch's ends (five clusters, 96 gates), and never bars the inverter,
+buffer, NAND2 or NOR2 that the mapper needs.
+
+metal-tile-2
+------------
+
+66 cells, 0 over the counts, longest net 74.0 um, routed with no DRC
+marker, but setup at SS fell from +16.6 to -98.7 ps on the patch's own
+paths: the bank select, which reaches the spares after 230 ps of its own
+buffer tree, then ran through eight x1 spares that alternated between
+clusters 03, 04 and 09, 65 to 115 ps each.
+
+Fix in the RTL: both weights' bonuses are computed from the prior and the
+weight is chosen last, behind the late bank select.
+
+metal-tile-3 and metal-tile-4
+-----------------------------
+
+With the weight chosen last the new netlist held no net equal to release
+1.2's bonus, so the patch rebuilt it: 47 gates, 78 cells, a net of 82.7 um
+(refused). Kept as nets (``keep``), the halved bonuses became cuts at the
+base's own D nets: 45 gates, 43 cuts, 70 cells, but the nearest-spare
+assignment still strung chains across clusters, 89.0 um (refused).
+
+Fix: after the nearest-spare pick the gates move to other free spares of
+their masters, and swap, while that shortens the wiring (a net within a
+tenth of the limit weighs twenty-fold).
+
+metal-tile-5
+------------
+
+Longest net 67.7 um, no DRC marker, paths through the spares +184.6 ps at
+SS, but the tile's worst setup fell from +16.6 to +9.9 ps at the stage: a
+cut of the bank select had taken ``rebuffer2393``'s net, a BUFx2 that also
+drives the set's mux on the worst path (setup report of the stage).
+
+Fix: a router session on the base gives the setup slack at the driver of
+every net that a cut may choose among (390 nets, the bank select's tree),
+and a cut takes one with at least 60 ps, the shortest among those.
+
+metal-tile-6
+------------
+
+The change of record.
+
+::
+
+    clusters 09 03 04 08 01 for 96 gates
+    spares: several clusters: no single cluster holds the patch; 72 used, 616 free before
+    longest added 67.7 um on _25751_, 0 over the limit
+    spares used 72, pins moved 259, nets routed again 139
+    router DRC markers 0
+    instances 81950, changed 0
+    eco check: 0 ends differ between build/eco_tile/final.v and build/eco_tile/synth.v (4096 random bits, ...)
+
+=====================================  ==========  ==========
+figure at the router stage             base        metal-tile-6
+=====================================  ==========  ==========
+setup SS (ps)                          +16.6       +16.9
+hold SS (ps)                           +22.5       +22.5
+hold FF (ps)                           +8.2        +8.2
+setup SS through the spares (ps)       -           +109.7
+=====================================  ==========  ==========
+
+Layers. Routed on M2 to M4 alone (``set_routing_layers``), the stage left
+2,757 DRC markers and rerouted thousands of nets, since every M5 wire of
+the base lay outside the range. With the range on the touched nets alone
+(``set_net_routing``) the router kept to it, but 12 of the 112 touched nets
+had M5 wires in the base, which a rerouted net loses, so M5 cannot be held
+at the tile; the change routes on M2 to M5 (plan, Release 1.3).
+
+metal-top-1 to metal-top-3
+--------------------------
+
+The top's patch: 1 changed end (bit 5 of the loader's bus register), the
+global ``P`` and the loader's copy, 6 gates, 13 cuts; 8 gates and 2
+flip-flops from clusters 47, 06 and 71, longest net 52.2 um.
+
+* metal-top-1: the SRAM-input hold list came from a router session with the
+  cut resistances set, the SPEF written and read back, as runs/sram_hold.rst
+  first proposed. Its worst SRAM input read +9.77 ps at FF, so no pin was
+  padded: the router's extractor gives the router's figure whatever it
+  writes.
+* metal-top-2: the base extracted by OpenROAD as sign-off does
+  (flow/extract_spef.tcl; the SPEF equals sign-off's of release 1.2 but its
+  date line). Worst SRAM input +0.28 ps, one pin under +4.0, lane 1's
+  sample SRAM ``we_in``, padded by spare_57_2 (BUFx2, 28 um of detour,
+  estimated setup +467.9 ps). Routed on M2 to M5, the touched nets still
+  changed M6 (21 nets) and M7 (10): their base wires ran there.
+* metal-top-3: the change of record, routed on M2 to M7; 11 spares, 37 pins
+  moved, 33 nets routed again, no DRC marker, no instance changed, setup SS
+  +19.3 and hold FF +9.8 ps at the stage as in the base, paths through the
+  spares +287.6 ps setup SS and +27.1 ps hold FF.

@@ -810,7 +810,7 @@ def run_assign(args):
     # Of the layout's nets that carry a cut's function, the one that grows
     # least by the gates that read it, among those with setup slack to
     # spare: the load of the spares on a buffer of the bank select's tree
-    # took 6.7 ps from the tile's worst path (run metal-tile-3).
+    # took 6.7 ps from the tile's worst path (run metal-tile-5).
     slack = read_slack(args.slack, layout.netlist) if args.slack else {}
 
     def shortfall(net):
@@ -893,8 +893,8 @@ def run_assign(args):
 
     # REFINEMENT
     # Gate by gate, the nearest spare of each master strung the patch's
-    # chains across clusters and past the length limit (runs metal-tile-1
-    # and metal-tile-2). Moves to any free spare of the same master, and
+    # chains across clusters and past the length limit (runs metal-tile-3
+    # and metal-tile-4). Moves to any free spare of the same master, and
     # swaps between the patch's own gates, are then taken while they shorten
     # the wiring, a net within a tenth of the limit counting twenty-fold.
     spare_masters = {}
