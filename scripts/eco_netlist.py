@@ -4,6 +4,7 @@ import gzip
 import hashlib
 import random
 import re
+import subprocess
 
 
 class NetlistError(Exception):
@@ -637,3 +638,122 @@ def exhaustive(models, nets, held, limit=20):
         simulation.leaves = patterns
         results.append(simulation.value(net))
     return results, mask
+
+
+# PROOF BY A SOLVER
+# Where two cones have too many leaves to try every value, they are written
+# as one formula over their leaves and an SMT solver is asked for a value
+# under which they differ.
+
+class Term:
+    """A node of a boolean formula, built by the same operators that the word simulation uses."""
+
+    def __init__(self, book, text):
+        self.book = book
+        self.text = text
+
+    def _node(self, operator, other):
+        if not isinstance(other, Term):
+            other = self.book.constant(other)
+        return self.book.node(operator, self, other)
+
+    def __and__(self, other):
+        return self._node("and", other)
+
+    def __or__(self, other):
+        return self._node("or", other)
+
+    def __xor__(self, other):
+        return self._node("xor", other)
+
+    __rand__ = __and__
+    __ror__ = __or__
+    __rxor__ = __xor__
+
+
+class Formula:
+    """Nodes of a formula, shared by text, written as SMT-LIB definitions."""
+
+    def __init__(self):
+        self.lines = []
+        self.nodes = {}
+        self.variables = {}
+        self.true = Term(self, "true")
+        self.false = Term(self, "false")
+
+    def constant(self, value):
+        return self.true if value else self.false
+
+    def variable(self, key):
+        if key not in self.variables:
+            name = f"leaf{len(self.variables)}"
+            self.variables[key] = Term(self, name)
+            self.lines.append(f"(declare-const {name} Bool)")
+        return self.variables[key]
+
+    def node(self, operator, left, right):
+        for one, other in ((left, right), (right, left)):
+            if one is self.true:
+                return other if operator == "and" else (self.true if operator == "or" else self.negate(other))
+            if one is self.false:
+                return self.false if operator == "and" else other
+        key = (operator, *sorted((left.text, right.text)))
+        if key not in self.nodes:
+            name = f"n{len(self.nodes)}"
+            self.lines.append(f"(define-fun {name} () Bool ({operator} {left.text} {right.text}))")
+            self.nodes[key] = Term(self, name)
+        return self.nodes[key]
+
+    def negate(self, term):
+        key = ("not", term.text)
+        if key not in self.nodes:
+            name = f"n{len(self.nodes)}"
+            self.lines.append(f"(define-fun {name} () Bool (not {term.text}))")
+            self.nodes[key] = Term(self, name)
+        return self.nodes[key]
+
+
+class SymbolicSimulation(Simulation):
+    """A Simulation whose values are terms of a Formula over the given leaves."""
+
+    def __init__(self, model, formula, leaves, held):
+        super().__init__(model, 1, 0, held)
+        self.mask = formula.true
+        self.values = {"1'b0": formula.false, "1'b1": formula.true}
+        self.leaves = {leaf: formula.variable(name) for leaf, name in leaves.items()}
+        self.formula = formula
+
+    def value(self, net):
+        if net not in self.values and self.model.driver.get(net) is None:
+            self.values[net] = self.formula.false
+        return super().value(net)
+
+    def state(self, instance):
+        key = ("register", register_key(instance.name))
+        if key not in self.leaves:
+            raise NetlistError(f"register {instance.name} is no leaf of the formula")
+        return self.leaves[key]
+
+
+def solver_agree(models, nets, leaves, held, solver, timeout_s=120, inverted=False):
+    """True where no value of the leaves makes the two nets differ, False where one does, None when the
+    solver gives no answer. leaves maps each model's leaf keys to a shared variable name."""
+    formula = Formula()
+    results = []
+    for model, net, names in zip(models, nets, leaves):
+        simulation = SymbolicSimulation(model, formula, names, held)
+        results.append(simulation.value(net))
+    left, right = [each if isinstance(each, Term) else formula.constant(each) for each in results]
+    if inverted:
+        right = formula.negate(right)
+    text = "\n".join(formula.lines + [f"(assert (xor {left.text} {right.text}))", "(check-sat)", ""])
+    try:
+        answer = subprocess.run([solver, "-in", "-smt2", f"-T:{timeout_s}"], input=text, capture_output=True,
+                                text=True, timeout=timeout_s + 30).stdout.strip().splitlines()
+    except (OSError, subprocess.TimeoutExpired):
+        return None
+    if answer and answer[0] == "unsat":
+        return True
+    if answer and answer[0] == "sat":
+        return False
+    return None

@@ -6,19 +6,22 @@ import fnmatch
 import glob
 import json
 import os
+import random
 import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from eco_netlist import (Model, Netlist, NetlistError, Simulation, cone_leaves, exhaustive, operands,  # noqa: E402
-                         read_liberty, register_key)
+                         read_liberty, register_key, solver_agree)
 import layout_db  # noqa: E402
 
 SEED = 1
 HELD = {"scan_en": 0}
 RARE = 1 / 64  # share of the words under which a net's value is too rare to match it by
 SUPPORT_LIMIT = 4000  # leaves of a cone beyond which two cones are compared by their words alone
+EXHAUSTIVE_LEAVES = 20  # leaves up to which two nets are compared for every value of them
+DEEP_BITS = 1 << 18  # random words of the leaves where there are more
 GROUPS = ("AO", "INVBUF", "OA", "SEQ", "SIMPLE")
 SPARE = re.compile(r"^spare_(\d+)_(\d+)$")
 SPARE_TIE = re.compile(r"^spare_\d+_tie\d+$")
@@ -158,6 +161,8 @@ class Patch:
         self.refused = 0         # matches of words refused for their leaves
         self.proved = 0          # rare nets matched by every value of their leaves
         self.unproved = 0
+        self.by_words = 0        # matches past SUPPORT_LIMIT leaves, on the first words alone
+        self.refused_deep = 0    # matches of words refused on every value or the deep words of the leaves
 
     def support(self, model, net):
         key = (id(model), net)
@@ -176,6 +181,29 @@ class Patch:
                 found.append(each)
             else:
                 self.refused += 1
+        return found
+
+    def confirmed(self, net, nets, inverted=False):
+        """The nets among these that agree with the new net (or its complement) for every value of their
+        joint leaves, or, past EXHAUSTIVE_LEAVES of them, on DEEP_BITS random words of the leaves alone;
+        past SUPPORT_LIMIT leaves a net stands on the first words alone.
+
+        Equal words and leaves are not enough: the layout's load of K and
+        the new load of P are both "reset, or a taken beat to one address",
+        whose beat is too rare for any of 4,096 words to meet, and the patch
+        took one for the other (run metal-top-3, gate-level simulation)."""
+        found = []
+        mine = self.support(self.new, net)
+        for each in nets:
+            theirs = self.support(self.layout, each)
+            if mine is None or theirs is None:
+                self.by_words += 1
+                found.append(each)
+                continue
+            if agree(self.layout, each, self.new, net, theirs, mine, {}, inverted):
+                found.append(each)
+            else:
+                self.refused_deep += 1
         return found
 
     def constant(self, net, source):
@@ -255,11 +283,11 @@ class Patch:
                 # not draining) can share its words, never its leaves. A
                 # complement costs one inverter at most, never more than the
                 # gate behind it.
-                direct = self.alike(net, self.index.get(value, []))
+                direct = self.confirmed(net, self.alike(net, self.index.get(value, [])))
                 if direct:
                     self.cuts[net] = ("net", self.best(direct), False)
                     continue
-                inverse = self.alike(net, self.index.get(self.mask ^ value, []))
+                inverse = self.confirmed(net, self.alike(net, self.index.get(self.mask ^ value, [])), True)
                 if inverse:
                     self.cuts[net] = ("net", self.best(inverse), True)
                     continue
@@ -414,8 +442,11 @@ def run_diff(args):
         inputs.append(port)
         if cut[0] == "net":
             value = new_sim.value(net) ^ (patch.mask if cut[2] else 0)
-            candidates = sorted(patch.alike(net, patch.index[value][:64]) if not patch.rare(value) else [cut[1]],
-                                key=lambda each: (each != cut[1], each))
+            if patch.rare(value):
+                candidates = [cut[1]]
+            else:
+                candidates = patch.confirmed(net, patch.alike(net, patch.index[value][:64]), cut[2])
+            candidates = sorted(set(candidates) | {cut[1]}, key=lambda each: (each != cut[1], each))
             cut_list.append({"port": port, "layout_net": cut[1], "inverted": cut[2], "new_net": net,
                              "candidates": candidates})
             body.append(f"  assign {local} = {'~' if cut[2] else ''}{port};")
@@ -497,7 +528,9 @@ def run_diff(args):
     report = [f"changed ends {len(changed)}, new registers {len(flops)}, removed {len(removed)}",
               f"patch gates {gate_count} from the new netlist, cut nets {len(cut_list)}",
               f"rare nets: {patch.proved} matched by every value of their leaves, {patch.unproved} built anew",
-              f"matches of words refused for unequal leaves: {patch.refused}", ""]
+              f"matches of words refused for unequal leaves: {patch.refused}",
+              f"matches of words refused by every value of their leaves or {DEEP_BITS} words of them: "
+              f"{patch.refused_deep}; taken on the first words alone past {SUPPORT_LIMIT} leaves: {patch.by_words}", ""]
     report += [f"changed  {kind} {key}" for kind, key in changed]
     report += [f"new      {kind} {key}" for kind, key in added]
     report += [f"removed  {kind} {key}" for kind, key in removed]
@@ -1097,7 +1130,15 @@ def check_ends(layout, layout_sim, new, new_sim, skipped, flop_map, used=()):
         if left is None or right is None:
             unread += 1
             continue
-        left = {spare_leaf.get(leaf, leaf) for leaf in left}
+        renamed = {spare_leaf.get(leaf, leaf) for leaf in left}
+        gated = False
+        if kind == "register" and key in flop_map:
+            register = new.registers[flop_map[key]]
+            gated = new_sim.clock_enable(register, new.cells[register.cell].clock)[1] is not None
+        if not gated and mine and theirs and not agree(layout, mine, new, theirs, left, right, spare_leaf):
+            problems.append(f"{kind} {key} differs for some value of its leaves")
+            continue
+        left = renamed
         if kind == "register" and key in flop_map:
             # The spare holds its value by its own select where the new
             # register has a clock gate.
@@ -1115,6 +1156,49 @@ def check_ends(layout, layout_sim, new, new_sim, skipped, flop_map, used=()):
         if left != right:
             problems.append(f"{kind} {key} reads other leaves")
     return problems, unread
+
+
+# How each comparison of two cones was settled, for the reports.
+AGREEMENTS = {"every value": 0, "solver": 0, "random words": 0}
+SOLVER = "z3"
+
+
+def agree(layout, layout_net, new, new_net, layout_leaves, new_leaves, rename, inverted=False):
+    """Whether two nets agree for every value of their joint leaves, spare flops read as the registers
+    that rename gives: tried for every value up to EXHAUSTIVE_LEAVES of them, else asked of the solver,
+    else, where it gives no answer, on DEEP_BITS random words."""
+    ordered = sorted({rename.get(leaf, leaf) for leaf in layout_leaves} | set(new_leaves))
+    mask = None
+    if len(ordered) <= EXHAUSTIVE_LEAVES:
+        width = 1 << len(ordered)
+        patterns = {}
+        for index, leaf in enumerate(ordered):
+            half = 1 << index
+            pattern = ((1 << half) - 1) << half
+            length = 2 * half
+            while length < width:
+                pattern |= pattern << length
+                length *= 2
+            patterns[leaf] = pattern & ((1 << width) - 1)
+        AGREEMENTS["every value"] += 1
+    else:
+        answer = solver_agree([layout, new], [layout_net, new_net],
+                              [{leaf: rename.get(leaf, leaf) for leaf in layout_leaves},
+                               {leaf: leaf for leaf in new_leaves}], HELD, SOLVER, inverted=inverted)
+        if answer is not None:
+            AGREEMENTS["solver"] += 1
+            return answer
+        AGREEMENTS["random words"] += 1
+        width = DEEP_BITS
+        generator = random.Random(SEED)
+        patterns = {leaf: generator.getrandbits(width) for leaf in ordered}
+    layout_sim = Simulation(layout, width, 0, HELD)
+    layout_sim.leaves = {leaf: patterns[rename.get(leaf, leaf)] for leaf in layout_leaves}
+    new_sim = Simulation(new, width, 0, HELD)
+    new_sim.leaves = {leaf: patterns[leaf] for leaf in new_leaves}
+    mask = (1 << width) - 1
+    theirs = layout_sim.value(layout_net)
+    return new_sim.value(new_net) == (theirs ^ mask if inverted else theirs)
 
 
 def reached_from(model, instances):
