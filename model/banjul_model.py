@@ -14,8 +14,11 @@ NUM_SETS = 40
 L_ADDRESS = 240
 K_ADDRESS = 241
 FLUSH_ADDRESS = 242
+WEIGHT_ADDRESS = 244
 RESET_L = 4096
 RESET_K = 16
+RESET_P = 0
+WEIGHT_BIT = 5
 MIN_L = 256
 TAG_FIRST = 1
 TAG_EMPTY = 2
@@ -65,20 +68,24 @@ ZERO_SET = decode_set([0] * SET_WORDS)
 
 
 # BRANCH METRIC
-def branch_metric(p, y0, y1, y2, prior, pattern_params):
+def prior_bonus(prior, weight):
+    return max(-7, min(7, prior >> (1 + weight)))
+
+
+def branch_metric(p, y0, y1, y2, prior, pattern_params, weight=0):
     mu, c1, c2, sigma = pattern_params
     v = c1 * y1 + c2 * y2
     z = y0 - mu - (v >> 5)
     u = min(abs(z), 31)
     q = sigma * u * u
     d = min(q >> 6, 7)
-    b = max(-7, min(7, prior >> 1))
+    b = prior_bonus(prior, weight)
     bonus = max(b, 0) if p >= 8 else max(-b, 0)
     return bonus + 7 - d
 
 
-def branch_metrics(y0, y1, y2, prior, params):
-    return [branch_metric(p, y0, y1, y2, prior, params[p]) for p in range(NUM_PATTERNS)]
+def branch_metrics(y0, y1, y2, prior, params, weight=0):
+    return [branch_metric(p, y0, y1, y2, prior, params[p], weight) for p in range(NUM_PATTERNS)]
 
 
 def scale_llr(delta, scale):
@@ -156,19 +163,20 @@ def predecessors(samples, tags, k):
     return y1, y2
 
 
-def lane_metrics(samples, priors, tags, params):
+def lane_metrics(samples, priors, tags, params, weights=None):
     # one set of branch metrics per step, shared by all three recursions
+    weights = weights or [RESET_P] * len(samples)
     gammas = []
     for k in range(len(samples)):
         y1, y2 = predecessors(samples, tags, k)
-        gammas.append(branch_metrics(samples[k], y1, y2, priors[k], params[k]))
+        gammas.append(branch_metrics(samples[k], y1, y2, priors[k], params[k], weights[k]))
     return gammas
 
 
-def lane_llrs(samples, priors, tags, params, scales, stats):
+def lane_llrs(samples, priors, tags, params, scales, stats, weights=None):
     """LLR of every step of one lane (None for empty steps)."""
     n = len(samples)
-    gammas = lane_metrics(samples, priors, tags, params)
+    gammas = lane_metrics(samples, priors, tags, params, weights)
 
     # forward
     entering = []
@@ -301,13 +309,14 @@ class Step:
 
 
 class Sector:
-    def __init__(self, index, first_step, zone, length, scale):
+    def __init__(self, index, first_step, zone, length, scale, weight=RESET_P):
         self.index = index
         self.bank = index & 1
         self.first_step = first_step
         self.zone = zone
         self.length = length
         self.scale = scale
+        self.weight = weight
         self.beats = 0
         self.load_step = None
         self.words = None
@@ -328,6 +337,7 @@ class Detector:
         store = self.store
         length_register = RESET_L
         scale_register = RESET_K
+        weight_register = RESET_P
         steps = []
         sectors = []
         pending = []
@@ -360,11 +370,13 @@ class Detector:
                     length_register = value & 0xFFFF
                 elif address == K_ADDRESS:
                     scale_register = value & 31
+                elif address == WEIGHT_ADDRESS:
+                    weight_register = value & 1
                 continue
 
             if current is None or current.beats == current.length:
                 current = Sector(len(sectors), len(steps), min(beat.zone, NUM_SETS - 1),
-                                 max(length_register, MIN_L), scale_register)
+                                 max(length_register, MIN_L), scale_register, weight_register)
                 sectors.append(current)
                 pending.append(current)
                 tag = TAG_FIRST
@@ -389,16 +401,20 @@ class Detector:
         # parameters per step; empty steps take the last loaded set, which no result uses
         params = []
         scales = []
+        weights = []
         last = ZERO_SET
         last_scale = RESET_K
+        last_weight = RESET_P
         for step in steps:
             if step.sector is not None:
                 if step.sector.params is None:
                     raise ValueError("sector %d never reaches its 16th step" % step.sector.index)
                 last = step.sector.params
                 last_scale = step.sector.scale
+                last_weight = step.sector.weight
             params.append(last)
             scales.append(last_scale)
+            weights.append(last_weight)
         tags = [step.tag for step in steps]
 
         result.lane_llrs = []
@@ -406,7 +422,7 @@ class Detector:
             samples = [step.lanes[i][0] for step in steps]
             priors = [step.lanes[i][1] for step in steps]
             stats = Stats()
-            result.lane_llrs.append(lane_llrs(samples, priors, tags, params, scales, stats))
+            result.lane_llrs.append(lane_llrs(samples, priors, tags, params, scales, stats, weights))
             result.stats.merge(stats)
 
         result.output = []
@@ -422,7 +438,7 @@ def tile_events(result, tile):
     writes = {}
     for sector in result.sectors:
         for j in range(SET_WORDS + 1):
-            value = sector.words[j] if j < SET_WORDS else sector.scale
+            value = sector.words[j] if j < SET_WORDS else sector.scale | sector.weight << WEIGHT_BIT
             writes.setdefault(sector.load_step + j, []).append((1, sector.bank, j, 0, value))
     events = []
     for k, step in enumerate(result.steps):
@@ -519,6 +535,7 @@ def tile_llrs(events, stats=None):
     # within 32 steps of its first step and is not rewritten until two sectors later
     params = []
     scales = []
+    weights = []
     position = 0
     content = [[None] * (SET_WORDS + 1) for _ in range(2)]
     for k, (bank, tag, _, _) in enumerate(steps):
@@ -529,11 +546,13 @@ def tile_llrs(events, stats=None):
         if tag & TAG_EMPTY or None in words:
             params.append(ZERO_SET)
             scales.append(RESET_K)
+            weights.append(RESET_P)
         else:
             params.append(decode_set(words[:SET_WORDS]))
             scales.append(words[SET_WORDS] & 31)
+            weights.append(words[SET_WORDS] >> WEIGHT_BIT & 1)
     llrs = lane_llrs([s[2] for s in steps], [s[3] for s in steps], [s[1] for s in steps],
-                     params, scales, stats or Stats())
+                     params, scales, stats or Stats(), weights)
     return [llr for llr in llrs if llr is not None]
 
 

@@ -87,6 +87,25 @@ class BranchMetric(unittest.TestCase):
         self.assertEqual(gammas[4], model.branch_metrics(-10, 30, 20, 4, params[4]))
 
 
+class PriorWeight(unittest.TestCase):
+    def test_bonus_of_every_prior(self):
+        for prior in range(-16, 16):
+            self.assertEqual(model.prior_bonus(prior, 0), max(-7, min(7, prior // 2)))
+            self.assertEqual(model.prior_bonus(prior, 1), prior // 4)
+        # -1 stays -1 at both weights; -16 clamps at weight 0 only
+        self.assertEqual([model.prior_bonus(-1, w) for w in (0, 1)], [-1, -1])
+        self.assertEqual([model.prior_bonus(-16, w) for w in (0, 1)], [-7, -4])
+        self.assertEqual([model.prior_bonus(15, w) for w in (0, 1)], [7, 3])
+        self.assertEqual([model.prior_bonus(3, w) for w in (0, 1)], [1, 0])
+
+    def test_worked_example_at_half_weight(self):
+        # as the far example, but b = -9 >>> 2 = -3
+        params = (30, 3, -5, 6)
+        self.assertEqual(model.branch_metric(9, 40, -20, 10, -9, params, 1), 0)
+        self.assertEqual(model.branch_metric(1, 40, -20, 10, -9, params, 1), 3)
+        self.assertEqual(model.branch_metric(1, 40, -20, 10, -9, params), 5)
+
+
 class Rounding(unittest.TestCase):
     def test_half_away_from_zero(self):
         cases = [
@@ -257,6 +276,65 @@ class Stream(unittest.TestCase):
             self.assertEqual(sum(1 for e in events if e[0] == 1), 3 * 7)
             expected = [llr for llr in result.lane_llrs[tile] if llr is not None]
             self.assertEqual(model.tile_llrs(events), expected)
+
+    def weight_run(self, beats_between):
+        rng = random.Random(23)
+        head = set_beats(0, ideal_set(13)) + [model.config_beat(model.L_ADDRESS, 256)]
+        first = beats_for(random_steps(rng, 256))
+        second = beats_for(random_steps(rng, 256))
+        beats = head + first[:1] + beats_between + first[1:] + second
+        return model.Detector().run(beats + [model.config_beat(model.FLUSH_ADDRESS, 0)])
+
+    def test_weight_taken_at_first_beat(self):
+        ahead = model.config_beat(model.WEIGHT_ADDRESS, 1)
+        result = self.weight_run([])
+        self.assertEqual([s.weight for s in result.sectors], [0, 0])
+        rng = random.Random(29)
+        head = set_beats(0, ideal_set(13)) + [model.config_beat(model.L_ADDRESS, 256), ahead]
+        again = model.Detector().run(head + beats_for(random_steps(rng, 300)) +
+                                     [model.config_beat(model.FLUSH_ADDRESS, 0)])
+        self.assertEqual([s.weight for s in again.sectors], [1, 1])
+        behind = self.weight_run([ahead])
+        self.assertEqual([s.weight for s in behind.sectors], [0, 1])
+        self.assertEqual(behind.output[:256], result.output[:256])
+        self.assertNotEqual(behind.output[256:], result.output[256:])
+
+    def test_weight_reads_bit_zero_of_244_only(self):
+        result = self.weight_run([])
+        words = [(1 << 64) - 2, 1 << 63]
+        others = [model.config_beat(address, (1 << 64) - 1) for address in (243, 245, 246, 252)]
+        upper = self.weight_run([model.config_beat(model.WEIGHT_ADDRESS, word, upper=(1 << 40) - 1)
+                                 for word in words] + others)
+        self.assertEqual([s.weight for s in upper.sectors], [0, 0])
+        self.assertEqual(upper.output, result.output)
+        odd = self.weight_run([model.config_beat(model.WEIGHT_ADDRESS, (1 << 64) - 1)])
+        self.assertEqual([s.weight for s in odd.sectors], [0, 1])
+
+    def test_weight_in_tile_events(self):
+        rng = random.Random(31)
+        beats = set_beats(3, ideal_set(13)) + [model.config_beat(model.L_ADDRESS, 256),
+                                                model.config_beat(model.K_ADDRESS, 21),
+                                                model.config_beat(model.WEIGHT_ADDRESS, 1)]
+        beats += beats_for(random_steps(rng, 256), zone=3)
+        beats.append(model.config_beat(model.WEIGHT_ADDRESS, 0))
+        beats += beats_for(random_steps(rng, 256), zone=3)
+        beats.append(model.config_beat(model.FLUSH_ADDRESS, 0))
+        result = model.Detector().run(beats)
+        for tile in (0, 5):
+            events = model.tile_events(result, tile)
+            words = [e[4] for e in events if e[0] == 1 and e[2] == model.SET_WORDS]
+            self.assertEqual(words, [21 | 1 << 5, 21])
+            expected = [llr for llr in result.lane_llrs[tile] if llr is not None]
+            self.assertEqual(model.tile_llrs(events), expected)
+
+    def test_reset_returns_weight_to_zero(self):
+        detector = model.Detector()
+        rng = random.Random(37)
+        head = set_beats(1, ideal_set(12)) + [model.config_beat(model.L_ADDRESS, 256),
+                                              model.config_beat(model.WEIGHT_ADDRESS, 1)]
+        data = beats_for(random_steps(rng, 256), zone=1) + [model.config_beat(model.FLUSH_ADDRESS, 0)]
+        self.assertEqual(detector.run(head + data).sectors[0].weight, 1)
+        self.assertEqual(detector.run(data).sectors[0].weight, 0)
 
     def test_store_survives_reset(self):
         detector = model.Detector()
