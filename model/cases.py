@@ -8,8 +8,8 @@ import zlib
 
 import banjul_model
 from banjul_model import (BEAT_DIGITS, EVENT_DIGITS, FLUSH_ADDRESS, FLUSH_STEPS, K_ADDRESS, L_ADDRESS,
-                          LLR_DIGITS, NUM_TILES, STORE_WORDS, TAG_FIRST, TILE_LLR_DIGITS, WINDOW, Detector, Stats,
-                          beat_words, config_beat, data_beat, decode_set, encode_set, event_words,
+                          LLR_DIGITS, NUM_TILES, STORE_WORDS, TAG_FIRST, TILE_LLR_DIGITS, WEIGHT_ADDRESS, WINDOW,
+                          Detector, Stats, beat_words, config_beat, data_beat, decode_set, encode_set, event_words,
                           lane_llrs, llr_words, signed, tile_events, tile_llr_words, write_words)
 from trellis import BRANCHES
 
@@ -215,6 +215,9 @@ class Stream:
 
     def flush(self):
         self.config(FLUSH_ADDRESS, self.rng.getrandbits(64))
+
+    def weight(self, value, upper=None):
+        self.config(WEIGHT_ADDRESS, ((self.rng.getrandbits(63) if upper is None else upper) << 1) | value)
 
     def sector_data(self, zone_select, count, noise=6.0, prior_mean=3.0, prior_spread=5.0, gain=None):
         """Data beats of one sector; in_zone is set on the first beat and random on the others."""
@@ -561,7 +564,195 @@ def case_reset():
     return streams
 
 
-CASES = [case_workload, case_stalls, case_drain, case_wrap, case_edges, case_priors, case_config, case_reset]
+# PRIOR WEIGHT
+def sector_lanes(result, sector):
+    # the sector's steps alone, which give its LLRs exactly when it starts a window
+    if sector.first_step % WINDOW:
+        raise ValueError("sector %d does not start a window" % sector.index)
+    steps = result.steps[sector.first_step:sector.first_step + sector.length]
+    tags = [step.tag for step in steps]
+    lanes = []
+    for i in range(NUM_TILES):
+        lanes.append(([step.lanes[i][0] for step in steps], [step.lanes[i][1] for step in steps], tags))
+    return lanes
+
+
+def sector_llrs(result, sector, weight):
+    n = sector.length
+    return [lane_llrs(samples, priors, tags, [sector.params] * n, [sector.scale] * n, Stats(), [weight] * n)
+            for samples, priors, tags in sector_lanes(result, sector)]
+
+
+def require_weights(result, expected, name):
+    # every sector runs at the weight planned, and the other weight would change its LLRs
+    weights = [sector.weight for sector in result.sectors]
+    if weights != expected:
+        raise ValueError("%s: sector weights %s, planned %s" % (name, weights, expected))
+    for sector in result.sectors:
+        if sector_llrs(result, sector, sector.weight) == sector_llrs(result, sector, 1 - sector.weight):
+            raise ValueError("%s: sector %d gives the same LLRs at both weights" % (name, sector.index))
+
+
+def require_every_prior(result, sector, name):
+    # each prior value, under the sector's weight, moves some LLR when its bonus is off by one
+    seen = set()
+    for _, priors, _ in sector_lanes(result, sector):
+        seen.update(priors)
+    if seen != set(range(-16, 16)):
+        raise ValueError("%s: sector %d misses priors %s" % (name, sector.index, sorted(set(range(-16, 16)) - seen)))
+    reference = sector_llrs(result, sector, sector.weight)
+    bonus = banjul_model.prior_bonus
+    try:
+        for value in range(-16, 16):
+            wrong = bonus(value, sector.weight) + (1 if bonus(value, sector.weight) < 7 else -1)
+            banjul_model.prior_bonus = lambda prior, weight: wrong if prior == value else bonus(prior, weight)
+            if sector_llrs(result, sector, sector.weight) == reference:
+                raise ValueError("%s: prior %d at weight %d does not reach the LLRs of sector %d" % (
+                    name, value, sector.weight, sector.index))
+    finally:
+        banjul_model.prior_bonus = bonus
+
+
+def sweep_sector(stream, zone_select, count):
+    # every prior value eight times a lane, in a shuffled order, on a noisy channel
+    data = stream.sector_data(zone_select, count, noise=9.0, prior_mean=0.0, prior_spread=0.0)
+    orders = []
+    for _ in range(NUM_TILES):
+        order = []
+        while len(order) < count:
+            block = list(range(-16, 16))
+            stream.rng.shuffle(block)
+            order += block
+        orders.append(order)
+    for k, beat in enumerate(data):
+        lanes = []
+        for i in range(NUM_TILES):
+            field = beat.data >> (13 * i)
+            lanes.append((signed(field, 8), orders[i][k]))
+        beat.data = data_beat(lanes).data
+    return data
+
+
+def case_weight():
+    s = Stream("weight")
+    for number in range(6):
+        s.write_set(number, s.zone(gain=12 + number % 4))
+
+    # Neighbours of address 244 in one bit, written with bit 0 set while P is 0:
+    # L (240, taken as 256), reserved words and unused set words.
+    s.length(1)
+    for address in (245, 246, 252, 228, 212, 180, 116):
+        s.config(address, s.rng.getrandbits(64) | 1)
+    s.weight(0, upper=(1 << 63) - 1)
+    s.scale(16)
+    s.sector(0, 256)
+
+    # written just ahead of sector 1's first beat, then just behind sector 2's
+    s.weight(1)
+    s.sector(1, 256)
+    data = s.sector_data(2, 256)
+    s.beats.extend(data[:1])
+    s.weight(0)
+    s.beats.extend(data[1:])
+
+    # sector 3: written right behind its 16th beat, inside the loader's hold
+    data = s.sector_data(3, 256)
+    s.beats.extend(data[:16])
+    s.weight(1)
+    s.beats.extend(data[16:])
+
+    # sector 4: written between its first beat and its 16th, so the loader must not take it
+    data = s.sector_data(4, 256)
+    s.beats.extend(data[:8])
+    s.weight(0)
+    s.beats.extend(data[8:16])
+    for address in (243, 245, 255):
+        s.config(address, s.rng.getrandbits(64) | 1)
+    s.beats.extend(data[16:])
+
+    # toggled sector by sector, with three sectors in flight
+    current = 0
+    for zone, weight in ((5, 1), (0, 0), (1, 1), (2, 1), (3, 0), (4, 1)):
+        if weight != current:
+            s.weight(weight)
+            current = weight
+        s.sector(zone, 256, noise=s.rng.uniform(5, 9), prior_mean=6.0, prior_spread=8.0)
+
+    # every prior value under both weights, on the same data
+    s.scale(19)
+    data = sweep_sector(s, 2, 256)
+    s.weight(0)
+    s.beats.extend(data)
+    s.weight(1)
+    s.beats.extend(data)
+    s.flush()
+    return [s]
+
+
+def case_weight_reset():
+    # P = 1 across a reset: the sectors in flight are cut, and those after it run at P = 0
+    pre = Stream("weight_reset_pre")
+    for number in (6, 7, 8):
+        pre.write_set(number, pre.zone(gain=pre.rng.randint(12, 16)))
+    pre.length(256)
+    pre.scale(22)
+    pre.weight(1)
+    for zone in (6, 7, 8, 6):
+        pre.sector(zone, 256, prior_mean=6.0, prior_spread=8.0)
+    pre.flush()
+
+    post = Stream("weight_reset_post")
+    post.zones = dict(pre.zones)
+    post.length(256)
+    for zone in (7, 8, 6):
+        post.sector(zone, 256, prior_mean=6.0, prior_spread=8.0)
+    post.weight(1)
+    post.sector(7, 256, prior_mean=6.0, prior_spread=8.0)
+    post.flush()
+    return [pre, post]
+
+
+WEIGHT_PLAN = {
+    "weight": [0, 1, 1, 0, 1, 1, 0, 1, 1, 0, 1, 0, 1],
+    "weight_reset_pre": [1, 1, 1, 1],
+    "weight_reset_post": [0, 0, 0, 1],
+}
+SWEEP_SECTORS = {"weight": (11, 12)}
+
+
+def write_upper_bits(directory, stream, result, name):
+    # The tile alone sees word 6 with random bits 63 to 6, which the loader never
+    # sends and the tile must ignore, so its LLRs are those of the stream.
+    rng = random.Random(SEED ^ zlib.crc32(name.encode()))
+    paths = []
+    for tile in range(NUM_TILES):
+        events = []
+        for kind, bank, address, tag, payload in tile_events(result, tile):
+            if kind and address == banjul_model.SET_WORDS:
+                payload |= rng.getrandbits(58) << 6
+            events.append((kind, bank, address, tag, payload))
+        llrs = [llr & 63 for llr in banjul_model.tile_llrs(events)]
+        if llrs != tile_llr_words(result, tile):
+            raise ValueError("%s: tile %d LLRs depend on the upper bits of word 6" % (name, tile))
+        base = "%s.tile%d" % (os.path.join(directory, name), tile)
+        write_words(base + ".events.hex", event_words(events), EVENT_DIGITS, HEADER)
+        write_words(base + ".llr.hex", llrs, TILE_LLR_DIGITS, HEADER)
+        paths += [base + ".events.hex", base + ".llr.hex"]
+    return sum(os.path.getsize(path) for path in paths)
+
+
+UPPER_BITS = {"weight": "weight_upper"}
+
+
+def check_stream(stream, result):
+    if stream.name in WEIGHT_PLAN:
+        require_weights(result, WEIGHT_PLAN[stream.name], stream.name)
+    for index in SWEEP_SECTORS.get(stream.name, ()):
+        require_every_prior(result, result.sectors[index], stream.name)
+
+
+CASES = [case_workload, case_stalls, case_drain, case_wrap, case_edges, case_priors, case_config, case_reset,
+         case_weight, case_weight_reset]
 
 
 # OUTPUT
@@ -616,7 +807,10 @@ def main():
             result = detector.run(stream.model_beats())
             if not result.ends_with_flush:
                 raise ValueError("%s does not end with a flush" % stream.name)
+            check_stream(stream, result)
             size = write_case(args.out, stream, result)
+            if stream.name in UPPER_BITS:
+                size += write_upper_bits(args.out, stream, result, UPPER_BITS[stream.name])
             total_size += size
             total.merge(result.stats)
             stats = result.stats
