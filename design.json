@@ -57,7 +57,7 @@
       "+test=workload",
       "+test=stalls +seed=1",
       "+test=stalls +seed=2",
-      "+test=stalls +seed=3",
+      "+test=weight",
       "+test=drain",
       "+test=reset",
       "+test=wrap",
