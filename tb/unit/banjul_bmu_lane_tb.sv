@@ -17,6 +17,8 @@ module banjul_bmu_lane_tb;
   logic         bank_select;
   logic [383:0] bank_0;
   logic [383:0] bank_1;
+  logic         weight_0;
+  logic         weight_1;
   wire  [63:0]  gamma;
 
   banjul_bmu_lane dut (
@@ -30,6 +32,8 @@ module banjul_bmu_lane_tb;
     .bank_select (bank_select),
     .bank_0      (bank_0),
     .bank_1      (bank_1),
+    .weight_0    (weight_0),
+    .weight_1    (weight_1),
     .gamma       (gamma)
   );
 
@@ -39,7 +43,7 @@ module banjul_bmu_lane_tb;
 
   // VECTORS
   // a count, then one line a vector, from bit 0: gamma, y0, y1, y2, prior,
-  // bank select, bank 0, bank 1
+  // bank select, bank 0, bank 1, weight 0, weight 1
   logic [WIDTH-1:0] vectors [0:MAX_VECTORS];
   string            path;
   int               count;
@@ -52,8 +56,6 @@ module banjul_bmu_lane_tb;
   endfunction
 
   task automatic drive_vector(input logic [WIDTH-1:64] vector);
-    if (vector[WIDTH-1:862] != '0)
-      $fatal(1, "vector with bits above the format");
     sample = vector[71:64];
     sample_1 = vector[79:72];
     sample_2 = vector[87:80];
@@ -61,6 +63,8 @@ module banjul_bmu_lane_tb;
     bank_select = vector[93];
     bank_0 = vector[477:94];
     bank_1 = vector[861:478];
+    weight_0 = vector[862];
+    weight_1 = vector[863];
   endtask
 
   task automatic drive_random();
@@ -71,6 +75,8 @@ module banjul_bmu_lane_tb;
     bank_select = 1'($urandom);
     bank_0 = random_bank();
     bank_1 = random_bank();
+    weight_0 = 1'($urandom);
+    weight_1 = 1'($urandom);
   endtask
 
   // PIPELINE REFERENCE

@@ -83,11 +83,12 @@ def bmu_vectors(rng, count):
                 patterns.append(random_pattern(rng, y0, y1, y2, target))
             banks.append(patterns)
         select = rng.randint(0, 1)
-        gamma = model.branch_metrics(y0, y1, y2, prior, banks[select])
+        weights = [rng.randint(0, 1) for _ in range(2)]
+        gamma = model.branch_metrics(y0, y1, y2, prior, banks[select], weights[select])
         set_words = [model.encode_set(bank) for bank in banks]
         bank_values = [sum(w << (64 * j) for j, w in enumerate(words_of_bank)) for words_of_bank in set_words]
         word, width = pack([(gamma_word(gamma), 64), (y0, 8), (y1, 8), (y2, 8), (prior, 5), (select, 1),
-                            (bank_values[0], 384), (bank_values[1], 384)])
+                            (bank_values[0], 384), (bank_values[1], 384), (weights[0], 1), (weights[1], 1)])
         words.append(word)
     return words, width
 
