@@ -937,8 +937,14 @@ base-check`` holds it to the digests recorded in runs/base_layout.sha256.
    registers and output ports whose next state differs, and every end that
    a new register reaches, are the changed ends. Their fan-in cones are cut
    at nets that the base already carries with the same function and the
-   same supporting registers and ports (a rarely true net only after an
-   exhaustive proof), and what is left is the patch. Where several nets of
+   same supporting registers and ports, and what is left is the patch.
+   Equal words are not enough for a match: each is held for every value
+   of the two cones' joint leaves where there are at most 20, else by an
+   SMT solver over the cones (z3), else, where the solver gives no answer,
+   on 262,144 random words of the leaves. The words alone had taken
+   release 1.2's load of ``K`` (reset, or a taken beat to 241) for the
+   load of ``P`` (the same to 244), since no word met such a beat (run
+   ``top-metal-1``). Where several nets of
    the base carry a cut's function (the buffers of a tree), the cut takes
    one with at least 60 ps of setup slack at SS in a router session on the
    base, and among those the one that grows least.
@@ -947,7 +953,9 @@ base-check`` holds it to the digests recorded in runs/base_layout.sha256.
    nearest free spare of its master, and the gates then move between free
    spares of their masters, and swap, while that shortens the wiring, a net
    within a tenth of the 80 um limit weighing twenty-fold. A new register
-   takes a spare flip-flop, SE held low and its output inverted.
+   takes a spare flip-flop, SE held low and its output inverted. Every end
+   that the used spares reach is held to the new netlist in the same way
+   before routing and again on the routed netlist.
 #. At the top, every SRAM input whose hold at FF lies under the target of
    +3.0 ps plus 1.0 ps of margin, timed on the base as sign-off extracts it
    (OpenROAD's extractor, which gives sign-off's own SPEF), takes the
