@@ -991,7 +991,7 @@ Release 1.3 adds the prior weight ``P`` (Configuration beats, Set loading,
 Branch metric) to release 1.2 (commit ``3650efe``) and keeps its base
 layers at both levels. The change's logic at each level, from the stage's
 difference of the two netlists and its assignment (runs/eco_metal.rst,
-``metal-tile-6`` and ``metal-top-3``):
+``metal-tile-6`` and ``metal-top-4``):
 
 =====================  ==========================================  ==========================================
                        tile                                        top
@@ -999,11 +999,12 @@ difference of the two netlists and its assignment (runs/eco_metal.rst,
 changed ends           the bonus registers of the three BMU        word 6's bit 5 at the set loader's bus
                        lanes, 18 bits                              register
 new registers          ``P`` of each bank (word 6, bit 5)          the global ``P`` and the loader's copy
-patch                  45 gates of the new netlist, 43 cut nets;   6 gates, 13 cut nets; 8 gates and 2
+patch                  45 gates of the new netlist, 43 cut nets;   13 gates, 25 cut nets; 21 gates and 2
                        70 gates and 2 flip-flops on the spare      flip-flops on the spare masters
                        masters
-clusters               09 (20 spares), 03 (18), 04 (15), 08 (10),  47 (7), 06 (2), 71 (1), around the hub
+clusters               09 (20 spares), 03 (18), 04 (15), 08 (10),  47 (10), 79 (9), 06 (4), around the hub
                        10 (5), 01 (4), around the BMU lanes        and the set loader
+longest added net      67.7 um                                     54.2 um
 hold at SRAM inputs    -                                           one BUFx2 of cluster 57 in front of lane
                                                                    1's sample SRAM ``we_in``
 =====================  ==========================================  ==========================================
@@ -1016,9 +1017,9 @@ arrives late.
 Metal layers. A touched net is routed again as a whole, so the change
 takes every layer that its nets already use. At the tile 12 of the 112
 touched nets run on M5, so the change may use M1 to M5 and V1 to V4, every
-metal layer of the tile, and the tile holds none of its own. At the top 23
-touched nets run on M6 and 11 on M7, so the change may use M1 to M7 and V1
-to V6; the supply mesh, V7, M8, V8 and M9, is held. Each level's ``[frozen]``
+metal layer of the tile, and the tile holds none of its own. At the top 30
+of the touched nets run on M6 and 15 on M7, so the change may use M1 to M7
+and V1 to V6; the supply mesh, V7, M8, V8 and M9, is held. Each level's ``[frozen]``
 section names those layers, with base layers, pins, pin order, outline,
 ports and the clock tree, against the rebuilt base.
 

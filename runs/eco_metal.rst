@@ -254,7 +254,43 @@ flip-flops from clusters 47, 06 and 71, longest net 52.2 um.
   sample SRAM ``we_in``, padded by spare_57_2 (BUFx2, 28 um of detour,
   estimated setup +467.9 ps). Routed on M2 to M5, the touched nets still
   changed M6 (21 nets) and M7 (10): their base wires ran there.
-* metal-top-3: the change of record, routed on M2 to M7; 11 spares, 37 pins
-  moved, 33 nets routed again, no DRC marker, no instance changed, setup SS
-  +19.3 and hold FF +9.8 ps at the stage as in the base, paths through the
-  spares +287.6 ps setup SS and +27.1 ps hold FF.
+* metal-top-3: routed on M2 to M7; 11 spares, 37 pins moved, 33 nets
+  routed again, no DRC marker, no instance changed, setup SS +19.3 and
+  hold FF +9.8 ps at the stage as in the base, paths through the spares
+  +287.6 ps setup SS and +27.1 ps hold FF. Its sign-off (``top-metal-1``,
+  runs/make_signoff.rst) found that the patch loaded ``P`` on a write to
+  241: a cut had taken release 1.2's load of ``K`` for the new load of
+  ``P``, which no random word told apart.
+
+metal-top-4
+-----------
+
+The change of record. Every cut and every reached end is now held to the
+new netlist for every value of its leaves, by the solver where they are
+more than 20 (the two loads differ on 30 leaves, which the solver shows in
+0.1 s), so the patch builds its own decode of 244.
+
+::
+
+    changed ends 1, new registers 2, removed 0
+    patch gates 13 from the new netlist, cut nets 25
+    rare nets: 3 matched by every value of their leaves, 3 built anew
+    matches of words refused by every value of their leaves or 262144 words of them: 10; ...
+    spares: several clusters: no single cluster holds the patch; 23 used, 1760 free before
+    longest added 54.2 um on eco_net_3, 0 over the limit
+    PASS 1 pins padded by 1 spares
+    spares used 24, pins moved 78, nets routed again 58
+    router DRC markers 0
+    instances 270974, changed 0
+
+=====================================  ==========  ==========
+figure at the router stage             base        metal-top-4
+=====================================  ==========  ==========
+setup SS (ps)                          +19.3       +19.3
+hold FF (ps)                           +9.8        +9.8
+setup SS through the spares (ps)       -           +287.3
+hold FF through the spares (ps)        -           +27.0
+=====================================  ==========  ==========
+
+The tile's patch, run again with the same check, came out byte for byte
+that of ``metal-tile-6``.

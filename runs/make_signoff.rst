@@ -438,3 +438,52 @@ ran on the same layouts beforehand with sign-off runs of their own
 and the pending equivalence mutant of the hub, which are not steps of
 ``make signoff``.
 
+
+Release 1.3: the prior weight in metal alone
+--------------------------------------------
+
+Release 1.3 is release 1.2's layout patched in metal at both levels
+(plan, Release 1.3; runs/eco_metal.rst). Each level's sign-off
+configuration is now its patched layout with every check and a frozen
+comparison against release 1.2 rebuilt from its commit.
+
+tile-metal-1 and top-metal-1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Whole sign-off runs on the first patched layouts (tile ``metal-tile-6``,
+top ``metal-top-3``), before the new cases were in the bench lists.
+
+::
+
+    SIGNOFF PASS banjul_tile: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL banjul_det (not signed off): 28 passed; failed: gatesim, equiv, rtl; ...
+    fail final/test=priors: ... ERROR at cycle 339: output beat 0: expected 0ff00007c183 got 0bffff0bd183 ...
+    fail registers: 1 of 7873 registers' next states differ from the synthesised netlist: u_hub.u_set_loader.bus_data[5]
+
+At the tile: setup +23.3 ps at SS and hold +7.8 ps at FF, frozen 6 of 6
+(base layers, pins, pin order, outline, ports, clock tree), equivalence,
+rtl and gate-level simulation passed. At the top every check of timing
+and layout passed, with hold at FF +4.9 ps (the spare buffer on lane 1's
+sample ``we_in``; +0.31 in release 1.2) and setup +18.1 ps at SS, but
+the patched top loaded ``P`` on a configuration write to 241. A probe on
+the tiles' parameter ports in the gate-level simulation showed word 6
+arriving as ``0x25`` where the synthesized netlist sends ``0x05``. The
+ECO stage had cut the new load of ``P`` ("reset, or a taken beat to
+244") at release 1.2's load of ``K`` (the same to 241): no one of the
+stage's 4,096 random words met such a beat, their leaves were the same,
+and its own end check, on the same words, passed. Fix: every match and
+every reached end is held for every value of its leaves, by a solver
+(z3) where they are too many, or on 262,144 random words where it gives
+no answer (``metal-top-4``, 13 gates with a decode of 244). The tile's
+patch came out the same.
+
+equiv-counter-1 and equiv-counter-2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pending equivalence mutant of the hub's sector counter (an inverter
+before ``u_hub.sector_left[15]``) was run again on release 1.2's top
+netlist with the job as it was: undecided, exit 2 after 454 s. The
+checker asked for the reset to be named. With ``rst_n`` held low for 16
+cycles in the job (tools/equiv.sh) the mutant was refused, exit 1 in
+7.7 minutes, and release 1.2's own top was proved equal to its RTL,
+exit 0 in 6 s. The row left signoff/pending.

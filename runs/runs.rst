@@ -198,6 +198,37 @@ sram-hold-1      top    measure      +18.0     0      +0.3 (FF)   -         -   
 sram-hold-eco-1  top    sign-off     +18.0     0      +4.9 (FF)   -         0    -        trial: one spare BUFx2 on we_in,    `sram_hold.rst`_
                                                                                           +0.3 to +16.3 ps; timing group
                                                                                           only
+metal-tile-1     tile   assignment   -         -      -           -         -    6,089.3  refused: 2 nets over 80 um (103.2   `eco_metal.rst`_
+                                                                                          um); mapping counted two clusters
+metal-tile-2     tile   metal ECO    -98.7     -      +8.2 (FF)   -         0    6,089.3  8 spares deep behind the bank       `eco_metal.rst`_
+                                                                                          select; weight chosen last in the
+                                                                                          RTL
+metal-tile-3     tile   assignment   -         -      -           -         -    6,089.3  refused: 82.7 um; the patch         `eco_metal.rst`_
+                                                                                          rebuilt the halved bonus
+metal-tile-4     tile   assignment   -         -      -           -         -    6,089.3  refused: 89.0 um with the halved    `eco_metal.rst`_
+                                                                                          bonus kept; gates strung across
+                                                                                          clusters
+metal-tile-5     tile   metal ECO    +9.9      0      +8.2 (FF)   -         0    6,089.3  moves and swaps: 67.7 um; a cut     `eco_metal.rst`_
+                                                                                          loaded a buffer of the bank select
+metal-tile-6     tile   metal ECO    +16.9     0      +8.2 (FF)   -         0    6,089.3  cuts by slack: the change of        `eco_metal.rst`_
+                                                                                          record, 72 spares, nothing moved
+metal-top-1      top    metal ECO    +19.3     0      +9.8 (FF)   -         0    6,169.1  hold list on the router's           `eco_metal.rst`_
+                                                                                          extraction: no SRAM input padded
+metal-top-2      top    metal ECO    +19.3     0      +9.8 (FF)   -         0    6,169.1  OpenROAD's extraction: we_in        `eco_metal.rst`_
+                                                                                          padded; M6, M7 changed at M2-M5
+metal-top-3      top    metal ECO    +19.3     0      +9.8 (FF)   -         0    6,169.1  routed on M2-M7, 11 spares; its     `eco_metal.rst`_
+                                                                                          patch took K's load for P's
+tile-metal-1     tile   sign-off     +23.3     0      +7.8 (FF)   -         0    6,089.3  SIGNOFF PASS, 29 checks, frozen     `make_signoff.rst`_
+                                                                                          against the base
+top-metal-1      top    sign-off     +18.1     0      +4.9 (FF)   -         0    6,169.1  FAIL gatesim, equiv, rtl:           `make_signoff.rst`_
+                                                                                          bus_data[5] loads P on a write to
+                                                                                          241
+metal-top-4      top    metal ECO    +19.3     0      +9.8 (FF)   -         0    6,169.1  cuts held by a solver: 13-gate      `eco_metal.rst`_
+                                                                                          patch with its own decode of 244
+equiv-counter-1  top    equivalence  -         -      -           -         -    -        release 1.2: undecided, exit 2      `make_signoff.rst`_
+                                                                                          after 454 s
+equiv-counter-2  top    equivalence  -         -      -           -         -    -        reset named: refused, exit 1 in     `make_signoff.rst`_
+                                                                                          7.7 min; top proved in 6 s
 ===============  =====  ===========  ========  =====  ==========  ========  ===  =======  ==================================  ====================
 
 .. _synthesis_first.rst: synthesis_first.rst
