@@ -39,7 +39,7 @@ all: lint synth-tile synth-top early equiv-tile
 # CONTINUOUS INTEGRATION
 # Every step runs whatever the others give; the last line counts them.
 CI_STEPS ?= vt-share-test gate-test lef-outline-test flat-timing-test clock-tree-test cell-classes-test net-groups-test \
-  loop-note-test handoff-period-test lef-pins-test check-floorplan-cases spare-check-cases base-check-test hold-spares-test \
+  loop-note-test handoff-period-test lef-pins-test check-floorplan-cases spare-check-cases base-check-test hold-spares-test supply-check-test \
   lint bench synth-tile synth-top eco-tile final-tile eco-check-test eco-limit-test eco-moved-test abstract-tile place-top \
   cts-top route-top detail-route-top eco-top \
   final-top early gate check-floorplan-tile check-floorplan-top equiv-tile-final equiv-tile-mutant equiv-top-final \
@@ -64,7 +64,7 @@ ci:
 # the others left, logs under $(BUILD)/signoff_steps and gets one line. A dry
 # run (make -n signoff) prints the steps' commands instead.
 SIGNOFF_STEPS ?= base base-check metal-tile signoff-tile metal-top signoff-top checks flat-timing clock-tree cell-classes \
-  net-groups spare-check-metal loop-note handoff handoff-check mask-layers
+  net-groups spare-check-metal supply-check loop-note handoff handoff-check mask-layers
 SIGNOFF_LOGS := $(BUILD)/signoff_steps
 DRY_RUN = $(findstring n,$(filter-out --%,$(firstword -$(MAKEFLAGS))))
 
@@ -85,6 +85,26 @@ spare-check-metal:
 mask-layers:
 	$(MAKE) --no-print-directory gds-layers LEVEL=tile
 	$(MAKE) --no-print-directory gds-layers LEVEL=top
+
+# SUPPLY WIRING
+# The frozen comparison holds only the layers that a change may not use, and
+# the supply stripes and rails run on M1 to M7 too, so the special nets of
+# both patched levels are held to the base's, shape for shape.
+.PHONY: supply-check supply-check-test
+supply-check:
+	@mkdir -p $(BUILD)/supply_check
+	$(PYTHON) scripts/supply_check.py --base $(BASE_TILE_DIR)/final.def --def $(ECO_TILE_DIR)/final.def \
+	  > $(BUILD)/supply_check/tile.txt; tile=$$?; tail -1 $(BUILD)/supply_check/tile.txt; \
+	  $(PYTHON) scripts/supply_check.py --base $(BASE_TOP_DIR)/final.def --def $(ECO_TOP_DIR)/final.def \
+	  > $(BUILD)/supply_check/top.txt; top=$$?; tail -1 $(BUILD)/supply_check/top.txt; \
+	  test $$tile -eq 0 && test $$top -eq 0
+
+# The check must pass a copy with other signal wiring, refuse one stripe
+# removed and fail on a section that it cannot read.
+supply-check-test:
+	$(PYTHON) scripts/supply_check.py --base tests/cases/supply_base.def --def tests/cases/supply_good.def
+	$(PYTHON) scripts/supply_check.py --base tests/cases/supply_base.def --def tests/cases/supply_cut.def; test $$? -eq 1
+	$(PYTHON) scripts/supply_check.py --base tests/cases/supply_base.def --def tests/cases/supply_garbled.def; test $$? -eq 2
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)

@@ -52,7 +52,7 @@
       "+test=config",
       "+test=config +seed=4 +lane=2",
       "+test=reset",
-      "+test=weight +seed=5 +lane=3"
+      "+test=weight_upper +seed=5 +lane=3"
     ]
   },
   "spec": "doc/plan.rst",

@@ -759,3 +759,67 @@ metal alone (plan, Release 1.3).
        unchanged top (exit 0 in 6 s). The pending row is gone.
      - ``make equiv-top-mutant-counter`` on release 1.3's top; CI's
        equivalence steps.
+
+Review of release 1.3
+---------------------
+
+A reader who had no part in the change went over it, the frozen
+comparison and the new cases against the specification before the final
+run (commit ``2204808``). The reader built the benches as the sign-off
+builds them and ran all 32 runs of the main and extra benches, with the
+RTL as it is and with 21 faults of the reader's own; the RTL, the model
+and the specification were found to agree in every case of the change's
+list, and the base build to match its digests.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - Y1
+     - high
+     - The weight case wrote the one-bit neighbours of 244 (245, 246, 252,
+       228, 212, 180, 116, and 243, 245, 255 in sector 4) with bit 0 set
+       and then wrote 244 before the next first beat, so a decode that took
+       a neighbour for 244 passed every run (six such decodes tried).
+     - The neighbours are written after the last write of ``P`` ahead of a
+       first beat: with bit 0 set before sector 0 and sector 5, which run at
+       ``P = 0``, and with bit 0 clear before sector 8, at ``P = 1``.
+     - ``+test=weight`` at both levels; a decode that also takes 245 is
+       refused by it (run ``weight-fault-1``).
+   * - Y2
+     - medium
+     - A reset with ``P = 1`` runs only in the extra benches, which do not
+       count for coverage and mutants at a release; a lost reset of ``P``
+       passes every run of the main lists. The two runs that the weight
+       case displaced from the full main lists (top ``stalls`` seed 3,
+       tile ``workload`` seed 5 lane 3) run in the extra benches too.
+     - None possible in the main lists: the locked top bench loads fixed
+       cases for its reset phases, and each list is full. Listed as a miss
+       of the release (README); the extra benches run at every sign-off
+       and must pass.
+     - ``+test=weight_reset`` in both extra benches.
+   * - Y3
+     - medium
+     - The tile's cases always write a set's word 6 last, so a tile whose
+       bank took ``P`` from bit 5 of every write to the bank passed every
+       run.
+     - The tile-only case ``weight_upper`` writes word 6 first in every
+       load, ahead of words 0 to 5, whose bit 5 is then the set's.
+     - ``+test=weight_upper`` in the tile's extra bench; the fault above is
+       refused by it (run ``weight-fault-2``).
+   * - Y4
+     - medium
+     - The plan called V7 to M9 the top's supply mesh, but the supply also
+       runs as M1 and M2 rails and as straps on M5 to M7, layers that the
+       change may use and that the frozen comparison does not hold; one
+       strap removed would have passed.
+     - The plan says so, and ``make supply-check`` (a step of ``make
+       signoff``) holds both levels' special nets to the base's, shape for
+       shape; none differs on the release 1.3 layouts.
+     - ``make supply-check-test`` (in CI) refuses a copy with one strap
+       removed and one it cannot read.

@@ -461,10 +461,10 @@ and the hub leave reset at edge 5, ``in_ready`` is set at edge 6 and the
 first beat can be taken at edge 7 (banjul-det interface notes, section
 Reset, and banjul-det specification, section Reset).
 
-A reset returns ``L`` and ``K`` to 4096 and 16, empties the input buffer,
-the merger and every pipeline, and starts the step count at 0. It keeps the
-configuration store, which holds undefined words after power-up until they
-are written.
+A reset returns ``L``, ``K`` and ``P`` to 4096, 16 and 0, empties the input
+buffer, the merger and every pipeline, and starts the step count at 0. It
+keeps the configuration store, which holds undefined words after power-up
+until they are written.
 
 Scan
 ----

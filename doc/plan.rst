@@ -1019,9 +1019,14 @@ takes every layer that its nets already use. At the tile 12 of the 112
 touched nets run on M5, so the change may use M1 to M5 and V1 to V4, every
 metal layer of the tile, and the tile holds none of its own. At the top 30
 of the touched nets run on M6 and 15 on M7, so the change may use M1 to M7
-and V1 to V6; the supply mesh, V7, M8, V8 and M9, is held. Each level's ``[frozen]``
-section names those layers, with base layers, pins, pin order, outline,
-ports and the clock tree, against the rebuilt base.
+and V1 to V6, and V7, M8, V8 and M9, which carry the supply alone, are
+held. Each level's ``[frozen]`` section names those layers, with base
+layers, pins, pin order, outline, ports and the clock tree, against the
+rebuilt base. The supply also runs on layers that the change may use (the
+M1 and M2 rails and the straps on M5 at both levels, on M6 and M7 at the
+top), which the frozen comparison does not hold, so ``make supply-check``
+holds each level's supply wiring (the DEF's special nets) to the base's,
+shape for shape.
 
 Spare check after a metal-only change. Used spares leave clusters
 incomplete, so ``make spare-check-eco`` holds a patched layout to its base

@@ -633,17 +633,23 @@ def sweep_sector(stream, zone_select, count):
     return data
 
 
+# The addresses one bit away from 244 but 240, which is L and is written as L.
+NEIGHBOURS = (245, 246, 252, 228, 212, 180, 116)
+
+
 def case_weight():
     s = Stream("weight")
     for number in range(6):
         s.write_set(number, s.zone(gain=12 + number % 4))
 
-    # Neighbours of address 244 in one bit, written with bit 0 set while P is 0:
-    # L (240, taken as 256), reserved words and unused set words.
-    s.length(1)
-    for address in (245, 246, 252, 228, 212, 180, 116):
-        s.config(address, s.rng.getrandbits(64) | 1)
+    # Neighbours of address 244 in one bit, written with bit 0 set after the
+    # last write of P = 0 ahead of sector 0: L (240, taken as 256), reserved
+    # words and unused set words. A decode that took one for 244 runs sector 0
+    # at P = 1.
     s.weight(0, upper=(1 << 63) - 1)
+    s.length(1)
+    for address in NEIGHBOURS:
+        s.config(address, s.rng.getrandbits(64) | 1)
     s.scale(16)
     s.sector(0, 256)
 
@@ -670,12 +676,18 @@ def case_weight():
         s.config(address, s.rng.getrandbits(64) | 1)
     s.beats.extend(data[16:])
 
-    # toggled sector by sector, with three sectors in flight
+    # toggled sector by sector, with three sectors in flight. Sector 5 runs at
+    # the P = 0 of sector 4's write, after the writes of bit 0 to 243, 245 and
+    # 255; sector 8 at P = 1 after the neighbours written with bit 0 clear.
     current = 0
-    for zone, weight in ((5, 1), (0, 0), (1, 1), (2, 1), (3, 0), (4, 1)):
+    for zone, weight in ((0, 0), (5, 1), (1, 1), (2, 1), (3, 0), (4, 1)):
         if weight != current:
             s.weight(weight)
             current = weight
+        elif zone == 2:
+            s.length(256)
+            for address in NEIGHBOURS + (243, 255):
+                s.config(address, s.rng.getrandbits(64) & ~1)
         s.sector(zone, 256, noise=s.rng.uniform(5, 9), prior_mean=6.0, prior_spread=8.0)
 
     # every prior value under both weights, on the same data
@@ -713,7 +725,7 @@ def case_weight_reset():
 
 
 WEIGHT_PLAN = {
-    "weight": [0, 1, 1, 0, 1, 1, 0, 1, 1, 0, 1, 0, 1],
+    "weight": [0, 1, 1, 0, 1, 0, 1, 1, 1, 0, 1, 0, 1],
     "weight_reset_pre": [1, 1, 1, 1],
     "weight_reset_post": [0, 0, 0, 1],
 }
@@ -722,15 +734,28 @@ SWEEP_SECTORS = {"weight": (11, 12)}
 
 def write_upper_bits(directory, stream, result, name):
     # The tile alone sees word 6 with random bits 63 to 6, which the loader never
-    # sends and the tile must ignore, so its LLRs are those of the stream.
+    # sends and the tile must ignore, and each set's word 6 ahead of its words 0
+    # to 5, whose bit 5 a bank must not take for P. Its LLRs are those of the
+    # stream.
     rng = random.Random(SEED ^ zlib.crc32(name.encode()))
     paths = []
     for tile in range(NUM_TILES):
         events = []
+        writes = []
         for kind, bank, address, tag, payload in tile_events(result, tile):
             if kind and address == banjul_model.SET_WORDS:
                 payload |= rng.getrandbits(58) << 6
+            if kind:
+                writes.append(len(events))
             events.append((kind, bank, address, tag, payload))
+        # the writes of one load, words 0 to 6, rotated so that word 6 comes first
+        for first in range(0, len(writes), banjul_model.SET_WORDS + 1):
+            places = writes[first:first + banjul_model.SET_WORDS + 1]
+            loaded = [events[place] for place in places]
+            if [event[2] for event in loaded] != list(range(banjul_model.SET_WORDS + 1)):
+                raise ValueError("%s: tile %d has a load that is not words 0 to 6 in order" % (name, tile))
+            for place, event in zip(places, loaded[-1:] + loaded[:-1]):
+                events[place] = events[place][:1] + event[1:3] + events[place][3:4] + event[4:]
         llrs = [llr & 63 for llr in banjul_model.tile_llrs(events)]
         if llrs != tile_llr_words(result, tile):
             raise ValueError("%s: tile %d LLRs depend on the upper bits of word 6" % (name, tile))

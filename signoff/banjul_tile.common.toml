@@ -40,5 +40,5 @@ reason = "these are the priors' least significant bits, which the branch metric 
 [[extra_bench]]
 top = "banjul_tile_weight_tb"
 files = ["tb/banjul_tile_memory_model.sv", "tb/banjul_tile_weight_tb.sv"]
-plusargs = ["+test=weight_reset +lane=6", "+test=weight_reset +seed=9 +lane=1", "+test=weight_upper +lane=4",
+plusargs = ["+test=weight_reset +lane=6", "+test=weight_reset +seed=9 +lane=1", "+test=weight +lane=4",
             "+test=workload +seed=5 +lane=3"]
