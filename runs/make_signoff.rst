@@ -487,3 +487,25 @@ checker asked for the reset to be named. With ``rst_n`` held low for 16
 cycles in the job (tools/equiv.sh) the mutant was refused, exit 1 in
 7.7 minutes, and release 1.2's own top was proved equal to its RTL,
 exit 0 in 6 s. The row left signoff/pending.
+
+weight-fault-1 and weight-fault-2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Faults of the reader's review of release 1.3 (doc/design_review.rst, Y1
+and Y3), run on a copy of the commit with the new cases, by ``signoff run
+--only bench`` and ``--only coverage`` (which also runs the extra benches)
+with outputs of their own. ``weight-fault-1``: the hub's decode also takes
+245 for 244. ``weight-fault-2``: each tile bank takes ``P`` from bit 5 of
+every write to the bank.
+
+::
+
+    weight-fault-1  FAIL  bench  14 of 15 items passed
+        fail run/test=weight: BENCH FAIL: 20 errors, stopped, after: ERROR at cycle 347: output beat 0: ...
+    weight-fault-2  ERROR coverage  1 of 2 items passed
+        error run: run test=weight_upper,lane=4 of banjul_tile_weight_tb does not pass: BENCH FAIL: 20 errors, ...
+
+Both faults had passed every run before the cases were mended. The
+unchanged RTL passes both benches of both levels with the mended cases,
+and the tile's main list now runs ``weight_upper`` (bench 15 of 15,
+coverage 100% of lines by the main bench alone).
