@@ -42,6 +42,10 @@ set row_height [expr {double([$site getHeight]) / $dbu}]
 set core_target [expr {$cell_area / $core_utilization}]
 set rows [expr {int(ceil(sqrt($core_target * $core_aspect) / $row_height))}]
 set sites [expr {int(ceil($core_target / ($rows * $row_height) / $site_width))}]
+puts [format "core size for %.0f%%: %d rows of %d sites; frozen: %d rows of %d sites" \
+  [expr {100.0 * $core_utilization}] $rows $sites $core_rows $core_sites]
+set rows $core_rows
+set sites $core_sites
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 puts [format "core size: cell area %.1f um2 (scan), core %.3f x %.3f um, %d rows of %d sites, utilization %.1f%%" \

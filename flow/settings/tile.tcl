@@ -7,6 +7,11 @@ set sram_macros {}
 
 # FLOORPLAN
 set core_utilization 0.62
+# The outline frozen with the RTL (plan, RTL freeze and outline): 348 rows of
+# 1737 sites. Sized again from a later netlist, the tile would move every
+# channel of the top.
+set core_rows 348
+set core_sites 1737
 set core_aspect 1.0
 set core_margin 1.08
 set row_site asap7sc7p5t
