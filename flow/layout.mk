@@ -13,8 +13,11 @@ HANDOFF_DIR := $(BUILD)/handoff
 SIGNED_TILE ?= $(BUILD)/eco_tile
 SIGNED_TOP ?= $(BUILD)/eco_top
 SIGNED_ENV = TILE_LAYOUT=$(SIGNED_TILE) TOP_LAYOUT=$(SIGNED_TOP)
-# A metal-only change keeps its base's placement.
+# A metal-only change keeps its base's placement, and its cells are those of
+# the base's netlist and the spares; the change's own resynthesis names its
+# gates otherwise.
 SIGNED_TOP_PLACED ?= $(BASE_DIR)/banjul_det/3_place.odb
+SIGNED_TOP_SYNTH ?= $(BASE_DIR)/banjul_det/synth.v
 STAMP_DIR := $(BUILD)/stamps
 KIT := $(FLOW_HOME)/platforms/asap7
 KIT_LEF := $(KIT)/lef

@@ -15,7 +15,7 @@ cell-classes:
 	@layout="$(CELL_CLASSES_DEF)"; \
 	  test -n "$$layout" || { echo "no layout DEF of the top in $(CELL_CLASSES_DIR)"; exit 1; }; \
 	  echo "cell classes of $$layout"; \
-	  $(CELL_CLASSES_RUN) --def $$layout --netlist $(CELL_CLASSES_DIR)/synth.v \
+	  $(CELL_CLASSES_RUN) --def $$layout --netlist $(SIGNED_TOP_SYNTH) \
 	    --lef $(CELL_LEFS) $(SIGNED_TILE)/banjul_tile.lef > $(CELL_CLASSES_DIR)/cell_classes.txt.new; \
 	  status=$$?; tail -1 $(CELL_CLASSES_DIR)/cell_classes.txt.new; \
 	  if [ $$status -ne 0 ]; then grep '^unclassified ' $(CELL_CLASSES_DIR)/cell_classes.txt.new | head -20; exit 1; fi

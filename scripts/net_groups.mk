@@ -34,7 +34,7 @@ net-groups:
 	  echo "net groups of $$layout"; \
 	  $(call net_groups_session,$(NET_GROUPS_PLACE_DB),$(NET_GROUPS_ESTIMATES),placement); \
 	  $(call net_groups_session,$(NET_GROUPS_ROUTED_DB),$(NET_GROUPS_SPEF),routed); \
-	  $(NET_GROUPS_RUN) $(SIGNED_TILE)/banjul_tile.lef --def $$layout --netlist $(NET_GROUPS_DIR)/synth.v \
+	  $(NET_GROUPS_RUN) $(SIGNED_TILE)/banjul_tile.lef --def $$layout --netlist $(SIGNED_TOP_SYNTH) \
 	    --slack placement $(NET_GROUPS_SESSIONS)/placement.rpt --slack routed $(NET_GROUPS_SESSIONS)/routed.rpt \
 	    --spef $(NET_GROUPS_SPEF) --power $(NET_GROUPS_POWER) > $(NET_GROUPS_DIR)/net_groups.txt.new; \
 	  status=$$?; tail -1 $(NET_GROUPS_DIR)/net_groups.txt.new; \
