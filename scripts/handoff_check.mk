@@ -15,7 +15,7 @@ HANDOFF_CHECK_TIMEOUT_S ?= 900
 # PREFIX.status (the session's exit status).
 define handoff_session
 rm -f $(3).rpt $(3).status; \
-HANDOFF_SESSION=$(1) HANDOFF_VIEW=$(2) HANDOFF_REPORT=$(3).rpt \
+HANDOFF_SESSION=$(1) HANDOFF_VIEW=$(2) HANDOFF_REPORT=$(3).rpt $(SIGNED_ENV) \
   timeout $(HANDOFF_CHECK_TIMEOUT_S) $(PNR_RUN) scripts/handoff_check.tcl > $(3).log 2>&1; \
 echo $$? > $(3).status
 endef
