@@ -10,17 +10,71 @@ expect the chip team to read them. The hand-off carries no sign-off of its
 own, so we take a set of views as valid only where ``make signoff`` has
 passed on the same commit.
 
-Figures in these notes come from the runs named beside them. Those of the
-top are from the layout of release 1.2 at commit ``3650efe``, built from a
-clean clone in run ``make-signoff-10`` and signed off by ``make signoff``
-run again on that build (run ``make-signoff-11``), whose hand-off was read
-back in the same run. The release keeps the function, the RTL, the port
-lists, the outline and every pin of release 1.1, and adds spare cells to
-both levels for later metal-only changes.
+Release 1.3 is release 1.2 with one change of function, the prior weight
+``P``, made in the metal layers alone: both levels keep release 1.2's base
+layers, pins, outline, clock tree and spare cells' places. Figures in these
+notes come from the runs named beside them. Those of release 1.3 are from
+run ``make-signoff-12``, ``make signoff`` from a clean clone, which built
+release 1.2 again from its commit ``3650efe`` as the base, patched it and
+read the hand-off back. Figures that the change leaves as they were keep
+the run of release 1.2 that measured them, ``make-signoff-11``.
 
-Run ``make-signoff-11`` passed all 13 steps, with SIGNOFF PASS for the
-tile and for the top. The earlier passes on this build were stopped by the
-machine (run record *make signoff*).
+Changes from release 1.2
+------------------------
+
+For a chip team that holds release 1.2:
+
+* Function. Configuration address 244 is the prior weight ``P`` in bit 0
+  (bits 63 to 1 have no effect), reset value 0. A beat to 244 is handled
+  as a reserved write is, and its word is still written to the store. A
+  sector takes ``P`` at its first beat, as it takes ``L`` and ``K``, and
+  with ``P = 1`` the prior enters the branch metric at half the weight.
+  With ``P = 0``, the reset value, every output is that of release 1.2
+  (banjul-det interface notes, Configuration map and Reset).
+* Timing, power and IR at sign-off (``make-signoff-13``): top setup at SS
+  +17.7 ps (release 1.2 +18.0) and hold at FF +4.9 ps (+0.31, at lane 1's
+  sample SRAM ``we_in``, which now has a spare buffer in front of it);
+  tile +23.3 and +7.8 ps (+23.1 and +8.0); flat timing +18.20 ps and
+  +4.92 ps; power at the workload 414.8 mW (414.3), the top's own cells
+  43.1 mW; static IR drop 1.97% on VDD and 1.94% on VSS at the top (1.96
+  and 1.94), 0.33% in the tile. The clock tree is release 1.2's, and its
+  figures below stand.
+* Views. The LEF of both levels is pin for pin that of release 1.1 and
+  1.2, and the outline and notch are unchanged. The GDS, netlist, SPEF and
+  timing models change; the models again state the block's minimum period,
+  the tile's.
+* Masks. Layer by layer against release 1.2's GDS (``make mask-layers``,
+  a report, not a check; the sign-off's frozen comparison judges the base
+  layers):
+
+  =========  ===============================================  =====================================
+  level      layers that differ                               layers the same
+  =========  ===============================================  =====================================
+  tile       M2, M3, M4, M5 and V1, V2, V3, V4                every base layer, V0, M1 (drawn area
+                                                              the same, 76 more shapes)
+  top        TOPLAYERS
+  =========  ===============================================  =====================================
+
+  A new mask set for a tile change therefore holds the tile's M2 to M5 and
+  V1 to V4, and the top's TOPMASKS.
+* Spares. The change used spares at both levels; those left serve the next
+  change (runs/eco_metal.rst):
+
+  ======  ================================================  =================================
+  level   used                                              left
+  ======  ================================================  =================================
+  tile    70 gates and 2 flip-flops, from clusters 09, 03,  502 gates and 42 flip-flops; all
+          04, 08, 10 and 01 (north-west 29 gates, south-    of the north-east and south-east
+          west 41 gates and 2 flip-flops)                   (208 gates, 16 flip-flops)
+  top     21 gates and 2 flip-flops in the hub (clusters    1,562 gates and 174 flip-flops,
+          47, 79, 06), 1 BUFx2 in lane 1's macro rows       every lane's clusters complete
+          (cluster 57)                                      but cluster 57
+  ======  ================================================  =================================
+
+  With the used spares gone, the furthest functional cell of the tile
+  stands 84.2 um from a complete cluster (30.2 um before), and of the top
+  45.6 um (34.3 um); a later change reaches spares of incomplete clusters
+  nearer than that.
 
 Views
 -----

@@ -509,3 +509,42 @@ Both faults had passed every run before the cases were mended. The
 unchanged RTL passes both benches of both levels with the mended cases,
 and the tile's main list now runs ``weight_upper`` (bench 15 of 15,
 coverage 100% of lines by the main bench alone).
+
+tile-metal-2 and top-metal-2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Whole sign-off runs on the layouts of record (``metal-tile-6``,
+``metal-top-4``) before the review's cases: SIGNOFF PASS at both levels,
+the tile with 29 checks and the top with 31. At the top, equivalence, rtl
+and gate-level simulation now pass, frozen passes 10 of 10 items, setup
+at SS is +17.7 ps and hold at FF +4.9 ps.
+
+make-signoff-12 and make-signoff-13
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` from a clean clone of ``01254e3`` with an empty build
+(``make-signoff-12``) rebuilt release 1.2 from its commit in 1,268 s, held
+it to its 12 digests, patched the tile (154 s) and the top (193 s), and
+signed off both levels: SIGNOFF PASS for the tile (29 checks, 700 s) and
+the top (31 checks, 1,903 s). Of the project's steps, 14 of 17 passed:
+
+::
+
+    FAIL cell-classes          5 s
+    FAIL handoff-check         2 s
+    FAIL mask-layers         427 s   (stopped by hand, to make room for the second pass)
+    signoff: 14 passed, 3 failed
+
+The cell count classified the layout's cells by the change's resynthesized
+netlist, whose gates are named otherwise, and left 41 unclassified; it now
+reads the base's netlist, which holds the layout's cells. The hand-off
+check's sessions read the flow's tile LEF, which a metal-only release does
+not build; they now get the signed layout's folders, as the other checks'
+sessions do. Both were mended in ``429f1ac`` and ``02b98db`` and seen to
+pass on the main build. The flat timing (+18.20 ps at SS, +4.92 ps at FF),
+the clock tree check, the scan shift through all 72 chains, the reset
+simulations, the SLVT share (10.65% of 402,296), the spare check after the
+change, the supply check and the loop note passed.
+
+``make-signoff-13`` ran ``make signoff`` again in the same clone and build
+at ``02b98db``.

@@ -233,6 +233,17 @@ weight-fault-1   top    bench        -         -      -           -         -   
                                                                                           by the mended weight case
 weight-fault-2   tile   coverage     -         -      -           -         -    -        P from every bank write: refused    `make_signoff.rst`_
                                                                                           by weight_upper
+tile-metal-2     tile   sign-off     +23.3     0      +7.8 (FF)   -         0    6,089.3  SIGNOFF PASS, 29 checks             `make_signoff.rst`_
+top-metal-2      top    sign-off     +17.7     0      +4.9 (FF)   -         0    6,169.1  SIGNOFF PASS, 31 checks; gatesim,   `make_signoff.rst`_
+                                                                                          equiv, rtl pass
+ci-trial12       both   CI           -         -      -           -         -    -        2204808: 27 of 38; the smaller      `make_signoff.rst`_
+                                                                                          tile netlist grew the top stack
+                                                                                          channel to 12.15 um
+ci-trial13       both   CI           -         -      -           -         -    -        3dd02aa: 39 of 39 steps in 42       `make_signoff.rst`_
+                                                                                          minutes, empty HOME
+make-signoff-12  both   all steps    +17.7     0      +4.9 (FF)   -         0    6,169.1  01254e3: 14 of 17 steps; SIGNOFF    `make_signoff.rst`_
+                                                                                          PASS at both levels; cell count
+                                                                                          and hand-off check mended
 ===============  =====  ===========  ========  =====  ==========  ========  ===  =======  ==================================  ====================
 
 .. _synthesis_first.rst: synthesis_first.rst
