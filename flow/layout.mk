@@ -336,5 +336,5 @@ picture-tile:
 	  --png runs/banjul_tile_place.png --width 600
 
 picture-top:
-	$(PICTURE_PYTHON) scripts/layout_picture.py --def $(TOP_DIR)/final.def --lef $(CELL_LEFS) \
-	  $(TILE_DIR)/banjul_tile.lef --png runs/banjul_det_final.png --width 600
+	$(PICTURE_PYTHON) scripts/layout_picture.py --def $(SIGNED_TOP)/final.def --lef $(CELL_LEFS) \
+	  $(SIGNED_TILE)/banjul_tile.lef --png runs/banjul_det_final.png --width 600

@@ -8,8 +8,9 @@ on the netlists that synthesis had written to ``build/``. Timing is at SS (0.63 
 functional constraints, their derates and uncertainty, unless a record says
 otherwise. Both pictures were drawn by ``scripts/layout_picture.py`` (``make
 picture-tile picture-top``) from the tile's placed DEF (run
-``tile-spares-1``) and the top's final DEF (run ``top-spares-6``), the
-layouts of ``make-signoff-11``.
+``tile-spares-1``) and the top's final DEF of release 1.3 (run
+``metal-top-4``, the layout of ``make-signoff-13``), which draws the same
+picture as release 1.2's, since a metal-only change moves no cell.
 
 The table gives each run's last stage with its worst setup slack (WNS),
 total negative slack (TNS) and worst hold slack at SS in ps, global-route
@@ -270,7 +271,7 @@ make-signoff-12  both   all steps    +17.7     0      +4.9 (FF)   -         0   
    :alt: placed tile, release 1.2 (run tile-spares-1, the layout of make-signoff-11)
 
 .. image:: banjul_det_final.png
-   :alt: final top with fill, release 1.2 (run top-spares-6, the layout of make-signoff-11)
+   :alt: final top with fill, release 1.3 (run metal-top-4, the layout of make-signoff-13)
 .. _spares.rst: spares.rst
 .. _eco_metal.rst: eco_metal.rst
 .. _sram_hold.rst: sram_hold.rst
