@@ -14,10 +14,12 @@ Release 1.3 is release 1.2 with one change of function, the prior weight
 ``P``, made in the metal layers alone: both levels keep release 1.2's base
 layers, pins, outline, clock tree and spare cells' places. Figures in these
 notes come from the runs named beside them. Those of release 1.3 are from
-run ``make-signoff-12``, ``make signoff`` from a clean clone, which built
-release 1.2 again from its commit ``3650efe`` as the base, patched it and
-read the hand-off back. Figures that the change leaves as they were keep
-the run of release 1.2 that measured them, ``make-signoff-11``.
+run ``make-signoff-13``, ``make signoff`` at commit ``02b98db``, the second
+pass in the clean clone and build of ``make-signoff-12``, which built
+release 1.2 again from its commit ``3650efe`` as the base. It passed all 17
+steps, with SIGNOFF PASS for the tile and for the top, and read the
+hand-off back. Figures that the change leaves as they were keep the run of
+release 1.2 that measured them, ``make-signoff-11``.
 
 Changes from release 1.2
 ------------------------
@@ -52,11 +54,14 @@ For a chip team that holds release 1.2:
   =========  ===============================================  =====================================
   tile       M2, M3, M4, M5 and V1, V2, V3, V4                every base layer, V0, M1 (drawn area
                                                               the same, 76 more shapes)
-  top        TOPLAYERS
+  top        M2 to M7 and V1 to V6, the tiles' changes        every base layer, V0, M1 (drawn area
+             included                                         the same, 1,260 more shapes), V7,
+                                                              M8, V8, M9
   =========  ===============================================  =====================================
 
-  A new mask set for a tile change therefore holds the tile's M2 to M5 and
-  V1 to V4, and the top's TOPMASKS.
+  The block's new masks are therefore M2 to M7 and V1 to V6 (run
+  ``make-signoff-13``, ``make mask-layers``).
+
 * Spares. The change used spares at both levels; those left serve the next
   change (runs/eco_metal.rst):
 

@@ -6,22 +6,21 @@ feeds its 256-bit metric vector back through the trellis permutation every
 cycle: add, modulo compare, select. The loop has to close in one cycle of
 833 ps with no look-ahead.
 
-Run ``loop-note-3`` timed the worst path of each array, from its metric
-registers back to their own D pins, in the tile of ``make-signoff-6``
-(commit ``5d80edb``, a clean clone, the layout of release 1.1). The note was
-written at commit ``a1a197d`` from that run's build, after the step had
-failed within the run (see Reproducing the figures). The parasitics are
-those of the sign-off command's own SS extraction in that run, and the
-router's timer read them at SS (0.63 V, 100 C) with the kit's SS libraries
-and the functional constraints: 5% derates on cells and nets, 25 ps setup
-uncertainty, propagated clocks.
+Run ``make-signoff-13`` timed the worst path of each array, from its
+metric registers back to their own D pins, in the tile of release 1.3
+(commit ``02b98db``, a clean clone; release 1.2's tile patched in metal
+for the prior weight, whose change does not reach the arrays). The
+parasitics are those of the sign-off command's own SS extraction in that
+run, and the router's timer read them at SS (0.63 V, 100 C) with the
+kit's SS libraries and the functional constraints: 5% derates on cells and
+nets, 25 ps setup uncertainty, propagated clocks.
 
 =================  ======  ==========  ==========  ===========  ==========  =================  ======
 array               slack  cell delay  wire delay  wire length  wire share  highest net share  stages
 =================  ======  ==========  ==========  ===========  ==========  =================  ======
-u_forward_acs      +122.3       657.7         4.0         42.1         17%                36%      20
-u_acquisition_acs   +70.7       701.8         4.2         60.3         25%                75%      16
-u_backward_acs      +88.3       679.1         6.8         85.7         23%                70%      19
+u_forward_acs      +127.2       644.0         4.2         41.0         16%                36%      20
+u_acquisition_acs   +73.9       705.7         2.7         52.0         25%                65%      15
+u_backward_acs      +93.0       673.5         6.4         74.4         25%                76%      17
 =================  ======  ==========  ==========  ===========  ==========  =================  ======
 
 Times are in ps and lengths in um. Cell delay counts the clock-to-output of
@@ -31,13 +30,19 @@ path's nets, every branch counted. The wire share is wire capacitance over
 wire and pin capacitance, summed over the nets of the path, and the highest
 net share is that of the worst single net. The longest net of each path:
 
-=================  ===================  ======  ======  =======  ======  ==========  ==========  ==========
-array              cell                 fanout  length  wire fF  pin fF  wire share  cell delay  wire delay
-=================  ===================  ======  ======  =======  ======  ==========  ==========  ==========
-u_forward_acs      SDFHx1_ASAP7_75t_L        6     7.3     1.12    2.83         28%        83.9        0.86
-u_acquisition_acs  SDFHx1_ASAP7_75t_L        2    17.8     3.26    1.10         75%        85.3        0.40
-u_backward_acs     AND2x6_ASAP7_75t_SL      16    57.6     8.20   14.42         36%        37.2        4.15
-=================  ===================  ======  ======  =======  ======  ==========  ==========  ==========
+=================  ==================  ======  ======  =======  ======  ==========  ==========  ==========
+array              cell                fanout  length  wire fF  pin fF  wire share  cell delay  wire delay
+=================  ==================  ======  ======  =======  ======  ==========  ==========  ==========
+u_forward_acs      SDFHx1_ASAP7_75t_L       6     9.1     1.58    2.83         36%        86.6        1.02
+u_acquisition_acs  SDFHx1_ASAP7_75t_L       2    16.5     2.77    1.52         65%        85.7        0.29
+u_backward_acs     SDFHx1_ASAP7_75t_L       2    18.7     3.41    1.07         76%        86.4        1.31
+=================  ==================  ======  ======  =======  ======  ==========  ==========  ==========
+
+Release 1.2 laid the tile out again with its spare cells, and its loops
+read +73.8 to +128.3 ps (``make-signoff-11``); release 1.3 keeps that
+layout's base layers and reads +73.9 to +127.2 ps. The figures below are
+those of release 1.1 (run ``loop-note-3``, tile of ``make-signoff-6``),
+against release 1.0.
 
 Against the tile of release 1.0 (run ``loop-note-2``, ``make-signoff-4``,
 whose figures ``make-signoff-5`` repeated), the slack changed as below. The

@@ -547,4 +547,35 @@ simulations, the SLVT share (10.65% of 402,296), the spare check after the
 change, the supply check and the loop note passed.
 
 ``make-signoff-13`` ran ``make signoff`` again in the same clone and build
-at ``02b98db``.
+at ``02b98db``: all 17 steps passed in 58 minutes, and release 1.3 is that
+commit. The base and its digests stood as built; the tile's change ran
+again, since the tile's settings had gained the frozen outline, and came
+out byte for byte as before, as did the top's.
+
+::
+
+    PASS signoff-tile        507 s  SIGNOFF PASS banjul_tile: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+    PASS signoff-top        1932 s  SIGNOFF PASS banjul_det: 31 passed; not applicable: antenna, rebuilt, faults
+    PASS cell-classes          6 s
+    PASS handoff-check         3 s
+    PASS mask-layers         574 s
+    signoff: 17 passed, 0 failed
+
+==========================================  ====================  ====================
+figure                                      make-signoff-11       make-signoff-13
+==========================================  ====================  ====================
+top setup at SS and hold at FF (ps)         +18.0 and +0.31       +17.7 and +4.9
+tile setup at SS and hold at FF (ps)        +23.1 and +8.0        +23.3 and +7.8
+flat setup at SS and hold at FF (ps)        +18.21 and +0.28      +18.20 and +4.92
+recursion loops, least slack (ps)           +73.8                 +73.9
+top power, own cells (mW)                   414.3, 43.0           414.8, 43.1
+top IR drop, VDD and VSS                    1.96%, 1.94%          1.97%, 1.94%
+SLVT share over all cells                   10.65% of 402,296     10.65% of 402,296
+hand-off models' minimum period (ps)        816.4 SS, 479.6 FF    816.1 SS, 479.5 FF
+top routed wire (um)                        1,074,761             1,075,173
+==========================================  ====================  ====================
+
+The clock tree check reads release 1.2's figures, since the tree is
+unchanged. ``make mask-layers``: the tile differs on M2 to M5 and V1 to V4,
+the top, the tiles included, on M2 to M7 and V1 to V6; no base layer, V0,
+V7, M8, V8 or M9 differs, and M1 has the same drawn area (doc/integration.rst).
