@@ -723,7 +723,7 @@ metal alone (plan, Release 1.3).
        release's detail-route and ECO stages must read that extraction in
        place of their own, extract again after each hold repair, and can
        then bring their hold margin of 10 ps down to the target.
-     - runs ``sram-hold-1``, ``sram-hold-eco-1`` and ``metal-top-3``; the
+     - runs ``sram-hold-1``, ``sram-hold-eco-1`` and ``metal-top-4``; the
        top's sign-off of release 1.3.
    * - X2
      - low

@@ -486,7 +486,9 @@ netlist with the job as it was: undecided, exit 2 after 454 s. The
 checker asked for the reset to be named. With ``rst_n`` held low for 16
 cycles in the job (tools/equiv.sh) the mutant was refused, exit 1 in
 7.7 minutes, and release 1.2's own top was proved equal to its RTL,
-exit 0 in 6 s. The row left signoff/pending.
+exit 0 in 6 s. On release 1.3's top (``make equiv-top-mutant-counter``,
+run ``equiv-counter-3``) the mutant was refused again, exit 1 after 480 s.
+The row left signoff/pending.
 
 weight-fault-1 and weight-fault-2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -230,6 +230,8 @@ equiv-counter-1  top    equivalence  -         -      -           -         -   
                                                                                           after 454 s
 equiv-counter-2  top    equivalence  -         -      -           -         -    -        reset named: refused, exit 1 in     `make_signoff.rst`_
                                                                                           7.7 min; top proved in 6 s
+equiv-counter-3  top    equivalence  -         -      -           -         -    -        release 1.3's top: refused, exit 1  `make_signoff.rst`_
+                                                                                          after 480 s
 weight-fault-1   top    bench        -         -      -           -         -    -        decode takes 245 for 244: refused   `make_signoff.rst`_
                                                                                           by the mended weight case
 weight-fault-2   tile   coverage     -         -      -           -         -    -        P from every bank write: refused    `make_signoff.rst`_
