@@ -581,3 +581,19 @@ The clock tree check reads release 1.2's figures, since the tree is
 unchanged. ``make mask-layers``: the tile differs on M2 to M5 and V1 to V4,
 the top, the tiles included, on M2 to M7 and V1 to V6; no base layer, V0,
 V7, M8, V8 or M9 differs, and M1 has the same drawn area (doc/integration.rst).
+
+release-1.3
+~~~~~~~~~~~
+
+``signoff run --release`` on the build of ``make-signoff-13``, at commit
+``02b98db``, each level with an ``--out`` of its own, one after the other
+(7.8 minutes for the tile, 31.1 for the top):
+
+::
+
+    SIGNOFF PASS banjul_tile: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS banjul_det: 31 passed; not applicable: antenna, rebuilt, faults
+
+At a release the extra benches do not count for coverage and mutants
+(doc/design_review.rst, Y2); both levels met the bars with their main
+bench lists alone.

@@ -247,6 +247,10 @@ ci-trial13       both   CI           -         -      -           -         -   
 make-signoff-12  both   all steps    +17.7     0      +4.9 (FF)   -         0    6,169.1  01254e3: 14 of 17 steps; SIGNOFF    `make_signoff.rst`_
                                                                                           PASS at both levels; cell count
                                                                                           and hand-off check mended
+make-signoff-13  both   all steps    +17.7     0      +4.9 (FF)   -         0    6,169.1  release 1.3 (02b98db): 17 of 17     `make_signoff.rst`_
+                                                                                          steps, SIGNOFF PASS at both levels
+release-1.3      both   sign-off     +17.7     0      +4.9 (FF)   -         0    6,169.1  signoff run --release: SIGNOFF      `make_signoff.rst`_
+                                                                                          PASS at both levels
 ===============  =====  ===========  ========  =====  ==========  ========  ===  =======  ==================================  ====================
 
 .. _synthesis_first.rst: synthesis_first.rst
