@@ -597,3 +597,10 @@ release-1.3
 At a release the extra benches do not count for coverage and mutants
 (doc/design_review.rst, Y2); both levels met the bars with their main
 bench lists alone.
+
+CI trials of ``.ci/run`` from clean clones with an empty HOME: ``ci-trial12``
+(``2204808``) passed 27 of 38 steps and stopped at the top's floorplan,
+whose stack channel the smaller tile of the flow from rtl/ had grown to
+12.15 um (fixed in ``3dd02aa``, the tile's frozen outline); ``ci-trial13``
+(``3dd02aa``) passed 39 of 39 in 42 minutes, ``ci-trial14`` (``1a52276``)
+39 of 39 in 35.

@@ -244,6 +244,8 @@ ci-trial12       both   CI           -         -      -           -         -   
                                                                                           channel to 12.15 um
 ci-trial13       both   CI           -         -      -           -         -    -        3dd02aa: 39 of 39 steps in 42       `make_signoff.rst`_
                                                                                           minutes, empty HOME
+ci-trial14       both   CI           -         -      -           -         -    -        1a52276: 39 of 39 steps, empty      `make_signoff.rst`_
+                                                                                          HOME
 make-signoff-12  both   all steps    +17.7     0      +4.9 (FF)   -         0    6,169.1  01254e3: 14 of 17 steps; SIGNOFF    `make_signoff.rst`_
                                                                                           PASS at both levels; cell count
                                                                                           and hand-off check mended
