@@ -610,17 +610,8 @@ def cone_leaves(model, net, limit, held=()):
     return leaves
 
 
-def exhaustive(models, nets, held, limit=20):
-    """Values of nets (one in each model) over every assignment of their joint leaves, or None past limit."""
-    leaves = set()
-    for model, net in zip(models, nets):
-        found = cone_leaves(model, net, limit, held)
-        if found is None:
-            return None
-        leaves |= found
-    if len(leaves) > limit:
-        return None
-    ordered = sorted(leaves)
+def every_value(ordered):
+    """Words over these leaves that together take every assignment once: (patterns, width, mask)."""
     width = 1 << len(ordered)
     mask = (1 << width) - 1
     patterns = {}
@@ -632,6 +623,20 @@ def exhaustive(models, nets, held, limit=20):
             pattern |= pattern << length
             length *= 2
         patterns[leaf] = pattern & mask
+    return patterns, width, mask
+
+
+def exhaustive(models, nets, held, limit=20):
+    """Values of nets (one in each model) over every assignment of their joint leaves, or None past limit."""
+    leaves = set()
+    for model, net in zip(models, nets):
+        found = cone_leaves(model, net, limit, held)
+        if found is None:
+            return None
+        leaves |= found
+    if len(leaves) > limit:
+        return None
+    patterns, width, mask = every_value(sorted(leaves))
     results = []
     for model, net in zip(models, nets):
         simulation = Simulation(model, width, 0, held)

@@ -12,8 +12,8 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from eco_netlist import (Model, Netlist, NetlistError, Simulation, cone_leaves, exhaustive, operands,  # noqa: E402
-                         read_liberty, register_key, solver_agree)
+from eco_netlist import (Model, Netlist, NetlistError, Simulation, cone_leaves, every_value, exhaustive,  # noqa: E402
+                         operands, read_liberty, register_key, solver_agree)
 import layout_db  # noqa: E402
 
 SEED = 1
@@ -530,7 +530,8 @@ def run_diff(args):
               f"rare nets: {patch.proved} matched by every value of their leaves, {patch.unproved} built anew",
               f"matches of words refused for unequal leaves: {patch.refused}",
               f"matches of words refused by every value of their leaves or {DEEP_BITS} words of them: "
-              f"{patch.refused_deep}; taken on the first words alone past {SUPPORT_LIMIT} leaves: {patch.by_words}", ""]
+              f"{patch.refused_deep}; taken on the first words alone past {SUPPORT_LIMIT} leaves: {patch.by_words}",
+              agreements(), ""]
     report += [f"changed  {kind} {key}" for kind, key in changed]
     report += [f"new      {kind} {key}" for kind, key in added]
     report += [f"removed  {kind} {key}" for kind, key in removed]
@@ -1078,7 +1079,7 @@ def run_assign(args):
     report += ["", f"longest added {lengths[0][0]:.1f} um on {lengths[0][2]}, {over} over the limit",
                f"end check: the patched layout matches the new netlist at every end ({args.bits} random bits),",
                f"and the ends that the spares reach read the same leaves ({unread} past {SUPPORT_LIMIT} leaves"
-               " compared by words alone)"]
+               " compared by words alone)", agreements()]
     with open(os.path.join(args.out, "spares.txt"), "w") as handle:
         handle.write("\n".join(report) + "\n")
     print("\n".join(report))
@@ -1130,20 +1131,17 @@ def check_ends(layout, layout_sim, new, new_sim, skipped, flop_map, used=()):
         if left is None or right is None:
             unread += 1
             continue
-        renamed = {spare_leaf.get(leaf, leaf) for leaf in left}
-        gated = False
+        gate = None
         if kind == "register" and key in flop_map:
             register = new.registers[flop_map[key]]
-            gated = new_sim.clock_enable(register, new.cells[register.cell].clock)[1] is not None
-        if not gated and mine and theirs and not agree(layout, mine, new, theirs, left, right, spare_leaf):
+            _, gate = new_sim.clock_enable(register, new.cells[register.cell].clock)
+        if gate is None and mine and theirs and not agree(layout, mine, new, theirs, left, right, spare_leaf):
             problems.append(f"{kind} {key} differs for some value of its leaves")
             continue
-        left = renamed
+        left = {spare_leaf.get(leaf, leaf) for leaf in left}
         if kind == "register" and key in flop_map:
             # The spare holds its value by its own select where the new
             # register has a clock gate.
-            register = new.registers[flop_map[key]]
-            _, gate = new_sim.clock_enable(register, new.cells[register.cell].clock)
             held = set(right) | {("register", flop_map[key])}
             if gate is not None:
                 gate_cell = new.cells[gate.cell]
@@ -1158,9 +1156,14 @@ def check_ends(layout, layout_sim, new, new_sim, skipped, flop_map, used=()):
     return problems, unread
 
 
-# How each comparison of two cones was settled, for the reports.
+# How each comparison of two cones was settled, for the reports: the random
+# words stand where the solver gave no answer.
 AGREEMENTS = {"every value": 0, "solver": 0, "random words": 0}
 SOLVER = "z3"
+
+
+def agreements():
+    return "cones compared: " + ", ".join(f"{count} by {way}" for way, count in AGREEMENTS.items())
 
 
 def agree(layout, layout_net, new, new_net, layout_leaves, new_leaves, rename, inverted=False):
@@ -1168,18 +1171,8 @@ def agree(layout, layout_net, new, new_net, layout_leaves, new_leaves, rename, i
     that rename gives: tried for every value up to EXHAUSTIVE_LEAVES of them, else asked of the solver,
     else, where it gives no answer, on DEEP_BITS random words."""
     ordered = sorted({rename.get(leaf, leaf) for leaf in layout_leaves} | set(new_leaves))
-    mask = None
     if len(ordered) <= EXHAUSTIVE_LEAVES:
-        width = 1 << len(ordered)
-        patterns = {}
-        for index, leaf in enumerate(ordered):
-            half = 1 << index
-            pattern = ((1 << half) - 1) << half
-            length = 2 * half
-            while length < width:
-                pattern |= pattern << length
-                length *= 2
-            patterns[leaf] = pattern & ((1 << width) - 1)
+        patterns, width, mask = every_value(ordered)
         AGREEMENTS["every value"] += 1
     else:
         answer = solver_agree([layout, new], [layout_net, new_net],
@@ -1190,13 +1183,13 @@ def agree(layout, layout_net, new, new_net, layout_leaves, new_leaves, rename, i
             return answer
         AGREEMENTS["random words"] += 1
         width = DEEP_BITS
+        mask = (1 << width) - 1
         generator = random.Random(SEED)
         patterns = {leaf: generator.getrandbits(width) for leaf in ordered}
     layout_sim = Simulation(layout, width, 0, HELD)
     layout_sim.leaves = {leaf: patterns[rename.get(leaf, leaf)] for leaf in layout_leaves}
     new_sim = Simulation(new, width, 0, HELD)
     new_sim.leaves = {leaf: patterns[leaf] for leaf in new_leaves}
-    mask = (1 << width) - 1
     theirs = layout_sim.value(layout_net)
     return new_sim.value(new_net) == (theirs ^ mask if inverted else theirs)
 
@@ -1232,6 +1225,7 @@ def run_check(args):
         print(f"FAIL {problem}")
     print(f"eco check: {len(problems)} ends differ between {args.layout} and {args.new} ({args.bits} random bits,"
           f" leaves of the ends that the spares reach, {unread} of them past {SUPPORT_LIMIT} leaves by words alone)")
+    print(agreements())
     return 1 if problems else 0
 
 
