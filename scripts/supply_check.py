@@ -23,7 +23,7 @@ def special_nets(path):
         body = " ".join(statement.split()).rstrip(";").strip()
         name = body.split()[0]
         head, _, wiring = body.partition("+ ROUTED")
-        if not wiring and "+ ROUTED" not in body and "NEW" in body:
+        if not wiring and "NEW" in body:
             raise SupplyError(f"{path}: net {name} has wiring without ROUTED")
         pieces = [" ".join(piece.split()) for piece in re.split(r"\bNEW\b", wiring) if piece.strip()]
         nets[name] = (head, collections.Counter(pieces))
