@@ -10,11 +10,19 @@ include scripts/cell_classes.mk
 include scripts/net_groups.mk
 include scripts/spare_check.mk
 include scripts/hold_spares.mk
+include scripts/path_classes.mk
 
 .DEFAULT_GOAL := all
 
 PYTHON ?= python3
 STAMP := $(PYTHON) scripts/content_stamp.py
+
+# The period in ps that synthesis and the layout close at, the 1300 MHz
+# grade's. The functional constraints read it; sign-off sets each grade's
+# own in its modes.
+CLOCK_PERIOD_PS ?= 769
+export CLOCK_PERIOD_PS
+PERIOD_SETTING = --setting "CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS)"
 
 TILE_RTL := $(shell $(PYTHON) scripts/rtl_files.py banjul_tile)
 TOP_RTL := $(shell $(PYTHON) scripts/rtl_files.py banjul_det)
@@ -153,19 +161,19 @@ $(BUILD)/stamps/bench: FORCE
 
 $(BUILD)/stamps/synth-tile: FORCE
 	@$(STAMP) $@ $(TILE_RTL) constraints/banjul_tile_func.sdc tools/tools.mk $(SYNTH_SCRIPT) \
-		--setting "$(TOOL_VERSIONS)"
+		--setting "$(TOOL_VERSIONS)" $(PERIOD_SETTING) --setting "$(TILE_SYNTH_OPTIONS)"
 
 $(BUILD)/stamps/synth-top: FORCE
 	@$(STAMP) $@ $(TOP_OWN_RTL) constraints/banjul_det_func.sdc tools/tools.mk $(SYNTH_SCRIPT) \
-		--setting "$(TOOL_VERSIONS)" --setting "$(TOP_PARAMETERS)"
+		--setting "$(TOOL_VERSIONS)" --setting "$(TOP_PARAMETERS)" $(PERIOD_SETTING)
 
 $(BUILD)/stamps/early-tile: FORCE
 	@$(STAMP) $@ $(TILE_DIR)/3_place.def constraints/banjul_tile_func.sdc constraints/banjul_tile_shift.sdc \
-		$(wildcard signoff/banjul_tile*.toml designs/banjul_tile.json)
+		$(wildcard signoff/banjul_tile*.toml designs/banjul_tile.json) $(PERIOD_SETTING)
 
 $(BUILD)/stamps/early-top: FORCE
 	@$(STAMP) $@ $(TOP_DIR)/3_place.def constraints/banjul_det_func.sdc constraints/banjul_det_shift.sdc \
-		$(wildcard signoff/banjul_det*.toml design.json)
+		$(wildcard signoff/banjul_det*.toml design.json) $(PERIOD_SETTING)
 
 $(BUILD)/stamps/equiv-tile: FORCE
 	@$(STAMP) $@ $(BUILD)/banjul_tile/synth.v $(BUILD)/banjul_tile/stages/hints.lec $(TILE_RTL) \
@@ -195,11 +203,16 @@ $(BUILD)/signoff_bench/done: $(BUILD)/stamps/bench
 	@touch $@
 
 # SYNTHESIS
+# The tile is built without the layout margin and with SLVT priced at 15%
+# over LVT, so that its scanned netlist starts at 62% of the frozen outline
+# (5,473 um2 at 769 ps, 62.1%), and layout repair takes up the rest by slack
+# (plan, Speed grade 1300).
+TILE_SYNTH_OPTIONS := derate=0.0 slvt_price=0.15
 synth-tile: $(BUILD)/banjul_tile/vt_share.txt
 $(BUILD)/banjul_tile/synth.v: $(BUILD)/stamps/synth-tile
 	@test -n "$(TILE_RTL)" || { echo "no RTL for banjul_tile"; exit 1; }
 	@mkdir -p $(@D)
-	$(call synth_run,banjul_tile,$(@D),constraints/banjul_tile_func.sdc,,,$(TILE_RTL)) > $(@D)/synth.log 2>&1 \
+	$(call synth_run,banjul_tile,$(@D),constraints/banjul_tile_func.sdc,,,$(TILE_SYNTH_OPTIONS) $(TILE_RTL)) > $(@D)/synth.log 2>&1 \
 		|| { tail -20 $(@D)/synth.log; exit 1; }
 	@grep -E "FLOW-040|PROOF-001" $(@D)/synth.log
 
@@ -218,7 +231,7 @@ TILE_COUNTS := 5 6 7 8
 tile-count: $(BUILD)/tile_count.txt
 $(BUILD)/stamps/tile-count: FORCE | $(BUILD)/banjul_tile/synth.v
 	@$(STAMP) $@ $(BUILD)/banjul_tile/synth.v $(TOP_OWN_RTL) constraints/banjul_det_func.sdc tools/tools.mk $(SYNTH_SCRIPT) scripts/tile_count.py \
-		--setting "$(TOOL_VERSIONS)"
+		--setting "$(TOOL_VERSIONS)" $(PERIOD_SETTING)
 $(BUILD)/tile_count.txt: $(BUILD)/stamps/tile-count
 	@for tiles in $(TILE_COUNTS); do \
 	  mkdir -p $(BUILD)/tile_count/n$$tiles; \
@@ -251,7 +264,7 @@ early: early-tile early-top
 early-tile: $(BUILD)/flow/early_tile/done
 $(BUILD)/flow/early_tile/done: $(BUILD)/stamps/early-tile
 	@mkdir -p $(@D)
-	signoff run signoff/banjul_tile_flow.toml --early $(TILE_DIR)/3_place.def --out $(@D) > $(@D).log 2>&1 \
+	signoff run signoff/banjul_tile_1300.toml --early $(TILE_DIR)/3_place.def --out $(@D) > $(@D).log 2>&1 \
 		|| { tail -30 $(@D).log; exit 1; }
 	@tail -1 $(@D).log
 	@touch $@
@@ -259,7 +272,7 @@ $(BUILD)/flow/early_tile/done: $(BUILD)/stamps/early-tile
 early-top: $(BUILD)/flow/early_top/done
 $(BUILD)/flow/early_top/done: $(BUILD)/stamps/early-top
 	@mkdir -p $(@D)
-	signoff run signoff/banjul_det_flow.toml --early $(TOP_DIR)/3_place.def --out $(@D) > $(@D).log 2>&1 \
+	signoff run signoff/banjul_det_1300.toml --early $(TOP_DIR)/3_place.def --out $(@D) > $(@D).log 2>&1 \
 		|| { tail -30 $(@D).log; exit 1; }
 	@tail -1 $(@D).log
 	@touch $@

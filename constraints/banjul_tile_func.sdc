@@ -1,5 +1,7 @@
 # CLOCK
-set period 833
+# The grade's period in ps comes from the sign-off mode's variables, or
+# from the flow.
+set period $::env(CLOCK_PERIOD_PS)
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 25 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]

@@ -71,7 +71,7 @@ LAYOUT_TOOL = $(eval LAYOUT_TOOL := $(PNR_RUN) $(TOOL_VERSIONS))$(LAYOUT_TOOL)
 # $(call stage-stamp,CORNER,INPUTS[,SETTINGS])
 # Results repeat only at a fixed thread count, so THREADS is a setting.
 stage-stamp = $(STAMP) $@ $(2) $(STAMP_DIR)/layout-kit --setting "router $(LAYOUT_TOOL)" \
-  --setting "THREADS=$(THREADS)" --setting "CORNER=$(1)" $(foreach setting,$(3),--setting "$(setting)")
+  --setting "THREADS=$(THREADS)" --setting "CORNER=$(1)" $(PERIOD_SETTING) $(foreach setting,$(3),--setting "$(setting)")
 
 # $(call run-stage,LEVEL_DIR,STAGE,SCRIPT,OUTPUTS[,CORNER[,VARIABLES]])
 # A stage that fails, or ends without writing every output, leaves none of
@@ -102,13 +102,13 @@ $(TILE_DIR)/3_place.odb $(TILE_DIR)/3_place.def &: $(STAMP_DIR)/place-tile
 
 cts-tile: $(TILE_DIR)/4_cts.odb
 $(STAMP_DIR)/cts-tile: FORCE | $(TILE_DIR)/3_place.odb $(STAMP_DIR)/layout-kit
-	@$(call stage-stamp,SS,$(TILE_DIR)/3_place.odb $(TILE_SDC) $(TILE_COMMON) flow/tile_cts.tcl flow/report_stage.tcl)
+	@$(call stage-stamp,SS,$(TILE_DIR)/3_place.odb $(TILE_SDC) $(TILE_COMMON) flow/tile_cts.tcl flow/vt_by_slack.tcl flow/report_stage.tcl)
 $(TILE_DIR)/4_cts.odb $(TILE_DIR)/4_cts.def &: $(STAMP_DIR)/cts-tile
 	$(call run-stage,$(TILE_DIR),4_cts,flow/tile_cts.tcl,$(TILE_DIR)/4_cts.odb $(TILE_DIR)/4_cts.def)
 
 route-tile: $(TILE_DIR)/5_1_grt.odb
 $(STAMP_DIR)/route-tile: FORCE | $(TILE_DIR)/4_cts.odb $(STAMP_DIR)/layout-kit
-	@$(call stage-stamp,SS,$(TILE_DIR)/4_cts.odb $(TILE_SDC) $(TILE_COMMON) flow/tile_route.tcl flow/report_stage.tcl)
+	@$(call stage-stamp,SS,$(TILE_DIR)/4_cts.odb $(TILE_SDC) $(TILE_COMMON) flow/tile_route.tcl flow/vt_by_slack.tcl flow/report_stage.tcl)
 $(TILE_DIR)/5_1_grt.odb $(TILE_DIR)/5_1_grt.def &: $(STAMP_DIR)/route-tile
 	$(call run-stage,$(TILE_DIR),5_1_grt,flow/tile_route.tcl,$(TILE_DIR)/5_1_grt.odb $(TILE_DIR)/5_1_grt.def)
 

@@ -24,6 +24,8 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # REPAIR
+source flow/vt_by_slack.tcl
+swap_to_slvt_by_slack $slvt_swap_margin $slvt_share_limit $slvt_swap_batch $slvt_swap_rounds
 repair_timing -setup -skip_vt_swap -setup_margin $setup_margin
 repair_timing -hold -hold_margin $cts_hold_margin
 detailed_placement

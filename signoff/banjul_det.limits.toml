@@ -2,8 +2,10 @@ kind = "block"
 kit = "asap7"
 cells = 44000
 
+# The top's share of the 3% static IR budget per rail is 2.4% (the tile
+# takes 0.6%): the tile measured 0.33% at 1200 MHz in release 1.3.
 [limits]
-ir_drop_pct = 2.0
+ir_drop_pct = 2.4
 
 [routing]
 top_layer = "M7"

@@ -1,13 +1,3 @@
-include = "signoff/banjul_tile.limits.toml"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/banjul_tile_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/banjul_tile_shift.sdc"]
-
 # The tile's budgets follow from the top's spine and memory-interface
 # registers in the channels beside it (derived in the plan).
 [[timing.port]]

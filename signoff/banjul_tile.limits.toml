@@ -2,8 +2,10 @@ kind = "block"
 kit = "asap7"
 cells = 74000
 
+# The tile's share of the 3% static IR budget per rail is 0.6% (the top
+# takes 2.4%): the tile measured 0.33% at 1200 MHz in release 1.3.
 [limits]
-ir_drop_pct = 1.0
+ir_drop_pct = 0.6
 
 [routing]
 top_layer = "M5"

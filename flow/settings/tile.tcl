@@ -97,6 +97,13 @@ set setup_margin 15 ;# ps, the sign-off target, which the router's extraction re
 set cts_hold_margin 8
 set cts_insertion_target_ss 230
 set cts_insertion_target_ff 140
+# Cells on paths under 5 ps of setup slack take SLVT, 50 endpoints a round,
+# up to 27% of the tile's cells, one point under the limit for what later
+# stages add (run tile-1300-1).
+set slvt_swap_margin 5
+set slvt_swap_batch 50
+set slvt_swap_rounds 40
+set slvt_share_limit 0.27
 
 # ROUTE
 set route_layer_adjustment 0.25
