@@ -64,26 +64,37 @@ ci:
 	test $$failed -eq 0
 
 # SIGN-OFF
-# Release 1.3 is a metal-only change of release 1.2. Both levels of release
-# 1.2 are rebuilt from its own commit and held to their recorded digests, the
-# change is wired into the tile and then into the top around the patched
-# tile, and each level is judged by a whole run of the sign-off command,
-# then the project's own checks and the hand-off. Every step runs whatever
-# the others left, logs under $(BUILD)/signoff_steps and gets one line. A dry
-# run (make -n signoff) prints the steps' commands instead.
-SIGNOFF_STEPS ?= base base-check metal-tile signoff-tile metal-top signoff-top checks flat-timing clock-tree cell-classes \
-  net-groups spare-check-metal supply-check loop-note handoff handoff-check mask-layers
+# Release 2.0 is a new layout of both levels, made by the flow from rtl/ at
+# 769 ps and signed off at both grades: the tile is judged by a whole run of
+# the sign-off command at 1200 and at 1300 MHz, then the top around it at
+# each grade, then come the project's own checks and the hand-off. Flat
+# timing and the loop note run at the period that the layout closes at, and
+# flat timing again at the 1200 MHz grade's. Every step runs whatever the
+# others left, logs under $(BUILD)/signoff_steps and gets one line. A dry run
+# (make -n signoff) prints the steps' commands instead.
+SIGNOFF_STEPS ?= tile-layout signoff-tile signoff-tile-1300 top-layout signoff-top signoff-top-1300 checks flat-timing \
+  flat-timing-833 clock-tree cell-classes net-groups spare-check loop-note handoff handoff-check
 SIGNOFF_LOGS := $(BUILD)/signoff_steps
 DRY_RUN = $(findstring n,$(filter-out --%,$(firstword -$(MAKEFLAGS))))
 
-.PHONY: signoff tile-layout top-layout metal-tile metal-top signoff-tile signoff-top
+.PHONY: signoff tile-layout top-layout metal-tile metal-top signoff-tile signoff-tile-1300 signoff-top signoff-top-1300 \
+  flat-timing-833
 tile-layout: final-tile abstract-tile
 top-layout: final-top
 metal-tile: eco-metal-tile eco-views-tile
 metal-top: eco-metal-top
 
-# The spares of both patched levels against their base, the top's hold
-# buffers counted with its patch; and the mask report of both levels.
+# Flat timing at the 1200 MHz grade, on that grade's runs.
+flat-timing-833:
+	$(MAKE) --no-print-directory flat-timing CLOCK_PERIOD_PS=833 FLAT_DIR=$(BUILD)/flat_timing_833 \
+	  FLAT_TOP_RUN=$(BUILD)/signoff/banjul_det FLAT_TILE_RUN=$(BUILD)/signoff/banjul_tile
+
+# METAL-ONLY STEPS
+# A metal-only change of a released base (flow/base.mk, flow/eco.mk) runs
+# base, base-check, metal-tile, metal-top, spare-check-metal, supply-check
+# and mask-layers besides its sign-off. The spares of both patched levels are
+# held against their base, the top's hold buffers counted with its patch,
+# and the mask report covers both levels.
 .PHONY: spare-check-metal mask-layers
 spare-check-metal:
 	$(MAKE) --no-print-directory spare-check-eco LEVEL=tile
@@ -123,19 +134,23 @@ signoff:
 	    result=PASS; passed=$$((passed + 1)); \
 	  else result=FAIL; failed=$$((failed + 1)); missed="$$missed $$step"; fi; \
 	  verdict=$$(grep -h '^SIGNOFF ' $(SIGNOFF_LOGS)/$$step.log 2>/dev/null | tail -1); \
-	  printf '%s %-16s %6d s  %s\n' $$result $$step $$(($$(date +%s) - start)) "$$verdict"; \
+	  printf '%s %-18s %6d s  %s\n' $$result $$step $$(($$(date +%s) - start)) "$$verdict"; \
 	done; \
 	if [ -n "$$missed" ]; then echo "missed:$$missed"; fi; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# The configurations name build/, and the top's levels check reads the
-# tile's run from its default folder. The lock keeps whole runs on this
-# machine one at a time.
+# The configurations name build/. Each run writes into build/signoff under
+# its configuration's name, where the top's levels check finds the tile's
+# run of its grade. The lock keeps whole runs on this machine one at a time.
 SIGNOFF_LOCK := $(BUILD)/signoff.lock
-signoff-tile signoff-top:
+SIGNOFF_CONFIG_signoff-tile := banjul_tile
+SIGNOFF_CONFIG_signoff-tile-1300 := banjul_tile_1300
+SIGNOFF_CONFIG_signoff-top := banjul_det
+SIGNOFF_CONFIG_signoff-top-1300 := banjul_det_1300
+signoff-tile signoff-tile-1300 signoff-top signoff-top-1300:
 	@test "$(realpath $(BUILD))" = "$(realpath build)" || { echo "sign-off reads build/, not $(BUILD)"; exit 1; }
-	flock $(SIGNOFF_LOCK) signoff run signoff/$(if $(filter signoff-tile,$@),banjul_tile,banjul_det).toml
+	flock $(SIGNOFF_LOCK) signoff run signoff/$(SIGNOFF_CONFIG_$@).toml
 
 # RECORD
 # runs/signoff.csv, which the record check compares, is written from the

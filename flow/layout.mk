@@ -7,17 +7,17 @@ TILE_DIR := $(BUILD)/banjul_tile
 TOP_DIR := $(BUILD)/banjul_det
 HANDOFF_DIR := $(BUILD)/handoff
 # The layouts that sign-off, the project's checks and the hand-off judge.
-# Release 1.3 is a metal-only change of release 1.2 (flow/eco.mk), so these
-# are the patched layouts, while the level folders above hold what the flow
-# makes from rtl/. Sessions on them get SIGNED_ENV.
-SIGNED_TILE ?= $(BUILD)/eco_tile
-SIGNED_TOP ?= $(BUILD)/eco_top
+# Release 2.0 is a new layout on new base layers, so these are the level
+# folders above, which the flow makes from rtl/. A metal-only change
+# (flow/eco.mk) sets them to its patched folders, and the top's placement
+# and netlist to its base's: its cells are the base's and the spares, and
+# its own resynthesis names its gates otherwise. Sessions on them get
+# SIGNED_ENV.
+SIGNED_TILE ?= $(TILE_DIR)
+SIGNED_TOP ?= $(TOP_DIR)
 SIGNED_ENV = TILE_LAYOUT=$(SIGNED_TILE) TOP_LAYOUT=$(SIGNED_TOP)
-# A metal-only change keeps its base's placement, and its cells are those of
-# the base's netlist and the spares; the change's own resynthesis names its
-# gates otherwise.
-SIGNED_TOP_PLACED ?= $(BASE_DIR)/banjul_det/3_place.odb
-SIGNED_TOP_SYNTH ?= $(BASE_DIR)/banjul_det/synth.v
+SIGNED_TOP_PLACED ?= $(SIGNED_TOP)/3_place.odb
+SIGNED_TOP_SYNTH ?= $(SIGNED_TOP)/synth.v
 STAMP_DIR := $(BUILD)/stamps
 KIT := $(FLOW_HOME)/platforms/asap7
 KIT_LEF := $(KIT)/lef

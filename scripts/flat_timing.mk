@@ -1,17 +1,20 @@
 # FLAT TIMING
-# Both levels as one design, from each level's final netlist and parasitics,
-# in one router session per corner and mode. PNR_RUN, THREADS and BUILD come
-# from tools/tools.mk.
+# Both levels as one design, from each level's final netlist and parasitics
+# as a whole sign-off run left them, in one router session per corner and
+# mode at CLOCK_PERIOD_PS. PNR_RUN, THREADS and BUILD come from
+# tools/tools.mk.
 
 PYTHON ?= python3
 FLAT_DIR := $(BUILD)/flat_timing
 FLAT_CORNERS := SS FF
 FLAT_MODES := func shift
 FLAT_SESSIONS := $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(corner)_$(mode)))
-FLAT_TOP_NETLIST ?= $(BUILD)/signoff/banjul_det/layout/final.v
-FLAT_TOP_PARASITICS ?= $(BUILD)/signoff/banjul_det/parasitics
-FLAT_TILE_NETLIST ?= $(BUILD)/signoff/banjul_tile/layout/final.v
-FLAT_TILE_PARASITICS ?= $(BUILD)/signoff/banjul_tile/parasitics
+FLAT_TOP_RUN ?= $(BUILD)/signoff/banjul_det_1300
+FLAT_TILE_RUN ?= $(BUILD)/signoff/banjul_tile_1300
+FLAT_TOP_NETLIST ?= $(FLAT_TOP_RUN)/layout/final.v
+FLAT_TOP_PARASITICS ?= $(FLAT_TOP_RUN)/parasitics
+FLAT_TILE_NETLIST ?= $(FLAT_TILE_RUN)/layout/final.v
+FLAT_TILE_PARASITICS ?= $(FLAT_TILE_RUN)/parasitics
 FLAT_TIMEOUT_S ?= 1800
 
 # rst_n reaches only the synchronizer, bounded by set_max_delay, and has no

@@ -1,12 +1,14 @@
 # HOLD SPARES
 # Spare buffers for the top's SRAM inputs whose hold at the fast corner, as
-# the top's sign-off timed the layout, is under the target: a connection
-# list in the metal ECO's format, into build/hold_spares. BUILD comes from
-# tools/tools.mk, CELL_LEFS, TILE_DIR and TOP_DIR from flow/layout.mk.
+# the top's sign-off at the 1300 MHz grade timed the layout, is under the
+# target: a connection list in the metal ECO's format, into
+# build/hold_spares. Setup is read at the same grade, so that the padding
+# keeps its setup floor at the faster one. BUILD comes from tools/tools.mk,
+# CELL_LEFS, TILE_DIR and TOP_DIR from flow/layout.mk.
 
 PYTHON ?= python3
 HOLD_SPARES_DIR := $(BUILD)/hold_spares
-HOLD_SIGNOFF_TIMING ?= $(BUILD)/signoff/banjul_det/timing/func
+HOLD_SIGNOFF_TIMING ?= $(BUILD)/signoff/banjul_det_1300/timing/func
 HOLD_TARGET_PS ?= 3.0
 HOLD_SPARES_RUN = $(PYTHON) scripts/hold_spares.py --settings flow/settings/top.tcl
 

@@ -1,12 +1,13 @@
 # LOOP NOTE
 # The worst path from each ACS array's metric registers back to them, in the
-# routed tile at SS with the sign-off command's own extraction. PNR_RUN,
-# THREADS and BUILD come from tools/tools.mk, LAYOUT_ENV from flow/layout.mk.
+# routed tile at SS with the sign-off command's own extraction, at
+# CLOCK_PERIOD_PS. PNR_RUN, THREADS and BUILD come from tools/tools.mk,
+# LAYOUT_ENV from flow/layout.mk.
 
 PYTHON ?= python3
 LOOP_NOTE_DIR := $(BUILD)/loop_note
 LOOP_NOTE_DB ?= $(SIGNED_TILE)/5_3_eco.odb
-LOOP_NOTE_SPEF ?= $(BUILD)/signoff/banjul_tile/parasitics/SS.spef
+LOOP_NOTE_SPEF ?= $(BUILD)/signoff/banjul_tile_1300/parasitics/SS.spef
 LOOP_NOTE_RUN ?= make-signoff
 
 # $(call loop_note_session,DATABASE,SPEF,PREFIX) leaves PREFIX.rpt and PREFIX.log.

@@ -11,8 +11,8 @@ NET_GROUPS_SESSIONS := $(BUILD)/net_groups
 NET_GROUPS_DEF ?= $(shell $(PYTHON) scripts/net_groups.py latest $(NET_GROUPS_DIR))
 NET_GROUPS_PLACE_DB ?= $(SIGNED_TOP_PLACED)
 NET_GROUPS_ROUTED_DB ?= $(NET_GROUPS_DIR)/5_3_eco.odb
-NET_GROUPS_SPEF ?= $(BUILD)/signoff/banjul_det/parasitics/SS.spef
-NET_GROUPS_POWER ?= $(BUILD)/signoff/banjul_det/report.json
+NET_GROUPS_SPEF ?= $(BUILD)/signoff/banjul_det_1300/parasitics/SS.spef
+NET_GROUPS_POWER ?= $(BUILD)/signoff/banjul_det_1300/report.json
 # placement: the kit's wire values, as the placement stage times; rules: the
 # extraction rules first, as the clock tree stage does.
 NET_GROUPS_ESTIMATES ?= placement
