@@ -154,10 +154,11 @@ signoff-tile signoff-tile-1300 signoff-top signoff-top-1300:
 
 # RECORD
 # runs/signoff.csv, which the record check compares, is written from the
-# reports of whole sign-off runs of both levels by hand once a layout is
-# accepted, never by make signoff.
+# reports of the four whole sign-off runs, both levels at both grades, by
+# hand once a layout is accepted, never by make signoff.
+SIGNOFF_RECORDED := banjul_tile banjul_tile_1300 banjul_det banjul_det_1300
 signoff-record:
-	python3 scripts/signoff_record.py $(BUILD)/signoff/banjul_det/report.json $(BUILD)/signoff/banjul_tile/report.json \
+	python3 scripts/signoff_record.py $(foreach run,$(SIGNOFF_RECORDED),$(BUILD)/signoff/$(run)/report.json) \
 	  --out runs/signoff.csv
 
 # STAMPS
