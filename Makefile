@@ -47,7 +47,8 @@ all: lint synth-tile synth-top early equiv-tile
 # CONTINUOUS INTEGRATION
 # Every step runs whatever the others give; the last line counts them.
 CI_STEPS ?= vt-share-test gate-test lef-outline-test flat-timing-test clock-tree-test cell-classes-test net-groups-test \
-  loop-note-test handoff-period-test lef-pins-test check-floorplan-cases spare-check-cases base-check-test hold-spares-test supply-check-test \
+  loop-note-test handoff-period-test lef-pins-test grade-layouts-test check-floorplan-cases spare-check-cases base-check-test \
+  hold-spares-test supply-check-test \
   lint bench synth-tile synth-top eco-tile final-tile eco-check-test eco-limit-test eco-moved-test abstract-tile place-top \
   cts-top route-top detail-route-top eco-top \
   final-top early gate check-floorplan-tile check-floorplan-top equiv-tile-final equiv-tile-mutant equiv-top-final \
@@ -151,6 +152,33 @@ SIGNOFF_CONFIG_signoff-top-1300 := banjul_det_1300
 signoff-tile signoff-tile-1300 signoff-top signoff-top-1300:
 	@test "$(realpath $(BUILD))" = "$(realpath build)" || { echo "sign-off reads build/, not $(BUILD)"; exit 1; }
 	flock $(SIGNOFF_LOCK) signoff run signoff/$(SIGNOFF_CONFIG_$@).toml
+
+# GRADES
+# Both grades judge one layout, so each level's two configurations must name
+# the same layout files. The check must pass the committed pairs, refuse a
+# grade that names another DEF, directly or through an include, or another
+# tile view, and fail on a configuration that it cannot read.
+GRADE_LAYOUTS := $(PYTHON) scripts/grade_layouts.py
+GRADE_CASES := $(BUILD)/grade_layouts_cases
+.PHONY: grade-layouts-test
+grade-layouts-test:
+	@mkdir -p $(GRADE_CASES)
+	$(GRADE_LAYOUTS) signoff/banjul_tile.toml signoff/banjul_tile_1300.toml
+	$(GRADE_LAYOUTS) signoff/banjul_det.toml signoff/banjul_det_1300.toml
+	$(GRADE_LAYOUTS) signoff/banjul_tile.toml tests/cases/grade_layouts_tile_def.toml > $(GRADE_CASES)/tile_def.txt; \
+	  test $$? -eq 1
+	grep '^miss: grade-layouts files.def is build/banjul_tile/final.def in .* build/banjul_tile/5_3_eco.def in' \
+	  $(GRADE_CASES)/tile_def.txt
+	$(GRADE_LAYOUTS) signoff/banjul_det.toml tests/cases/grade_layouts_top_def.toml > $(GRADE_CASES)/top_def.txt; \
+	  test $$? -eq 1
+	grep '^miss: grade-layouts files.def is .* build/eco_top/final.def in' $(GRADE_CASES)/top_def.txt
+	$(GRADE_LAYOUTS) signoff/banjul_det.toml tests/cases/grade_layouts_top_tile.toml > $(GRADE_CASES)/top_tile.txt; \
+	  test $$? -eq 1
+	grep '^miss: grade-layouts macro banjul_tile lib is .* fast build/eco_tile/banjul_tile_ff.lib' $(GRADE_CASES)/top_tile.txt
+	$(GRADE_LAYOUTS) signoff/banjul_tile.toml tests/cases/grade_layouts_garbled.toml > $(GRADE_CASES)/garbled.txt; \
+	  test $$? -eq 2
+	grep '^ERROR tests/cases/grade_layouts_garbled.toml: ' $(GRADE_CASES)/garbled.txt
+	@echo "grade-layouts-test: every case judged as it must be"
 
 # RECORD
 # runs/signoff.csv, which the record check compares, is written from the
