@@ -10,6 +10,9 @@ HANDOFF_CHECK_VIEWS ?= $(BUILD)/handoff
 HANDOFF_CHECK_DEF ?= $(SIGNED_TOP)/final.def
 HANDOFF_CHECK_TILE ?= $(SIGNED_TILE)
 HANDOFF_CHECK_TIMEOUT_S ?= 900
+# The models serve both grades, so each must state a minimum period within
+# the 1300 MHz grade's clock.
+HANDOFF_PERIOD_LIMITS ?= signoff/banjul_det_1300.limits.toml
 
 # $(call handoff_session,KIND,VIEW,PREFIX) leaves PREFIX.rpt, PREFIX.log and
 # PREFIX.status (the session's exit status).
@@ -30,13 +33,15 @@ $(call handoff_session,liberty,$(1)/banjul_det_ff.lib,$(2)/liberty_ff); \
 $(call handoff_session,netlist,$(1)/banjul_det.v,$(2)/netlist); \
 $(PYTHON) scripts/handoff_check.py views --views $(1) --sessions $(2) --def $(HANDOFF_CHECK_DEF) \
   --settings flow/settings/top.tcl --tile-ss $(HANDOFF_CHECK_TILE)/banjul_tile_ss.lib \
-  --tile-ff $(HANDOFF_CHECK_TILE)/banjul_tile_ff.lib > $(2)/handoff_check.txt
+  --tile-ff $(HANDOFF_CHECK_TILE)/banjul_tile_ff.lib --limits $(HANDOFF_PERIOD_LIMITS) > $(2)/handoff_check.txt
 endef
 
 .PHONY: handoff-check handoff-check-test handoff-period-test lef-pins-test
 
-# The top's LEF and the tile's keep every pin of release 1.1, so that the
-# integration team's 1.1 LEF stays good.
+# The top's LEF and the tile's keep every pin of release 1.3, so that the
+# integration team's LEF stays good. The tables were written from release
+# 1.1's LEFs, and release 1.3's matched them pin for pin at its sign-off
+# (make-signoff-13), as release 1.2's had.
 HANDOFF_PINS_TOP := tests/cases/lef_pins_banjul_det_1.1.txt
 HANDOFF_PINS_TILE := tests/cases/lef_pins_banjul_tile_1.1.txt
 
@@ -69,31 +74,41 @@ lef-pins-test:
 # Small models that need no build, so CI runs them. A model that states the
 # top's own 745.3 ps against the tile's 819.6 ps must be refused, one that
 # states no minimum period cannot be judged, and the flow's step must bring
-# the first up to the tile's figure.
+# the first up to the tile's figure. That model passes the 1200 MHz grade's
+# 833 ps and is refused at the 1300 MHz grade's 769 ps, and limits without a
+# clock cannot be judged.
 HANDOFF_PERIOD_CASES := $(HANDOFF_CHECK_DIR)/period_cases
+HANDOFF_PERIOD_RUN = $(PYTHON) scripts/handoff_check.py period --corner ss --tile tests/cases/handoff_period_tile_ss.lib
 handoff-period-test:
 	@mkdir -p $(HANDOFF_PERIOD_CASES)
-	$(PYTHON) scripts/handoff_check.py period --corner ss --model tests/cases/handoff_period_short_ss.lib \
-	  --tile tests/cases/handoff_period_tile_ss.lib > $(HANDOFF_PERIOD_CASES)/short.txt; test $$? -eq 1
+	$(HANDOFF_PERIOD_RUN) --model tests/cases/handoff_period_short_ss.lib --limits $(HANDOFF_PERIOD_LIMITS) \
+	  > $(HANDOFF_PERIOD_CASES)/short.txt; test $$? -eq 1
 	grep "^miss: handoff-period-ss the SS model states a minimum period of 745.3 ps, under the tile's 819.6 ps" \
 	  $(HANDOFF_PERIOD_CASES)/short.txt
-	$(PYTHON) scripts/handoff_check.py period --corner ss --model tests/cases/handoff_period_unstated_ss.lib \
-	  --tile tests/cases/handoff_period_tile_ss.lib > $(HANDOFF_PERIOD_CASES)/unstated.txt; test $$? -eq 2
+	$(HANDOFF_PERIOD_RUN) --model tests/cases/handoff_period_unstated_ss.lib --limits $(HANDOFF_PERIOD_LIMITS) \
+	  > $(HANDOFF_PERIOD_CASES)/unstated.txt; test $$? -eq 2
 	grep "^ERROR .*handoff_period_unstated_ss.lib states no minimum period" $(HANDOFF_PERIOD_CASES)/unstated.txt
 	$(PYTHON) flow/model_period.py --model tests/cases/handoff_period_short_ss.lib \
 	  --tile tests/cases/handoff_period_tile_ss.lib --out $(HANDOFF_PERIOD_CASES)/lifted_ss.lib
-	$(PYTHON) scripts/handoff_check.py period --corner ss --model $(HANDOFF_PERIOD_CASES)/lifted_ss.lib \
-	  --tile tests/cases/handoff_period_tile_ss.lib
+	$(HANDOFF_PERIOD_RUN) --model $(HANDOFF_PERIOD_CASES)/lifted_ss.lib --limits signoff/banjul_det.limits.toml
+	$(HANDOFF_PERIOD_RUN) --model $(HANDOFF_PERIOD_CASES)/lifted_ss.lib --limits $(HANDOFF_PERIOD_LIMITS) \
+	  > $(HANDOFF_PERIOD_CASES)/grade.txt; test $$? -eq 1
+	grep "^miss: handoff-period-grade-ss the SS model states a minimum period of 819.6 ps, over the grade's 769.0 ps" \
+	  $(HANDOFF_PERIOD_CASES)/grade.txt
+	$(HANDOFF_PERIOD_RUN) --model $(HANDOFF_PERIOD_CASES)/lifted_ss.lib --limits tests/cases/handoff_period_no_clock.toml \
+	  > $(HANDOFF_PERIOD_CASES)/no_clock.txt; test $$? -eq 2
+	grep "^ERROR tests/cases/handoff_period_no_clock.toml states no clock period" $(HANDOFF_PERIOD_CASES)/no_clock.txt
 	@echo "handoff-period-test: every case judged as it must be"
 
 # CASES
 # Copies of the hand-off, written under build/ from the real views. The FF
 # model without the pin in_zone[3], a LEF one site wider than the die, a
-# netlist with one buffer of a cell that no library holds and an SS model
-# whose minimum period is the top's own 745.3 ps must be refused as misses,
-# and a hand-off without its netlist as unreadable.
+# netlist with one buffer of a cell that no library holds, an SS model that
+# states 100 ps, under any tile's figure, and one that states 900 ps, over
+# the grade's period, must be refused as misses, and a hand-off without its
+# netlist as unreadable.
 HANDOFF_CASES := $(HANDOFF_CHECK_DIR)/cases
-HANDOFF_CASE_NAMES := pin_removed wider unknown_cell period_short no_netlist
+HANDOFF_CASE_NAMES := pin_removed wider unknown_cell period_short period_long no_netlist
 HANDOFF_VIEW_FILES := banjul_det.lef banjul_det_ss.lib banjul_det_ff.lib banjul_det.v banjul_det_func.sdc
 
 handoff-check-test: handoff-period-test
@@ -107,7 +122,7 @@ handoff-check-test: handoff-period-test
 	done
 	@rm $(HANDOFF_CASES)/pin_removed/views/banjul_det_ff.lib $(HANDOFF_CASES)/wider/views/banjul_det.lef \
 	  $(HANDOFF_CASES)/unknown_cell/views/banjul_det.v $(HANDOFF_CASES)/period_short/views/banjul_det_ss.lib \
-	  $(HANDOFF_CASES)/no_netlist/views/banjul_det.v
+	  $(HANDOFF_CASES)/period_long/views/banjul_det_ss.lib $(HANDOFF_CASES)/no_netlist/views/banjul_det.v
 	sed '/^    pin("in_zone\[3\]") {/,/^    }/d' $(HANDOFF_CHECK_VIEWS)/banjul_det_ff.lib \
 	  > $(HANDOFF_CASES)/pin_removed/views/banjul_det_ff.lib
 	! cmp -s $(HANDOFF_CHECK_VIEWS)/banjul_det_ff.lib $(HANDOFF_CASES)/pin_removed/views/banjul_det_ff.lib
@@ -126,13 +141,20 @@ handoff-check-test: handoff-period-test
 	@echo "case unknown_cell"; $(call handoff_judge,$(HANDOFF_CASES)/unknown_cell/views,$(HANDOFF_CASES)/unknown_cell); \
 	  test $$? -eq 1
 	grep "^miss: handoff-netlist-link link_design of banjul_det failed" $(HANDOFF_CASES)/unknown_cell/handoff_check.txt
-	sed '/timing_type : minimum_period;/,/^      }$$/s/values("[0-9.]*")/values("745.30000")/' \
+	sed '/timing_type : minimum_period;/,/^      }$$/s/values("[0-9.]*")/values("100.00000")/' \
 	  $(HANDOFF_CHECK_VIEWS)/banjul_det_ss.lib > $(HANDOFF_CASES)/period_short/views/banjul_det_ss.lib
 	! cmp -s $(HANDOFF_CHECK_VIEWS)/banjul_det_ss.lib $(HANDOFF_CASES)/period_short/views/banjul_det_ss.lib
 	@echo "case period_short"; $(call handoff_judge,$(HANDOFF_CASES)/period_short/views,$(HANDOFF_CASES)/period_short); \
 	  test $$? -eq 1
-	grep "^miss: handoff-period-ss the SS model states a minimum period of 745.3 ps, under the tile's" \
+	grep "^miss: handoff-period-ss the SS model states a minimum period of 100.0 ps, under the tile's" \
 	  $(HANDOFF_CASES)/period_short/handoff_check.txt
+	sed '/timing_type : minimum_period;/,/^      }$$/s/values("[0-9.]*")/values("900.00000")/' \
+	  $(HANDOFF_CHECK_VIEWS)/banjul_det_ss.lib > $(HANDOFF_CASES)/period_long/views/banjul_det_ss.lib
+	! cmp -s $(HANDOFF_CHECK_VIEWS)/banjul_det_ss.lib $(HANDOFF_CASES)/period_long/views/banjul_det_ss.lib
+	@echo "case period_long"; $(call handoff_judge,$(HANDOFF_CASES)/period_long/views,$(HANDOFF_CASES)/period_long); \
+	  test $$? -eq 1
+	grep "^miss: handoff-period-grade-ss the SS model states a minimum period of 900.0 ps, over the grade's" \
+	  $(HANDOFF_CASES)/period_long/handoff_check.txt
 	@echo "case no_netlist"; $(call handoff_judge,$(HANDOFF_CASES)/no_netlist/views,$(HANDOFF_CASES)/no_netlist); \
 	  test $$? -eq 2
 	grep "^ERROR .*banjul_det.v is missing" $(HANDOFF_CASES)/no_netlist/handoff_check.txt

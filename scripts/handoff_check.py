@@ -6,6 +6,7 @@ import os
 import re
 import subprocess
 import sys
+import tomllib
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(HERE)
@@ -270,16 +271,37 @@ def minimum_period(path, transition):
     return max(found)
 
 
-def judge_period(corner, model, tile, transition):
-    """Lines and misses for one corner: the model must state at least the tile's minimum period."""
+def grade_period(path):
+    """The shortest clock period in ps that a grade's limits file states."""
+    try:
+        with open(path, "rb") as handle:
+            limits = tomllib.load(handle)
+    except OSError as error:
+        raise Unreadable(f"cannot read {path}: {error.strerror}")
+    except tomllib.TOMLDecodeError as error:
+        raise Unreadable(f"{path}: {error}")
+    clocks = limits.get("timing", {}).get("clock", [])
+    periods = [clock.get("period_ns") for clock in clocks]
+    if not periods or not all(isinstance(period, (int, float)) for period in periods):
+        raise Unreadable(f"{path} states no clock period, or one that is not a number")
+    return min(periods) * 1000.0
+
+
+def judge_period(corner, model, tile, transition, limits):
+    """Lines and misses for one corner: the model must state at least the tile's minimum period, and at most
+    the grade's shortest clock period."""
     own, own_pin = minimum_period(model, transition)
     inside, inside_pin = minimum_period(tile, transition)
+    bound = grade_period(limits)
     lines = [f"{corner.upper()}: the model states {own:.1f} ps at {own_pin}, the tile's view {inside:.1f} ps "
-             f"at {inside_pin} ({tile})"]
+             f"at {inside_pin} ({tile}), the grade's period {bound:.1f} ps ({limits})"]
     misses = []
     if own < inside - 1e-3:
         misses.append(f"miss: handoff-period-{corner} the {corner.upper()} model states a minimum period of {own:.1f} ps, "
                       f"under the tile's {inside:.1f} ps")
+    if own > bound + 1e-3:
+        misses.append(f"miss: handoff-period-grade-{corner} the {corner.upper()} model states a minimum period of "
+                      f"{own:.1f} ps, over the grade's {bound:.1f} ps")
     return lines, misses
 
 
@@ -662,7 +684,7 @@ def check(args):
         judge.miss("liberty-corners", f"the SS and FF models differ in {len(only)} arcs, such as {only[0]}")
     judge.out.append("=== minimum period")
     for corner in ("ss", "ff"):
-        lines, misses = judge_period(corner, views[corner], getattr(args, f"tile_{corner}"), args.transition)
+        lines, misses = judge_period(corner, views[corner], getattr(args, f"tile_{corner}"), args.transition, args.limits)
         judge.out.extend(lines)
         judge.misses.extend(misses)
     judge.out.append("")
@@ -695,7 +717,7 @@ def fmt(value):
 
 
 def check_period(args):
-    lines, misses = judge_period(args.corner, args.model, args.tile, args.transition)
+    lines, misses = judge_period(args.corner, args.model, args.tile, args.transition, args.limits)
     lines.extend(misses)
     lines.append(f"handoff-check: {'FAIL' if misses else 'PASS'}, {len(misses)} misses")
     print("\n".join(lines))
@@ -719,6 +741,8 @@ def main():
     period.add_argument("--tile", required=True)
     for command in (views, period):
         command.add_argument("--transition", type=float, default=20.0, help="input transition in ps for the arc figures")
+        command.add_argument("--limits", required=True, help="limits file of the fastest grade, whose shortest clock "
+                             "period bounds the models' minimum period")
     args = parser.parse_args()
     try:
         return check(args) if args.command == "views" else check_period(args)
