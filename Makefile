@@ -79,7 +79,7 @@ SIGNOFF_LOGS := $(BUILD)/signoff_steps
 DRY_RUN = $(findstring n,$(filter-out --%,$(firstword -$(MAKEFLAGS))))
 
 .PHONY: signoff tile-layout top-layout metal-tile metal-top signoff-tile signoff-tile-1300 signoff-top signoff-top-1300 \
-  flat-timing-833
+  signoff-tile-eco signoff-top-eco flat-timing-833
 tile-layout: final-tile abstract-tile
 top-layout: final-top
 metal-tile: eco-metal-tile eco-views-tile
@@ -92,10 +92,11 @@ flat-timing-833:
 
 # METAL-ONLY STEPS
 # A metal-only change of a released base (flow/base.mk, flow/eco.mk) runs
-# base, base-check, metal-tile, metal-top, spare-check-metal, supply-check
-# and mask-layers besides its sign-off. The spares of both patched levels are
-# held against their base, the top's hold buffers counted with its patch,
-# and the mask report covers both levels.
+# base, base-check, metal-tile, signoff-tile-eco, metal-top, signoff-top-eco,
+# spare-check-metal, supply-check and mask-layers, with SIGNED_TILE and
+# SIGNED_TOP set for its checks and hand-off (flow/layout.mk). The spares of
+# both patched levels are held against their base, the top's hold buffers
+# counted with its patch, and the mask report covers both levels.
 .PHONY: spare-check-metal mask-layers
 spare-check-metal:
 	$(MAKE) --no-print-directory spare-check-eco LEVEL=tile
@@ -149,7 +150,9 @@ SIGNOFF_CONFIG_signoff-tile := banjul_tile
 SIGNOFF_CONFIG_signoff-tile-1300 := banjul_tile_1300
 SIGNOFF_CONFIG_signoff-top := banjul_det
 SIGNOFF_CONFIG_signoff-top-1300 := banjul_det_1300
-signoff-tile signoff-tile-1300 signoff-top signoff-top-1300:
+SIGNOFF_CONFIG_signoff-tile-eco := banjul_tile_eco
+SIGNOFF_CONFIG_signoff-top-eco := banjul_det_eco
+signoff-tile signoff-tile-1300 signoff-top signoff-top-1300 signoff-tile-eco signoff-top-eco:
 	@test "$(realpath $(BUILD))" = "$(realpath build)" || { echo "sign-off reads build/, not $(BUILD)"; exit 1; }
 	flock $(SIGNOFF_LOCK) signoff run signoff/$(SIGNOFF_CONFIG_$@).toml
 
