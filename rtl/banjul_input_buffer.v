@@ -42,13 +42,16 @@ module banjul_input_buffer #(
   end
 
   // DATA
+  // The data registers load whenever their flag says they may, with or
+  // without a beat: the flags alone mark a beat held, and in_valid then
+  // meets three registers instead of every data bit's enable.
   always @(posedge clk) begin
     if (head_free && skid_full)
       head <= skid;
-    else if (head_free && accept)
+    else if (head_free)
       head <= in_beat;
 
-    if (accept && !head_free)
+    if (!head_free && !skid_full)
       skid <= in_beat;
   end
 
