@@ -17,7 +17,8 @@ if {![info exists ::timing_model_views] || !$::timing_model_views} {
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 }
 set_load 10 [all_outputs]
-set_load 20 [get_ports out_*]
+# The LLR stream's load is on its outputs; out_ready is an input.
+set_load 20 [get_ports -filter "direction == output" out_*]
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
