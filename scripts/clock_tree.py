@@ -220,6 +220,10 @@ def measure(run):
     if not at_sinks:
         raise Unjudged(f"{run['path']} has no slew at any sink")
     result["sink_slew"] = max(at_sinks, key=lambda item: item[1])
+    at_registers = [item for item in sections["slew"] if item[0] in registers]
+    if "register_clock_slew_max" in header and not at_registers:
+        raise Unjudged(f"{run['path']} has no slew at any register clock pin")
+    result["register_slew"] = max(at_registers, key=lambda item: item[1]) if at_registers else None
     limit = header["clock_slew_limit"]
     result["slew_limit"] = None if limit == "none" else number(limit, f"{run['path']} clock_slew_limit")
     result["slew_over"] = ([item for item in sections["slew"] if item[1] > result["slew_limit"]]
@@ -300,6 +304,11 @@ def judge(results):
                 misses.append((f"clock-tree-{short}-port-skew",
                                f"{ports['furthest']:+.1f} ps from the port registers' mean at {corner} "
                                f"({ports['pin']}), bound {limit:.2f} ps"))
+        bound = header.get("register_clock_slew_max")
+        if bound is not None and result["register_slew"][1] > bound:
+            pin, slew = result["register_slew"]
+            misses.append((f"clock-tree-{short}-register-slew",
+                           f"{slew:.1f} ps at {corner} ({pin}), bound {bound:g} ps"))
         if result["slew_over"]:
             pin, slew = result["slew"]
             misses.append((f"clock-tree-{short}-clock-slew",

@@ -56,7 +56,7 @@ foreach clock [all_clocks] {
 puts $report "parasitics extracted"
 puts $report "setting cts_max_skew $cts_max_skew"
 foreach name {cts_insertion_target_ss cts_insertion_target_ff sram_lead_min sram_lead_max tile_lead_min_ss
-  tile_lead_max_ss tile_lead_min_ff tile_lead_max_ff} {
+  tile_lead_max_ss tile_lead_min_ff tile_lead_max_ff register_clock_slew_max} {
   if {[info exists $name]} {
     puts $report "setting $name [set $name]"
   }
