@@ -167,14 +167,14 @@ $(TOP_DIR)/3_place.odb $(TOP_DIR)/3_place.def &: $(STAMP_DIR)/place-top
 cts-top: $(TOP_DIR)/4_cts.odb
 $(STAMP_DIR)/cts-top: FORCE | $(TOP_DIR)/3_place.odb $(TILE_VIEWS) $(STAMP_DIR)/layout-kit
 	@$(call stage-stamp,SS,$(TOP_DIR)/3_place.odb $(TILE_VIEWS) $(TOP_SDC) $(TOP_COMMON) flow/top_cts.tcl \
-	  flow/report_stage.tcl)
+	  flow/vt_by_slack.tcl flow/report_stage.tcl)
 $(TOP_DIR)/4_cts.odb $(TOP_DIR)/4_cts.def &: $(STAMP_DIR)/cts-top
 	$(call run-stage,$(TOP_DIR),4_cts,flow/top_cts.tcl,$(TOP_DIR)/4_cts.odb $(TOP_DIR)/4_cts.def)
 
 route-top: $(TOP_DIR)/5_1_grt.odb
 $(STAMP_DIR)/route-top: FORCE | $(TOP_DIR)/4_cts.odb $(TILE_VIEWS) $(STAMP_DIR)/layout-kit
 	@$(call stage-stamp,SS,$(TOP_DIR)/4_cts.odb $(TILE_VIEWS) $(TOP_SDC) $(TOP_COMMON) $(TOP_ROUTE) \
-	  flow/top_route.tcl flow/report_stage.tcl)
+	  flow/top_route.tcl flow/vt_by_slack.tcl flow/report_stage.tcl)
 $(TOP_DIR)/5_1_grt.odb $(TOP_DIR)/5_1_grt.def &: $(STAMP_DIR)/route-top
 	$(call run-stage,$(TOP_DIR),5_1_grt,flow/top_route.tcl,$(TOP_DIR)/5_1_grt.odb $(TOP_DIR)/5_1_grt.def)
 

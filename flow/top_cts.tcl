@@ -394,6 +394,30 @@ foreach name $slot_names {
   }
   lappend taps [list registers $name [driver_of $root_net] [driver_of $root_net] {}]
 }
+
+# Spare flops get leaves of their own: on their nearest registers' nets they
+# stretched those leaves and set the top's skew and worst clock slew
+# (release 1.2, 34.3 and 56.2 ps). Each slot's spares hang on a root of
+# their own, aimed like the registers.
+set slot_spares [dict create]
+foreach spare $spare_flops {
+  lassign [$spare getLocation] x y
+  dict lappend slot_spares [slot_at [um $x] [um $y]] $spare
+}
+set spare_roots {}
+foreach name $slot_names {
+  if {![dict exists $slot_spares $name]} {
+    continue
+  }
+  lassign $drive($name) x y
+  set spare_net [new_clock_cell $register_root_buffer "clock_spares_[slot_label $name]" $x $y \
+    [lindex $chain($name) $register_tap_first]]
+  lappend spare_roots $spare_net
+  foreach spare [dict get $slot_spares $name] {
+    [clock_iterm $spare] connect $spare_net
+  }
+  lappend taps [list spares $name [driver_of $spare_net] $name {}]
+}
 foreach gate $gates {
   lassign [$gate getLocation] x y
   set name [slot_at [um $x] [um $y]]
@@ -448,29 +472,15 @@ foreach gate $gates {
 # and the registers behind each clock gate from the gate.
 set_wire_rc -clock -layer M5
 set tree_nets [lmap name $slot_names {$register_root($name) getName}]
+foreach net $spare_roots {
+  lappend tree_nets [$net getName]
+}
 foreach gate $gates {
   lappend tree_nets [[[$gate findITerm $clock_gate_output] getNet] getName]
 }
 clock_tree_synthesis -clk_nets $tree_nets -max_skew $cts_slot_skew -max_sink_slew $cts_max_sink_slew
 
-# Spare flops scattered over the die would stretch the slot trees and move
-# every register's aim, so each one joins the clock net of the nearest
-# register once the trees stand.
-foreach spare $spare_flops {
-  lassign [$spare getLocation] x y
-  set nearest ""
-  set nearest_distance 1e18
-  foreach inst $registers {
-    lassign [$inst getLocation] rx ry
-    set distance [expr {abs($rx - $x) + abs($ry - $y)}]
-    if {$distance < $nearest_distance} {
-      set nearest $inst
-      set nearest_distance $distance
-    }
-  }
-  [clock_iterm $spare] connect [[clock_iterm $nearest] getNet]
-}
-puts "clock: [llength $spare_flops] spare flops on the nets of their nearest registers"
+puts "clock: [llength $spare_flops] spare flops on [llength $spare_roots] roots of their own"
 set_propagated_clock [all_clocks]
 
 # The port budgets follow the built tree, so the constraints are read again.
@@ -556,6 +566,7 @@ proc tap_clocks {kind slot key} {
   switch $kind {
     tile {return [list [$::slot_tile($slot) findITerm $::tile_clock_pin]]}
     registers {return [free_clocks $slot]}
+    spares {return [lmap spare [dict get $::slot_spares $slot] {clock_iterm $spare}]}
     gate {return [gated_clocks $key]}
     sram {return [lmap sram [dict get $::groups $key] {$sram findITerm $::sram_clock_pin}]}
   }
@@ -605,6 +616,7 @@ proc tap_aims {kind slot key} {
   foreach corner $::corners {
     switch $kind {
       registers {dict set aims $corner $::aim($corner)}
+      spares {dict set aims $corner $::aim($corner)}
       tile {dict set aims $corner [expr {$::aim($corner) - $::insertion($corner) + [dict get $::tile_alignment_lead $corner]}]}
       gate {dict set aims $corner [expr {[mean_arrival [free_clocks $slot] $corner] + $::gate_aim_delay}]}
       sram {dict set aims $corner [expr {[mean_arrival [dict get $::writers $key] $corner] - [dict get $::sram_clock_lead $corner]}]}
@@ -646,7 +658,7 @@ for {set pass 0} {$pass < $alignment_passes} {incr pass} {
       dict set seen $corner [expr {[mean_arrival $clocked $corner] - [net_arrival [$input getNet] $corner]}]
     }
     set index [retap $input $name $seen [tap_aims $kind $name $key]]
-    puts [format "clock tap, pass %d: %s %s of %s on chain net %d" $pass $kind [expr {$kind eq "registers" ? "" : $key}] $name $index]
+    puts [format "clock tap, pass %d: %s %s of %s on chain net %d" $pass $kind [expr {$kind in {registers spares} ? "" : $key}] $name $index]
   }
   estimate_parasitics -placement
 }
@@ -654,7 +666,7 @@ for {set pass 0} {$pass < $alignment_passes} {incr pass} {
 # Each tap then takes the size, and the chain net next to its own, that
 # bring it nearest its aim: a chain cell is some 15 ps at SS, too coarse
 # alone.
-foreach kind {registers tile gate sram} {
+foreach kind {registers spares tile gate sram} {
   foreach tap $taps {
     lassign $tap tap_kind name cell key members trim_cell
     if {$tap_kind ne $kind} {
@@ -692,7 +704,7 @@ foreach kind {registers tile gate sram} {
     $input connect [lindex $chain($name) $index]
     $trim_cell swapMaster [$db findMaster $master]
     puts [format "clock tap of %s %s: chain net %d, %s, %.1f ps from its aim" $kind \
-      [expr {$kind in {registers tile} ? $name : $key}] $index $master $best_error]
+      [expr {$kind in {registers spares tile} ? $name : $key}] $index $master $best_error]
   }
 }
 
@@ -718,6 +730,8 @@ foreach cell $clock_cells {
 }
 
 # REPAIR
+source flow/vt_by_slack.tcl
+swap_to_slvt_by_slack $slvt_swap_margin $slvt_share_limit $slvt_swap_batch $slvt_swap_rounds
 repair_timing -setup -skip_vt_swap
 repair_timing -hold -hold_margin $cts_hold_margin
 detailed_placement
@@ -729,6 +743,9 @@ estimate_parasitics -placement
 set all_clocks {}
 foreach name $slot_names {
   set pins [slot_clocks $name]
+  if {[dict exists $slot_spares $name]} {
+    lappend pins {*}[lmap spare [dict get $slot_spares $name] {clock_iterm $spare}]
+  }
   lappend all_clocks {*}$pins
   set line [format "clock slot %-20s %3d chain cells %5d registers" $name [expr {[llength $chain($name)] - 1}] [llength $pins]]
   foreach corner $corners {

@@ -28,6 +28,8 @@ report_worst_slack -min -digits 1
 # REPAIR
 # Repairs edit a routed design, so their nets are routed again at the end.
 global_route -start_incremental
+source flow/vt_by_slack.tcl
+swap_to_slvt_by_slack $slvt_swap_margin $slvt_share_limit $slvt_swap_batch $slvt_swap_rounds
 repair_timing -setup -skip_vt_swap
 repair_timing -hold -hold_margin $cts_hold_margin
 detailed_placement

@@ -24,3 +24,8 @@ vars = { CLOCK_PERIOD_PS = "769" }
 [[mode]]
 name = "shift"
 sdc = ["constraints/banjul_det_shift.sdc"]
+
+# The workload runs the clock at the grade's period, so its activity and
+# power are the 1300 MHz grade's.
+[power]
+workload = "test=workload +period_ns=0.769"

@@ -105,14 +105,20 @@ set eco_sram_hold_margin 1.0
 
 # CLOCK TREE
 set cts_corners {SS FF}
-set cts_max_skew 40
+set cts_max_skew 30 ;# ps, the bound on the top's register skew at SS and FF since release 2.0 (29.0 in release 1.2 without the spare flops)
+set register_clock_slew_max 50 ;# ps, the bound on any register's clock slew
 set cts_slot_skew 15
-set cts_max_sink_slew 55
+set cts_max_sink_slew 45 ;# ps, under the 50 ps bound on register clock slew
 set cts_hold_margin 4
 set eco_setup_margin 15 ;# ps, the sign-off target
 set eco_hold_margin 10 ;# ps: sign-off read the top's hold 5.0 and 5.5 ps under the router's (runs make-signoff-4 and top-signoff5)
 set cts_insertion_target_ss 600
 set cts_insertion_target_ff 400
+# Cells on paths under 5 ps of setup slack take SLVT, as in the tile.
+set slvt_swap_margin 5
+set slvt_swap_batch 50
+set slvt_swap_rounds 40
+set slvt_share_limit 0.27
 set clock_port clk
 set tile_clock_pin clk
 set sram_clock_pin clk
