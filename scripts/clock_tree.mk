@@ -61,6 +61,7 @@ clock-tree-test:
 	$(call clock-tree-case,skew_over,1,clock-tree-top-skew clock-tree-top-port-skew)
 	$(call clock-tree-case,slew_over,1,clock-tree-top-clock-slew)
 	$(call clock-tree-case,register_slew_over,1,clock-tree-top-register-slew,33.1 ps at SS)
+	$(call clock-tree-case,port_offset,1,clock-tree-top-port-skew,+40.0 ps from the mean of all registers)
 	$(call clock-tree-case,insertion_over,1,clock-tree-top-insertion)
 	$(call clock-tree-case,sram_lead_under,1,clock-tree-top-sram-lead)
 	$(call clock-tree-case,sram_lead_over,1,clock-tree-top-sram-lead,97.0 ps at SS)

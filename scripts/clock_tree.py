@@ -183,7 +183,8 @@ def measure(run):
         raise Unjudged(f"{run['path']} names port registers outside its registers, such as {unknown[0]}")
     if members:
         arrivals = [registers[pin] for pin in members]
-        mean = sum(arrivals) / len(arrivals)
+        # The port budgets count from the mean of all the level's registers.
+        mean = result["registers"][1]
         far = max(members, key=lambda pin: abs(registers[pin] - mean))
         result["ports"] = {"count": len(members), "mean": mean, "spread": max(arrivals) - min(arrivals),
                            "furthest": registers[far] - mean, "pin": far}
@@ -302,7 +303,7 @@ def judge(results):
             ports = result["ports"]
             if abs(ports["furthest"]) > limit:
                 misses.append((f"clock-tree-{short}-port-skew",
-                               f"{ports['furthest']:+.1f} ps from the port registers' mean at {corner} "
+                               f"{ports['furthest']:+.1f} ps from the mean of all registers at {corner} "
                                f"({ports['pin']}), bound {limit:.2f} ps"))
         bound = header.get("register_clock_slew_max")
         if bound is not None and result["register_slew"][1] > bound:
@@ -342,8 +343,8 @@ def summary(results):
                      f"{header[name]:g} ps ({name})")
         ports = result["ports"]
         if ports:
-            lines.append(f"  port registers {ports['count']}, mean {ports['mean']:.1f} ps, spread "
-                         f"{ports['spread']:.1f} ps, furthest {ports['furthest']:+.1f} ps from the mean "
+            lines.append(f"  port registers {ports['count']}, spread {ports['spread']:.1f} ps, furthest "
+                         f"{ports['furthest']:+.1f} ps from the mean of all registers, {ports['mean']:.1f} ps "
                          f"({ports['pin']})")
         pin, slew = result["slew"]
         limit = "no limit in the SDC" if result["slew_limit"] is None else f"SDC limit {result['slew_limit']:g} ps"
