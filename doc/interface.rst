@@ -20,7 +20,7 @@ the last section).
 =========  ===  =========================  ================================================
 port       dir  width                      meaning and timing
 =========  ===  =========================  ================================================
-clk        in   1                          clock, 1.2 GHz, rising edge
+clk        in   1                          clock, 1.2 or 1.3 GHz by grade, rising edge
 rst_n      in   1                          reset, active low, asserted asynchronously
 in_valid   in   1                          a beat is offered
 in_ready   out  1                          the detector takes the offered beat at this edge

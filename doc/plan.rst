@@ -598,8 +598,9 @@ of a tile port see one clock.
 Budgets
 ~~~~~~~
 
-The bounds below were set from the timing budget before the runs that judge
-them. ``make clock-tree`` measures each one on the routed layout with
+The bounds below are the 1200 MHz grade's of releases 1.0 to 1.3, set from
+the timing budget before the runs that judged them; Speed grade 1300, Clock
+bounds at 769 ps restates them for release 2.0. ``make clock-tree`` measures each one on the routed layout with
 extracted parasitics, one session a corner.
 
 ===========================================  ==========  ==========
@@ -1045,3 +1046,167 @@ by this rule, fixed before the change was made:
 * reach is judged on the base, where every cluster is complete; after the
   change the reach to the nearest complete cluster is reported, not barred,
   with the spares used and left by cluster and by region.
+
+Speed grade 1300
+----------------
+
+A second grade of the block runs at 1300 MHz (769 ps) for a drive of
+2.6 Gbit/s per actuator: two actuators and two detection passes give
+10.4 Gbit/s at one LLR per tile per cycle. Release 2.0 lays out every
+layer anew with release 1.3's function, closes it at 769 ps, and signs
+the same layout off at both grades.
+
+What stays and what changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the boundary nothing changes: the outline and notch, the pins and their
+order, the port budgets in ns (330 and 420 ps at the top, 160 and 100 ps at
+the tile), the valid/ready behaviour, the latency bound of 280 cycles and
+the memories. The budgets stay absolute because the iteration buffer's
+clock-to-output and the wire to the decoder do not shrink with the clock.
+Inside, synthesis, the threshold voltages, both clock trees, the spare
+cells, the hold repair at the SRAM inputs and one enable in the input
+buffer change.
+
+===========================  ==========================  ==========================
+item                         1200 MHz grade              1300 MHz grade
+===========================  ==========================  ==========================
+period in ``func``           833 ps                      769 ps
+period in ``shift``          10 ns                       10 ns
+port registers' window       41.65 ps (5%)               38.45 ps (5%)
+SRAM power for analysis      2.0 and 1.0 mW              2.17 and 1.09 mW
+static IR, tile and top      0.6% and 2.4%               0.6% and 2.4%
+throughput goal              9.6 Gbit/s                  10.4 Gbit/s
+configurations               ``banjul_tile``,            ``banjul_tile_1300``,
+                             ``banjul_det``              ``banjul_det_1300``
+===========================  ==========================  ==========================
+
+Each configuration includes exactly one limits file, the specification's
+for its grade, and a common file of its level that holds no limits. Both
+grades name the same layout files, which ``make grade-layouts-test``
+holds. The functional constraints take the period from
+``CLOCK_PERIOD_PS``, which each configuration's ``func`` mode sets and
+which make exports as 769 for synthesis and the flow. The 1300 grade's
+throughput is the bench's figure over 1.2 and over the period in ns
+(9.6 / 1.2 / 0.769 = 10.40 Gbit/s), and its workload runs the bench at
+0.769 ns, so that power and IR are the grade's.
+
+Closure by path class
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3's layout was timed at 769 ps with sign-off's extraction
+before any change (run ``grade-baseline``, runs/grade_1300.rst). Setup at
+SS, worst slack and missed endpoints of each tile and of the top:
+
+==============  ==================  ==============================================
+class           release 1.3 at      fix
+                769 ps
+==============  ==================  ==============================================
+BMU             -40.8 ps, 313       synthesis at 769 ps, SLVT by slack
+LLR combiner    -40.8 ps, 142       synthesis at 769 ps, SLVT by slack
+ACS control     -20.6 ps, 101       synthesis at 769 ps, SLVT by slack
+loops           +9.9 ps             none; SLVT by slack where a loop misses
+tile ports      over +30 ps         none
+top ports       -45.8 ps, 103       ``in_valid`` off the data enables, the LLR
+                                    load on the outputs alone, SLVT by slack
+SRAM paths      over +30 ps         hold on sign-off's extraction (below)
+spine, scan     over +30 ps         none
+==============  ==================  ==============================================
+
+In the tile the BMU, combiner and ACS control paths start at registers
+that see the clock 36 to 39 ps after the registers that they feed: most
+of it is the 5% derates on about 230 ps of tree on each side, the rest the
+depth of a clock gate's branch. Synthesis at 769 ps restructures the
+distance and carry logic, and the tree builder's own moves of registers
+between clock nets take up part of what is left. A BMU pipeline stage is
+not taken, since it would move the tile's port timing in cycles, which the
+locked tile bench holds.
+
+The tile is synthesized without the layout margin and with SLVT priced at
+15% over LVT, so that its scanned netlist fills 62.1% of the frozen
+outline (5,473 of 8,813 um2). With the default margin of 5% it filled
+66.1%, outside the rule of 62% within one point.
+
+Threshold voltage (design review G4). Repair keeps each cell's threshold
+voltage: left free, it took the tile to 48.1% SLVT. In the clock-tree and
+global-route stages of both levels the cells on the paths under 5 ps of
+setup slack take their SLVT twin instead, 50 endpoints a round, up to 27%
+of the level's cells (``flow/vt_by_slack.tcl``), under the limit of 28%
+at each level and in total. SLVT so goes where the slack is short, never
+to whole units.
+
+Top ports (design review G2). With absolute budgets the port paths pay
+the 5% derates on the whole tree: the input delay counts from the late
+mean of about 600 ps at SS and the register is clocked early, which takes
+about 60 ps of the period; at FF the same derates ask about 50 ps of data
+delay for hold, which hold buffers give at about 2.5 times that at SS. We
+decided before the layout runs:
+
+* ``in_valid`` meets three registers. The input buffer's data registers
+  load whenever their full flags allow, with or without a beat, and the
+  flags alone mark a beat held, so no data enable depends on
+  ``in_valid``. The ports' cycle behaviour is unchanged, which the locked
+  top bench holds. In release 1.3 ``in_valid`` fed the enables of all 224
+  data registers through a buffer tree and hold buffers, 202 ps of buffers,
+  and 98 of them missed at 769 ps (runs ``grade-baseline`` and
+  ``top-1300-1``).
+* The LLR stream's load of 20 fF is set on its outputs. The constraints
+  had put it on ``out_ready`` too, an input, whose driver then spent 69 ps
+  on the way to the output register's clock gate (sign-off's ``sdc`` check
+  passes with the load on the outputs alone, run ``grade-baseline``).
+* The port registers stay at the hub next to the pins, with at most two
+  gates in front of them, and those gates take SLVT by slack.
+* A shorter insertion at the top. The top's registers trail the tile pins
+  by the tile's own tree, and the pins are reached over the trunk's 790 um
+  at about 0.3 ps/um, near the optimum of a repeated wire; the registers'
+  aim is set by the tiles (564.5 ps at SS against 515.0 ps by the top's own
+  registers, run ``top-1300-1``). The tile's tree was built again with
+  larger buffers, larger sink clusters and copies of its clock gates (run
+  ``tile-1300-1``), and none moved its 230 to 244 ps by more than 7 ps.
+  The insertion therefore stays near release 1.3's, and the port paths
+  close by the three points above.
+
+Clock bounds at 769 ps
+~~~~~~~~~~~~~~~~~~~~~~
+
+The bounds of Clocking, Budgets are restated for the 1300 grade. They are
+set before the runs that judge them and hold at both grades, since the
+layout is one; ``make clock-tree`` judges them on the routed layout with
+extracted parasitics.
+
+===========================================  ==========  ==========
+bound                                        SS          FF
+===========================================  ==========  ==========
+tile register skew                           30 ps       30 ps
+top register skew, spare flops included      30 ps       30 ps
+top port registers from the mean of all      38.45 ps    38.45 ps
+register clock slew at the top               50 ps       50 ps
+tile mean insertion delay                    230 ps      140 ps
+top mean insertion delay                     600 ps      400 ps
+SRAM clock lead on its writers' mean         20 to 90    20 to 90
+                                             ps          ps
+tile register mean behind the top's          6 to 36     7 to 35
+registers at its ports                       ps          ps
+===========================================  ==========  ==========
+
+* Port registers. The window is 5% of the period, 38.45 ps at 769 ps
+  (41.65 ps at 833 ps). With every register within 30 ps of every other,
+  each lies within 30 ps of the mean, which leaves 8 ps for the spread of
+  the hub's own registers about the mean.
+* Top skew and clock slew (finding X3). The spare flip-flops hang on
+  leaves of their own, aimed like the registers, so they no longer stretch
+  the registers' leaves; release 1.2 read 34.3 ps of skew and 56.2 ps of
+  clock slew at a spare flop, and 29.0 ps of skew without them.
+* Insertion delays. The tile's tree is 219 ps at SS and 128 ps at FF on
+  the new layout (run ``tile-1300-2``), and the top's registers are aimed
+  by the tiles at 576 ps at SS and 322 ps at FF (run ``top-1300-2``), so
+  the targets of release 1.2 stand. Each path between slots pays 5% of
+  2 x (600 - 170) ps, 43 ps, at SS, and up to 30 ps of skew, which leaves
+  17 ps of the 90.4 ps that the placed top holds with ideal clocks (run
+  ``top-1300-2``).
+* SRAM lead. The longest SRAM inputs held 145 ps of setup at 833 ps with
+  leads of 28 to 53 ps; at 769 ps, 64 ps shorter, a lead of 90 ps would
+  leave them about 19 ps (145 - 64 - (90 - 28)), an estimate on the
+  typical-only views, so the window stands.
+* Tile lead. The window follows from the tile's port budgets, which are in
+  ns and do not change, and from kit figures, so it stands.

@@ -21,6 +21,12 @@ ECO_TILE_DIR ?= $(BUILD)/eco_tile
 ECO_TOP_DIR ?= $(BUILD)/eco_top
 # The base is built first, unless the change patches another layout.
 ECO_BASE_DONE ?= $(BASE_DONE)
+# The base's own period and tile synthesis options: release 1.2 closed at
+# 833 ps with the synthesis script's defaults. Every stage of a change
+# runs at that period, whatever the flow's.
+ECO_PERIOD_PS ?= 833
+ECO_TILE_OPTIONS ?=
+$(ECO_TILE_DIR)/% $(ECO_TOP_DIR)/% eco-metal-% eco-views-tile: CLOCK_PERIOD_PS = $(ECO_PERIOD_PS)
 
 .PHONY: eco-metal eco-metal-tile eco-metal-top eco-views-tile eco-check-test eco-limit-test
 
@@ -133,7 +139,7 @@ $(addprefix $(4)/final,.odb .def .v .gds) &: $(4)/stamps/route
 	ln -f $(4)/final.odb $(4)/5_3_eco.odb
 endef
 
-$(eval $(call eco-level,tile,banjul_tile,$(ECO_TILE_BASE),$(ECO_TILE_DIR),constraints/banjul_tile_func.sdc,,,,,,,\
+$(eval $(call eco-level,tile,banjul_tile,$(ECO_TILE_BASE),$(ECO_TILE_DIR),constraints/banjul_tile_func.sdc,,,$(ECO_TILE_OPTIONS),,,,\
   designs/banjul_tile.json,TILE_LAYOUT=$(ECO_TILE_BASE)))
 $(eval $(call eco-level,top,banjul_det,$(ECO_TOP_BASE),$(ECO_TOP_DIR),constraints/banjul_det_func.sdc,banjul_tile,\
   $(SRAM_MACROS),$(TOP_PARAMETERS),\
@@ -184,7 +190,8 @@ $(ECO_TOP_DIR)/stamps/diff $(ECO_TOP_DIR)/stamps/route: | $(ECO_TILE_VIEWS)
 # Both run the stage on the layout that CI builds from rtl/, with the
 # rehearsal's patch of release 1.2, in a folder of their own.
 ECO_CASE = $(MAKE) --no-print-directory ECO_TILE_BASE=$(TILE_DIR) ECO_BASE_RTL=rtl ECO_TILE_DIR=$(BUILD)/eco_case_tile \
-  ECO_BASE_DONE= PATCH=tests/cases/eco/tile_rehearsal.patch
+  ECO_BASE_DONE= PATCH=tests/cases/eco/tile_rehearsal.patch ECO_PERIOD_PS=$(CLOCK_PERIOD_PS) \
+  ECO_TILE_OPTIONS="$(TILE_SYNTH_OPTIONS)"
 
 # The assignment must refuse the tile rehearsal's patch under a reach of
 # 10 um, where its longest net (54 um) is beyond twice the reach.

@@ -4,7 +4,7 @@ The 1300 MHz grade
 Release 2.0 adds a 1300 MHz grade (769 ps) to the same block on new base
 layers. Before any change we timed release 1.3's signed layout at 769 ps,
 and sorted what fails into the design's path classes. The runs below are
-in order; the table of every run is in `runs.rst`_.
+in order; the table of every run is in runs/runs.rst.
 
 grade-baseline: release 1.3 at 769 ps
 -------------------------------------
@@ -31,30 +31,28 @@ Flat timing (``make flat-timing``): SS func -45.80 ps (4,551 endpoints),
 FF func +114.34 / hold +4.92 ps, SS and FF shift pass (setup +6,004.79 ps,
 hold +23.02 ps). Hold does not depend on the period, so it is release 1.3's.
 
-Classes, setup at SS in ps (``ends`` counts endpoints under +30 ps,
-``missed`` those under 0; the flat counts are for all eight tiles):
+Classes, setup at SS: the worst slack in ps, and the endpoints under 0 of
+those under +30 ps:
 
-==============  =====  ===========  ======  ===========  ======  ===========
-class           tile                 top                 flat
---------------  -------------------  ------------------  -------------------
-\               ends   worst        ends    worst        ends    worst
-                (miss)               (miss)              (miss)
-==============  =====  ===========  ======  ===========  ======  ===========
-loops           27     +9.90        -       -            216     +9.90
-                (0)                                      (0)
-ACS control     259    -20.58       -       -            2,072   -20.58
-                (101)                                    (808)
-BMU             371    -40.83       -       -            2,968   -40.83
-                (313)                                    (2,504)
-LLR combiner    151    -40.77       -       -            1,208   -40.77
-                (142)                                    (1,136)
-tile ports      0      over +30     0       over +30     0       over +30
-top ports       -      -            197     -45.80       197     -45.80
-                                    (103)                (103)
-SRAM paths      -      -            0       over +30     0       over +30
-spine           -      -            0       over +30     0       over +30
-scan (shift)    0      pass         0       pass         0       +6,004.79
-==============  =====  ===========  ======  ===========  ======  ===========
+==============  =====================  =====================  ========================
+class           tile                   top                    flat, eight tiles
+==============  =====================  =====================  ========================
+loops           +9.90 (0 of 27)        -                      +9.90 (0 of 216)
+ACS control     -20.58 (101 of 259)    -                      -20.58 (808 of 2,072)
+BMU             -40.83 (313 of 371)    -                      -40.83 (2,504 of 2,968)
+LLR combiner    -40.77 (142 of 151)    -                      -40.77 (1,136 of 1,208)
+tile ports      over +30               over +30               over +30
+top ports       -                      -45.80 (103 of 197)    -45.80 (103 of 197)
+SRAM paths      -                      over +30               over +30
+spine           -                      over +30               over +30
+scan (shift)    pass                   pass                   +6,004.79
+==============  =====================  =====================  ========================
+
+A second timing of the top (``grade-baseline``, ``--only sdc,slack``) had
+the LLR stream's 20 fF load on the output ports alone, not on
+``out_ready``: sign-off's ``sdc`` check passed all 20 items, and
+``out_ready`` left the worst paths (the worst became ``in_valid``,
+-45.6 ps).
 
 Hold at FF is unchanged: the SRAM inputs keep +4.92 ps (313 inputs under
 +10 ps, estimate), the tile's port registers +7.77 ps, the top's port
@@ -78,14 +76,15 @@ The worst path of each failing class, read in full:
 * Loops, ``u_acquisition_acs.state_metrics[32]`` to ``[4]``, +9.9 ps: the
   loop keeps about 10 ps at 769 ps, as expected.
 * Top ports, ``out_ready`` to ``u_hub.u_merger.port_full`` (-45.8 ps) and
-  ``in_valid`` to ``u_hub.u_input_buffer.skid[37]`` (-45.5 ps, 98 of the
-  103 missed endpoints are the input buffer's head and skid registers).
+  ``in_valid`` to ``u_hub.u_input_buffer.skid[37]`` (-45.5 ps; 98 of the
+  103 missed endpoints are among the input buffer's 224 head and skid data
+  registers, whose enables all depend on ``in_valid``).
   The input delay counts from the late mean of the tree (626.5 ps with the
   5% late derate) and the register is clocked early (559.4 ps with the 5%
   early derate), so 67 ps of the period goes to OCV on 590 ps of tree. On
   the ``out_ready`` path two gates take 44 ps and six hold buffers take
   134 ps: the same derates at FF ask about 50 ps of data delay for hold.
-  ``in_valid`` drives the enables of all 98 data registers through a
+  ``in_valid`` drives the enables of all 224 data registers through a
   16-fanout buffer tree (170 ps) before the hold buffers.
 * The top's ``min_period`` on each tile's clock pin is the tile's own
   figure (816 ps at SS, from release 1.3's views), so it follows the tile.
@@ -107,3 +106,86 @@ top ports       clock tree (shorter top insertion), port registers at their
 SRAM paths,     none needed for setup; hold at the SRAM inputs timed on
 spine, scan     sign-off's extraction (below)
 ==============  ==================================================================
+
+tile-synth-769: synthesis at 769 ps
+-----------------------------------
+
+The tile's scanned netlist must start at 62% of its frozen outline
+(8,813 um2) within one point. Synthesis at 769 ps with release 1.3's
+settings (a layout margin of 5% and SLVT priced at 25% over LVT) gave a
+netlist that filled 66.1%. The layout margin and the SLVT price were the
+two settings that trade area against slack, so we synthesized with each
+pair below and read the area, the share of SLVT and synthesis's own
+estimate of the slack (runs by hand into a scratch folder, ``CLOCK_PERIOD_PS
+= 769``; scan adds 313 um2 at the floorplan):
+
+==============  ==========  =======  =========  =======  ==============
+margin, price   cells       area     scanned    SLVT     estimate
+                            um2      share
+==============  ==========  =======  =========  =======  ==============
+5%, 25%         42,150      5,508.6  66.1%      19.6%    met, 2 ps
+2%, 25%         40,335      5,303.1  63.7%      17.7%    met, 0 ps
+0, 25%          39,927      5,250.6  63.1%      16.6%    met, 5 ps
+1%, 20%         39,747      5,219.5  62.8%      19.0%    met, 3 ps
+0, 20%          39,751      5,219.8  62.8%      19.4%    met, 2 ps
+2%, 15%         40,070      5,255.8  63.2%      24.6%    met, 0 ps
+0, 15%          39,161      5,159.9  62.1%      22.9%    met, 1 ps
+==============  ==========  =======  =========  =======  ==============
+
+We took no margin and a price of 15%: the only pair near the middle of
+the band, with five points of SLVT left under the limit for the layout.
+Release 1.3's tile had 38,865 cells at 833 ps.
+
+tile-1300-1: threshold voltage and the tile's tree
+--------------------------------------------------
+
+Scratch copies of the clock-tree stage on one placed tile (``make
+place-tile`` at 769 ps, +12.3 ps with ideal clocks, 21.3% SLVT):
+
+=================================================  ========  ======  ======
+clock-tree stage                                   WNS at    SLVT    swaps
+                                                   the end
+=================================================  ========  ======  ======
+release 1.3's stage (threshold voltages kept)      -7.9 ps   20.2%   0
+repair free to swap threshold voltages             +17.2 ps  48.1%   22,229
+SLVT by slack, paths under 15 ps, 200 ends a       +18.9 ps  26.2%   2,822
+round
+SLVT by slack, paths under 5 ps, 50 ends a round   +14.5 ps  23.1%   1,343
+=================================================  ========  ======  ======
+
+The stage now swaps by slack with the last settings (``flow/vt_by_slack.tcl``)
+and repairs with threshold voltages kept, and so does the global-route
+stage. Two more ideas were tried and dropped:
+
+* Moving a late launching register one buffer up its branch (own script,
+  six registers moved): the worst slack went from -7.9 to -13.7 ps. The
+  launch-to-capture gap of 37 ps on the worst path was mostly the 5%
+  derates on both branches (250.6 ps late against 213.3 ps early), not a
+  late leaf, and the moves loaded the upper nets. The tree builder's own
+  moves of registers between clock nets (43 of them) already run in
+  repair.
+* A shorter tree, for a shorter insertion at the top: larger buffers
+  (BUFx12f to BUFx24) and root, sink clusters of 30, the tree builder's
+  useful skew of 20 ps, and copies of the clock gates. The latency stayed
+  at 223 to 244 ps (from 229.8 to 244.0 ps), eight levels deep.
+
+tile-1300-2: the tile at 769 ps
+-------------------------------
+
+``make tile-layout`` with the synthesis and SLVT settings above:
+
+===========  ==========  =========  ======  =======
+stage        setup WNS   hold WNS   SLVT    cells
+===========  ==========  =========  ======  =======
+placement    +12.3 ps    (ideal)    21.3%   43,716
+clock tree   +14.5 ps    +8.0 ps    23.1%   46,274
+global       +8.2 ps     +8.0 ps    22.8%   46,757
+route
+routed, ECO  +11.4 ps    +8.3 ps    22.8%   46,758
+sign-off     +16.7 ps    +8.0 ps    -       -
+(769 ps)
+===========  ==========  =========  ======  =======
+
+Sign-off's extraction reads setup 5.3 ps better than the router's. The
+tile's tree: skew 18.4 and 13.7 ps, mean insertion 218.7 and 127.8 ps at
+SS and FF (``make clock-tree``, release 1.3: 203 and 120 ps).
