@@ -823,3 +823,108 @@ list, and the base build to match its digests.
        shape; none differs on the release 1.3 layouts.
      - ``make supply-check-test`` (in CI) refuses a copy with one strap
        removed and one it cannot read.
+
+Review of the 1300 MHz grade
+----------------------------
+
+The plan of the 1300 MHz grade (Speed grade 1300) was read against the
+requirements, the four limits files and release 1.3's figures, hunting
+faults against the budgets, at limits and between the two grades (G1 to
+G4). Before the final run a reader who had no part in the work went over
+the constraints of both grades, the clock tree's bounds, the
+configurations and the RTL change against the specification and the
+limits (Z1 to Z5); the reader read both grades' constraints out of the
+timer at 833 and 769 ps, worked the input buffer's cases cycle by cycle
+and built one case for the clock-tree check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - G1
+     - high
+     - The 1200 MHz grade on the new layout: SLVT and larger cells raise
+       each tile's power, which the 1200 MHz top takes from the tile's run,
+       and the top's drop passes its 2.0% (release 1.3: 1.97%).
+     - The 3% per rail is split 0.6% tile and 2.4% top at both grades, from
+       the tile's measured 0.33%; the limits of both grades say so.
+     - Sign-off's IR at both levels and grades on release 2.0, summed per
+       rail and grade in the README and runs/top_ir.rst.
+   * - G2
+     - high
+     - Port paths at 769 ps with absolute budgets: ``out_ready`` to the
+       merger's full flags and clock gate and ``in_valid`` to the input
+       buffer's registers missed by about 45 ps (-45.8 ps, 103 endpoints,
+       run ``grade-baseline``); registering ``out_ready`` would change the
+       valid/ready behaviour.
+     - Decided in the plan before the layout runs: ``in_valid`` off the
+       data enables (224 registers, behaviour in cycles unchanged), the LLR
+       load on the outputs alone (it had loaded ``out_ready``), at most two
+       gates before the port registers with SLVT by slack; the insertion
+       stays (the tiles set it), and the bounds are restated for 769 ps.
+     - Run ``top-1300-2`` and the 1300 top's sign-off ``slack`` and
+       ``clocks``; the locked top bench with back-pressure.
+   * - G3
+     - medium-high
+     - Four configurations: a common file with the 1200 MHz limits makes a
+       1300 configuration include two limits files; the constraints fixed
+       833 ps; one grade's record erased the other's; the 1200 MHz
+       configurations were the metal-only ones against release 1.2.
+     - Each configuration includes one limits file and a common file
+       without limits; the period comes from the mode's variables; the
+       record holds all four runs; both grades name the flow's layout; the
+       metal-only configurations are signoff/banjul_*_eco.toml.
+     - ``signoff lock``; the ``sdc`` check at both grades; ``make
+       grade-layouts-test`` (CI), refused on a case with another DEF; the
+       record check at all four runs.
+   * - G4
+     - medium
+     - SLVT spent on the loops first, where about +10 ps remains at 769 ps,
+       while the tile's worst paths are in the BMU (-40.8 ps); a BMU stage
+       would move the tile's port timing in cycles.
+     - SLVT by slack within 27% of a level's cells (flow/vt_by_slack.tcl);
+       synthesis at 769 ps; no pipeline stage added.
+     - SLVT share by level (``make checks``); the locked tile bench; the
+       tile's sign-off at 769 ps, +16.7 ps (run ``tile-1300-2``).
+   * - Z1
+     - medium
+     - The metal-only stage synthesized its base again with the flow's
+       period (769 ps) and the script's default options, so CI's two ECO
+       cases and a change on release 1.2 could no longer rebuild their
+       base byte for byte.
+     - The stage runs at its base's period and options (``ECO_PERIOD_PS``,
+       833, and ``ECO_TILE_OPTIONS``); CI's cases take the flow's.
+     - ``make eco-check-test`` and ``eco-limit-test`` pass again.
+   * - Z2
+     - low
+     - ``make clock-tree`` measured the port registers from their own mean,
+       not from the mean of all registers that the budgets count from: a
+       case with both port registers 40.0 ps after the mean passed.
+     - Measured from the mean of all registers.
+     - ``make clock-tree-test``, case ``port_offset`` refused.
+   * - Z3
+     - low
+     - The plan gave about 30 ps of setup left at an SRAM lead of 90 ps at
+       769 ps; its own figures give 19 ps, and the figure rests on
+       typical-only views.
+     - Stated as about 19 ps, an estimate.
+     - -
+   * - Z4
+     - low
+     - The plan's setup budget between slots at 769 ps left out the skew
+       term, cited no run for its 90 ps, and the old Budgets table gave 40
+       and 41.65 ps without saying that they are the 1200 MHz grade's.
+     - Skew counted (17 ps left), run named, the old table marked.
+     - -
+   * - Z5
+     - low
+     - The documents counted 98 ``in_valid`` enables (the missed endpoints)
+       where the input buffer has 224 data registers, and the interface
+       notes gave one clock for both grades.
+     - Corrected in the plan, the records and the interface notes.
+     - -

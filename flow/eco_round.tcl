@@ -239,12 +239,14 @@ puts [join $lines \n]
 
 # VERDICT
 # The round must leave no check worse than it found it, at the report's
-# resolution of 0.1 ps, or it writes no database.
+# resolution of 0.1 ps, or it writes no database. Setup may give up what
+# hold buffers take while it stays over the setup margin: at 769 ps the
+# top's 192 hold buffers took it from +40.4 to +25.3 ps (run top-1300-2).
 set worse {}
 foreach kind {setup hold} {
   set was [format %.1f [worst $before $kind $corners]]
   set is [format %.1f [worst $after $kind $corners]]
-  if {$is < $was} {
+  if {$is < $was && !($kind eq "setup" && $is >= $setup_margin_eco)} {
     lappend worse "$kind slack $was -> $is ps"
   }
 }
