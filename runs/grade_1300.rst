@@ -189,3 +189,52 @@ sign-off     +16.7 ps    +8.0 ps    -       -
 Sign-off's extraction reads setup 5.3 ps better than the router's. The
 tile's tree: skew 18.4 and 13.7 ps, mean insertion 218.7 and 127.8 ps at
 SS and FF (``make clock-tree``, release 1.3: 203 and 120 ps).
+
+top-1300-1: the top as release 1.3 built it, at 769 ps
+------------------------------------------------------
+
+``make top-layout`` at 769 ps around the tile of ``tile-1300-2``, with the
+top's scripts as they were (commit ``6dbe226``): placement +43.1 ps with
+ideal clocks, the clock tree -13.9 ps, global route -16.0 ps, routed
+-7.0 ps after the ECO round, hold +8.4 ps. The one endpoint under 0 was
+``out_ready`` into the output register's clock gate, from the flow's path
+report::
+
+  end  u_hub.u_merger.u_port_gate.u_icg/ENA  slack -7.0  skew -166.6
+       setup 45.1  launch 420.0  logic 21.2  buffer 27.5  wire 3.3  other 67.4
+
+The clock gate sees the clock a gated tree (167 ps) ahead of the
+registers, and takes 45 ps of setup, so the 420 ps input budget leaves
+about 110 ps for the port's buffer and two gates. Of those, 67 ps went to
+the port's driver into 25 fF: the constraints' 20 fF for the LLR stream
+were set on every ``out_*`` port, ``out_ready`` included. ``in_valid`` kept
++8.8 ps into the input buffer's head registers, through 150 ps of buffers.
+The registers' aim was set by the tiles: 564.5 ps at SS against 515.0 ps
+by the top's own registers.
+
+top-1300-2: port paths, spare flops' leaves, SLVT by slack
+----------------------------------------------------------
+
+Changes (commits ``1448f4e`` to ``ed8f158``): ``in_valid`` off the data
+enables of the input buffer, the 20 fF on the LLR outputs alone, the spare
+flops on leaves of their own, a clock slew aim of 45 ps, SLVT by slack at
+the clock-tree and global-route stages. The ECO round's verdict had
+refused the first pass: its 192 hold buffers took setup from +40.4 to
++25.3 ps, still over the 15 ps margin, which the verdict now allows.
+
+===========  ===========  =========  ======  ==================================
+stage        setup WNS    hold WNS   SLVT    note
+===========  ===========  =========  ======  ==================================
+placement    +90.4 ps     (ideal)    1.2%    +43.1 ps in ``top-1300-1``
+clock tree   +8.0 ps      +7.0 ps    1.1%    insertion 576.3 / 318.0 ps, skew
+                                             26.0 / 13.1 ps with the spare
+                                             flops
+global       +25.0 ps     +7.8 ps    1.3%    96 cells swapped to SLVT
+route
+routed       +40.4 ps     +0.8 ps    1.3%    hold at FF before the ECO round
+ECO round    +25.3 ps     +9.4 ps    1.3%    192 hold buffers, 393 nets rerouted
+===========  ===========  =========  ======  ==================================
+
+The 168 spare flops hang on nine roots, one a slot, each aimed within
+4.4 ps of the registers' aim. The registers' aim is 575.7 ps at SS, set by
+the tiles, against 522.7 ps by the top's own registers.

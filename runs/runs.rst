@@ -253,6 +253,18 @@ make-signoff-13  both   all steps    +17.7     0      +4.9 (FF)   -         0   
                                                                                           steps, SIGNOFF PASS at both levels
 release-1.3      both   sign-off     +17.7     0      +4.9 (FF)   -         0    6,169.1  signoff run --release: SIGNOFF      `make_signoff.rst`_
                                                                                           PASS at both levels
+grade-baseline   both   timing       -45.8     -      +4.9 (FF)   -         -    -        release 1.3 at 769 ps: BMU -40.8,   `grade_1300.rst`_
+                                                                                          combiner -40.8, top ports -45.8
+tile-synth-769   tile   synthesis    -         -      -           -         -    5,159.9  no margin, SLVT at 15%: 62.1% of    `grade_1300.rst`_
+                                                                                          the outline
+tile-1300-1      tile   clock tree   +14.5     0      +8.0        -         -    -        scratch: SLVT by slack 23.1%; free  `grade_1300.rst`_
+                                                                                          swaps 48.1%
+tile-1300-2      tile   sign-off     +16.7     0      +8.0        -         0    6,216.8  769 ps: every check passes but the  `grade_1300.rst`_
+                                                                                          record
+top-1300-1       top    routed       -7.0      -7.0   +8.4 (FF)   0         0    -        out_ready into the port clock       `grade_1300.rst`_
+                                                                                          gate; the 20 fF on out_ready
+top-1300-2       top    routed       +25.3     0      +9.4 (FF)   0         0    -        in_valid off the enables, spare     `grade_1300.rst`_
+                                                                                          flops' own leaves, SLVT by slack
 ===============  =====  ===========  ========  =====  ==========  ========  ===  =======  ==================================  ====================
 
 .. _synthesis_first.rst: synthesis_first.rst
@@ -283,3 +295,4 @@ release-1.3      both   sign-off     +17.7     0      +4.9 (FF)   -         0   
 .. _spares.rst: spares.rst
 .. _eco_metal.rst: eco_metal.rst
 .. _sram_hold.rst: sram_hold.rst
+.. _grade_1300.rst: grade_1300.rst
