@@ -253,6 +253,9 @@ make-signoff-13  both   all steps    +17.7     0      +4.9 (FF)   -         0   
                                                                                           steps, SIGNOFF PASS at both levels
 release-1.3      both   sign-off     +17.7     0      +4.9 (FF)   -         0    6,169.1  signoff run --release: SIGNOFF      `make_signoff.rst`_
                                                                                           PASS at both levels
+top-ir-note      top    IR split     -         -      -           -         -    -        tile M5 pins hold 10.4 of 13.7 mV   `top_ir.rst`_
+                                                                                          (VDD); the M6 pair on the pin
+                                                                                          middles halves the tiles' drop
 ===============  =====  ===========  ========  =====  ==========  ========  ===  =======  ==================================  ====================
 
 .. _synthesis_first.rst: synthesis_first.rst
@@ -283,3 +286,4 @@ release-1.3      both   sign-off     +17.7     0      +4.9 (FF)   -         0   
 .. _spares.rst: spares.rst
 .. _eco_metal.rst: eco_metal.rst
 .. _sram_hold.rst: sram_hold.rst
+.. _top_ir.rst: top_ir.rst
