@@ -265,6 +265,9 @@ top-1300-1       top    routed       -7.0      -7.0   +8.4 (FF)   0         0   
                                                                                           gate; the 20 fF on out_ready
 top-1300-2       top    routed       +25.3     0      +9.4 (FF)   0         0    -        in_valid off the enables, spare     `grade_1300.rst`_
                                                                                           flops' own leaves, SLVT by slack
+top-ir-note      top    IR split     -         -      -           -         -    -        tile M5 pins hold 10.4 of 13.7 mV   `top_ir.rst`_
+                                                                                          (VDD); the M6 pair on the pin
+                                                                                          middles halves the tiles' drop
 ===============  =====  ===========  ========  =====  ==========  ========  ===  =======  ==================================  ====================
 
 .. _synthesis_first.rst: synthesis_first.rst
@@ -296,3 +299,4 @@ top-1300-2       top    routed       +25.3     0      +9.4 (FF)   0         0   
 .. _eco_metal.rst: eco_metal.rst
 .. _sram_hold.rst: sram_hold.rst
 .. _grade_1300.rst: grade_1300.rst
+.. _top_ir.rst: top_ir.rst
