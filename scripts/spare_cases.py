@@ -148,7 +148,27 @@ def beyond_reach(layout):
 
 def too_few_gates(layout, repeaters=800):
     for index in range(repeaters):
-        layout.cells["rebuffer%d" % index] = [BUFFER, 2000 + 2000 * (index % 50), 4000 + 2700 * (index // 50)]
+        layout.cells["rebuffer%d" % index] = [BUFFER, 20000 + 1000 * (index % 80), 20000 + 2000 * (index // 80)]
+
+
+def far_repeater(layout):
+    layout.cells["load_slew900"] = [BUFFER, 60000, 1000]
+    layout.connect("in_b", "load_slew900", "A")
+    layout.connect("net900", "load_slew900", "Y")
+    layout.connect("net900", "u_core.g_1", "B")
+
+
+def hold_and_clock(layout):
+    too_few_gates(layout, 760)
+    for index in range(24):
+        layout.cells["hold%d" % index] = [BUFFER, 20000 + 1500 * index, 45000]
+    for index in range(8):
+        layout.cells["clkbuf_1_%d__f_clk" % index] = [BUFFER, 30000 + 8000 * index, 20000]
+
+
+def cluster_split(layout):
+    layout.cells["spare_01_2"][1:] = [108000, 55000]
+    layout.cells["spare_01_3"][1:] = [108540, 55000]
 
 
 def too_few_free(layout):
@@ -202,13 +222,22 @@ CASES = (
     ("cluster_missing_master", cluster_missing_master, "Cluster 01 holds one NAND where the settings ask for two, "
                                                        "so the cells near it are out of reach.",
      SETTINGS, 1, INCOMPLETE % "01:NAND2x1=1/2",
-     ["FAIL every functional cell within 50.0 um of a complete cluster (5 beyond: u_core.u_reg[3]=95.2 "
-      "u_core.g_6=81.6 u_core.g_5=81.3 u_core.g_4=66.3 u_core.u_reg[2]=65.2)"]),
+     ["FAIL every placed cell within 50.0 um of a complete cluster (5 beyond: u_core.u_reg[3]=95.4 "
+      "u_core.g_6=81.8 u_core.g_5=81.3 u_core.g_4=66.2 u_core.u_reg[2]=65.4)"]),
     ("beyond_reach", beyond_reach, "A functional gate stands at the south edge, 57 um from the nearer cluster.",
-     SETTINGS, 1, "FAIL every functional cell within 50.0 um of a complete cluster (1 beyond: u_core.g_5=57.3)", []),
+     SETTINGS, 1, "FAIL every placed cell within 50.0 um of a complete cluster (1 beyond: u_core.g_5=58.0)", []),
     ("too_few_gates", too_few_gates, "Eight hundred repeaters bring the own placed cells to 827, so the eight "
                                      "spare gates are under 1%.",
      SETTINGS, 1, "FAIL free spare gates 8 against 827 own placed cells, 0.97% (rule at least 1%)", []),
+    ("far_repeater", far_repeater, "A repeater that repair put on a functional net stands at the south edge, 58 um "
+                                   "from the nearer cluster, with every synthesized cell within reach.",
+     SETTINGS, 1, "FAIL every placed cell within 50.0 um of a complete cluster (1 beyond: load_slew900=58.0)", []),
+    ("hold_and_clock", hold_and_clock, "With 760 repeaters the eight spare gates would be 1.02% of the own placed "
+                                       "cells, and 24 hold buffers and 8 clock buffers bring them under 1%.",
+     SETTINGS, 1, "FAIL free spare gates 8 against 819 own placed cells, 0.98% (rule at least 1%)", []),
+    ("cluster_split", cluster_split, "The legalizer took both NAND2 of cluster 01 to the north-east corner: the box "
+                                     "of the cluster stays within reach of every cell, its NAND2 do not.",
+     SETTINGS, 1, "FAIL every placed cell within 50.0 um of a complete cluster (1 beyond: u_core.g_4=66.2)", []),
     ("too_few_free", too_few_free, "With 760 repeaters the eight spare gates would be 1.02% of the own placed "
                                    "cells, but one of them is used.",
      SETTINGS, 1, "FAIL free spare gates 7 against 787 own placed cells, 0.89% (rule at least 1%)", []),

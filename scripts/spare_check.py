@@ -11,11 +11,14 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from cell_classes import LayoutError, plain, synthesized_names
 from layout_db import footprint, read_def, read_lef, read_settings
 
-SPARE_NAME = re.compile(r"^spare_(\d{2})_(\d+)$")
-TIE_NAME = re.compile(r"^spare_(\d{2})_tie(\d+)$")
+SPARE_NAME = re.compile(r"^spare_(\d{2,})_(\d+)$")
+TIE_NAME = re.compile(r"^spare_(\d{2,})_tie(\d+)$")
 REPEATER_MASTER = re.compile(r"^(BUFx|HB\dx|INVx|CKINV|CKBUF)")
 SECTION = re.compile(r"^#\s*([A-Z][A-Z0-9 ]*)\s*$")
 PERCENTILES = (50, 90, 99)
+REACH_MEASURE = ("reach: Manhattan, from a cell's centre to the centre of the nearest free spare of each master of a\n"
+                 "complete cluster, the farthest master counting; a fix wires its ends to the spares that it takes,\n"
+                 "and a cluster that the legalizer split may hold no spare at its centre")
 SHOWN = 5
 
 
@@ -235,7 +238,7 @@ def percentile(ordered, share):
 
 
 # RULES
-def check(report, level, functional, settings, title):
+def check(report, level, placed, synthesized, settings, title):
     wanted, tie_master, tie_fanout, reach, clock_port = settings
     spares = {}
     ties = {}
@@ -324,30 +327,12 @@ def check(report, level, functional, settings, title):
 
     # reach
     print("REACH")
-    distances = []
-    for name in functional:
-        x, y = level.centre(name)
-        best = (math.inf, None)
-        for cluster in complete:
-            cx, cy = locations[cluster]
-            distance = abs(x - cx) + abs(y - cy)
-            if distance < best[0]:
-                best = (distance, cluster)
-        distances.append((best[0], name, best[1]))
-    distances.sort()
-    print("functional cells %d, complete clusters %d" % (len(distances), len(complete)))
-    beyond = [entry for entry in distances if entry[0] > reach]
-    if complete:
-        worst = distances[-1]
-        print("worst cell %s, %.2f um from cluster %s" % (worst[1], worst[0], worst[2]))
-        ordered = [entry[0] for entry in distances]
-        print("percentiles " + ", ".join("%d%% %.2f um" % (share, percentile(ordered, share)) for share in PERCENTILES))
-        print("beyond %.1f um: %d" % (reach, len(beyond)))
-        far = ["%s=%.1f" % (name, distance) for distance, name, _ in reversed(beyond)]
-        report.result(not beyond, "every functional cell within %.1f um of a complete cluster (%d beyond%s)"
-                      % (reach, len(beyond), listed(far)))
-    else:
-        report.result(False, "every functional cell within %.1f um of a complete cluster (no complete cluster)" % reach)
+    print(REACH_MEASURE)
+    distances, _ = reach_figures(level, placed, wanted, spares, free)
+    beyond = print_reach(distances, complete, reach, synthesized)
+    far = ["%s=%.1f" % (name, distance) for distance, name, _ in reversed(beyond)]
+    report.result(bool(complete) and not beyond, "every placed cell within %.1f um of a complete cluster (%s)" % (
+        reach, "%d beyond%s" % (len(beyond), listed(far)) if complete else "no complete cluster"))
     print()
 
     # completeness
@@ -552,42 +537,70 @@ def placement(cell):
     return "%s@%.3f,%.3f,%s" % (cell.master, cell.x, cell.y, cell.orient)
 
 
-def reach_figures(level, functional, wanted, spares, free):
-    """Distance from each functional cell to the nearest complete cluster's centre."""
-    locations, complete = {}, []
+def placed_cells(level):
+    """Every placed standard cell but the spares, their ties, taps, fill and decap."""
+    return sorted(name for name in level.cells if standard(level.master(name))
+                  and not physical_only(level.master(name)) and not name.startswith("spare_"))
+
+
+def reach_figures(level, placed, wanted, spares, free):
+    """Distance from each placed cell to the nearest complete cluster, by the cluster's farthest master."""
+    members = {}
+    for name, cluster in spares.items():
+        if free[name] and level.cells[name].master in wanted:
+            members.setdefault(cluster, {}).setdefault(level.cells[name].master, []).append(level.centre(name))
+    complete, bounds = [], {}
     for cluster in sorted(set(spares.values())):
-        members = [name for name, owner in spares.items() if owner == cluster]
-        boxes = [footprint(level.cells[name], level.master(name)) for name in members]
-        locations[cluster] = ((min(b[0] for b in boxes) + max(b[2] for b in boxes)) / 2,
-                              (min(b[1] for b in boxes) + max(b[3] for b in boxes)) / 2)
-        counts = Counter(level.cells[name].master for name in members if free[name])
-        if all(counts[master] >= count for master, count in wanted.items()):
+        by_master = members.get(cluster, {})
+        if all(len(by_master.get(master, [])) >= count for master, count in wanted.items()):
             complete.append(cluster)
+            points = [point for master in wanted for point in by_master[master]]
+            bounds[cluster] = (min(p[0] for p in points), min(p[1] for p in points),
+                               max(p[0] for p in points), max(p[1] for p in points))
+
+    # A cluster is no nearer than the box of its free spares, so the exact
+    # measure runs only on clusters whose box lies nearer than the best so far.
     distances = []
-    for name in functional:
+    for name in placed:
         x, y = level.centre(name)
-        best = min(((abs(x - locations[c][0]) + abs(y - locations[c][1]), c) for c in complete),
-                   default=(math.inf, None))
+        order = sorted((max(box[0] - x, 0, x - box[2]) + max(box[1] - y, 0, y - box[3]), cluster)
+                       for cluster, box in bounds.items())
+        best = (math.inf, None)
+        for bound, cluster in order:
+            if bound >= best[0]:
+                break
+            distance = max(min(abs(x - px) + abs(y - py) for px, py in members[cluster][master]) for master in wanted)
+            if distance < best[0]:
+                best = (distance, cluster)
         distances.append((best[0], name, best[1]))
     distances.sort()
-    return distances, complete, locations
+    return distances, complete
 
 
-def print_reach(distances, complete, reach):
-    print("functional cells %d, complete clusters %d" % (len(distances), len(complete)))
+def print_reach(distances, complete, reach, synthesized=None):
+    print("placed cells %d, spares, ties, taps, fill and decap aside; complete clusters %d" % (len(distances), len(complete)))
     if not complete:
         print("no complete cluster")
         return []
-    worst = distances[-1]
-    ordered = [entry[0] for entry in distances]
-    print("worst cell %s, %.2f um from cluster %s" % (worst[1], worst[0], worst[2]))
-    print("percentiles " + ", ".join("%d%% %.2f um" % (share, percentile(ordered, share)) for share in PERCENTILES))
+    groups = [("all", distances)]
+    if synthesized is not None:
+        groups += [("synthesized", [entry for entry in distances if entry[1] in synthesized]),
+                   ("added after synthesis", [entry for entry in distances if entry[1] not in synthesized])]
+    for label, group in groups:
+        if not group:
+            print("%s: none" % label)
+            continue
+        worst = group[-1]
+        ordered = [entry[0] for entry in group]
+        print("%s: %d cells, worst %s %.2f um from cluster %s, percentiles %s" % (
+            label, len(group), worst[1], worst[0], worst[2],
+            ", ".join("%d%% %.2f" % (share, percentile(ordered, share)) for share in PERCENTILES)))
     beyond = [entry for entry in distances if entry[0] > reach]
     print("beyond %.1f um: %d" % (reach, len(beyond)))
     return beyond
 
 
-def eco_check(report, base, patched, functional, settings, min_gates, named, regions, title):
+def eco_check(report, base, patched, settings, min_gates, named, regions, title):
     wanted, tie_master, tie_fanout, reach, clock_port = settings
     spares, ties = spare_parts(base)
     patched_spares, patched_ties = spare_parts(patched)
@@ -738,16 +751,16 @@ def eco_check(report, base, patched, functional, settings, min_gates, named, reg
         base_free[name] = (all(base.net_of.get((name, pin)) in base_tie_nets for pin in base.inputs(name)
                                if pin not in clocks)
                            and all((name, pin) not in base.net_of for pin in base.outputs(name)))
-    distances, complete, _ = reach_figures(base, functional, wanted, spares, base_free)
+    print(REACH_MEASURE)
+    distances, complete = reach_figures(base, placed_cells(base), wanted, spares, base_free)
     beyond = print_reach(distances, complete, reach)
     far = ["%s=%.1f" % (name, distance) for distance, name, _ in reversed(beyond)]
-    report.result(bool(complete) and not beyond, "every functional cell of the base within %.1f um of a complete "
+    report.result(bool(complete) and not beyond, "every placed cell of the base within %.1f um of a complete "
                   "cluster of the base (%s)" % (reach, "%d beyond%s" % (len(beyond), listed(far))
                                                 if complete else "no complete cluster"))
     print()
     print("REACH AFTER THE CHANGE")
-    after = [name for name in functional if name in patched.cells]
-    distances, complete, _ = reach_figures(patched, after, wanted, kept, free)
+    distances, complete = reach_figures(patched, placed_cells(patched), wanted, kept, free)
     beyond = print_reach(distances, complete, reach)
     if distances and complete:
         print("worst reach %.2f um, cell %s, cluster %s, region %s (information, not a bar)" % (
@@ -777,14 +790,12 @@ def eco_main(arguments):
             if loose:
                 raise Unreadable("%s: %d standard cells unplaced%s" % (design.name, len(loose), listed(sorted(loose))))
         synthesized = synthesized_names(arguments.netlist)
-        functional = sorted(name for name in base.cells if name in synthesized and standard(base.master(name))
-                            and not name.startswith("spare_"))
-        if not functional:
+        if not any(name in synthesized for name in placed_cells(base)):
             raise Unreadable(f"no standard cell of {arguments.netlist} in {arguments.base}")
         if not spare_parts(base)[0]:
             raise Unreadable(f"no spare in {arguments.base}")
         regions = Regions(patched_design, patched, read_settings(arguments.settings).get("tile_master"))
-        eco_check(report, base, patched, functional, settings, min_gates, listed_spares, regions,
+        eco_check(report, base, patched, settings, min_gates, listed_spares, regions,
                   "spare cells of %s after a metal-only change, %s against %s"
                   % (patched_design.name, arguments.def_path, arguments.base))
     except Exception as error:
@@ -831,11 +842,10 @@ def main():
         if loose:
             raise Unreadable("%d standard cells unplaced%s" % (len(loose), listed(sorted(loose))))
         synthesized = synthesized_names(arguments.netlist)
-        functional = sorted(name for name in level.cells if name in synthesized and standard(level.master(name))
-                            and not name.startswith("spare_"))
-        if not functional:
+        placed = placed_cells(level)
+        if not any(name in synthesized for name in placed):
             raise Unreadable(f"no standard cell of {arguments.netlist} in the DEF")
-        check(report, level, functional, settings, "spare cells of %s, %s" % (design.name, arguments.def_path))
+        check(report, level, placed, synthesized, settings, "spare cells of %s, %s" % (design.name, arguments.def_path))
     except (OSError, UnicodeDecodeError, KeyError, ValueError, IndexError, Unreadable, LayoutError) as error:
         print("FAIL the check could not run: %s: %s" % (type(error).__name__, error))
         return 2
