@@ -75,9 +75,9 @@ set spare_cluster {
   AO22x1_ASAP7_75t_L 3 XOR2x1_ASAP7_75t_L 3 XNOR2x1_ASAP7_75t_L 3
   SDFHx1_ASAP7_75t_L 4
 }
-set spare_min_gates 460 ;# 1% of the 1.1 tile's 44,540 placed cells, and room for the spares themselves
+set spare_min_gates 480 ;# 1% of 48,000 own cells: release 2.0's routed tile holds 46,758 (run spares-reach-1), and 2.6% room
 set spare_reach 40.0 ;# um, Manhattan, half the wire that a spare drives unrepeated (plan)
-set spare_cover 34.0 ;# um, the reach less what legalization moves a cluster
+set spare_cover 34.0 ;# um, the reach less 2 um from a cell to its bin's centre and 4 um for a cluster's spread about its site (3.1 um at most in runs tile-spares-3 and top-spares-7)
 set spare_bin 2.0
 set spare_row_width 6.0
 set spare_tie_master TIELOx1_ASAP7_75t_L
