@@ -148,3 +148,69 @@ Not checked here: the reach is measured to a cluster's centre, not to the
 spare of the type that a change needs, and the functional cells are found
 by their names in the synthesized netlist, so a cell that repair renamed is
 not held to the reach.
+
+tile-spares-3 and top-spares-7
+------------------------------
+
+Release 2.0's layout at 769 ps took the spare rules again. ``make
+spare-check`` had held only the cells named in the synthesized netlist to
+the reach, measured to a cluster's centre (design review, W1 and W2). Held
+to every placed cell and measured to each master's nearest spare, the
+flow's routed top of release 2.0 fails (run ``spares-reach-1``)::
+
+    added after synthesis: 13777 cells, worst load_slew142952 62.94 um from cluster 63
+    beyond 40.0 um: 151
+    FAIL every placed cell within 40.0 um of a complete cluster (151 beyond: load_slew142952=62.9 ...)
+
+Of the 151, 90 are slew repeaters, 30 length repeaters and 25 hold buffers.
+Two SRAM clock drivers, a rebuffer, a capacitance repeater and two
+synthesized cells (up to 44.3 um) make up the rest. The former check had
+failed that layout on one synthesized cell only (42.3 um to the centre of
+cluster 25). The routed tile passes, with its worst cell 33.4 um from a
+cluster and 624 spare gates, 1.33% of its 46,758 own cells.
+
+We found two causes, both on the placement with the former insertion (run
+``spares-former-1``, same floorplans and 4 threads):
+
+* The cover ran over the bins of the cells that global placement had
+  placed. Repair, the tree and the hold fixes then fill long nets and
+  channels that held no logic at insertion, and 12% of the top's row sites
+  lay beyond 40 um of a cluster, up to 154.6 um away.
+* Settling moved some sites onto a block (a tile or an SRAM), where no row
+  takes a spare, and the legalizer spread those clusters over up to 48 um.
+
+The insertion now covers every 2 um bin that holds a free row site, so a
+cell that a later stage places lies within the cover too. A new site stands
+at the Manhattan centre of the uncovered bins near the farthest one, on a
+bin whose eight neighbours hold rows of the same region, and a cluster
+whose site lies in a spine region joins the region's group (23 of the
+top's 107). The check measures to the nearest free spare of each master of
+one complete cluster and holds every placed cell, spares, ties, taps, fill
+and decap aside.
+
+=========================================  ========  =============  ========  ============
+placement at 769 ps                        tile,     tile-spares-3  top,      top-spares-7
+                                           former                   former
+=========================================  ========  =============  ========  ============
+clusters                                   12        10             91        107
+spare gates                                624       520            1,638     1,926
+spare flops, ties                          48, 96    40, 80         182, 273  214, 321
+own cells                                  43,716    43,866         35,797    36,162
+spare gates of own cells                   1.43%     1.19%          4.58%     5.33%
+worst placed cell (um)                     33.1      33.7           59.4      36.6
+placed cells beyond 40 um                  0         0              89        0
+worst row site (um)                        33.7      36.2           154.6     37.2
+farthest master from its site (um)         3.8       3.1            47.7      3.0
+worst setup slack at SS (ps)               +12.3     +17.7          +41.9     +41.9
+=========================================  ========  =============  ========  ============
+
+The former columns are ``spares-former-1``. The row site and site figures
+come from a measure by hand on the placed DEF (every row sampled at 1 um,
+and the log's sites), not from a project check.
+
+Not run: the tree, routing, ECO and final stages on these placements, so
+the own cells at the end, the routed reach and the timing after routing are
+not measured. If later stages add as many cells as in ``spares-reach-1``,
+the top ends near 41,300 own cells (an estimate). The spares are PLACED and
+not FIXED, so the legalizer of later stages may still move them. The worst
+row site leaves 2.8 um of the reach for that at the top.
