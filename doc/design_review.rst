@@ -600,23 +600,27 @@ were found sound.
      - About 300 of the top's repeaters stood more than 40 um from any
        spare, up to 85.8 um (``load_slew163291``); the spare check passes
        because it holds only the synthesized cells to the reach.
-     - None. The rule is for the functional cells, whose logic a fix
-       changes; a fix takes a signal at its functional driver or load,
-       each within the reach, not at a repeater. On the final top 132
-       repeaters lie beyond 40 um, up to 60.7 um, and none of the 24,941
-       functional cells. Listed in the README.
-     - ``make spare-check`` of ``make-signoff-9``; scratch measure on
-       ``top-spares-6``.
+     - Since release 2.0 the check holds every placed cell, repeaters,
+       hold buffers and clock cells included, and the insertion covers
+       every free row site, where later stages place their cells. The
+       flow's routed top of release 2.0, made with the former insertion,
+       has 151 cells beyond 40 um, up to 62.9 um (``spares-reach-1``).
+       The new insertion leaves none at placement, worst 36.6 um
+       (``top-spares-7``). No routed layout with it has been checked yet.
+     - The case ``spare_far_repeater`` of ``make spare-check-cases``;
+       runs ``spares-reach-1`` and ``top-spares-7``.
    * - W2
      - low
      - The reach is measured to a cluster's centre; the legalizer split
        top cluster 21 into two halves 62 um apart, and its centre held no
        spare.
-     - None in the check. On the final top every functional cell lies
-       within 36.3 um of a free spare of every master (scratch measure,
-       nearest spare of each master), so the split costs no reach there.
-       Measuring to each master is listed as open.
-     - Scratch measure on ``top-spares-6``.
+     - Since release 2.0 the check measures to the nearest free spare of
+       each master of one complete cluster, the farthest master counting.
+       A cluster's site stands on rows of a single region, and at
+       placement no cluster's farthest master lay more than 3.1 um from
+       its site (``tile-spares-3``, ``top-spares-7``).
+     - The case ``spare_cluster_split`` of ``make spare-check-cases``;
+       runs ``tile-spares-3`` and ``top-spares-7``.
    * - W3
      - medium
      - The tile rehearsal needed seven NOR2 where a cluster holds six, so
