@@ -82,6 +82,9 @@ dict for {key unused} $row_bins {
   set weight [expr {1 + ([dict exists $bin_weight $key] ? [dict get $bin_weight $key] : 0)}]
   lappend bins [list [expr {($x + 0.5) * $spare_bin}] [expr {($y + 0.5) * $spare_bin}] $weight]
 }
+if {[llength $bins] == 0} {
+  error "spares: no free row site to cover"
+}
 
 # A cluster site is a row bin whose eight neighbours hold row sites too, all
 # in the same region or in none, so that the cluster is laid out on rows and
