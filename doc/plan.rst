@@ -880,22 +880,50 @@ there draws on the three or four clusters around it.
   80 um of wire then adds 0.88 ps/um x 80 + 0.0028 ps/um2 x 80^2 = 88 ps,
   about a tenth of the period, and an output slew near 190 ps, within the
   kit's 320 ps. An ECO wire runs from the signal's source to the spare and
-  on to its load, so every functional cell must stand within 40 um
-  (Manhattan) of a complete cluster. The insertion aims at 34 um, which
-  leaves 6 um for the legalizer.
+  on to its load, so every placed cell must stand within 40 um (Manhattan)
+  of a complete cluster. That includes the repeaters, hold buffers and
+  clock cells, since a fix may take a long net's signal at one of its
+  repeaters, and the requirements hold the top's repeaters to the reach.
+  Spares, their ties, taps, fill and decap are not held. The distance runs
+  from the cell's centre to the nearest free spare of each master of the
+  cluster, and the farthest master counts. A fix wires its ends to the
+  spares that it takes, and a cluster that the legalizer splits may hold no
+  spare at its centre. The insertion aims at 34 um, which leaves 2 um from
+  a cell to the centre of its 2 um bin and 4 um for the cluster's own
+  spread. After legalization the farthest master of a cluster stood at most
+  3.1 um from its site (runs ``tile-spares-3`` and ``top-spares-7``).
 * Count. Spare gates, flip-flops apart, make at least 1% of the level's own
-  placed cells: 460 in the tile and 430 at the top, from the 44,540 and
-  41,149 cells of release 1.1 with room for the spares themselves.
-* Distribution. The clusters stand where the level's logic stands. After
-  global placement, the cells are binned at 2 um, a cluster site is added at
-  the bin farthest from every site until all bins lie within 34 um, and each
-  site then moves to the centroid of the cells it serves while they all stay
-  within 34 um. Where the count needs more clusters, the busiest cluster is
-  split at its farthest bin. The cover alone sets the count at both levels:
-  the tile takes 11 clusters (572 gates, 44 flip-flops, 88 ties; 1.27% of
-  its own cells) and the top 88 (1,584 gates, 176 flip-flops, 264 ties;
-  3.9%), since the top's logic stands along every channel of the L (runs
-  ``tile-spares-1`` and ``top-spares-6``).
+  placed cells, the spares included, counted on the layout that the check
+  reads. At placement that is 520 of 43,866 cells in the tile and 1,926 of
+  36,162 at the top (runs ``tile-spares-3`` and ``top-spares-7``). Later
+  stages add cells, so the insertion takes at least 480 gates in the tile,
+  1% of 48,000 (its routed layout of release 2.0 held 46,758, run
+  ``spares-reach-1``), and 440 at the top, 1% of the 44,000 own cells that
+  the requirements allow it. Where 1% of the cells placed at insertion is
+  more, that counts.
+* Distribution. The clusters cover the rows, not only the logic. Repair,
+  the tree and the hold fixes place cells after the insertion, along long
+  nets and in channels that held no logic before, and each of them lands on
+  a row site. After global placement the level is binned at 2 um, and every
+  bin that holds a row site clear of the blocks must lie within 34 um of a
+  cluster site. A bin weighs one, and one more for each cell placed in it.
+  Sites are added until every bin is covered. Each new site serves the bins
+  still uncovered within 34 um of the farthest bin, and stands at their
+  centre by the Manhattan measure (the middle of their box in x + y and
+  x - y), on the nearest bin whose eight neighbours hold rows of the same
+  region. Each site then moves to the centroid of the cells that it serves
+  while all its bins stay within 34 um. A cluster whose site lies in a
+  spine region joins that region's group, because the legalizer keeps every
+  other cell out of it. Where the count needs more clusters, the busiest
+  cluster is split at its farthest bin. The cover alone sets the count at
+  both levels. The tile takes 10 clusters (520 gates, 40 flip-flops, 80
+  ties) and the top 107 (1,926 gates, 214 flip-flops, 321 ties), 23 of them
+  in spine regions. At placement every placed cell lies within 33.7 um of a
+  complete cluster in the tile and 36.6 um at the top, and every row site
+  within 36.2 and 37.2 um (runs ``tile-spares-3`` and ``top-spares-7``,
+  the row sites measured by hand). The former insertion, which covered the
+  placed cells alone, left 89 cells of the top's placement beyond 40 um
+  (run ``spares-former-1``).
 * Pins. Every input is tied low through the cluster's own TIELOx1 cells,
   each driving at most 16 inputs, so that an ECO frees one gate without
   reaching into another cluster. No output is connected. The gates and
@@ -915,8 +943,10 @@ there draws on the three or four clusters around it.
   after global placement and do not size the core.
 
 ``make spare-check`` measures both levels on the final layout: spares by
-type and cluster, the reach from every functional cell to the nearest
-complete cluster, the tie-offs, and that no spare output is connected.
+type and cluster, the count against the layout's own cells, the reach from
+every placed cell to the nearest complete cluster, with the synthesized
+cells and those added after synthesis reported apart, the tie-offs, and
+that no spare output is connected.
 
 Metal-only ECO
 ~~~~~~~~~~~~~~
@@ -1041,8 +1071,8 @@ by this rule, fixed before the change was made:
   none is taken by accident and none listed is left free;
 * free spares keep every input on their own cluster's ties and no output
   connected, and every spare flip-flop keeps its clock net of the base;
-* the level's free spare gates stay at or above the count rule (460 in
-  the tile, 430 at the top);
+* the level's free spare gates stay at or above spare_min_gates (480 in
+  the tile, 440 at the top);
 * reach is judged on the base, where every cluster is complete; after the
   change the reach to the nearest complete cluster is reported, not barred,
   with the spares used and left by cluster and by region.
