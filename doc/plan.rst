@@ -581,13 +581,15 @@ Top
   most of the changes tried. The IR analysis is fed from an assumed bump
   array, each rail every 30 um, with three feed points along each strap of the rail
   under each 16 um pad.
-* The static drop is shared out as 1.0% in the tile and 2.0% at the top. The
-  top's analysis takes each tile's power from the tile's own sign-off run.
+* The static drop is shared out as 0.6% in the tile and 2.4% at the top
+  since release 2.0 (1.0% and 2.0% before; Speed grade 1300). The top's
+  analysis takes each tile's power from the tile's own sign-off run.
 
 Clocking
 --------
 
-One clock ``clk`` at 833 ps enters on the west edge beside the hub. Each
+One clock ``clk`` at 833 ps, or 769 ps in the 1300 MHz grade, enters on the
+west edge beside the hub. Each
 level has a tree of its own. The tile's tree is built inside the tile (a mean
 of 203 ps at SS and 120 ps at FF), and its views give that delay as the
 earliest and latest tree paths behind the tile's clock pin. The top clocks
@@ -1240,3 +1242,24 @@ registers at its ports                       ps          ps
   typical-only views, so the window stands.
 * Tile lead. The window follows from the tile's port budgets, which are in
   ns and do not change, and from kit figures, so it stands.
+
+Static IR and power by grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 3% static budget per rail is split 0.6% in the tile and 2.4% at the
+top at both grades (design review G1), since the two drops add and the tile
+measured 0.33% in release 1.3. The top's drop is limited by the tiles' own
+supply pins (runs/top_ir.rst, run ``top-ir-note``): the IR check draws each
+tile pin's 2.0 mA at the pin's middle, where no M6 strap lands, and about
+three quarters of the top's worst drop (10.4 of 13.7 mV on VDD) runs along
+that 0.12 um M5 pin; the mesh from M7 up and the feed points hold 1.6 mV.
+The next grid change moves the M6 strap pair onto the tiles' pin middles
+(offset 4.668 um in place of 1.2 um), which the note's model puts at
+about half the tiles' drop. Release 2.0 keeps release 1.3's grid, so that
+the layout's supply differs from release 1.3's only where the cells do.
+
+Each grade is held to release 1.3's power: at 1300 MHz the energy per bit
+at most 5% over 43.2 pJ/bit (414.8 mW at 9.6 Gbit/s), so at most 471.7 mW
+at 10.4 Gbit/s, and the top's own power at most 52 mW; at 1200 MHz the
+total at most 5% over 414.8 mW (435.5 mW) and the top's own at most 48 mW.
+The SRAMs count 2.17 and 1.09 mW at 1300 MHz (2.0 and 1.0 mW at 1200 MHz).
