@@ -106,8 +106,10 @@ if {[llength $misses] > 0} {
   set_global_routing_layer_adjustment $bottom_layer-$top_layer $route_layer_adjustment
   global_route
   global_route -start_incremental
+  # Only true limit misses are repaired: with the default margins one slew
+  # miss at the top brought 5,696 buffers (run top-1300-4).
   if {"limits" in $misses} {
-    repair_design
+    repair_design -slew_margin 0 -cap_margin 0
   }
   if {"setup" in $misses} {
     # A swap to the faster threshold voltage changes no footprint, so the
