@@ -50,7 +50,7 @@ CI_STEPS ?= vt-share-test gate-test lef-outline-test flat-timing-test clock-tree
   loop-note-test handoff-period-test lef-pins-test grade-layouts-test path-classes-test check-floorplan-cases spare-check-cases \
   base-check-test hold-spares-test supply-check-test \
   lint bench synth-tile synth-top eco-tile final-tile eco-check-test eco-limit-test eco-moved-test abstract-tile place-top \
-  cts-top route-top detail-route-top eco-top \
+  cts-top route-top detail-route-top eco-top sram-hold-top \
   final-top early gate check-floorplan-tile check-floorplan-top equiv-tile-final equiv-tile-mutant equiv-top-final \
   equiv-top-mutant
 ci:

@@ -45,7 +45,7 @@ TILE_VIEWS_SS := $(TILE_DIR)/banjul_tile.lef $(TILE_DIR)/banjul_tile_ss.lib
 TILE_VIEWS := $(TILE_VIEWS_SS) $(TILE_DIR)/banjul_tile_ff.lib
 
 .PHONY: floorplan-tile place-tile cts-tile route-tile detail-route-tile eco-tile final-tile abstract-tile \
-  floorplan-top place-top cts-top route-top detail-route-top eco-top final-top handoff lef-outline-test \
+  floorplan-top place-top cts-top route-top detail-route-top eco-top sram-hold-top final-top handoff lef-outline-test \
   check-floorplan-tile check-floorplan-top check-floorplan-cases power-sources picture-tile picture-top
 
 # STAMPS
@@ -193,12 +193,24 @@ $(STAMP_DIR)/eco-top: FORCE | $(TOP_DIR)/5_2_route.odb $(TILE_VIEWS) $(STAMP_DIR
 $(TOP_ECO) &: $(STAMP_DIR)/eco-top
 	$(call run-stage,$(TOP_DIR),5_3_eco,flow/top_eco.tcl,$(TOP_ECO))
 
+# Hold at the SRAM inputs as sign-off extracts the layout: inputs under the
+# aim get new hold buffers, in rounds, until each meets it. OpenROAD's
+# extractor runs in a session of its own from the stage.
+TOP_SRAM_HOLD := $(TOP_DIR)/5_4_sram_hold.odb $(TOP_DIR)/5_4_sram_hold.def $(TOP_DIR)/reports/5_4_sram_hold.txt
+sram-hold-top: $(TOP_DIR)/5_4_sram_hold.odb
+$(STAMP_DIR)/sram-hold-top: FORCE | $(TOP_DIR)/5_3_eco.odb $(TILE_VIEWS) $(STAMP_DIR)/layout-kit
+	@$(call stage-stamp,SS,$(TOP_DIR)/5_3_eco.odb $(TILE_VIEWS) $(TOP_SDC) $(TOP_COMMON) $(TOP_ROUTE) \
+	  flow/top_sram_hold.tcl flow/extract_spef.tcl flow/report_stage.tcl,extract $(EXTRACT_VERSION))
+$(TOP_SRAM_HOLD) &: $(STAMP_DIR)/sram-hold-top
+	$(call run-stage,$(TOP_DIR),5_4_sram_hold,flow/top_sram_hold.tcl,$(TOP_SRAM_HOLD),SS,\
+	  EXTRACT_RUN="$(EXTRACT_RUN)" EXTRACT_LEFS="$(CELL_LEFS) $(TILE_DIR)/banjul_tile.lef")
+
 # The tile's own GDS is merged into the top's.
 TOP_FINAL := $(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.gds
 final-top: $(TOP_FINAL)
-$(STAMP_DIR)/final-top: FORCE | $(TOP_DIR)/5_3_eco.odb $(TILE_DIR)/final.gds $(TILE_DIR)/banjul_tile.lef \
+$(STAMP_DIR)/final-top: FORCE | $(TOP_DIR)/5_4_sram_hold.odb $(TILE_DIR)/final.gds $(TILE_DIR)/banjul_tile.lef \
   $(STAMP_DIR)/layout-kit
-	@$(call stage-stamp,SS,$(TOP_DIR)/5_3_eco.odb $(TILE_DIR)/final.gds $(TILE_DIR)/banjul_tile.lef $(TOP_COMMON) \
+	@$(call stage-stamp,SS,$(TOP_DIR)/5_4_sram_hold.odb $(TILE_DIR)/final.gds $(TILE_DIR)/banjul_tile.lef $(TOP_COMMON) \
 	  flow/top_final.tcl)
 $(TOP_FINAL) &: $(STAMP_DIR)/final-top
 	$(call run-stage,$(TOP_DIR),6_final,flow/top_final.tcl,$(TOP_FINAL))

@@ -3,7 +3,7 @@ source flow/read_kit.tcl
 set_thread_count $::env(THREADS)
 
 read_lef $tile_dir/$tile_master.lef
-read_db $build_dir/5_3_eco.odb
+read_db $build_dir/5_4_sram_hold.odb
 
 # HAND-OFF FILES
 # The tile's own layout goes in whole. The SRAM macros have an abstract only,

@@ -17,7 +17,7 @@ from checks_netlist import latest_stage
 from layout_db import read_lef
 from vt_share import DECLARATION, INSTANCE, statements
 
-STAGES = ["2_floorplan", "3_place", "4_cts", "5_1_grt", "5_2_route", "5_3_eco", "final"]
+STAGES = ["2_floorplan", "3_place", "4_cts", "5_1_grt", "5_2_route", "5_3_eco", "5_4_sram_hold", "final"]
 
 # CLASS RULES
 # Taken in the order of classify(). A cell named like an added one must be a
@@ -26,7 +26,7 @@ BUFFER_MASTER = re.compile(r"^(BUFx|HB\dx|INVx|CKINV|CKBUF)")
 CLOCK_GATE_MASTER = re.compile(r"^ICG")
 REPEATER_NAMES = ["rebuffer", "split", "max_length", "load_slew", "max_cap", "fanout", "wire", "input", "output"]
 REPEATER_NAME = re.compile(r"^(%s)\d+$" % "|".join(REPEATER_NAMES))
-HOLD_NAME = re.compile(r"^hold\d+$")
+HOLD_NAME = re.compile(r"^(sram_)?hold\d+$")
 REMAP_NAME = re.compile(r"^remap\d+$")
 TREE_NAME = re.compile(r"^(clkbuf|clkinv|clkload)_")
 BRANCH_NAME = re.compile(r"^(sram_clock|port_clock|clock)_.*_driver$")
@@ -263,7 +263,7 @@ def classify(name, master, synthesized):
     buffer = bool(BUFFER_MASTER.match(master.name))
     repeater = REPEATER_NAME.match(name)
     if HOLD_NAME.match(name):
-        found = ("hold buffers", "hold")
+        found = ("hold buffers", "SRAM inputs" if name.startswith("sram_") else "hold")
     elif repeater:
         found = ("repeaters", repeater.group(1))
     elif TREE_NAME.match(name):

@@ -433,7 +433,7 @@ def add_before_endmodule(text, module, lines):
 
 
 # LATEST STAGE
-STAGES = ["3_place", "4_cts", "5_1_grt", "5_2_route", "5_3_eco", "6_final"]
+STAGES = ["3_place", "4_cts", "5_1_grt", "5_2_route", "5_3_eco", "5_4_sram_hold", "6_final"]
 
 
 def latest_stage(folder, stages=STAGES, suffix=".odb"):

@@ -17,7 +17,7 @@ from cell_classes import (LayoutError, Netlist, count_classes, find_chains, medi
                           synthesized_names)
 from checks_netlist import latest_stage
 
-ROUTED_STAGES = ["5_2_route", "5_3_eco", "final"]
+ROUTED_STAGES = ["5_2_route", "5_3_eco", "5_4_sram_hold", "final"]
 LAYERS = [f"M{number}" for number in range(1, 8)]
 MACROS = "ABC"
 ALPHA_MACRO = re.compile(r"^g_lane\[(\d+)\]\.g_alpha\[([0-2])\]\.")

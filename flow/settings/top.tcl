@@ -98,10 +98,17 @@ set spare_names spare_*
 # the nets that a change reaches already run on M6 and M7 (plan, Release
 # 1.3). The supply mesh on M8 and M9 is held.
 set eco_route_layers M2-M7
-# Hold at FF at every SRAM input after a metal-only change, from spare
-# buffers, and the margin over sign-off's extraction (runs/sram_hold.rst).
+# Hold at FF at every SRAM input on sign-off's extraction, and the margin
+# over it (runs/sram_hold.rst), for the flow's SRAM hold stage and for the
+# spare buffers of a metal-only change.
 set eco_sram_hold_target 3.0
 set eco_sram_hold_margin 1.0
+set sram_hold_agreement 1.0 ;# ps, the flow's last figure at each input against sign-off's
+set sram_hold_buffer BUFx2_ASAP7_75t_L
+set sram_hold_buffer_gain 8.0 ;# ps of hold at FF a buffer, for the chain's length: one BUFx2 at the pin gave 8.4 to 17.8 (run sram-hold-flow-3)
+set sram_hold_buffer_setup 40.0 ;# ps of setup at SS a buffer: one cost 17 to 39 (run sram-hold-flow-3)
+set sram_hold_rounds 4
+set sram_hold_drift 1.0 ;# ps, see the stage's verdict
 
 # CLOCK TREE
 set cts_corners {SS FF}
