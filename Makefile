@@ -11,6 +11,7 @@ include scripts/net_groups.mk
 include scripts/spare_check.mk
 include scripts/hold_spares.mk
 include scripts/path_classes.mk
+include scripts/sram_hold_check.mk
 
 .DEFAULT_GOAL := all
 
@@ -48,7 +49,7 @@ all: lint synth-tile synth-top early equiv-tile
 # Every step runs whatever the others give; the last line counts them.
 CI_STEPS ?= vt-share-test gate-test lef-outline-test flat-timing-test clock-tree-test cell-classes-test net-groups-test \
   loop-note-test handoff-period-test lef-pins-test grade-layouts-test path-classes-test check-floorplan-cases spare-check-cases \
-  base-check-test hold-spares-test supply-check-test \
+  base-check-test hold-spares-test supply-check-test sram-hold-check-test \
   lint bench synth-tile synth-top eco-tile final-tile eco-check-test eco-limit-test eco-moved-test abstract-tile place-top \
   cts-top route-top detail-route-top eco-top sram-hold-top \
   final-top early gate check-floorplan-tile check-floorplan-top equiv-tile-final equiv-tile-mutant equiv-top-final \
