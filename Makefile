@@ -75,8 +75,8 @@ ci:
 # flat timing again at the 1200 MHz grade's. Every step runs whatever the
 # others left, logs under $(BUILD)/signoff_steps and gets one line. A dry run
 # (make -n signoff) prints the steps' commands instead.
-SIGNOFF_STEPS ?= tile-layout signoff-tile signoff-tile-1300 top-layout signoff-top signoff-top-1300 checks flat-timing \
-  flat-timing-833 clock-tree cell-classes net-groups spare-check loop-note handoff handoff-check
+SIGNOFF_STEPS ?= tile-layout signoff-tile signoff-tile-1300 top-layout signoff-top signoff-top-1300 sram-hold-check checks \
+  flat-timing flat-timing-833 clock-tree cell-classes net-groups spare-check loop-note handoff handoff-check
 SIGNOFF_LOGS := $(BUILD)/signoff_steps
 DRY_RUN = $(findstring n,$(filter-out --%,$(firstword -$(MAKEFLAGS))))
 
@@ -147,7 +147,9 @@ signoff:
 # The configurations name build/. Each run writes into build/signoff under
 # its configuration's name, where the top's levels check finds the tile's
 # run of its grade. The lock keeps whole runs on this machine one at a time.
+# SIGNOFF_FLAGS=--release runs them with the release bars.
 SIGNOFF_LOCK := $(BUILD)/signoff.lock
+SIGNOFF_FLAGS ?=
 SIGNOFF_CONFIG_signoff-tile := banjul_tile
 SIGNOFF_CONFIG_signoff-tile-1300 := banjul_tile_1300
 SIGNOFF_CONFIG_signoff-top := banjul_det
@@ -156,7 +158,7 @@ SIGNOFF_CONFIG_signoff-tile-eco := banjul_tile_eco
 SIGNOFF_CONFIG_signoff-top-eco := banjul_det_eco
 signoff-tile signoff-tile-1300 signoff-top signoff-top-1300 signoff-tile-eco signoff-top-eco:
 	@test "$(realpath $(BUILD))" = "$(realpath build)" || { echo "sign-off reads build/, not $(BUILD)"; exit 1; }
-	flock $(SIGNOFF_LOCK) signoff run signoff/$(SIGNOFF_CONFIG_$@).toml
+	flock $(SIGNOFF_LOCK) signoff run signoff/$(SIGNOFF_CONFIG_$@).toml $(SIGNOFF_FLAGS)
 
 # GRADES
 # Both grades judge one layout, so each level's two configurations must name

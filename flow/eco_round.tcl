@@ -58,7 +58,13 @@ proc worst {figures kind corners} {
 }
 
 # CHECKS
+# The port budgets count from the registers' mean clock arrival, which the
+# constraints take when they are read, so they are read again once the
+# layout is extracted: read before, the top's port paths read about 9 ps
+# of hold more than sign-off (runs/sram_hold_flow.rst).
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+read_sdc $sdc_func
+set_propagated_clock [all_clocks]
 set before [measure_layout $corners $report_dir/5_3_eco_drc_in.rpt]
 set misses {}
 if {[worst $before setup $corners] < $setup_margin_eco} {
