@@ -238,3 +238,67 @@ ECO round    +25.3 ps     +9.4 ps    1.3%    192 hold buffers, 393 nets rerouted
 The 168 spare flops hang on nine roots, one a slot, each aimed within
 4.4 ps of the registers' aim. The registers' aim is 575.7 ps at SS, set by
 the tiles, against 522.7 ps by the top's own registers.
+
+top-trunk-1 to -4: a shorter insertion at the top
+-------------------------------------------------
+
+Scratch copies of the top's clock-tree stage on the placement of
+``top-1300-2``, each with one change to the trunk; the registers' aim at
+the end of the stage, set by the tiles in every case (release 1.3's trunk
+as built in ``top-1300-2``: 575.7 ps at SS, 322.1 ps at FF):
+
+=============================================  =========  =========
+trunk                                          aim, SS    aim, FF
+=============================================  =========  =========
+BUFx24 stages in place of BUFx16f              602.6 ps   341.8 ps
+BUFx24 stages every 110 um in place of 140     624.2 ps   352.6 ps
+BUFx24 stages and tile pin buffers, wires at   584.6 ps   326.0 ps
+three times the width
+a BUFx16f junction in place of BUFx24          573.7 ps   318.3 ps
+wires at three times the width                 552.8 ps   303.1 ps
+wires at three times the width, three times    552.9 ps   303.2 ps
+the spacing
+wires at four times the width                  541.8 ps   294.0 ps
+=============================================  =========  =========
+
+Larger buffers load the stage before them more than they speed their own,
+and the stages are already near the optimum of a repeated wire; the wires'
+resistance is what a wider rule takes off.
+
+top-1300-3 to -5: the wider trunk routed, and the spare plan of release 2.0
+----------------------------------------------------------------------------
+
+``make tile-layout top-layout`` in a clean clone (commit ``f9d6c9f``), with
+the spare insertion that covers every free row site (108 clusters at the
+top, 10 in the tile) and the trunk's wires at four times the width
+(``top-1300-3``), then with three (``top-1300-4``) and twice
+(``top-1300-5``) on the same tile and the same placement:
+
+==============================  =============  =============  =============
+figure                          four times     three times    twice
+==============================  =============  =============  =============
+registers' mean at the tree     532.7 ps SS    543.2 ps SS    562.9 ps SS
+stage
+routed, before the ECO round    +48.8 ps,      +26.6 ps,      +13.9 ps,
+(setup SS, hold FF)             -5.2 ps        -5.3 ps        +5.4 ps
+ECO round                       519 hold       5,696 cells,   115 cells
+                                buffers        repair of one
+                                               slew miss
+after the ECO round             10,964 router  0 markers,     0 markers,
+                                markers;       +26.5 ps,      +14.4 ps,
+                                refused        +4.3 ps        +10.1 ps
+==============================  =============  =============  =============
+
+With the wider trunk the SRAM write data and the input buffer lost hold
+at FF before the ECO round (449 of the 456 endpoints under +10 ps were
+SRAM inputs and port inputs in ``top-1300-3``), and at four times the
+width the round's 519 buffers no longer routed in the column corridors,
+where the trunk runs on M5 and M6. At three times the round's repair of a
+single slew miss with the router's default margins brought 5,696 buffers,
+over the top's cell limit. At twice the layout closed, but ``make
+clock-tree`` read the top's register skew at 34.0 ps at SS (31.5 ps
+without the spare flops, so the registers' own spread) and the mean
+insertion at 604.3 and 400.7 ps, over the bounds of 30 ps and 600/400 ps.
+The next runs take three times the width with the ECO round repairing true
+limit misses alone, each slot's tree at 10 ps of skew in place of 15, and
+the constraints read again once the layout is extracted.
