@@ -114,7 +114,7 @@ set sram_hold_drift 1.0 ;# ps, see the stage's verdict
 set cts_corners {SS FF}
 set cts_max_skew 30 ;# ps, the bound on the top's register skew at SS and FF since release 2.0 (29.0 in release 1.2 without the spare flops)
 set register_clock_slew_max 50 ;# ps, the bound on any register's clock slew
-set cts_slot_skew 10 ;# ps, each slot's own tree; at 15 the routed registers spread over 31.5 ps (run top-1300-5)
+set cts_slot_skew 15 ;# ps, each slot's own tree; at 10 the built tree spread wider and setup fell by 10 to 16 ps (runs top-1300-6 and -7)
 set cts_max_sink_slew 45 ;# ps, under the 50 ps bound on register clock slew
 set cts_hold_margin 4
 set eco_setup_margin 15 ;# ps, the sign-off target
