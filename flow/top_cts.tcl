@@ -451,9 +451,10 @@ dict for {group members} $groups {
 detailed_placement
 
 # The trunk gets wide and spaced wires. Its delay is mostly the wires'
-# resistance: at four times the width the registers' aim came 34 ps earlier
-# at SS and 28 ps at FF than at twice (runs top-trunk-1 to -4).
-create_ndr -name clock_trunk -width *4 -spacing *2
+# resistance: at three times the width the registers' aim came 23 ps earlier
+# at SS and 19 ps at FF than at twice (runs top-trunk-1 to -4). At four
+# times the ECO round's hold buffers no longer routed (run top-1300-3).
+create_ndr -name clock_trunk -width *3 -spacing *2
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
