@@ -302,3 +302,23 @@ insertion at 604.3 and 400.7 ps, over the bounds of 30 ps and 600/400 ps.
 The next runs take three times the width with the ECO round repairing true
 limit misses alone, each slot's tree at 10 ps of skew in place of 15, and
 the constraints read again once the layout is extracted.
+
+top-1300-6 and -7: each slot's tree at 10 ps
+--------------------------------------------
+
+The same clean clone with each slot's tree built to 10 ps of skew in place
+of 15, at twice (``top-1300-6``) and three times (``top-1300-7``) the
+trunk width, stopped after global route. The tree builder spread the
+registers wider, not narrower, and setup fell:
+
+=========================  ===================  ===================
+figure                     twice, 15 / 10 ps    three times, 15 /
+                                                10 ps
+=========================  ===================  ===================
+registers' skew at the     19.4 / 23.5 ps       17.4 / 23.4 ps
+tree stage, SS
+global route, setup SS     +12.3 / +3.1 ps      +25.8 / +10.0 ps
+=========================  ===================  ===================
+
+Each slot's tree stays at 15 ps. The registers' routed spread at the top
+(31.5 ps in ``top-1300-5``) is left to the run that follows.
