@@ -112,10 +112,31 @@ if {[llength $misses] > 0} {
   set_global_routing_layer_adjustment $bottom_layer-$top_layer $route_layer_adjustment
   global_route
   global_route -start_incremental
-  # Only true limit misses are repaired: with the default margins one slew
-  # miss at the top brought 5,696 buffers (run top-1300-4).
+  # Only the nets that miss a limit are repaired, every other net held:
+  # left free on the routed top, repair_design took one slew miss of 0.3 ps
+  # as the cue to buffer 4,637 nets it judged long (runs top-1300-4 and
+  # make-signoff-14, 5,696 and 5,793 cells).
   if {"limits" in $misses} {
+    with_output_to_variable violators {
+      report_check_types -max_slew -max_capacitance -max_fanout -violators
+    }
+    set limit_nets {}
+    foreach line [split $violators \n] {
+      if {[string match *VIOLATED* $line]} {
+        set pin [get_pins -quiet [lindex $line 0]]
+        if {$pin ne ""} {
+          lappend limit_nets [get_full_name [get_nets -of_objects $pin]]
+        }
+      }
+    }
+    set limit_nets [lsort -unique $limit_nets]
+    set held [lmap net [get_nets -hierarchical *] {
+      expr {[get_full_name $net] in $limit_nets ? [continue] : $net}
+    }]
+    puts "eco: limit repair on [llength $limit_nets] nets: [join $limit_nets { }]"
+    set_dont_touch $held
     repair_design -slew_margin 0 -cap_margin 0
+    unset_dont_touch $held
   }
   if {"setup" in $misses} {
     # A swap to the faster threshold voltage changes no footprint, so the
