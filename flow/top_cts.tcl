@@ -450,11 +450,13 @@ dict for {group members} $groups {
 }
 detailed_placement
 
-# The trunk gets wide and spaced wires. Its delay is mostly the wires'
-# resistance: at three times the width the registers' aim came 23 ps earlier
-# at SS and 19 ps at FF than at twice (runs top-trunk-1 to -4). At four
-# times the ECO round's hold buffers no longer routed (run top-1300-3).
-create_ndr -name clock_trunk -width *3 -spacing *2
+# The trunk gets wide and spaced wires. Wider ones brought the registers'
+# aim 20 to 34 ps earlier by the estimates, but once routed the registers
+# came later and spread wider (three times the width: 609.0 ps and 42.1 ps
+# of skew at SS, against 604.3 and 34.0 ps at twice; runs top-1300-5 and
+# top-1300-8), and at four times the ECO round's hold buffers no longer
+# routed (run top-1300-3).
+create_ndr -name clock_trunk -width *2 -spacing *2
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
