@@ -322,3 +322,35 @@ global route, setup SS     +12.3 / +3.1 ps      +25.8 / +10.0 ps
 
 Each slot's tree stays at 15 ps. The registers' routed spread at the top
 (31.5 ps in ``top-1300-5``) is left to the run that follows.
+
+top-1300-8: three times the trunk width, the ECO round's repairs held to
+their nets
+------------------------------------------------------------------------
+
+``make-signoff-14`` (a clean clone at ``9d8735d``, stopped after its top
+layout) first brought the ECO round's repair of one slew miss of 0.3 ps to
+5,793 cells: the repair, left free on the routed top, buffered 4,637 nets
+that it judged long. The round now holds every net but those that miss a
+limit (3 buffers on the one net), and reads the constraints again once the
+layout is extracted; the same clone's layout then gave:
+
+==============================  ==========================================
+stage                           figures
+==============================  ==========================================
+clock tree                      registers' mean 543.2 ps SS, 291.9 ps FF
+routed, before the ECO round    setup +34.0 ps SS, hold -5.3 ps FF
+ECO round                       795 hold buffers, 3 limit buffers; setup
+                                +17.5 ps, hold +3.6 ps, 0 router markers
+SRAM hold on sign-off's         one input under +4.0 ps (+0.33 ps), one
+extraction                      buffer; every SRAM input then at least
+                                +4.16 ps
+clock tree, routed              skew 42.1 ps SS, 30.2 ps FF; mean 609.0 ps
+(``make clock-tree``)           SS, 405.8 ps FF
+spare check                     1,944 free gates, 4.86% of 40,040 own cells;
+                                every cell within 36.88 um, repeaters and
+                                hold buffers included
+==============================  ==========================================
+
+The wider trunk's gain was the estimates' alone: routed, the registers
+came later and spread wider than at twice the width (``top-1300-5``,
+604.3 ps and 34.0 ps). The trunk is back at twice the width.

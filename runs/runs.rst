@@ -268,6 +268,22 @@ top-1300-2       top    routed       +25.3     0      +9.4 (FF)   0         0   
 top-ir-note      top    IR split     -         -      -           -         -    -        tile M5 pins hold 10.4 of 13.7 mV   `top_ir.rst`_
                                                                                           (VDD); the M6 pair on the pin
                                                                                           middles halves the tiles' drop
+top-trunk-1      top    clock tree   -         -      -           -         -    -        scratch: trunk buffers and widths;  `grade_1300.rst`_
+                                                                                          aim 541.8 to 624.2 ps SS
+top-1300-3       top    ECO round    +48.8     0      -5.2 (FF)   0         -    -        4x trunk: 519 hold buffers left     `grade_1300.rst`_
+                                                                                          10,964 router markers
+top-1300-4       top    ECO round    +26.5     0      +4.3 (FF)   0         0    -        3x width: 5,696 cells from one      `grade_1300.rst`_
+                                                                                          slew miss
+top-1300-5       top    routed       +14.4     0      +10.1 (FF)  0         0    -        2x width: skew 34.0, insertion      `grade_1300.rst`_
+                                                                                          604.3/400.7 ps
+top-1300-6       top    global       +3.1      -      -           -         -    -        slot tree at 10 ps: wider spread,   `grade_1300.rst`_
+                        route                                                             less setup; dropped
+top-1300-7       top    global       +10.0     -      -           -         -    -        3x width, slot tree at 10 ps;       `grade_1300.rst`_
+                        route                                                             dropped
+make-signoff-14  both   top layout   +17.5     0      +3.6 (FF)   0         0    -        stopped: tiles only the record;     `grade_1300.rst`_
+                                                                                          top ECO fixed (top-1300-8)
+top-1300-8       top    final        +17.5     0      +3.6 (FF)   0         0    -        3x width routed: skew 42.1,         `grade_1300.rst`_
+                                                                                          insertion 609.0 ps; back to 2x
 ===============  =====  ===========  ========  =====  ==========  ========  ===  =======  ==================================  ====================
 
 .. _synthesis_first.rst: synthesis_first.rst
