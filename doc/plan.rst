@@ -1190,13 +1190,19 @@ decided before the layout runs:
   gates in front of them, and those gates take SLVT by slack.
 * A shorter insertion at the top. The top's registers trail the tile pins
   by the tile's own tree, and the pins are reached over the trunk's 790 um
-  at about 0.3 ps/um, near the optimum of a repeated wire; the registers'
-  aim is set by the tiles (564.5 ps at SS against 515.0 ps by the top's own
-  registers, run ``top-1300-1``). The tile's tree was built again with
-  larger buffers, larger sink clusters and copies of its clock gates (run
-  ``tile-1300-1``), and none moved its 230 to 244 ps by more than 7 ps.
-  The insertion therefore stays near release 1.3's, and the port paths
-  close by the three points above.
+  at about 0.3 ps/um; the registers' aim is set by the tiles (575.7 ps at
+  SS against 522.7 ps by the top's own registers, run ``top-1300-2``). The
+  tile's tree was built again with larger buffers, larger sink clusters
+  and copies of its clock gates (run ``tile-1300-1``), and none moved its
+  230 to 244 ps by more than 7 ps. Larger trunk buffers and shorter stages
+  made the aim later; wider trunk wires brought it 20 to 34 ps earlier by
+  the estimates (runs ``top-trunk-1`` to ``-4``), but routed, the
+  registers came later and spread wider (three times the width: 609.0 ps
+  and 42.1 ps of skew at SS, run ``top-1300-8``, against 604.3 and 34.0 ps
+  at twice, ``top-1300-5``), and at four times the ECO round's hold
+  buffers no longer routed (``top-1300-3``). The trunk stays at twice the
+  width. The port paths close by the three points above; the insertion
+  and the skew are open (Clock bounds at 769 ps).
 
 Clock bounds at 769 ps
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1230,12 +1236,16 @@ registers at its ports                       ps          ps
   the registers' leaves; release 1.2 read 34.3 ps of skew and 56.2 ps of
   clock slew at a spare flop, and 29.0 ps of skew without them.
 * Insertion delays. The tile's tree is 219 ps at SS and 128 ps at FF on
-  the new layout (run ``tile-1300-2``), and the top's registers are aimed
-  by the tiles at 576 ps at SS and 322 ps at FF (run ``top-1300-2``), so
-  the targets of release 1.2 stand. Each path between slots pays 5% of
-  2 x (600 - 170) ps, 43 ps, at SS, and up to 30 ps of skew, which leaves
-  17 ps of the 90.4 ps that the placed top holds with ideal clocks (run
-  ``top-1300-2``).
+  the new layout (run ``tile-1300-2``), 16 and 8 ps longer than release
+  1.3's, and the top's registers are aimed by the tiles. The targets of
+  release 1.2 are kept as the bounds. The routed top reads 604.3 ps at SS
+  and 400.7 ps at FF (run ``top-1300-5``), over them by 4.3 and 0.7 ps, and
+  its registers spread over 34.0 ps at SS, 31.5 ps without the spare
+  flops: both are open, and the next tree work aims each slot's spine
+  registers in the channels, the latest ones, with the rest. Each path
+  between slots pays 5% of 2 x (600 - 170) ps, 43 ps, at SS, and up to
+  30 ps of skew, which leaves 17 ps of the 90.4 ps that the placed top
+  holds with ideal clocks (run ``top-1300-2``).
 * SRAM lead. The longest SRAM inputs held 145 ps of setup at 833 ps with
   leads of 28 to 53 ps; at 769 ps, 64 ps shorter, a lead of 90 ps would
   leave them about 19 ps (145 - 64 - (90 - 28)), an estimate on the
