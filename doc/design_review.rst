@@ -869,8 +869,10 @@ and built one case for the clock-tree check.
      - Decided in the plan before the layout runs: ``in_valid`` off the
        data enables (224 registers, behaviour in cycles unchanged), the LLR
        load on the outputs alone (it had loaded ``out_ready``), at most two
-       gates before the port registers with SLVT by slack; the insertion
-       stays (the tiles set it), and the bounds are restated for 769 ps.
+       gates before the port registers with SLVT by slack; the bounds are
+       restated for 769 ps. A shorter insertion was tried (larger trunk
+       buffers, shorter stages, wider trunk wires) and did not hold once
+       routed; the insertion and the top's skew are open.
      - Run ``top-1300-2`` and the 1300 top's sign-off ``slack`` and
        ``clocks``; the locked top bench with back-pressure.
    * - G3
