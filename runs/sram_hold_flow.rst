@@ -149,7 +149,7 @@ With the constraints read before the SPEF (run 2) the stage gave this
 layout +3.2 ps of setup at SS and +0.1 ps of hold at FF, the latter on
 ``out_ready`` into ``u_hub.u_merger.skid_full``, where sign-off reads +9.1
 ps. The input port's budget counts from a reference register that the
-helper picks by clock arrival, and it had picked one on the unextracted
+procedure ``at_mean_arrival`` picks by clock arrival, and it had picked one on the unextracted
 layout. Read after the SPEF (run 5), the same layout gives -8.5 ps and +4.6
 ps, against sign-off's -8.95 and +4.62.
 
