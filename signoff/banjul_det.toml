@@ -14,6 +14,7 @@ name = "banjul_tile"
 lef = "build/banjul_tile/banjul_tile.lef"
 gds = "build/banjul_tile/final.gds"
 lib = { slow = "build/banjul_tile/banjul_tile_ss.lib", typical = "build/banjul_tile/banjul_tile_tt.lib", fast = "build/banjul_tile/banjul_tile_ff.lib" }
+report = "build/signoff/banjul_tile/report.json"
 
 [[mode]]
 name = "func"
