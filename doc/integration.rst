@@ -21,6 +21,33 @@ steps, with SIGNOFF PASS for the tile and for the top, and read the
 hand-off back. Figures that the change leaves as they were keep the run of
 release 1.2 that measured them, ``make-signoff-11``.
 
+Release 2.0 and the 1300 MHz grade (not yet released)
+------------------------------------------------------
+
+Release 2.0 is in preparation and these notes describe release 1.3 until
+it is made. For a chip team that holds release 1.3, release 2.0 will be
+the same block and function on new base layers, closed at 769 ps, and
+signed off on one layout at both grades (doc/plan.rst, Speed grade 1300).
+The figures below are from ``make-signoff-16`` (commit ``e27b9f5``), not a
+release:
+
+* Every layer is new: both levels are laid out again from rtl/, with a
+  new tile netlist, new spare cells and a new clock tree.
+* Pins. The release keeps both LEFs pin for pin as in release 1.3. In
+  ``make-signoff-16`` the pin placer still placed them anew (191 of the
+  top's 312 and 361 of the tile's 781 moved), which the release will not
+  ship.
+* Timing models. The models state a minimum period of 757.8 ps at SS and
+  457.1 ps at FF, under both grades' periods; each grade's constraints
+  differ only in the functional period (833 or 769 ps).
+* Power and IR at the workload: 441.5 mW at 1200 MHz and 459.1 mW at
+  1300 MHz (44.1 pJ/bit), the top's own cells 44.0 and 47.7 mW; static
+  drop 2.22% at the top and 0.26% and 0.29% in the tile.
+* Latency and flow control are unchanged: at most 280 cycles (275 in the
+  bench), the same valid/ready behaviour at every port.
+* Spares: 10 clusters in the tile and 108 at the top cover every free row
+  site, and every placed cell lies within 40 um of a complete cluster.
+
 Changes from release 1.2
 ------------------------
 

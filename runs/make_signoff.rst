@@ -604,3 +604,66 @@ whose stack channel the smaller tile of the flow from rtl/ had grown to
 12.15 um (fixed in ``3dd02aa``, the tile's frozen outline); ``ci-trial13``
 (``3dd02aa``) passed 39 of 39 in 42 minutes, ``ci-trial14`` (``1a52276``)
 39 of 39 in 35.
+
+Release 2.0: the first whole runs at both grades
+------------------------------------------------
+
+make signoff now builds both levels from rtl/ at 769 ps and runs each
+level's whole sign-off at both grades, then the SRAM hold check and the
+project's checks (doc/plan.rst, Speed grade 1300).
+
+make-signoff-14 (a clean clone at 9d8735d) was stopped after the
+top's layout: its ECO round had brought 5,793 cells (run top-1300-8,
+runs/grade_1300.rst), and the trunk at three times the width was then
+found later and wider than at twice.
+
+make-signoff-16 (a clean clone and empty build at e27b9f5) ran all
+17 steps in 78 minutes:
+
+::
+
+    PASS tile-layout           123 s
+    FAIL signoff-tile          383 s  SIGNOFF FAIL banjul_tile: 27 passed; failed: record
+    FAIL signoff-tile-1300     363 s  SIGNOFF FAIL banjul_tile_1300: 27 passed; failed: record
+    PASS top-layout            528 s
+    FAIL signoff-top          1490 s  SIGNOFF FAIL banjul_det: 28 passed; failed: levels, record
+    FAIL signoff-top-1300     1513 s  SIGNOFF FAIL banjul_det_1300: 28 passed; failed: levels, record
+    PASS sram-hold-check         1 s
+    PASS checks                199 s
+    ...
+    FAIL clock-tree             11 s
+    FAIL handoff-check           2 s
+    signoff: 11 passed, 6 failed
+
+The record check failed at all four runs, since runs/signoff.csv held
+release 1.3's figures; make signoff-record wrote it from these four
+runs afterwards. The top's levels check fails while the tile's run of
+its grade does. The 1200 MHz top had read the 1300 MHz tile's run, the
+latest; its configuration now names the 1200 MHz tile run. The sign-off
+figures:
+
+====================  ==============  ==============  ==============  ==============
+figure                tile, 1200 MHz  tile, 1300 MHz  top, 1200 MHz   top, 1300 MHz
+====================  ==============  ==============  ==============  ==============
+setup at SS           +81.3 ps        +17.3 ps        +77.5 ps        +13.5 ps
+hold at FF            +7.5 ps         +7.5 ps         +5.4 ps         +5.4 ps
+power                 26.36 mW        28.54 mW        441.5 mW        459.1 mW
+static IR, worst      0.26%           0.29%           2.22%           2.22%
+====================  ==============  ==============  ==============  ==============
+
+make clock-tree read the top's register skew at 34.0 ps at SS and its
+mean insertion at 604.3 and 400.7 ps, over the bounds of 30 ps and 600 and
+400 ps. make handoff-check found both LEFs' pins moved against release
+1.3's tables (191 of the top's 312, 361 of the tile's 781), which the pin
+placer placed anew for the new netlists; the models state 757.8 ps at SS,
+under 769 ps. The SRAM hold check found every SRAM input within 1.0 ps of
+sign-off and over +3.0 ps (the worst, lane 1's sample ``we_in``, +5.35 ps
+in the flow and +5.39 ps at sign-off); flat timing kept +13.73 ps (769 ps) and
++77.73 ps (833 ps) of setup and +17.15 ps of hold; the loops +56.0 to
++83.8 ps at 769 ps; the spare check, the cell count (40,410 own cells),
+the SLVT share (20.16% in total) and the hand-off passed. Five targets
+are open and listed in signoff/pending (README, Status).
+
+CI trial ci-trial17 (e27b9f5) passed 44 of 44 steps with an empty
+HOME; ci-trial15 and ci-trial16 were stopped when the trunk's
+width changed under them.

@@ -284,6 +284,10 @@ make-signoff-14  both   top layout   +17.5     0      +3.6 (FF)   0         0   
                                                                                           top ECO fixed (top-1300-8)
 top-1300-8       top    final        +17.5     0      +3.6 (FF)   0         0    -        3x width routed: skew 42.1,         `grade_1300.rst`_
                                                                                           insertion 609.0 ps; back to 2x
+make-signoff-16  both   all steps    +13.5     0      +5.4 (FF)   -         0    6,247.3  11 of 17: record, levels, clock     `make_signoff.rst`_
+                                                                                          tree, pins open
+ci-trial17       both   CI           -         -      -           -         -    -        44 of 44 steps, empty HOME          `make_signoff.rst`_
+                                                                                          (e27b9f5)
 ===============  =====  ===========  ========  =====  ==========  ========  ===  =======  ==================================  ====================
 
 .. _synthesis_first.rst: synthesis_first.rst
