@@ -130,9 +130,15 @@ if {[llength $misses] > 0} {
       }
     }
     set limit_nets [lsort -unique $limit_nets]
-    set held [lmap net [get_nets -hierarchical *] {
-      expr {[get_full_name $net] in $limit_nets ? [continue] : $net}
-    }]
+    # Nets held already, such as the spare ties, keep their hold afterwards.
+    set held {}
+    foreach net [get_nets -hierarchical *] {
+      set name [get_full_name $net]
+      set db_net [[ord::get_db_block] findNet $name]
+      if {$name ni $limit_nets && ($db_net eq "NULL" || ![$db_net isDoNotTouch])} {
+        lappend held $net
+      }
+    }
     puts "eco: limit repair on [llength $limit_nets] nets: [join $limit_nets { }]"
     set_dont_touch $held
     repair_design -slew_margin 0 -cap_margin 0
