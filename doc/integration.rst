@@ -33,10 +33,10 @@ release:
 
 * Every layer is new: both levels are laid out again from rtl/, with a
   new tile netlist, new spare cells and a new clock tree.
-* Pins. The release keeps both LEFs pin for pin as in release 1.3. In
-  ``make-signoff-16`` the pin placer still placed them anew (191 of the
-  top's 312 and 361 of the tile's 781 moved), which the release will not
-  ship.
+* Pins. The release keeps both LEFs pin for pin as in release 1.3: both
+  floorplans place every signal pin from the recorded tables, which the
+  hand-off check holds the LEFs to (run ``pins-1``; in ``make-signoff-16``
+  the pin placer had still placed them anew).
 * Timing models. The models state a minimum period of 757.8 ps at SS and
   457.1 ps at FF, under both grades' periods; each grade's constraints
   differ only in the functional period (833 or 769 ps).

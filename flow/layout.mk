@@ -89,7 +89,7 @@ endef
 floorplan-tile: $(TILE_DIR)/2_floorplan.odb
 $(STAMP_DIR)/floorplan-tile: FORCE | $(TILE_DIR)/synth.v $(STAMP_DIR)/layout-kit
 	@$(call stage-stamp,SS,$(TILE_DIR)/synth.v $(TILE_SDC) $(TILE_COMMON) flow/tile_floorplan.tcl flow/tile_pdn.tcl \
-	  flow/scan_swap.tcl)
+	  flow/scan_swap.tcl flow/pins_from_table.tcl tests/cases/lef_pins_banjul_tile_1.1.txt)
 $(TILE_DIR)/2_floorplan.odb $(TILE_DIR)/2_floorplan.def &: $(STAMP_DIR)/floorplan-tile
 	$(call run-stage,$(TILE_DIR),2_floorplan,flow/tile_floorplan.tcl,$(TILE_DIR)/2_floorplan.odb $(TILE_DIR)/2_floorplan.def)
 
@@ -153,7 +153,7 @@ $(TILE_DIR)/banjul_tile_ff.lib: $(STAMP_DIR)/abstract-tile-FF
 floorplan-top: $(TOP_DIR)/2_floorplan.odb
 $(STAMP_DIR)/floorplan-top: FORCE | $(TOP_DIR)/synth.v $(TILE_VIEWS_SS) $(STAMP_DIR)/layout-kit
 	@$(call stage-stamp,SS,$(TOP_DIR)/synth.v $(TILE_VIEWS_SS) $(TOP_SDC) $(TOP_COMMON) flow/top_floorplan.tcl \
-	  flow/top_pdn.tcl flow/scan_swap.tcl)
+	  flow/top_pdn.tcl flow/scan_swap.tcl flow/pins_from_table.tcl tests/cases/lef_pins_banjul_det_1.1.txt)
 $(TOP_DIR)/2_floorplan.odb $(TOP_DIR)/2_floorplan.def &: $(STAMP_DIR)/floorplan-top
 	$(call run-stage,$(TOP_DIR),2_floorplan,flow/top_floorplan.tcl,$(TOP_DIR)/2_floorplan.odb $(TOP_DIR)/2_floorplan.def)
 

@@ -116,6 +116,8 @@ if {[llength $east_ports] > 0} {
 set_io_pin_constraint -pin_names $south_ports -region bottom:*
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
   -corner_avoidance $pin_corner_keepout
+source flow/pins_from_table.tcl
+place_pins_from_table $pin_table
 
 # SAVE
 report_design_area

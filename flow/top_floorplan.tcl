@@ -235,6 +235,8 @@ foreach pattern $pins_south {
 set_io_pin_constraint -pin_names $west_ports -region left:[expr {$core_margin}]-$hub_top
 set_io_pin_constraint -pin_names $south_ports -region bottom:[expr {$core_margin}]-$hub_right
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+source flow/pins_from_table.tcl
+place_pins_from_table $pin_table
 
 # SAVE
 report_design_area

@@ -354,3 +354,28 @@ spare check                     1,944 free gates, 4.86% of 40,040 own cells;
 The wider trunk's gain was the estimates' alone: routed, the registers
 came later and spread wider than at twice the width (``top-1300-5``,
 604.3 ps and 34.0 ps). The trunk is back at twice the width.
+
+pins-1: the pins of release 1.1 placed from the table
+-----------------------------------------------------
+
+``make-signoff-16``'s hand-off check found both LEFs' pins moved against
+the tables of release 1.1 that releases 1.2 and 1.3 kept: the pin placer,
+with the same bands and orders, placed 361 of the tile's 781 pins and 191
+of the top's 312 anew for the new netlists. Both floorplans now put every
+signal pin back where the table has it, after the placer
+(``flow/pins_from_table.tcl``), and fail on a pin that the table lacks or
+that the design lacks. Run ``pins-1`` (``make tile-layout top-layout
+handoff handoff-check`` in the clone of ``make-signoff-16``, with the new
+floorplans) passed the hand-off check, both LEFs pin for pin as in the
+tables::
+
+    PASS lef-pins banjul_det: 312 pins against 312 in tests/cases/lef_pins_banjul_det_1.1.txt
+    PASS lef-pins banjul_tile: 781 pins against 781 in tests/cases/lef_pins_banjul_tile_1.1.txt
+
+The pins that the placer had chosen suited the new tile better: with the
+tables' pins the tile's setup at 769 ps by the router fell from +17.7 to
++7.1 ps at placement and from +11.2 to +6.4 ps routed; the top's routed
+setup after the ECO and SRAM hold stages is +19.9 ps and its hold at FF
++6.4 ps. No sign-off run has judged this layout yet, and the tile's
++15 ps at 1300 MHz, which sign-off gave +17.3 ps with the placer's pins,
+may no longer hold.

@@ -288,6 +288,9 @@ make-signoff-16  both   all steps    +13.5     0      +5.4 (FF)   -         0   
                                                                                           tree, pins open
 ci-trial17       both   CI           -         -      -           -         -    -        44 of 44 steps, empty HOME          `make_signoff.rst`_
                                                                                           (e27b9f5)
+pins-1           both   hand-off     +6.4      0      +6.4 (FF)   0         0    -        pins from the tables: both LEFs as  `grade_1300.rst`_
+                                                                                          in release 1.3; tile setup +6.4 by
+                                                                                          the router
 ===============  =====  ===========  ========  =====  ==========  ========  ===  =======  ==================================  ====================
 
 .. _synthesis_first.rst: synthesis_first.rst

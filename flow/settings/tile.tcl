@@ -21,6 +21,8 @@ set tap_distance 24
 # PINS
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
+# The pins of release 1.1, which later releases keep (flow/pins_from_table.tcl).
+set pin_table tests/cases/lef_pins_banjul_tile_1.1.txt
 set pins_west {alpha_* sample_*}
 set pins_east {}
 # West edge bands in um from the tile's south edge, which is level with the

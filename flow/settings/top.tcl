@@ -32,6 +32,8 @@ set hub_store_offset {60.0 12.0}
 # PINS
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
+# The pins of release 1.1, which later releases keep (flow/pins_from_table.tcl).
+set pin_table tests/cases/lef_pins_banjul_det_1.1.txt
 set pins_west {in_* scan_* clk rst_n}
 set pins_south {out_*}
 
