@@ -1098,7 +1098,11 @@ the memories. The budgets stay absolute because the iteration buffer's
 clock-to-output and the wire to the decoder do not shrink with the clock.
 Inside, synthesis, the threshold voltages, both clock trees, the spare
 cells, the hold repair at the SRAM inputs and one enable in the input
-buffer change.
+buffer change. The pins stay because both floorplans place every signal
+pin from the tables of release 1.1 after the pin placer
+(``flow/pins_from_table.tcl``): with the same bands and orders the placer
+had placed 361 of the tile's pins and 191 of the top's anew for the new
+netlists (run ``make-signoff-16``).
 
 ===========================  ==========================  ==========================
 item                         1200 MHz grade              1300 MHz grade
