@@ -291,6 +291,8 @@ ci-trial17       both   CI           -         -      -           -         -   
 pins-1           both   hand-off     +6.4      0      +6.4 (FF)   0         0    -        pins from the tables: both LEFs as  `grade_1300.rst`_
                                                                                           in release 1.3; tile setup +6.4 by
                                                                                           the router
+ci-trial18       both   CI           -         -      -           -         -    -        44 of 44 steps, empty HOME          `make_signoff.rst`_
+                                                                                          (8b2ccec)
 ===============  =====  ===========  ========  =====  ==========  ========  ===  =======  ==================================  ====================
 
 .. _synthesis_first.rst: synthesis_first.rst
