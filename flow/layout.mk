@@ -123,7 +123,7 @@ $(TILE_DIR)/5_2_route.odb $(TILE_DIR)/5_2_route.def &: $(STAMP_DIR)/detail-route
 TILE_ECO := $(TILE_DIR)/5_3_eco.odb $(TILE_DIR)/5_3_eco.def $(TILE_DIR)/reports/5_3_eco.txt
 eco-tile: $(TILE_DIR)/5_3_eco.odb
 $(STAMP_DIR)/eco-tile: FORCE | $(TILE_DIR)/5_2_route.odb $(STAMP_DIR)/layout-kit
-	@$(call stage-stamp,SS,$(TILE_DIR)/5_2_route.odb $(TILE_SDC) $(TILE_COMMON) flow/tile_eco.tcl flow/eco_round.tcl \
+	@$(call stage-stamp,SS,$(TILE_DIR)/5_2_route.odb $(TILE_SDC) $(TILE_COMMON) flow/tile_eco.tcl flow/eco_round.tcl flow/layout_figures.tcl \
 	  flow/report_stage.tcl)
 $(TILE_ECO) &: $(STAMP_DIR)/eco-tile
 	$(call run-stage,$(TILE_DIR),5_3_eco,flow/tile_eco.tcl,$(TILE_ECO))
@@ -189,7 +189,7 @@ TOP_ECO := $(TOP_DIR)/5_3_eco.odb $(TOP_DIR)/5_3_eco.def $(TOP_DIR)/reports/5_3_
 eco-top: $(TOP_DIR)/5_3_eco.odb
 $(STAMP_DIR)/eco-top: FORCE | $(TOP_DIR)/5_2_route.odb $(TILE_VIEWS) $(STAMP_DIR)/layout-kit
 	@$(call stage-stamp,SS,$(TOP_DIR)/5_2_route.odb $(TILE_VIEWS) $(TOP_SDC) $(TOP_COMMON) $(TOP_ROUTE) \
-	  flow/top_eco.tcl flow/eco_round.tcl flow/report_stage.tcl)
+	  flow/top_eco.tcl flow/eco_round.tcl flow/layout_figures.tcl flow/report_stage.tcl)
 $(TOP_ECO) &: $(STAMP_DIR)/eco-top
 	$(call run-stage,$(TOP_DIR),5_3_eco,flow/top_eco.tcl,$(TOP_ECO))
 
@@ -200,7 +200,7 @@ TOP_SRAM_HOLD := $(TOP_DIR)/5_4_sram_hold.odb $(TOP_DIR)/5_4_sram_hold.def $(TOP
 sram-hold-top: $(TOP_DIR)/5_4_sram_hold.odb
 $(STAMP_DIR)/sram-hold-top: FORCE | $(TOP_DIR)/5_3_eco.odb $(TILE_VIEWS) $(STAMP_DIR)/layout-kit
 	@$(call stage-stamp,SS,$(TOP_DIR)/5_3_eco.odb $(TILE_VIEWS) $(TOP_SDC) $(TOP_COMMON) $(TOP_ROUTE) \
-	  flow/top_sram_hold.tcl flow/extract_spef.tcl flow/report_stage.tcl,extract $(EXTRACT_VERSION))
+	  flow/top_sram_hold.tcl flow/layout_figures.tcl flow/extract_spef.tcl flow/report_stage.tcl,extract $(EXTRACT_VERSION))
 $(TOP_SRAM_HOLD) &: $(STAMP_DIR)/sram-hold-top
 	$(call run-stage,$(TOP_DIR),5_4_sram_hold,flow/top_sram_hold.tcl,$(TOP_SRAM_HOLD),SS,\
 	  EXTRACT_RUN="$(EXTRACT_RUN)" EXTRACT_LEFS="$(CELL_LEFS) $(TILE_DIR)/banjul_tile.lef")

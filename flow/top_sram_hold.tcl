@@ -110,23 +110,7 @@ proc sha256 {path} {
   return [lindex [exec sha256sum $path] 0]
 }
 
-# Worst slack at each corner, limit violations and router DRC markers.
-proc design_figures {corners drc_file} {
-  set figures {}
-  foreach corner $corners {
-    set scene [sta::find_scene $corner]
-    dict set figures setup_$corner [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
-    dict set figures hold_$corner [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
-  }
-  dict set figures slew [sta::max_slew_violation_count]
-  dict set figures capacitance [sta::max_capacitance_violation_count]
-  dict set figures fanout [sta::max_fanout_violation_count]
-  drt::check_drc -output_file $drc_file -fixed_pairs off
-  set handle [open $drc_file]
-  dict set figures drc [regexp -all -line {^\s*violation type:} [read $handle]]
-  close $handle
-  return $figures
-}
+source flow/layout_figures.tcl
 
 proc destroy_wires {block names} {
   foreach name $names {
@@ -190,7 +174,7 @@ foreach corner $corners {
 set hold_first [sram_slacks $sram_pins min FF]
 set setup_first [sram_slacks $sram_pins max SS]
 keep_reading $extract_dir/reading_0.txt $hold_first $setup_first
-set before [design_figures $corners $report_dir/${stage}_drc_in.rpt]
+set before [measure_layout $corners $report_dir/${stage}_drc_in.rpt]
 set hold $hold_first
 set setup $setup_first
 set short [under $hold $aim]
@@ -296,7 +280,7 @@ while {[llength $short] > 0 && $round < $sram_hold_rounds} {
   puts "sram hold: round $round added [llength $new_cells] buffers on [expr {[llength $plan] / 2}] inputs,\
     [llength $short] under $aim ps at FF"
 }
-set after [design_figures $corners $report_dir/${stage}_drc.rpt]
+set after [measure_layout $corners $report_dir/${stage}_drc.rpt]
 
 # REPORTS
 set parasitics none
