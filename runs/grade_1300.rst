@@ -379,3 +379,15 @@ setup after the ECO and SRAM hold stages is +19.9 ps and its hold at FF
 +6.4 ps. No sign-off run has judged this layout yet, and the tile's
 +15 ps at 1300 MHz, which sign-off gave +17.3 ps with the placer's pins,
 may no longer hold.
+
+The pictures below were drawn by ``scripts/layout_picture.py`` from run
+``pins-1``: the top's final DEF and the tile's placed DEF, the pins of both
+from the tables.
+
+.. image:: banjul_det_2_0_pins1.png
+   :alt: final top of run pins-1 (release 2.0's layout at 769 ps, not released), an L of eight tile units with the hub at the bend
+   :width: 300
+
+.. image:: banjul_tile_2_0_pins1_place.png
+   :alt: placed tile of run pins-1 (release 2.0's tile at 769 ps, not released)
+   :width: 300
