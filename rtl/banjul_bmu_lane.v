@@ -7,7 +7,7 @@ module banjul_bmu_lane (
   input  wire [7:0]   sample_1,
   input  wire [7:0]   sample_2,
   input  wire [4:0]   prior,
-  input  wire         bank_select,
+  input  wire [7:0]   bank_select,                 // eight copies of one select
   input  wire [383:0] bank_0,
   input  wire [383:0] bank_1,
   input  wire         weight_0,
@@ -26,8 +26,11 @@ module banjul_bmu_lane (
   );
 
   // STAGE 1: BANK AND CLIPPED ERROR
-  wire [383:0] bank = bank_select ? bank_1 : bank_0;
-  wire         prior_weight = bank_select ? weight_1 : weight_0;
+  // Each copy of the bank select picks the parameters of two patterns: one
+  // register drove all 385 selects through 74 ps of buffers, the tile's
+  // worst paths at 769 ps (run pins-1).
+  wire [383:0] bank;
+  wire         prior_weight = bank_select[0] ? weight_1 : weight_0;
 
   wire signed [7:0] y0 = sample;
   wire signed [7:0] y1 = sample_1;
@@ -62,6 +65,7 @@ module banjul_bmu_lane (
   genvar p;
   generate
     for (p = 0; p < 16; p = p + 1) begin : g_error
+      assign bank[24 * p +: 24] = bank_select[p / 2] ? bank_1[24 * p +: 24] : bank_0[24 * p +: 24];
       wire signed [7:0] mu = bank[24 * p +: 8];
       wire signed [5:0] c1 = bank[24 * p + 8 +: 6];
       wire signed [5:0] c2 = bank[24 * p + 14 +: 6];

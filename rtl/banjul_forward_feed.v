@@ -10,7 +10,7 @@ module banjul_forward_feed (
   output reg  [7:0]  sample_1,
   output reg  [7:0]  sample_2,
   output reg  [4:0]  prior,
-  output reg         bank,
+  output reg  [7:0]  bank,                          // eight copies of one bank select
   output reg         first
 );
 
@@ -73,7 +73,7 @@ module banjul_forward_feed (
     sample_1 <= next_sample_1;
     sample_2 <= next_sample_2;
     prior <= next_prior;
-    bank <= next_bank;
+    bank <= {8{next_bank}};
     first <= next_first;
   end
 

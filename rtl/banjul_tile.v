@@ -180,7 +180,7 @@ module banjul_tile (
   wire [7:0]   forward_sample_1;
   wire [7:0]   forward_sample_2;
   wire [4:0]   forward_prior;
-  wire         forward_bank;
+  wire [7:0]   forward_bank;
   wire         forward_first;
   wire [63:0]  forward_gamma;
   wire [255:0] forward_entering;
@@ -221,7 +221,7 @@ module banjul_tile (
   wire [7:0]   acquisition_sample_1;
   wire [7:0]   acquisition_sample_2;
   wire [4:0]   acquisition_prior;
-  wire         acquisition_bank;
+  wire [7:0]   acquisition_bank;
   wire         acquisition_first;
   wire         acquisition_empty;
   wire [63:0]  acquisition_gamma;
@@ -269,7 +269,7 @@ module banjul_tile (
   wire [7:0]   backward_sample_1;
   wire [7:0]   backward_sample_2;
   wire [4:0]   backward_prior;
-  wire         backward_bank;
+  wire [7:0]   backward_bank;
   wire         backward_first;
   wire         backward_empty;
   wire [63:0]  backward_gamma;
@@ -336,7 +336,7 @@ module banjul_tile (
     acquisition_restart <= {acquisition_restart[2:0], window_first | acquisition_edge};
     backward_restart <= {backward_restart[2:0], window_first ? acquisition_edge : backward_edge};
     backward_load <= {backward_load[2:0], window_first};
-    backward_bank_delay <= {backward_bank_delay[1], backward_bank};
+    backward_bank_delay <= {backward_bank_delay[1], backward_bank[0]};
     backward_live <= live;
     backward_valid <= {backward_valid[6:1], backward_live & ~backward_empty};
     scale <= backward_bank_delay[2] ? scale_1 : scale_0;

@@ -99,10 +99,12 @@ set setup_margin 15 ;# ps, the sign-off target, which the router's extraction re
 set cts_hold_margin 8
 set cts_insertion_target_ss 230
 set cts_insertion_target_ff 140
-# Cells on paths under 5 ps of setup slack take SLVT, 50 endpoints a round,
+# Cells on paths under 20 ps of setup slack take SLVT, 50 endpoints a round,
 # up to 27% of the tile's cells, one point under the limit for what later
-# stages add (run tile-1300-1).
-set slvt_swap_margin 5
+# stages add (run tile-1300-1). With the bank select in copies the tile
+# took 18.1% at a margin of 5 ps and routed at +8.4 ps at SS, and 22.7% at
+# 20 ps and +21.2 ps (runs tile-bank-1 and -2).
+set slvt_swap_margin 20
 set slvt_swap_batch 50
 set slvt_swap_rounds 40
 set slvt_share_limit 0.27
