@@ -225,8 +225,14 @@ foreach sram $srams {
 # between the corridors, level with the middle of the junctions, so that
 # every group is the same way from it. Every drive point is then reached
 # through the same stages over the same length of wire: the common trunk,
-# the arm of its group and the branch of its slot. The middle slot's branch
-# goes out toward its tile and back, as long as the others.
+# the arm of its group and the branch of its slot. The middle slot's drive
+# point is the junction, and its chain makes up for the branch that it
+# lacks.
+# Where the trunk forks, each way starts at a buffer of its own beside the
+# fork, so that every wire of the trunk has one driver and one load. With
+# one buffer driving the three arms, or a group's three branches, the
+# routed wire reached its loads through shared pieces of unequal length:
+# the arms' ends came 13 ps apart at SS and the slots 20 ps (run pins-1).
 set junctions {}
 foreach column $columns {
   set members {}
@@ -250,7 +256,7 @@ set junction_ys [lmap junction $junctions {lindex $drive([lindex $junction 0]) 1
 set center_x $east_strip([lindex $columns 0])
 set center_y [expr {([tcl::mathfunc::min {*}$junction_ys] + [tcl::mathfunc::max {*}$junction_ys]) / 2.0}]
 
-# Points at equal steps of wire along a path of corners.
+# The length of wire along a path of corners.
 proc path_length {corners} {
   set length 0.0
   for {set i 0} {$i + 1 < [llength $corners]} {incr i} {
@@ -260,34 +266,29 @@ proc path_length {corners} {
   }
   return $length
 }
-proc stage_points {corners count} {
-  set total [path_length $corners]
-  set points {}
-  for {set stage 1} {$stage <= $count} {incr stage} {
-    set left [expr {$total * $stage / $count}]
-    for {set i 0} {$i + 1 < [llength $corners]} {incr i} {
-      lassign [lindex $corners $i] x0 y0
-      lassign [lindex $corners [expr {$i + 1}]] x1 y1
-      set leg [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-      if {$left <= $leg + 1e-6 || $i + 2 == [llength $corners]} {
-        set share [expr {$leg > 0 ? min(1.0, $left / $leg) : 0.0}]
-        lappend points [list [expr {$x0 + ($x1 - $x0) * $share}] [expr {$y0 + ($y1 - $y0) * $share}]]
-        break
-      }
-      set left [expr {$left - $leg}]
+# A point at some length of wire along a path of corners.
+proc path_point {corners distance} {
+  for {set i 0} {$i + 1 < [llength $corners]} {incr i} {
+    lassign [lindex $corners $i] x0 y0
+    lassign [lindex $corners [expr {$i + 1}]] x1 y1
+    set leg [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$distance <= $leg + 1e-6 || $i + 2 == [llength $corners]} {
+      set share [expr {$leg > 0 ? min(1.0, $distance / $leg) : 0.0}]
+      return [list [expr {$x0 + ($x1 - $x0) * $share}] [expr {$y0 + ($y1 - $y0) * $share}]]
     }
+    set distance [expr {$distance - $leg}]
   }
-  return $points
 }
-# Stages along a path: each a buffer at its point driving the wire to the
-# next; the last one, at the path's end, is the given cell.
-proc lay_stages {input corners count prefix last_master} {
+# A path cut into SEGMENTS equal lengths of wire gets a buffer at each cut
+# from FIRST to LAST (0 is the path's start, SEGMENTS its end), each driving
+# the wire to the next; the net of the last one is returned, and runs on to
+# the path's end if LAST is short of it.
+proc lay_stages {input corners segments first last prefix} {
   set net $input
-  set index 0
-  foreach point [stage_points $corners $count] {
-    incr index
-    set master [expr {$index == $count ? $last_master : $::trunk_buffer}]
-    set net [new_clock_cell $master "${prefix}_$index" {*}$point $net]
+  set total [path_length $corners]
+  for {set cut $first} {$cut <= $last} {incr cut} {
+    set point [path_point $corners [expr {$total * $cut / $segments}]]
+    set net [new_clock_cell $::trunk_buffer "${prefix}_$cut" {*}$point $net]
     lappend ::trunk_nets $net
   }
   return $net
@@ -308,7 +309,8 @@ lassign $drive($hub_junction) hub_junction_x hub_junction_y
 set common [list [list $port_x $port_y] [list $port_x $hub_junction_y] [list $hub_junction_x $hub_junction_y] \
   [list $hub_junction_x $center_y] [list $center_x $center_y]]
 set common_stages [expr {max(1, round([path_length $common] / $trunk_stage_length))}]
-set center_net [lay_stages $root $common $common_stages clock_trunk $trunk_junction_buffer]
+# The common trunk's last wire ends at the arms' own buffers.
+set center_net [lay_stages $root $common $common_stages 1 [expr {$common_stages - 1}] clock_trunk]
 
 # Each arm goes across to its group's corridor and along it to the
 # junction. An arm shorter than the longest first runs past its corridor
@@ -331,18 +333,17 @@ foreach junction $junctions {
     set arm [linsert $arm 1 [list $past $center_y]]
   }
   lappend arm_lengths [path_length $arm]
-  set group_net [lay_stages $center_net $arm $arm_stages clock_arm_[regsub -all {[^A-Za-z0-9]+} $middle _] \
-    $trunk_junction_buffer]
+  # The arm starts at its own buffer beside the trunk's end, and its last
+  # wire ends at its branches' own buffers.
+  set group_net [lay_stages $center_net $arm $arm_stages 0 [expr {$arm_stages - 1}] \
+    clock_arm_[regsub -all {[^A-Za-z0-9]+} $middle _]]
   foreach name $members {
     lassign $drive($name) x y
-    if {$name eq $middle} {
-      set out [expr {$junction_x + $slot_pitch / 2.0}]
-      set branch [list [list $junction_x $junction_y] [list $out $junction_y] [list $junction_x $junction_y]]
-    } else {
-      set branch [list [list $junction_x $junction_y] [list $x $y]]
-    }
-    set slot_net($name) [lay_stages $group_net $branch $branch_stages clock_branch_[regsub -all {[^A-Za-z0-9]+} $name _] \
-      $trunk_buffer]
+    set branch [list [list $junction_x $junction_y] [list $x $y]]
+    # The branch starts at its own buffer beside the junction and ends at
+    # one on the drive point.
+    set slot_net($name) [lay_stages $group_net $branch $branch_stages 0 $branch_stages \
+      clock_branch_[regsub -all {[^A-Za-z0-9]+} $name _]]
     puts [format "clock branch %s: %.1f um from its junction, arm %.1f um, common %.1f um in %d stages" $name \
       [path_length $branch] [lindex $arm_lengths end] [path_length $common] $common_stages]
   }
@@ -440,8 +441,9 @@ dict for {group members} $groups {
     set path [list [list $drive_x $drive_y] [list $x $drive_y] [list $x $y]]
     set stages [expr {max(1, round([path_length $path] / $sram_tap_stage_length))}]
     lappend trunk_nets $net
-    set net [lay_stages $net $path $stages "sram_clock_[slot_label $group]_stage" $sram_tap_buffer]
+    set net [lay_stages $net $path $stages 1 $stages "sram_clock_[slot_label $group]_stage"]
     set trim_cell [driver_of $net]
+    $trim_cell swapMaster [$db findMaster $sram_tap_buffer]
   }
   foreach pin $pins {
     $pin connect $net

@@ -134,11 +134,10 @@ set sram_clock_pin clk
 set clock_gate_pattern ICG*
 set clock_gate_output GCLK
 set trunk_buffer BUFx16f_ASAP7_75t_L
-set trunk_junction_buffer BUFx24_ASAP7_75t_L
 set trunk_stage_length 140.0
 set trunk_length_tolerance 2.0
-set arm_stages 2
-set branch_stages 2
+set arm_stages 2 ;# lengths of wire, each behind a buffer
+set branch_stages 1
 set tile_pin_buffer BUFx12f_ASAP7_75t_L
 set tile_insertion_index 3 ;# the views' tree paths at 20 ps of slew
 # The lead of the top's registers on each tile's, by corner: the middle of
