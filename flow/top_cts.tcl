@@ -110,6 +110,34 @@ foreach inst [$block getInsts] {
 }
 puts "clock sinks: [llength $registers] registers, [llength $gates] clock gates, [llength $srams] SRAMs, [llength $tiles] tiles"
 
+# PORT REGISTERS
+# The registers that take the stream's and the LLR port's inputs are
+# clocked ahead of the others by port_register_lead. An input's path pays
+# the derates on the whole tree at both corners: at SS the input delay
+# counts from the late mean arrival and the register is clocked early, and
+# at FF the early mean asks the path for the derates' spread in hold, which
+# hold buffers give at about 2.7 times as much delay at SS. A register
+# clocked earlier asks less of that at FF and gives up less at SS; its
+# other paths start earlier and end at registers with room (run
+# top-fork-3: out_ready to the merger's skid flag at +8.6 ps at SS behind
+# two hold buffers of 54 ps).
+set register_names [dict create]
+foreach inst $registers {
+  dict set register_names [$inst getName] $inst
+}
+set port_capture [dict create]
+foreach pin [get_fanout -from [get_ports -filter "direction == input" $port_register_inputs] -endpoints_only -flat] {
+  set cell [get_cells -quiet -of_objects $pin]
+  if {$cell eq ""} {
+    continue
+  }
+  set inst [$block findInst [get_full_name $cell]]
+  if {$inst ne "NULL" && [dict exists $register_names [$inst getName]]} {
+    dict set port_capture [$inst getName] 1
+  }
+}
+puts "clock: [dict size $port_capture] registers take the ports $port_register_inputs"
+
 # SLOTS
 # A slot is a tile with its macros and the channel below it. The hub's slot
 # is the place below the lowest tile of the store's column. Each column
@@ -370,6 +398,7 @@ proc slot_label {slot} {
   return [regsub -all {[^A-Za-z0-9]+} $slot _]
 }
 set taps {}
+set port_roots {}
 foreach name $slot_names {
   lassign $drive($name) x y
   set tile $slot_tile($name)
@@ -389,11 +418,23 @@ foreach name $slot_names {
     [lindex $chain($name) $register_tap_first]]
   set register_root($name) $root_net
   foreach inst $slot_registers($name) {
-    if {![string match $clock_gate_pattern [[$inst getMaster] getName]]} {
+    if {![string match $clock_gate_pattern [[$inst getMaster] getName]] && ![dict exists $port_capture [$inst getName]]} {
       [clock_iterm $inst] connect $root_net
     }
   }
   lappend taps [list registers $name [driver_of $root_net] [driver_of $root_net] {}]
+  set port_clocks($name) [lmap inst $slot_registers($name) {
+    expr {[dict exists $port_capture [$inst getName]] ? [clock_iterm $inst] : [continue]}
+  }]
+  if {[llength $port_clocks($name)] > 0} {
+    set port_net [new_clock_cell $register_root_buffer "clock_ports_[slot_label $name]" $x $y \
+      [lindex $chain($name) $register_tap_first]]
+    lappend port_roots $port_net
+    foreach iterm $port_clocks($name) {
+      $iterm connect $port_net
+    }
+    lappend taps [list ports $name [driver_of $port_net] $name {}]
+  }
 }
 
 # Spare flops get leaves of their own: on their nearest registers' nets they
@@ -462,6 +503,12 @@ create_ndr -name clock_trunk -width *2 -spacing *2
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
+# The trunk's wires stay on M6 and M7: routed freely, one arm's first wire
+# took 12 um of M3 to M5 (run top-ports-1). Held there, that arm's slots
+# still came 8 to 9 ps after the others (top-ports-2), which the taps take
+# up by the arm's lag (ALIGNMENT).
+set trunk_net_names [lmap net $trunk_nets {$net getName}]
+source $::env(PNR_HOOKS)/trunk_layers.tcl
 
 set gated_registers [dict create]
 foreach gate $gates {
@@ -479,7 +526,7 @@ foreach gate $gates {
 # and the registers behind each clock gate from the gate.
 set_wire_rc -clock -layer M5
 set tree_nets [lmap name $slot_names {$register_root($name) getName}]
-foreach net $spare_roots {
+foreach net [concat $spare_roots $port_roots] {
   lappend tree_nets [$net getName]
 }
 foreach gate $gates {
@@ -534,7 +581,7 @@ proc gated_clocks {gate} {
   return [dict get $::gated_registers [$gate getName]]
 }
 proc slot_clocks {slot} {
-  set pins [free_clocks $slot]
+  set pins [concat [free_clocks $slot] $::port_clocks($slot)]
   foreach inst $::slot_registers($slot) {
     if {[string match $::clock_gate_pattern [[$inst getMaster] getName]]} {
       lappend pins {*}[gated_clocks $inst]
@@ -544,7 +591,8 @@ proc slot_clocks {slot} {
 }
 proc free_clocks {slot} {
   return [lmap inst $::slot_registers($slot) {
-    expr {[string match $::clock_gate_pattern [[$inst getMaster] getName]] ? [continue] : [clock_iterm $inst]}
+    expr {[string match $::clock_gate_pattern [[$inst getMaster] getName]] ||
+      [dict exists $::port_capture [$inst getName]] ? [continue] : [clock_iterm $inst]}
   }]
 }
 proc sram_writers {members} {
@@ -573,6 +621,7 @@ proc tap_clocks {kind slot key} {
   switch $kind {
     tile {return [list [$::slot_tile($slot) findITerm $::tile_clock_pin]]}
     registers {return [free_clocks $slot]}
+    ports {return $::port_clocks($slot)}
     spares {return [lmap spare [dict get $::slot_spares $slot] {clock_iterm $spare}]}
     gate {return [gated_clocks $key]}
     sram {return [lmap sram [dict get $::groups $key] {$sram findITerm $::sram_clock_pin}]}
@@ -618,13 +667,32 @@ foreach tap $taps {
 # the tile pins the tile's own tree ahead of it, less the lead, so that the
 # slot whose tree is slowest still meets the aim.
 # Each tap's aim at each corner, from the registers' aim of the pass.
+# Each slot's lag: what routing adds to its arm of the trunk over the
+# estimates (arm_routed_lag). The slot's taps that aim at the registers'
+# time aim that much earlier; gates and SRAM groups aim at their own slot's
+# registers and move with them.
+set slot_lag [dict create]
+foreach junction $junctions {
+  lassign $junction middle column members
+  foreach name $members {
+    foreach corner $corners {
+      dict set slot_lag $name $corner [expr {[dict exists $arm_routed_lag [slot_label $middle]] ?
+        [dict get $arm_routed_lag [slot_label $middle] $corner] : 0.0}]
+    }
+  }
+}
+proc lag {slot corner} {
+  return [dict get $::slot_lag $slot $corner]
+}
 proc tap_aims {kind slot key} {
   set aims [dict create]
   foreach corner $::corners {
+    set lag [lag $slot $corner]
     switch $kind {
-      registers {dict set aims $corner $::aim($corner)}
-      spares {dict set aims $corner $::aim($corner)}
-      tile {dict set aims $corner [expr {$::aim($corner) - $::insertion($corner) + [dict get $::tile_alignment_lead $corner]}]}
+      registers {dict set aims $corner [expr {$::aim($corner) - $lag}]}
+      spares {dict set aims $corner [expr {$::aim($corner) - $lag}]}
+      ports {dict set aims $corner [expr {$::aim($corner) - [dict get $::port_register_lead $corner] - $lag}]}
+      tile {dict set aims $corner [expr {$::aim($corner) - $::insertion($corner) + [dict get $::tile_alignment_lead $corner] - $lag}]}
       gate {dict set aims $corner [expr {[mean_arrival [free_clocks $slot] $corner] + $::gate_aim_delay}]}
       sram {dict set aims $corner [expr {[mean_arrival [dict get $::writers $key] $corner] - [dict get $::sram_clock_lead $corner]}]}
     }
@@ -640,7 +708,7 @@ proc earliest {wanted corner} {
     }
     set input [$cell findITerm A]
     set seen [expr {[mean_arrival [tap_clocks $kind $name $key] $corner] - [net_arrival [$input getNet] $corner]}]
-    set latest [expr {max($latest, [net_arrival [lindex $::chain($name) 0] $corner] + $seen)}]
+    set latest [expr {max($latest, [net_arrival [lindex $::chain($name) 0] $corner] + $seen + [lag $name $corner])}]
   }
   return $latest
 }
@@ -665,7 +733,7 @@ for {set pass 0} {$pass < $alignment_passes} {incr pass} {
       dict set seen $corner [expr {[mean_arrival $clocked $corner] - [net_arrival [$input getNet] $corner]}]
     }
     set index [retap $input $name $seen [tap_aims $kind $name $key]]
-    puts [format "clock tap, pass %d: %s %s of %s on chain net %d" $pass $kind [expr {$kind in {registers spares} ? "" : $key}] $name $index]
+    puts [format "clock tap, pass %d: %s %s of %s on chain net %d" $pass $kind [expr {$kind in {registers spares ports} ? "" : $key}] $name $index]
   }
   estimate_parasitics -placement
 }
@@ -673,7 +741,7 @@ for {set pass 0} {$pass < $alignment_passes} {incr pass} {
 # Each tap then takes the size, and the chain net next to its own, that
 # bring it nearest its aim: a chain cell is some 15 ps at SS, too coarse
 # alone.
-foreach kind {registers spares tile gate sram} {
+foreach kind {registers spares ports tile gate sram} {
   foreach tap $taps {
     lassign $tap tap_kind name cell key members trim_cell
     if {$tap_kind ne $kind} {
@@ -711,7 +779,7 @@ foreach kind {registers spares tile gate sram} {
     $input connect [lindex $chain($name) $index]
     $trim_cell swapMaster [$db findMaster $master]
     puts [format "clock tap of %s %s: chain net %d, %s, %.1f ps from its aim" $kind \
-      [expr {$kind in {registers spares tile} ? $name : $key}] $index $master $best_error]
+      [expr {$kind in {registers spares ports tile} ? $name : $key}] $index $master $best_error]
   }
 }
 

@@ -15,6 +15,14 @@ set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
 set_dont_use $dont_use_cells
+# The clock trunk, the nets with its rule, on its own layers.
+set trunk_net_names {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL" && [[$net getNonDefaultRule] getName] eq "clock_trunk"} {
+    lappend trunk_net_names [$net getName]
+  }
+}
+source $::env(PNR_HOOKS)/trunk_layers.tcl
 set_opt_config -keep_sizing_vt 1
 
 # GLOBAL ROUTE

@@ -70,6 +70,7 @@ set route_clock_layers M3-M7
 set place_density 0.60
 set long_net_length 60.0
 set long_net_layers M5-M7
+set trunk_layers M6-M7
 set upper_layer_rc {0.0165 0.155} ;# per um on M6 and M7, from the routed extraction of run net-groups-1
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN*}
 set scan_enable_fanout 24
@@ -150,6 +151,18 @@ set tile_alignment_lead {SS 10.0 FF 20.0}
 # from out_ready to its enable 12.3 ps of setup (run top-spares-4), while the
 # gated registers' own paths to the output ports keep far more.
 set gate_aim_delay 10.0
+# The registers that take these input ports are clocked this much ahead of
+# the others, by corner (flow/top_cts.tcl, PORT REGISTERS); the plan's
+# window for port registers is 38.45 ps about the mean. At 15 and 10 ps the
+# port registers set the top's skew, 37.4 ps at SS (run top-ports-1).
+set port_register_inputs {in_* out_*}
+set port_register_lead {SS 10.0 FF 7.0}
+# Routed, the arm of the group around lane 6 brought its three slots 7 to
+# 10 ps later at SS than the estimates did, against the other arms: its
+# first wire ends at 67 ps of slew where the others' end at 50 ps (runs
+# top-fork-2, top-ports-1 and -2). Those slots' taps aim that much earlier,
+# by the arm's middle slot.
+set arm_routed_lag {g_lane_6_u_tile {SS 8.0 FF 5.0}}
 set register_aim_margin 3.0
 set chain_buffer BUFx4f_ASAP7_75t_L
 set chain_cells 16
@@ -163,7 +176,10 @@ set sram_tap_reach 40.0
 set sram_tap_stage_length 60.0
 set sram_far_buffer BUFx16f_ASAP7_75t_L
 set sram_tap_cells {BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-set sram_clock_lead {SS 65 FF 45}
+# The SRAMs' aimed lead on their writers' mean. Routed, the leads came 6 to
+# 27 ps under the aims at FF, two of them under the window at 17.9 and
+# 18.7 ps (run top-fork-2), so the aims lie 7 ps higher than before.
+set sram_clock_lead {SS 72 FF 52}
 set alignment_passes 3
 set sram_lead_min 20
 set sram_lead_max 90
