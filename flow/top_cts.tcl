@@ -110,6 +110,34 @@ foreach inst [$block getInsts] {
 }
 puts "clock sinks: [llength $registers] registers, [llength $gates] clock gates, [llength $srams] SRAMs, [llength $tiles] tiles"
 
+# PORT REGISTERS
+# The registers that take the stream's and the LLR port's inputs are
+# clocked ahead of the others by port_register_lead. An input's path pays
+# the derates on the whole tree at both corners: at SS the input delay
+# counts from the late mean arrival and the register is clocked early, and
+# at FF the early mean asks the path for the derates' spread in hold, which
+# hold buffers give at about 2.7 times as much delay at SS. A register
+# clocked earlier asks less of that at FF and gives up less at SS; its
+# other paths start earlier and end at registers with room (run
+# top-fork-3: out_ready to the merger's skid flag at +8.6 ps at SS behind
+# two hold buffers of 54 ps).
+set register_names [dict create]
+foreach inst $registers {
+  dict set register_names [$inst getName] $inst
+}
+set port_capture [dict create]
+foreach pin [get_fanout -from [get_ports -filter "direction == input" $port_register_inputs] -endpoints_only -flat] {
+  set cell [get_cells -quiet -of_objects $pin]
+  if {$cell eq ""} {
+    continue
+  }
+  set inst [$block findInst [get_full_name $cell]]
+  if {$inst ne "NULL" && [dict exists $register_names [$inst getName]]} {
+    dict set port_capture [$inst getName] 1
+  }
+}
+puts "clock: [dict size $port_capture] registers take the ports $port_register_inputs"
+
 # SLOTS
 # A slot is a tile with its macros and the channel below it. The hub's slot
 # is the place below the lowest tile of the store's column. Each column
@@ -225,8 +253,14 @@ foreach sram $srams {
 # between the corridors, level with the middle of the junctions, so that
 # every group is the same way from it. Every drive point is then reached
 # through the same stages over the same length of wire: the common trunk,
-# the arm of its group and the branch of its slot. The middle slot's branch
-# goes out toward its tile and back, as long as the others.
+# the arm of its group and the branch of its slot. The middle slot's drive
+# point is the junction, and its chain makes up for the branch that it
+# lacks.
+# Where the trunk forks, each way starts at a buffer of its own beside the
+# fork, so that every wire of the trunk has one driver and one load. With
+# one buffer driving the three arms, or a group's three branches, the
+# routed wire reached its loads through shared pieces of unequal length:
+# the arms' ends came 13 ps apart at SS and the slots 20 ps (run pins-1).
 set junctions {}
 foreach column $columns {
   set members {}
@@ -250,7 +284,7 @@ set junction_ys [lmap junction $junctions {lindex $drive([lindex $junction 0]) 1
 set center_x $east_strip([lindex $columns 0])
 set center_y [expr {([tcl::mathfunc::min {*}$junction_ys] + [tcl::mathfunc::max {*}$junction_ys]) / 2.0}]
 
-# Points at equal steps of wire along a path of corners.
+# The length of wire along a path of corners.
 proc path_length {corners} {
   set length 0.0
   for {set i 0} {$i + 1 < [llength $corners]} {incr i} {
@@ -260,34 +294,29 @@ proc path_length {corners} {
   }
   return $length
 }
-proc stage_points {corners count} {
-  set total [path_length $corners]
-  set points {}
-  for {set stage 1} {$stage <= $count} {incr stage} {
-    set left [expr {$total * $stage / $count}]
-    for {set i 0} {$i + 1 < [llength $corners]} {incr i} {
-      lassign [lindex $corners $i] x0 y0
-      lassign [lindex $corners [expr {$i + 1}]] x1 y1
-      set leg [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-      if {$left <= $leg + 1e-6 || $i + 2 == [llength $corners]} {
-        set share [expr {$leg > 0 ? min(1.0, $left / $leg) : 0.0}]
-        lappend points [list [expr {$x0 + ($x1 - $x0) * $share}] [expr {$y0 + ($y1 - $y0) * $share}]]
-        break
-      }
-      set left [expr {$left - $leg}]
+# A point at some length of wire along a path of corners.
+proc path_point {corners distance} {
+  for {set i 0} {$i + 1 < [llength $corners]} {incr i} {
+    lassign [lindex $corners $i] x0 y0
+    lassign [lindex $corners [expr {$i + 1}]] x1 y1
+    set leg [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$distance <= $leg + 1e-6 || $i + 2 == [llength $corners]} {
+      set share [expr {$leg > 0 ? min(1.0, $distance / $leg) : 0.0}]
+      return [list [expr {$x0 + ($x1 - $x0) * $share}] [expr {$y0 + ($y1 - $y0) * $share}]]
     }
+    set distance [expr {$distance - $leg}]
   }
-  return $points
 }
-# Stages along a path: each a buffer at its point driving the wire to the
-# next; the last one, at the path's end, is the given cell.
-proc lay_stages {input corners count prefix last_master} {
+# A path cut into SEGMENTS equal lengths of wire gets a buffer at each cut
+# from FIRST to LAST (0 is the path's start, SEGMENTS its end), each driving
+# the wire to the next; the net of the last one is returned, and runs on to
+# the path's end if LAST is short of it.
+proc lay_stages {input corners segments first last prefix} {
   set net $input
-  set index 0
-  foreach point [stage_points $corners $count] {
-    incr index
-    set master [expr {$index == $count ? $last_master : $::trunk_buffer}]
-    set net [new_clock_cell $master "${prefix}_$index" {*}$point $net]
+  set total [path_length $corners]
+  for {set cut $first} {$cut <= $last} {incr cut} {
+    set point [path_point $corners [expr {$total * $cut / $segments}]]
+    set net [new_clock_cell $::trunk_buffer "${prefix}_$cut" {*}$point $net]
     lappend ::trunk_nets $net
   }
   return $net
@@ -308,7 +337,8 @@ lassign $drive($hub_junction) hub_junction_x hub_junction_y
 set common [list [list $port_x $port_y] [list $port_x $hub_junction_y] [list $hub_junction_x $hub_junction_y] \
   [list $hub_junction_x $center_y] [list $center_x $center_y]]
 set common_stages [expr {max(1, round([path_length $common] / $trunk_stage_length))}]
-set center_net [lay_stages $root $common $common_stages clock_trunk $trunk_junction_buffer]
+# The common trunk's last wire ends at the arms' own buffers.
+set center_net [lay_stages $root $common $common_stages 1 [expr {$common_stages - 1}] clock_trunk]
 
 # Each arm goes across to its group's corridor and along it to the
 # junction. An arm shorter than the longest first runs past its corridor
@@ -331,18 +361,17 @@ foreach junction $junctions {
     set arm [linsert $arm 1 [list $past $center_y]]
   }
   lappend arm_lengths [path_length $arm]
-  set group_net [lay_stages $center_net $arm $arm_stages clock_arm_[regsub -all {[^A-Za-z0-9]+} $middle _] \
-    $trunk_junction_buffer]
+  # The arm starts at its own buffer beside the trunk's end, and its last
+  # wire ends at its branches' own buffers.
+  set group_net [lay_stages $center_net $arm $arm_stages 0 [expr {$arm_stages - 1}] \
+    clock_arm_[regsub -all {[^A-Za-z0-9]+} $middle _]]
   foreach name $members {
     lassign $drive($name) x y
-    if {$name eq $middle} {
-      set out [expr {$junction_x + $slot_pitch / 2.0}]
-      set branch [list [list $junction_x $junction_y] [list $out $junction_y] [list $junction_x $junction_y]]
-    } else {
-      set branch [list [list $junction_x $junction_y] [list $x $y]]
-    }
-    set slot_net($name) [lay_stages $group_net $branch $branch_stages clock_branch_[regsub -all {[^A-Za-z0-9]+} $name _] \
-      $trunk_buffer]
+    set branch [list [list $junction_x $junction_y] [list $x $y]]
+    # The branch starts at its own buffer beside the junction and ends at
+    # one on the drive point.
+    set slot_net($name) [lay_stages $group_net $branch $branch_stages 0 $branch_stages \
+      clock_branch_[regsub -all {[^A-Za-z0-9]+} $name _]]
     puts [format "clock branch %s: %.1f um from its junction, arm %.1f um, common %.1f um in %d stages" $name \
       [path_length $branch] [lindex $arm_lengths end] [path_length $common] $common_stages]
   }
@@ -369,6 +398,7 @@ proc slot_label {slot} {
   return [regsub -all {[^A-Za-z0-9]+} $slot _]
 }
 set taps {}
+set port_roots {}
 foreach name $slot_names {
   lassign $drive($name) x y
   set tile $slot_tile($name)
@@ -388,11 +418,23 @@ foreach name $slot_names {
     [lindex $chain($name) $register_tap_first]]
   set register_root($name) $root_net
   foreach inst $slot_registers($name) {
-    if {![string match $clock_gate_pattern [[$inst getMaster] getName]]} {
+    if {![string match $clock_gate_pattern [[$inst getMaster] getName]] && ![dict exists $port_capture [$inst getName]]} {
       [clock_iterm $inst] connect $root_net
     }
   }
   lappend taps [list registers $name [driver_of $root_net] [driver_of $root_net] {}]
+  set port_clocks($name) [lmap inst $slot_registers($name) {
+    expr {[dict exists $port_capture [$inst getName]] ? [clock_iterm $inst] : [continue]}
+  }]
+  if {[llength $port_clocks($name)] > 0} {
+    set port_net [new_clock_cell $register_root_buffer "clock_ports_[slot_label $name]" $x $y \
+      [lindex $chain($name) $register_tap_first]]
+    lappend port_roots $port_net
+    foreach iterm $port_clocks($name) {
+      $iterm connect $port_net
+    }
+    lappend taps [list ports $name [driver_of $port_net] $name {}]
+  }
 }
 
 # Spare flops get leaves of their own: on their nearest registers' nets they
@@ -440,8 +482,9 @@ dict for {group members} $groups {
     set path [list [list $drive_x $drive_y] [list $x $drive_y] [list $x $y]]
     set stages [expr {max(1, round([path_length $path] / $sram_tap_stage_length))}]
     lappend trunk_nets $net
-    set net [lay_stages $net $path $stages "sram_clock_[slot_label $group]_stage" $sram_tap_buffer]
+    set net [lay_stages $net $path $stages 1 $stages "sram_clock_[slot_label $group]_stage"]
     set trim_cell [driver_of $net]
+    $trim_cell swapMaster [$db findMaster $sram_tap_buffer]
   }
   foreach pin $pins {
     $pin connect $net
@@ -460,6 +503,12 @@ create_ndr -name clock_trunk -width *2 -spacing *2
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
+# The trunk's wires stay on M6 and M7: routed freely, one arm's first wire
+# took 12 um of M3 to M5 (run top-ports-1). Held there, that arm's slots
+# still came 8 to 9 ps after the others (top-ports-2), which the taps take
+# up by the arm's lag (ALIGNMENT).
+set trunk_net_names [lmap net $trunk_nets {$net getName}]
+source $::env(PNR_HOOKS)/trunk_layers.tcl
 
 set gated_registers [dict create]
 foreach gate $gates {
@@ -477,7 +526,7 @@ foreach gate $gates {
 # and the registers behind each clock gate from the gate.
 set_wire_rc -clock -layer M5
 set tree_nets [lmap name $slot_names {$register_root($name) getName}]
-foreach net $spare_roots {
+foreach net [concat $spare_roots $port_roots] {
   lappend tree_nets [$net getName]
 }
 foreach gate $gates {
@@ -532,7 +581,7 @@ proc gated_clocks {gate} {
   return [dict get $::gated_registers [$gate getName]]
 }
 proc slot_clocks {slot} {
-  set pins [free_clocks $slot]
+  set pins [concat [free_clocks $slot] $::port_clocks($slot)]
   foreach inst $::slot_registers($slot) {
     if {[string match $::clock_gate_pattern [[$inst getMaster] getName]]} {
       lappend pins {*}[gated_clocks $inst]
@@ -542,7 +591,8 @@ proc slot_clocks {slot} {
 }
 proc free_clocks {slot} {
   return [lmap inst $::slot_registers($slot) {
-    expr {[string match $::clock_gate_pattern [[$inst getMaster] getName]] ? [continue] : [clock_iterm $inst]}
+    expr {[string match $::clock_gate_pattern [[$inst getMaster] getName]] ||
+      [dict exists $::port_capture [$inst getName]] ? [continue] : [clock_iterm $inst]}
   }]
 }
 proc sram_writers {members} {
@@ -571,6 +621,7 @@ proc tap_clocks {kind slot key} {
   switch $kind {
     tile {return [list [$::slot_tile($slot) findITerm $::tile_clock_pin]]}
     registers {return [free_clocks $slot]}
+    ports {return $::port_clocks($slot)}
     spares {return [lmap spare [dict get $::slot_spares $slot] {clock_iterm $spare}]}
     gate {return [gated_clocks $key]}
     sram {return [lmap sram [dict get $::groups $key] {$sram findITerm $::sram_clock_pin}]}
@@ -616,13 +667,32 @@ foreach tap $taps {
 # the tile pins the tile's own tree ahead of it, less the lead, so that the
 # slot whose tree is slowest still meets the aim.
 # Each tap's aim at each corner, from the registers' aim of the pass.
+# Each slot's lag: what routing adds to its arm of the trunk over the
+# estimates (arm_routed_lag). The slot's taps that aim at the registers'
+# time aim that much earlier; gates and SRAM groups aim at their own slot's
+# registers and move with them.
+set slot_lag [dict create]
+foreach junction $junctions {
+  lassign $junction middle column members
+  foreach name $members {
+    foreach corner $corners {
+      dict set slot_lag $name $corner [expr {[dict exists $arm_routed_lag [slot_label $middle]] ?
+        [dict get $arm_routed_lag [slot_label $middle] $corner] : 0.0}]
+    }
+  }
+}
+proc lag {slot corner} {
+  return [dict get $::slot_lag $slot $corner]
+}
 proc tap_aims {kind slot key} {
   set aims [dict create]
   foreach corner $::corners {
+    set lag [lag $slot $corner]
     switch $kind {
-      registers {dict set aims $corner $::aim($corner)}
-      spares {dict set aims $corner $::aim($corner)}
-      tile {dict set aims $corner [expr {$::aim($corner) - $::insertion($corner) + [dict get $::tile_alignment_lead $corner]}]}
+      registers {dict set aims $corner [expr {$::aim($corner) - $lag}]}
+      spares {dict set aims $corner [expr {$::aim($corner) - $lag}]}
+      ports {dict set aims $corner [expr {$::aim($corner) - [dict get $::port_register_lead $corner] - $lag}]}
+      tile {dict set aims $corner [expr {$::aim($corner) - $::insertion($corner) + [dict get $::tile_alignment_lead $corner] - $lag}]}
       gate {dict set aims $corner [expr {[mean_arrival [free_clocks $slot] $corner] + $::gate_aim_delay}]}
       sram {dict set aims $corner [expr {[mean_arrival [dict get $::writers $key] $corner] - [dict get $::sram_clock_lead $corner]}]}
     }
@@ -638,7 +708,7 @@ proc earliest {wanted corner} {
     }
     set input [$cell findITerm A]
     set seen [expr {[mean_arrival [tap_clocks $kind $name $key] $corner] - [net_arrival [$input getNet] $corner]}]
-    set latest [expr {max($latest, [net_arrival [lindex $::chain($name) 0] $corner] + $seen)}]
+    set latest [expr {max($latest, [net_arrival [lindex $::chain($name) 0] $corner] + $seen + [lag $name $corner])}]
   }
   return $latest
 }
@@ -663,7 +733,7 @@ for {set pass 0} {$pass < $alignment_passes} {incr pass} {
       dict set seen $corner [expr {[mean_arrival $clocked $corner] - [net_arrival [$input getNet] $corner]}]
     }
     set index [retap $input $name $seen [tap_aims $kind $name $key]]
-    puts [format "clock tap, pass %d: %s %s of %s on chain net %d" $pass $kind [expr {$kind in {registers spares} ? "" : $key}] $name $index]
+    puts [format "clock tap, pass %d: %s %s of %s on chain net %d" $pass $kind [expr {$kind in {registers spares ports} ? "" : $key}] $name $index]
   }
   estimate_parasitics -placement
 }
@@ -671,7 +741,7 @@ for {set pass 0} {$pass < $alignment_passes} {incr pass} {
 # Each tap then takes the size, and the chain net next to its own, that
 # bring it nearest its aim: a chain cell is some 15 ps at SS, too coarse
 # alone.
-foreach kind {registers spares tile gate sram} {
+foreach kind {registers spares ports tile gate sram} {
   foreach tap $taps {
     lassign $tap tap_kind name cell key members trim_cell
     if {$tap_kind ne $kind} {
@@ -709,7 +779,7 @@ foreach kind {registers spares tile gate sram} {
     $input connect [lindex $chain($name) $index]
     $trim_cell swapMaster [$db findMaster $master]
     puts [format "clock tap of %s %s: chain net %d, %s, %.1f ps from its aim" $kind \
-      [expr {$kind in {registers spares tile} ? $name : $key}] $index $master $best_error]
+      [expr {$kind in {registers spares ports tile} ? $name : $key}] $index $master $best_error]
   }
 }
 
