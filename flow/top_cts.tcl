@@ -117,10 +117,14 @@ puts "clock sinks: [llength $registers] registers, [llength $gates] clock gates,
 # counts from the late mean arrival and the register is clocked early, and
 # at FF the early mean asks the path for the derates' spread in hold, which
 # hold buffers give at about 2.7 times as much delay at SS. A register
-# clocked earlier asks less of that at FF and gives up less at SS; its
-# other paths start earlier and end at registers with room (run
+# clocked earlier asks less of that at FF and gives up less at SS (run
 # top-fork-3: out_ready to the merger's skid flag at +8.6 ps at SS behind
-# two hold buffers of 54 ps).
+# two hold buffers of 54 ps). The lead costs the paths into these registers
+# as much setup at SS (the input buffer's flags, the merger's offer into
+# its two flags), and the paths out of them as much hold at FF: out_valid
+# at its port and the scan hops in shift mode, which sign-off times. The
+# lead stays inside the top's skew bound with the other registers (run
+# top-ports-3; at 15 and 10 ps, top-ports-1, it did not).
 set register_names [dict create]
 foreach inst $registers {
   dict set register_names [$inst getName] $inst
@@ -137,6 +141,9 @@ foreach pin [get_fanout -from [get_ports -filter "direction == input" $port_regi
   }
 }
 puts "clock: [dict size $port_capture] registers take the ports $port_register_inputs"
+if {[dict size $port_capture] == 0} {
+  error "no register takes the ports $port_register_inputs"
+}
 
 # SLOTS
 # A slot is a tile with its macros and the channel below it. The hub's slot
@@ -257,7 +264,7 @@ foreach sram $srams {
 # point is the junction, and its chain makes up for the branch that it
 # lacks.
 # Where the trunk forks, each way starts at a buffer of its own beside the
-# fork, so that every wire of the trunk has one driver and one load. With
+# fork, so that every wire of the trunk has one driver and one end. With
 # one buffer driving the three arms, or a group's three branches, the
 # routed wire reached its loads through shared pieces of unequal length:
 # the arms' ends came 13 ps apart at SS and the slots 20 ps (run pins-1).
@@ -503,10 +510,11 @@ create_ndr -name clock_trunk -width *2 -spacing *2
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
-# The trunk's wires stay on M6 and M7: routed freely, one arm's first wire
-# took 12 um of M3 to M5 (run top-ports-1). Held there, that arm's slots
-# still came 8 to 9 ps after the others (top-ports-2), which the taps take
-# up by the arm's lag (ALIGNMENT).
+# The trunk's wires, and the repeaters' wires to far SRAM groups, stay on
+# M6 and M7: routed freely, one arm's first wire took 12 um of M3 to M5
+# (run top-ports-1). Held there, that arm's slots still came 8 to 9 ps
+# after the others (top-ports-2), which the taps take up by the arm's lag
+# (ALIGNMENT); the SRAM leads were judged with these nets held (top-ports-3).
 set trunk_net_names [lmap net $trunk_nets {$net getName}]
 source $::env(PNR_HOOKS)/trunk_layers.tcl
 
@@ -679,6 +687,11 @@ foreach junction $junctions {
       dict set slot_lag $name $corner [expr {[dict exists $arm_routed_lag [slot_label $middle]] ?
         [dict get $arm_routed_lag [slot_label $middle] $corner] : 0.0}]
     }
+  }
+}
+foreach key [dict keys $arm_routed_lag] {
+  if {$key ni [lmap junction $junctions {slot_label [lindex $junction 0]}]} {
+    error "arm_routed_lag names $key, which is no arm's middle slot"
   }
 }
 proc lag {slot corner} {
