@@ -51,7 +51,7 @@ all: lint synth-tile synth-top early equiv-tile
 CI_STEPS ?= vt-share-test gate-test lef-outline-test flat-timing-test clock-tree-test cell-classes-test net-groups-test \
   loop-note-test ir-split-test handoff-period-test lef-pins-test grade-layouts-test path-classes-test check-floorplan-cases \
   spare-check-cases base-check-test hold-spares-test supply-check-test sram-hold-check-test \
-  lint bench synth-tile synth-top eco-tile final-tile eco-check-test eco-limit-test eco-moved-test abstract-tile place-top \
+  lint unit-benches bench synth-tile synth-top eco-tile final-tile eco-check-test eco-limit-test eco-moved-test abstract-tile place-top \
   cts-top route-top detail-route-top eco-top sram-hold-top \
   final-top early gate check-floorplan-tile check-floorplan-top equiv-tile-final equiv-tile-mutant equiv-top-final \
   equiv-top-mutant
@@ -238,6 +238,13 @@ $(BUILD)/cases/done: $(BUILD)/stamps/cases
 
 # LINT
 # Both levels, the kit cells and SRAM models included, with every warning on.
+# UNIT BENCHES
+# The datapath units (the BMU lane, both ACS arrays, the combiner) against
+# the Python model's vectors; a bench that no longer builds fails.
+.PHONY: unit-benches
+unit-benches:
+	sh tb/unit/run_datapath.sh $(abspath $(BUILD))/tile_datapath/unit
+
 lint: $(BUILD)/lint/done
 $(BUILD)/lint/done: $(BUILD)/stamps/lint
 	@mkdir -p $(@D)
