@@ -839,7 +839,13 @@ the constraints of both grades, the clock tree's bounds, the
 configurations and the RTL change against the specification and the
 limits (Z1 to Z5); the reader read both grades' constraints out of the
 timer at 833 and 769 ps, worked the input buffer's cases cycle by cycle
-and built one case for the clock-tree check.
+and built one case for the clock-tree check. After the closing runs a
+second reader, with no part in them, went over the later RTL change (the
+bank select in copies) and the top's clock-tree changes (the trunk's forks,
+the port registers' lead, the arm's lag, the trunk's layers) against the
+plan's clock bounds and sign-off's clocks check (W1 to W7); that reader
+linted the changed RTL, rebuilt the BMU's unit bench and worked the skew
+bound on the routed clock reports of run ``top-fork-3``.
 
 .. list-table::
    :header-rows: 1
@@ -870,11 +876,15 @@ and built one case for the clock-tree check.
        data enables (224 registers, behaviour in cycles unchanged), the LLR
        load on the outputs alone (it had loaded ``out_ready``), at most two
        gates before the port registers with SLVT by slack; the bounds are
-       restated for 769 ps. A shorter insertion was tried (larger trunk
-       buffers, shorter stages, wider trunk wires) and did not hold once
-       routed; the insertion and the top's skew are open.
-     - Run ``top-1300-2`` and the 1300 top's sign-off ``slack`` and
-       ``clocks``; the locked top bench with back-pressure.
+       restated for 769 ps. Larger trunk buffers, shorter stages and wider
+       trunk wires did not hold once routed. The trunk then got a buffer for
+       each way out of a fork (the routed forks had reached their loads
+       unevenly), and the 229 registers that take the input ports are
+       clocked 10 ps (SS) ahead of the rest, which spares them hold buffers
+       at FF that cost about 2.7 times their delay at SS.
+     - Runs ``top-1300-2``, ``top-fork-2`` and ``top-ports-3``: skew 26.3
+       ps, mean insertion 541.7 / 362.9 ps, the 1300 top's setup +30.9 ps
+       at sign-off; the locked top bench with back-pressure.
    * - G3
      - medium-high
      - Four configurations: a common file with the 1200 MHz limits makes a
@@ -894,9 +904,12 @@ and built one case for the clock-tree check.
        while the tile's worst paths are in the BMU (-40.8 ps); a BMU stage
        would move the tile's port timing in cycles.
      - SLVT by slack within 27% of a level's cells (flow/vt_by_slack.tcl);
-       synthesis at 769 ps; no pipeline stage added.
+       synthesis at 769 ps; no pipeline stage added. The bank select, which
+       drove 385 selects of a BMU lane, is held in eight copies (RTL, same
+       cycles), and the tile's SLVT goes by a margin of 20 ps.
      - SLVT share by level (``make checks``); the locked tile bench; the
-       tile's sign-off at 769 ps, +16.7 ps (run ``tile-1300-2``).
+       tile's sign-off at 769 ps, +16.7 ps (run ``tile-1300-2``), +30.7 ps
+       with the copies (``tile-bank-2``).
    * - Z1
      - medium
      - The metal-only stage synthesized its base again with the flow's
@@ -933,4 +946,57 @@ and built one case for the clock-tree check.
        where the input buffer has 224 data registers, and the interface
        notes gave one clock for both grades.
      - Corrected in the plan, the records and the interface notes.
+     - -
+   * - W1
+     - medium
+     - The port registers' lead makes them the earliest registers: on run
+       ``top-fork-3``'s routed clocks a lead of 10 ps alone gives 30.9 ps of
+       skew at SS, over the bound; at 15 and 10 ps (run ``top-ports-1``) the
+       routed skew was 37.4 ps.
+     - Lead of 10 / 7 ps with the arm's lag that brings the late slots
+       forward; every routed top is judged by ``make clock-tree``.
+     - Run ``top-ports-3``: 26.3 ps at SS, 22.8 ps at FF; ``make
+       clock-tree`` in ``make signoff``.
+   * - W2
+     - medium
+     - The trunk's layers and the arm's lag both answer one late arm; if
+       the layers cured it, the lag would bring three slots early. Run
+       ``top-ports-2``, cited in the settings, was not recorded.
+     - Run ``top-ports-2`` (layers held, no lag) recorded: the arm's slots
+       still came 8 to 9 ps late, so the lag stays; both are in the plan.
+     - Runs ``top-ports-2`` and ``-3`` (runs/grade_1300.rst).
+   * - W3
+     - medium
+     - The BMU lane's unit bench drove a one-bit bank select into the
+       eight-bit port: Verilator stopped on the width, and no make target ran
+       the bench, so the change's message named benches that had not run it.
+     - The bench drives the eight copies; ``make unit-benches`` runs the
+       four datapath unit benches, in CI.
+     - ``make unit-benches``: the old bench fails to build, the new one
+       passes with the other three.
+   * - W4
+     - low
+     - The trunk's layers also hold the repeater wires to far SRAM groups,
+       which the comment did not say; the SRAM lead aims were set with
+       those wires free.
+     - Stated in flow/top_cts.tcl; the leads judged with the wires held.
+     - Run ``top-ports-3``: every SRAM lead in 20 to 90 ps at SS and FF.
+   * - W5
+     - low
+     - An arm lag that names no arm, an empty set of port registers, or a
+       missing trunk net would each do nothing without a word.
+     - Each stops the stage.
+     - -
+   * - W6
+     - low
+     - The comments left out what the port lead costs (paths into the port
+       registers at SS, out of them at FF, out_valid and the scan hops) and
+       called each fork's wire one load where three buffers end it.
+     - Comments corrected.
+     - -
+   * - W7
+     - low
+     - The new router hook was not committed while the flow sourced it, and
+       the hook table of tools/README.rst lacked it.
+     - Committed on its own ahead of the flow change, with its row.
      - -

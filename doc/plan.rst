@@ -1138,7 +1138,8 @@ SS, worst slack and missed endpoints of each tile and of the top:
 class           release 1.3 at      fix
                 769 ps
 ==============  ==================  ==============================================
-BMU             -40.8 ps, 313       synthesis at 769 ps, SLVT by slack
+BMU             -40.8 ps, 313       synthesis at 769 ps, the bank select in
+                                    eight register copies, SLVT by slack
 LLR combiner    -40.8 ps, 142       synthesis at 769 ps, SLVT by slack
 ACS control     -20.6 ps, 101       synthesis at 769 ps, SLVT by slack
 loops           +9.9 ps             none; SLVT by slack where a loop misses
@@ -1158,6 +1159,23 @@ between clock nets take up part of what is left. A BMU pipeline stage is
 not taken, since it would move the tile's port timing in cycles, which the
 locked tile bench holds.
 
+The bank select is held in eight register copies (RTL, after the freeze).
+Each BMU lane picks its 384 parameter bits and its prior weight between
+the two parameter sets by the step's bank bit, which one register drove
+through 74 ps of buffers; the tile's worst paths at 769 ps ran from it to
+the first stage's error registers (run ``pins-1``, +6.4 ps routed). Each
+copy now picks two patterns' parameters. The copies load together in the
+same cycle, so no port moves in cycles, and the locked benches, coverage,
+mutants, gate simulation, equivalence and the RTL match pass on it. With
+the copies the tile routed at +8.4 ps with 18.1% SLVT (run
+``tile-bank-1``), and at +21.2 ps with 22.7% once SLVT went by a margin of
+20 ps (``tile-bank-2``); sign-off's timing at 769 ps read +30.7 ps of
+setup and +7.5 ps of hold. Buying speed with area instead took the tile
+from 46,808 to 52,433 cells for +15.3 ps (repair priced at 30% of area
+for 1% of period, run ``tile-price-2``), over the placed-cell target, and
+the tree builder's skew on purpose did not pay in its own trial (runs
+``tile-skew-1`` and ``-2``).
+
 The tile is synthesized without the layout margin and with SLVT priced at
 15% over LVT, so that its scanned netlist fills 62.1% of the frozen
 outline (5,473 of 8,813 um2). With the default margin of 5% it filled
@@ -1165,8 +1183,9 @@ outline (5,473 of 8,813 um2). With the default margin of 5% it filled
 
 Threshold voltage (design review G4). Repair keeps each cell's threshold
 voltage: left free, it took the tile to 48.1% SLVT. In the clock-tree and
-global-route stages of both levels the cells on the paths under 5 ps of
-setup slack take their SLVT twin instead, 50 endpoints a round, up to 27%
+global-route stages of both levels the cells on the paths under 20 ps (the
+tile) or 5 ps (the top) of setup slack take their SLVT twin instead, 50
+endpoints a round, up to 27%
 of the level's cells (``flow/vt_by_slack.tcl``), under the limit of 28%
 at each level and in total. SLVT so goes where the slack is short, never
 to whole units.
@@ -1205,8 +1224,30 @@ decided before the layout runs:
   and 42.1 ps of skew at SS, run ``top-1300-8``, against 604.3 and 34.0 ps
   at twice, ``top-1300-5``), and at four times the ECO round's hold
   buffers no longer routed (``top-1300-3``). The trunk stays at twice the
-  width. The port paths close by the three points above; the insertion
-  and the skew are open (Clock bounds at 769 ps).
+  width.
+* The trunk forks with a buffer for each way. One buffer at each fork had
+  driven the three arms, or a group's three branches, over one net, which
+  the router reached through shared pieces of unequal length: the arms'
+  first stages came 258.6 to 271.8 ps at SS and the slots 20 ps apart
+  (run ``pins-1``), which the taps, aimed on the estimates, did not see.
+  With a buffer for each way beside the fork the routed registers' mean
+  came 75 ps earlier and their skew fell to 25.1 ps (run ``top-fork-2``,
+  528.9 ps at SS, against 604.3 ps and 34.0 ps in ``make-signoff-16``).
+  The trunk's nets are held to M6 and M7, and the three slots of the arm
+  around lane 6, which routed 8 to 9 ps later than the estimates with the
+  layers held (``top-ports-2``), aim that much earlier (``arm_routed_lag``).
+* Port registers ahead of the rest. An input's path pays the derates on
+  the whole tree twice: at SS in setup, and at FF in hold, which the hold
+  buffers give at about 2.7 times their delay at SS. With the shorter tree
+  the port paths still swung between +10.8 and +22.0 ps at sign-off from
+  one run to the next (``top-fork-2`` and ``-3``), behind up to five hold
+  buffers. The 229 registers that take ``in_*`` and ``out_ready`` hang on a
+  root of their own, 10 ps ahead at SS and 7 ps at FF, within the port
+  window of 38.45 ps and the top's skew bound; the paths into them give up
+  as much setup and the paths out of them as much hold, which they have.
+  Run ``top-ports-3``: +30.9 ps of setup at SS, +4.9 ps of hold at FF, skew
+  26.3 ps. At 15 and 10 ps the port registers set the top's skew, 37.4 ps
+  (``top-ports-1``).
 
 Clock bounds at 769 ps
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1242,11 +1283,12 @@ registers at its ports                       ps          ps
 * Insertion delays. The tile's tree is 219 ps at SS and 128 ps at FF on
   the new layout (run ``tile-1300-2``), 16 and 8 ps longer than release
   1.3's, and the top's registers are aimed by the tiles. The targets of
-  release 1.2 are kept as the bounds. The routed top reads 604.3 ps at SS
-  and 400.7 ps at FF (run ``top-1300-5``), over them by 4.3 and 0.7 ps, and
-  its registers spread over 34.0 ps at SS, 31.5 ps without the spare
-  flops: both are open, and the next tree work aims each slot's spine
-  registers in the channels, the latest ones, with the rest. Each path
+  release 1.2 are kept as the bounds. The routed top read 604.3 ps at SS
+  and 400.7 ps at FF (run ``top-1300-5``), over them, and its registers
+  spread over 34.0 ps at SS. With the trunk forked a buffer a way, the port
+  registers ahead and the arm's lag it reads 541.7 and 362.9 ps, and 26.3
+  and 22.8 ps of skew, spare flops and port registers included (run
+  ``top-ports-3``). Each path
   between slots pays 5% of 2 x (600 - 170) ps, 43 ps, at SS, and up to
   30 ps of skew, which leaves 17 ps of the 90.4 ps that the placed top
   holds with ideal clocks (run ``top-1300-2``).

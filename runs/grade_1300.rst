@@ -391,3 +391,106 @@ from the tables.
 .. image:: banjul_tile_2_0_pins1_place.png
    :alt: placed tile of run pins-1 (release 2.0's tile at 769 ps, not released)
    :width: 300
+
+Closing the tile, the trunk and the port registers
+--------------------------------------------------
+
+Runs in the order made, each from the layout of ``pins-1`` with the
+change named. Tile figures are the router's setup at SS at 769 ps after
+the clock tree, global route and ECO round; sign-off figures are
+``signoff run ... --only timing`` on the 1300 MHz configurations.
+
+The tile's worst paths at 769 ps in ``pins-1`` ran from the feeds' bank
+registers, the restart and load pipes and the SRAM read registers into the
+BMU's first stage and the combiner; the launching registers saw the clock
+35 ps after the capturing ones, most of it the derates on about 200 ps of
+tree each side, and the bank register drove its lane's 385 selects
+through 74 ps of buffers.
+
+==============  ==============================================  ==========================
+run             change                                          tile setup at SS (ps)
+==============  ==============================================  ==========================
+tile-skew-1     tree builder's skew on purpose, 20 ps (limit    +6.2 / +0.3 / +6.4, as
+                50 ps)                                          ``pins-1``: no tree with
+                                                                skew on purpose kept to
+                                                                the limit
+tile-skew-2     skew on purpose 40 ps (limit 70 ps)             as above: the trial repair
+                                                                found no gain
+tile-price-1    repair priced at 15% of area for 1% of          +8.3 / +6.6 / +8.9;
+                period, high effort                             sign-off +15.0; 50,824
+                                                                cells at global route
+tile-price-2    priced at 30%                                   +13.5 / +10.9 / +15.3;
+                                                                52,433 cells
+tile-bank-1     the bank select in eight register copies        +11.1 / +7.5 / +8.4;
+                (RTL), default price                            18.1% SLVT, 46,351 cells
+tile-bank-2     and SLVT by slack below 20 ps (was 5)           +16.9 / +17.5 / +21.2;
+                                                                22.7% SLVT, 46,390 cells;
+                                                                sign-off +30.7, hold
+                                                                +7.5 at FF
+==============  ==============================================  ==========================
+
+Buying speed with area (``tile-price-1`` and ``-2``) added 4,000 to 5,600
+cells to each tile, which with eight tiles breaks the placed-cell target
+(5% over release 1.3's 402,296). ``tile-bank-2`` is kept: its function
+and logic groups at sign-off (``--only function,logic``) pass, with
+coverage and mutants at 100% by the design's own bench, gate simulation,
+equivalence and the RTL match. The same tile rebuilt at 4 threads gave the
+same DEF as at 6.
+
+The top's trunk had one buffer at each fork driving the three arms, or a
+group's three branches, over one net. Routed, that net reached its loads
+through shared pieces of unequal length: in ``pins-1`` the arms' first
+stages came 258.6, 270.6 and 271.8 ps at SS and the slots' drive points
+20 ps apart, which the taps, aimed on the estimates, did not see. Each way
+out of a fork now starts at a buffer of its own beside it, so that each
+trunk wire has one driver and one load (``flow/top_cts.tcl``, TRUNK).
+
+==============  ==============================================  ==========================
+run             change                                          top, routed
+==============  ==============================================  ==========================
+top-fork-1      forks with a buffer a way (tile of              skew 27.1 / 24.1 ps, mean
+                ``tile-price-2``)                               529.2 / 354.0 ps (SS / FF);
+                                                                ECO setup +13.7
+top-fork-2      the same with ``tile-bank-2``'s tile            skew 25.1 / 24.6, mean
+                                                                528.9 / 352.9; tile pins
+                                                                343.2 to 353.0 ps; sign-off
+                                                                +22.0 setup, +4.6 hold;
+                                                                two SRAM leads at FF 17.9
+                                                                and 18.7 ps, under 20
+top-fork-3      SRAM lead aims 72 / 52 ps (were 65 / 45)        clock tree passes: skew
+                                                                24.3 / 25.7, mean 530.3 /
+                                                                354.5; sign-off +10.8
+                                                                (``out_ready`` to the
+                                                                merger's skid flag)
+top-ports-1     the 229 registers that take ``in_*`` and        sign-off +23.4 setup, +6.9
+                ``out_ready`` clocked 15 / 10 ps ahead, at 4    hold; skew 37.4 / 25.1:
+                threads                                         the port registers at
+                                                                513 ps, the other
+                                                                registers 514.3 to 550.4
+top-ports-2     lead 10 / 7 ps; the trunk's nets held to M6     sign-off +32.9 setup, +5.7
+                and M7                                          hold; skew 30.4 / 27.3:
+                                                                the slots of the arm
+                                                                around lane 6 still 8 to
+                                                                9 ps late (its first
+                                                                wire's end at 67 ps of
+                                                                slew, the others' at 50)
+top-ports-3     that arm's three slots aimed 8 / 5 ps earlier   clock tree passes: skew
+                (``arm_routed_lag``)                            26.3 / 22.8, mean 541.7 /
+                                                                362.9, tile pins 355.9 to
+                                                                363.9 ps; ECO setup +26.7;
+                                                                sign-off +30.9 setup
+                                                                (``in_data[68]`` into the
+                                                                input buffer), +4.9 hold
+                                                                at an SRAM input
+==============  ==============================================  ==========================
+
+The router's own evening-out of a routed clock tree was tried once on
+``top-ports-2``'s routed top (judged by
+skew, run ``top-retune-1``): it kept one round of 929 changes, its own
+skew figure stayed at 134 ps, and the registers' spread did not narrow, so
+it is not used.
+
+An independent reading of these changes found seven faults (design
+review, W1 to W7); the BMU lane's unit bench no longer built after the
+copies, and ``make unit-benches`` now runs the datapath unit benches in
+CI.

@@ -293,6 +293,32 @@ pins-1           both   hand-off     +6.4      0      +6.4 (FF)   0         0   
                                                                                           the router
 ci-trial18       both   CI           -         -      -           -         -    -        44 of 44 steps, empty HOME          `make_signoff.rst`_
                                                                                           (8b2ccec)
+tile-skew-1      tile   ECO          +6.4      0      +8.3 (FF)   -         0    -        tree's skew on purpose, 20 ps:      `grade_1300.rst`_
+                                                                                          none kept
+tile-skew-2      tile   ECO          +6.4      0      +8.3 (FF)   -         0    -        skew on purpose 40 ps: no gain in   `grade_1300.rst`_
+                                                                                          the trial repair
+tile-price-1     tile   ECO          +8.9      0      +8.1 (FF)   -         0    -        repair at 15% area per 1% period:   `grade_1300.rst`_
+                                                                                          50,824 cells; sign-off +15.0
+tile-price-2     tile   ECO          +15.3     0      +8.2 (FF)   -         0    -        at 30%: 52,433 cells, over the      `grade_1300.rst`_
+                                                                                          placed-cell target
+tile-bank-1      tile   ECO          +8.4      0      +8.3 (FF)   -         0    -        bank select in eight copies: 18.1%  `grade_1300.rst`_
+                                                                                          SLVT
+tile-bank-2      tile   ECO          +21.2     0      +8.1 (FF)   -         0    -        and SLVT below 20 ps: 22.7%; sign-  `grade_1300.rst`_
+                                                                                          off +30.7 / +7.5
+top-fork-1       top    ECO          +13.7     0      +9.8 (FF)   -         0    -        trunk forks a buffer a way: skew    `grade_1300.rst`_
+                                                                                          27.1 ps, mean 529.2 ps
+top-fork-2       top    ECO          +17.6     0      +10.2 (FF)  -         0    -        with tile-bank-2: sign-off +22.0;   `grade_1300.rst`_
+                                                                                          two SRAM leads under 20 ps at FF
+top-fork-3       top    ECO          +8.6      0      +10.1 (FF)  -         0    -        SRAM lead aims 72/52: clock         `grade_1300.rst`_
+                                                                                          passes; sign-off +10.8
+top-ports-1      top    ECO          +23.6     0      +10.1 (FF)  -         0    -        port registers 15/10 ps ahead:      `grade_1300.rst`_
+                                                                                          sign-off +23.4; skew 37.4 ps
+top-ports-2      top    ECO          +28.0     0      +10.0 (FF)  -         0    -        10/7 ps, trunk on M6-M7: sign-off   `grade_1300.rst`_
+                                                                                          +32.9; skew 30.4 ps
+top-retune-1     top    clock tree   +28.5     -      +3.4 (FF)   -         0    -        router's retune of the routed       `grade_1300.rst`_
+                                                                                          tree: no gain, not used
+top-ports-3      top    ECO          +26.7     0      +10.0 (FF)  -         0    -        arm lag 8/5 ps: skew 26.3 ps,       `grade_1300.rst`_
+                                                                                          sign-off +30.9 / +4.9
 ===============  =====  ===========  ========  =====  ==========  ========  ===  =======  ==================================  ====================
 
 .. _synthesis_first.rst: synthesis_first.rst
