@@ -21,32 +21,70 @@ steps, with SIGNOFF PASS for the tile and for the top, and read the
 hand-off back. Figures that the change leaves as they were keep the run of
 release 1.2 that measured them, ``make-signoff-11``.
 
-Release 2.0 and the 1300 MHz grade (not yet released)
-------------------------------------------------------
+Release 2.0 and the 1300 MHz grade
+----------------------------------
 
-Release 2.0 is in preparation and these notes describe release 1.3 until
-it is made. For a chip team that holds release 1.3, release 2.0 will be
-the same block and function on new base layers, closed at 769 ps, and
+Release 2.0 (commit ``ceb72e2``) is, for a chip team that holds release
+1.3, the same block and function on new base layers, closed at 769 ps and
 signed off on one layout at both grades (doc/plan.rst, Speed grade 1300).
-The figures below are from ``make-signoff-16`` (commit ``e27b9f5``), not a
-release:
+Its figures come from ``make-signoff-18``, ``make signoff`` with the
+release bars at that commit, which passed all 17 steps and gave SIGNOFF
+PASS at the four configurations; the layout is that of
+``make-signoff-17``, made from ``52a1870``, whose figures are the same.
+Where the sections below give release 1.2's or 1.3's figures, those of
+this section replace them for release 2.0.
 
-* Every layer is new: both levels are laid out again from rtl/, with a
-  new tile netlist, new spare cells and a new clock tree.
-* Pins. The release keeps both LEFs pin for pin as in release 1.3: both
-  floorplans place every signal pin from the recorded tables, which the
-  hand-off check holds the LEFs to (run ``pins-1``; in ``make-signoff-16``
-  the pin placer had still placed them anew).
-* Timing models. The models state a minimum period of 757.8 ps at SS and
-  457.1 ps at FF, under both grades' periods; each grade's constraints
-  differ only in the functional period (833 or 769 ps).
-* Power and IR at the workload: 441.5 mW at 1200 MHz and 459.1 mW at
-  1300 MHz (44.1 pJ/bit), the top's own cells 44.0 and 47.7 mW; static
-  drop 2.22% at the top and 0.26% and 0.29% in the tile.
+* Every layer is new. Both levels are laid out again from rtl/, with a new
+  tile netlist (its bank select in eight register copies, the input
+  buffer's data registers loading without ``in_valid``; both keep every
+  port's cycles), new spare cells, a new clock tree and a new power grid
+  under the same straps. Every mask changes.
+* No pin moved. Both floorplans place every signal pin from the tables of
+  release 1.1, which releases 1.2 and 1.3 kept, and ``make handoff-check``
+  found all 312 pins of the top and 781 of the tile as the tables give
+  them. The outline, the notch, the supply straps on M9 and the
+  obstructions are as in release 1.3.
+* Timing models. One set of views serves both grades; the constraints of
+  the two grades differ in the functional period alone (833 or 769 ps).
+  The models state a minimum period of 747.8 ps at SS and 449.8 ps at FF,
+  the tile's, under both periods. Setup at SS: +94.9 ps at 833 ps and
+  +30.9 ps at 769 ps at the top, +94.7 and +30.7 ps in the tile; hold at
+  FF +4.9 ps (an SRAM input, an estimate on typical-only views) and +7.5
+  ps in the tile. Flat timing at 769 ps: +27.03 ps of setup and +4.95 ps
+  of hold.
+* Clocking. The mean arrival of the top's registers after ``clk``, the
+  reference of the port budgets, is 541.7 ps at SS and 362.9 ps at FF
+  (578.0 and 382.0 ps in release 1.3), with 26.3 and 22.8 ps of skew. The
+  registers that take the input ports are clocked 10 ps (SS) and 7 ps (FF)
+  ahead of the others, within the port registers' window of 5% of the
+  period about the mean. The chip's tree should reach ``clk`` early by
+  that mean, as before.
+* Power and IR at the workload (estimates: the SRAMs count at the
+  specification's power per macro):
+
+  ============================  =================  =================
+  figure                        1200 MHz           1300 MHz
+  ============================  =================  =================
+  total                         422.7 mW           457.5 mW, 43.98
+                                                   pJ/bit
+  each tile                     26.11 mW           28.27 mW
+  the top's own cells           44.6 mW            48.3 mW
+  leakage, switching (top run)  4.3, 22.4 mW       4.3, 24.3 mW
+  static drop, top + tile, VDD  2.03 + 0.34%       2.20 + 0.37%
+  static drop, top + tile, VSS  2.01 + 0.30%       2.17 + 0.32%
+  ============================  =================  =================
+
+  The 3% per rail is shared 2.4% at the top and 0.6% in the tile at both
+  grades, on the same assumed bump array as before.
 * Latency and flow control are unchanged: at most 280 cycles (275 in the
-  bench), the same valid/ready behaviour at every port.
-* Spares: 10 clusters in the tile and 108 at the top cover every free row
-  site, and every placed cell lies within 40 um of a complete cluster.
+  bench), the same valid/ready behaviour at every port; throughput 9.6
+  Gbit/s at 1200 MHz and 10.40 Gbit/s at 1300 MHz.
+* Spares. Ten clusters in the tile and 108 at the top cover every free row
+  site: 520 free gates in the tile (1.14% of its 45,558 placed cells) and
+  1,944 at the top (4.86% of 39,979), and every placed cell, repeaters
+  included, stands within 40 um of each master of a complete cluster (worst
+  33.9 um in the tile, 36.6 um at the top). A change in metal alone takes
+  release 2.0 as its base (README, Metal-only changes).
 
 Changes from release 1.2
 ------------------------

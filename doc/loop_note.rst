@@ -3,17 +3,51 @@ Recursion loop timing at SS
 
 Each tile holds three ACS arrays (forward, acquisition, backward). Each array
 feeds its 256-bit metric vector back through the trellis permutation every
-cycle: add, modulo compare, select. The loop has to close in one cycle of
-833 ps with no look-ahead.
+cycle: add, modulo compare, select. The loop has to close in one cycle with
+no look-ahead: 769 ps in the 1300 MHz grade of release 2.0, 833 ps before.
 
-Run ``make-signoff-13`` timed the worst path of each array, from its
-metric registers back to their own D pins, in the tile of release 1.3
+Release 2.0 at 769 ps
+---------------------
+
+Run ``make-signoff-17`` timed the worst path of each array, from its
+metric registers back to their own D pins, in the tile of release 2.0
+(commit ``52a1870``, a clean clone; the layout that ``make-signoff-18``
+signed off at ``ceb72e2``). The parasitics are those of the sign-off
+command's own SS extraction of the 1300 MHz tile run, and the router's
+timer read them at SS (0.63 V, 100 C) with the kit's SS libraries and the
+functional constraints at 769 ps: 5% derates on cells and nets, 25 ps
+setup uncertainty, propagated clocks.
+
+=================  =====  ==========  ==========  ===========  ==========  =================  ======
+array              slack  cell delay  wire delay  wire length  wire share  highest net share  stages
+=================  =====  ==========  ==========  ===========  ==========  =================  ======
+u_forward_acs      +94.3       622.0         3.3         44.0         20%                56%      17
+u_acquisition_acs  +53.8       655.5         3.6         57.3         23%                71%      16
+u_backward_acs     +70.0       636.6         5.8         62.7         23%                76%      18
+=================  =====  ==========  ==========  ===========  ==========  =================  ======
+
+The longest net of each path:
+
+=================  ==================  ======  ======  =======  ======  ==========  ==========  ==========
+array              cell                fanout  length  wire fF  pin fF  wire share  cell delay  wire delay
+=================  ==================  ======  ======  =======  ======  ==========  ==========  ==========
+u_forward_acs      NOR2x1_ASAP7_75t_L       8    20.8     2.95    3.75         44%        48.2        1.12
+u_acquisition_acs  BUFx2_ASAP7_75t_L        3    15.7     2.03    1.58         56%        40.4        0.88
+u_backward_acs     SDFHx1_ASAP7_75t_L       2    24.2     3.61    1.11         76%        87.6        2.15
+=================  ==================  ======  ======  =======  ======  ==========  ==========  ==========
+
+Every loop closes at 769 ps, the acquisition array's with the least to
+spare, +53.8 ps, after 27.9 ps of common clock pessimism removed and a
+skew of -7.8 ps on its path. At 833 ps each loop has 64 ps more; the note
+was not run at that period.
+
+Release 1.3 at 833 ps
+---------------------
+
+Run ``make-signoff-13`` timed the same paths in the tile of release 1.3
 (commit ``02b98db``, a clean clone; release 1.2's tile patched in metal
-for the prior weight, whose change does not reach the arrays). The
-parasitics are those of the sign-off command's own SS extraction in that
-run, and the router's timer read them at SS (0.63 V, 100 C) with the
-kit's SS libraries and the functional constraints: 5% derates on cells and
-nets, 25 ps setup uncertainty, propagated clocks.
+for the prior weight, whose change does not reach the arrays), with the
+sign-off extraction of that run and the constraints at 833 ps.
 
 =================  ======  ==========  ==========  ===========  ==========  =================  ======
 array               slack  cell delay  wire delay  wire length  wire share  highest net share  stages

@@ -667,3 +667,93 @@ are open and listed in signoff/pending (README, Status).
 CI trial ci-trial17 (e27b9f5) passed 44 of 44 steps with an empty
 HOME; ci-trial15 and ci-trial16 were stopped when the trunk's
 width changed under them.
+
+Release 2.0: the release runs
+-----------------------------
+
+make-signoff-17 (a clean clone and empty build at 52a1870, the tile's bank
+select in copies and the top's forked trunk, port registers ahead and arm
+lag; runs/grade_1300.rst) ran all 17 steps in 81 minutes:
+
+::
+
+    PASS tile-layout            63 s
+    FAIL signoff-tile          338 s  SIGNOFF FAIL banjul_tile: 27 passed; failed: record
+    FAIL signoff-tile-1300     372 s  SIGNOFF FAIL banjul_tile_1300: 27 passed; failed: record
+    PASS top-layout            637 s
+    FAIL signoff-top          1634 s  SIGNOFF FAIL banjul_det: 28 passed; failed: levels, record
+    FAIL signoff-top-1300     1476 s  SIGNOFF FAIL banjul_det_1300: 28 passed; failed: levels, record
+    PASS sram-hold-check         1 s
+    PASS checks                212 s
+    PASS flat-timing            21 s
+    PASS flat-timing-833        22 s
+    PASS clock-tree             12 s
+    PASS cell-classes            4 s
+    PASS net-groups             15 s
+    PASS spare-check            18 s
+    PASS loop-note               3 s
+    PASS handoff                31 s
+    PASS handoff-check           2 s
+    signoff: 13 passed, 4 failed
+
+The four runs failed only their record, since runs/signoff.csv held
+``make-signoff-16``'s figures, and the tops their levels check, which reads
+the tile's run of the grade; ``make signoff-record`` then wrote
+runs/signoff.csv from them (ceb72e2). Its layout is the one of run
+``top-ports-3``: both final DEFs equal byte for byte. The sign-off figures:
+
+====================  ==============  ==============  ==============  ==============
+figure                tile, 1200 MHz  tile, 1300 MHz  top, 1200 MHz   top, 1300 MHz
+====================  ==============  ==============  ==============  ==============
+setup at SS           +94.7 ps        +30.7 ps        +94.9 ps        +30.9 ps
+hold at FF            +7.5 ps         +7.5 ps         +4.9 ps         +4.9 ps
+power                 26.11 mW        28.27 mW        422.7 mW        457.5 mW
+static IR, VDD        0.34%           0.37%           2.03%           2.20%
+====================  ==============  ==============  ==============  ==============
+
+The project's checks: SRAM hold within 1.0 ps of sign-off and over +3.0
+ps at every input (worst lane 6's alpha SRAM 1 ``wd_in[0]``, +4.95 ps in
+the flow, +4.91 ps at sign-off); flat timing +27.03 ps (769 ps) and
++91.03 ps (833 ps) of setup, +4.95 ps of hold; the clock tree within every
+bound (skew 26.3 / 22.8 ps, insertion 541.7 / 362.9 ps, SRAM leads 49.6 to
+68.8 / 21.7 to 45.1 ps, tile leads 20.2 to 26.5 / 9.2 to 19.0 ps, worst
+register clock slew 33.7 ps); the loops +53.8 to +94.3 ps at 769 ps;
+39,979 own cells and 404,443 placed; SLVT 23.11% in the tile, 1.12% at
+the top, 20.93% in total; spares 520 / 1,944 free gates, worst cell 33.9 /
+36.6 um; the hand-off models at 747.8 ps SS and both LEFs pin for pin as
+the tables.
+
+CI trial ci-trial19 (afbfe6d, which adds the review's fixes and make
+unit-benches) passed 45 of 45 steps with an empty HOME.
+
+make-signoff-18, the release run: the clone of ``make-signoff-17`` taken to
+ceb72e2 (runs/signoff.csv recorded, the review's fixes), with its build,
+``make signoff SIGNOFF_FLAGS=--release``, so that each of the four whole
+runs is ``signoff run --release``. The flow's changes since 52a1870 made
+both levels again; both final DEFs are byte for byte those of
+``make-signoff-17``. All 17 steps passed in 83 minutes:
+
+::
+
+    PASS tile-layout            59 s
+    PASS signoff-tile          369 s  SIGNOFF PASS banjul_tile: 28 passed
+    PASS signoff-tile-1300     378 s  SIGNOFF PASS banjul_tile_1300: 28 passed
+    PASS top-layout            648 s
+    PASS signoff-top          1583 s  SIGNOFF PASS banjul_det: 30 passed
+    PASS signoff-top-1300     1579 s  SIGNOFF PASS banjul_det_1300: 30 passed
+    PASS sram-hold-check         1 s
+    PASS checks                214 s
+    PASS flat-timing            24 s
+    PASS flat-timing-833        23 s
+    PASS clock-tree             13 s
+    PASS cell-classes            5 s
+    PASS net-groups             15 s
+    PASS spare-check            18 s
+    PASS loop-note               4 s
+    PASS handoff                28 s
+    PASS handoff-check           3 s
+    signoff: 17 passed, 0 failed
+
+The figures are those of ``make-signoff-17`` above, which the record check
+of each run held within its tolerance. Excerpts of the four reports are in
+runs/signoff_2_0.rst. Release 2.0 is commit ceb72e2.

@@ -319,6 +319,12 @@ top-retune-1     top    clock tree   +28.5     -      +3.4 (FF)   -         0   
                                                                                           tree: no gain, not used
 top-ports-3      top    ECO          +26.7     0      +10.0 (FF)  -         0    -        arm lag 8/5 ps: skew 26.3 ps,       `grade_1300.rst`_
                                                                                           sign-off +30.9 / +4.9
+make-signoff-17  both   all steps    +30.7     0      +4.9 (FF)   -         0    6,096.9  13 of 17: record, levels; then      `make_signoff.rst`_
+                                                                                          signoff.csv recorded
+ci-trial19       both   CI           -         -      -           -         -    -        45 of 45 steps, empty HOME          `make_signoff.rst`_
+                                                                                          (afbfe6d)
+make-signoff-18  both   all steps    +30.7     0      +4.9 (FF)   -         0    6,096.9  17 of 17 with the release bars:     `make_signoff.rst`_
+                                                                                          release 2.0 (ceb72e2)
 ===============  =====  ===========  ========  =====  ==========  ========  ===  =======  ==================================  ====================
 
 .. _synthesis_first.rst: synthesis_first.rst
@@ -342,10 +348,10 @@ top-ports-3      top    ECO          +26.7     0      +10.0 (FF)  -         0   
 .. _clock_tree.rst: clock_tree.rst
 
 .. image:: banjul_tile_place.png
-   :alt: placed tile, release 1.2 (run tile-spares-1, the layout of make-signoff-11)
+   :alt: placed tile, release 2.0 (run make-signoff-17, drawn by make picture-tile)
 
 .. image:: banjul_det_final.png
-   :alt: final top with fill, release 1.3 (run metal-top-4, the layout of make-signoff-13)
+   :alt: final top with fill, release 2.0 (run make-signoff-17, drawn by make picture-top)
 .. _spares.rst: spares.rst
 .. _eco_metal.rst: eco_metal.rst
 .. _sram_hold.rst: sram_hold.rst
