@@ -10,7 +10,7 @@
 # Its stamp holds the commit, the make command and the tools' versions, and
 # nothing else redoes the build.
 
-BASE_COMMIT ?= 3650efea1ef9a30a1beb5f75ce6c250b8dfdad67
+BASE_COMMIT ?= ceb72e2c48b79d9f581398f4381d82657a5300dc
 BASE_ROOT := $(BUILD)/base
 BASE_SRC := $(BASE_ROOT)/src
 BASE_DIR := $(BASE_ROOT)/build
@@ -58,9 +58,10 @@ $(BASE_DONE): $(STAMP_DIR)/base
 # runs/base_layout.sha256 holds the digests of the files below as the base
 # build wrote them, and is written only by make base-record.
 BASE_DIGEST = $(PYTHON) scripts/base_digest.py
-# The ECO stage reads each level's 5_3_eco.odb, so those are held too.
+# The ECO stage reads the tile's 5_3_eco.odb and the top's final.odb, so
+# those are held too.
 BASE_FILES := $(addprefix banjul_tile/,final.def final.v final.gds banjul_tile.lef banjul_tile_ss.lib banjul_tile_tt.lib \
-  banjul_tile_ff.lib 5_3_eco.odb) $(addprefix banjul_det/,final.def final.v final.gds 5_3_eco.odb)
+  banjul_tile_ff.lib 5_3_eco.odb) $(addprefix banjul_det/,final.def final.v final.gds final.odb)
 BASE_NOTE := Each file was the same byte for byte in the build of run make-signoff-11 and in a third build of the \
   same layout at 4 threads, so none is left out.
 

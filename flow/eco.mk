@@ -21,11 +21,16 @@ ECO_TILE_DIR ?= $(BUILD)/eco_tile
 ECO_TOP_DIR ?= $(BUILD)/eco_top
 # The base is built first, unless the change patches another layout.
 ECO_BASE_DONE ?= $(BASE_DONE)
-# The base's own period and tile synthesis options: release 1.2 closed at
-# 833 ps with the synthesis script's defaults. Every stage of a change
-# runs at that period, whatever the flow's.
-ECO_PERIOD_PS ?= 833
-ECO_TILE_OPTIONS ?=
+# The base's own period and tile synthesis options: release 2.0 closed at
+# 769 ps, its tile synthesized without the layout margin and with SLVT
+# priced at 15%. Every stage of a change runs at that period, whatever the
+# flow's.
+ECO_PERIOD_PS ?= 769
+ECO_TILE_OPTIONS ?= derate=0.0 slvt_price=0.15
+# The base's database that the stages read, the level's last (the settings'
+# eco_base_stage): the top's final one holds its SRAM hold buffers.
+ECO_BASE_DB_tile := 5_3_eco.odb
+ECO_BASE_DB_top := final.odb
 $(ECO_TILE_DIR)/% $(ECO_TOP_DIR)/% eco-metal-% eco-views-tile: CLOCK_PERIOD_PS = $(ECO_PERIOD_PS)
 
 .PHONY: eco-metal eco-metal-tile eco-metal-top eco-views-tile eco-check-test eco-limit-test
@@ -103,7 +108,7 @@ $(4)/patch_mapped.v: $(4)/stamps/map
 # Where several nets of the base carry a cut's function, the router gives
 # each one's setup slack, so that the spares load one with time to spare.
 $(4)/stamps/slack: FORCE | $(4)/patch.v $(STAMP_DIR)/layout-kit
-	@$$(call stage-stamp,SS,$(4)/patch.json $(3)/5_3_eco.odb $(3)/final.v $(5) $(SDC_HELPER) flow/read_kit.tcl \
+	@$$(call stage-stamp,SS,$(4)/patch.json $(3)/$$(ECO_BASE_DB_$(1)) $(3)/final.v $(5) $(SDC_HELPER) flow/read_kit.tcl \
 	  flow/settings/$(1).tcl $$(PNR_HOOK_FILES) $(11) flow/eco_slack.tcl scripts/eco_patch.py)
 $(4)/slack.txt: $(4)/stamps/slack
 	$(PYTHON) scripts/eco_patch.py candidates --out $(4) --layout $(3)/final.v
@@ -124,7 +129,7 @@ $(4)/connections.txt: $(4)/stamps/assign
 # end. The routed database is also the level's 5_3_eco.odb, which the
 # project's checks read.
 $(4)/stamps/route: FORCE | $(4)/connections.txt $(addprefix $(4)/,$(addsuffix .txt,$(14))) $(STAMP_DIR)/layout-kit
-	@$$(call stage-stamp,SS,$(4)/connections.txt $(addprefix $(4)/,$(addsuffix .txt,$(14))) $(3)/5_3_eco.odb $(5) $(SDC_HELPER) \
+	@$$(call stage-stamp,SS,$(4)/connections.txt $(addprefix $(4)/,$(addsuffix .txt,$(14))) $(3)/$$(ECO_BASE_DB_$(1)) $(5) $(SDC_HELPER) \
 	  flow/read_kit.tcl flow/settings/$(1).tcl $$(PNR_HOOK_FILES) $(11) flow/metal_eco.tcl flow/base_layers.tcl \
 	  flow/report_stage.tcl)
 $(addprefix $(4)/final,.odb .def .v .gds) &: $(4)/stamps/route
@@ -154,7 +159,7 @@ $(eval $(call eco-level,top,banjul_det,$(ECO_TOP_BASE),$(ECO_TOP_DIR),constraint
 # sign-off extracts it (OpenROAD's extractor), each padded by the nearest
 # free spare buffers that the patch left.
 $(ECO_TOP_DIR)/stamps/hold: FORCE | $(ECO_TOP_DIR)/connections.txt $(ECO_TILE_VIEWS) $(STAMP_DIR)/layout-kit
-	@$(call stage-stamp,SS,$(ECO_TOP_DIR)/connections.txt $(ECO_TOP_BASE)/5_3_eco.odb $(ECO_TOP_BASE)/final.def \
+	@$(call stage-stamp,SS,$(ECO_TOP_DIR)/connections.txt $(ECO_TOP_BASE)/$(ECO_BASE_DB_top) $(ECO_TOP_BASE)/final.def \
 	  $(ECO_TILE_VIEWS) $(TOP_SDC) $(TOP_COMMON) $(TOP_ROUTE) flow/extract_spef.tcl flow/eco_hold.tcl scripts/hold_spares.py \
 	  scripts/layout_db.py,extract $(EXTRACT_VERSION))
 $(ECO_TOP_DIR)/hold_connections.txt $(ECO_TOP_DIR)/hold_connections.json &: $(ECO_TOP_DIR)/stamps/hold

@@ -2,7 +2,7 @@
 # judged against the base layout that make base rebuilds from its release's
 # commit, at the 1200 MHz grade. The reference is the RTL of rtl/ as
 # synthesis maps it with the base's choices, and the levels check reads the
-# patched tile's run. The base is still release 1.2.
+# patched tile's run. The base is release 2.0, closed at 769 ps.
 include = ["signoff/banjul_det.limits.toml", "signoff/banjul_det.common.toml"]
 design = "design.json"
 
@@ -22,7 +22,7 @@ report = "build/signoff/banjul_tile_eco/report.json"
 start = "build/base/build/banjul_det/final.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]
 layers = ["V7", "M8", "V8", "M9"]
-reason = "a metal-only change of release 1.2: the top keeps its base layers and its supply mesh on M8 and M9, and its change takes the signal layers, since the nets that it reaches already run on M6 and M7 (plan, Release 1.3)"
+reason = "a metal-only change of release 2.0: the top keeps its base layers and its supply mesh on M8 and M9, and its change takes the signal layers, since the nets that it reaches already run on M6 and M7 (plan, Release 1.3)"
 
 [[mode]]
 name = "func"

@@ -1,7 +1,7 @@
 # A metal-only change on a base: the patched tile, judged against the base
 # layout that make base rebuilds from its release's commit, at the 1200 MHz
 # grade. The reference is the RTL of rtl/ as synthesis maps it with the
-# base's choices. The base is still release 1.2.
+# base's choices. The base is release 2.0, closed at 769 ps.
 include = ["signoff/banjul_tile.limits.toml", "signoff/banjul_tile.common.toml"]
 design = "designs/banjul_tile.json"
 
@@ -14,7 +14,7 @@ gds = "build/eco_tile/final.gds"
 start = "build/base/build/banjul_tile/final.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]
 layers = []
-reason = "a metal-only change of release 1.2: the tile keeps its base layers, and its change takes every metal layer of the tile, since the nets that it reaches already run on M5 (plan, Release 1.3)"
+reason = "a metal-only change of release 2.0: the tile keeps its base layers, and its change takes every metal layer of the tile, since the nets that it reaches already run on M5 (plan, Release 1.3)"
 
 [[mode]]
 name = "func"
