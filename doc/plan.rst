@@ -959,6 +959,12 @@ the released layout's spare cells. The release's layout is the base: ``make
 base`` builds it again from the release's own commit (taken out of git into
 ``build/base``, with that commit's scripts and make targets), and ``make
 base-check`` holds it to the digests recorded in runs/base_layout.sha256.
+Since release 2.0 the base is release 2.0 (commit ``ceb72e2``), whose
+digests were recorded from the release's own build (``make-signoff-18``)
+and equalled a base build from its commit (run ``base-2-0``). The stages
+run at its period, 769 ps, and with its tile synthesis options, and a
+change of the top starts from the top's final database, which holds the
+SRAM hold stage's buffers; the tile's starts from its ECO round's.
 
 #. The level is synthesized from rtl/ with the release's own script,
    settings and choices. The release's RTL must first synthesize to the

@@ -62,8 +62,8 @@ BASE_DIGEST = $(PYTHON) scripts/base_digest.py
 # those are held too.
 BASE_FILES := $(addprefix banjul_tile/,final.def final.v final.gds banjul_tile.lef banjul_tile_ss.lib banjul_tile_tt.lib \
   banjul_tile_ff.lib 5_3_eco.odb) $(addprefix banjul_det/,final.def final.v final.gds final.odb)
-BASE_NOTE := Each file was the same byte for byte in the build of run make-signoff-11 and in a third build of the \
-  same layout at 4 threads, so none is left out.
+BASE_NOTE := Each file was the same byte for byte in the release build of run make-signoff-18 and in the base build \
+  of run base-2-0 at 4 threads, so none is left out.
 
 base-check: $(BASE_DONE)
 	$(BASE_DIGEST) check --dir $(BASE_DIR) --record $(BASE_RECORD)
