@@ -294,3 +294,39 @@ hold FF through the spares (ps)        -           +27.0
 
 The tile's patch, run again with the same check, came out byte for byte
 that of ``metal-tile-6``.
+
+Release 2.0 as the base
+-----------------------
+
+Once release 2.0 was made, the stage took it as its base (``BASE_COMMIT``
+``ceb72e2``): its period of 769 ps and tile synthesis options, and for the
+top its final database, which holds the SRAM hold stage's buffers. Runs,
+in a clone of the branch with an empty build:
+
+* ``base-2-0``: ``make base`` built release 2.0 from its commit in 966 s,
+  and ``make base-check`` found all twelve files of runs/base_layout.sha256
+  (written from the release build of ``make-signoff-18``) byte for byte.
+* ``base-tile-1``: ``make metal-tile`` with the tile rehearsal's
+  patch (tests/cases/eco/tile_rehearsal.patch). The release's RTL
+  synthesized to the base's netlist byte for byte; 23 spares from several
+  clusters (560 free before), longest added net 39.9 um; 56 nets routed
+  again, no instance of 82,356 changed, no router marker; setup +21.2 ps
+  at SS and hold +8.1 ps at FF as the base, paths through the spares
+  +121.3 and +37.0 ps. The eco check found no end of the new netlist
+  differing from the patched layout.
+* ``base-top-1``: ``make metal-tile metal-top`` with that patch and
+  the top rehearsal's change made again on release 2.0's hub (both in
+  tests/cases/eco/rehearsal_2_0.patch; release 1.2's
+  top_rehearsal.patch no longer applies to the hub, which has the prior
+  weight since release 1.3). From the base's final database (271,128
+  instances): 21 spares (2,160 free before), longest added net 63.9 um;
+  54 nets routed again, no instance changed, no router marker; setup
+  +39.5 ps at SS and hold +6.0 ps at FF against +39.6 and +6.0; every one
+  of 6,994 SRAM inputs over the aim of +4.0 ps at FF on the base (worst
+  +4.95 ps), so no spare buffer padded one; 3 min 34 s for both levels.
+
+Not run on these: the metal-only sign-off configurations
+(``make signoff-tile-eco`` and ``signoff-top-eco``), the spare check and
+the mask comparison. CI's cases of the stage (``make eco-check-test
+eco-limit-test eco-moved-test base-check-test hold-spares-test``) passed on
+the branch in the clone of ``ci-trial19``.
