@@ -325,6 +325,12 @@ ci-trial19       both   CI           -         -      -           -         -   
                                                                                           (afbfe6d)
 make-signoff-18  both   all steps    +30.7     0      +4.9 (FF)   -         0    6,096.9  17 of 17 with the release bars:     `make_signoff.rst`_
                                                                                           release 2.0 (ceb72e2)
+base-2-0         both   base         -         -      -           -         -    -        make base rebuilt release 2.0 byte  `eco_metal.rst`_
+                                                                                          for byte, 12 files
+base-tile-1      tile   metal ECO    +21.2     0      +8.1 (FF)   -         0    -        tile rehearsal on 2.0: 23 spares,   `eco_metal.rst`_
+                                                                                          no cell changed
+base-top-1       both   metal ECO    +39.5     0      +6.0 (FF)   -         0    -        both levels on 2.0's final top: 21  `eco_metal.rst`_
+                                                                                          spares, no cell changed
 ===============  =====  ===========  ========  =====  ==========  ========  ===  =======  ==================================  ====================
 
 .. _synthesis_first.rst: synthesis_first.rst
