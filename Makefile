@@ -236,8 +236,6 @@ $(BUILD)/cases/done: $(BUILD)/stamps/cases
 	$(PYTHON) model/cases.py
 	@mkdir -p $(@D) && touch $@
 
-# LINT
-# Both levels, the kit cells and SRAM models included, with every warning on.
 # UNIT BENCHES
 # The datapath units (the BMU lane, both ACS arrays, the combiner) against
 # the Python model's vectors; a bench that no longer builds fails.
@@ -245,6 +243,8 @@ $(BUILD)/cases/done: $(BUILD)/stamps/cases
 unit-benches:
 	sh tb/unit/run_datapath.sh $(abspath $(BUILD))/tile_datapath/unit
 
+# LINT
+# Both levels, the kit cells and SRAM models included, with every warning on.
 lint: $(BUILD)/lint/done
 $(BUILD)/lint/done: $(BUILD)/stamps/lint
 	@mkdir -p $(@D)

@@ -55,8 +55,10 @@ $(BASE_DONE): $(STAMP_DIR)/base
 	@echo $(BASE_COMMIT_ID) > $@
 
 # RECORD
-# runs/base_layout.sha256 holds the digests of the files below as the base
-# build wrote them, and is written only by make base-record.
+# runs/base_layout.sha256 holds the digests of the files below as the
+# release's own build wrote them (release 2.0: make-signoff-18, by
+# scripts/base_digest.py write), or as make base-record writes them from an
+# accepted base build.
 BASE_DIGEST = $(PYTHON) scripts/base_digest.py
 # The ECO stage reads the tile's 5_3_eco.odb and the top's final.odb, so
 # those are held too.
