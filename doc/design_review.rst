@@ -843,7 +843,8 @@ and built one case for the clock-tree check. After the closing runs a
 second reader, with no part in them, went over the later RTL change (the
 bank select in copies) and the top's clock-tree changes (the trunk's forks,
 the port registers' lead, the arm's lag, the trunk's layers) against the
-plan's clock bounds and sign-off's clocks check (W1 to W7); that reader
+plan's clock bounds and sign-off's clocks check (W1 to W7, the reader's
+own F1 to F7, as two commit messages name them); that reader
 linted the changed RTL, rebuilt the BMU's unit bench and worked the skew
 bound on the routed clock reports of run ``top-fork-3``.
 
