@@ -757,3 +757,7 @@ both levels again; both final DEFs are byte for byte those of
 The figures are those of ``make-signoff-17`` above, which the record check
 of each run held within its tolerance. Excerpts of the four reports are in
 runs/signoff_2_0.rst. Release 2.0 is commit ceb72e2.
+
+CI trial ci-trial20 (c6ea78f: the release's records, and the metal-only
+stage on release 2.0 as its base) passed 45 of 45 steps with an empty
+HOME.

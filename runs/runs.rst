@@ -331,6 +331,8 @@ base-tile-1      tile   metal ECO    +21.2     0      +8.1 (FF)   -         0   
                                                                                           no cell changed
 base-top-1       both   metal ECO    +39.5     0      +6.0 (FF)   -         0    -        both levels on 2.0's final top: 21  `eco_metal.rst`_
                                                                                           spares, no cell changed
+ci-trial20       both   CI           -         -      -           -         -    -        45 of 45 steps, empty HOME          `make_signoff.rst`_
+                                                                                          (c6ea78f)
 ===============  =====  ===========  ========  =====  ==========  ========  ===  =======  ==================================  ====================
 
 .. _synthesis_first.rst: synthesis_first.rst
