@@ -27,8 +27,8 @@ ECO_BASE_DONE ?= $(BASE_DONE)
 # flow's.
 ECO_PERIOD_PS ?= 769
 ECO_TILE_OPTIONS ?= derate=0.0 slvt_price=0.15
-# The base's database that the stages read, the level's last (the settings'
-# eco_base_stage): the top's final one holds its SRAM hold buffers.
+# The base's database that the stages read (ECO_BASE_DB), the level's last:
+# the top's final one holds its SRAM hold buffers.
 ECO_BASE_DB_tile := 5_3_eco.odb
 ECO_BASE_DB_top := final.odb
 $(ECO_TILE_DIR)/% $(ECO_TOP_DIR)/% eco-metal-% eco-views-tile: CLOCK_PERIOD_PS = $(ECO_PERIOD_PS)
@@ -112,7 +112,7 @@ $(4)/stamps/slack: FORCE | $(4)/patch.v $(STAMP_DIR)/layout-kit
 	  flow/settings/$(1).tcl $$(PNR_HOOK_FILES) $(11) flow/eco_slack.tcl scripts/eco_patch.py)
 $(4)/slack.txt: $(4)/stamps/slack
 	$(PYTHON) scripts/eco_patch.py candidates --out $(4) --layout $(3)/final.v
-	$$(call run-stage,$(4),eco_slack,flow/eco_slack.tcl,$(4)/slack.txt,SS,ECO_LEVEL=$(1) ECO_DIR=$(4) $(13))
+	$$(call run-stage,$(4),eco_slack,flow/eco_slack.tcl,$(4)/slack.txt,SS,ECO_LEVEL=$(1) ECO_DIR=$(4) ECO_BASE_DB=$$(ECO_BASE_DB_$(1)) $(13))
 
 # SPARES
 $(4)/stamps/assign: FORCE | $(4)/patch_mapped.v $(4)/slack.txt
@@ -135,7 +135,7 @@ $(4)/stamps/route: FORCE | $(4)/connections.txt $(addprefix $(4)/,$(addsuffix .t
 $(addprefix $(4)/final,.odb .def .v .gds) &: $(4)/stamps/route
 	@date +%s > $(4)/started
 	$$(call run-stage,$(4),metal_eco,flow/metal_eco.tcl,$(addprefix $(4)/final,.odb .def .v .gds),SS,\
-	  ECO_LEVEL=$(1) ECO_DIR=$(4) ECO_CONNECTIONS="connections.txt $(addsuffix .txt,$(14))" $(13))
+	  ECO_LEVEL=$(1) ECO_DIR=$(4) ECO_BASE_DB=$$(ECO_BASE_DB_$(1)) ECO_CONNECTIONS="connections.txt $(addsuffix .txt,$(14))" $(13))
 	@echo "eco-metal-$(1): router stage $$$$(($$$$(date +%s) - $$$$(cat $(4)/started))) s"
 	@cat $(4)/metal_eco.txt
 	$(PYTHON) scripts/eco_patch.py check --layout $(4)/final.v --new $(4)/synth.v \
@@ -167,7 +167,7 @@ $(ECO_TOP_DIR)/hold_connections.txt $(ECO_TOP_DIR)/hold_connections.json &: $(EC
 	  EXTRACT_SPEF=$(ECO_TOP_DIR)/hold.spef $(EXTRACT_RUN) flow/extract_spef.tcl > $(ECO_TOP_DIR)/logs/extract.log 2>&1 \
 	  || { tail -20 $(ECO_TOP_DIR)/logs/extract.log; exit 1; }
 	$(call run-stage,$(ECO_TOP_DIR),eco_hold,flow/eco_hold.tcl,$(ECO_TOP_DIR)/hold_pins.txt,SS,\
-	  ECO_DIR=$(ECO_TOP_DIR) TOP_LAYOUT=$(ECO_TOP_BASE) TILE_LAYOUT=$(ECO_TILE_DIR))
+	  ECO_DIR=$(ECO_TOP_DIR) ECO_BASE_DB=$(ECO_BASE_DB_top) TOP_LAYOUT=$(ECO_TOP_BASE) TILE_LAYOUT=$(ECO_TILE_DIR))
 	@grep '^eco hold:' $(ECO_TOP_DIR)/logs/eco_hold.log
 	$(PYTHON) scripts/hold_spares.py --settings flow/settings/top.tcl --lef $(CELL_LEFS) $(ECO_TILE_DIR)/banjul_tile.lef \
 	  --def $(ECO_TOP_BASE)/final.def --pins $(ECO_TOP_DIR)/hold_pins.txt --taken $(ECO_TOP_DIR)/connections.txt \

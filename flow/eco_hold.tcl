@@ -9,7 +9,7 @@ read_lef $tile_dir/$tile_master.lef
 foreach each $cts_corners {
   read_liberty -corner $each $tile_dir/${tile_master}_[string tolower $each].lib
 }
-read_db $build_dir/$eco_base_stage.odb
+read_db $build_dir/$::env(ECO_BASE_DB)
 set ::clock_tree_built 1
 read_sdc $sdc_func
 set_propagated_clock [all_clocks]

@@ -11,7 +11,7 @@ if {$level eq "top"} {
   read_lef $tile_dir/$tile_master.lef
   read_liberty $tile_dir/${tile_master}_ss.lib
 }
-read_db $build_dir/$eco_base_stage.odb
+read_db $build_dir/$::env(ECO_BASE_DB)
 set ::clock_tree_built 1
 read_sdc $sdc_func
 set_propagated_clock [all_clocks]

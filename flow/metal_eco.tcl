@@ -14,7 +14,7 @@ if {$level eq "top"} {
     read_liberty -corner $each $tile_dir/${tile_master}_[string tolower $each].lib
   }
 }
-read_db $build_dir/$eco_base_stage.odb
+read_db $build_dir/$::env(ECO_BASE_DB)
 set ::clock_tree_built 1
 read_sdc $sdc_func
 set_propagated_clock [all_clocks]
@@ -262,7 +262,7 @@ set handle [open $report_dir/drc.rpt]
 set markers [regexp -all -line {^\s*violation type:} [read $handle]]
 close $handle
 
-set lines [list "Metal-only ECO of $design on $build_dir/$eco_base_stage.odb" \
+set lines [list "Metal-only ECO of $design on $build_dir/$::env(ECO_BASE_DB)" \
   "spares used [llength $spares], pins moved $connections, nets routed again [array size touched]" \
   "route attempts $attempt, antenna rounds $antenna_rounds, antenna violations left $antenna_left" \
   "router DRC markers $markers" \

@@ -90,8 +90,6 @@ set spare_names spare_*
 # Layers that a metal-only change may route on: every routing layer, since
 # the nets that a change reaches already run on M5 (plan, Release 1.3).
 set eco_route_layers M2-M5
-# The base's database that a metal-only change reads: the tile's last stage.
-set eco_base_stage 5_3_eco
 
 # CLOCK TREE
 set cts_corners {SS FF}

@@ -101,9 +101,6 @@ set spare_names spare_*
 # the nets that a change reaches already run on M6 and M7 (plan, Release
 # 1.3). The supply mesh on M8 and M9 is held.
 set eco_route_layers M2-M7
-# The base's database that a metal-only change reads: the top's final one,
-# which holds the SRAM hold stage's buffers (since release 2.0).
-set eco_base_stage final
 # Hold at FF at every SRAM input on sign-off's extraction, and the margin
 # over it (runs/sram_hold.rst), for the flow's SRAM hold stage and for the
 # spare buffers of a metal-only change.
