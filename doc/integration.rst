@@ -530,8 +530,8 @@ ports                        input delay (ps)      output delay (ps)     note
 
 * Inputs are driven by ``BUFx2_ASAP7_75t_L`` in the constraints. The timing
   models leave that driver out, so the integrator's own driver counts.
-* Loads are 10 fF on every output and 20 fF on ``out_*``, ``out_ready``
-  included.
+* Loads are 10 fF on every output and 20 fF on ``out_valid`` and
+  ``out_llr``. ``out_ready`` is an input and has none.
 * In shift mode the clock is 10 ns and every port takes 30% of it (3,000 ps).
 * Uncertainty is 25 ps for setup and 8 ps for hold, with derates of 5% on
   cells and wires and 10% on the SRAM macros.

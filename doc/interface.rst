@@ -35,14 +35,15 @@ scan_in    in   ``8 * (NUM_TILES + 1)``    scan chain inputs
 scan_out   out  ``8 * (NUM_TILES + 1)``    scan chain outputs
 =========  ===  =========================  ================================================
 
-A beat moves on a rising edge where valid and ready are both high. The
-stream inputs go to the hub's port registers through at most a small decode,
-and ``in_ready``, ``out_valid`` and ``out_llr`` come from registers.
-``in_ready`` and ``out_valid`` are also gated by the reset synchronizer's
-output, so both fall in the cycle where ``rst_n`` falls (see Reset). Outside
-reset, ``out_valid`` stays high and ``out_llr`` holds until the beat is
-taken. ``in_ready`` does not depend on ``in_valid`` in the same cycle, and
-its exact cycles are given under Cycle timing.
+A beat moves on a rising edge where valid and ready are both high. The source
+may withdraw or change a beat that has not been taken. The beat on the ports
+at the transfer edge is the one taken. The stream inputs go to the hub's port
+registers through at most a small decode, and ``in_ready``, ``out_valid`` and
+``out_llr`` come from registers. ``in_ready`` and ``out_valid`` are also gated
+by the reset synchronizer's output, so both fall in the cycle where ``rst_n``
+falls (see Reset). Outside reset, ``out_valid`` stays high and ``out_llr``
+holds until the beat is taken. ``in_ready`` does not depend on ``in_valid`` in
+the same cycle, and its exact cycles are given under Cycle timing.
 
 Scan chains ``8i`` to ``8i + 7`` belong to tile ``i``. Bits ``8 * NUM_TILES``
 to ``8 * NUM_TILES + 7`` are the top's own chains, which are stitched after
@@ -93,9 +94,10 @@ address        contents                        reset value   held in
 =============  ==============================  ============  ============================
 0 to 239       set ``z`` word ``j`` at         none          configuration store
                ``6z + j``
-240            ``L`` in bits [15:0]            4096          global register
+240            ``L`` in bits [15:0], bits      4096          global register
+               [63:16] no effect
 241            ``K`` in bits [4:0], any value  16            global register
-               0 to 31
+               0 to 31, bits [63:5] no effect
 242            flush (data ignored)            none          not stored
 243            reserved, no effect             none          configuration store
 244            ``P`` in bit 0, bits [63:1] no  0             global register, and the
@@ -191,8 +193,10 @@ store write (0 to 239, 243 to 255),         no drain runs and the set loader doe
 * Reset against handshakes. No beat moves in either direction while the
   synchronizer holds reset or while any control register of the hub, the
   memory interfaces or the tiles is in reset (see Reset).
-* Reset against beats in the input buffer. The hub handles the beats already
-  at its head for three cycles after ``rst_n`` falls. A store write handled
+* Reset against beats in the input buffer. For three cycles after ``rst_n``
+  falls the hub handles the beats in its input buffer as in normal
+  operation, a beat that moves up from the second entry included, and takes
+  no new beat. A store write handled
   in those cycles is kept, and the beats still in the buffer are dropped
   (see Reset).
 

@@ -197,8 +197,8 @@ step and does not count toward ``L``.
 address        contents
 =============  ==============================================================
 0 to 239       set ``z`` word ``j`` at address ``6z + j`` (configuration store)
-240            ``L`` in bits [15:0]
-241            ``K`` in bits [4:0]
+240            ``L`` in bits [15:0], bits [63:16] no effect
+241            ``K`` in bits [4:0], bits [63:5] no effect
 242            flush: ends the stream (data ignored, see below)
 243            reserved, written to the store, no effect
 244            ``P`` in bit 0, also written to the store
