@@ -124,7 +124,7 @@ set eco_setup_margin 15 ;# ps, the sign-off target
 set eco_hold_margin 10 ;# ps: sign-off read the top's hold 5.0 and 5.5 ps under the router's (runs make-signoff-4 and top-signoff5)
 set cts_insertion_target_ss 600
 set cts_insertion_target_ff 400
-# Cells on paths under 5 ps of setup slack take SLVT, as in the tile.
+# Cells on paths under 5 ps of setup slack take SLVT. The tile's margin is 20 ps.
 set slvt_swap_margin 5
 set slvt_swap_batch 50
 set slvt_swap_rounds 40
