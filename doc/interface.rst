@@ -306,7 +306,13 @@ credit) delays the beat's LLR by one cycle. A cycle without an advance after
 step ``s + 266`` has advanced does not. So every configuration beat taken
 between a data beat and the release of its LLR adds one cycle, and a beat
 queued behind a configuration beat that the loader holds gains up to six
-more. A flush adds nothing, because its empty steps advance one a cycle.
+more. The configuration beats that follow a sector's last data beat add a
+cycle each to that sector's last 266 LLR beats, so more than six of them
+break the 280-cycle limit. A flush adds nothing to the beats ahead of it,
+because its empty steps advance one a cycle, but the input port takes up to
+two beats behind it (``in_ready`` follows the buffer's fill alone), and
+these wait at the head through the drain: their LLRs leave 561 cycles after
+they were taken.
 
 In run ``top-bench-4`` the top testbench, test ``workload``, measured 274
 cycles over its steady window, 275 after one ``L`` write, and 9.600 Gbit/s.

@@ -309,8 +309,13 @@ cycles (input port and unpacker, two spine stages each way, merger and output
 port), and the tile takes the rest. A configuration beat taken while a data
 beat is in flight (between its step's advance and the advance that releases
 its LLR) adds its cycle to that beat, and one held by the set loader up to
-six more, so the limit applies to streams whose configuration beats come
-between sectors' worth of data, as the iteration scheduler sends them.
+six more. This holds between sectors too: each configuration beat after a
+sector's last data beat adds a cycle to that sector's last 266 LLRs, so
+more than six of them take those LLRs past 280 cycles (nine give 283). A
+beat that the input port takes behind a flush waits at the head through the
+drain, and its LLR leaves after 561 cycles. The limit therefore holds for
+streams with at most six configuration beats between sectors and no beat
+offered right behind a flush.
 
 Size and tile count
 -------------------

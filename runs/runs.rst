@@ -333,6 +333,21 @@ base-top-1       both   metal ECO    +39.5     0      +6.0 (FF)   -         0   
                                                                                           spares, no cell changed
 ci-trial20       both   CI           -         -      -           -         -    -        45 of 45 steps, empty HOME          `make_signoff.rst`_
                                                                                           (c6ea78f)
+latency-old      top    bench        -         -      -           -         -    -        new tests on 2.0's RTL: 283 and     `latency_rules.rst`_
+                                                                                          561 cycles
+top-bench-5      top    bench        -         -      -           -         -    -        mended tree: design, bench,         `latency_rules.rst`_
+                                                                                          coverage pass; mutants 29/30,
+                                                                                          latency 274
+top-lat-1        top    ECO          +3.9      0      +10.0 (FF)  -         0    -        mended hub: round refused, hold     `latency_rules.rst`_
+                                                                                          buffer on out_ready's net
+top-lat-2        top    ECO          +16.5     0      +10.0 (FF)  -         0    -        hold repair keeps setup margin:     `latency_rules.rst`_
+                                                                                          sign-off +18.9; skew 32.9 ps
+top-lat-3a       top    ECO          +17.5     0      +10.1 (FF)  -         0    -        port lead 5/3.5 ps: sign-off +20.2  `latency_rules.rst`_
+                                                                                          / +6.4, skew 27.5 ps
+top-lat-3b       top    ECO          +14.1     0      +10.1 (FF)  -         0    -        port lead 7/5 ps: under the 15 ps   `latency_rules.rst`_
+                                                                                          margin, dropped
+lock-check       both   lock         -         -      -           -         -    -        67 locked files differ; mend kept   `latency_rules.rst`_
+                                                                                          as a patch
 ===============  =====  ===========  ========  =====  ==========  ========  ===  =======  ==================================  ====================
 
 .. _synthesis_first.rst: synthesis_first.rst
@@ -365,3 +380,4 @@ ci-trial20       both   CI           -         -      -           -         -   
 .. _sram_hold.rst: sram_hold.rst
 .. _grade_1300.rst: grade_1300.rst
 .. _top_ir.rst: top_ir.rst
+.. _latency_rules.rst: latency_rules.rst
