@@ -77,11 +77,11 @@ this section replace them for release 2.0.
   The 3% per rail is shared 2.4% at the top and 0.6% in the tile at both
   grades, on the same assumed bump array as before.
 * Latency and flow control are unchanged: 275 cycles in the bench's
-  workload, and at most 280 cycles for streams with at most six
-  configuration beats between sectors and no beat offered right behind a
-  flush (banjul-det interface notes, Latency and throughput), the same
-  valid/ready behaviour at every port; throughput 9.6 Gbit/s at 1200 MHz
-  and 10.40 Gbit/s at 1300 MHz.
+  workload, and at most 280 cycles where at most six configuration beats
+  fall between a data beat and the release of its LLR and no beat is
+  offered right behind a flush (banjul-det specification, Throughput and
+  latency), the same valid/ready behaviour at every port; throughput 9.6
+  Gbit/s at 1200 MHz and 10.40 Gbit/s at 1300 MHz.
 * Spares. Ten clusters in the tile and 108 at the top cover every free row
   site: 520 free gates in the tile (1.14% of its 45,558 placed cells) and
   1,944 at the top (4.86% of 39,979), and every placed cell, repeaters

@@ -314,8 +314,9 @@ sector's last data beat adds a cycle to that sector's last 266 LLRs, so
 more than six of them take those LLRs past 280 cycles (nine give 283). A
 beat that the input port takes behind a flush waits at the head through the
 drain, and its LLR leaves after 561 cycles. The limit therefore holds for
-streams with at most six configuration beats between sectors and no beat
-offered right behind a flush.
+streams in which at most six configuration beats, or cycles that the loader
+holds, fall between a data beat's advance and the release of its LLR, and
+no beat is offered right behind a flush.
 
 Size and tile count
 -------------------
