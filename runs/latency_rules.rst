@@ -115,6 +115,10 @@ clock-tree``::
   SRAM leads 24.1 to 43.7 ps, tile leads 9.1 to 16.8 ps
   clock-tree pass over 4 reports
 
+.. image:: banjul_det_latency.png
+   :alt: final top of run top-lat-3a, drawn by make picture-top's script from that build
+   :width: 300
+
 The SRAM hold stage read +6.38 ps at the worst SRAM input at FF on
 sign-off's extraction (``top-lat-3a``); the floorplan and spare checks
 passed with no miss. Not run on the mended layout: a whole sign-off at
