@@ -761,3 +761,11 @@ runs/signoff_2_0.rst. Release 2.0 is commit ceb72e2.
 CI trial ci-trial20 (c6ea78f: the release's records, and the metal-only
 stage on release 2.0 as its base) passed 45 of 45 steps with an empty
 HOME.
+
+CI trial ci-trial21 (fd97aa3: the documents on the latency limit and
+the interface notes' gaps, the comment above the top's SLVT margin, the
+pending rows of the two latency streams and the patch that waits for its
+locked tests) passed 45 of 45 steps with an empty HOME, in 32 minutes. Its
+clone had no lock beside it, so the sign-off command's lock check was not
+applicable there; ``signoff lock`` in the working checkout passed on the
+same files.

@@ -348,6 +348,8 @@ top-lat-3b       top    ECO          +14.1     0      +10.1 (FF)  -         0   
                                                                                           margin, dropped
 lock-check       both   lock         -         -      -           -         -    -        67 locked files differ; mend kept   `latency_rules.rst`_
                                                                                           as a patch
+ci-trial21       both   CI           -         -      -           -         -    -        45 of 45 steps, empty HOME          `make_signoff.rst`_
+                                                                                          (fd97aa3)
 ===============  =====  ===========  ========  =====  ==========  ========  ===  =======  ==================================  ====================
 
 .. _synthesis_first.rst: synthesis_first.rst
