@@ -121,9 +121,26 @@ clock-tree``::
 
 The SRAM hold stage read +6.38 ps at the worst SRAM input at FF on
 sign-off's extraction (``top-lat-3a``); the floorplan and spare checks
-passed with no miss. Not run on the mended layout: a whole sign-off at
-either grade, flat timing, power, IR, DRC, LVS, gate-level simulation and
-equivalence of the routed netlist.
+passed with no miss.
+
+Run ``top-lat-so``: whole sign-off runs of that layout (the same final DEF,
+made again in a worktree of the mended tree) with the four configurations,
+the tile before the top at each grade, in a folder with no lock beside it,
+so the lock check was not applicable and nothing else was left out::
+
+  SIGNOFF PASS banjul_tile_1300: 27 passed   setup +30.69 ps, hold +7.53 ps, 28.27 mW
+  SIGNOFF PASS banjul_det_1300: 29 passed    setup +20.18 ps, hold +6.37 ps, 457.07 mW,
+                                             IR 2.20%, throughput 10.403 Gbit/s
+  SIGNOFF PASS banjul_tile: 27 passed        setup +94.69 ps, 26.11 mW
+  SIGNOFF PASS banjul_det: 29 passed         setup +84.18 ps, hold +6.37 ps, 422.27 mW,
+                                             IR 2.03%
+  not applicable at each: lock, frozen, rebuilt, faults (and antenna, macros
+  or levels where the level has none)
+
+The record check held every figure within its tolerance of runs/signoff.csv
+(release 2.0's). Not run on the mended layout: the project's flat timing,
+loop note, net groups, cell classes and hand-off, and ``make signoff`` as a
+whole.
 
 Why it did not land
 -------------------

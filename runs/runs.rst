@@ -346,6 +346,8 @@ top-lat-3a       top    ECO          +17.5     0      +10.1 (FF)  -         0   
                                                                                           / +6.4, skew 27.5 ps
 top-lat-3b       top    ECO          +14.1     0      +10.1 (FF)  -         0    -        port lead 7/5 ps: under the 15 ps   `latency_rules.rst`_
                                                                                           margin, dropped
+top-lat-so       both   sign-off     +20.2     0      +6.4 (FF)   -         0    -        mended layout: PASS at all four     `latency_rules.rst`_
+                                                                                          configurations, lock not compared
 lock-check       both   lock         -         -      -           -         -    -        67 locked files differ; mend kept   `latency_rules.rst`_
                                                                                           as a patch
 ci-trial21       both   CI           -         -      -           -         -    -        45 of 45 steps, empty HOME          `make_signoff.rst`_
