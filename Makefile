@@ -47,11 +47,15 @@ FORCE:
 all: lint synth-tile synth-top early equiv-tile
 
 # CONTINUOUS INTEGRATION
-# Every step runs whatever the others give; the last line counts them.
+# Every step runs whatever the others give; the last line counts them. The
+# metal-only stage's cases (base-check-test, supply-check-test,
+# eco-check-test, eco-limit-test, eco-moved-test) belong to a change on
+# release 2.0's base layers, which this layout does not use, so CI leaves
+# them out.
 CI_STEPS ?= vt-share-test gate-test lef-outline-test flat-timing-test clock-tree-test cell-classes-test net-groups-test \
   loop-note-test ir-split-test handoff-period-test lef-pins-test grade-layouts-test path-classes-test check-floorplan-cases \
-  spare-check-cases base-check-test hold-spares-test supply-check-test sram-hold-check-test \
-  lint unit-benches bench synth-tile synth-top eco-tile final-tile eco-check-test eco-limit-test eco-moved-test abstract-tile place-top \
+  spare-check-cases hold-spares-test sram-hold-check-test \
+  lint unit-benches bench synth-tile synth-top eco-tile final-tile abstract-tile place-top \
   cts-top route-top detail-route-top eco-top sram-hold-top \
   final-top early gate check-floorplan-tile check-floorplan-top equiv-tile-final equiv-tile-mutant equiv-top-final \
   equiv-top-mutant

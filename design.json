@@ -58,7 +58,7 @@
       "+test=stalls +seed=1",
       "+test=stalls +seed=2",
       "+test=weight",
-      "+test=drain",
+      "+test=drain,between_sectors,behind_flush",
       "+test=reset",
       "+test=wrap",
       "+test=edges",

@@ -116,9 +116,8 @@ Normal operation
 The hub works on the beat at the head of its input buffer, one beat a cycle
 at most. A data beat advances every tile by one step when the merger has a
 free entry for the LLR beat that the step will release. A configuration beat
-writes its word in the cycle it reaches the head, unless a drain runs or the
-set loader holds the store (see the order rules). A configuration beat is not
-a step.
+writes its word in the cycle it is handled (see the order rules). It is not
+a data step, but between sectors it goes with an empty step.
 
 Sectors follow the specification, section "Stream and sectors":
 
@@ -134,6 +133,9 @@ Sectors follow the specification, section "Stream and sectors":
   (see below), so a store write ahead of the 16th step in the stream counts
   for the sector and one behind it does not.
 * Sector ``n`` after reset uses bank ``n mod 2``.
+* The stream is between sectors from the advance of a sector's last data beat
+  until the next data beat advances or a flush is taken. After reset and
+  after a drain it is not.
 * Each step carries a tag to the tiles. Bit 0 marks a sector's first step and
   bit 1 an empty step. An empty step carries sample 0, prior 0, tag 2 and the
   bank of the last sector (0 if no sector has started since reset).
@@ -167,9 +169,13 @@ cycle.
 beat at the head                            handled when
 ==========================================  ============================================
 data beat                                   no drain runs and a credit is free
-flush (242)                                 no drain runs and a credit is free
-store write (0 to 239, 243 to 255),         no drain runs and the set loader does not
-``L`` (240), ``K`` (241) or ``P`` (244)     hold the store, with or without a credit
+flush (242)                                 no drain runs and a credit is free, with the
+                                            drain's first empty step
+store write (0 to 239, 243 to 255),         between sectors: no drain runs and a credit
+``L`` (240), ``K`` (241) or ``P`` (244)     is free, with an empty step
+store write, ``L``, ``K`` or ``P``          otherwise: no drain runs and the set loader
+                                            does not hold the store, with or without a
+                                            credit
 ==========================================  ============================================
 
 * Store port, set loader against configuration beats. The loader holds the
@@ -188,8 +194,9 @@ store write (0 to 239, 243 to 255),         no drain runs and the set loader doe
   register is full and the credits are gone. Nothing is lost or duplicated
   at any pattern of ``in_valid`` and ``out_ready``. The merger's moves in
   each cycle are given under Cycle timing.
-* Flush against later beats. A beat behind a flush stays at the head until
-  the 288th empty step has advanced, configuration beats included.
+* Flush against later beats. The input port takes no beat behind a flush
+  until the 287th empty step has advanced (see Cycle timing), so a beat
+  behind a flush waits at most for the drain's last step.
 * Reset against handshakes. No beat moves in either direction while the
   synchronizer holds reset or while any control register of the hub, the
   memory interfaces or the tiles is in reset (see Reset).
@@ -237,8 +244,15 @@ parameter words 0 to 5 on the tiles' ports    ``c + 6`` to ``c + 11``
 The input buffer has a head entry and a second entry. A beat taken at an
 edge goes to the head if the head is empty or its beat is handled in the
 cycle that the edge ends, and to the second entry otherwise. ``in_ready`` is
-high in a cycle exactly when the hub is out of reset and the buffer held at
-most one beat after the previous edge. Behind a head that waits, with
+high in a cycle exactly when the hub is out of reset, the buffer held at
+most one beat after the previous edge, and no flush is pending. A flush is
+pending from the edge at which the port takes it until the edge at which
+the drain's 287th empty step advances, so ``in_ready`` can be high again
+from the next cycle, in which the 288th is due. When the 288th advances in
+that cycle, a beat taken at the edge that ends it goes to the head and
+advances in the next cycle. When the 288th waits for a credit, the beats
+taken meanwhile wait at the head until it has advanced. Behind a head that
+waits, with
 ``in_valid`` held high, one more beat is taken, and ``in_ready`` is then low
 until the cycle after the head's beat is handled. In a steady stream, a store
 write held by the loader from ``c + 1`` to ``c + 6`` is written in ``c + 7``,
@@ -301,21 +315,18 @@ transfer at the output port                                274
 
 The top's own part is 7 cycles and the tile takes the rest. A cycle without
 an advance between the beat's own advance and that of step ``s + 266``
-(a missing beat, a configuration beat at the head, a held write, or no
+(a missing beat, a configuration beat inside a sector, a held write, or no
 credit) delays the beat's LLR by one cycle. A cycle without an advance after
-step ``s + 266`` has advanced does not. So every configuration beat taken
-between a data beat and the release of its LLR adds one cycle, and a beat
-queued behind a configuration beat that the loader holds gains up to six
-more. The configuration beats that follow a sector's last data beat add a
-cycle each to that sector's last 266 LLR beats, so more than six of them
-break the 280-cycle limit. A flush adds nothing to the beats ahead of it,
-because its empty steps advance one a cycle, but the input port takes up to
-two beats behind it (``in_ready`` follows the buffer's fill alone), and
-these wait at the head through the drain: their LLRs leave 561 cycles after
-they were taken.
+step ``s + 266`` has advanced does not. Configuration beats between sectors
+and a flush add nothing, because each goes with an empty step and these
+advance one a cycle, and the port takes no beat that would wait behind a
+drain. With ``in_valid`` and ``out_ready`` held high every data beat
+therefore leaves after 274 cycles, at most 280, as long as configuration
+beats come only between sectors, before the first sector or behind a flush.
+Each configuration beat inside a sector adds one cycle to the data beats in
+flight, and a beat queued behind a configuration beat that the loader holds
+gains up to six more.
 
-In run ``top-bench-4`` the top testbench, test ``workload``, measured 274
-cycles over its steady window, 275 after one ``L`` write, and 9.600 Gbit/s.
 
 The merger needs 7 FIFO rows for one step a cycle. A credit taken in cycle
 ``c`` comes back when its beat enters the output or skid register at the

@@ -128,8 +128,10 @@ The tie rule does not matter: equal candidates give the same value.
 Sliding windows
 ~~~~~~~~~~~~~~~
 
-Steps are counted from reset: the first step after reset is step 0. Window
-``W`` holds steps ``64W`` to ``64W + 63``, whatever the segment edges. Each
+Steps are counted from reset: the first step after reset is step 0. Every
+advance is a step, so the empty steps of a drain and those that go with
+configuration beats between sectors (see Flow control) are counted too.
+Window ``W`` holds steps ``64W`` to ``64W + 63``, whatever the segment edges. Each
 window is processed three times:
 
 * Forward: natural order, continuing from the previous window.
@@ -191,7 +193,7 @@ Configuration beats
 
 A configuration beat (``in_cfg`` high) writes one 64-bit word:
 ``in_data[63:0]`` is the data and ``in_data[71:64]`` the address. It is not a
-step and does not count toward ``L``.
+data step and does not count toward ``L``.
 
 =============  ==============================================================
 address        contents
@@ -247,7 +249,7 @@ beat (address 242). The flush ends the current sector at the last data beat
 before it, however many of its ``L`` beats have arrived, and the detector then
 advances on exactly ``F = 288`` empty steps, enough to bring the last LLR of
 the sector to the merger (256 steps plus the tile's pipeline, under 32). Beats
-that follow the flush wait until the drain is over, and the next data beat
+that follow the flush are handled after the drain, and the next data beat
 starts a new sector. Empty steps are not part of any segment, and their LLRs
 are dropped.
 
@@ -260,14 +262,33 @@ Flow control
 
 Every tile advances one step in each cycle in which the global advance is
 high, so all tiles stay in lock step. The advance is high when a step is
-available (a data beat, or an empty step of the drain) and the merger FIFO has
-a free entry for the LLR beat that this advance will release. Each advance
+available (a data beat, an empty step of the drain, or a configuration beat
+between sectors) and the merger FIFO has a free entry for the LLR beat that
+this advance will release. Each advance
 releases one LLR beat from every tile a fixed number of cycles later, valid or
 not (an empty step, or one of the first steps after reset, gives an invalid
 beat that the merger drops). The credit counter therefore counts FIFO entries
 that are neither full nor promised, and the FIFO is deep enough to cover the
 round trip, so that with ``out_ready`` held high the stream runs at one step
 per cycle.
+
+The stream is between sectors from the advance of a sector's last data beat
+until the next data beat advances or a flush is taken. In that time every
+configuration beat other than the flush goes with an empty step, which needs
+a credit like any other step, so the sector keeps moving out at one step a
+cycle however many configuration beats follow it. After reset and after a
+drain no sector is in flight, and configuration beats take no step. The set
+loader has let go of the store long before a sector's last beat, so these
+beats never wait for it. Configuration beats written before a sector's first
+beat are loaded for it as before, because the loader counts its 16 steps
+from that beat.
+
+The input port takes no beat from the edge at which it takes a flush until
+the drain's second-last empty step has advanced, so it is open again in the
+cycle in which the last one is due. With a credit free, the next beat is
+taken at the edge that ends that cycle and advances in the cycle after it,
+so the drain loses no step and a beat behind a flush waits at most for the
+drain's last step.
 
 The FIFO rows hand their beats to an output stage of two registers, the
 output port register and a skid register behind it. The stage takes a beat
@@ -301,22 +322,18 @@ Throughput and latency
 Each tile gives one LLR per cycle in sustained operation, 1.2 Gbit/s a tile
 and 9.6 Gbit/s with eight tiles. A sample of step ``k`` leaves the tile's
 reorder buffer 256 steps after it entered, for every ``k``, and the tile
-releases the LLR of step ``k`` on the advance of step ``k + 266``. With the
-stream held full of data beats and ``out_ready`` high, the latency from the
-cycle a data beat is accepted to the cycle its LLR beat is transferred is the
-same for every step and at most 280 cycles. The hub's own part is seven
-cycles (input port and unpacker, two spine stages each way, merger and output
-port), and the tile takes the rest. A configuration beat taken while a data
-beat is in flight (between its step's advance and the advance that releases
-its LLR) adds its cycle to that beat, and one held by the set loader up to
-six more. This holds between sectors too: each configuration beat after a
-sector's last data beat adds a cycle to that sector's last 266 LLRs, so
-more than six of them take those LLRs past 280 cycles (nine give 283). A
-beat that the input port takes behind a flush waits at the head through the
-drain, and its LLR leaves after 561 cycles. The limit therefore holds for
-streams in which at most six configuration beats, or cycles that the loader
-holds, fall between a data beat's advance and the release of its LLR, and
-no beat is offered right behind a flush.
+releases the LLR of step ``k`` on the advance of step ``k + 266``. The
+latency runs from the cycle in which a data beat is accepted to the cycle in
+which its LLR beat is transferred. With ``in_valid`` and ``out_ready`` held
+high it is 274 cycles for every data beat, and at most 280, whatever number
+of configuration beats comes between sectors, before the first sector, or
+behind a flush. The hub's own part is seven cycles (input port and unpacker,
+two spine stages each way, merger and output port), and the tile takes the
+rest. A configuration beat inside a sector, after its first data beat and
+before its last, is not a step, so it adds its cycle to every data beat in
+flight, and one held by the set loader up to six more. The limit therefore
+holds where configuration beats come between sectors, as the iteration
+scheduler sends them.
 
 Size and tile count
 -------------------

@@ -130,9 +130,11 @@ if {[llength $misses] > 0} {
     repair_timing -setup -setup_margin $setup_margin_eco -skip_cell_moves
   }
   # Hold repair pads only the ends under the margin. Left to itself it pads
-  # those just over it too: 485 buffers in place of 12 on the tile.
+  # those just over it too: 485 buffers in place of 12 on the tile. A hold
+  # buffer must leave the setup margin to every path through it, or one on
+  # out_ready's net took the merger's clock gate from +27.5 to +3.9 ps.
   if {"hold" in $misses} {
-    repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin_eco -hold_missed_only -skip_cell_moves
   }
 
   # LEGALIZE

@@ -333,7 +333,8 @@ class Detector:
     def __init__(self, store=None):
         self.store = list(store) if store else [None] * STORE_WORDS
 
-    def run(self, beats):
+    def schedule(self, beats):
+        """Steps, sectors and set loads of a stream, without its LLRs."""
         store = self.store
         length_register = RESET_L
         scale_register = RESET_K
@@ -365,6 +366,11 @@ class Detector:
                     for _ in range(FLUSH_STEPS):
                         advance(Step([(0, 0)] * NUM_TILES, TAG_EMPTY, bank, None, None))
                     continue
+                # between two sectors the beat goes with an empty step, so the
+                # sector before it keeps draining
+                if current is not None and current.beats == current.length:
+                    bank = current.bank
+                    advance(Step([(0, 0)] * NUM_TILES, TAG_EMPTY, bank, None, None))
                 store[address] = value
                 if address == L_ADDRESS:
                     length_register = value & 0xFFFF
@@ -395,8 +401,13 @@ class Detector:
         result.sectors = sectors
         result.data_beats = data_beats
         result.unloaded = list(pending)
-        result.stats = Stats()
         result.ends_with_flush = bool(steps) and steps[-1].tag == TAG_EMPTY
+        return result
+
+    def run(self, beats):
+        result = self.schedule(beats)
+        steps = result.steps
+        result.stats = Stats()
 
         # parameters per step; empty steps take the last loaded set, which no result uses
         params = []

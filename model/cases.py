@@ -7,8 +7,8 @@ import time
 import zlib
 
 import banjul_model
-from banjul_model import (BEAT_DIGITS, EVENT_DIGITS, FLUSH_ADDRESS, FLUSH_STEPS, K_ADDRESS, L_ADDRESS,
-                          LLR_DIGITS, NUM_TILES, STORE_WORDS, TAG_FIRST, TILE_LLR_DIGITS, WEIGHT_ADDRESS, WINDOW,
+from banjul_model import (BEAT_DIGITS, EVENT_DIGITS, FLUSH_ADDRESS, K_ADDRESS, L_ADDRESS, LLR_DIGITS, NUM_TILES,
+                          STORE_WORDS, TAG_EMPTY, TAG_FIRST, TILE_LLR_DIGITS, WEIGHT_ADDRESS, WINDOW,
                           Detector, Stats, beat_words, config_beat, data_beat, decode_set, encode_set, event_words,
                           lane_llrs, llr_words, signed, tile_events, tile_llr_words, write_words)
 from trellis import BRANCHES
@@ -194,10 +194,17 @@ class Stream:
         return beats
 
     def steps(self):
-        # steps sent so far, with the empty steps of every flush
-        data = sum(1 for beat in self.beats if not beat.cfg)
-        flushes = sum(1 for beat in self.beats if beat.cfg and (beat.data >> 64) & 255 == FLUSH_ADDRESS)
-        return data + FLUSH_STEPS * flushes
+        # steps of the beats sent so far, by the model's own schedule; the
+        # store is filled so that no set has to be written for it
+        beats = [beat for index, beat in enumerate(self.beats) if index not in self.lost]
+        return len(Detector([0] * STORE_WORDS).schedule(beats).steps)
+
+    def ahead_of_last_beat(self):
+        # the beat just added goes in ahead of the data beat before it
+        if len(self.beats) < 2 or self.beats[-2].cfg:
+            raise ValueError("%s: no data beat to go ahead of" % self.name)
+        beat = self.beats.pop()
+        self.beats.insert(len(self.beats) - 1, beat)
 
     def config(self, address, value):
         self.beats.append(config_beat(address, value, self.rng.randrange(64), self.rng.getrandbits(32)))
@@ -309,8 +316,8 @@ def case_drain():
     # Sectors that end at a window's last step and at its first step. The
     # acquisition of the window before then runs over empty steps right after
     # the segment end, so its restart on them decides the sector's last LLRs.
-    # Two configuration beats keep the first data beat out of the input buffer
-    # until the drain is over, which the drain test's latency check assumes.
+    # The port takes no beat behind a flush until the drain's last empty step,
+    # which the drain test's latency check relies on.
     for window_position in (WINDOW - 1, 0):
         length = 256 + (window_position + 1 - s.steps()) % WINDOW
         s.length(length)
@@ -350,14 +357,21 @@ def case_edges():
     s.write_set(14, s.zone(gain=-13))
     s.scale(16)
 
-    # first steps at window positions 0, 0, 1, 2, 1, 0, 63, 62, 62, 63, then 63 for the rest
+    # First steps at window positions 0, 0, 1, 2, 1, 0, 63, 62, 62, 63, then 63
+    # for the rest. A new L goes in ahead of the last beat of the sector
+    # before, where it takes no step.
     plan = [(0, 256), (1, 257), (2, 321), (3, 319), (4, 319), (5, 319), (6, 319),
             (7, 256), (8, 257), (9, 256), (11, 256), (12, 256), (13, 256), (14, 256), (11, 256), (10, 300)]
+    positions = [0, 0, 1, 2, 1, 0, 63, 62, 62, 63] + [63] * 6
     previous = None
-    for zone, length in plan:
+    for (zone, length), position in zip(plan, positions):
         if length != previous:
             s.length(length)
+            if previous is not None:
+                s.ahead_of_last_beat()
             previous = length
+        if s.steps() % WINDOW != position:
+            raise ValueError("edges sector at window position %d, planned %d" % (s.steps() % WINDOW, position))
         s.sector(zone, length, noise=5.0)
     s.flush()
     return [s]
@@ -377,14 +391,19 @@ def case_priors():
         (1, dict(noise=6.0, prior_mean=6.0, prior_spread=10.0)),
         (0, dict(noise=6.0, prior_mean=6.0, prior_spread=10.0)),
     ]
+    # K for the next sector goes in ahead of the last beat of the sector
+    # before, where it takes no step, so every sector starts a window
     for number, (scale, channel) in enumerate(plan):
         s.scale(scale)
+        if number:
+            s.ahead_of_last_beat()
         s.sector(number % 6, 256, **channel)
 
     # lane 0 holds a near tie of the a = 0 maximum in the sector's first window
+    s.scale(16)
+    s.ahead_of_last_beat()
     if s.steps() % WINDOW:
         raise ValueError("the near-tie sector must start a window")
-    s.scale(16)
     s.near_tie_sector(2, 256, lanes=(0,))
     s.flush()
     return [s]
@@ -546,8 +565,9 @@ def case_reset():
     held.lost.add(len(held.beats) - 1)
     held.beats.extend(data[16:])
 
-    # a flush with no sector open, and a first beat that waits behind it
-    # while every later beat shows zone 7, which was never written
+    # a flush with no sector open, and a first beat offered behind it, which
+    # the port takes at the drain's end, while every later beat shows zone 7,
+    # which was never written
     last = Stream("reset_last", tiles=False)
     last.zones = post.zones
     last.length(256)
@@ -566,9 +586,7 @@ def case_reset():
 
 # PRIOR WEIGHT
 def sector_lanes(result, sector):
-    # the sector's steps alone, which give its LLRs exactly when it starts a window
-    if sector.first_step % WINDOW:
-        raise ValueError("sector %d does not start a window" % sector.index)
+    # the sector's own steps, lane by lane
     steps = result.steps[sector.first_step:sector.first_step + sector.length]
     tags = [step.tag for step in steps]
     lanes = []
@@ -578,8 +596,14 @@ def sector_lanes(result, sector):
 
 
 def sector_llrs(result, sector, weight):
-    n = sector.length
-    return [lane_llrs(samples, priors, tags, [sector.params] * n, [sector.scale] * n, Stats(), [weight] * n)
+    # A sector's LLRs depend only on its own steps and on where the window
+    # grid falls in it, so empty steps ahead of it up to its window position
+    # give them exactly.
+    offset = sector.first_step % WINDOW
+    n = offset + sector.length
+    pad = [0] * offset
+    return [lane_llrs(pad + samples, pad + priors, [TAG_EMPTY] * offset + tags, [sector.params] * n,
+                      [sector.scale] * n, Stats(), [weight] * n)[offset:]
             for samples, priors, tags in sector_lanes(result, sector)]
 
 
@@ -589,6 +613,9 @@ def require_weights(result, expected, name):
     if weights != expected:
         raise ValueError("%s: sector weights %s, planned %s" % (name, weights, expected))
     for sector in result.sectors:
+        own = [lane[sector.first_step:sector.first_step + sector.length] for lane in result.lane_llrs]
+        if sector_llrs(result, sector, sector.weight) != own:
+            raise ValueError("%s: sector %d alone does not give its LLRs in the stream" % (name, sector.index))
         if sector_llrs(result, sector, sector.weight) == sector_llrs(result, sector, 1 - sector.weight):
             raise ValueError("%s: sector %d gives the same LLRs at both weights" % (name, sector.index))
 
@@ -724,6 +751,94 @@ def case_weight_reset():
     return [pre, post]
 
 
+# LATENCY RULES
+def require_writes_count(stream, writes, what):
+    # the LLRs must change when the writes at these beat indices carry the other words
+    beats = stream.model_beats()
+    changed = list(beats)
+    for index, word in writes:
+        changed[index] = config_beat((beats[index].data >> 64) & 255, word)
+    if Detector().run(beats).output == Detector().run(changed).output:
+        raise ValueError("%s: the LLRs of %s do not depend on it" % (what, stream.name))
+
+
+def case_between_sectors():
+    # Nine configuration beats at the nine edges after sector A's last beat:
+    # the six words of set 2, K, P and L, ahead of sector B on set 2.
+    s = Stream("between_sectors", tiles=False)
+    for number in range(3):
+        s.write_set(number, s.zone(gain=13 + number))
+    s.length(512)
+    s.sector(0, 512)
+    old = s.zones[2].words()
+    first = len(s.beats)
+    s.write_set(2, s.zone(gain=12))
+    s.scale(16)
+    s.weight(0)
+    s.length(512)
+    s.sector(2, 512)
+    s.flush()
+    require_writes_count(s, [(first + j, word) for j, word in enumerate(old)], "set 2 rewritten between sectors")
+    return [s]
+
+
+def case_between_kinds():
+    # Other kinds and numbers of configuration beats between sectors: a
+    # reserved word alone, K alone, a run of 70 of every kind, one set word,
+    # and after a drain beats that take no step.
+    s = Stream("between_kinds", tiles=False)
+    for number in range(3, 13):
+        s.write_set(number, s.zone(gain=12 + number % 5))
+    s.length(256)
+    s.sector(3, 256)
+    s.config(250, s.rng.getrandbits(64))
+    s.sector(4, 256)
+    s.scale(21)
+    s.sector(5, 256)
+
+    old = s.zones[3].words()
+    first = len(s.beats)
+    for number in (3, 4, 6, 7, 8, 9):
+        s.write_set(number, s.zone(gain=12 + s.rng.randrange(5)))
+    for address in (243,) + tuple(range(245, 256)):
+        s.config(address, s.rng.getrandbits(64))
+    s.length(300)
+    s.scale(16)
+    s.weight(1)
+    for number in (10, 11, 12):
+        s.write_set(number, s.zone(gain=12 + s.rng.randrange(5)))
+    s.length(300)
+    if len(s.beats) - first != 70:
+        raise ValueError("between_kinds: the run holds %d beats, not 70" % (len(s.beats) - first))
+    s.sector(3, 300)
+
+    single = len(s.beats)
+    other = s.zones[5].words()[1]
+    s.config(6 * 5 + 1, s.zone(gain=15).words()[1])
+    s.sector(5, 300)
+    s.flush()
+    s.length(256)
+    s.scale(16)
+    s.sector(6, 256)
+    s.flush()
+    require_writes_count(s, [(first + j, word) for j, word in enumerate(old)], "set 3 rewritten in the run")
+    require_writes_count(s, [(single, other)], "the single set word")
+    return [s]
+
+
+def case_behind_flush():
+    # a steady stream at the reset L, a flush, and the next stream's data
+    # beats offered right behind it
+    s = Stream("behind_flush", tiles=False)
+    s.write_set(1, s.zone(gain=14))
+    s.write_set(2, s.zone(gain=13))
+    s.sector(1, 300)
+    s.flush()
+    s.sector(2, 300)
+    s.flush()
+    return [s]
+
+
 WEIGHT_PLAN = {
     "weight": [0, 1, 1, 0, 1, 0, 1, 1, 1, 0, 1, 0, 1],
     "weight_reset_pre": [1, 1, 1, 1],
@@ -777,7 +892,7 @@ def check_stream(stream, result):
 
 
 CASES = [case_workload, case_stalls, case_drain, case_wrap, case_edges, case_priors, case_config, case_reset,
-         case_weight, case_weight_reset]
+         case_weight, case_weight_reset, case_between_sectors, case_between_kinds, case_behind_flush]
 
 
 # OUTPUT

@@ -241,6 +241,26 @@ class Stream(unittest.TestCase):
         self.assertEqual(len(result.output), 612)
         self.assertEqual(result.sectors[2].load_step, 527)
 
+    def test_configuration_beats_between_sectors(self):
+        # a beat between sectors goes with an empty step in the last sector's
+        # bank; one after reset, inside a sector or after a drain takes none
+        rng = random.Random(41)
+        scale = model.config_beat(model.K_ADDRESS, 16)
+        flush = model.config_beat(model.FLUSH_ADDRESS, 0)
+        head = set_beats(0, ideal_set(13)) + [scale, model.config_beat(model.L_ADDRESS, 256)]
+        data = beats_for(random_steps(rng, 3 * 256))
+        beats = head + data[:256] + [scale] + data[256:300] + [scale] + data[300:512]
+        beats += [scale, model.config_beat(243, 5), model.config_beat(7, 9)] + data[512:] + [flush, scale]
+        beats += beats_for(random_steps(rng, 10)) + [flush]
+        result = model.Detector().run(beats)
+        self.assertEqual([s.first_step for s in result.sectors], [0, 257, 516, 1060])
+        empty = [k for k, step in enumerate(result.steps) if step.tag == model.TAG_EMPTY]
+        self.assertEqual(empty[:5], [256, 513, 514, 515, 772])
+        self.assertEqual([result.steps[k].bank for k in empty[:4]], [0, 1, 1, 1])
+        self.assertEqual(len(result.steps), 3 * 256 + 4 + 288 + 10 + 288)
+        self.assertEqual(len(model.Detector().schedule(beats).steps), len(result.steps))
+        self.assertEqual(len(result.output), 3 * 256 + 10)
+
     def test_zone_alias_and_reset_values(self):
         head = set_beats(39, ideal_set(12))
         beats = head + [model.data_beat([(0, 0)] * 8, zone=63)] * 4097

@@ -75,19 +75,22 @@ module banjul_hub #(
   wire                  head_valid;
   wire [BEAT_WIDTH-1:0] head_beat;
   wire                  head_pop;
+  wire                  drain_ending;
 
   banjul_input_buffer #(
     .WIDTH (BEAT_WIDTH)
   ) u_input_buffer (
-    .clk        (clk),
-    .rst_n      (hub_rst_n),
-    .sync_rst_n (sync_rst_n),
-    .in_valid   (in_valid),
-    .in_ready   (in_ready),
-    .in_beat    ({in_flush, in_cfg, in_zone, in_data}),
-    .head_valid (head_valid),
-    .head_beat  (head_beat),
-    .head_pop   (head_pop)
+    .clk          (clk),
+    .rst_n        (hub_rst_n),
+    .sync_rst_n   (sync_rst_n),
+    .in_valid     (in_valid),
+    .in_ready     (in_ready),
+    .in_beat      ({in_flush, in_cfg, in_zone, in_data}),
+    .in_flush     (in_flush),
+    .drain_ending (drain_ending),
+    .head_valid   (head_valid),
+    .head_beat    (head_beat),
+    .head_pop     (head_pop)
   );
 
   // CONFIGURATION DECODER
@@ -110,6 +113,7 @@ module banjul_hub #(
   wire empty_step;
   wire data_step;
   wire config_take;
+  reg  sector_ended;          // a sector's last data beat has advanced, with no data beat or flush since
 
   banjul_flow_control #(
     .CREDITS     (CREDITS),
@@ -121,13 +125,15 @@ module banjul_hub #(
     .head_config     (head_config),
     .head_flush      (head_flush),
     .config_hold     (config_hold),
+    .between_sectors (sector_ended),
     .credit_return   (credit_return),
     .credit_drop     (credit_drop),
     .advance         (advance),
     .empty_step      (empty_step),
     .data_step       (data_step),
     .config_take     (config_take),
-    .head_pop        (head_pop)
+    .head_pop        (head_pop),
+    .drain_ending    (drain_ending)
   );
 
   // GLOBAL REGISTERS
@@ -168,14 +174,17 @@ module banjul_hub #(
     if (!hub_rst_n) begin
       sector_left <= 16'd0;
       sector_first <= 1'b1;
+      sector_ended <= 1'b0;
       sector_bank <= 1'b0;
       next_bank <= 1'b0;
     end else begin
       if (config_take && head_flush) begin
         sector_first <= 1'b1;
+        sector_ended <= 1'b0;
       end else if (data_step) begin
         sector_left <= sector_first ? length_reload : sector_left - 16'd1;
         sector_first <= ~sector_first & (sector_left == 16'd1);
+        sector_ended <= ~sector_first & (sector_left == 16'd1);
       end
       if (first_step) begin
         sector_bank <= next_bank;

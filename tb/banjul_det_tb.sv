@@ -2,8 +2,11 @@
 
 module banjul_det_tb;
 
+  // The design runs at its default tile count. Widths and the compare follow
+  // NUM_TILES, so a copy with another count, set on the instance too, runs
+  // at 5 to 7 tiles on the same vectors.
   localparam int NUM_TILES = 8;
-  localparam int DATA_WIDTH = 13 * NUM_TILES;
+  localparam int DATA_WIDTH = (13 * NUM_TILES > 72) ? 13 * NUM_TILES : 72;
   localparam int LLR_WIDTH = 6 * NUM_TILES;
   localparam int SCAN_WIDTH = 8 * (NUM_TILES + 1);
   localparam int BEAT_DEPTH = 1 << 17;
@@ -22,6 +25,9 @@ module banjul_det_tb;
   localparam int PRESSURE_CYCLES = 12;
   localparam int DRAIN_PRESSURE_DELAY = 100;
   localparam int DRAIN_PRESSURE_CYCLES = 40;
+  localparam int DRAIN_TRICKLE_STEPS = 40; // last steps of a drain under a trickle of out_ready
+  localparam int SLOW_TRICKLE_PERIOD = 32; // the trickle once a drain's LLRs are all dropped
+  localparam int TAIL_BEATS = 2;          // beats behind a flush that the port takes under the trickle
   localparam int TRICKLE_AHEAD = 30;      // beats before the starved write that the trickle starts
   localparam int TRICKLE_PERIOD = 8;      // cycles from one out_ready pulse to the next
   localparam logic [7:0] STARVED_ADDRESS = 8'd254;
@@ -40,6 +46,7 @@ module banjul_det_tb;
   localparam int TILE_RELEASE = 266;      // steps from a step's advance to the advance that releases its LLR
   localparam int RETURN_CYCLES = 6;       // advance to the merger
   localparam int MIN_LENGTH = 256;
+  localparam int DRAIN_DROPPED = DRAIN_STEPS - TILE_RELEASE;  // last steps of a drain, which release only empty steps
   localparam int RESET_LENGTH = 4096;
 
   // CLOCK
@@ -99,6 +106,7 @@ module banjul_det_tb;
   typedef enum int {
     END_DRAINED,      // every LLR out, then the run ends
     RESET_IDLE,       // every LLR out and the ports quiet, a reset alone
+    RESET_QUIET,      // the same after QUIET_CYCLES, between the tests of a list
     RESET_INPUT,      // a beat offered and taken as rst_n falls
     RESET_STALLED,    // out_valid held high by out_ready low, tiles stopped
     RESET_LEAVING,    // LLRs leaving during the drain, in_valid low
@@ -109,27 +117,57 @@ module banjul_det_tb;
   typedef enum int {
     SINK_PLAIN,       // ready, or random drops with a seed
     SINK_PRESSURE,    // low on the first LLR beat, on the last before each flush and inside each drain
-    SINK_TRICKLE      // single ready cycles around the write to STARVED_ADDRESS
+    SINK_TRICKLE,     // single ready cycles around the write to STARVED_ADDRESS
+    SINK_EDGES,       // low from two data beats ahead of each configuration beat behind data, inside each
+                      // drain, and single ready cycles from each drain's last steps to the beats behind it
+    SINK_EDGES_SLOW   // the same, with rarer ready cycles once a drain's LLRs are all dropped
   } sink_t;
 
-  localparam int MAX_PHASES = 8;
+  localparam int MAX_PHASES = 12;
 
   string      phase_case [0:MAX_PHASES-1];
   phase_end_t phase_end [0:MAX_PHASES-1];
   sink_t      phase_sink [0:MAX_PHASES-1];
+  bit         phase_latency [0:MAX_PHASES-1];   // every LLR beat within MAX_LATENCY of its data beat
+  bit         phase_pause [0:MAX_PHASES-1];     // IDLE_CYCLES without a beat ahead of the first data beat
   int         phase_count;
   int         phase;
 
-  task automatic add_phase(input string name, input phase_end_t ending, input sink_t sink);
+  function automatic bit edges_sink();
+    return phase_sink[phase] == SINK_EDGES || phase_sink[phase] == SINK_EDGES_SLOW;
+  endfunction
+
+  task automatic add_phase(input string name, input phase_end_t ending, input sink_t sink,
+                           input bit latency = 1'b0, input bit pause = 1'b0);
+    if (phase_count == MAX_PHASES) begin
+      $display("BENCH FAIL: more than %0d phases in test %0s", MAX_PHASES, test);
+      $finish;
+    end
     phase_case[phase_count] = name;
     phase_end[phase_count] = ending;
     phase_sink[phase_count] = sink;
+    phase_latency[phase_count] = latency;
+    phase_pause[phase_count] = pause;
     phase_count = phase_count + 1;
   endtask
 
+  // A test list such as "drain,behind_flush" runs the tests in turn, each
+  // but the last ending in a reset alone.
   task automatic plan_phases();
+    int start;
     phase_count = 0;
-    case (test)
+    start = 0;
+    for (int i = 0; i <= test.len(); i++)
+      if (i == test.len() || test.getc(i) == ",") begin
+        if (phase_count > 0)
+          phase_end[phase_count - 1] = RESET_QUIET;
+        plan_test(test.substr(start, i - 1));
+        start = i + 1;
+      end
+  endtask
+
+  task automatic plan_test(input string name);
+    case (name)
       "reset": begin
         add_phase("reset_pre", RESET_INPUT, SINK_PLAIN);
         add_phase("reset_post", RESET_IDLE, SINK_PLAIN);
@@ -141,15 +179,26 @@ module banjul_det_tb;
         add_phase("reset_last", END_DRAINED, SINK_PLAIN);
       end
       "drain": begin
-        add_phase("drain", RESET_IDLE, SINK_PLAIN);
+        add_phase("drain", RESET_IDLE, SINK_PLAIN, 1'b1);
         add_phase("drain", END_DRAINED, SINK_PRESSURE);
+      end
+      "between_sectors": begin
+        add_phase("between_sectors", RESET_IDLE, SINK_PLAIN, 1'b1, 1'b1);
+        add_phase("between_kinds", RESET_IDLE, SINK_PLAIN, 1'b1);
+        add_phase("between_kinds", RESET_IDLE, SINK_EDGES);
+        add_phase("between_kinds", END_DRAINED, SINK_EDGES_SLOW);
+      end
+      "behind_flush": begin
+        add_phase("behind_flush", RESET_IDLE, SINK_PLAIN, 1'b1);
+        add_phase("behind_flush", RESET_IDLE, SINK_EDGES);
+        add_phase("behind_flush", END_DRAINED, SINK_EDGES_SLOW);
       end
       "config": begin
         add_phase("config", RESET_IDLE, SINK_PLAIN);
         add_phase("config_hold", END_DRAINED, SINK_TRICKLE);
       end
       default:
-        add_phase(test, END_DRAINED, SINK_PLAIN);
+        add_phase(name, END_DRAINED, SINK_PLAIN);
     endcase
   endtask
 
@@ -160,6 +209,10 @@ module banjul_det_tb;
   int           beat_count;
   int           llr_count;
   int           starved_index;                // beat index of the write to STARVED_ADDRESS
+  int           first_data_index;             // beat index of the first data beat
+  int           config_after_data;            // configuration beats other than a flush right behind a data beat
+  int           beats_behind_flush;           // flushes with a beat behind them
+  int           config_behind_flush;          // flushes with a configuration beat behind them
   int           accept_cycle [0:BEAT_DEPTH-1];
   int           transfer_cycle [0:BEAT_DEPTH-1];
 
@@ -221,13 +274,25 @@ module banjul_det_tb;
     end
     data_beats = 0;
     starved_index = -1;
+    first_data_index = -1;
+    config_after_data = 0;
+    beats_behind_flush = 0;
+    config_behind_flush = 0;
     for (int i = 0; i < beat_count; i++) begin
       if (beats[i][110] && beats[i][71:64] == STARVED_ADDRESS && starved_index < 0)
         starved_index = i;
+      if (!beats[i][110] && first_data_index < 0)
+        first_data_index = i;
       if (!beats[i][110])
         data_beats = data_beats + 1;
       else if (is_flush(beats[i]) && data_beats > 0)
         flush_ends[data_beats - 1] = 1'b1;
+      if (i > 0 && beats[i][110] && !is_flush(beats[i]) && !beats[i-1][110])
+        config_after_data = config_after_data + 1;
+      if (i > 0 && is_flush(beats[i-1]))
+        beats_behind_flush = beats_behind_flush + 1;
+      if (i > 0 && is_flush(beats[i-1]) && beats[i][110] && !is_flush(beats[i]))
+        config_behind_flush = config_behind_flush + 1;
     end
     $display("case %0s: %0d beats, %0d data beats, %0d LLR beats", name, beat_count, data_beats, llr_count);
   endtask
@@ -252,10 +317,21 @@ module banjul_det_tb;
   int     ready_left;
   int     pressure_left;
   int     pressed_index;
+  int     edge_index;       // beat index whose offer started the last edge window
+  bit     drain_tail;       // the trickle over a drain's last steps is on
+  int     tail_until;       // beat index that ends it
   int     flush_timer;
   int     pressure_windows;
   int     trickle_cycles;
   int     phase_writes_no_credit;   // model_writes_no_credit as the phase began
+  longint phase_config_credit_waits;
+  longint phase_flush_credit_waits;
+  longint phase_closed_credit_waits;
+  longint phase_open_drain_waits;
+  longint phase_drain_end_waits;
+  longint phase_config_in_drain;
+  int     latency_peak;     // largest latency of the phase, and its LLR beat
+  int     latency_peak_beat;
   logic   held_valid;
   logic [LLR_WIDTH-1:0] held_llr;
 
@@ -280,10 +356,21 @@ module banjul_det_tb;
     ready_left = 0;
     pressure_left = 0;
     pressed_index = -1;
+    edge_index = -1;
+    drain_tail = 1'b0;
+    tail_until = 0;
     flush_timer = 0;
     pressure_windows = 0;
     trickle_cycles = 0;
     phase_writes_no_credit = 0;
+    phase_config_credit_waits = 0;
+    phase_flush_credit_waits = 0;
+    phase_closed_credit_waits = 0;
+    phase_open_drain_waits = 0;
+    phase_drain_end_waits = 0;
+    phase_config_in_drain = 0;
+    latency_peak = 0;
+    latency_peak_beat = 0;
     held_valid = 1'b0;
     held_llr = '0;
     beat_count = 0;
@@ -304,9 +391,11 @@ module banjul_det_tb;
   int           model_count;
   logic [111:0] model_buffer [0:1];
   bit           model_ready;
+  bit           model_flush_taken;    // the port took a flush, and its drain has not reached its 287th step
   int           model_credits;
-  int           model_drain;
+  int           model_drain;          // empty steps of the drain still to come
   bit           model_first;
+  bit           model_between;        // between sectors
   int           model_left;
   int           model_length;
   bit           model_armed;
@@ -329,6 +418,14 @@ module banjul_det_tb;
   int     model_writes_no_credit;
   int     model_flush_in_load;
   int     model_held_lost;
+  int     model_config_steps;         // configuration beats taken with an empty step
+  longint model_config_credit_waits;
+  longint model_flush_credit_waits;
+  longint model_closed_offers;        // a beat offered to a port closed behind a flush
+  longint model_closed_credit_waits;  // the same, while the drain waits for a credit
+  longint model_open_drain_waits;     // the port open while the drain's last step waits for a credit
+  longint model_drain_end_waits;      // the drain's 287th step waits for a credit
+  longint model_config_in_drain;      // a configuration beat at the head while a drain runs
 
   initial begin
     model_sync_1 = 1'b0;
@@ -345,6 +442,14 @@ module banjul_det_tb;
     model_writes_no_credit = 0;
     model_flush_in_load = 0;
     model_held_lost = 0;
+    model_config_steps = 0;
+    model_config_credit_waits = 0;
+    model_flush_credit_waits = 0;
+    model_closed_offers = 0;
+    model_closed_credit_waits = 0;
+    model_open_drain_waits = 0;
+    model_drain_end_waits = 0;
+    model_config_in_drain = 0;
   end
 
   task automatic model_reset_hub();
@@ -352,9 +457,11 @@ module banjul_det_tb;
       model_held_lost = model_held_lost + 1;
     model_count = 0;
     model_ready = 1'b0;
+    model_flush_taken = 1'b0;
     model_credits = CREDITS;
     model_drain = 0;
     model_first = 1'b1;
+    model_between = 1'b0;
     model_left = 0;
     model_length = RESET_LENGTH;
     model_armed = 1'b0;
@@ -377,6 +484,8 @@ module banjul_det_tb;
     bit head_flush;
     bit draining;
     bit flush_here;
+    bit config_step;
+    bit drain_ending;
     bit step_ready;
     bit advance;
     bit empty_step;
@@ -416,11 +525,13 @@ module banjul_det_tb;
     head_flush = head_config && is_flush(head);
     draining = model_drain != 0;
     flush_here = head_flush && !draining;
-    step_ready = draining || flush_here || (head_valid && !head_config);
+    config_step = head_config && !head_flush && !draining && model_between;
+    step_ready = draining || flush_here || config_step || (head_valid && !head_config);
     advance = model_hub && step_ready && model_credits > 0;
-    empty_step = draining || flush_here;
+    empty_step = draining || flush_here || config_step;
     data_step = advance && !empty_step;
-    take = model_hub && head_config && !draining && (head_flush ? advance : model_hold == 0);
+    take = model_hub && head_config && !draining && (head_flush || model_between ? advance : model_hold == 0);
+    drain_ending = advance && model_drain == 2;   // the 287th empty step, one left behind it
     first_step = data_step && model_first;
     load_start = advance && model_armed && !first_step && model_load_steps == LOAD_STEP - 1;
     release_valid = model_steps >= TILE_RELEASE && model_step_data[model_steps % TILE_RELEASE];
@@ -446,6 +557,23 @@ module banjul_det_tb;
         model_flush_in_load = model_flush_in_load + 1;
       if (model_skid)
         model_skid_cycles = model_skid_cycles + 1;
+      if (take && config_step)
+        model_config_steps = model_config_steps + 1;
+      if (config_step && model_credits == 0)
+        model_config_credit_waits = model_config_credit_waits + 1;
+      if (flush_here && model_credits == 0)
+        model_flush_credit_waits = model_flush_credit_waits + 1;
+      if (in_valid === 1'b1 && model_flush_taken && sync_now) begin
+        model_closed_offers = model_closed_offers + 1;
+        if (draining && model_credits == 0)
+          model_closed_credit_waits = model_closed_credit_waits + 1;
+      end
+      if (model_ready && sync_now && draining && model_credits == 0)
+        model_open_drain_waits = model_open_drain_waits + 1;
+      if (model_drain == 2 && model_credits == 0)
+        model_drain_end_waits = model_drain_end_waits + 1;
+      if (head_config && draining)
+        model_config_in_drain = model_config_in_drain + 1;
     end
 
     // State after the edge
@@ -460,7 +588,8 @@ module banjul_det_tb;
         model_buffer[model_count] = word;
         model_count = model_count + 1;
       end
-      model_ready = model_count < 2;
+      model_flush_taken = (accept && is_flush(word)) || (model_flush_taken && !drain_ending);
+      model_ready = model_count < 2 && !model_flush_taken;
 
       model_credits = model_credits - int'(advance) + int'(offer) + int'(drop);
 
@@ -471,9 +600,11 @@ module banjul_det_tb;
 
       if (take && head_flush) begin
         model_first = 1'b1;
+        model_between = 1'b0;
       end else if (data_step) begin
         model_left = model_first ? model_length - 1 : model_left - 1;
         model_first = !model_first && model_left == 0;
+        model_between = model_first;
       end
       if (take && head[110] && head[71:64] == 8'd240)
         model_length = head[15:0] < MIN_LENGTH ? MIN_LENGTH : int'(head[15:0]);
@@ -552,17 +683,19 @@ module banjul_det_tb;
         if (in_reset)
           fail($sformatf("beat %0d accepted while in reset", beat_index));
         if (!word[110]) begin
-          if (phase == 0)
-            accept_cycle[data_index] = int'(cycle);
+          accept_cycle[data_index] = int'(cycle);
           if (data_index == 0)
             first_data_edge = int'(cycle - release_edge + 1);
           data_index = data_index + 1;
         end else if (is_flush(word)) begin
           flush_timer = DRAIN_PRESSURE_DELAY;
+          tail_until = beat_index + 1 + TAIL_BEATS;
         end
         beat_index = beat_index + 1;
         offering = 1'b0;
         last_progress = cycle;
+        if (phase_pause[phase] && beat_index == first_data_index)
+          gap_left = IDLE_CYCLES;
       end
 
       // Output side
@@ -583,7 +716,7 @@ module banjul_det_tb;
       if (out_valid === 1'b1 && out_ready === 1'b1) begin
         if (out_index >= llr_count)
           fail($sformatf("output beat %0d beyond the %0d expected: %h", out_index, llr_count, out_llr));
-        else if (out_llr !== llrs[out_index][47:0])
+        else if (out_llr !== llrs[out_index][LLR_WIDTH-1:0])
           report_mismatch();
         if (out_index == 0 && through_reset && first_data_edge == REOPEN_EDGE) begin
           if (cycle - release_edge + 1 != REOPEN_EDGE + PORT_LATENCY)
@@ -592,8 +725,10 @@ module banjul_det_tb;
           else
             $display("first LLR beat after the reset left at edge %0d", cycle - release_edge + 1);
         end
-        if (phase == 0 && out_index < BEAT_DEPTH)
+        if (out_index < BEAT_DEPTH)
           transfer_cycle[out_index] = int'(cycle);
+        if (phase_latency[phase] && !random_timing && out_index < data_index)
+          check_latency(out_index);
         out_index = out_index + 1;
         last_progress = cycle;
       end
@@ -601,9 +736,9 @@ module banjul_det_tb;
   end
 
   task automatic report_mismatch();
-    logic [47:0] expected;
+    logic [LLR_WIDTH-1:0] expected;
     string lanes;
-    expected = llrs[out_index][47:0];
+    expected = llrs[out_index][LLR_WIDTH-1:0];
     lanes = "";
     for (int lane = 0; lane < NUM_TILES; lane++)
       if (out_llr[6*lane +: 6] !== expected[6*lane +: 6])
@@ -638,9 +773,9 @@ module banjul_det_tb;
     for (int i = 0; i < SCAN_WIDTH; i += 8)
       scan_in[i +: 8] = draw(256);
 
-    // Pressure: low on the first LLR beat, on the last one before each
-    // flush, and inside each drain
-    if (phase_sink[phase] == SINK_PRESSURE && pressure_left == 0) begin
+    // Pressure: low inside each drain, and with SINK_PRESSURE also on the
+    // first LLR beat and on the last one before each flush
+    if ((phase_sink[phase] == SINK_PRESSURE || edges_sink()) && pressure_left == 0) begin
       if (flush_timer > 0) begin
         flush_timer = flush_timer - 1;
         if (flush_timer == 0) begin
@@ -648,11 +783,31 @@ module banjul_det_tb;
           pressure_windows = pressure_windows + 1;
         end
       end
-      if (out_valid === 1'b1 && out_index != pressed_index && (out_index == 0 || flush_ends[out_index])) begin
+      if (phase_sink[phase] == SINK_PRESSURE && out_valid === 1'b1 && out_index != pressed_index
+          && (out_index == 0 || flush_ends[out_index])) begin
         pressed_index = out_index;
         pressure_left = PRESSURE_CYCLES;
         pressure_windows = pressure_windows + 1;
       end
+    end
+
+    // Edges: low from the offer of the data beat two ahead of a configuration
+    // beat, so that the last credit goes as that beat reaches the head
+    if (edges_sink() && pressure_left == 0 && offering && beat_index != edge_index
+        && beat_index + 2 < beat_count && !beats[beat_index][110] && !beats[beat_index + 1][110]
+        && beats[beat_index + 2][110]) begin
+      edge_index = beat_index;
+      pressure_left = PRESSURE_CYCLES;
+      pressure_windows = pressure_windows + 1;
+    end
+
+    // Drain tail: the credits go back one by one while the drain's last
+    // steps and the port's reopening wait for them
+    if (edges_sink()) begin
+      if (model_drain > 0 && model_drain <= DRAIN_TRICKLE_STEPS)
+        drain_tail = 1'b1;
+      else if (model_drain == 0 && (beat_index >= tail_until || beat_index >= beat_count))
+        drain_tail = 1'b0;
     end
 
     if (sink_stalled) begin
@@ -664,6 +819,10 @@ module banjul_det_tb;
                  && beat_index <= starved_index + 2) begin
       trickle_cycles = trickle_cycles + 1;
       out_ready = trickle_cycles % TRICKLE_PERIOD == 0;
+    end else if (drain_tail) begin
+      trickle_cycles = trickle_cycles + 1;
+      out_ready = trickle_cycles % (phase_sink[phase] == SINK_EDGES_SLOW && model_drain <= DRAIN_DROPPED
+                                    ? SLOW_TRICKLE_PERIOD : TRICKLE_PERIOD) == 0;
     end else if (!random_timing || sink_always_ready) begin
       out_ready = 1'b1;
     end else if (drop_left > 0) begin
@@ -746,10 +905,21 @@ module banjul_det_tb;
     out_index = 0;
     first_data_edge = -1;
     pressed_index = -1;
+    edge_index = -1;
+    drain_tail = 1'b0;
+    tail_until = 0;
     flush_timer = 0;
     pressure_windows = 0;
     trickle_cycles = 0;
     phase_writes_no_credit = model_writes_no_credit;
+    phase_config_credit_waits = model_config_credit_waits;
+    phase_flush_credit_waits = model_flush_credit_waits;
+    phase_closed_credit_waits = model_closed_credit_waits;
+    phase_open_drain_waits = model_open_drain_waits;
+    phase_drain_end_waits = model_drain_end_waits;
+    phase_config_in_drain = model_config_in_drain;
+    latency_peak = 0;
+    latency_peak_beat = 0;
     held_valid = 1'b0;
     gap_left = 0;
     sink_always_ready = 1'b0;
@@ -787,19 +957,45 @@ module banjul_det_tb;
       if (model_writes_no_credit == phase_writes_no_credit)
         fail("no configuration beat reached the head with no credit left");
     end
+    if (edges_sink()) begin
+      $display("phase %0d: %0d back-pressure windows, %0d cycles of trickle, %0d configuration writes without a credit, %0d cycles with a configuration beat at the head in a drain; cycles waiting for a credit: %0d with a configuration beat between sectors, %0d with a flush, %0d with a beat offered behind a flush in its drain, %0d with the drain's 287th step, %0d with the port open before the 288th",
+               phase, pressure_windows, trickle_cycles, model_writes_no_credit - phase_writes_no_credit,
+               model_config_in_drain - phase_config_in_drain,
+               model_config_credit_waits - phase_config_credit_waits,
+               model_flush_credit_waits - phase_flush_credit_waits,
+               model_closed_credit_waits - phase_closed_credit_waits,
+               model_drain_end_waits - phase_drain_end_waits, model_open_drain_waits - phase_open_drain_waits);
+      if (config_after_data > 0 && model_config_credit_waits == phase_config_credit_waits)
+        fail("no configuration beat between sectors waited for a credit");
+      if (model_flush_credit_waits == phase_flush_credit_waits)
+        fail("no flush waited for a credit");
+      if (beats_behind_flush > 0 && model_closed_credit_waits == phase_closed_credit_waits)
+        fail("no beat was offered behind a flush while its drain waited for a credit");
+      if (phase_sink[phase] == SINK_EDGES && beats_behind_flush > 0 && model_open_drain_waits == phase_open_drain_waits)
+        fail("the port never reopened while the drain's last step waited for a credit");
+      if (phase_sink[phase] == SINK_EDGES && config_behind_flush > 0 && model_config_in_drain == phase_config_in_drain)
+        fail("no configuration beat reached the head before the drain's last step");
+      if (phase_sink[phase] == SINK_EDGES_SLOW && model_drain_end_waits == phase_drain_end_waits)
+        fail("no drain's 287th step waited for a credit");
+      if (phase_sink[phase] == SINK_EDGES_SLOW && config_behind_flush > 0
+          && model_writes_no_credit == phase_writes_no_credit)
+        fail("no configuration beat behind a drain was written without a credit");
+    end
   endtask
 
   task automatic end_phase();
     case (phase_end[phase])
       END_DRAINED: begin
         wait_drained();
+        report_latency();
         repeat (QUIET_CYCLES) @(posedge clk);
         check_sink();
       end
 
-      RESET_IDLE: begin
+      RESET_IDLE, RESET_QUIET: begin
         wait_drained();
-        repeat (IDLE_CYCLES) @(posedge clk);
+        report_latency();
+        repeat (phase_end[phase] == RESET_QUIET ? QUIET_CYCLES : IDLE_CYCLES) @(posedge clk);
         @(negedge clk);
         #(period_ns / 4.0);
         if (in_valid !== 1'b0 || out_valid !== 1'b0)
@@ -930,22 +1126,21 @@ module banjul_det_tb;
     $display("FIGURE latency_cycles %0d", latency_max);
   endtask
 
-  task automatic check_drain_latency();
+  // LLR beat j against data beat j, as it leaves, in a phase held to the bound
+  task automatic check_latency(input int j);
     int latency;
-    int latency_max;
-    int worst;
-    latency_max = 0;
-    worst = 0;
-    for (int j = 0; j < llr_count; j++) begin
-      latency = transfer_cycle[j] - accept_cycle[j];
-      if (latency > latency_max) begin
-        latency_max = latency;
-        worst = j;
-      end
-      if (latency > MAX_LATENCY)
-        fail($sformatf("LLR beat %0d took %0d cycles", j, latency));
+    latency = transfer_cycle[j] - accept_cycle[j];
+    if (latency > latency_peak) begin
+      latency_peak = latency;
+      latency_peak_beat = j;
     end
-    $display("drain: largest latency %0d cycles (beat %0d)", latency_max, worst);
+    if (latency > MAX_LATENCY)
+      fail($sformatf("LLR beat %0d took %0d cycles", j, latency));
+  endtask
+
+  task automatic report_latency();
+    if (phase_latency[phase] && !random_timing)
+      $display("%0s: largest latency %0d cycles (beat %0d)", phase_case[phase], latency_peak, latency_peak_beat);
   endtask
 
   // MAIN
@@ -964,8 +1159,8 @@ module banjul_det_tb;
     if (!random_timing)
       seed = 0;
     random_state = 32'h6a09e667 ^ seed;
-    $display("top bench: test %0s seed %0d period %0.3f ns%0s", test, seed, period_ns,
-             random_timing ? " random gaps and drops" : "");
+    $display("top bench: test %0s seed %0d period %0.3f ns, %0d tiles%0s", test, seed, period_ns, NUM_TILES,
+             random_timing ? ", random gaps and drops" : "");
 
     plan_phases();
     phase = 0;
@@ -981,11 +1176,6 @@ module banjul_det_tb;
     wait (started && !in_reset);
     $display("ports open at cycle %0d", cycle);
 
-    // the drain run's latency check reads its first phase, before the reset
-    if (test == "drain") begin
-      wait_drained();
-      check_drain_latency();
-    end
     while (phase_end[phase] != END_DRAINED)
       end_phase();
     end_phase();
@@ -996,6 +1186,9 @@ module banjul_det_tb;
     $display("port model: %0d cycles; %0d with a configuration beat held by the set loader, %0d held writes lost in a reset, %0d with a step waiting for a credit, %0d with the skid register full, at most %0d FIFO rows, %0d configuration writes without a credit, %0d flushes in the loader's hold",
              model_cycles, model_held_cycles, model_held_lost, model_credit_waits, model_skid_cycles,
              model_rows_max, model_writes_no_credit, model_flush_in_load);
+    $display("port model: %0d configuration beats with an empty step, %0d cycles with a beat offered behind a flush; cycles waiting for a credit: %0d with a configuration beat between sectors, %0d with a flush, %0d with a beat offered behind a flush in its drain, %0d with the drain's 287th step, %0d with the port open before the 288th",
+             model_config_steps, model_closed_offers, model_config_credit_waits, model_flush_credit_waits,
+             model_closed_credit_waits, model_drain_end_waits, model_open_drain_waits);
     $display("FIGURE cycles %0d", cycle);
     if (errors != 0)
       $display("BENCH FAIL: %0d errors", errors);

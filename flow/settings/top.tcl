@@ -154,9 +154,12 @@ set gate_aim_delay 10.0
 # The registers that take these input ports are clocked this much ahead of
 # the others, by corner (flow/top_cts.tcl, PORT REGISTERS); the plan's
 # window for port registers is 38.45 ps about the mean. At 15 and 10 ps the
-# port registers set the top's skew, 37.4 ps at SS (run top-ports-1).
+# port registers set the top's skew, 37.4 ps at SS (run top-ports-1). At 10
+# and 7 ps the furthest of them routed 16.9 ps ahead of the mean and again
+# set it, 32.9 ps (run top-lat-2); at 5 and 3.5 ps it is 27.5 ps (run
+# top-lat-3a).
 set port_register_inputs {in_* out_*}
-set port_register_lead {SS 10.0 FF 7.0}
+set port_register_lead {SS 5.0 FF 3.5}
 # Routed, the arm of the group around lane 6 brought its three slots 7 to
 # 10 ps later at SS than the estimates did, against the other arms: its
 # first wire ends at 67 ps of slew where the others' end at 50 ps (runs
