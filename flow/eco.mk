@@ -1,7 +1,7 @@
 # METAL-ONLY ECO
 # make eco-metal LEVEL=tile|top turns the function of rtl/ into new wiring of
 # the base layout's spare cells, into $(ECO_TILE_DIR) or $(ECO_TOP_DIR). The
-# base is release 1.2 rebuilt from its own commit (flow/base.mk). Every cell
+# base is release 2.0 rebuilt from its own commit (flow/base.mk). Every cell
 # stays where it is, and only the touched nets are routed again. The top is
 # patched after the tile and takes the patched tile's views and GDS.
 # PATCH=FILE applies a unified diff to the copy of rtl/ first, for cases.
