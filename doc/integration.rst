@@ -21,6 +21,65 @@ steps, with SIGNOFF PASS for the tile and for the top, and read the
 hand-off back. Figures that the change leaves as they were keep the run of
 release 1.2 that measured them, ``make-signoff-11``.
 
+Release 2.1: latency within 280 cycles on every stream
+------------------------------------------------------
+
+Release 2.1 (commit ``9336f21``) is, for a chip team that holds release
+2.0, the same block with the flow control's latency rules mended. Its
+figures come from ``make-signoff-19``, ``make signoff`` with the release
+bars in a clean clone at ``e914461``, which passed all 17 steps and gave
+SIGNOFF PASS at the four configurations. Where the sections below give
+release 2.0's figures, those of this section replace them.
+
+* Cycles at the input port. Two behaviours change, and no other rule of
+  the interface notes does:
+
+  - A configuration beat between sectors (after a sector's last data beat
+    has advanced and before the next data beat or flush) is handled with
+    an empty step, which needs a credit like any step. With ``out_ready``
+    low, such beats can therefore wait where release 2.0 wrote them at
+    once. After reset and after a drain they take no step, as before.
+  - ``in_ready`` is low from the edge that takes a flush until the edge at
+    which the drain's 287th empty step advances. Release 2.0 took up to
+    two beats behind a flush, which then waited through the drain.
+
+  The empty steps count as steps, so each configuration beat between
+  sectors moves the 64-step window grid of later sectors by one
+  (banjul-det specification, Sliding windows). A model that predicts the
+  LLRs bit for bit must count them.
+* Latency. With ``in_valid`` and ``out_ready`` held high every data beat
+  leaves 274 cycles after it was taken, whatever configuration beats come
+  between sectors, before the first sector or behind a flush. Each
+  configuration beat inside a sector adds a cycle to the data beats in
+  flight, as before (banjul-det specification, Throughput and latency).
+  The bench's workload, which writes ``L`` inside a sector, measures 275.
+  Throughput is unchanged, 9.6 Gbit/s at 1200 MHz and 10.40 Gbit/s at
+  1300 MHz.
+* Layout. The tile is release 2.0's byte for byte. The top is laid out
+  anew, with a new netlist, placement, clock tree and routing, so every
+  mask of the top's own cells and wires changes. The outline, the notch,
+  the supply straps on M9 and every pin are those of release 2.0, and
+  ``make handoff-check`` found all 312 pins of the top and 781 of the
+  tile as the tables give them.
+* Timing and clocking. Setup at SS at the top +84.2 ps at 833 ps and
+  +20.2 ps at 769 ps (``out_ready`` into the merger's skid flag), hold at
+  FF +6.4 ps (an SRAM input, an estimate on typical-only views); the tile
+  as in release 2.0. Flat timing at 769 ps: +20.58 ps of setup and +6.38
+  ps of hold. The models state the same minimum period, 747.8 ps at SS and
+  449.8 ps at FF. The mean arrival of the top's registers after ``clk`` is
+  540.0 ps at SS and 361.4 ps at FF, with 27.5 and 19.4 ps of skew, and
+  the registers that take the input ports are clocked 5 ps (SS) and 3.5 ps
+  (FF) ahead of the others (10 and 7 ps in release 2.0).
+* Power and IR at the workload (estimates, as before): 422.3 mW at 1200
+  MHz and 457.1 mW (43.94 pJ/bit) at 1300 MHz, the top's own cells 44.2
+  and 47.9 mW; static drop at the top 2.03% and 2.20% on VDD, 2.01% and
+  2.17% on VSS, the tile's as in release 2.0.
+* Spares. 520 free gates in the tile, as before, and 1,908 at the top
+  (4.79% of 39,860 own placed cells); every placed cell stands within
+  33.9 um (tile) and 37.0 um (top) of each master of a complete cluster.
+  The metal-only stage's base stays release 2.0 (README, Metal-only
+  changes).
+
 Release 2.0 and the 1300 MHz grade
 ----------------------------------
 
@@ -76,12 +135,10 @@ this section replace them for release 2.0.
 
   The 3% per rail is shared 2.4% at the top and 0.6% in the tile at both
   grades, on the same assumed bump array as before.
-* Latency and flow control are unchanged: 275 cycles in the bench's
-  workload, and at most 280 cycles where at most six configuration beats
-  fall between a data beat and the release of its LLR and no beat is
-  offered right behind a flush (banjul-det specification, Throughput and
-  latency), the same valid/ready behaviour at every port; throughput 9.6
-  Gbit/s at 1200 MHz and 10.40 Gbit/s at 1300 MHz.
+* Latency and flow control are release 1.3's, with 275 cycles in the
+  bench's workload and the same valid/ready behaviour at every port;
+  release 2.1 changes them (above). Throughput 9.6 Gbit/s at 1200 MHz and
+  10.40 Gbit/s at 1300 MHz.
 * Spares. Ten clusters in the tile and 108 at the top cover every free row
   site: 520 free gates in the tile (1.14% of its 45,558 placed cells) and
   1,944 at the top (4.86% of 39,979), and every placed cell, repeaters

@@ -1271,12 +1271,12 @@ decided before the layout runs:
   the port paths still swung between +10.8 and +22.0 ps at sign-off from
   one run to the next (``top-fork-2`` and ``-3``), behind up to five hold
   buffers. The 229 registers that take ``in_*`` and ``out_ready`` hang on a
-  root of their own, 10 ps ahead at SS and 7 ps at FF, within the port
+  root of their own, 5 ps ahead at SS and 3.5 ps at FF, within the port
   window of 38.45 ps and the top's skew bound; the paths into them give up
   as much setup and the paths out of them as much hold, which they have.
-  Run ``top-ports-3``: +30.9 ps of setup at SS, +4.9 ps of hold at FF, skew
-  26.3 ps. At 15 and 10 ps the port registers set the top's skew, 37.4 ps
-  (``top-ports-1``).
+  At 15 and 10 ps (``top-ports-1``) and at 10 and 7 ps (``top-lat-2``) the
+  furthest of them routed far enough ahead to set the top's skew, 37.4 and
+  32.9 ps; at 5 and 3.5 ps the skew is 27.5 ps (``top-lat-3a``).
 
 Clock bounds at 769 ps
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -1,5 +1,5 @@
-Latency over 280 cycles, and the mend that waits for its locked tests
-======================================================================
+Latency over 280 cycles, and its mend
+=====================================
 
 Two legal streams take release 2.0's LLRs past the 280-cycle limit, with
 every LLR correct. We wrote a mend with its tests and laid out the top with
@@ -165,3 +165,44 @@ therefore kept together in eco/latency_rules.patch, written against the
 commit that adds it. Applied with ``git apply`` and followed by ``make cases``, it gives the
 tree of ``top-bench-5`` and ``top-lat-3a``. The documents state release
 2.0's rules, and signoff/pending lists the two streams.
+
+Landing
+-------
+
+The locked copies of the top bench and vectors later held the mend's
+files: ``git apply`` of the patch and ``make cases`` on ``9578aaf`` gave
+a tree with which ``signoff lock`` passed (0 of 261 locked files changed,
+the 255 before and the six of the three new cases). The mend landed as
+``a036aab``, the pending rows of the two streams and the patch file went
+in ``fab20b7`` and ``e914461``.
+
+Run ``tiles-5to7``, on ``e914461``: copies of the top bench with
+``NUM_TILES`` at 5, 6 and 7 (the localparam and the instance's parameter
+changed, nothing else), and the bench itself at 8, each with the tests
+``drain,between_sectors,behind_flush``, ``workload`` and ``stalls
++seed=1``, in Verilator and in the simulator. Every run passed::
+
+  tiles  drain,between_sectors,behind_flush   workload
+  5      largest latency 274 in each phase    6.000 Gbit/s, 274 to 275 cycles
+  6      largest latency 274 in each phase    7.200 Gbit/s, 274 to 275 cycles
+  7      largest latency 274 in each phase    8.400 Gbit/s, 274 to 275 cycles
+  8      largest latency 274 in each phase    9.600 Gbit/s, 274 to 275 cycles
+
+The copies are not part of sign-off or CI.
+
+Run ``make-signoff-19``, ``make signoff SIGNOFF_FLAGS=--release`` in a
+clean clone at ``e914461`` beside the locked files, passed all 17 steps,
+with SIGNOFF PASS at the four configurations and the lock compared in
+each (runs/make_signoff.rst). Its top is the layout of ``top-lat-3a``,
+final DEF byte for byte, and its bench runs print, in the drain run of
+each top configuration::
+
+  drain: largest latency 274 cycles (beat 0)
+  between_sectors: largest latency 274 cycles (beat 0)
+  between_kinds: largest latency 274 cycles (beat 0)
+  behind_flush: largest latency 274 cycles (beat 0)
+  BENCH PASS
+
+The flat timing, loop note, net groups, cell classes and hand-off, which
+had not run on the mended layout, passed in this run. Its four runs wrote
+runs/signoff.csv (``9336f21``), and release 2.1 is that commit.

@@ -769,3 +769,64 @@ locked tests) passed 45 of 45 steps with an empty HOME, in 32 minutes. Its
 clone had no lock beside it, so the sign-off command's lock check was not
 applicable there; ``signoff lock`` in the working checkout passed on the
 same files.
+
+Release 2.1: the latency mend
+-----------------------------
+
+CI trial ci-trial22 (``fab20b7``: the latency mend, and CI without the
+metal-only stage's five cases) passed 40 of 40 steps with an empty HOME,
+in 30 minutes. Its clone had no lock beside it.
+
+make-signoff-19: ``make signoff SIGNOFF_FLAGS=--release`` in a clean
+clone and empty build at ``e914461``, placed beside the locked files so
+that each whole run's lock check compared them (0 of 261 files changed).
+All 17 steps passed in 88 minutes:
+
+::
+
+    PASS tile-layout            74 s
+    PASS signoff-tile          422 s  SIGNOFF PASS banjul_tile: 28 passed
+    PASS signoff-tile-1300     412 s  SIGNOFF PASS banjul_tile_1300: 28 passed
+    PASS top-layout            572 s
+    PASS signoff-top          1697 s  SIGNOFF PASS banjul_det: 30 passed
+    PASS signoff-top-1300     1702 s  SIGNOFF PASS banjul_det_1300: 30 passed
+    PASS sram-hold-check         1 s
+    PASS checks                228 s
+    PASS flat-timing            26 s
+    PASS flat-timing-833        25 s
+    PASS clock-tree             13 s
+    PASS cell-classes            5 s
+    PASS net-groups             18 s
+    PASS spare-check            18 s
+    PASS loop-note               5 s
+    PASS handoff                35 s
+    PASS handoff-check           3 s
+    signoff: 17 passed, 0 failed
+
+The tile is release 2.0's; the top's final DEF is that of run
+``top-lat-3a`` byte for byte (runs/latency_rules.rst). Each run's record
+check held its figures within tolerance of runs/signoff.csv, which then
+held release 2.0's; ``make signoff-record`` wrote it from these four runs
+(``9336f21``). The sign-off figures:
+
+====================  ==============  ==============  ==============  ==============
+figure                tile, 1200 MHz  tile, 1300 MHz  top, 1200 MHz   top, 1300 MHz
+====================  ==============  ==============  ==============  ==============
+setup at SS           +94.7 ps        +30.7 ps        +84.2 ps        +20.2 ps
+hold at FF            +7.5 ps         +7.5 ps         +6.4 ps         +6.4 ps
+power                 26.11 mW        28.27 mW        422.3 mW        457.1 mW
+static IR, VDD        0.34%           0.37%           2.03%           2.20%
+====================  ==============  ==============  ==============  ==============
+
+The project's checks: SRAM hold within 0.20 ps of sign-off and over +3.0
+ps at every input (worst lane 1's alpha SRAM 1 ``ce_in``, +6.38 ps in the
+flow, +6.37 ps at sign-off); flat timing +20.58 ps (769 ps) and +84.58
+ps (833 ps) of setup, +6.38 ps of hold; the clock tree within every bound
+(skew 27.5 / 19.4 ps, insertion 540.0 / 361.4 ps, SRAM leads 53.3 to 72.7
+/ 24.1 to 43.7 ps, tile leads 18.7 to 25.3 / 9.1 to 16.8 ps); the loops
++53.8 to +94.3 ps at 769 ps; 39,860 own cells and 404,324 placed; SLVT
+23.11% in the tile, 1.08% at the top, 20.93% in total; spares 520 / 1,908
+free gates, worst cell 33.9 / 37.0 um; the hand-off models at 747.8 ps SS
+and both LEFs pin for pin as the tables. The worst register clock slew,
+read from the clock tree check's report of the top at SS, is 37.7 ps
+(bound 50 ps). Excerpts of the four reports are in runs/signoff_2_1.rst.

@@ -7,10 +7,9 @@ targets (or, where the record says so, a scratch copy of one stage script)
 on the netlists that synthesis had written to ``build/``. Timing is at SS (0.63 V, 100 C) with the
 functional constraints, their derates and uncertainty, unless a record says
 otherwise. Both pictures were drawn by ``scripts/layout_picture.py`` (``make
-picture-tile picture-top``) from the tile's placed DEF (run
-``tile-spares-1``) and the top's final DEF of release 1.3 (run
-``metal-top-4``, the layout of ``make-signoff-13``), which draws the same
-picture as release 1.2's, since a metal-only change moves no cell.
+picture-tile picture-top``) from the tile's placed DEF and the top's
+final DEF of release 2.1 (run ``make-signoff-19``), whose tile is release
+2.0's.
 
 The table gives each run's last stage with its worst setup slack (WNS),
 total negative slack (TNS) and worst hold slack at SS in ps, global-route
@@ -352,6 +351,14 @@ lock-check       both   lock         -         -      -           -         -   
                                                                                           as a patch
 ci-trial21       both   CI           -         -      -           -         -    -        45 of 45 steps, empty HOME          `make_signoff.rst`_
                                                                                           (fd97aa3)
+tiles-5to7       top    bench        -         -      -           -         -    -        copies of the top bench at 5, 6, 7  `latency_rules.rst`_
+                                                                                          tiles: latency 274 in the new
+                                                                                          tests
+ci-trial22       both   CI           -         -      -           -         -    -        40 of 40 steps, empty HOME          `make_signoff.rst`_
+                                                                                          (fab20b7)
+make-signoff-19  both   all steps    +20.2     0      +6.4 (FF)   -         0    6,096.9  17 of 17 with the release bars,     `make_signoff.rst`_
+                                                                                          lock compared; signoff.csv
+                                                                                          recorded
 ===============  =====  ===========  ========  =====  ==========  ========  ===  =======  ==================================  ====================
 
 .. _synthesis_first.rst: synthesis_first.rst
@@ -378,7 +385,7 @@ ci-trial21       both   CI           -         -      -           -         -   
    :alt: placed tile, release 2.0 (run make-signoff-17, drawn by make picture-tile)
 
 .. image:: banjul_det_final.png
-   :alt: final top with fill, release 2.0 (run make-signoff-17, drawn by make picture-top)
+   :alt: final top with fill, release 2.1 (run make-signoff-19, drawn by make picture-top)
 .. _spares.rst: spares.rst
 .. _eco_metal.rst: eco_metal.rst
 .. _sram_hold.rst: sram_hold.rst
