@@ -327,7 +327,6 @@ Each configuration beat inside a sector adds one cycle to the data beats in
 flight, and a beat queued behind a configuration beat that the loader holds
 gains up to six more.
 
-
 The merger needs 7 FIFO rows for one step a cycle. A credit taken in cycle
 ``c`` comes back when its beat enters the output or skid register at the
 edge ending ``c + 6``, and the credit counter shows it in cycle ``c + 7``, so

@@ -830,3 +830,15 @@ free gates, worst cell 33.9 / 37.0 um; the hand-off models at 747.8 ps SS
 and both LEFs pin for pin as the tables. The worst register clock slew,
 read from the clock tree check's report of the top at SS, is 37.7 ps
 (bound 50 ps). Excerpts of the four reports are in runs/signoff_2_1.rst.
+
+make-signoff-20, the release run: the clone of ``make-signoff-19`` taken
+to ``9336f21`` (runs/signoff.csv recorded, the top's picture), with its
+build, ``make signoff SIGNOFF_FLAGS=--release``. No layout stage ran
+again, and the top's final DEF is that of ``make-signoff-19``. All 17
+steps passed in 73 minutes, with SIGNOFF PASS at the four configurations
+(28/28/30/30 checks), the lock compared in each, and every figure of the
+four reports equal to those of ``make-signoff-19`` (simulation times
+aside). Release 2.1 is commit ``9336f21``.
+
+CI trial ci-trial23 (``9336f21``) passed 40 of 40 steps with an empty
+HOME, in 29 minutes, in a clone with no lock beside it.

@@ -359,6 +359,11 @@ ci-trial22       both   CI           -         -      -           -         -   
 make-signoff-19  both   all steps    +20.2     0      +6.4 (FF)   -         0    6,096.9  17 of 17 with the release bars,     `make_signoff.rst`_
                                                                                           lock compared; signoff.csv
                                                                                           recorded
+make-signoff-20  both   all steps    +20.2     0      +6.4 (FF)   -         0    6,096.9  17 of 17 with the release bars,     `make_signoff.rst`_
+                                                                                          lock compared: release 2.1
+                                                                                          (9336f21)
+ci-trial23       both   CI           -         -      -           -         -    -        40 of 40 steps, empty HOME          `make_signoff.rst`_
+                                                                                          (9336f21)
 ===============  =====  ===========  ========  =====  ==========  ========  ===  =======  ==================================  ====================
 
 .. _synthesis_first.rst: synthesis_first.rst
