@@ -842,3 +842,6 @@ aside). Release 2.1 is commit ``9336f21``.
 
 CI trial ci-trial23 (``9336f21``) passed 40 of 40 steps with an empty
 HOME, in 29 minutes, in a clone with no lock beside it.
+
+CI trial ci-trial24 (``1b246a6``, the documents and records after the
+release) passed 40 of 40 steps with an empty HOME, in 27 minutes.

@@ -364,6 +364,8 @@ make-signoff-20  both   all steps    +20.2     0      +6.4 (FF)   -         0   
                                                                                           (9336f21)
 ci-trial23       both   CI           -         -      -           -         -    -        40 of 40 steps, empty HOME          `make_signoff.rst`_
                                                                                           (9336f21)
+ci-trial24       both   CI           -         -      -           -         -    -        40 of 40 steps, empty HOME          `make_signoff.rst`_
+                                                                                          (1b246a6)
 ===============  =====  ===========  ========  =====  ==========  ========  ===  =======  ==================================  ====================
 
 .. _synthesis_first.rst: synthesis_first.rst
