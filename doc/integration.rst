@@ -21,8 +21,8 @@ steps, with SIGNOFF PASS for the tile and for the top, and read the
 hand-off back. Figures that the change leaves as they were keep the run of
 release 1.2 that measured them, ``make-signoff-11``.
 
-Release 2.1: latency within 280 cycles on every stream
-------------------------------------------------------
+Release 2.1: latency within 280 cycles with configuration beats between sectors
+-------------------------------------------------------------------------------
 
 Release 2.1 (commit ``9336f21``) is, for a chip team that holds release
 2.0, the same block with the flow control's latency rules mended. Its
